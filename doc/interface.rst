@@ -1,0 +1,437 @@
+Host interface
+==============
+
+The card is controlled and fed over one gigabit Ethernet port. You send request
+frames, and the card answers each one with a response frame carrying the same
+sequence number. While a pass runs, the card also sends flag frames, which
+carry the edges whose score reaches the threshold, a tile-end marker for every
+tile and a pass-end frame with the histogram. Everything the card works on
+lives in its SDRAM, which you fill with memory-write frames before a pass.
+
+This document gives every frame, register and memory format you need to drive
+the card, and the outcome wherever two requests can meet on one address or
+resource. The pins are listed at the end.
+
+Link framing
+------------
+
+Frames are Ethernet II frames with EtherType 0x88B5 (local experimental). The
+card accepts a frame whose destination is its own address, 02:5D:D3:00:00:01,
+or the broadcast address. Any other frame, a frame with a bad FCS, a runt
+(under 64 bytes) and a frame over 1,518 bytes is dropped and counted. The card
+sends its responses and flag frames to the source address of the last request
+it accepted.
+
+Multi-byte header fields are big-endian. Memory data is carried byte for byte:
+payload byte i of a memory write lands at byte address base + i.
+
+Every payload starts with an 8-byte header.
+
+======  ======  ============================================================
+Offset  Size    Field
+======  ======  ============================================================
+0       1       Version, always 1
+1       1       Opcode
+2       2       Sequence number
+4       2       Body length in bytes (the frame may be padded beyond it)
+6       2       Status (responses), zero in requests
+8       n       Body
+======  ======  ============================================================
+
+A response has the request's opcode with bit 7 set and the request's sequence
+number.
+
+Requests
+--------
+
+=======  ===============  ==========================================================  ==========
+Opcode   Name             Body                                                        Control
+=======  ===============  ==========================================================  ==========
+0x01     REG_WRITE        1 to 64 entries of (u16 address, u16 zero, u32 value)       yes
+0x02     REG_READ         1 to 64 entries of (u16 address, u16 zero)                  yes
+0x03     MEM_WRITE        u32 byte address, then 64 to 1,024 data bytes               no
+0x04     MEM_READ         u32 byte address, u16 length (64 to 1,024), u16 zero        no
+0x10     PASS_START       empty                                                       yes
+0x11     PASS_STOP        empty                                                       yes
+0x12     PASS_RESUME      u32 tile number k                                           yes
+0x30     FLASH            reserved for the flash engine (answered BAD_OPCODE)         yes
+=======  ===============  ==========================================================  ==========
+
+Memory addresses and lengths are multiples of 64 (one line). A memory write or
+read must lie below 0x800_0000 (128 MB).
+
+Responses
+~~~~~~~~~
+
+=============  ===========================================================
+Response to    Body
+=============  ===========================================================
+REG_WRITE      u16 number of entries written
+REG_READ       one u32 value for each entry read
+MEM_WRITE      u32 byte address of the write
+MEM_READ       u32 byte address, then the data
+PASS_START     u16 pass number, u16 run number, u8 pass state, u8 zero
+PASS_STOP      as PASS_START
+PASS_RESUME    as PASS_START
+=============  ===========================================================
+
+Status codes:
+
+=====  ================  ==================================================================
+Code   Name              Meaning
+=====  ================  ==================================================================
+0      OK                Executed
+1      BAD_VERSION       Version field is not 1; nothing executed
+2      BAD_OPCODE        Unknown or reserved opcode
+3      BAD_LENGTH        Body length outside the limits of the opcode
+4      BAD_ALIGN         Memory address or length not a multiple of 64
+5      BAD_ADDRESS       Unmapped register, or memory beyond 128 MB
+6      REGION_BUSY       Memory write overlaps a region of the running pass; nothing written
+7      MEMORY_NOT_READY  SDRAM in reset, initializing or training; nothing written or read
+8      BAD_STATE         Pass request not allowed in the current pass state
+9      BAD_TILE          Resume tile beyond the tile count of the pass
+10     READ_ONLY         Register write to a read-only register
+=====  ================  ==================================================================
+
+A REG_WRITE executes its entries in order and stops at the first entry that
+fails. The response then carries the failing status and the number of entries
+written before it. A REG_READ with an unmapped address returns BAD_ADDRESS and
+no values.
+
+Control requests and retries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests marked as control in the table are executed at most once for each
+sequence number. The card keeps the sequence number and the whole response of
+the last control request it executed. A control request whose sequence number
+equals that kept number is not executed again; the kept response is sent
+again. You must therefore give every new control request a sequence number
+other than the previous one (incrementing modulo 65,536 does), and keep at most
+one control request outstanding. Resend it, unchanged, when its response does
+not arrive within your timeout.
+
+A core reset clears the kept number, so the first control request after a
+core reset is always executed.
+
+Memory writes and reads are not control requests. They are idempotent: a
+duplicate is executed again and answered again. You may stream memory writes
+at line rate with several outstanding and resend those whose response is lost.
+Their sequence numbers only match responses to requests.
+
+The card executes requests in arrival order. A memory read that follows a
+memory write to the same line returns the written data, because both pass
+through the same per-channel request queue in order.
+
+Pass control
+------------
+
+A pass scores every edge of the tiles listed in the tile table, in table
+order. The configuration registers (threshold, histogram base and shift, table
+base, tile count and region registers) are copied when a PASS_START is
+accepted. The pass, and every resume of it, uses that copy, so you can write
+the registers of the next pass while one runs.
+
+Pass states
+~~~~~~~~~~~
+
+=============  =====  =====================================================================
+State          Code   Meaning
+=============  =====  =====================================================================
+IDLE           0      No pass since the last core reset
+RUNNING        1      Tiles are being scored (including the drain of a stop in progress)
+STOPPED        2      Stopped by PASS_STOP, flag queue flushed
+INTERRUPTED    3      Stopped by a link loss or a stopped receive clock, flag queue flushed
+DONE           4      Pass-end frame sent
+FAILED         5      Stopped by an error; the error code is in STATUS
+=============  =====  =====================================================================
+
+Pass requests against each state:
+
+============  =========================  ===========================  =========================================
+State         PASS_START                 PASS_STOP                    PASS_RESUME k
+============  =========================  ===========================  =========================================
+IDLE          new pass, RUNNING          OK, no change                BAD_STATE
+RUNNING       BAD_STATE                  drain and flush, STOPPED     BAD_STATE
+STOPPED       new pass, RUNNING          OK, no change                RUNNING from tile k
+INTERRUPTED   new pass, RUNNING          OK, becomes STOPPED          RUNNING from tile k
+DONE          new pass, RUNNING          OK, no change                RUNNING from tile k (k = tile count: pass-end frame again)
+FAILED        new pass, RUNNING          OK, no change                RUNNING from tile k
+============  =========================  ===========================  =========================================
+
+PASS_START and PASS_RESUME are refused with MEMORY_NOT_READY while either SDRAM
+channel is not ready, and with BAD_TILE when k is greater than the tile count.
+The response to PASS_STOP is sent only after the flush, so no flag frame of the
+stopped run follows it.
+
+Run and pass numbers
+~~~~~~~~~~~~~~~~~~~~
+
+The pass number increments at every accepted PASS_START. The run number
+increments at every accepted PASS_START and PASS_RESUME. Both start at zero
+after a core reset and wrap at 65,536. Each response to a pass request returns
+them. Every flag frame and pass-end frame carries both, and you must drop any
+frame whose run number is not the one returned by your last accepted start or
+resume.
+
+Resume
+~~~~~~
+
+To recover after a link loss, read STATUS, find the first tile k whose end
+marker you have not received, discard the records you hold of tiles k and
+later, and send PASS_RESUME k. The card reloads checkpoint k - 1 (zeros for
+k = 0), loads the features of tile k and continues. To recover from a lost
+flag frame, which you detect when a marker's record count differs from the
+records you hold for that tile, send PASS_STOP first and then resume in the
+same way.
+
+When k equals the tile count, the card reloads the last checkpoint and sends
+the pass-end frame again without scoring. Use this when only the pass-end
+frame was lost.
+
+Flag frames
+-----------
+
+=======  =========  ==============================================================
+Opcode   Name       Body
+=======  =========  ==============================================================
+0x40     FLAGS      u16 pass, u16 run, u16 record count n (0 to 128), u8 marker
+                    present (0 or 1), u8 zero, n records of 8 bytes, then, with a
+                    marker, u32 tile number and u32 record count of that tile
+0x41     PASS_END   u16 pass, u16 run, u32 tile count, u32 edges scored,
+                    u32 records flagged, u64 residual sum, 256 u32 histogram bins
+=======  =========  ==============================================================
+
+The header's sequence field of a flag or pass-end frame is the frame number
+within the run. It is zero in the first frame after a start or resume and
+increments by one for each frame. A gap shows a lost frame.
+
+A record is a big-endian u64:
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+63:54    Tile number modulo 1,024
+53:44    Tile-local user index
+43:34    Tile-local item index
+33:12    Score, 22-bit two's complement
+11:0     Spare field of the edge
+=======  ========================================================
+
+A frame ends at 128 records or at a tile-end marker, whichever comes first.
+The marker of tile k comes after every record of tile k. Records of tiles k + 1
+and k + 2 may come before it, because the next tiles start while tile k
+finishes. At most three tiles have records in flight, so the tile field
+modulo 1,024 identifies the tile. The order of records within a tile is free.
+Each record of a tile appears exactly once in a run.
+
+The pass-end frame follows the marker of the last tile. Its histogram and
+counters cover every tile of the pass. The residual sum is zero in the first
+image.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved
+bits read as zero. The registers marked upgrade read as zero and ignore writes
+in the first image.
+
+=======  ==================  ====  =========================================================
+Address  Name                Type  Fields
+=======  ==================  ====  =========================================================
+0x000    ID                  RO    0x5DD3_0001
+0x004    IMAGE               RO    7:0 image version, 8 residual scoring present
+0x008    STATUS              RO    2:0 pass state, 3 link up, 4 receive clock active,
+                                   5 SDRAM A ready, 6 SDRAM B ready, 7 PLL_ETH locked,
+                                   8 PLL_SDR locked, 9 trial boot, 15:12 pass error code
+0x00C    PASS_INFO           RO    15:0 pass number, 31:16 run number
+0x010    TILE_PROGRESS       RO    15:0 tiles whose markers are queued, 31:16 tile being fetched
+0x014    CONTROL             WO    0 core reset, 1 SDRAM reset (self-clearing)
+0x020    THRESHOLD           RW    21:0 flag threshold, signed
+0x024    HIST_BASE           RW    21:0 histogram base, signed
+0x028    HIST_SHIFT          RW    4:0 histogram shift, 0 to 21
+0x02C    TABLE_BASE          RW    26:6 tile table address
+0x030    TILE_COUNT          RW    12:0 tiles in the pass, 1 to 4,096
+0x034    USER_BASE           RW    26:16 user feature region
+0x038    USER_LIMIT          RW    26:16 end of the user feature region (exclusive)
+0x03C    ITEM_BASE           RW    26:16 item feature region
+0x040    ITEM_LIMIT          RW    26:16 end of the item feature region (exclusive)
+0x044    EDGE_BASE           RW    26:6 edge region
+0x048    EDGE_LIMIT          RW    26:6 end of the edge region (exclusive)
+0x04C    CHECKPOINT_BASE     RW    26:11 checkpoint region (2 KiB a tile)
+0x060    EDGES_SCORED        RO    edges scored in this pass
+0x064    RECORDS_FLAGGED     RO    records queued in this pass
+0x068    FRAMES_BAD          RO    received frames dropped for FCS, length or overflow
+0x06C    REQUESTS_REFUSED    RO    requests answered with a status other than OK
+0x070    ECC_CORRECTED       RO    single-bit errors repaired
+0x074    ECC_UNCORRECTABLE   RO    double-bit errors detected
+0x078    REPLAYS             RO    edges replayed after a poisoned read
+0x080    SDRAM_A_TRIM        RW    4:0 capture phase trim, 10:8 trained beat offset (RO),
+                                   16 start training (self-clearing), 17 trained (RO),
+                                   18 training failed (RO)
+0x084    SDRAM_B_TRIM        RW    as SDRAM_A_TRIM
+0x0A0    MDIO_COMMAND        RW    4:0 register, 9:5 PHY address, 10 write, 31 start
+0x0A4    MDIO_DATA           RW    15:0 data, 31 busy (RO)
+0x0A8    LINK_POLL           RW    15:0 MDIO poll interval in microseconds
+0x0C0    FLASH_COMMAND       RW    reserved for the flash engine
+0x0C4    FLASH_ADDRESS       RW    reserved for the flash engine
+0x0C8    FLASH_STATUS        RO    reserved for the flash engine
+0x0CC    CONFIRM             WO    write 0xC0FF_EE01 to confirm a trial boot
+0x0E0    RESIDUAL_SHIFT      RW    upgrade: 4:0 score shift before scaling
+0x0E4    RESIDUAL_SCALE      RW    upgrade: 17:0 scale, signed
+0x0E8    RESIDUAL_THRESHOLD  RW    upgrade: 35:0 squared-residual flag threshold (low 32 bits)
+0x0F0    RESIDUAL_SUM_LOW    RO    upgrade: residual sum bits 31:0
+0x0F4    RESIDUAL_SUM_HIGH   RO    upgrade: residual sum bits 63:32
+0x0F8    ECC_INJECT          WO    3:0 bank, 13:4 word address, 14 side (1 = item),
+                                   22:16 bit (0 to 71), 31 start
+=======  ==================  ====  =========================================================
+
+A core reset requested through CONTROL takes effect after the response to the
+REG_WRITE has left the transmit FIFO, so the response is never lost to the
+reset it requests. A resend of that request after the reset is executed again,
+which is harmless.
+
+Memory formats
+--------------
+
+The card's SDRAM is one 128 MB byte address space. Address bit 6 selects the
+channel, so consecutive 64-byte lines alternate between the two channels.
+Words are little-endian.
+
+You choose where the tile table, edges, features and checkpoints lie, through
+the registers. A layout for the reference workload:
+
+===================  ============  ===========  =====================================
+Region               Base          Size         Contents
+===================  ============  ===========  =====================================
+Edges                0x000_0000    64 MiB       1,024 tiles of about 16,384 edges
+Feature image 0      0x400_0000    5 MiB        64 user blocks, then 16 item blocks
+Feature image 1      0x480_0000    5 MiB        the refreshed image
+Tile table           0x500_0000    16 KiB       1,024 entries
+Checkpoints          0x510_0000    2 MiB        1,024 slots
+Training lines       0x7FF_FF80    128 bytes    reserved for read-capture training
+===================  ============  ===========  =====================================
+
+The last two lines of the address space (one in each channel) are reserved for
+read-capture training and are overwritten by it.
+
+Edge
+~~~~
+
+An edge is a little-endian u32: bits 9:0 hold the tile-local user index, bits
+19:10 the tile-local item index and bits 31:20 the spare field. The edges of a
+tile may be in any order and a tile may hold any number of edges from 0 to
+1,048,576.
+
+Feature vector
+~~~~~~~~~~~~~~
+
+A feature vector is 64 signed bytes, element i at byte i. Block b of users
+starts at USER_BASE + b x 65,536 and holds the 1,024 vectors of the block in
+index order. Item blocks are laid out in the same way from ITEM_BASE. Unused
+vectors of a short block may hold anything.
+
+Tile table entry
+~~~~~~~~~~~~~~~~
+
+Each entry is 16 bytes, entry t at TABLE_BASE + 16 t.
+
+======  ===========================================================
+Word    Field
+======  ===========================================================
+0       Edge list byte address (bits 26:0, a multiple of 64)
+1       Edge count (0 to 1,048,576)
+2       15:0 user block, 31:16 item block
+3       Zero
+======  ===========================================================
+
+A tile whose edge list lies outside [EDGE_BASE, EDGE_LIMIT), or whose feature
+blocks lie outside their regions, ends the pass in FAILED with error code 1.
+
+Checkpoint slot
+~~~~~~~~~~~~~~~
+
+When tile k closes, the card writes checkpoint k at CHECKPOINT_BASE + 2,048 k.
+It covers tiles 0 to k exactly.
+
+======  ======  ==============================================================
+Offset  Size    Field
+======  ======  ==============================================================
+0       1024    256 histogram bins, u32 each
+1024    4       Magic 0x5450_4B43
+1028    2       Pass number
+1030    2       Run number
+1032    4       Tile number k
+1036    4       Edges scored in tiles 0 to k
+1040    4       Records flagged in tiles 0 to k
+1044    4       Records of tile k
+1048    8       Residual sum of tiles 0 to k (zero in the first image)
+1056    32      Zero
+======  ======  ==============================================================
+
+A resume from tile k checks that slot k - 1 holds the magic and the current
+pass number. Otherwise the resume ends in FAILED with error code 2.
+
+Scoring and histogram
+---------------------
+
+The score of an edge is the exact dot product of its user's and its item's
+vectors, a signed value from -1,040,384 to 1,048,576 held in 22 bits. An edge
+is flagged when its score is greater than or equal to THRESHOLD, read as a
+22-bit signed value. A threshold of -2,097,152 flags every edge.
+
+The histogram bin of a score is (score - HIST_BASE) shifted right
+arithmetically by HIST_SHIFT and clamped to 0 to 255. Every scored edge counts
+once, flagged or not.
+
+Pass error codes
+----------------
+
+=====  ====================================================================
+Code   Cause
+=====  ====================================================================
+1      Tile table entry out of its regions
+2      Checkpoint slot of a resume not written by this pass
+3      Uncorrectable feature word after a refetch
+4      SDRAM reset during the pass
+=====  ====================================================================
+
+Where requests meet
+-------------------
+
+=============================================  ==================================================================
+Case                                           Outcome
+=============================================  ==================================================================
+Memory write overlapping a region of the       REGION_BUSY, nothing written. The regions are the tile table,
+running pass                                   the edge, user and item regions and the checkpoint region of the
+                                               copied configuration, checked while the state is RUNNING.
+Memory write outside those regions during      Executed. This is how you refresh the other feature image.
+a pass
+Memory write or read while an SDRAM channel    MEMORY_NOT_READY, nothing done
+is not ready
+Two memory writes to one line                  The later one wins; they are executed in arrival order
+Memory read of a line being written            Returns the data of the writes that arrived before the read
+Retried control request (same sequence)        Kept response sent again, not executed
+Retried memory write or read                   Executed again and answered again
+Control request with a new sequence number     Executed, even if it repeats an earlier request
+PASS_START, PASS_STOP, PASS_RESUME              See the table under Pass states
+Register write during a pass                   Stored at once and read back; the running pass and its resumes
+                                               keep the configuration copied at PASS_START
+Histogram read during a pass                   Read checkpoint slot j with MEM_READ once marker j has arrived;
+                                               it holds tiles 0 to j exactly. The live totals are not readable.
+Flash command during a pass                    Reserved; answered BAD_OPCODE in this image
+Scrubber and loader on one bank port           The loader has priority; the scrubber waits for a free cycle.
+                                               They never touch the same word, because the loader writes the
+                                               copy that no running tile reads.
+Link loss during a pass                        INTERRUPTED. Frames in flight are lost; resume as above
+Link loss in any other state                   No change of state
+Core reset                                     Pass aborted, registers to defaults, SDRAM contents kept,
+                                               state IDLE
+SDRAM reset during a pass                      FAILED with error code 4; memory contents undefined
+=============================================  ==================================================================
+
+Pins
+----
+
+The pin and bank plan, with every port's pin, direction, I/O standard and
+bank, is in the pin plan document, and the constraints file is generated from
+the same table.

@@ -1,0 +1,317 @@
+Edge-scoring engine specification
+=================================
+
+The engine scores every edge of a candidate graph held in two SDR SDRAM
+channels. An edge is a (user, item) pair, and its score is the exact dot
+product of the user's and the item's 64-element int8 feature vectors. The
+engine returns every edge whose score reaches a host threshold, and a 256-bin
+histogram of all scores for each pass. It must sustain 60 million edges a
+second on an LFE5U-85F, speed grade 7, in the CABGA554 package, with the core
+at 75 MHz. A field upgrade adds residual scoring later on the same pins and
+clocks.
+
+The host interface (frames, registers, memory formats and the outcome of
+every request) is given in the host interface document. This document covers
+the design behind it. The unit documents that follow it give the structure,
+ports and timing of each unit.
+
+Units
+-----
+
+=========================================  =====  ==========  ====  ==========  ==========================
+Unit                                       Count  Clock       EBR   MULT18X18D  Source
+=========================================  =====  ==========  ====  ==========  ==========================
+Dot-product lane with flag compare         12     core        0     96          ``score_lane``
+Feature buffer side, SECDED, scrubber      2      core        128   0           ``feature_side``
+Lane crossbar                              2      core        0     0           ``lane_crossbar``
+Issue unit (bank arbiter)                  1      core        0     0           ``issue_unit``
+Tile scheduler, edge fetch, loaders        1      core        4     0           ``tile_scheduler``
+SDR SDRAM controller and read capture      2      sdr         0     0           ``sdram_ctrl``
+Memory hub                                 1      core, sdr   4     0           ``mem_hub``
+RGMII MAC and register-frame handler       1      rx, tx,     4     0           ``rgmii_rx``, ``rgmii_tx``,
+                                                  core                          ``frame_handler``
+Flag queue, histogram, frame builder       1      core        5     0           ``result_path``
+Control, pass sequencing, MDIO, flash      1      core        1     0           ``control``
+=========================================  =====  ==========  ====  ==========  ==========================
+
+The LUT estimates of the requirements are kept as estimates. What synthesis
+gives for each unit is recorded in runs/ with the run that produced it.
+
+A pass
+------
+
+You load the edges, the feature vectors and a tile table into SDRAM with
+memory-write frames, set the pass registers and send PASS_START. The tile
+scheduler then walks the tile table in order. For each tile it loads the
+tile's user and item feature blocks into the two feature buffer sides, unless
+the block is already in a buffer copy, and streams the tile's edges into the
+edge queue.
+
+The issue unit takes up to two edges a cycle from the edge queue into a window
+and starts up to two a cycle on the 12 lanes. A lane reads the eight 72-bit
+words of both vectors in eight consecutive cycles through the two crossbars,
+checks each word's SECDED syndrome, multiplies and accumulates, and compares
+the score with the threshold. Results leave the lanes in start order, at most
+two a cycle.
+
+The result path counts every result into a delta histogram and delta counters
+of the tile's parity, and puts each flagged result into the flag queue as a
+64-bit record. When every result of tile k is in, the deltas of tile k are
+folded into the totals, the totals are written to SDRAM as checkpoint k, and
+the marker of tile k enters the flag queue once the memory hub acknowledges the
+checkpoint's last line. The frame builder packs records and markers into flag
+frames. After the last tile's marker it sends the pass-end frame with the
+histogram, and the pass is done.
+
+Tile scheduler and edge fetch
+-----------------------------
+
+The scheduler reads the tile table one line (four entries) at a time ahead of
+the running tile and checks each entry against the copied region registers. An
+entry out of its regions ends the pass with error code 1 before any edge of
+that tile starts.
+
+Each side has two buffer copies. A tile whose block equals the block of the
+previous tile on that side uses the same copy and loads nothing. Otherwise it
+takes the other copy, which may be loaded only after every edge of the tile
+that last used that copy has finished its eight reads, including replays.
+The item block of the next tile is loaded first, because it changes at every
+tile in the host's user-block-major order. The next user block is loaded in
+the gaps, paced over the tiles of the current user block, so it never delays
+an item load.
+
+Tile k is released to the issue unit when both of its copies are loaded and
+the delta fold of tile k - 2 is complete. Edge fetch reads the tile's edge
+list in 64-byte lines through the memory hub, holding a credit for every line
+it requests, and appends each edge with its tile context (tile number, parity,
+user and item copy bits) to the edge queue.
+
+Feature buffers, crossbars and lanes
+------------------------------------
+
+Word w of vector v is stored in bank (v + w) mod 16 at row (v div 16) x 8 + w
+of its copy, so a vector spreads across eight consecutive banks. A lane that
+starts on vector v in cycle c reads word j from bank (v + j) mod 16 in cycle
+c + j on each side. The structure, SECDED code and latencies are given in the
+datapath document, and the issue rules, window and grant loop in the issue unit
+document.
+
+ECC, scrubbing and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every word a lane reads is checked at the lane input, syndrome only. A
+non-zero syndrome in any of the 16 words of an edge poisons its result, which
+is then neither counted nor flagged. The poisoned edge goes to the replay
+queue of the result path, and the side's scrubber repairs the word: a
+single-bit error is corrected in place through the bank's second port, and a
+double-bit error is repaired by refetching the 64-byte vector from SDRAM and
+rewriting its eight words. The edge is then replayed through the issue unit
+ahead of new edges. Replays complete before the tile's marker.
+
+A word that reads wrong after its repair (a stuck cell) must not replay
+forever. When a replayed edge is poisoned again, it is scored on the slow
+path instead: the scrubber reads both vectors through the second ports,
+corrects every word and computes the score serially. If a word is still
+uncorrectable after a refetch, the pass ends in FAILED with error code 3. Both
+counts are in the ECC status registers. The slow path is not built in this
+image (see the known issues of the README).
+
+Result path
+-----------
+
+Delta histograms and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each issue port has its own delta block, so each block takes one update a
+cycle. A delta block holds one 256-bin half for each tile parity. The edge,
+record and residual counters are also kept per parity. A result updates only
+the half and counters of its own tile's parity.
+
+Fold and checkpoint
+~~~~~~~~~~~~~~~~~~~
+
+When the last result of tile k is in, including its replays, the result path
+folds tile k: it adds both ports' delta halves of parity k and the parity-k
+counters into the totals and clears them. It then writes checkpoint k from the
+totals through the memory hub. The fold of tile k + 1 is held until every line
+of checkpoint k has been read out of the totals, so checkpoint k covers tiles
+0 to k exactly even when tile k + 1 is short and already complete. A
+checkpoint write that has started is never abandoned, not even by a stop or a
+link loss. Tile k + 2 does not start until the fold of tile k is complete,
+because it uses the same parity.
+
+Marker k enters the flag queue only after the memory hub acknowledges the last
+line of checkpoint k, so a host that has marker k can always resume from tile
+k + 1.
+
+Flag queue and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag queue holds 512 entries of 65 bits (a record or a marker). The issue
+unit starts edges only while the free entries cover every result in flight,
+every pending marker and the two starts of the current cycle. A result in
+flight is counted from its start until its entry is written, whether or not it
+will be flagged, and a pending marker is counted from the tile's release
+until its marker is written. Flags and markers are therefore never dropped,
+and a loose threshold slows the pass to the link rate.
+
+Frame builder
+~~~~~~~~~~~~~
+
+The frame builder takes entries from the flag queue and closes a FLAGS frame
+at 128 records or at a marker. It sends the pass-end frame after the marker of
+the last tile. Frames are numbered from zero in each run.
+
+Pass sequencing
+---------------
+
+The pass sequencer implements the states and requests of the host interface
+document. A start copies the pass registers, increments the pass and run
+numbers, clears the totals and starts the scheduler at tile 0. A resume from
+tile k increments the run number, loads the totals from checkpoint k - 1
+(zero for k = 0) after checking its magic and pass number, and starts the
+scheduler at tile k. A resume with k equal to the tile count only reloads the
+last checkpoint and sends the pass-end frame.
+
+A stop, a link loss and a stopped receive clock are handled alike. The issue
+unit stops starting edges, the lanes drain, the scheduler and loaders finish
+their outstanding hub requests and discard the data, a checkpoint write in
+progress completes, and the flag queue and the frame builder are flushed. A
+frame already committed to the transmit FIFO is still sent. The state then
+becomes STOPPED (stop) or INTERRUPTED (link). Stop and resume are accepted in
+DONE until the next start, so flags or a pass-end frame lost at the end of a
+pass can still be recovered.
+
+The link is counted as lost when the PHY reports link down (MDIO polling or
+the interrupt pin) or when the receive clock has not toggled for 4 us, which
+the activity monitor in clk_core detects.
+
+Control and flash
+-----------------
+
+The control unit holds the register file, the pass sequencer, the MDIO master,
+the link monitor and the flash engine. The flash engine, the trial boot and
+the watchdog are not built in this image. Their rules are fixed here, because
+the golden image is frozen once shipped and every later image must agree with
+it.
+
+The configuration flash is 16 MiB. The upgrade image is at offset 0, the
+golden image at 0x40_0000, the confirmed-mark sector at 0x80_0000 and the jump
+table in the last sector, as the device's dual-boot scheme requires. The
+gateware refuses erase and program commands to the golden region and the
+jump-table sector.
+
+An upgrade first erases the confirmed-mark sector, then erases the upgrade
+region, programs every page except the first, verifies the region CRC and
+programs the first page last. An interrupted upgrade therefore leaves no valid
+preamble, and the device loads the golden image. After the new image boots, it
+finds the confirmed-mark sector blank, so the boot is a trial: a watchdog
+clocked by the on-chip oscillator erases the upgrade's first page and pulses
+PROGRAMN unless you write CONFIRM in time. The confirm write programs the
+confirmed mark. A later boot that finds the mark programmed arms no watchdog,
+so a confirmed image survives a power cycle while the host is down. The boot
+fallback itself is a property of the device that cannot be shown in
+simulation and is taken as an assumption.
+
+Field upgrade formats
+---------------------
+
+The upgrade reads the spare field as an unsigned 12-bit rating. The score is
+shifted right arithmetically by RESIDUAL_SHIFT and saturated to 18 bits
+signed, so it fits one MULT18X18D input. The scaled score is that value times
+RESIDUAL_SCALE (18 bits signed), shifted right by 16. The residual is the
+rating minus the scaled score, saturated to 18 bits signed, and its square is
+added to a 64-bit residual sum that wraps. An edge is flagged by the upgrade
+when the square reaches RESIDUAL_THRESHOLD. The bit-exact model holds these
+formats now. The first image carries the spare field through the lanes,
+leaves 60 MULT18X18D free and reserves the registers, the record field and the
+checkpoint and pass-end fields.
+
+Limits
+------
+
+=======================================  ===============================
+Quantity                                 Limit
+=======================================  ===============================
+Tiles in a pass                          1 to 4,096
+Edges in a tile                          0 to 1,048,576
+Users and items in a block               1,024
+User and item blocks                     0 to 2,047, within their regions
+Memory write or read in one frame        64 to 1,024 bytes, whole lines
+Register entries in one frame            1 to 64
+Records in one flag frame                0 to 128
+Tiles with records in flight             3
+=======================================  ===============================
+
+Sizes and margins
+-----------------
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+Each channel moves 4 bytes at 133.33 MHz, 533.3 MB/s, so both give 1,066.7
+MB/s and 746.7 MB/s at the assumed 70% efficiency. The requirements give 745
+MB/s, which is the same figure at a nominal 133 MHz. The PLL sets 133.33 MHz,
+so 746.7 MB/s is used here.
+
+======================================  ==============  ===========================
+Stream at 60 M edges/s                  MB/s            Arithmetic
+======================================  ==============  ===========================
+Edges                                   240.0           4 B x 60 M
+Item features                           240.0           64 B per 16 edges
+User features                           15.0            64 KiB per 16 tiles of 16,384
+Feature refresh at line rate            119.2           125 MB/s x 1,024 / 1,074
+Checkpoints                             4.0             1,088 B x 3,662 tiles/s
+Total                                   618.2           82.8% of 746.7
+Each channel                            309.1           58% of its 533.3 peak
+======================================  ==============  ===========================
+
+The refresh figure counts a 1,024-byte memory write as 1,074 bytes on the wire
+(8 preamble, 14 header, 12 request header and address, 1,024 data, 4 FCS and
+12 gap).
+
+Block load time
+~~~~~~~~~~~~~~~
+
+A feature block is 65,536 bytes, 8,192 words on one side, and the loader
+writes one word a cycle, so a load takes at least 8,192 core cycles. The SDRAM
+gives 9.96 bytes a core cycle at 746.7 MB/s. At 0.92 edges a cycle the edge
+stream takes 3.68, the user loads 0.23, the refresh 1.59 and the checkpoints
+0.05, which leaves 4.41 bytes a cycle for the item load: 14,860 cycles. An
+average tile of 16,384 edges lasts 17,809 cycles at 0.92 edges a cycle, so
+the item load hides behind it with 17% to spare. Without the refresh the load
+takes 10,900 cycles.
+
+A tile shorter than the load of the next item block stalls the lanes. At 0.92
+edges a cycle that is any tile under 13,671 edges with the refresh running or
+under 10,028 without it. The cycle model measures what this costs on the
+reference workload and on tiles far shorter than a load.
+
+At a user-block change the next user block is already in the other copy,
+because it was loaded over the 16 tiles of the current block at 4,096 bytes a
+tile.
+
+Flag link rate
+~~~~~~~~~~~~~~
+
+A full FLAGS frame carries 128 records in a 1,040-byte payload and takes 1,078
+bytes on the wire with preamble, header, FCS and gap, 8.62 us at 1 Gb/s. That
+is 14.84 million records a second, 0.198 records a core cycle. A tile-end
+marker adds 8 bytes to the frame it closes.
+
+Flag queue
+~~~~~~~~~~
+
+A result is in flight for at most the pipeline latency from a start to the
+queue write, about 20 cycles, and at most 12 edges start in any 8 cycles, so
+no more than 30 results are in flight. With at most 3 pending markers and the
+2 starts of the cycle, the reservation holds at most 35 entries. The frame
+builder needs 128 records to close a full frame, so 512 entries leave about 350
+entries of slack beyond one frame and the reservation, which keeps the link
+busy while the issue unit waits for space.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The receive FIFO holds 4 KiB. The derivation against the SDRAM write latency
+at line rate is in the Ethernet document.
