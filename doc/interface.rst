@@ -22,8 +22,9 @@ or the broadcast address. Any other frame, a frame with a bad FCS, a runt
 sends its responses and flag frames to the source address of the last request
 it accepted.
 
-Multi-byte header fields are big-endian. Memory data is carried byte for byte:
-payload byte i of a memory write lands at byte address base + i.
+Multi-byte fields of headers and bodies are big-endian, records and histogram
+bins included. Memory data is carried byte for byte: payload byte i of a
+memory write lands at byte address base + i.
 
 Every payload starts with an 8-byte header.
 
@@ -75,6 +76,16 @@ PASS_STOP      as PASS_START
 PASS_RESUME    as PASS_START
 =============  ===========================================================
 
+A refused request (any status other than OK) gets a response with an empty
+body, except that a REG_WRITE response always carries its entry count and a
+pass response always carries the pass number, run number and state as they
+stand.
+
+When several checks fail, the status reported is the first in this order.
+Memory requests: BAD_LENGTH, BAD_ALIGN, BAD_ADDRESS, MEMORY_NOT_READY,
+REGION_BUSY. Pass requests: BAD_LENGTH, BAD_STATE, MEMORY_NOT_READY, BAD_TILE.
+A BAD_VERSION or BAD_OPCODE request is refused before any other check.
+
 Status codes:
 
 =====  ================  ==================================================================
@@ -103,7 +114,8 @@ Control requests and retries
 
 Requests marked as control in the table are executed at most once for each
 sequence number. The card keeps the sequence number and the whole response of
-the last control request it executed. A control request whose sequence number
+the last control request with version 1 that it answered, whatever its
+status. A control request whose sequence number
 equals that kept number is not executed again; the kept response is sent
 again. You must therefore give every new control request a sequence number
 other than the previous one (incrementing modulo 65,536 does), and keep at most
@@ -159,7 +171,9 @@ FAILED        new pass, RUNNING          OK, no change                RUNNING fr
 ============  =========================  ===========================  =========================================
 
 PASS_START and PASS_RESUME are refused with MEMORY_NOT_READY while either SDRAM
-channel is not ready, and with BAD_TILE when k is greater than the tile count.
+channel is not ready. PASS_START is refused with BAD_TILE when TILE_COUNT is 0
+or over 4,096, and PASS_RESUME when k is greater than the tile count of the
+pass.
 The response to PASS_STOP is sent only after the flush, so no flag frame of the
 stopped run follows it.
 
@@ -167,8 +181,8 @@ Run and pass numbers
 ~~~~~~~~~~~~~~~~~~~~
 
 The pass number increments at every accepted PASS_START. The run number
-increments at every accepted PASS_START and PASS_RESUME. Both start at zero
-after a core reset and wrap at 65,536. Each response to a pass request returns
+increments at every accepted PASS_START and PASS_RESUME. Both are zero after a
+core reset, so the first pass is pass 1 in run 1, and both wrap at 65,536. Each response to a pass request returns
 them. Every flag frame and pass-end frame carries both, and you must drop any
 frame whose run number is not the one returned by your last accepted start or
 resume.
@@ -187,6 +201,11 @@ same way.
 When k equals the tile count, the card reloads the last checkpoint and sends
 the pass-end frame again without scoring. Use this when only the pass-end
 frame was lost.
+
+A resume whose checkpoint check fails is answered OK with state RUNNING, then
+goes to FAILED with error code 2 and sends no frame. A pass that fails on a
+tile table entry has sent the markers of the tiles before it and sends no
+pass-end frame.
 
 Flag frames
 -----------
@@ -233,7 +252,8 @@ Registers
 
 Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved
 bits read as zero. The registers marked upgrade read as zero and ignore writes
-in the first image.
+in the first image. A core reset sets every register to zero, except ID, IMAGE
+and LINK_POLL (250 us, PHY address 0). The image version of this image is 1.
 
 =======  ==================  ====  =========================================================
 Address  Name                Type  Fields
@@ -260,7 +280,7 @@ Address  Name                Type  Fields
 0x04C    CHECKPOINT_BASE     RW    26:11 checkpoint region (2 KiB a tile)
 0x060    EDGES_SCORED        RO    edges scored in this pass
 0x064    RECORDS_FLAGGED     RO    records queued in this pass
-0x068    FRAMES_BAD          RO    received frames dropped for FCS, length or overflow
+0x068    FRAMES_BAD          RO    received frames dropped for any reason
 0x06C    REQUESTS_REFUSED    RO    requests answered with a status other than OK
 0x070    ECC_CORRECTED       RO    single-bit errors repaired
 0x074    ECC_UNCORRECTABLE   RO    double-bit errors detected
@@ -271,14 +291,16 @@ Address  Name                Type  Fields
 0x084    SDRAM_B_TRIM        RW    as SDRAM_A_TRIM
 0x0A0    MDIO_COMMAND        RW    4:0 register, 9:5 PHY address, 10 write, 31 start
 0x0A4    MDIO_DATA           RW    15:0 data, 31 busy (RO)
-0x0A8    LINK_POLL           RW    15:0 MDIO poll interval in microseconds
+0x0A8    LINK_POLL           RW    15:0 MDIO poll interval in microseconds,
+                                   20:16 PHY address
 0x0C0    FLASH_COMMAND       RW    reserved for the flash engine
 0x0C4    FLASH_ADDRESS       RW    reserved for the flash engine
 0x0C8    FLASH_STATUS        RO    reserved for the flash engine
 0x0CC    CONFIRM             WO    write 0xC0FF_EE01 to confirm a trial boot
 0x0E0    RESIDUAL_SHIFT      RW    upgrade: 4:0 score shift before scaling
 0x0E4    RESIDUAL_SCALE      RW    upgrade: 17:0 scale, signed
-0x0E8    RESIDUAL_THRESHOLD  RW    upgrade: 35:0 squared-residual flag threshold (low 32 bits)
+0x0E8    RESIDUAL_THR_LOW    RW    upgrade: squared-residual flag threshold, bits 31:0
+0x0EC    RESIDUAL_THR_HIGH   RW    upgrade: 3:0 squared-residual flag threshold, bits 35:32
 0x0F0    RESIDUAL_SUM_LOW    RO    upgrade: residual sum bits 31:0
 0x0F4    RESIDUAL_SUM_HIGH   RO    upgrade: residual sum bits 63:32
 0x0F8    ECC_INJECT          WO    3:0 bank, 13:4 word address, 14 side (1 = item),
@@ -303,13 +325,17 @@ the registers. A layout for the reference workload:
 ===================  ============  ===========  =====================================
 Region               Base          Size         Contents
 ===================  ============  ===========  =====================================
-Edges                0x000_0000    64 MiB       1,024 tiles of about 16,384 edges
-Feature image 0      0x400_0000    5 MiB        64 user blocks, then 16 item blocks
-Feature image 1      0x480_0000    5 MiB        the refreshed image
-Tile table           0x500_0000    16 KiB       1,024 entries
-Checkpoints          0x510_0000    2 MiB        1,024 slots
+Edges                0x000_0000    68 MiB       1,024 tiles of about 16,384 edges
+Feature image 0      0x440_0000    5 MiB        64 user blocks, then 16 item blocks
+Feature image 1      0x490_0000    5 MiB        the refreshed image
+Tile table           0x4E0_0000    16 KiB       1,024 entries
+Checkpoints          0x4F0_0000    2 MiB        1,024 slots
 Training lines       0x7FF_FF80    128 bytes    reserved for read-capture training
 ===================  ============  ===========  =====================================
+
+Each tile's edge list starts on a line, so the reference workload's 64 MiB of
+edges needs about 30 KiB more for padding. The edge region above leaves
+room for that.
 
 The last two lines of the address space (one in each channel) are reserved for
 read-capture training and are overwritten by it.
@@ -344,14 +370,17 @@ Word    Field
 3       Zero
 ======  ===========================================================
 
-A tile whose edge list lies outside [EDGE_BASE, EDGE_LIMIT), or whose feature
-blocks lie outside their regions, ends the pass in FAILED with error code 1.
+A tile whose edge list lies outside [EDGE_BASE, EDGE_LIMIT), whose edge
+address is not a multiple of 64, whose edge count is over 1,048,576, or whose
+feature blocks lie outside their regions ends the pass in FAILED with error
+code 1.
 
 Checkpoint slot
 ~~~~~~~~~~~~~~~
 
 When tile k closes, the card writes checkpoint k at CHECKPOINT_BASE + 2,048 k.
-It covers tiles 0 to k exactly.
+It covers tiles 0 to k exactly. The card writes the first 1,088 bytes (17
+lines) of the slot and leaves the rest untouched.
 
 ======  ======  ==============================================================
 Offset  Size    Field
@@ -369,7 +398,10 @@ Offset  Size    Field
 ======  ======  ==============================================================
 
 A resume from tile k checks that slot k - 1 holds the magic and the current
-pass number. Otherwise the resume ends in FAILED with error code 2.
+pass number. Otherwise the resume ends in FAILED with error code 2. Note that
+pass numbers restart after a core reset, so a slot left by a pass before the
+reset can pass this check. Start a new pass after a core reset instead of
+resuming.
 
 Scoring and histogram
 ---------------------

@@ -1,4 +1,6 @@
 // Shared sizes and formats
+// Each unit uses only some of these constants
+/* verilator lint_off UNUSEDPARAM */
 package sddmm_pkg;
 
   // datapath sizes
@@ -53,3 +55,4 @@ package sddmm_pkg;
   localparam logic [2:0] PASS_FAILED      = 3'd5;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,649 @@
+// Register file, pass sequencer and link poll
+module control
+  import sddmm_pkg::*;
+#(
+  parameter int US_CYCLES   = 75,
+  parameter int DRAIN_CYCLES = 48
+) (
+  input  logic        clk_core,
+  input  logic        rst,
+
+  // register bus
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits 30:27 are reserved in every register
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_ready,
+  output logic        reg_rsp_valid,
+  output logic [31:0] reg_rsp_rdata,
+  output logic [3:0]  reg_rsp_status,
+
+  // pass requests
+  input  logic        pass_cmd_valid,
+  input  logic [1:0]  pass_cmd,
+  input  logic [15:0] pass_cmd_tile,
+  output logic        pass_cmd_ready,
+  output logic        pass_rsp_valid,
+  output logic [3:0]  pass_rsp_status,
+  output logic [15:0] pass_rsp_pass,
+  output logic [15:0] pass_rsp_run,
+  output logic [2:0]  pass_rsp_state,
+
+  // copied pass configuration
+  output logic [21:0] cfg_threshold,
+  output logic [21:0] cfg_hist_base,
+  output logic [4:0]  cfg_hist_shift,
+  output logic [20:0] cfg_table_line,
+  output logic [12:0] cfg_tile_count,
+  output logic [20:0] cfg_edge_base_line,
+  output logic [20:0] cfg_edge_limit_line,
+  output logic [10:0] cfg_user_base,
+  output logic [10:0] cfg_user_limit,
+  output logic [10:0] cfg_item_base,
+  output logic [10:0] cfg_item_limit,
+  output logic [15:0] cfg_checkpoint_base,
+  output logic [15:0] pass_number,
+  output logic [15:0] run_number,
+
+  // protected regions of the running pass, in lines
+  output logic        pass_running,
+  output logic [5*21-1:0] region_base_line,
+  output logic [5*21-1:0] region_limit_line,
+
+  // scheduler
+  output logic        sched_start,
+  output logic [12:0] sched_first_tile,
+  output logic        sched_flush,
+  input  logic        sched_idle,
+  input  logic        sched_error,
+  input  logic [3:0]  sched_error_code,
+  input  logic [12:0] tile_fetching,
+
+  // result path
+  output logic        rp_start,
+  output logic        rp_resume,
+  output logic [12:0] rp_resume_tile,
+  output logic        rp_flush,
+  input  logic        rp_flushed,
+  input  logic        rp_pass_end_sent,
+  input  logic        rp_error,
+  input  logic [3:0]  rp_error_code,
+  input  logic [15:0] markers_queued,
+  input  logic [31:0] edges_scored,
+  input  logic [31:0] records_flagged,
+  input  logic [31:0] ecc_corrected,
+  input  logic [31:0] ecc_uncorrectable,
+  input  logic [31:0] replays,
+
+  // issue unit
+  output logic        issue_allowed,
+  output logic        issue_flush,
+
+  // frame handler counters
+  input  logic [31:0] frames_bad,
+  input  logic [31:0] requests_refused,
+
+  // status
+  input  logic        pll_eth_locked,
+  input  logic        pll_sdr_locked,
+  input  logic        rxc_active,
+  input  logic [1:0]  sdram_ready,
+
+  // read capture trim
+  output logic [9:0]  trim,
+  output logic [1:0]  train_start,
+  input  logic [5:0]  trained_offset,
+  input  logic [1:0]  trained,
+  input  logic [1:0]  train_failed,
+
+  // error injection
+  output logic        inject_valid,
+  output logic        inject_side,
+  output logic [3:0]  inject_bank,
+  output logic [9:0]  inject_address,
+  output logic [6:0]  inject_bit,
+
+  // resets on request
+  output logic        core_reset_write,
+  output logic        sdr_reset_request,
+
+  // MDIO and PHY
+  output logic        phy_mdc,
+  output logic        phy_mdio_out,
+  output logic        phy_mdio_oe,
+  input  logic        phy_mdio_in,
+  input  logic        phy_int_n
+);
+
+  // register addresses
+  localparam logic [15:0] A_ID            = 16'h000;
+  localparam logic [15:0] A_IMAGE         = 16'h004;
+  localparam logic [15:0] A_STATUS        = 16'h008;
+  localparam logic [15:0] A_PASS_INFO     = 16'h00C;
+  localparam logic [15:0] A_TILE_PROGRESS = 16'h010;
+  localparam logic [15:0] A_CONTROL       = 16'h014;
+  localparam logic [15:0] A_THRESHOLD     = 16'h020;
+  localparam logic [15:0] A_HIST_BASE     = 16'h024;
+  localparam logic [15:0] A_HIST_SHIFT    = 16'h028;
+  localparam logic [15:0] A_TABLE_BASE    = 16'h02C;
+  localparam logic [15:0] A_TILE_COUNT    = 16'h030;
+  localparam logic [15:0] A_USER_BASE     = 16'h034;
+  localparam logic [15:0] A_USER_LIMIT    = 16'h038;
+  localparam logic [15:0] A_ITEM_BASE     = 16'h03C;
+  localparam logic [15:0] A_ITEM_LIMIT    = 16'h040;
+  localparam logic [15:0] A_EDGE_BASE     = 16'h044;
+  localparam logic [15:0] A_EDGE_LIMIT    = 16'h048;
+  localparam logic [15:0] A_CKPT_BASE     = 16'h04C;
+  localparam logic [15:0] A_EDGES_SCORED  = 16'h060;
+  localparam logic [15:0] A_RECORDS       = 16'h064;
+  localparam logic [15:0] A_FRAMES_BAD    = 16'h068;
+  localparam logic [15:0] A_REFUSED       = 16'h06C;
+  localparam logic [15:0] A_ECC_CORR      = 16'h070;
+  localparam logic [15:0] A_ECC_UNCORR    = 16'h074;
+  localparam logic [15:0] A_REPLAYS       = 16'h078;
+  localparam logic [15:0] A_TRIM_A        = 16'h080;
+  localparam logic [15:0] A_TRIM_B        = 16'h084;
+  localparam logic [15:0] A_MDIO_COMMAND  = 16'h0A0;
+  localparam logic [15:0] A_MDIO_DATA     = 16'h0A4;
+  localparam logic [15:0] A_LINK_POLL     = 16'h0A8;
+  localparam logic [15:0] A_FLASH_COMMAND = 16'h0C0;
+  localparam logic [15:0] A_FLASH_ADDRESS = 16'h0C4;
+  localparam logic [15:0] A_FLASH_STATUS  = 16'h0C8;
+  localparam logic [15:0] A_CONFIRM       = 16'h0CC;
+  localparam logic [15:0] A_RES_SHIFT     = 16'h0E0;
+  localparam logic [15:0] A_RES_SCALE     = 16'h0E4;
+  localparam logic [15:0] A_RES_THRESHOLD = 16'h0E8;
+  localparam logic [15:0] A_RES_SUM_LOW   = 16'h0F0;
+  localparam logic [15:0] A_RES_SUM_HIGH  = 16'h0F4;
+  localparam logic [15:0] A_ECC_INJECT    = 16'h0F8;
+
+  localparam logic [3:0] ST_OK         = 4'd0;
+  localparam logic [3:0] ST_BAD_ADDR   = 4'd5;
+  localparam logic [3:0] ST_NOT_READY  = 4'd7;
+  localparam logic [3:0] ST_BAD_STATE  = 4'd8;
+  localparam logic [3:0] ST_BAD_TILE   = 4'd9;
+  localparam logic [3:0] ST_READ_ONLY  = 4'd10;
+
+  localparam logic [1:0] CMD_START  = 2'd0;
+  localparam logic [1:0] CMD_STOP   = 2'd1;
+
+  // written registers
+  logic [21:0] threshold_reg;
+  logic [21:0] hist_base_reg;
+  logic [4:0]  hist_shift_reg;
+  logic [20:0] table_line_reg;
+  logic [12:0] tile_count_reg;
+  logic [10:0] user_base_reg;
+  logic [10:0] user_limit_reg;
+  logic [10:0] item_base_reg;
+  logic [10:0] item_limit_reg;
+  logic [20:0] edge_base_reg;
+  logic [20:0] edge_limit_reg;
+  logic [15:0] ckpt_base_reg;
+  logic [20:0] link_poll_reg;
+  logic [15:0] mdio_data_reg;
+  logic [10:0] mdio_command_reg;
+  logic        mdio_host_pending;
+
+  // pass state
+  typedef enum logic [3:0] {
+    S_IDLE, S_RUNNING, S_DRAIN, S_STOPPED, S_INTERRUPTED, S_DONE, S_FAILED
+  } state_t;
+
+  state_t      state;
+  logic [2:0]  drain_target;
+  logic        drain_reply;
+  logic [7:0]  drain_count;
+  logic [3:0]  error_code;
+  logic        link_up;
+  logic        link_was_up;
+
+  logic [2:0] state_code;
+  always_comb begin
+    case (state)
+      S_IDLE:        state_code = PASS_IDLE;
+      S_RUNNING:     state_code = PASS_RUNNING;
+      S_DRAIN:       state_code = PASS_RUNNING;
+      S_STOPPED:     state_code = PASS_STOPPED;
+      S_INTERRUPTED: state_code = PASS_INTERRUPTED;
+      S_DONE:        state_code = PASS_DONE;
+      default:       state_code = PASS_FAILED;
+    endcase
+  end
+
+  // status word
+  logic [31:0] status_word;
+  assign status_word = {16'd0, error_code, 2'b00, 1'b0, pll_sdr_locked, pll_eth_locked,
+                        sdram_ready[1], sdram_ready[0], rxc_active, link_up, state_code};
+
+  // register read and write
+  logic [31:0] read_value;
+  logic [3:0]  access_status;
+  logic        is_read_only;
+  logic        is_mapped;
+
+  always_comb begin
+    read_value   = 32'd0;
+    is_mapped    = 1'b1;
+    is_read_only = 1'b0;
+    case (reg_addr)
+      A_ID:            begin read_value = 32'h5DD3_0001; is_read_only = 1'b1; end
+      A_IMAGE:         begin read_value = 32'h0000_0001; is_read_only = 1'b1; end
+      A_STATUS:        begin read_value = status_word; is_read_only = 1'b1; end
+      A_PASS_INFO:     begin read_value = {run_number, pass_number}; is_read_only = 1'b1; end
+      A_TILE_PROGRESS: begin read_value = {3'd0, tile_fetching, markers_queued}; is_read_only = 1'b1; end
+      A_CONTROL:       read_value = 32'd0;
+      A_THRESHOLD:     read_value = {10'd0, threshold_reg};
+      A_HIST_BASE:     read_value = {10'd0, hist_base_reg};
+      A_HIST_SHIFT:    read_value = {27'd0, hist_shift_reg};
+      A_TABLE_BASE:    read_value = {5'd0, table_line_reg, 6'd0};
+      A_TILE_COUNT:    read_value = {19'd0, tile_count_reg};
+      A_USER_BASE:     read_value = {5'd0, user_base_reg, 16'd0};
+      A_USER_LIMIT:    read_value = {5'd0, user_limit_reg, 16'd0};
+      A_ITEM_BASE:     read_value = {5'd0, item_base_reg, 16'd0};
+      A_ITEM_LIMIT:    read_value = {5'd0, item_limit_reg, 16'd0};
+      A_EDGE_BASE:     read_value = {5'd0, edge_base_reg, 6'd0};
+      A_EDGE_LIMIT:    read_value = {5'd0, edge_limit_reg, 6'd0};
+      A_CKPT_BASE:     read_value = {5'd0, ckpt_base_reg, 11'd0};
+      A_EDGES_SCORED:  begin read_value = edges_scored; is_read_only = 1'b1; end
+      A_RECORDS:       begin read_value = records_flagged; is_read_only = 1'b1; end
+      A_FRAMES_BAD:    begin read_value = frames_bad; is_read_only = 1'b1; end
+      A_REFUSED:       begin read_value = requests_refused; is_read_only = 1'b1; end
+      A_ECC_CORR:      begin read_value = ecc_corrected; is_read_only = 1'b1; end
+      A_ECC_UNCORR:    begin read_value = ecc_uncorrectable; is_read_only = 1'b1; end
+      A_REPLAYS:       begin read_value = replays; is_read_only = 1'b1; end
+      A_TRIM_A:        read_value = {13'd0, train_failed[0], trained[0], 6'd0,
+                                     trained_offset[2:0], 3'd0, trim[4:0]};
+      A_TRIM_B:        read_value = {13'd0, train_failed[1], trained[1], 6'd0,
+                                     trained_offset[5:3], 3'd0, trim[9:5]};
+      A_MDIO_COMMAND:  read_value = {21'd0, mdio_command_reg};
+      A_MDIO_DATA:     read_value = {mdio_host_pending, 15'd0, mdio_data_reg};
+      A_LINK_POLL:     read_value = {11'd0, link_poll_reg};
+      A_FLASH_COMMAND, A_FLASH_ADDRESS: read_value = 32'd0;
+      A_FLASH_STATUS:  begin read_value = 32'd0; is_read_only = 1'b1; end
+      A_CONFIRM:       read_value = 32'd0;
+      A_RES_SHIFT, A_RES_SCALE, A_RES_THRESHOLD: read_value = 32'd0;
+      A_RES_SUM_LOW, A_RES_SUM_HIGH: begin read_value = 32'd0; is_read_only = 1'b1; end
+      A_ECC_INJECT:    read_value = 32'd0;
+      default:         is_mapped = 1'b0;
+    endcase
+
+    if (!is_mapped)
+      access_status = ST_BAD_ADDR;
+    else if (reg_write && is_read_only)
+      access_status = ST_READ_ONLY;
+    else
+      access_status = ST_OK;
+  end
+
+  assign reg_ready = !rst;
+
+  // MDIO master and link poll
+  logic        mdio_cmd_valid;
+  logic        mdio_cmd_ready;
+  logic        mdio_cmd_write;
+  logic [4:0]  mdio_cmd_phy;
+  logic [4:0]  mdio_cmd_register;
+  logic [15:0] mdio_cmd_data;
+  logic        mdio_rsp_valid;
+  logic [15:0] mdio_rsp_data;
+  logic        mdio_poll_active;
+  logic        poll_request;
+  logic [6:0]  us_count;
+  logic [20:0] poll_timer;
+  logic [1:0]  int_sync;
+
+  mdio_master mdio (
+    .clk_core     (clk_core),
+    .rst          (rst),
+    .cmd_valid    (mdio_cmd_valid),
+    .cmd_ready    (mdio_cmd_ready),
+    .cmd_write    (mdio_cmd_write),
+    .cmd_phy      (mdio_cmd_phy),
+    .cmd_register (mdio_cmd_register),
+    .cmd_data     (mdio_cmd_data),
+    .rsp_valid    (mdio_rsp_valid),
+    .rsp_data     (mdio_rsp_data),
+    .mdc          (phy_mdc),
+    .mdio_out     (phy_mdio_out),
+    .mdio_oe      (phy_mdio_oe),
+    .mdio_in      (phy_mdio_in)
+  );
+
+  // Give a host command the MDIO master before a link poll
+  always_comb begin
+    mdio_cmd_valid    = 1'b0;
+    mdio_cmd_write    = 1'b0;
+    mdio_cmd_phy      = link_poll_reg[20:16];
+    mdio_cmd_register = 5'd1;
+    mdio_cmd_data     = mdio_data_reg;
+    if (mdio_host_pending && !mdio_poll_active) begin
+      mdio_cmd_valid    = 1'b1;
+      mdio_cmd_write    = mdio_command_reg[10];
+      mdio_cmd_phy      = mdio_command_reg[9:5];
+      mdio_cmd_register = mdio_command_reg[4:0];
+    end else if (poll_request && !mdio_poll_active) begin
+      mdio_cmd_valid = 1'b1;
+    end
+  end
+
+  // Sequencer and registers
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      threshold_reg     <= '0;
+      hist_base_reg     <= '0;
+      hist_shift_reg    <= '0;
+      table_line_reg    <= '0;
+      tile_count_reg    <= '0;
+      user_base_reg     <= '0;
+      user_limit_reg    <= '0;
+      item_base_reg     <= '0;
+      item_limit_reg    <= '0;
+      edge_base_reg     <= '0;
+      edge_limit_reg    <= '0;
+      ckpt_base_reg     <= '0;
+      link_poll_reg     <= 21'd250;
+      mdio_data_reg     <= '0;
+      mdio_command_reg  <= '0;
+      mdio_host_pending <= 1'b0;
+      mdio_poll_active  <= 1'b0;
+      poll_request      <= 1'b1;
+      us_count          <= '0;
+      poll_timer        <= '0;
+      int_sync          <= 2'b11;
+      link_up           <= 1'b0;
+      link_was_up       <= 1'b0;
+
+      reg_rsp_valid     <= 1'b0;
+      reg_rsp_rdata     <= '0;
+      reg_rsp_status    <= '0;
+      pass_rsp_valid    <= 1'b0;
+      pass_rsp_status   <= '0;
+
+      cfg_threshold       <= '0;
+      cfg_hist_base       <= '0;
+      cfg_hist_shift      <= '0;
+      cfg_table_line      <= '0;
+      cfg_tile_count      <= '0;
+      cfg_edge_base_line  <= '0;
+      cfg_edge_limit_line <= '0;
+      cfg_user_base       <= '0;
+      cfg_user_limit      <= '0;
+      cfg_item_base       <= '0;
+      cfg_item_limit      <= '0;
+      cfg_checkpoint_base <= '0;
+      pass_number         <= '0;
+      run_number          <= '0;
+
+      state             <= S_IDLE;
+      drain_target      <= PASS_STOPPED;
+      drain_reply       <= 1'b0;
+      drain_count       <= '0;
+      error_code        <= '0;
+
+      sched_start       <= 1'b0;
+      sched_first_tile  <= '0;
+      sched_flush       <= 1'b0;
+      rp_start          <= 1'b0;
+      rp_resume         <= 1'b0;
+      rp_resume_tile    <= '0;
+      rp_flush          <= 1'b0;
+      issue_flush       <= 1'b0;
+      trim              <= '0;
+      train_start       <= '0;
+      inject_valid      <= 1'b0;
+      inject_side       <= 1'b0;
+      inject_bank       <= '0;
+      inject_address    <= '0;
+      inject_bit        <= '0;
+      core_reset_write  <= 1'b0;
+      sdr_reset_request <= 1'b0;
+    end else begin
+      reg_rsp_valid     <= 1'b0;
+      pass_rsp_valid    <= 1'b0;
+      sched_start       <= 1'b0;
+      sched_flush       <= 1'b0;
+      rp_start          <= 1'b0;
+      rp_resume         <= 1'b0;
+      rp_flush          <= 1'b0;
+      issue_flush       <= 1'b0;
+      train_start       <= '0;
+      inject_valid      <= 1'b0;
+      core_reset_write  <= 1'b0;
+      sdr_reset_request <= 1'b0;
+
+      // register access
+      if (reg_valid) begin
+        reg_rsp_valid  <= 1'b1;
+        reg_rsp_status <= access_status;
+        reg_rsp_rdata  <= reg_write ? 32'd0 : read_value;
+        if (reg_write && access_status == ST_OK) begin
+          case (reg_addr)
+            A_CONTROL: begin
+              core_reset_write  <= reg_wdata[0];
+              sdr_reset_request <= reg_wdata[1];
+            end
+            A_THRESHOLD:    threshold_reg  <= reg_wdata[21:0];
+            A_HIST_BASE:    hist_base_reg  <= reg_wdata[21:0];
+            A_HIST_SHIFT:   hist_shift_reg <= reg_wdata[4:0];
+            A_TABLE_BASE:   table_line_reg <= reg_wdata[26:6];
+            A_TILE_COUNT:   tile_count_reg <= reg_wdata[12:0];
+            A_USER_BASE:    user_base_reg  <= reg_wdata[26:16];
+            A_USER_LIMIT:   user_limit_reg <= reg_wdata[26:16];
+            A_ITEM_BASE:    item_base_reg  <= reg_wdata[26:16];
+            A_ITEM_LIMIT:   item_limit_reg <= reg_wdata[26:16];
+            A_EDGE_BASE:    edge_base_reg  <= reg_wdata[26:6];
+            A_EDGE_LIMIT:   edge_limit_reg <= reg_wdata[26:6];
+            A_CKPT_BASE:    ckpt_base_reg  <= reg_wdata[26:11];
+            A_TRIM_A: begin
+              trim[4:0]      <= reg_wdata[4:0];
+              train_start[0] <= reg_wdata[16];
+            end
+            A_TRIM_B: begin
+              trim[9:5]      <= reg_wdata[4:0];
+              train_start[1] <= reg_wdata[16];
+            end
+            A_MDIO_COMMAND: begin
+              mdio_command_reg <= reg_wdata[10:0];
+              if (reg_wdata[31])
+                mdio_host_pending <= 1'b1;
+            end
+            A_MDIO_DATA:    mdio_data_reg <= reg_wdata[15:0];
+            A_LINK_POLL:    link_poll_reg <= reg_wdata[20:0];
+            A_ECC_INJECT: begin
+              inject_valid   <= reg_wdata[31];
+              inject_bank    <= reg_wdata[3:0];
+              inject_address <= reg_wdata[13:4];
+              inject_side    <= reg_wdata[14];
+              inject_bit     <= reg_wdata[22:16];
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      // MDIO transactions
+      if (mdio_cmd_valid && mdio_cmd_ready) begin
+        mdio_poll_active <= !(mdio_host_pending && !mdio_poll_active);
+        if (!(mdio_host_pending && !mdio_poll_active))
+          poll_request <= 1'b0;
+      end
+      if (mdio_rsp_valid) begin
+        if (mdio_poll_active) begin
+          mdio_poll_active <= 1'b0;
+          link_up          <= mdio_rsp_data[2];
+        end else begin
+          mdio_host_pending <= 1'b0;
+          if (!mdio_command_reg[10])
+            mdio_data_reg <= mdio_rsp_data;
+        end
+      end
+
+      // poll timer and PHY interrupt
+      int_sync <= {int_sync[0], phy_int_n};
+      if (us_count == 7'(US_CYCLES - 1)) begin
+        us_count <= '0;
+        if (poll_timer >= link_poll_reg) begin
+          poll_timer   <= '0;
+          poll_request <= 1'b1;
+        end else begin
+          poll_timer <= poll_timer + 1'b1;
+        end
+      end else begin
+        us_count <= us_count + 1'b1;
+      end
+      if (!int_sync[1])
+        poll_request <= 1'b1;
+
+      link_was_up <= link_up && rxc_active;
+
+      // pass requests
+      if (pass_cmd_valid && pass_cmd_ready) begin
+        pass_rsp_status <= ST_OK;
+        case (pass_cmd)
+          CMD_START: begin
+            if (state == S_RUNNING || state == S_DRAIN) begin
+              pass_rsp_status <= ST_BAD_STATE;
+            end else if (sdram_ready != 2'b11) begin
+              pass_rsp_status <= ST_NOT_READY;
+            end else if (tile_count_reg == 13'd0 || tile_count_reg > 13'd4096) begin
+              pass_rsp_status <= ST_BAD_TILE;
+            end else begin
+              cfg_threshold       <= threshold_reg;
+              cfg_hist_base       <= hist_base_reg;
+              cfg_hist_shift      <= hist_shift_reg;
+              cfg_table_line      <= table_line_reg;
+              cfg_tile_count      <= tile_count_reg;
+              cfg_edge_base_line  <= edge_base_reg;
+              cfg_edge_limit_line <= edge_limit_reg;
+              cfg_user_base       <= user_base_reg;
+              cfg_user_limit      <= user_limit_reg;
+              cfg_item_base       <= item_base_reg;
+              cfg_item_limit      <= item_limit_reg;
+              cfg_checkpoint_base <= ckpt_base_reg;
+              pass_number         <= pass_number + 1'b1;
+              run_number          <= run_number + 1'b1;
+              error_code          <= '0;
+              sched_start         <= 1'b1;
+              sched_first_tile    <= '0;
+              rp_start            <= 1'b1;
+              state               <= S_RUNNING;
+            end
+          end
+          CMD_STOP: begin
+            if (state == S_RUNNING) begin
+              state        <= S_DRAIN;
+              drain_target <= PASS_STOPPED;
+              drain_reply  <= 1'b1;
+              drain_count  <= '0;
+              sched_flush  <= 1'b1;
+              rp_flush     <= 1'b1;
+              issue_flush  <= 1'b1;
+            end else if (state == S_DRAIN) begin
+              drain_target <= PASS_STOPPED;
+              drain_reply  <= 1'b1;
+            end else if (state == S_INTERRUPTED) begin
+              state <= S_STOPPED;
+            end
+          end
+          default: begin
+            if (state == S_IDLE || state == S_RUNNING || state == S_DRAIN) begin
+              pass_rsp_status <= ST_BAD_STATE;
+            end else if ({3'd0, pass_cmd_tile} > {6'd0, cfg_tile_count}) begin
+              pass_rsp_status <= ST_BAD_TILE;
+            end else if (sdram_ready != 2'b11) begin
+              pass_rsp_status <= ST_NOT_READY;
+            end else begin
+              run_number       <= run_number + 1'b1;
+              error_code       <= '0;
+              rp_resume        <= 1'b1;
+              rp_resume_tile   <= pass_cmd_tile[12:0];
+              sched_start      <= pass_cmd_tile[12:0] != cfg_tile_count;
+              sched_first_tile <= pass_cmd_tile[12:0];
+              state            <= S_RUNNING;
+            end
+          end
+        endcase
+      end
+
+      // Send the response now, except for a stop that must drain first
+      if (pass_cmd_valid && pass_cmd_ready &&
+          !(pass_cmd == CMD_STOP && (state == S_RUNNING || state == S_DRAIN)))
+        pass_rsp_valid <= 1'b1;
+
+      // pass progress
+      case (state)
+        S_RUNNING: begin
+          if (rp_pass_end_sent) begin
+            state <= S_DONE;
+          end else if (sched_error || rp_error) begin
+            state        <= S_DRAIN;
+            drain_target <= PASS_FAILED;
+            drain_reply  <= 1'b0;
+            drain_count  <= '0;
+            error_code   <= sched_error ? sched_error_code : rp_error_code;
+            sched_flush  <= 1'b1;
+            rp_flush     <= 1'b1;
+            issue_flush  <= 1'b1;
+          end else if (link_was_up && !(link_up && rxc_active)) begin
+            state        <= S_DRAIN;
+            drain_target <= PASS_INTERRUPTED;
+            drain_reply  <= 1'b0;
+            drain_count  <= '0;
+            sched_flush  <= 1'b1;
+            rp_flush     <= 1'b1;
+            issue_flush  <= 1'b1;
+          end
+        end
+        S_DRAIN: begin
+          if (drain_count != DRAIN_CYCLES[7:0])
+            drain_count <= drain_count + 1'b1;
+          else if (sched_idle && rp_flushed) begin
+            case (drain_target)
+              PASS_STOPPED:     state <= S_STOPPED;
+              PASS_INTERRUPTED: state <= S_INTERRUPTED;
+              default:          state <= S_FAILED;
+            endcase
+            if (drain_reply) begin
+              pass_rsp_valid  <= 1'b1;
+              pass_rsp_status <= ST_OK;
+              drain_reply     <= 1'b0;
+            end
+          end
+        end
+        default: ;
+      endcase
+
+    end
+  end
+
+  // Answer with the numbers and state as they stand after the request
+  assign pass_rsp_state = state_code;
+  assign pass_rsp_pass  = pass_number;
+  assign pass_rsp_run   = run_number;
+
+  assign pass_cmd_ready = !rst && !drain_reply && !pass_rsp_valid;
+  assign pass_running   = (state == S_RUNNING) || (state == S_DRAIN);
+  assign issue_allowed  = (state == S_RUNNING);
+
+  // protected regions
+  logic [20:0] table_lines;
+  logic [20:0] checkpoint_lines;
+  assign table_lines      = 21'(({8'd0, cfg_tile_count} + 21'd3) >> 2);
+  assign checkpoint_lines = {3'd0, cfg_tile_count, 5'd0};
+
+  assign region_base_line  = {{cfg_checkpoint_base, 5'd0},
+                              {cfg_item_base, 10'd0},
+                              {cfg_user_base, 10'd0},
+                              cfg_edge_base_line,
+                              cfg_table_line};
+  assign region_limit_line = {{cfg_checkpoint_base, 5'd0} + checkpoint_lines,
+                              {cfg_item_limit, 10'd0},
+                              {cfg_user_limit, 10'd0},
+                              cfg_edge_limit_line,
+                              cfg_table_line + table_lines};
+
+endmodule
