@@ -96,6 +96,15 @@ c + j on each side. The structure, SECDED code and latencies are given in the
 datapath document, and the issue rules, window and grant loop in the issue unit
 document.
 
+Two edges that start in the same cycle on the same vector of the same buffer
+copy share the read, even when they belong to adjacent tiles. This is safe,
+because only tiles k and k + 1 can be in flight together, a tile whose block
+differs from the previous tile's takes the other copy, and a copy is reloaded
+only after the last tile that used it is done. Two tiles in flight that name
+one copy therefore hold one block in it. The architecture's stricter rule
+that different tiles never share a read is not needed, and the share test
+compares the 10-bit index and the copy bit only (DR3).
+
 ECC, scrubbing and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
