@@ -1,0 +1,243 @@
+Clocks and resets
+=================
+
+The card has four functional clocks, two read-capture clocks for the SDRAM
+channels and a slow watchdog clock. Two PLLs generate everything except the
+receive clock, which comes from the PHY. Each clock has its own reset, so one
+domain can be reset while the others keep running.
+
+Clocks
+------
+
+=========  ===========  ===============================  ==============================================
+Clock      Frequency    Source                           Contents
+=========  ===========  ===============================  ==============================================
+clk_rx     125 MHz      PHY RXC on pin D13 (PCLKT1_0)    RGMII receive, receive FIFO write side
+clk_tx     125 MHz      PLL_ETH CLKOP                    Transmit MAC, transmit FIFO read side
+clk_tx90   125 MHz      PLL_ETH CLKOS, 90 degrees        TXC output register only
+clk_core   75 MHz       PLL_ETH CLKOS2                   Everything else
+clk_sdr    133.333 MHz  PLL_SDR CLKOP                    Both SDRAM controllers and their pad cells
+clk_cap_a  133.333 MHz  PLL_SDR CLKOS, trimmed           Read capture of channel A
+clk_cap_b  133.333 MHz  PLL_SDR CLKOS2, trimmed          Read capture of channel B
+clk_osc    2.42 MHz     OSCG, divide by 128              Upgrade watchdog
+=========  ===========  ===============================  ==============================================
+
+The LPF constrains the RXC port and the PLL outputs by net name. nextpnr
+derives the clk_osc constraint from the OSCG divider, so the LPF leaves it out.
+The oscillator tolerance is not constrained, which does not matter at a
+413 ns period. MDC and the flash clock run from clk_core with a clock enable
+and are not clocks of their own.
+
+PLL settings
+------------
+
+Both PLLs take the 25 MHz reference and feed back from CLKOP. The output of
+CLKOP is the reference times ``CLKFB_DIV / CLKI_DIV``, and the VCO runs at
+CLKOP times ``CLKOP_DIV``. The phase of an output is set by ``CPHASE`` in VCO
+periods and ``FPHASE`` in eighths of a VCO period. ``CPHASE = DIV - 1`` with
+``FPHASE = 0`` is zero phase.
+
+=======  ======  ===  =========  ======  ======  ===========  =======
+PLL      Output  DIV  Clock      CPHASE  FPHASE  Frequency    Phase
+=======  ======  ===  =========  ======  ======  ===========  =======
+PLL_ETH  CLKOP   6    clk_tx     5       0       125 MHz      0
+PLL_ETH  CLKOS   6    clk_tx90   6       4       125 MHz      2.0 ns
+PLL_ETH  CLKOS2  10   clk_core   9       0       75 MHz       0
+PLL_SDR  CLKOP   4    clk_sdr    3       0       133.333 MHz  0
+PLL_SDR  CLKOS   4    clk_cap_a  3       0       133.333 MHz  trimmed
+PLL_SDR  CLKOS2  4    clk_cap_b  3       0       133.333 MHz  trimmed
+=======  ======  ===  =========  ======  ======  ===========  =======
+
+PLL_ETH uses ``CLKI_DIV = 1`` and ``CLKFB_DIV = 5``, so the phase detector
+runs at 25 MHz and the VCO at 750 MHz. PLL_SDR uses ``CLKI_DIV = 3`` and
+``CLKFB_DIV = 16``, so the phase detector runs at 8.333 MHz and the VCO at
+533.333 MHz. Both lie inside the ECP5 ranges of 3.125 to 400 MHz for the
+phase detector and 400 to 800 MHz for the VCO. The 90 degree output is 12
+eighths of a 1.333 ns VCO period late, which is 2.0 ns at 125 MHz. The loop
+filter attributes (``ICP_CURRENT``, ``LPF_RESISTOR``, ``MFG_*``) are the values
+that ``ecppll`` writes for these ranges.
+
+The parameters were computed by hand. ``ecppll -i 25 -o 125 --clkout1 125
+--phase1 90 --clkout2 75`` picks a 625 MHz VCO and gives 78.125 MHz in place
+of 75 MHz, and ``ecppll -i 25 -o 133.333 ... --dynamic`` picks a 666.667 MHz
+VCO, so neither suggestion was used.
+
+Read capture trim
+~~~~~~~~~~~~~~~~~
+
+The SDRAM units move the capture clocks at run time through the dynamic phase
+port of PLL_SDR. The engine drives ``cap_phase_side``, ``cap_phase_dir``,
+``cap_phase_step`` and ``cap_phase_load`` from flops.
+
+===============  ===========================================================
+Signal           Use
+===============  ===========================================================
+cap_phase_side   0 selects clk_cap_a (PHASESEL 00), 1 selects clk_cap_b (01)
+cap_phase_dir    0 delays the selected clock, 1 advances it
+cap_phase_step   Each falling edge moves the clock by 1/8 VCO period
+cap_phase_load   PHASELOADREG, not used by the trim
+===============  ===========================================================
+
+One step is 0.234 ns, so 32 steps span the 7.5 ns period. Hold
+``cap_phase_side`` and ``cap_phase_dir`` stable for at least 5 ns before a
+step and keep ``cap_phase_step`` high for at least 5 ns. These timings and
+the meaning of ``PHASEDIR`` are taken from the comments that ``ecppll
+--dynamic`` writes into its module. They have not been measured on a device.
+The captured data always enters clk_sdr through a small FIFO for each side,
+so every trim setting gives a bounded crossing.
+
+Reference clock
+~~~~~~~~~~~~~~~
+
+The 25 MHz reference enters on one pin (A2, ULC_GPLL1T_IN). The PLL at the
+upper-left site takes it on its dedicated input and the other PLL receives it
+through the routing fabric. In ``make pnr`` on the bring-up netlist (engine
+stub, seed 1) PLL_SDR took the upper-left site. Every crossing between PLL_ETH and PLL_SDR clocks goes
+through a FIFO or a synchronizer, so their phase relation does not matter.
+
+Crossings
+---------
+
+Every signal that leaves one clock domain for another is listed here. The
+routed delay of the worst path of each pair is read from the nextpnr report by
+``tools/timing_report.py`` and held under the bound in
+``flow/crossings.csv``. A pair that appears in the report but not in the list
+fails the run. The bound is the period of the faster clock of the pair, so a
+Gray-coded pointer changes at most one bit within one destination cycle, and
+a synchronizer keeps at least the rest of its cycle for settling.
+
+=================  =================  =============================================  ========
+From               To                 Method                                         Bound
+=================  =================  =============================================  ========
+clk_rx             clk_core           Receive FIFO pointers, status synchronizers    8.0 ns
+clk_core           clk_rx             Receive FIFO pointers, reset request           8.0 ns
+clk_core           clk_tx             Transmit FIFO pointers                         8.0 ns
+clk_tx             clk_core           Transmit FIFO pointers, status synchronizers   8.0 ns
+clk_core           clk_sdr            Request FIFO pointers                          7.5 ns
+clk_sdr            clk_core           Read-data FIFO pointers, status synchronizers  7.5 ns
+clk_cap_a          clk_sdr            Capture FIFO pointers                          7.5 ns
+clk_sdr            clk_cap_a          Capture FIFO pointers                          7.5 ns
+clk_cap_b          clk_sdr            Capture FIFO pointers                          7.5 ns
+clk_sdr            clk_cap_b          Capture FIFO pointers                          7.5 ns
+clk_core           clk_osc            Watchdog confirm synchronizer                  13.333 ns
+clk_osc            clk_core           Watchdog status synchronizer                   13.333 ns
+=================  =================  =============================================  ========
+
+Note that nextpnr ignores ``set_false_path``. The crossing paths stay in the
+timing analysis as paths between unrelated clocks and are judged only against
+the bounds above.
+
+Resets
+------
+
+Each domain has one active-high reset (``rst_rx``, ``rst_tx``, ``rst_core``,
+``rst_sdr``, ``rst_cap_a``, ``rst_cap_b``, ``rst_osc``). A cause sets the
+domain's hold register at once, with or without a running clock. The reset
+output follows the hold register through one flop, so it rises on the first
+clock edge after the cause and falls 16 clock edges after the last cause is
+removed. Every edge of a reset is therefore on its own clock, which the units
+need because they use synchronous resets. The hold registers power up set, so
+every domain starts in reset.
+
+A domain whose clock has stopped cannot enter or leave reset. Its hold
+register still shows the reset as pending, and the core reads that state
+through the ``*_in_reset`` status bits.
+
+===========  =================================================  ==============================================
+Reset        Causes                                             Effect of this reset alone
+===========  =================================================  ==============================================
+rx           board reset, ``rx_reset_request``                  Receive MAC cleared, frame in progress rolled
+                                                                back, committed frames kept for the core
+tx           board reset, PLL_ETH unlock                        Frame builder and MAC cleared, transmit FIFO
+                                                                read side not ready
+core         board reset, PLL_ETH unlock,                       Pass aborted, registers to defaults, SDRAM
+             ``core_reset_request``                             contents kept
+sdr          board reset, PLL_SDR unlock,                       Controllers reinitialize the SDRAM, memory
+             ``sdr_reset_request``                              marked invalid, a running pass is aborted
+cap_a/cap_b  the causes of sdr                                  Capture FIFO write side cleared
+osc          board reset only                                   Watchdog cleared
+===========  =================================================  ==============================================
+
+Because PLL_ETH drives both tx and core, its loss of lock resets the two
+domains together. A reset of rx or sdr never reaches another domain through
+the controller. The reset of a dual-clock FIFO on either side is handshaked to
+the other side inside the FIFO, which keeps both ports not ready until both
+sides have left reset.
+
+Request handshakes
+~~~~~~~~~~~~~~~~~~
+
+``rx_reset_request`` and ``sdr_reset_request`` are levels driven from clk_core
+flops. The core raises a request, waits until ``rx_in_reset`` or
+``sdr_in_reset`` is high, drops the request and then waits until the status
+falls again before it uses the domain. The status bits come from the hold
+registers through a two-flop synchronizer in clk_core. A status bit rises
+about two core cycles after the request. It falls at least one core cycle
+after the hold register clears, which is later than the domain reset itself,
+because every other clock is faster than clk_core.
+
+``core_reset_request`` needs no handshake. The hold register keeps the core in
+reset for 16 cycles after the request flop is cleared by that same reset, so a
+single-cycle request is enough.
+
+Engine port list
+----------------
+
+``sddmm_top`` holds the pins, ``clock_gen``, ``reset_ctrl``, the MDIO and
+PROGRAMN pad cells and ``USRMCLK``. Everything else is in ``sddmm_engine``.
+The SDRAM and RGMII pins pass straight through so that their I/O registers sit
+in the units.
+
+==================================  =========  =========  ======================================
+Port                                Direction  Clock      Use
+==================================  =========  =========  ======================================
+clk_rx, rst_rx                      in         rx         Receive clock and reset
+clk_tx, rst_tx                      in         tx         Transmit clock and reset
+clk_tx90                            in         tx         90 degree clock for the TXC register
+clk_core, rst_core                  in         core       Core clock and reset
+clk_sdr, rst_sdr                    in         sdr        SDRAM clock and reset
+clk_cap_a, rst_cap_a                in         cap_a      Channel A capture clock and reset
+clk_cap_b, rst_cap_b                in         cap_b      Channel B capture clock and reset
+clk_osc, rst_osc                    in         osc        Watchdog clock and reset
+rx_reset_request                    out        core       Hold the rx domain in reset
+sdr_reset_request                   out        core       Hold the sdr domain in reset
+core_reset_request                  out        core       Soft reset of the core, one cycle
+rx_in_reset, tx_in_reset            in         core       Domain reset pending or active
+sdr_in_reset                        in         core       Domain reset pending or active
+pll_sdr_locked                      in         core       PLL_SDR lock, synchronized
+cap_phase_side, cap_phase_dir       out        any flop   Capture trim select and direction
+cap_phase_step, cap_phase_load      out        any flop   Capture trim step and load
+rgmii_rx_ctl, rgmii_rxd[3:0]        in         rx         Pad level
+rgmii_txc, rgmii_tx_ctl             out        tx         Pad level
+rgmii_txd[3:0]                      out        tx         Pad level
+phy_mdc, phy_reset_n                out        core       Pad level
+mdio_out, mdio_oe                   out        core       To the MDIO pad cell
+mdio_in                             in         async      From the MDIO pad cell
+phy_int_n                           in         async      Pad level
+sdram_a_* and sdram_b_*             out/inout  sdr        Pad level, DQ is inout
+flash_sck, flash_cs_n, flash_mosi   out        core       ``flash_sck`` goes to ``USRMCLK``
+flash_miso                          in         async      Pad level
+programn_low                        out        osc/core   High pulls PROGRAMN low
+led[5:0]                            out        any        Status LEDs
+==================================  =========  =========  ======================================
+
+Until the engine exists, ``sddmm_engine_stub`` stands in for it when the
+design is built with ``ENGINE_STUB`` defined. The Makefile defines it while
+no ``sddmm_engine.sv`` is in ``rtl/``. The stub holds every external device
+idle, leaves both DQ buses undriven and blinks one LED for each clock domain,
+so that every clock and reset stays in the netlist for packing and timing.
+
+Verification
+------------
+
+``tests/tb/tb_reset_ctrl.sv`` resets each domain alone in operation,
+requests rx and sdr resets through the handshake, stops RXC during an rx
+reset, pulses the core soft reset, drops each PLL lock and applies the board
+reset in operation. It checks which domains enter reset, that each release
+takes 16 clock edges give or take one, and that no reset edge occurs away from its own
+clock edge. ``tests/tb/tb_clock_gen.sv`` runs ``clock_gen`` with the
+behavioural PLL model and checks every output period, the 2.0 ns TXC phase,
+the capture phase steps on both sides, a 100 ppm reference drift and the loss
+and return of lock. ``tests/tb/tb_top_smoke.sv`` powers up the top level and
+checks that no control output is unknown for 2,000 core cycles after reset.
+These testbenches check the models of the primitives, not the silicon.

@@ -1,0 +1,173 @@
+Pin and bank plan
+=================
+
+The card uses 142 of the 259 user pins of the LFE5U-85F in the CABGA554
+package. Every interface sits on the side of the die that the board gives it:
+the Ethernet PHY on the top banks at 2.5 V, SDRAM channel A on the left banks
+and channel B on the right banks at 3.3 V, the board controls on the bottom
+bank and the configuration flash on bank 8. No bank mixes voltages.
+
+The plan is kept in ``tools/pinplan.csv`` (one row for each port bit), with the
+bank voltages in ``tools/banks.csv`` and the clock constraints in
+``tools/clocks.csv``. ``tools/pinplan.py --write`` generates
+``constraints/sddmm.lpf`` from these tables. Never edit the LPF by hand.
+
+Banks
+-----
+
+Bank membership, pin functions (PCLK inputs, PLL inputs, configuration pins)
+and the package pin list are read from the Trellis database
+(``ECP5/LFE5U-85F/iodb.json``) by the checker. Pin counts below are from that
+database.
+
+====  ======  =====  ======================================================  ========
+Bank  Side    VCCIO  Interfaces                                              Used
+====  ======  =====  ======================================================  ========
+0     top     2.5 V  RGMII transmit, PHY management, 25 MHz reference        11 of 32
+1     top     2.5 V  RGMII receive                                           6 of 40
+2     right   3.3 V  SDRAM channel B (byte lanes 0 and 1, clock, control)    23 of 32
+3     right   3.3 V  SDRAM channel B (address, byte lanes 2 and 3)           34 of 48
+4     bottom  3.3 V  Board reset, PROGRAMN drive, status LEDs                8 of 14
+6     left    3.3 V  SDRAM channel A (address, byte lanes 2 and 3)           34 of 48
+7     left    3.3 V  SDRAM channel A (byte lanes 0 and 1, clock, control)    23 of 32
+8     bottom  3.3 V  Configuration flash                                     3 of 13
+====  ======  =====  ======================================================  ========
+
+Bank 8 must be powered at 3.3 V because the flash shares it with
+configuration. The LPF states this with ``CONFIG_IOVOLTAGE=3.3``.
+
+Clock and dedicated pins
+------------------------
+
+==============  ====  ====  ===============  =================================
+Port            Pin   Bank  Pin function     Reason
+==============  ====  ====  ===============  =================================
+clk_ref         A2    0     ULC_GPLL1T_IN    Dedicated input of the upper-left PLL
+rgmii_rxc       D13   1     PCLKT1_0         Primary clock input, drives clk_rx
+flash_cs_n      AB2   8     SN/CSN           Flash chip select after configuration
+flash_mosi      AE2   8     D0/MOSI/IO0      Flash data in
+flash_miso      AD2   8     D1/MISO/IO1      Flash data out
+==============  ====  ====  ===============  =================================
+
+The flash clock has no port. It leaves on the dedicated MCLK pin through the
+``USRMCLK`` primitive. ``MASTER_SPI_PORT`` stays disabled in the LPF because
+nextpnr reports that ``USRMCLK`` does not work with it enabled.
+
+One reference pin feeds both PLLs. nextpnr places the PLL that it finds first
+at the upper-left site, which owns the dedicated path from A2, and routes the
+reference to the other PLL through the fabric. In ``make pnr`` on the
+bring-up netlist (engine stub, seed 1, nextpnr-ecp5 0.11.1) PLL_SDR took the
+upper-left site and PLL_ETH the lower-left site. The fabric route adds some jitter to the second reference. This jitter
+has not been quantified, and both PLL outputs that matter for timing at the
+pins are forwarded with their data from the same PLL, so most of it is common
+to clock and data.
+
+The complement pins of the PCLK pairs and the other PCLK pins are left free.
+The checker rejects a data signal on a PCLK pin.
+
+Ethernet and PHY management
+---------------------------
+
+============  ==================  ====  ==========  ===========================
+Port          Pins                Bank  Standard    Settings
+============  ==================  ====  ==========  ===========================
+rgmii_rx_ctl  B13                 1     LVCMOS25
+rgmii_rxd     B14 A14 A15 D16     1     LVCMOS25    bits 0 to 3
+rgmii_txc     C10                 0     LVCMOS25    SLEWRATE=FAST
+rgmii_tx_ctl  B10                 0     LVCMOS25    SLEWRATE=FAST
+rgmii_txd     E10 D10 D9 C9       0     LVCMOS25    SLEWRATE=FAST, bits 0 to 3
+phy_mdc       A8                  0     LVCMOS25
+phy_mdio      A9                  0     LVCMOS25    PULLMODE=UP
+phy_reset_n   B8                  0     LVCMOS25
+phy_int_n     C8                  0     LVCMOS25    PULLMODE=UP
+============  ==================  ====  ==========  ===========================
+
+The receive group sits next to its clock pin in bank 1 and the transmit group
+sits in bank 0, so the two directions do not share I/O columns. Trellis can
+set the drive strength of 3.3 V outputs only, so the 2.5 V outputs keep the
+default drive. The checker rejects ``DRIVE`` on a pin below 3.3 V.
+
+SDRAM channels
+--------------
+
+Each channel takes 57 pins. They are assigned in order along the edge of the
+die, skipping every PCLK, PLL input and VREF pin: byte lanes 0 and 1 with their
+masks first, then clock, control, bank and address, then byte lanes 2 and 3.
+Five free pins remain on each side. All SDRAM pins are LVCMOS33 with
+``SLEWRATE=FAST DRIVE=8``.
+
+======  ==================================================================  =====
+Group   Channel A pins (banks 7 and 6)                                      Bits
+======  ==================================================================  =====
+dq      C4 C3 D4 D3 B1 B3 D2 E1 E3 D1 F2 F1 E4 F3 F5 F4                     0-15
+dq      T4 V4 U5 U6 U4 W4 V6 W5 W6 T3 U3 R3 P3 P2 P1 T2                     16-31
+dqm     H6 J6 R1 V1                                                         0-3
+clk     K6
+cke     H4
+cs_n    L5
+ras_n   J4
+cas_n   M4
+we_n    J1
+ba      L3 L2                                                               0-1
+addr    M1 K1 L1 N1 N3 M3 P4 P5 P6 N4 R4 T5 R6                              0-12
+======  ==================================================================  =====
+
+======  ==================================================================  =====
+Group   Channel B pins (banks 2 and 3)                                      Bits
+======  ==================================================================  =====
+dq      C23 C24 D23 D24 B26 B24 D25 E26 E24 D26 F25 F26 E23 F24 F22 F23     0-15
+dq      T23 V23 U22 U21 U23 W23 V21 W22 W21 T24 U24 R24 P24 P25 P26 T25     16-31
+dqm     H21 J21 R26 V26                                                     0-3
+clk     K21
+cke     H23
+cs_n    L22
+ras_n   J23
+cas_n   M23
+we_n    J26
+ba      L24 L25                                                             0-1
+addr    M26 K26 L26 N26 N24 M24 P23 P22 P21 N23 R23 T22 R21                 0-12
+======  ==================================================================  =====
+
+Board controls
+--------------
+
+==============  ===============================  ====  ========  ==============
+Port            Pins                             Bank  Standard  Settings
+==============  ===============================  ====  ========  ==============
+board_reset_n   AA22                             4     LVCMOS33  PULLMODE=UP
+programn_drive  AA23                             4     LVCMOS33  DRIVE=4
+led             AB24 AA24 AB25 AA25 AE25 AD25    4     LVCMOS33  DRIVE=4
+==============  ===============================  ====  ========  ==============
+
+``programn_drive`` is an open-drain output. It is driven low only while the
+design pulls PROGRAMN and is released otherwise, so the board must pull
+PROGRAMN up. This is an assumption about the board, as are the pull-ups on
+MDIO and the PHY interrupt.
+
+Checks
+------
+
+``make pins`` runs ``tools/pinplan.py --check``. It fails unless all of the
+following hold:
+
+* every pin exists in the CABGA554 package and lies in the bank that the table
+  states
+* no pin and no port bit appears twice
+* the I/O standard of every pin matches the VCCIO of its bank, and ``DRIVE``
+  is set on 3.3 V pins only
+* every interface lies on the banks given to it in ``tools/banks.csv``
+* ``rgmii_rxc`` is on a PCLK true input, ``clk_ref`` on a PLL true input and
+  each flash pin on its configuration function
+* every bit of every port of ``sddmm_top`` has exactly one row, with the same
+  direction
+* the LPF parses line by line, has a ``LOCATE`` and an ``IOBUF`` with
+  ``IO_TYPE`` for every port bit, and has ``FREQUENCY`` constraints for
+  clk_rx (on port ``rgmii_rxc``, 125 MHz), clk_tx (125 MHz), clk_sdr
+  (133.333 MHz) and clk_core (75 MHz)
+* the LPF equals what the tables generate
+
+``tests/tools/test_pinplan.py`` feeds the checker bad inputs (a removed
+``LOCATE``, a missing ``IO_TYPE`` or clock, a duplicate pin, a wrong bank, a
+voltage mix, the receive clock off its PCLK pin, a misplaced flash pin,
+channel A on the right side, ``DRIVE`` on a 2.5 V pin, a stale LPF and a
+missing database) and expects each to fail.

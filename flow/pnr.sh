@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Packing, placement and routing for the LFE5U-85F-7 CABGA554
+set -euo pipefail
+
+mode=${1:?usage: flow/pnr.sh pack|route [seed]}
+netlist=${NETLIST:-build/synth/sddmm.json}
+lpf=${LPF:-constraints/sddmm.lpf}
+device=(--85k --package CABGA554 --speed 7)
+
+if [ ! -f "$netlist" ]; then
+  echo "pnr: netlist $netlist missing, run make synth first" >&2
+  exit 2
+fi
+
+case "$mode" in
+  pack)
+    out=${OUT:-build/pack}
+    mkdir -p "$out"
+    echo "pack: $netlist with $lpf"
+    nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" --pack-only \
+      --log "$out/nextpnr.log" > /dev/null 2>&1 || {
+      echo "pack: nextpnr failed, last lines of $out/nextpnr.log:"
+      tail -20 "$out/nextpnr.log"
+      exit 1
+    }
+    python3 tools/timing_report.py --log "$out/nextpnr.log" --pack-only --out "$out/summary.txt"
+    ;;
+
+  route)
+    seed=${2:-$(cat flow/seed.txt)}
+    out=${OUT:-build/pnr}/seed$seed
+    mkdir -p "$out"
+    echo "route: $netlist with $lpf, seed $seed"
+    nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
+      --placer static --seed "$seed" \
+      --report "$out/report.json" --detailed-timing-report \
+      --placed-svg "$out/placed.svg" \
+      --textcfg "$out/sddmm.config" --log "$out/nextpnr.log" > /dev/null 2>&1 || {
+      echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
+      tail -20 "$out/nextpnr.log"
+      exit 1
+    }
+    python3 tools/timing_report.py --log "$out/nextpnr.log" --report "$out/report.json" \
+      --crossings flow/crossings.csv --out "$out/summary.txt"
+    echo "route: packing bitstream"
+    ecppack --compress "$out/sddmm.config" "$out/sddmm.bit"
+    ;;
+
+  *)
+    echo "pnr: unknown mode $mode" >&2
+    exit 2
+    ;;
+esac

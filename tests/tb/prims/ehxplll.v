@@ -1,0 +1,242 @@
+// EHXPLLL behavioural model
+`timescale 1ns / 1ps
+
+// Only the divider, phase, lock and dynamic phase behaviour that the design
+// uses is modelled. Loop filter settings are accepted and ignored. The model
+// is behavioural code with computed delays and shared variables, which the
+// synthesis-style lint rules below do not apply to.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off WIDTHEXPAND */
+module EHXPLLL #(
+  parameter integer CLKI_DIV      = 1,
+  parameter integer CLKFB_DIV     = 1,
+  parameter integer CLKOP_DIV     = 8,
+  parameter integer CLKOS_DIV     = 8,
+  parameter integer CLKOS2_DIV    = 8,
+  parameter integer CLKOS3_DIV    = 8,
+  parameter         CLKOP_ENABLE  = "ENABLED",
+  parameter         CLKOS_ENABLE  = "DISABLED",
+  parameter         CLKOS2_ENABLE = "DISABLED",
+  parameter         CLKOS3_ENABLE = "DISABLED",
+  parameter integer CLKOP_CPHASE  = 0,
+  parameter integer CLKOS_CPHASE  = 0,
+  parameter integer CLKOS2_CPHASE = 0,
+  parameter integer CLKOS3_CPHASE = 0,
+  parameter integer CLKOP_FPHASE  = 0,
+  parameter integer CLKOS_FPHASE  = 0,
+  parameter integer CLKOS2_FPHASE = 0,
+  parameter integer CLKOS3_FPHASE = 0,
+  parameter         FEEDBK_PATH   = "CLKOP",
+  parameter         CLKOP_TRIM_POL   = "RISING",
+  parameter integer CLKOP_TRIM_DELAY = 0,
+  parameter         CLKOS_TRIM_POL   = "RISING",
+  parameter integer CLKOS_TRIM_DELAY = 0,
+  parameter         OUTDIVIDER_MUXA = "DIVA",
+  parameter         OUTDIVIDER_MUXB = "DIVB",
+  parameter         OUTDIVIDER_MUXC = "DIVC",
+  parameter         OUTDIVIDER_MUXD = "DIVD",
+  parameter integer PLL_LOCK_MODE   = 0,
+  parameter integer PLL_LOCK_DELAY  = 200,
+  parameter         STDBY_ENABLE    = "DISABLED",
+  parameter         REFIN_RESET     = "DISABLED",
+  parameter         SYNC_ENABLE     = "DISABLED",
+  parameter         INT_LOCK_STICKY = "ENABLED",
+  parameter         DPHASE_SOURCE   = "DISABLED",
+  parameter         PLLRST_ENA      = "DISABLED",
+  parameter         INTFB_WAKE      = "DISABLED"
+) (
+  input  wire CLKI,
+  input  wire CLKFB,
+  input  wire PHASESEL1,
+  input  wire PHASESEL0,
+  input  wire PHASEDIR,
+  input  wire PHASESTEP,
+  input  wire PHASELOADREG,
+  input  wire STDBY,
+  input  wire PLLWAKESYNC,
+  input  wire RST,
+  input  wire ENCLKOP,
+  input  wire ENCLKOS,
+  input  wire ENCLKOS2,
+  input  wire ENCLKOS3,
+  output reg  CLKOP,
+  output reg  CLKOS,
+  output reg  CLKOS2,
+  output reg  CLKOS3,
+  output reg  LOCK,
+  output wire INTLOCK,
+  output wire REFCLK,
+  output wire CLKINTFB
+);
+
+  // Derived values are variables, not localparams, because a synthesis
+  // front end that reads this file as a black box passes every localparam
+  // on as a cell parameter.
+  integer lock_edges;
+  integer feedback_out_div;
+  integer os_eighths;
+  integer os2_eighths;
+  integer os3_eighths;
+
+  // phase after CLKOP in eighths of a VCO period, within one output period
+  function integer phase_eighths(input integer cphase, input integer fphase,
+                                 input integer divide);
+    integer eighths;
+    begin
+      eighths = cphase * 8 + fphase - (CLKOP_CPHASE * 8 + CLKOP_FPHASE);
+      phase_eighths = ((eighths % (8 * divide)) + 8 * divide) % (8 * divide);
+    end
+  endfunction
+
+  realtime last_edge;
+  realtime ref_period;
+  realtime vco_period;
+  integer  stable_edges;
+
+  // dynamic phase shift still to apply, in eighths of a VCO period
+  integer pending_os;
+  integer pending_os2;
+  integer pending_os3;
+  integer pending_op;
+  integer applied_os;
+  integer applied_os2;
+  integer applied_os3;
+  integer applied_op;
+
+  assign INTLOCK  = LOCK;
+  assign REFCLK   = CLKI;
+  assign CLKINTFB = CLKOP;
+
+  initial begin
+    lock_edges = 16;
+    if (FEEDBK_PATH == "CLKOS")
+      feedback_out_div = CLKOS_DIV;
+    else if (FEEDBK_PATH == "CLKOS2")
+      feedback_out_div = CLKOS2_DIV;
+    else if (FEEDBK_PATH == "CLKOS3")
+      feedback_out_div = CLKOS3_DIV;
+    else
+      feedback_out_div = CLKOP_DIV;
+    os_eighths  = phase_eighths(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV);
+    os2_eighths = phase_eighths(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV);
+    os3_eighths = phase_eighths(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV);
+    CLKOP = 1'b0;
+    CLKOS = 1'b0;
+    CLKOS2 = 1'b0;
+    CLKOS3 = 1'b0;
+    LOCK = 1'b0;
+    last_edge = 0.0;
+    ref_period = 0.0;
+    vco_period = 0.0;
+    stable_edges = 0;
+    pending_os = 0;
+    pending_os2 = 0;
+    pending_os3 = 0;
+    pending_op = 0;
+  end
+
+  // measure the reference and lock
+  always @(posedge CLKI or posedge RST) begin
+    if (RST && PLLRST_ENA == "ENABLED") begin
+      LOCK <= 1'b0;
+      stable_edges = 0;
+    end else if (CLKI) begin
+      if (last_edge > 0.0) begin
+        if (ref_period > 0.0 && ($realtime - last_edge) < 1.01 * ref_period &&
+            ($realtime - last_edge) > 0.99 * ref_period) begin
+          if (stable_edges < lock_edges)
+            stable_edges = stable_edges + 1;
+        end else begin
+          stable_edges = 0;
+        end
+        ref_period = $realtime - last_edge;
+        vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * feedback_out_div);
+      end
+      last_edge = $realtime;
+      LOCK <= (stable_edges >= lock_edges);
+    end
+  end
+
+  // drop lock when the reference stops
+  always begin
+    #1000;
+    if (LOCK && ($realtime - last_edge) > 2.0 * ref_period) begin
+      LOCK = 1'b0;
+      stable_edges = 0;
+      last_edge = 0.0;
+    end
+  end
+
+  // apply a phase step on its falling edge
+  always @(negedge PHASESTEP) begin
+    if (DPHASE_SOURCE == "ENABLED") begin
+      case ({PHASESEL1, PHASESEL0})
+        2'b00: pending_os  = pending_os  + (PHASEDIR ? -1 : 1);
+        2'b01: pending_os2 = pending_os2 + (PHASEDIR ? -1 : 1);
+        2'b10: pending_os3 = pending_os3 + (PHASEDIR ? -1 : 1);
+        default: pending_op = pending_op + (PHASEDIR ? -1 : 1);
+      endcase
+    end
+  end
+
+  // output generators
+  always begin
+    wait (LOCK);
+    while (LOCK) begin
+      CLKOP = (CLKOP_ENABLE == "ENABLED");
+      #(vco_period * CLKOP_DIV / 2.0);
+      CLKOP = 1'b0;
+      applied_op = pending_op;
+      #(vco_period * (CLKOP_DIV / 2.0 + applied_op / 8.0));
+      pending_op = pending_op - applied_op;
+    end
+  end
+
+  always begin
+    wait (LOCK);
+    #(vco_period * os_eighths / 8.0);
+    while (LOCK) begin
+      CLKOS = (CLKOS_ENABLE == "ENABLED");
+      #(vco_period * CLKOS_DIV / 2.0);
+      CLKOS = 1'b0;
+      applied_os = pending_os;
+      #(vco_period * (CLKOS_DIV / 2.0 + applied_os / 8.0));
+      pending_os = pending_os - applied_os;
+    end
+  end
+
+  always begin
+    wait (LOCK);
+    #(vco_period * os2_eighths / 8.0);
+    while (LOCK) begin
+      CLKOS2 = (CLKOS2_ENABLE == "ENABLED");
+      #(vco_period * CLKOS2_DIV / 2.0);
+      CLKOS2 = 1'b0;
+      applied_os2 = pending_os2;
+      #(vco_period * (CLKOS2_DIV / 2.0 + applied_os2 / 8.0));
+      pending_os2 = pending_os2 - applied_os2;
+    end
+  end
+
+  always begin
+    wait (LOCK);
+    #(vco_period * os3_eighths / 8.0);
+    while (LOCK) begin
+      CLKOS3 = (CLKOS3_ENABLE == "ENABLED");
+      #(vco_period * CLKOS3_DIV / 2.0);
+      CLKOS3 = 1'b0;
+      applied_os3 = pending_os3;
+      #(vco_period * (CLKOS3_DIV / 2.0 + applied_os3 / 8.0));
+      pending_os3 = pending_os3 - applied_os3;
+    end
+  end
+
+endmodule
+/* verilator lint_on WIDTHEXPAND */
+/* verilator lint_on ZERODLY */
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Run one check, log it and record the verdict
+set -uo pipefail
+
+# With --summary the last output line must read "N passed, 0 failed", N > 0
+
+summary=0
+if [ "${1:-}" = "--summary" ]; then
+  summary=1
+  shift
+fi
+name=${1:?name}
+limit=${2:?timeout}
+shift 2
+[ "${1:-}" = "--" ] && shift
+
+logs=${LOG_DIR:-build/logs}
+results=${RESULTS:-build/results.txt}
+mkdir -p "$logs" "$(dirname "$results")"
+log="$logs/$name.log"
+
+echo "---- $name"
+start=$(date +%s)
+timeout --kill-after=10 "$limit" "$@" > "$log" 2>&1
+status=$?
+elapsed=$(( $(date +%s) - start ))
+
+verdict=PASS
+reason=""
+if [ $status -eq 124 ] || [ $status -eq 137 ]; then
+  verdict=FAIL
+  reason="timed out after ${limit}s"
+elif [ $status -ne 0 ]; then
+  verdict=FAIL
+  reason="exit code $status"
+fi
+if [ $summary -eq 1 ] && [ $verdict = PASS ]; then
+  last=$(grep -v '^[[:space:]]*$' "$log" | tail -1)
+  if ! echo "$last" | grep -qE '^([A-Za-z]+: )?[0-9]+ passed, 0 failed'; then
+    verdict=FAIL
+    reason="last line is not a pass count: '$last'"
+  elif echo "$last" | grep -qE '^([A-Za-z]+: )?0 passed'; then
+    verdict=FAIL
+    reason="no checks ran"
+  fi
+fi
+
+if [ $verdict = PASS ]; then
+  tail -3 "$log" | sed 's/^/    /'
+  echo "PASS $name (${elapsed}s)"
+else
+  tail -25 "$log" | sed 's/^/    /'
+  echo "FAIL $name (${elapsed}s): $reason, log in $log"
+fi
+echo "$verdict $name $reason" >> "$results"
+[ $verdict = PASS ]
