@@ -18,7 +18,7 @@ ENGINE  := $(wildcard rtl/*/sddmm_engine.sv)
 DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 
 # Testbenches, each tests/tb/NAME.sv with top module NAME
-TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke
+TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth
 TB_VERILATOR :=
 
 # Time limits in seconds

@@ -1,0 +1,776 @@
+// Register-frame handler
+module frame_handler #(
+  parameter logic [15:0] STATUS_ADDR    = 16'h0008,
+  parameter logic [15:0] PASS_INFO_ADDR = 16'h000C,
+  parameter logic [15:0] CONTROL_ADDR   = 16'h0014
+) (
+  input  logic        clk_core,
+  input  logic        rst,
+
+  // received frames
+  input  logic        rx_valid,
+  output logic        rx_ready,
+  input  logic [31:0] rx_data,
+  input  logic        rx_last,
+  input  logic [10:0] rx_length,
+
+  // responses
+  output logic        response_valid,
+  input  logic        response_ready,
+  output logic [31:0] response_data,
+  output logic        response_last,
+  output logic [2:0]  response_bytes,
+  output logic        response_mark,
+  output logic [47:0] host_mac,
+  input  logic        mark_sent,
+  output logic        core_reset_request,
+
+  // register bus
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ready,
+  input  logic        reg_rsp_valid,
+  input  logic [31:0] reg_rsp_rdata,
+  input  logic [3:0]  reg_rsp_status,
+
+  // pass sequencer
+  output logic        pass_cmd_valid,
+  output logic [1:0]  pass_cmd,
+  output logic [15:0] pass_cmd_tile,
+  input  logic        pass_cmd_ready,
+  input  logic        pass_rsp_valid,
+  input  logic [3:0]  pass_rsp_status,
+  input  logic [15:0] pass_rsp_pass,
+  input  logic [15:0] pass_rsp_run,
+  input  logic [2:0]  pass_rsp_state,
+
+  // memory-write protection
+  input  logic        pass_running,
+  input  logic [5*21-1:0] region_base_line,
+  input  logic [5*21-1:0] region_limit_line,
+  input  logic        sdram_ready,
+
+  // memory hub client
+  output logic        hub_req_valid,
+  input  logic        hub_req_ready,
+  output logic        hub_req_write,
+  output logic [20:0] hub_req_line,
+  output logic        hub_wr_valid,
+  input  logic        hub_wr_ready,
+  output logic [63:0] hub_wr_data,
+  input  logic        hub_wr_ack,
+  input  logic        hub_rd_valid,
+  input  logic [63:0] hub_rd_data,
+  input  logic [20:0] hub_rd_line,
+  input  logic [2:0]  hub_rd_beat,
+  output logic        hub_rd_credit,
+  input  logic        hub_abort,
+
+  output logic [31:0] requests_refused
+);
+
+  // Opcodes and status codes
+  localparam logic [7:0] OP_REG_WRITE   = 8'h01;
+  localparam logic [7:0] OP_REG_READ    = 8'h02;
+  localparam logic [7:0] OP_MEM_WRITE   = 8'h03;
+  localparam logic [7:0] OP_MEM_READ    = 8'h04;
+  localparam logic [7:0] OP_PASS_START  = 8'h10;
+  localparam logic [7:0] OP_PASS_STOP   = 8'h11;
+  localparam logic [7:0] OP_PASS_RESUME = 8'h12;
+
+  localparam logic [3:0] OK               = 4'd0;
+  localparam logic [3:0] BAD_VERSION      = 4'd1;
+  localparam logic [3:0] BAD_OPCODE       = 4'd2;
+  localparam logic [3:0] BAD_LENGTH       = 4'd3;
+  localparam logic [3:0] BAD_ALIGN        = 4'd4;
+  localparam logic [3:0] BAD_ADDRESS      = 4'd5;
+  localparam logic [3:0] REGION_BUSY      = 4'd6;
+  localparam logic [3:0] MEMORY_NOT_READY = 4'd7;
+
+  // Response buffer: body word i is in bank i[0] at pair base + i[8:1].
+  // The kept control response has its own area.
+  localparam logic [7:0] WORK_BASE = 8'd0;
+  localparam logic [7:0] KEPT_BASE = 8'd160;
+
+  // Give up on read lines this many cycles after a hub abort
+  localparam int ABORT_WAIT = 1023;
+
+  typedef enum logic [4:0] {
+    HEAD_SOURCE, HEAD_TYPE, HEAD_OPCODE, HEAD_LENGTH, DECODE,
+    REG_ADDRESS, REG_VALUE, REG_BUS, REG_ANSWER,
+    MEM_ADDRESS, MEM_LENGTH, MEM_RANGE, MEM_CHECK, WRITE_REQUEST, WRITE_DATA, WRITE_ACKS,
+    READ_REQUEST, READ_DATA,
+    PASS_TILE, PASS_COMMAND, PASS_ANSWER,
+    DRAIN, SEND, CREDIT, RESET_WAIT
+  } state_t;
+
+  state_t state;
+
+  // ------------------------------------------------------------------ request
+
+  logic [31:0] source_word;
+  logic [7:0]  version;
+  logic [7:0]  opcode;
+  logic [15:0] sequence_number;
+  logic [15:0] body_length;
+  logic        frame_done;
+  logic        take;
+
+  // Response being built or sent
+  logic [7:0]  answer_opcode;
+  logic [15:0] answer_sequence;
+  logic [3:0]  answer_status;
+  logic [15:0] answer_length;
+  logic [7:0]  answer_base;
+  logic        answer_keep;
+  logic        resend;
+  logic        pass_info;
+  logic        reset_bit;
+  logic        reset_armed;
+
+  // Kept control response
+  logic        kept_valid;
+  logic [15:0] kept_sequence;
+  logic [7:0]  kept_opcode;
+  logic [3:0]  kept_status;
+  logic [15:0] kept_length;
+
+  // Entry and memory state
+  logic [6:0]  entries;
+  logic [6:0]  entry;
+  logic [15:0] written;
+  logic [31:0] address;
+  logic [15:0] mem_bytes;
+  logic [4:0]  lines;
+  logic [4:0]  line;
+  logic [2:0]  beat;
+  logic        beat_half;
+  logic [31:0] beat_low;
+  logic        beat_full;
+  logic [4:0]  outstanding;
+  logic [4:0]  arrived;
+  logic        aborted;
+  logic [9:0]  abort_timer;
+  logic [5:0]  credits;
+  logic        line_done;
+
+  assign take      = rx_valid && rx_ready;
+  assign line_done = hub_rd_valid && hub_rd_beat == 3'd7;
+
+  // Decode checks in the order of the frame codec
+  logic        is_control;
+  logic [3:0]  decode_status;
+  logic [15:0] payload_room;
+
+  assign payload_room = 16'(rx_length) - 16'd16;
+
+  always_comb begin
+    is_control    = 1'b0;
+    decode_status = OK;
+    case (opcode)
+      OP_REG_WRITE: begin
+        is_control = 1'b1;
+        if (body_length[2:0] != 3'd0 || body_length == 16'd0 || body_length > 16'd512)
+          decode_status = BAD_LENGTH;
+      end
+      OP_REG_READ: begin
+        is_control = 1'b1;
+        if (body_length[1:0] != 2'd0 || body_length == 16'd0 || body_length > 16'd256)
+          decode_status = BAD_LENGTH;
+      end
+      OP_MEM_WRITE:
+        if (body_length < 16'd68 || body_length > 16'd1028)
+          decode_status = BAD_LENGTH;
+      OP_MEM_READ:
+        if (body_length != 16'd8)
+          decode_status = BAD_LENGTH;
+      OP_PASS_START, OP_PASS_STOP: begin
+        is_control = 1'b1;
+        if (body_length != 16'd0)
+          decode_status = BAD_LENGTH;
+      end
+      OP_PASS_RESUME: begin
+        is_control = 1'b1;
+        if (body_length != 16'd4)
+          decode_status = BAD_LENGTH;
+      end
+      default:
+        decode_status = BAD_OPCODE;
+    endcase
+    if (body_length > payload_room)
+      decode_status = BAD_LENGTH;
+    if (version != 8'd1)
+      decode_status = BAD_VERSION;
+  end
+
+  // Memory checks: alignment, range, protected regions, SDRAM state
+  logic [20:0] first_line;
+  logic [21:0] end_line;
+  logic [32:0] end_address;
+  logic        overlap;
+  logic [3:0]  memory_status;
+
+  assign first_line = address[26:6];
+
+  // Register the end of the access, so the range checks start from flops
+  always_ff @(posedge clk_core) begin
+    end_line    <= {1'b0, first_line} + {12'd0, mem_bytes[15:6]};
+    end_address <= {1'b0, address} + {17'd0, mem_bytes};
+  end
+
+  always_comb begin
+    overlap = 1'b0;
+    for (int r = 0; r < 5; r++) begin
+      if (region_base_line[21*r +: 21] < region_limit_line[21*r +: 21] &&
+          {1'b0, first_line} < {1'b0, region_limit_line[21*r +: 21]} &&
+          end_line > {1'b0, region_base_line[21*r +: 21]})
+        overlap = 1'b1;
+    end
+  end
+
+  always_comb begin
+    memory_status = OK;
+    if (address[5:0] != 6'd0 || mem_bytes[5:0] != 6'd0)
+      memory_status = BAD_ALIGN;
+    else if (end_address > 33'h0_0800_0000)
+      memory_status = BAD_ADDRESS;
+    else if (opcode == OP_MEM_WRITE && pass_running && overlap)
+      memory_status = REGION_BUSY;
+    else if (!sdram_ready)
+      memory_status = MEMORY_NOT_READY;
+  end
+
+  // ------------------------------------------------------------ response buffer
+
+  logic [31:0] even_bank [256];
+  logic [31:0] odd_bank  [256];
+  logic        even_we;
+  logic        odd_we;
+  logic [7:0]  even_waddr;
+  logic [7:0]  odd_waddr;
+  logic [31:0] even_wdata;
+  logic [31:0] odd_wdata;
+  logic [7:0]  even_raddr;
+  logic [7:0]  odd_raddr;
+  logic [31:0] even_q;
+  logic [31:0] odd_q;
+
+  always_ff @(posedge clk_core) begin
+    if (even_we)
+      even_bank[even_waddr] <= even_wdata;
+    even_q <= even_bank[even_raddr];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (odd_we)
+      odd_bank[odd_waddr] <= odd_wdata;
+    odd_q <= odd_bank[odd_raddr];
+  end
+
+  function automatic logic [31:0] swap(input logic [31:0] value);
+    return {value[7:0], value[15:8], value[23:16], value[31:24]};
+  endfunction
+
+  // Read data: beat k of line n is body words 1 + 16n + 2k and 2 + 16n + 2k
+  logic [3:0] rd_offset;
+  logic [7:0] rd_pair;
+  logic       rd_take;
+
+  assign rd_offset = 4'(hub_rd_line - first_line);
+  assign rd_pair   = {1'b0, rd_offset, hub_rd_beat};
+  assign rd_take   = hub_rd_valid && !aborted && (state == READ_REQUEST || state == READ_DATA);
+
+  // Write body words
+  always_comb begin
+    even_we    = 1'b0;
+    odd_we     = 1'b0;
+    even_waddr = answer_base + {2'd0, entry[6:1]};
+    odd_waddr  = answer_base + {2'd0, entry[6:1]};
+    even_wdata = reg_rsp_rdata;
+    odd_wdata  = reg_rsp_rdata;
+    if (rd_take) begin
+      odd_we     = 1'b1;
+      odd_waddr  = WORK_BASE + rd_pair;
+      odd_wdata  = swap(hub_rd_data[31:0]);
+      even_we    = 1'b1;
+      even_waddr = WORK_BASE + rd_pair + 8'd1;
+      even_wdata = swap(hub_rd_data[63:32]);
+    end else begin
+      case (state)
+        REG_ANSWER: begin
+          if (pass_info) begin
+            even_we    = reg_rsp_valid && reg_addr == PASS_INFO_ADDR;
+            even_waddr = answer_base;
+            even_wdata = {reg_rsp_rdata[15:0], reg_rsp_rdata[31:16]};
+            odd_we     = reg_rsp_valid && reg_addr != PASS_INFO_ADDR;
+            odd_waddr  = answer_base;
+            odd_wdata  = {5'd0, reg_rsp_rdata[2:0], 24'd0};
+          end else if (reg_rsp_valid && !reg_write) begin
+            even_we = !entry[0];
+            odd_we  = entry[0];
+          end
+        end
+        MEM_CHECK: begin
+          even_we    = opcode == OP_MEM_READ;
+          even_waddr = WORK_BASE;
+          even_wdata = address;
+        end
+        WRITE_ACKS: begin
+          even_we    = 1'b1;
+          even_waddr = WORK_BASE;
+          even_wdata = address;
+        end
+        PASS_ANSWER: begin
+          even_we    = pass_rsp_valid;
+          even_waddr = answer_base;
+          even_wdata = {pass_rsp_pass, pass_rsp_run};
+          odd_we     = pass_rsp_valid;
+          odd_waddr  = answer_base;
+          odd_wdata  = {5'd0, pass_rsp_state, 24'd0};
+        end
+        DRAIN: begin
+          even_we    = opcode == OP_REG_WRITE && !resend;
+          even_waddr = answer_base;
+          even_wdata = {written, 16'd0};
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------ sender
+
+  logic [8:0]  send_index;
+  logic [8:0]  send_words;
+  logic [1:0]  send_step;
+  logic [15:0] body_left;
+
+  assign send_words = 9'((answer_length + 16'd3) >> 2);
+
+  always_comb begin
+    even_raddr = answer_base + send_index[8:1];
+    odd_raddr  = answer_base + send_index[8:1];
+  end
+
+  // Header words, then body words read one at a time
+  always_comb begin
+    response_valid = 1'b0;
+    response_data  = send_index[0] ? odd_q : even_q;
+    response_last  = 1'b0;
+    response_bytes = 3'd4;
+    response_mark  = 1'b0;
+    if (!rst && state == SEND) begin
+      case (send_step)
+        2'd0: begin
+          response_valid = 1'b1;
+          response_data  = {8'd1, answer_opcode | 8'h80, answer_sequence};
+        end
+        2'd1: begin
+          response_valid = 1'b1;
+          response_data  = {answer_length, 12'd0, answer_status};
+          response_last  = answer_length == 16'd0;
+          response_mark  = reset_armed;
+        end
+        2'd2: ;
+        default: begin
+          response_valid = 1'b1;
+          response_last  = body_left <= 16'd4;
+          response_bytes = (body_left >= 16'd4) ? 3'd4 : 3'(body_left);
+          response_mark  = reset_armed;
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------- bus outputs
+
+  assign rx_ready = !rst && !frame_done &&
+                    (state == HEAD_SOURCE || state == HEAD_TYPE || state == HEAD_OPCODE ||
+                     state == HEAD_LENGTH || state == REG_ADDRESS || state == REG_VALUE ||
+                     state == MEM_ADDRESS || state == MEM_LENGTH || state == PASS_TILE ||
+                     state == DRAIN || (state == WRITE_DATA && !beat_full));
+
+  assign hub_req_valid = !rst && (state == WRITE_REQUEST || state == READ_REQUEST) &&
+                         !aborted && line != lines;
+  assign hub_req_write = state == WRITE_REQUEST;
+  assign hub_req_line  = first_line + 21'(line);
+  assign hub_wr_valid  = !rst && state == WRITE_DATA && beat_full;
+  assign hub_rd_credit = !rst && state == CREDIT && credits != 6'd0;
+
+  assign pass_cmd_valid = !rst && state == PASS_COMMAND;
+  assign pass_cmd       = opcode[1:0];
+
+  // Count writes waiting for their acknowledge
+  always_ff @(posedge clk_core) begin
+    if (rst || hub_abort)
+      outstanding <= 5'd0;
+    else
+      outstanding <= outstanding + 5'(hub_req_valid && hub_req_ready && hub_req_write)
+                                 - 5'(hub_wr_ack);
+  end
+
+  // Return read credit once a response has gone, and at once for a line
+  // that arrives after its request was given up
+  logic line_stray;
+
+  assign line_stray = line_done && state != READ_REQUEST && state != READ_DATA;
+
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      credits <= 6'd0;
+    else if (state == DRAIN && opcode == OP_MEM_READ && (frame_done || (take && rx_last)))
+      credits <= credits + {1'b0, arrived} + 6'(line_stray);
+    else
+      credits <= credits + 6'(line_stray) - 6'(hub_rd_credit);
+  end
+
+  // ------------------------------------------------------------------ control
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      state              <= HEAD_SOURCE;
+      frame_done         <= 1'b0;
+      kept_valid         <= 1'b0;
+      reset_armed        <= 1'b0;
+      core_reset_request <= 1'b0;
+      requests_refused   <= 32'd0;
+      reg_valid          <= 1'b0;
+      host_mac           <= 48'hFFFF_FFFF_FFFF;
+      aborted            <= 1'b0;
+    end else begin
+      if (take && rx_last)
+        frame_done <= 1'b1;
+      if (reset_armed && mark_sent)
+        core_reset_request <= 1'b1;
+
+      case (state)
+        // Header
+        HEAD_SOURCE: if (take) begin
+          source_word <= rx_data;
+          state       <= HEAD_TYPE;
+        end
+
+        HEAD_TYPE: if (take) begin
+          host_mac <= {source_word, rx_data[31:16]};
+          state    <= HEAD_OPCODE;
+        end
+
+        HEAD_OPCODE: if (take) begin
+          version         <= rx_data[31:24];
+          opcode          <= rx_data[23:16];
+          sequence_number <= rx_data[15:0];
+          state           <= HEAD_LENGTH;
+        end
+
+        HEAD_LENGTH: if (take) begin
+          body_length <= rx_data[31:16];
+          state       <= DECODE;
+        end
+
+        // Refuse, answer again from the kept response, or execute
+        DECODE: begin
+          answer_opcode   <= opcode;
+          answer_sequence <= sequence_number;
+          answer_status   <= decode_status;
+          answer_length   <= (opcode == OP_REG_WRITE) ? 16'd2 : 16'd0;
+          answer_base     <= WORK_BASE;
+          answer_keep     <= 1'b0;
+          resend          <= 1'b0;
+          pass_info       <= 1'b0;
+          entry           <= 7'd0;
+          written         <= 16'd0;
+          line            <= 5'd0;
+          beat            <= 3'd0;
+          beat_half       <= 1'b0;
+          beat_full       <= 1'b0;
+          arrived         <= 5'd0;
+          aborted         <= 1'b0;
+          abort_timer     <= 10'd0;
+          // A refused pass request still reports the pass, run and state
+          if (decode_status != OK) begin
+            if (opcode == OP_PASS_START || opcode == OP_PASS_STOP || opcode == OP_PASS_RESUME) begin
+              answer_length <= 16'd6;
+              pass_info     <= 1'b1;
+              reg_addr      <= PASS_INFO_ADDR;
+              reg_write     <= 1'b0;
+              reg_valid     <= 1'b1;
+              state         <= REG_BUS;
+            end else begin
+              state <= DRAIN;
+            end
+          end else if (is_control && kept_valid && sequence_number == kept_sequence) begin
+            answer_opcode <= kept_opcode;
+            answer_status <= kept_status;
+            answer_length <= kept_length;
+            answer_base   <= KEPT_BASE;
+            resend        <= 1'b1;
+            state         <= DRAIN;
+          end else begin
+            if (is_control) begin
+              answer_base <= KEPT_BASE;
+              answer_keep <= 1'b1;
+            end
+            case (opcode)
+              OP_REG_WRITE: begin
+                entries <= body_length[9:3];
+                state   <= REG_ADDRESS;
+              end
+              OP_REG_READ: begin
+                entries <= body_length[8:2];
+                state   <= REG_ADDRESS;
+              end
+              OP_MEM_WRITE: begin
+                mem_bytes <= body_length - 16'd4;
+                state     <= MEM_ADDRESS;
+              end
+              OP_MEM_READ:    state <= MEM_ADDRESS;
+              OP_PASS_RESUME: state <= PASS_TILE;
+              default: begin
+                pass_cmd_tile <= 16'd0;
+                state         <= PASS_COMMAND;
+              end
+            endcase
+          end
+        end
+
+        // Register entries, one bus access each
+        REG_ADDRESS: if (take) begin
+          reg_addr  <= rx_data[31:16];
+          reg_write <= opcode == OP_REG_WRITE;
+          reg_wdata <= 32'd0;
+          if (opcode == OP_REG_WRITE) begin
+            state <= REG_VALUE;
+          end else begin
+            reg_valid <= 1'b1;
+            state     <= REG_BUS;
+          end
+        end
+
+        // Hold back the core reset bit until the response has been sent
+        REG_VALUE: if (take) begin
+          reg_wdata <= rx_data;
+          reset_bit <= reg_addr == CONTROL_ADDR && rx_data[0];
+          if (reg_addr == CONTROL_ADDR)
+            reg_wdata[0] <= 1'b0;
+          reg_valid <= 1'b1;
+          state     <= REG_BUS;
+        end
+
+        REG_BUS: if (reg_ready) begin
+          reg_valid <= 1'b0;
+          state     <= REG_ANSWER;
+        end
+
+        REG_ANSWER: if (reg_rsp_valid) begin
+          if (pass_info) begin
+            if (reg_addr == PASS_INFO_ADDR) begin
+              reg_addr  <= STATUS_ADDR;
+              reg_valid <= 1'b1;
+              state     <= REG_BUS;
+            end else begin
+              state <= DRAIN;
+            end
+          end else if (reg_rsp_status != OK) begin
+            answer_status <= reg_rsp_status;
+            state         <= DRAIN;
+          end else begin
+            if (reg_write) begin
+              written <= written + 16'd1;
+              if (reset_bit)
+                reset_armed <= 1'b1;
+            end
+            entry <= entry + 7'd1;
+            if (entry + 7'd1 == entries) begin
+              answer_length <= reg_write ? 16'd2 : {7'd0, entries, 2'd0};
+              state         <= DRAIN;
+            end else begin
+              state <= REG_ADDRESS;
+            end
+          end
+        end
+
+        // Memory request body
+        MEM_ADDRESS: if (take) begin
+          address <= rx_data;
+          if (opcode == OP_MEM_READ)
+            state <= MEM_LENGTH;
+          else
+            state <= MEM_RANGE;
+        end
+
+        MEM_LENGTH: if (take) begin
+          mem_bytes <= rx_data[31:16];
+          if (rx_data[31:16] < 16'd64 || rx_data[31:16] > 16'd1024) begin
+            answer_status <= BAD_LENGTH;
+            state         <= DRAIN;
+          end else begin
+            state <= MEM_RANGE;
+          end
+        end
+
+        MEM_RANGE: state <= MEM_CHECK;
+
+        MEM_CHECK: begin
+          lines <= mem_bytes[10:6];
+          if (memory_status != OK) begin
+            answer_status <= memory_status;
+            state         <= DRAIN;
+          end else if (opcode == OP_MEM_READ) begin
+            state <= READ_REQUEST;
+          end else begin
+            state <= WRITE_REQUEST;
+          end
+        end
+
+        // Memory write: a request, then eight beats, for every line
+        WRITE_REQUEST: begin
+          if (hub_abort || !sdram_ready) begin
+            answer_status <= MEMORY_NOT_READY;
+            state         <= DRAIN;
+          end else if (line == lines) begin
+            state <= WRITE_ACKS;
+          end else if (hub_req_ready) begin
+            state <= WRITE_DATA;
+          end
+        end
+
+        WRITE_DATA: begin
+          if (take) begin
+            beat_half <= !beat_half;
+            if (!beat_half)
+              beat_low <= rx_data;
+            else
+              beat_full <= 1'b1;
+            if (beat_half)
+              hub_wr_data <= {swap(rx_data), swap(beat_low)};
+          end
+          if (hub_wr_valid && hub_wr_ready) begin
+            beat_full <= 1'b0;
+            beat      <= beat + 3'd1;
+            if (beat == 3'd7) begin
+              line  <= line + 5'd1;
+              state <= WRITE_REQUEST;
+            end
+          end
+          if (hub_abort) begin
+            answer_status <= MEMORY_NOT_READY;
+            state         <= DRAIN;
+          end
+        end
+
+        WRITE_ACKS: begin
+          if (hub_abort) begin
+            answer_status <= MEMORY_NOT_READY;
+            state         <= DRAIN;
+          end else if (outstanding == 5'd0) begin
+            answer_length <= 16'd4;
+            state         <= DRAIN;
+          end
+        end
+
+        // Memory read: every request, then wait for the lines
+        READ_REQUEST: begin
+          if (line_done)
+            arrived <= arrived + 5'd1;
+          if (hub_req_valid && hub_req_ready) begin
+            line <= line + 5'd1;
+            if (line + 5'd1 == lines)
+              state <= READ_DATA;
+          end
+          if (hub_abort) begin
+            aborted <= 1'b1;
+            state   <= READ_DATA;
+          end
+        end
+
+        // A line aborted by the hub never arrives. Lines of the other
+        // channel still can, so wait for a quiet period before answering.
+        READ_DATA: begin
+          if (line_done)
+            arrived <= arrived + 5'd1;
+          if (hub_abort)
+            aborted <= 1'b1;
+          if (aborted) begin
+            abort_timer <= hub_rd_valid ? 10'd0 : abort_timer + 10'd1;
+            if (abort_timer == 10'(ABORT_WAIT)) begin
+              answer_status <= MEMORY_NOT_READY;
+              state         <= DRAIN;
+            end
+          end else if (arrived == lines) begin
+            answer_length <= mem_bytes + 16'd4;
+            state         <= DRAIN;
+          end
+        end
+
+        // Pass requests
+        PASS_TILE: if (take) begin
+          pass_cmd_tile <= (rx_data[31:16] != 16'd0) ? 16'hFFFF : rx_data[15:0];
+          state         <= PASS_COMMAND;
+        end
+
+        PASS_COMMAND: if (pass_cmd_ready)
+          state <= PASS_ANSWER;
+
+        PASS_ANSWER: if (pass_rsp_valid) begin
+          answer_status <= pass_rsp_status;
+          answer_length <= 16'd6;
+          state         <= DRAIN;
+        end
+
+        // Consume the rest of the frame, record a control response
+        DRAIN: begin
+          if (frame_done || (take && rx_last)) begin
+            frame_done  <= 1'b0;
+            state       <= SEND;
+            send_step   <= 2'd0;
+            send_index  <= 9'd0;
+            body_left   <= answer_length;
+            if (answer_keep) begin
+              kept_valid    <= 1'b1;
+              kept_sequence <= answer_sequence;
+              kept_opcode   <= answer_opcode;
+              kept_status   <= answer_status;
+              kept_length   <= answer_length;
+            end
+            if (answer_status != OK)
+              requests_refused <= requests_refused + 32'd1;
+          end
+        end
+
+        // Header, then one body word every other cycle
+        SEND: begin
+          case (send_step)
+            2'd0: if (response_ready) send_step <= 2'd1;
+            2'd1: if (response_ready) begin
+              send_step <= 2'd2;
+              if (answer_length == 16'd0)
+                state <= CREDIT;
+            end
+            2'd2: send_step <= 2'd3;
+            default: if (response_ready) begin
+              send_step  <= 2'd2;
+              send_index <= send_index + 9'd1;
+              body_left  <= body_left - 16'd4;
+              if (send_index + 9'd1 == send_words)
+                state <= CREDIT;
+            end
+          endcase
+        end
+
+        // Return the read buffer to the hub, then wait for the reset if armed
+        CREDIT: begin
+          if (credits == 6'd0 && reset_armed)
+            state <= RESET_WAIT;
+          else if (credits == 6'd0)
+            state <= HEAD_SOURCE;
+        end
+
+        // Take no further request until the reset
+        default: ;
+      endcase
+    end
+  end
+
+endmodule

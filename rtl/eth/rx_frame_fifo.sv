@@ -1,0 +1,354 @@
+// Receive frame FIFO
+module rx_frame_fifo #(
+  parameter int ADDR_BITS = 10
+) (
+  // receive side
+  input  logic        clk_rx,
+  input  logic        rst_rx,
+  input  logic        frame_start,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  input  logic        frame_end,
+  input  logic        frame_good,
+  input  logic        frame_filtered,
+
+  // core side
+  input  logic        clk_core,
+  input  logic        rst_core,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [31:0] rd_data,
+  output logic        rd_last,
+  output logic [2:0]  rd_bytes,
+  output logic [10:0] rd_length,
+  output logic [31:0] frames_bad
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+  localparam int PTR   = ADDR_BITS + 1;
+
+  function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Reduce each bit on its own to keep the conversion two LUTs deep
+  function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] value);
+    logic [PTR-1:0] result;
+    for (int i = 0; i < PTR; i++)
+      result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  function automatic logic [7:0] gray8(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [7:0] binary8(input logic [7:0] value);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++)
+      result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  function automatic logic [31:0] gray32(input logic [31:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [31:0] binary32(input logic [31:0] value);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  logic [31:0] ram [DEPTH];
+
+  // ---------------------------------------------------------------- receive side
+
+  // Synchronize the clear request and the read pointer
+  logic           clear_req;
+  logic [1:0]     clear_meta;
+  logic           clear_ack;
+  logic [PTR-1:0] rd_gray;
+  logic [PTR-1:0] rd_gray_meta;
+  logic [PTR-1:0] rd_gray_sync;
+  logic [PTR-1:0] rd_ptr_rx;
+
+  always_ff @(posedge clk_rx) begin
+    clear_meta   <= {clear_meta[0], clear_req};
+    rd_gray_meta <= rd_gray;
+    rd_gray_sync <= rd_gray_meta;
+    rd_ptr_rx    <= from_gray(rd_gray_sync);
+  end
+
+  logic           clearing;
+  logic [PTR-1:0] wr_ptr;
+  logic [PTR-1:0] commit_ptr;
+  logic [ADDR_BITS-1:0] desc_ptr;
+  logic [PTR-1:0] used;
+  logic           room;
+  logic           frame_active;
+  logic           overflow;
+  logic [23:0]    pack;
+  logic [1:0]     lane;
+  logic [10:0]    length;
+  logic [7:0]     committed;
+  logic [7:0]     committed_gray;
+  logic [31:0]    bad_count;
+  logic [31:0]    bad_gray;
+
+  typedef enum logic [1:0] {RUN, FLUSH, DESCRIBE} close_t;
+  close_t close_state;
+
+  logic           ram_we;
+  logic [ADDR_BITS-1:0] ram_waddr;
+  logic [31:0]    ram_wdata;
+
+  assign clearing = clear_meta[1] || clear_ack;
+  assign used     = wr_ptr - rd_ptr_rx;
+
+  // Register the room check with two words in hand, enough for the writes
+  // that can land before it catches up
+  always_ff @(posedge clk_rx)
+    room <= used < PTR'(DEPTH - 2);
+
+  // Write a full word, the partial last word or the descriptor
+  always_comb begin
+    ram_we    = 1'b0;
+    ram_waddr = wr_ptr[ADDR_BITS-1:0];
+    ram_wdata = {pack, byte_data};
+    case (close_state)
+      RUN: ram_we = byte_valid && frame_active && !overflow && room && lane == 2'd3;
+      FLUSH: begin
+        ram_we    = lane != 2'd0 && room;
+        ram_wdata = {pack, 8'h00} << (5'd8 * (5'd3 - 5'(lane)));
+      end
+      default: begin
+        ram_we    = 1'b1;
+        ram_waddr = desc_ptr;
+        ram_wdata = {21'd0, length};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_rx)
+    if (ram_we && !clearing)
+      ram[ram_waddr] <= ram_wdata;
+
+  always_ff @(posedge clk_rx) begin
+    clear_ack <= clear_meta[1];
+
+    // Clear everything on a core reset, keep committed frames on an rx reset
+    if (clear_meta[1]) begin
+      wr_ptr       <= '0;
+      commit_ptr   <= '0;
+      committed    <= 8'd0;
+      bad_count    <= 32'd0;
+      frame_active <= 1'b0;
+      close_state  <= RUN;
+    end else if (rst_rx) begin
+      wr_ptr       <= commit_ptr;
+      frame_active <= 1'b0;
+      close_state  <= RUN;
+    end else begin
+      case (close_state)
+        RUN: begin
+          // Reserve the descriptor word at the frame start
+          if (frame_start && !clearing) begin
+            frame_active <= 1'b1;
+            overflow     <= !room;
+            desc_ptr     <= wr_ptr[ADDR_BITS-1:0];
+            if (room)
+              wr_ptr <= wr_ptr + 1'b1;
+            lane   <= 2'd0;
+            length <= 11'd0;
+          end else if (frame_active && byte_valid) begin
+            pack   <= {pack[15:0], byte_data};
+            lane   <= lane + 2'd1;
+            length <= length + 11'd1;
+            if (lane == 2'd3) begin
+              if (room && !overflow)
+                wr_ptr <= wr_ptr + 1'b1;
+              else
+                overflow <= 1'b1;
+            end
+          end
+
+          // Commit a good frame, roll back anything else
+          if (frame_active && frame_end) begin
+            if (frame_good && !frame_filtered && !overflow) begin
+              close_state <= FLUSH;
+            end else begin
+              frame_active <= 1'b0;
+              wr_ptr       <= commit_ptr;
+              if (!frame_filtered)
+                bad_count <= bad_count + 32'd1;
+            end
+          end
+        end
+
+        FLUSH: begin
+          if (lane != 2'd0) begin
+            if (room) begin
+              wr_ptr      <= wr_ptr + 1'b1;
+              close_state <= DESCRIBE;
+            end else begin
+              frame_active <= 1'b0;
+              wr_ptr       <= commit_ptr;
+              bad_count    <= bad_count + 32'd1;
+              close_state  <= RUN;
+            end
+          end else begin
+            close_state <= DESCRIBE;
+          end
+        end
+
+        default: begin
+          frame_active <= 1'b0;
+          commit_ptr   <= wr_ptr;
+          committed    <= committed + 8'd1;
+          close_state  <= RUN;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    committed_gray <= gray8(committed);
+    bad_gray       <= gray32(bad_count);
+  end
+
+  // ------------------------------------------------------------------- core side
+
+  // Synchronize the acknowledge, the commit count and the bad count
+  logic [1:0]  ack_meta;
+  logic [7:0]  committed_meta;
+  logic [7:0]  committed_sync;
+  logic [7:0]  committed_core;
+  logic [31:0] bad_meta;
+  logic [31:0] bad_sync;
+
+  always_ff @(posedge clk_core) begin
+    ack_meta       <= {ack_meta[0], clear_ack};
+    committed_meta <= committed_gray;
+    committed_sync <= committed_meta;
+    committed_core <= binary8(committed_sync);
+    bad_meta       <= bad_gray;
+    bad_sync       <= bad_meta;
+    frames_bad     <= binary32(bad_sync);
+  end
+
+  // Hold the clear request until the receive side has answered
+  logic core_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      clear_req <= 1'b1;
+    else if (ack_meta[1])
+      clear_req <= 1'b0;
+  end
+
+  assign core_ready = !rst_core && !clear_req && !ack_meta[1];
+
+  // Issue reads: a descriptor, then the words it counts
+  logic [PTR-1:0] rd_ptr;
+  logic [7:0]     issued;
+  logic [8:0]     words_left;
+  logic           describing;
+  logic           read_en;
+  logic           read_tag;
+  logic           pending;
+  logic           pending_tag;
+  logic [31:0]    ram_q;
+  logic [2:0]     queue_count;
+  logic           queue_room;
+
+  assign queue_room = (queue_count + {2'd0, pending}) < 3'd4;
+
+  always_comb begin
+    read_en  = 1'b0;
+    read_tag = 1'b0;
+    if (core_ready && queue_room && !describing) begin
+      if (words_left != 9'd0) begin
+        read_en = 1'b1;
+      end else if (issued != committed_core) begin
+        read_en  = 1'b1;
+        read_tag = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    if (read_en)
+      ram_q <= ram[rd_ptr[ADDR_BITS-1:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (!core_ready) begin
+      rd_ptr      <= '0;
+      issued      <= 8'd0;
+      words_left  <= 9'd0;
+      describing  <= 1'b0;
+      pending     <= 1'b0;
+    end else begin
+      pending     <= read_en;
+      pending_tag <= read_tag;
+      if (read_en) begin
+        rd_ptr <= rd_ptr + 1'b1;
+        if (read_tag) begin
+          issued     <= issued + 8'd1;
+          describing <= 1'b1;
+        end else begin
+          words_left <= words_left - 9'd1;
+        end
+      end
+      if (pending && pending_tag) begin
+        words_left <= 9'((ram_q[10:0] + 11'd3) >> 2);
+        describing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    rd_gray <= to_gray(rd_ptr);
+
+  // Output queue of four words, descriptors tagged
+  logic [32:0] queue [4];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [32:0] front;
+  logic        pop;
+  logic [10:0] bytes_left;
+
+  assign front    = queue[head];
+  assign rd_valid = core_ready && queue_count != 3'd0 && !front[32];
+  assign rd_data  = front[31:0];
+  assign rd_last  = bytes_left <= 11'd4;
+  assign rd_bytes = (bytes_left >= 11'd4) ? 3'd4 : 3'(bytes_left);
+  assign pop      = core_ready && queue_count != 3'd0 && (front[32] || rd_ready);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_ready) begin
+      head        <= 2'd0;
+      tail        <= 2'd0;
+      queue_count <= 3'd0;
+      bytes_left  <= 11'd0;
+      rd_length   <= 11'd0;
+    end else begin
+      if (pending) begin
+        queue[tail] <= {pending_tag, ram_q};
+        tail        <= tail + 2'd1;
+      end
+      if (pop) begin
+        head <= head + 2'd1;
+        if (front[32]) begin
+          rd_length  <= front[10:0];
+          bytes_left <= front[10:0];
+        end else begin
+          bytes_left <= bytes_left - 11'd4;
+        end
+      end
+      queue_count <= queue_count + {2'd0, pending} - {2'd0, pop};
+    end
+  end
+
+endmodule

@@ -1,0 +1,242 @@
+// Transmit frame FIFO
+module tx_frame_fifo #(
+  parameter int ADDR_BITS = 9
+) (
+  // core side
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        wr_valid,
+  output logic        wr_ready,
+  input  logic [31:0] wr_data,
+  input  logic        wr_last,
+  input  logic [2:0]  wr_bytes,
+  input  logic        wr_mark,
+  output logic        mark_sent,
+
+  // transmit side
+  input  logic        clk_tx,
+  input  logic        rst_tx,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [31:0] rd_data,
+  output logic        rd_last,
+  output logic [2:0]  rd_bytes
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+  localparam int PTR   = ADDR_BITS + 1;
+
+  function automatic logic [PTR-1:0] to_gray(input logic [PTR-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Reduce each bit on its own to keep the conversion two LUTs deep
+  function automatic logic [PTR-1:0] from_gray(input logic [PTR-1:0] value);
+    logic [PTR-1:0] result;
+    for (int i = 0; i < PTR; i++)
+      result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  function automatic logic [7:0] gray8(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [7:0] binary8(input logic [7:0] value);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++)
+      result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  // Word, last, bytes minus one and mark
+  logic [35:0] ram [DEPTH];
+
+  // Reset handshake: the core side requests the clear, the transmit side
+  // reports its own reset as busy and acknowledges the request
+  logic       clear_req;
+  logic       tx_busy;
+  logic       tx_ack;
+  logic       tx_pending;
+  logic [1:0] busy_meta;
+  logic [1:0] ack_meta;
+  logic [1:0] req_meta;
+
+  // ------------------------------------------------------------------- core side
+
+  logic [PTR-1:0] rd_gray;
+  logic [PTR-1:0] rd_gray_meta;
+  logic [PTR-1:0] rd_gray_sync;
+  logic [PTR-1:0] rd_ptr_core;
+  logic           mark_toggle;
+  logic [2:0]     mark_meta;
+
+  always_ff @(posedge clk_core) begin
+    busy_meta    <= {busy_meta[0], tx_busy};
+    ack_meta     <= {ack_meta[0], tx_ack};
+    rd_gray_meta <= rd_gray;
+    rd_gray_sync <= rd_gray_meta;
+    rd_ptr_core  <= from_gray(rd_gray_sync);
+    mark_meta    <= {mark_meta[1:0], mark_toggle};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || busy_meta[1])
+      clear_req <= 1'b1;
+    else if (ack_meta[1])
+      clear_req <= 1'b0;
+  end
+
+  logic           core_ready;
+  logic [PTR-1:0] wr_ptr;
+  logic [PTR-1:0] used;
+  logic [7:0]     committed;
+  logic [7:0]     committed_gray;
+  logic           in_frame;
+  logic           discard;
+  logic           mark_pending;
+  logic           accept;
+
+  assign core_ready = !rst_core && !clear_req && !ack_meta[1] && !busy_meta[1];
+  assign used       = wr_ptr - rd_ptr_core;
+  assign wr_ready   = core_ready && (discard || !used[PTR-1]);
+  assign accept     = wr_valid && wr_ready;
+
+  always_ff @(posedge clk_core)
+    if (accept && !discard)
+      ram[wr_ptr[ADDR_BITS-1:0]] <= {wr_mark, wr_last, 2'(wr_bytes - 3'd1), wr_data};
+
+  always_ff @(posedge clk_core) begin
+    mark_sent <= 1'b0;
+    if (rst_core) begin
+      wr_ptr       <= '0;
+      committed    <= 8'd0;
+      in_frame     <= 1'b0;
+      discard      <= 1'b0;
+      mark_pending <= 1'b0;
+    end else if (clear_req) begin
+      // Drop the rest of a frame cut by a transmit-side clear, and release
+      // a reset request waiting for a frame that is now lost
+      wr_ptr       <= '0;
+      committed    <= 8'd0;
+      in_frame     <= 1'b0;
+      discard      <= discard || in_frame;
+      mark_pending <= 1'b0;
+      mark_sent    <= mark_pending;
+    end else begin
+      if (accept) begin
+        in_frame <= !wr_last;
+        if (discard) begin
+          if (wr_last) begin
+            discard   <= 1'b0;
+            mark_sent <= wr_mark;
+          end
+        end else begin
+          wr_ptr <= wr_ptr + 1'b1;
+          if (wr_last) begin
+            committed <= committed + 8'd1;
+            if (wr_mark)
+              mark_pending <= 1'b1;
+          end
+        end
+      end
+      if (mark_pending && mark_meta[2] != mark_meta[1]) begin
+        mark_pending <= 1'b0;
+        mark_sent    <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    committed_gray <= gray8(committed);
+
+  // --------------------------------------------------------------- transmit side
+
+  logic [7:0] committed_meta;
+  logic [7:0] committed_sync;
+  logic [7:0] committed_tx;
+
+  always_ff @(posedge clk_tx) begin
+    req_meta       <= {req_meta[0], clear_req};
+    committed_meta <= committed_gray;
+    committed_sync <= committed_meta;
+    committed_tx   <= binary8(committed_sync);
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx)
+      tx_pending <= 1'b1;
+    else if (req_meta[1])
+      tx_pending <= 1'b0;
+    tx_busy <= rst_tx || tx_pending;
+    tx_ack  <= req_meta[1];
+  end
+
+  logic           tx_ready;
+  logic [PTR-1:0] rd_ptr;
+  logic [7:0]     done;
+  logic           reading;
+  logic           inflight;
+  logic           arrived;
+  logic           read_en;
+  logic [35:0]    ram_q;
+  logic           out_valid;
+  logic [35:0]    out_word;
+
+  assign tx_ready = !rst_tx && !tx_pending && !req_meta[1] && !tx_ack;
+
+  // Read one word at a time, and only words of committed frames. The
+  // last flag is taken from the output register, so a read also waits
+  // out the cycle in which a word arrives.
+  assign read_en = tx_ready && !inflight && !arrived && (!out_valid || rd_ready) &&
+                   (reading || done != committed_tx);
+
+  always_ff @(posedge clk_tx)
+    if (read_en)
+      ram_q <= ram[rd_ptr[ADDR_BITS-1:0]];
+
+  always_ff @(posedge clk_tx) begin
+    if (!tx_ready) begin
+      rd_ptr    <= '0;
+      done      <= 8'd0;
+      reading   <= 1'b0;
+      inflight  <= 1'b0;
+      arrived   <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      inflight <= read_en;
+      arrived  <= inflight;
+      if (read_en)
+        rd_ptr <= rd_ptr + 1'b1;
+      if (arrived)
+        reading <= !out_word[34];
+      else if (read_en)
+        reading <= 1'b1;
+      if (arrived && out_word[34])
+        done <= done + 8'd1;
+      if (inflight) begin
+        out_valid <= 1'b1;
+        out_word  <= ram_q;
+      end else if (rd_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Report a marked frame once its last word has gone to the MAC
+  always_ff @(posedge clk_tx) begin
+    if (req_meta[1])
+      mark_toggle <= 1'b0;
+    else if (rd_valid && rd_ready && out_word[34] && out_word[35])
+      mark_toggle <= !mark_toggle;
+  end
+
+  always_ff @(posedge clk_tx)
+    rd_gray <= to_gray(rd_ptr);
+
+  assign rd_valid = tx_ready && out_valid;
+  assign rd_data  = out_word[31:0];
+  assign rd_last  = out_word[34];
+  assign rd_bytes = {1'b0, out_word[33:32]} + 3'd1;
+
+endmodule
