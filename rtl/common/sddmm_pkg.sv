@@ -19,8 +19,8 @@ package sddmm_pkg;
 
   // issue unit, set by the cycle model
   localparam int ISSUE_WIDTH  = 2;
-  localparam int WINDOW       = 16;
-  localparam int AGE_BOUND    = 64;
+  localparam int WINDOW       = 6;
+  localparam int AGE_BOUND    = 32;
 
   // edge word in SDRAM
   localparam int EDGE_USER_LSB  = 0;

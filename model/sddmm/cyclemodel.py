@@ -1,0 +1,894 @@
+"""Cycle model of the issue unit and its tile boundaries."""
+
+from __future__ import annotations
+
+import argparse
+import ctypes
+import hashlib
+import os
+import subprocess
+import sys
+import tempfile
+import time
+from dataclasses import dataclass, field, replace
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+
+LANES = 12
+LANE_CYCLES = 8
+BANKS = 16
+ISSUE_WIDTH = 2
+LINE_BYTES = 64
+EDGES_PER_LINE = LINE_BYTES // 4
+BLOCK_LINES = 1024
+WORDS_PER_LINE = 8
+
+CLIENT_EDGE, CLIENT_ITEM, CLIENT_USER, CLIENT_HOST, CLIENT_CHECKPOINT = range(5)
+CLIENTS = 5
+NONE = -1
+NEVER = 1 << 62
+
+GRANT_NAMES = ("edge", "item", "user", "host", "checkpoint", "idle")
+STALL_NAMES = ("window_empty", "credit", "lane", "tile_gate", "age_blocked", "not_eligible", "single_lane")
+
+
+def _sdr_bytes_per_cycle(channels=2, width_bytes=4, sdr_mhz=Fraction(400, 3),
+                         efficiency=Fraction(7, 10), core_mhz=75) -> Fraction:
+    return Fraction(channels * width_bytes) * sdr_mhz * efficiency / core_mhz
+
+
+@dataclass(frozen=True)
+class Params:
+    """Issue unit parameters and the boundary model around it.
+
+    With ``boundary`` false every tile is released, the edge queue never
+    runs dry and issue is always enabled, which gives the rate of the issue
+    rules alone.  The fractions are per 75 MHz core cycle.
+    """
+
+    window: int = 6
+    age_bound: int = 32
+    boundary: bool = True
+    refresh: bool = False
+    flagged_fraction: float = 0.01
+    flag_seed: int = 1
+    flag_queue: int = 512
+    frame_records: int = 128
+    reserve_markers: bool = True
+    result_latency: int = 16
+    fold_cycles: int = 256
+    checkpoint_lines: int = 17
+    hub_latency: int = 32
+    edge_queue: int = 1024
+    loader_lines: int = 8
+    gap_fill: bool = True
+    hub_bytes: Fraction = field(default_factory=_sdr_bytes_per_cycle)
+    refresh_bytes: Fraction = Fraction(118, 75)
+    link_records: Fraction = Fraction(148, 750)
+    max_cycles: int = 1 << 40
+    stall_limit: int = 1 << 20
+
+    def __post_init__(self):
+        if not 2 <= self.window <= 64:
+            raise ValueError(f"window must be 2..64, got {self.window}")
+        if self.age_bound < 1:
+            raise ValueError("age_bound must be at least 1")
+        if self.frame_records < 1 or self.frame_records > self.flag_queue:
+            raise ValueError("a frame must hold 1 to flag_queue records")
+        if self.edge_queue < EDGES_PER_LINE or self.loader_lines < 1:
+            raise ValueError("edge queue and loader buffer must hold a line")
+        if self.hub_bytes <= 0 or self.link_records <= 0 or self.link_records >= 1:
+            raise ValueError("hub and link rates must be positive, link below one a cycle")
+
+
+@dataclass
+class Entries:
+    """Edge stream with tile context, in edge-queue order.
+
+    user, item   local 10-bit indices
+    user_copy, item_copy   buffer copy bits
+    tile         position of the entry's tile in the tile table
+    flagged      1 where the result will be flagged
+    tile_count   edges per tile (boundary model only)
+    user_load, item_load   1 where the tile needs a new block on that side
+    """
+
+    user: np.ndarray
+    item: np.ndarray
+    user_copy: np.ndarray
+    item_copy: np.ndarray
+    tile: np.ndarray
+    flagged: np.ndarray | None = None
+    tile_count: np.ndarray | None = None
+    user_load: np.ndarray | None = None
+    item_load: np.ndarray | None = None
+
+    def __len__(self):
+        return int(self.user.size)
+
+
+@dataclass
+class Schedule:
+    """Input changes of the trace mode, each a list of (cycle, value)."""
+
+    tile_ready: tuple = (((0, 1),), ((0, 1),))
+    issue_enable: tuple = ((0, 1),)
+    queue_valid: tuple = ((0, 1),)
+
+
+@dataclass
+class Result:
+    cycles: int
+    edges: int
+    tile_first: np.ndarray
+    tile_last: np.ndarray
+    stalls: dict
+    load_done: dict
+    grants: dict
+    trace: np.ndarray | None = None
+    engine: str = ""
+    seconds: float = 0.0
+
+    @property
+    def edges_per_cycle(self) -> float:
+        return self.edges / self.cycles if self.cycles else 0.0
+
+    @property
+    def tile_cycles(self) -> np.ndarray:
+        """Cycles from the first start of each tile to the first start of the next."""
+        edges = np.append(self.tile_first, self.cycles)
+        return np.diff(edges)
+
+
+# Stream preparation
+
+def block_copies(blocks: np.ndarray):
+    """Return (copy bit, load flag) per tile for one side.
+
+    The first tile loads copy 0.  A tile whose block differs from the
+    previous tile's loads the other copy, and a tile with the same block
+    keeps the copy already loaded.
+    """
+    blocks = np.asarray(blocks, dtype=np.int64)
+    load = np.ones(blocks.size, dtype=np.uint8)
+    load[1:] = blocks[1:] != blocks[:-1]
+    copy = (np.cumsum(load) - 1) & 1
+    return copy.astype(np.uint8), load
+
+
+def flag_pattern(count: int, fraction: float, seed: int) -> np.ndarray:
+    rng = np.random.default_rng([seed, 7])
+    return (rng.random(count) < fraction).astype(np.uint8)
+
+
+def entries_from_tiles(edges: np.ndarray, tiles: np.ndarray) -> Entries:
+    """Build the entry stream of a tile table and its packed edge words."""
+    counts = tiles["edge_count"].astype(np.int64)
+    ucopy, uload = block_copies(tiles["user_block"])
+    icopy, iload = block_copies(tiles["item_block"])
+    tile = np.repeat(np.arange(counts.size, dtype=np.int32), counts)
+    edges = edges.astype(np.uint32)
+    return Entries(
+        user=(edges & 0x3FF).astype(np.int32),
+        item=((edges >> 10) & 0x3FF).astype(np.int32),
+        user_copy=ucopy[tile],
+        item_copy=icopy[tile],
+        tile=tile,
+        tile_count=counts.astype(np.int32),
+        user_load=uload,
+        item_load=iload,
+    )
+
+
+def entries_from_workload(work) -> Entries:
+    """Build the entry stream of a ``sddmm.workload.Workload``."""
+    return entries_from_tiles(work.edges, work.tiles)
+
+
+def _tile_tables(entries: Entries):
+    """Return the static per-tile tables of the boundary model."""
+    tables = {"tile_count": entries.tile_count.astype(np.int64)}
+    for side in ("user", "item"):
+        load = np.asarray(getattr(entries, f"{side}_load"), dtype=np.int64)
+        load[0] = 1
+        load_tiles = np.flatnonzero(load)
+        load_of_tile = np.cumsum(load) - 1
+        # Copy of load n was last used by the tile before load n-1
+        previous = np.full(load_tiles.size, NONE, dtype=np.int64)
+        previous[2:] = load_tiles[1:-1] - 1
+        # Pace a load over the tiles of the block before it
+        pace_first = np.full(load_tiles.size, NONE, dtype=np.int64)
+        pace_first[1:] = load_tiles[:-1]
+        tables[f"{side}_load_tile"] = load_tiles.astype(np.int64)
+        tables[f"{side}_load_of_tile"] = load_of_tile.astype(np.int64)
+        tables[f"{side}_prev_tile"] = previous
+        tables[f"{side}_pace_first"] = pace_first
+    return tables
+
+
+def _check_entries(entries: Entries, params: Params):
+    n = len(entries)
+    for name in ("item", "user_copy", "item_copy", "tile"):
+        if getattr(entries, name).size != n:
+            raise ValueError(f"entries.{name} has {getattr(entries, name).size} values, expected {n}")
+    if n and (entries.user.max() > 1023 or entries.item.max() > 1023
+              or entries.user.min() < 0 or entries.item.min() < 0):
+        raise ValueError("entry index outside 0..1023")
+    if params.boundary:
+        if entries.tile_count is None or entries.user_load is None or entries.item_load is None:
+            raise ValueError("the boundary model needs tile_count, user_load and item_load")
+        if int(entries.tile_count.sum()) != n or (entries.tile_count <= 0).any():
+            raise ValueError("tile counts must be positive and add up to the entry count")
+        expected = np.repeat(np.arange(entries.tile_count.size), entries.tile_count)
+        if not np.array_equal(expected, entries.tile):
+            raise ValueError("entries must come tile after tile in table order")
+
+
+# Reference loop in Python
+
+class _Ring:
+    """Fixed-latency pipe keyed by cycle."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.slots = [None] * depth
+
+    def put(self, cycle, value):
+        self.slots[cycle % self.depth] = value
+
+    def take(self, cycle):
+        value = self.slots[cycle % self.depth]
+        self.slots[cycle % self.depth] = None
+        return value
+
+
+def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace: bool):
+    n = len(entries)
+    user = entries.user.tolist()
+    item = entries.item.tolist()
+    ucopy = entries.user_copy.tolist()
+    icopy = entries.item_copy.tolist()
+    tile_of = entries.tile.tolist()
+    flagged = (entries.flagged.tolist() if entries.flagged is not None else [0] * n)
+    boundary = params.boundary
+    W = params.window
+
+    tiles = int(entries.tile.max()) + 1 if n else 0
+    if boundary:
+        tab = {k: v.tolist() for k, v in _tile_tables(entries).items()}
+        tile_count = tab["tile_count"]
+    tile_started = [0] * tiles
+    tile_first = [NEVER] * tiles
+    tile_last = [NEVER] * tiles
+
+    stalls = dict.fromkeys(STALL_NAMES, 0)
+    grants = [0] * (CLIENTS + 1)
+    trace = []
+
+    # Issue state
+    window = []                     # [entry, append cycle]
+    user_end = [0] * BANKS
+    item_end = [0] * BANKS
+    lane_last = [-LANE_CYCLES] * LANES
+    pointer = 0
+    queue_head = 0
+    queue_tail = n if not boundary else 0
+    started = 0
+
+    # Trace-mode inputs
+    ready_events = [list(schedule.tile_ready[0]), list(schedule.tile_ready[1])]
+    enable_events = list(schedule.issue_enable)
+    valid_events = list(schedule.queue_valid)
+    tile_ready = [1, 1]
+    issue_enable = 1
+    queue_valid = 1
+
+    # Boundary state
+    if boundary:
+        result_pipe = _Ring(params.result_latency + 1)
+        hub_pipe = _Ring(params.hub_latency + 1)
+        in_flight = 0
+        flag_count = 0
+        link_acc = 0
+        frame_left = 0
+        frame_cost = params.frame_records * params.link_records.denominator
+        link_num, link_den = params.link_records.numerator, params.link_records.denominator
+        hub_num, hub_den = params.hub_bytes.numerator, params.hub_bytes.denominator
+        line_cost = LINE_BYTES * hub_den
+        hub_credit = 0
+        hub_pointer = 0
+        refresh_num, refresh_den = params.refresh_bytes.numerator, params.refresh_bytes.denominator
+        refresh_acc = 0
+        host_lines = 0
+        pending_markers = 0
+        reads_done = 0
+        results_done = 0
+        fold_done = 0
+        fold_end = NONE
+        checkpoint_tiles = []       # [tile, lines left to grant, acks left]
+        fetch_tile = 0
+        fetch_line = 0
+        fetch_inflight = 0
+        tiles_begun = 0
+        side = {}
+        for name in ("user", "item"):
+            side[name] = {
+                "load_tile": tab[f"{name}_load_tile"],
+                "load_of_tile": tab[f"{name}_load_of_tile"],
+                "prev_tile": tab[f"{name}_prev_tile"],
+                "pace_first": tab[f"{name}_pace_first"],
+                "done": [NEVER] * len(tab[f"{name}_load_tile"]),
+                "active": NONE,
+                "next": 0,
+                "issued": 0,
+                "buffered": 0,
+                "inflight": 0,
+                "word": 0,
+                "written": 0,
+            }
+        load_done_user = side["user"]["done"]
+        load_done_item = side["item"]["done"]
+        total_lines = [(count + EDGES_PER_LINE - 1) // EDGES_PER_LINE for count in tile_count]
+
+    cycle = 0
+    last_start = 0
+    while started < n:
+        if cycle >= params.max_cycles or cycle - last_start > params.stall_limit:
+            raise RuntimeError(f"no progress: {started} of {n} entries started by cycle {cycle}")
+
+        if boundary:
+            # Land results
+            landed = result_pipe.take(cycle)
+            if landed is not None:
+                in_flight -= landed[0]
+                flag_count += landed[1]
+
+            # Deliver hub data and acknowledges
+            grant = hub_pipe.take(cycle)
+            if grant is not None:
+                client, value = grant
+                if client == CLIENT_EDGE:
+                    queue_tail += value
+                    fetch_inflight -= 1
+                elif client == CLIENT_ITEM:
+                    side["item"]["buffered"] += 1
+                    side["item"]["inflight"] -= 1
+                elif client == CLIENT_USER:
+                    side["user"]["buffered"] += 1
+                    side["user"]["inflight"] -= 1
+                elif client == CLIENT_CHECKPOINT:
+                    head = checkpoint_tiles[0]
+                    head[2] -= 1
+                    if head[2] == 0:
+                        checkpoint_tiles.pop(0)
+                        flag_count += 1
+                        pending_markers -= 1
+
+            # Write one word per loader
+            for name in ("user", "item"):
+                s = side[name]
+                if s["buffered"]:
+                    s["word"] += 1
+                    if s["word"] == WORDS_PER_LINE:
+                        s["word"] = 0
+                        s["buffered"] -= 1
+                        s["written"] += 1
+                        if s["written"] == BLOCK_LINES:
+                            s["done"][s["active"]] = cycle
+                            s["active"] = NONE
+                            s["next"] += 1
+
+            if flag_count > params.flag_queue:
+                raise RuntimeError(f"flag queue overflow in cycle {cycle}: {flag_count} records")
+
+            # Drain the flag queue a frame at a time
+            link_acc += link_num
+            if frame_left == 0 and link_acc >= frame_cost:
+                link_acc = min(link_acc - frame_cost, frame_cost)
+                frame_left = params.frame_records
+            if frame_left:
+                if flag_count:
+                    flag_count -= 1
+                    frame_left -= 1
+                else:
+                    frame_left = 0
+
+            # Track reads, results and folds
+            while reads_done < tiles and tile_started[reads_done] == tile_count[reads_done] \
+                    and tile_last[reads_done] + LANE_CYCLES <= cycle:
+                reads_done += 1
+            while results_done < tiles and tile_started[results_done] == tile_count[results_done] \
+                    and tile_last[results_done] + params.result_latency <= cycle:
+                results_done += 1
+            if fold_end != NONE and cycle >= fold_end:
+                checkpoint_tiles.append([fold_done, params.checkpoint_lines, params.checkpoint_lines])
+                fold_done += 1
+                fold_end = NONE
+            if fold_end == NONE and fold_done < results_done:
+                fold_end = cycle + params.fold_cycles
+
+            # Start loads whose copy is free
+            for name in ("user", "item"):
+                s = side[name]
+                if s["active"] == NONE and s["next"] < len(s["load_tile"]) \
+                        and s["prev_tile"][s["next"]] < reads_done:
+                    s["active"] = s["next"]
+                    s["issued"] = 0
+                    s["written"] = 0
+
+            # Accept host writes of a feature refresh
+            if params.refresh:
+                refresh_acc += refresh_num
+                if refresh_acc >= LINE_BYTES * refresh_den:
+                    refresh_acc -= LINE_BYTES * refresh_den
+                    host_lines += 1
+
+            # Release tiles
+            def released(tile):
+                return (load_done_user[side["user"]["load_of_tile"][tile]] < cycle
+                        and load_done_item[side["item"]["load_of_tile"][tile]] < cycle)
+
+            reserved = in_flight + (pending_markers if params.reserve_markers else 0)
+            enable = params.flag_queue - flag_count >= reserved + ISSUE_WIDTH
+        else:
+            while ready_events[0] and ready_events[0][0][0] <= cycle:
+                tile_ready[0] = ready_events[0].pop(0)[1]
+            while ready_events[1] and ready_events[1][0][0] <= cycle:
+                tile_ready[1] = ready_events[1].pop(0)[1]
+            while enable_events and enable_events[0][0] <= cycle:
+                issue_enable = enable_events.pop(0)[1]
+            while valid_events and valid_events[0][0] <= cycle:
+                queue_valid = valid_events.pop(0)[1]
+
+            def released(tile):
+                return tile_ready[tile & 1] == 1
+
+            enable = issue_enable == 1
+
+        # Pick up to two entries
+        picks = []
+        if not window:
+            stalls["window_empty"] += 1
+        elif not enable:
+            stalls["credit"] += 1
+        elif cycle - lane_last[pointer] < LANE_CYCLES:
+            stalls["lane"] += 1
+        else:
+            slot = cycle & (BANKS - 1)
+            aged = cycle - window[0][1] - 1 >= params.age_bound
+            limit = 1 if aged else W
+            for position in range(min(limit, len(window))):
+                e = window[position][0]
+                if not released(tile_of[e]):
+                    continue
+                if user_end[(user[e] - slot) & 15] > cycle or item_end[(item[e] - slot) & 15] > cycle:
+                    continue
+                if not picks:
+                    picks.append(position)
+                    if aged or cycle - lane_last[(pointer + 1) % LANES] < LANE_CYCLES:
+                        break
+                    continue
+                p = window[picks[0]][0]
+                if (user[e] & 15) == (user[p] & 15) and not (user[e] == user[p] and ucopy[e] == ucopy[p]):
+                    continue
+                if (item[e] & 15) == (item[p] & 15) and not (item[e] == item[p] and icopy[e] == icopy[p]):
+                    continue
+                picks.append(position)
+                break
+            if not picks:
+                if not released(tile_of[window[0][0]]):
+                    stalls["tile_gate"] += 1
+                else:
+                    stalls["age_blocked" if aged else "not_eligible"] += 1
+            elif len(picks) == 1 and not aged and cycle - lane_last[(pointer + 1) % LANES] < LANE_CYCLES:
+                stalls["single_lane"] += 1
+
+        # Start the picks
+        free_slots = W - len(window)
+        flagged_now = 0
+        for port, position in enumerate(picks):
+            e = window[position][0]
+            lane = (pointer + port) % LANES
+            lane_last[lane] = cycle
+            user_end[(user[e] - cycle) & 15] = cycle + LANE_CYCLES
+            item_end[(item[e] - cycle) & 15] = cycle + LANE_CYCLES
+            t = tile_of[e]
+            if tile_started[t] == 0:
+                tile_first[t] = cycle
+                if boundary:
+                    pending_markers += 1
+            tile_started[t] += 1
+            tile_last[t] = cycle
+            flagged_now += flagged[e]
+            if want_trace:
+                trace.append((cycle, port, lane, e))
+        for position in reversed(picks):
+            del window[position]
+        pointer = (pointer + len(picks)) % LANES
+        started += len(picks)
+        if picks:
+            last_start = cycle
+        if boundary and picks:
+            in_flight += len(picks)
+            result_pipe.put(cycle + params.result_latency, (len(picks), flagged_now))
+
+        # Fill from the edge queue
+        if boundary:
+            limit = min(free_slots, ISSUE_WIDTH, queue_tail - queue_head)
+            take = 0
+            while take < limit and tile_of[queue_head + take] < fold_done + 2:
+                take += 1
+        else:
+            take = min(free_slots, ISSUE_WIDTH, n - queue_head) if queue_valid else 0
+        for _ in range(take):
+            window.append([queue_head, cycle])
+            queue_head += 1
+
+        if boundary:
+            # Grant one hub line
+            hub_credit += hub_num
+            if hub_credit >= line_cost:
+                wants = [False] * CLIENTS
+                wants[CLIENT_EDGE] = (fetch_tile < tiles and
+                                      queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1)
+                                      <= params.edge_queue)
+                gap = [False] * CLIENTS
+                for name, client in (("item", CLIENT_ITEM), ("user", CLIENT_USER)):
+                    s = side[name]
+                    want = (s["active"] != NONE and s["issued"] < BLOCK_LINES
+                            and s["buffered"] + s["inflight"] < params.loader_lines)
+                    gap[client] = want
+                    if want and s["pace_first"][s["active"]] != NONE:
+                        first = s["pace_first"][s["active"]]
+                        span = s["load_tile"][s["active"]] - first
+                        begun = min(max(tiles_begun - first, 0), span)
+                        want = s["issued"] * span < BLOCK_LINES * begun
+                    wants[client] = want
+                wants[CLIENT_HOST] = host_lines > 0
+                wants[CLIENT_CHECKPOINT] = any(c[1] for c in checkpoint_tiles)
+                for offset in range(CLIENTS):
+                    client = (hub_pointer + offset) % CLIENTS
+                    if wants[client]:
+                        hub_pointer = (client + 1) % CLIENTS
+                        break
+                else:
+                    client = NONE
+                    for candidate in (CLIENT_ITEM, CLIENT_USER):
+                        if params.gap_fill and gap[candidate]:
+                            client = candidate
+                            break
+                if client == NONE:
+                    grants[CLIENTS] += 1
+                    hub_credit = line_cost
+                else:
+                    grants[client] += 1
+                    hub_credit -= line_cost
+                    value = 0
+                    if client == CLIENT_EDGE:
+                        value = min(EDGES_PER_LINE, tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE)
+                        if fetch_line == 0:
+                            tiles_begun += 1
+                        fetch_line += 1
+                        fetch_inflight += 1
+                        if fetch_line == total_lines[fetch_tile]:
+                            fetch_tile += 1
+                            fetch_line = 0
+                    elif client in (CLIENT_ITEM, CLIENT_USER):
+                        s = side["item" if client == CLIENT_ITEM else "user"]
+                        s["issued"] += 1
+                        s["inflight"] += 1
+                    elif client == CLIENT_HOST:
+                        host_lines -= 1
+                    else:
+                        for c in checkpoint_tiles:
+                            if c[1]:
+                                c[1] -= 1
+                                break
+                    if client != CLIENT_HOST:
+                        hub_pipe.put(cycle + params.hub_latency, (client, value))
+
+        cycle += 1
+
+    load_done = {}
+    if boundary:
+        load_done = {"user": np.array(side["user"]["done"], dtype=np.int64),
+                     "item": np.array(side["item"]["done"], dtype=np.int64)}
+    return (cycle, np.array(tile_first, dtype=np.int64), np.array(tile_last, dtype=np.int64),
+            stalls, load_done, np.array(trace, dtype=np.int64).reshape(-1, 4),
+            dict(zip(GRANT_NAMES, grants)))
+
+
+# C kernel
+
+_STRUCT_FIELDS = [
+    (name, ctypes.c_int64) for name in (
+        "window", "age_bound", "boundary", "refresh", "flag_queue", "frame_records",
+        "reserve_markers", "result_latency",
+        "fold_cycles", "checkpoint_lines", "hub_latency", "edge_queue", "loader_lines", "gap_fill",
+        "hub_num", "hub_den", "refresh_num", "refresh_den", "link_num", "link_den",
+        "max_cycles", "stall_limit", "n", "tiles", "want_trace", "user_loads", "item_loads",
+        "ready0_n", "ready1_n", "enable_n", "valid_n", "cycles", "trace_len", "error",
+    )
+] + [
+    (name, ctypes.c_void_p) for name in (
+        "user", "item", "ucopy", "icopy", "tile", "flagged", "tile_count",
+        "user_load_tile", "user_load_of_tile", "user_prev_tile", "user_pace_first",
+        "item_load_tile", "item_load_of_tile", "item_prev_tile", "item_pace_first",
+        "ready0", "ready1", "enable", "valid",
+        "tile_first", "tile_last", "stalls", "user_done", "item_done", "trace", "grants",
+    )
+]
+
+
+class _Sim(ctypes.Structure):
+    _fields_ = _STRUCT_FIELDS
+
+
+_kernel = None
+
+
+def _kernel_dir() -> Path:
+    build = Path(__file__).resolve().parents[2] / "build"
+    if build.is_dir() and os.access(build, os.W_OK):
+        return build / "cycle" / "kernel"
+    return Path(tempfile.gettempdir()) / "sddmm-cyclekernel"
+
+
+def load_kernel():
+    """Compile the C kernel on first use and return the loaded library."""
+    global _kernel
+    if _kernel is not None:
+        return _kernel
+    source = Path(__file__).with_name("_cyclekernel.c")
+    text = source.read_bytes()
+    digest = hashlib.sha256(text + repr(_STRUCT_FIELDS).encode()).hexdigest()[:16]
+    directory = _kernel_dir()
+    directory.mkdir(parents=True, exist_ok=True)
+    library = directory / f"cyclekernel-{digest}.so"
+    if not library.exists():
+        partial = library.with_suffix(f".{os.getpid()}.tmp")
+        command = [os.environ.get("CC", "cc"), "-O2", "-shared", "-fPIC", "-std=c99",
+                   "-o", str(partial), str(source)]
+        subprocess.run(command, check=True)
+        os.replace(partial, library)
+    _kernel = ctypes.CDLL(str(library))
+    _kernel.sim_run.argtypes = [ctypes.POINTER(_Sim)]
+    _kernel.sim_run.restype = ctypes.c_int
+    return _kernel
+
+
+def _events(pairs) -> np.ndarray:
+    return np.ascontiguousarray(np.array(list(pairs), dtype=np.int64).reshape(-1, 2))
+
+
+def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: bool):
+    kernel = load_kernel()
+    n = len(entries)
+    tiles = int(entries.tile.max()) + 1 if n else 0
+    keep = []
+
+    def pointer(array, dtype):
+        array = np.ascontiguousarray(array, dtype=dtype)
+        keep.append(array)
+        return array.ctypes.data
+
+    sim = _Sim()
+    sim.window = params.window
+    sim.age_bound = params.age_bound
+    sim.boundary = int(params.boundary)
+    sim.refresh = int(params.refresh)
+    sim.flag_queue = params.flag_queue
+    sim.frame_records = params.frame_records
+    sim.reserve_markers = int(params.reserve_markers)
+    sim.result_latency = params.result_latency
+    sim.fold_cycles = params.fold_cycles
+    sim.checkpoint_lines = params.checkpoint_lines
+    sim.hub_latency = params.hub_latency
+    sim.edge_queue = params.edge_queue
+    sim.loader_lines = params.loader_lines
+    sim.gap_fill = int(params.gap_fill)
+    sim.hub_num, sim.hub_den = params.hub_bytes.numerator, params.hub_bytes.denominator
+    sim.refresh_num, sim.refresh_den = params.refresh_bytes.numerator, params.refresh_bytes.denominator
+    sim.link_num, sim.link_den = params.link_records.numerator, params.link_records.denominator
+    sim.max_cycles = params.max_cycles
+    sim.stall_limit = params.stall_limit
+    sim.n = n
+    sim.tiles = tiles
+    sim.want_trace = int(want_trace)
+    sim.user = pointer(entries.user, np.int32)
+    sim.item = pointer(entries.item, np.int32)
+    sim.ucopy = pointer(entries.user_copy, np.uint8)
+    sim.icopy = pointer(entries.item_copy, np.uint8)
+    sim.tile = pointer(entries.tile, np.int32)
+    flagged = entries.flagged if entries.flagged is not None else np.zeros(n, np.uint8)
+    sim.flagged = pointer(flagged, np.uint8)
+
+    user_done = np.full(1, NEVER, dtype=np.int64)
+    item_done = np.full(1, NEVER, dtype=np.int64)
+    if params.boundary:
+        tab = _tile_tables(entries)
+        sim.tile_count = pointer(tab["tile_count"], np.int64)
+        for name in ("user", "item"):
+            setattr(sim, f"{name}_loads", len(tab[f"{name}_load_tile"]))
+            for key in ("load_tile", "load_of_tile", "prev_tile", "pace_first"):
+                setattr(sim, f"{name}_{key}", pointer(tab[f"{name}_{key}"], np.int64))
+        user_done = np.full(len(tab["user_load_tile"]), NEVER, dtype=np.int64)
+        item_done = np.full(len(tab["item_load_tile"]), NEVER, dtype=np.int64)
+    for name, pairs in (("ready0", schedule.tile_ready[0]), ("ready1", schedule.tile_ready[1]),
+                        ("enable", schedule.issue_enable), ("valid", schedule.queue_valid)):
+        events = _events(pairs)
+        keep.append(events)
+        setattr(sim, name, events.ctypes.data)
+        setattr(sim, f"{name}_n", len(events))
+
+    tile_first = np.full(max(tiles, 1), NEVER, dtype=np.int64)
+    tile_last = np.full(max(tiles, 1), NEVER, dtype=np.int64)
+    stalls = np.zeros(len(STALL_NAMES), dtype=np.int64)
+    trace = np.zeros((n if want_trace else 1, 4), dtype=np.int64)
+    grants = np.zeros(len(GRANT_NAMES), dtype=np.int64)
+    for name, array in (("tile_first", tile_first), ("tile_last", tile_last), ("stalls", stalls),
+                        ("user_done", user_done), ("item_done", item_done), ("trace", trace),
+                        ("grants", grants)):
+        setattr(sim, name, array.ctypes.data)
+
+    status = kernel.sim_run(ctypes.byref(sim))
+    if status == 1:
+        raise RuntimeError(f"no progress by cycle {sim.cycles} (C kernel)")
+    if status == 3:
+        raise RuntimeError(f"flag queue overflow in cycle {sim.cycles} (C kernel)")
+    if status != 0:
+        raise RuntimeError(f"C kernel failed with status {status} (error {sim.error})")
+    load_done = {"user": user_done, "item": item_done} if params.boundary else {}
+    return (int(sim.cycles), tile_first[:tiles], tile_last[:tiles],
+            dict(zip(STALL_NAMES, stalls.tolist())), load_done,
+            trace[: sim.trace_len] if want_trace else np.zeros((0, 4), np.int64),
+            dict(zip(GRANT_NAMES, grants.tolist())))
+
+
+def simulate(entries: Entries, params: Params = Params(), trace: bool = False,
+             engine: str = "c", schedule: Schedule | None = None) -> Result:
+    """Run the cycle model over an entry stream.
+
+    For example, ``simulate(entries_from_workload(work), Params())`` runs a
+    generated workload with the tile-boundary model.  ``engine`` is ``"c"``
+    (compiled at first use) or ``"python"``, and both give the same result.  ``schedule`` sets the trace-mode
+    inputs and needs ``params.boundary`` false.  With ``trace`` true the
+    result holds every start as (cycle, port, lane, entry).
+    """
+    if schedule is not None and params.boundary:
+        raise ValueError("an input schedule applies only with boundary=False")
+    schedule = schedule or Schedule()
+    if entries.flagged is None and params.boundary:
+        entries = replace(entries, flagged=flag_pattern(len(entries), params.flagged_fraction,
+                                                        params.flag_seed))
+    _check_entries(entries, params)
+    begin = time.monotonic()
+    if engine == "c":
+        output = _run_c(entries, params, schedule, trace)
+    elif engine == "python":
+        output = _run_python(entries, params, schedule, trace)
+    else:
+        raise ValueError(f"engine must be 'c' or 'python', got {engine!r}")
+    cycles, tile_first, tile_last, stalls, load_done, start_trace, grants = output
+    return Result(cycles=cycles, edges=len(entries), tile_first=tile_first, tile_last=tile_last,
+                  stalls=stalls, load_done=load_done, grants=grants,
+                  trace=start_trace if trace else None,
+                  engine=engine, seconds=time.monotonic() - begin)
+
+
+# Edge stream and trace files
+
+def read_stream(path):
+    """Read an edge stream file and return (Entries, Schedule).
+
+    One entry a line: hex edge word, user copy, item copy, tile number.
+    Directives change an input from the given cycle on:
+    ``@tile_ready CYCLE PARITY VALUE``, ``@issue_enable CYCLE VALUE`` and
+    ``@queue_valid CYCLE VALUE``.  ``#`` starts a comment.
+    """
+    words, ucopy, icopy, tiles = [], [], [], []
+    ready = ([(0, 1)], [(0, 1)])
+    enable = [(0, 1)]
+    valid = [(0, 1)]
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields_ = line.split()
+        try:
+            if fields_[0] == "@tile_ready" and len(fields_) == 4:
+                cycle, parity, value = (int(x) for x in fields_[1:])
+                if parity not in (0, 1) or value not in (0, 1) or cycle < 0:
+                    raise ValueError
+                ready[parity].append((cycle, value))
+            elif fields_[0] in ("@issue_enable", "@queue_valid") and len(fields_) == 3:
+                cycle, value = int(fields_[1]), int(fields_[2])
+                if value not in (0, 1) or cycle < 0:
+                    raise ValueError
+                (enable if fields_[0] == "@issue_enable" else valid).append((cycle, value))
+            elif not fields_[0].startswith("@") and len(fields_) == 4:
+                word = int(fields_[0], 16)
+                values = [int(x) for x in fields_[1:]]
+                if not 0 <= word < 1 << 32 or values[0] not in (0, 1) or values[1] not in (0, 1) \
+                        or not 0 <= values[2] < 1 << 12:
+                    raise ValueError
+                words.append(word)
+                ucopy.append(values[0])
+                icopy.append(values[1])
+                tiles.append(values[2])
+            else:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}:{number}: cannot parse {raw!r}") from None
+    for events in (*ready, enable, valid):
+        events.sort(key=lambda pair: pair[0])
+    if any(cycle == 0 and value == 0 for cycle, value in valid[1:]):
+        raise ValueError(f"{path}: the edge queue must present an entry in cycle 0")
+    words = np.array(words, dtype=np.uint32)
+    entries = Entries(
+        user=(words & 0x3FF).astype(np.int32),
+        item=((words >> 10) & 0x3FF).astype(np.int32),
+        user_copy=np.array(ucopy, dtype=np.uint8),
+        item_copy=np.array(icopy, dtype=np.uint8),
+        tile=np.array(tiles, dtype=np.int32),
+    )
+    schedule = Schedule(tile_ready=(tuple(ready[0]), tuple(ready[1])),
+                        issue_enable=tuple(enable), queue_valid=tuple(valid))
+    return entries, schedule
+
+
+def write_stream(path, words, user_copy, item_copy, tiles, directives=()):
+    """Write an edge stream file (directives are text lines placed first)."""
+    with open(path, "w") as out:
+        for line in directives:
+            out.write(line + "\n")
+        for word, ucopy, icopy, tile in zip(words, user_copy, item_copy, tiles):
+            out.write(f"{int(word):08x} {int(ucopy)} {int(icopy)} {int(tile)}\n")
+
+
+def write_trace(path, result: Result, params: Params):
+    """Write a start trace: one start a line, ``cycle port lane entry``."""
+    with open(path, "w") as out:
+        out.write(f"# window {params.window} age_bound {params.age_bound}\n")
+        out.write("# cycle port lane entry\n")
+        for cycle, port, lane, entry in result.trace.tolist():
+            out.write(f"{cycle} {port} {lane} {entry}\n")
+        out.write(f"# cycles {result.cycles} starts {len(result.trace)}\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m sddmm.cyclemodel",
+                                     description="Write the start trace of an edge stream file.")
+    parser.add_argument("--trace", nargs=2, metavar=("STREAM", "TRACE"), required=True)
+    parser.add_argument("--window", type=int, default=Params.window)
+    parser.add_argument("--age-bound", type=int, default=Params.age_bound)
+    parser.add_argument("--engine", choices=("c", "python"), default="c")
+    args = parser.parse_args(argv)
+
+    params = Params(window=args.window, age_bound=args.age_bound, boundary=False)
+    print(f"reading {args.trace[0]}", flush=True)
+    try:
+        entries, schedule = read_stream(args.trace[0])
+    except (OSError, ValueError) as error:
+        print(f"FAIL: {error}", file=sys.stderr)
+        return 1
+    if not len(entries):
+        print("FAIL: the stream holds no entries", file=sys.stderr)
+        return 1
+    print(f"simulating {len(entries)} entries, window {params.window}, "
+          f"age bound {params.age_bound}, {args.engine} engine", flush=True)
+    try:
+        result = simulate(entries, params, trace=True, engine=args.engine, schedule=schedule)
+    except RuntimeError as error:
+        print(f"FAIL: {error}", file=sys.stderr)
+        return 1
+    write_trace(args.trace[1], result, params)
+    print(f"PASS: {len(result.trace)} starts in {result.cycles} cycles "
+          f"({result.edges_per_cycle:.4f} edges a cycle), trace in {args.trace[1]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
