@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Every fault that could be shown with a failing
 case is listed here with its fix and the test or run that covers it. A row
 whose test does not exist yet says so. Findings DR10 to DR14 come from a second
-review of the plan and the requirements.
+review of the plan and the requirements, and DR15 to DR17 from the protocol
+models (their counterexamples MC1 to MC3).
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,32 @@ review of the plan and the requirements.
        path. An uncorrectable word after a refetch fails the pass with error
        code 3.
      - Tile-boundary Murphi model. Slow path not built.
+   * - DR15
+     - After a lost flag frame the host takes the first incomplete tile k and
+       discards its records, then sends the stop. Records of the running run
+       that arrive before the stop takes effect carry the accepted run number,
+       are kept and are sent again after the resume.
+     - High
+     - The host takes k only after the stop's response, or after a STATUS
+       that is not RUNNING. The host interface says so.
+     - Link-protocol Murphi model (MC1 planted copy fails, model passes).
+       Not yet covered by the top-level host model.
+   * - DR16
+     - The host numbers control requests and memory writes from one counter.
+       After exactly 65,535 memory writes, a PASS_START gets the previous
+       control request's number and is answered from its kept response
+       without being executed.
+     - Medium
+     - Control requests use a counter of their own. The host interface says
+       so.
+     - Link-protocol Murphi model (MC2 planted copy fails, model passes).
+   * - DR17
+     - Marker k is released on the acknowledgement of checkpoint k's last
+       line, but lines alternate between channels and channel B can
+       acknowledge before channel A has written its lines. A resume then reads
+       a partly written checkpoint.
+     - High
+     - The marker waits until every line of the checkpoint is acknowledged,
+       counted.
+     - Tile-boundary Murphi model (MC3 planted copy fails, model passes).
+       Result-path testbench not yet checked for it.

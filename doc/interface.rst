@@ -118,8 +118,11 @@ the last control request with version 1 that it answered, whatever its
 status. A control request whose sequence number
 equals that kept number is not executed again; the kept response is sent
 again. You must therefore give every new control request a sequence number
-other than the previous one (incrementing modulo 65,536 does), and keep at most
-one control request outstanding. Resend it, unchanged, when its response does
+other than the previous one, and keep at most one control request
+outstanding. Number control requests from a counter of their own. A counter
+shared with memory requests can wrap between two control requests (65,536
+memory writes is one 64 MB load), and the second control request is then
+answered from the first one's kept response and never executed. Resend it, unchanged, when its response does
 not arrive within your timeout.
 
 A core reset clears the kept number, so the first control request after a
@@ -192,11 +195,14 @@ Resume
 
 To recover after a link loss, read STATUS, find the first tile k whose end
 marker you have not received, discard the records you hold of tiles k and
-later, and send PASS_RESUME k. The card reloads checkpoint k - 1 (zeros for
+later, and send PASS_RESUME k. Take k only once STATUS shows a state other
+than RUNNING, because frames of the running run keep arriving until then and
+carry the run number you accept. The card reloads checkpoint k - 1 (zeros for
 k = 0), loads the features of tile k and continues. To recover from a lost
 flag frame, which you detect when a marker's record count differs from the
-records you hold for that tile, send PASS_STOP first and then resume in the
-same way.
+records you hold for that tile, send PASS_STOP and wait for its response.
+Only then take k, discard the records of tiles k and later, and resume. Taking
+k before the stop's response duplicates the records that arrive in between.
 
 When k equals the tile count, the card reloads the last checkpoint and sends
 the pass-end frame again without scoring. Use this when only the pass-end
@@ -438,6 +444,8 @@ running pass                                   the edge, user and item regions a
                                                copied configuration, checked while the state is RUNNING.
 Memory write outside those regions during      Executed. This is how you refresh the other feature image.
 a pass
+Memory write into the regions of a stopped,    Executed. A later resume of that pass scores the new data from
+interrupted, done or failed pass               tile k on, so change those regions only before a new start.
 Memory write or read while an SDRAM channel    MEMORY_NOT_READY, nothing done
 is not ready
 Two memory writes to one line                  The later one wins; they are executed in arrival order

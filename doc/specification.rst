@@ -149,9 +149,11 @@ checkpoint write that has started is never abandoned, not even by a stop or a
 link loss. Tile k + 2 does not start until the fold of tile k is complete,
 because it uses the same parity.
 
-Marker k enters the flag queue only after the memory hub acknowledges the last
-line of checkpoint k, so a host that has marker k can always resume from tile
-k + 1.
+Marker k enters the flag queue only after the memory hub has acknowledged
+every one of the 17 lines of checkpoint k, counted, so a host that has marker
+k can always resume from tile k + 1. Waiting for the last line's
+acknowledgement alone is not enough, because consecutive lines go to the two
+channels and channel B can acknowledge its lines before channel A.
 
 Flag queue and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
