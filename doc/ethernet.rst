@@ -227,39 +227,39 @@ Ports
 
 ``frame_handler`` (clk_core):
 
-=======================================  =====  ================================================
-Port                                     Dir    Function
-=======================================  =====  ================================================
-rx_valid, rx_ready, rx_data[31:0],       in     Frame words from ``rx_frame_fifo``
+===========================================  =====  ================================================
+Port                                         Dir    Function
+===========================================  =====  ================================================
+rx_valid, rx_ready, rx_data[31:0],           in     Frame words from ``rx_frame_fifo``
 rx_last, rx_length[10:0]
-response_valid, response_ready,          out    Response frames (payload only) to ``tx_arbiter``
+response_valid, response_ready,              out    Response frames (payload only) to ``tx_arbiter``
 response_data[31:0], response_last,
 response_bytes[2:0], response_mark
-host_mac[47:0]                           out    Source address of the last request
-mark_sent                                in     From ``tx_frame_fifo``
-core_reset_request                       out    To the reset controller, held until reset
-reg_valid, reg_write, reg_addr[15:0],    out    Register bus, one access at a time; the
-reg_wdata[31:0], reg_ready (in)                 answer must follow the accepting cycle
-reg_rsp_valid, reg_rsp_rdata[31:0],      in
+host_mac[47:0]                               out    Source address of the last request
+mark_sent                                    in     From ``tx_frame_fifo``
+core_reset_request                           out    To the reset controller, held until reset
+reg_valid, reg_write, reg_addr[15:0],        out    Register bus, one access at a time; the
+reg_wdata[31:0], reg_ready (in)                     answer must follow the accepting cycle
+reg_rsp_valid, reg_rsp_rdata[31:0],          in
 reg_rsp_status[3:0]
-pass_cmd_valid, pass_cmd[1:0],           out    Pass sequencer
+pass_cmd_valid, pass_cmd[1:0],               out    Pass sequencer
 pass_cmd_tile[15:0], pass_cmd_ready (in)
-pass_rsp_valid, pass_rsp_status[3:0],    in
+pass_rsp_valid, pass_rsp_status[3:0],        in
 pass_rsp_pass[15:0], pass_rsp_run[15:0],
 pass_rsp_state[2:0]
-pass_running, sdram_ready                in     Write protection and memory state
-region_base_line[104:0],                 in     Table, edge, user, item, checkpoint, 21 bits
-region_limit_line[104:0]                        each, in 64-byte lines
-hub_req_valid, hub_req_write,            out    One memory-hub client port (read credit
-hub_req_line[20:0], hub_req_ready (in)          16 lines)
-hub_wr_valid, hub_wr_data[63:0],         out
+pass_running, sdram_ready                    in     Write protection and memory state
+region_base_line[104:0],                     in     Table, edge, user, item, checkpoint, 21 bits
+region_limit_line[104:0]                            each, in 64-byte lines
+hub_req_valid, hub_req_write,                out    One memory-hub client port (read credit
+hub_req_line[20:0], hub_req_ready (in)              16 lines)
+hub_wr_valid, hub_wr_data[63:0],             out
 hub_wr_ready (in), hub_wr_ack (in)
-hub_rd_valid, hub_rd_data[63:0],         in
+hub_rd_valid, hub_rd_data[63:0],             in
 hub_rd_line[20:0], hub_rd_beat[2:0],
 hub_abort
-hub_rd_credit                            out
-requests_refused[31:0]                   out
-=======================================  =====  ================================================
+hub_rd_credit                                out
+requests_refused[31:0]                       out
+===========================================  =====  ================================================
 
 Every frame stream carries 32-bit words with the first byte in bits 31:24 and
 ``bytes`` giving the valid bytes of the word (4, except on the last word).
