@@ -1,0 +1,316 @@
+SDRAM channels and memory hub
+=============================
+
+Each SDRAM channel is a 32-bit SDR SDRAM of 64 MB (four banks, 8,192 rows,
+512 columns) run from clk_sdr at 133.33 MHz with CAS latency 3 and
+eight-beat bursts. One controller (``sdram_ctrl``) with its pad cells
+(``sdram_phy``) and read capture (``sdram_capture``) drives each channel. The
+memory hub (``mem_hub``) in the core domain merges the clients into one
+request FIFO and one return FIFO for each channel, and those FIFOs carry the
+clock crossing.
+
+Address map
+-----------
+
+A client addresses 64-byte lines with ``req_line``, which is bits 26:6 of the
+card byte address. Bit 6 selects the channel (0 for A, 1 for B), so lines
+alternate between the channels. Within a channel the line number is
+bits 26:7 and the 32-bit word address is {line, byte address bits 5:2}.
+
+=================  ===============================
+Channel word bits  SDRAM address
+=================  ===============================
+8:0                column
+10:9               bank
+23:11              row
+=================  ===============================
+
+A line is 16 words in one row, written or read as two eight-beat bursts, and
+one row of one bank holds 32 consecutive lines of a channel. Data is
+little-endian: card byte 4n holds bits 7:0 of word n, and hub beat k holds
+line bytes 8k to 8k+7 with byte 8k+j in bits 8j+7:8j.
+
+The top line of each channel (channel line 0xFFFFF, bank 3, row 8191,
+columns 496 to 511) is reserved for read-capture training. In card byte
+addresses that is 0x7FFFF80 to 0x7FFFFBF on channel A and 0x7FFFFC0 to
+0x7FFFFFF on channel B. Training overwrites it, so you must not store data in
+the top 128 bytes of the card.
+
+Timing parameters
+-----------------
+
+The figures below are assumed for a 143 MHz, CAS-3 part of the IS42S32160
+family and must be checked against the data sheet of the fitted part. The
+cycle counts are controller parameters, rounded up at 7.5 ns.
+
+========  ================  ======  ===================================
+Name      Assumed figure    Cycles  Use
+========  ================  ======  ===================================
+tRCD      21 ns             3       activate to read or write
+tRP       21 ns             3       precharge to activate or refresh
+tRAS      42 ns             6       activate to precharge
+tRC       63 ns             9       activate to activate, same bank
+tRRD      14 ns             2       activate to activate, other bank
+tWR       14 ns             2       last write data to precharge
+tRFC      70 ns             10      refresh to any command
+tMRD      2 cycles          2       mode register set to any command
+tREFI     7.8 us            960     refresh interval (7.2 us used)
+tAC       5.4 ns                    clock to read data valid
+tOH       2.5 ns                    read data hold after the next clock
+tIS, tIH  1.5 ns, 0.8 ns            input setup and hold at the SDRAM
+========  ================  ======  ===================================
+
+The controller loads each timer with a constant when its command issues,
+which is exact only while tRC <= tRAS + tRP and tRAS - tRCD <= 7 cycles. Both
+hold for the figures above, and the SDRAM model in the testbench checks every
+one of them in nanoseconds.
+
+After a reset the controller waits 200 us (``INIT_WAIT`` = 26,700 cycles),
+precharges all banks, issues eight auto refreshes and loads the mode register
+with 0x033 (burst length 8, sequential, CAS latency 3). It then trains the
+read capture and reports ``ready``.
+
+Scheduling
+----------
+
+The controller serves lines in request order. It keeps one open row for each
+bank and looks one line ahead, so the bank of the next line is precharged and
+activated during the bursts of the current one. A refresh is due every 960
+cycles. It waits for the line in progress, then precharges all banks and
+refreshes. Commands go out at most every other cycle, because the bank state
+takes each command in the cycle after it is chosen.
+
+On the mixed stream of the testbench (sequential edge lines, 64 KiB feature
+blocks and eight-line host writes in the pass's proportions of 240, 255 and
+122 MB/s, with refresh) the data bus was busy 94.2% of 60,000 cycles in the
+last ``tb_sdram`` run. The pass needs 58% of the raw 533 MB/s of each channel
+(617 of 1,066 MB/s, architecture section SDRAM).
+
+Read capture
+------------
+
+Read data is captured by an input register in the I/O cell, clocked by
+``capture_clk``. This is a phase output of PLL_SDR that the controller trims
+in steps of one eighth of the 533.33 MHz VCO period (0.234 ns), so 32 steps
+cover one clk_sdr period. The captured word is written into an eight-entry
+capture FIFO on every capture clock, with no enable from clk_sdr. The clk_sdr
+side reads one entry every cycle, two to four entries behind the writer.
+
+Because the read pointer starts from a handshake, the number of cycles from a
+READ command to its first beat at the FIFO output (the beat offset) can change
+by one whenever the FIFO restarts. The controller therefore restarts the FIFO
+after every trim change and trains the beat offset together with the trim.
+After that the offset cannot move, since both pointers run freely at the same
+frequency.
+
+Training
+~~~~~~~~
+
+Training runs after every initialization, on a pulse on ``train_start``, and
+for a single trim on a pulse on ``trim_set`` with the trim in ``trim_value``.
+A full run does the following:
+
+1. Load the PLL's static phase (trim 0) through PHASELOADREG.
+2. Write the training pattern to the reserved line. Word i of the pattern is
+   0x55555555 (i even) or 0xAAAAAAAA (i odd), exclusive-or'ed with the nibble
+   {i[3:1], 0} repeated eight times. The 16 words are distinct and neighbours
+   differ in most bits.
+3. For each trim from 0 to 31, restart the capture FIFO and try offsets from
+   ``OFFSET_LOW`` (4) to ``OFFSET_HIGH`` (24). A trim passes when one offset
+   gives two clean reads of the line.
+4. Accept a trim when it and both of its neighbours pass, and move to the
+   middle of the longest circular run of accepted trims.
+5. Restart the FIFO there and search the offset again, up to three times.
+
+================  =======================================================
+Status            Meaning
+================  =======================================================
+``init_done``     initialization sequence complete
+``training``      training or a trim change in progress
+``ready``         initialized and trained; the hub accepts writes
+``train_failed``  no accepted trim, or the final offset search failed
+``trim``          current trim, 0 to 31
+``offset``        current beat offset in clk_sdr cycles
+``trim_pass``     bit t set when trim t passed in the last full training
+``error``         sticky: request FIFO format error or return FIFO overrun
+================  =======================================================
+
+PLL phase port
+~~~~~~~~~~~~~~
+
+Both sides share PLL_SDR, so the controller asks for the phase port with
+``phase_request`` and waits for ``phase_grant``. While granted, the top
+level must hold PHASESEL on this side's capture output. The controller waits
+one cycle, drives ``phase_step`` (PHASESTEP) or ``phase_load`` (PHASELOADREG)
+high for two cycles (15 ns) and low again, then waits 32 cycles before
+dropping the request. PHASEDIR is ``phase_dir``, always 0, so every step
+delays the capture clock. The PLL acts on the falling edge of PHASESTEP and
+PHASELOADREG, and PHASESEL and PHASEDIR must be steady 5 ns before it. These
+port rules come from the Trellis ``ecppll`` documentation of EHXPLLL and must
+be checked against Lattice's ECP5 sysCLOCK guide.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budget below holds for every trim, because data reaches clk_sdr logic
+only through the capture FIFO. Figures marked (a) are assumed.
+
+========================================  =============  =====================
+Item                                      Value          Note
+========================================  =============  =====================
+clk_sdr period                            7.50 ns
+Clock to pad, output cells                2.0-4.0 ns     (a), clock and data alike
+Skew, SDRAM clock pin to other pins       0.5 ns         (a), same bank and cell
+Board delay, one way                      0.3-2.5 ns     (a), swept in ``tb_sdram``
+Clock-to-data trace mismatch              0.5 ns         (a)
+SDRAM tAC / tOH                           5.4 / 2.5 ns   (a)
+Read data valid at the FPGA pin           4.6 ns         7.5 - 5.4 + 2.5
+Pad to capture register                   1.0 ns         (a)
+Capture register setup / hold             1.0 / 0.5 ns   (a)
+Capture clock jitter                      0.2 ns         (a), peak to peak
+Eye at the capture register               2.9 ns         4.6 - 1.5 - 0.2
+Trims in the eye                          12             2.9 / 0.234
+Accepted trims after the neighbour rule   10             
+========================================  =============  =====================
+
+The eye moves with the round trip (clock out, board twice, tAC), but the
+trim covers a full period, so any round trip has an eye inside the trim
+range. The testbench found 11 to 12 accepted trims for each of four board
+delays from 0.3 to 2.5 ns (``tb_sdram``, last run), with no jitter modelled.
+
+The capture FIFO crossing has its own bound. Entry k is written on a
+capture edge W and read on a clk_sdr edge between W + 2T and W + 3T, and it
+is not written again before W + 8T. The route from the FIFO storage to the
+clk_sdr data register must therefore be shorter than one clk_sdr period
+(7.5 ns) with margin, whatever the trim. The restart handshake uses two-flop
+synchronizers in both directions.
+
+Writes are budgeted at the SDRAM. The clock is forwarded inverted, so the
+SDRAM samples half a period after the output registers launch. Setup is
+3.75 - 0.5 - 0.5 = 2.75 ns against tIS of 1.5 ns, and hold is 2.75 ns
+against tIH of 0.8 ns.
+
+Memory hub
+----------
+
+==============  =====  ======================================================
+Port            Dir    Meaning (one per client, packed)
+==============  =====  ======================================================
+req_valid       in     request one 64-byte line
+req_ready       out    transfer when both are high
+req_write       in     1 for a write
+req_line        in     card byte address bits 26:6
+urgent          in     priority class for arbitration (the loaders)
+wr_valid        in     write beat, eight follow each accepted write
+wr_ready        out
+wr_data         in     64-bit beat
+wr_ack          out    one pulse per written line, in request order
+rd_valid        out    read beat, cannot be stalled
+rd_data         out    64-bit beat
+rd_line         out    req_line of the request it answers
+rd_beat         out    beat number 0 to 7
+rd_credit       in     pulse when the client frees one line of its buffer
+aborted         out    pulse when a channel reset dropped this client's work
+==============  =====  ======================================================
+
+Each channel arbitrates on its own. Clients with ``urgent`` set win over the
+others, and each class is served round robin, starting after the last
+granted client. A client has one request at a time, and its next request
+waits for the eight beats of its current write.
+
+A read is issued only when the client has a credit for a whole line. Each
+client starts with ``CREDITS`` lines and returns one with a pulse on
+``rd_credit``. The hub also reserves room in the return FIFO (eight entries
+for a read, one for a write acknowledge) before it issues anything, so the
+controller never finds the return FIFO full. A client that stops freeing its
+buffer therefore blocks only its own reads (architecture section SDRAM,
+design review finding DR6).
+
+The eight beats of a line reach the client in order and are never
+interleaved with another line to the same client, but idle cycles can fall
+between them. The two channels deliver to different clients at the same
+time. When both start a line to one client in the same cycle, they take
+turns.
+
+A write is acknowledged when its second burst is on the SDRAM bus. The hub
+keeps the order of each client's writes across the two channels and pulses
+``wr_ack`` in that order, for at most ``ACK_DEPTH`` (16) outstanding writes.
+A read after a write to the same line returns the new data, because both go
+through the same channel's FIFO and the controller serves it in order.
+
+FIFO depths
+-----------
+
+=====================  ===========  ==========================================
+FIFO                   Size         Reason
+=====================  ===========  ==========================================
+Request, per channel   512 x 65     two DP16KD; 512 reads or 56 write lines
+Return, per channel    512 x 65     two DP16KD; 64 lines of reserved space
+Tags, per channel      64 entries   one per request in flight, LUT RAM
+Capture, per side      8 x 32       reader trails by 2 to 4 entries
+Write buffer           2 lines      one line collects while one is written
+=====================  ===========  ==========================================
+
+A read spends about 60 clk_sdr cycles (450 ns) from the hub to the client:
+two FIFO crossings, the queue, a refresh or row change, CAS latency and the
+capture offset. At 533 MB/s a channel then needs about 240 bytes (four
+lines) in flight, so the 64 lines the return FIFO allows leave a wide margin.
+The 512-entry depth is the natural depth of a DP16KD at 36 bits.
+
+Resets
+------
+
+Every dual-clock FIFO resets as a unit. A reset on either side raises a
+four-phase request to the other side through two-flop synchronizers. Both
+sides clear their pointers and hold their ports not ready until the request
+has fallen and been acknowledged, so neither side sees the other's old
+pointer. A reset that comes while the last request is still falling starts a
+new one as soon as it may.
+
+==========  ===================================================================
+Reset       Effect on the SDRAM path
+==========  ===================================================================
+sdr         The controller re-initializes and retrains the SDRAM. The contents
+            are lost, because refresh stops for the 200 us wait. The FIFOs of
+            both channels reset; the hub drops the outstanding requests of each
+            channel, returns the credit of every dropped read, cancels every
+            pending write acknowledge and pulses ``aborted`` to each affected
+            client. Writes are refused (``mem_ready`` low) until the controller
+            is ready again.
+core        The hub, its tags and credits reset. The FIFOs reset, the controller
+            drops the requests it has not started, finishes a burst already on
+            the bus and discards the read data and acknowledges of every request
+            taken before the reset. Refresh continues, so the contents are kept.
+rx, tx      No effect. The controller keeps refreshing.
+==========  ===================================================================
+
+A write line whose channel resets while its beats are still arriving is
+dropped, but the hub keeps taking its remaining beats so that the client's
+sequence stays whole.
+
+Verification
+------------
+
+==================  ==========================================================
+Testbench           What it shows
+==================  ==========================================================
+``tb_async_fifo``   40 random clock ratios, resets of each side alone and
+                    together in mid-traffic, a transfer in the first cycle after
+                    release, no stale entry after a reset and no loss otherwise
+``tb_sdram``        initialization, refresh under load and random reads and
+                    writes on four banks and four rows against a reference, for
+                    four board delays; every accepted trim is set, retrained and
+                    checked with random traffic; a core reset in mid-traffic; the
+                    bus efficiency on the mixed stream; the SDRAM model checks
+                    every timing parameter above, bus contention, the mode
+                    register and the initialization sequence
+``tb_mem_hub``      four clients with credits, one client that stops taking data
+                    while the others continue, write then read of one line, ack
+                    order, and resets of the SDRAM side and of the core side in
+                    mid-traffic
+==================  ==========================================================
+
+``tb_sdram`` takes a parameter ``PLANT`` that plants a fault on purpose: 1
+shortens tRCD by a cycle, 2 stretches the refresh interval past tREFI and 3
+replaces the capture FIFO with one whose write enable comes from clk_sdr. Each
+must make the testbench fail.

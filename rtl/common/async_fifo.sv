@@ -1,0 +1,116 @@
+// Dual-clock FIFO with joint reset
+module async_fifo #(
+  parameter int WIDTH     = 8,
+  parameter int ADDR_BITS = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_busy,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_busy
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  logic [ADDR_BITS:0] wr_binary, wr_gray, wr_binary_next;
+  logic [ADDR_BITS:0] rd_binary, rd_gray, rd_binary_next;
+  logic [ADDR_BITS:0] rd_gray_seen, wr_gray_seen;
+
+  // reset handshake
+  logic wr_request, wr_echo;
+  logic rd_request, rd_echo;
+
+  reset_bridge write_bridge (
+    .clk          (wr_clk),
+    .rst          (wr_rst),
+    .peer_request (rd_request),
+    .peer_echo    (rd_echo),
+    .request      (wr_request),
+    .echo         (wr_echo),
+    .busy         (wr_busy)
+  );
+
+  reset_bridge read_bridge (
+    .clk          (rd_clk),
+    .rst          (rd_rst),
+    .peer_request (wr_request),
+    .peer_echo    (wr_echo),
+    .request      (rd_request),
+    .echo         (rd_echo),
+    .busy         (rd_busy)
+  );
+
+  // write side
+  logic full;
+
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_sync (
+    .clk (wr_clk),
+    .d   (rd_gray),
+    .q   (rd_gray_seen)
+  );
+
+  assign wr_binary_next = wr_binary + 1'b1;
+  assign full     = (wr_gray == {~rd_gray_seen[ADDR_BITS -: 2], rd_gray_seen[ADDR_BITS-2:0]});
+  assign wr_ready = !wr_busy && !full;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_busy) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_binary <= wr_binary_next;
+      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk)
+    if (wr_valid && wr_ready)
+      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+
+  // read side
+  logic out_valid;
+  logic load;
+
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) write_pointer_sync (
+    .clk (rd_clk),
+    .d   (wr_gray),
+    .q   (wr_gray_seen)
+  );
+
+  assign rd_binary_next = rd_binary + 1'b1;
+  assign load = !rd_busy && (rd_gray != wr_gray_seen) && (!out_valid || rd_ready);
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_busy) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        rd_binary <= rd_binary_next;
+        rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+      end
+      if (load)
+        out_valid <= 1'b1;
+      else if (rd_ready)
+        out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk)
+    if (load)
+      rd_data <= memory[rd_binary[ADDR_BITS-1:0]];
+
+  assign rd_valid = out_valid && !rd_busy;
+
+endmodule

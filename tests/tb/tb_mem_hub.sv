@@ -1,0 +1,457 @@
+// Memory hub testbench
+`timescale 1ns/1ps
+module tb_mem_hub;
+
+  localparam int CLIENTS = 4;
+  localparam int LINES   = 1024;
+  // client 0 and 1 read with four and two lines of credit, client 1 stops
+  // taking data for a while; clients 2 and 3 write and read
+  localparam logic [CLIENTS*8-1:0] CREDITS = {8'd3, 8'd4, 8'd2, 8'd4};
+
+  logic clk_core = 1'b0, clk_sdr = 1'b0;
+  logic rst_core = 1'b1, rst_sdr = 1'b1;
+  real  core_half = 6.667, sdr_half = 3.75;
+  always #(core_half) clk_core = ~clk_core;
+  always #(sdr_half)  clk_sdr  = ~clk_sdr;
+
+  logic [CLIENTS-1:0]    req_valid = '0, req_ready, req_write = '0, urgent = 4'b0001;
+  logic [CLIENTS*21-1:0] req_line = '0;
+  logic [CLIENTS-1:0]    wr_valid = '0, wr_ready, wr_ack;
+  logic [CLIENTS*64-1:0] wr_data = '0;
+  logic [CLIENTS-1:0]    rd_valid, rd_credit = '0, aborted;
+  logic [CLIENTS*64-1:0] rd_data;
+  logic [CLIENTS*21-1:0] rd_line;
+  logic [CLIENTS*3-1:0]  rd_beat;
+  logic [1:0]            mem_ready, dropped;
+  logic                  hub_error;
+  logic [1:0]            cmd_valid, cmd_ready = '0, cmd_busy;
+  logic [129:0]          cmd_data;
+  logic [1:0]            ret_valid = '0, ret_ready, ret_busy;
+  logic [129:0]          ret_data = '0;
+  logic [1:0]            sdr_ready = '0;
+
+  mem_hub #(.CLIENTS(CLIENTS), .CREDITS(CREDITS), .FIFO_ADDR_BITS(6), .TAG_ADDR_BITS(4)) dut (
+    .clk_core, .rst_core, .req_valid, .req_ready, .req_write, .req_line, .urgent,
+    .wr_valid, .wr_ready, .wr_data, .wr_ack, .rd_valid, .rd_data, .rd_line, .rd_beat, .rd_credit,
+    .aborted, .mem_ready, .dropped, .error (hub_error),
+    .clk_sdr, .rst_sdr, .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
+    .ret_valid, .ret_ready, .ret_data, .ret_busy, .sdr_ready
+  );
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      if (failed <= 25) $display("  FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // SDRAM side: two controllers reduced to in-order responders
+  // ------------------------------------------------------------------
+  logic [63:0] memory [LINES * 8];
+  int          stall_percent = 20;
+
+  for (genvar c = 0; c < 2; c++) begin : responder
+    logic [64:0] queue [256];
+    int          queue_head = 0, queue_tail = 0;
+    int          collecting = 0;
+    int          line;
+    int          ready_delay = 0;
+
+    always @(posedge clk_sdr) begin
+      if (rst_sdr) begin
+        queue_head   = 0;
+        queue_tail   = 0;
+        collecting   = 0;
+        ready_delay  = 40;
+        sdr_ready[c] <= 1'b0;
+        cmd_ready[c] <= 1'b0;
+        ret_valid[c] <= 1'b0;
+      end else begin
+        if (ready_delay != 0) ready_delay--;
+        sdr_ready[c] <= (ready_delay == 0);
+
+        // take requests
+        if (cmd_valid[c] && cmd_ready[c]) begin
+          if (collecting != 0) begin
+            memory[line * 8 + 8 - collecting] = cmd_data[65*c +: 64];
+            collecting--;
+            if (collecting == 0) begin
+              queue[queue_tail % 256] = {1'b1, 64'd0};
+              queue_tail++;
+            end
+          end else begin
+            line = {cmd_data[65*c +: 9], 1'(c)};
+            if (cmd_data[65*c + 20]) collecting = 8;
+            else
+              for (int k = 0; k < 8; k++) begin
+                queue[queue_tail % 256] = {1'b0, memory[line * 8 + k]};
+                queue_tail++;
+              end
+          end
+        end
+        cmd_ready[c] <= (ready_delay == 0) && ($urandom_range(99) >= stall_percent) &&
+                        (queue_tail - queue_head < 200);
+
+        // return data in order, with gaps
+        if (ret_valid[c] && ret_ready[c]) queue_head++;
+        else if (ret_valid[c]) check(1'b0, "return FIFO full although space was reserved");
+        if (queue_head != queue_tail && $urandom_range(99) >= stall_percent) begin
+          ret_valid[c] <= 1'b1;
+          ret_data[65*c +: 65] <= queue[queue_head % 256];
+        end else begin
+          ret_valid[c] <= 1'b0;
+        end
+        if (cmd_busy[c] || ret_busy[c]) begin
+          queue_head = queue_tail;
+          collecting = 0;
+          ret_valid[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // clients
+  // ------------------------------------------------------------------
+  logic [63:0] reference [LINES * 8];
+  bit          written [LINES];
+  int          lines_received [CLIENTS];
+  int          lines_requested [CLIENTS];
+  int          held [CLIENTS];
+  int          acks [CLIENTS];
+  int          writes_issued [CLIENTS];
+  bit          consume [CLIENTS] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  logic [63:0] expected [CLIENTS][64][8];
+  int          expected_line [CLIENTS][64];
+  bit          expected_known [CLIENTS][64];
+  int          expect_head [CLIENTS], expect_tail [CLIENTS];
+  int          write_lines [CLIENTS][64];
+  logic [63:0] write_first [CLIENTS][64];
+
+  initial
+    for (int i = 0; i < CLIENTS; i++) begin
+      lines_received[i] = 0;
+      lines_requested[i] = 0;
+      held[i] = 0;
+      acks[i] = 0;
+      writes_issued[i] = 0;
+      expect_head[i] = 0;
+      expect_tail[i] = 0;
+    end
+
+  task automatic forget_outstanding;
+    for (int i = 0; i < CLIENTS; i++) begin
+      expect_head[i] = expect_tail[i];
+      acks[i] = writes_issued[i];
+    end
+  endtask
+
+  // one request, then the write beats
+  task automatic request(input int client, input bit write, input int line);
+    logic [63:0] beat;
+    req_valid[client]            <= 1'b1;
+    req_write[client]            <= write;
+    req_line[21*client +: 21]    <= 21'(line);
+    @(posedge clk_core);
+    while (!req_ready[client]) @(posedge clk_core);
+    req_valid[client] <= 1'b0;
+    if (write) begin
+      int slot;
+      // counted with the hub, after the accepting edge
+      slot = writes_issued[client] % 64;
+      write_lines[client][slot] = line;
+      writes_issued[client] <= writes_issued[client] + 1;
+      written[line] = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        beat = {$urandom, $urandom};
+        reference[line * 8 + k] = beat;
+        if (k == 0) write_first[client][slot] = beat;
+        wr_valid[client]          <= 1'b1;
+        wr_data[64*client +: 64]  <= beat;
+        @(posedge clk_core);
+        while (!wr_ready[client]) @(posedge clk_core);
+        wr_valid[client] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++)
+        expected[client][expect_tail[client] % 64][k] = reference[line * 8 + k];
+      expected_line[client][expect_tail[client] % 64]  = line;
+      expected_known[client][expect_tail[client] % 64] = written[line];
+      expect_tail[client]++;
+      lines_requested[client]++;
+    end
+  endtask
+
+  // Check read beats. Lines of the two channels may arrive in either order,
+  // so a line is matched against the oldest outstanding line of its channel.
+  int          beat_expected [CLIENTS];
+  int          current_slot [CLIENTS];
+  int          current_channel [CLIENTS];
+
+  initial for (int i = 0; i < CLIENTS; i++) beat_expected[i] = 0;
+
+  // A dropped channel loses the reads it holds and cancels every pending
+  // write acknowledge, including a write taken at the same edge.
+  task automatic apply_drops;
+    for (int c = 0; c < 2; c++)
+      if (dropped[c])
+        for (int i = 0; i < CLIENTS; i++) begin
+          int kept;
+          kept = expect_head[i];
+          for (int n = expect_head[i]; n < expect_tail[i]; n++)
+            if (expected_line[i][n % 64] % 2 != c) begin
+              for (int k = 0; k < 8; k++) expected[i][kept % 64][k] = expected[i][n % 64][k];
+              expected_line[i][kept % 64]  = expected_line[i][n % 64];
+              expected_known[i][kept % 64] = expected_known[i][n % 64];
+              kept++;
+            end
+          expect_tail[i] = kept;
+          if (beat_expected[i] != 0 && current_channel[i] == c) beat_expected[i] = 0;
+        end
+    // lines of cancelled writes hold unknown data from now on
+    if (dropped != 0)
+      for (int i = 0; i < CLIENTS; i++) begin
+        int cancelled_end;
+        cancelled_end = writes_issued[i] + ((req_valid[i] && req_ready[i] && req_write[i]) ? 1 : 0);
+        for (int k = acks[i]; k < cancelled_end; k++) begin
+          int line;
+          line = (k == writes_issued[i]) ? int'(req_line[21*i +: 21]) : write_lines[i][k % 64];
+          written[line] = 1'b0;
+          for (int j = 0; j < CLIENTS; j++)
+            for (int n = expect_head[j]; n < expect_tail[j]; n++)
+              if (expected_line[j][n % 64] == line) expected_known[j][n % 64] = 1'b0;
+        end
+        acks[i] = cancelled_end;
+      end
+  endtask
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (rd_valid[i]) begin
+        int line, beat, slot;
+        line = rd_line[21*i +: 21];
+        beat = rd_beat[3*i +: 3];
+        check(beat == beat_expected[i], $sformatf("client %0d beat %0d, expected %0d", i, beat, beat_expected[i]));
+        if (beat == 0) begin
+          slot = -1;
+          for (int n = expect_head[i]; n < expect_tail[i]; n++)
+            if (slot < 0 && expected_line[i][n % 64] % 2 == line % 2) slot = n;
+          check(slot >= 0 && expected_line[i][slot % 64] == line,
+                $sformatf("client %0d line %0d out of order", i, line));
+          current_slot[i] = slot;
+          current_channel[i] = line % 2;
+          check(held[i] < CREDITS[8*i +: 8], $sformatf("client %0d got a line beyond its credit", i));
+        end
+        slot = current_slot[i];
+        if (slot >= 0 && expected_known[i][slot % 64])
+          check(rd_data[64*i +: 64] === expected[i][slot % 64][beat],
+                $sformatf("client %0d line %0d beat %0d data", i, line, beat));
+        beat_expected[i] = (beat + 1) % 8;
+        if (beat == 7) begin
+          // retire the slot; later slots move up
+          if (slot >= 0) begin
+            for (int n = slot; n > expect_head[i]; n--) begin
+              for (int k = 0; k < 8; k++) expected[i][n % 64][k] = expected[i][(n - 1) % 64][k];
+              expected_line[i][n % 64]  = expected_line[i][(n - 1) % 64];
+              expected_known[i][n % 64] = expected_known[i][(n - 1) % 64];
+            end
+            expect_head[i]++;
+          end
+          lines_received[i]++;
+          held[i]++;
+        end
+      end
+      if (rst_core) beat_expected[i] = 0;
+      if (wr_ack[i]) begin
+        int index;
+        index = acks[i] % 64;
+        check(acks[i] < writes_issued[i], $sformatf("client %0d ack without a write", i));
+        check(memory[write_lines[i][index] * 8] === write_first[i][index] ||
+              reference[write_lines[i][index] * 8] !== write_first[i][index],
+              $sformatf("client %0d ack %0d before its line was written", i, acks[i]));
+        acks[i]++;
+      end
+    end
+    apply_drops();
+  end
+
+  // free buffered lines, one credit each
+  always @(posedge clk_core) begin
+    for (int i = 0; i < CLIENTS; i++) begin
+      rd_credit[i] <= 1'b0;
+      if (consume[i] && held[i] > 0 && $urandom_range(3) == 0 && !rst_core) begin
+        rd_credit[i] <= 1'b1;
+        held[i]--;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // scenarios
+  // ------------------------------------------------------------------
+  bit stop_traffic = 1'b0;
+
+  task automatic reader(input int client, input int count, input int base, input int span);
+    for (int n = 0; n < count && !stop_traffic; n++) request(client, 1'b0, base + $urandom_range(span - 1));
+  endtask
+
+  task automatic writer(input int client, input int count, input int base, input int span);
+    for (int n = 0; n < count && !stop_traffic; n++) begin
+      int line;
+      line = base + $urandom_range(span - 1);
+      request(client, 1'b1, line);
+      if ($urandom_range(1)) request(client, 1'b0, line);
+    end
+  endtask
+
+  function automatic bit all_idle();
+    for (int i = 0; i < CLIENTS; i++)
+      if (consume[i] && (expect_head[i] != expect_tail[i] || acks[i] != writes_issued[i])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !all_idle()) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    for (int i = 0; i < CLIENTS; i++)
+      if (consume[i]) begin
+        check(expect_head[i] == expect_tail[i],
+              $sformatf("client %0d: %0d lines missing", i, expect_tail[i] - expect_head[i]));
+        check(acks[i] == writes_issued[i],
+              $sformatf("client %0d: %0d acks missing", i, writes_issued[i] - acks[i]));
+      end
+  endtask
+
+  task automatic warm_up;
+    for (int line = 0; line < 64; line++) request(2, 1'b1, line);
+    wait_idle(20000);
+  endtask
+
+  initial begin
+    int received_before;
+    for (int i = 0; i < LINES; i++) written[i] = 1'b0;
+    repeat (5) @(posedge clk_sdr);
+    rst_sdr <= 1'b0;
+    repeat (5) @(posedge clk_core);
+    rst_core <= 1'b0;
+    @(posedge clk_core);
+    while (mem_ready != 2'b11) @(posedge clk_core);
+    $display("tb_mem_hub: hub ready");
+    warm_up();
+
+    // all clients, all consuming
+    $display("four clients with credits");
+    fork
+      reader(0, 200, 0, 64);
+      reader(1, 100, 0, 64);
+      writer(2, 100, 64, 64);
+      writer(3, 100, 128, 64);
+    join
+    wait_idle(40000);
+    for (int i = 0; i < CLIENTS; i++)
+      $display("  client %0d: %0d lines read, %0d writes acknowledged", i, lines_received[i], acks[i]);
+
+    // client 1 stops taking data; the others must carry on
+    $display("client 1 stops taking data");
+    consume[1] = 1'b0;
+    received_before = lines_received[0];
+    fork
+      reader(1, 20, 0, 64);
+    join_none
+    fork
+      reader(0, 200, 0, 64);
+      writer(2, 60, 64, 64);
+      writer(3, 60, 128, 64);
+    join
+    repeat (2000) @(posedge clk_core);
+    check(lines_received[0] - received_before >= 200, "client 0 blocked behind client 1");
+    check(held[1] == CREDITS[15:8], $sformatf("client 1 holds %0d lines", held[1]));
+    consume[1] = 1'b1;
+    wait fork;
+    wait_idle(40000);
+    $display("  client 0 read %0d lines while client 1 was stalled", lines_received[0] - received_before);
+
+    // write then read of one line, back to back
+    $display("write then read of one line");
+    for (int n = 0; n < 40; n++) begin
+      int line;
+      line = 192 + $urandom_range(63);
+      request(2, 1'b1, line);
+      request(2, 1'b0, line);
+    end
+    wait_idle(20000);
+
+    // reset of the SDRAM side in mid-traffic
+    $display("SDRAM-side reset in mid-traffic");
+    fork
+      begin
+        fork
+          reader(0, 400, 0, 64);
+          writer(3, 400, 128, 64);
+        join
+      end
+      begin
+        repeat (400) @(posedge clk_sdr);
+        rst_sdr <= 1'b1;
+        repeat (6) @(posedge clk_sdr);
+        rst_sdr <= 1'b0;
+        // clients finish the request in hand, then stop
+        stop_traffic = 1'b1;
+      end
+    join
+    stop_traffic = 1'b0;
+    repeat (20) @(posedge clk_core);
+    check(dropped == 2'b00, "drop still pulsing");
+    while (mem_ready != 2'b11) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
+    check(dut.credit[0] == CREDITS[7:0], $sformatf("client 0 credit %0d after the reset", dut.credit[0]));
+    warm_up();
+    fork
+      reader(0, 100, 0, 64);
+      writer(3, 60, 128, 64);
+    join
+    wait_idle(40000);
+
+    // reset of the core side in mid-traffic
+    $display("core reset in mid-traffic");
+    fork
+      begin
+        fork
+          reader(0, 400, 0, 64);
+          writer(2, 400, 64, 64);
+        join
+      end
+      begin
+        repeat (300) @(posedge clk_core);
+        rst_core <= 1'b1;
+        repeat (3) @(posedge clk_core);
+        rst_core <= 1'b0;
+      end
+    join_any
+    disable fork;
+    req_valid <= '0;
+    wr_valid  <= '0;
+    forget_outstanding();
+    for (int i = 0; i < CLIENTS; i++) held[i] = 0;
+    // request in the first cycle after the reset ends
+    fork
+      reader(0, 50, 0, 64);
+      writer(2, 50, 64, 64);
+    join
+    wait_idle(40000);
+
+    check(!hub_error, "hub protocol error");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1);
+    $finish;
+  end
+
+endmodule
