@@ -33,6 +33,7 @@ package sddmm_pkg;
   localparam int ENTRY_UCOPY     = 32;  // user buffer copy
   localparam int ENTRY_ICOPY     = 33;  // item buffer copy
   localparam int ENTRY_PARITY    = 34;  // tile number bit 0
+  localparam int ENTRY_REPLAY    = 35;  // replayed edge
   localparam int ENTRY_TILE_LSB  = 36;  // tile number, 12 bits
 
   // flag record, 64 bits
