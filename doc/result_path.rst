@@ -214,16 +214,16 @@ drain from the lanes after a flush are dropped.
 ``markers_queued`` (TILE_PROGRESS 15:0) is the number of the next tile whose
 marker has not been queued. It is set to the first tile at a start or resume.
 
-========================  =====================================================
-Error (``rp_error_code``) Cause in this unit
-========================  =====================================================
-2                         Slot k - 1 of a resume without the magic or with
-                          another pass number
-3                         A replay poisoned again, or a scrub that reports a
-                          double-bit error
-4                         The hub aborted while a checkpoint write or read
-                          was outstanding
-========================  =====================================================
+===========================  =====================================================
+Error (``rp_error_code``)    Cause in this unit
+===========================  =====================================================
+2                            Slot k - 1 of a resume without the magic or with
+                             another pass number
+3                            A replay poisoned again, or a scrub that reports a
+                             double-bit error
+4                            The hub aborted while a checkpoint write or read
+                             was outstanding
+===========================  =====================================================
 
 Not built in this image
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,38 +240,38 @@ to it.
 Ports
 -----
 
-=============================================  ====  =====================================
-Port                                           Dir   Meaning
-=============================================  ====  =====================================
-``result_valid/poisoned/flagged[1:0]``         in    Results, one per issue port
-``result_score[2*22]``, ``result_entry[2*48]`` in    Score and issue entry per port
-``result_user/item_fault[1:0]``,               in    Faulty word of each side per port
+===============================================  ====  =====================================
+Port                                             Dir   Meaning
+===============================================  ====  =====================================
+``result_valid/poisoned/flagged[1:0]``           in    Results, one per issue port
+``result_score[2*22]``, ``result_entry[2*48]``   in    Score and issue entry per port
+``result_user/item_fault[1:0]``,                 in    Faulty word of each side per port
 ``_bank[2*4]``, ``_addr[2*10]``
-``start_valid[1:0]``                           in    Starts of the issue unit
-``issue_enable``                               out   Reservation met, run live
-``tile_open``, ``_number[12:0]``,              in    Tile released by the scheduler
+``start_valid[1:0]``                             in    Starts of the issue unit
+``issue_enable``                                 out   Reservation met, run live
+``tile_open``, ``_number[12:0]``,                in    Tile released by the scheduler
 ``_edges[20:0]``
-``tile_done``, ``_number[12:0]``               out   Every result of the tile is in
-``tile_folded``, ``_number[12:0]``             out   Tile folded, marker of the tile
-                                                     before it written
-``replay_valid/ready``, ``replay_entry[47:0]`` out   Replays, entry bit 35 set
-``user/item_scrub_*``                          out   Scrub requests (valid, ready,
-                                                     inject, bank, addr, mask, done,
-                                                     status)
-``inject_valid/side/bank/address/bit``         in    ECC_INJECT request
-``cfg_hist_base[21:0]``, ``cfg_hist_shift``,   in    Copied pass configuration
+``tile_done``, ``_number[12:0]``                 out   Every result of the tile is in
+``tile_folded``, ``_number[12:0]``               out   Tile folded, marker of the tile
+                                                       before it written
+``replay_valid/ready``, ``replay_entry[47:0]``   out   Replays, entry bit 35 set
+``user/item_scrub_*``                            out   Scrub requests (valid, ready,
+                                                       inject, bank, addr, mask, done,
+                                                       status)
+``inject_valid/side/bank/address/bit``           in    ECC_INJECT request
+``cfg_hist_base[21:0]``, ``cfg_hist_shift``,     in    Copied pass configuration
 ``cfg_tile_count``, ``cfg_checkpoint_base``,
 ``pass_number``, ``run_number``
-``rp_*``                                       both  Pass control, see above
-``edges_scored``, ``records_flagged``          out   Counters of the pass (loaded from
-                                                     the slot at a resume)
-``markers_queued[15:0]``, ``replays``,         out   Progress and ECC counters
+``rp_*``                                         both  Pass control, see above
+``edges_scored``, ``records_flagged``            out   Counters of the pass (loaded from
+                                                       the slot at a resume)
+``markers_queued[15:0]``, ``replays``,           out   Progress and ECC counters
 ``ecc_corrected``, ``ecc_uncorrectable``
-``hub_*``                                      both  Memory hub client, read credit of
-                                                     one line is enough, never urgent
-``tx_valid/ready/data/last/bytes``             both  Frame source of the transmit
-                                                     arbiter (its ``result_*`` port)
-=============================================  ====  =====================================
+``hub_*``                                        both  Memory hub client, read credit of
+                                                       one line is enough, never urgent
+``tx_valid/ready/data/last/bytes``               both  Frame source of the transmit
+                                                       arbiter (its ``result_*`` port)
+===============================================  ====  =====================================
 
 Sizes
 -----
