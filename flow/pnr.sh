@@ -17,13 +17,16 @@ case "$mode" in
     out=${OUT:-build/pack}
     mkdir -p "$out"
     echo "pack: $netlist with $lpf"
-    nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" --pack-only \
-      --log "$out/nextpnr.log" > /dev/null 2>&1 || {
+    command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" --pack-only
+      --log "$out/nextpnr.log")
+    echo "${command[*]}" > "$out/command.txt"
+    "${command[@]}" > /dev/null 2>&1 || {
       echo "pack: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
       exit 1
     }
-    python3 tools/timing_report.py --log "$out/nextpnr.log" --pack-only --out "$out/summary.txt"
+    python3 tools/timing_report.py --log "$out/nextpnr.log" --command "$out/command.txt" \
+      --pack-only --out "$out/summary.txt"
     ;;
 
   route)
@@ -31,17 +34,19 @@ case "$mode" in
     out=${OUT:-build/pnr}/seed$seed
     mkdir -p "$out"
     echo "route: $netlist with $lpf, seed $seed"
-    nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf" \
-      --placer static --seed "$seed" \
-      --report "$out/report.json" --detailed-timing-report \
-      --placed-svg "$out/placed.svg" \
-      --textcfg "$out/sddmm.config" --log "$out/nextpnr.log" > /dev/null 2>&1 || {
+    command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
+      --placer static --seed "$seed"
+      --report "$out/report.json" --detailed-timing-report
+      --placed-svg "$out/placed.svg"
+      --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
+    echo "${command[*]}" > "$out/command.txt"
+    "${command[@]}" > /dev/null 2>&1 || {
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
       exit 1
     }
-    python3 tools/timing_report.py --log "$out/nextpnr.log" --report "$out/report.json" \
-      --crossings flow/crossings.csv --out "$out/summary.txt"
+    python3 tools/timing_report.py --log "$out/nextpnr.log" --command "$out/command.txt" \
+      --report "$out/report.json" --crossings flow/crossings.csv --out "$out/summary.txt"
     echo "route: packing bitstream"
     ecppack --compress "$out/sddmm.config" "$out/sddmm.bit"
     ;;

@@ -488,6 +488,18 @@ def build(seed: int) -> Script:
     script.request(codec.RegRead(next(sequence), (f.REG["ID"], f.REG["HIST_SHIFT"])))
     script.checks()
 
+    # Check that a core reset forgets the kept sequence number
+    script.section("kept_across_reset")
+    kept_before_reset = next(sequence)
+    script.request(codec.RegWrite(kept_before_reset, ((f.REG["THRESHOLD"], 33),)))
+    script.wait()
+    script.emit("settle")
+    script.emit("core_reset")
+    card.core_reset()
+    script.request(codec.RegWrite(kept_before_reset, ((f.REG["THRESHOLD"], 44),)))
+    script.request(codec.RegRead(next(sequence), (f.REG["THRESHOLD"],)))
+    script.checks()
+
     script.section("tx_reset")
     script.request(codec.MemWrite(next(sequence), 0x0006_0000, data(1024)))
     script.wait()

@@ -36,7 +36,7 @@ class Check:
 
 # Every testbench counts a line that begins with FAIL as a failure and ends
 # non-zero, so a row may stop there. A fault that floods the transmit path
-# otherwise runs tb_eth for several minutes.
+# otherwise slows tb_eth from half a minute to over six.
 def testbench(name):
     return Check(["test-tb"], ["iverilog", "vvp"], 600,
                  {"TB_ICARUS": name, "TB_VERILATOR": ""}, (f"build-{name}",), f"{name}.log")
@@ -531,6 +531,11 @@ def run_check(name, copy, python, cap=None, known=frozenset(), early=False, base
         return "error", f"missing tool {' '.join(missing)}", 0, []
     command = ["make", "--no-print-directory", "-k", "-C", str(copy)] + check.targets + [f"PYTHON={python}"]
     command += [f"{key}={value}" for key, value in check.variables.items()]
+
+    # Line-buffer the simulator so that its first failure reaches the log
+    watched = copy / "build" / "logs" / check.watch if early and check.watch else None
+    if watched and shutil.which("stdbuf"):
+        command = ["stdbuf", "-oL"] + command
     log_path = copy / "build" / "mutants-check.log"
     log_path.parent.mkdir(parents=True, exist_ok=True)
     start = time.time()
@@ -538,7 +543,6 @@ def run_check(name, copy, python, cap=None, known=frozenset(), early=False, base
         process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
                                    env=clean_environment(), start_new_session=True)
         ACTIVE.add(process.pid)
-        watched = copy / "build" / "logs" / check.watch if early and check.watch else None
         try:
             while True:
                 try:
@@ -727,7 +731,7 @@ def run(args):
     if args.update:
         for row in rows:
             verdict, detail, _ = outcomes[row["id"]]
-            if verdict in ("caught", "missed", "gone", "unbuildable"):
+            if verdict in ("caught", "missed", "gone", "unbuildable") and verdict != row["status"]:
                 row["status"] = verdict
                 row["note"] = detail
         write_table(root / args.table, rows)

@@ -12,7 +12,7 @@ DEVICE = {"LUT4": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156,
 
 # Yosys messages that stop the flow
 FATAL = [
-    ("latch", re.compile(r"Latch inferred", re.I)),
+    ("latch", re.compile(r"(?<!No )latch inferred", re.I)),
     ("multiple drivers", re.compile(r"multiple (conflicting )?drivers|driver-driver conflict", re.I)),
     ("undriven", re.compile(r"is used but has no driver|has no driver", re.I)),
     ("logic loop", re.compile(r"logic loop|combinational loop", re.I)),
@@ -33,6 +33,15 @@ def check_log(path):
         return None
     fatal = []
     listed = collections.Counter()
+
+    # Check the mapping settings the flow promises
+    commands = [line.strip() for line in lines if re.match(r"^\s*synth_ecp5\s", line)]
+    if not commands:
+        fatal.append(("settings", "no synth_ecp5 command in the log"))
+    for command in commands:
+        if "-nowidelut" not in command.split():
+            fatal.append(("settings", f"synth_ecp5 without -nowidelut: {command}"))
+
     for line in lines:
         lowered = line.lower()
         if "warning" not in lowered and "error" not in lowered and "latch inferred" not in lowered:

@@ -28,12 +28,29 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--crossings")
     parser.add_argument("--clocks", default="tools/clocks.csv")
+    parser.add_argument("--command", required=True)
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lines = []
     failures = []
+
+    # Check the device and mode of the recorded command
+    try:
+        words = open(args.command).read().split()
+    except OSError as error:
+        print(f"timing: cannot read {args.command}: {error}")
+        return 1
+    text = " ".join(words)
+    for wanted in ("--85k", "--package CABGA554", "--speed 7"):
+        if f" {wanted} " not in f" {text} ":
+            failures.append(f"command: {wanted} missing from {text}")
+    if ("--pack-only" in words) != args.pack_only:
+        failures.append(f"command: --pack-only {'missing' if args.pack_only else 'present'} in {text}")
+    for banned in ("--timing-allow-fail", "--ignore-loops", "--force"):
+        if banned in words:
+            failures.append(f"command: {banned} is not allowed")
 
     # Scan the log
     try:
