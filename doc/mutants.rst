@@ -164,6 +164,13 @@ same rows.
     tools/mutants.py draw --seed 1 --count 1 --files tools/pinplan.csv --check pins
     tools/mutants.py draw --seed 1 --count 1 --files flow/pnr.sh flow/synth.sh --check pack
     tools/mutants.py draw --seed 1 --count 1 --files flow/lint.vlt --check lint
+    tools/mutants.py draw --seed 2 --count 1 --files flow/pnr.sh flow/synth.sh --check pack
+
+Row M006 (``--pack-only`` dropped from the pack command) was missed on its
+first run, because nothing checked the mode of the pack step. The pack and
+route steps now record their nextpnr command and the timing check holds it
+to the device, package, speed grade and mode. The rewrite moved the line, so
+M006 left the table as gone, and M008 was drawn in its place.
 
 Results
 -------
