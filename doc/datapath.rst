@@ -1,0 +1,254 @@
+Scoring datapath
+================
+
+The scoring datapath (``score_datapath``) holds both feature buffer sides,
+both crossbars and the 12 dot-product lanes. It has no scheduling logic of its
+own. The issue unit tells it which lane starts which edge and which bank word
+each side reads in every cycle, and the datapath returns one result for every
+start, on the issue port that started it, a fixed number of cycles later.
+
+Structure
+---------
+
+Each side (``feature_side``, user and item) has 16 banks (``feature_bank``).
+A bank holds 1,024 words of 72 bits: 64 data bits and 8 SECDED check bits.
+Address bit 9 selects the buffer copy, so one copy holds 512 words in each
+bank, and the 16 banks of a copy hold the 1,024 vectors of one block. Word w
+of vector v sits in bank (v + w) mod 16 at row (v div 16) x 8 + w, and the
+10-bit bank address is {copy, row}. Byte k of word w is element 8w + k of the
+vector, byte 0 in bits 7:0.
+
+Yosys maps every bank to four DP16KD blocks in the 1024 x 18 true dual-port
+mode, so a side uses 64 blocks. Port A is the lane read port. Port B is shared
+by the loader and the scrubber, and its address and data buses are common to
+the 16 banks of the side. Both read ports are registered in the fabric next
+to the blocks, because the block output without its own register is slow.
+
+The crossbar (``lane_crossbar``) of each side selects one of the 16 bank words
+for each lane. A lane that starts on vector v reads bank (v + j) mod 16 in its
+j-th cycle, so each lane's select is a one-hot register loaded with bank
+v mod 16 and rotated by one bank every cycle. The select is an AND-OR of depth
+three and is registered at the lane input. It never stalls. Two lanes that
+share a read take the same bank word, which needs nothing special.
+
+A lane (``score_lane``) checks the syndrome of both words, multiplies the
+eight signed byte pairs in eight MULT18X18D, adds the products in a pipelined
+tree and accumulates eight words into the exact 22-bit score. It then compares
+the score with the threshold (score >= threshold, both signed).
+
+The entry of every start travels beside the lanes in a delay line of the start
+bus, so a lane carries no entry of its own. At the result, the lane number of
+the delayed start selects the lane's score and flags for that issue port.
+
+Timing
+------
+
+In the table, L is the latency from a start output to the first bank read
+command of that edge. The issue unit gives L = 0 (the start and the word 0
+read command are in the same cycle), and ``ISSUE_READ_LATENCY`` is set to
+match. Every later word follows one cycle apart.
+
+===============================================  =================
+Step                                             Cycles
+===============================================  =================
+Start output to first bank read command          L
+Bank read command to bank word register          3
+Bank word register to lane input register        1
+Lane input (word 0) to lane result               12
+Lane result to result port register              1
+Start output to result port                      L + 17
+===============================================  =================
+
+The bank read takes a command register placed beside the banks, the block
+itself and a word register in the fabric after the block. The lane pipeline
+has a product stage, two adder stages, the accumulator and the compare.
+Results of one port leave in start order, one per cycle at most, so the two
+ports give at most two results a cycle.
+
+Ports
+-----
+
+All ports are on ``clk_core``. Vectors of lanes, banks and ports are packed,
+lowest index in the lowest bits.
+
+===========================  =====  ======  ===========================================
+Port                         Dir    Bits    Use
+===========================  =====  ======  ===========================================
+``rst``                      in     1       Synchronous reset, active high
+``start_valid``              in     2       Start on issue port 0 and 1
+``start_lane``               in     8       Lane of each start, 4 bits a port
+``start_entry``              in     96      Entry of each start, 48 bits a port
+``user_bank_read``           in     16      Read command for each user bank
+``user_bank_addr``           in     160     {copy, row} for each user bank
+``item_bank_read``           in     16      Read command for each item bank
+``item_bank_addr``           in     160     {copy, row} for each item bank
+``threshold``                in     22      Flag threshold, signed
+``*_load_valid``             in     1       Loader word valid, one port a side
+``*_load_ready``             out    1       Loader word taken
+``*_load_copy``              in     1       Buffer copy
+``*_load_vector``            in     10      Vector index in the block
+``*_load_word``              in     3       Word index in the vector
+``*_load_data``              in     64      Eight elements, element 8w in bits 7:0
+``*_scrub_valid``            in     1       Scrubber request valid, one port a side
+``*_scrub_ready``            out    1       Scrubber request taken
+``*_scrub_inject``           in     1       1 for an error injection, 0 for a scrub
+``*_scrub_bank``             in     4       Bank
+``*_scrub_addr``             in     10      {copy, row}
+``*_scrub_mask``             in     72      Bits to flip by an injection
+``*_scrub_done``             out    1       One-cycle pulse when the request is done
+``*_scrub_status``           out    2       Word found clean (0), corrected (1) or uncorrectable (2)
+``*_scrub_syndrome``         out    8       Syndrome of the word read
+``result_valid``             out    2       Result on port 0 and 1
+``result_poisoned``          out    2       A word of the edge had a non-zero syndrome
+``result_flagged``           out    2       Score >= threshold, not masked by poison
+``result_score``             out    44      Score, 22 bits a port
+``result_entry``             out    96      Entry of the start, 48 bits a port
+``result_user_fault``        out    2       A user word of the edge failed
+``result_user_bank``         out    8       Bank of the first failing user word
+``result_user_addr``         out    20      {copy, row} of the first failing user word
+``result_item_fault``        out    2       An item word of the edge failed
+``result_item_bank``         out    8       Bank of the first failing item word
+``result_item_addr``         out    20      {copy, row} of the first failing item word
+===========================  =====  ======  ===========================================
+
+The ``*`` stands for ``user`` or ``item``. The fault bank and address are only
+meaningful when the matching fault bit is set. A poisoned result carries the
+score of the words as they were read, and you must neither count nor flag it.
+Every ready output is low while ``rst`` is high.
+
+Loader
+------
+
+The loader port takes one word a cycle. A word taken in cycle T is encoded in
+cycle T + 1 and written through port B at the end of cycle T + 2. Loader words
+normally go to the copy that no running tile reads. When a word of a running
+copy is written again (a vector fetched again after a double error) and port A
+reads the same address in the write cycle, the write waits a cycle and
+``load_ready`` is low meanwhile, because the block leaves the read undefined
+in that case.
+
+Scrubber
+--------
+
+A request reads one word through port B, checks it and writes it back when
+needed. A scrub (``scrub_inject`` low) writes the corrected word back only
+after a single-bit error, including an error in a check bit. An uncorrectable
+word is left as it is, and the vector must be loaded again. An injection
+(``scrub_inject`` high) writes the word read XOR ``scrub_mask``, whatever the
+status, and reports the status of the word before the injection.
+
+The loader has priority. A request is taken only in a cycle in which no
+loader word is offered or in flight. From then on the scrubber holds port B,
+and ``load_ready`` stays low until the cycle in which ``scrub_done`` is high.
+Without a wait, that is the seventh cycle after the one in which the request
+is taken: the read, a cycle for the port B register after the block, the
+select of the bank, the syndrome, the decode and the write-back. The write-back waits while port A
+reads the same address in the same cycle. A lane read issued after
+``scrub_done`` returns the written word. Only one request is in progress at a
+time on each side.
+
+SECDED code
+-----------
+
+The code is a (72,64) Hsiao code. Every column of the parity-check matrix has
+odd weight, so a double error never looks like a single error, and every row
+has the same weight (26 data bits), which keeps the XOR trees equal.
+
+The column of data bit i is an 8-bit value whose bit j belongs to check bit
+j. For i from 0 to 55 it is the i-th 8-bit value of weight 3 in ascending
+numeric order. For i = 56 + k (k from 0 to 7) it is 0xFF XOR (0x07 rotated
+left by k), a value of weight 5. Check bit j is stored in word bit 64 + j and
+its own column is 1 << j. Check bit j is the XOR of every data bit whose
+column has bit j set.
+
+=====  ======================================
+Bits   Columns (hex), lowest bit first
+=====  ======================================
+0      07 0B 0D 0E 13 15 16 19
+8      1A 1C 23 25 26 29 2A 2C
+16     31 32 34 38 43 45 46 49
+24     4A 4C 51 52 54 58 61 62
+32     64 68 70 83 85 86 89 8A
+40     8C 91 92 94 98 A1 A2 A4
+48     A8 B0 C1 C2 C4 C8 D0 E0
+56     F8 F1 E3 C7 8F 1F 3E 7C
+=====  ======================================
+
+The syndrome is the stored check byte XOR the check byte computed from the
+stored data. The lanes use the syndrome only. The scrubber decodes it:
+
+================================  ============================================
+Syndrome                          Outcome
+================================  ============================================
+Zero                              Clean
+Equal to the column of data bit   Single error, that data bit is flipped
+Equal to 1 << j                   Single error in check bit j, data correct
+Any other value                   Uncorrectable (two or more bits)
+================================  ============================================
+
+Note that an all-zero word (zero data, zero check bits) is a valid codeword,
+so a block that was never loaded reads as zero vectors and poisons nothing.
+The copy hand-over must never let the lanes read a copy before its load.
+
+The same code is written in Python as ``secded_encode64`` in
+``tools/gen_datapath_case.py``. Examples: data 0 gives check 0x00, data bit 0
+alone gives 0x07, data bit 63 alone gives 0x7C and all data bits set give
+0x00.
+
+Verification
+------------
+
+``tools/gen_datapath_case.py`` writes the test inputs into ``tests/cases``
+from a small model of the buffers, so the testbenches hold no arithmetic of
+their own. You regenerate them with ``python3 tools/gen_datapath_case.py``.
+
+``tb_secded`` compares the encoder with 368 vectors of the Python code,
+checks that every good word is clean, that every single-bit error of 368
+words (26,496 cases) is corrected, and that every double-bit error of 12
+words (30,672 cases) is detected.
+
+``tb_score_datapath`` loads 768 vectors into both copies of both sides through
+the loader ports and runs 1,279 edges. A small scheduler in the testbench
+obeys the ring rules of the issue unit (two starts a cycle, shared reads,
+round-robin lanes, random stalls) and drives the bank reads L cycles after
+each start. Every result is compared with the model: entry, score, flag,
+poison, fault location and latency. The stream uses all 12 lanes, all 16
+banks and both copies of each side, shared reads, one-residue bursts, equal
+indices in both copies, both ends of the score range and thresholds equal to
+a score. Injected single, check-bit, multi-word and double errors must poison
+the right edges and point at the first failing word, and scrubs must report
+and repair them. During the main stream, zero-mask injections and loader
+rewrites aim at words that lanes are reading, and a monitor fails the run if
+port A ever reads an address that port B writes in the same cycle. A reset in
+mid-traffic must drop every result in flight, and the loader must take a word
+in the first cycle after the reset.
+
+Both testbenches run in Icarus (``iverilog -g2012``) and Verilator
+(``--binary --timing``) and end with the line ``N passed, N failed``. The
+scheduler parameter ``ISSUE_READ_LATENCY`` of the testbench must equal the
+one of the design, and the runs with 0, 1 and 2 pass.
+
+Resources and timing
+--------------------
+
+The out-of-context runs at 100 MHz on the LFE5U-85F, speed grade 7, with
+registered inputs, give the following figures. They come from the run record
+of the out-of-context datapath runs, which also holds the commands.
+
+=====================  ==========  =========  ======  ==========  ==========================
+Unit                   LUT4        FF         DP16KD  MULT18X18D  Fmax, seeds 1 to 3 (MHz)
+=====================  ==========  =========  ======  ==========  ==========================
+Lane                   323 + 50    268        0       8           150.3, 160.9, 161.2
+                       CCU2C
+Crossbar, one side     9,792       1,056      0       0           149.7, 151.9, 153.2
+Feature side           1,764       2,906      64      0           107.1, 113.0, 104.5
+                                                                  (heap placer)
+Whole datapath         27,566 +    13,014     128     96          not routed
+                       600 CCU2C
+=====================  ==========  =========  ======  ==========  ==========================
+
+One crossbar side takes 9,792 LUT4, more than the 7,800 that the architecture
+estimated, because a 16-to-1 select of one bit costs 11 LUT4 without the wide
+multiplexers. The whole datapath has not been routed. Its one placement gave
+an estimate below 70 MHz, and the router did not finish, so the wiring from
+the blocks to the crossbars is an open closure risk.
