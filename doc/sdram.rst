@@ -77,24 +77,53 @@ The controller serves lines in request order. It keeps one open row for each
 bank and looks one line ahead, so the bank of the next line is precharged and
 activated during the bursts of the current one. A refresh is due every 960
 cycles. It waits for the line in progress, then precharges all banks and
-refreshes. Commands go out at most every other cycle, because the bank state
-takes each command in the cycle after it is chosen.
+refreshes.
+
+Commands are chosen in a round of four clk_sdr cycles, so at most one command
+goes out every four cycles. Each step of the round reads only registers.
+
+=====  ==================================================================
+Phase  Step
+=====  ==================================================================
+0      choose a command from the registered flags of the two queued lines
+1      form the command and apply it to the bank state and timers
+2      register each bank's flags: open, row equal to each queued line's
+       row, and each timer at 2 or less (zero by the next phase 0)
+3      register the flags of each queued line's own bank, and whether
+       every bank may be precharged or activated (for refresh)
+=====  ==================================================================
+
+A line is considered only after it has been in its slot since phase 2. Four
+cycles divide an eight-beat burst, so back-to-back bursts keep the data bus
+busy. Every wait is in effect rounded up to a multiple of four cycles, which
+costs time only where a timer is on the critical sequence, for example after
+a row conflict in one bank. The command passes two more registers before
+the pad cells, and the trained beat offset absorbs that delay, so it lies
+one cycle later than with a combinational choice.
 
 On the mixed stream of the testbench (sequential edge lines, 64 KiB feature
 blocks and eight-line host writes in the pass's proportions of 240, 255 and
-122 MB/s, with refresh) the data bus was busy 94.2% of 60,000 cycles in the
-last ``tb_sdram`` run. The pass needs 58% of the raw 533 MB/s of each channel
-(617 of 1,066 MB/s, architecture section SDRAM).
+122 MB/s, with refresh) the data bus was busy 93.5% of 60,000 cycles in the
+full ``tb_sdram`` sweep and 90.4% in its CI run, which draws different
+random lines (94.2% before the four-cycle round). Both runs are recorded in
+Out-of-context timing of the SDRAM controller and the memory hub, section
+Testbenches. The pass needs 58% of the raw 533 MB/s of each channel (617 of
+1,066 MB/s, architecture section SDRAM).
 
 Read capture
 ------------
 
-Read data is captured by an input register in the I/O cell, clocked by
-``capture_clk``. This is a phase output of PLL_SDR that the controller trims
-in steps of one eighth of the 533.33 MHz VCO period (0.234 ns), so 32 steps
-cover one clk_sdr period. The captured word is written into an eight-entry
-capture FIFO on every capture clock, with no enable from clk_sdr. The clk_sdr
-side reads one entry every cycle, two to four entries behind the writer.
+Read data is captured by a flip-flop in the fabric next to each data pad,
+clocked by ``capture_clk``. The I/O cell's own input register cannot be
+used, because an ECP5 I/O cell has one clock for its input and output
+registers and the output register runs on clk_sdr. The longer
+pad-to-register delay is absorbed by the trim, but its spread across the 32
+bits narrows the eye. ``capture_clk`` is a phase output of PLL_SDR that the
+controller trims in steps of one eighth of the 533.33 MHz VCO period
+(0.234 ns), so 32 steps cover one clk_sdr period. The captured word is
+written into an eight-entry capture FIFO on every capture clock, with no
+enable from clk_sdr. The clk_sdr side reads one entry every cycle, two to
+four entries behind the writer.
 
 Because the read pointer starts from a handshake, the number of cycles from a
 READ command to its first beat at the FIFO output (the beat offset) can change
@@ -108,7 +137,10 @@ Training
 
 Training runs after every initialization, on a pulse on ``train_start``, and
 for a single trim on a pulse on ``trim_set`` with the trim in ``trim_value``.
-A full run does the following:
+On either pulse the controller stops taking requests and first finishes every
+line it has taken, including a write whose beats are still arriving, because
+a phase or offset change would corrupt reads in flight. A full run then does
+the following:
 
 1. Load the PLL's static phase (trim 0) through PHASELOADREG.
 2. Write the training pattern to the reserved line. Word i of the pattern is
@@ -165,7 +197,7 @@ Board delay, one way                      0.3-2.5 ns     (a), swept in ``tb_sdra
 Clock-to-data trace mismatch              0.5 ns         (a)
 SDRAM tAC / tOH                           5.4 / 2.5 ns   (a)
 Read data valid at the FPGA pin           4.6 ns         7.5 - 5.4 + 2.5
-Pad to capture register                   1.0 ns         (a)
+Pad to capture register                   1.0 ns         (a), spread not measured
 Capture register setup / hold             1.0 / 0.5 ns   (a)
 Capture clock jitter                      0.2 ns         (a), peak to peak
 Eye at the capture register               2.9 ns         4.6 - 1.5 - 0.2
@@ -176,7 +208,9 @@ Accepted trims after the neighbour rule   10
 The eye moves with the round trip (clock out, board twice, tAC), but the
 trim covers a full period, so any round trip has an eye inside the trim
 range. The testbench found 11 to 12 accepted trims for each of four board
-delays from 0.3 to 2.5 ns (``tb_sdram``, last run), with no jitter modelled.
+delays from 0.3 to 2.5 ns, with no jitter modelled (full ``tb_sdram`` sweep
+recorded in Out-of-context timing of the SDRAM controller and the memory
+hub, section Testbenches).
 
 The capture FIFO crossing has its own bound. Entry k is written on a
 capture edge W and read on a clk_sdr edge between W + 2T and W + 3T, and it
@@ -218,6 +252,23 @@ others, and each class is served round robin, starting after the last
 granted client. A client has one request at a time, and its next request
 waits for the eight beats of its current write.
 
+The grant is registered as an offer, and ``req_ready`` is the offer, so it
+depends on registered state and the resets only and never rises in the first
+cycle of ``req_valid``. The offer is taken in the next cycle unless the
+request FIFO is full or the channel has gone into reset. The hub does not
+look at ``req_valid`` again, so a client must hold its request until it is
+taken. Credits and acknowledge counts are updated from registered events a
+cycle after the transfer, so a client that has just been served sits out one
+cycle. The resulting rates are given below.
+
+============================================  ==========================
+Case                                          Core cycles
+============================================  ==========================
+``req_valid`` to transfer, idle hub           2 (ready in the second)
+Requests taken on one channel                 one every 2
+Requests of one client                        one every 3
+============================================  ==========================
+
 A read is issued only when the client has a credit for a whole line. Each
 client starts with ``CREDITS`` lines and returns one with a pulse on
 ``rd_credit``. The hub also reserves room in the return FIFO (eight entries
@@ -257,6 +308,13 @@ capture offset. At 533 MB/s a channel then needs about 240 bytes (four
 lines) in flight, so the 64 lines the return FIFO allows leave a wide margin.
 The 512-entry depth is the natural depth of a DP16KD at 36 bits.
 
+The hub sees its own accepts in the space counts one cycle late, so it
+offers a request only while the return FIFO has at least 16 unreserved
+entries and at least two tags are free. Inside each dual-clock FIFO the full
+and not-empty flags are registered, and a write reaches the block RAM from
+registers one cycle after it is taken. The write pointer is passed to the
+read side in that same cycle, so an entry is never read before it is stored.
+
 Resets
 ------
 
@@ -288,6 +346,12 @@ A write line whose channel resets while its beats are still arriving is
 dropped, but the hub keeps taking its remaining beats so that the client's
 sequence stays whole.
 
+The hub acts on a channel drop in the cycle after the channel's FIFOs go
+busy. In that cycle it pulses ``dropped``, takes no request on either channel
+and issues no ``wr_ack``, so every event before the drop is counted first and
+none falls in the same cycle. ``aborted`` follows one cycle later. The credit
+of the dropped reads is given back one line per cycle.
+
 Verification
 ------------
 
@@ -299,8 +363,10 @@ Testbench           What it shows
                     release, no stale entry after a reset and no loss otherwise
 ``tb_sdram``        initialization, refresh under load and random reads and
                     writes on four banks and four rows against a reference, for
-                    four board delays; every accepted trim is set, retrained and
-                    checked with random traffic; a core reset in mid-traffic; the
+                    two board delays in CI or four in the full sweep; every
+                    accepted trim is set, retrained and checked with random
+                    traffic; a core reset in mid-traffic; a
+                    retrain requested in the cycle a write command is taken; the
                     bus efficiency on the mixed stream; the SDRAM model checks
                     every timing parameter above, bus contention, the mode
                     register and the initialization sequence
@@ -310,7 +376,32 @@ Testbench           What it shows
                     mid-traffic
 ==================  ==========================================================
 
-``tb_sdram`` takes a parameter ``PLANT`` that plants a fault on purpose: 1
-shortens tRCD by a cycle, 2 stretches the refresh interval past tREFI and 3
-replaces the capture FIFO with one whose write enable comes from clk_sdr. Each
-must make the testbench fail.
+All three run in ``make test`` with the shared primitive models. Those
+models carry no delays, so ``tb_sdram`` adds the figures of the timing
+budget itself: 3.0 ns from clock to pad on every output and on the data
+drive enable, 1.0 ns from pad to the capture register, and a setup and hold
+window of 1.0 and 0.5 ns at each capture register. When a data bit changes
+inside the window, the testbench forces a random bit into that capture
+flip-flop, as a metastable flop resolves. The data pins are split into two
+delayed directions, each enabled by its own driver, so contention still
+shows at the pin.
+
+``tb_sdram`` takes these parameters.
+
+================  =======  ====================================================
+Parameter         Default  Use
+================  =======  ====================================================
+``BOARD_DELAYS``  2        board delays swept from the list 0.3, 2.5, 0.8 and
+                           1.5 ns (clock delay); 4 gives the full sweep
+``RANDOM_LINES``  64       random lines per accepted trim
+``MIXED_CYCLES``  60000    length of the mixed stream in clk_sdr cycles
+``PLANT``         0        a fault planted on purpose, as below
+================  =======  ====================================================
+
+With ``PLANT`` set to 1 the testbench shortens tRCD by a cycle, with 2 it
+stretches the refresh interval past tREFI, with 3 it replaces the capture
+FIFO with one whose write enable comes from clk_sdr and with 4 it removes the
+write recovery time (tWR). Faults 2 to 4 must make the testbench fail. Fault
+1 is equivalent since the four-cycle round, because no command can follow an
+activate within four cycles (tRCD needs three), so the testbench passes with
+it. It stays listed, and fault 4 was added in its place.

@@ -51,7 +51,8 @@ module async_fifo #(
   );
 
   // write side
-  logic full;
+  logic               full;
+  logic [ADDR_BITS:0] wr_binary_after, wr_gray_next, full_gray;
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_sync (
     .clk (wr_clk),
@@ -59,23 +60,48 @@ module async_fifo #(
     .q   (rd_gray_seen)
   );
 
-  assign wr_binary_next = wr_binary + 1'b1;
-  assign full     = (wr_gray == {~rd_gray_seen[ADDR_BITS -: 2], rd_gray_seen[ADDR_BITS-2:0]});
-  assign wr_ready = !wr_busy && !full;
+  // The full flag is registered. It is compared for both outcomes of this
+  // cycle's write, so it is exact for writes and at most one cycle late in
+  // seeing a read, which only delays the next write.
+  assign wr_binary_next  = wr_binary + 1'b1;
+  assign wr_binary_after = wr_binary + (ADDR_BITS+1)'(2);
+  assign full_gray      = {~rd_gray_seen[ADDR_BITS -: 2], rd_gray_seen[ADDR_BITS-2:0]};
+  assign wr_ready       = !wr_busy && !full;
 
   always_ff @(posedge wr_clk) begin
     if (wr_busy) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
+      wr_binary    <= '0;
+      wr_gray      <= '0;
+      wr_gray_next <= (ADDR_BITS+1)'(1);
+      full         <= 1'b0;
     end else if (wr_valid && wr_ready) begin
-      wr_binary <= wr_binary_next;
-      wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+      wr_binary    <= wr_binary_next;
+      wr_gray      <= wr_gray_next;
+      wr_gray_next <= wr_binary_after ^ (wr_binary_after >> 1);
+      full         <= wr_gray_next == full_gray;
+    end else begin
+      full         <= wr_gray == full_gray;
     end
   end
 
+  // The write into the memory is registered once, so that the block RAM's
+  // write port is driven from flip-flops, and the pointer seen by the read
+  // side is held back by the same cycle.
+  logic                 store;
+  logic [ADDR_BITS-1:0] store_address;
+  logic [WIDTH-1:0]     store_data;
+  logic [ADDR_BITS:0]   wr_gray_shown;
+
+  always_ff @(posedge wr_clk) begin
+    store         <= wr_valid && wr_ready;
+    store_address <= wr_binary[ADDR_BITS-1:0];
+    store_data    <= wr_data;
+    wr_gray_shown <= wr_busy ? '0 : wr_gray;
+  end
+
   always_ff @(posedge wr_clk)
-    if (wr_valid && wr_ready)
-      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+    if (store)
+      memory[store_address] <= store_data;
 
   // read side
   logic out_valid;
@@ -83,23 +109,39 @@ module async_fifo #(
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) write_pointer_sync (
     .clk (rd_clk),
-    .d   (wr_gray),
+    .d   (wr_gray_shown),
     .q   (wr_gray_seen)
   );
 
-  assign rd_binary_next = rd_binary + 1'b1;
-  assign load = !rd_busy && (rd_gray != wr_gray_seen) && (!out_valid || rd_ready);
+  // The not-empty flag is compared in the cycle before for both outcomes of
+  // that cycle's load, and picked by whether the load happened.
+  logic               filled, loaded, gap_now, gap_after;
+  logic [ADDR_BITS:0] rd_binary_after, rd_gray_next;
+
+  assign filled = loaded ? gap_after : gap_now;
+
+  assign rd_binary_next  = rd_binary + 1'b1;
+  assign rd_binary_after = rd_binary + (ADDR_BITS+1)'(2);
+  assign load = !rd_busy && filled && (!out_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
     if (rd_busy) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      out_valid <= 1'b0;
+      rd_binary    <= '0;
+      rd_gray      <= '0;
+      rd_gray_next <= (ADDR_BITS+1)'(1);
+      loaded       <= 1'b0;
+      gap_now      <= 1'b0;
+      gap_after    <= 1'b0;
+      out_valid    <= 1'b0;
     end else begin
       if (load) begin
-        rd_binary <= rd_binary_next;
-        rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+        rd_binary    <= rd_binary_next;
+        rd_gray      <= rd_gray_next;
+        rd_gray_next <= rd_binary_after ^ (rd_binary_after >> 1);
       end
+      loaded    <= load;
+      gap_now   <= rd_gray != wr_gray_seen;
+      gap_after <= rd_gray_next != wr_gray_seen;
       if (load)
         out_valid <= 1'b1;
       else if (rd_ready)

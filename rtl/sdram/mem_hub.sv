@@ -45,14 +45,33 @@ module mem_hub #(
   input  logic [1:0]             sdr_ready
 );
 
-  localparam int INDEX_BITS  = (CLIENTS > 1) ? $clog2(CLIENTS) : 1;
-  localparam int TAG_DEPTH   = 1 << TAG_ADDR_BITS;
-  localparam int FIFO_DEPTH  = 1 << FIFO_ADDR_BITS;
-  localparam int COUNT_BITS  = $clog2(ACK_DEPTH + 1) + 1;
-  localparam int TAG_BITS    = INDEX_BITS + 21 + 1;
+  localparam int INDEX_BITS = (CLIENTS > 1) ? $clog2(CLIENTS) : 1;
+  localparam int TAG_DEPTH  = 1 << TAG_ADDR_BITS;
+  localparam int FIFO_DEPTH = 1 << FIFO_ADDR_BITS;
+  localparam int ORDER_BITS = $clog2(ACK_DEPTH + 1);
+  localparam int SLOT_BITS  = (ACK_DEPTH > 1) ? $clog2(ACK_DEPTH) : 1;
+  localparam int TAG_BITS   = INDEX_BITS + 21 + 1;
 
+  typedef logic [CLIENTS-1:0]    onehot_t;
   typedef logic [INDEX_BITS-1:0] index_t;
-  typedef logic [COUNT_BITS-1:0] count_t;
+  typedef logic [ORDER_BITS-1:0] order_count_t;
+  typedef logic [TAG_ADDR_BITS:0] tag_count_t;
+  typedef logic [TAG_ADDR_BITS+1:0] return_count_t;
+
+  function automatic index_t encode(input onehot_t value);
+    encode = '0;
+    for (int i = 0; i < CLIENTS; i++)
+      if (value[i]) encode = encode | index_t'(i);
+  endfunction
+
+  // Lowest set bit of the first non-empty vector, in the order given.
+  function automatic onehot_t pick_first(input logic [4*CLIENTS-1:0] candidates);
+    logic [4*CLIENTS-1:0] isolated;
+    isolated = candidates & (~candidates + 1'b1);
+    pick_first = '0;
+    for (int group = 0; group < 4; group++)
+      pick_first = pick_first | isolated[CLIENTS*group +: CLIENTS];
+  endfunction
 
   // ------------------------------------------------------------------
   // per-channel FIFOs and their core-side view
@@ -62,7 +81,8 @@ module mem_hub #(
   logic [1:0]  return_valid, return_ready, return_busy;
   logic [64:0] return_data [2];
   logic [1:0]  sdr_ready_seen;
-  logic [1:0]  channel_busy, channel_busy_last, drop;
+  logic [1:0]  channel_busy, channel_busy_last, drop, drop_q;
+  logic [1:0]  write_open;
 
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) request_fifo (
@@ -102,72 +122,89 @@ module mem_hub #(
     .q   (sdr_ready_seen)
   );
 
+  // A channel drop is acted on one cycle after the FIFOs go busy, so that
+  // every client event of the cycle before is counted first.
   assign channel_busy = request_busy | return_busy;
-  assign drop         = channel_busy & ~channel_busy_last & {2{!rst_core}};
+  assign drop         = channel_busy & ~channel_busy_last;
   assign mem_ready    = sdr_ready_seen & ~channel_busy;
-  assign dropped      = drop;
+  assign dropped      = drop_q;
 
-  always_ff @(posedge clk_core)
+  always_ff @(posedge clk_core) begin
     channel_busy_last <= rst_core ? 2'b11 : channel_busy;
+    drop_q            <= rst_core ? 2'b00 : drop;
+    write_open        <= rst_core ? 2'b00 : mem_ready;
+  end
 
   // ------------------------------------------------------------------
-  // client bookkeeping
+  // client flags, from registered bookkeeping
   // ------------------------------------------------------------------
-  logic [7:0]           credit [CLIENTS];
-  count_t               reads_out [CLIENTS][2];
-  count_t               writes_out [CLIENTS][2];
-  count_t               writes_done [CLIENTS][2];
-  count_t               writes_ignored [CLIENTS][2];
-  logic [ACK_DEPTH-1:0] order [CLIENTS];
-  count_t               order_count [CLIENTS];
+  logic [7:0] credit [CLIENTS];
+  onehot_t    has_credit, ack_room, just_taken;
+  onehot_t    writer_busy;
 
   // ------------------------------------------------------------------
-  // arbitration and request path, per channel
+  // arbitration: an offer is registered, then accepted a cycle later
   // ------------------------------------------------------------------
-  logic [1:0]  streaming;
-  logic [1:0]  stream_dropped;
-  index_t      stream_owner [2];
+  logic [1:0]  offer_valid;
+  onehot_t     offer_client [2];
+  onehot_t     above_last [2];
+  logic [1:0]  streaming, stream_dropped;
+  onehot_t     stream_owner [2];
   logic [2:0]  stream_beat [2];
-  index_t      last_grant [2];
-  logic [1:0]  grant_valid;
-  index_t      grant [2];
-  logic [1:0]  accept;
-  logic [CLIENTS-1:0] writer_busy;
   logic [FIFO_ADDR_BITS:0] reserved [2];
-  logic [TAG_ADDR_BITS:0]  tag_count [2];
+  tag_count_t  in_flight [2];
+
+  logic [1:0]  accept, offer_write, stream_valid, stream_take;
+  logic [20:0] offer_line [2];
+  logic [63:0] stream_data [2];
+  onehot_t     grant [2];
+  logic [1:0]  grant_valid;
 
   always_comb begin
     writer_busy = '0;
     for (int c = 0; c < 2; c++)
-      if (streaming[c]) writer_busy[stream_owner[c]] = 1'b1;
+      if (streaming[c]) writer_busy = writer_busy | stream_owner[c];
   end
 
-  function automatic index_t round_robin(input logic [CLIENTS-1:0] want, input index_t last);
-    int position;
-    round_robin = last;
-    for (int step = CLIENTS; step >= 1; step--) begin
-      position = int'(last) + step;
-      if (position >= CLIENTS) position -= CLIENTS;
-      if (want[position]) round_robin = index_t'(position);
-    end
-  endfunction
-
+  // Pick one client per channel. A client taken in the last cycle sits out
+  // one cycle, because its credit and acknowledge counts are updated from
+  // registered events and are one cycle behind. The channel state is read
+  // a cycle late here, and exactly at the accept.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [CLIENTS-1:0] eligible, favoured;
-      logic [FIFO_ADDR_BITS:0] need;
+      onehot_t eligible, favoured;
+      logic    channel_open;
+      for (int i = 0; i < CLIENTS; i++)
+        eligible[i] = req_valid[i] && req_line[21*i] == c[0] && !writer_busy[i] && !just_taken[i] &&
+                      (req_write[i] ? (write_open[c] && ack_room[i]) : has_credit[i]);
+      favoured     = eligible & urgent;
+      // The space counts see an accept one cycle late, so room is kept for
+      // two requests.
+      channel_open = !rst_core && !channel_busy_last[c] && !drop_q[c] && !streaming[c] && !offer_valid[c] &&
+                     reserved[c] <= (FIFO_ADDR_BITS+1)'(FIFO_DEPTH - 16) &&
+                     in_flight[c] <= tag_count_t'(TAG_DEPTH - 2);
+      grant[c]       = pick_first({eligible, eligible & above_last[c], favoured, favoured & above_last[c]});
+      grant_valid[c] = channel_open && eligible != '0;
+    end
+  end
+
+  // The offered client's request is stable while it waits. A client holds
+  // req_valid until it is taken, so the accept does not look at it and
+  // req_ready depends on registered state and the resets only.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      offer_write[c]   = |(offer_client[c] & req_write);
+      offer_line[c]    = '0;
+      stream_valid[c]  = |(stream_owner[c] & wr_valid);
+      stream_data[c]   = '0;
       for (int i = 0; i < CLIENTS; i++) begin
-        eligible[i] = req_valid[i] && req_line[21*i] == c[0] && !writer_busy[i] &&
-                      (req_write[i] ? (mem_ready[c] && order_count[i] != count_t'(ACK_DEPTH))
-                                    : credit[i] != 0);
+        if (offer_client[c][i]) offer_line[c] = offer_line[c] | req_line[21*i +: 21];
+        if (stream_owner[c][i]) stream_data[c] = stream_data[c] | wr_data[64*i +: 64];
       end
-      favoured       = eligible & urgent;
-      grant_valid[c] = |eligible;
-      grant[c]       = round_robin((favoured != 0) ? favoured : eligible, last_grant[c]);
-      need           = req_write[grant[c]] ? (FIFO_ADDR_BITS+1)'(1) : (FIFO_ADDR_BITS+1)'(8);
-      accept[c]      = grant_valid[c] && !rst_core && !channel_busy[c] && !streaming[c] &&
-                       request_ready[c] && tag_count[c] != TAG_DEPTH[TAG_ADDR_BITS:0] &&
-                       reserved[c] + need <= FIFO_DEPTH[FIFO_ADDR_BITS:0];
+      accept[c]      = offer_valid[c] && request_ready[c] && !channel_busy[c] &&
+                       (sdr_ready_seen[c] || !offer_write[c]) && (drop_q == 2'b00) && !rst_core;
+      stream_take[c] = streaming[c] && stream_valid[c] && !rst_core &&
+                       (stream_dropped[c] || (request_ready[c] && !channel_busy[c]));
     end
   end
 
@@ -175,22 +212,21 @@ module mem_hub #(
     req_ready = '0;
     wr_ready  = '0;
     for (int c = 0; c < 2; c++) begin
-      if (accept[c]) req_ready[grant[c]] = 1'b1;
+      if (accept[c]) req_ready = req_ready | offer_client[c];
       if (streaming[c] && !rst_core && (stream_dropped[c] || (request_ready[c] && !channel_busy[c])))
-        wr_ready[stream_owner[c]] = 1'b1;
+        wr_ready = wr_ready | stream_owner[c];
     end
   end
 
   // request FIFO input: the command word, then eight data beats for a write
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      request_valid[c] = 1'b0;
-      request_data[c]  = {1'b1, 43'd0, req_write[grant[c]], req_line[21*grant[c] + 1 +: 20]};
       if (accept[c]) begin
         request_valid[c] = 1'b1;
-      end else if (streaming[c] && !stream_dropped[c]) begin
-        request_valid[c] = wr_valid[stream_owner[c]];
-        request_data[c]  = {1'b0, wr_data[64*stream_owner[c] +: 64]};
+        request_data[c]  = {1'b1, 43'd0, offer_write[c], offer_line[c][20:1]};
+      end else begin
+        request_valid[c] = streaming[c] && !stream_dropped[c] && stream_valid[c];
+        request_data[c]  = {1'b0, stream_data[c]};
       end
     end
   end
@@ -198,20 +234,34 @@ module mem_hub #(
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
       if (rst_core) begin
+        offer_valid[c]    <= 1'b0;
+        offer_client[c]   <= '0;
+        above_last[c]     <= '0;
         streaming[c]      <= 1'b0;
         stream_dropped[c] <= 1'b0;
-        last_grant[c]     <= '0;
+        stream_owner[c]   <= '0;
       end else begin
-        if (accept[c]) begin
-          last_grant[c] <= grant[c];
-          if (req_write[grant[c]]) begin
-            streaming[c]      <= 1'b1;
-            stream_dropped[c] <= 1'b0;
-            stream_owner[c]   <= grant[c];
-            stream_beat[c]    <= '0;
-          end
+        // hold the offer until it is taken
+        if (grant_valid[c]) begin
+          offer_valid[c]  <= 1'b1;
+          offer_client[c] <= grant[c];
+        end else if (accept[c] || channel_busy[c] ||
+                     (offer_write[c] && !mem_ready[c])) begin
+          offer_valid[c] <= 1'b0;
         end
-        if (streaming[c] && wr_valid[stream_owner[c]] && wr_ready[stream_owner[c]]) begin
+
+        // round robin starts after the last client taken
+        if (accept[c])
+          for (int i = 0; i < CLIENTS; i++)
+            above_last[c][i] <= |(offer_client[c] & onehot_t'((1 << i) - 1));
+
+        if (accept[c] && offer_write[c]) begin
+          streaming[c]      <= 1'b1;
+          stream_dropped[c] <= 1'b0;
+          stream_owner[c]   <= offer_client[c];
+          stream_beat[c]    <= '0;
+        end
+        if (stream_take[c]) begin
           stream_beat[c] <= stream_beat[c] + 1'b1;
           if (stream_beat[c] == 3'd7) streaming[c] <= 1'b0;
         end
@@ -223,40 +273,76 @@ module mem_hub #(
   end
 
   // ------------------------------------------------------------------
-  // tags, per channel in request order
+  // tags, per channel in request order, with the next two held in registers
   // ------------------------------------------------------------------
-  logic [TAG_ADDR_BITS:0] tag_head [2], tag_tail [2];
-  logic [TAG_BITS-1:0]    head_tag [2];
-  logic [1:0]             tag_pop;
-  logic [1:0]             completed_write;
-  index_t                 completed_client [2];
-  logic [1:0]             line_done;
-  index_t                 line_client [2];
+  logic [TAG_ADDR_BITS:0] tag_write_index [2], tag_read_index [2];
+  logic [TAG_BITS-1:0]    tag_read_data [2];
+  logic [1:0]             tag_fill;
+  logic [1:0]             head_pop;
+
+  logic [1:0]  head_count [2];
+  logic [1:0]  head_valid, head_write, next_valid, next_write;
+  onehot_t     head_client [2], next_client [2];
+  logic [20:0] head_line [2], next_line [2];
 
   for (genvar c = 0; c < 2; c++) begin : tag_store
     logic [TAG_BITS-1:0] tags [TAG_DEPTH];
 
     always_ff @(posedge clk_core)
       if (accept[c])
-        tags[tag_tail[c][TAG_ADDR_BITS-1:0]] <= {grant[c], req_line[21*grant[c] +: 21], req_write[grant[c]]};
+        tags[tag_write_index[c][TAG_ADDR_BITS-1:0]] <= {encode(offer_client[c]), offer_line[c], offer_write[c]};
 
-    assign head_tag[c] = tags[tag_head[c][TAG_ADDR_BITS-1:0]];
+    assign tag_read_data[c] = tags[tag_read_index[c][TAG_ADDR_BITS-1:0]];
   end
+
+  always_comb
+    for (int c = 0; c < 2; c++)
+      tag_fill[c] = tag_read_index[c] != tag_write_index[c] && head_count[c] != 2'd2;
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
       if (rst_core || channel_busy[c]) begin
-        tag_head[c]  <= '0;
-        tag_tail[c]  <= '0;
-        tag_count[c] <= '0;
-        reserved[c]  <= '0;
+        tag_write_index[c] <= '0;
+        tag_read_index[c]  <= '0;
+        head_count[c]      <= '0;
+        head_valid[c]      <= 1'b0;
+        next_valid[c]      <= 1'b0;
       end else begin
-        if (accept[c]) tag_tail[c] <= tag_tail[c] + 1'b1;
-        if (tag_pop[c]) tag_head[c] <= tag_head[c] + 1'b1;
-        if (accept[c] && !tag_pop[c]) tag_count[c] <= tag_count[c] + 1'b1;
-        if (!accept[c] && tag_pop[c]) tag_count[c] <= tag_count[c] - 1'b1;
-        reserved[c]  <= reserved[c] + (accept[c] ? (req_write[grant[c]] ? 1 : 8) : 0)
-                                    - (return_valid[c] && return_ready[c] ? 1 : 0);
+        logic              fill_write;
+        onehot_t           fill_client;
+        logic [20:0]       fill_line;
+        logic [1:0]        kept;
+
+        fill_write  = tag_read_data[c][0];
+        fill_line   = tag_read_data[c][21:1];
+        fill_client = onehot_t'(1) << tag_read_data[c][TAG_BITS-1 -: INDEX_BITS];
+
+        if (accept[c]) tag_write_index[c] <= tag_write_index[c] + 1'b1;
+        if (tag_fill[c]) tag_read_index[c] <= tag_read_index[c] + 1'b1;
+
+        // shift out the head, then append the entry read from the store
+        kept = head_count[c] - (head_pop[c] ? 2'd1 : 2'd0);
+        if (head_pop[c]) begin
+          head_valid[c]  <= next_valid[c];
+          head_write[c]  <= next_write[c];
+          head_client[c] <= next_client[c];
+          head_line[c]   <= next_line[c];
+          next_valid[c]  <= 1'b0;
+        end
+        if (tag_fill[c]) begin
+          if (kept == 2'd0) begin
+            head_valid[c]  <= 1'b1;
+            head_write[c]  <= fill_write;
+            head_client[c] <= fill_client;
+            head_line[c]   <= fill_line;
+          end else begin
+            next_valid[c]  <= 1'b1;
+            next_write[c]  <= fill_write;
+            next_client[c] <= fill_client;
+            next_line[c]   <= fill_line;
+          end
+        end
+        head_count[c] <= kept + (tag_fill[c] ? 2'd1 : 2'd0);
       end
     end
   end
@@ -266,52 +352,35 @@ module mem_hub #(
   // ------------------------------------------------------------------
   logic [1:0]  delivering;
   logic [2:0]  deliver_beat [2];
-  logic [1:0]  start_line;
+  logic [1:0]  want_start, start_line, blocked;
   logic        tie, tie_break;
+  logic [1:0]  beat_pop, ack_pop, line_done;
+  logic [2:0]  pop_beat [2];
   logic        protocol_error;
 
   logic [1:0]  out_valid;
-  index_t      out_client [2];
+  onehot_t     out_client [2];
   logic [63:0] out_data [2];
   logic [20:0] out_line [2];
   logic [2:0]  out_beat [2];
 
   always_comb begin
-    logic [1:0] want_start;
     for (int c = 0; c < 2; c++) begin
-      want_start[c] = return_valid[c] && tag_count[c] != 0 && !head_tag[c][0] && !delivering[c];
-    end
-    start_line = want_start;
-    for (int c = 0; c < 2; c++) begin
+      want_start[c] = return_valid[c] && head_valid[c] && !head_write[c] && !delivering[c];
       // a client takes one line at a time
-      if (delivering[1-c] && head_tag[c][TAG_BITS-1 -: INDEX_BITS] == out_client[1-c])
-        start_line[c] = 1'b0;
+      blocked[c]    = delivering[1-c] && (head_client[c] & head_client[1-c]) != '0;
     end
     // two channels starting a line to one client take turns
-    tie = &start_line && head_tag[0][TAG_BITS-1 -: INDEX_BITS] == head_tag[1][TAG_BITS-1 -: INDEX_BITS];
-    if (tie)
-      start_line[tie_break] = 1'b0;
-
+    tie = want_start[0] && want_start[1] && (head_client[0] & head_client[1]) != '0;
     for (int c = 0; c < 2; c++) begin
-      return_ready[c]     = 1'b0;
-      tag_pop[c]          = 1'b0;
-      completed_write[c]  = 1'b0;
-      completed_client[c] = head_tag[c][TAG_BITS-1 -: INDEX_BITS];
-      line_done[c]        = 1'b0;
-      line_client[c]      = head_tag[c][TAG_BITS-1 -: INDEX_BITS];
-      if (!rst_core && !channel_busy[c] && return_valid[c] && tag_count[c] != 0) begin
-        if (head_tag[c][0]) begin
-          return_ready[c]    = 1'b1;
-          tag_pop[c]         = 1'b1;
-          completed_write[c] = 1'b1;
-        end else if (delivering[c] || start_line[c]) begin
-          return_ready[c] = 1'b1;
-          if ((delivering[c] ? deliver_beat[c] : 3'd0) == 3'd7) begin
-            tag_pop[c]   = 1'b1;
-            line_done[c] = 1'b1;
-          end
-        end
-      end
+      start_line[c] = want_start[c] && !blocked[c] && !(tie && tie_break == c[0]);
+      pop_beat[c]   = delivering[c] ? deliver_beat[c] : 3'd0;
+      ack_pop[c]    = !rst_core && !channel_busy[c] && return_valid[c] && head_valid[c] && head_write[c];
+      beat_pop[c]   = !rst_core && !channel_busy[c] && return_valid[c] && head_valid[c] && !head_write[c] &&
+                      (delivering[c] || start_line[c]);
+      line_done[c]  = beat_pop[c] && pop_beat[c] == 3'd7;
+      head_pop[c]   = ack_pop[c] || line_done[c];
+      return_ready[c] = ack_pop[c] || beat_pop[c];
     end
   end
 
@@ -324,22 +393,22 @@ module mem_hub #(
     end else begin
       if (tie) tie_break <= ~tie_break;
       for (int c = 0; c < 2; c++) begin
-        out_valid[c] <= 1'b0;
+        out_valid[c] <= beat_pop[c];
         if (channel_busy[c]) begin
           delivering[c] <= 1'b0;
-        end else if (return_ready[c] && !head_tag[c][0]) begin
-          out_valid[c]  <= 1'b1;
-          out_client[c] <= head_tag[c][TAG_BITS-1 -: INDEX_BITS];
-          out_line[c]   <= head_tag[c][21:1];
-          out_data[c]   <= return_data[c][63:0];
-          out_beat[c]   <= delivering[c] ? deliver_beat[c] : 3'd0;
-          deliver_beat[c] <= (delivering[c] ? deliver_beat[c] : 3'd0) + 1'b1;
-          delivering[c] <= !line_done[c];
-          if (return_data[c][64]) protocol_error <= 1'b1;
-        end else if (return_ready[c] && !return_data[c][64]) begin
-          protocol_error <= 1'b1;
+        end else if (beat_pop[c]) begin
+          deliver_beat[c] <= pop_beat[c] + 1'b1;
+          delivering[c]   <= !line_done[c];
         end
-        if (return_valid[c] && tag_count[c] == 0 && !channel_busy[c])
+        out_client[c] <= head_client[c];
+        out_line[c]   <= head_line[c];
+        out_data[c]   <= return_data[c][63:0];
+        out_beat[c]   <= pop_beat[c];
+
+        // return entries that do not fit the tags
+        if ((beat_pop[c] && return_data[c][64]) || (ack_pop[c] && !return_data[c][64]))
+          protocol_error <= 1'b1;
+        if (return_valid[c] && in_flight[c] == '0 && !channel_busy[c])
           protocol_error <= 1'b1;
       end
     end
@@ -353,112 +422,206 @@ module mem_hub #(
     rd_data  = '0;
     rd_line  = '0;
     rd_beat  = '0;
-    for (int c = 0; c < 2; c++)
-      if (out_valid[c]) begin
-        rd_valid[out_client[c]]               = 1'b1;
-        rd_data[64*out_client[c] +: 64]       = out_data[c];
-        rd_line[21*out_client[c] +: 21]       = out_line[c];
-        rd_beat[3*out_client[c] +: 3]         = out_beat[c];
+    for (int i = 0; i < CLIENTS; i++)
+      for (int c = 0; c < 2; c++)
+        if (out_valid[c] && out_client[c][i]) begin
+          rd_valid[i]          = 1'b1;
+          rd_data[64*i +: 64]  = out_data[c];
+          rd_line[21*i +: 21]  = out_line[c];
+          rd_beat[3*i +: 3]    = out_beat[c];
+        end
+  end
+
+  // ------------------------------------------------------------------
+  // channel space, from registered accepts and pops
+  // ------------------------------------------------------------------
+  logic [1:0] popped, retired, space_taken, space_write;
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      if (rst_core || channel_busy[c]) begin
+        reserved[c]    <= '0;
+        in_flight[c]   <= '0;
+        popped[c]      <= 1'b0;
+        retired[c]     <= 1'b0;
+        space_taken[c] <= 1'b0;
+      end else begin
+        popped[c]      <= return_ready[c];
+        retired[c]     <= head_pop[c];
+        space_taken[c] <= accept[c];
+        space_write[c] <= offer_write[c];
+        reserved[c]    <= reserved[c] + (space_taken[c] ? (space_write[c] ? 1 : 8) : 0) - (popped[c] ? 1 : 0);
+        in_flight[c]   <= in_flight[c] + (space_taken[c] ? 1 : 0) - (retired[c] ? 1 : 0);
       end
+    end
   end
 
   // ------------------------------------------------------------------
   // credits, outstanding counts and write acknowledges
   // ------------------------------------------------------------------
+  // Every update below comes from registered events, one cycle after the
+  // accept or pop that caused it, and each counter moves by at most one
+  // step a cycle so that it needs a single adder.
+  logic [1:0] taken_q, taken_write_q, line_done_q, ack_pop_q;
+  onehot_t    taken_client_q [2], done_client_q [2];
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      taken_q[c]        <= accept[c];
+      taken_write_q[c]  <= offer_write[c];
+      taken_client_q[c] <= offer_client[c];
+      line_done_q[c]    <= line_done[c];
+      ack_pop_q[c]      <= ack_pop[c];
+      done_client_q[c]  <= head_client[c];
+    end
+    just_taken <= (accept[0] ? offer_client[0] : '0) | (accept[1] ? offer_client[1] : '0);
+    if (rst_core) begin
+      taken_q     <= '0;
+      line_done_q <= '0;
+      ack_pop_q   <= '0;
+      just_taken  <= '0;
+    end
+  end
+
+  // Events of one client. A channel is busy in the cycle before its drop
+  // takes effect, so no event of a dropped channel arrives with the drop.
+  onehot_t    take_read [2], take_write [2], line_end [2], write_end [2];
+
+  always_comb
+    for (int c = 0; c < 2; c++) begin
+      take_read[c]  = taken_q[c] && !taken_write_q[c] ? taken_client_q[c] : '0;
+      take_write[c] = taken_q[c] &&  taken_write_q[c] ? taken_client_q[c] : '0;
+      line_end[c]   = line_done_q[c] ? done_client_q[c] : '0;
+      write_end[c]  = ack_pop_q[c]   ? done_client_q[c] : '0;
+    end
+
+  tag_count_t           reads_out [CLIENTS][2];
+  return_count_t        returning [CLIENTS];
+  order_count_t         writes_out [CLIENTS][2];
+  order_count_t         writes_done [CLIENTS][2];
+  order_count_t         writes_ignored [CLIENTS][2];
+  logic [ACK_DEPTH-1:0] order [CLIENTS];
+  order_count_t         order_count [CLIENTS];
+  onehot_t              acknowledge;
+
+  // Acknowledge in request order: the oldest write's channel must have a
+  // completion waiting. Nothing is acknowledged while a drop takes effect.
+  always_comb
+    for (int i = 0; i < CLIENTS; i++)
+      acknowledge[i] = order_count[i] != 0 && writes_done[i][order[i][0]] != 0 && drop_q == 2'b00;
+
+  // read credit, with the reads of a dropped channel given back one a cycle
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < CLIENTS; i++) begin
       if (rst_core) begin
-        credit[i]      <= CREDITS[8*i +: 8];
+        credit[i]     <= CREDITS[8*i +: 8];
+        has_credit[i] <= CREDITS[8*i +: 8] != 0;
+        returning[i]  <= '0;
+        for (int c = 0; c < 2; c++) reads_out[i][c] <= '0;
+      end else begin
+        logic       give_back, take;
+        logic [7:0] next_credit;
+
+        give_back = returning[i] != 0;
+        take      = take_read[0][i] || take_read[1][i];
+        case ({rd_credit[i], give_back, take})
+          3'b100, 3'b010:        next_credit = credit[i] + 8'd1;
+          3'b110:                next_credit = credit[i] + 8'd2;
+          3'b001:                next_credit = credit[i] - 8'd1;
+          3'b111:                next_credit = credit[i] + 8'd1;
+          default:               next_credit = credit[i];
+        endcase
+        credit[i]     <= next_credit;
+        has_credit[i] <= next_credit != 0;
+
+        returning[i] <= returning[i] - return_count_t'(give_back)
+                        + (drop_q[0] ? return_count_t'(reads_out[i][0]) : '0)
+                        + (drop_q[1] ? return_count_t'(reads_out[i][1]) : '0);
+        for (int c = 0; c < 2; c++)
+          if (drop_q[c])
+            reads_out[i][c] <= '0;
+          else if (take_read[c][i] && !line_end[c][i])
+            reads_out[i][c] <= reads_out[i][c] + 1'b1;
+          else if (!take_read[c][i] && line_end[c][i])
+            reads_out[i][c] <= reads_out[i][c] - 1'b1;
+      end
+    end
+  end
+
+  // write completions and acknowledges
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (rst_core) begin
+        ack_room[i]    <= 1'b1;
+        order[i]       <= '0;
         order_count[i] <= '0;
         wr_ack[i]      <= 1'b0;
-        aborted[i]       <= 1'b0;
+        aborted[i]     <= 1'b0;
         for (int c = 0; c < 2; c++) begin
-          reads_out[i][c]      <= '0;
           writes_out[i][c]     <= '0;
           writes_done[i][c]    <= '0;
           writes_ignored[i][c] <= '0;
         end
       end else begin
-        logic [7:0]   next_credit;
-        count_t       next_reads [2], next_out [2], next_done [2], next_ignored [2];
         logic [ACK_DEPTH-1:0] next_order;
-        count_t       next_count;
-        logic         lost;
+        order_count_t         next_count;
+        logic                 taken_write;
+        logic                 taken_channel;
+        logic [SLOT_BITS-1:0] slot;
 
-        next_credit = credit[i] + (rd_credit[i] ? 8'd1 : 8'd0);
-        next_order  = order[i];
-        next_count  = order_count[i];
-        lost        = 1'b0;
+        taken_write   = take_write[0][i] || take_write[1][i];
+        taken_channel = take_write[1][i];
+
+        // Take the oldest entry off, then append a new write behind the
+        // remaining ones.
+        next_order = acknowledge[i] ? order[i] >> 1 : order[i];
+        next_count = order_count[i];
+        if (acknowledge[i] && !taken_write)
+          next_count = order_count[i] - 1'b1;
+        else if (!acknowledge[i] && taken_write)
+          next_count = order_count[i] + 1'b1;
+        slot = SLOT_BITS'(acknowledge[i] ? order_count[i] - 1'b1 : order_count[i]);
+        if (taken_write)
+          next_order[slot] = taken_channel;
+
         for (int c = 0; c < 2; c++) begin
-          next_reads[c]   = reads_out[i][c];
-          next_out[c]     = writes_out[i][c];
-          next_done[c]    = writes_done[i][c];
-          next_ignored[c] = writes_ignored[i][c];
-        end
-
-        // requests taken
-        for (int c = 0; c < 2; c++)
-          if (accept[c] && grant[c] == index_t'(i)) begin
-            if (req_write[i]) begin
-              next_out[c]             = next_out[c] + 1'b1;
-              next_order[next_count[$clog2(ACK_DEPTH)-1:0]] = 1'(c);
-              next_count              = next_count + 1'b1;
-            end else begin
-              next_credit   = next_credit - 1'b1;
-              next_reads[c] = next_reads[c] + 1'b1;
-            end
-          end
-
-        // lines delivered and writes completed
-        for (int c = 0; c < 2; c++) begin
-          if (line_done[c] && line_client[c] == index_t'(i))
-            next_reads[c] = next_reads[c] - 1'b1;
-          if (completed_write[c] && completed_client[c] == index_t'(i)) begin
-            next_out[c] = next_out[c] - 1'b1;
-            if (next_ignored[c] != 0) next_ignored[c] = next_ignored[c] - 1'b1;
-            else next_done[c] = next_done[c] + 1'b1;
+          logic counted, acked;
+          counted = write_end[c][i] && writes_ignored[i][c] == 0;
+          acked   = acknowledge[i] && order[i][0] == c[0];
+          if (drop_q != 2'b00) begin
+            // Writes still on a channel that did not drop complete later
+            // and are ignored then.
+            writes_out[i][c]     <= '0;
+            writes_done[i][c]    <= '0;
+            writes_ignored[i][c] <= drop_q[c] ? '0
+                                              : writes_ignored[i][c] + writes_out[i][c] +
+                                                order_count_t'(take_write[c][i]) -
+                                                order_count_t'(write_end[c][i]);
+          end else begin
+            if (take_write[c][i] && !write_end[c][i])
+              writes_out[i][c] <= writes_out[i][c] + 1'b1;
+            else if (!take_write[c][i] && write_end[c][i])
+              writes_out[i][c] <= writes_out[i][c] - 1'b1;
+            if (write_end[c][i] && !counted)
+              writes_ignored[i][c] <= writes_ignored[i][c] - 1'b1;
+            if (counted && !acked)
+              writes_done[i][c] <= writes_done[i][c] + 1'b1;
+            else if (!counted && acked)
+              writes_done[i][c] <= writes_done[i][c] - 1'b1;
           end
         end
 
-        // Acknowledge in request order: the oldest write's channel must
-        // have a completion waiting.
-        wr_ack[i] <= 1'b0;
-        if (next_count != 0 && next_done[next_order[0]] != 0) begin
-          wr_ack[i]  <= 1'b1;
-          next_done[next_order[0]] = next_done[next_order[0]] - 1'b1;
-          next_order = next_order >> 1;
-          next_count = next_count - 1'b1;
+        if (drop_q != 2'b00) begin
+          order_count[i] <= '0;
+          ack_room[i]    <= 1'b1;
+        end else begin
+          order_count[i] <= next_count;
+          ack_room[i]    <= next_count != order_count_t'(ACK_DEPTH);
         end
-
-        // A dropped channel loses its reads, which return their credit, and
-        // cancels every acknowledge this client still waits for.
-        for (int c = 0; c < 2; c++)
-          if (drop[c]) begin
-            if (next_reads[c] != 0 || next_count != 0) lost = 1'b1;
-            next_credit   = next_credit + 8'(next_reads[c]);
-            next_reads[c] = '0;
-            next_out[c]   = '0;
-          end
-        if (drop != 0) begin
-          for (int c = 0; c < 2; c++) begin
-            next_ignored[c] = next_ignored[c] + next_out[c];
-            next_out[c]     = '0;
-            next_done[c]    = '0;
-          end
-          next_count = '0;
-          if (lost) wr_ack[i] <= 1'b0;
-        end
-
-        credit[i]      <= next_credit;
-        order[i]       <= next_order;
-        order_count[i] <= next_count;
-        aborted[i]       <= lost;
-        for (int c = 0; c < 2; c++) begin
-          reads_out[i][c]      <= next_reads[c];
-          writes_out[i][c]     <= next_out[c];
-          writes_done[i][c]    <= next_done[c];
-          writes_ignored[i][c] <= next_ignored[c];
-        end
+        order[i]   <= next_order;
+        wr_ack[i]  <= acknowledge[i];
+        aborted[i] <= (drop_q[0] && reads_out[i][0] != 0) || (drop_q[1] && reads_out[i][1] != 0) ||
+                      (drop_q != 2'b00 && order_count[i] != 0);
       end
     end
   end

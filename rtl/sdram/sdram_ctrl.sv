@@ -129,16 +129,20 @@ module sdram_ctrl #(
 
 
   // trainer state
-  localparam logic [3:0] TRAIN_IDLE    = 4'd0;
-  localparam logic [3:0] TRAIN_LOAD    = 4'd1;
-  localparam logic [3:0] TRAIN_WRITE   = 4'd2;
-  localparam logic [3:0] TRAIN_STEP    = 4'd3;
-  localparam logic [3:0] TRAIN_RESTART = 4'd4;
-  localparam logic [3:0] TRAIN_SETTLE  = 4'd5;
-  localparam logic [3:0] TRAIN_READ    = 4'd6;
-  localparam logic [3:0] TRAIN_WAIT    = 4'd7;
-  localparam logic [3:0] TRAIN_CHOOSE  = 4'd8;
-  localparam logic [3:0] TRAIN_DONE    = 4'd9;
+  localparam int TRAIN_IDLE    = 0;
+  localparam int TRAIN_LOAD    = 1;
+  localparam int TRAIN_WRITE   = 2;
+  localparam int TRAIN_STEP    = 3;
+  localparam int TRAIN_RESTART = 4;
+  localparam int TRAIN_SETTLE  = 5;
+  localparam int TRAIN_READ    = 6;
+  localparam int TRAIN_WAIT    = 7;
+  localparam int TRAIN_CHOOSE  = 8;
+  localparam int TRAIN_SCAN    = 9;
+  localparam int TRAIN_DONE    = 10;
+  localparam int TRAIN_DRAIN   = 11;
+  localparam int TRAIN_JUDGE   = 12;
+  localparam int TRAIN_STATES  = 13;
 
   localparam logic [2:0] PHASE_IDLE  = 3'd0;
   localparam logic [2:0] PHASE_GRANT = 3'd1;
@@ -146,7 +150,7 @@ module sdram_ctrl #(
   localparam logic [2:0] PHASE_PULSE = 3'd3;
   localparam logic [2:0] PHASE_WAIT  = 3'd4;
 
-  logic [3:0]  train_state;
+  logic [TRAIN_STATES-1:0] train_state;
   logic        sweeping, final_search, trained;
   logic [4:0]  trim_target;
   logic [4:0]  steps_left;
@@ -156,7 +160,12 @@ module sdram_ctrl #(
   logic [5:0]  scan_index;
   logic [5:0]  run_length, best_length;
   logic [4:0]  best_end;
-  logic [4:0]  settle_count;
+  logic [31:0] scan_bits;
+  logic        drain_to_step;
+  logic        quiet, quiet_q;
+  logic [1:0]  settle_count;
+  logic        steps_zero, scan_done, found, initialized, scanning;
+  logic        verdict_pass, verdict_again, verdict_offset, verdict_no_fit, verdict_retry, verdict_fail;
   logic        trainer_clear;
   logic        write_pending;
   logic [2:0]  phase_state;
@@ -176,10 +185,9 @@ module sdram_ctrl #(
   logic [19:0] push_line;
   logic        pop;
   logic        tail;
-  logic        queue_full;
+  logic        queue_room;
 
   assign tail       = queue_valid[head] ? ~head : head;
-  assign queue_full = &queue_valid;
 
   // ------------------------------------------------------------------
   // request intake and write buffer
@@ -191,15 +199,25 @@ module sdram_ctrl #(
   logic [19:0] fill_line;
   logic        intake;
   logic        trainer_push, trainer_write;
+  logic        trainer_push_q, trainer_write_q;
   logic        protocol_error;
 
-  // A write line is not collected into a slot whose data is still going out.
-  logic slot_in_use;
-  assign slot_in_use = (data_active && data_slot == tail) || (start_write && issue_slot == tail);
-  assign cmd_ready   = !rst && !flush && intake &&
-                       (collecting || (!queue_full && !(cmd_data[64] && cmd_data[20] && slot_in_use)));
+  // A line taken from the request FIFO enters the queue one cycle later,
+  // from registers, and no command is taken while it waits.
+  logic        hub_push, hub_push_write, hub_push_slot;
+  logic [19:0] hub_push_line;
+
+  // The beats of a write line wait while the slot they fill still sends an
+  // earlier line's data. A line already being collected is finished while
+  // the trainer runs, because the trainer waits for it.
+  logic [1:0]  slot_sending;
+  logic        fill_busy;
+
+  assign fill_busy = slot_sending[fill_slot];
+  assign cmd_ready = !rst && !flush && (collecting ? !fill_busy : (intake && queue_room && !hub_push));
 
   always_ff @(posedge clk_sdr) begin
+    hub_push <= 1'b0;
     if (rst || flush) begin
       collecting     <= 1'b0;
       protocol_error <= rst ? 1'b0 : protocol_error;
@@ -210,15 +228,25 @@ module sdram_ctrl #(
           collecting     <= 1'b0;
         end else begin
           fill_beat <= fill_beat + 1'b1;
-          if (fill_beat == 3'd7)
-            collecting <= 1'b0;
+          if (fill_beat == 3'd7) begin
+            collecting     <= 1'b0;
+            hub_push       <= 1'b1;
+            hub_push_write <= 1'b1;
+            hub_push_line  <= fill_line;
+            hub_push_slot  <= fill_slot;
+          end
         end
       end else if (cmd_data[64] && cmd_data[20]) begin
         collecting <= 1'b1;
         fill_slot  <= tail;
         fill_beat  <= '0;
         fill_line  <= cmd_data[19:0];
-      end else if (!cmd_data[64]) begin
+      end else if (cmd_data[64]) begin
+        hub_push       <= 1'b1;
+        hub_push_write <= 1'b0;
+        hub_push_line  <= cmd_data[19:0];
+        hub_push_slot  <= tail;
+      end else begin
         protocol_error <= 1'b1;
       end
     end
@@ -231,24 +259,18 @@ module sdram_ctrl #(
   // queue pushes, from the intake or from the trainer
   always_comb begin
     push       = 1'b0;
-    push_write = 1'b0;
+    push_write = hub_push_write;
     push_train = 1'b0;
-    push_line  = cmd_data[19:0];
-    push_slot  = tail;
-    if (trainer_push) begin
+    push_line  = hub_push_line;
+    push_slot  = hub_push_slot;
+    if (trainer_push_q) begin
       push       = 1'b1;
-      push_write = trainer_write;
+      push_write = trainer_write_q;
       push_train = 1'b1;
       push_line  = TRAINING_LINE;
-    end else if (cmd_valid && cmd_ready) begin
-      if (collecting && !cmd_data[64] && fill_beat == 3'd7) begin
-        push       = 1'b1;
-        push_write = 1'b1;
-        push_line  = fill_line;
-        push_slot  = fill_slot;
-      end else if (!collecting && cmd_data[64] && !cmd_data[20]) begin
-        push = 1'b1;
-      end
+      push_slot  = tail;
+    end else if (hub_push && !flush) begin
+      push = 1'b1;
     end
   end
 
@@ -258,39 +280,12 @@ module sdram_ctrl #(
   logic [3:0]       bank_open;
   logic [3:0][12:0] bank_row;
   logic [3:0][4:0]  wait_act, wait_pre, wait_rw;
-  logic [3:0]       row_match;
   logic [4:0]  wait_rrd, wait_read, wait_write;
 
-  logic [19:0] head_line;
-  logic [1:0]  head_bank, next_bank;
-  logic [12:0] head_row, next_row;
   logic        head_write, head_train;
-  logic        head_hit, next_hit;
 
-  assign head_line  = queue_line[head];
-  assign head_bank  = head_line[6:5];
-  assign next_bank  = queue_line[~head][6:5];
-  assign head_row   = head_line[19:7];
-  assign next_row   = queue_line[~head][19:7];
   assign head_write = queue_write[head];
   assign head_train = queue_train[head];
-  // compare every bank's row at once, then select
-  always_comb
-    for (int b = 0; b < 4; b++)
-      row_match[b] = bank_row[b] == head_row;
-
-  assign head_hit   = bank_open[head_bank] && row_match[head_bank];
-  assign next_hit   = bank_open[next_bank] && bank_row[next_bank] == next_row;
-
-  logic all_act_ready, all_pre_ready;
-  always_comb begin
-    all_act_ready = 1'b1;
-    all_pre_ready = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (wait_act[b] != 0) all_act_ready = 1'b0;
-      if (bank_open[b] && wait_pre[b] != 0) all_pre_ready = 1'b0;
-    end
-  end
 
   // ------------------------------------------------------------------
   // refresh timer
@@ -313,84 +308,210 @@ module sdram_ctrl #(
   logic [3:0]  init_refreshes;
 
   // ------------------------------------------------------------------
+  // scheduling flags
+  // ------------------------------------------------------------------
+  // A command is chosen only in phase 0 of a four-cycle round. Phase 1
+  // applies it to the bank state and timers, phase 2 registers the state
+  // of each bank and phase 3 the state of each queued line's bank, so the
+  // choice in phase 0 reads registers only. A timer that reads 2 or less in
+  // phase 2 is zero in phase 0. Four cycles fit the eight-beat bursts.
+  logic [1:0]       phase;
+  logic [3:0]       bank_act_ok, bank_act_idle, bank_pre_ok, bank_read_ok, bank_write_ok;
+  logic [3:0]       bank_row_match [2];
+  logic             all_act_ok, all_pre_ok, any_open;
+  logic [1:0]       slot_checked, slot_ready;
+  logic [1:0]       slot_open, slot_hit, slot_act_ok, slot_pre_ok, slot_rw_ok;
+  logic [12:0]      slot_row [2];
+  logic [1:0]       slot_bank [2];
+  logic [4:0]       slot_column [2];
+  logic             banks_differ;
+  logic [3:0]       head_bank_select, next_bank_select;
+
+  logic [12:0] queue_row [2];
+  logic [1:0]  queue_bank [2];
+  logic [4:0]  queue_column [2];
+
+  for (genvar q = 0; q < 2; q++) begin : queue_fields
+    assign queue_row[q]    = queue_line[q][19:7];
+    assign queue_bank[q]   = queue_line[q][6:5];
+    assign queue_column[q] = queue_line[q][4:0];
+  end
+
+  function automatic logic soon(input logic [4:0] timer);
+    soon = timer <= 5'd2;
+  endfunction
+
+  always_ff @(posedge clk_sdr) begin
+    if (rst) begin
+      phase        <= '0;
+      slot_checked <= '0;
+      slot_ready   <= '0;
+    end else begin
+      phase <= phase + 1'b1;
+
+      // phase 2: each bank, and each queued line against each open row
+      if (phase == 2'd2) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_act_ok[b]   <= soon(wait_act[b]) && soon(wait_rrd);
+          bank_act_idle[b] <= soon(wait_act[b]);
+          bank_pre_ok[b]   <= soon(wait_pre[b]);
+          bank_read_ok[b]  <= soon(wait_rw[b]) && soon(wait_read);
+          bank_write_ok[b] <= soon(wait_rw[b]) && soon(wait_write);
+          for (int q = 0; q < 2; q++)
+            bank_row_match[q][b] <= bank_row[b] == queue_row[q];
+        end
+      end
+
+      // phase 3: all banks together, for refresh and initialization
+      if (phase == 2'd3) begin
+        all_act_ok <= &bank_act_idle;
+        all_pre_ok <= &(~bank_open | bank_pre_ok);
+        any_open   <= bank_open != '0;
+      end
+
+      // phase 3: the bank of each queued line
+      if (phase == 2'd3)
+        for (int q = 0; q < 2; q++) begin
+          slot_open[q]   <= bank_open[queue_bank[q]];
+          slot_hit[q]    <= bank_open[queue_bank[q]] && bank_row_match[q][queue_bank[q]];
+          slot_act_ok[q] <= bank_act_ok[queue_bank[q]];
+          slot_pre_ok[q] <= bank_pre_ok[queue_bank[q]];
+          slot_rw_ok[q]  <= queue_write[q] ? bank_write_ok[queue_bank[q]]
+                                           : bank_read_ok[queue_bank[q]];
+          slot_row[q]    <= queue_row[q];
+          slot_bank[q]   <= queue_bank[q];
+          slot_column[q] <= queue_column[q];
+        end
+      if (phase == 2'd3) begin
+        banks_differ     <= queue_bank[0] != queue_bank[1];
+        head_bank_select <= 4'b0001 << queue_bank[head];
+        next_bank_select <= 4'b0001 << queue_bank[~head];
+      end
+
+      // A line counts only if it stayed in its slot since phase 2, because
+      // a line pushed later was not compared.
+      for (int q = 0; q < 2; q++) begin
+        slot_checked[q] <= queue_valid[q] && (phase == 2'd2 || slot_checked[q]);
+        slot_ready[q]   <= queue_valid[q] && ((phase == 2'd3) ? slot_checked[q] : slot_ready[q]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // command selection
   // ------------------------------------------------------------------
+  // The choice is registered in phase 0, and the command is formed from it
+  // and applied to the bank state in phase 1.
   logic [2:0]  command, command_q;
   logic [1:0]  command_bank, command_bank_q;
   logic [12:0] command_addr, command_addr_q;
   logic        command_all, command_all_q;
   logic        issue_head_rw;
+  logic        head_ready, next_ready;
+  logic        go_rw, go_pre, go_act, go_ref, go_mrs, go_all, go_next;
+  logic        choose_rw, choose_pre, choose_act, choose_ref, choose_mrs, choose_all, choose_next;
+  logic        chosen;
+  logic [3:0]  bank_select;
+
+  assign head_ready = slot_ready[head] && queue_valid[head];
+  assign next_ready = slot_ready[~head] && queue_valid[~head];
 
   always_comb begin
-    command       = CMD_NOP;
-    command_bank  = head_bank;
-    command_addr  = '0;
-    command_all   = 1'b0;
-    issue_head_rw = 1'b0;
+    {go_rw, go_pre, go_act, go_ref, go_mrs, go_all, go_next} = '0;
 
-    // Commands go out at most every other cycle. The bank state and timers
-    // take a command in the cycle after it is chosen, which keeps the
-    // choice off the state-update path.
-    if (command_q != CMD_NOP) begin
-      command = CMD_NOP;
+    if (phase != 2'd0) begin
+      go_rw = 1'b0;
     end else if (init_state != INIT_DONE) begin
       case (init_state)
         INIT_PRE: begin
-          command     = CMD_PRE;
-          command_all = 1'b1;
+          go_pre = 1'b1;
+          go_all = 1'b1;
         end
         INIT_REFRESH:
-          if (all_act_ready) command = CMD_REF;
+          go_ref = all_act_ok;
         INIT_MODE:
-          if (all_act_ready) begin
-            command      = CMD_MRS;
-            command_bank = 2'd0;
-            command_addr = MODE_WORD;
-          end
+          go_mrs = all_act_ok;
         default: ;
       endcase
     end else if (refresh_pending && !head_started) begin
-      if (bank_open != 0) begin
-        if (all_pre_ready) begin
-          command     = CMD_PRE;
-          command_all = 1'b1;
-        end
-      end else if (all_act_ready) begin
-        command = CMD_REF;
+      if (any_open) begin
+        go_pre = all_pre_ok;
+        go_all = 1'b1;
+      end else begin
+        go_ref = all_act_ok;
       end
     end else begin
-      if (queue_valid[head]) begin
-        if (head_hit) begin
-          if (wait_rw[head_bank] == 0 && (head_write ? wait_write == 0 : wait_read == 0)) begin
-            command       = head_write ? CMD_WRITE : CMD_READ;
-            command_addr  = {4'b0000, head_line[4:0], head_burst, 3'b000};
-            issue_head_rw = 1'b1;
-          end
-        end else if (bank_open[head_bank]) begin
-          if (wait_pre[head_bank] == 0)
-            command = CMD_PRE;
-        end else if (wait_act[head_bank] == 0 && wait_rrd == 0) begin
-          command      = CMD_ACT;
-          command_addr = head_row;
-        end
+      if (head_ready) begin
+        if (slot_hit[head])
+          go_rw = slot_rw_ok[head];
+        else if (slot_open[head])
+          go_pre = slot_pre_ok[head];
+        else
+          go_act = slot_act_ok[head];
       end
 
       // Open the next line's bank during the current line's bursts.
-      if (command == CMD_NOP && queue_valid[~head] && queue_valid[head] &&
-          !refresh_pending && next_bank != head_bank && !next_hit) begin
-        command_bank = next_bank;
-        if (bank_open[next_bank]) begin
-          if (wait_pre[next_bank] == 0)
-            command = CMD_PRE;
-        end else if (wait_act[next_bank] == 0 && wait_rrd == 0) begin
-          command      = CMD_ACT;
-          command_addr = next_row;
-        end
+      if (!(go_rw || go_pre || go_act) && next_ready && head_ready && !refresh_pending &&
+          banks_differ && !slot_hit[~head]) begin
+        go_next = 1'b1;
+        if (slot_open[~head])
+          go_pre = slot_pre_ok[~head];
+        else
+          go_act = slot_act_ok[~head];
       end
     end
   end
 
+  always_ff @(posedge clk_sdr)
+    if (rst)
+      {choose_rw, choose_pre, choose_act, choose_ref, choose_mrs, choose_all, choose_next} <= '0;
+    else
+      {choose_rw, choose_pre, choose_act, choose_ref, choose_mrs, choose_all, choose_next} <=
+        {go_rw, go_pre, go_act, go_ref, go_mrs, go_all, go_next};
+
+  // form the command in phase 1
+  assign chosen        = choose_next ? ~head : head;
+  assign bank_select   = choose_next ? next_bank_select : head_bank_select;
+  assign issue_head_rw = choose_rw;
+
+  always_comb begin
+    command      = CMD_NOP;
+    command_bank = choose_mrs ? 2'd0 : slot_bank[chosen];
+    command_addr = '0;
+    command_all  = choose_all;
+    if (choose_rw) begin
+      command      = head_write ? CMD_WRITE : CMD_READ;
+      command_addr = {4'b0000, slot_column[head], head_burst, 3'b000};
+    end else if (choose_pre) begin
+      command = CMD_PRE;
+    end else if (choose_act) begin
+      command      = CMD_ACT;
+      command_addr = slot_row[chosen];
+    end else if (choose_ref) begin
+      command = CMD_REF;
+    end else if (choose_mrs) begin
+      command      = CMD_MRS;
+      command_addr = MODE_WORD;
+    end
+  end
+
   assign pop = issue_head_rw && head_burst;
+
+  // Queue occupancy after this cycle's drops, pop and push. Room for a
+  // new line is registered from it.
+  logic [1:0] queue_valid_next;
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    if (flush)
+      for (int i = 0; i < 2; i++)
+        if (!queue_train[i] && !(i == int'(head) && head_started))
+          queue_valid_next[i] = 1'b0;
+    if (pop)
+      queue_valid_next[head] = 1'b0;
+    if (push)
+      queue_valid_next[push_slot] = 1'b1;
+  end
 
   // ------------------------------------------------------------------
   // state update
@@ -408,6 +529,7 @@ module sdram_ctrl #(
       refresh_timer   <= REFRESH_INTERVAL[$bits(refresh_timer)-1:0];
       refresh_pending <= 1'b0;
       queue_valid     <= '0;
+      queue_room      <= 1'b1;
       queue_discard   <= '0;
       head            <= 1'b0;
       head_started    <= 1'b0;
@@ -434,7 +556,7 @@ module sdram_ctrl #(
           if (init_count == 0) init_state <= INIT_PRE;
           else init_count <= init_count - 1'b1;
         INIT_PRE:
-          init_state <= INIT_REFRESH;
+          if (command_q == CMD_PRE) init_state <= INIT_REFRESH;
         INIT_REFRESH:
           if (command_q == CMD_REF) begin
             init_refreshes <= init_refreshes + 1'b1;
@@ -444,7 +566,7 @@ module sdram_ctrl #(
         INIT_MODE:
           if (command_q == CMD_MRS) init_state <= INIT_SETTLE;
         INIT_SETTLE:
-          if (all_act_ready) init_state <= INIT_DONE;
+          if (phase == 2'd0 && all_act_ok) init_state <= INIT_DONE;
         default: ;
       endcase
 
@@ -463,44 +585,39 @@ module sdram_ctrl #(
       command_addr_q <= command_addr;
       command_all_q  <= command_all;
 
-      // apply the issued command to the bank state
-      case (command_q)
-        // Each command loads its timers with a constant. The constant is
-        // never below what the timer still holds, because every command
-        // waits for the timers it depends on (this needs tRC <= tRAS + tRP
-        // and tRAS - tRCD <= BURST - 1).
-        CMD_ACT: begin
-          bank_open[command_bank_q] <= 1'b1;
-          bank_row[command_bank_q]  <= command_addr_q;
-          wait_rw[command_bank_q]   <= WAIT_RCD;
-          wait_pre[command_bank_q]  <= WAIT_RAS;
-          wait_act[command_bank_q]  <= WAIT_RC;
-          wait_rrd                <= WAIT_RRD;
-        end
-        CMD_PRE:
-          for (int b = 0; b < 4; b++)
-            if (command_all_q || command_bank_q == 2'(b)) begin
-              bank_open[b] <= 1'b0;
-              wait_act[b]  <= WAIT_RP;
-            end
-        CMD_READ: begin
-          wait_pre[command_bank_q] <= WAIT_BURST;
-          wait_read              <= WAIT_BURST;
-          wait_write             <= WAIT_TURN;
-        end
-        CMD_WRITE: begin
-          wait_pre[command_bank_q] <= WAIT_WRITE_PRE;
-          wait_read              <= WAIT_BURST;
-          wait_write             <= WAIT_BURST;
-        end
-        CMD_REF: begin
-          refresh_pending <= 1'b0;
-          for (int b = 0; b < 4; b++) wait_act[b] <= WAIT_RFC;
-        end
-        CMD_MRS:
-          for (int b = 0; b < 4; b++) wait_act[b] <= WAIT_MRD;
-        default: ;
-      endcase
+      // Apply the chosen command to the bank state. Each command loads its
+      // timers with a constant. The constant is never below what the timer
+      // still holds, because every command waits for the timers it depends
+      // on (this needs tRC <= tRAS + tRP and tRAS - tRCD <= BURST - 1).
+      if (choose_act) begin
+        for (int b = 0; b < 4; b++)
+          if (bank_select[b]) begin
+            bank_open[b] <= 1'b1;
+            bank_row[b]  <= slot_row[chosen];
+            wait_rw[b]   <= WAIT_RCD;
+            wait_pre[b]  <= WAIT_RAS;
+            wait_act[b]  <= WAIT_RC;
+          end
+        wait_rrd <= WAIT_RRD;
+      end
+      if (choose_pre)
+        for (int b = 0; b < 4; b++)
+          if (choose_all || bank_select[b]) begin
+            bank_open[b] <= 1'b0;
+            wait_act[b]  <= WAIT_RP;
+          end
+      if (choose_rw) begin
+        for (int b = 0; b < 4; b++)
+          if (bank_select[b]) wait_pre[b] <= head_write ? WAIT_WRITE_PRE : WAIT_BURST;
+        wait_read  <= WAIT_BURST;
+        wait_write <= head_write ? WAIT_BURST : WAIT_TURN;
+      end
+      if (choose_ref) begin
+        refresh_pending <= 1'b0;
+        for (int b = 0; b < 4; b++) wait_act[b] <= WAIT_RFC;
+      end
+      if (choose_mrs)
+        for (int b = 0; b < 4; b++) wait_act[b] <= WAIT_MRD;
 
       // Drop queued hub lines on a FIFO reset. A line whose first burst is
       // out is finished, so the bus sequence stays legal, but its data and
@@ -510,8 +627,6 @@ module sdram_ctrl #(
           if (queue_valid[i] && !queue_train[i]) begin
             if (i == int'(head) && head_started)
               queue_discard[i] <= 1'b1;
-            else
-              queue_valid[i] <= 1'b0;
           end
 
       // advance the head line
@@ -519,14 +634,13 @@ module sdram_ctrl #(
         head_started <= !head_burst;
         head_burst   <= !head_burst;
       end
-      if (pop) begin
-        queue_valid[head] <= 1'b0;
-        head              <= ~head;
-      end
+      if (pop)
+        head <= ~head;
 
       // take a new line
+      queue_valid <= queue_valid_next;
+      queue_room  <= !(&queue_valid_next);
       if (push) begin
-        queue_valid[push_slot]   <= 1'b1;
         queue_write[push_slot]   <= push_write;
         queue_train[push_slot]   <= push_train;
         queue_line[push_slot]    <= push_line;
@@ -542,7 +656,6 @@ module sdram_ctrl #(
   // write buffer is addressed from registers only.
   assign first_entry = write_buffer[{issue_slot, issue_burst, 2'b00}][31:0];
   assign first_word  = issue_train ? pattern_word({issue_burst, 3'd0}) : first_entry;
-  assign next_beat   = data_beat + 1'b1;
   assign next_entry  = write_buffer[{data_slot, data_burst, next_beat[2:1]}];
   assign next_word   = data_train ? pattern_word({data_burst, next_beat})
                                   : (next_beat[0] ? next_entry[63:32] : next_entry[31:0]);
@@ -559,6 +672,7 @@ module sdram_ctrl #(
       data_active <= 1'b0;
       data_beat   <= '0;
       start_write <= 1'b0;
+      slot_sending <= '0;
     end else begin
       sd_cke  <= 1'b1;
       sd_cs_n <= 1'b0;
@@ -570,6 +684,12 @@ module sdram_ctrl #(
 
       start_write <= issue_head_rw && head_write;
       issue_slot  <= head;
+
+      // slots whose data goes out in the next cycle
+      for (int q = 0; q < 2; q++)
+        slot_sending[q] <= (issue_head_rw && head_write && head == 1'(q)) ||
+                           (start_write && issue_slot == 1'(q)) ||
+                           (data_active && data_beat != 3'd7 && data_slot == 1'(q));
       issue_burst <= head_burst;
       issue_train <= head_train;
       sd_dqm  <= (init_state == INIT_DONE) ? 4'h0 : 4'hF;
@@ -577,11 +697,13 @@ module sdram_ctrl #(
       if (start_write) begin
         data_active <= 1'b1;
         data_beat   <= '0;
+        next_beat   <= 3'd1;
         data_slot   <= issue_slot;
         data_burst  <= issue_burst;
         data_train  <= issue_train;
       end else if (data_active) begin
         data_beat <= data_beat + 1'b1;
+        next_beat <= next_beat + 1'b1;
         if (data_beat == 3'd7) data_active <= 1'b0;
       end
 
@@ -594,11 +716,13 @@ module sdram_ctrl #(
   // ------------------------------------------------------------------
   // return path
   // ------------------------------------------------------------------
-  // Each burst leaves a marker in a delay line; the marker reaches the tap
-  // at the trained offset in the cycle its first beat leaves the capture FIFO.
+  // Each burst leaves a marker in a shift register, entering at the trained
+  // offset and leaving at position 0 in the cycle its first beat leaves the
+  // capture FIFO. Entering at the offset keeps a multiplexer off the output.
   localparam int MARK_BITS = 5;   // valid, acknowledge, train, discard, burst
   logic [MARK_BITS-1:0] marks [TAPS];
   logic [MARK_BITS-1:0] new_mark, new_mark_q, tap_mark;
+  logic [TAPS-1:0]      offset_select;
 
   // The marker is registered once before the delay line to keep the
   // command choice short; the trained offset absorbs the extra cycle.
@@ -615,13 +739,27 @@ module sdram_ctrl #(
     if (rst) begin
       for (int i = 0; i < TAPS; i++) marks[i] <= '0;
     end else begin
-      marks[0] <= (flush && !new_mark_q[2]) ? '0 : new_mark_q;
-      for (int i = 1; i < TAPS; i++)
-        marks[i] <= (flush && !marks[i-1][2]) ? '0 : marks[i-1];
+      for (int i = 0; i < TAPS; i++) begin
+        logic [MARK_BITS-1:0] entering;
+        entering = (i == TAPS - 1) ? '0 : marks[(i + 1) % TAPS];
+        if (offset_select[i] && new_mark_q[4]) entering = new_mark_q;
+        marks[i] <= (flush && !entering[2]) ? '0 : entering;
+      end
     end
   end
 
-  assign tap_mark = marks[offset];
+  assign tap_mark = marks[0];
+
+  // A new offset or phase is used only once no line is queued or in
+  // flight, so that a marker never enters on top of an older one and no
+  // read is captured across the change.
+  logic marks_idle;
+
+  always_ff @(posedge clk_sdr) begin
+    marks_idle <= !new_mark_q[4];
+    for (int i = 0; i < TAPS; i++)
+      if (marks[i][4]) marks_idle <= 1'b0;
+  end
 
   logic        beat_active, beat_train, beat_discard, beat_burst;
   logic [2:0]  beat_index;
@@ -632,6 +770,21 @@ module sdram_ctrl #(
   logic        take_beat;
   logic [2:0]  take_index;
   logic        take_train, take_discard, take_burst;
+  logic        check_valid, check_last, check_done;
+  logic        hub_beat, hub_beat_high, hub_ack;
+  logic [31:0] hub_word;
+  logic [3:0]  check_bytes;
+
+  assign quiet = queue_valid == 0 && !collecting && !hub_push && marks_idle && !new_mark_q[4] &&
+                 !beat_active;
+
+  // Nothing enters the queue while the trainer drains or settles, so a
+  // quiet bus stays quiet and the flag may be a cycle late.
+  always_ff @(posedge clk_sdr) begin
+    quiet_q     <= quiet;
+    initialized <= init_state == INIT_DONE;
+  end
+  logic [31:0] check_data, check_expected;
 
   // a new burst starts at the tap, or the current one continues
   always_comb begin
@@ -659,6 +812,12 @@ module sdram_ctrl #(
       train_read_done  <= 1'b0;
       train_write_done <= 1'b0;
       overflow         <= 1'b0;
+      check_valid      <= 1'b0;
+      check_last       <= 1'b0;
+      check_done       <= 1'b0;
+      check_bytes      <= '0;
+      hub_beat         <= 1'b0;
+      hub_ack          <= 1'b0;
     end else begin
       ret_valid        <= 1'b0;
       train_read_done  <= 1'b0;
@@ -674,29 +833,39 @@ module sdram_ctrl #(
         beat_active <= 1'b0;
       end
 
-      // compare training beats, pair hub beats into 64-bit entries
-      if (take_beat && take_train) begin
-        if (capture_data != pattern_word({take_burst, take_index}))
-          train_mismatch <= 1'b1;
-        if (take_index == 3'd7 && take_burst)
-          train_read_done <= 1'b1;
-      end else if (take_beat && !take_discard && !flush) begin
-        if (!take_index[0]) begin
-          low_word <= capture_data;
+      // Compare training beats a cycle later, with the last one reported
+      // together with its result.
+      check_valid    <= take_beat && take_train;
+      check_last     <= take_beat && take_train && take_index == 3'd7 && take_burst;
+      check_data     <= capture_data;
+      check_expected <= pattern_word({take_burst, take_index});
+      for (int k = 0; k < 4; k++)
+        check_bytes[k] <= check_valid && check_data[8*k +: 8] != check_expected[8*k +: 8];
+      check_done <= check_last;
+      if (check_bytes != 4'b0000)
+        train_mismatch <= 1'b1;
+      train_read_done <= check_done;
+
+      // Pair hub beats into 64-bit entries, a cycle after they are taken.
+      hub_beat      <= take_beat && !take_train && !take_discard && !flush;
+      hub_beat_high <= take_index[0];
+      hub_word      <= capture_data;
+      hub_ack       <= tap_mark[4] && tap_mark[3] && !tap_mark[2] && !tap_mark[1] && !flush;
+      if (hub_beat) begin
+        if (!hub_beat_high) begin
+          low_word <= hub_word;
         end else begin
           ret_valid <= 1'b1;
-          ret_data  <= {1'b0, capture_data, low_word};
+          ret_data  <= {1'b0, hub_word, low_word};
         end
       end
 
       // write acknowledge
-      if (tap_mark[4] && tap_mark[3]) begin
-        if (tap_mark[2])
-          train_write_done <= 1'b1;
-        else if (!tap_mark[1] && !flush) begin
-          ret_valid <= 1'b1;
-          ret_data  <= {1'b1, 64'd0};
-        end
+      if (tap_mark[4] && tap_mark[3] && tap_mark[2])
+        train_write_done <= 1'b1;
+      if (hub_ack) begin
+        ret_valid <= 1'b1;
+        ret_data  <= {1'b1, 64'd0};
       end
 
       if (ret_valid && !ret_ready && !ret_busy)
@@ -719,24 +888,50 @@ module sdram_ctrl #(
     for (int t = 0; t < 32; t++)
       accepted[t] = trim_pass[(t + 31) % 32] && trim_pass[t] && trim_pass[(t + 1) % 32];
 
-  assign trainer_push  = (train_state == TRAIN_WRITE && !write_pending && queue_valid == 0 && !collecting) ||
-                         (train_state == TRAIN_READ);
-  assign trainer_write = (train_state == TRAIN_WRITE);
-  assign trainer_clear = (train_state == TRAIN_READ) && good_reads == 0;
+  assign trainer_push  = (train_state[TRAIN_WRITE] && !write_pending && queue_valid == 0 && !collecting &&
+                          !hub_push) ||
+                         train_state[TRAIN_READ];
+  assign trainer_write = train_state[TRAIN_WRITE];
+
+  // The trainer's line enters the queue a cycle after it is asked for. The
+  // queue is empty and the intake closed, so nothing can come first.
+  always_ff @(posedge clk_sdr) begin
+    trainer_push_q  <= !rst && trainer_push;
+    trainer_write_q <= trainer_write;
+  end
+  assign trainer_clear = train_state[TRAIN_READ] && good_reads == 0;
 
   // Requests from the hub are held while the trainer runs, and the trainer
   // pushes only into an empty queue so its lines never mix with hub lines.
-  assign intake = (train_state == TRAIN_DONE);
+  // The flag is registered, and falls with the pulse that leaves the done
+  // state, so no request is taken after the trainer starts.
+  always_ff @(posedge clk_sdr)
+    intake <= !rst && train_state[TRAIN_DONE] && !train_start && !trim_set;
+
+  // Register the trainer's compares. Each input changes many cycles before
+  // the read result that the flags are used with.
+  logic offset_last, trim_last, second_read, retry_allowed;
+
+  always_ff @(posedge clk_sdr) begin
+    offset_last   <= offset == 5'(OFFSET_HIGH);
+    trim_last     <= trim == 5'd31;
+    second_read   <= good_reads == 2'd1;
+    retry_allowed <= final_search && attempts != 2'(TRAIN_ATTEMPTS - 1) && trim_pass != 0;
+  end
 
   always_ff @(posedge clk_sdr) begin
     if (rst) begin
-      train_state     <= TRAIN_IDLE;
+      train_state     <= TRAIN_STATES'(1) << TRAIN_IDLE;
       trained         <= 1'b0;
       train_failed    <= 1'b0;
       trim            <= '0;
       offset          <= 5'(OFFSET_LOW);
+      offset_select   <= TAPS'(1) << OFFSET_LOW;
       trim_pass       <= '0;
       steps_left      <= '0;
+      steps_zero      <= 1'b1;
+      settle_count    <= '0;
+      scanning        <= 1'b0;
       load_wanted     <= 1'b0;
       capture_restart <= 1'b0;
       attempts        <= '0;
@@ -744,158 +939,224 @@ module sdram_ctrl #(
       sweeping        <= 1'b0;
       final_search    <= 1'b0;
     end else begin
+      logic [TRAIN_STATES-1:0] next_state;
+
       capture_restart <= 1'b0;
 
-      case (train_state)
-        TRAIN_IDLE, TRAIN_DONE:
-          if (init_state != INIT_DONE || collecting) begin
-            train_state <= train_state;
-          end else if (train_state == TRAIN_IDLE || train_start) begin
-            train_state  <= TRAIN_LOAD;
-            trained      <= 1'b0;
-            train_failed <= 1'b0;
-            attempts     <= '0;
-            load_wanted  <= 1'b1;
-          end else if (trim_set) begin
-            train_state  <= TRAIN_STEP;
-            trained      <= 1'b0;
-            train_failed <= 1'b0;
-            sweeping     <= 1'b0;
-            final_search <= 1'b1;
-            steps_left   <= trim_value - trim;
-            trim_target  <= trim_value;
-          end
+      // Each state is one flip-flop. A step clears its own bit and sets
+      // the next one.
+      next_state = train_state;
 
-        // return the trim to the PLL's static phase, then write the pattern
-        TRAIN_LOAD:
-          if (phase_done) begin
-            trim          <= '0;
-            trim_pass     <= '0;
-            train_state   <= TRAIN_WRITE;
-            write_pending <= 1'b0;
-          end
+      // A retrain or a trim change from service first lets every line
+      // already taken finish, because a phase change corrupts reads in
+      // flight.
+      if (initialized && (train_state[TRAIN_IDLE] || (train_state[TRAIN_DONE] && train_start))) begin
+        next_state[TRAIN_IDLE]  = 1'b0;
+        next_state[TRAIN_DONE]  = 1'b0;
+        next_state[TRAIN_LOAD]  = train_state[TRAIN_IDLE];
+        next_state[TRAIN_DRAIN] = train_state[TRAIN_DONE];
+        trained      <= 1'b0;
+        train_failed <= 1'b0;
+        attempts     <= '0;
+        load_wanted  <= 1'b1;
+      end else if (initialized && train_state[TRAIN_DONE] && trim_set) begin
+        next_state[TRAIN_DONE]  = 1'b0;
+        next_state[TRAIN_DRAIN] = 1'b1;
+        trained      <= 1'b0;
+        train_failed <= 1'b0;
+        sweeping     <= 1'b0;
+        final_search <= 1'b1;
+        trim_target  <= trim_value;
+      end
 
-        TRAIN_WRITE:
-          if (trainer_push) begin
-            write_pending <= 1'b1;
-          end else if (train_write_done) begin
-            write_pending <= 1'b0;
-            sweeping      <= 1'b1;
-            final_search  <= 1'b0;
-            train_state   <= TRAIN_RESTART;
-          end
+      if (train_state[TRAIN_DRAIN] && quiet_q) begin
+        next_state[TRAIN_DRAIN] = 1'b0;
+        if (drain_to_step)
+          next_state[TRAIN_STEP] = 1'b1;
+        else
+          next_state[TRAIN_LOAD] = 1'b1;
+        steps_left <= trim_target - trim;
+        steps_zero <= trim_target == trim;
+      end
 
-        TRAIN_STEP:
-          if (steps_left == 0) begin
-            trim        <= trim_target;
-            train_state <= TRAIN_RESTART;
-          end
+      // return the trim to the PLL's static phase, then write the pattern
+      if (train_state[TRAIN_LOAD] && phase_done) begin
+        next_state[TRAIN_LOAD]  = 1'b0;
+        next_state[TRAIN_WRITE] = 1'b1;
+        trim          <= '0;
+        trim_pass     <= '0;
+        write_pending <= 1'b0;
+      end
 
-        TRAIN_RESTART: begin
-          capture_restart <= 1'b1;
-          settle_count    <= '0;
-          offset          <= 5'(OFFSET_LOW);
-          good_reads      <= '0;
-          train_state     <= TRAIN_SETTLE;
+      if (train_state[TRAIN_WRITE]) begin
+        if (trainer_push) begin
+          write_pending <= 1'b1;
+        end else if (train_write_done) begin
+          next_state[TRAIN_WRITE]   = 1'b0;
+          next_state[TRAIN_RESTART] = 1'b1;
+          write_pending <= 1'b0;
+          sweeping      <= 1'b1;
+          final_search  <= 1'b0;
+        end
+      end
+
+      if (train_state[TRAIN_STEP] && steps_zero) begin
+        next_state[TRAIN_STEP]    = 1'b0;
+        next_state[TRAIN_RESTART] = 1'b1;
+        trim <= trim_target;
+      end
+
+      if (train_state[TRAIN_RESTART]) begin
+        next_state[TRAIN_RESTART] = 1'b0;
+        next_state[TRAIN_SETTLE]  = 1'b1;
+        capture_restart <= 1'b1;
+        offset          <= 5'(OFFSET_LOW);
+        offset_select   <= TAPS'(1) << OFFSET_LOW;
+        good_reads      <= '0;
+      end
+
+      if (train_state[TRAIN_SETTLE] && settle_count == 2'd0 && capture_running && quiet_q) begin
+        next_state[TRAIN_SETTLE] = 1'b0;
+        next_state[TRAIN_READ]   = 1'b1;
+      end
+
+      if (train_state[TRAIN_READ]) begin
+        next_state[TRAIN_READ] = 1'b0;
+        next_state[TRAIN_WAIT] = 1'b1;
+      end
+
+      // Judge a training read in the cycle after its result, from
+      // registered verdicts.
+      if (train_state[TRAIN_WAIT] && train_read_done) begin
+        next_state[TRAIN_WAIT]  = 1'b0;
+        next_state[TRAIN_JUDGE] = 1'b1;
+        verdict_pass   <= !train_mismatch && second_read;
+        verdict_again  <= !train_mismatch && !second_read;
+        verdict_offset <= train_mismatch && !offset_last;
+        verdict_no_fit <= train_mismatch && offset_last && sweeping;
+        verdict_retry  <= train_mismatch && offset_last && !sweeping && retry_allowed;
+        verdict_fail   <= train_mismatch && offset_last && !sweeping && !retry_allowed;
+      end
+
+      if (train_state[TRAIN_JUDGE]) begin
+        next_state[TRAIN_JUDGE] = 1'b0;
+
+        // two clean reads at this offset, or no offset works at this trim
+        if (verdict_pass || verdict_offset || verdict_no_fit)
+          good_reads <= '0;
+        if (verdict_pass && sweeping)
+          trim_pass[trim] <= 1'b1;
+        if ((verdict_pass && sweeping) || verdict_no_fit) begin
+          if (trim_last) begin
+            next_state[TRAIN_CHOOSE] = 1'b1;
+          end else begin
+            next_state[TRAIN_STEP] = 1'b1;
+            trim_target <= trim + 1'b1;
+            steps_left  <= 5'd1;
+            steps_zero  <= 1'b0;
+          end
+        end
+        if (verdict_pass && !sweeping) begin
+          next_state[TRAIN_DONE] = 1'b1;
+          trained <= 1'b1;
         end
 
-        TRAIN_SETTLE:
-          if (settle_count != 5'd3)
-            settle_count <= settle_count + 1'b1;
-          else if (capture_running && queue_valid == 0)
-            train_state <= TRAIN_READ;
+        // read again at this offset, or at the next one
+        if (verdict_again) begin
+          next_state[TRAIN_READ] = 1'b1;
+          good_reads <= good_reads + 1'b1;
+        end
+        if (verdict_offset) begin
+          next_state[TRAIN_READ] = 1'b1;
+          offset        <= offset + 1'b1;
+          offset_select <= offset_select << 1;
+        end
 
-        TRAIN_READ:
-          train_state <= TRAIN_WAIT;
+        // the final search failed
+        if (verdict_retry) begin
+          next_state[TRAIN_RESTART] = 1'b1;
+          attempts <= attempts + 1'b1;
+        end
+        if (verdict_fail) begin
+          next_state[TRAIN_DONE] = 1'b1;
+          train_failed <= 1'b1;
+        end
+      end
 
-        TRAIN_WAIT:
-          if (train_read_done) begin
-            if (!train_mismatch && good_reads == 2'd1) begin
-              // two clean reads at this offset
-              good_reads <= '0;
-              if (sweeping) begin
-                trim_pass[trim] <= 1'b1;
-                if (trim == 5'd31) begin
-                  train_state <= TRAIN_CHOOSE;
-                  scan_index  <= '0;
-                  run_length  <= '0;
-                  best_length <= '0;
-                end else begin
-                  trim_target <= trim + 1'b1;
-                  steps_left  <= 5'd1;
-                  train_state <= TRAIN_STEP;
-                end
-              end else begin
-                trained     <= 1'b1;
-                train_state <= TRAIN_DONE;
-              end
-            end else if (!train_mismatch) begin
-              good_reads  <= good_reads + 1'b1;
-              train_state <= TRAIN_READ;
-            end else if (offset != 5'(OFFSET_HIGH)) begin
-              offset      <= offset + 1'b1;
-              good_reads  <= '0;
-              train_state <= TRAIN_READ;
-            end else if (sweeping) begin
-              // no offset works at this trim
-              good_reads <= '0;
-              if (trim == 5'd31) begin
-                train_state <= TRAIN_CHOOSE;
-                scan_index  <= '0;
-                run_length  <= '0;
-                best_length <= '0;
-              end else begin
-                trim_target <= trim + 1'b1;
-                steps_left  <= 5'd1;
-                train_state <= TRAIN_STEP;
-              end
-            end else if (final_search && attempts != 2'(TRAIN_ATTEMPTS - 1) && trim_pass != 0) begin
-              attempts    <= attempts + 1'b1;
-              train_state <= TRAIN_RESTART;
-            end else begin
-              train_failed <= 1'b1;
-              train_state  <= TRAIN_DONE;
-            end
-          end
+      // Find the longest circular run of accepted trims and aim at its
+      // middle. The accepted map is copied into a ring that rotates by one
+      // trim a step.
+      if (train_state[TRAIN_CHOOSE]) begin
+        next_state[TRAIN_CHOOSE] = 1'b0;
+        next_state[TRAIN_SCAN]   = 1'b1;
+        scan_bits   <= accepted;
+        scan_index  <= '0;
+        scan_done   <= 1'b0;
+        found       <= 1'b0;
+        run_length  <= '0;
+        best_length <= '0;
+      end
 
-        // Find the longest circular run of accepted trims and aim at its middle.
-        TRAIN_CHOOSE:
-          if (scan_index != 6'd63) begin
-            scan_index <= scan_index + 1'b1;
-            if (accepted[scan_index[4:0]]) begin
-              if (run_length != 6'd32) begin
-                run_length <= run_length + 1'b1;
-                if (run_length + 1'b1 > best_length) begin
-                  best_length <= run_length + 1'b1;
-                  best_end    <= scan_index[4:0];
-                end
-              end
-            end else begin
-              run_length <= '0;
-            end
-          end else if (best_length == 0) begin
-            train_failed <= 1'b1;
-            train_state  <= TRAIN_DONE;
-          end else begin
-            sweeping     <= 1'b0;
-            final_search <= 1'b1;
-            trim_target  <= best_end - 5'(best_length[5:1]);
-            steps_left   <= best_end - 5'(best_length[5:1]) - trim;
-            train_state  <= TRAIN_STEP;
-          end
+      if (train_state[TRAIN_SCAN]) begin
+        if (!scan_done) begin
+          scan_index <= scan_index + 1'b1;
+          scan_done  <= scan_index == 6'd62;
+        end else if (!found) begin
+          next_state[TRAIN_SCAN] = 1'b0;
+          next_state[TRAIN_DONE] = 1'b1;
+          train_failed <= 1'b1;
+        end else begin
+          next_state[TRAIN_SCAN]  = 1'b0;
+          next_state[TRAIN_DRAIN] = 1'b1;
+          sweeping     <= 1'b0;
+          final_search <= 1'b1;
+          trim_target  <= best_end - 5'(best_length[5:1]);
+        end
+      end
 
-        default:
-          train_state <= TRAIN_IDLE;
-      endcase
+      train_state <= next_state;
 
-      if (phase_done && train_state != TRAIN_LOAD)
+      // A drain started from the done state steps the trim for a trim
+      // change and reloads it for a retrain. The scan always ends in a step.
+      if (train_state[TRAIN_IDLE] || train_state[TRAIN_DONE])
+        drain_to_step <= !train_start;
+      else if (train_state[TRAIN_SCAN])
+        drain_to_step <= 1'b1;
+
+      // the scan runs from the cycle after the choose step until done
+      scanning <= train_state[TRAIN_CHOOSE] || (scanning && scan_index != 6'd62);
+
+      // count three cycles after a restart before looking at the FIFO
+      if (train_state[TRAIN_RESTART])
+        settle_count <= 2'd3;
+      else if (settle_count != 2'd0)
+        settle_count <= settle_count - 1'b1;
+
+      // One step of the scan. The ring holds 32 trims, so a run never
+      // grows past 32.
+      if (scanning) begin
+        scan_bits <= {scan_bits[0], scan_bits[31:1]};
+        if (!scan_bits[0])
+          run_length <= '0;
+        else if (!run_length[5])
+          run_length <= run_length + 1'b1;
+        if (scan_bits[0] && !run_length[5] && run_length >= best_length) begin
+          found       <= 1'b1;
+          best_length <= run_length + 1'b1;
+          best_end    <= scan_index[4:0];
+        end
+      end
+
+      if (phase_done && !train_state[TRAIN_LOAD]) begin
         steps_left <= steps_left - 1'b1;
+        steps_zero <= steps_left == 5'd1;
+      end
       if (phase_done && load_wanted)
         load_wanted <= 1'b0;
     end
   end
 
-  assign training = (train_state != TRAIN_IDLE) && (train_state != TRAIN_DONE);
+  assign training = !train_state[TRAIN_IDLE] && !train_state[TRAIN_DONE];
   assign ready    = (init_state == INIT_DONE) && trained && !training;
 
   // Step the PLL phase one VCO octant at a time. PHASESEL must be steady
@@ -913,8 +1174,8 @@ module sdram_ctrl #(
       phase_done <= 1'b0;
       case (phase_state)
         PHASE_IDLE:
-          if (!phase_done && ((train_state == TRAIN_LOAD && load_wanted) ||
-                              (train_state == TRAIN_STEP && steps_left != 0))) begin
+          if (!phase_done && ((train_state[TRAIN_LOAD] && load_wanted) ||
+                              (train_state[TRAIN_STEP] && !steps_zero))) begin
             phase_request <= 1'b1;
             phase_state   <= PHASE_GRANT;
           end

@@ -62,6 +62,10 @@ module sdram_phy (
     dq_enable <= {32{dq_oe}};
 
   // data pins: output register, tristate buffer, capture register
+  //
+  // An ECP5 I/O cell has one clock for its input and output registers, so
+  // the capture register sits in the fabric next to the pad. Its fixed
+  // delay is absorbed by the trained capture phase.
   for (genvar i = 0; i < 32; i++) begin : data_cell
     logic from_pad, to_pad;
 
@@ -80,13 +84,10 @@ module sdram_phy (
       .B (pad_dq[i])
     );
 
-    IFS1P3DX in_register (
-      .D    (from_pad),
-      .SP   (1'b1),
-      .SCLK (capture_clk),
-      .CD   (1'b0),
-      .Q    (dq_captured[i])
-    );
+    (* keep *) logic captured;
+    always_ff @(posedge capture_clk)
+      captured <= from_pad;
+    assign dq_captured[i] = captured;
   end
 
 endmodule
