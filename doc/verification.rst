@@ -1,0 +1,312 @@
+Verification
+============
+
+The card is checked at three levels. The top-level testbench drives the real
+top level through its pins and compares every frame the card sends with the
+bit-exact Python model. Each unit has its own testbench against a model of its
+neighbours. The Python model has unit tests of its own, and two Murphi models
+check the link protocol and the tile-boundary pipeline. Every testbench ends
+with the line ``N passed, N failed`` and exits non-zero on a failure. Each
+unit document gives the details of its own testbench.
+
+Top-level testbench
+-------------------
+
+``tests/tb/tb_top.sv`` instantiates ``sddmm_top`` with the models below and
+runs one case, a host script with the frames it sends. The case of the
+continuous-integration run is in ``tests/cases/top/``.
+
+==================  =======================================  =================================
+Pin group           Model                                    Settings
+==================  =======================================  =================================
+RGMII               ``host_rgmii`` (``tests/tb/models/``)    RXC sweeps from -100 to +100 ppm
+                                                             and back every 400 us, data 2 ns
+                                                             ahead of each RXC edge, 12-byte
+                                                             gap
+MDC, MDIO, PHY      ``mdio_phy_model``                       Clause 22, PHY address 0, link
+interrupt                                                    status from the host model
+SDRAM A             ``sdram_model``                          Board delays 0.4 ns clock,
+                                                             0.6 ns command, 0.6 ns data
+SDRAM B             ``sdram_model``                          Board delays 1.0 ns clock,
+                                                             1.2 ns command, 1.2 ns data
+Reference clock     25 MHz from the testbench                No drift
+Flash               MISO tied high                           The flash engine is not built
+==================  =======================================  =================================
+
+The host model sends the frames of the script, waits for each response with a
+timeout and resends the same frame when it times out, and writes every frame
+it sends (``H``) and every frame it receives (``C``) to a log with its time.
+It polls STATUS with REG_READ requests of its own (sequence numbers from
+0xF000) until both SDRAM channels are ready. At the end the testbench runs
+``tools/check_top_run.py``, which replays the log through the card model
+(``sddmm.card``) in wire order and checks every frame the card sent:
+responses byte for byte, flag frames with the model's flag-stream checker and
+the PASS_END frame exactly.
+
+The case
+~~~~~~~~
+
+``tools/gen_top_case.py`` writes the case from the reduced workload of the
+generator (128 users, 192 items, 24 candidates, blocks of 64 vectors,
+shuffled order, seed 1) and adds directed tiles. Each block holds 64 used
+vectors, so every tile still loads a whole 64 KiB block into its buffer copy.
+
+=====  ======  =====  ======  ==================================================
+Tile   User    Item   Edges   Purpose
+=====  ======  =====  ======  ==================================================
+0-5    0, 1    0-2    ~512    Reduced workload, every tile far shorter than a
+                              block load (DR6)
+6      1       0      10,000  Long tile, last 48 edges on item 37
+7      1       1      600     First 48 edges on item 37 in the other item copy
+                              (DR3)
+8      2       3      2,000   Positive vectors, every edge flagged (DR5)
+9      0       2      0       Tile without edges
+10     0       0      64      Short last tile
+=====  ======  =====  ======  ==================================================
+
+Tile 6 is longer than the load of the next item block, so tile 7 is released
+while tile 6 still issues, and edges of both tiles on item 37 meet in the
+issue window. The script then does the following:
+
+#. Poll STATUS until both SDRAM channels are ready.
+#. Write the pass registers in one REG_WRITE.
+#. Load the features, edges and tile table with 129 MEM_WRITE frames of up to
+   1,024 bytes, streamed at line rate. One frame is sent first with a bad
+   FCS, and the response to another is dropped by the host, so both are sent
+   again.
+#. Read FRAMES_BAD and two pass registers back.
+#. Send PASS_START and drop its response, so that the resent request gets the
+   kept response and is not executed twice.
+#. Refresh 32 KiB of the other feature image at line rate while the pass
+   runs, and send one MEM_WRITE into the edge region (REGION_BUSY).
+#. Wait for the PASS_END frame, then read STATUS, PASS_INFO and the counters,
+   the last checkpoint slot and a line of the refreshed image.
+
+Checks
+~~~~~~
+
+==========================================================  ====================
+Check                                                       Made by
+==========================================================  ====================
+Host script complete within the time limit                  ``tb_top``
+Every request answered, after at most three resends         ``tb_top``
+SDRAM data-sheet timing, protocol and contention, both      ``tb_top`` (models)
+channels
+Both channels read and written                              ``tb_top``
+All 12 lanes start edges, all 16 banks of each side read    ``tb_top``
+Starts of adjacent tiles on one item index in different     ``tb_top``
+item copies within eight cycles (DR3)
+Flag queue reservation holds the issue unit (DR5)           ``tb_top``
+Queue entries plus pending markers never above 512 (DR5)    ``tb_top``
+STATUS polls during initialization                          ``check_top_run.py``
+Every card frame agrees with the model                      ``check_top_run.py``
+Unanswered requests only before the card is up, or resent   ``check_top_run.py``
+memory requests
+PASS_END present, pass DONE, no response missing            ``check_top_run.py``
+Records of each tile, every edge of tile 8 flagged          ``check_top_run.py``
+PASS_END histogram and counters equal the case's            ``check_top_run.py``
+==========================================================  ====================
+
+Longer scripts
+~~~~~~~~~~~~~~
+
+The same case directory holds seven more scripts on the same frames, run
+outside continuous integration. A link event drops the link at an exact
+point of the pass. Because the activity monitor notices a stopped RXC only
+4 us later, the testbench forces its output low in the cycle of the event and
+releases it once the link is back. The host model then polls STATUS until the
+pass is INTERRUPTED, finds the first tile whose marker it lacks or whose
+marker disagrees with the records it holds, and resumes there, as the host
+interface prescribes.
+
+============================  ===================================================================
+Script                        Contents
+============================  ===================================================================
+``script_link_open.txt``      Link lost in the cycle tile 7 opens, resume (DR2)
+``script_link_fold.txt``      Link lost eight cycles into the fold of tile 3, resume (DR2); the
+                              testbench checks that the fold was running
+``script_link_marker.txt``    Link lost in the cycle the last line of checkpoint 4 is
+                              acknowledged, before its marker is queued, resume (DR2)
+``script_lost_flags.txt``     Flag frame 8 lost, PASS_STOP, resume (DR4)
+``script_lost_pass_end.txt``  PASS_END lost, resume at the tile count (DR13)
+``script_core_reset.txt``     Core reset by CONTROL in the middle of the memory load, frames
+                              behind it lost and sent again, registers written again, pass (DR1)
+``script_sdr_reset.txt``      SDRAM reset by CONTROL while the pass runs, FAILED with code 4,
+                              memory loaded again and read back, new pass (DR1)
+============================  ===================================================================
+
+Every script ends with the checks of the CI case on the final host view: the
+records of each tile and the PASS_END frame must equal the uninterrupted pass.
+A frame that the host model drops on purpose, or that arrives while the link
+is down, is logged as lost (``L``). It is still checked against the model,
+because the card sent it. Where the wire cannot show whether a checkpoint slot
+of an interrupted run was written, the model keeps two states, and each must
+pass.
+
+Running it
+~~~~~~~~~~
+
+``make test-tb`` builds the testbench with Verilator (``--binary --timing``)
+and runs the CI script. You can run it on its own from the repository root:
+
+.. code-block:: sh
+
+   python3 tools/gen_top_case.py            # only after changing the case
+   verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+     --timescale 1ns/1ps -DSIMULATION --top-module tb_top \
+     -Mdir build/test/tb_top.obj -o tb_top rtl/common/sddmm_pkg.sv \
+     $(ls rtl/*/*.sv | grep -v _pkg.sv) tests/tb/prims/*.v \
+     tests/tb/models/*.sv tests/tb/tb_top.sv
+   build/test/tb_top.obj/tb_top +top_log=build/test/tb_top.log
+
+The host model keeps its responses in associative arrays, which Icarus does
+not elaborate, so the testbench runs in Verilator only. Add
+``+top_script=script_link_open.txt`` (and a log name of its own) to run a
+longer script, and ``+verbose`` to list every frame. The testbench runs
+``tools/check_top_run.py`` itself at the end. You can run the checker again on
+a log with ``python3 tools/check_top_run.py --log build/test/tb_top.log``.
+
+The build takes about 100 s and each script about 50 to 70 s of wall time for
+3 to 4.5 ms of simulated time (Verilator 5.046, one thread, runs of this
+document's last revision). The generated files are committed, so you only
+run the generator after you change it.
+
+Unit testbenches
+----------------
+
+=====================  =============================================================
+Testbench              Contents
+=====================  =============================================================
+``tb_reset_ctrl``      Each domain reset alone, request handshakes, RXC stopped in
+                       reset, PLL lock loss, board reset
+``tb_clock_gen``       Output periods, TXC phase, capture phase steps, 100 ppm drift,
+                       lock loss
+``tb_top_smoke``       No unknown control output for 2,000 core cycles after reset,
+                       four-state, in Icarus
+``tb_eth``             RGMII pins to the frame streams, drifting RXC, every frame byte
+                       for byte, resets
+``tb_async_fifo``      Random clock ratios, one-sided resets, a transfer in the first
+                       cycle after release
+``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side
+``tb_sdram``           Initialization, refresh, random traffic against a reference,
+                       trim and board-delay sweep
+``tb_control``         Register map and pass-state table of the host interface, MDIO,
+                       link poll (below)
+``tb_result_path``     Passes written by ``tools/gen_result_case.py``
+``tb_issue_unit``      Start traces compared with the cycle model
+``tb_score_datapath``  Scores, flags, poison and latency against the model
+``tb_secded``          Encoder, single and double errors
+``tb_tile_scheduler``  The cases of the scheduler document
+=====================  =============================================================
+
+The Makefile runs the testbenches listed in ``TB_ICARUS`` and
+``TB_VERILATOR``. A unit testbench that is not in those lists is not part of
+``make test``.
+
+Control unit
+~~~~~~~~~~~~
+
+``tb_control`` was written from the register table and the pass-state table of
+the host interface, with two ``mdio_phy_model`` PHYs (addresses 0 and 5) on
+one MDIO line. It checks the reset value, writable field and reserved bits of
+every register, READ_ONLY and BAD_ADDRESS answers, the STATUS fields, the trim
+and training bits, ECC_INJECT, the SDRAM reset bit, host MDIO reads and
+writes, the poll interval and PHY address of LINK_POLL, the PHY interrupt,
+every cell of the pass-state table with its status, state, pass and run
+numbers, the order of the checks of PASS_START and PASS_RESUME, the copy of
+the pass registers at PASS_START, the protected regions, the stop response
+after the flush, link loss in each state, the error codes of FAILED, the wrap
+of the pass number at 65,536 and a core reset. It runs in about 12 s in
+Icarus.
+
+Model and protocol checks
+-------------------------
+
+``make test-model`` runs the pytest suite in ``tests/model`` against the
+Python package. ``make model`` runs the two Murphi models and their planted
+faults, as the protocol models document describes.
+
+Design review cases
+-------------------
+
+"With the reservation fix" means a run with one constant of the result path
+changed in a scratch copy, as described under `Known misses`_. Without it,
+every script fails its flag queue check in tile 8.
+
+==========  ======================================================  ================================
+Finding     Top-level test                                          Status
+==========  ======================================================  ================================
+DR1         ``script_core_reset.txt`` (core),                       Core passes with the reservation
+            ``script_sdr_reset.txt`` (sdr), the link scripts        fix; sdr fails (below); rx is
+            (rx reset on a stopped RXC)                             reset in the link scripts; tx
+                                                                    alone cannot be caused from the
+                                                                    pins; an access in the first
+                                                                    cycle after release is not
+                                                                    controlled at the top level
+DR2         The three link scripts                                  Pass with the reservation fix
+DR3         Tiles 6 and 7 of the CI case                            Pass
+DR4         ``script_lost_flags.txt``                               Pass with the reservation fix
+DR5         Tile 8 of the CI case, every edge flagged               Fails (below)
+DR6         Tiles 0 to 5, refresh at line rate during the pass      Pass
+DR7, DR10   Trim and board-delay sweep                              ``tb_sdram`` only
+DR8, DR12   Trial boot and watchdog                                 Not built
+DR9         Saturation limits of the upgrade                        Model tests only
+DR11        Counters per parity                                     Murphi model; the link scripts
+                                                                    check the totals after resume
+DR13        ``script_lost_pass_end.txt``                            Pass with the reservation fix
+DR14        Stuck bit, slow path                                    Not built
+==========  ======================================================  ================================
+
+Known misses
+------------
+
+These checks fail or cannot pass yet. Each stays in its testbench.
+
+* ``tb_top``, every script: the flag queue reservation does not hold in
+  tile 8. The issue unit shows a start on ``start_valid`` two cycles after
+  the cycle whose ``issue_enable`` allowed it, but the result path reserves
+  room only for the starts of the current cycle (the constant 2). Three
+  cycles of grants, up to six starts, can therefore be made against the
+  same free entries. In the CI script, ``issue_enable`` was high in two
+  cycles in a row at 2,991.8 us with 507 entries queued, two results in
+  flight and the marker of tile 8 pending. Four edges started, the queue
+  reached 512 entries with the marker still pending, and the testbench's
+  check that every pending marker keeps its entry failed. In an earlier run,
+  with the window of 16 entries that the package then held, the queue reached
+  513 entries at 2,994.2 us, the marker of tile 8 overwrote a record, and 208
+  records of tile 8 were lost and 208 sent twice. With the constant raised to
+  6 in a scratch copy of the result path (the reservation fix), the CI script
+  and six of the seven longer scripts pass and the queue peaks at 508 to 510
+  entries.
+* ``tb_top``, ``script_sdr_reset.txt``: after the hub aborts the item loader
+  (1,435.9 us), every later item line lands one vector early. In the next pass
+  item vector 9 of copy 0 receives the words of vector 10 (word 0 is
+  0xC1B25C83CC306941, the model's is 0x8EC6641A439F5E1B), so the scores are
+  wrong, while the memory itself reads back correctly. The SDRAM models also
+  report a row left open for 201 us on bank 2 of both channels, because the
+  controller waits out its 200 us initialization with the rows of the aborted
+  traffic still open.
+* ``tb_top``: the Makefile's check of the last output line fails on every
+  Verilator testbench, because Verilator prints its own ``$finish`` notice and
+  run report after the summary line.
+* ``tb_top``: with board delays of 1.8 ns clock, 2.1 ns command and 2.3 ns
+  data on channel B, no trim passed training in Verilator and channel B never
+  became ready. The case uses 1.0, 1.2 and 1.2 ns. This was not compared with
+  an Icarus run.
+* ``tb_control``: register 0x0EC (RESIDUAL_THR_HIGH) answers BAD_ADDRESS. A
+  host MDIO command is issued twice, so MDIO_DATA returns the data of the
+  previous command. The link poll compares the whole LINK_POLL register,
+  PHY address included, with the microsecond count, so with PHY address 5 the
+  interval is about 328 ms. PASS_RESUME checks BAD_TILE before
+  MEMORY_NOT_READY.
+
+Not covered
+-----------
+
+* A transmit reset alone, and an access in the first cycle after each reset,
+  at the top level.
+* Link loss reported by MDIO alone (the link scripts stop RXC as well).
+* ECC injection, scrubbing and replay at the top level.
+* Flash, trial boot and watchdog (not built).
+* Line coverage of the RTL has not been measured.
+* The smoke test has not been run on the synthesized netlist.

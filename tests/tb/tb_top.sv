@@ -1,0 +1,355 @@
+// Top-level testbench against the Python model
+`timescale 1ns / 1ps
+
+module tb_top;
+  import sddmm_pkg::*;
+
+  // Board
+  logic clk_ref = 1'b0;
+  logic board_reset_n = 1'b0;
+  logic flash_miso = 1'b1;
+
+  wire rgmii_rxc;
+  wire rgmii_rx_ctl;
+  wire [3:0] rgmii_rxd;
+  wire rgmii_txc;
+  wire rgmii_tx_ctl;
+  wire [3:0] rgmii_txd;
+  wire phy_mdc;
+  wire phy_mdio;
+  wire phy_reset_n;
+  wire phy_int_n;
+  wire sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n;
+  wire [1:0] sdram_a_ba;
+  wire [12:0] sdram_a_addr;
+  wire [3:0] sdram_a_dqm;
+  wire [31:0] sdram_a_dq;
+  wire sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n;
+  wire [1:0] sdram_b_ba;
+  wire [12:0] sdram_b_addr;
+  wire [3:0] sdram_b_dqm;
+  wire [31:0] sdram_b_dq;
+  wire flash_cs_n;
+  wire flash_mosi;
+  wire programn_drive;
+  wire [5:0] led;
+
+  pullup (phy_mdio);
+  pullup (programn_drive);
+
+  sddmm_top dut (
+    .clk_ref        (clk_ref),
+    .board_reset_n  (board_reset_n),
+    .rgmii_rxc      (rgmii_rxc),
+    .rgmii_rx_ctl   (rgmii_rx_ctl),
+    .rgmii_rxd      (rgmii_rxd),
+    .rgmii_txc      (rgmii_txc),
+    .rgmii_tx_ctl   (rgmii_tx_ctl),
+    .rgmii_txd      (rgmii_txd),
+    .phy_mdc        (phy_mdc),
+    .phy_mdio       (phy_mdio),
+    .phy_reset_n    (phy_reset_n),
+    .phy_int_n      (phy_int_n),
+    .sdram_a_clk    (sdram_a_clk),
+    .sdram_a_cke    (sdram_a_cke),
+    .sdram_a_cs_n   (sdram_a_cs_n),
+    .sdram_a_ras_n  (sdram_a_ras_n),
+    .sdram_a_cas_n  (sdram_a_cas_n),
+    .sdram_a_we_n   (sdram_a_we_n),
+    .sdram_a_ba     (sdram_a_ba),
+    .sdram_a_addr   (sdram_a_addr),
+    .sdram_a_dqm    (sdram_a_dqm),
+    .sdram_a_dq     (sdram_a_dq),
+    .sdram_b_clk    (sdram_b_clk),
+    .sdram_b_cke    (sdram_b_cke),
+    .sdram_b_cs_n   (sdram_b_cs_n),
+    .sdram_b_ras_n  (sdram_b_ras_n),
+    .sdram_b_cas_n  (sdram_b_cas_n),
+    .sdram_b_we_n   (sdram_b_we_n),
+    .sdram_b_ba     (sdram_b_ba),
+    .sdram_b_addr   (sdram_b_addr),
+    .sdram_b_dqm    (sdram_b_dqm),
+    .sdram_b_dq     (sdram_b_dq),
+    .flash_cs_n     (flash_cs_n),
+    .flash_mosi     (flash_mosi),
+    .flash_miso     (flash_miso),
+    .programn_drive (programn_drive),
+    .led            (led)
+  );
+
+  // Host, PHY management and memories
+  logic host_link;
+  logic event_armed;
+  int   event_kind;
+  int   event_tile;
+  logic event_hit = 1'b0;
+  logic host_done;
+  int   host_errors;
+  int   host_sent;
+  int   host_received;
+
+  host_rgmii host (
+    .rgmii_rxc       (rgmii_rxc),
+    .rgmii_rx_ctl    (rgmii_rx_ctl),
+    .rgmii_rxd       (rgmii_rxd),
+    .rgmii_txc       (rgmii_txc),
+    .rgmii_tx_ctl    (rgmii_tx_ctl),
+    .rgmii_txd       (rgmii_txd),
+    .link_up         (host_link),
+    .event_armed     (event_armed),
+    .event_kind      (event_kind),
+    .event_tile      (event_tile),
+    .event_hit       (event_hit),
+    .done            (host_done),
+    .errors          (host_errors),
+    .frames_sent     (host_sent),
+    .frames_received (host_received)
+  );
+
+  int phy_reads, phy_writes, phy_status_reads;
+  realtime phy_last_status;
+
+  mdio_phy_model #(.PHY_ADDRESS(5'd0)) phy (
+    .mdc              (phy_mdc),
+    .mdio             (phy_mdio),
+    .link_up          (host_link),
+    .int_n            (phy_int_n),
+    .reads            (phy_reads),
+    .writes           (phy_writes),
+    .status_reads     (phy_status_reads),
+    .last_status_read (phy_last_status)
+  );
+
+  // The models wait out a power-up shorter than the controller's wait
+  sdram_model #(.T_POWERUP(199_000.0), .ROW_SLOTS(256)) sdram_a (
+    .clk (sdram_a_clk), .cke (sdram_a_cke), .cs_n (sdram_a_cs_n), .ras_n (sdram_a_ras_n),
+    .cas_n (sdram_a_cas_n), .we_n (sdram_a_we_n), .ba (sdram_a_ba), .addr (sdram_a_addr),
+    .dqm (sdram_a_dqm), .dq (sdram_a_dq)
+  );
+
+  sdram_model #(.T_POWERUP(199_000.0), .ROW_SLOTS(256)) sdram_b (
+    .clk (sdram_b_clk), .cke (sdram_b_cke), .cs_n (sdram_b_cs_n), .ras_n (sdram_b_ras_n),
+    .cas_n (sdram_b_cas_n), .we_n (sdram_b_we_n), .ba (sdram_b_ba), .addr (sdram_b_addr),
+    .dqm (sdram_b_dqm), .dq (sdram_b_dq)
+  );
+
+  // Different board delays on the two sides
+  initial begin
+    sdram_a.board_clock   = 0.4;
+    sdram_a.board_command = 0.6;
+    sdram_a.board_data    = 0.6;
+    sdram_b.board_clock   = 1.0;
+    sdram_b.board_command = 1.2;
+    sdram_b.board_data    = 1.2;
+  end
+
+  // Board oscillator
+  always #20.0 clk_ref = !clk_ref;
+
+  // Check bookkeeping
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+      $display("tb_top: pass: %s", what);
+    end else begin
+      failed++;
+      $display("tb_top: FAIL at %0t ns: %s", $time, what);
+    end
+  endtask
+
+  // Coverage of lanes, banks and tile boundaries
+  int lane_starts [LANES];
+  int user_bank_reads [BANKS];
+  int item_bank_reads [BANKS];
+  int boundary_pairs = 0;
+  int reservation_stalls = 0;
+  int queue_peak = 0;
+  int queue_overdrawn = 0;
+  realtime queue_overdrawn_at = 0.0;
+
+  logic [2*ENTRY_BITS-1:0] recent_entry [8];
+  logic [1:0]              recent_valid [8];
+
+  initial begin
+    for (int i = 0; i < LANES; i++) lane_starts[i] = 0;
+    for (int i = 0; i < BANKS; i++) begin
+      user_bank_reads[i] = 0;
+      item_bank_reads[i] = 0;
+    end
+    for (int i = 0; i < 8; i++) recent_valid[i] = '0;
+  end
+
+  // Count starts of different tiles on one item index within eight cycles
+  function automatic bit boundary_pair(input logic [ENTRY_BITS-1:0] a,
+                                       input logic [ENTRY_BITS-1:0] b);
+    return a[ENTRY_TILE_LSB +: TILE_BITS] != b[ENTRY_TILE_LSB +: TILE_BITS] &&
+           a[ENTRY_EDGE_LSB + EDGE_ITEM_LSB +: INDEX_BITS] ==
+           b[ENTRY_EDGE_LSB + EDGE_ITEM_LSB +: INDEX_BITS] &&
+           a[ENTRY_ICOPY] != b[ENTRY_ICOPY];
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    logic [1:0]              valid;
+    logic [2*ENTRY_BITS-1:0] entry;
+    valid = dut.u_engine.start_valid;
+    entry = dut.u_engine.start_entry;
+    for (int p = 0; p < 2; p++) begin
+      if (valid[p]) begin
+        lane_starts[dut.u_engine.start_lane[4*p +: 4]]++;
+        for (int c = 0; c < 8; c++)
+          for (int q = 0; q < 2; q++)
+            if (recent_valid[c][q] && boundary_pair(entry[ENTRY_BITS*p +: ENTRY_BITS],
+                                                    recent_entry[c][ENTRY_BITS*q +: ENTRY_BITS]))
+              boundary_pairs++;
+      end
+    end
+    if (valid[0] && valid[1] && boundary_pair(entry[0 +: ENTRY_BITS], entry[ENTRY_BITS +: ENTRY_BITS]))
+      boundary_pairs++;
+    for (int c = 7; c > 0; c--) begin
+      recent_entry[c] = recent_entry[c - 1];
+      recent_valid[c] = recent_valid[c - 1];
+    end
+    recent_entry[0] = entry;
+    recent_valid[0] = valid;
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (dut.u_engine.user_bank_read[b]) user_bank_reads[b]++;
+      if (dut.u_engine.item_bank_read[b]) item_bank_reads[b]++;
+    end
+    if (dut.u_engine.issue_allowed && !dut.u_engine.reservation_met)
+      reservation_stalls++;
+
+    // Every pending marker must still have its flag queue entry
+    queue_peak = dut.u_engine.u_result.queue_count > queue_peak ?
+                 dut.u_engine.u_result.queue_count : queue_peak;
+    if (32'(dut.u_engine.u_result.queue_count) + 32'(dut.u_engine.u_result.pending_markers) > 512) begin
+      if (queue_overdrawn == 0)
+        queue_overdrawn_at = $realtime;
+      queue_overdrawn++;
+    end
+  end
+
+  // Link events at exact points of the pass. The activity monitor sees a
+  // stopped RXC only 4 us later, so its output is forced low in the cycle of
+  // the event and released once the link is back.
+  int checkpoint_acks = 0;
+  int fold_wait = -1;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.u_engine.hub_wr_ack[5])
+      checkpoint_acks++;
+    if (event_armed && !event_hit) begin
+      if (fold_wait > 0)
+        fold_wait--;
+      case (event_kind)
+        0: event_hit <= dut.u_engine.tile_open && dut.u_engine.tile_open_number == 13'(event_tile);
+        1: begin
+          if (dut.u_engine.tile_done && dut.u_engine.tile_done_number == 13'(event_tile))
+            fold_wait = 8;
+          event_hit <= fold_wait == 0;
+        end
+        default: event_hit <= dut.u_engine.hub_wr_ack[5] &&
+                              checkpoint_acks == 17 * (event_tile + 1);
+      endcase
+    end
+  end
+
+  int event_in_fold = 0;
+
+  always @(posedge event_hit) begin
+    event_in_fold = dut.u_engine.u_result.folding;
+    force dut.u_engine.rxc_active = 1'b0;
+    wait (host_link === 1'b0);
+    wait (host_link === 1'b1);
+    #2000;
+    release dut.u_engine.rxc_active;
+  end
+
+  // Run the case, then check every frame against the model
+  string case_dir;
+  string script_name;
+  string log_path;
+  string command;
+  int    status;
+  int    lanes_used;
+  int    user_banks_used;
+  int    item_banks_used;
+  int    limit_us;
+  bit    ci_case;
+
+  initial begin
+    $timeformat(-9, 0, "", 0);
+    if (!$value$plusargs("top_case=%s", case_dir))
+      case_dir = "tests/cases/top";
+    if (!$value$plusargs("top_log=%s", log_path))
+      log_path = "build/test/tb_top.log";
+    ci_case = !$value$plusargs("top_script=%s", script_name);
+    if (!$value$plusargs("limit_us=%d", limit_us))
+      limit_us = 30_000;
+
+    $display("tb_top: case %s, frames logged to %s", case_dir, log_path);
+    #1000;
+    board_reset_n = 1'b1;
+
+    fork
+      wait (host_done);
+      #(limit_us * 1000.0);
+    join_any
+    disable fork;
+    check(host_done, $sformatf("host script finished within %0d us", limit_us));
+    #20000;
+
+    check(host_errors == 0, $sformatf("host saw every response (%0d errors)", host_errors));
+    check(sdram_a.errors == 0 && sdram_b.errors == 0,
+          $sformatf("SDRAM timing and protocol (%0d errors on A, %0d on B)",
+                    sdram_a.errors, sdram_b.errors));
+    check(sdram_a.reads > 0 && sdram_a.writes > 0 && sdram_b.reads > 0 && sdram_b.writes > 0,
+          $sformatf("both channels read and written (A %0d/%0d, B %0d/%0d bursts)",
+                    sdram_a.reads, sdram_a.writes, sdram_b.reads, sdram_b.writes));
+
+    lanes_used = 0;
+    user_banks_used = 0;
+    item_banks_used = 0;
+    for (int i = 0; i < LANES; i++)
+      if (lane_starts[i] > 0) lanes_used++;
+    for (int i = 0; i < BANKS; i++) begin
+      if (user_bank_reads[i] > 0) user_banks_used++;
+      if (item_bank_reads[i] > 0) item_banks_used++;
+    end
+    check(lanes_used == LANES, $sformatf("%0d of %0d lanes started edges", lanes_used, LANES));
+    check(user_banks_used == BANKS && item_banks_used == BANKS,
+          $sformatf("%0d user and %0d item banks read", user_banks_used, item_banks_used));
+    // The directed tiles of the CI case must reach their conditions
+    if (ci_case) begin
+      check(boundary_pairs > 0,
+            $sformatf("%0d starts of adjacent tiles on one item index in different copies within 8 cycles",
+                      boundary_pairs));
+      check(reservation_stalls > 0,
+            $sformatf("flag queue reservation held the issue for %0d cycles", reservation_stalls));
+    end
+
+    check(queue_overdrawn == 0,
+          $sformatf("flag queue entries and pending markers within 512 (peak %0d entries, %0d cycles over, first at %0.1f ns)",
+                    queue_peak, queue_overdrawn, queue_overdrawn_at));
+    if (event_kind == 1)
+      check(event_in_fold == 1, "the link event fell inside the fold");
+
+    // Check the frames against the model
+    $fflush();
+    command = {"python3 tools/check_top_run.py --case ", case_dir, " --log ", log_path};
+    if ($value$plusargs("top_script=%s", script_name))
+      command = {command, " --script ", script_name};
+    $display("tb_top: %s", command);
+    status = $system(command);
+    check(status == 0, "every frame agrees with the model (tools/check_top_run.py)");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $stop(0);
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Check every frame of a top-level testbench run against the card model."""
+
+from __future__ import annotations
+
+import argparse
+import json
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from sddmm import codec  # noqa: E402
+from sddmm import formats as f  # noqa: E402
+from sddmm.card import Card, CardMismatch  # noqa: E402
+
+REPORT_LIMIT = 10
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition: bool, what: str):
+        if condition:
+            self.passed += 1
+            print(f"check_top_run: pass: {what}", flush=True)
+        else:
+            self.failed += 1
+            print(f"check_top_run: FAIL: {what}", flush=True)
+
+
+def read_log(path: Path):
+    events = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] in ("H", "C", "L") and len(fields) == 3:
+            events.append((fields[0], int(fields[1]), bytes.fromhex(fields[2])))
+        elif fields[0] == "E" and len(fields) >= 3:
+            events.append(("E", int(fields[1]), " ".join(fields[2:])))
+        else:
+            raise SystemExit(f"check_top_run: {path}:{number}: unparsed line {line[:60]!r}")
+    return events
+
+
+def request_key(frame: bytes):
+    """(response opcode, sequence) of a well-formed request frame, else None."""
+    try:
+        payload = codec.unwrap(frame).payload
+    except codec.FrameError:
+        return None
+    if len(payload) < f.HEADER_BYTES:
+        return None
+    return (payload[1] | f.RESPONSE_BIT, int.from_bytes(payload[2:4], "big"))
+
+
+def is_poll(frame: bytes) -> bool:
+    """A REG_READ of the host's own, sequence 0xF000 and up, or its response."""
+    return (len(frame) >= 18 and frame[12:14] == b"\x88\xb5" and frame[15] & 0x7F == f.REG_READ
+            and frame[16] >= 0xF0)
+
+
+def response_key(frame: bytes):
+    payload = frame[14:]
+    return (payload[1], int.from_bytes(payload[2:4], "big"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--case", default="tests/cases/top")
+    parser.add_argument("--log", default="build/test/tb_top.log")
+    parser.add_argument("--script", default="script.txt", help="script of the run, for the record")
+    args = parser.parse_args()
+
+    tally = Tally()
+    expected = json.loads((Path(args.case) / "expected.json").read_text())
+    events = read_log(Path(args.log))
+
+    print(f"check_top_run: case {args.case}, script {args.script}", flush=True)
+
+    # The host's own STATUS polls are checked here and kept from the model.
+    # The model keeps one ready flag for both SDRAM channels, and the link
+    # bit of STATUS follows the MDIO poll, not the wire.
+    polls = [event for event in events if event[0] in ("H", "C") and is_poll(event[2])]
+    events = [event for event in events if not (event[0] in ("H", "C") and is_poll(event[2]))]
+    first_request = next((event[1] for event in events if event[0] == "H"), None)
+    answers = [event[2] for event in polls if event[0] == "C"]
+    initial = [int.from_bytes(event[2][22:26], "big") for event in polls
+               if event[0] == "C" and (first_request is None or event[1] < first_request)]
+    tally.check(bool(answers) and all(frame[20:22] == b"\x00\x00" and frame[18:20] == b"\x00\x04"
+                                      for frame in answers),
+                f"{len(answers)} STATUS polls answered OK with one value")
+    tally.check(bool(initial) and all(value & 0xFFFF_FE07 == 0 and value & 0x198 == 0x198
+                                      for value in initial),
+                "STATUS during initialization: IDLE, link up, receive clock, both PLLs locked")
+    tally.check(bool(initial) and initial[-1] & 0x60 == 0x60, "both SDRAM channels ready at the last poll")
+    lost = [event for event in events if event[0] == "L"]
+    if lost:
+        print(f"check_top_run: {len(lost)} card frames lost on the way to the host", flush=True)
+
+    # A frame lost on the way to the host was still sent by the card and is
+    # checked like the others
+    sent = [event for event in events if event[0] == "H"]
+    received = [event for event in events if event[0] in ("C", "L")]
+    print(f"check_top_run: {len(sent)} frames sent, {len(received)} frames received", flush=True)
+    tally.check(any(event == ("E", event[1], "end") for event in events), "the run log is complete")
+
+    # Frames the card never answered were lost on the way in. They are
+    # allowed before the card's first frame and for resent memory requests.
+    answers = Counter(response_key(frame) for _, _, frame in received if len(frame) >= 18)
+    sends = Counter(request_key(frame) for _, _, frame in sent)
+    first_answer = received[0][1] if received else None
+    seen = Counter()
+    skipped = set()
+    unexplained = []
+    for _, time, frame in sent:
+        key = request_key(frame)
+        if key is None:
+            continue
+        seen[key] += 1
+        if seen[key] > sends[key] - answers[key]:
+            continue
+        skipped.add(id(frame))
+        memory = key[0] in (f.MEM_WRITE | f.RESPONSE_BIT, f.MEM_READ | f.RESPONSE_BIT)
+        early = first_answer is None or time < first_answer
+        if not (early or (memory and sends[key] > 1)):
+            unexplained.append((time, key))
+    print(f"check_top_run: {len(skipped)} frames never answered by the card", flush=True)
+    tally.check(not unexplained,
+                "every unanswered request was sent before the card was up or was a resent memory request"
+                + ("" if not unexplained else f" (first: opcode 0x{unexplained[0][1][0]:02x} "
+                   f"sequence {unexplained[0][1][1]} at {unexplained[0][0]})"))
+
+    # Replay the wire through the model
+    # The SDRAM initializes after power-up, as after an SDRAM reset
+    card = Card()
+    card.sdram_reset()
+    mismatches = []
+    kinds = Counter()
+    pass_end = None
+    for kind, time, item in events:
+        if kind == "H":
+            if id(item) not in skipped:
+                card.receive(item)
+        elif kind in ("C", "L"):
+            try:
+                message = card.observe(item)
+                kinds[type(message).__name__] += 1
+                if isinstance(message, codec.PassEnd):
+                    pass_end = message
+            except CardMismatch as error:
+                mismatches.append((time, str(error)))
+                if len(mismatches) <= REPORT_LIMIT:
+                    print(f"check_top_run: mismatch at {time}: {error}", flush=True)
+        elif item == "link_down":
+            card.link_loss()
+        elif item == "link_up":
+            card.link_restored()
+    print("check_top_run: frames by kind: "
+          + ", ".join(f"{name} {count}" for name, count in sorted(kinds.items())), flush=True)
+    tally.check(not mismatches, f"{len(received) - len(mismatches)} of {len(received)} card frames "
+                "agree with the model")
+
+    # The pass and its results
+    tally.check(pass_end is not None, "a PASS_END frame arrived")
+    # Where the wire cannot tell (a checkpoint slot of an interrupted run
+    # written or not), the model keeps several states. Each must pass.
+    print(f"check_top_run: {len(card.states)} model state(s) at the end", flush=True)
+    held_by_state = []
+    for state in card.states:
+        single = Card()
+        single.states = [state]
+        held_by_state.append({tile: tuple(int(record) for record in records)
+                              for tile, records in single.host_records().items()})
+    tally.check(all(state.state == f.DONE for state in card.states),
+                "pass state DONE at the end of the run")
+    pending = max(sum(len(queue) for queue in state.pending.values()) for state in card.states)
+    tally.check(pending == 0, f"{pending} expected responses never arrived")
+    tally.check(all(held == held_by_state[0] for held in held_by_state[1:]),
+                "every model state holds the same records")
+    held = held_by_state[0]
+
+    counts = [len(held.get(tile, ())) for tile in range(expected["tiles"])]
+    tally.check(counts == expected["records_per_tile"],
+                f"records per tile {counts} equal the case's {expected['records_per_tile']}")
+    flagged = expected["flagged_tile"]
+    tally.check(counts[flagged] == expected["tile_edges"][flagged],
+                f"every edge of tile {flagged} flagged ({counts[flagged]} records)")
+    if pass_end is not None:
+        tally.check(list(pass_end.histogram) == expected["histogram"]
+                    and pass_end.edges_scored == expected["edges_scored"]
+                    and pass_end.records_flagged == expected["records_flagged"],
+                    f"PASS_END histogram and counters equal the case's ({pass_end.edges_scored} edges, "
+                    f"{pass_end.records_flagged} records)")
+
+    print(f"{tally.passed} passed, {tally.failed} failed", flush=True)
+    sys.exit(1 if tally.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
