@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 PYTEST ?= $(PYTHON) -m pytest
+PYTHON_BIN := $(dir $(shell command -v $(PYTHON)))
 TOP    := sddmm_top
 
 # Sources
@@ -18,8 +19,9 @@ ENGINE  := $(wildcard rtl/*/sddmm_engine.sv)
 DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 
 # Testbenches, each tests/tb/NAME.sv with top module NAME
-TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth
-TB_VERILATOR :=
+TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
+                tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler
+TB_VERILATOR := tb_top
 
 # Time limits in seconds
 TB_TIMEOUT    ?= 600
@@ -30,12 +32,12 @@ LOG_DIR := build/logs
 export RESULTS LOG_DIR
 CHECK := tools/run_check.sh
 
-.PHONY: all ci lint pins test test-model test-tools test-tb synth pack pnr full ooc model clean
+.PHONY: all ci lint pins docs test test-model test-tools test-tb synth pack pnr full ooc model clean
 all: ci
 
 ci:
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory -k lint pins test synth pack || true
+	@$(MAKE) --no-print-directory -k lint pins docs test synth pack mutants || true
 	@tools/summary.sh $(RESULTS)
 
 # Lint the top level, then every module on its own so that units outside
@@ -50,6 +52,10 @@ lint:
 	for module in $(filter-out $(TOP) sddmm_engine_stub,$(MODULES)); do \
 	  $(CHECK) lint-$$module 300 -- $(VERILATOR_LINT) --top-module $$module || failed=1; \
 	done; exit $$failed
+
+# Documents parse without warnings
+docs:
+	@$(CHECK) docs 120 -- $(PYTHON) tools/check_docs.py doc
 
 # Pin plan against the device database, and the LPF against the plan
 pins:
@@ -77,7 +83,8 @@ test-tb:
 	  $(CHECK) build-$$tb 900 -- verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) --top-module $$tb \
 	    -Mdir build/test/$$tb.obj -o $$tb $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) tests/tb/$$tb.sv \
-	  && $(CHECK) --summary $$tb $(TB_TIMEOUT) -- build/test/$$tb.obj/$$tb || failed=1; \
+	  && $(CHECK) --summary $$tb $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
+	    build/test/$$tb.obj/$$tb || failed=1; \
 	done; exit $$failed
 
 # Stages rerun when the content of their inputs changes. Each stamp holds
@@ -109,6 +116,15 @@ build/pack/summary.txt: build/pack/inputs.sha
 
 pack: build/pack/summary.txt
 	@cat build/pack/summary.txt
+
+# Planted faults from tests/cases/mutants.csv, each in its own copy of the
+# tree, after the runner has shown that it reports a no-op fault as missed
+.PHONY: mutants
+mutants:
+	@failed=0; \
+	$(CHECK) --summary mutants-selftest 300 -- $(PYTHON) tools/mutants.py selftest || failed=1; \
+	$(CHECK) --summary mutants 1800 -- $(PYTHON) tools/mutants.py run || failed=1; \
+	exit $$failed
 
 # Full place and route on the committed seed (outside CI)
 SEED ?= $(shell cat flow/seed.txt)

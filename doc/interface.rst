@@ -291,7 +291,7 @@ Address  Name                Type  Fields
 0x070    ECC_CORRECTED       RO    single-bit errors repaired
 0x074    ECC_UNCORRECTABLE   RO    double-bit errors detected
 0x078    REPLAYS             RO    edges replayed after a poisoned read
-0x080    SDRAM_A_TRIM        RW    4:0 capture phase trim, 10:8 trained beat offset (RO),
+0x080    SDRAM_A_TRIM        RW    4:0 capture phase trim, 12:8 trained beat offset (RO),
                                    16 start training (self-clearing), 17 trained (RO),
                                    18 training failed (RO)
 0x084    SDRAM_B_TRIM        RW    as SDRAM_A_TRIM

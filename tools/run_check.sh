@@ -35,7 +35,8 @@ elif [ $status -ne 0 ]; then
   reason="exit code $status"
 fi
 if [ $summary -eq 1 ] && [ $verdict = PASS ]; then
-  last=$(grep -v '^[[:space:]]*$' "$log" | tail -1)
+  # Skip the report lines Verilator prints after $finish
+  last=$(grep -v -e '^[[:space:]]*$' -e '^- ' "$log" | tail -1)
   if ! echo "$last" | grep -qE '^([A-Za-z]+: )?[0-9]+ passed, 0 failed'; then
     verdict=FAIL
     reason="last line is not a pass count: '$last'"

@@ -650,9 +650,15 @@ module result_path
 
   // Results in the input register are out of flight but not yet written,
   // so they count as used entries.
+  //
+  // A start shows on start_valid two cycles after the cycle whose
+  // issue_enable allowed it, so besides this cycle's two starts the
+  // reservation holds room for the two cycles of starts not yet counted.
+  localparam int UNSEEN_STARTS = 6;
+
   assign queue_used   = 11'(queue_count) + 11'(records_written);
-  assign queue_need   = 11'(in_flight) + 11'(pending_markers) + 11'd2;
-  assign replay_need  = 8'(in_flight) + 8'(poisoned[0]) + 8'(poisoned[1]) + 8'd2;
+  assign queue_need   = 11'(in_flight) + 11'(pending_markers) + 11'(UNSEEN_STARTS);
+  assign replay_need  = 8'(in_flight) + 8'(poisoned[0]) + 8'(poisoned[1]) + 8'(UNSEEN_STARTS);
   assign issue_enable = running &&
                         11'(QUEUE_ENTRIES) - queue_used >= queue_need &&
                         8'(replay_free) >= replay_need;

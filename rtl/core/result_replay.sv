@@ -56,9 +56,8 @@ module result_replay
   output logic [31:0]                 replays
 );
 
-  // Bit 35 of an entry is unused by the edge queue. It is set on every
-  // replay, so a replay that comes back poisoned is recognized.
-  localparam int ENTRY_REPLAY = 35;
+  // Every replay carries ENTRY_REPLAY, so a replay that comes back
+  // poisoned is recognized.
   localparam int ROW_BITS     = ENTRY_BITS + 30;
   localparam int AW           = $clog2(DEPTH / 2);
 

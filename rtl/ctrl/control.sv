@@ -95,7 +95,7 @@ module control
   // read capture trim
   output logic [9:0]  trim,
   output logic [1:0]  train_start,
-  input  logic [5:0]  trained_offset,
+  input  logic [9:0]  trained_offset,
   input  logic [1:0]  trained,
   input  logic [1:0]  train_failed,
 
@@ -156,6 +156,7 @@ module control
   localparam logic [15:0] A_RES_SHIFT     = 16'h0E0;
   localparam logic [15:0] A_RES_SCALE     = 16'h0E4;
   localparam logic [15:0] A_RES_THRESHOLD = 16'h0E8;
+  localparam logic [15:0] A_RES_THR_HIGH  = 16'h0EC;
   localparam logic [15:0] A_RES_SUM_LOW   = 16'h0F0;
   localparam logic [15:0] A_RES_SUM_HIGH  = 16'h0F4;
   localparam logic [15:0] A_ECC_INJECT    = 16'h0F8;
@@ -255,17 +256,17 @@ module control
       A_ECC_CORR:      begin read_value = ecc_corrected; is_read_only = 1'b1; end
       A_ECC_UNCORR:    begin read_value = ecc_uncorrectable; is_read_only = 1'b1; end
       A_REPLAYS:       begin read_value = replays; is_read_only = 1'b1; end
-      A_TRIM_A:        read_value = {13'd0, train_failed[0], trained[0], 6'd0,
-                                     trained_offset[2:0], 3'd0, trim[4:0]};
-      A_TRIM_B:        read_value = {13'd0, train_failed[1], trained[1], 6'd0,
-                                     trained_offset[5:3], 3'd0, trim[9:5]};
+      A_TRIM_A:        read_value = {13'd0, train_failed[0], trained[0], 4'd0,
+                                     trained_offset[4:0], 3'd0, trim[4:0]};
+      A_TRIM_B:        read_value = {13'd0, train_failed[1], trained[1], 4'd0,
+                                     trained_offset[9:5], 3'd0, trim[9:5]};
       A_MDIO_COMMAND:  read_value = {21'd0, mdio_command_reg};
       A_MDIO_DATA:     read_value = {mdio_host_pending, 15'd0, mdio_data_reg};
       A_LINK_POLL:     read_value = {11'd0, link_poll_reg};
       A_FLASH_COMMAND, A_FLASH_ADDRESS: read_value = 32'd0;
       A_FLASH_STATUS:  begin read_value = 32'd0; is_read_only = 1'b1; end
       A_CONFIRM:       read_value = 32'd0;
-      A_RES_SHIFT, A_RES_SCALE, A_RES_THRESHOLD: read_value = 32'd0;
+      A_RES_SHIFT, A_RES_SCALE, A_RES_THRESHOLD, A_RES_THR_HIGH: read_value = 32'd0;
       A_RES_SUM_LOW, A_RES_SUM_HIGH: begin read_value = 32'd0; is_read_only = 1'b1; end
       A_ECC_INJECT:    read_value = 32'd0;
       default:         is_mapped = 1'b0;
@@ -293,7 +294,7 @@ module control
   logic        mdio_poll_active;
   logic        poll_request;
   logic [6:0]  us_count;
-  logic [20:0] poll_timer;
+  logic [15:0] poll_timer;
   logic [1:0]  int_sync;
 
   mdio_master mdio (
@@ -314,19 +315,23 @@ module control
   );
 
   // Give a host command the MDIO master before a link poll
+  logic mdio_host_active;
+  logic host_go;
+  logic poll_go;
+
+  assign host_go = mdio_host_pending && !mdio_host_active && !mdio_poll_active;
+  assign poll_go = !host_go && poll_request && !mdio_host_active && !mdio_poll_active;
+
   always_comb begin
-    mdio_cmd_valid    = 1'b0;
+    mdio_cmd_valid    = host_go || poll_go;
     mdio_cmd_write    = 1'b0;
     mdio_cmd_phy      = link_poll_reg[20:16];
     mdio_cmd_register = 5'd1;
     mdio_cmd_data     = mdio_data_reg;
-    if (mdio_host_pending && !mdio_poll_active) begin
-      mdio_cmd_valid    = 1'b1;
+    if (host_go) begin
       mdio_cmd_write    = mdio_command_reg[10];
       mdio_cmd_phy      = mdio_command_reg[9:5];
       mdio_cmd_register = mdio_command_reg[4:0];
-    end else if (poll_request && !mdio_poll_active) begin
-      mdio_cmd_valid = 1'b1;
     end
   end
 
@@ -349,6 +354,7 @@ module control
       mdio_data_reg     <= '0;
       mdio_command_reg  <= '0;
       mdio_host_pending <= 1'b0;
+      mdio_host_active  <= 1'b0;
       mdio_poll_active  <= 1'b0;
       poll_request      <= 1'b1;
       us_count          <= '0;
@@ -467,15 +473,19 @@ module control
 
       // MDIO transactions
       if (mdio_cmd_valid && mdio_cmd_ready) begin
-        mdio_poll_active <= !(mdio_host_pending && !mdio_poll_active);
-        if (!(mdio_host_pending && !mdio_poll_active))
-          poll_request <= 1'b0;
+        if (host_go) begin
+          mdio_host_active <= 1'b1;
+        end else begin
+          mdio_poll_active <= 1'b1;
+          poll_request     <= 1'b0;
+        end
       end
       if (mdio_rsp_valid) begin
         if (mdio_poll_active) begin
           mdio_poll_active <= 1'b0;
           link_up          <= mdio_rsp_data[2];
-        end else begin
+        end else if (mdio_host_active) begin
+          mdio_host_active  <= 1'b0;
           mdio_host_pending <= 1'b0;
           if (!mdio_command_reg[10])
             mdio_data_reg <= mdio_rsp_data;
@@ -486,7 +496,7 @@ module control
       int_sync <= {int_sync[0], phy_int_n};
       if (us_count == 7'(US_CYCLES - 1)) begin
         us_count <= '0;
-        if (poll_timer >= link_poll_reg) begin
+        if (poll_timer >= link_poll_reg[15:0]) begin
           poll_timer   <= '0;
           poll_request <= 1'b1;
         end else begin
@@ -552,10 +562,10 @@ module control
           default: begin
             if (state == S_IDLE || state == S_RUNNING || state == S_DRAIN) begin
               pass_rsp_status <= ST_BAD_STATE;
-            end else if ({3'd0, pass_cmd_tile} > {6'd0, cfg_tile_count}) begin
-              pass_rsp_status <= ST_BAD_TILE;
             end else if (sdram_ready != 2'b11) begin
               pass_rsp_status <= ST_NOT_READY;
+            end else if ({3'd0, pass_cmd_tile} > {6'd0, cfg_tile_count}) begin
+              pass_rsp_status <= ST_BAD_TILE;
             end else begin
               run_number       <= run_number + 1'b1;
               error_code       <= '0;

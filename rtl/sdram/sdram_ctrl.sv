@@ -304,6 +304,17 @@ module sdram_ctrl #(
   localparam logic [2:0] INIT_DONE    = 3'd5;
 
   logic [2:0]  init_state;
+
+  // An sdr reset after the first initialization finds rows open in the
+  // SDRAM, so it skips the power-up wait and precharges at once to keep
+  // within tRAS max. The flag has no reset because it must survive one.
+  /* verilator lint_off PROCASSINIT */
+  logic        powered = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_sdr)
+    if (init_state == INIT_DONE)
+      powered <= 1'b1;
   logic [$clog2(INIT_WAIT+1)-1:0] init_count;
   logic [3:0]  init_refreshes;
 
@@ -518,7 +529,7 @@ module sdram_ctrl #(
   // ------------------------------------------------------------------
   always_ff @(posedge clk_sdr) begin
     if (rst) begin
-      init_state      <= INIT_POWER;
+      init_state      <= powered ? INIT_PRE : INIT_POWER;
       command_q       <= CMD_NOP;
       init_count      <= INIT_WAIT[$bits(init_count)-1:0];
       init_refreshes  <= '0;

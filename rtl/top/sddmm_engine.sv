@@ -394,7 +394,7 @@ module sddmm_engine
 
   logic [9:0]  trim;
   logic [1:0]  train_start;
-  logic [5:0]  trained_offset;
+  logic [9:0]  trained_offset;
   logic [1:0]  trained;
   logic [1:0]  train_failed;
 
@@ -568,9 +568,27 @@ module sddmm_engine
   logic [12:0]             sched_error_tile;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Reset the scheduler when the hub drops its requests. Its loaders can
+  // be left inside a line that will never finish, and the next pass would
+  // then place every line one position off. The hub returns the dropped
+  // credit itself, so nothing is outstanding afterwards.
+  logic       sched_rst;
+  logic [3:0] drop_hold;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      drop_hold <= '0;
+    else if (|hub_dropped)
+      drop_hold <= 4'd15;
+    else if (drop_hold != 0)
+      drop_hold <= drop_hold - 1'b1;
+  end
+
+  assign sched_rst = rst_core || (|hub_dropped) || (drop_hold != 0);
+
   tile_scheduler u_scheduler (
     .clk_core            (clk_core),
-    .rst                 (rst_core),
+    .rst                 (sched_rst),
     .cfg_table_line      (cfg_table_line),
     .cfg_tile_count      (cfg_tile_count),
     .cfg_edge_base_line  (cfg_edge_base_line),
@@ -955,10 +973,7 @@ module sddmm_engine
   logic [1:0]  phase_dir;
   logic [1:0]  ctrl_ready;
   logic [1:0]  ctrl_train_failed;
-  // SDRAM_A_TRIM and SDRAM_B_TRIM show only offset bits 2:0
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  ctrl_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  ctrl_error;
 
   // Status and trim outputs that no register shows
@@ -1160,11 +1175,12 @@ module sddmm_engine
   // Return training status to the core
   logic [1:0] ready_core;
   logic [1:0] failed_core;
-  logic [5:0] offset_core;
+  logic [9:0] offset_core;
 
-  sync_bits #(.WIDTH(10)) u_status_sync (
+  // The offset is read only while trained, when it no longer changes
+  sync_bits #(.WIDTH(14)) u_status_sync (
     .clk (clk_core),
-    .d   ({ctrl_offset[7:5], ctrl_offset[2:0], ctrl_train_failed, ctrl_ready}),
+    .d   ({ctrl_offset, ctrl_train_failed, ctrl_ready}),
     .q   ({offset_core, failed_core, ready_core})
   );
 

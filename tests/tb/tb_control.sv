@@ -95,7 +95,7 @@ module tb_control;
   logic [1:0]  sdram_ready = 2'b11;
   logic [9:0]  trim;
   logic [1:0]  train_start;
-  logic [5:0]  trained_offset = '0;
+  logic [9:0]  trained_offset = '0;
   logic [1:0]  trained = '0;
   logic [1:0]  train_failed = '0;
   logic        inject_valid;
@@ -516,12 +516,12 @@ module tb_control;
     cycles(2);
     check(trim[9:5] == 5'h0A && train_pulses_b == 1 && train_pulses_a == 1,
           "SDRAM_B_TRIM sets trim B and starts training B once");
-    trained_offset = 6'b101_011;
+    trained_offset = {5'd21, 5'd19};
     trained = 2'b10;
     train_failed = 2'b01;
     cycles(2);
-    expect_register(16'h080, 32'h0004_0315, "SDRAM_A_TRIM with offset 3, failed");
-    expect_register(16'h084, 32'h0002_050A, "SDRAM_B_TRIM with offset 5, trained");
+    expect_register(16'h080, 32'h0004_1315, "SDRAM_A_TRIM with offset 19, failed");
+    expect_register(16'h084, 32'h0002_150A, "SDRAM_B_TRIM with offset 21, trained");
     check(train_pulses_a == 1 && train_pulses_b == 1, "training start bits clear themselves");
 
     // Error injection strobe
@@ -968,7 +968,7 @@ module tb_control;
     for (int i = 0; i < 12; i++)
       expect_register(rw_address[i], 32'd0, {rw_name[i], " after a core reset"});
     expect_register(16'h000, 32'h5DD3_0001, "ID after a core reset");
-    expect_register(16'h080, 32'h0004_0300, "SDRAM_A_TRIM after a core reset");
+    expect_register(16'h080, 32'h0004_1300, "SDRAM_A_TRIM after a core reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
