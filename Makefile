@@ -32,7 +32,7 @@ LOG_DIR := build/logs
 export RESULTS LOG_DIR
 CHECK := tools/run_check.sh
 
-.PHONY: all ci lint pins docs test test-model test-tools test-tb synth pack pnr full ooc model clean
+.PHONY: all ci lint pins docs test test-top-long test-model test-tools test-tb synth pack pnr full ooc model clean
 all: ci
 
 ci:
@@ -62,7 +62,7 @@ pins:
 	@$(CHECK) --summary pinplan 120 -- $(PYTHON) tools/pinplan.py --check
 
 # Python model and tool tests, then the testbenches
-test: test-model test-tools test-tb
+test: test-model test-tools test-tb test-top-long
 
 test-model:
 	@$(CHECK) pytest-model 1200 -- env PYTHONPATH=model $(PYTEST) -q tests/model
@@ -86,6 +86,15 @@ test-tb:
 	  && $(CHECK) --summary $$tb $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
 	    build/test/$$tb.obj/$$tb || failed=1; \
 	done; exit $$failed
+
+# Longer top-level scripts (link loss, lost frames, resets) on the build of
+# test-tb, side by side
+TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_reset sdr_reset
+
+test-top-long:
+	@printf '%s\n' $(TOP_SCRIPTS) | xargs -P 7 -I{} $(CHECK) --summary tb_top_{} $(TB_TIMEOUT) -- \
+	  env PATH="$(PYTHON_BIN):$$PATH" build/test/tb_top.obj/tb_top +top_script=script_{}.txt \
+	  +top_log=build/test/tb_top_{}.log
 
 # Stages rerun when the content of their inputs changes. Each stamp holds
 # hashes of the inputs and is rewritten only when they differ.
