@@ -229,76 +229,65 @@ faults, as the protocol models document describes.
 Design review cases
 -------------------
 
-"With the reservation fix" means a run with one constant of the result path
-changed in a scratch copy, as described under `Known misses`_. Without it,
-every script fails its flag queue check in tile 8.
+The longer scripts run in CI next to the CI case (``make test-top-long``).
 
 ==========  ======================================================  ================================
 Finding     Top-level test                                          Status
 ==========  ======================================================  ================================
-DR1         ``script_core_reset.txt`` (core),                       Core passes with the reservation
-            ``script_sdr_reset.txt`` (sdr), the link scripts        fix; sdr fails (below); rx is
-            (rx reset on a stopped RXC)                             reset in the link scripts; tx
-                                                                    alone cannot be caused from the
-                                                                    pins; an access in the first
-                                                                    cycle after release is not
-                                                                    controlled at the top level
-DR2         The three link scripts                                  Pass with the reservation fix
+DR1         ``script_core_reset.txt`` (core),                       Core and sdr pass; rx is reset
+            ``script_sdr_reset.txt`` (sdr), the link scripts        in the link scripts; tx alone
+            (rx reset on a stopped RXC)                             cannot be caused from the pins;
+                                                                    an access in the first cycle
+                                                                    after release is checked only in
+                                                                    the unit testbenches
+DR2         The three link scripts                                  Pass
 DR3         Tiles 6 and 7 of the CI case                            Pass
-DR4         ``script_lost_flags.txt``                               Pass with the reservation fix
-DR5         Tile 8 of the CI case, every edge flagged               Fails (below)
+DR4         ``script_lost_flags.txt``                               Pass
+DR5         Tile 8 of the CI case, every edge flagged               Pass
 DR6         Tiles 0 to 5, refresh at line rate during the pass      Pass
 DR7, DR10   Trim and board-delay sweep                              ``tb_sdram`` only
-DR8, DR12   Trial boot and watchdog                                 Not built
+DR8, DR12   Trial boot and watchdog                                 Not built, see the test plan
 DR9         Saturation limits of the upgrade                        Model tests only
-DR11        Counters per parity                                     Murphi model; the link scripts
-                                                                    check the totals after resume
-DR13        ``script_lost_pass_end.txt``                            Pass with the reservation fix
-DR14        Stuck bit, slow path                                    Not built
+DR11        Counters per parity                                     Murphi model, ``tb_result_path``;
+                                                                    the link scripts check the
+                                                                    totals after resume
+DR13        ``script_lost_pass_end.txt``                            Pass
+DR14        Stuck bit, slow path                                    Error 3 in ``tb_result_path``;
+                                                                    slow path not built
+DR15        Host takes the resume tile after the stop's response    The host model does so; Murphi
+DR16        Control requests numbered apart from memory requests    The host model does so; Murphi
+DR17        Marker after every checkpoint line's acknowledgement    ``tb_result_path``, Murphi
 ==========  ======================================================  ================================
 
-Known misses
-------------
+Two faults that the top-level testbench found are fixed and their scripts
+now pass. The flag-queue reservation counted only the starts of the current
+cycle, but the issue unit shows a start two cycles after the cycle that
+allowed it. With every edge of tile 8 flagged, the queue reached 513 entries
+and 208 records were lost and 208 sent twice. The reservation now holds room
+for those starts as well. After an SDRAM reset during a pass, the item loader
+was left inside an aborted line and placed every later line one vector
+early, and the controller kept rows open through its 200 us wait. The
+scheduler is now reset when the hub drops its requests, and a controller
+reset after the first initialization precharges at once.
 
-These checks fail or cannot pass yet. Each stays in its testbench.
+Test plan for parts not built
+-----------------------------
 
-* ``tb_top``, every script: the flag queue reservation does not hold in
-  tile 8. The issue unit shows a start on ``start_valid`` two cycles after
-  the cycle whose ``issue_enable`` allowed it, but the result path reserves
-  room only for the starts of the current cycle (the constant 2). Three
-  cycles of grants, up to six starts, can therefore be made against the
-  same free entries. In the CI script, ``issue_enable`` was high in two
-  cycles in a row at 2,991.8 us with 507 entries queued, two results in
-  flight and the marker of tile 8 pending. Four edges started, the queue
-  reached 512 entries with the marker still pending, and the testbench's
-  check that every pending marker keeps its entry failed. In an earlier run,
-  with the window of 16 entries that the package then held, the queue reached
-  513 entries at 2,994.2 us, the marker of tile 8 overwrote a record, and 208
-  records of tile 8 were lost and 208 sent twice. With the constant raised to
-  6 in a scratch copy of the result path (the reservation fix), the CI script
-  and six of the seven longer scripts pass and the queue peaks at 508 to 510
-  entries.
-* ``tb_top``, ``script_sdr_reset.txt``: after the hub aborts the item loader
-  (1,435.9 us), every later item line lands one vector early. In the next pass
-  item vector 9 of copy 0 receives the words of vector 10 (word 0 is
-  0xC1B25C83CC306941, the model's is 0x8EC6641A439F5E1B), so the scores are
-  wrong, while the memory itself reads back correctly. The SDRAM models also
-  report a row left open for 201 us on bank 2 of both channels, because the
-  controller waits out its 200 us initialization with the rows of the aborted
-  traffic still open.
-* ``tb_top``: the Makefile's check of the last output line fails on every
-  Verilator testbench, because Verilator prints its own ``$finish`` notice and
-  run report after the summary line.
-* ``tb_top``: with board delays of 1.8 ns clock, 2.1 ns command and 2.3 ns
-  data on channel B, no trim passed training in Verilator and channel B never
-  became ready. The case uses 1.0, 1.2 and 1.2 ns. This was not compared with
-  an Icarus run.
-* ``tb_control``: register 0x0EC (RESIDUAL_THR_HIGH) answers BAD_ADDRESS. A
-  host MDIO command is issued twice, so MDIO_DATA returns the data of the
-  previous command. The link poll compares the whole LINK_POLL register,
-  PHY address included, with the microsecond count, so with PHY address 5 the
-  interval is about 328 ms. PASS_RESUME checks BAD_TILE before
-  MEMORY_NOT_READY.
+=====================================  ==========================================================
+Part                                   Test to write when it is built
+=====================================  ==========================================================
+Flash engine and golden protection     Erase and program commands to the golden region and the
+                                       jump-table sector are refused; an upgrade interrupted at
+                                       every step leaves the golden image selected (DR8)
+Confirmed mark and watchdog            A trial boot that is not confirmed erases the upgrade's
+                                       first page and pulses PROGRAMN; a confirmed image finds the
+                                       mark programmed after a power cycle with the host down and
+                                       arms no watchdog; an upgrade erases the mark first (DR12)
+Slow corrected path                    A stuck bit in an item bank gives the right score through
+                                       the slow path; an uncorrectable word after a refetch ends the
+                                       pass with error 3 (DR14)
+Residual scoring                       Model and RTL cases at the saturation limits of DR9
+=====================================  ==========================================================
 
 Not covered
 -----------
