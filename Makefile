@@ -32,7 +32,7 @@ LOG_DIR := build/logs
 export RESULTS LOG_DIR
 CHECK := tools/run_check.sh
 
-.PHONY: all ci lint pins docs test test-top-long test-model test-tools test-tb synth pack pnr full ooc model clean
+.PHONY: all ci lint pins docs test test-issue test-top-long test-model test-tools test-tb synth pack pnr full ooc model clean
 all: ci
 
 ci:
@@ -62,7 +62,7 @@ pins:
 	@$(CHECK) --summary pinplan 120 -- $(PYTHON) tools/pinplan.py --check
 
 # Python model and tool tests, then the testbenches
-test: test-model test-tools test-tb test-top-long
+test: test-model test-tools test-tb test-issue test-top-long
 
 test-model:
 	@$(CHECK) pytest-model 1200 -- env PYTHONPATH=model $(PYTEST) -q tests/model
@@ -86,6 +86,10 @@ test-tb:
 	  && $(CHECK) --summary $$tb $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
 	    build/test/$$tb.obj/$$tb || failed=1; \
 	done; exit $$failed
+
+# Issue unit against the cycle model, start trace by start trace
+test-issue:
+	@$(CHECK) --summary issue-trace 600 -- env PYTHONPATH=model $(PYTHON) tools/compare_issue_trace.py run
 
 # Longer top-level scripts (link loss, lost frames, resets) on the build of
 # test-tb, side by side
@@ -117,7 +121,7 @@ synth: build/synth/sddmm.json
 
 PACK_INPUTS := build/synth/sddmm.json constraints/sddmm.lpf flow/pnr.sh tools/timing_report.py
 
-build/pack/inputs.sha: FORCE
+build/pack/inputs.sha: build/synth/sddmm.json FORCE
 	$(call stamp,$(PACK_INPUTS),nextpnr-ecp5 --version)
 
 build/pack/summary.txt: build/pack/inputs.sha
@@ -138,7 +142,7 @@ mutants:
 # Full place and route on the committed seed (outside CI)
 SEED ?= $(shell cat flow/seed.txt)
 
-build/pnr/seed$(SEED)/inputs.sha: FORCE
+build/pnr/seed$(SEED)/inputs.sha: build/synth/sddmm.json FORCE
 	$(call stamp,$(PACK_INPUTS) flow/crossings.csv,nextpnr-ecp5 --version)
 
 build/pnr/seed$(SEED)/summary.txt: build/pnr/seed$(SEED)/inputs.sha
