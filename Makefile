@@ -55,7 +55,10 @@ lint:
 
 # Documents parse without warnings
 docs:
-	@$(CHECK) docs 120 -- $(PYTHON) tools/check_docs.py doc
+	@failed=0; \
+	$(CHECK) --summary docs 120 -- $(PYTHON) tools/check_docs.py doc || failed=1; \
+	$(CHECK) --summary port-table 60 -- $(PYTHON) tools/port_table.py --check || failed=1; \
+	exit $$failed
 
 # Pin plan against the device database, and the LPF against the plan
 pins:

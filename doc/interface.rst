@@ -472,6 +472,8 @@ SDRAM reset during a pass                      FAILED with error code 4; memory 
 Pins
 ----
 
-The pin and bank plan, with every port's pin, direction, I/O standard and
-bank, is in the pin plan document, and the constraints file is generated from
-the same table.
+Every top-level port is listed below with its pin, direction, bank and I/O
+standard. The pin and bank plan document gives the reasons for the choices,
+and the constraints file is generated from the same table.
+
+.. include:: ports.rst
