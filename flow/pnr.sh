@@ -35,7 +35,7 @@ case "$mode" in
     mkdir -p "$out"
     echo "route: $netlist with $lpf, seed $seed"
     command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
-      --placer static --seed "$seed"
+      --placer static --router router2 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
       --placed-svg "$out/placed.svg"
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
