@@ -443,6 +443,12 @@ def make_copy(root, files, target):
         (target / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(source, target / name, follow_symlinks=False)
 
+    # Take the tree's synthesis along. Its stamp holds the hashes of every
+    # input, so a copy whose fault touches one synthesizes again anyway.
+    synthesis = root / "build" / "synth"
+    if (synthesis / "inputs.sha").exists() and (synthesis / "sddmm.json").exists():
+        shutil.copytree(synthesis, target / "build" / "synth")
+
 
 def apply(row, copy):
     """Apply a row in its copy. Return (line number used, problem or None)."""
