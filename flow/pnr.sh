@@ -40,7 +40,14 @@ case "$mode" in
       --placed-svg "$out/placed.svg"
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
     echo "${command[*]}" > "$out/command.txt"
-    "${command[@]}" > /dev/null 2>&1 || {
+    rm -f "$out/placed.svg" "$out/placed.png" "$out/report.json" "$out/summary.txt" \
+      "$out/sddmm.config" "$out/sddmm.bit"
+    status=0
+    "${command[@]}" > /dev/null 2>&1 || status=$?
+    if [ -f "$out/placed.svg" ]; then
+      python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
+    fi
+    [ $status -eq 0 ] || {
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
       exit 1

@@ -5,89 +5,194 @@ CABGA554). The card holds a candidate graph in two 32-bit SDR SDRAM channels
 and scores every (user, item) edge by the exact dot product of two 64-element
 int8 feature vectors. It returns the edges whose score reaches a host
 threshold, and a 256-bin score histogram for each pass, over one gigabit RGMII
-Ethernet port. The target is 60 million scored edges per second.
+Ethernet port. The target is 60 million scored edges per second with the core
+at 75 MHz.
 
 The design is written in SystemVerilog. A bit-exact Python model in `model/`
 is the reference for every result the card returns.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | The design: units, a pass, scheduling, ECC, result path, pass sequencing, flash rules, upgrade formats, limits, sizes and margins |
+| `doc/interface.rst` | What the host sees: frames, registers, memory formats, the outcome wherever requests meet, and every port with its pin |
+| `doc/design_review.rst` | The review table: each fault found in the plan, its fix and the test that covers it |
+| `doc/issue_rate.rst`, `doc/issue_unit.rst` | The issue rules, the cycle model and the issue unit |
+| `doc/datapath.rst`, `doc/scheduler.rst`, `doc/result_path.rst` | Feature buffers, crossbars and lanes; tile scheduler and loaders; result path |
+| `doc/sdram.rst`, `doc/ethernet.rst` | SDRAM controllers, read capture and hub; MAC and register-frame handler |
+| `doc/clocks_resets.rst`, `doc/pins.rst` | The clock and reset plan with every crossing; the pin and bank plan |
+| `doc/protocol_models.rst` | The two Murphi models, what they decided and what they leave out |
+| `doc/verification.rst`, `doc/mutants.rst` | The test plan and status; the planted-fault check |
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/<area>/` | RTL, one module per file, in the areas common, core, eth, sdram, ctrl and top |
-| `model/sddmm/` | Python reference model, frame codec, workload generator and cycle model |
+| `model/sddmm/` | Python reference model, frame codec, card model, workload generator and cycle model |
 | `tests/model/`, `tests/tools/` | pytest tests of the model and of the project tools |
-| `tests/tb/` | Testbenches, with primitive models in `tests/tb/prims/` |
+| `tests/tb/` | Testbenches, with primitive models in `tests/tb/prims/` and bus models in `tests/tb/models/` |
 | `tests/cases/`, `tests/fixtures/` | Test inputs written by the project, and files taken from elsewhere |
 | `formal/murphi/` | Murphi models of the link protocol and the tile-boundary pipeline |
 | `constraints/` | The LPF, generated from `tools/pinplan.csv` |
 | `flow/` | Yosys and nextpnr scripts, lint waivers, seeds and crossing bounds |
 | `tools/` | Project scripts |
-| `doc/` | Specification, pin and bank plan, clock and reset plan |
-| `runs/` | Short records of runs that decided something |
+| `runs/` | Short records of the runs that decided something |
 
 ## Tools
 
 You need Yosys with `read_slang` built in, nextpnr-ecp5 and ecppack from
-Project Trellis, Verilator 5.046, Icarus Verilog 13, Python 3.11 with NumPy
-and pytest, and `rumur` for the Murphi models. `.ci/run` installs the Python
-packages into `build/venv` and stops if one of the other tools is missing.
+Project Trellis, Verilator 5.046, Icarus Verilog 13, a C compiler, Python 3.11
+with NumPy, pytest and docutils, and `rumur` (Debian package) for the Murphi
+models. `.ci/run` installs the Debian and Python packages it needs and stops
+if one of the other tools is missing.
 
 ## Building and testing
 
-Run the continuous-integration set from the top of the tree:
+The test command, which `.ci/run` calls, is:
 
 ```
 make ci
 ```
 
-It runs lint, the pin plan check, the tests, synthesis and packing, goes on
-past a failure, and ends with a line of the form `N passed, N failed`. Each
+It runs lint, the pin-plan check, the document check, the model tests, every
+testbench, the issue unit's trace comparison with the cycle model, the longer
+top-level scripts, synthesis, packing and the planted-fault check. It goes on
+past a failure and ends with a line of the form `N passed, N failed`. Each
 check writes its log to `build/logs/` and its verdict to `build/results.txt`.
-`.ci/run` calls exactly this command.
+It takes about 20 minutes on a 15-core machine.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `--lint-only -Wall` on the top level and on every module alone |
-| `make pins` | Checks the pin plan against the Trellis database and the LPF against the plan |
-| `make test` | Model and tool tests with pytest, then every testbench in `TB_ICARUS` and `TB_VERILATOR` |
-| `make synth` | Yosys `synth_ecp5 -nowidelut` to `build/synth/sddmm.json`, with utilization by unit |
-| `make pack` | nextpnr-ecp5 `--pack-only` with the LPF |
-| `make pnr` | Place and route on the seed in `flow/seed.txt`, timing and crossing check, bitstream |
+| `make pins`, `make docs` | Pin plan against the Trellis database and the LPF against the plan; documents parse without warnings and the port table matches the plan |
+| `make test` | Model and tool tests, every testbench, the issue-trace comparison and the longer top-level scripts |
+| `make synth`, `make pack` | Yosys `synth_ecp5 -nowidelut` with utilization by unit; nextpnr-ecp5 `--pack-only` with the LPF |
+| `make mutants` | Plants the faults of `tests/cases/mutants.csv` in copies of the tree and fails unless each is caught |
+| `make pnr` | Place and route on the seed in `flow/seed.txt`, timing, hold and crossing check, bitstream |
 | `make ooc` | Out-of-context timing of the units in `flow/ooc.txt` |
-| `make model` | The Murphi models through `formal/murphi/run.sh` |
-| `make full` | Every long result: the above, `pnr` on each seed in `flow/seeds.txt`, and the full-size cycle model |
+| `make model` | The Murphi models and their planted-fault copies |
+| `make full` | Every long result from committed files: the above, `pnr` on each seed in `flow/seeds.txt`, the full-size cycle model |
 
 Synthesis, packing and routing rerun only when the content of their inputs
-changes. Each keeps a stamp of input hashes next to its results.
-
-To add a testbench, write `tests/tb/NAME.sv` with a top module `NAME` and no
-ports, and add `NAME` to `TB_ICARUS` (or `TB_VERILATOR`) in the Makefile.
-The testbench must print `N passed, N failed` alone on its last line. Icarus
-testbenches run under `vvp -N`, so end with `$finish(0)` on a pass and
-`$stop(0)` on a failure. Shared bus and memory models go in `tests/tb/models/`
-and models of ECP5 primitives in `tests/tb/prims/`, because synthesis reads
-every module in that folder as a black box.
-
-## Documents
-
-- `doc/pins.rst`, the pin and bank plan
-- `doc/clocks_resets.rst`, the clock and reset plan, crossings and the engine port list
+changes. To add a testbench, write `tests/tb/NAME.sv` with a top module `NAME`
+that prints `N passed, N failed` alone on its last line, and add `NAME` to
+`TB_ICARUS` or `TB_VERILATOR` in the Makefile.
 
 ## Status
 
-The top level, clocking, resets, pin plan and flow are in place. Until the
-engine is in the tree, the top level is built around a placeholder engine
-(`rtl/top/sddmm_engine_stub.sv`), so the synthesis, packing and timing figures
-so far describe the bring-up netlist only.
+Each figure below names the run record it comes from. The full place and
+route comes from commit 4dd791b. `make ci` gave 85 passed, 0 failed on commit
+4dd791b in a fresh clone, and the CI of this commit is the next check.
 
-Open items:
+### Met
 
-- The full design has not been synthesized, placed or routed yet.
-- nextpnr-ecp5 reports setup timing only. Hold timing is not analysed, so the
-  hold part of the timing sign-off cannot be shown with this flow.
-- The capture-trim step size and direction, the PLL lock behaviour and the
-  boot fallback are taken from tool output and device documentation and have
-  not been measured on a board.
-- The second PLL receives the 25 MHz reference through the fabric, and the
-  jitter this adds has not been quantified.
+- The issue unit's parameters are fixed by the cycle model: a window of 6, an
+  age bound of 32 and two starts a cycle. Over the whole reference workload
+  (1,024 tiles, 16,777,216 edges) the cycle model gives 1.1959 edges a cycle
+  in user-major order and 1.0886 in shuffled order with the tile-boundary
+  effects on, and 1.007 in both with a feature refresh at line rate, against
+  0.92 (`runs/cycle-model.md`).
+- The RTL issue unit gives the same start trace as the cycle model on eight
+  streams, cycle for cycle.
+- Both Murphi models pass within five minutes and their 13 planted-fault
+  copies fail (`make model`, `doc/protocol_models.rst`).
+- The top-level testbench drives the card through its pins with a drifting
+  RXC and two timing-checking SDRAM models. The CI case (all 12 lanes, all 16
+  banks of each side, both channels, adjacent tiles on one item index in
+  different copies, a tile shorter than a block load, a tile with every edge
+  flagged, bad FCS and retried requests) and seven longer scripts (link loss
+  at three points of a tile boundary, a lost flag frame, a lost pass-end
+  frame, a core reset and an SDRAM reset) agree with the model frame by frame.
+- Out of context every core unit meets 100 MHz and the SDRAM controller and
+  hub's SDRAM side meet 177 MHz (table below).
+- The whole design synthesizes and packs for the LFE5U-85F, CABGA554, speed 7,
+  with every port on its pin and I/O standard.
+
+| Unit (out of context, seeds 1 to 3) | Target | Achieved | Record |
+|---|---|---|---|
+| Issue unit, W = 6 | 100 MHz | 112.1, 106.6, 106.3 MHz | `runs/ooc-issue-unit.md` |
+| Lane | 100 MHz | 150.3, 160.9, 161.2 MHz | `runs/ooc-datapath.md` |
+| Crossbar, one side | 100 MHz | 149.7, 151.9, 153.2 MHz | `runs/ooc-datapath.md` |
+| Feature buffer side (heap placer) | 100 MHz | 107.1, 113.0, 104.5 MHz | `runs/ooc-datapath.md` |
+| Tile scheduler | 100 MHz | 105.2, 106.7, 100.2 MHz | `runs/ooc-scheduler.md` |
+| Result path | 100 MHz | 105.4, 112.2, 106.2 MHz | `runs/ooc-result-path.md` |
+| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 115.3 to 117.1 / 201.7 to 214.6 MHz | `runs/ooc-sdram.md` |
+| SDRAM controller | 177 MHz | 199.9, 181.8, 199.0 MHz | `runs/ooc-sdram.md` |
+| Frame handler | 100 MHz | 106 to 113 MHz | `runs/ooc-eth.md` |
+| RGMII receive and transmit MAC | 166 MHz | 181 to 185, 167 to 175 MHz | `runs/ooc-eth.md` |
+
+### Known issues
+
+Missed targets, failing tests and parts not built, each with its reason.
+
+1. **Full-device place and route not complete.** The whole design was placed
+   once (`make pnr`, seed 1, static placer, router2; `runs/full-pnr-seed1.md`).
+   After placement the estimates are 31.3 MHz for clk_core against 75 MHz and
+   57.7 MHz for clk_sdr against 133.33 MHz. The other clocks pass. Routing did
+   not converge: after eight router2 passes about 56,000 wires were still
+   overused and the count was rising, so the run was stopped. Every clock's routed fmax, the worst paths, the
+   crossing delays and hold are therefore not known for the full design. The
+   crossbars (9,792 LUT4 a side) fed by 128 block RAMs spread over the die are
+   the likely source of the congestion.
+2. **Out-of-context figures not reproducible from the repository for two
+   units.** The lane and crossbar figures come from wrappers that register
+   every input; the wrappers are not committed. The feature buffer side meets
+   100 MHz only with the heap placer; the static placer did not converge on it.
+3. **Transmit frame FIFO** misses its out-of-context target on clk_tx by under
+   2 MHz (164.2 to 165.4 MHz against 166, for a 125 MHz clock), because
+   inferred block RAM has no output register (`runs/ooc-eth.md`).
+4. **Flash engine, trial boot, watchdog and confirmed mark not built** (DR8,
+   DR12). The FLASH opcode is answered BAD_OPCODE and the flash and PROGRAMN
+   pins are idle. The rules are fixed in the specification.
+5. **Slow corrected path and double-bit refetch not built** (DR14). A replay
+   poisoned again, or a double-bit error, ends the pass in FAILED with error
+   code 3 instead of giving the right score. An edge with two faulty words on
+   one side fails the same way.
+6. **Residual scoring (the field upgrade) not built.** Its formats are in the
+   model with tests at the saturation limits (DR9).
+7. **The frame handler answers one response at a time.** With flag frames
+   filling the transmit link, a response waits behind a flag frame (about
+   9.2 us) while a 1 KiB memory write arrives every 8.6 us, so the receive
+   FIFO can overflow and frames are dropped and counted. Not tested.
+8. **Hub abort does not name the channel.** The scheduler and handler assume
+   both channels drop together, which is true today. A per-channel abort is
+   needed before that changes.
+9. **A pass failing on a tile table entry can lose markers.** The control
+   unit flushes at once on the scheduler's error, while markers of the tiles
+   before it may still wait for their checkpoint acknowledgements. The host
+   interface promises those markers.
+10. **Pass and run numbers restart after a core reset**, so a checkpoint slot
+    from before the reset can pass a resume's check. The host interface tells
+    the host to start a new pass instead.
+11. **Read capture margin at long board delays is not shown at the top
+    level.** In the top-level testbench (Verilator), channel B with board
+    delays of 1.8 to 2.3 ns found no trim in training, so the CI case uses 1.0
+    to 1.2 ns. `tb_sdram` (Icarus) passes 0.3 to 2.5 ns. The difference was
+    not investigated. The PLL model ignores PHASELOADREG, and the phase-port
+    rules are taken from the Trellis notes, not from Lattice's guide.
+12. **RGMII timing.** No RGMII timing budget is written, and pin-to-register
+    timing of the MACs was not analysed (they were timed out of context with
+    the I/O cells replaced by flip-flops).
+13. **Not yet covered at the top level:** a transmit reset alone, an access in
+    the first cycle after each reset (covered only in the unit testbenches),
+    ECC injection with scrub and replay, and a link loss reported over MDIO
+    alone.
+14. **Release checks not run:** line coverage (target 90%), the smoke test on
+    the synthesized netlist, full-length rate runs in Verilator, the seed runs
+    of `make full`, and `make ooc` over every unit (`flow/ooc.txt` times the
+    hub at one clock only).
+15. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
+    the fabric; the added jitter is not quantified.
+16. **A flush while a replay is offered** drops `replay_valid` without
+    `replay_ready`, against the stream convention.
+17. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
+    with a line-rate feature refresh only while the SDRAM controllers reach at
+    least 65% efficiency (the controller testbench measures 90 to 94%), and
+    an item partition ordered by popularity instead of balanced by degree
+    misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
+    rate, as specified.
+18. **Estimates exceeded** (recorded, not targets): 50,194 LUT4 against 45,700,
+    156 DP16KD against 145, a crossbar side at 9,792 LUT4 against 6,000, and
+    the result path at 9 DP16KD against 4 (`runs/full-pnr-seed1.md`).
