@@ -83,8 +83,9 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The full place and
-route comes from commit 4dd791b. `make ci` gave 85 passed, 0 failed on commit
-4dd791b in a fresh clone, and the CI of this commit is the next check.
+route comes from commit 4dd791b. `.ci/run` (which calls `make ci`) gave 85
+passed, 0 failed on commit bc98f54 in a fresh clone with an empty home
+directory, in 18 minutes on this 15-core machine.
 
 ### Met
 
