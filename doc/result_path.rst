@@ -119,18 +119,20 @@ The issue unit may start edges in a cycle while ``issue_enable`` is high:
 .. code-block:: text
 
    512 - (queue entries + records in the input register)
-       >= results in flight + pending markers + 2
+       >= results in flight + pending markers + 8
    replay queue free entries
-       >= results in flight + poisoned results in the input register + 2
+       >= results in flight + poisoned results in the input register + 8
 
 A result is in flight from its start (``start_valid``) until it reaches the
 result port. In the next cycle it is in the input register and counts as a
 used entry. A marker is pending from ``tile_open`` until it is written. The
-constant 2 covers the starts of the current cycle, because ``issue_enable`` is
-computed from registers and the issue unit uses it in the same cycle.
+constant 8 covers four cycles of two starts each: the engine registers
+``issue_enable`` before the issue unit's grant logic, and a granted start
+shows on ``start_valid`` two cycles after its grant, so starts of the current
+cycle and of the three cycles before it are not yet counted in flight.
 
 With at most 30 results in flight and 3 pending markers, the reservation holds
-at most 35 entries. When the link is slow, the queue fills to 512 minus the
+at most 41 entries. When the link is slow, the queue fills to 512 minus the
 reservation and the issue unit waits. The replay queue holds 64 entries, so it
 throttles the issue only when more than about 30 replays wait.
 

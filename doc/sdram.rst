@@ -227,6 +227,12 @@ against tIH of 0.8 ns.
 Memory hub
 ----------
 
+The hub's SDRAM side sits in the middle of the die and each controller next
+to its pins, so the engine places a two-entry register slice
+(``skid_buffer``) on each channel's request stream and return stream between
+them. A slice clears with its FIFO's reset, so no request or read data of
+before a reset reaches the other side after it.
+
 ==============  =====  ======================================================
 Port            Dir    Meaning (one per client, packed)
 ==============  =====  ======================================================

@@ -160,7 +160,7 @@ Flag queue and reservation
 
 The flag queue holds 512 entries of 65 bits (a record or a marker). The issue
 unit starts edges only while the free entries cover every result in flight,
-every pending marker and the two starts of the current cycle. A result in
+every pending marker and the starts already granted but not yet counted. A result in
 flight is counted from its start until its entry is written, whether or not it
 will be flagged, and a pending marker is counted from the tile's release
 until its marker is written. Flags and markers are therefore never dropped,
@@ -316,8 +316,9 @@ Flag queue
 A result is in flight for at most the pipeline latency from a start to the
 queue write, about 20 cycles, and at most 12 edges start in any 8 cycles, so
 no more than 30 results are in flight. With at most 3 pending markers and the
-2 starts of the cycle, the reservation holds at most 35 entries. The frame
-builder needs 128 records to close a full frame, so 512 entries leave about 350
+8 starts that the registered enable and the issue unit's output registers
+leave uncounted, the reservation holds at most 41 entries. The frame builder
+needs 128 records to close a full frame, so 512 entries leave about 340
 entries of slack beyond one frame and the reservation, which keeps the link
 busy while the issue unit waits for space.
 

@@ -652,9 +652,10 @@ module result_path
   // so they count as used entries.
   //
   // A start shows on start_valid two cycles after the cycle whose
-  // issue_enable allowed it, so besides this cycle's two starts the
-  // reservation holds room for the two cycles of starts not yet counted.
-  localparam int UNSEEN_STARTS = 6;
+  // issue_enable allowed it, and issue_enable is registered once more on its
+  // way to the issue unit, so besides this cycle's two starts the
+  // reservation holds room for three cycles of starts not yet counted.
+  localparam int UNSEEN_STARTS = 8;
 
   assign queue_used   = 11'(queue_count) + 11'(records_written);
   assign queue_need   = 11'(in_flight) + 11'(pending_markers) + 11'(UNSEEN_STARTS);

@@ -662,7 +662,14 @@ module sddmm_engine
   logic [BANKS*10-1:0]     item_bank_addr;
 
   assign issue_rst    = rst_core || issue_flush;
-  assign issue_enable = issue_allowed && reservation_met;
+  // The issue unit's grant logic takes issue_enable directly, so it comes
+  // from a register. The reservation allows for that cycle's starts.
+  always_ff @(posedge clk_core) begin
+    if (issue_rst)
+      issue_enable <= 1'b0;
+    else
+      issue_enable <= issue_allowed && reservation_met;
+  end
 
   issue_unit #(
     .W         (WINDOW),
@@ -1006,16 +1013,49 @@ module sddmm_engine
     logic        capture_restart;
     logic        capture_running;
 
+    // Register the streams between the hub's FIFOs in the middle of the die
+    // and the controller at its side. A FIFO reset clears them with it.
+    logic        ctrl_cmd_valid;
+    logic        ctrl_cmd_ready;
+    logic [64:0] ctrl_cmd_data;
+    logic        ctrl_ret_valid;
+    logic        ctrl_ret_ready;
+    logic [64:0] ctrl_ret_data;
+
+    skid_buffer #(.WIDTH(65)) u_cmd_slice (
+      .clk       (clk_sdr),
+      .rst       (rst_sdr),
+      .clear     (cmd_busy[c]),
+      .in_valid  (cmd_valid[c]),
+      .in_ready  (cmd_ready[c]),
+      .in_data   (cmd_data[65*c +: 65]),
+      .out_valid (ctrl_cmd_valid),
+      .out_ready (ctrl_cmd_ready),
+      .out_data  (ctrl_cmd_data)
+    );
+
+    skid_buffer #(.WIDTH(65)) u_ret_slice (
+      .clk       (clk_sdr),
+      .rst       (rst_sdr),
+      .clear     (ret_busy[c]),
+      .in_valid  (ctrl_ret_valid),
+      .in_ready  (ctrl_ret_ready),
+      .in_data   (ctrl_ret_data),
+      .out_valid (ret_valid[c]),
+      .out_ready (ret_ready[c]),
+      .out_data  (ret_data[65*c +: 65])
+    );
+
     sdram_ctrl u_ctrl (
       .clk_sdr         (clk_sdr),
       .rst             (rst_sdr),
-      .cmd_valid       (cmd_valid[c]),
-      .cmd_ready       (cmd_ready[c]),
-      .cmd_data        (cmd_data[65*c +: 65]),
+      .cmd_valid       (ctrl_cmd_valid),
+      .cmd_ready       (ctrl_cmd_ready),
+      .cmd_data        (ctrl_cmd_data),
       .cmd_busy        (cmd_busy[c]),
-      .ret_valid       (ret_valid[c]),
-      .ret_ready       (ret_ready[c]),
-      .ret_data        (ret_data[65*c +: 65]),
+      .ret_valid       (ctrl_ret_valid),
+      .ret_ready       (ctrl_ret_ready),
+      .ret_data        (ctrl_ret_data),
       .ret_busy        (ret_busy[c]),
       .sd_cke          (sd_cke),
       .sd_cs_n         (sd_cs_n),

@@ -131,7 +131,8 @@ Missed targets, failing tests and parts not built, each with its reason.
 1. **Full-device place and route not complete.** The whole design was placed
    once (`make pnr`, seed 1, static placer, router2; `runs/full-pnr-seed1.md`).
    After placement the estimates are 31.3 MHz for clk_core against 75 MHz and
-   57.7 MHz for clk_sdr against 133.33 MHz. The other clocks pass. Routing did
+   57.7 MHz for clk_sdr against 133.33 MHz (34.4 and 62.6 MHz for a placement
+   of the current netlist, not routed). The other clocks pass. Routing did
    not converge: after eight router2 passes about 56,000 wires were still
    overused and the count was rising, so the run was stopped. Every clock's routed fmax, the worst paths, the
    crossing delays and hold are therefore not known for the full design. The

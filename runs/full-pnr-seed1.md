@@ -117,6 +117,26 @@ from block RAM rows everywhere.
 - Critical paths: not reported, because routing did not finish.
 - Seeds 2 to 4: not run.
 
+## Follow-up placement
+
+Two fixes that the unit records pointed at were made after the run: the
+issue unit's enable now comes from a register, as its interface requires (the
+reservation counts one more cycle of starts), and a two-entry register slice
+sits on each channel's request and return streams between the hub and the
+controller, the one path between those units that no unit run had timed. A
+placement of the next commit's netlist (static placer, seed 1, `--no-route`,
+51,199 LUT4 with every unit kept) gave small gains only, so neither path was
+the main cause:
+
+| Clock | Target | Run above | Follow-up placement |
+|---|---|---|---|
+| clk_core | 75 MHz | 31.3 MHz | 34.4 MHz |
+| clk_sdr | 133.33 MHz | 57.7 MHz | 62.6 MHz |
+| clk_rx (RXC) | 125 MHz | 136.8 MHz | 126.7 MHz |
+| clk_tx | 125 MHz | 140.8 MHz | 144.6 MHz |
+
+The follow-up placement was not routed.
+
 ## Next steps
 
 Reduce the crossbars' wire demand before another full run: keep each side's
