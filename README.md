@@ -83,8 +83,8 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The full place and
-route comes from commit 4dd791b. `.ci/run` (which calls `make ci`) gave 85
-passed, 0 failed on commit bc98f54 in a fresh clone with an empty home
+route comes from commit 4dd791b. `.ci/run` (which calls `make ci`) gave 86
+passed, 0 failed on commit 09b89e1 in a fresh clone with an empty home
 directory, in 18 minutes on this 15-core machine.
 
 ### Met
