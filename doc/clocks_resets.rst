@@ -143,6 +143,12 @@ A domain whose clock has stopped cannot enter or leave reset. Its hold
 register still shows the reset as pending, and the core reads that state
 through the ``*_in_reset`` status bits.
 
+Inside the engine, each large unit of the core and sdr domains takes its reset
+through its own register (``reset_copy``), so no reset net has to cross the
+die within one clock cycle. Every copy rises and falls one clock after the
+domain reset, in the same cycle as the others, so the order between units is
+unchanged.
+
 ===========  =================================================  ==============================================
 Reset        Causes                                             Effect of this reset alone
 ===========  =================================================  ==============================================

@@ -31,6 +31,39 @@ v mod 16 and rotated by one bank every cycle. The select is an AND-OR of depth
 three and is registered at the lane input. It never stalls. Two lanes that
 share a read take the same bank word, which needs nothing special.
 
+The crossbar is built as four bit slices (``crossbar_slice``), one for each
+DP16KD column of the banks. Slice k reads block k of all 16 banks (bits 18k to
+18k + 17 of the word) and drives the same 18 bits of every lane, so its mux
+logic can sit beside its own 16 blocks and only its 12 outputs of 18 bits
+travel to the lanes. Each slice keeps its own copy of the 12 lane selects.
+The select loads are decoded one cycle ahead into registers in
+``score_datapath``, because they reach all eight slices.
+
+Floorplan
+---------
+
+The block RAMs of the banks and the lane multipliers are placed by
+``flow/floorplan.py``, which nextpnr runs before placement. The die has block
+RAM rows at Y22, Y46, Y70 and Y82 and multiplier rows at Y10, Y34 and Y58, with
+52 sites in each row. The 16 blocks of one crossbar slice take 16 adjacent
+sites of one row, and each lane takes eight adjacent multipliers.
+
+=============================  ===========  ==========================
+Group                          Row          Sites (from the left)
+=============================  ===========  ==========================
+User side, slices 0, 1, 2      Y46          0 to 15, 18 to 33, 36 to 51
+Item side, slices 0, 1, 2      Y70          0 to 15, 18 to 33, 36 to 51
+User side, slice 3             Y22          8 to 23
+Item side, slice 3             Y22          28 to 43
+Lanes 0 to 5                   Y34          2 to 49, eight each
+Lanes 6 to 11                  Y58          2 to 49, eight each
+=============================  ===========  ==========================
+
+The placer places all other cells, including the crossbar logic, which
+gathers next to the blocks that it reads. The script stops the run when an
+expected block RAM or multiplier is missing, so a renamed instance cannot
+drop the floorplan without notice.
+
 A lane (``score_lane``) checks the syndrome of both words, multiplies the
 eight signed byte pairs in eight MULT18X18D, adds the products in a pipelined
 tree and accumulates eight words into the exact 22-bit score. It then compares

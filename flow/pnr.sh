@@ -35,21 +35,25 @@ case "$mode" in
     mkdir -p "$out"
     echo "route: $netlist with $lpf, seed $seed"
     command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
+      --pre-place flow/floorplan.py --pre-route tools/placed_paths.py
       --placer static --router router2 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
       --placed-svg "$out/placed.svg"
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
     echo "${command[*]}" > "$out/command.txt"
     rm -f "$out/placed.svg" "$out/placed.png" "$out/report.json" "$out/summary.txt" \
-      "$out/sddmm.config" "$out/sddmm.bit"
+      "$out/sddmm.config" "$out/sddmm.bit" "$out/placed_paths.txt" "$out/nextpnr.out"
     status=0
-    "${command[@]}" > /dev/null 2>&1 || status=$?
+    # placed_paths.py writes its estimate of the worst paths before routing
+    PLACED_PATHS_OUT="$out/placed_paths.txt" "${command[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
     if [ -f "$out/placed.svg" ]; then
       python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
     fi
     [ $status -eq 0 ] || {
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
+      # the Python scripts report on standard error, which the log does not hold
+      grep -E '^(floorplan|placed_paths):' "$out/nextpnr.out" || true
       exit 1
     }
     python3 tools/timing_report.py --log "$out/nextpnr.log" --command "$out/command.txt" \

@@ -1,4 +1,9 @@
-// Bank to lane crossbar
+// Bank to lane crossbar, one side
+//
+// The crossbar is built as four bit slices, one for each block RAM column of
+// the banks (see crossbar_slice). The slices together behave as one 16-to-12
+// mux of 72-bit words with a one-cycle register, the select of each lane
+// loaded with its first bank and rotated by one bank a cycle.
 module lane_crossbar
   import sddmm_pkg::*;
 (
@@ -10,33 +15,32 @@ module lane_crossbar
   output logic [LANES*WORD_BITS-1:0]  lane_data
 );
 
-  logic [LANES*BANKS-1:0] select;
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = WORD_BITS / SLICES;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [BANKS-1:0]     lane_select;
-    logic [WORD_BITS-1:0] picked;
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    logic [BANKS*SLICE_BITS-1:0] slice_in;
+    logic [LANES*SLICE_BITS-1:0] slice_out;
 
-    assign lane_select = select[BANKS*l +: BANKS];
-
-    // Keep the select one-hot and rotate it by one bank a cycle, which is the
-    // word counter of the lane. The mux becomes an AND-OR of depth three.
-    always_ff @(posedge clk_core)
-      if (rst)
-        select[BANKS*l +: BANKS] <= '0;
-      else if (load[l])
-        select[BANKS*l +: BANKS] <= BANKS'(1) << load_bank[4*l +: 4];
-      else
-        select[BANKS*l +: BANKS] <= {lane_select[BANKS-2:0], lane_select[BANKS-1]};
-
-    // select the bank word
-    always_comb begin
-      picked = '0;
-      for (int b = 0; b < BANKS; b++)
-        picked = picked | (bank_data[WORD_BITS*b +: WORD_BITS] & {WORD_BITS{lane_select[b]}});
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign slice_in[SLICE_BITS*b +: SLICE_BITS] = bank_data[WORD_BITS*b + SLICE_BITS*k +: SLICE_BITS];
     end
 
-    always_ff @(posedge clk_core)
-      lane_data[WORD_BITS*l +: WORD_BITS] <= picked;
+    crossbar_slice #(
+      .SLICE (k),
+      .WIDTH (SLICE_BITS)
+    ) u_slice (
+      .clk_core  (clk_core),
+      .rst       (rst),
+      .load      (load),
+      .load_bank (load_bank),
+      .bank_data (slice_in),
+      .lane_data (slice_out)
+    );
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign lane_data[WORD_BITS*l + SLICE_BITS*k +: SLICE_BITS] = slice_out[SLICE_BITS*l +: SLICE_BITS];
+    end
   end
 
 endmodule

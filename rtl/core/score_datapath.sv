@@ -102,24 +102,37 @@ module score_datapath
     entry_line <= {entry_line[RESULT_TAP-1:1], start_entry};
   end
 
-  // decode crossbar loads and lane starts
+  // Decode crossbar loads and lane starts. The loads are decoded a cycle
+  // early into registers, since they fan out to the four slices of each
+  // crossbar side, which sit next to their block RAMs across the die.
+  always_ff @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        user_load[l] <= 1'b0;
+        item_load[l] <= 1'b0;
+      end else begin
+        user_load[l] <= 1'b0;
+        item_load[l] <= 1'b0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (valid_line[LOAD_TAP-1][p] && (lane_line[LOAD_TAP-1][4*p +: 4] == 4'(l))) begin
+          if (!rst) begin
+            user_load[l] <= 1'b1;
+            item_load[l] <= 1'b1;
+          end
+          user_load_bank[4*l +: 4] <= entry_line[LOAD_TAP-1][ENTRY_BITS*p + USER_LSB +: 4];
+          item_load_bank[4*l +: 4] <= entry_line[LOAD_TAP-1][ENTRY_BITS*p + ITEM_LSB +: 4];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      user_load[l]          = 1'b0;
-      item_load[l]          = 1'b0;
-      lane_start[l]         = 1'b0;
-      user_load_bank[4*l +: 4] = 4'd0;
-      item_load_bank[4*l +: 4] = 4'd0;
-      for (int p = 0; p < 2; p++) begin
-        if (valid_line[LOAD_TAP][p] && (lane_line[LOAD_TAP][4*p +: 4] == 4'(l))) begin
-          user_load[l]             = 1'b1;
-          item_load[l]             = 1'b1;
-          user_load_bank[4*l +: 4] = entry_line[LOAD_TAP][ENTRY_BITS*p + USER_LSB +: 4];
-          item_load_bank[4*l +: 4] = entry_line[LOAD_TAP][ENTRY_BITS*p + ITEM_LSB +: 4];
-        end
+      lane_start[l] = 1'b0;
+      for (int p = 0; p < 2; p++)
         if (valid_line[START_TAP][p] && (lane_line[START_TAP][4*p +: 4] == 4'(l)))
           lane_start[l] = 1'b1;
-      end
     end
   end
 

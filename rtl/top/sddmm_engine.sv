@@ -95,6 +95,23 @@ module sddmm_engine
   localparam int C_RESULT      = 5;
   localparam logic [CLIENTS*8-1:0] CREDITS = {8'd1, 8'd16, 8'd16, 8'd16, 8'd64, 8'd1};
 
+  // Registered copies of the core and SDRAM resets, one for each large unit,
+  // so that no reset net crosses the die inside a clock cycle (reset_copy).
+  logic rst_core_rx_fifo, rst_core_handler, rst_core_tx_fifo, rst_core_control, rst_core_sched, rst_core_issue, rst_core_datapath, rst_core_result, rst_core_hub;
+  logic rst_sdr_hub, rst_sdr_glue;
+
+  reset_copy #(.COPY(0)) u_rst_core_rx_fifo (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_rx_fifo));
+  reset_copy #(.COPY(1)) u_rst_core_handler (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_handler));
+  reset_copy #(.COPY(2)) u_rst_core_tx_fifo (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_tx_fifo));
+  reset_copy #(.COPY(3)) u_rst_core_control (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_control));
+  reset_copy #(.COPY(4)) u_rst_core_sched (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_sched));
+  reset_copy #(.COPY(5)) u_rst_core_issue (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_issue));
+  reset_copy #(.COPY(6)) u_rst_core_datapath (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_datapath));
+  reset_copy #(.COPY(7)) u_rst_core_result (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_result));
+  reset_copy #(.COPY(8)) u_rst_core_hub (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_hub));
+  reset_copy #(.COPY(9)) u_rst_sdr_hub (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub));
+  reset_copy #(.COPY(10)) u_rst_sdr_glue (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_glue));
+
   // ---------------------------------------------------------------- Ethernet
 
   logic        rx_frame_start;
@@ -138,7 +155,7 @@ module sddmm_engine
     .frame_good     (rx_frame_good),
     .frame_filtered (rx_frame_filtered),
     .clk_core       (clk_core),
-    .rst_core       (rst_core),
+    .rst_core       (rst_core_rx_fifo),
     .rd_valid       (request_valid),
     .rd_ready       (request_ready),
     .rd_data        (request_data),
@@ -201,7 +218,7 @@ module sddmm_engine
 
   frame_handler u_handler (
     .clk_core           (clk_core),
-    .rst                (rst_core),
+    .rst                (rst_core_handler),
     .rx_valid           (request_valid),
     .rx_ready           (request_ready),
     .rx_data            (request_data),
@@ -271,7 +288,7 @@ module sddmm_engine
 
   tx_arbiter u_tx_arbiter (
     .clk_core       (clk_core),
-    .rst            (rst_core),
+    .rst            (rst_core_handler),
     .host_mac       (host_mac),
     .response_valid (response_valid),
     .response_ready (response_ready),
@@ -300,7 +317,7 @@ module sddmm_engine
 
   tx_frame_fifo u_tx_fifo (
     .clk_core  (clk_core),
-    .rst_core  (rst_core),
+    .rst_core  (rst_core_tx_fifo),
     .wr_valid  (tx_fifo_valid),
     .wr_ready  (tx_fifo_ready),
     .wr_data   (tx_fifo_data),
@@ -345,7 +362,7 @@ module sddmm_engine
   rxc_monitor u_rxc_monitor (
     .clk_rx     (clk_rx),
     .clk_core   (clk_core),
-    .rst_core   (rst_core),
+    .rst_core   (rst_core_control),
     .rxc_active (rxc_active)
   );
 
@@ -412,7 +429,7 @@ module sddmm_engine
 
   control u_control (
     .clk_core            (clk_core),
-    .rst                 (rst_core),
+    .rst                 (rst_core_control),
     .reg_valid           (reg_valid),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
@@ -509,7 +526,7 @@ module sddmm_engine
   logic rxc_was_active;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_control) begin
       sdr_request_held <= 1'b0;
       rx_request_held  <= 1'b0;
       rxc_was_active   <= 1'b0;
@@ -576,7 +593,7 @@ module sddmm_engine
   logic [3:0] drop_hold;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core)
+    if (rst_core_sched)
       drop_hold <= '0;
     else if (|hub_dropped)
       drop_hold <= 4'd15;
@@ -584,7 +601,7 @@ module sddmm_engine
       drop_hold <= drop_hold - 1'b1;
   end
 
-  assign sched_rst = rst_core || (|hub_dropped) || (drop_hold != 0);
+  assign sched_rst = rst_core_sched || (|hub_dropped) || (drop_hold != 0);
 
   tile_scheduler u_scheduler (
     .clk_core            (clk_core),
@@ -661,7 +678,7 @@ module sddmm_engine
   logic [BANKS-1:0]        item_bank_read;
   logic [BANKS*10-1:0]     item_bank_addr;
 
-  assign issue_rst    = rst_core || issue_flush;
+  assign issue_rst    = rst_core_issue || issue_flush;
   // The issue unit's grant logic takes issue_enable directly, so it comes
   // from a register. The reservation allows for that cycle's starts.
   always_ff @(posedge clk_core) begin
@@ -731,7 +748,7 @@ module sddmm_engine
     .ISSUE_READ_LATENCY (0)
   ) u_datapath (
     .clk_core            (clk_core),
-    .rst                 (rst_core),
+    .rst                 (rst_core_datapath),
     .start_valid         (start_valid),
     .start_lane          (start_lane),
     .start_entry         (start_entry),
@@ -785,7 +802,7 @@ module sddmm_engine
 
   result_path u_result (
     .clk_core            (clk_core),
-    .rst                 (rst_core),
+    .rst                 (rst_core_result),
     .result_valid        (result_valid),
     .result_poisoned     (result_poisoned),
     .result_flagged      (result_flagged),
@@ -890,7 +907,7 @@ module sddmm_engine
     .CREDITS (CREDITS)
   ) u_hub (
     .clk_core  (clk_core),
-    .rst_core  (rst_core),
+    .rst_core  (rst_core_hub),
     .req_valid (hub_req_valid),
     .req_ready (hub_req_ready),
     .req_write (hub_req_write),
@@ -910,7 +927,7 @@ module sddmm_engine
     .dropped   (hub_dropped),
     .error     (hub_error),
     .clk_sdr   (clk_sdr),
-    .rst_sdr   (rst_sdr),
+    .rst_sdr   (rst_sdr_hub),
     .cmd_valid (cmd_valid),
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
@@ -930,7 +947,7 @@ module sddmm_engine
   logic [9:0] trim_held;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_hub) begin
       train_toggle <= '0;
       trim_toggle  <= '0;
       trim_held    <= '0;
@@ -959,7 +976,7 @@ module sddmm_engine
   );
 
   always_ff @(posedge clk_sdr) begin
-    if (rst_sdr) begin
+    if (rst_sdr_glue) begin
       train_toggle_seen <= train_toggle_sdr;
       trim_toggle_seen  <= trim_toggle_sdr;
       ctrl_train_start  <= '0;
@@ -1012,6 +1029,13 @@ module sddmm_engine
     logic [31:0] capture_data;
     logic        capture_restart;
     logic        capture_running;
+    logic        rst_sdr_channel;
+
+    reset_copy #(.COPY(16 + c)) u_rst_sdr_channel (
+      .clk     (clk_sdr),
+      .rst_in  (rst_sdr),
+      .rst_out (rst_sdr_channel)
+    );
 
     // Register the streams between the hub's FIFOs in the middle of the die
     // and the controller at its side. A FIFO reset clears them with it.
@@ -1024,7 +1048,7 @@ module sddmm_engine
 
     skid_buffer #(.WIDTH(65)) u_cmd_slice (
       .clk       (clk_sdr),
-      .rst       (rst_sdr),
+      .rst       (rst_sdr_channel),
       .clear     (cmd_busy[c]),
       .in_valid  (cmd_valid[c]),
       .in_ready  (cmd_ready[c]),
@@ -1036,7 +1060,7 @@ module sddmm_engine
 
     skid_buffer #(.WIDTH(65)) u_ret_slice (
       .clk       (clk_sdr),
-      .rst       (rst_sdr),
+      .rst       (rst_sdr_channel),
       .clear     (ret_busy[c]),
       .in_valid  (ctrl_ret_valid),
       .in_ready  (ctrl_ret_ready),
@@ -1048,7 +1072,7 @@ module sddmm_engine
 
     sdram_ctrl u_ctrl (
       .clk_sdr         (clk_sdr),
-      .rst             (rst_sdr),
+      .rst             (rst_sdr_channel),
       .cmd_valid       (ctrl_cmd_valid),
       .cmd_ready       (ctrl_cmd_ready),
       .cmd_data        (ctrl_cmd_data),
@@ -1092,7 +1116,7 @@ module sddmm_engine
       .capture_clk (capture_clock[c]),
       .dq_captured (dq_captured),
       .clk_sdr     (clk_sdr),
-      .rst         (rst_sdr),
+      .rst         (rst_sdr_channel),
       .restart     (capture_restart),
       .running     (capture_running),
       .data        (capture_data)
@@ -1178,7 +1202,7 @@ module sddmm_engine
   logic phase_owner;
 
   always_ff @(posedge clk_sdr) begin
-    if (rst_sdr) begin
+    if (rst_sdr_glue) begin
       phase_owned <= 1'b0;
       phase_owner <= 1'b0;
     end else if (!phase_owned) begin
@@ -1198,7 +1222,7 @@ module sddmm_engine
 
   // Drive the phase port from flops, PHASESEL ahead of the step
   always_ff @(posedge clk_sdr) begin
-    if (rst_sdr) begin
+    if (rst_sdr_glue) begin
       cap_phase_side <= 1'b0;
       cap_phase_dir  <= 1'b0;
       cap_phase_step <= 1'b0;
@@ -1254,7 +1278,7 @@ module sddmm_engine
   logic ctrl_fault;
 
   always_ff @(posedge clk_sdr) begin
-    if (rst_sdr)
+    if (rst_sdr_glue)
       ctrl_fault <= 1'b0;
     else if (|ctrl_error)
       ctrl_fault <= 1'b1;

@@ -1,0 +1,103 @@
+# Floorplan of the scoring datapath on the LFE5U-85F, run by nextpnr before
+# placement (--pre-place flow/floorplan.py).
+#
+# The die has block RAM rows at Y22, Y46, Y70 and Y82 and multiplier rows at
+# Y10, Y34 and Y58, 52 sites each. A feature bank is four block RAMs, each
+# holding 18 bits of the 72-bit word, and slice k of a crossbar side only
+# reads block RAM k of the 16 banks (crossbar_slice). So the 16 block RAMs of
+# one slice are placed side by side, and the slice's mux logic gathers next
+# to them; only its 12 lane outputs of 18 bits cross the die. The 12 lanes
+# take the multiplier rows either side of the middle block RAM row, eight
+# adjacent multipliers each.
+#
+# Everything else is left to the placer. The script fails when a cell it
+# expects is missing or a site is not valid, so a renamed instance cannot
+# silently drop the floorplan.
+
+import re
+import sys
+from collections import defaultdict
+
+# (side, slice) -> (block RAM row, first site index in that row)
+SLICE_SITES = {
+    ("user", 0): (46, 0),
+    ("user", 1): (46, 18),
+    ("user", 2): (46, 36),
+    ("item", 0): (70, 0),
+    ("item", 1): (70, 18),
+    ("item", 2): (70, 36),
+    ("user", 3): (22, 8),
+    ("item", 3): (22, 28),
+}
+
+# lane -> (multiplier row, first site index in that row)
+LANE_SITES = {lane: (34, 2 + 8 * lane) for lane in range(6)}
+LANE_SITES.update({lane: (58, 2 + 8 * (lane - 6)) for lane in range(6, 12)})
+
+BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.memory\.0\.(\d)$")
+LANE_MULT = re.compile(r"^u_engine\.u_datapath\.g_lane\[(\d+)\]\.lane\.")
+
+
+def fail(message):
+    sys.stderr.write("floorplan: " + message + "\n")
+    raise SystemExit(1)
+
+
+def sites(bel_type):
+    rows = defaultdict(list)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == bel_type:
+            loc = ctx.getBelLocation(bel)
+            rows[loc.y].append((loc.x, loc.z, bel))
+    return {y: [bel for _, _, bel in sorted(entries)] for y, entries in rows.items()}
+
+
+def place(cell, bel):
+    if not ctx.checkBelAvail(bel):
+        fail("site %s for %s is taken" % (bel, cell.name))
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    if not ctx.isBelLocationValid(bel, False):
+        fail("site %s is not valid for %s" % (bel, cell.name))
+
+
+def main():
+    rams = {}
+    mults = defaultdict(list)
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD":
+            match = BANK_RAM.match(name)
+            if match:
+                rams[(match.group(1), int(match.group(3)), int(match.group(2)))] = cell
+        elif cell.type == "MULT18X18D":
+            match = LANE_MULT.match(name)
+            if match:
+                mults[int(match.group(1))].append(cell)
+
+    ram_rows = sites("DP16KD")
+    mult_rows = sites("MULT18X18D")
+
+    placed_rams = 0
+    for (side, slice_index), (row, first) in sorted(SLICE_SITES.items()):
+        for bank in range(16):
+            cell = rams.get((side, slice_index, bank))
+            if cell is None:
+                fail("no block RAM for %s side, slice %d, bank %d" % (side, slice_index, bank))
+            place(cell, ram_rows[row][first + bank])
+            placed_rams += 1
+    if placed_rams != len(rams):
+        fail("%d feature-bank block RAMs found, %d placed" % (len(rams), placed_rams))
+
+    placed_mults = 0
+    for lane, (row, first) in sorted(LANE_SITES.items()):
+        cells = sorted(mults.get(lane, []), key=lambda cell: cell.name)
+        if len(cells) != 8:
+            fail("lane %d has %d multipliers, expected 8" % (lane, len(cells)))
+        for index, cell in enumerate(cells):
+            place(cell, mult_rows[row][first + index])
+            placed_mults += 1
+
+    print("floorplan: placed %d feature-bank block RAMs and %d lane multipliers"
+          % (placed_rams, placed_mults))
+
+
+main()
