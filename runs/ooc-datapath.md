@@ -1,59 +1,116 @@
 # Out-of-context timing of the scoring datapath
 
-The lane, one crossbar side and one feature buffer side were placed and
-routed alone on the LFE5U-85F, speed grade 7, CABGA554, at 100 MHz, to check
-that each leaves a third of margin over the 75 MHz core clock. The whole
-datapath was tried once as well. Yosys 0.69 and nextpnr-ecp5 from the tool
-image were used, on the datapath RTL committed with this record.
+The lane, one crossbar side, one crossbar slice and one feature buffer side
+were placed and routed alone on the LFE5U-85F, speed grade 7, CABGA554, at
+100 MHz, to check that each leaves a third of margin over the 75 MHz core
+clock. The whole datapath was tried once as well. Yosys 0.69 and nextpnr-ecp5
+from the tool image (version 0.11.1 for the lane and crossbar runs) were used.
+
+The lane, crossbar side and crossbar slice figures come from `flow/ooc.sh`
+with the wrappers in `flow/ooc/`, both of this record's commit, on the RTL of
+commit 024ebde (the crossbar built as four slices). The feature side and
+whole-datapath figures are older and come from the RTL of commit e4b7145.
+The feature side RTL has not changed since, and the datapath has.
 
 ## Commands
 
-Synthesis, one run per unit (file lists as in the module hierarchy):
+Lane, crossbar side and crossbar slice, each seed with the three units side
+by side:
 
-    yosys -p "read_slang rtl/common/sddmm_pkg.sv rtl/core/secded_encode.sv rtl/core/score_lane.sv lane_ooc.sv; \
-              synth_ecp5 -top lane_ooc -nowidelut -json lane_ooc.json; stat"
+    for seed in 1 2 3; do
+      OUT=build/ooc2/seed$seed SEED=$seed UNITS="score_lane lane_crossbar crossbar_slice" \
+        flow/ooc.sh rtl/common/sddmm_pkg.sv <every other rtl/*/*.sv, sorted>
+    done
 
-Place and route, seeds 1, 2 and 3 side by side:
+`make ooc` runs the same script on every line of `flow/ooc.txt` for one seed.
+For a unit with a wrapper the script runs:
 
+    yosys -p "read_slang --best-effort-hierarchy --top UNIT_ooc <primitive models> <sources> flow/ooc/*.sv; \
+              hierarchy -check -top UNIT_ooc; setattr -mod -set keep_hierarchy 1 <units of flow/units.txt>; \
+              synth_ecp5 -top UNIT_ooc -nowidelut; stat -json -top UNIT_ooc; \
+              setattr -mod -unset keep_hierarchy *; flatten; opt_clean; write_json UNIT.json"
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json UNIT.json --out-of-context \
-        --freq 100 --placer static --seed N --report UNIT_sN.json --timing-allow-fail
+        --freq 100 --placer static --seed N --report report.json --timing-allow-fail
 
-Out of context, nextpnr leaves paths from input ports unconstrained, so a bare
-lane or crossbar would be timed without its multipliers or its bank inputs.
-The lane and the crossbar were therefore wrapped in a top level (`lane_ooc`,
-`crossbar_ooc`) that registers every input port once, as the crossbar output
-and the bank word registers do in the design. The wrappers live in the
-scratch folder only. `feature_side` starts at the issue unit's registered read
-commands and needs no wrapper.
+The feature side and the datapath were synthesized with `read_slang` and
+`synth_ecp5 -top UNIT -nowidelut` on the unit alone, and placed with the same
+nextpnr options. The `--timing-allow-fail` option only lets the runs finish so
+that their figures can be read.
 
-The static placer did not converge on `feature_side` (see below), so its
-figures come from `--placer heap` with the same other options. The
-`--timing-allow-fail` option only lets the runs finish so that their figures
-can be read.
+## Wrappers
+
+Out of context, nextpnr leaves paths from input ports and to output ports
+unconstrained, so a bare lane would be timed without its multipliers and a
+bare crossbar without its bank word inputs. Each wrapper (`score_lane_ooc`,
+`lane_crossbar_ooc`, `crossbar_slice_ooc`) has the unit's own ports and
+registers every input and every output once. In the design the lane words
+come from the crossbar output registers, and the crossbar's bank words, loads
+and first banks come from the fabric register behind each block RAM and from
+registers in `score_datapath`, so the wrapper registers stand in for real
+ones. The lane's `start` is the exception, because `score_datapath` decodes
+it from the start delay line without a register.
+
+Synthesis keeps the units of `flow/units.txt` as their own hierarchy, as
+`flow/synth.sh` does, and the script counts the unit's cells from `stat`
+without the wrapper registers. A flat synthesis of the crossbar wrapper
+(`synth_ecp5 -top lane_crossbar_ooc -nowidelut` without kept hierarchy) gives
+10,488 LUT4 and the same 3,709 flip-flops, 168 LUT4 fewer than with the
+slices kept, most likely by sharing the select load decode between the slices.
+The full design keeps the slices apart.
+
+The earlier lane and crossbar figures came from wrappers that registered the
+inputs only, were never committed and were synthesized flat, on the
+single-select crossbar of commit e4b7145.
 
 ## Results
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | MULT18X18D | Estimate (LUT4) | Fmax seeds 1, 2, 3 (MHz) |
 |---|---|---|---|---|---|---|---|
-| `score_lane` | 323 | 50 | 268 | 0 | 8 | 1,100 | 150.3, 160.9, 161.2 |
-| `lane_crossbar` (one side) | 9,792 | 0 | 1,056 | 0 | 0 | 6,000 with the arbiter | 149.7, 151.9, 153.2 |
-| `feature_side` (heap placer) | 1,764 | 0 | 2,906 | 64 | 0 | 4,000 | 107.1, 113.0, 104.5 |
-| `score_datapath` (synthesis only) | 27,566 | 600 | 13,014 | 128 | 96 | | not routed |
+| `score_lane` | 332 | 50 | 268 | 0 | 8 | 1,100 | 157.1, 157.6, 157.6 |
+| `lane_crossbar` (one side) | 10,656 | 0 | 1,632 | 0 | 0 | 6,000 with the arbiter | 188.3, 189.4, 190.5 |
+| `crossbar_slice` (one of four) | 2,664 | 0 | 408 | 0 | 0 | | 206.3, 208.6, 206.3 |
+| `feature_side` (heap placer, e4b7145) | 1,764 | 0 | 2,906 | 64 | 0 | 4,000 | 107.1, 113.0, 104.5 |
+| `score_datapath` (synthesis only, e4b7145) | 27,566 | 600 | 13,014 | 128 | 96 | | not routed |
 
-LUT4, CCU2C and FF are from Yosys `stat` on the unit alone. A CCU2C holds two
-LUT4 of carry logic, so the lane is about 423 LUT4 and the whole datapath
-about 28,800. nextpnr reports 447 TRELLIS_COMB for the wrapped lane and 9,793
-for the wrapped crossbar. The architecture's risk note put one crossbar side
-at about 7,800 LUT4. It measures 9,792, because with `-nowidelut` a 16-to-1
-select of one bit costs 11 LUT4 (12 lanes x 72 bits). A binary select
-measured 13,052 LUT4 and a two-LUT 4-to-1 form 11,752, so the one-hot AND-OR
-was kept.
+The summary lines of seed 1:
 
-Critical paths of the final runs:
+```
+unit                     target MHz achieved MHz    LUT4   CCU2C      FF
+crossbar_slice                  100        206.3    2664       0     408  PASS
+lane_crossbar                   100        188.3   10656       0    1632  PASS
+score_lane                      100        157.1     332      50     268  PASS
+```
 
-- Lane, seed 1: input register, 1.22 ns of routing, MULT18X18D (3.50 ns), product register. 6.66 ns.
-- Crossbar, seed 2: select register, 3.93 ns of routing to the far lanes, three LUT4, lane register. 6.59 ns, 5.50 ns of it routing.
-- Feature side, seed 3: scrub bank register, two LUT4, port B enable, 5.95 ns of routing to a block address pin. 9.57 ns.
+A CCU2C holds two LUT4 of carry logic, so the lane is about 432 LUT4.
+nextpnr reports 456 TRELLIS_COMB and 468 TRELLIS_FF for the wrapped lane,
+10,657 and 3,709 for the wrapped crossbar side and 2,665 and 973 for the
+wrapped slice. The wrappers add 200, 2,077 and 565 flip-flops.
+
+Each slice holds 2,376 LUT4 of AND-OR select (12 lanes of 18 bits, 11 LUT4
+for a 16-to-1 select of one bit with `-nowidelut`) and 288 LUT4 with 192
+flip-flops of lane selects. The three extra copies of the lane selects
+therefore cost 864 LUT4 and 576 flip-flops on each side. The architecture's
+risk note put one side at about 7,800 LUT4. On the single-select crossbar a
+binary select measured 13,052 LUT4 and a two-LUT 4-to-1 form 11,752, so the
+one-hot AND-OR was kept.
+
+| Unit | Earlier run (e4b7145) | This record |
+|---|---|---|
+| Lane LUT4, CCU2C, FF | 323, 50, 268 | 332, 50, 268 |
+| Lane fmax (MHz) | 150.3, 160.9, 161.2 | 157.1, 157.6, 157.6 |
+| Crossbar side LUT4, FF | 9,792, 1,056 | 10,656, 1,632 |
+| Crossbar side fmax (MHz) | 149.7, 151.9, 153.2 | 188.3, 189.4, 190.5 |
+
+The crossbar gained about 37 MHz. On the critical path the routing from the
+select register fell from 3.93 ns to 2.05 ns, since each select register now
+drives the 18 bits of one slice instead of all 72 bits of the word.
+
+Critical paths of the worst seeds:
+
+- Lane, seed 1: input register, 1.20 ns of routing, MULT18X18D (3.50 ns), 1.21 ns of routing to the product register in the fabric. 6.37 ns.
+- Crossbar side, seed 1: select register of slice 3, 2.05 ns of routing, three LUT4, lane register. 5.31 ns, 4.23 ns of it routing.
+- Crossbar slice, seed 1: select register, 2.33 ns of routing, three LUT4, lane register. 4.85 ns, 3.76 ns of it routing.
+- Feature side (e4b7145), seed 3: scrub bank register, two LUT4, port B enable, 5.95 ns of routing to a block address pin. 9.57 ns.
 
 ## Feature side: cause and fix
 
@@ -86,19 +143,26 @@ blocks across the die.
 
 ## What failed or was not checked
 
+- The unit runs do not show the wires between units. In the full design the
+  floorplan places the 16 block RAMs of each slice side by side in a block
+  RAM row, and the slice logic gathers next to them, while the lanes sit in
+  the multiplier rows. The paths from the slice output registers to the lane
+  multipliers, and from the load registers in `score_datapath` to all eight
+  slices, cross the die. An out-of-context run places the unit and its
+  wrapper registers close together, so only the full design can time these
+  paths.
+- The lane's `start` decode in `score_datapath` is outside the lane run.
 - The static placer never legalized `feature_side`: the flip-flop overlap
   stayed at 21 to 26 %. On the first netlist it ran 56,920 iterations in 74
   minutes and was stopped, and on the final netlist (seed 1, run under
   `timeout 1200`) it ran 19,795 iterations at 21.3 % overlap until the time
   limit. The same placer converged on the lane, the crossbar and the whole
   datapath. The cause was not found. The feature side figures are heap
-  placer figures.
-- The whole datapath (netlist before the three fixes above) was placed with
-  the static placer, with an estimated 66.1, 66.4 and 69.7 MHz after
-  placement. Router1 had routed 27,400 of 125,908 arcs after 2,697 s on seed
-  2 and was slowing down, so all three seeds were stopped. This is a routing
-  congestion problem of two crossbars fed from 128 blocks across the die, and
-  it is open. The datapath has no routed figure.
-- Hold times were not read, and no run used the final datapath netlist.
-- The unit figures do not include the wiring between a block and a crossbar,
-  which only the routed datapath or the full design can show.
+  placer figures, and the feature side was not rerun with `flow/ooc.sh`.
+- The whole datapath (netlist of commit e4b7145 before the three fixes
+  above) was placed with the static placer, with an estimated 66.1, 66.4 and
+  69.7 MHz after placement. Router1 had routed 27,400 of 125,908 arcs after
+  2,697 s on seed 2 and was slowing down, so all three seeds were stopped.
+  The datapath has no routed figure, and no run used the sliced crossbar in
+  the datapath.
+- Hold times were not read.
