@@ -38,16 +38,17 @@ case "$mode" in
       --pre-place flow/floorplan.py --pre-route tools/placed_paths.py
       --placer static --router router2 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
-      --placed-svg "$out/placed.svg"
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
     echo "${command[*]}" > "$out/command.txt"
-    rm -f "$out/placed.svg" "$out/placed.png" "$out/report.json" "$out/summary.txt" \
+    rm -f "$out/placed_units.csv" "$out/placed.png" "$out/report.json" "$out/summary.txt" \
       "$out/sddmm.config" "$out/sddmm.bit" "$out/placed_paths.txt" "$out/nextpnr.out"
     status=0
-    # placed_paths.py writes its estimate of the worst paths before routing
-    PLACED_PATHS_OUT="$out/placed_paths.txt" "${command[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
-    if [ -f "$out/placed.svg" ]; then
-      python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png"
+    # placed_paths.py writes its estimate of the worst paths and the cells of
+    # each tile by unit before routing
+    PLACED_PATHS_OUT="$out/placed_paths.txt" PLACED_UNITS_OUT="$out/placed_units.csv" \
+      "${command[@]}" > "$out/nextpnr.out" 2>&1 || status=$?
+    if [ -f "$out/placed_units.csv" ]; then
+      python3 tools/placement_png.py --units "$out/placed_units.csv" "$out/placed.png"
     fi
     [ $status -eq 0 ] || {
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"

@@ -12,6 +12,9 @@ from collections import defaultdict
 # interface has no cell timing, so cell delays are the round figures below
 # and the totals only show the structure of the worst paths.
 OUT = os.environ.get("PLACED_PATHS_OUT")
+# With PLACED_UNITS_OUT set, the cells of each tile are also counted by unit
+# into that CSV file, for tools/placement_png.py --units.
+UNITS_OUT = os.environ.get("PLACED_UNITS_OUT")
 COUNT_SETTING = os.environ.get("PLACED_PATHS_COUNT", "40")
 
 # Round cell figures in picoseconds (approximate ECP5 speed grade 7 values).
@@ -115,6 +118,18 @@ def cell_is_comb(cell):
         registered_in, registered_out = mult_registered(cell)
         return not (registered_in or registered_out)
     return False
+
+
+def write_units(cells):
+    """Count the cells of each tile by unit (hierarchy down to two levels)."""
+    counts = defaultdict(int)
+    for name, cell in cells.items():
+        x, y = location(cell)
+        counts[(x, y, unit_of(name, 3 if name.startswith("u_engine.u_datapath.") else 2))] += 1
+    with open(UNITS_OUT, "w") as handle:
+        handle.write("x,y,unit,cells\n")
+        for (x, y, unit), count in sorted(counts.items()):
+            handle.write("%d,%d,%s,%d\n" % (x, y, unit, count))
 
 
 def main():
@@ -312,6 +327,8 @@ def main():
                      % (entries[0][0] / 1000.0, len(entries)))
         for entry in entries[:COUNT]:
             lines.append(path_line(*entry))
+    if UNITS_OUT:
+        write_units(cells)
     text = "\n".join(lines) + "\n"
     if OUT:
         with open(OUT, "w") as handle:

@@ -346,3 +346,31 @@ def test_route_shows_floorplan_failure(netlists):
     assert "route: nextpnr failed" in output
     assert "ERROR" not in output, "nextpnr failed for another reason"
     assert "floorplan:" in output, "the route failure does not name the floorplan"
+
+
+# Unit picture
+
+def test_unit_picture(netlists, tmp_path):
+    units = tmp_path / "units.csv"
+    env = {"PLACED_PATHS_OUT": str(tmp_path / "paths.txt"), "PLACED_UNITS_OUT": str(units)}
+    result = nextpnr(["--out-of-context", "--json", "placed.json", "--no-pack", "--no-place", "--no-route",
+                      "--run", PLACED_PATHS], netlists, env)
+    assert result.returncode == 0
+    lines = units.read_text().splitlines()
+    assert lines[0] == "x,y,unit,cells", "no header line"
+    assert len(lines) > 1, "no tiles listed"
+    for line in lines[1:]:
+        x, y, unit, count = line.split(",")
+        assert int(x) >= 0 and int(y) >= 0 and int(count) > 0 and unit, "bad line " + line
+    picture = tmp_path / "units.png"
+    result = run(["python3", ROOT / "tools" / "placement_png.py", "--units", units, picture], ROOT)
+    assert result.returncode == 0
+    assert picture.read_bytes()[:8] == b"\x89PNG\r\n\x1a\n", "not a PNG file"
+
+
+def test_unit_picture_without_cells_fails(tmp_path):
+    units = tmp_path / "units.csv"
+    units.write_text("x,y,unit,cells\n")
+    result = run(["python3", ROOT / "tools" / "placement_png.py", "--units", units, tmp_path / "units.png"], ROOT)
+    assert result.returncode != 0
+    assert "no cells" in result.stdout
