@@ -20,7 +20,7 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 
 # Testbenches, each tests/tb/NAME.sv with top module NAME
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
-                tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler
+                tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd
 TB_VERILATOR := tb_top
 
 # Time limits in seconds

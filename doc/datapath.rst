@@ -18,11 +18,15 @@ of vector v sits in bank (v + w) mod 16 at row (v div 16) x 8 + w, and the
 10-bit bank address is {copy, row}. Byte k of word w is element 8w + k of the
 vector, byte 0 in bits 7:0.
 
-Yosys maps every bank to four DP16KD blocks in the 1024 x 18 true dual-port
-mode, so a side uses 64 blocks. Port A is the lane read port. Port B is shared
-by the loader and the scrubber, and its address and data buses are common to
-the 16 banks of the side. Both read ports are registered in the fabric next
-to the blocks, because the block output without its own register is slow.
+Every bank is four DP16KD blocks in the 1024 x 18 true dual-port mode,
+instantiated in ``feature_bank``, so a side uses 64 blocks. Block k holds
+bits 18k to 18k + 17 of the word. Port A is the lane read port. Port B is
+shared by the loader and the scrubber, and its address and data buses are
+common to the 16 banks of the side. Both read ports use the block's own
+output register (``REGMODE = "OUTREG"``), so a read word appears two clocks
+after its command with no fabric register behind the block. Synthesis never
+sets that mode when it infers a memory, which is why the blocks are
+instantiated. The output registers load on every clock (OCE tied high).
 
 The crossbar (``lane_crossbar``) of each side selects one of the 16 bank words
 for each lane. A lane that starts on vector v reads bank (v + j) mod 16 in its
@@ -35,9 +39,15 @@ The crossbar is built as four bit slices (``crossbar_slice``), one for each
 DP16KD column of the banks. Slice k reads block k of all 16 banks (bits 18k to
 18k + 17 of the word) and drives the same 18 bits of every lane, so its mux
 logic can sit beside its own 16 blocks and only its 12 outputs of 18 bits
-travel to the lanes. Each slice keeps its own copy of the 12 lane selects.
-The select loads are decoded one cycle ahead into registers in
-``score_datapath``, because they reach all eight slices.
+travel to the lanes. Each slice keeps its own copy of the 12 lane selects,
+as a 4-bit bank number that steps by one each cycle. Each 16-to-1 select of
+one bit is built from the device's slice primitives and fills one logic tile:
+eight LUT4 pick between two banks, and the PFUMX and two levels of L6MUX21
+pick among four, eight and sixteen over the tile's own wiring. Written as
+logic, the one-hot AND-OR select took eleven LUT4 and ten general nets for
+every bit, and the whole design did not route. The select loads are decoded
+one cycle ahead into registers in ``score_datapath``, because they reach all
+eight slices.
 
 Floorplan
 ---------
@@ -51,13 +61,17 @@ sites of one row, and each lane takes eight adjacent multipliers.
 =============================  ===========  ==========================
 Group                          Row          Sites (from the left)
 =============================  ===========  ==========================
-User side, slices 0, 1, 2      Y46          0 to 15, 18 to 33, 36 to 51
-Item side, slices 0, 1, 2      Y70          0 to 15, 18 to 33, 36 to 51
-User side, slice 3             Y22          8 to 23
-Item side, slice 3             Y22          28 to 43
+User side, slices 0 and 1      Y46          4 to 19, 30 to 45
+User side, slices 2 and 3      Y22          4 to 19, 30 to 45
+Item side, slices 0 and 1      Y70          4 to 19, 30 to 45
+Item side, slices 2 and 3      Y82          4 to 19, 30 to 45
 Lanes 0 to 5                   Y34          2 to 49, eight each
 Lanes 6 to 11                  Y58          2 to 49, eight each
 =============================  ===========  ==========================
+
+Two slices share each block RAM row. With three slices in each of the two
+rows next to the lanes, the crossbar logic filled the fabric around those
+rows and the router could not clear the overuse there.
 
 The placer places all other cells, including the crossbar logic, which
 gathers next to the blocks that it reads. The script stops the run when an

@@ -7,8 +7,7 @@
 # reads block RAM k of the 16 banks (crossbar_slice). So the 16 block RAMs of
 # one slice are placed side by side, and the slice's mux logic gathers next
 # to them; only its 12 lane outputs of 18 bits cross the die. The 12 lanes
-# take the multiplier rows either side of the middle block RAM row, eight
-# adjacent multipliers each.
+# take the multiplier rows Y34 and Y58, eight adjacent multipliers each.
 #
 # Everything else is left to the placer. The script fails when a cell it
 # expects is missing or a site is not valid, so a renamed instance cannot
@@ -18,23 +17,25 @@ import re
 import sys
 from collections import defaultdict
 
-# (side, slice) -> (block RAM row, first site index in that row)
+# (side, slice) -> (block RAM row, first site index in that row). Two slices
+# share each row, so that no row carries more crossbar logic than the
+# routing next to it can take.
 SLICE_SITES = {
-    ("user", 0): (46, 0),
-    ("user", 1): (46, 18),
-    ("user", 2): (46, 36),
-    ("item", 0): (70, 0),
-    ("item", 1): (70, 18),
-    ("item", 2): (70, 36),
-    ("user", 3): (22, 8),
-    ("item", 3): (22, 28),
+    ("user", 0): (46, 4),
+    ("user", 1): (46, 30),
+    ("user", 2): (22, 4),
+    ("user", 3): (22, 30),
+    ("item", 0): (70, 4),
+    ("item", 1): (70, 30),
+    ("item", 2): (82, 4),
+    ("item", 3): (82, 30),
 }
 
 # lane -> (multiplier row, first site index in that row)
 LANE_SITES = {lane: (34, 2 + 8 * lane) for lane in range(6)}
 LANE_SITES.update({lane: (58, 2 + 8 * (lane - 6)) for lane in range(6, 12)})
 
-BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.memory\.0\.(\d)$")
+BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.g_slice\[(\d)\]\.memory$")
 LANE_MULT = re.compile(r"^u_engine\.u_datapath\.g_lane\[(\d+)\]\.lane\.")
 
 
