@@ -279,23 +279,20 @@ Resources and timing
 --------------------
 
 The out-of-context runs at 100 MHz on the LFE5U-85F, speed grade 7, with
-registered inputs, give the following figures. They come from the run record
-of the out-of-context datapath runs, which also holds the commands.
+registered inputs and outputs, give the following figures. They come from the
+run record of the out-of-context datapath runs, which also holds the commands.
 
 =====================  ==========  =========  ======  ==========  ==========================
 Unit                   LUT4        FF         DP16KD  MULT18X18D  Fmax, seeds 1 to 3 (MHz)
 =====================  ==========  =========  ======  ==========  ==========================
-Lane                   323 + 50    268        0       8           150.3, 160.9, 161.2
+Lane                   332 + 50    268        0       8           157.1, 157.6, 157.6
                        CCU2C
-Crossbar, one side     9,792       1,056      0       0           149.7, 151.9, 153.2
-Feature side           1,764       2,906      64      0           107.1, 113.0, 104.5
-                                                                  (heap placer)
-Whole datapath         27,566 +    13,014     128     96          not routed
-                       600 CCU2C
+Crossbar slice         1,800       264        0       0           283.2, 278.9, 268.5
+Crossbar, one side     7,200       1,056      0       0           250.9, 263.7, 261.6
+Feature side           1,684       602        64      0           120.5, 118.9, 118.2
 =====================  ==========  =========  ======  ==========  ==========================
 
-One crossbar side takes 9,792 LUT4, more than the 7,800 that the architecture
-estimated, because a 16-to-1 select of one bit costs 11 LUT4 without the wide
-multiplexers. The whole datapath has not been routed. Its one placement gave
-an estimate below 70 MHz, and the router did not finish, so the wiring from
-the blocks to the crossbars is an open closure risk.
+One crossbar side takes 7,200 LUT4 (eight for every select of one bit) plus
+the PFUMX and L6MUX21 cells of each tile, against the 7,800 that the
+architecture's risk note estimated. How the whole design places and routes
+is in the run record of the full place and route.

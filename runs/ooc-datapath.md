@@ -141,6 +141,31 @@ The side now has 4 to 13 % margin at 100 MHz, less than the lane and the
 crossbar, and its remaining path is routing from the port B control to
 blocks across the die.
 
+## Primitive selects and registered block outputs
+
+After the first full routes of the sliced crossbar stalled (see the full
+place and route record), the crossbar select of each bit was rebuilt from
+LUT4, PFUMX and L6MUX21 cells with a 4-bit bank counter per lane, and the
+feature banks were given the DP16KD output registers in place of the fabric
+registers behind the blocks (commit ee9426f). The three units were rerun with
+`flow/ooc.sh` on that commit, with the same wrappers and options:
+
+    for seed in 1 2 3; do
+      OUT=build/ooc3/seed$seed SEED=$seed UNITS="crossbar_slice lane_crossbar feature_side" \
+        flow/ooc.sh rtl/common/sddmm_pkg.sv <every other rtl/*/*.sv, sorted>
+    done
+
+| Unit | LUT4 | FF | DP16KD | Fmax seeds 1, 2, 3 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| `crossbar_slice` (one of four) | 1,800 | 264 | 0 | 283.2, 278.9, 268.5 | 3.73 ns, 2.49 ns of it routing |
+| `lane_crossbar` (one side) | 7,200 | 1,056 | 0 | 250.9, 263.7, 261.6 | 3.99 ns, 2.75 ns of it routing |
+| `feature_side` (static placer) | 1,684 | 602 | 64 | 120.5, 118.9, 118.2 | 8.46 ns, 6.34 ns of it routing |
+
+The LUT4 counts do not include the PFUMX and L6MUX21 cells, which take no
+LUT. One crossbar side fell from 10,656 to 7,200 LUT4 and from 1,632 to 1,056
+flip-flops. The feature side lost 2,304 flip-flops, and the static placer now
+legalizes it, which it never did with the fabric registers.
+
 ## What failed or was not checked
 
 - The unit runs do not show the wires between units. In the full design the
@@ -152,13 +177,14 @@ blocks across the die.
   wrapper registers close together, so only the full design can time these
   paths.
 - The lane's `start` decode in `score_datapath` is outside the lane run.
-- The static placer never legalized `feature_side`: the flip-flop overlap
-  stayed at 21 to 26 %. On the first netlist it ran 56,920 iterations in 74
+- Before commit ee9426f the static placer never legalized `feature_side`: the
+  flip-flop overlap stayed at 21 to 26 %. On the first netlist it ran 56,920 iterations in 74
   minutes and was stopped, and on the final netlist (seed 1, run under
   `timeout 1200`) it ran 19,795 iterations at 21.3 % overlap until the time
   limit. The same placer converged on the lane, the crossbar and the whole
-  datapath. The cause was not found. The feature side figures are heap
-  placer figures, and the feature side was not rerun with `flow/ooc.sh`.
+  datapath. The cause was not found. The feature side figures of the
+  results table are heap placer figures; the static placer figures of the
+  section above are from the netlist with the block output registers.
 - The whole datapath (netlist of commit e4b7145 before the three fixes
   above) was placed with the static placer, with an estimated 66.1, 66.4 and
   69.7 MHz after placement. Router1 had routed 27,400 of 125,908 arcs after
