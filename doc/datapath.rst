@@ -65,13 +65,17 @@ User side, slices 0 and 1      Y46          4 to 19, 30 to 45
 User side, slices 2 and 3      Y22          4 to 19, 30 to 45
 Item side, slices 0 and 1      Y70          4 to 19, 30 to 45
 Item side, slices 2 and 3      Y82          4 to 19, 30 to 45
-Lanes 0 to 5                   Y34          2 to 49, eight each
-Lanes 6 to 11                  Y58          2 to 49, eight each
+Lanes 0 to 3                   Y10          0, 8, 36 and 44, eight each
+Lanes 4 to 7                   Y34          0, 8, 36 and 44, eight each
+Lanes 8 to 11                  Y58          0, 8, 36 and 44, eight each
 =============================  ===========  ==========================
 
 Two slices share each block RAM row. With three slices in each of the two
 rows next to the lanes, the crossbar logic filled the fabric around those
-rows and the router could not clear the overuse there.
+rows and the router could not clear the overuse there. The lanes sit at both
+ends of the three multiplier rows, because with six lanes across the middle
+row the lanes, the result path and the start delay line crowded the middle of
+the die.
 
 The placer places all other cells, including the crossbar logic, which
 gathers next to the blocks that it reads. The script stops the run when an

@@ -6,8 +6,8 @@
 # holding 18 bits of the 72-bit word, and slice k of a crossbar side only
 # reads block RAM k of the 16 banks (crossbar_slice). So the 16 block RAMs of
 # one slice are placed side by side, and the slice's mux logic gathers next
-# to them; only its 12 lane outputs of 18 bits cross the die. The 12 lanes
-# take the multiplier rows Y34 and Y58, eight adjacent multipliers each.
+# to them; only its 12 lane outputs of 18 bits cross the die. Each lane takes
+# eight adjacent multipliers.
 #
 # Everything else is left to the placer. The script fails when a cell it
 # expects is missing or a site is not valid, so a renamed instance cannot
@@ -31,9 +31,10 @@ SLICE_SITES = {
     ("item", 3): (82, 30),
 }
 
-# lane -> (multiplier row, first site index in that row)
-LANE_SITES = {lane: (34, 2 + 8 * lane) for lane in range(6)}
-LANE_SITES.update({lane: (58, 2 + 8 * (lane - 6)) for lane in range(6, 12)})
+# lane -> (multiplier row, first site index in that row). Four lanes in each
+# multiplier row, two at each end, leave the middle of the die to the
+# result path and the control logic.
+LANE_SITES = {lane: ((10, 34, 58)[lane // 4], (0, 8, 36, 44)[lane % 4]) for lane in range(12)}
 
 BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.g_slice\[(\d)\]\.memory$")
 LANE_MULT = re.compile(r"^u_engine\.u_datapath\.g_lane\[(\d+)\]\.lane\.")

@@ -70,7 +70,7 @@ It takes about 20 minutes on a 15-core machine.
 | `make test` | Model and tool tests, every testbench, the issue-trace comparison and the longer top-level scripts |
 | `make synth`, `make pack` | Yosys `synth_ecp5 -nowidelut` with utilization by unit; nextpnr-ecp5 `--pack-only` with the LPF |
 | `make mutants` | Plants the faults of `tests/cases/mutants.csv` in copies of the tree and fails unless each is caught |
-| `make pnr` | Place and route on the seed in `flow/seed.txt`, timing, hold and crossing check, bitstream |
+| `make pnr` | Place and route on the seed in `flow/seed.txt` with the floorplan of `flow/floorplan.py`; writes the estimated worst paths after placement and a placement picture by unit, then the timing, hold and crossing check and the bitstream |
 | `make ooc` | Out-of-context timing of the units in `flow/ooc.txt` |
 | `make model` | The Murphi models and their planted-fault copies |
 | `make full` | Every long result from committed files: the above, `pnr` on each seed in `flow/seeds.txt`, the full-size cycle model |
@@ -83,7 +83,9 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The full place and
-route comes from commit 4dd791b. `.ci/run` (which calls `make ci`) gave 86
+route figures come from commit ee9426f with the floorplan of the commit that
+adds `runs/full-pnr-congestion.md`; the first full run, of commit 4dd791b, is
+in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 86
 passed, 0 failed on commit 09b89e1 in a fresh clone with an empty home
 directory, in 18 minutes on this 15-core machine.
 
@@ -109,14 +111,16 @@ directory, in 18 minutes on this 15-core machine.
 - Out of context every core unit meets 100 MHz and the SDRAM controller and
   hub's SDRAM side meet 177 MHz (table below).
 - The whole design synthesizes and packs for the LFE5U-85F, CABGA554, speed 7,
-  with every port on its pin and I/O standard.
+  with every port on its pin and I/O standard, and places with the
+  floorplan of `flow/floorplan.py` (routing does not converge, see below).
 
 | Unit (out of context, seeds 1 to 3) | Target | Achieved | Record |
 |---|---|---|---|
 | Issue unit, W = 6 | 100 MHz | 112.1, 106.6, 106.3 MHz | `runs/ooc-issue-unit.md` |
-| Lane | 100 MHz | 150.3, 160.9, 161.2 MHz | `runs/ooc-datapath.md` |
-| Crossbar, one side | 100 MHz | 149.7, 151.9, 153.2 MHz | `runs/ooc-datapath.md` |
-| Feature buffer side (heap placer) | 100 MHz | 107.1, 113.0, 104.5 MHz | `runs/ooc-datapath.md` |
+| Lane | 100 MHz | 157.1, 157.6, 157.6 MHz | `runs/ooc-datapath.md` |
+| Crossbar, one side (four slices) | 100 MHz | 250.9, 263.7, 261.6 MHz | `runs/ooc-datapath.md` |
+| Crossbar slice | 100 MHz | 283.2, 278.9, 268.5 MHz | `runs/ooc-datapath.md` |
+| Feature buffer side | 100 MHz | 120.5, 118.9, 118.2 MHz | `runs/ooc-datapath.md` |
 | Tile scheduler | 100 MHz | 105.2, 106.7, 100.2 MHz | `runs/ooc-scheduler.md` |
 | Result path | 100 MHz | 105.4, 112.2, 106.2 MHz | `runs/ooc-result-path.md` |
 | Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 115.3 to 117.1 / 201.7 to 214.6 MHz | `runs/ooc-sdram.md` |
@@ -128,20 +132,23 @@ directory, in 18 minutes on this 15-core machine.
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **Full-device place and route not complete.** The whole design was placed
-   once (`make pnr`, seed 1, static placer, router2; `runs/full-pnr-seed1.md`).
-   After placement the estimates are 31.3 MHz for clk_core against 75 MHz and
-   57.7 MHz for clk_sdr against 133.33 MHz (34.4 and 62.6 MHz for a placement
-   of the current netlist, not routed). The other clocks pass. Routing did
-   not converge: after eight router2 passes about 56,000 wires were still
-   overused and the count was rising, so the run was stopped. Every clock's routed fmax, the worst paths, the
-   crossing delays and hold are therefore not known for the full design. The
-   crossbars (9,792 LUT4 a side) fed by 128 block RAMs spread over the die are
-   the likely source of the congestion.
-2. **Out-of-context figures not reproducible from the repository for two
-   units.** The lane and crossbar figures come from wrappers that register
-   every input; the wrappers are not committed. The feature buffer side meets
-   100 MHz only with the heap placer; the static placer did not converge on it.
+1. **Full-device routing does not converge.** The whole design places on
+   the real top level, but router2 has not cleared the overuse on any run.
+   With the crossbar selects built from slice primitives, the bank reads
+   registered in the block RAMs and the floorplan of `flow/floorplan.py`
+   (commits ee9426f and the floorplan of this one), the best run (seed 2)
+   came down from 75,707 overused wires to 7 and then rose again; the first
+   run had stalled at 49,000 (`runs/full-pnr-congestion.md`). Every clock's
+   routed fmax, the worst paths, the crossing delays, hold and the bitstream
+   are therefore not known. The placement estimates are far below the
+   targets (clk_core 36.5 MHz against 75, clk_sdr 57.6 MHz against 133.33),
+   and `tools/placed_paths.py` names the paths behind them: the hub's reset
+   and drop signals and the FIFO handshakes, which reach the scheduler, the
+   issue unit, the handler and the SDRAM controllers through logic without a
+   register.
+2. **DP16KD output register enable.** The block model loads the output
+   register on OCE alone, and the feature banks rely on that (OCE tied high,
+   CE only on reads). The ECP5 documentation was not found to confirm it.
 3. **Transmit frame FIFO** misses its out-of-context target on clk_tx by under
    2 MHz (164.2 to 165.4 MHz against 166, for a 125 MHz clock), because
    inferred block RAM has no output register (`runs/ooc-eth.md`).
@@ -195,6 +202,7 @@ Missed targets, failing tests and parts not built, each with its reason.
     an item partition ordered by popularity instead of balanced by degree
     misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
     rate, as specified.
-18. **Estimates exceeded** (recorded, not targets): 50,194 LUT4 against 45,700,
-    156 DP16KD against 145, a crossbar side at 9,792 LUT4 against 6,000, and
-    the result path at 9 DP16KD against 4 (`runs/full-pnr-seed1.md`).
+18. **Estimates exceeded** (recorded, not targets): 45,990 LUT4 against
+    45,700, 156 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
+    PFUMX and L6MUX21 cells) against 6,000, and the result path at 9 DP16KD
+    against 4 (synthesis of commit ee9426f, `make synth`).
