@@ -83,9 +83,9 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The full place and
-route figures come from commit ee9426f with the floorplan of the commit that
-adds `runs/full-pnr-congestion.md`; the first full run, of commit 4dd791b, is
-in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 86
+route figures come from the netlist of commit ee9426f with the floorplan of
+commit db087f3 (`runs/full-pnr-congestion.md`); the first full run, of commit
+4dd791b, is in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 86
 passed, 0 failed on commit 09b89e1 in a fresh clone with an empty home
 directory, in 18 minutes on this 15-core machine.
 
@@ -136,9 +136,12 @@ Missed targets, failing tests and parts not built, each with its reason.
    the real top level, but router2 has not cleared the overuse on any run.
    With the crossbar selects built from slice primitives, the bank reads
    registered in the block RAMs and the floorplan of `flow/floorplan.py`
-   (commits ee9426f and the floorplan of this one), the best run (seed 2)
+   (netlist of commit ee9426f, floorplan of commit db087f3), the best run
+   (seed 2)
    came down from 75,707 overused wires to 7 and then rose again; the first
-   run had stalled at 49,000 (`runs/full-pnr-congestion.md`). Every clock's
+   run had stalled at 49,000 (`runs/full-pnr-congestion.md`). The last
+   overused wires sit in the middle of the die, on the control unit, hub,
+   result queue and handler nets, not on the datapath. Every clock's
    routed fmax, the worst paths, the crossing delays, hold and the bitstream
    are therefore not known. The placement estimates are far below the
    targets (clk_core 36.5 MHz against 75, clk_sdr 57.6 MHz against 133.33),

@@ -66,6 +66,9 @@ The fixes were made in three steps, each checked by a full run:
 | ee9426f | D, static, 2 | 900,971 | 74,192 | 20,363 | 1,296 (19) | 5,370 (38) |
 | ee9426f | G, static, 1 | 909,841 | 76,915 | 22,112 | 2,349 (17) | 3,253 (25) |
 | ee9426f | G, static, 2 | 904,664 | 75,707 | 20,862 | 7 (98) | 754 (194) |
+| ee9426f | G, static, 3 | 907,934 | 77,026 | 22,112 | 1,061 (21) | 2,963 (40) |
+| ee9426f | G, static, 4 | 907,318 | 76,562 | 22,217 | 2,053 (20) | 2,535 (26) |
+| ee9426f | G, static, 5 | 905,780 | 76,005 | 21,572 | 541 (28) | 2,052 (52) |
 | ee9426f | D with the result path blocks in row Y82, static, 1 | 904,652 | 76,418 | 23,453 | 4,944 (16) | 5,478 (19) |
 
 Runs were stopped once the overuse had risen for several iterations. The
@@ -84,10 +87,18 @@ Floorplan G, the committed one, keeps the slices of D and moves the lanes to
 both ends of all three multiplier rows, four to a row, so that the middle of
 the die is left to the result path, the scheduler and the control logic. On
 seed 2 the overuse fell to 7 wires at iteration 98 and then wandered between
-7 and about 50 for 80 iterations before it rose again; seed 1 stalled at
-about 2,300. Pinning the result path's block RAMs to row Y82 instead did not
-help. Seeds 3 to 5 of floorplan G were started from the same netlist; their
-outcome is in the next section.
+7 and about 50 for 80 iterations before it rose again; the other four
+seeds turned back between 541 and 2,349. Pinning the result path's block
+RAMs to row Y82 instead did not help.
+
+A second run of seed 2 with the heat map on repeated the first one wire for
+wire. At iteration 98, 14 overused wires remained on 13 nets, all but one in
+the middle of the die (X 57 to 69, Y 32 to 52): the control unit's register
+outputs and access status, the user loader's buffer, the result queue and
+checkpoint, the handler's write address and the hub's read data. By
+iteration 130 the count was 80 on 55 nets in the same area, mostly on the
+hub's read data and the result queue. The last overuse therefore comes from
+the control and memory logic packed into the middle, not from the datapath.
 
 The placement of floorplan G, seed 2, with each tile coloured by the unit
 with most cells there (crossbars blue, feature sides cyan, lanes red,
