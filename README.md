@@ -85,9 +85,10 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 Each figure below names the run record it comes from. The full place and
 route figures come from the netlist of commit ee9426f with the floorplan of
 commit db087f3 (`runs/full-pnr-congestion.md`); the first full run, of commit
-4dd791b, is in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 86
-passed, 0 failed on commit 09b89e1 in a fresh clone with an empty home
-directory, in 18 minutes on this 15-core machine.
+4dd791b, is in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90
+passed, 0 failed on commit db087f3 in a fresh clone with an empty home
+directory. It took 44 minutes while four place-and-route runs shared this
+15-core machine; the previous run, alone on the machine, took 18 minutes.
 
 ### Met
 
