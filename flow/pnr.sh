@@ -5,6 +5,7 @@ set -euo pipefail
 mode=${1:?usage: flow/pnr.sh pack|route [seed]}
 netlist=${NETLIST:-build/synth/sddmm.json}
 lpf=${LPF:-constraints/sddmm.lpf}
+floorplan=${FLOORPLAN:-flow/floorplan.py}
 device=(--85k --package CABGA554 --speed 7)
 
 if [ ! -f "$netlist" ]; then
@@ -35,7 +36,7 @@ case "$mode" in
     mkdir -p "$out"
     echo "route: $netlist with $lpf, seed $seed"
     command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
-      --pre-place flow/floorplan.py --pre-route tools/placed_paths.py
+      --pre-place "$floorplan" --pre-route tools/placed_paths.py
       --placer static --router router2 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
@@ -50,17 +51,26 @@ case "$mode" in
     if [ -f "$out/placed_units.csv" ]; then
       python3 tools/placement_png.py --units "$out/placed_units.csv" "$out/placed.png"
     fi
-    [ $status -eq 0 ] || {
+    # nextpnr ends with an error when a clock misses its target, but it still
+    # writes the routed configuration and the report; the timing check below
+    # then lists the misses and fails. Any other error stops here.
+    timing_only=no
+    if [ $status -ne 0 ] && [ -f "$out/report.json" ] && [ -f "$out/sddmm.config" ] &&
+       grep -q '^ERROR: Max frequency for clock' "$out/nextpnr.log" &&
+       ! grep '^ERROR:' "$out/nextpnr.log" | grep -qv '^ERROR: Max frequency for clock'; then
+      timing_only=yes
+    fi
+    if [ $status -ne 0 ] && [ $timing_only = no ]; then
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
       # the Python scripts report on standard error, which the log does not hold
       grep -E '^(floorplan|placed_paths):' "$out/nextpnr.out" || true
       exit 1
-    }
-    python3 tools/timing_report.py --log "$out/nextpnr.log" --command "$out/command.txt" \
-      --report "$out/report.json" --crossings flow/crossings.csv --out "$out/summary.txt"
+    fi
     echo "route: packing bitstream"
     ecppack --compress "$out/sddmm.config" "$out/sddmm.bit"
+    python3 tools/timing_report.py --log "$out/nextpnr.log" --command "$out/command.txt" \
+      --report "$out/report.json" --crossings flow/crossings.csv --out "$out/summary.txt"
     ;;
 
   *)

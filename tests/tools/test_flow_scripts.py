@@ -11,7 +11,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 DESIGN = ROOT / "tests" / "cases" / "flow_scripts" / "path_pair.sv"
 PINS = ROOT / "tests" / "cases" / "flow_scripts" / "path_pair.lpf"
 PLACED_PATHS = ROOT / "tools" / "placed_paths.py"
+PINS_FAST = ROOT / "tests" / "cases" / "flow_scripts" / "path_pair_fast.lpf"
 FLOORPLAN = ROOT / "flow" / "floorplan.py"
+NO_FLOORPLAN = ROOT / "tests" / "cases" / "flow_scripts" / "no_floorplan.py"
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 TIME_LIMIT = 120
 
@@ -346,6 +348,23 @@ def test_route_shows_floorplan_failure(netlists):
     assert "route: nextpnr failed" in output
     assert "ERROR" not in output, "nextpnr failed for another reason"
     assert "floorplan:" in output, "the route failure does not name the floorplan"
+
+
+def test_route_timing_miss_fails_with_summary(netlists):
+    # nextpnr ends with an error when a clock misses its target; the route
+    # stage still writes the bitstream and a summary that names the miss
+    out = netlists / "pnr_fast"
+    result = run(["bash", "flow/pnr.sh", "route", "1"], ROOT,
+                 {"NETLIST": str(netlists / "synth.json"), "LPF": str(PINS_FAST), "OUT": str(out),
+                  "FLOORPLAN": str(NO_FLOORPLAN)})
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, "a missed clock target passed"
+    assert "route: nextpnr failed" not in output, "the timing miss was taken for a failed route"
+    summary = (out / "seed1" / "summary.txt").read_text()
+    assert re.search(r"^clk +900\.\d\d +\d+\.\d\d +-\d+\.\d+  FAIL$", summary, re.M), "no failing clock line"
+    assert "FAIL clk: " in summary
+    assert summary.rstrip().endswith("timing: FAIL")
+    assert (out / "seed1" / "sddmm.bit").stat().st_size > 0, "no bitstream"
 
 
 # Unit picture
