@@ -35,9 +35,12 @@ case "$mode" in
     out=${OUT:-build/pnr}/seed$seed
     mkdir -p "$out"
     echo "route: $netlist with $lpf, seed $seed"
+    # Route with router1. On this design router2 stalls a few wires short of
+    # a legal route and then turns back on every seed tried, while router1
+    # finishes.
     command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
       --pre-place "$floorplan" --pre-route tools/placed_paths.py
-      --placer static --router router2 --seed "$seed"
+      --placer static --router router1 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
       --textcfg "$out/sddmm.config" --log "$out/nextpnr.log")
     echo "${command[*]}" > "$out/command.txt"
