@@ -84,11 +84,12 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 
 Each figure below names the run record it comes from. The full place and
 route figures come from the netlist of commit ee9426f with the floorplan of
-commit db087f3 (`runs/full-pnr-congestion.md`); the first full run, of commit
-4dd791b, is in `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90
-passed, 0 failed on commit db087f3 in a fresh clone with an empty home
-directory. It took 44 minutes while four place-and-route runs shared this
-15-core machine; the previous run, alone on the machine, took 18 minutes.
+commit db087f3, routed with router1 (`runs/full-pnr-routed.md`); the runs
+that led there are in `runs/full-pnr-congestion.md` and
+`runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90 passed,
+0 failed on commit db087f3 in a fresh clone with an empty home directory. It
+took 44 minutes while four place-and-route runs shared this 15-core machine;
+the previous run, alone on the machine, took 18 minutes.
 
 ### Met
 
@@ -111,9 +112,12 @@ directory. It took 44 minutes while four place-and-route runs shared this
   frame, a core reset and an SDRAM reset) agree with the model frame by frame.
 - Out of context every core unit meets 100 MHz and the SDRAM controller and
   hub's SDRAM side meet 177 MHz (table below).
-- The whole design synthesizes and packs for the LFE5U-85F, CABGA554, speed 7,
-  with every port on its pin and I/O standard, and places with the
-  floorplan of `flow/floorplan.py` (routing does not converge, see below).
+- The whole design synthesizes, packs, places and routes on the LFE5U-85F,
+  CABGA554, speed 7, with every port on its pin and I/O standard and the
+  floorplan of `flow/floorplan.py`. Seeds 2 (the committed one) and 5 route
+  with no overused wire, nextpnr reports no hold violation, every clock
+  crossing is within its bound, and clk_rx and clk_tx meet 125 MHz
+  (`runs/full-pnr-routed.md`). The core and SDRAM clocks do not, see below.
 
 | Unit (out of context, seeds 1 to 3) | Target | Achieved | Record |
 |---|---|---|---|
@@ -133,23 +137,18 @@ directory. It took 44 minutes while four place-and-route runs shared this
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **Full-device routing does not converge.** The whole design places on
-   the real top level, but router2 has not cleared the overuse on any run.
-   With the crossbar selects built from slice primitives, the bank reads
-   registered in the block RAMs and the floorplan of `flow/floorplan.py`
-   (netlist of commit ee9426f, floorplan of commit db087f3), the best run
-   (seed 2)
-   came down from 75,707 overused wires to 7 and then rose again; the first
-   run had stalled at 49,000 (`runs/full-pnr-congestion.md`). The last
-   overused wires sit in the middle of the die, on the control unit, hub,
-   result queue and handler nets, not on the datapath. Every clock's
-   routed fmax, the worst paths, the crossing delays, hold and the bitstream
-   are therefore not known. The placement estimates are far below the
-   targets (clk_core 36.5 MHz against 75, clk_sdr 57.6 MHz against 133.33),
-   and `tools/placed_paths.py` names the paths behind them: the hub's reset
-   and drop signals and the FIFO handshakes, which reach the scheduler, the
-   issue unit, the handler and the SDRAM controllers through logic without a
-   register.
+1. **clk_core and clk_sdr miss their targets on the routed design.** Seed 2
+   reaches 49.99 MHz for clk_core against 75 and 79.31 MHz for clk_sdr
+   against 133.33; seed 5 reaches 55.38 and 76.18 MHz
+   (`runs/full-pnr-routed.md`). The worst paths run between units and are
+   mostly routing: the hub's FIFO busy flags, which are an OR with the hub's
+   reset copy, reaching the loaders, control and handler through the hub's
+   accept and `req_ready`; the hub's drop through the scheduler's
+   combinational reset into the issue unit; the clients acting on the hub's
+   handshakes and read data through several levels of logic; and the
+   crossbar slices' outputs crossing the die to the lanes. Every unit meets
+   its out-of-context target on its own. Routing needs router1 (30 to 38
+   minutes); router2 turns back a few wires short on every seed.
 2. **DP16KD output register enable.** The block model loads the output
    register on OCE alone, and the feature banks rely on that (OCE tied high,
    CE only on reads). The ECP5 documentation was not found to confirm it.
@@ -185,16 +184,18 @@ Missed targets, failing tests and parts not built, each with its reason.
     to 1.2 ns. `tb_sdram` (Icarus) passes 0.3 to 2.5 ns. The difference was
     not investigated. The PLL model ignores PHASELOADREG, and the phase-port
     rules are taken from the Trellis notes, not from Lattice's guide.
-12. **RGMII timing.** No RGMII timing budget is written, and pin-to-register
-    timing of the MACs was not analysed (they were timed out of context with
-    the I/O cells replaced by flip-flops).
+12. **RGMII and SDRAM interface timing.** No timing budget is written for
+    either interface. The LPF constrains no path from or to a pin, so the
+    routed runs do not check them (the worst, clk_core to an output pin, is
+    19.5 ns on seed 2), and the MACs were timed out of context with the I/O
+    cells replaced by flip-flops.
 13. **Not yet covered at the top level:** a transmit reset alone, an access in
     the first cycle after each reset (covered only in the unit testbenches),
     ECC injection with scrub and replay, and a link loss reported over MDIO
     alone.
 14. **Release checks not run:** line coverage (target 90%), the smoke test on
     the synthesized netlist, full-length rate runs in Verilator, the seed runs
-    of `make full`, and `make ooc` over every unit (`flow/ooc.txt` times the
+    of `make full` (seeds 1, 3 and 4 are not routed with router1), and `make ooc` over every unit (`flow/ooc.txt` times the
     hub at one clock only).
 15. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
     the fabric; the added jitter is not quantified.
