@@ -24,7 +24,8 @@ runs of both seeds were made with that command before `flow/pnr.sh` was
 switched from router2 to router1. `make pnr SEED=2` at commit 59f5f7d then
 repeated seed 2 with the same routed design (nextpnr checksum 0xa8312fc6
 after routing in both) and the same figures, packed the bitstream and ended
-with the timing check's FAIL on clk_core and clk_sdr.
+with the timing check's FAIL on clk_core and clk_sdr. `make pnr SEED=5`
+repeated seed 5 the same way (checksum 0x701c6439).
 
 ## Routing
 
@@ -50,8 +51,9 @@ placement it finished.
 | Capture clocks A and B | 133.33 MHz | 494.6, 531.9 MHz | 565.0, 569.8 MHz | 499.5, 490.9 MHz |
 
 nextpnr reports no hold violation on either seed. Every clock crossing of
-`flow/crossings.csv` is within its bound on seed 2 (the largest is 3.18 ns,
-clk_sdr to clk_core, against 7.5 ns), as checked by `tools/timing_report.py`.
+`flow/crossings.csv` is within its bound on both seeds (the largest on seed 2
+is 3.18 ns, clk_sdr to clk_core, against 7.5 ns), as checked by
+`tools/timing_report.py`.
 
 The worst routed path of clk_core on seed 2 is 20.0 ns, of which 17.1 ns is
 routing. It is the path that the placement estimate had named:
