@@ -147,7 +147,10 @@ Inside the engine, each large unit of the core and sdr domains takes its reset
 through its own register (``reset_copy``), so no reset net has to cross the
 die within one clock cycle. Every copy rises and falls one clock after the
 domain reset, in the same cycle as the others, so the order between units is
-unchanged.
+unchanged. The memory hub takes one core copy and one sdr copy for each
+channel. Its dual-clock FIFOs also take the domain resets themselves as the
+next values of their copies, so that their busy outputs can be registered
+(SDRAM channels and memory hub, section Resets).
 
 ===========  =================================================  ==============================================
 Reset        Causes                                             Effect of this reset alone

@@ -331,6 +331,31 @@ has fallen and been acknowledged, so neither side sees the other's old
 pointer. A reset that comes while the last request is still falling starts a
 new one as soon as it may.
 
+Each side reports this state on its busy output, which is high while the
+side's reset, its own request or the peer's synchronized request is active.
+The busy output is a flip-flop loaded from the values that these terms take at
+the next clock edge, so the ports, the hub's channel state and the
+controller's command intake all start from a register. You must therefore
+give each side the next value of its reset as well.
+
+=================================  ====  ===================================================
+Port                               Dir   Meaning
+=================================  ====  ===================================================
+``wr_rst``, ``rd_rst``             in    reset of the write or read side
+``wr_rst_next``, ``rd_rst_next``   in    the value of ``wr_rst`` or ``rd_rst`` one clock later
+``wr_busy``, ``rd_busy``           out   side in reset or in the handshake, registered
+=================================  ====  ===================================================
+
+The engine feeds the hub from registered copies of the domain resets and
+connects the domain resets themselves as the next values. The core side of
+the hub has one copy, and the SDRAM side has one copy for each channel,
+because only that channel's FIFOs use it. The busy flip-flops power up set,
+as the reset copies do. When the design is built with ``SIMULATION`` defined,
+as every testbench build is, each side compares its busy output in every
+cycle with the OR of the reset and the handshake state and stops the
+simulation with an error at the first difference. A wrong next-reset input
+is caught there.
+
 ==========  ===================================================================
 Reset       Effect on the SDRAM path
 ==========  ===================================================================

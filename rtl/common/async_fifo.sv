@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             wr_rst_next,
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -12,6 +13,7 @@ module async_fifo #(
 
   input  logic             rd_clk,
   input  logic             rd_rst,
+  input  logic             rd_rst_next,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
@@ -33,6 +35,7 @@ module async_fifo #(
   reset_bridge write_bridge (
     .clk          (wr_clk),
     .rst          (wr_rst),
+    .rst_next     (wr_rst_next),
     .peer_request (rd_request),
     .peer_echo    (rd_echo),
     .request      (wr_request),
@@ -43,6 +46,7 @@ module async_fifo #(
   reset_bridge read_bridge (
     .clk          (rd_clk),
     .rst          (rd_rst),
+    .rst_next     (rd_rst_next),
     .peer_request (wr_request),
     .peer_echo    (wr_echo),
     .request      (rd_request),

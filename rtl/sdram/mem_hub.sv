@@ -8,6 +8,7 @@ module mem_hub #(
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,
+  input  logic                   rst_core_next,
 
   // clients
   input  logic [CLIENTS-1:0]     req_valid,
@@ -33,7 +34,8 @@ module mem_hub #(
 
   // SDRAM controllers
   input  logic                   clk_sdr,
-  input  logic                   rst_sdr,
+  input  logic [1:0]             rst_sdr,
+  input  logic [1:0]             rst_sdr_next,
   output logic [1:0]             cmd_valid,
   input  logic [1:0]             cmd_ready,
   output logic [129:0]           cmd_data,
@@ -86,33 +88,37 @@ module mem_hub #(
 
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) request_fifo (
-      .wr_clk   (clk_core),
-      .wr_rst   (rst_core),
-      .wr_valid (request_valid[c]),
-      .wr_ready (request_ready[c]),
-      .wr_data  (request_data[c]),
-      .wr_busy  (request_busy[c]),
-      .rd_clk   (clk_sdr),
-      .rd_rst   (rst_sdr),
-      .rd_valid (cmd_valid[c]),
-      .rd_ready (cmd_ready[c]),
-      .rd_data  (cmd_data[65*c +: 65]),
-      .rd_busy  (cmd_busy[c])
+      .wr_clk      (clk_core),
+      .wr_rst      (rst_core),
+      .wr_rst_next (rst_core_next),
+      .wr_valid    (request_valid[c]),
+      .wr_ready    (request_ready[c]),
+      .wr_data     (request_data[c]),
+      .wr_busy     (request_busy[c]),
+      .rd_clk      (clk_sdr),
+      .rd_rst      (rst_sdr[c]),
+      .rd_rst_next (rst_sdr_next[c]),
+      .rd_valid    (cmd_valid[c]),
+      .rd_ready    (cmd_ready[c]),
+      .rd_data     (cmd_data[65*c +: 65]),
+      .rd_busy     (cmd_busy[c])
     );
 
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) return_fifo (
-      .wr_clk   (clk_sdr),
-      .wr_rst   (rst_sdr),
-      .wr_valid (ret_valid[c]),
-      .wr_ready (ret_ready[c]),
-      .wr_data  (ret_data[65*c +: 65]),
-      .wr_busy  (ret_busy[c]),
-      .rd_clk   (clk_core),
-      .rd_rst   (rst_core),
-      .rd_valid (return_valid[c]),
-      .rd_ready (return_ready[c]),
-      .rd_data  (return_data[c]),
-      .rd_busy  (return_busy[c])
+      .wr_clk      (clk_sdr),
+      .wr_rst      (rst_sdr[c]),
+      .wr_rst_next (rst_sdr_next[c]),
+      .wr_valid    (ret_valid[c]),
+      .wr_ready    (ret_ready[c]),
+      .wr_data     (ret_data[65*c +: 65]),
+      .wr_busy     (ret_busy[c]),
+      .rd_clk      (clk_core),
+      .rd_rst      (rst_core),
+      .rd_rst_next (rst_core_next),
+      .rd_valid    (return_valid[c]),
+      .rd_ready    (return_ready[c]),
+      .rd_data     (return_data[c]),
+      .rd_busy     (return_busy[c])
     );
   end
 

@@ -98,7 +98,8 @@ module sddmm_engine
   // Registered copies of the core and SDRAM resets, one for each large unit,
   // so that no reset net crosses the die inside a clock cycle (reset_copy).
   logic rst_core_rx_fifo, rst_core_handler, rst_core_tx_fifo, rst_core_control, rst_core_sched, rst_core_issue, rst_core_datapath, rst_core_result, rst_core_hub;
-  logic rst_sdr_hub, rst_sdr_glue;
+  logic [1:0] rst_sdr_hub;
+  logic rst_sdr_glue;
 
   reset_copy #(.COPY(0)) u_rst_core_rx_fifo (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_rx_fifo));
   reset_copy #(.COPY(1)) u_rst_core_handler (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_handler));
@@ -109,7 +110,8 @@ module sddmm_engine
   reset_copy #(.COPY(6)) u_rst_core_datapath (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_datapath));
   reset_copy #(.COPY(7)) u_rst_core_result (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_result));
   reset_copy #(.COPY(8)) u_rst_core_hub (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_hub));
-  reset_copy #(.COPY(9)) u_rst_sdr_hub (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub));
+  reset_copy #(.COPY(9)) u_rst_sdr_hub_a (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub[0]));
+  reset_copy #(.COPY(11)) u_rst_sdr_hub_b (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub[1]));
   reset_copy #(.COPY(10)) u_rst_sdr_glue (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_glue));
 
   // ---------------------------------------------------------------- Ethernet
@@ -908,6 +910,7 @@ module sddmm_engine
   ) u_hub (
     .clk_core  (clk_core),
     .rst_core  (rst_core_hub),
+    .rst_core_next (rst_core),
     .req_valid (hub_req_valid),
     .req_ready (hub_req_ready),
     .req_write (hub_req_write),
@@ -928,6 +931,7 @@ module sddmm_engine
     .error     (hub_error),
     .clk_sdr   (clk_sdr),
     .rst_sdr   (rst_sdr_hub),
+    .rst_sdr_next ({2{rst_sdr}}),
     .cmd_valid (cmd_valid),
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),

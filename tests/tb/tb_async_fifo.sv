@@ -8,6 +8,7 @@ module tb_async_fifo;
   localparam int ITEMS     = 1 << 16;
 
   logic             wr_clk = 1'b0, rd_clk = 1'b0;
+  logic             wr_rst_next = 1'b1, rd_rst_next = 1'b1;
   logic             wr_rst = 1'b1, rd_rst = 1'b1;
   logic             wr_valid = 1'b0, rd_ready = 1'b0;
   logic             wr_ready, rd_valid, wr_busy, rd_busy;
@@ -18,6 +19,11 @@ module tb_async_fifo;
   real wr_half = 5.0, rd_half = 7.0;
   always #(wr_half) wr_clk = ~wr_clk;
   always #(rd_half) rd_clk = ~rd_clk;
+
+  // Drive each reset through a register, as the engine's reset copies do,
+  // so that the FIFO sees the next value of its reset a cycle ahead.
+  always @(posedge wr_clk) wr_rst <= wr_rst_next;
+  always @(posedge rd_clk) rd_rst <= rd_rst_next;
 
   int  passed = 0, failed = 0;
   real write_time [ITEMS];
@@ -92,23 +98,23 @@ module tb_async_fifo;
   end
 
   task automatic pulse_write_reset(input int cycles);
-    @(posedge wr_clk) wr_rst <= 1'b1;
+    @(posedge wr_clk) wr_rst_next <= 1'b1;
     repeat (cycles) @(posedge wr_clk);
-    wr_rst <= 1'b0;
+    wr_rst_next <= 1'b0;
   endtask
 
   task automatic pulse_read_reset(input int cycles);
-    @(posedge rd_clk) rd_rst <= 1'b1;
+    @(posedge rd_clk) rd_rst_next <= 1'b1;
     repeat (cycles) @(posedge rd_clk);
-    rd_rst <= 1'b0;
+    rd_rst_next <= 1'b0;
   endtask
 
   initial begin
     int read_before;
     repeat (4) @(posedge wr_clk);
     repeat (4) @(posedge rd_clk);
-    wr_rst <= 1'b0;
-    rd_rst <= 1'b0;
+    wr_rst_next <= 1'b0;
+    rd_rst_next <= 1'b0;
 
     for (int round = 0; round < ROUNDS; round++) begin
       // pick clock ratio and duty

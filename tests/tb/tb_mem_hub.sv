@@ -9,10 +9,16 @@ module tb_mem_hub;
   localparam logic [CLIENTS*8-1:0] CREDITS = {8'd3, 8'd4, 8'd2, 8'd4};
 
   logic clk_core = 1'b0, clk_sdr = 1'b0;
+  logic rst_core_next = 1'b1, rst_sdr_next = 1'b1;
   logic rst_core = 1'b1, rst_sdr = 1'b1;
   real  core_half = 6.667, sdr_half = 3.75;
   always #(core_half) clk_core = ~clk_core;
   always #(sdr_half)  clk_sdr  = ~clk_sdr;
+
+  // Take each reset from a register, as the engine does, so that the hub
+  // sees its next value a cycle ahead.
+  always @(posedge clk_core) rst_core <= rst_core_next;
+  always @(posedge clk_sdr)  rst_sdr  <= rst_sdr_next;
 
   logic [CLIENTS-1:0]    req_valid = '0, req_ready, req_write = '0, urgent = 4'b0001;
   logic [CLIENTS*21-1:0] req_line = '0;
@@ -31,10 +37,11 @@ module tb_mem_hub;
   logic [1:0]            sdr_ready = '0;
 
   mem_hub #(.CLIENTS(CLIENTS), .CREDITS(CREDITS), .FIFO_ADDR_BITS(6), .TAG_ADDR_BITS(4)) dut (
-    .clk_core, .rst_core, .req_valid, .req_ready, .req_write, .req_line, .urgent,
+    .clk_core, .rst_core, .rst_core_next, .req_valid, .req_ready, .req_write, .req_line, .urgent,
     .wr_valid, .wr_ready, .wr_data, .wr_ack, .rd_valid, .rd_data, .rd_line, .rd_beat, .rd_credit,
     .aborted, .mem_ready, .dropped, .error (hub_error),
-    .clk_sdr, .rst_sdr, .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
+    .clk_sdr, .rst_sdr ({2{rst_sdr}}), .rst_sdr_next ({2{rst_sdr_next}}),
+    .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
     .ret_valid, .ret_ready, .ret_data, .ret_busy, .sdr_ready
   );
 
@@ -342,9 +349,9 @@ module tb_mem_hub;
     int received_before;
     for (int i = 0; i < LINES; i++) written[i] = 1'b0;
     repeat (5) @(posedge clk_sdr);
-    rst_sdr <= 1'b0;
+    rst_sdr_next <= 1'b0;
     repeat (5) @(posedge clk_core);
-    rst_core <= 1'b0;
+    rst_core_next <= 1'b0;
     @(posedge clk_core);
     while (mem_ready != 2'b11) @(posedge clk_core);
     $display("tb_mem_hub: hub ready");
@@ -403,9 +410,10 @@ module tb_mem_hub;
       end
       begin
         repeat (400) @(posedge clk_sdr);
-        rst_sdr <= 1'b1;
+        rst_sdr_next <= 1'b1;
         repeat (6) @(posedge clk_sdr);
-        rst_sdr <= 1'b0;
+        rst_sdr_next <= 1'b0;
+        @(posedge clk_sdr);
         // clients finish the request in hand, then stop
         stop_traffic = 1'b1;
       end
@@ -434,9 +442,10 @@ module tb_mem_hub;
       end
       begin
         repeat (300) @(posedge clk_core);
-        rst_core <= 1'b1;
+        rst_core_next <= 1'b1;
         repeat (3) @(posedge clk_core);
-        rst_core <= 1'b0;
+        rst_core_next <= 1'b0;
+        @(posedge clk_core);
       end
     join_any
     disable fork;

@@ -23,12 +23,18 @@ module tb_sdram;
   // clocks, resets and the PLL phase model
   // ------------------------------------------------------------------
   logic clk_sdr = 1'b0, clk_core = 1'b0, capture_clk = 1'b0;
+  logic rst_sdr_next = 1'b1, rst_core_next = 1'b1;
   logic rst_sdr = 1'b1, rst_core = 1'b1;
   real  jitter = 0.0;
   int   trim_applied = 0;
 
   always #(CLOCK_SDR / 2)  clk_sdr  = ~clk_sdr;
   always #(CLOCK_CORE / 2) clk_core = ~clk_core;
+
+  // Take each reset from a register, as the engine does, so that the FIFOs
+  // see its next value a cycle ahead.
+  always @(posedge clk_sdr)  rst_sdr  <= rst_sdr_next;
+  always @(posedge clk_core) rst_core <= rst_core_next;
 
   function automatic real capture_delay();
     real noise;
@@ -52,17 +58,17 @@ module tb_sdram;
   logic [64:0] return_data;
 
   async_fifo #(.WIDTH(65), .ADDR_BITS(9)) request_fifo (
-    .wr_clk (clk_core), .wr_rst (rst_core), .wr_valid (request_valid), .wr_ready (request_ready),
-    .wr_data (request_data), .wr_busy (request_busy),
-    .rd_clk (clk_sdr), .rd_rst (rst_sdr), .rd_valid (cmd_valid), .rd_ready (cmd_ready),
-    .rd_data (cmd_data), .rd_busy (cmd_busy)
+    .wr_clk (clk_core), .wr_rst (rst_core), .wr_rst_next (rst_core_next), .wr_valid (request_valid),
+    .wr_ready (request_ready), .wr_data (request_data), .wr_busy (request_busy),
+    .rd_clk (clk_sdr), .rd_rst (rst_sdr), .rd_rst_next (rst_sdr_next), .rd_valid (cmd_valid),
+    .rd_ready (cmd_ready), .rd_data (cmd_data), .rd_busy (cmd_busy)
   );
 
   async_fifo #(.WIDTH(65), .ADDR_BITS(9)) return_fifo (
-    .wr_clk (clk_sdr), .wr_rst (rst_sdr), .wr_valid (ret_valid), .wr_ready (ret_ready),
-    .wr_data (ret_data), .wr_busy (ret_busy),
-    .rd_clk (clk_core), .rd_rst (rst_core), .rd_valid (return_valid), .rd_ready (1'b1),
-    .rd_data (return_data), .rd_busy (return_busy)
+    .wr_clk (clk_sdr), .wr_rst (rst_sdr), .wr_rst_next (rst_sdr_next), .wr_valid (ret_valid),
+    .wr_ready (ret_ready), .wr_data (ret_data), .wr_busy (ret_busy),
+    .rd_clk (clk_core), .rd_rst (rst_core), .rd_rst_next (rst_core_next), .rd_valid (return_valid),
+    .rd_ready (1'b1), .rd_data (return_data), .rd_busy (return_busy)
   );
 
   // ------------------------------------------------------------------
@@ -302,9 +308,9 @@ module tb_sdram;
   // phases of the test
   // ------------------------------------------------------------------
   task automatic reset_sdr(input int cycles);
-    @(posedge clk_sdr) rst_sdr <= 1'b1;
+    @(posedge clk_sdr) rst_sdr_next <= 1'b1;
     repeat (cycles) @(posedge clk_sdr);
-    rst_sdr <= 1'b0;
+    rst_sdr_next <= 1'b0;
     for (int i = 0; i < LINES; i++) known[i] = 1'b0;
   endtask
 
@@ -388,9 +394,9 @@ module tb_sdram;
     $display("tb_sdram: plant %0d", PLANT);
 
     repeat (10) @(posedge clk_core);
-    rst_core <= 1'b0;
+    rst_core_next <= 1'b0;
     repeat (20) @(posedge clk_sdr);
-    rst_sdr <= 1'b0;
+    rst_sdr_next <= 1'b0;
 
     for (int sweep = 0; sweep < BOARD_DELAYS; sweep++) begin
       chip.board_clock   = board_sweep[sweep][0];
@@ -429,9 +435,9 @@ module tb_sdram;
         random_traffic(RANDOM_LINES);
         begin
           repeat (300) @(posedge clk_core);
-          rst_core <= 1'b1;
+          rst_core_next <= 1'b1;
           repeat (3) @(posedge clk_core);
-          rst_core <= 1'b0;
+          rst_core_next <= 1'b0;
         end
       join_any
       disable fork;

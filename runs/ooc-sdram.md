@@ -185,6 +185,37 @@ hold window by forcing a random bit into it. The capture register is now a
 fabric flip-flop next to the pad (SDRAM channels and memory hub, section
 Read capture), so that window is an assumed figure.
 
+## Registered FIFO busy
+
+The full design's worst paths on both clocks started at the hub's reset
+copies and ran through the FIFO busy flags, which were an OR with the reset
+(`runs/full-pnr-routed.md`). Each reset bridge now registers its busy from
+the value the reset takes at the next edge (the domain reset that feeds the
+hub's reset copy) and the next state of the handshake, so busy is a
+flip-flop and equals the old OR in every cycle. A simulation-only check in
+`reset_bridge` stops every testbench at the first cycle where the two differ;
+driven with the current reset instead of the next one, `tb_async_fifo` stopped
+with that check. The hub's clk_sdr reset copy is split, one per channel.
+
+| Hub, 100 MHz both clocks, static placer | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_core before (commit 059bb97) | 119.16 | 118.27 | 124.60 MHz |
+| clk_core after | 122.04 | 124.02 | 117.44 MHz |
+| clk_sdr before | 180.54 | 180.28 | 192.38 MHz |
+| clk_sdr after | 200.16 | 220.41 | 217.11 MHz |
+
+```
+UNITS=mem_hub SEED=N JOBS=1 OUT=build/ooc_after/seedN flow/ooc.sh <packages and RTL>
+```
+
+Out of context the inputs are not timed, so the old path from the reset copy
+does not show here; the gain on it shows only in a full run. The first
+synchronizer stage of each bridge now also feeds the busy register through a
+LUT, beside the second stage, which leaves a metastable sample less time to
+settle and can leave busy and echo a cycle apart once. The peer needs two of
+its own cycles to see the echo, so this is taken to be harmless; it is not
+proven.
+
 ## Not checked
 
 No run covered the pad cells (`sdram_phy`) or the capture FIFO
