@@ -70,10 +70,11 @@ module score_datapath
 );
 
   // Delays from a start output: crossbar select load, first word at the lane
-  // input and lane result. Bank reads take three cycles and the crossbar one.
+  // input and lane result. Bank reads take three cycles, the crossbar one and
+  // a lane 13 from its input port, its input register included.
   localparam int LOAD_TAP   = ISSUE_READ_LATENCY + 2;
   localparam int START_TAP  = ISSUE_READ_LATENCY + 4;
-  localparam int RESULT_TAP = ISSUE_READ_LATENCY + 16;
+  localparam int RESULT_TAP = ISSUE_READ_LATENCY + 17;
 
   localparam int USER_LSB = ENTRY_EDGE_LSB + EDGE_USER_LSB;
   localparam int ITEM_LSB = ENTRY_EDGE_LSB + EDGE_ITEM_LSB;
@@ -127,12 +128,14 @@ module score_datapath
     end
   end
 
-  always_comb begin
+  // The lane starts are decoded a cycle early too, because they cross the
+  // die to the lanes' input registers.
+  always_ff @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_start[l] = 1'b0;
+      lane_start[l] <= 1'b0;
       for (int p = 0; p < 2; p++)
-        if (valid_line[START_TAP][p] && (lane_line[START_TAP][4*p +: 4] == 4'(l)))
-          lane_start[l] = 1'b1;
+        if (!rst && valid_line[START_TAP-1][p] && (lane_line[START_TAP-1][4*p +: 4] == 4'(l)))
+          lane_start[l] <= 1'b1;
     end
   end
 

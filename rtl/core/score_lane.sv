@@ -17,6 +17,8 @@ module score_lane
   output logic [2:0]                   item_fault_word
 );
 
+  logic                       first_word;
+  logic [WORD_BITS-1:0]       user_operand, item_operand;
   logic                       active;
   logic [2:0]                 count;
   logic                       in_valid;
@@ -35,12 +37,24 @@ module score_lane
   logic                       user_failed, item_failed;
   logic [2:0]                 user_failed_word, item_failed_word;
 
+  // Register the words and the start at the lane input, because the crossbar
+  // slices sit beside their block RAMs and their outputs cross the die to the
+  // multiplier rows.
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      first_word <= 1'b0;
+    else
+      first_word <= start;
+    user_operand <= user_word;
+    item_operand <= item_word;
+  end
+
   // count the eight words
   always_ff @(posedge clk_core)
     if (rst) begin
       active <= 1'b0;
       count  <= 3'd0;
-    end else if (start) begin
+    end else if (first_word) begin
       active <= 1'b1;
       count  <= 3'd1;
     end else if (active) begin
@@ -49,26 +63,26 @@ module score_lane
         active <= 1'b0;
     end
 
-  assign in_valid = start || active;
-  assign in_index = start ? 3'd0 : count;
+  assign in_valid = first_word || active;
+  assign in_index = first_word ? 3'd0 : count;
 
   // check both words, syndrome only
   secded_encode user_encoder (
-    .data  (user_word[DATA_BITS-1:0]),
+    .data  (user_operand[DATA_BITS-1:0]),
     .check (user_recomputed)
   );
 
   secded_encode item_encoder (
-    .data  (item_word[DATA_BITS-1:0]),
+    .data  (item_operand[DATA_BITS-1:0]),
     .check (item_recomputed)
   );
 
   // multiply byte pairs
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 8; k++)
-      product[k] <= $signed(user_word[8*k +: 8]) * $signed(item_word[8*k +: 8]);
-    user_bad1 <= (user_recomputed != user_word[WORD_BITS-1:DATA_BITS]);
-    item_bad1 <= (item_recomputed != item_word[WORD_BITS-1:DATA_BITS]);
+      product[k] <= $signed(user_operand[8*k +: 8]) * $signed(item_operand[8*k +: 8]);
+    user_bad1 <= (user_recomputed != user_operand[WORD_BITS-1:DATA_BITS]);
+    item_bad1 <= (item_recomputed != item_operand[WORD_BITS-1:DATA_BITS]);
     index1    <= in_index;
   end
 

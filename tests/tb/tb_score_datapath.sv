@@ -9,7 +9,7 @@ module tb_score_datapath;
   parameter int ISSUE_READ_LATENCY = 0;
   parameter int STALL_PERCENT = 10;
 
-  localparam int RESULT_LATENCY = ISSUE_READ_LATENCY + 17;
+  localparam int RESULT_LATENCY = ISSUE_READ_LATENCY + 18;
   localparam int MAX_EDGES = 4096;
   localparam int SLOTS = 32;
   localparam int WINDOW_EDGES = 4;

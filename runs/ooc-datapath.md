@@ -47,8 +47,8 @@ registers every input and every output once. In the design the lane words
 come from the crossbar output registers, and the crossbar's bank words, loads
 and first banks come from the fabric register behind each block RAM and from
 registers in `score_datapath`, so the wrapper registers stand in for real
-ones. The lane's `start` is the exception, because `score_datapath` decodes
-it from the start delay line without a register.
+ones. Since the lane input registers below, `score_datapath` also decodes the
+lane's `start` a cycle early into a register.
 
 Synthesis keeps the units of `flow/units.txt` as their own hierarchy, as
 `flow/synth.sh` does, and the script counts the unit's cells from `stat`
@@ -166,6 +166,32 @@ LUT. One crossbar side fell from 10,656 to 7,200 LUT4 and from 1,632 to 1,056
 flip-flops. The feature side lost 2,304 flip-flops, and the static placer now
 legalizes it, which it never did with the fabric registers.
 
+## Lane input registers
+
+The full design's placement put the crossbar-to-lane paths at 14 to 16.4 ns
+against 13.33 ns (`runs/full-pnr-routed.md`): a slice's output register, a
+wire across the die, the combinational MULT18X18D and the lane's product
+register. The lane now registers both words and its start at its input, so
+the path from the crossbar is wire only and the multipliers take their
+operands from registers next to them. The datapath latency grows by one
+cycle, from L + 17 to L + 18 (`doc/datapath.rst`), and each lane gains 145
+flip-flops (1,740 in all). Out of context nothing changes, because the
+wrapper already registers the lane's inputs beside it:
+
+| Lane, 100 MHz, static placer | LUT4 | CCU2C | FF | Seeds 1, 2, 3 |
+|---|---|---|---|---|
+| Before (commit 059bb97) | 332 | 50 | 268 | 157.1, 157.6, 157.6 MHz |
+| After | 321 | 50 | 413 | 157.7, 156.6, 157.9 MHz |
+
+```
+OUT=build/ooc-after/seedN SEED=N UNITS=score_lane flow/ooc.sh <packages and RTL>
+```
+
+The worst path is the same in all six runs: an operand register, about
+1.2 ns of routing, the multiplier (3.50 ns) and about 1.2 ns to the product
+register, 6.33 to 6.39 ns in all. The gain on the real path shows only in a
+full run.
+
 ## What failed or was not checked
 
 - The unit runs do not show the wires between units. In the full design the
@@ -176,7 +202,6 @@ legalizes it, which it never did with the fabric registers.
   slices, cross the die. An out-of-context run places the unit and its
   wrapper registers close together, so only the full design can time these
   paths.
-- The lane's `start` decode in `score_datapath` is outside the lane run.
 - Before commit ee9426f the static placer never legalized `feature_side`: the
   flip-flop overlap stayed at 21 to 26 %. On the first netlist it ran 56,920 iterations in 74
   minutes and was stopped, and on the final netlist (seed 1, run under
