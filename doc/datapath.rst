@@ -30,10 +30,10 @@ instantiated. The output registers load on every clock (OCE tied high).
 
 The crossbar (``lane_crossbar``) of each side selects one of the 16 bank words
 for each lane. A lane that starts on vector v reads bank (v + j) mod 16 in its
-j-th cycle, so each lane's select is a one-hot register loaded with bank
-v mod 16 and rotated by one bank every cycle. The select is an AND-OR of depth
-three and is registered at the lane input. It never stalls. Two lanes that
-share a read take the same bank word, which needs nothing special.
+j-th cycle, so each lane's select is loaded with bank v mod 16 and stepped
+by one bank every cycle. The selected word is registered at the crossbar
+output and again at the lane input. It never stalls. Two lanes that share a
+read take the same bank word, which needs nothing special.
 
 The crossbar is built as four bit slices (``crossbar_slice``), one for each
 DP16KD column of the banks. Slice k reads block k of all 16 banks (bits 18k to
@@ -68,6 +68,8 @@ Item side, slices 2 and 3      Y82          4 to 19, 30 to 45
 Lanes 0 to 3                   Y10          0, 8, 36 and 44, eight each
 Lanes 4 to 7                   Y34          0, 8, 36 and 44, eight each
 Lanes 8 to 11                  Y58          0, 8, 36 and 44, eight each
+Hub FIFOs, SDRAM channel A     Y46          0 to 3
+Hub FIFOs, SDRAM channel B     Y46          48 to 51
 =============================  ===========  ==========================
 
 Two slices share each block RAM row. With three slices in each of the two
@@ -77,15 +79,27 @@ ends of the three multiplier rows, because with six lanes across the middle
 row the lanes, the result path and the start delay line crowded the middle of
 the die.
 
+The four block RAMs of each SDRAM channel's request and return FIFOs sit at
+the end of row Y46 next to that channel's controller, channel A at the left
+edge and channel B at the right. Left to the placer, the clk_sdr half of
+channel B's request FIFO was placed at the left edge, so its commands crossed
+the whole die to the controller within a clk_sdr cycle.
+
 The placer places all other cells, including the crossbar logic, which
 gathers next to the blocks that it reads. The script stops the run when an
 expected block RAM or multiplier is missing, so a renamed instance cannot
 drop the floorplan without notice.
 
-A lane (``score_lane``) checks the syndrome of both words, multiplies the
-eight signed byte pairs in eight MULT18X18D, adds the products in a pipelined
-tree and accumulates eight words into the exact 22-bit score. It then compares
-the score with the threshold (score >= threshold, both signed).
+A lane (``score_lane``) registers both words and its start at its input. It
+checks the syndrome of both words, multiplies the eight signed byte pairs in
+eight MULT18X18D, adds the products in a pipelined tree and accumulates eight
+words into the exact 22-bit score. It then compares the score with the
+threshold (score >= threshold, both signed).
+
+The crossbar output registers sit beside the block RAM rows and the lanes sit
+in the multiplier rows, so every lane word crosses the die. The lane input
+register keeps that crossing free of logic, and the multipliers and the
+syndrome check take their operands from registers next to them.
 
 The entry of every start travels beside the lanes in a delay line of the start
 bus, so a lane carries no entry of its own. At the result, the lane number of
@@ -104,15 +118,17 @@ Step                                             Cycles
 ===============================================  =================
 Start output to first bank read command          L
 Bank read command to bank word register          3
-Bank word register to lane input register        1
-Lane input (word 0) to lane result               12
+Bank word register to crossbar output register   1
+Crossbar output register to lane input register  1
+Lane input register (word 0) to lane result      12
 Lane result to result port register              1
-Start output to result port                      L + 17
+Start output to result port                      L + 18
 ===============================================  =================
 
 The bank read takes a command register placed beside the banks, the block
-itself and a word register in the fabric after the block. The lane pipeline
-has a product stage, two adder stages, the accumulator and the compare.
+itself and the block's own output register. After its input register, the
+lane pipeline has a product stage, two adder stages, the accumulator and the
+compare.
 Results of one port leave in start order, one per cycle at most, so the two
 ports give at most two results a cycle.
 
@@ -285,11 +301,12 @@ Resources and timing
 The out-of-context runs at 100 MHz on the LFE5U-85F, speed grade 7, with
 registered inputs and outputs, give the following figures. They come from the
 run record of the out-of-context datapath runs, which also holds the commands.
+The lane figures are those of the lane with its own input registers.
 
 =====================  ==========  =========  ======  ==========  ==========================
 Unit                   LUT4        FF         DP16KD  MULT18X18D  Fmax, seeds 1 to 3 (MHz)
 =====================  ==========  =========  ======  ==========  ==========================
-Lane                   332 + 50    268        0       8           157.1, 157.6, 157.6
+Lane                   321 + 50    413        0       8           157.7, 156.6, 157.9
                        CCU2C
 Crossbar slice         1,800       264        0       0           283.2, 278.9, 268.5
 Crossbar, one side     7,200       1,056      0       0           250.9, 263.7, 261.6

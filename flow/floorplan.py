@@ -36,7 +36,17 @@ SLICE_SITES = {
 # result path and the control logic.
 LANE_SITES = {lane: ((10, 34, 58)[lane // 4], (0, 8, 36, 44)[lane % 4]) for lane in range(12)}
 
+# SDRAM channel -> (block RAM row, first site index). The four block RAMs of
+# a channel's request and return FIFOs sit at the end of row Y46 next to that
+# channel's controller (channel A at the left edge of the die, channel B at
+# the right), so that the controller-side half of each FIFO and its read data
+# stay next to the controller and only the core-side write data crosses to
+# the hub.
+CHANNEL_FIFO_SITES = {0: (46, 0), 1: (46, 48)}
+CHANNEL_FIFO_RAMS = 4
+
 BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.g_slice\[(\d)\]\.memory$")
+FIFO_RAM = re.compile(r"^u_engine\.u_hub\.channel_fifo\[(\d)\]\.(request|return)_fifo\.memory\.")
 LANE_MULT = re.compile(r"^u_engine\.u_datapath\.g_lane\[(\d+)\]\.lane\.")
 
 
@@ -64,12 +74,16 @@ def place(cell, bel):
 
 def main():
     rams = {}
+    fifo_rams = defaultdict(list)
     mults = defaultdict(list)
     for name, cell in ctx.cells:
         if cell.type == "DP16KD":
             match = BANK_RAM.match(name)
             if match:
                 rams[(match.group(1), int(match.group(3)), int(match.group(2)))] = cell
+            match = FIFO_RAM.match(name)
+            if match:
+                fifo_rams[int(match.group(1))].append(cell)
         elif cell.type == "MULT18X18D":
             match = LANE_MULT.match(name)
             if match:
@@ -89,6 +103,18 @@ def main():
     if placed_rams != len(rams):
         fail("%d feature-bank block RAMs found, %d placed" % (len(rams), placed_rams))
 
+    placed_fifo_rams = 0
+    for channel, (row, first) in sorted(CHANNEL_FIFO_SITES.items()):
+        cells = sorted(fifo_rams.get(channel, []), key=lambda cell: cell.name)
+        if len(cells) != CHANNEL_FIFO_RAMS:
+            fail("SDRAM channel %d has %d FIFO block RAMs, expected %d"
+                 % (channel, len(cells), CHANNEL_FIFO_RAMS))
+        for index, cell in enumerate(cells):
+            place(cell, ram_rows[row][first + index])
+            placed_fifo_rams += 1
+    if sorted(fifo_rams) != sorted(CHANNEL_FIFO_SITES):
+        fail("hub FIFO block RAMs found for channels %s" % sorted(fifo_rams))
+
     placed_mults = 0
     for lane, (row, first) in sorted(LANE_SITES.items()):
         cells = sorted(mults.get(lane, []), key=lambda cell: cell.name)
@@ -98,8 +124,8 @@ def main():
             place(cell, mult_rows[row][first + index])
             placed_mults += 1
 
-    print("floorplan: placed %d feature-bank block RAMs and %d lane multipliers"
-          % (placed_rams, placed_mults))
+    print("floorplan: placed %d feature-bank block RAMs, %d hub FIFO block RAMs and %d lane multipliers"
+          % (placed_rams, placed_fifo_rams, placed_mults))
 
 
 main()
