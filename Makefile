@@ -96,7 +96,7 @@ test-issue:
 
 # Longer top-level scripts (link loss, lost frames, resets) on the build of
 # test-tb, side by side
-TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_reset sdr_reset
+TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_reset sdr_reset sdr_reset_twice
 
 test-top-long:
 	@printf '%s\n' $(TOP_SCRIPTS) | xargs -P 7 -I{} $(CHECK) --summary tb_top_{} $(TB_TIMEOUT) -- \

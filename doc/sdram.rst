@@ -251,6 +251,7 @@ rd_line         out    req_line of the request it answers
 rd_beat         out    beat number 0 to 7
 rd_credit       in     pulse when the client frees one line of its buffer
 aborted         out    pulse when a channel reset dropped this client's work
+client_reset    in     the client's own unit is in reset (see Resets)
 ==============  =====  ======================================================
 
 Each channel arbitrates on its own. Clients with ``urgent`` set win over the
@@ -383,6 +384,23 @@ and issues no ``wr_ack``, so every event before the drop is counted first and
 none falls in the same cycle. ``aborted`` follows one cycle later. The credit
 of the dropped reads is given back one line per cycle.
 
+In the pulse cycle the hub also grants nothing and withdraws the offer of
+both channels. A client that the drop resets still shows its old request in
+that cycle, and an offer to it would otherwise be taken in the next cycle on
+a channel that has not dropped. Both channels share the SDRAM reset, but
+each FIFO sees it through synchronizers of its own, so the two channels can
+go busy in different cycles.
+
+The engine resets the tile scheduler for 16 cycles from the pulse, which
+empties its loader buffers and its edge queue. Those lines were delivered
+before the drop, so no dropped read returns their credit. The engine
+therefore raises ``client_reset`` of the four scheduler clients from its
+reset counter, from the second cycle of that reset to its last. While
+``client_reset`` is high, the hub holds the client's read credit at
+``CREDITS`` with no read outstanding. The client must not request while it
+is high, and it must be raised only when no read of the client can still be
+delivered, as after an SDRAM reset.
+
 Verification
 ------------
 
@@ -403,8 +421,10 @@ Testbench           What it shows
                     register and the initialization sequence
 ``tb_mem_hub``      four clients with credits, one client that stops taking data
                     while the others continue, write then read of one line, ack
-                    order, and resets of the SDRAM side and of the core side in
-                    mid-traffic
+                    order, resets of the SDRAM side and of the core side in
+                    mid-traffic, a drop of one channel while a client that the
+                    drop resets asks on the other, and a client reset by a drop
+                    while it holds lines, whose credit must come back in full
 ==================  ==========================================================
 
 All three run in ``make test`` with the shared primitive models. Those

@@ -26,6 +26,7 @@ module mem_hub #(
   output logic [CLIENTS*3-1:0]   rd_beat,
   input  logic [CLIENTS-1:0]     rd_credit,
   output logic [CLIENTS-1:0]     aborted,
+  input  logic [CLIENTS-1:0]     client_reset,
 
   // status
   output logic [1:0]             mem_ready,
@@ -84,6 +85,7 @@ module mem_hub #(
   logic [64:0] return_data [2];
   logic [1:0]  sdr_ready_seen;
   logic [1:0]  channel_busy, channel_busy_last, drop, drop_q;
+  logic        dropping;
   logic [1:0]  write_open;
 
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
@@ -138,6 +140,7 @@ module mem_hub #(
   always_ff @(posedge clk_core) begin
     channel_busy_last <= rst_core ? 2'b11 : channel_busy;
     drop_q            <= rst_core ? 2'b00 : drop;
+    dropping          <= !rst_core && drop != 2'b00;
     write_open        <= rst_core ? 2'b00 : mem_ready;
   end
 
@@ -185,8 +188,9 @@ module mem_hub #(
                       (req_write[i] ? (write_open[c] && ack_room[i]) : has_credit[i]);
       favoured     = eligible & urgent;
       // The space counts see an accept one cycle late, so room is kept for
-      // two requests.
-      channel_open = !rst_core && !channel_busy_last[c] && !drop_q[c] && !streaming[c] && !offer_valid[c] &&
+      // two requests. A drop on either channel closes both for its cycle,
+      // because a client reset by the drop still shows its old request then.
+      channel_open = !rst_core && !channel_busy_last[c] && !dropping && !streaming[c] && !offer_valid[c] &&
                      reserved[c] <= (FIFO_ADDR_BITS+1)'(FIFO_DEPTH - 16) &&
                      in_flight[c] <= tag_count_t'(TAG_DEPTH - 2);
       grant[c]       = pick_first({eligible, eligible & above_last[c], favoured, favoured & above_last[c]});
@@ -247,11 +251,12 @@ module mem_hub #(
         stream_dropped[c] <= 1'b0;
         stream_owner[c]   <= '0;
       end else begin
-        // hold the offer until it is taken
+        // Hold the offer until it is taken. A drop on either channel
+        // withdraws it, since its client may be reset by the drop.
         if (grant_valid[c]) begin
           offer_valid[c]  <= 1'b1;
           offer_client[c] <= grant[c];
-        end else if (accept[c] || channel_busy[c] ||
+        end else if (accept[c] || channel_busy[c] || dropping ||
                      (offer_write[c] && !mem_ready[c])) begin
           offer_valid[c] <= 1'b0;
         end
@@ -516,10 +521,12 @@ module mem_hub #(
     for (int i = 0; i < CLIENTS; i++)
       acknowledge[i] = order_count[i] != 0 && writes_done[i][order[i][0]] != 0 && drop_q == 2'b00;
 
-  // read credit, with the reads of a dropped channel given back one a cycle
+  // Read credit, with the reads of a dropped channel given back one a cycle.
+  // A client in reset loses the lines in its buffer, so its credit is set
+  // back to the full count.
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < CLIENTS; i++) begin
-      if (rst_core) begin
+      if (rst_core || client_reset[i]) begin
         credit[i]     <= CREDITS[8*i +: 8];
         has_credit[i] <= CREDITS[8*i +: 8] != 0;
         returning[i]  <= '0;

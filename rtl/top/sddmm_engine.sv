@@ -589,10 +589,14 @@ module sddmm_engine
 
   // Reset the scheduler when the hub drops its requests. Its loaders can
   // be left inside a line that will never finish, and the next pass would
-  // then place every line one position off. The hub returns the dropped
-  // credit itself, so nothing is outstanding afterwards.
-  logic       sched_rst;
-  logic [3:0] drop_hold;
+  // then place every line one position off. The reset also empties the
+  // loader buffers and the edge queue, whose lines still hold hub credit, so
+  // the hub restores the full credit of the scheduler's clients while the
+  // reset lasts.
+  logic               sched_rst;
+  logic [3:0]         drop_hold;
+  logic               sched_hold;
+  logic [CLIENTS-1:0] hub_client_reset;
 
   always_ff @(posedge clk_core) begin
     if (rst_core_sched)
@@ -604,6 +608,17 @@ module sddmm_engine
   end
 
   assign sched_rst = rst_core_sched || (|hub_dropped) || (drop_hold != 0);
+
+  // Give the hub a register of its own, high exactly while drop_hold is not
+  // zero, so that the placer can put it at the hub.
+  always_ff @(posedge clk_core)
+    if (rst_core_sched)
+      sched_hold <= 1'b0;
+    else
+      sched_hold <= (|hub_dropped) || drop_hold > 4'd1;
+
+  assign hub_client_reset[C_ITEM_LOADER:C_TABLE] = {4{sched_hold}};
+  assign hub_client_reset[C_RESULT:C_HANDLER]    = '0;
 
   tile_scheduler u_scheduler (
     .clk_core            (clk_core),
@@ -926,6 +941,7 @@ module sddmm_engine
     .rd_beat   (hub_rd_beat),
     .rd_credit (hub_rd_credit),
     .aborted   (hub_aborted),
+    .client_reset (hub_client_reset),
     .mem_ready (mem_ready),
     .dropped   (hub_dropped),
     .error     (hub_error),

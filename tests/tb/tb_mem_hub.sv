@@ -20,11 +20,16 @@ module tb_mem_hub;
   always @(posedge clk_core) rst_core <= rst_core_next;
   always @(posedge clk_sdr)  rst_sdr  <= rst_sdr_next;
 
+  // extra SDRAM reset of channel 0 alone
+  logic drop_a_next = 1'b0, drop_a = 1'b0;
+  always @(posedge clk_sdr) drop_a <= drop_a_next;
+
   logic [CLIENTS-1:0]    req_valid = '0, req_ready, req_write = '0, urgent = 4'b0001;
   logic [CLIENTS*21-1:0] req_line = '0;
   logic [CLIENTS-1:0]    wr_valid = '0, wr_ready, wr_ack;
   logic [CLIENTS*64-1:0] wr_data = '0;
   logic [CLIENTS-1:0]    rd_valid, rd_credit = '0, aborted;
+  logic [CLIENTS-1:0]    client_reset = '0;
   logic [CLIENTS*64-1:0] rd_data;
   logic [CLIENTS*21-1:0] rd_line;
   logic [CLIENTS*3-1:0]  rd_beat;
@@ -39,8 +44,9 @@ module tb_mem_hub;
   mem_hub #(.CLIENTS(CLIENTS), .CREDITS(CREDITS), .FIFO_ADDR_BITS(6), .TAG_ADDR_BITS(4)) dut (
     .clk_core, .rst_core, .rst_core_next, .req_valid, .req_ready, .req_write, .req_line, .urgent,
     .wr_valid, .wr_ready, .wr_data, .wr_ack, .rd_valid, .rd_data, .rd_line, .rd_beat, .rd_credit,
-    .aborted, .mem_ready, .dropped, .error (hub_error),
-    .clk_sdr, .rst_sdr ({2{rst_sdr}}), .rst_sdr_next ({2{rst_sdr_next}}),
+    .aborted, .client_reset, .mem_ready, .dropped, .error (hub_error),
+    .clk_sdr, .rst_sdr ({rst_sdr, rst_sdr || drop_a}),
+    .rst_sdr_next ({rst_sdr_next, rst_sdr_next || drop_a_next}),
     .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
     .ret_valid, .ret_ready, .ret_data, .ret_busy, .sdr_ready
   );
@@ -301,6 +307,80 @@ module tb_mem_hub;
   end
 
   // ------------------------------------------------------------------
+  // clients reset by a drop, as the engine resets the scheduler
+  // ------------------------------------------------------------------
+  bit [CLIENTS-1:0] reset_by_drop = '0;
+  bit [CLIENTS-1:0] held_by_engine = '0;
+  int               drop_hold = 0;
+  int               since_drop = 1000;
+  int               taken_unasked = 0;
+  int               taken_in_reset = 0;
+
+  // The client is in reset in the drop cycle and the 15 after it, and
+  // client_reset is raised from registers in all but the first of them
+  always @(posedge clk_core) begin
+    if (dropped != 0) begin
+      drop_hold  <= 15;
+      since_drop <= 0;
+    end else begin
+      if (drop_hold != 0) drop_hold <= drop_hold - 1;
+      if (since_drop < 1000) since_drop <= since_drop + 1;
+    end
+    client_reset <= (dropped != 0 || drop_hold > 1) ? held_by_engine : '0;
+  end
+
+  // A request is taken only while its client asks for it and is not in reset
+  always @(posedge clk_core)
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (req_ready[i] && !req_valid[i]) begin
+        taken_unasked++;
+        if (taken_unasked <= 5)
+          $display("  FAIL at %0t: client %0d taken without a request, %0d cycles after the drop pulse",
+                   $time, i, since_drop);
+      end
+      if (req_ready[i] && reset_by_drop[i] && (dropped != 0 || drop_hold != 0)) begin
+        taken_in_reset++;
+        if (taken_in_reset <= 5)
+          $display("  FAIL at %0t: client %0d taken in reset, %0d cycles after the drop pulse",
+                   $time, i, since_drop);
+      end
+    end
+
+  // Drop channel 0 alone through its own SDRAM-side reset. In the engine
+  // both copies follow one domain reset, but each channel's bridges have
+  // their own synchronizers, so the channels can go busy cycles apart.
+  task automatic drop_channel_0;
+    @(posedge clk_sdr);
+    drop_a_next <= 1'b1;
+    repeat (6) @(posedge clk_sdr);
+    drop_a_next <= 1'b0;
+  endtask
+
+  // Read odd lines until a drop resets the client, which may have come
+  // already. Its request falls in the cycle after the pulse, when its reset
+  // has taken effect.
+  task automatic read_until_drop(input int client);
+    while (dropped == 0 && since_drop > 20) begin
+      int line;
+      line = 2 * $urandom_range(31) + 1;
+      req_valid[client]         <= 1'b1;
+      req_write[client]         <= 1'b0;
+      req_line[21*client +: 21] <= 21'(line);
+      @(posedge clk_core);
+      while (!req_ready[client] && dropped == 0) @(posedge clk_core);
+      if (req_ready[client]) begin
+        for (int k = 0; k < 8; k++)
+          expected[client][expect_tail[client] % 64][k] = reference[line * 8 + k];
+        expected_line[client][expect_tail[client] % 64]  = line;
+        expected_known[client][expect_tail[client] % 64] = written[line];
+        expect_tail[client]++;
+        lines_requested[client]++;
+      end
+    end
+    req_valid[client] <= 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // scenarios
   // ------------------------------------------------------------------
   bit stop_traffic = 1'b0;
@@ -431,6 +511,66 @@ module tb_mem_hub;
     join
     wait_idle(40000);
 
+    // Channel 0 drops on its own while client 0 asks on channel 1. The
+    // client is reset by the drop, so nothing of it may be taken from the
+    // pulse on, although its offer on channel 1 can still be held.
+    $display("channel 0 drops while client 0 asks on channel 1");
+    reset_by_drop[0] = 1'b1;
+    // the first request starts a cycle later on each attempt
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int wrong_before;
+      wrong_before = taken_unasked + taken_in_reset;
+      fork
+        drop_channel_0();
+        begin
+          repeat (attempt) @(posedge clk_core);
+          read_until_drop(0);
+        end
+      join
+      repeat (40) @(posedge clk_core);
+      check(taken_unasked + taken_in_reset == wrong_before,
+            $sformatf("drop %0d: client 0 taken after the drop of channel 0", attempt));
+      while (mem_ready != 2'b11) @(posedge clk_core);
+      wait_idle(20000);
+    end
+    reset_by_drop[0] = 1'b0;
+    check(dut.credit[0] == CREDITS[7:0], $sformatf("client 0 credit %0d after the drops of channel 0", dut.credit[0]));
+
+    // A client reset by a drop loses the lines in its buffer. The hub must
+    // give their credit back and serve the client in full once its reset
+    // ends.
+    $display("client 0 reset by a drop while it holds lines");
+    consume[0] = 1'b0;
+    reader(0, 4, 0, 64);
+    repeat (2000) @(posedge clk_core);
+    check(held[0] == CREDITS[7:0], $sformatf("client 0 holds %0d lines before the drop", held[0]));
+    reset_by_drop[0]  = 1'b1;
+    held_by_engine[0] = 1'b1;
+    @(posedge clk_sdr);
+    rst_sdr_next <= 1'b1;
+    @(posedge clk_sdr);
+    rst_sdr_next <= 1'b0;
+    while (dropped == 0) @(posedge clk_core);
+    held[0] = 0;
+    @(posedge clk_core);
+    while (drop_hold != 0) @(posedge clk_core);
+    reset_by_drop[0]  = 1'b0;
+    held_by_engine[0] = 1'b0;
+
+    // ask for every line of credit once out of reset
+    fork
+      reader(0, 4, 0, 64);
+      repeat (3000) @(posedge clk_core);
+    join_any
+    disable fork;
+    req_valid[0] <= 1'b0;
+    repeat (2000) @(posedge clk_core);
+    check(held[0] == CREDITS[7:0], $sformatf("client 0 holds %0d of %0d lines after its reset",
+                                             held[0], CREDITS[7:0]));
+    check(dut.credit[0] == 0, $sformatf("client 0 credit %0d with every line held", dut.credit[0]));
+    consume[0] = 1'b1;
+    wait_idle(20000);
+
     // reset of the core side in mid-traffic
     $display("core reset in mid-traffic");
     fork
@@ -461,6 +601,8 @@ module tb_mem_hub;
     wait_idle(40000);
 
     check(!hub_error, "hub protocol error");
+    check(taken_unasked == 0, $sformatf("%0d requests taken that their client did not make", taken_unasked));
+    check(taken_in_reset == 0, $sformatf("%0d requests taken from a client in reset", taken_in_reset));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $stop(0);
     $finish(0);

@@ -268,6 +268,17 @@ module tb_top;
     release dut.u_engine.rxc_active;
   end
 
+  // Hub read credit of each client while the hub is idle after power-up
+  logic [7:0] credit_idle [6];
+  bit         credit_taken = 1'b0;
+
+  always @(posedge dut.clk_core)
+    if (!credit_taken && dut.u_engine.mem_ready == 2'b11) begin
+      for (int i = 0; i < 6; i++)
+        credit_idle[i] = dut.u_engine.u_hub.credit[i];
+      credit_taken = 1'b1;
+    end
+
   // Run the case, then check every frame against the model
   string case_dir;
   string script_name;
@@ -279,6 +290,8 @@ module tb_top;
   int    item_banks_used;
   int    limit_us;
   bit    ci_case;
+  bit    credit_back;
+  string credit_text;
 
   initial begin
     $timeformat(-9, 0, "", 0);
@@ -336,6 +349,15 @@ module tb_top;
                     queue_peak, queue_overdrawn, queue_overdrawn_at));
     if (event_kind == 1)
       check(event_in_fold == 1, "the link event fell inside the fold");
+
+    // Every line of credit is back once the card is idle, whatever reset came
+    credit_back = credit_taken;
+    credit_text = "";
+    for (int i = 0; i < 6; i++) begin
+      credit_back = credit_back && dut.u_engine.u_hub.credit[i] == credit_idle[i];
+      credit_text = {credit_text, $sformatf(" %0d/%0d", dut.u_engine.u_hub.credit[i], credit_idle[i])};
+    end
+    check(credit_back, {"hub read credit of every client back at its idle value (", credit_text.substr(1, credit_text.len() - 1), ")"});
 
     // Check the frames against the model
     $fflush();
