@@ -70,8 +70,10 @@ next user-block change found by the table reader, which notes every entry
 whose user block differs from the entry before it. Its copy is the one not
 used by the last released tile, and it starts when that copy is free.
 
-The user loader is paced. It requests a line only in cycles in which the item
-loader is not requesting, so it never delays an item load. It also keeps
+The user loader is paced. It raises a request only in cycles in which the
+item loader is not requesting, so it never delays an item load. Once raised,
+a request stays up until the hub takes it, because the hub may already hold
+it as an offer and takes an offer without looking at the request again. It also keeps
 within a budget of 64 lines (4 KiB) when its load starts plus 64 lines at
 every release, up to the whole block. On the reference table (16 tiles for
 each user block) the block therefore arrives over the tiles of the current

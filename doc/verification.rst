@@ -110,7 +110,7 @@ PASS_END histogram and counters equal the case's            ``check_top_run.py``
 Longer scripts
 ~~~~~~~~~~~~~~
 
-The same case directory holds seven more scripts on the same frames, run
+The same case directory holds eight more scripts on the same frames, run
 outside continuous integration. A link event drops the link at an exact
 point of the pass. Because the activity monitor notices a stopped RXC only
 4 us later, the testbench forces its output low in the cycle of the event and
@@ -119,21 +119,23 @@ pass is INTERRUPTED, finds the first tile whose marker it lacks or whose
 marker disagrees with the records it holds, and resumes there, as the host
 interface prescribes.
 
-============================  ===================================================================
-Script                        Contents
-============================  ===================================================================
-``script_link_open.txt``      Link lost in the cycle tile 7 opens, resume (DR2)
-``script_link_fold.txt``      Link lost eight cycles into the fold of tile 3, resume (DR2); the
-                              testbench checks that the fold was running
-``script_link_marker.txt``    Link lost in the cycle the last line of checkpoint 4 is
-                              acknowledged, before its marker is queued, resume (DR2)
-``script_lost_flags.txt``     Flag frame 8 lost, PASS_STOP, resume (DR4)
-``script_lost_pass_end.txt``  PASS_END lost, resume at the tile count (DR13)
-``script_core_reset.txt``     Core reset by CONTROL in the middle of the memory load, frames
-                              behind it lost and sent again, registers written again, pass (DR1)
-``script_sdr_reset.txt``      SDRAM reset by CONTROL while the pass runs, FAILED with code 4,
-                              memory loaded again and read back, new pass (DR1)
-============================  ===================================================================
+================================  ===================================================================
+Script                            Contents
+================================  ===================================================================
+``script_link_open.txt``          Link lost in the cycle tile 7 opens, resume (DR2)
+``script_link_fold.txt``          Link lost eight cycles into the fold of tile 3, resume (DR2); the
+                                  testbench checks that the fold was running
+``script_link_marker.txt``        Link lost in the cycle the last line of checkpoint 4 is
+                                  acknowledged, before its marker is queued, resume (DR2)
+``script_lost_flags.txt``         Flag frame 8 lost, PASS_STOP, resume (DR4)
+``script_lost_pass_end.txt``      PASS_END lost, resume at the tile count (DR13)
+``script_core_reset.txt``         Core reset by CONTROL in the middle of the memory load, frames
+                                  behind it lost and sent again, registers written again, pass (DR1)
+``script_sdr_reset.txt``          SDRAM reset by CONTROL while the pass runs, FAILED with code 4,
+                                  memory loaded again and read back, new pass (DR1)
+``script_sdr_reset_twice.txt``    SDRAM reset 20 us into a pass, reload, a second reset 300 us
+                                  into the next pass, reload, then a whole pass against the model
+================================  ===================================================================
 
 Every script ends with the checks of the CI case on the final host view: the
 records of each tile and the PASS_END frame must equal the uninterrupted pass.
@@ -142,6 +144,10 @@ is down, is logged as lost (``L``). It is still checked against the model,
 because the card sent it. Where the wire cannot show whether a checkpoint slot
 of an interrupted run was written, the model keeps two states, and each must
 pass.
+
+The testbench also checks that the hub never takes a request whose client
+does not assert ``req_valid``, and that at the end the hub holds the full read
+credit of every client, whatever resets came during the run.
 
 Running it
 ~~~~~~~~~~
@@ -187,7 +193,9 @@ Testbench              Contents
                        for byte, resets
 ``tb_async_fifo``      Random clock ratios, one-sided resets, a transfer in the first
                        cycle after release
-``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side
+``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side, a
+                       drop of one channel while a client asks on the other, a client
+                       reset by a drop while it holds lines
 ``tb_sdram``           Initialization, refresh, random traffic against a reference,
                        trim and board-delay sweep
 ``tb_control``         Register map and pass-state table of the host interface, MDIO,

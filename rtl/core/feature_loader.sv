@@ -56,9 +56,18 @@ module feature_loader #(
   logic        line_arrived;
   logic        line_written;
 
-  // request lines in order
+  // Request lines in order. A request stays up until the hub takes it, even
+  // if request_enable falls, because the hub may already hold it as an offer.
+  logic request_held;
+
+  always_ff @(posedge clk_core)
+    if (rst)
+      request_held <= 1'b0;
+    else
+      request_held <= hub_req_valid && !hub_req_ready;
+
   assign requesting    = active && !abandon && lines_requested != 11'(BLOCK_LINES);
-  assign hub_req_valid = requesting && request_enable;
+  assign hub_req_valid = requesting && (request_enable || request_held);
   assign hub_req_line  = next_line;
   assign line_arrived  = hub_rd_valid && hub_rd_beat == 3'd7;
 

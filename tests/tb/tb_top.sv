@@ -279,6 +279,17 @@ module tb_top;
       credit_taken = 1'b1;
     end
 
+  // Hub requests taken while their client does not ask
+  int taken_unasked = 0;
+
+  always @(posedge dut.clk_core)
+    for (int i = 0; i < 6; i++)
+      if (dut.u_engine.u_hub.req_ready[i] && !dut.u_engine.u_hub.req_valid[i]) begin
+        taken_unasked++;
+        if (taken_unasked <= 5)
+          $display("  hub took a request of client %0d without req_valid at %0t", i, $time);
+      end
+
   // Run the case, then check every frame against the model
   string case_dir;
   string script_name;
@@ -358,6 +369,8 @@ module tb_top;
       credit_text = {credit_text, $sformatf(" %0d/%0d", dut.u_engine.u_hub.credit[i], credit_idle[i])};
     end
     check(credit_back, {"hub read credit of every client back at its idle value (", credit_text.substr(1, credit_text.len() - 1), ")"});
+
+    check(taken_unasked == 0, $sformatf("no hub request taken without req_valid (%0d taken)", taken_unasked));
 
     // Check the frames against the model
     $fflush();
