@@ -198,19 +198,28 @@ module mem_hub #(
     end
   end
 
-  // The offered client's request is stable while it waits. A client holds
-  // req_valid until it is taken, so the accept does not look at it and
-  // req_ready depends on registered state and the resets only.
+  // A client holds req_valid, req_write and req_line until it is taken, so
+  // the offer registers its request at the grant and the accept looks at
+  // the client no more. req_ready depends on registered state and the
+  // resets only.
+  logic [1:0]  granted_write;
+  logic [20:0] granted_line [2];
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      offer_write[c]   = |(offer_client[c] & req_write);
-      offer_line[c]    = '0;
+      granted_write[c] = |(grant[c] & req_write);
+      granted_line[c]  = '0;
+      for (int i = 0; i < CLIENTS; i++)
+        if (grant[c][i]) granted_line[c] = granted_line[c] | req_line[21*i +: 21];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
       stream_valid[c]  = |(stream_owner[c] & wr_valid);
       stream_data[c]   = '0;
-      for (int i = 0; i < CLIENTS; i++) begin
-        if (offer_client[c][i]) offer_line[c] = offer_line[c] | req_line[21*i +: 21];
+      for (int i = 0; i < CLIENTS; i++)
         if (stream_owner[c][i]) stream_data[c] = stream_data[c] | wr_data[64*i +: 64];
-      end
       accept[c]      = offer_valid[c] && request_ready[c] && !channel_busy[c] &&
                        (sdr_ready_seen[c] || !offer_write[c]) && (drop_q == 2'b00) && !rst_core;
       stream_take[c] = streaming[c] && stream_valid[c] && !rst_core &&
@@ -246,6 +255,7 @@ module mem_hub #(
       if (rst_core) begin
         offer_valid[c]    <= 1'b0;
         offer_client[c]   <= '0;
+        offer_write[c]    <= 1'b0;
         above_last[c]     <= '0;
         streaming[c]      <= 1'b0;
         stream_dropped[c] <= 1'b0;
@@ -256,6 +266,8 @@ module mem_hub #(
         if (grant_valid[c]) begin
           offer_valid[c]  <= 1'b1;
           offer_client[c] <= grant[c];
+          offer_write[c]  <= granted_write[c];
+          offer_line[c]   <= granted_line[c];
         end else if (accept[c] || channel_busy[c] || dropping ||
                      (offer_write[c] && !mem_ready[c])) begin
           offer_valid[c] <= 1'b0;

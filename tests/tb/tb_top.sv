@@ -290,6 +290,26 @@ module tb_top;
           $display("  hub took a request of client %0d without req_valid at %0t", i, $time);
       end
 
+  // Hub request payloads changing while they wait
+  int request_changed = 0;
+  logic [5:0]   last_waiting;
+  logic [125:0] last_line;
+  logic [5:0]   last_write;
+
+  always @(posedge dut.clk_core) begin
+    for (int i = 0; i < 6; i++)
+      if (last_waiting[i] && dut.u_engine.u_hub.req_valid[i] &&
+          (dut.u_engine.u_hub.req_line[21*i +: 21] != last_line[21*i +: 21] ||
+           dut.u_engine.u_hub.req_write[i] != last_write[i])) begin
+        request_changed++;
+        if (request_changed <= 5)
+          $display("  request of client %0d changed while it waited at %0t", i, $time);
+      end
+    last_waiting = dut.u_engine.u_hub.req_valid & ~dut.u_engine.u_hub.req_ready;
+    last_line    = dut.u_engine.u_hub.req_line;
+    last_write   = dut.u_engine.u_hub.req_write;
+  end
+
   // Run the case, then check every frame against the model
   string case_dir;
   string script_name;
@@ -371,6 +391,7 @@ module tb_top;
     check(credit_back, {"hub read credit of every client back at its idle value (", credit_text.substr(1, credit_text.len() - 1), ")"});
 
     check(taken_unasked == 0, $sformatf("no hub request taken without req_valid (%0d taken)", taken_unasked));
+    check(request_changed == 0, $sformatf("no hub request changed while it waited (%0d changed)", request_changed));
 
     // Check the frames against the model
     $fflush();
