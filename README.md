@@ -82,11 +82,11 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 
 ## Status
 
-Each figure below names the run record it comes from. The full place and
-route figures come from the netlist of commit ee9426f with the floorplan of
-commit db087f3, routed with router1 (`runs/full-pnr-routed.md`); the runs
-that led there are in `runs/full-pnr-congestion.md` and
-`runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90 passed,
+Each figure below names the run record it comes from. The latest full place
+and route figures come from commit 9c67fa3 (`runs/full-pnr-closure1.md`),
+the first routed ones from the netlist of commit ee9426f with the floorplan
+of commit db087f3 (`runs/full-pnr-routed.md`); the runs that led there are in
+`runs/full-pnr-congestion.md` and `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90 passed,
 0 failed on commit db087f3 in a fresh clone with an empty home directory. It
 took 44 minutes while four place-and-route runs shared this 15-core machine;
 the previous run, alone on the machine, took 18 minutes.
@@ -114,10 +114,12 @@ the previous run, alone on the machine, took 18 minutes.
   hub's SDRAM side meet 177 MHz (table below).
 - The whole design synthesizes, packs, places and routes on the LFE5U-85F,
   CABGA554, speed 7, with every port on its pin and I/O standard and the
-  floorplan of `flow/floorplan.py`. Seeds 2 (the committed one) and 5 route
-  with no overused wire, nextpnr reports no hold violation, every clock
-  crossing is within its bound, and clk_rx and clk_tx meet 125 MHz
-  (`runs/full-pnr-routed.md`). The core and SDRAM clocks do not, see below.
+  floorplan of `flow/floorplan.py`. Every seed tried routes with no overused
+  wire, nextpnr reports no hold violation, and every clock crossing is within
+  its bound (`runs/full-pnr-routed.md`, `runs/full-pnr-closure1.md`). On
+  commit 9c67fa3 clk_sdr meets 133.33 MHz on every seed run (143.3 to 148.4
+  MHz) and seeds 2 and 3 meet every clock but clk_core; clk_core does not
+  meet its target on any run, see below.
 
 | Unit (out of context, seeds 1 to 3) | Target | Achieved | Record |
 |---|---|---|---|
@@ -137,18 +139,20 @@ the previous run, alone on the machine, took 18 minutes.
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **clk_core and clk_sdr miss their targets on the routed design.** Seed 2
-   reaches 49.99 MHz for clk_core against 75 and 79.31 MHz for clk_sdr
-   against 133.33; seed 5 reaches 55.38 and 76.18 MHz
-   (`runs/full-pnr-routed.md`). The worst paths run between units and are
-   mostly routing: the hub's FIFO busy flags, which are an OR with the hub's
-   reset copy, reaching the loaders, control and handler through the hub's
-   accept and `req_ready`; the hub's drop through the scheduler's
-   combinational reset into the issue unit; the clients acting on the hub's
-   handshakes and read data through several levels of logic; and the
-   crossbar slices' outputs crossing the die to the lanes. Every unit meets
-   its out-of-context target on its own. Routing needs router1 (30 to 38
-   minutes); router2 turns back a few wires short on every seed.
+1. **clk_core misses its target on the routed design, and clk_rx on some
+   seeds.** On commit 9c67fa3 clk_core reaches 60.28, 63.03 and 59.38 MHz
+   (seeds 2, 3 and 5) against 75; clk_rx reaches 147.9, 129.9 and 106.4 MHz
+   against 125 (`runs/full-pnr-closure1.md`). The first routed design gave 50.0 and
+   55.4 MHz for clk_core and missed clk_sdr (`runs/full-pnr-routed.md`). The
+   worst clk_core paths still run between units: the result path's flush
+   through the replay stream and the scheduler's queue into the issue unit's
+   window shift, the hub's drop through the scheduler's combinational reset
+   into the same queue, and clients' request logic into the hub's offer
+   registers. The clk_rx misses come from placement: the receive FIFO's
+   block RAM or a LUT of the MAC placed far from the MAC, which the floorplan
+   does not pin. Every unit meets its out-of-context target on its own.
+   Routing needs router1 (30 to 50 minutes); router2 turns back a few wires
+   short on every seed.
 2. **DP16KD output register enable.** The block model loads the output
    register on OCE alone, and the feature banks rely on that (OCE tied high,
    CE only on reads). The ECP5 documentation was not found to confirm it.
@@ -169,8 +173,12 @@ Missed targets, failing tests and parts not built, each with its reason.
    9.2 us) while a 1 KiB memory write arrives every 8.6 us, so the receive
    FIFO can overflow and frames are dropped and counted. Not tested.
 8. **Hub abort does not name the channel.** The scheduler and handler assume
-   both channels drop together, which is true today. A per-channel abort is
-   needed before that changes.
+   both channels drop together. Both follow one SDRAM reset, but each
+   channel's FIFOs synchronize it on their own, so on the device the two can
+   go busy a cycle or two apart. The hub closes both channels and withdraws
+   both offers in the cycle of any drop (`tb_mem_hub` drops one channel
+   alone), but a per-channel abort is needed before the channels can reset
+   separately.
 9. **A pass failing on a tile table entry can lose markers.** The control
    unit flushes at once on the scheduler's error, while markers of the tiles
    before it may still wait for their checkpoint acknowledgements. The host
@@ -192,22 +200,32 @@ Missed targets, failing tests and parts not built, each with its reason.
 13. **Not yet covered at the top level:** a transmit reset alone, an access in
     the first cycle after each reset (covered only in the unit testbenches),
     ECC injection with scrub and replay, and a link loss reported over MDIO
-    alone.
+    alone. The top-level case uses vectors 0 to 63 of each feature block, so
+    a loader fault near the end of a 1,024-vector block shows only in
+    `tb_tile_scheduler`; the user loader's dropped request, fixed now, was
+    invisible there for that reason and was found by a hub-boundary check.
 14. **Release checks not run:** line coverage (target 90%), the smoke test on
     the synthesized netlist, full-length rate runs in Verilator, the seed runs
-    of `make full` (seeds 1, 3 and 4 are not routed with router1), and `make ooc` over every unit (`flow/ooc.txt` times the
+    of `make full` (seeds 1 and 4 are not routed with router1, seed 3 only
+    outside `make pnr`), and `make ooc` over every unit (`flow/ooc.txt` times the
     hub at one clock only).
-15. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
+15. **Reset bridge synchronizer.** Each FIFO reset bridge registers its busy
+    flag from the first stage of its synchronizer as well as the second, so
+    that busy is a flip-flop. A metastable first stage can then leave busy
+    and the echo a cycle apart once. The peer needs two of its own cycles to
+    see the echo, so this is taken to be harmless, but it is not proven.
+16. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
     the fabric; the added jitter is not quantified.
-16. **A flush while a replay is offered** drops `replay_valid` without
+17. **A flush while a replay is offered** drops `replay_valid` without
     `replay_ready`, against the stream convention.
-17. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
+18. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
     with a line-rate feature refresh only while the SDRAM controllers reach at
     least 65% efficiency (the controller testbench measures 90 to 94%), and
     an item partition ordered by popularity instead of balanced by degree
     misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
     rate, as specified.
-18. **Estimates exceeded** (recorded, not targets): 45,990 LUT4 against
+19. **Estimates exceeded** (recorded, not targets): 46,284 LUT4 against
     45,700, 156 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, and the result path at 9 DP16KD
-    against 4 (synthesis of commit ee9426f, `make synth`).
+    against 4 (synthesis of commit 9c67fa3 with `flow/synth.sh`, as
+    `make synth` runs it).
