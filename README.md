@@ -61,7 +61,8 @@ testbench, the issue unit's trace comparison with the cycle model, the longer
 top-level scripts, synthesis, packing and the planted-fault check. It goes on
 past a failure and ends with a line of the form `N passed, N failed`. Each
 check writes its log to `build/logs/` and its verdict to `build/results.txt`.
-It takes about 20 minutes on a 15-core machine.
+It took 43 minutes alone on a 15-core machine at commit 4d17c28, over the
+aim of twenty (known issue 20).
 
 | Target | What it does |
 |---|---|
@@ -86,10 +87,11 @@ Each figure below names the run record it comes from. The latest full place
 and route figures come from commit 9c67fa3 (`runs/full-pnr-closure1.md`),
 the first routed ones from the netlist of commit ee9426f with the floorplan
 of commit db087f3 (`runs/full-pnr-routed.md`); the runs that led there are in
-`runs/full-pnr-congestion.md` and `runs/full-pnr-seed1.md`. `.ci/run` (which calls `make ci`) gave 90 passed,
-0 failed on commit db087f3 in a fresh clone with an empty home directory. It
-took 44 minutes while four place-and-route runs shared this 15-core machine;
-the previous run, alone on the machine, took 18 minutes.
+`runs/full-pnr-congestion.md` and `runs/full-pnr-seed1.md`. `.ci/run` (which
+calls `make ci`) gave 91 passed, 0 failed on commit 4d17c28 in a fresh clone
+with an empty home directory, in 43 minutes alone on this 15-core machine,
+and 91 passed, 0 failed on commit 9c67fa3 (the last change to code and
+tests) in 45 minutes while three place-and-route runs shared the machine.
 
 ### Met
 
@@ -229,3 +231,6 @@ Missed targets, failing tests and parts not built, each with its reason.
     PFUMX and L6MUX21 cells) against 6,000, and the result path at 9 DP16KD
     against 4 (synthesis of commit 9c67fa3 with `flow/synth.sh`, as
     `make synth` runs it).
+20. **CI takes 43 minutes** against an aim of twenty. The checks run one
+    after the other; the longest are the planted-fault check (7.7 minutes),
+    `tb_score_datapath` (7.1), the `tb_top` build (6.3) and synthesis (4.3).
