@@ -21,8 +21,10 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 # Testbenches, each tests/tb/NAME.sv with top module NAME
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
                 tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd \
-                tb_response_queue tb_flash
+                tb_response_queue tb_flash tb_async_fifo_block
 TB_VERILATOR := tb_top
+# Testbench files that another testbench instantiates
+TB_SOURCES_tb_async_fifo_block := tests/tb/tb_async_fifo.sv
 
 # Time limits in seconds. CI runs its checks side by side on a machine that
 # other runs share, where a 3-minute testbench was seen to take 10 minutes.
@@ -104,7 +106,7 @@ ICARUS = iverilog -g2012 -DSIMULATION $(addprefix -D,$(DEFINES)) -c flow/icarus.
 $(addprefix tb-,$(TB_ICARUS)): tb-%:
 	@mkdir -p build/test
 	@$(CHECK) build-$* 300 -- $(ICARUS) -s $* -o build/test/$*.vvp \
-	  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) tests/tb/$*.sv \
+	  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv \
 	&& $(CHECK) --summary $* $(TB_TIMEOUT) -- vvp -N build/test/$*.vvp
 
 # Split the Verilator output into small files so that its C++ compiles in

@@ -38,14 +38,19 @@ SLICE_SITES = {
 # result path and the control logic.
 LANE_SITES = {lane: ((10, 34, 58)[lane // 4], (0, 8, 36, 44)[lane % 4]) for lane in range(12)}
 
-# SDRAM channel -> (block RAM row, first site index). The four block RAMs of
-# a channel's request and return FIFOs sit at the end of row Y46 next to that
-# channel's controller (channel A at the left edge of the die, channel B at
-# the right), so that the controller-side half of each FIFO and its read data
-# stay next to the controller and only the core-side write data crosses to
-# the hub.
-CHANNEL_FIFO_SITES = {0: (46, 0), 1: (46, 48)}
-CHANNEL_FIFO_RAMS = 4
+# (SDRAM channel, FIFO) -> (block RAM row, first site index, block RAMs).
+# Each channel's request FIFO (four blocks, read through their output
+# registers) sits at the end of row Y46 next to that channel's controller
+# (channel A at the left edge of the die, channel B at the right), so that
+# its read data stays next to the controller and only the core-side write
+# data crosses to the hub. The return FIFO (two blocks) takes the same end
+# of row Y70, the nearest row with free sites at the edges.
+CHANNEL_FIFO_SITES = {
+    (0, "request"): (46, 0, 4),
+    (0, "return"): (70, 0, 2),
+    (1, "request"): (46, 48, 4),
+    (1, "return"): (70, 50, 2),
+}
 
 # Ethernet frame FIFO -> (block RAM row, sites). Row Y22 is the row nearest
 # the RGMII pins at the top edge, and these are its sites left free by the
@@ -72,7 +77,7 @@ REGIONS = [
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 BANK_RAM = re.compile(r"^u_engine\.u_datapath\.(user|item)_side\.g_bank\[(\d+)\]\.bank\.g_slice\[(\d)\]\.memory$")
-FIFO_RAM = re.compile(r"^u_engine\.u_hub\.channel_fifo\[(\d)\]\.(request|return)_fifo\.memory\.")
+FIFO_RAM = re.compile(r"^u_engine\.u_hub\.channel_fifo\[(\d)\]\.(request|return)_fifo\.")
 ETH_RAM = re.compile(r"^u_engine\.u_(rx|tx)_fifo\.")
 LANE_MULT = re.compile(r"^u_engine\.u_datapath\.g_lane\[(\d+)\]\.lane\.")
 
@@ -119,7 +124,7 @@ def main():
                 rams[(match.group(1), int(match.group(3)), int(match.group(2)))] = cell
             match = FIFO_RAM.match(name)
             if match:
-                fifo_rams[int(match.group(1))].append(cell)
+                fifo_rams[(int(match.group(1)), match.group(2))].append(cell)
         elif cell.type == "MULT18X18D":
             match = LANE_MULT.match(name)
             if match:
@@ -140,16 +145,16 @@ def main():
         fail("%d feature-bank block RAMs found, %d placed" % (len(rams), placed_rams))
 
     placed_fifo_rams = 0
-    for channel, (row, first) in sorted(CHANNEL_FIFO_SITES.items()):
-        cells = sorted(fifo_rams.get(channel, []), key=lambda cell: cell.name)
-        if len(cells) != CHANNEL_FIFO_RAMS:
-            fail("SDRAM channel %d has %d FIFO block RAMs, expected %d"
-                 % (channel, len(cells), CHANNEL_FIFO_RAMS))
+    for (channel, fifo), (row, first, count) in sorted(CHANNEL_FIFO_SITES.items()):
+        cells = sorted(fifo_rams.get((channel, fifo), []), key=lambda cell: cell.name)
+        if len(cells) != count:
+            fail("SDRAM channel %d has %d %s FIFO block RAMs, expected %d"
+                 % (channel, len(cells), fifo, count))
         for index, cell in enumerate(cells):
             place(cell, ram_rows[row][first + index])
             placed_fifo_rams += 1
     if sorted(fifo_rams) != sorted(CHANNEL_FIFO_SITES):
-        fail("hub FIFO block RAMs found for channels %s" % sorted(fifo_rams))
+        fail("hub FIFO block RAMs found for %s" % sorted(fifo_rams))
 
     placed_mults = 0
     for lane, (row, first) in sorted(LANE_SITES.items()):

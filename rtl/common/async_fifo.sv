@@ -1,7 +1,12 @@
 // Dual-clock FIFO with joint reset
 module async_fifo #(
   parameter int WIDTH     = 8,
-  parameter int ADDR_BITS = 4
+  parameter int ADDR_BITS = 4,
+  // Read through DP16KD blocks and their output registers (ADDR_BITS up to
+  // 10), for a read clock too fast for a block's clock-to-output without
+  // its register. A word then reaches rd_data three cycles after its read
+  // instead of one, and up to four words are held at the read side.
+  parameter bit BLOCK_READ = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -24,8 +29,6 @@ module async_fifo #(
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
-
-  logic [WIDTH-1:0] memory [DEPTH];
 
   logic [ADDR_BITS:0] wr_binary, wr_gray, wr_binary_next;
   logic [ADDR_BITS:0] rd_binary, rd_gray, rd_binary_next;
@@ -109,12 +112,8 @@ module async_fifo #(
     wr_gray_shown <= wr_busy ? '0 : wr_gray;
   end
 
-  always_ff @(posedge wr_clk)
-    if (store)
-      memory[store_address] <= store_data;
 
   // read side
-  logic out_valid;
   logic load;
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) write_pointer_sync (
@@ -129,10 +128,8 @@ module async_fifo #(
   logic [ADDR_BITS:0] rd_binary_after, rd_gray_next;
 
   assign filled = loaded ? gap_after : gap_now;
-
   assign rd_binary_next  = rd_binary + 1'b1;
   assign rd_binary_after = rd_binary + (ADDR_BITS+1)'(2);
-  assign load = !rd_busy && filled && (!out_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
     if (rd_busy) begin
@@ -142,7 +139,6 @@ module async_fifo #(
       loaded       <= 1'b0;
       gap_now      <= 1'b0;
       gap_after    <= 1'b0;
-      out_valid    <= 1'b0;
     end else begin
       if (load) begin
         rd_binary    <= rd_binary_next;
@@ -152,17 +148,122 @@ module async_fifo #(
       loaded    <= load;
       gap_now   <= rd_gray != wr_gray_seen;
       gap_after <= rd_gray_next != wr_gray_seen;
-      if (load)
+    end
+  end
+
+  if (!BLOCK_READ) begin : g_array
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic             out_valid;
+
+    always_ff @(posedge wr_clk)
+      if (store)
+        memory[store_address] <= store_data;
+
+    assign load = !rd_busy && filled && (!out_valid || rd_ready);
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_busy)
+        out_valid <= 1'b0;
+      else if (load)
         out_valid <= 1'b1;
       else if (rd_ready)
         out_valid <= 1'b0;
     end
+
+    always_ff @(posedge rd_clk)
+      if (load)
+        rd_data <= memory[rd_binary[ADDR_BITS-1:0]];
+
+    assign rd_valid = out_valid && !rd_busy;
+  end else begin : g_block
+    localparam int BLOCKS = (WIDTH + 17) / 18;
+
+    // A word read in cycle t is in the block's array latch in t+1, the cycle
+    // in which OCE loads it into the output register, and on the block's
+    // outputs in t+2, when the head or a spare entry takes it. CE stays high
+    // in t+1, so the output register loads the word whether it loads on OCE
+    // alone or on CE and OCE. Without a new read in t+1 that CE reads the
+    // next row, which may be unwritten or written in the same cycle; its
+    // word is never loaded into the output register, because OCE is high
+    // only in the cycle after a read.
+    logic [18*BLOCKS-1:0] write_word;
+    // The pad bits above WIDTH read back as zero and are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18*BLOCKS-1:0] read_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                 fetch1, fetch2;
+    // Words read and not yet taken by rd_ready: in the block, at the head
+    // or in a spare entry. Four keep one word a cycle flowing.
+    logic [2:0]           outstanding;
+    logic                 head_valid;
+    logic [WIDTH-1:0]     head_data;
+    logic [1:0]           spare_count;
+    logic [WIDTH-1:0]     spare [3];
+    logic                 pop, head_open, take_spare, to_head, to_spare;
+    logic [1:0]           spare_slot;
+
+    assign write_word = (18*BLOCKS)'(store_data);
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_ram
+      block_ram_sdp #(.READ_REGMODE("OUTREG")) memory (
+        .write_clk            (wr_clk),
+        .write_enable         (store),
+        .write_row            (10'(store_address)),
+        .write_data           (write_word[18*b +: 18]),
+        .read_clk             (rd_clk),
+        .read_enable          (load || fetch1),
+        .read_register_enable (fetch1),
+        .read_row             (10'(rd_binary[ADDR_BITS-1:0])),
+        .read_data            (read_word[18*b +: 18])
+      );
+    end
+
+    assign load       = !rd_busy && filled && outstanding != 3'd4;
+    assign pop        = head_valid && rd_ready;
+    assign head_open  = !head_valid || pop;
+    assign take_spare = head_open && spare_count != 2'd0;
+    assign to_head    = head_open && spare_count == 2'd0 && fetch2;
+    assign to_spare   = fetch2 && !to_head;
+    // Where an arriving word goes among the spares once they have moved up
+    assign spare_slot = spare_count - 2'(take_spare);
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_busy) begin
+        fetch1      <= 1'b0;
+        fetch2      <= 1'b0;
+        outstanding <= 3'd0;
+        head_valid  <= 1'b0;
+        spare_count <= 2'd0;
+      end else begin
+        fetch1      <= load;
+        fetch2      <= fetch1;
+        outstanding <= outstanding + 3'(load) - 3'(pop);
+        spare_count <= spare_count + 2'(to_spare) - 2'(take_spare);
+        if (head_open)
+          head_valid <= take_spare || to_head;
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (head_open)
+        head_data <= take_spare ? spare[0] : read_word[WIDTH-1:0];
+      for (int i = 0; i < 3; i++) begin
+        if (to_spare && spare_slot == 2'(i))
+          spare[i] <= read_word[WIDTH-1:0];
+        else if (take_spare && i < 2)
+          spare[i] <= spare[i + 1];
+      end
+    end
+
+    assign rd_data  = head_data;
+    assign rd_valid = head_valid && !rd_busy;
+
+`ifdef SIMULATION
+    always @(posedge rd_clk)
+      if (!rd_busy && outstanding != 3'(fetch1) + 3'(fetch2) + 3'(head_valid) + 3'(spare_count))
+        $fatal(1, "%m: %0d words outstanding, %0d in the block, %0d at the head, %0d spare",
+               outstanding, 32'(fetch1) + 32'(fetch2), head_valid, spare_count);
+`endif
   end
-
-  always_ff @(posedge rd_clk)
-    if (load)
-      rd_data <= memory[rd_binary[ADDR_BITS-1:0]];
-
-  assign rd_valid = out_valid && !rd_busy;
 
 endmodule

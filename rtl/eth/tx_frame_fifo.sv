@@ -237,77 +237,16 @@ module tx_frame_fifo #(
   // held, so the output register takes the word whether it loads on OCE
   // alone or on CE and OCE.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [9:0]  write_row, read_row;
-    logic [17:0] write_slice, read_slice;
-
-    // Port A only writes
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [17:0] write_port_out;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign write_row   = 10'(wr_ptr[ADDR_BITS-1:0]);
-    assign read_row    = 10'(rd_ptr[ADDR_BITS-1:0]);
-    assign write_slice = write_word[18*half +: 18];
-    assign ram_q[18*half +: 18] = read_slice;
-
-    DP16KD #(
-      .DATA_WIDTH_A        (18),
-      .DATA_WIDTH_B        (18),
-      .REGMODE_A           ("NOREG"),
-      .REGMODE_B           ("OUTREG"),
-      .CSDECODE_A          ("0b000"),
-      .CSDECODE_B          ("0b000"),
-      .WRITEMODE_A         ("NORMAL"),
-      .WRITEMODE_B         ("NORMAL"),
-      .GSR                 ("DISABLED"),
-      .RESETMODE           ("SYNC"),
-      .ASYNC_RESET_RELEASE ("SYNC"),
-      .INIT_DATA           ("STATIC")
-    ) memory (
-      // port A, core writes, both bytes together
-      .CLKA  (clk_core),
-      .CEA   (write_en),
-      .OCEA  (1'b0),
-      .WEA   (1'b1),
-      .RSTA  (1'b0),
-      .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
-      .ADA13 (write_row[9]), .ADA12 (write_row[8]), .ADA11 (write_row[7]),
-      .ADA10 (write_row[6]), .ADA9  (write_row[5]), .ADA8  (write_row[4]),
-      .ADA7  (write_row[3]), .ADA6  (write_row[2]), .ADA5  (write_row[1]),
-      .ADA4  (write_row[0]), .ADA3  (1'b0), .ADA2 (1'b0), .ADA1 (1'b1), .ADA0 (1'b1),
-      .DIA17 (write_slice[17]), .DIA16 (write_slice[16]), .DIA15 (write_slice[15]),
-      .DIA14 (write_slice[14]), .DIA13 (write_slice[13]), .DIA12 (write_slice[12]),
-      .DIA11 (write_slice[11]), .DIA10 (write_slice[10]), .DIA9  (write_slice[9]),
-      .DIA8  (write_slice[8]),  .DIA7  (write_slice[7]),  .DIA6  (write_slice[6]),
-      .DIA5  (write_slice[5]),  .DIA4  (write_slice[4]),  .DIA3  (write_slice[3]),
-      .DIA2  (write_slice[2]),  .DIA1  (write_slice[1]),  .DIA0  (write_slice[0]),
-      .DOA17 (write_port_out[17]), .DOA16 (write_port_out[16]), .DOA15 (write_port_out[15]),
-      .DOA14 (write_port_out[14]), .DOA13 (write_port_out[13]), .DOA12 (write_port_out[12]),
-      .DOA11 (write_port_out[11]), .DOA10 (write_port_out[10]), .DOA9  (write_port_out[9]),
-      .DOA8  (write_port_out[8]),  .DOA7  (write_port_out[7]),  .DOA6  (write_port_out[6]),
-      .DOA5  (write_port_out[5]),  .DOA4  (write_port_out[4]),  .DOA3  (write_port_out[3]),
-      .DOA2  (write_port_out[2]),  .DOA1  (write_port_out[1]),  .DOA0  (write_port_out[0]),
-
-      // port B, transmit reads
-      .CLKB  (clk_tx),
-      .CEB   (read_en || inflight),
-      .OCEB  (1'b1),
-      .WEB   (1'b0),
-      .RSTB  (1'b0),
-      .CSB2  (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
-      .ADB13 (read_row[9]), .ADB12 (read_row[8]), .ADB11 (read_row[7]),
-      .ADB10 (read_row[6]), .ADB9  (read_row[5]), .ADB8  (read_row[4]),
-      .ADB7  (read_row[3]), .ADB6  (read_row[2]), .ADB5  (read_row[1]),
-      .ADB4  (read_row[0]), .ADB3  (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
-      .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
-      .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0), .DIB8  (1'b0), .DIB7  (1'b0), .DIB6  (1'b0),
-      .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0), .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
-      .DOB17 (read_slice[17]), .DOB16 (read_slice[16]), .DOB15 (read_slice[15]),
-      .DOB14 (read_slice[14]), .DOB13 (read_slice[13]), .DOB12 (read_slice[12]),
-      .DOB11 (read_slice[11]), .DOB10 (read_slice[10]), .DOB9  (read_slice[9]),
-      .DOB8  (read_slice[8]),  .DOB7  (read_slice[7]),  .DOB6  (read_slice[6]),
-      .DOB5  (read_slice[5]),  .DOB4  (read_slice[4]),  .DOB3  (read_slice[3]),
-      .DOB2  (read_slice[2]),  .DOB1  (read_slice[1]),  .DOB0  (read_slice[0])
+    block_ram_sdp #(.READ_REGMODE("OUTREG")) memory (
+      .write_clk            (clk_core),
+      .write_enable         (write_en),
+      .write_row            (10'(wr_ptr[ADDR_BITS-1:0])),
+      .write_data           (write_word[18*half +: 18]),
+      .read_clk             (clk_tx),
+      .read_enable          (read_en || inflight),
+      .read_register_enable (1'b1),
+      .read_row             (10'(rd_ptr[ADDR_BITS-1:0])),
+      .read_data            (ram_q[18*half +: 18])
     );
   end
 

@@ -101,9 +101,11 @@ module mem_hub #(
   logic [1:0]  write_open;
 
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
-    // The clk_sdr sides do not use the next busy values
+    // The clk_sdr sides do not use the next busy values. The request FIFO
+    // reads through the block RAM output registers, because a block's
+    // clock-to-output without one takes 5 ns of the 7.5 ns clk_sdr cycle.
     /* verilator lint_off PINCONNECTEMPTY */
-    async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) request_fifo (
+    async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_READ(1'b1)) request_fifo (
       .wr_clk      (clk_core),
       .wr_rst      (rst_core),
       .wr_rst_next (rst_core_next),

@@ -1,6 +1,9 @@
-// Dual-clock FIFO testbench
+// Dual-clock FIFO testbench, for the FIFO read from an array (BLOCK_READ
+// 0) or through block RAM output registers (BLOCK_READ 1, tb_async_fifo_block)
 `timescale 1ns/1ps
-module tb_async_fifo;
+module tb_async_fifo #(
+  parameter bit BLOCK_READ = 1'b0
+);
 
   localparam int WIDTH     = 32;
   localparam int ADDR_BITS = 4;
@@ -17,7 +20,7 @@ module tb_async_fifo;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-1:0] wr_data = '0, rd_data;
 
-  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BLOCK_READ(BLOCK_READ)) dut (.*);
 
   real wr_half = 5.0, rd_half = 7.0;
   always #(wr_half) wr_clk = ~wr_clk;
@@ -151,6 +154,21 @@ module tb_async_fifo;
       check(last_read == next_seq - 1,
             $sformatf("drain: last read %0d, last written %0d", last_read, next_seq - 1));
       $display("  %0d entries written, %0d read, %0d gaps at resets", next_seq, reads, gaps);
+    end
+
+    // Throughput: with both clocks at 10 ns and both sides always willing,
+    // the read side must take a word in nearly every cycle
+    wr_half    = 5.0;
+    rd_half    = 5.0;
+    write_duty = 100;
+    read_duty  = 100;
+    #2000;
+    begin
+      int reads_at_start;
+      reads_at_start = reads;
+      repeat (1000) @(posedge rd_clk);
+      $display("throughput: %0d words in 1000 read cycles", reads - reads_at_start);
+      check(reads - reads_at_start >= 990, $sformatf("throughput: %0d words in 1000 read cycles", reads - reads_at_start));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
