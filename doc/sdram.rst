@@ -314,7 +314,14 @@ A read spends about 60 clk_sdr cycles (450 ns) from the hub to the client:
 two FIFO crossings, the queue, a refresh or row change, CAS latency and the
 capture offset. At 533 MB/s a channel then needs about 240 bytes (four
 lines) in flight, so the 64 lines the return FIFO allows leave a wide margin.
-The 512-entry depth is the natural depth of a DP16KD at 36 bits.
+The 512-entry depth is the natural depth of a DP16KD at 36 bits. The
+return FIFO uses two blocks at that width. The request FIFO is read on
+clk_sdr, where a block's clock-to-output without its output register
+(5.05 ns at speed grade 7) leaves too little of the 7.5 ns cycle, so it is
+built from four 18-bit blocks read through their output registers (0.81 ns).
+A word then reaches the FIFO's head register three cycles after its read
+instead of one, and the read side keeps up to four words (the head and three
+spare entries) so that one word can still leave in every cycle.
 
 The hub sees its own accepts in the space counts one cycle late, so it
 offers a request only while the return FIFO has at least 16 unreserved
@@ -422,7 +429,10 @@ Testbench           What it shows
 ==================  ==========================================================
 ``tb_async_fifo``   40 random clock ratios, resets of each side alone and
                     together in mid-traffic, a transfer in the first cycle after
-                    release, no stale entry after a reset and no loss otherwise
+                    release, no stale entry after a reset and no loss
+                    otherwise, and one word a cycle at equal clocks;
+                    ``tb_async_fifo_block`` runs it on the request FIFO's
+                    block RAM read side
 ``tb_sdram``        initialization, refresh under load and random reads and
                     writes on four banks and four rows against a reference, for
                     two board delays in CI or four in the full sweep; every

@@ -384,7 +384,9 @@ Testbench              Contents
 ``tb_eth``             RGMII pins to the frame streams, drifting RXC, every frame byte
                        for byte, resets
 ``tb_async_fifo``      Random clock ratios, one-sided resets, a transfer in the first
-                       cycle after release
+                       cycle after release, one word a cycle at equal clocks, and
+                       the same on the FIFO read through block RAM output
+                       registers (``tb_async_fifo_block``)
 ``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side, a
                        drop of one channel while a client asks on the other, a client
                        reset by a drop while it holds lines
