@@ -22,9 +22,10 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
                 tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd \
                 tb_response_queue tb_flash tb_async_fifo_block
-TB_VERILATOR := tb_top
+TB_VERILATOR := tb_top tb_dp16kd_verilator
 # Testbench files that another testbench instantiates
 TB_SOURCES_tb_async_fifo_block := tests/tb/tb_async_fifo.sv
+TB_SOURCES_tb_dp16kd_verilator := tests/tb/tb_dp16kd.sv
 
 # Time limits in seconds. CI runs its checks side by side on a machine that
 # other runs share, where a 3-minute testbench was seen to take 10 minutes.
@@ -115,7 +116,7 @@ $(addprefix build-,$(TB_VERILATOR)): build-%:
 	@mkdir -p build/test
 	@$(CHECK) build-$* 900 -- verilator --binary --timing -O2 -j $(VERILATOR_JOBS) --output-split 4000 \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
-	  --top-module $* -Mdir build/test/$*.obj -o $* $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) tests/tb/$*.sv
+	  --top-module $* -Mdir build/test/$*.obj -o $* $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv
 
 $(addprefix tb-,$(TB_VERILATOR)): tb-%: build-%
 	@$(CHECK) --summary $* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" build/test/$*.obj/$*

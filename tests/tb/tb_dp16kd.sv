@@ -109,6 +109,32 @@ module tb_dp16kd;
   always @(posedge clk)
     bank_read_q <= bank_read;
 
+
+  // Two more blocks whose collision checks count instead of stopping the
+  // run, one with output registers and one without, on a stimulus of their
+  // own
+  logic        w_ce_a = 1'b0, w_oce_a = 1'b0, w_we_a = 1'b0;
+  logic        w_ce_b = 1'b0, w_oce_b = 1'b0, w_we_b = 1'b0;
+  logic [9:0]  w_row_a = '0, w_row_b = '0;
+  logic [17:0] w_data_a = '0, w_data_b = 18'h2AAAA;
+
+`define DP16KD_WATCHED \
+    .CLKA (clk), .CEA (w_ce_a), .OCEA (w_oce_a), .WEA (w_we_a), .RSTA (1'b0), \
+    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), \
+    .ADA13 (w_row_a[9]), .ADA12 (w_row_a[8]), .ADA11 (w_row_a[7]), .ADA10 (w_row_a[6]), .ADA9 (w_row_a[5]), .ADA8 (w_row_a[4]), .ADA7 (w_row_a[3]), .ADA6 (w_row_a[2]), .ADA5 (w_row_a[1]), .ADA4 (w_row_a[0]), \
+    .ADA3 (1'b0), .ADA2 (1'b0), .ADA1 (1'b1), .ADA0 (1'b1), \
+    .DIA17 (w_data_a[17]), .DIA16 (w_data_a[16]), .DIA15 (w_data_a[15]), .DIA14 (w_data_a[14]), .DIA13 (w_data_a[13]), .DIA12 (w_data_a[12]), .DIA11 (w_data_a[11]), .DIA10 (w_data_a[10]), .DIA9 (w_data_a[9]), .DIA8 (w_data_a[8]), .DIA7 (w_data_a[7]), .DIA6 (w_data_a[6]), .DIA5 (w_data_a[5]), .DIA4 (w_data_a[4]), .DIA3 (w_data_a[3]), .DIA2 (w_data_a[2]), .DIA1 (w_data_a[1]), .DIA0 (w_data_a[0]), \
+    .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (), .DOA11 (), .DOA10 (), .DOA9 (), .DOA8 (), .DOA7 (), .DOA6 (), .DOA5 (), .DOA4 (), .DOA3 (), .DOA2 (), .DOA1 (), .DOA0 (), \
+    .CLKB (clk), .CEB (w_ce_b), .OCEB (w_oce_b), .WEB (w_we_b), .RSTB (1'b0), \
+    .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0), \
+    .ADB13 (w_row_b[9]), .ADB12 (w_row_b[8]), .ADB11 (w_row_b[7]), .ADB10 (w_row_b[6]), .ADB9 (w_row_b[5]), .ADB8 (w_row_b[4]), .ADB7 (w_row_b[3]), .ADB6 (w_row_b[2]), .ADB5 (w_row_b[1]), .ADB4 (w_row_b[0]), \
+    .ADB3 (1'b0), .ADB2 (1'b0), .ADB1 (1'b1), .ADB0 (1'b1), \
+    .DIB17 (w_data_b[17]), .DIB16 (w_data_b[16]), .DIB15 (w_data_b[15]), .DIB14 (w_data_b[14]), .DIB13 (w_data_b[13]), .DIB12 (w_data_b[12]), .DIB11 (w_data_b[11]), .DIB10 (w_data_b[10]), .DIB9 (w_data_b[9]), .DIB8 (w_data_b[8]), .DIB7 (w_data_b[7]), .DIB6 (w_data_b[6]), .DIB5 (w_data_b[5]), .DIB4 (w_data_b[4]), .DIB3 (w_data_b[3]), .DIB2 (w_data_b[2]), .DIB1 (w_data_b[1]), .DIB0 (w_data_b[0]), \
+    .DOB17 (), .DOB16 (), .DOB15 (), .DOB14 (), .DOB13 (), .DOB12 (), .DOB11 (), .DOB10 (), .DOB9 (), .DOB8 (), .DOB7 (), .DOB6 (), .DOB5 (), .DOB4 (), .DOB3 (), .DOB2 (), .DOB1 (), .DOB0 ()
+
+  DP16KD #(.REGMODE_A ("OUTREG"), .REGMODE_B ("OUTREG")) watched_reg (`DP16KD_WATCHED);
+  DP16KD #(.REGMODE_A ("NOREG"),  .REGMODE_B ("NOREG"))  watched_plain (`DP16KD_WATCHED);
+
   // bookkeeping
   int passed = 0;
   int failed = 0;
@@ -147,6 +173,19 @@ module tb_dp16kd;
     ce_b = 1'b1; we_b = 1'b1; row_b = 10'(row); data_b = data; bytes_b = bytes;
     tick();
     idle();
+  endtask
+
+  // Access both watched ports in one edge, then load port A's output
+  // register in the next edge if asked
+  task automatic watched_access(input int row_a, input logic write_a, input int row_b, input logic write_b,
+                                input logic load);
+    w_ce_a = 1'b1; w_we_a = write_a; w_row_a = 10'(row_a); w_oce_a = 1'b0;
+    w_ce_b = 1'b1; w_we_b = write_b; w_row_b = 10'(row_b);
+    tick();
+    w_ce_a = 1'b0; w_we_a = 1'b0; w_ce_b = 1'b0; w_we_b = 1'b0; w_oce_a = load;
+    tick();
+    w_oce_a = 1'b0;
+    tick();
   endtask
 
   logic [17:0] before_a;
@@ -323,6 +362,36 @@ module tb_dp16kd;
       failed++;
       $display("FAIL old enables give the same words in both behaviours");
     end
+
+
+    // Collision checks
+    $display("collision checks");
+    watched_reg.count_collisions   = 1'b1;
+    watched_plain.count_collisions = 1'b1;
+    // a write of row 40 in the edge where the output register loads its read
+    w_ce_a = 1'b1; w_row_a = 10'd40; w_oce_a = 1'b0;
+    tick();
+    w_row_a = 10'd41; w_oce_a = 1'b1;
+    w_ce_b = 1'b1; w_we_b = 1'b1; w_row_b = 10'd40;
+    tick();
+    w_ce_a = 1'b0; w_oce_a = 1'b0; w_ce_b = 1'b0; w_we_b = 1'b0;
+    tick();
+    check(18'(watched_reg.undefined_loads_a), 18'd0, "a write after a read leaves the read defined");
+    check(18'(watched_plain.collisions), 18'd0, "a write after a read is no collision");
+    watched_access(42, 1'b0, 42, 1'b1, 1'b0);
+    check(18'(watched_reg.undefined_loads_a), 18'd0, "an undefined read that is not loaded");
+    check(18'(watched_plain.collisions), 18'd1, "a read and a write of one row without output register");
+    watched_access(43, 1'b0, 43, 1'b1, 1'b1);
+    check(18'(watched_reg.undefined_loads_a), 18'd1, "an undefined read loaded into the output register");
+    check(18'(watched_plain.collisions), 18'd2, "a second read and write of one row");
+    watched_access(44, 1'b1, 44, 1'b1, 1'b0);
+    check(18'(watched_reg.collisions), 18'd1, "two writes of one row");
+    check(18'(watched_plain.collisions), 18'd3, "two writes of one row without output register");
+    watched_access(45, 1'b0, 46, 1'b1, 1'b1);
+    check(18'(watched_reg.undefined_loads_a), 18'd1, "a read and a write of different rows");
+    check(18'(watched_plain.collisions), 18'd3, "different rows are no collision");
+    check(18'(watched_reg.undefined_loads_b + watched_plain.undefined_loads_a + watched_plain.undefined_loads_b),
+          18'd0, "no other undefined load");
 
     running = 1'b0;
     $display("%0d passed, %0d failed", passed, failed);

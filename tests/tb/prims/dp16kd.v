@@ -11,7 +11,16 @@
 // undefined and reports an error once such a word reaches the output: at
 // once without the output register, and when the register loads it with
 // one. Two writes to one row at the same instant are reported at once. The
-// error stops a run under Verilator and is only printed by Icarus.
+// error is $fatal, so that it stops a run in every simulator. A testbench
+// of the model itself sets count_collisions in an instance to count the
+// errors (collisions, undefined_loads_a, undefined_loads_b) instead.
+//
+// Each port logs its accesses with non-blocking assignments, and one
+// process compares the two logs once both are written. The check therefore
+// does not depend on the order in which a simulator runs the two port
+// processes of one clock edge. (An earlier version shared blocking
+// variables between the port processes; Verilator ran them in an order
+// that reported a collision where there was none.)
 //
 // The documents at hand do not say whether OCE alone loads the output
 // register while CE is low. By default it does. Define DP16KD_CE_GATES_OCE,
@@ -83,11 +92,23 @@ module DP16KD #(
   reg [17:0] old_word_a, old_word_b;
   reg [17:0] new_word_a, new_word_b;
 
-  // Last access of each port, for the collision check
-  realtime   access_time_a, access_time_b;
-  reg [9:0]  access_row_a, access_row_b;
-  reg        access_write_a, access_write_b;
-  reg        undefined_a, undefined_b;
+  // Access log of each port, written with non-blocking assignments. An
+  // access gets the next sequence number. The output sequence names the
+  // access whose word the array output holds (0: none or a reset), and the
+  // undefined sequence the access that the collision check found undefined.
+  integer    sequence_a, sequence_b;
+  realtime   time_a, time_b;
+  reg [9:0]  logged_row_a, logged_row_b;
+  reg        logged_write_a, logged_write_b;
+  integer    output_sequence_a, output_sequence_b;
+  reg [9:0]  output_row_a, output_row_b;
+  integer    undefined_sequence_a, undefined_sequence_b;
+  integer    checked_a, checked_b;
+
+  // Error counts when count_collisions is set
+  reg        count_collisions;
+  integer    collisions;
+  integer    undefined_loads_a, undefined_loads_b;
 
   reg        ce_gates_oce;
 
@@ -136,14 +157,26 @@ module DP16KD #(
     array_out_b       = 18'd0;
     output_register_a = 18'd0;
     output_register_b = 18'd0;
-    access_time_a     = -1.0;
-    access_time_b     = -1.0;
-    access_row_a      = 10'd0;
-    access_row_b      = 10'd0;
-    access_write_a    = 1'b0;
-    access_write_b    = 1'b0;
-    undefined_a       = 1'b0;
-    undefined_b       = 1'b0;
+    sequence_a           = 0;
+    sequence_b           = 0;
+    time_a               = -1.0;
+    time_b               = -2.0;
+    logged_row_a         = 10'd0;
+    logged_row_b         = 10'd0;
+    logged_write_a       = 1'b0;
+    logged_write_b       = 1'b0;
+    output_sequence_a    = 0;
+    output_sequence_b    = 0;
+    output_row_a         = 10'd0;
+    output_row_b         = 10'd0;
+    undefined_sequence_a = -1;
+    undefined_sequence_b = -1;
+    checked_a            = 0;
+    checked_b            = 0;
+    count_collisions     = 1'b0;
+    collisions           = 0;
+    undefined_loads_a    = 0;
+    undefined_loads_b    = 0;
 
 `ifdef DP16KD_CE_GATES_OCE
     ce_gates_oce = 1'b1;
@@ -156,34 +189,29 @@ module DP16KD #(
   always @(posedge CLKA) begin
     if (OCEA && (CEA || !ce_gates_oce)) begin
       output_register_a <= RSTA ? 18'd0 : array_out_a;
-      if (REGMODE_A == "OUTREG" && undefined_a && !RSTA)
-        $error("DP16KD %m: port A output register loads an undefined read of row %0d", access_row_a);
+      if (REGMODE_A == "OUTREG" && !RSTA && output_sequence_a != 0 &&
+          undefined_sequence_a == output_sequence_a) begin
+        if (count_collisions)
+          undefined_loads_a = undefined_loads_a + 1;
+        else
+          $fatal(1, "DP16KD %m: port A output register loads an undefined read of row %0d", output_row_a);
+      end
     end
 
     if (RSTA) begin
-      array_out_a <= 18'd0;
-      undefined_a = 1'b0;
+      array_out_a       <= 18'd0;
+      output_sequence_a <= 0;
     end else if (CEA && select_a == decode_a) begin
       old_word_a = words[row_a];
       new_word_a = (old_word_a & ~bytes_a) | (data_in_a & bytes_a);
-      if (!WEA || WRITEMODE_A != "NORMAL")
-        undefined_a = 1'b0;
-      if (access_time_b == $realtime && access_row_b == row_a) begin
-        if (WEA && access_write_b)
-          $error("DP16KD %m: row %0d is written on both ports at the same edge", row_a);
-        else if (WEA) begin
-          undefined_b = 1'b1;
-          if (REGMODE_B == "NOREG")
-            $error("DP16KD %m: row %0d is written on port A and read on port B at the same edge", row_a);
-        end else if (access_write_b) begin
-          undefined_a = 1'b1;
-          if (REGMODE_A == "NOREG")
-            $error("DP16KD %m: row %0d is written on port B and read on port A at the same edge", row_a);
-        end
+      sequence_a     <= sequence_a + 1;
+      time_a         <= $realtime;
+      logged_row_a   <= row_a;
+      logged_write_a <= WEA;
+      if (!WEA || WRITEMODE_A != "NORMAL") begin
+        output_sequence_a <= sequence_a + 1;
+        output_row_a      <= row_a;
       end
-      access_time_a  = $realtime;
-      access_row_a   = row_a;
-      access_write_a = WEA;
 
       if (!WEA)
         array_out_a <= old_word_a;
@@ -201,34 +229,29 @@ module DP16KD #(
   always @(posedge CLKB) begin
     if (OCEB && (CEB || !ce_gates_oce)) begin
       output_register_b <= RSTB ? 18'd0 : array_out_b;
-      if (REGMODE_B == "OUTREG" && undefined_b && !RSTB)
-        $error("DP16KD %m: port B output register loads an undefined read of row %0d", access_row_b);
+      if (REGMODE_B == "OUTREG" && !RSTB && output_sequence_b != 0 &&
+          undefined_sequence_b == output_sequence_b) begin
+        if (count_collisions)
+          undefined_loads_b = undefined_loads_b + 1;
+        else
+          $fatal(1, "DP16KD %m: port B output register loads an undefined read of row %0d", output_row_b);
+      end
     end
 
     if (RSTB) begin
-      array_out_b <= 18'd0;
-      undefined_b = 1'b0;
+      array_out_b       <= 18'd0;
+      output_sequence_b <= 0;
     end else if (CEB && select_b == decode_b) begin
       old_word_b = words[row_b];
       new_word_b = (old_word_b & ~bytes_b) | (data_in_b & bytes_b);
-      if (!WEB || WRITEMODE_B != "NORMAL")
-        undefined_b = 1'b0;
-      if (access_time_a == $realtime && access_row_a == row_b) begin
-        if (WEB && access_write_a)
-          $error("DP16KD %m: row %0d is written on both ports at the same edge", row_b);
-        else if (WEB) begin
-          undefined_a = 1'b1;
-          if (REGMODE_A == "NOREG")
-            $error("DP16KD %m: row %0d is written on port B and read on port A at the same edge", row_b);
-        end else if (access_write_a) begin
-          undefined_b = 1'b1;
-          if (REGMODE_B == "NOREG")
-            $error("DP16KD %m: row %0d is written on port A and read on port B at the same edge", row_b);
-        end
+      sequence_b     <= sequence_b + 1;
+      time_b         <= $realtime;
+      logged_row_b   <= row_b;
+      logged_write_b <= WEB;
+      if (!WEB || WRITEMODE_B != "NORMAL") begin
+        output_sequence_b <= sequence_b + 1;
+        output_row_b      <= row_b;
       end
-      access_time_b  = $realtime;
-      access_row_b   = row_b;
-      access_write_b = WEB;
 
       if (!WEB)
         array_out_b <= old_word_b;
@@ -238,6 +261,41 @@ module DP16KD #(
           array_out_b <= new_word_b;
         else if (WRITEMODE_B == "READBEFOREWRITE")
           array_out_b <= old_word_b;
+      end
+    end
+  end
+
+  // Compare the last access of each port once the logs of an instant are
+  // written. Both logs change after the port processes of an edge have run,
+  // so the process may run once or twice for one instant; each pair of
+  // accesses is judged once.
+  always @(sequence_a or sequence_b) begin
+    if ((sequence_a != checked_a || sequence_b != checked_b) &&
+        sequence_a != 0 && sequence_b != 0 &&
+        time_a == time_b && logged_row_a == logged_row_b) begin
+      checked_a = sequence_a;
+      checked_b = sequence_b;
+      if (logged_write_a && logged_write_b) begin
+        if (count_collisions)
+          collisions = collisions + 1;
+        else
+          $fatal(1, "DP16KD %m: row %0d is written on both ports at the same edge", logged_row_a);
+      end else if (logged_write_b) begin
+        undefined_sequence_a = sequence_a;
+        if (REGMODE_A == "NOREG") begin
+          if (count_collisions)
+            collisions = collisions + 1;
+          else
+            $fatal(1, "DP16KD %m: row %0d is written on port B and read on port A at the same edge", logged_row_a);
+        end
+      end else if (logged_write_a) begin
+        undefined_sequence_b = sequence_b;
+        if (REGMODE_B == "NOREG") begin
+          if (count_collisions)
+            collisions = collisions + 1;
+          else
+            $fatal(1, "DP16KD %m: row %0d is written on port A and read on port B at the same edge", logged_row_a);
+        end
       end
     end
   end
