@@ -28,8 +28,10 @@
 // whose output register loads only when CE and OCE are both high.
 //
 // Lint rules for synthesis code are turned off below. The model keeps scratch
-// words in blocking variables, compares string parameters of any length and
-// leaves ADx3..ADx2 unused, as the x18 width does.
+// words in blocking variables, compares string parameters of any length,
+// leaves ADx3..ADx2 unused, as the x18 width does, and waits on the access
+// logs that the clocked port processes write.
+/* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off WIDTHEXPAND */
