@@ -22,10 +22,11 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
                 tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd \
                 tb_response_queue tb_flash tb_async_fifo_block
-TB_VERILATOR := tb_top tb_dp16kd_verilator
+TB_VERILATOR := tb_top tb_dp16kd_verilator tb_score_datapath_verilator
 # Testbench files that another testbench instantiates
 TB_SOURCES_tb_async_fifo_block := tests/tb/tb_async_fifo.sv
 TB_SOURCES_tb_dp16kd_verilator := tests/tb/tb_dp16kd.sv
+TB_SOURCES_tb_score_datapath_verilator := tests/tb/tb_score_datapath.sv
 
 # Time limits in seconds. CI runs its checks side by side on a machine that
 # other runs share, where a 3-minute testbench was seen to take 10 minutes.
@@ -132,12 +133,10 @@ TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_res
                rx_reset tx_reset core_reset_pass board_reset sdr_reset_probe sdr_reset_a sdr_reset_b \
                link_mdio flag_flood table_error reset_resume board_0.3 board_2.5 flash_upgrade flash_survive \
                flash_link_loss flash_board_reset flash_watchdog flash_protected \
-               ecc_inject ecc_stuck ecc_fail
+               ecc_inject ecc_stuck ecc_fail ecc_crowded
 
-# Longer scripts run by make full only. ecc_crowded fails (a lane read meets
-# a scrub write on one row, README known issues), so it cannot run in CI
-# while it fails, and make full keeps it and counts its failure.
-TOP_SCRIPTS_FULL := ecc_crowded
+# Longer scripts run by make full only
+TOP_SCRIPTS_FULL :=
 
 # Top-level cases with frames of their own, each in tests/cases/NAME
 TOP_CASES := top_blocks

@@ -417,11 +417,14 @@ cycles) and the rest on 1,279 edges (about 1,700 cycles), at 5 to 15 cycles a
 second. It runs whole in CI, started among the first checks. A shorter CI
 version was not made. The testbench has no record of which planted faults its
 cases catch, and its case generator has no size option, so no case could be
-dropped on a stated ground. A Verilator build of the same testbench runs in
-under a second after a 3-minute build and passed all 7,460 checks on commit
-1c3a5f9, but on commit 6aff009 it stops at the DP16KD model's check for an
-undefined read (row 192 of user bank 7, port A, at 35.7 us), which Icarus
-only prints, so it was not put in place of the Icarus run.
+dropped on a stated ground. A Verilator build of the same testbench
+(``tb_score_datapath_verilator``) runs in under a second after a 2-minute
+build. On commit 6aff009 it stopped at the DP16KD model's check for an
+undefined read (row 192 of user bank 7, port A, at 35.7 us). The check
+depended on the order in which the simulator ran the block's two port
+processes in one edge, and Verilator's order reported reads that no write
+met. With the check rewritten (commit 77b5539) the Verilator build passed
+7,460 checks on commit 231dd9c, and CI runs both builds.
 
 Control unit
 ~~~~~~~~~~~~
@@ -660,14 +663,14 @@ Script            Faults                                                       C
 ================  ===========================================================  ====================
 
 On commit fa1830b with the ECC change, ``ecc_inject``, ``ecc_stuck`` and
-``ecc_fail`` pass with these counters and ``ecc_crowded`` fails on a
-read-write collision in a feature bank (run record ``runs/ecc-slow-path.md``):
-the output register of port A of user bank 2 loads a read of row 512 that
-port B writes in the same cycle. ``ecc_crowded`` therefore runs in
-``make full`` (``TOP_SCRIPTS_FULL``), which counts its failure, and not in
-CI, until the collision is found and fixed.
-On commit 1c3a5f9 with the same change all four passed, and ``ecc_crowded``
-read 814, 0, 71 and 405.
+``ecc_fail`` passed with these counters, and ``ecc_crowded`` stopped at the
+DP16KD model's collision check on row 512 of user bank 2. The design was not
+at fault. The model's check read variables that the other port's process
+had not yet written in that edge, depending on the order Verilator chose,
+and the same build with a display in each port process passed. The check
+was rewritten (commit 77b5539, run record ``runs/ecc-slow-path.md``), and on
+that commit ``ecc_crowded`` passed in 412 s with the counters 814, 0, 71
+and 405, as on commit 1c3a5f9. It runs in CI.
 
 ``ecc_crowded`` is the case that found the replay queue deadlock: the queue
 filled while its head waited for a replay that the issue unit, held by the
@@ -699,6 +702,11 @@ PLL phase port                         ``tb_clock_gen`` steps and loads each cap
                                        section Read capture trim
 FIFO reset handshake                   ``tb_async_fifo``, ``tb_mem_hub`` and ``tb_top`` with the
                                        simulation check of each ``reset_bridge`` on ``busy``
+DP16KD read-write collision            Every testbench stops on the model's collision check.
+                                       ``tb_dp16kd`` and ``tb_dp16kd_verilator`` count it on two
+                                       blocks of their own: a write after a read, an undefined
+                                       read loaded and one not loaded, two writes of one row and
+                                       a read and write of different rows
 =====================================  ==========================================================
 
 Test plan for parts not built
@@ -713,17 +721,12 @@ Residual scoring                       Model and RTL cases at the saturation lim
 Known misses
 ------------
 
-``script_sdr_reset_a.txt`` and ``script_sdr_reset_b.txt`` fail on this design,
-which has one SDRAM reset for both channels and a hub that closes both
-channels on any drop. The testbench forces the reset copies of one channel
-(controller, capture side and hub side) for 1 us during the pass. After the
-channel is ready again and the memory is loaded again, the first FLAGS frame
-of the next pass (run 2) holds a record that the model does not expect (tile
-0, user 55, item 0, at 3,198,022 ns for channel A and 3,197,718 ns for channel
-B), and at the end the item loader holds 21 (channel A) or 23 (channel B)
-lines of read credit against its 16. The memory probe itself passes, refused
-13 times and then written and read back. The scripts stay in ``TOP_SCRIPTS``
-until each hub channel aborts on its own.
+No top-level script fails. Every script of ``TOP_SCRIPTS`` (then without
+``ecc_crowded``), the case ``top_blocks`` and the CI case passed on commit
+dd8a175 (``make test-top-long tb-tb_top``, 34 verdicts), and ``ecc_crowded``
+passed on commit 77b5539. ``script_sdr_reset_a.txt`` and
+``script_sdr_reset_b.txt`` failed until each hub channel discarded the reads
+of a client reset by the other channel's drop (commit 7a258a2).
 
 Not covered
 -----------

@@ -120,8 +120,7 @@ run record.
   1,024-vector blocks on both sides, SDRAM training at board delays of 0.3
   and 2.5 ns, the flash upgrade, confirm, trial boot and watchdog, and ECC
   injections and stuck cells scored through the replay, the slow corrected
-  path and the refetch with the counters of the model (`doc/verification.rst`;
-  one ECC script fails, known issue 5).
+  path and the refetch with the counters of the model (`doc/verification.rst`).
 - `tb_top_smoke` shows no unknown value on any of the 73 control outputs from
   four core cycles after reset release.
 - Every planted fault of `tests/cases/mutants.csv` is caught (`make mutants`).
@@ -184,10 +183,8 @@ Missed targets, failing tests and parts not built, each with its reason.
    was not found. The feature banks give the same output whether OCE alone
    loads the register or CE gates it, and the block model runs both
    (`tb_dp16kd`, `tb_score_datapath`). The extra read cycle of the banks can
-   meet a write on the other port; the model marks such a read undefined.
-   A Verilator run of `tb_score_datapath` stopped at that check once (row
-   192, user bank 7, port A, 35.7 us), which was not investigated; the Icarus
-   run, which CI uses, passes.
+   meet a write on the other port. The model marks such a read undefined and
+   stops the run if an output register ever loads it.
 4. **Flash engine limits.** The device's own fallback to the golden image is
    assumed by the flash model. The flash pins are not in the LPF's timing,
    the real watchdog period (2^28 oscillator cycles) is not simulated, and
@@ -196,15 +193,13 @@ Missed targets, failing tests and parts not built, each with its reason.
    handler for up to a sector erase, so a host must not stream memory writes
    meanwhile (the host interface says so). A time-out while programming the
    mark leaves the next boot a trial.
-5. **ECC slow path limits** (DR14). `script_ecc_crowded.txt` (about 400
-   edges on stuck cells) fails: the output register of port A of a user
-   bank loads a read of a row that port B (the loader and scrubber port)
-   writes in the same cycle. The cause is not found. It runs in `make full`, not in CI, while
-   it fails. With more than eight poisoned edges the split between REPLAYS
-   and ECC_SLOW depends on timing and is not predicted. A refetch dropped by
-   a hub abort and an injection that finds the queue full are not tested.
-   The replay limit of 16 leaves no margin against the reservation of 10
-   starts (48 of 48 entries).
+5. **ECC slow path limits** (DR14). With more than eight poisoned edges the
+   split between REPLAYS and ECC_SLOW depends on timing and is not
+   predicted, so `script_ecc_crowded.txt` checks the records, the histogram
+   and a non-zero ECC_SLOW but not the counters. A refetch dropped by a hub
+   abort and an injection that finds the queue full are not tested. The
+   replay limit of 16 leaves no margin against the reservation of 10 starts
+   (48 of 48 entries).
 6. **Residual scoring (the field upgrade) not built.** Its formats are in the
    model with tests at the saturation limits (DR9).
 7. **Memory reads during a flag flood.** More than one outstanding memory
@@ -250,5 +245,3 @@ Missed targets, failing tests and parts not built, each with its reason.
     average of 24 to 40 it took 32.5 minutes on commit 1ca7030, and
     `tb_score_datapath` timed out there at 1,200 s. `tb_score_datapath` has no
     shorter CI version (`runs/ci-time.md`).
-16. **Icarus does not stop on `$error`.** A DP16KD collision error is printed
-    but does not fail an Icarus testbench; the PLL model's checks use `$fatal`.

@@ -229,3 +229,41 @@ each with the Makefile's arguments and its 1,200 s limit. Every script of
 The unit-boundary check (`make boundary`), the planted faults, seeds 2 and
 3, `make ci` and the full place and route were not run on this tree.
 
+
+## The collision in `script_ecc_crowded.txt`
+
+The stop was in the block model, not in the design. On commit dd8a175 a
+Verilator build with a display at every access of row 512 in user bank 2
+showed the scrubber holding its write-back while the lane read the row, and
+writing it one edge later, when port A's output register loaded that read
+and port A read another row:
+
+```
+DBG 2616152 rq=1 aq=512 pe=0 pw=1 pa=512 ss=6 wn=1 sc=1   (lane read of 512, write held)
+DBG 2616165 rq=0 aq=525 pe=1 pw=1 pa=512 ss=6 wn=1 sc=0   (write of 512, port A reads 525)
+[2616172] port A output register loads an undefined read of row 512
+```
+
+The two port processes shared blocking variables (the last access of each
+port and the undefined flag), and the check was right only if each process
+ran before the other read them in the same edge. The same build with a
+display inside each port process, which changes Verilator's ordering, ran
+the script to the end and passed (17 and 15 checks).
+
+Fix (commit 77b5539): each port logs its accesses with non-blocking
+assignments and a sequence number, and one process compares the two logs
+after both are written. The error is `$fatal`, so Icarus stops on it as
+Verilator does. `tb_dp16kd` counts the errors of two blocks of its own
+(write after read, undefined read loaded and not loaded, two writes,
+different rows), under Icarus and Verilator, and a planted model that
+ignores the row failed 6 of its 11 new checks.
+
+| Check, model of commit 77b5539 | Result |
+|---|---|
+| `script_ecc_crowded.txt` | 17 and 15 passed, 0 failed, counters 814, 0, 71, 405, in 412 s |
+| `tb_score_datapath` (Icarus) | passed in 563 s |
+| `tb_score_datapath_verilator` | 7,460 passed, 0 failed, in under a second after a 105 s build |
+| `tb_dp16kd`, `tb_dp16kd_verilator` | 869 passed, 0 failed |
+| Other Icarus testbenches | all passed (`tb_async_fifo`, `tb_async_fifo_block`, `tb_mem_hub`, `tb_sdram`, `tb_eth`, `tb_result_path`, `tb_control`, `tb_flash`, `tb_tile_scheduler`, `tb_top_smoke` and the rest of `TB_ICARUS`) |
+
+`script_ecc_crowded.txt` now runs in CI.
