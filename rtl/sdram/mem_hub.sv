@@ -41,10 +41,12 @@ module mem_hub #(
   input  logic [1:0]             cmd_ready,
   output logic [129:0]           cmd_data,
   output logic [1:0]             cmd_busy,
+  output logic [1:0]             cmd_busy_next,
   input  logic [1:0]             ret_valid,
   output logic [1:0]             ret_ready,
   input  logic [129:0]           ret_data,
   output logic [1:0]             ret_busy,
+  output logic [1:0]             ret_busy_next,
   input  logic [1:0]             sdr_ready
 );
 
@@ -87,6 +89,8 @@ module mem_hub #(
   logic [64:0] request_data [2];
   logic [1:0]  return_valid, return_ready, return_busy;
   logic [64:0] return_data [2];
+  logic [1:0]  fifo_return_valid, fifo_return_ready;
+  logic [64:0] fifo_return_data [2];
   logic [1:0]  sdr_ready_seen;
   logic [1:0]  channel_busy, channel_busy_last, drop, drop_q;
   logic [1:0]  channel_ready;
@@ -122,7 +126,7 @@ module mem_hub #(
       .rd_ready    (cmd_ready[c]),
       .rd_data     (cmd_data[65*c +: 65]),
       .rd_busy     (cmd_busy[c]),
-      .rd_busy_next()
+      .rd_busy_next(cmd_busy_next[c])
     );
 
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) return_fifo (
@@ -133,16 +137,34 @@ module mem_hub #(
       .wr_ready    (ret_ready[c]),
       .wr_data     (ret_data[65*c +: 65]),
       .wr_busy     (ret_busy[c]),
-      .wr_busy_next(),
+      .wr_busy_next(ret_busy_next[c]),
       .wr_full     (),
       .rd_clk      (clk_core),
       .rd_rst      (rst_core),
       .rd_rst_next (rst_core_next),
-      .rd_valid    (return_valid[c]),
-      .rd_ready    (return_ready[c]),
-      .rd_data     (return_data[c]),
+      .rd_valid    (fifo_return_valid[c]),
+      .rd_ready    (fifo_return_ready[c]),
+      .rd_data     (fifo_return_data[c]),
       .rd_busy     (return_busy[c]),
       .rd_busy_next(return_busy_next[c])
+    );
+
+    // Slice the return stream between the FIFO at the channel's controller
+    // and the pop logic, which serves both channels from the middle of the
+    // die. The pop decision then no longer runs to the FIFO and back in one
+    // cycle. The slice is flushed with the FIFO, and a word it still shows
+    // in the first busy cycle is not popped, because every pop waits for
+    // pop_busy.
+    skid_buffer #(.WIDTH(65)) return_slice (
+      .clk       (clk_core),
+      .rst       (rst_core),
+      .clear     (return_busy[c]),
+      .in_valid  (fifo_return_valid[c]),
+      .in_ready  (fifo_return_ready[c]),
+      .in_data   (fifo_return_data[c]),
+      .out_valid (return_valid[c]),
+      .out_ready (return_ready[c]),
+      .out_data  (return_data[c])
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end

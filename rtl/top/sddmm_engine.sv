@@ -993,11 +993,18 @@ module sddmm_engine
   logic [1:0]   cmd_valid;
   logic [1:0]   cmd_ready;
   logic [129:0] cmd_data;
+  // The FIFO flags are read only by the simulation check of their copies
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]   cmd_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]   cmd_busy_next;
   logic [1:0]   ret_valid;
   logic [1:0]   ret_ready;
   logic [129:0] ret_data;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]   ret_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]   ret_busy_next;
   logic [1:0]   sdr_ready;
   logic         hub_error;
 
@@ -1034,10 +1041,12 @@ module sddmm_engine
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
     .cmd_busy  (cmd_busy),
+    .cmd_busy_next (cmd_busy_next),
     .ret_valid (ret_valid),
     .ret_ready (ret_ready),
     .ret_data  (ret_data),
     .ret_busy  (ret_busy),
+    .ret_busy_next (ret_busy_next),
     .sdr_ready (sdr_ready)
   );
 
@@ -1148,10 +1157,31 @@ module sddmm_engine
     logic        ctrl_ret_ready;
     logic [64:0] ctrl_ret_data;
 
+    // Copy the FIFOs' busy flags next to the controller, loaded from their
+    // next values so that each copy equals its flag in every cycle. The
+    // flags flush the controller and clear both slices, and the hub sits
+    // 40 columns from the controller.
+    /* verilator lint_off PROCASSINIT */
+    logic cmd_busy_copy = 1'b1;
+    logic ret_busy_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_sdr) begin
+      cmd_busy_copy <= cmd_busy_next[c];
+      ret_busy_copy <= ret_busy_next[c];
+    end
+
+`ifdef SIMULATION
+    always_ff @(posedge clk_sdr)
+      if (cmd_busy_copy !== cmd_busy[c] || ret_busy_copy !== ret_busy[c])
+        $fatal(1, "channel %0d: busy copies %b%b differ from the FIFO flags %b%b",
+               c, cmd_busy_copy, ret_busy_copy, cmd_busy[c], ret_busy[c]);
+`endif
+
     skid_buffer #(.WIDTH(65)) u_cmd_slice (
       .clk       (clk_sdr),
       .rst       (rst_sdr_channel),
-      .clear     (cmd_busy[c]),
+      .clear     (cmd_busy_copy),
       .in_valid  (cmd_valid[c]),
       .in_ready  (cmd_ready[c]),
       .in_data   (cmd_data[65*c +: 65]),
@@ -1163,7 +1193,7 @@ module sddmm_engine
     skid_buffer #(.WIDTH(65)) u_ret_slice (
       .clk       (clk_sdr),
       .rst       (rst_sdr_channel),
-      .clear     (ret_busy[c]),
+      .clear     (ret_busy_copy),
       .in_valid  (ctrl_ret_valid),
       .in_ready  (ctrl_ret_ready),
       .in_data   (ctrl_ret_data),
@@ -1178,11 +1208,11 @@ module sddmm_engine
       .cmd_valid       (ctrl_cmd_valid),
       .cmd_ready       (ctrl_cmd_ready),
       .cmd_data        (ctrl_cmd_data),
-      .cmd_busy        (cmd_busy[c]),
+      .cmd_busy        (cmd_busy_copy),
       .ret_valid       (ctrl_ret_valid),
       .ret_ready       (ctrl_ret_ready),
       .ret_data        (ctrl_ret_data),
-      .ret_busy        (ret_busy[c]),
+      .ret_busy        (ret_busy_copy),
       .sd_cke          (sd_cke),
       .sd_cs_n         (sd_cs_n),
       .sd_ras_n        (sd_ras_n),
@@ -1408,17 +1438,20 @@ module sddmm_engine
     .flash_miso      (flash_miso)
   );
 
-  // Keep sticky SDRAM faults on an LED
-  logic ctrl_fault;
+  // Keep sticky SDRAM faults on an LED, one flag per channel so that each
+  // stays at its controller. The LED pin itself is not timed.
+  logic [1:0] ctrl_fault;
 
-  always_ff @(posedge clk_sdr) begin
-    if (rst_sdr_glue)
-      ctrl_fault <= 1'b0;
-    else if (|ctrl_error)
-      ctrl_fault <= 1'b1;
+  for (genvar c = 0; c < 2; c++) begin : g_fault
+    always_ff @(posedge clk_sdr) begin
+      if (rst_sdr_glue)
+        ctrl_fault[c] <= 1'b0;
+      else if (ctrl_error[c])
+        ctrl_fault[c] <= 1'b1;
+    end
   end
 
-  assign led = {phy_reset_n, ctrl_fault || hub_error, &mem_ready, pass_running,
+  assign led = {phy_reset_n, (|ctrl_fault) || hub_error, &mem_ready, pass_running,
                 issue_allowed, rxc_active};
 
 endmodule
