@@ -310,6 +310,8 @@ clock edge. ``tests/tb/tb_clock_gen.sv`` runs ``clock_gen`` with the
 behavioural PLL model and checks every output period, the 2.0 ns TXC phase,
 the capture phase steps on both sides, a phase load of each side that leaves
 the other side where it is, a 100 ppm reference drift and the loss and return
-of lock. ``tests/tb/tb_top_smoke.sv`` powers up the top level and
+of lock. ``tests/tb/tb_top.sv`` makes each PLL model lose lock during a pass
+and checks the rules of this section at the top level (Verification, section
+PLL unlocks). ``tests/tb/tb_top_smoke.sv`` powers up the top level and
 checks that no control output is unknown for 2,000 core cycles after reset.
 These testbenches check the models of the primitives, not the silicon.

@@ -43,7 +43,10 @@ says it is not covered at the top level names what covers it instead.
        SDRAM probe is repeated about every 6 us, so those two first accesses
        are not checked to the cycle at the top level. A reset of one SDRAM
        channel alone (``script_sdr_reset_a.txt``, ``script_sdr_reset_b.txt``)
-       fails, because the hub cannot abort one channel alone. ``tb_async_fifo``
+       passes. The four PLL scripts (``script_pll_*.txt``) take PLL_SDR and
+       PLL_ETH out of lock during a pass. ``script_pll_sdr_stop.txt`` fails
+       (Verification, section Known misses) and the other three pass.
+       ``tb_async_fifo``
        makes a transfer in the first cycle after each side's release.
    * - DR2
      - Results of tile k + 1 reach the histogram while checkpoint k is read

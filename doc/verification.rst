@@ -131,7 +131,7 @@ PASS_END histogram and counters equal the case's            ``check_top_run.py``
 Longer scripts
 ~~~~~~~~~~~~~~
 
-The same case directory holds nineteen more pass scripts and six flash
+The same case directory holds twenty-three more pass scripts and six flash
 scripts on the same frames. They
 run in ``make ci`` on the build of the CI case, side by side with it
 (``make test-top-long``). A link event drops the link at an exact point of
@@ -189,6 +189,14 @@ Script                            Contents
                                   PASS_RESUME 5 must fail with code 2, because slot 4 was written
                                   before the reset. The entry is corrected and the pass resumed
                                   from tile 2
+``script_pll_sdr_stop.txt``       PLL_SDR out of lock for 40 us during the pass with its outputs
+                                  stopped, STATUS read and memory probed while it is unlocked and
+                                  until the SDRAM is ready, reload, new pass
+``script_pll_sdr_drift.txt``      The same with the PLL_SDR outputs running 20% slow while unlocked
+``script_pll_eth_stop.txt``       PLL_ETH out of lock for 20 us during the pass with its outputs
+                                  stopped, so tx and core reset together, probe after the receive
+                                  FIFO clear, new pass without a reload
+``script_pll_eth_drift.txt``      The same with the PLL_ETH outputs running 20% slow while unlocked
 ================================  ===================================================================
 
 ``make test-top-long`` also plays the CI script twice with the plusarg
@@ -253,11 +261,13 @@ The testbench also checks that the hub never takes a request whose client
 does not assert ``req_valid``, and that at the end the hub holds the full read
 credit of every client, whatever resets came during the run.
 
-``tools/gen_top_resets.py`` writes the last eight scripts from the frames of
-``tools/gen_top_case.py`` and stops if ``frames.hex`` is not the image that
-generator builds. Requests that the frame image does not hold (the probes,
-CONTROL writes of the host's own, PASS_STOP and PASS_RESUME) are built by the
-host model with sequence numbers from 0xE000.
+``tools/gen_top_resets.py`` writes the rx, tx, core, board and SDRAM reset
+scripts that follow ``script_tx_reset.txt`` in the table, the MDIO script and
+the four PLL scripts from the frames of ``tools/gen_top_case.py`` and stops if
+``frames.hex`` is not the image that generator builds. Requests that the frame
+image does not hold (the probes, CONTROL writes of the host's own, PASS_STOP
+and PASS_RESUME) are built by the host model with sequence numbers from
+0xE000.
 
 Resets and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,10 +285,10 @@ Reset        How the testbench causes it             Probe                      
 rx           ``rx_reset_request`` forced for 2 us    REG_READ of STATUS, PASS_INFO and       Frame in progress lost and sent again,
              while a request is 100 bytes into the   THRESHOLD, first preamble byte on the   committed frames answered, pass not
              wire and flag frames flow               first RXC edge after ``rst_rx`` falls   interrupted
-tx           tx hold register forced for 2 us, as    The same REG_READ, sent during the      Frame on the wire cut short and
-             PLL_ETH unlock would do without the     reset, its response taken by the        dropped on its FCS, frames in the
-             core, while a flag frame is 100 bytes   transmit FIFO in its first ready cycle  transmit FIFO lost, pass goes on, lost
-             out                                                                             flags recovered by stop and resume
+tx           tx hold register forced for 2 us while  The same REG_READ, sent during the      Frame on the wire cut short and
+             a flag frame is 100 bytes out. Both     reset, its response taken by the        dropped on its FCS, frames in the
+             causes of a tx reset (board reset,      transmit FIFO in its first ready cycle  transmit FIFO lost, pass goes on, lost
+             PLL_ETH unlock) also reset the core                                             flags recovered by stop and resume
 core         REG_WRITE of CONTROL bit 0 with 16      REG_READ of PASS_INFO, THRESHOLD,       Pass aborted, registers and counters
              memory writes behind it                 FRAMES_BAD, REQUESTS_REFUSED and        cleared, state IDLE, SDRAM contents
                                                      EDGES_SCORED, first preamble byte on    kept (the next pass runs without a
@@ -293,6 +303,13 @@ sdr          REG_WRITE of CONTROL bit 1 with 8       MEM_WRITE and MEM_READ pair
 sdr, one     Reset copies of one channel's           As for sdr, on a line of that channel   As for sdr
 channel      controller, capture side and hub side
              forced for 1 us
+PLL_SDR      LOCK of the PLL model held low for      STATUS read and MEM_WRITE and           As for sdr, with the reset rules and
+unlock       40 us while the hub has requests        MEM_READ pairs from the loss of lock    the answers while out of lock below
+             waiting, outputs stopped or 20% slow    on, as for sdr
+PLL_ETH      LOCK held low for 20 us while a         As for core                             tx and core reset together, frame on
+unlock       request and a card frame are 100                                                the wire cut short, pass aborted,
+             bytes into the wire, outputs stopped                                            STATUS IDLE with both channels ready,
+             or 20% slow                                                                     new pass without a reload
 ===========  ======================================  ======================================  ======================================
 
 During every run the testbench also checks that no frame is committed to the
@@ -305,6 +322,109 @@ run go missing until the next start or resume. A board reset in the log also
 names the image that the flash will load, which must agree with the model,
 because the model reloads its configuration from its own flash image as the
 card does. ``tests/model/test_card_resets.py`` checks these rules of the model.
+
+PLL unlocks
+~~~~~~~~~~~
+
+The PLL scripts make the PLL model (``tests/tb/prims/ehxplll.v``) lose lock.
+The testbench sets ``unlock_ns`` and ``unlock_drift_percent`` on the instance
+and raises ``unlock_request``. LOCK is then held low for that time and rises
+again 16 reference cycles (640 ns) after the hold ends, as at power-up. The
+ECP5 sysCLOCK guide was not available, so what the outputs do out of lock is
+assumed, in two ways. With a drift of 0 (the ``_stop`` scripts) every output
+finishes its cycle and stops low. With a drift of 20 (the ``_drift`` scripts)
+the outputs run 20% slow until the hold ends and then stop. Either way they
+restart together at their static phases when LOCK rises, so a read-capture
+trim does not survive a loss of lock. The SDRAM units train again after their
+reset in any case.
+
+The testbench counts the edges of each domain's own clock from the loss of
+lock and from its return, and checks the rules of Clocks and resets, section
+Resets. PLL_SDR must reset sdr, cap_a and cap_b, and PLL_ETH must reset tx
+and core.
+
+==========================================================  ======================
+Check                                                       Made by
+==========================================================  ======================
+The hold register of each of those domains is set in the    ``tb_top``
+time step of the loss of lock
+Each of their resets rises on the first edge of its own     ``tb_top``
+clock after the loss of lock, which with stopped outputs
+is the first edge after they restart
+Each falls 15 to 17 edges of its own clock after LOCK       ``tb_top``
+returns, and changes only on an edge of that clock
+Their resets overlap, and no other domain is reset          ``tb_top``
+``sdr_in_reset`` rises in clk_core within four cycles of a  ``tb_top``
+PLL_SDR loss, before the lock returns
+Every STATUS read executed while PLL_SDR is out of lock     ``check_top_run.py``
+shows it unlocked and both channels not ready, and there
+is at least one
+Every STATUS read after the lock returns shows PLL_SDR      ``check_top_run.py``
+locked
+Every memory request executed while PLL_SDR is out of lock  ``check_top_run.py``
+is refused with MEMORY_NOT_READY, and there is at least
+one
+Every STATUS read after a PLL_ETH unlock, up to the next    ``check_top_run.py``
+PASS_START, shows IDLE, both channels ready and both PLLs
+locked
+==========================================================  ======================
+
+A request counts as executed while the PLL is out of lock when it left the
+host at least 200 ns after the loss of lock and its answer arrived before the
+lock returned. The log marks both events (``pll_sdr_unlock`` and
+``pll_sdr_locked``, and the same for PLL_ETH). The model takes a PLL_SDR loss
+as an SDRAM reset and a PLL_ETH loss as a tx reset and a core reset together.
+A request cut off by a PLL_ETH unlock may go unanswered, as one cut off by a
+board reset may. ``tests/tools/test_check_top_run.py`` feeds the checker
+made-up logs with a bad STATUS value, a write taken while unlocked, a lock
+that never returns and a pass still running after a PLL_ETH unlock, and
+requires each check to fail.
+
+After a PLL_ETH unlock the host probe starts on the first RXC edge after the
+receive FIFO clear, as after a core reset. The first transfer of the tx side
+after its release is the response to that probe, which is checked against the
+model but not placed in the first cycle that the transmit FIFO is ready.
+After a PLL_SDR unlock the memory probe runs about every 6 us from the loss of
+lock on, as for the other SDRAM resets.
+
+On the working tree of commit 77b5539 with these scripts added, four runs at a
+time on the shared machine (``make top-NAME``, Verilator 5.046), the scripts
+gave the following.
+
+=============================  ========  ==========  ===================================
+Script                         Result    Wall time   Failed checks
+=============================  ========  ==========  ===================================
+``script_pll_sdr_stop.txt``    Fail      349 s       STATUS and memory answers while out
+                                                     of lock (Known misses)
+``script_pll_sdr_drift.txt``   Pass      337 s       None
+``script_pll_eth_stop.txt``    Fail      303 s       A core read in the first cycle of
+                                                     ``rst_core`` (see below)
+``script_pll_eth_drift.txt``   Fail      295 s       As for ``script_pll_eth_stop.txt``
+=============================  ========  ==========  ===================================
+
+The check that no port takes a transfer while the logic behind it is in
+reset watched ``rst_core`` at the receive FIFO's read port. The receive FIFO
+and the frame handler take their reset from copies one clock behind
+``rst_core`` (Clocks and resets, section Resets), so both were still out of
+reset in that cycle and the word was taken by a handler that its copy reset
+one edge later. The check now watches the FIFO's own copy. With that change
+(on the RTL of commit 9124734), ``script_pll_eth_stop.txt``,
+``script_pll_eth_drift.txt`` and ``script_pll_sdr_drift.txt`` passed in 418,
+441 and 469 s, and the three run in ``TOP_SCRIPTS``.
+``script_pll_sdr_stop.txt`` stays in ``TOP_SCRIPTS_FULL``.
+
+The checks of ``tb_top`` were seen to fail on a copy of the tree whose reset controller ignores both locks for sdr, tx and core,
+resets rx on a PLL_ETH loss and sets the cap_a reset asynchronously. Its
+``script_pll_sdr_drift.txt`` run failed ten checks of ``tb_top``, among them
+the hold, rise and release checks for sdr, the first-edge and own-edge checks
+for cap_a and the overlap and ``sdr_in_reset`` checks. Its checker run failed
+the STATUS and memory checks (three writes were taken with status OK while the
+PLL was out of lock). Its ``script_pll_eth_drift.txt`` run failed eleven,
+among them the hold, rise and release checks for tx and core, the check that
+rx is not reset and the checker's STATUS check after the unlock (0x000001F9,
+still RUNNING). The checks that the lock returns and that STATUS then shows
+PLL_SDR locked did not fail on that copy, and were seen to fail only on the
+made-up logs of ``tests/tools/test_check_top_run.py``.
 
 The MDIO script masks the PHY interrupt, so the card learns of the link loss
 only from its poll every 250 us. The testbench checks that the receive clock
@@ -721,12 +841,33 @@ Residual scoring                       Model and RTL cases at the saturation lim
 Known misses
 ------------
 
-No top-level script fails. Every script of ``TOP_SCRIPTS`` (then without
-``ecc_crowded``), the case ``top_blocks`` and the CI case passed on commit
-dd8a175 (``make test-top-long tb-tb_top``, 34 verdicts), and ``ecc_crowded``
-passed on commit 77b5539. ``script_sdr_reset_a.txt`` and
+One top-level script fails, ``script_pll_sdr_stop.txt`` (below). Every
+script of ``TOP_SCRIPTS`` (then without ``ecc_crowded`` and the PLL scripts),
+the case ``top_blocks`` and the CI case passed on commit dd8a175
+(``make test-top-long tb-tb_top``, 34 verdicts), and ``ecc_crowded`` passed
+on commit 77b5539. ``script_sdr_reset_a.txt`` and
 ``script_sdr_reset_b.txt`` failed until each hub channel discarded the reads
 of a client reset by the other channel's drop (commit 7a258a2).
+
+``script_pll_sdr_stop.txt`` fails two checks of ``check_top_run.py``, and the
+host's STATUS wait during the unlock times out, which ``tb_top`` counts as a
+missing response. With the PLL_SDR outputs stopped the card answers no request
+while the PLL is out of lock. The refresh writes that arrive in the 40 us are
+taken by the frame handler, because the hub's ready flags come from clk_sdr
+and stay set while that clock is stopped. The handler refuses a memory request
+on those flags and not on ``sdr_in_reset``, which is high 16.9 ns after the
+loss of lock. The first write then waits in the hub handshake until the hub
+aborts the channel after the lock returns, and every request behind it waits
+too. The STATUS read sent at 1,814,953 ns is answered at 1,832,966 ns, after
+the lock returned at 1,820,700 ns, and the first write is refused with
+MEMORY_NOT_READY at 1,821,606 ns. No STATUS read or memory request is
+therefore executed while the PLL is out of lock, and both checks fail for want
+of one. The writes are refused and not lost, the reset rules of ``tb_top``
+hold and every frame agrees with the model. A PLL_SDR that never locked again
+would leave the host without answers. The script runs in ``make full``
+(``TOP_SCRIPTS_FULL``) while it fails. A fix needs the hub to drop both
+channels on ``sdr_in_reset``, which the core sees without clk_sdr, and the
+handler to refuse memory requests on it.
 
 Not covered
 -----------
@@ -739,8 +880,10 @@ Not covered
   because the host interface does not say whether a frame rolled back by an
   rx reset is counted.
 * STATUS bits 5 and 6 during a single-channel SDRAM reset are not checked.
-* PLL_ETH unlock (tx and core together) and PLL_SDR unlock are not applied
-  at the top level.
+* A PLL that does not lock again, a loss of lock shorter than a reference
+  cycle and a loss of both PLLs at once are not applied. What the outputs of
+  a real PLL do out of lock is not known, and the scripts cover only the two
+  assumptions above.
 * A refetch dropped by a hub abort, and an ECC_INJECT write that finds eight
   injections waiting, are not tested.
 * The top-level scripts read no ECC counter while a pass runs, and no stuck

@@ -19,9 +19,18 @@ REPORT_LIMIT = 10
 
 # Resets that the testbench applies from outside the wire. A core reset by
 # CONTROL and an rx reset need no event, because the model takes the first
-# from its request and the second changes nothing the host can see.
-RESET_EVENTS = {"tx_reset": "tx_reset", "board_reset": "board_reset", "reconfigure": "board_reset",
-                "sdr_a_reset": "sdram_reset", "sdr_b_reset": "sdram_reset"}
+# from its request and the second changes nothing the host can see. A loss
+# of lock of PLL_ETH resets tx and core together.
+RESET_EVENTS = {"tx_reset": ("tx_reset",), "board_reset": ("board_reset",),
+                "reconfigure": ("board_reset",), "sdr_a_reset": ("sdram_reset",),
+                "sdr_b_reset": ("sdram_reset",), "pll_sdr_unlock": ("sdram_reset",),
+                "pll_eth_unlock": ("tx_reset", "core_reset")}
+
+# The return of lock changes nothing in the model; the PLL checks below use it
+LOCK_EVENTS = ("pll_sdr_locked", "pll_eth_locked")
+
+# Margin for a change of lock to reach STATUS through its synchronizer
+STATUS_SETTLE_NS = 200
 
 # A board reset and a reconfiguration by PROGRAMN name the image that the
 # testbench's flash will load, which the model's flash must agree with
@@ -103,6 +112,84 @@ def last_ecc_read(events):
     return found
 
 
+def unlock_windows(events, name: str) -> list:
+    """(loss, return) times of each loss of lock of one PLL; None for a lock that never returned."""
+    windows = []
+    for kind, time, item in events:
+        if kind == "E" and item == f"{name}_unlock":
+            windows.append([time, None])
+        elif kind == "E" and item == f"{name}_locked" and windows and windows[-1][1] is None:
+            windows[-1][1] = time
+    return [tuple(window) for window in windows]
+
+
+def status_reads(polls) -> list:
+    """(request time, response time, value) of each answered STATUS poll."""
+    sent = {event[2][16:18]: event[1] for event in polls if event[0] == "H"}
+    return [(sent[event[2][16:18]], event[1], int.from_bytes(event[2][22:26], "big"))
+            for event in polls if event[0] == "C" and event[2][16:18] in sent]
+
+
+def memory_answers(events) -> list:
+    """(request time, response time, status) of each answered MEM_WRITE and MEM_READ."""
+    sent, answers = {}, []
+    for kind, time, frame in events:
+        if len(frame) < 22 or frame[12:14] != b"\x88\xb5":
+            continue
+        key = (frame[15] & 0x7F, frame[16:18])
+        if kind == "H" and frame[15] in (f.MEM_WRITE, f.MEM_READ):
+            sent[key] = time
+        elif kind in ("C", "L") and frame[15] in (f.MEM_WRITE | f.RESPONSE_BIT, f.MEM_READ | f.RESPONSE_BIT) \
+                and key in sent:
+            answers.append((sent.pop(key), time, int.from_bytes(frame[20:22], "big")))
+    return answers
+
+
+def check_unlocks(tally: Tally, events, polls):
+    """STATUS and memory answers around each PLL loss of lock in the log.
+
+    A request is counted inside a window when it left the host after the loss
+    of lock and its response arrived before the lock returned, so the card
+    executed it while the PLL was out of lock.
+    """
+    reads = status_reads(polls)
+    for loss, back in unlock_windows(events, "pll_sdr"):
+        tally.check(back is not None, f"PLL_SDR lock returned after its loss at {loss}")
+        if back is None:
+            continue
+        sent_inside = [(sent, answered) for sent, answered, _ in reads if loss < sent < back]
+        inside = [value for sent, answered, value in reads
+                  if sent > loss + STATUS_SETTLE_NS and answered < back]
+        tally.check(bool(inside) and all(value & 0x160 == 0 for value in inside),
+                    f"{len(inside)} STATUS reads while PLL_SDR is out of lock show it unlocked and both "
+                    f"SDRAM channels not ready ({', '.join(f'0x{value:08x}' for value in inside[:4])}; "
+                    f"{len(sent_inside)} sent in the {loss}-{back} window, answered at "
+                    f"{', '.join(str(answered) for _, answered in sent_inside[:4])})")
+        after = [value for sent, _, value in reads if sent > back + STATUS_SETTLE_NS]
+        tally.check(bool(after) and all(value & 0x100 for value in after),
+                    f"{len(after)} STATUS reads after the lock returns show PLL_SDR locked")
+        answers = memory_answers(events)
+        sent_inside = [answered for sent, answered, _ in answers if loss < sent < back]
+        memory = [status for sent, answered, status in answers
+                  if sent > loss + STATUS_SETTLE_NS and answered < back]
+        tally.check(bool(memory) and all(status == f.MEMORY_NOT_READY for status in memory),
+                    f"{len(memory)} memory requests executed while PLL_SDR is out of lock all refused "
+                    f"MEMORY_NOT_READY (statuses {sorted(set(memory))}; {len(sent_inside)} sent in the "
+                    f"window, first answered at {min(sent_inside, default=None)})")
+    for loss, back in unlock_windows(events, "pll_eth"):
+        tally.check(back is not None, f"PLL_ETH lock returned after its loss at {loss}")
+        if back is None:
+            continue
+        start = next((time for kind, time, frame in events if kind == "H" and time > back
+                      and len(frame) > 15 and frame[15] == f.PASS_START), None)
+        after = [value for sent, _, value in reads
+                 if sent > back and (start is None or sent < start)]
+        tally.check(bool(after) and all(value & 0x1E7 == 0x1E0 for value in after),
+                    f"{len(after)} STATUS reads after the PLL_ETH unlock and before the next start show "
+                    f"IDLE, both SDRAM channels ready and both PLLs locked "
+                    f"({', '.join(f'0x{value:08x}' for value in after[:4])})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", default="tests/cases/top")
@@ -118,6 +205,9 @@ def main():
     flash_script = Path(args.script).name.startswith("script_flash_")
     board_resets = [event[1] for event in events if event[0] == "E"
                     and event[2].split()[0] in BOOT_EVENTS]
+    # A PLL_ETH unlock resets the core, which cuts off a request as a board reset does
+    cutting_resets = board_resets + [event[1] for event in events
+                                     if event[0] == "E" and event[2] == "pll_eth_unlock"]
 
     print(f"check_top_run: case {args.case}, script {args.script}", flush=True)
 
@@ -172,15 +262,17 @@ def main():
         early = first_answer is None or time < first_answer
         # A board reset before the card's next frame cuts the request off
         next_answer = next((event[1] for event in received if event[1] > time), None)
-        cut = any(reset > time and (next_answer is None or reset < next_answer) for reset in board_resets)
+        cut = any(reset > time and (next_answer is None or reset < next_answer) for reset in cutting_resets)
         if not (early or cut or (memory and sends[key] > 1)):
             unexplained.append((time, key))
     print(f"check_top_run: {len(skipped)} frames never answered by the card", flush=True)
     tally.check(not unexplained,
-                "every unanswered request was sent before the card was up or a board reset, "
-                "or was a resent memory request"
+                "every unanswered request was sent before the card was up, a board reset or a "
+                "PLL_ETH unlock, or was a resent memory request"
                 + ("" if not unexplained else f" (first: opcode 0x{unexplained[0][1][0]:02x} "
                    f"sequence {unexplained[0][1][1]} at {unexplained[0][0]})"))
+
+    check_unlocks(tally, events, polls)
 
     # Replay the wire through the model
     # The SDRAM initializes after power-up, as after an SDRAM reset
@@ -219,10 +311,12 @@ def main():
             if len(item.split()) != 2:
                 raise SystemExit(f"check_top_run: event {item!r} at {time} names no image")
             name, image = item.split()
-            getattr(card, RESET_EVENTS[name])()
+            for action in RESET_EVENTS[name]:
+                getattr(card, action)()
             boots.append((time, image, {state.flash.image.boot_image() for state in card.states}))
         elif item in RESET_EVENTS:
-            getattr(card, RESET_EVENTS[item])()
+            for action in RESET_EVENTS[item]:
+                getattr(card, action)()
     print("check_top_run: frames by kind: "
           + ", ".join(f"{name} {count}" for name, count in sorted(kinds.items())), flush=True)
     tally.check(not mismatches, f"{len(received) - len(mismatches)} of {len(received)} card frames "

@@ -20,7 +20,7 @@ READY_TIMEOUT = gen_top_case.READY_TIMEOUT
 RETRIES = gen_top_case.RETRIES
 
 # Reset kinds of the testbench
-RX, TX, CORE, BOARD, SDR_A, SDR_B = range(6)
+RX, TX, CORE, BOARD, SDR_A, SDR_B, PLL_SDR, PLL_ETH = range(8)
 
 # A line outside every region of the case, one in each channel
 PROBE_A = 0x04A0_0000
@@ -39,6 +39,14 @@ SCENARIOS = {
     "sdr_reset_a": "SDRAM channel A reset alone during the pass, probe, reload and new pass",
     "sdr_reset_b": "SDRAM channel B reset alone during the pass, probe, reload and new pass",
     "link_mdio": "link down reported by MDIO polling only while RXC runs, resume on reconnect",
+    "pll_sdr_stop": "PLL_SDR out of lock for 40 us during the pass with its outputs stopped, STATUS read "
+                    "and memory probed while unlocked and until ready, reload and new pass",
+    "pll_sdr_drift": "PLL_SDR out of lock for 40 us during the pass with its outputs 20% slow, STATUS "
+                     "read and memory probed while unlocked and until ready, reload and new pass",
+    "pll_eth_stop": "PLL_ETH out of lock for 20 us during the pass with its outputs stopped, tx and core "
+                    "reset together, probe after the receive FIFO clear, new pass without a reload",
+    "pll_eth_drift": "PLL_ETH out of lock for 20 us during the pass with its outputs 20% slow, tx and "
+                     "core reset together, probe after the receive FIFO clear, new pass without a reload",
 }
 
 
@@ -218,6 +226,43 @@ def build(seed: int, case: Path):
         lines.expect(refresh)
         lines.add(f"wait_status 0000f007 00004005 {READY_TIMEOUT}")
         reload(lines, second_start)
+        finish(lines)
+        out[name] = lines.lines
+
+    # PLL_SDR unlock: STATUS is read and the memory probed while the PLL is
+    # out of lock, so both meet the SDRAM clocks stopped or drifting
+    for name, drift in (("pll_sdr_stop", 0), ("pll_sdr_drift", 20)):
+        lines = Lines(common)
+        lines.note("PLL_SDR_unlock_in_the_pass")
+        lines.send(refresh[:4])
+        lines.add(f"pll_drift {drift}", f"reset_arm {PLL_SDR} 40000", f"reset_wait {RESPONSE_TIMEOUT}")
+        lines.note("reading_STATUS_while_unlocked")
+        lines.add("wait_status 00000100 00000000 30")
+        lines.note("probing_memory_until_ready")
+        lines.add(f"probe_memory {PROBE_A:08x} 2 1 {READY_TIMEOUT}",
+                  f"probe_memory {PROBE_B:08x} 2 0 {READY_TIMEOUT}")
+        lines.send(refresh[4:])
+        lines.expect(refresh)
+        lines.add(f"wait_status 0000f1e7 000041e5 {READY_TIMEOUT}")
+        reload(lines, second_start)
+        finish(lines)
+        out[name] = lines.lines
+
+    # PLL_ETH unlock: tx and core reset together, SDRAM contents kept
+    for name, drift in (("pll_eth_stop", 0), ("pll_eth_drift", 20)):
+        lines = Lines(common)
+        lines.note("PLL_ETH_unlock_in_the_pass")
+        lines.send(refresh)
+        lines.add(f"pll_drift {drift}", f"reset_arm {PLL_ETH} 20000", f"reset_wait {RESPONSE_TIMEOUT}")
+        lines.expect(refresh)
+        lines.note("idle_with_SDRAM_ready")
+        lines.add(f"wait_status 000001e7 000001e0 {READY_TIMEOUT}")
+        lines.note("registers_again")
+        lines.send([registers])
+        lines.expect([registers])
+        lines.note("pass_start_without_a_reload")
+        lines.send([second_start])
+        lines.expect([second_start])
         finish(lines)
         out[name] = lines.lines
 

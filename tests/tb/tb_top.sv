@@ -466,6 +466,152 @@ module tb_top;
       @(negedge dut.rst_rx);
   endtask
 
+  // Domains of reset_ctrl, in the order of its clock and reset vectors
+  localparam int DOMAINS = 7;
+  localparam logic [DOMAINS-1:0] SDR_TARGETS = 7'b0111000;
+  localparam logic [DOMAINS-1:0] ETH_TARGETS = 7'b0000110;
+  string domain_names [DOMAINS] = '{"rx", "tx", "core", "sdr", "cap_a", "cap_b", "osc"};
+
+  // Record, for every domain, when its hold register and its reset change
+  // after a loss of lock, counted in edges of its own clock
+  bit                 unlock_watch = 1'b0;
+  bit                 relocked = 1'b0;
+  realtime            unlock_at = 0.0;
+  realtime            relock_at = 0.0;
+  logic [DOMAINS-1:0] unlock_targets = '0;
+  int                 edges_since_unlock [DOMAINS];
+  int                 edges_since_relock [DOMAINS];
+  int                 rise_edge [DOMAINS];
+  int                 fall_edge [DOMAINS];
+  realtime            rise_at [DOMAINS];
+  realtime            fall_at [DOMAINS];
+  realtime            pending_at [DOMAINS];
+  realtime            last_edge_at [DOMAINS];
+  int                 off_edge [DOMAINS];
+  realtime            sdr_status_at = -1.0;
+
+  task automatic unlock_start(input logic [DOMAINS-1:0] targets);
+    for (int d = 0; d < DOMAINS; d++) begin
+      edges_since_unlock[d] = 0;
+      edges_since_relock[d] = 0;
+      rise_edge[d] = -1;
+      fall_edge[d] = -1;
+      rise_at[d] = -1.0;
+      fall_at[d] = -1.0;
+      pending_at[d] = -1.0;
+      off_edge[d] = 0;
+    end
+    unlock_targets = targets;
+    unlock_at = $realtime;
+    relocked = 1'b0;
+    unlock_watch = 1'b1;
+  endtask
+
+  task automatic relock_seen(input string name);
+    relock_at = $realtime;
+    relocked = 1'b1;
+    $fdisplay(host.log_file, "E %0t %s", $time, name);
+    $display("tb_top: %s at %0t ns, %0.1f us after the loss of lock", name, $time,
+             (relock_at - unlock_at) / 1000.0);
+  endtask
+
+  // Wait until every target domain has been reset and released, at most 20 us.
+  // The forked waits read only module variables, because Verilator loses the
+  // arguments of an automatic task in a fork.
+  task automatic wait_released;
+    fork
+      begin
+        wait ((dut.u_reset_ctrl.resets & unlock_targets) == unlock_targets);
+        wait ((dut.u_reset_ctrl.resets & unlock_targets) == '0);
+      end
+      #20_000;
+    join_any
+    disable fork;
+    #1;
+  endtask
+
+  // Wait for the receive FIFO clear, at most 20 us
+  task automatic wait_receive_clear_within;
+    fork
+      wait_receive_clear();
+      #20_000;
+    join_any
+    disable fork;
+  endtask
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_unlock_watch
+    always @(posedge dut.u_reset_ctrl.clocks[d]) begin
+      last_edge_at[d] = $realtime;
+      if (unlock_watch) begin
+        edges_since_unlock[d]++;
+        if (relocked && $realtime > relock_at)
+          edges_since_relock[d]++;
+      end
+    end
+
+    always @(dut.u_reset_ctrl.resets[d])
+      if (unlock_watch) begin
+        if ($realtime != last_edge_at[d])
+          off_edge[d]++;
+        if (dut.u_reset_ctrl.resets[d] && rise_edge[d] < 0) begin
+          rise_edge[d] = edges_since_unlock[d];
+          rise_at[d] = $realtime;
+        end else if (!dut.u_reset_ctrl.resets[d]) begin
+          fall_edge[d] = edges_since_relock[d];
+          fall_at[d] = $realtime;
+        end
+      end
+
+    always @(posedge dut.u_reset_ctrl.pending[d])
+      if (unlock_watch && pending_at[d] < 0.0)
+        pending_at[d] = $realtime;
+  end
+
+  always @(posedge dut.sdr_in_reset)
+    if (unlock_watch && sdr_status_at < 0.0)
+      sdr_status_at = $realtime;
+
+  // Check the reset rules of Clocks and resets for one loss of lock
+  task automatic check_unlock_rules;
+    realtime last_rise;
+    realtime first_fall;
+    string   names;
+    bit      all_reset;
+    last_rise = -1.0;
+    first_fall = 1.0e18;
+    names = "";
+    all_reset = 1'b1;
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (unlock_targets[d]) begin
+        names = {names, names == "" ? "" : " and ", domain_names[d]};
+        check(pending_at[d] >= 0.0 && pending_at[d] - unlock_at < 0.001,
+              $sformatf("%s hold register set at the loss of lock (%0.3f ns after it)", domain_names[d],
+                        pending_at[d] - unlock_at));
+        check(rise_edge[d] == 1,
+              $sformatf("%s reset rises on the first %s clock edge after the loss of lock (edge %0d, %0.1f ns)",
+                        domain_names[d], domain_names[d], rise_edge[d], rise_at[d]));
+        check(fall_edge[d] >= 15 && fall_edge[d] <= 17,
+              $sformatf("%s reset falls 16 clock edges, give or take one, after the lock returns (edge %0d, %0.1f ns)",
+                        domain_names[d], fall_edge[d], fall_at[d]));
+        check(off_edge[d] == 0,
+              $sformatf("%s reset changes only on its own clock edges (%0d changes away from one)",
+                        domain_names[d], off_edge[d]));
+        all_reset = all_reset && rise_at[d] >= 0.0 && fall_at[d] >= 0.0;
+        last_rise = rise_at[d] > last_rise ? rise_at[d] : last_rise;
+        first_fall = fall_at[d] >= 0.0 && fall_at[d] < first_fall ? fall_at[d] : first_fall;
+      end else begin
+        check(rise_edge[d] < 0, $sformatf("%s domain not reset by the loss of lock (first rise %0.1f ns)",
+                                          domain_names[d], rise_at[d]));
+      end
+    end
+    check(all_reset && last_rise < first_fall,
+          $sformatf("%s resets overlap (last rise %0.1f ns, first fall %0.1f ns)", names, last_rise, first_fall));
+    if (unlock_targets[3])
+      check(sdr_status_at >= 0.0 && sdr_status_at - unlock_at < 4 * 13.334 && sdr_status_at < relock_at,
+            $sformatf("sdr_in_reset seen in clk_core %0.1f ns after the loss of lock, before the lock returns",
+                      sdr_status_at - unlock_at));
+  endtask
+
   always @(posedge reset_armed) begin
     resets_applied++;
     case (reset_kind)
@@ -481,7 +627,9 @@ module tb_top;
         first_access();
       end
 
-      // PLL_ETH unlock would reset the core too, so the tx hold register is forced
+      // Both causes of the tx reset, the board reset and PLL_ETH unlock, also
+      // reset the core, so a tx reset alone can only be made by forcing the
+      // tx hold register
       1: begin
         cut_allowed = 1'b1;
         wait_transmit_traffic();
@@ -552,7 +700,7 @@ module tb_top;
         first_access();
       end
 
-      default: begin
+      5: begin
         wait (dut.u_engine.pass_running === 1'b1 && dut.u_engine.u_hub.req_valid != '0);
         @(negedge dut.clk_sdr);
         force dut.u_engine.g_channel[1].u_rst_sdr_channel.rst_in = 1'b1;
@@ -568,6 +716,53 @@ module tb_top;
         release dut.u_reset_ctrl.g_domain[5].hold;
         first_access();
       end
+
+      // PLL_SDR loses lock while the hub has requests waiting. The host
+      // goes on at once, so its STATUS reads and memory probes meet the
+      // unlocked PLL.
+      6: begin
+        wait (dut.u_engine.pass_running === 1'b1 && dut.u_engine.u_hub.req_valid != '0);
+        @(posedge dut.clk_sdr);
+        #1;
+        unlock_start(SDR_TARGETS);
+        dut.u_clock_gen.u_pll_sdr.unlock_ns = reset_length_ns * 1.0;
+        dut.u_clock_gen.u_pll_sdr.unlock_drift_percent = host.pll_drift_percent;
+        dut.u_clock_gen.u_pll_sdr.unlock_request = 1'b1;
+        reset_active = 1'b1;
+        reset_first = 1'b1;
+        #1;
+        reset_first = 1'b0;
+        dut.u_clock_gen.u_pll_sdr.unlock_request = 1'b0;
+        reset_active = 1'b0;
+        wait (dut.u_clock_gen.pll_sdr_locked === 1'b1);
+        relock_seen("pll_sdr_locked");
+        wait_released();
+        reset_released_at = $realtime;
+      end
+
+      // PLL_ETH loses lock while a request and a card frame are on the wire,
+      // which resets tx and core together. The host is held over the reset
+      // and probes on the first RXC edge after the receive FIFO clear.
+      7: begin
+        cut_allowed = 1'b1;
+        wait_receive_traffic();
+        wait (rx_run >= 100 && tx_run >= 100);
+        unlock_start(ETH_TARGETS);
+        dut.u_clock_gen.u_pll_eth.unlock_ns = reset_length_ns * 1.0;
+        dut.u_clock_gen.u_pll_eth.unlock_drift_percent = host.pll_drift_percent;
+        dut.u_clock_gen.u_pll_eth.unlock_request = 1'b1;
+        reset_active = 1'b1;
+        reset_hold = 1'b1;
+        #1;
+        dut.u_clock_gen.u_pll_eth.unlock_request = 1'b0;
+        wait (dut.u_clock_gen.pll_eth_locked === 1'b1);
+        relock_seen("pll_eth_locked");
+        wait_released();
+        wait_receive_clear_within();
+        first_access();
+      end
+
+      default: check(1'b0, $sformatf("reset kind %0d is not known", reset_kind));
     endcase
   end
 
@@ -592,9 +787,20 @@ module tb_top;
       tx_cycles_in_reset++;
   end
 
-  always @(negedge dut.clk_core)
-    if (dut.rst_core && dut.u_engine.u_rx_fifo.rd_valid && dut.u_engine.u_rx_fifo.rd_ready)
+  // The receive FIFO's read side and the handler take their reset from
+  // copies one clock behind rst_core (Clocks and resets, section Resets), so
+  // the port is in reset while its copy is
+  int core_reset_cycles = 0;
+
+  always @(negedge dut.clk_core) begin
+    core_reset_cycles = dut.u_engine.rst_core_rx_fifo ? core_reset_cycles + 1 : 0;
+    if (dut.u_engine.rst_core_rx_fifo && dut.u_engine.u_rx_fifo.rd_valid && dut.u_engine.u_rx_fifo.rd_ready) begin
       core_takes_in_reset++;
+      if (core_takes_in_reset <= 5)
+        $display("  core took a receive FIFO word in cycle %0d of its reset copy at %0t ns", core_reset_cycles,
+                 $time);
+    end
+  end
 
   // The receive clock monitor must stay up while only MDIO reports the link down
   int  rxc_falls = 0;
@@ -774,6 +980,8 @@ module tb_top;
     if (resets_applied > 0)
       $display("tb_top: %0d domain resets applied, last released at %0.1f ns", resets_applied,
                reset_released_at);
+    if (reset_kind >= 6 && resets_applied > 0)
+      check_unlock_rules();
     if (reset_kind == 1 && resets_applied > 0)
       check(tx_ready_wait > 0 && tx_ready_wait < 1000 && tx_first_taken,
             $sformatf("a waiting frame taken in the first cycle the transmit FIFO is ready, %0d cycles after the tx reset",

@@ -642,17 +642,20 @@ module host_rgmii #(
       3: return "board";
       4: return "sdr_a";
       5: return "sdr_b";
+      6: return "pll_sdr";
+      7: return "pll_eth";
       default: return "unknown";
     endcase
   endfunction
 
   // Read STATUS, PASS_INFO and THRESHOLD while the pass goes on. After a
-  // core or board reset, read the registers and counters that the reset
-  // clears instead, because STATUS shows the link down until the next poll.
+  // core or board reset or a PLL_ETH unlock, read the registers and counters
+  // that the core reset clears instead, because STATUS shows the link down
+  // until the next poll. The SDRAM resets are probed by the script.
   always @(posedge reset_first) begin
     logic [7:0] body [$];
-    if (reset_kind < 4) begin
-      if (reset_kind == 2 || reset_kind == 3) begin
+    if (reset_kind < 4 || reset_kind == 7) begin
+      if (reset_kind == 2 || reset_kind == 3 || reset_kind == 7) begin
         first_registers[0] = 16'h00C;
         first_registers[1] = 16'h020;
         first_registers[2] = 16'h068;
@@ -681,10 +684,15 @@ module host_rgmii #(
   always @(posedge reset_active) begin
     if (reset_kind == 3)
       $fdisplay(log_file, "E %0t board_reset %s", $time, boot_image);
+    else if (reset_kind >= 6)
+      $fdisplay(log_file, "E %0t %s_unlock", $time, reset_name);
     else
       $fdisplay(log_file, "E %0t %s_reset", $time, reset_name);
     $display("host: %s reset applied at %0t ns", reset_name, $time);
   end
+
+  // Drift of the PLL outputs during an unlock in percent, 0 to stop them
+  int pll_drift_percent = 0;
 
   task automatic reset_arm(input int kind, input int length_ns);
     reset_kind = kind;
@@ -705,7 +713,7 @@ module host_rgmii #(
       fail($sformatf("the %s reset was never applied", reset_name));
       return;
     end
-    if (reset_kind >= 4)
+    if (reset_kind >= 4 && reset_kind != 7)
       return;
     key = response_key(8'h82, first_sequence);
     for (waited = 0; waited < timeout_us && !seen.exists(key); waited++)
@@ -932,6 +940,10 @@ module host_rgmii #(
           "reset_arm": begin
             code = $fscanf(script, "%d %d", count, timeout_us);
             reset_arm(count, timeout_us);
+          end
+          "pll_drift": begin
+            code = $fscanf(script, "%d", count);
+            pll_drift_percent = count;
           end
           "reset_wait": begin
             code = $fscanf(script, "%d", timeout_us);

@@ -106,6 +106,14 @@ module EHXPLLL #(
   integer applied_os3;
   integer applied_op;
 
+  // Testbench unlock hook, see the unlock block below
+  reg     unlock_request;
+  real    unlock_ns;
+  integer unlock_drift_percent;
+  reg     unlock_held;
+  reg     drifting;
+  real    period_scale;
+
   assign INTLOCK  = LOCK;
   assign REFCLK   = CLKI;
   assign CLKINTFB = CLKOP;
@@ -136,6 +144,12 @@ module EHXPLLL #(
     pending_os2 = 0;
     pending_os3 = 0;
     pending_op = 0;
+    unlock_request = 1'b0;
+    unlock_ns = 0.0;
+    unlock_drift_percent = 0;
+    unlock_held = 1'b0;
+    drifting = 1'b0;
+    period_scale = 1.0;
   end
 
   // measure the reference and lock
@@ -144,6 +158,8 @@ module EHXPLLL #(
       LOCK <= 1'b0;
       stable_edges = 0;
     end else if (CLKI) begin
+      if (unlock_held)
+        stable_edges = 0;
       if (last_edge > 0.0) begin
         if (ref_period > 0.0 && ($realtime - last_edge) < 1.01 * ref_period &&
             ($realtime - last_edge) > 0.99 * ref_period) begin
@@ -156,7 +172,7 @@ module EHXPLLL #(
         vco_period = ref_period * CLKI_DIV / (CLKFB_DIV * feedback_out_div);
       end
       last_edge = $realtime;
-      LOCK <= (stable_edges >= lock_edges);
+      LOCK <= (stable_edges >= lock_edges) && !unlock_held;
     end
   end
 
@@ -281,15 +297,52 @@ module EHXPLLL #(
       load_high = 1'b0;
   end
 
+  // Loss of lock on request of a testbench, which sets unlock_ns and
+  // unlock_drift_percent and raises unlock_request. LOCK is held low for
+  // unlock_ns and rises again after the usual lock_edges reference cycles.
+  // The sysCLOCK guide was not available, so what the outputs do while the
+  // PLL is out of lock is assumed. With a drift of 0 every output finishes
+  // its cycle and stops low. Otherwise the outputs run that many percent
+  // slower until the hold ends and then stop. Either way they restart
+  // together at their static phases when LOCK rises, so a dynamic phase
+  // trim does not survive a loss of lock.
+  always @(posedge unlock_request) begin
+    $display("EHXPLLL %m: lock lost at %0t ns for %0.1f us, outputs %0s", $time, unlock_ns / 1000.0,
+             unlock_drift_percent > 0 ? "drifting" : "stopped");
+    unlock_held = 1'b1;
+    stable_edges = 0;
+    if (unlock_drift_percent > 0) begin
+      period_scale = 1.0 + unlock_drift_percent / 100.0;
+      drifting = LOCK;
+    end
+    LOCK <= 1'b0;
+    #(unlock_ns);
+    drifting = 1'b0;
+
+    // clear the trim once every output has stopped
+    #100;
+    period_scale = 1.0;
+    pending_os = 0;
+    pending_os2 = 0;
+    pending_os3 = 0;
+    pending_op = 0;
+    offset_os = 0;
+    offset_os2 = 0;
+    offset_os3 = 0;
+    offset_op = 0;
+    unlock_held = 1'b0;
+    unlock_request = 1'b0;
+  end
+
   // output generators
   always begin
     wait (LOCK);
-    while (LOCK) begin
+    while (LOCK || drifting) begin
       CLKOP = (CLKOP_ENABLE == "ENABLED");
-      #(vco_period * CLKOP_DIV / 2.0);
+      #(vco_period * period_scale * CLKOP_DIV / 2.0);
       CLKOP = 1'b0;
       applied_op = pending_op;
-      #(vco_period * (CLKOP_DIV / 2.0 + applied_op / 8.0));
+      #(vco_period * period_scale * (CLKOP_DIV / 2.0 + applied_op / 8.0));
       pending_op = pending_op - applied_op;
     end
   end
@@ -297,12 +350,12 @@ module EHXPLLL #(
   always begin
     wait (LOCK);
     #(vco_period * os_eighths / 8.0);
-    while (LOCK) begin
+    while (LOCK || drifting) begin
       CLKOS = (CLKOS_ENABLE == "ENABLED");
-      #(vco_period * CLKOS_DIV / 2.0);
+      #(vco_period * period_scale * CLKOS_DIV / 2.0);
       CLKOS = 1'b0;
       applied_os = pending_os;
-      #(vco_period * (CLKOS_DIV / 2.0 + applied_os / 8.0));
+      #(vco_period * period_scale * (CLKOS_DIV / 2.0 + applied_os / 8.0));
       pending_os = pending_os - applied_os;
     end
   end
@@ -310,12 +363,12 @@ module EHXPLLL #(
   always begin
     wait (LOCK);
     #(vco_period * os2_eighths / 8.0);
-    while (LOCK) begin
+    while (LOCK || drifting) begin
       CLKOS2 = (CLKOS2_ENABLE == "ENABLED");
-      #(vco_period * CLKOS2_DIV / 2.0);
+      #(vco_period * period_scale * CLKOS2_DIV / 2.0);
       CLKOS2 = 1'b0;
       applied_os2 = pending_os2;
-      #(vco_period * (CLKOS2_DIV / 2.0 + applied_os2 / 8.0));
+      #(vco_period * period_scale * (CLKOS2_DIV / 2.0 + applied_os2 / 8.0));
       pending_os2 = pending_os2 - applied_os2;
     end
   end
@@ -323,12 +376,12 @@ module EHXPLLL #(
   always begin
     wait (LOCK);
     #(vco_period * os3_eighths / 8.0);
-    while (LOCK) begin
+    while (LOCK || drifting) begin
       CLKOS3 = (CLKOS3_ENABLE == "ENABLED");
-      #(vco_period * CLKOS3_DIV / 2.0);
+      #(vco_period * period_scale * CLKOS3_DIV / 2.0);
       CLKOS3 = 1'b0;
       applied_os3 = pending_os3;
-      #(vco_period * (CLKOS3_DIV / 2.0 + applied_os3 / 8.0));
+      #(vco_period * period_scale * (CLKOS3_DIV / 2.0 + applied_os3 / 8.0));
       pending_os3 = pending_os3 - applied_os3;
     end
   end
