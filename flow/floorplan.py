@@ -39,17 +39,17 @@ SLICE_SITES = {
 LANE_SITES = {lane: ((10, 34, 58)[lane // 4], (0, 8, 36, 44)[lane % 4]) for lane in range(12)}
 
 # (SDRAM channel, FIFO) -> (block RAM row, first site index, block RAMs).
-# Each channel's request FIFO (four blocks, read through their output
-# registers) sits at the end of row Y46 next to that channel's controller
-# (channel A at the left edge of the die, channel B at the right), so that
-# its read data stays next to the controller and only the core-side write
-# data crosses to the hub. The return FIFO (two blocks) takes the same end
-# of row Y70, the nearest row with free sites at the edges.
+# Each channel's request FIFO sits at the end of row Y46 next to that
+# channel's controller (channel A at the left edge of the die, channel B at
+# the right), so that its read data stays next to the controller and only
+# the core-side write data crosses to the hub. The return FIFO takes the same
+# end of row Y70, the nearest row with free sites at the edges. Both read
+# through the blocks' output registers, four blocks each.
 CHANNEL_FIFO_SITES = {
     (0, "request"): (46, 0, 4),
-    (0, "return"): (70, 0, 2),
+    (0, "return"): (70, 0, 4),
     (1, "request"): (46, 48, 4),
-    (1, "return"): (70, 50, 2),
+    (1, "return"): (70, 48, 4),
 }
 
 # Ethernet frame FIFO -> (block RAM row, sites). Row Y22 is the row nearest

@@ -105,9 +105,10 @@ module mem_hub #(
   logic [1:0]  write_open;
 
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
-    // The clk_sdr sides do not use the next busy values. The request FIFO
-    // reads through the block RAM output registers, because a block's
-    // clock-to-output without one takes 5 ns of the 7.5 ns clk_sdr cycle.
+    // Both FIFOs read through the block RAM output registers. A block's
+    // clock-to-output without one takes 5 ns of the 7.5 ns clk_sdr cycle,
+    // and on the return side it would pull the return slice to the block
+    // RAMs, away from the pop logic that drives the slice.
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_READ(1'b1)) request_fifo (
       .wr_clk      (clk_core),
@@ -129,7 +130,7 @@ module mem_hub #(
       .rd_busy_next(cmd_busy_next[c])
     );
 
-    async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS)) return_fifo (
+    async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_READ(1'b1)) return_fifo (
       .wr_clk      (clk_sdr),
       .wr_rst      (rst_sdr[c]),
       .wr_rst_next (rst_sdr_next[c]),

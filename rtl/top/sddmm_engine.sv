@@ -197,6 +197,7 @@ module sddmm_engine
   logic [104:0]   region_base_line;
   logic [104:0]   region_limit_line;
   logic [1:0]     mem_ready;
+  logic           handler_sdram_ready;
   logic [31:0]    requests_refused;
 
   // hub client vectors
@@ -236,6 +237,15 @@ module sddmm_engine
   logic        flash_trial;
   logic        confirm_write;
 
+  // Refuse memory requests from the start of an SDRAM reset. The hub's ready
+  // flags come through clk_sdr, which a PLL_SDR loss of lock can stop, while
+  // sdr_in_reset comes from the reset controller in clk_core.
+  always_ff @(posedge clk_core)
+    if (rst_core_handler)
+      handler_sdram_ready <= 1'b0;
+    else
+      handler_sdram_ready <= &mem_ready && !sdr_in_reset;
+
   frame_handler u_handler (
     .clk_core           (clk_core),
     .rst                (rst_core_handler),
@@ -273,7 +283,7 @@ module sddmm_engine
     .pass_running       (pass_running),
     .region_base_line   (region_base_line),
     .region_limit_line  (region_limit_line),
-    .sdram_ready        (&mem_ready),
+    .sdram_ready        (handler_sdram_ready),
     .hub_req_valid      (hub_req_valid[C_HANDLER]),
     .hub_req_ready      (hub_req_ready[C_HANDLER]),
     .hub_req_write      (hub_req_write[C_HANDLER]),
