@@ -55,7 +55,8 @@ CI_CHECKS = synth mutants-ci test-top-long tb-tb_score_datapath tb-tb_tile_sched
 # is how a check skipped after a failed prerequisite shows.
 CI_VERDICTS = $(addprefix lint-,$(LINT_MODULES)) pinplan docs port-table pytest-model pytest-tools \
               $(foreach tb,$(TB_ICARUS) $(TB_VERILATOR),build-$(tb) $(tb)) issue-trace \
-              $(addprefix tb_top_,$(TOP_SCRIPTS)) $(addprefix tb_,$(TOP_CASES)) synth pack mutants-selftest mutants
+              $(addprefix tb_top_,$(TOP_SCRIPTS)) $(addprefix tb_,$(TOP_CASES) $(subst .,_,$(TOP_CASE_SCRIPTS))) \
+              synth pack mutants-selftest mutants
 
 # Update the synthesis stamp before the parallel run. make -j returns to a
 # target whose prerequisite finished only after it has started every other
@@ -142,14 +143,20 @@ TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_res
 TOP_SCRIPTS_FULL := pll_sdr_stop
 
 # Top-level cases with frames of their own, each in tests/cases/NAME
-TOP_CASES := top_blocks
+TOP_CASES := top_blocks top_boundary
+
+# Further scripts of those cases, CASE.NAME for tests/cases/CASE/script_NAME.txt.
+# top_boundary.ack_order fails (a marker numbered after the next tile's fold,
+# README known issues), so make full runs it and counts its failure.
+TOP_CASE_SCRIPTS := top_boundary.link_overlap
+TOP_CASE_SCRIPTS_FULL := top_boundary.ack_order
 
 # A run plays its own script when there is one. board_reset has a script,
 # while board_NS names the CI script at one board delay of NS.
 top_args = $(if $(and $(filter board_%,$(1)),$(if $(wildcard tests/cases/top/script_$(1).txt),,delay)),\
   +board_delay=$(1:board_%=%),+top_script=script_$(1).txt)
 
-test-top-long: $(addprefix top-,$(TOP_SCRIPTS)) $(addprefix case-,$(TOP_CASES))
+test-top-long: $(addprefix top-,$(TOP_SCRIPTS)) $(addprefix case-,$(TOP_CASES) $(TOP_CASE_SCRIPTS))
 
 $(addprefix top-,$(TOP_SCRIPTS) $(TOP_SCRIPTS_FULL)): top-%: build-tb_top
 	@$(CHECK) --summary tb_top_$* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
@@ -158,6 +165,11 @@ $(addprefix top-,$(TOP_SCRIPTS) $(TOP_SCRIPTS_FULL)): top-%: build-tb_top
 $(addprefix case-,$(TOP_CASES)): case-%: build-tb_top
 	@$(CHECK) --summary tb_$* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
 	  build/test/tb_top.obj/tb_top +top_case=tests/cases/$* +top_script=script.txt +top_log=build/test/tb_$*.log
+
+$(addprefix case-,$(TOP_CASE_SCRIPTS) $(TOP_CASE_SCRIPTS_FULL)): case-%: build-tb_top
+	@$(CHECK) --summary tb_$(subst .,_,$*) $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
+	  build/test/tb_top.obj/tb_top +top_case=tests/cases/$(basename $*) \
+	  +top_script=script_$(patsubst .%,%,$(suffix $*)).txt +top_log=build/test/tb_$(subst .,_,$*).log
 
 # Stages rerun when the content of their inputs changes. Each stamp holds
 # hashes of the inputs and is rewritten only when they differ.
@@ -247,14 +259,15 @@ build/multiboot/flash.bin: $(MULTIBOOT_BIT)
 
 # Every long result from committed files
 SEEDS := $(shell cat flow/seeds.txt 2>/dev/null)
-FULL_VERDICTS = $(CI_VERDICTS) $(addprefix tb_top_,$(TOP_SCRIPTS_FULL)) murphi ooc \
+FULL_VERDICTS = $(CI_VERDICTS) $(addprefix tb_top_,$(TOP_SCRIPTS_FULL)) \
+                $(addprefix tb_,$(subst .,_,$(TOP_CASE_SCRIPTS_FULL))) murphi ooc \
                 $(addprefix pnr-seed,$(SEEDS)) cycle-full
 
 full:
 	@rm -f $(RESULTS)
 	@$(MAKE) --no-print-directory build/synth/inputs.sha
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) STAMPED=1 $(CI_CHECKS) \
-	  $(addprefix top-,$(TOP_SCRIPTS_FULL)) || true
+	  $(addprefix top-,$(TOP_SCRIPTS_FULL)) $(addprefix case-,$(TOP_CASE_SCRIPTS_FULL)) || true
 	@$(MAKE) --no-print-directory -k model ooc || true
 	@printf '%s\n' $(SEEDS) | xargs -P 3 -I{} $(MAKE) --no-print-directory pnr SEED={} || true
 	@$(MAKE) --no-print-directory cycle-full || true
@@ -291,5 +304,5 @@ clean:
 
 .PHONY: FORCE cycle-full $(addprefix lint-,$(LINT_MODULES)) $(addprefix tb-,$(TB_ICARUS) $(TB_VERILATOR)) \
         $(addprefix build-,$(TB_VERILATOR)) $(addprefix top-,$(TOP_SCRIPTS)) \
-        $(addprefix case-,$(TOP_CASES))
+        $(addprefix case-,$(TOP_CASES) $(TOP_CASE_SCRIPTS) $(TOP_CASE_SCRIPTS_FULL))
 FORCE:

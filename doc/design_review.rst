@@ -7,8 +7,10 @@ case is listed here with its fix and the test or run that covers it. A row
 whose test does not exist yet says so. Findings DR10 to DR14 come from a second
 review of the plan and the requirements, and DR15 to DR17 from the protocol
 models (their counterexamples MC1 to MC3). The top-level scripts named below
-are in ``tests/cases/top/`` and run on ``tb_top`` in ``make ci``. A row that
-says it is not covered at the top level names what covers it instead.
+are in ``tests/cases/top/``, except those of the tile-boundary case in
+``tests/cases/top_boundary/``, and run on ``tb_top`` in ``make ci`` unless
+the row says otherwise. A row that says it is not covered at the top level
+names what covers it instead.
 
 .. list-table::
    :header-rows: 1
@@ -72,11 +74,14 @@ says it is not covered at the top level names what covers it instead.
        ring entry carries its copy bit.
      - The issue-trace stream ``copy_boundary.txt`` puts equal indices in
        different copies at every tile boundary, and its start trace must
-       equal the cycle model's. Tiles 6 and 7 of the top-level CI case start
-       edges of both tiles on item 37 in different copies, and every record
-       is compared with the model. ``tb_top`` requires such starts within
-       eight cycles but not in the same cycle, which is the case the rule is
-       for, so the row is not covered at the top level.
+       equal the cycle model's. In ``script.txt`` of the tile-boundary case,
+       tiles 1 and 2 meet on item 37 in different copies: pick 1 is an edge
+       of one tile and an edge of the other is ready in the same cycle.
+       ``tb_top`` requires at least one such meeting there, no start of both
+       in one cycle in any pass script, and every record and the PASS_END
+       frame equal to the model's. A share test without the copy bit starts
+       both in one cycle and fails both checks. Tiles 6 and 7 of the CI case
+       also start edges of both tiles on item 37 within eight cycles.
    * - DR4
      - After a lost flag frame the host resumes while queued records of later
        tiles still leave with ordinary sequence numbers, and the rerun sends
@@ -157,10 +162,13 @@ says it is not covered at the top level names what covers it instead.
        fold of tile k + 1 waits until checkpoint k has been read out of the
        totals.
      - Tile-boundary Murphi model. ``tb_result_path`` requires a tile to
-       complete while the previous checkpoint is written. The link scripts
-       compare the PASS_END counters after a resume, but none drops the link
-       while a short tile folds during the previous checkpoint, so the row is
-       not covered at the top level.
+       complete while the previous checkpoint is written.
+       ``script_link_overlap.txt`` of the tile-boundary case drops the link
+       while the short tile 3 folds and checkpoint 2 is written, which
+       ``tb_top`` checks, and resumes. After a second link loss the resume at
+       tile 3 must read checkpoint 2, written during that fold, and the
+       records and the PASS_END histogram and counters must equal the
+       model's. A fold that does not wait for the read-out fails there.
    * - DR12
      - A confirmed upgrade cannot tell a later power-up from its first boot,
        so either the watchdog erases a good image or a bad first boot goes
@@ -231,6 +239,18 @@ says it is not covered at the top level names what covers it instead.
        counted.
      - Tile-boundary Murphi model (MC3 planted copy fails, model passes).
        ``tb_result_path`` checks each checkpoint slot when its marker
-       arrives, but its hub model acknowledges lines in order, so a marker
-       released on the last line's acknowledgement passes as well. Not
-       covered at the top level.
+       arrives, with a hub model whose channels acknowledge out of order. A
+       marker released on the next acknowledgement after the last line is
+       written passes that check with lines acknowledged in order and fails
+       it out of order.
+       ``tb_top`` checks in every pass script that no marker is queued and
+       no resume reads a slot before all 17 lines of the checkpoint are
+       written. ``script_ack_order.txt`` of the tile-boundary case holds
+       channel A inside checkpoint 3 while channel B completes its lines. The
+       memory hub acknowledges in request order, so at the top level the
+       count and the hub's order both stand between channel B and the
+       marker. The script fails on this design: when the next tile folds
+       before the acknowledges end, the marker leaves with the next tile's
+       number and count, ahead of that tile's checkpoint (verification
+       document, Known misses). It runs in ``make full``, not in CI, while it
+       fails.

@@ -112,6 +112,11 @@ Both channels read and written                              ``tb_top``
 All 12 lanes start edges, all 16 banks of each side read    ``tb_top``
 Starts of adjacent tiles on one item index in different     ``tb_top``
 item copies within eight cycles (DR3)
+No two such starts in one cycle, in every pass script       ``tb_top``
+(DR3)
+Every marker queued and every checkpoint read only after    ``tb_top``
+all 17 lines of its checkpoint are written, in every
+pass script (DR17)
 Flag queue reservation holds the issue unit (DR5)           ``tb_top``
 Queue entries plus pending markers never above 512 (DR5)    ``tb_top``
 No frame committed, sent or read while its domain is in      ``tb_top``
@@ -451,6 +456,92 @@ never loaded, the marker of tile 0 counts 425 records instead of 441
 (3,320,990 ns) and the run fails, while the CI case passes all 15 checks on
 the same build.
 
+Tile boundaries
+~~~~~~~~~~~~~~~
+
+``tests/cases/top_boundary/`` holds a case of its own, written by
+``tools/gen_top_boundary.py``, for three rules of the tile boundary that the
+CI case reaches only by chance. It has one user block and two item blocks of
+64 vectors, and vectors 56 to 63 of each block are positive.
+
+=====  ====  ====  ======  ========================================================
+Tile   User  Item  Edges   Purpose
+=====  ====  ====  ======  ========================================================
+0      0     0     600     Random edges
+1      0     1     16,000  Long tile, last 48 edges on item 37 in item copy 1
+2      0     0     600     First 48 edges on item 37 in item copy 0 (DR3)
+3      0     0     64      Short tile on the positive vectors, every edge flagged,
+                           no load, folds while checkpoint 2 is written (DR11)
+4      0     0     400     Random edges, resumed from checkpoint 3 (DR17)
+=====  ====  ====  ======  ========================================================
+
+Tile 1 is longer than the reload of item block 0 into copy 0, so tile 2 is
+released while tile 1 still issues. Tile 3 keeps the copies of tile 2, so it
+is complete before checkpoint 2 has been read out of the totals and its fold
+starts while the checkpoint unit still writes the trailer line of checkpoint
+2 and waits for its acknowledges.
+
+The issue rules make two edges on one index in different copies collide, so
+they can never start in the same cycle, and the share test that DR3 is about
+would let them. The testbench therefore counts the meetings, the cycles in
+which pick 1 is an edge of one tile and a younger ready window entry is an
+edge of the other tile on the same item index in the other copy. It requires
+at least one meeting in ``script.txt`` and no start of both in one cycle in
+every pass script.
+
+Channel A is held by forcing the ready of its controller's command input low
+in the cycle that line 2 of checkpoint 3 reaches it, and is released after the
+script's limit or when a checkpoint read starts. The net is then forced to
+the controller's own ready expression for the rest of the run. The hub
+returns acknowledges in request order, so channel B's completions wait behind
+line 2 and the marker of tile 3 waits for the release. The testbench counts
+the lines that each channel completes for a checkpoint, from the hub's
+completion events, and checks every marker and every checkpoint read of a
+resume against that count.
+
+=================================  ============================================================
+Script                             Contents
+=================================  ============================================================
+``script.txt``                     The pass without interruption. At least one meeting of tiles 1
+                                   and 2 on item 37 in different copies (DR3)
+``script_link_overlap.txt``        Link lost in the first cycle in which tile 3 folds while
+                                   checkpoint 2 is written, as the testbench records, resume at
+                                   tile 2. Tile 3 folds during checkpoint 2 again, the link is
+                                   lost once the host holds marker 2, and the resume at tile 3
+                                   must read checkpoint 2, written during that fold (DR11)
+``script_ack_order.txt``           Channel A held from line 2 of checkpoint 3 for 150 us while
+                                   channel B completes all 8 of its lines. The link is lost once
+                                   the host holds marker 3, and the resume at tile 4 reads
+                                   checkpoint 3 (DR17)
+=================================  ============================================================
+
+``make test-top-long`` runs the first script from ``TOP_CASES`` and the
+second from ``TOP_CASE_SCRIPTS`` (``make case-top_boundary.link_overlap``).
+The third fails on this design (Known misses), so it is in
+``TOP_CASE_SCRIPTS_FULL`` and runs in ``make full``. Each script ends with the
+checks of the CI case: the records of each tile and the PASS_END histogram and
+counters must equal the uninterrupted pass.
+
+Each check was seen to fail on a planted fault in a copy of the tree of
+commit 77b5539, as recorded in ``runs/top-boundary-case.md``. On that tree
+``script.txt`` passes its 18 checks with two meeting cycles, and
+``script_link_overlap.txt`` passes its 19 checks with 163 cycles of overlap.
+
+=============================  ======================================  ==========================================
+Script                         Planted fault                           Result with the fault
+=============================  ======================================  ==========================================
+``script.txt``                 Share test on the item index without    Tiles 1 and 2 start on item 37 in one
+                               the copy bit                            cycle, and the PASS_END histogram differs
+``script_link_overlap.txt``    Fold of a tile without waiting for the  Markers before their checkpoint, no
+                               read-out of the previous checkpoint     overlapped read, 6 of 150 frames differ
+``script_ack_order.txt``       Checkpoint write done at the trailer's  5 markers and 1 resume read before all 17
+                               last beat, no wait for acknowledges     lines are written, frames as the model's
+=============================  ======================================  ==========================================
+
+With the last fault every frame still agrees with the model, because each
+channel serves its lines in request order and the resume's read waits behind
+the held writes. Only the count of written lines shows it.
+
 Running it
 ~~~~~~~~~~
 
@@ -465,6 +556,7 @@ the same build. The build splits the generated C++ into small files
    python3 tools/gen_top_case.py            # only after changing the case
    python3 tools/gen_top_resets.py          # after gen_top_case.py
    python3 tools/gen_top_blocks.py          # only after changing that case
+   python3 tools/gen_top_boundary.py        # only after changing that case
    verilator --binary --timing -O2 -j 4 --output-split 4000 \
      -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps -DSIMULATION --top-module tb_top \
@@ -517,7 +609,10 @@ Testbench              Contents
 ``tb_response_queue``  Whole frames only, order, flags and byte counts, no gap between
                        queued frames while the arbiter is ready, a full queue, reset
 ``tb_result_path``     Passes written by ``tools/gen_result_case.py``, with stuck cells, two
-                       faulty words on one side, refetched double errors and error 3
+                       faulty words on one side, refetched double errors and error 3.
+                       Each channel of the hub model acknowledges its own lines in
+                       order and channel A is often slower, so checkpoint lines are
+                       acknowledged out of order (``+ack_in_order`` keeps one order)
 ``tb_issue_unit``      Start traces compared with the cycle model
 ``tb_score_datapath``  Scores, flags, poison and latency against the model
 ``tb_secded``          Encoder, single and double errors
@@ -868,6 +963,15 @@ would leave the host without answers. The script runs in ``make full``
 (``TOP_SCRIPTS_FULL``) while it fails. A fix needs the hub to drop both
 channels on ``sdr_in_reset``, which the core sees without clk_sdr, and the
 handler to refuse memory requests on it.
+
+``script_ack_order.txt`` of the tile-boundary case fails. Tile 4 folds while
+checkpoint 3 waits for its acknowledges, and the fold sets the result path's
+``checkpoint_tile`` to 4. When checkpoint 3 is done, the marker takes its
+tile number from that register, and the write of checkpoint 4 starts in the
+same cycle and gives it tile 4's record count. The card therefore sends
+marker 4 (43 records) in place of marker 3, before checkpoint 4 is written
+(1,784,726 ns), and the host never receives marker 3. With channel A held
+for 5 us marker 3 is correct, and with 20, 50 and 150 us it is not.
 
 Not covered
 -----------

@@ -601,6 +601,21 @@ module tb_result_path;
   integer      line5_slot = -1;
   integer      lines_written = 0;
 
+  // Each channel acknowledges its own lines in order, even lines on channel
+  // A and odd lines on channel B. Channel A is often slower, so a later line
+  // of channel B is acknowledged first. +ack_in_order keeps one order for both.
+  bit          ack_in_order;
+  integer      write_channel;
+  bit          ack_given [64];
+  integer      last_due [2];
+  integer      acks_out_of_order = 0;
+
+  initial begin
+    ack_in_order = $test$plusargs("ack_in_order");
+    last_due[0] = 0;
+    last_due[1] = 0;
+  end
+
   assign hub_aborted = 1'b0;
   logic req_open;
   assign hub_req_ready = !rst && req_open && write_beats_left == 0 &&
@@ -618,6 +633,7 @@ module tb_result_path;
       if (hub_req_write) begin
         write_beats_left = 8;
         write_line = hub_req_line % MEMORY_LINES;
+        write_channel = ack_in_order ? 0 : int'(hub_req_line[0]);
         if (hub_req_line[4:0] == 5'd5)
           line5_slot = hub_req_line[20:5] - cfg_checkpoint_base;
         write_slot      = hub_req_line[20:5] - cfg_checkpoint_base;
@@ -634,24 +650,35 @@ module tb_result_path;
       pending_data[(ack_tail % 64)*8 + 8 - write_beats_left] = hub_wr_data;
       write_beats_left = write_beats_left - 1;
       if (write_beats_left == 0) begin
-        ack_line[ack_tail % 64] = write_line;
-        ack_due[ack_tail % 64] = cycle + $urandom_range(3, 40);
-        if (ack_tail != ack_head && ack_due[ack_tail % 64] < ack_due[(ack_tail - 1) % 64])
-          ack_due[ack_tail % 64] = ack_due[(ack_tail - 1) % 64];
+        ack_line[ack_tail % 64]    = write_line;
+        ack_given[ack_tail % 64]   = 1'b0;
+        ack_due[ack_tail % 64]     = cycle + $urandom_range(3, 40);
+        if (write_channel == 0 && !ack_in_order && $urandom_range(0, 1) == 0)
+          ack_due[ack_tail % 64] = ack_due[ack_tail % 64] + $urandom_range(20, 200);
+        if (ack_due[ack_tail % 64] < last_due[write_channel])
+          ack_due[ack_tail % 64] = last_due[write_channel];
+        last_due[write_channel] = ack_due[ack_tail % 64];
         ack_tail = ack_tail + 1;
         acks_outstanding = acks_outstanding + 1;
       end
     end
 
-    // a line is in memory when its acknowledge is given
-    if (ack_head != ack_tail && ack_due[ack_head % 64] <= cycle) begin
-      for (int b = 0; b < 8; b++)
-        memory[ack_line[ack_head % 64]*8 + b] = pending_data[(ack_head % 64)*8 + b];
-      hub_wr_ack <= 1'b1;
+    // A line is in memory when its acknowledge is given. Take the oldest
+    // line that is due, which need not be the oldest line outstanding.
+    for (int n = ack_head; n != ack_tail; n++)
+      if (!ack_given[n % 64] && ack_due[n % 64] <= cycle) begin
+        for (int b = 0; b < 8; b++)
+          memory[ack_line[n % 64]*8 + b] = pending_data[(n % 64)*8 + b];
+        hub_wr_ack <= 1'b1;
+        ack_given[n % 64] = 1'b1;
+        if (n != ack_head)
+          acks_out_of_order = acks_out_of_order + 1;
+        acks_outstanding = acks_outstanding - 1;
+        lines_written = lines_written + 1;
+        break;
+      end
+    while (ack_head != ack_tail && ack_given[ack_head % 64])
       ack_head = ack_head + 1;
-      acks_outstanding = acks_outstanding - 1;
-      lines_written = lines_written + 1;
-    end
 
     // return read lines with gaps between beats
     if (read_head != read_tail) begin
@@ -1081,8 +1108,8 @@ module tb_result_path;
     end
     check(code == 1 && keyword == "end", "script read to its end");
 
-    $display("coverage: %0d results overtake the previous tile, %0d tiles complete inside the previous checkpoint write, queue peak %0d",
-             interleaved_results, short_tile_in_checkpoint, queue_peak);
+    $display("coverage: %0d results overtake the previous tile, %0d tiles complete inside the previous checkpoint write, queue peak %0d, %0d checkpoint lines acknowledged out of order",
+             interleaved_results, short_tile_in_checkpoint, queue_peak, acks_out_of_order);
 
     // whole-case checks
     check(invariant_failures == 0, $sformatf("%0d invariant failures", invariant_failures));
@@ -1093,6 +1120,9 @@ module tb_result_path;
     check(short_tile_in_checkpoint > 0, $sformatf("%0d tiles complete while the previous checkpoint is written",
                                                   short_tile_in_checkpoint));
     check(queue_peak > 400, $sformatf("the all-flagged tile fills the flag queue (peak %0d)", queue_peak));
+    if (!ack_in_order)
+      check(acks_out_of_order > 0, $sformatf("%0d checkpoint lines acknowledged before an older line",
+                                             acks_out_of_order));
     check(replays > 0 && ecc_corrected > 0 && ecc_uncorrectable > 0,
           $sformatf("replays %0d, corrected %0d, uncorrectable %0d", replays, ecc_corrected, ecc_uncorrectable));
     check(ecc_slow == 32'(slow_expected),

@@ -328,6 +328,31 @@ module tb_top;
            a[ENTRY_ICOPY] != b[ENTRY_ICOPY];
   endfunction
 
+  // Pick 1 of the issue unit with a younger ready entry of another tile on
+  // its item index in the other copy. The two must not start together.
+  int copy_meetings = 0;
+  int same_cycle_starts = 0;
+
+  always @(posedge dut.clk_core) begin
+    logic [WINDOW-1:0]            ready;
+    logic [WINDOW-1:0]            first;
+    logic [WINDOW*ENTRY_BITS-1:0] slots;
+    ready = dut.u_engine.u_issue.ready;
+    first = dut.u_engine.u_issue.grant_first;
+    slots = dut.u_engine.u_issue.slot_entry;
+    for (int j = 0; j < WINDOW; j++)
+      if (first[j])
+        for (int i = j + 1; i < WINDOW; i++)
+          if (ready[i] && boundary_pair(slots[ENTRY_BITS*j +: ENTRY_BITS], slots[ENTRY_BITS*i +: ENTRY_BITS])) begin
+            copy_meetings++;
+            if (copy_meetings <= 3)
+              $display("tb_top: tiles %0d and %0d ready on item %0d in different copies at %0t ns",
+                       slots[ENTRY_BITS*j + ENTRY_TILE_LSB +: TILE_BITS],
+                       slots[ENTRY_BITS*i + ENTRY_TILE_LSB +: TILE_BITS],
+                       slots[ENTRY_BITS*j + ENTRY_EDGE_LSB + EDGE_ITEM_LSB +: INDEX_BITS], $time);
+          end
+  end
+
   always @(posedge dut.clk_core) begin
     logic [1:0]              valid;
     logic [2*ENTRY_BITS-1:0] entry;
@@ -343,8 +368,14 @@ module tb_top;
               boundary_pairs++;
       end
     end
-    if (valid[0] && valid[1] && boundary_pair(entry[0 +: ENTRY_BITS], entry[ENTRY_BITS +: ENTRY_BITS]))
+    if (valid[0] && valid[1] && boundary_pair(entry[0 +: ENTRY_BITS], entry[ENTRY_BITS +: ENTRY_BITS])) begin
       boundary_pairs++;
+      same_cycle_starts++;
+      if (same_cycle_starts <= 5)
+        $display("tb_top: FAIL: tiles %0d and %0d started on item %0d in different copies in one cycle at %0t ns",
+                 entry[ENTRY_TILE_LSB +: TILE_BITS], entry[ENTRY_BITS + ENTRY_TILE_LSB +: TILE_BITS],
+                 entry[ENTRY_EDGE_LSB + EDGE_ITEM_LSB +: INDEX_BITS], $time);
+    end
     for (int c = 7; c > 0; c--) begin
       recent_entry[c] = recent_entry[c - 1];
       recent_valid[c] = recent_valid[c - 1];
@@ -376,16 +407,166 @@ module tb_top;
     if (32'(dut.u_engine.u_rx_fifo.used) > rx_fifo_peak)
       rx_fifo_peak = 32'(dut.u_engine.u_rx_fifo.used);
 
+  // Checkpoint writes and reads against the lines the channels completed.
+  // The hub counts a checkpoint line as completed when its channel reports
+  // the burst written, before the acknowledge that the hub gives in order.
+  localparam int SLOTS = 64;
+  localparam int CHECKPOINT_CLIENT = 5;
+
+  int      slot_lines [SLOTS];
+  bit      slot_written [SLOTS];
+  bit      slot_overlapped [SLOTS];
+  int      writing_tile = -1;
+  int      markers_checked = 0;
+  int      early_markers = 0;
+  int      checkpoint_reads = 0;
+  int      partial_reads = 0;
+  int      overlapped_reads = 0;
+  int      overlap_cycles = 0;
+
+  initial
+    for (int t = 0; t < SLOTS; t++) begin
+      slot_lines[t]      = 0;
+      slot_written[t]    = 1'b0;
+      slot_overlapped[t] = 1'b0;
+    end
+
+  // True while the checkpoint unit writes the lines of tile k and tile k + 1 folds
+  function automatic bit fold_over_checkpoint(input int k);
+    logic [3:0] state;
+    state = dut.u_engine.u_result.checkpoint.state;
+    return dut.u_engine.u_result.folding && dut.u_engine.u_result.folding_tile == 13'(k + 1) &&
+           ((state >= 4'd1 && state <= 4'd6) || state == 4'd11) &&
+           dut.u_engine.u_result.checkpoint.field_tile == 32'(k);
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    int read_tile;
+
+    // Start a slot's count at its write
+    if (dut.u_engine.u_result.write_start) begin
+      writing_tile = int'(dut.u_engine.u_result.checkpoint_tile);
+      if (writing_tile < SLOTS) begin
+        slot_lines[writing_tile]      = 0;
+        slot_written[writing_tile]    = 1'b1;
+        slot_overlapped[writing_tile] = 1'b0;
+      end
+    end
+
+    // Count completed lines on both channels
+    for (int c = 0; c < 2; c++)
+      if (dut.u_engine.u_hub.write_end[c][CHECKPOINT_CLIENT] && writing_tile >= 0 &&
+          writing_tile < SLOTS)
+        slot_lines[writing_tile]++;
+
+    // Note a fold of the next tile during the write
+    if (writing_tile >= 0 && writing_tile < SLOTS && fold_over_checkpoint(writing_tile)) begin
+      slot_overlapped[writing_tile] = 1'b1;
+      overlap_cycles++;
+    end
+
+    // A marker needs every line of its checkpoint in memory
+    if (dut.u_engine.u_result.marker_write) begin
+      int tile;
+      tile = int'(dut.u_engine.u_result.marker_tile);
+      markers_checked++;
+      if (tile < SLOTS && slot_lines[tile] < 17) begin
+        early_markers++;
+        if (early_markers <= 5)
+          $display("tb_top: marker %0d queued at %0t ns with %0d of 17 checkpoint lines written",
+                   tile, $time, slot_lines[tile]);
+      end
+    end
+
+    // A resume reads only a slot whose every line is in memory
+    if (dut.u_engine.u_result.checkpoint.state == 4'd0 && dut.u_engine.u_result.checkpoint.read_start &&
+        !dut.u_engine.u_result.write_start) begin
+      read_tile = int'(dut.u_engine.u_result.checkpoint.read_tile);
+      checkpoint_reads++;
+      if (read_tile < SLOTS && slot_written[read_tile]) begin
+        if (slot_lines[read_tile] < 17) begin
+          partial_reads++;
+          $display("tb_top: checkpoint %0d read at %0t ns with %0d of 17 lines written",
+                   read_tile, $time, slot_lines[read_tile]);
+        end
+        if (slot_overlapped[read_tile]) begin
+          overlapped_reads++;
+          $display("tb_top: checkpoint %0d, written while tile %0d folded, read at %0t ns",
+                   read_tile, read_tile + 1, $time);
+        end
+      end
+    end
+  end
+
+  // Hold channel A from the second checkpoint line it would write, so that
+  // channel B completes its own lines of that checkpoint first. Closing the
+  // controller's intake lowers the ready that both the controller and its
+  // command slice see. The hold ends at the time limit of the script or when
+  // a checkpoint read starts.
+  localparam int HOLD_LINE = 2;
+
+  bit      hold_on = 1'b0;
+  bit      hold_done = 1'b0;
+  int      hold_lines_a = 0;
+  int      hold_lines_b = 0;
+  realtime hold_started = 0.0;
+
+  always @(negedge dut.clk_sdr)
+    if (host.hold_armed && !hold_on && !hold_done && writing_tile == host.hold_tile &&
+        dut.u_engine.g_channel[0].ctrl_cmd_valid &&
+        dut.u_engine.g_channel[0].ctrl_cmd_data[64] && dut.u_engine.g_channel[0].ctrl_cmd_data[20] &&
+        dut.u_engine.g_channel[0].ctrl_cmd_data[19:4] == dut.u_engine.u_result.checkpoint.slot &&
+        dut.u_engine.g_channel[0].ctrl_cmd_data[3:0] == 4'(HOLD_LINE / 2)) begin
+      force dut.u_engine.g_channel[0].u_ctrl.intake = 1'b0;
+      hold_on = 1'b1;
+      hold_started = $realtime;
+      $display("tb_top: channel A held at line %0d of checkpoint %0d at %0t ns", HOLD_LINE,
+               host.hold_tile, $time);
+    end
+
+  always @(posedge dut.clk_core)
+    if (hold_on)
+      for (int c = 0; c < 2; c++)
+        if (dut.u_engine.u_hub.write_end[c][CHECKPOINT_CLIENT]) begin
+          if (c == 0)
+            hold_lines_a++;
+          else
+            hold_lines_b++;
+        end
+
+  // The intake register is written in every cycle, so a release takes effect
+  // at the next edge
+  always @(posedge hold_on) begin
+    fork
+      #(host.hold_us * 1000.0);
+      wait (dut.u_engine.u_result.checkpoint.state == 4'd7);
+    join_any
+    disable fork;
+    @(negedge dut.clk_sdr);
+    release dut.u_engine.g_channel[0].u_ctrl.intake;
+    hold_on = 1'b0;
+    hold_done = 1'b1;
+    $display("tb_top: channel A released after %0.1f us, %0d lines of A and %0d of B completed meanwhile",
+             ($realtime - hold_started) / 1000.0, hold_lines_a, hold_lines_b);
+  end
+
   // Link events at exact points of the pass. The activity monitor sees a
   // stopped RXC only 4 us later, so its output is forced low in the cycle of
   // the event and released once the link is back.
   int checkpoint_acks = 0;
   int fold_wait = -1;
 
+  // Kind 3 drops the link while tile k + 1 folds and checkpoint k is written,
+  // kind 4 once the host holds marker k of the current run
+  int event_in_fold = 0;
+  int event_in_overlap = 0;
+
   always @(posedge dut.clk_core) begin
     if (dut.u_engine.hub_wr_ack[5])
       checkpoint_acks++;
-    if (event_armed && !event_hit) begin
+    if (!event_armed)
+      event_hit <= 1'b0;
+    else if (!event_hit) begin
       if (fold_wait > 0)
         fold_wait--;
       case (event_kind)
@@ -395,16 +576,22 @@ module tb_top;
             fold_wait = 8;
           event_hit <= fold_wait == 0;
         end
-        default: event_hit <= dut.u_engine.hub_wr_ack[5] &&
-                              checkpoint_acks == 17 * (event_tile + 1);
+        2: event_hit <= dut.u_engine.hub_wr_ack[5] && checkpoint_acks == 17 * (event_tile + 1);
+        3: if (fold_over_checkpoint(event_tile)) begin
+          event_hit <= 1'b1;
+          event_in_overlap++;
+          $display("tb_top: tile %0d folds while checkpoint %0d is written (state %0d) at %0t ns",
+                   event_tile + 1, event_tile, dut.u_engine.u_result.checkpoint.state, $time);
+        end
+        default: event_hit <= host.last_marker_tile == event_tile &&
+                              host.last_marker_run == host.run_number;
       endcase
     end
   end
 
-  int event_in_fold = 0;
-
   always @(posedge event_hit) begin
-    event_in_fold = dut.u_engine.u_result.folding;
+    if (event_kind == 1)
+      event_in_fold = dut.u_engine.u_result.folding;
     force dut.u_engine.rxc_active = 1'b0;
     wait (host_link === 1'b0);
     wait (host_link === 1'b1);
@@ -960,6 +1147,30 @@ module tb_top;
                     queue_peak, queue_overdrawn, queue_overdrawn_at));
     if (event_kind == 1)
       check(event_in_fold == 1, "the link event fell inside the fold");
+
+    // Tile boundaries and checkpoints (DR3, DR11, DR17)
+    check(same_cycle_starts == 0,
+          $sformatf("no start of two tiles on one item index in different copies in one cycle (%0d starts)",
+                    same_cycle_starts));
+    if (host.require_copy_meeting)
+      check(copy_meetings > 0,
+            $sformatf("%0d cycles in which tiles met on one item index in different copies and one started",
+                      copy_meetings));
+    if (host.require_fold_overlap)
+      check(event_in_overlap > 0 && overlap_cycles > 0,
+            $sformatf("link lost while tile %0d folded and checkpoint %0d was written (%0d overlap cycles)",
+                      event_tile + 1, event_tile, overlap_cycles));
+    if (host.require_overlap_read)
+      check(overlapped_reads > 0,
+            $sformatf("%0d resumes read a checkpoint written while the next tile folded", overlapped_reads));
+    if (host.require_channel_order)
+      check(hold_done && hold_lines_b == 8 && hold_lines_a <= 1,
+            $sformatf("channel B completed %0d of its 8 lines of checkpoint %0d while channel A held lines %0d to 16 (%0d line of A completed meanwhile)",
+                      hold_lines_b, host.hold_tile, HOLD_LINE, hold_lines_a));
+    if (!flash_case)
+      check(early_markers == 0 && partial_reads == 0,
+            $sformatf("%0d markers and %0d checkpoint reads, each after all 17 lines of its checkpoint were written (%0d markers, %0d reads too early)",
+                      markers_checked, checkpoint_reads, early_markers, partial_reads));
 
     // Every line of credit is back once the card is idle, whatever reset came
     credit_back = credit_taken;

@@ -54,6 +54,17 @@ module host_rgmii #(
   int          stuck_bit [0:7];
   int          stuck_value [0:7];
 
+  // Conditions that the script requires the testbench to see
+  bit          require_copy_meeting = 1'b0;
+  bit          require_fold_overlap = 1'b0;
+  bit          require_overlap_read = 1'b0;
+  bit          require_channel_order = 1'b0;
+
+  // Channel A held during the write of one checkpoint, applied by the testbench
+  bit          hold_armed = 1'b0;
+  int          hold_tile = -1;
+  int          hold_us = 0;
+
   logic [31:0] first_value [int];
   logic [15:0] response_status [int];
   int          opcode_count [int];
@@ -279,6 +290,8 @@ module host_rgmii #(
   bit          pending_resume = 1'b0;
   int          pending_tile = 0;
   int          pass_sequence = -1;
+  int          last_marker_tile = -1;
+  int          last_marker_run = -1;
 
   task automatic take_flags;
     int records;
@@ -297,6 +310,8 @@ module host_rgmii #(
       count = {rx_bytes[34 + 8 * records], rx_bytes[35 + 8 * records],
                rx_bytes[36 + 8 * records], rx_bytes[37 + 8 * records]};
       marker_count[tile] = count;
+      last_marker_tile = tile;
+      last_marker_run  = run_number;
       if ((held.exists(tile) ? held[tile] : 0) != count) begin
         count_mismatch = 1'b1;
         $display("host: marker of tile %0d counts %0d records, %0d held", tile, count,
@@ -1013,6 +1028,22 @@ module host_rgmii #(
                         stuck_value[stuck_count]);
               stuck_count++;
             end
+          end
+          "require": begin
+            code = $fscanf(script, "%s", text);
+            case (text)
+              "copy_meeting":  require_copy_meeting = 1'b1;
+              "fold_overlap":  require_fold_overlap = 1'b1;
+              "overlap_read":  require_overlap_read = 1'b1;
+              "channel_order": require_channel_order = 1'b1;
+              default:         fail({"unknown requirement ", text});
+            endcase
+          end
+          "hold_checkpoint": begin
+            code = $fscanf(script, "%d %d", hold_tile, hold_us);
+            if (code != 2)
+              fail("hold_checkpoint takes a tile and a time limit in us");
+            hold_armed = 1'b1;
           end
           "note": begin
             code = $fscanf(script, "%s", text);
