@@ -134,22 +134,18 @@ TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_res
                rx_reset tx_reset core_reset_pass board_reset sdr_reset_probe sdr_reset_a sdr_reset_b \
                link_mdio flag_flood table_error reset_resume board_0.3 board_2.5 flash_upgrade flash_survive \
                flash_link_loss flash_board_reset flash_watchdog flash_protected \
-               ecc_inject ecc_stuck ecc_fail ecc_crowded pll_sdr_drift pll_eth_stop pll_eth_drift
+               ecc_inject ecc_stuck ecc_fail ecc_crowded pll_sdr_stop pll_sdr_drift pll_eth_stop pll_eth_drift
 
-# Longer scripts run by make full only. pll_sdr_stop fails, so it cannot run
-# in CI while it fails, and make full keeps it and counts its failure: a
-# memory write taken while PLL_SDR is unlocked with its clocks stopped holds
-# every request until PLL_SDR locks again (README known issues).
-TOP_SCRIPTS_FULL := pll_sdr_stop
+# Longer scripts run by make full only
+TOP_SCRIPTS_FULL :=
 
 # Top-level cases with frames of their own, each in tests/cases/NAME
 TOP_CASES := top_blocks top_boundary
 
-# Further scripts of those cases, CASE.NAME for tests/cases/CASE/script_NAME.txt.
-# top_boundary.ack_order fails (a marker numbered after the next tile's fold,
-# README known issues), so make full runs it and counts its failure.
-TOP_CASE_SCRIPTS := top_boundary.link_overlap
-TOP_CASE_SCRIPTS_FULL := top_boundary.ack_order
+# Further scripts of those cases, CASE.NAME for tests/cases/CASE/script_NAME.txt,
+# in CI and in make full only
+TOP_CASE_SCRIPTS := top_boundary.link_overlap top_boundary.ack_order
+TOP_CASE_SCRIPTS_FULL :=
 
 # A run plays its own script when there is one. board_reset has a script,
 # while board_NS names the CI script at one board delay of NS.

@@ -302,6 +302,8 @@ module result_path
   logic        marker_waiting;
   logic        marker_write;
   logic [12:0] marker_tile;
+  logic [12:0] written_tile;
+  logic [31:0] written_records;
   logic [31:0] marker_count;
   logic [12:0] folding_tile;
   logic        queue_read;
@@ -432,7 +434,9 @@ module result_path
   // ---------------------------------------------------------------------
   // Checkpoints and markers
 
-  assign write_start = running && checkpoint_pending && !checkpoint_busy && !marker_waiting;
+  // A checkpoint starts only after the last one's marker is queued, and not
+  // in the cycle its write ends, before marker_waiting is set
+  assign write_start = running && checkpoint_pending && !checkpoint_busy && !marker_waiting && !write_done;
 
   assign marker_write = marker_waiting && running && marker_room && records_written != 2'd2;
 
@@ -441,12 +445,17 @@ module result_path
       marker_waiting <= 1'b0;
       markers_queued <= '0;
     end else begin
+      // Keep the tile and count of the checkpoint being written. The fold of
+      // the next tile can replace checkpoint_tile before the write ends.
+      if (write_start) begin
+        written_tile    <= checkpoint_tile;
+        written_records <= checkpoint_tile_records;
+      end
       if (write_done && running) begin
         marker_waiting <= 1'b1;
-        marker_tile    <= checkpoint_tile;
+        marker_tile    <= written_tile;
+        marker_count   <= written_records;
       end
-      if (write_start)
-        marker_count <= checkpoint_tile_records;
       if (marker_write) begin
         marker_waiting <= 1'b0;
         markers_queued <= markers_queued + 1'b1;

@@ -107,8 +107,8 @@ module mem_hub #(
   for (genvar c = 0; c < 2; c++) begin : channel_fifo
     // Both FIFOs read through the block RAM output registers. A block's
     // clock-to-output without one takes 5 ns of the 7.5 ns clk_sdr cycle,
-    // and on the return side it would pull the return slice to the block
-    // RAMs, away from the pop logic that drives the slice.
+    // and on the return side its read data leaves from a flop towards the
+    // buffer at the pop logic.
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(65), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_READ(1'b1)) request_fifo (
       .wr_clk      (clk_core),
@@ -150,23 +150,64 @@ module mem_hub #(
       .rd_busy_next(return_busy_next[c])
     );
 
-    // Slice the return stream between the FIFO at the channel's controller
-    // and the pop logic, which serves both channels from the middle of the
-    // die. The pop decision then no longer runs to the FIFO and back in one
-    // cycle. The slice is flushed with the FIFO, and a word it still shows
-    // in the first busy cycle is not popped, because every pop waits for
-    // pop_busy.
-    skid_buffer #(.WIDTH(65)) return_slice (
-      .clk       (clk_core),
-      .rst       (rst_core),
-      .clear     (return_busy[c]),
-      .in_valid  (fifo_return_valid[c]),
-      .in_ready  (fifo_return_ready[c]),
-      .in_data   (fifo_return_data[c]),
-      .out_valid (return_valid[c]),
-      .out_ready (return_ready[c]),
-      .out_data  (return_data[c])
-    );
+    // Pass return words from the FIFO at the channel's controller to a
+    // four-word buffer at the pop logic on credit. The FIFO side takes a word
+    // only against a credit, and a pop returns its credit through a register,
+    // so every path between the two sides starts and ends at a flop wherever
+    // the placer puts them. Four credits cover the four cycles from a take to
+    // the return of its credit, for one word a cycle. Both sides clear on the
+    // FIFO's busy flag, and no pop is made while it is set, because every pop
+    // waits for pop_busy.
+    logic [2:0]  return_credit;
+    logic        forward_valid;
+    logic [64:0] forward_data;
+    logic        credit_back;
+    logic        return_take;
+
+    assign return_take          = fifo_return_valid[c] && return_credit != 3'd0;
+    assign fifo_return_ready[c] = return_credit != 3'd0;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core || return_busy[c]) begin
+        return_credit <= 3'd4;
+        forward_valid <= 1'b0;
+      end else begin
+        return_credit <= return_credit - 3'(return_take) + 3'(credit_back);
+        forward_valid <= return_take;
+      end
+      forward_data <= fifo_return_data[c];
+    end
+
+    logic [64:0] return_buffer [4];
+    logic [1:0]  buffer_write, buffer_read;
+    logic [2:0]  buffer_count;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core || return_busy[c]) begin
+        buffer_write <= '0;
+        buffer_read  <= '0;
+        buffer_count <= '0;
+        credit_back  <= 1'b0;
+      end else begin
+        buffer_write <= buffer_write + 2'(forward_valid);
+        buffer_read  <= buffer_read + 2'(return_ready[c]);
+        buffer_count <= buffer_count + 3'(forward_valid) - 3'(return_ready[c]);
+        credit_back  <= return_ready[c];
+      end
+      if (forward_valid)
+        return_buffer[buffer_write] <= forward_data;
+    end
+
+    assign return_valid[c] = buffer_count != 3'd0;
+    assign return_data[c]  = return_buffer[buffer_read];
+
+`ifdef SIMULATION
+    always @(posedge clk_core)
+      if (!rst_core && !return_busy[c] &&
+          32'(return_credit) + 32'(forward_valid) + 32'(buffer_count) + 32'(credit_back) != 4)
+        $fatal(1, "%m: return credits %0d, forwarded %0d, buffered %0d, returning %0d do not add up to 4",
+               return_credit, forward_valid, buffer_count, credit_back);
+`endif
     /* verilator lint_on PINCONNECTEMPTY */
   end
 

@@ -198,6 +198,7 @@ module sddmm_engine
   logic [104:0]   region_limit_line;
   logic [1:0]     mem_ready;
   logic           handler_sdram_ready;
+  logic [1:0]     control_sdram_ready;
   logic [31:0]    requests_refused;
 
   // hub client vectors
@@ -237,7 +238,7 @@ module sddmm_engine
   logic        flash_trial;
   logic        confirm_write;
 
-  // Refuse memory requests from the start of an SDRAM reset. The hub's ready
+  // Show the SDRAM not ready from the start of its reset. The hub's ready
   // flags come through clk_sdr, which a PLL_SDR loss of lock can stop, while
   // sdr_in_reset comes from the reset controller in clk_core.
   always_ff @(posedge clk_core)
@@ -245,6 +246,12 @@ module sddmm_engine
       handler_sdram_ready <= 1'b0;
     else
       handler_sdram_ready <= &mem_ready && !sdr_in_reset;
+
+  always_ff @(posedge clk_core)
+    if (rst_core_control)
+      control_sdram_ready <= 2'b00;
+    else
+      control_sdram_ready <= sdr_in_reset ? 2'b00 : mem_ready;
 
   frame_handler u_handler (
     .clk_core           (clk_core),
@@ -539,7 +546,7 @@ module sddmm_engine
     .pll_eth_locked      (1'b1),
     .pll_sdr_locked      (pll_sdr_locked),
     .rxc_active          (rxc_active),
-    .sdram_ready         (mem_ready),
+    .sdram_ready         (control_sdram_ready),
     .trim                (trim),
     .train_start         (train_start),
     .trained_offset      (trained_offset),
