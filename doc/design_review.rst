@@ -46,8 +46,7 @@ names what covers it instead.
        are not checked to the cycle at the top level. A reset of one SDRAM
        channel alone (``script_sdr_reset_a.txt``, ``script_sdr_reset_b.txt``)
        passes. The four PLL scripts (``script_pll_*.txt``) take PLL_SDR and
-       PLL_ETH out of lock during a pass. ``script_pll_sdr_stop.txt`` fails
-       (Verification, section Known misses) and the other three pass.
+       PLL_ETH out of lock during a pass, and all four pass.
        ``tb_async_fifo``
        makes a transfer in the first cycle after each side's release.
    * - DR2
@@ -249,8 +248,7 @@ names what covers it instead.
        channel A inside checkpoint 3 while channel B completes its lines. The
        memory hub acknowledges in request order, so at the top level the
        count and the hub's order both stand between channel B and the
-       marker. The script fails on this design: when the next tile folds
-       before the acknowledges end, the marker leaves with the next tile's
-       number and count, ahead of that tile's checkpoint (verification
-       document, Known misses). It runs in ``make full``, not in CI, while it
-       fails.
+       marker. The script found that a tile folding before the last
+       acknowledge gave marker k its own number and count; the result path
+       now keeps the checkpoint's tile and count for its marker, and the
+       script passes in CI (verification document, Known misses).

@@ -415,8 +415,9 @@ reset in that cycle and the word was taken by a handler that its copy reset
 one edge later. The check now watches the FIFO's own copy. With that change
 (on the RTL of commit 9124734), ``script_pll_eth_stop.txt``,
 ``script_pll_eth_drift.txt`` and ``script_pll_sdr_drift.txt`` passed in 418,
-441 and 469 s, and the three run in ``TOP_SCRIPTS``.
-``script_pll_sdr_stop.txt`` stays in ``TOP_SCRIPTS_FULL``.
+441 and 469 s. ``script_pll_sdr_stop.txt`` passed in 394 s on commit
+2e60918, after the fix described under Known misses. All four run in
+``TOP_SCRIPTS``.
 
 The checks of ``tb_top`` were seen to fail on a copy of the tree whose reset controller ignores both locks for sdr, tx and core,
 resets rx on a PLL_ETH loss and sets the cap_a reset asynchronously. Its
@@ -516,9 +517,9 @@ Script                             Contents
 =================================  ============================================================
 
 ``make test-top-long`` runs the first script from ``TOP_CASES`` and the
-second from ``TOP_CASE_SCRIPTS`` (``make case-top_boundary.link_overlap``).
-The third fails on this design (Known misses), so it is in
-``TOP_CASE_SCRIPTS_FULL`` and runs in ``make full``. Each script ends with the
+other two from ``TOP_CASE_SCRIPTS`` (``make case-top_boundary.link_overlap``,
+``make case-top_boundary.ack_order``). The third failed before commit
+2e60918 (Known misses). Each script ends with the
 checks of the CI case: the records of each tile and the PASS_END histogram and
 counters must equal the uninterrupted pass.
 
@@ -936,42 +937,38 @@ Residual scoring                       Model and RTL cases at the saturation lim
 Known misses
 ------------
 
-One top-level script fails, ``script_pll_sdr_stop.txt`` (below). Every
-script of ``TOP_SCRIPTS`` (then without ``ecc_crowded`` and the PLL scripts),
+No top-level script fails on commit 2e60918. Two failed before it and are
+described below. Every script of ``TOP_SCRIPTS`` (then without
+``ecc_crowded`` and the PLL scripts),
 the case ``top_blocks`` and the CI case passed on commit dd8a175
 (``make test-top-long tb-tb_top``, 34 verdicts), and ``ecc_crowded`` passed
 on commit 77b5539. ``script_sdr_reset_a.txt`` and
 ``script_sdr_reset_b.txt`` failed until each hub channel discarded the reads
 of a client reset by the other channel's drop (commit 7a258a2).
 
-``script_pll_sdr_stop.txt`` fails two checks of ``check_top_run.py``, and the
-host's STATUS wait during the unlock times out, which ``tb_top`` counts as a
-missing response. With the PLL_SDR outputs stopped the card answers no request
-while the PLL is out of lock. The refresh writes that arrive in the 40 us are
-taken by the frame handler, because the hub's ready flags come from clk_sdr
-and stay set while that clock is stopped. The handler refuses a memory request
-on those flags and not on ``sdr_in_reset``, which is high 16.9 ns after the
-loss of lock. The first write then waits in the hub handshake until the hub
-aborts the channel after the lock returns, and every request behind it waits
-too. The STATUS read sent at 1,814,953 ns is answered at 1,832,966 ns, after
-the lock returned at 1,820,700 ns, and the first write is refused with
-MEMORY_NOT_READY at 1,821,606 ns. No STATUS read or memory request is
-therefore executed while the PLL is out of lock, and both checks fail for want
-of one. The writes are refused and not lost, the reset rules of ``tb_top``
-hold and every frame agrees with the model. A PLL_SDR that never locked again
-would leave the host without answers. The script runs in ``make full``
-(``TOP_SCRIPTS_FULL``) while it fails. A fix needs the hub to drop both
-channels on ``sdr_in_reset``, which the core sees without clk_sdr, and the
-handler to refuse memory requests on it.
+``script_pll_sdr_stop.txt`` failed two checks of ``check_top_run.py`` on
+commit 2e37e91, and the host's STATUS wait during the unlock timed out. With
+the PLL_SDR outputs stopped the hub's ready flags, which come through
+clk_sdr, stayed set, so the frame handler took the refresh writes that
+arrived while the PLL was out of lock. The first one waited in the hub until
+the lock returned, and every request behind it waited too. Since commit
+51442d0 the handler, and since commit 2e60918 the control unit, read the
+ready flags through a register that ``sdr_in_reset`` clears, so a memory
+request is refused and STATUS shows both channels not ready from the loss
+of lock on. The script passed on commit 2e60918 and runs in CI. A memory
+request that the hub has already taken when clk_sdr stops still waits for
+the lock to return.
 
-``script_ack_order.txt`` of the tile-boundary case fails. Tile 4 folds while
-checkpoint 3 waits for its acknowledges, and the fold sets the result path's
-``checkpoint_tile`` to 4. When checkpoint 3 is done, the marker takes its
-tile number from that register, and the write of checkpoint 4 starts in the
-same cycle and gives it tile 4's record count. The card therefore sends
-marker 4 (43 records) in place of marker 3, before checkpoint 4 is written
-(1,784,726 ns), and the host never receives marker 3. With channel A held
-for 5 us marker 3 is correct, and with 20, 50 and 150 us it is not.
+``script_ack_order.txt`` of the tile-boundary case failed on commit 77cee52.
+Tile 4 folded while checkpoint 3 waited for its acknowledges and set the
+result path's ``checkpoint_tile`` to 4. When checkpoint 3 was done, the
+marker took its tile number from that register, and the write of checkpoint
+4 started in the same cycle and gave it tile 4's record count. The card
+therefore sent marker 4 (43 records) in place of marker 3, before checkpoint
+4 was written, and the host never received marker 3. Since commit 2e60918
+the result path keeps the tile and count of the checkpoint being written for
+its marker and starts no checkpoint in the cycle the last one ends. The
+script passed on that commit and runs in CI.
 
 Not covered
 -----------

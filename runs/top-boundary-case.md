@@ -65,8 +65,15 @@ tile 4's count (43). Marker 3 therefore leaves as marker 4, before checkpoint
 not written. The same run with the hold cut to 5 us sends
 marker 3 correctly, and with 20 us and 50 us sends marker 4 again, so an
 acknowledge of the last lines that comes later than the fold of a short next
-tile is enough. The RTL was not changed, and the script runs in `make full`
-(`TOP_CASE_SCRIPTS_FULL`), not in CI, while it fails.
+tile is enough.
+
+Fix (commit 2e60918): the result path keeps the tile number and record
+count of the checkpoint it starts writing and loads the marker from them
+when the write is done, and a checkpoint no longer starts in the cycle the
+last one ends. On the RTL of that commit with its own `tb_top` build,
+`script_ack_order.txt` passed, as did `script.txt` and
+`script_link_overlap.txt` of this case, and the script runs in CI
+(`TOP_CASE_SCRIPTS`).
 
 ## Not checked
 
