@@ -304,7 +304,8 @@ FIFO depths
 FIFO                   Size         Reason
 =====================  ===========  ==========================================
 Request, per channel   512 x 65     two DP16KD; 512 reads or 56 write lines
-Return, per channel    512 x 65     two DP16KD; 64 lines of reserved space
+Return, per channel    512 x 65     four DP16KD; 64 lines of reserved space
+Return buffer          4 x 65       one word a cycle on four credits
 Tags, per channel      64 entries   one per request in flight, LUT RAM
 Capture, per side      8 x 32       reader trails by 2 to 4 entries
 Write buffer           2 lines      one line collects while one is written
@@ -314,14 +315,23 @@ A read spends about 60 clk_sdr cycles (450 ns) from the hub to the client:
 two FIFO crossings, the queue, a refresh or row change, CAS latency and the
 capture offset. At 533 MB/s a channel then needs about 240 bytes (four
 lines) in flight, so the 64 lines the return FIFO allows leave a wide margin.
-The 512-entry depth is the natural depth of a DP16KD at 36 bits. The
-return FIFO uses two blocks at that width. The request FIFO is read on
-clk_sdr, where a block's clock-to-output without its output register
-(5.05 ns at speed grade 7) leaves too little of the 7.5 ns cycle, so it is
-built from four 18-bit blocks read through their output registers (0.81 ns).
-A word then reaches the FIFO's head register three cycles after its read
-instead of one, and the read side keeps up to four words (the head and three
-spare entries) so that one word can still leave in every cycle.
+The 512-entry depth is the natural depth of a DP16KD at 36 bits. Both FIFOs
+are built from four 18-bit blocks read through their output registers
+(0.81 ns clock-to-output instead of 5.05 ns at speed grade 7, which would
+leave too little of the 7.5 ns clk_sdr cycle). A word then reaches the
+FIFO's head register three cycles after its read instead of one, and the
+read side keeps up to four words (the head and three spare entries) so that
+one word can still leave in every cycle.
+
+The return FIFOs sit at the controllers, at the edges of the die, and the
+pop logic that serves both channels sits near the clients. A pop therefore
+cannot reach the FIFO and come back in one clk_core cycle. Each FIFO's read
+side forwards a word through a register only against a credit, into a
+four-word buffer that the pop logic reads, and each pop returns its credit
+through a register. A word holds its credit for four cycles, from the take
+to the return, so four credits keep one word a cycle. The buffer and the
+credits clear with the FIFO, and in simulation a check holds credits,
+forwarded words, buffered words and returning credits at four.
 
 The hub sees its own accepts in the space counts one cycle late, so it
 offers a request only while the return FIFO has at least 16 unreserved
@@ -353,6 +363,7 @@ Port                               Dir   Meaning
 ``wr_rst``, ``rd_rst``             in    reset of the write or read side
 ``wr_rst_next``, ``rd_rst_next``   in    the value of ``wr_rst`` or ``rd_rst`` one clock later
 ``wr_busy``, ``rd_busy``           out   side in reset or in the handshake, registered
+``wr_busy_next``, ``rd_busy_next`` out   the value of ``wr_busy`` or ``rd_busy`` one clock later
 =================================  ====  ===================================================
 
 The engine feeds the hub from registered copies of the domain resets and
@@ -365,6 +376,12 @@ cycle with the OR of the reset and the handshake state and stops the
 simulation with an error at the first difference. A wrong next-reset input
 is caught there.
 
+The controllers sit 40 columns from the hub. Each one reads copies of its
+request and return FIFO busy flags, loaded next to it from the flags' next
+values, so that its flush and the command and return slices start from
+registers at the controller. In simulation each copy is compared with its
+flag in every cycle.
+
 ==========  ===================================================================
 Reset       Effect on the SDRAM path
 ==========  ===================================================================
@@ -374,7 +391,9 @@ sdr         The controller re-initializes and retrains the SDRAM. The contents
             channel, returns the credit of every dropped read, cancels every
             pending write acknowledge and pulses ``aborted`` to each affected
             client. Writes are refused (``mem_ready`` low) until the controller
-            is ready again.
+            is ready again. The frame handler and the control unit also take
+            ``sdr_in_reset``, which the core sees without clk_sdr, and treat
+            the SDRAM as not ready from the start of the reset.
 core        The hub, its tags and credits reset. The FIFOs reset, the controller
             drops the requests it has not started, finishes a burst already on
             the bus and discards the read data and acknowledges of every request
