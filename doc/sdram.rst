@@ -357,14 +357,14 @@ the next clock edge, so the ports, the hub's channel state and the
 controller's command intake all start from a register. You must therefore
 give each side the next value of its reset as well.
 
-=================================  ====  ===================================================
-Port                               Dir   Meaning
-=================================  ====  ===================================================
-``wr_rst``, ``rd_rst``             in    reset of the write or read side
-``wr_rst_next``, ``rd_rst_next``   in    the value of ``wr_rst`` or ``rd_rst`` one clock later
-``wr_busy``, ``rd_busy``           out   side in reset or in the handshake, registered
-``wr_busy_next``, ``rd_busy_next`` out   the value of ``wr_busy`` or ``rd_busy`` one clock later
-=================================  ====  ===================================================
+==================================  ====  =======================================================
+Port                                Dir   Meaning
+==================================  ====  =======================================================
+``wr_rst``, ``rd_rst``              in    reset of the write or read side
+``wr_rst_next``, ``rd_rst_next``    in    the value of ``wr_rst`` or ``rd_rst`` one clock later
+``wr_busy``, ``rd_busy``            out   side in reset or in the handshake, registered
+``wr_busy_next``, ``rd_busy_next``  out   the value of ``wr_busy`` or ``rd_busy`` one clock later
+==================================  ====  =======================================================
 
 The engine feeds the hub from registered copies of the domain resets and
 connects the domain resets themselves as the next values. The core side of
