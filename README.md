@@ -87,15 +87,16 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The latest full place
-and route figures come from commit 31133a1 (`make pnr` on seeds 1 to 4,
-`runs/full-pnr-closure2.md`, which also records the two rounds before it);
-the earlier records are `runs/full-pnr-closure1.md`, `runs/full-pnr-routed.md`,
-`runs/full-pnr-congestion.md` and `runs/full-pnr-seed1.md`. Commits after
-31133a1 (the hub's request-side busy copy, the flash engine and the ECC slow
-path) are not yet placed and routed. `.ci/run` (which calls `make ci`) gave
-125 passed, 0 failed on commit 5883c43 in a fresh clone with an empty home
-directory, in 16 minutes; the later commits change only this README and the
-run record.
+and route figures come from commit 2e60918 (`make pnr` on seeds 1 to 4,
+`runs/full-pnr-closure3.md`, which also records rounds 4 and 5 on commits
+615b780 and 9124734); the rounds before are in `runs/full-pnr-closure1.md`
+and `runs/full-pnr-closure2.md`, and the first runs in
+`runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
+`runs/full-pnr-seed1.md`. The commits after 2e60918 change no RTL, flow or
+constraint file. `.ci/run` (which calls `make ci`) gave 140 passed, 0 failed
+on commit 1b46de5 in a fresh clone with an empty home directory, in 29
+minutes on a machine shared with four place-and-route runs; the later
+commits change only this README and the run records.
 
 ### Met
 
@@ -115,12 +116,18 @@ run record.
   points of a tile boundary and through MDIO alone, lost flag and pass-end
   frames, each reset alone in mid-traffic with an access at the first point
   the interface allows (rx, tx, core, SDRAM on both channels and on each
-  channel alone, board), line-rate refresh writes while every edge is
-  flagged, a bad tile-table entry, a resume after a core reset, whole
-  1,024-vector blocks on both sides, SDRAM training at board delays of 0.3
-  and 2.5 ns, the flash upgrade, confirm, trial boot and watchdog, and ECC
-  injections and stuck cells scored through the replay, the slow corrected
-  path and the refetch with the counters of the model (`doc/verification.rst`).
+  channel alone, board), PLL_SDR and PLL_ETH out of lock with their outputs
+  stopped or slow, line-rate refresh writes while every edge is flagged, a
+  bad tile-table entry, a resume after a core reset, whole 1,024-vector
+  blocks on both sides, a tile-boundary case (edges of two tiles on one item
+  in different copies, a link loss while a short tile folds during a
+  checkpoint write, checkpoint lines held on one channel), SDRAM training at
+  board delays of 0.3 and 2.5 ns, the flash upgrade, confirm, trial boot and
+  watchdog, and ECC injections and stuck cells scored through the replay, the
+  slow corrected path and the refetch with the counters of the model
+  (`doc/verification.rst`). All 40 top-level runs (the CI case, 35 scripts
+  and four runs of the two cases with frames of their own) passed on commit
+  2e60918.
 - `tb_top_smoke` shows no unknown value on any of the 73 control outputs from
   four core cycles after reset release.
 - Every planted fault of `tests/cases/mutants.csv` is caught (`make mutants`).
@@ -130,55 +137,59 @@ run record.
   CABGA554, speed 7, with every port on its pin and I/O standard and the
   floorplan of `flow/floorplan.py`. Every run routes with no overused wire,
   nextpnr reports no hold violation, and every clock crossing is within its
-  bound. On commit 31133a1 clk_core meets 75 MHz on all four seeds (80.8 to
-  83.6 MHz), and clk_rx and clk_tx meet 125 MHz (142.3 to 156.5 MHz).
-  clk_sdr misses on every seed (known issue 1).
+  bound. On commit 2e60918 clk_core meets 75 MHz on all four seeds (84.3 to
+  87.1 MHz), and clk_rx and clk_tx meet 125 MHz (140.4 to 156.8 MHz).
+  clk_sdr meets on seed 3 only (known issue 1). Commit 9124734 met every
+  clock on all four seeds.
 
-| Unit (out of context, seed 1, commit b1ea834) | Target | Achieved |
+| Unit (out of context, seed 1) | Target | Achieved |
 |---|---|---|
 | Issue unit, W = 6 | 100 MHz | 111.8 MHz |
 | Lane (multiplier registers in the DSP) | 100 MHz | 183.8 MHz |
 | Crossbar, one side / one slice | 100 MHz | 250.9 / 283.2 MHz |
 | Feature buffer side | 100 MHz | 122.0 MHz |
 | Tile scheduler | 100 MHz | 102.9 MHz |
-| Result path | 100 MHz | 100.8 MHz |
-| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 109.8 / 200.4 MHz |
+| Result path | 100 MHz | 106.6 MHz |
+| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 114.5 / 193.8 MHz |
 | SDRAM controller | 177 MHz | 184.3 MHz |
 | Frame handler | 100 MHz | 105.5 MHz |
 | Control | 100 MHz | 126.5 MHz |
 | Flash engine | 100 MHz | 114.7 MHz |
-| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 201.7 / 236.5 MHz |
+| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 217.7 / 210.3 MHz |
 
-These are `make ooc` on seed 1 (`runs/full-pnr-closure2.md`); the earlier
-three-seed records are `runs/ooc-*.md`. With the ECC slow path (commit
-5883c43) the feature side, result path and tile scheduler reach 128.0,
-103.1 and 108.8 MHz on seed 1 (`runs/ecc-slow-path.md`). The MACs have IDDR
-and ODDR cells and are timed only in the full design.
+These are `make ooc` on seed 1: the result path and the memory hub on
+commit 2e60918 and the transmit frame FIFO on commit 615b780
+(`runs/full-pnr-closure3.md`), the others on commit b1ea834
+(`runs/full-pnr-closure2.md`); the earlier three-seed records are
+`runs/ooc-*.md`. With the ECC slow path (commit 5883c43) the feature side
+and tile scheduler reach 128.0 and 108.8 MHz on seed 1
+(`runs/ecc-slow-path.md`). The MACs have IDDR and ODDR cells and are timed
+only in the full design.
 
 ### Known issues
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **clk_sdr misses 133.33 MHz on the routed design.** Three rounds of fixes
-   that register the unit boundaries (specification, Design rules) took
-   clk_core from 59.4 to 63.0 MHz (commit 9c67fa3) to 80.8 to 83.6 MHz on
-   all four seeds of commit 31133a1, but clk_sdr now misses on all four by
-   0.16 to 0.50 ns (125.0 to 130.6 MHz, `runs/full-pnr-closure2.md`). The
-   path runs from the clock-to-output of channel A's request FIFO block RAM,
-   which has no output register (5.05 ns), to the SDRAM command slice's
-   output register, placed 16 to 18 rows away. clk_sdr met on five of the
-   six seeds of the two rounds before, with this path unchanged. Reading the hub FIFOs through the DP16KD output
-   register, or a floorplan region that keeps each command slice at its
-   FIFO's block RAMs, would cut it; neither was run. No run therefore meets
-   every clock, and commits after 31133a1 are not placed and routed. The
-   specification (Where the rules leave clk_core short) names the next
-   stages for clk_core.
+1. **clk_sdr misses 133.33 MHz on three of four seeds.** On commit 2e60918
+   clk_sdr reaches 124.4, 129.0, 134.9 and 132.8 MHz on seeds 1 to 4, the
+   committed seed (2) among the misses, so no run of the head meets every
+   clock on the committed seed. Every miss is inside channel B's controller:
+   the OR of its two busy copies, which flushes the whole controller, is
+   placed among its many loads 20 to 30 rows from the intake, and the
+   intake's ready reads it back on the way to the write buffer
+   (`runs/full-pnr-closure3.md`). A flush register of the intake's own, kept
+   apart from the one for the rest of the controller, would cut it; it was
+   not run. Commit 9124734, before the return path on credit and the two
+   functional fixes of commit 2e60918, met every clock on all four seeds
+   (clk_sdr 135.4 to 138.5 MHz).
 2. **Unit boundaries are not yet all registered.** `make boundary` reports
-   315 port violations in 19 units on the RTL of commit 1ca7030 (281 on
-   commit 1c3a5f9). Most are synchronous resets that synthesis folds into the
-   next-state logic, static configuration inputs (`cfg_*`) with deep compare
-   logic behind them, and outputs read from distributed RAM. The check is not
-   part of `make ci` while it fails.
+   280 port violations in 19 units on commit 2e60918 (281 on commit 1c3a5f9,
+   before the rounds of registering). Most are synchronous resets that
+   synthesis folds into the next-state logic, static configuration inputs
+   (`cfg_*`) with deep compare logic behind them, outputs read from
+   distributed RAM, and the register slices' ready, which their clear input
+   reaches through one LUT. The check is not part of `make ci` while it
+   fails.
 3. **DP16KD output register enable is not confirmed.** Lattice's memory guide
    was not found. The feature banks give the same output whether OCE alone
    loads the register or CE gates it, and the block model runs both
@@ -206,21 +217,27 @@ Missed targets, failing tests and parts not built, each with its reason.
    read while flag frames fill the link can fill the response queue and then
    the receive FIFO. The host interface rules this out; the card does not
    enforce it.
-8. **PLL phase-port rules are not confirmed.** They come from the comments of
-   `ecppll --dynamic`, not from Lattice's guide. If PHASELOADREG reloads every
+8. **PLL behaviour is not confirmed.** The phase-port rules come from the
+   comments of `ecppll --dynamic`, not from Lattice's sysCLOCK PLL design and
+   usage guide, which was not available. If PHASELOADREG reloads every
    output, training one channel moves the other channel's capture clock.
+   What the outputs do out of lock is assumed in two ways (stopped, or 20%
+   slow) by the PLL unlock scripts.
 9. **RGMII, SDRAM and flash interface timing.** No path from or to a pin is
    constrained in the LPF, so the routed runs do not check them, and the MACs
    were timed out of context with their I/O cells replaced by flip-flops.
-10. **Not covered at the top level** (`doc/design_review.rst`): DR3 (no start
-    in the same cycle is required), DR11 (no link loss while a short tile folds
-    during the previous checkpoint) and DR17 (the result path's hub model
-    acknowledges lines in order). The tx reset is made by forcing the reset
-    hold register, PLL unlock resets are not applied, and the SDRAM probe
-    finds the ready point to about 6 us.
+10. **Limits of the top-level tests.** The tx reset is made by forcing the
+    reset hold register, because both of its causes (board reset, PLL_ETH
+    unlock) also reset the core. The SDRAM probe finds the ready point to
+    about 6 us. A PLL that never locks again and a loss of both PLLs at once
+    are not applied. A memory request that the hub has already taken when a
+    PLL_SDR loss stops clk_sdr waits for the lock to return. The tile-boundary
+    case meets the copy rule in two cycles at one boundary, and holds only
+    channel A's checkpoint lines (`runs/top-boundary-case.md`).
 11. **Release checks not run:** line coverage (target 90%), the smoke test on
     the synthesized netlist, full-length rate runs in Verilator, `make full`
-    as a whole, and `make ooc` on seeds 2 and 3 after this round of changes.
+    as a whole, and `make ooc` on seeds 2 and 3 after these rounds of
+    changes.
 12. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
     the fabric; the added jitter is not quantified.
 13. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
@@ -230,18 +247,17 @@ Missed targets, failing tests and parts not built, each with its reason.
     misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
     rate, as specified. The registers added at the unit boundaries (one to
     two cycles per hub request, a cycle on the queue head and on the replay
-    stream) are not in the cycle model.
-14. **Estimates exceeded** (recorded, not targets): 47,322 LUT4 against
-    45,700, 158 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
+    stream, three to four cycles on each return word through the hub's block RAM
+    read and credit buffer) are not in the cycle model.
+14. **Estimates exceeded** (recorded, not targets): 50,053 LUT4 against
+    45,700, 167 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
-    commit 31133a1, `runs/full-pnr-closure2.md`). The flash engine and the
-    ECC slow path add to these and were not synthesized with the whole
-    design in this record.
-15. **CI time is close to its aim.** `.ci/run` runs its checks side by side
-    and took 16 minutes on commit 5883c43 with little else running; the
-    longest checks were `tb_score_datapath` (11.4 minutes), the SDRAM-reset
-    scripts (about 7 each) and the planted-fault check (6.7). Under a load
-    average of 24 to 40 it took 32.5 minutes on commit 1ca7030, and
-    `tb_score_datapath` timed out there at 1,200 s. `tb_score_datapath` has no
-    shorter CI version (`runs/ci-time.md`).
+    commit 2e60918, `runs/full-pnr-closure3.md`, which gives the growth by
+    unit).
+15. **CI time is above its aim under load.** `.ci/run` runs its checks side
+    by side. It took 16 minutes on commit 5883c43 with little else running,
+    and 29 minutes on commit 1b46de5 beside four place-and-route runs (load
+    average about 20 on 15 cores), where the 40 top-level runs (about 5 to 8
+    minutes each under that load) set the time. Earlier figures are in
+    `runs/ci-time.md`.
