@@ -380,7 +380,11 @@ The controllers sit 40 columns from the hub. Each one reads copies of its
 request and return FIFO busy flags, loaded next to it from the flags' next
 values, so that its flush and the command and return slices start from
 registers at the controller. In simulation each copy is compared with its
-flag in every cycle.
+flag in every cycle. The command intake reads a flush register of its own,
+one cycle behind the flush, which reaches most of the controller. A command
+taken in the first cycle of a flush is dropped with the rest, because the
+flush takes priority over the intake and clears the command slice in the
+same cycle.
 
 ==========  ===================================================================
 Reset       Effect on the SDRAM path

@@ -214,7 +214,17 @@ module sdram_ctrl #(
   logic        fill_busy;
 
   assign fill_busy = slot_sending[fill_slot];
-  assign cmd_ready = !rst && !flush && (collecting ? !fill_busy : (intake && queue_room && !hub_push));
+
+  // The intake reads a flush register of its own, one cycle behind flush,
+  // because flush reaches most of the controller and is placed among its
+  // loads, away from the intake. A command taken in the first cycle of a
+  // flush is dropped with the rest, since flush takes priority below.
+  logic intake_flush;
+
+  always_ff @(posedge clk_sdr)
+    intake_flush <= flush;
+
+  assign cmd_ready = !rst && !intake_flush && (collecting ? !fill_busy : (intake && queue_room && !hub_push));
 
   always_ff @(posedge clk_sdr) begin
     hub_push <= 1'b0;
