@@ -87,16 +87,18 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The latest full place
-and route figures come from commit 2e60918 (`make pnr` on seeds 1 to 4,
-`runs/full-pnr-closure3.md`, which also records rounds 4 and 5 on commits
-615b780 and 9124734); the rounds before are in `runs/full-pnr-closure1.md`
-and `runs/full-pnr-closure2.md`, and the first runs in
-`runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
-`runs/full-pnr-seed1.md`. The commits after 2e60918 change no RTL, flow or
+and route figures come from commit 097c89d (`make pnr` on seeds 1 to 4,
+`runs/full-pnr-closure3.md`, which also records rounds 4 to 7 on commits
+615b780, 9124734 and 2e60918); the rounds before are in
+`runs/full-pnr-closure1.md` and `runs/full-pnr-closure2.md`, and the first
+runs in `runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
+`runs/full-pnr-seed1.md`. The commits after 097c89d change no RTL, flow or
 constraint file. `.ci/run` (which calls `make ci`) gave 140 passed, 0 failed
 on commit 1b46de5 in a fresh clone with an empty home directory, in 29
-minutes on a machine shared with four place-and-route runs; the later
-commits change only this README and the run records.
+minutes on a machine shared with four place-and-route runs. Commit 097c89d
+changes one register of the SDRAM controller after it; on that RTL
+`tb_sdram`, `tb_mem_hub`, `tb_top_smoke`, the CI case and all 40 top-level
+runs passed, and the rest of `make ci` was not rerun.
 
 ### Met
 
@@ -137,10 +139,11 @@ commits change only this README and the run records.
   CABGA554, speed 7, with every port on its pin and I/O standard and the
   floorplan of `flow/floorplan.py`. Every run routes with no overused wire,
   nextpnr reports no hold violation, and every clock crossing is within its
-  bound. On commit 2e60918 clk_core meets 75 MHz on all four seeds (84.3 to
-  87.1 MHz), and clk_rx and clk_tx meet 125 MHz (140.4 to 156.8 MHz).
-  clk_sdr meets on seed 3 only (known issue 1). Commit 9124734 met every
-  clock on all four seeds.
+  bound. On commit 097c89d every clock meets its target on seeds 1, 2 (the
+  committed seed) and 3: clk_core 84.0 to 86.2 MHz against 75, clk_sdr
+  137.8 to 140.4 MHz against 133.33, clk_rx 127.9 to 143.0 MHz and clk_tx
+  141.1 to 155.8 MHz against 125. Seed 4 had not finished routing
+  when this was written.
 
 | Unit (out of context, seed 1) | Target | Achieved |
 |---|---|---|
@@ -151,14 +154,15 @@ commits change only this README and the run records.
 | Tile scheduler | 100 MHz | 102.9 MHz |
 | Result path | 100 MHz | 106.6 MHz |
 | Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 114.5 / 193.8 MHz |
-| SDRAM controller | 177 MHz | 184.3 MHz |
+| SDRAM controller | 177 MHz | 172.2 MHz (miss) |
 | Frame handler | 100 MHz | 105.5 MHz |
 | Control | 100 MHz | 126.5 MHz |
 | Flash engine | 100 MHz | 114.7 MHz |
 | Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 217.7 / 210.3 MHz |
 
-These are `make ooc` on seed 1: the result path and the memory hub on
-commit 2e60918 and the transmit frame FIFO on commit 615b780
+These are `make ooc` on seed 1: the SDRAM controller on commit 097c89d, the
+result path and the memory hub on commit 2e60918 and the transmit frame
+FIFO on commit 615b780
 (`runs/full-pnr-closure3.md`), the others on commit b1ea834
 (`runs/full-pnr-closure2.md`); the earlier three-seed records are
 `runs/ooc-*.md`. With the ECC slow path (commit 5883c43) the feature side
@@ -170,18 +174,15 @@ only in the full design.
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **clk_sdr misses 133.33 MHz on three of four seeds.** On commit 2e60918
-   clk_sdr reaches 124.4, 129.0, 134.9 and 132.8 MHz on seeds 1 to 4, the
-   committed seed (2) among the misses, so no run of the head meets every
-   clock on the committed seed. Every miss is inside channel B's controller:
-   the OR of its two busy copies, which flushes the whole controller, is
-   placed among its many loads 20 to 30 rows from the intake, and the
-   intake's ready reads it back on the way to the write buffer
-   (`runs/full-pnr-closure3.md`). A flush register of the intake's own, kept
-   apart from the one for the rest of the controller, would cut it; it was
-   not run. Commit 9124734, before the return path on credit and the two
-   functional fixes of commit 2e60918, met every clock on all four seeds
-   (clk_sdr 135.4 to 138.5 MHz).
+1. **Place and route margins.** On commit 097c89d clk_rx meets on seed 3 by
+   0.18 ns, in the receive FIFO's write address logic. Seed 4 of that
+   commit is not reported, because its run had not finished. Out of
+   context the SDRAM controller of commit 097c89d reaches 172.2 MHz against
+   its 177 MHz target (184.3 MHz on commit 2e60918). Its worst path is in
+   the precharge choice of the bank scheduler, which the commit did not
+   change, after synthesis restructured the logic around the new intake
+   register. The specification (Where the rules leave clk_core short) names
+   the next stages for clk_core.
 2. **Unit boundaries are not yet all registered.** `make boundary` reports
    280 port violations in 19 units on commit 2e60918 (281 on commit 1c3a5f9,
    before the rounds of registering). Most are synchronous resets that

@@ -1,4 +1,4 @@
-# Full place and route, rounds 4 to 7
+# Full place and route, rounds 4 to 8
 
 The records `runs/full-pnr-closure1.md` and `runs/full-pnr-closure2.md` hold
 rounds 1 to 3. Round 3 (commit 31133a1) met clk_core, clk_rx and clk_tx on
@@ -122,10 +122,30 @@ logic     ...    7.42  cmd_valid && cmd_ready (3 LUTs)                    (118,3
 setup     0.33   7.75  -> u_ctrl.write_buffer.WRE
 ```
 
-The fix this points to, which was not made or run, is a flush register of
-the intake's own, loaded next to it from the busy flags' next values and
-kept apart from the copy that flushes the rest of the controller, so that
-the intake path starts at a flop three LUTs from the write buffer.
+Round 8 gives the intake a flush register of its own.
+
+## Round 8: a flush register for the controller's intake
+
+Fix (commit 097c89d): the controller's intake reads a register of the
+flush, one cycle behind it, so the path from the busy copies no longer runs
+through the shared flush into the write buffer. A command that the intake
+takes in the first cycle of a flush is dropped with the rest, because the
+flush has priority in the intake's register block and clears the command
+slice in the same cycle.
+
+Result: every clock met on seeds 1, 2 and 3, the committed seed (2) among them, with no
+hold violation and every crossing within its bound. Seed 2's worst clk_sdr
+path is now the channel's reset copy through the command slice's ready into
+the request FIFO's head (7.15 ns):
+
+```
+clk-to-q  0.46   0.46  g_channel[1].rst_sdr_channel                       (117,47)
+routing   2.02   2.48  -> cmd_busy_copy, u_cmd_slice.in_ready              (114,26)
+logic     ...    7.15  request FIFO head_open, fetch2, read data (4 LUTs) (116,28)
+```
+
+Seed 4 had not finished routing when this record was written, so its
+figures are not reported.
 
 ## Results
 
@@ -151,21 +171,25 @@ every run). Round 3 is from `runs/full-pnr-closure2.md`.
 | 7 | 2e60918 | 2 | **85.93** | 129.03 | **145.48** | **156.79** |
 | 7 | 2e60918 | 3 | **84.64** | **134.92** | **145.43** | **140.35** |
 | 7 | 2e60918 | 4 | **84.33** | 132.82 | **154.56** | **142.11** |
+| 8 | 097c89d | 1 | **85.34** | **137.78** | **143.00** | **155.47** |
+| 8 | 097c89d | 2 | **84.03** | **139.90** | **136.41** | **141.06** |
+| 8 | 097c89d | 3 | **86.24** | **140.35** | **127.88** | **155.84** |
+| 8 | 097c89d | 4 | not reported | not reported | not reported | not reported |
 
 Bold figures meet their target. Round 5 met every clock on all four seeds.
-On commit 2e60918, the head of these rounds, clk_core, clk_rx and clk_tx
-meet on every seed and clk_sdr does not meet on the committed seed (2), so
-the closing condition is not met there.
+On commit 2e60918 clk_core, clk_rx and clk_tx met on every seed and clk_sdr
+met on seed 3 only. Commit 097c89d, the head of these rounds, meets every
+clock on seeds 1 to 3, the committed seed among them.
 
 ## Placement
 
-Seed 2 of commit 2e60918, each tile coloured by the unit with most cells
+Seed 2 of commit 097c89d, each tile coloured by the unit with most cells
 there, as in the earlier records (crossbars blue, feature sides cyan, lanes
 red, datapath glue orange, issue unit purple, scheduler green, hub and SDRAM
 brown, result path yellow, others grey). A picture of round 5, seed 2, is
 `full-pnr-closure3-round5-placement.png`.
 
-![Placement, commit 2e60918, seed 2](full-pnr-closure3-placement.png)
+![Placement, commit 097c89d, seed 2](full-pnr-closure3-placement.png)
 
 ## Out of context
 
@@ -182,9 +206,17 @@ mem_hub         clk_sdr          177         201.5   9124734
 mem_hub         clk_core         100         114.5   2e60918
 mem_hub         clk_sdr          177         193.8   2e60918
 result_path     clk_core         100         106.6   2e60918
+sdram_ctrl      clk_sdr          177         184.3   2e60918
+sdram_ctrl      clk_sdr          177         172.2   097c89d  (miss)
 ```
 
-The SDRAM controller, frame handler and control unit are unchanged; the
+The controller of commit 097c89d misses its out-of-context target by
+0.16 ns on a path in the bank scheduler's precharge choice (slot_open to
+choose_pre, 5.81 ns), which the commit did not change; synthesis
+restructured the logic around the new intake register. In the full design
+its clock met on seeds 1 to 3.
+
+The frame handler and control unit are unchanged; the
 busy copies, the fault flags and the two SDRAM-ready registers sit in the
 engine, which is timed only in the full design. Seeds 2 and 3 were not run.
 
@@ -218,10 +250,9 @@ requirements that was exceeded before still is (README, known issues).
 
 ## Failed or not checked
 
-- clk_sdr misses 133.33 MHz on seeds 1, 2 and 4 of commit 2e60918, the
-  committed seed among them, so the closing condition is not met on the
-  head of these rounds. Round 5 (commit 9124734) met every clock on every
-  seed, but it lacks the two functional fixes and the return path on credit.
+- clk_sdr missed 133.33 MHz on seeds 1, 2 and 4 of commit 2e60918 (round
+  8 fixed it). Seed 4 of commit 097c89d
+  had not finished routing when this record was written.
 - Round 6 was stopped after placement, and `make full` as a whole was not
   run. Each round ran `make pnr` on seeds 1 to 4 side by side.
 - The runs shared the machine with simulations and with each other (load
