@@ -133,8 +133,10 @@ runs passed, and the rest of `make ci` was not rerun.
 - `tb_top_smoke` shows no unknown value on any of the 73 control outputs from
   four core cycles after reset release.
 - Every planted fault of `tests/cases/mutants.csv` is caught (`make mutants`).
-- Out of context every unit meets its target: 100 MHz for clk_core logic,
-  177 MHz for clk_sdr and 166 MHz for the Ethernet clocks (table below).
+- Out of context every unit but the SDRAM controller meets its target:
+  100 MHz for clk_core logic, 177 MHz for clk_sdr and 166 MHz for the
+  Ethernet clocks (table below). The controller misses by 0.16 ns (known
+  issue 1).
 - The whole design synthesizes, packs, places and routes on the LFE5U-85F,
   CABGA554, speed 7, with every port on its pin and I/O standard and the
   floorplan of `flow/floorplan.py`. Every run routes with no overused wire,
