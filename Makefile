@@ -259,14 +259,23 @@ FULL_VERDICTS = $(CI_VERDICTS) $(addprefix tb_top_,$(TOP_SCRIPTS_FULL)) \
                 $(addprefix tb_,$(subst .,_,$(TOP_CASE_SCRIPTS_FULL))) murphi ooc \
                 $(addprefix pnr-seed,$(SEEDS)) cycle-full
 
+# Synthesis runs first, alone, so that every seed's place and route starts
+# on its netlist at once and runs beside the checks, the unit runs and the
+# cycle model. Place and route sets the wall time (about two hours).
+FULL_JOBS ?= 22
+
+.PHONY: $(addprefix pnr-seed,$(SEEDS))
+$(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
+	@test -f build/synth/sddmm.json || { echo "pnr-seed$*: no netlist, synthesis failed"; exit 1; }
+	@$(MAKE) --no-print-directory pnr SEED=$*
+
 full:
 	@rm -f $(RESULTS)
 	@$(MAKE) --no-print-directory build/synth/inputs.sha
-	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) STAMPED=1 $(CI_CHECKS) \
+	@$(MAKE) --no-print-directory STAMPED=1 synth || true
+	@$(MAKE) --no-print-directory -k -j $(FULL_JOBS) STAMPED=1 $(addprefix pnr-seed,$(SEEDS)) \
+	  cycle-full model ooc $(CI_CHECKS) \
 	  $(addprefix top-,$(TOP_SCRIPTS_FULL)) $(addprefix case-,$(TOP_CASE_SCRIPTS_FULL)) || true
-	@$(MAKE) --no-print-directory -k model ooc || true
-	@printf '%s\n' $(SEEDS) | xargs -P 3 -I{} $(MAKE) --no-print-directory pnr SEED={} || true
-	@$(MAKE) --no-print-directory cycle-full || true
 	@tools/summary.sh $(RESULTS) $(FULL_VERDICTS)
 
 # Cycle model over the whole reference workload, every case of its run

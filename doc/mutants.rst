@@ -68,6 +68,7 @@ Check              Command in the copy
 ``tb_reset_ctrl``  ``make test-tb TB_ICARUS=tb_reset_ctrl``
 ``tb_clock_gen``   ``make test-tb TB_ICARUS=tb_clock_gen``
 ``tb_top_smoke``   ``make test-tb TB_ICARUS=tb_top_smoke``
+``tb_sdram``       ``make test-tb TB_ICARUS=tb_sdram``
 ``pins``           ``make pins``
 ``lint``           ``make lint``
 ``synth``          ``make synth``
@@ -183,6 +184,12 @@ same rows.
     tools/mutants.py draw --seed 1 --count 1 --files flow/lint.vlt --check lint
     tools/mutants.py draw --seed 2 --count 1 --files flow/pnr.sh flow/synth.sh --check pack
 
+Row M009 was written by hand, not drawn. It moves the SDRAM controller's
+choice of command from phase 0 of its round to phase 1, so a line's second
+burst pops the queue in phase 2, and shows that the controller's simulation
+check of the head pointer (SDRAM document, section Scheduling) stops
+``tb_sdram``.
+
 Row M006 (``--pack-only`` dropped from the pack command) was missed on its
 first run, because nothing checked the mode of the pack step. The pack and
 route steps now record their nextpnr command and the timing check holds it
@@ -208,7 +215,13 @@ M004  ``constraints/sddmm.lpf:86``      ``move-site``        ``pins``           
 M005  ``tools/pinplan.csv:36``          ``move-site``        ``pins``           caught
 M007  ``flow/lint.vlt:4``               ``drop-waiver``      ``lint``           caught
 M008  ``flow/pnr.sh:8``                 ``change-device``    ``pack``           caught
+M009  ``rtl/sdram/sdram_ctrl.sv:454``   ``bump-literal``     ``tb_sdram``       caught
 ====  ================================  ===================  =================  ======
+
+M009 was run alone with ``tools/mutants.py run --jobs 1`` on the working tree
+that became the commit adding it. ``tb_sdram`` stopped at the check:
+``FATAL: rtl/sdram/sdram_ctrl.sv:540: tb_sdram.ctrl: pop in phase 2 moves the
+head between phase 3 and phase 0``.
 
 Every row is caught and ``make mutants`` passes. The CI run of commit 6aff009
 with this revision (``runs/ci-time.md``, run 9) caught every row as well, with

@@ -89,9 +89,17 @@ Phase  Step
 1      form the command and apply it to the bank state and timers
 2      register each bank's flags: open, row equal to each queued line's
        row, and each timer at 2 or less (zero by the next phase 0)
-3      register the flags of each queued line's own bank, and whether
-       every bank may be precharged or activated (for refresh)
+3      register, for the head line and for the next line, the command its
+       bank would take (read or write on a row hit, precharge on another
+       open row, activate on a closed bank), and whether every bank may
+       be precharged or activated (for refresh)
 =====  ==================================================================
+
+Phase 3 reads the head pointer of phase 0, because the head moves only when
+a line's second burst is issued, and commands are issued in phase 1. A
+simulation check stops the run if a pop falls in any other phase. Phase 0
+then combines only the registered candidates with the queue's valid bits,
+the refresh request and the FIFO flush.
 
 A line is considered only after it has been in its slot since phase 2. Four
 cycles divide an eight-beat burst, so back-to-back bursts keep the data bus

@@ -771,9 +771,11 @@ failed, not skipped. Synthesis, packing and routing rerun only when their
 inputs change. When make finds one of them up to date, it records
 ``PASS NAME up to date``, because its result passed with the same inputs.
 
-``make full`` runs the same checks, then the Murphi models, the
-out-of-context runs, place and route on every seed of ``flow/seeds.txt`` and
-the full-size cycle model (``make cycle-full``). The cycle model runs
+``make full`` synthesizes first, alone, then runs place and route on every
+seed of ``flow/seeds.txt`` side by side with the same checks, the Murphi
+models, the out-of-context runs and the full-size cycle model
+(``make cycle-full``), so that the routing runs, which take the longest,
+start on the netlist at once. The cycle model runs
 ``tools/run_cycle_model.py`` over every case of its run record, with
 1,024 tiles and 16,777,216 edges in each reference case, and fails when the
 chosen window and age bound give less than the specification's 0.92 edges a

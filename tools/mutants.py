@@ -51,6 +51,7 @@ CHECKS = {
     "tb_reset_ctrl": testbench("tb_reset_ctrl"),
     "tb_clock_gen": testbench("tb_clock_gen"),
     "tb_top_smoke": testbench("tb_top_smoke"),
+    "tb_sdram": testbench("tb_sdram"),
     "pins": Check(["pins"], [], 300),
     "lint": Check(["lint"], ["verilator"], 900, jobs=4),
     "synth": Check(["synth"], ["yosys"], 1200, synthesis=True),

@@ -341,12 +341,14 @@ module sdram_ctrl #(
   logic [3:0]       bank_row_match [2];
   logic             all_act_ok, all_pre_ok, any_open;
   logic [1:0]       slot_checked, slot_ready;
-  logic [1:0]       slot_open, slot_hit, slot_act_ok, slot_pre_ok, slot_rw_ok;
+  logic             head_rw_ok, head_pre_ok, head_act_ok;
+  logic             next_other, next_pre_ok, next_act_ok;
   logic [12:0]      slot_row [2];
   logic [1:0]       slot_bank [2];
   logic [4:0]       slot_column [2];
-  logic             banks_differ;
   logic [3:0]       head_bank_select, next_bank_select;
+  logic [1:0]       head_bank, next_bank;
+  logic             head_open, head_hit, next_open, next_hit;
 
   logic [12:0] queue_row [2];
   logic [1:0]  queue_bank [2];
@@ -357,6 +359,13 @@ module sdram_ctrl #(
     assign queue_bank[q]   = queue_line[q][6:5];
     assign queue_column[q] = queue_line[q][4:0];
   end
+
+  assign head_bank = queue_bank[head];
+  assign next_bank = queue_bank[~head];
+  assign head_open = bank_open[head_bank];
+  assign next_open = bank_open[next_bank];
+  assign head_hit  = head_open && bank_row_match[head][head_bank];
+  assign next_hit  = next_open && bank_row_match[~head][next_bank];
 
   function automatic logic soon(input logic [4:0] timer);
     soon = timer <= 5'd2;
@@ -390,23 +399,25 @@ module sdram_ctrl #(
         any_open   <= bank_open != '0;
       end
 
-      // phase 3: the bank of each queued line
-      if (phase == 2'd3)
+      // phase 3: the bank of each queued line, and the command that the
+      // head line and the next line would each take in phase 0. The head
+      // moves only on a pop, in phase 1, so the head read here is the head
+      // of phase 0 (checked in simulation below).
+      if (phase == 2'd3) begin
         for (int q = 0; q < 2; q++) begin
-          slot_open[q]   <= bank_open[queue_bank[q]];
-          slot_hit[q]    <= bank_open[queue_bank[q]] && bank_row_match[q][queue_bank[q]];
-          slot_act_ok[q] <= bank_act_ok[queue_bank[q]];
-          slot_pre_ok[q] <= bank_pre_ok[queue_bank[q]];
-          slot_rw_ok[q]  <= queue_write[q] ? bank_write_ok[queue_bank[q]]
-                                           : bank_read_ok[queue_bank[q]];
           slot_row[q]    <= queue_row[q];
           slot_bank[q]   <= queue_bank[q];
           slot_column[q] <= queue_column[q];
         end
-      if (phase == 2'd3) begin
-        banks_differ     <= queue_bank[0] != queue_bank[1];
-        head_bank_select <= 4'b0001 << queue_bank[head];
-        next_bank_select <= 4'b0001 << queue_bank[~head];
+        head_rw_ok       <= head_hit && (queue_write[head] ? bank_write_ok[head_bank]
+                                                           : bank_read_ok[head_bank]);
+        head_pre_ok      <= !head_hit && head_open && bank_pre_ok[head_bank];
+        head_act_ok      <= !head_open && bank_act_ok[head_bank];
+        next_other       <= head_bank != next_bank && !next_hit;
+        next_pre_ok      <= head_bank != next_bank && !next_hit && next_open && bank_pre_ok[next_bank];
+        next_act_ok      <= head_bank != next_bank && !next_open && bank_act_ok[next_bank];
+        head_bank_select <= 4'b0001 << head_bank;
+        next_bank_select <= 4'b0001 << next_bank;
       end
 
       // A line counts only if it stayed in its slot since phase 2, because
@@ -464,23 +475,21 @@ module sdram_ctrl #(
     end else begin
       // Start no line that a FIFO reset is dropping. Its burst would leave
       // head_started set with the queue empty, which holds off refresh.
+      // A row hit reads or writes, an open bank of another row
+      // precharges and a closed bank activates (head_*_ok, phase 3).
       if (head_ready) begin
-        if (slot_hit[head])
-          go_rw = slot_rw_ok[head] && (head_started || !flush);
-        else if (slot_open[head])
-          go_pre = slot_pre_ok[head];
-        else
-          go_act = slot_act_ok[head];
+        go_rw  = head_rw_ok && (head_started || !flush);
+        go_pre = head_pre_ok;
+        go_act = head_act_ok;
       end
 
-      // Open the next line's bank during the current line's bursts.
+      // Open the next line's bank during the current line's bursts, when
+      // it is another bank and not already on the line's row.
       if (!(go_rw || go_pre || go_act) && next_ready && head_ready && !refresh_pending &&
-          banks_differ && !slot_hit[~head]) begin
+          next_other) begin
         go_next = 1'b1;
-        if (slot_open[~head])
-          go_pre = slot_pre_ok[~head];
-        else
-          go_act = slot_act_ok[~head];
+        go_pre  = next_pre_ok;
+        go_act  = next_act_ok;
       end
     end
   end
@@ -521,6 +530,15 @@ module sdram_ctrl #(
   end
 
   assign pop = issue_head_rw && head_burst;
+
+`ifdef SIMULATION
+  // The phase-3 candidates take the head of phase 0 from phase 3, which
+  // holds because commands are chosen in phase 0 only, so a pop (the only
+  // change of the head) falls in phase 1.
+  always @(posedge clk_sdr)
+    if (!rst && pop && phase != 2'd1)
+      $fatal(1, "%m: pop in phase %0d moves the head between phase 3 and phase 0", phase);
+`endif
 
   // Queue occupancy after this cycle's drops, pop and push. Room for a
   // new line is registered from it.
