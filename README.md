@@ -77,7 +77,7 @@ failed. `doc/verification.rst` describes the order and the time each takes.
 | `make boundary` | Lists the unit ports that break the boundary rules of the specification (Design rules); not part of `make ci` |
 | `make multiboot` | Builds the multiboot flash image from the routed bitstream with `ecpmulti` and the jump table |
 | `make cycle-full` | The cycle model over the whole reference workload, failing below 0.92 edges a cycle |
-| `make full` | Every long result from committed files: the above, `pnr` on each seed in `flow/seeds.txt`, the full-size cycle model |
+| `make full` | Every long result from committed files: synthesis, then `pnr` on each seed in `flow/seeds.txt` side by side with the above and the full-size cycle model (about 95 minutes on 15 cores) |
 
 Synthesis, packing and routing rerun only when the content of their inputs
 changes. To add a testbench, write `tests/tb/NAME.sv` with a top module `NAME`
@@ -87,18 +87,19 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run record it comes from. The latest full place
-and route figures come from commit 097c89d (`make pnr` on seeds 1 to 4,
-`runs/full-pnr-closure3.md`, which also records rounds 4 to 7 on commits
-615b780, 9124734 and 2e60918); the rounds before are in
-`runs/full-pnr-closure1.md` and `runs/full-pnr-closure2.md`, and the first
-runs in `runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
-`runs/full-pnr-seed1.md`. The commits after 097c89d change no RTL, flow or
-constraint file. `.ci/run` (which calls `make ci`) gave 140 passed, 0 failed
-on commit 1b46de5 in a fresh clone with an empty home directory, in 29
-minutes on a machine shared with four place-and-route runs. Commit 097c89d
-changes one register of the SDRAM controller after it; on that RTL
-`tb_sdram`, `tb_mem_hub`, `tb_top_smoke`, the CI case and all 40 top-level
-runs passed, and the rest of `make ci` was not rerun.
+and route figures come from `make full` on commit 7487a20, with all four
+seeds of `flow/seeds.txt` (`runs/full-pnr-closure3.md`, round 9, which also
+records rounds 4 to 8 on commits 615b780, 9124734, 2e60918 and 097c89d);
+the rounds before are in `runs/full-pnr-closure1.md` and
+`runs/full-pnr-closure2.md`, and the first runs in `runs/full-pnr-routed.md`,
+`runs/full-pnr-congestion.md` and `runs/full-pnr-seed1.md`. The commits
+after 7487a20 change no RTL, flow or constraint file. That `make full` gave
+146 passed and 1 failed: the Murphi models, because rumur was not installed
+on the machine. With rumur installed, a second `make full` on the same
+checkout, which found synthesis and routing up to date, gave 147 passed,
+0 failed. Every check of `make ci` ran inside both. `.ci/run` (which calls `make ci`)
+last ran in a fresh clone with an empty home directory on commit 1b46de5
+(140 passed, 0 failed, 29 minutes beside four place-and-route runs).
 
 ### Met
 
@@ -129,65 +130,57 @@ runs passed, and the rest of `make ci` was not rerun.
   slow corrected path and the refetch with the counters of the model
   (`doc/verification.rst`). All 40 top-level runs (the CI case, 35 scripts
   and four runs of the two cases with frames of their own) passed on commit
-  2e60918.
+  7487a20, in both runs of `make full`.
 - `tb_top_smoke` shows no unknown value on any of the 73 control outputs from
   four core cycles after reset release.
 - Every planted fault of `tests/cases/mutants.csv` is caught (`make mutants`).
-- Out of context every unit but the SDRAM controller meets its target:
-  100 MHz for clk_core logic, 177 MHz for clk_sdr and 166 MHz for the
-  Ethernet clocks (table below). The controller misses by 0.16 ns (known
-  issue 1).
+- Out of context every unit meets its target on seeds 1, 2 and 3: 100 MHz
+  for clk_core logic, 177 MHz for clk_sdr and 166 MHz for the Ethernet
+  clocks (table below).
 - The whole design synthesizes, packs, places and routes on the LFE5U-85F,
   CABGA554, speed 7, with every port on its pin and I/O standard and the
   floorplan of `flow/floorplan.py`. Every run routes with no overused wire,
   nextpnr reports no hold violation, and every clock crossing is within its
-  bound. On commit 097c89d every clock meets its target on seeds 1, 2 (the
-  committed seed) and 3: clk_core 84.0 to 86.2 MHz against 75, clk_sdr
-  137.8 to 140.4 MHz against 133.33, clk_rx 127.9 to 143.0 MHz and clk_tx
-  141.1 to 155.8 MHz against 125. Seed 4 had not finished routing
-  when this was written.
+  bound. On commit 7487a20 every clock meets its target on all four seeds
+  (`make full`): clk_core 80.5 to 85.9 MHz against 75, clk_sdr 141.9 to
+  151.2 MHz against 133.33, clk_rx 136.7 to 150.3 MHz and clk_tx 134.2 to
+  146.0 MHz against 125. On the committed seed (2) the figures are 82.6,
+  147.5, 150.3 and 144.5 MHz.
 
-| Unit (out of context, seed 1) | Target | Achieved |
+| Unit (out of context) | Target | Lowest of seeds 1 to 3 |
 |---|---|---|
-| Issue unit, W = 6 | 100 MHz | 111.8 MHz |
-| Lane (multiplier registers in the DSP) | 100 MHz | 183.8 MHz |
-| Crossbar, one side / one slice | 100 MHz | 250.9 / 283.2 MHz |
-| Feature buffer side | 100 MHz | 122.0 MHz |
-| Tile scheduler | 100 MHz | 102.9 MHz |
-| Result path | 100 MHz | 106.6 MHz |
-| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 114.5 / 193.8 MHz |
-| SDRAM controller | 177 MHz | 172.2 MHz (miss) |
-| Frame handler | 100 MHz | 105.5 MHz |
-| Control | 100 MHz | 126.5 MHz |
-| Flash engine | 100 MHz | 114.7 MHz |
-| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 217.7 / 210.3 MHz |
+| Issue unit, W = 6 | 100 MHz | 103.4 MHz |
+| Lane (multiplier registers in the DSP) | 100 MHz | 176.8 MHz |
+| Crossbar, one side / one slice | 100 MHz | 250.9 / 268.5 MHz |
+| Feature buffer side | 100 MHz | 118.4 MHz |
+| Tile scheduler | 100 MHz | 103.4 MHz |
+| Result path | 100 MHz | 100.1 MHz |
+| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 111.8 / 189.3 MHz |
+| SDRAM controller | 177 MHz | 177.8 MHz |
+| Frame handler | 100 MHz | 103.3 MHz |
+| Control | 100 MHz | 115.8 MHz |
+| Flash engine | 100 MHz | 106.4 MHz |
+| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 191.6 / 196.7 MHz |
 
-These are `make ooc` on seed 1: the SDRAM controller on commit 097c89d, the
-result path and the memory hub on commit 2e60918 and the transmit frame
-FIFO on commit 615b780
-(`runs/full-pnr-closure3.md`), the others on commit b1ea834
-(`runs/full-pnr-closure2.md`); the earlier three-seed records are
-`runs/ooc-*.md`. With the ECC slow path (commit 5883c43) the feature side
-and tile scheduler reach 128.0 and 108.8 MHz on seed 1
-(`runs/ecc-slow-path.md`). The MACs have IDDR and ODDR cells and are timed
-only in the full design.
+These are `make ooc` on commit 7487a20, every unit of `flow/ooc.txt` on
+seeds 1, 2 and 3 (`runs/full-pnr-closure3.md`, section Out of context, which
+gives each seed); the earlier records are `runs/ooc-*.md`. The MACs have
+IDDR and ODDR cells and are timed only in the full design.
 
 ### Known issues
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **Place and route margins.** On commit 097c89d clk_rx meets on seed 3 by
-   0.18 ns, in the receive FIFO's write address logic. Seed 4 of that
-   commit is not reported, because its run had not finished. Out of
-   context the SDRAM controller of commit 097c89d reaches 172.2 MHz against
-   its 177 MHz target (184.3 MHz on commit 2e60918). Its worst path is in
-   the precharge choice of the bank scheduler, which the commit did not
-   change, after synthesis restructured the logic around the new intake
-   register. The specification (Where the rules leave clk_core short) names
-   the next stages for clk_core.
+1. **Place and route margins.** On commit 7487a20 the least slack of the
+   four seeds is 0.46 ns on clk_sdr (seed 1, channel B's return FIFO busy
+   flag into the FIFO's full flag 36 rows away) and 0.55 ns on clk_tx. Out
+   of context the result path keeps 0.1 MHz (seed 3) and the SDRAM
+   controller 0.8 MHz (seed 1) above their targets. The specification
+   (Where the rules leave clk_core short) names the next stages for
+   clk_core.
 2. **Unit boundaries are not yet all registered.** `make boundary` reports
-   280 port violations in 19 units on commit 2e60918 (281 on commit 1c3a5f9,
-   before the rounds of registering). Most are synchronous resets that
+   281 port violations in 19 units on commit 7487a20 (280 on commit 2e60918,
+   281 on commit 1c3a5f9, before the rounds of registering). Most are synchronous resets that
    synthesis folds into the next-state logic, static configuration inputs
    (`cfg_*`) with deep compare logic behind them, outputs read from
    distributed RAM, and the register slices' ready, which their clear input
@@ -238,9 +231,7 @@ Missed targets, failing tests and parts not built, each with its reason.
     case meets the copy rule in two cycles at one boundary, and holds only
     channel A's checkpoint lines (`runs/top-boundary-case.md`).
 11. **Release checks not run:** line coverage (target 90%), the smoke test on
-    the synthesized netlist, full-length rate runs in Verilator, `make full`
-    as a whole, and `make ooc` on seeds 2 and 3 after these rounds of
-    changes.
+    the synthesized netlist, and full-length rate runs in Verilator.
 12. **Second PLL reference.** PLL_SDR receives the 25 MHz reference through
     the fabric; the added jitter is not quantified.
 13. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
@@ -252,11 +243,11 @@ Missed targets, failing tests and parts not built, each with its reason.
     two cycles per hub request, a cycle on the queue head and on the replay
     stream, three to four cycles on each return word through the hub's block RAM
     read and credit buffer) are not in the cycle model.
-14. **Estimates exceeded** (recorded, not targets): 50,053 LUT4 against
+14. **Estimates exceeded** (recorded, not targets): 50,025 LUT4 against
     45,700, 167 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
-    commit 2e60918, `runs/full-pnr-closure3.md`, which gives the growth by
+    commit 7487a20, `runs/full-pnr-closure3.md`, which gives the growth by
     unit).
 15. **CI time is above its aim under load.** `.ci/run` runs its checks side
     by side. It took 16 minutes on commit 5883c43 with little else running,
