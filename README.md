@@ -97,9 +97,10 @@ after 7487a20 change no RTL, flow or constraint file. That `make full` gave
 146 passed and 1 failed: the Murphi models, because rumur was not installed
 on the machine. With rumur installed, a second `make full` on the same
 checkout, which found synthesis and routing up to date, gave 147 passed,
-0 failed. Every check of `make ci` ran inside both. `.ci/run` (which calls `make ci`)
-last ran in a fresh clone with an empty home directory on commit 1b46de5
-(140 passed, 0 failed, 29 minutes beside four place-and-route runs).
+0 failed. Every check of `make ci` ran inside both. `.ci/run` (which calls
+`make ci`) gave 140 passed, 0 failed on commit e825bbe in a fresh clone
+with an empty home directory, in 21 minutes with no other run on the
+machine; the commits after it change only this file.
 
 ### Met
 
@@ -249,9 +250,10 @@ Missed targets, failing tests and parts not built, each with its reason.
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
     commit 7487a20, `runs/full-pnr-closure3.md`, which gives the growth by
     unit).
-15. **CI time is above its aim under load.** `.ci/run` runs its checks side
-    by side. It took 16 minutes on commit 5883c43 with little else running,
-    and 29 minutes on commit 1b46de5 beside four place-and-route runs (load
-    average about 20 on 15 cores), where the 40 top-level runs (about 5 to 8
-    minutes each under that load) set the time. Earlier figures are in
-    `runs/ci-time.md`.
+15. **CI time is above its aim.** `.ci/run` runs its checks side by side.
+    It took 21 minutes on commit e825bbe with no other run on the machine
+    (load average about 15 from its own checks), 16 minutes on commit
+    5883c43 with little else running, and 29 minutes on commit 1b46de5
+    beside four place-and-route runs. The 40 top-level runs (2 to 9 minutes
+    each) and `tb_score_datapath` in Icarus (9 minutes) set the time.
+    Earlier figures are in `runs/ci-time.md`.
