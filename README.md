@@ -174,7 +174,7 @@ Missed targets, failing tests and parts not built, each with its reason.
 
 1. **Place and route margins.** On commit 7487a20 the least slack of the
    four seeds is 0.46 ns on clk_sdr (seed 1, channel B's return FIFO busy
-   flag into the FIFO's full flag 36 rows away) and 0.55 ns on clk_tx. Out
+   flag into the FIFO's full flag 44 rows away) and 0.55 ns on clk_tx. Out
    of context the result path keeps 0.1 MHz (seed 3) and the SDRAM
    controller 0.8 MHz (seed 1) above their targets. The specification
    (Where the rules leave clk_core short) names the next stages for

@@ -187,7 +187,7 @@ checks, the unit runs and the cycle model): every clock met on every seed,
 with no hold violation and every crossing within its bound. The worst
 clk_sdr path is now the same on every seed, from the return FIFO's busy
 flag of channel B, next to its controller, to the FIFO's full flag, which
-sits with its block RAMs 36 to 39 rows away (seed 2, 6.78 ns):
+sits with its block RAMs about 40 rows away (seed 2, 6.78 ns):
 
 ```
 clk-to-q  0.46   0.46  u_hub.channel_fifo[1].return_fifo.write_bridge.busy_q (113,33)
