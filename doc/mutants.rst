@@ -184,7 +184,7 @@ same rows.
     tools/mutants.py draw --seed 1 --count 1 --files flow/lint.vlt --check lint
     tools/mutants.py draw --seed 2 --count 1 --files flow/pnr.sh flow/synth.sh --check pack
 
-Row M009 was written by hand, not drawn. It moves the SDRAM controller's
+Row M009 is not from a seeded draw. It moves the SDRAM controller's
 choice of command from phase 0 of its round to phase 1, so a line's second
 burst pops the queue in phase 2, and shows that the controller's simulation
 check of the head pointer (SDRAM document, section Scheduling) stops

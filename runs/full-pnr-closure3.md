@@ -248,7 +248,7 @@ met on seed 3 only. Commit 097c89d met every clock on all four seeds. Commit
 7487a20, the head of these rounds, meets every clock on all four seeds,
 with slack of at least 0.92 ns on clk_core, 0.46 ns on clk_sdr, 0.68 ns on
 clk_rx and 0.55 ns on clk_tx. Round 9's figures come from `make full`
-(section Make full, below); rounds 4 to 8 ran `make pnr SEED=N` by hand.
+(section Make full, below); rounds 4 to 8 ran `make pnr SEED=N` for each seed.
 
 ## Make full
 
@@ -322,7 +322,7 @@ The controller of commit 097c89d missed its out-of-context target by
 0.16 ns in the bank scheduler's precharge choice (round 9 fixed it).
 
 On commit 7487a20 `make ooc` ran on every unit of `flow/ooc.txt`, on
-seed 1 inside `make full` and on seeds 2 and 3 by hand
+seed 1 inside `make full` and on seeds 2 and 3 outside it
 (`SEED=N OUT=build/ooc-sN make ooc`). Every unit met its target on all
 three seeds:
 
