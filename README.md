@@ -100,7 +100,8 @@ checkout, which found synthesis and routing up to date, gave 147 passed,
 0 failed. Every check of `make ci` ran inside both. `.ci/run` (which calls
 `make ci`) gave 140 passed, 0 failed on commit e825bbe in a fresh clone
 with an empty home directory, in 21 minutes with no other run on the
-machine; the commits after it change only this file, the run record and one sentence of `doc/mutants.rst` (`make docs` passed on it).
+machine; the commits after it change only this file, the run record and
+one sentence of `doc/mutants.rst` (`make docs` passed on it).
 
 ### Met
 
