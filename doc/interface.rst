@@ -357,7 +357,7 @@ Registers
 Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved
 bits read as zero. The registers marked upgrade read as zero and ignore writes
 in the first image. A core reset sets every register to zero, except ID, IMAGE
-and LINK_POLL (250 us, PHY address 0). The image version of this image is 1.
+and LINK_POLL (250 us, PHY address 0). This image is version 1.0 (IMAGE reads 0x10).
 The counters from EDGES_SCORED to ECC_SLOW, the FLASH registers and the
 trial boot bit of STATUS return the value that they had one core clock
 cycle before the read.
@@ -366,7 +366,8 @@ cycle before the read.
 Address  Name                Type  Fields
 =======  ==================  ====  =========================================================
 0x000    ID                  RO    0x5DD3_0001
-0x004    IMAGE               RO    7:0 image version, 8 residual scoring present
+0x004    IMAGE               RO    7:4 major version, 3:0 minor version, 8 residual scoring
+                                   present
 0x008    STATUS              RO    2:0 pass state, 3 link up, 4 receive clock active,
                                    5 SDRAM A ready, 6 SDRAM B ready, 7 PLL_ETH locked,
                                    8 PLL_SDR locked, 9 trial boot (watchdog counting),

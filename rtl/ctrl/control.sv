@@ -255,7 +255,7 @@ module control
     is_read_only = 1'b0;
     case (reg_addr)
       A_ID:            begin read_value = 32'h5DD3_0001; is_read_only = 1'b1; end
-      A_IMAGE:         begin read_value = 32'h0000_0001; is_read_only = 1'b1; end
+      A_IMAGE:         begin read_value = 32'h0000_0010; is_read_only = 1'b1; end
       A_STATUS:        begin read_value = status_word; is_read_only = 1'b1; end
       A_PASS_INFO:     begin read_value = {run_number, pass_number}; is_read_only = 1'b1; end
       A_TILE_PROGRESS: begin read_value = {3'd0, tile_fetching, markers_queued}; is_read_only = 1'b1; end

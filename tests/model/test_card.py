@@ -298,7 +298,7 @@ def test_upgrade_threshold_reads_zero(address):
 
 def test_reset_values(host):
     host.card.core_reset()
-    expected = {"ID": 0x5DD3_0001, "IMAGE": 1, "LINK_POLL": 250}
+    expected = {"ID": 0x5DD3_0001, "IMAGE": 0x10, "LINK_POLL": 250}
     for name in ("ID", "IMAGE", "PASS_INFO", "TILE_PROGRESS", "THRESHOLD", "HIST_BASE", "HIST_SHIFT",
                  "TABLE_BASE", "TILE_COUNT", "USER_BASE", "USER_LIMIT", "ITEM_BASE", "ITEM_LIMIT", "EDGE_BASE",
                  "EDGE_LIMIT", "CHECKPOINT_BASE", "EDGES_SCORED", "RECORDS_FLAGGED", "REQUESTS_REFUSED",

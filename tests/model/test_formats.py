@@ -76,7 +76,7 @@ def test_fixed_register_values():
     assert f.CONFIRM_VALUE == 0xC0FF_EE01
 
     # image version 1, no residual scoring
-    assert f.IMAGE_VALUE == 0x0000_0001
+    assert f.IMAGE_VALUE == 0x0000_0010
 
 
 # Two's complement conversion

@@ -466,7 +466,7 @@ module tb_control;
     // Reset values
     $display("tb_control: reset values and register map");
     expect_register(16'h000, 32'h5DD3_0001, "ID");
-    expect_register(16'h004, 32'h0000_0001, "IMAGE");
+    expect_register(16'h004, 32'h0000_0010, "IMAGE");
     expect_register(16'h00C, 32'h0000_0000, "PASS_INFO");
     expect_register(16'h0A8, 32'h0000_00FA, "LINK_POLL");
     expect_register(16'h0A0, 32'h0000_0000, "MDIO_COMMAND");
