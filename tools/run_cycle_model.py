@@ -7,7 +7,6 @@ import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
 from dataclasses import fields, replace
-from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -76,7 +75,7 @@ def run_case(job):
             params = replace(params, flagged_fraction=fraction)
         result = cyclemodel.simulate(entries, params)
         tile_cycles = result.tile_cycles
-        hub_lines = sum(count for client, count in result.grants.items() if client != "idle")
+        bursts = result.grants.get("read_bursts", 0) + result.grants.get("write_bursts", 0)
         row = {
             "case": name,
             "seed": seed,
@@ -90,8 +89,8 @@ def run_case(job):
             "edges_per_cycle": result.edges_per_cycle,
             "tile_cycles_median": float(sorted(tile_cycles)[len(tile_cycles) // 2]),
             "tile_cycles_max": int(tile_cycles.max()),
-            "hub_busy": (hub_lines * cyclemodel.LINE_BYTES / (result.cycles * float(params.hub_bytes))
-                         if params.boundary else 0.0),
+            "bus_busy": (bursts * cyclemodel.BURST / (result.grants["rounds"] * cyclemodel.ROUND)
+                         if params.boundary and result.grants.get("rounds") else 0.0),
             "stalls": result.stalls,
             "grants": result.grants,
             "seconds": result.seconds,
@@ -125,10 +124,8 @@ def main():
                         help="window size held to the target")
     parser.add_argument("--age-bound", type=int, default=CHOSEN_AGE_BOUND,
                         help="age bound held to the target")
-    parser.add_argument("--efficiency", type=Fraction, default=Fraction(7, 10),
-                        help="SDRAM efficiency behind the usable hub bandwidth")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
-                        help="override an integer or flag model parameter, such as gap_fill=0")
+                        help="override an integer or flag model parameter, such as loader_lines=8")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="processes side by side (at most 4)")
     parser.add_argument("--out", default=str(ROOT / "build" / "cycle" / "results.json"))
@@ -149,7 +146,7 @@ def main():
     jobs = max(1, min(args.jobs, 4, len(names)))
 
     # Collect parameter overrides
-    changes = {"hub_bytes": cyclemodel._sdr_bytes_per_cycle(efficiency=args.efficiency)}
+    changes = {}
     integers = {f.name for f in fields(cyclemodel.Params) if f.type in ("int", int, "bool", bool)}
     for item in args.set:
         key, _, value = item.partition("=")
@@ -160,7 +157,7 @@ def main():
         changes[key] = int(value)
 
     log(f"cycle model runs: {len(names)} cases, W {windows}, chosen W={chosen_window} "
-        f"age bound {chosen_age}, seed {args.seed}, efficiency {float(args.efficiency):.2f}, "
+        f"age bound {chosen_age}, seed {args.seed}, "
         f"overrides {args.set or 'none'}, {jobs} processes")
     cyclemodel.load_kernel()
     begin = time.monotonic()
@@ -178,7 +175,7 @@ def main():
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(json.dumps({"seed": args.seed, "window": chosen_window,
                                "age_bound": chosen_age, "seconds": elapsed,
-                               "efficiency": str(args.efficiency), "overrides": args.set,
+                               "overrides": args.set,
                                "rows": rows}, indent=1))
     print(table(rows))
     log(f"wrote {out} after {elapsed:.0f} s")

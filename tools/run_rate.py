@@ -438,7 +438,21 @@ def model_range(summary: dict, first: int, count: int) -> cyclemodel.Result:
         scores = reference.scores(chunk, users[block_user], items[block_item])
         flagged[offset:offset + chunk.size] = scores >= summary["threshold"]
     entries = replace(cyclemodel.entries_from_tiles(edges, part.tiles), flagged=flagged)
-    return cyclemodel.simulate(entries, cyclemodel.Params(refresh=summary["refresh"]))
+    return cyclemodel.simulate(entries, model_params(loaded.work, first, summary["refresh"]))
+
+
+def model_params(work: workload.Workload, first: int, refresh: bool) -> cyclemodel.Params:
+    """Return the cycle model parameters of a range, with the card memory layout of card_image."""
+    lines = -(-4 * work.tiles["edge_count"][:first].astype(np.int64) // f.LINE_BYTES)
+    return cyclemodel.Params(
+        refresh=refresh,
+        edge_base=EDGE_BASE + int(lines.sum()) * f.LINE_BYTES,
+        table_base=TABLE_BASE + f.TILE_ENTRY_BYTES * first,
+        user_base=FEATURE_BASE,
+        item_base=FEATURE_BASE + work.cfg.user_blocks * f.BLOCK_BYTES,
+        refresh_base=REFRESH_BASE,
+        refresh_bytes=REFRESH_BYTES,
+        checkpoint_base=CHECKPOINT_BASE)
 
 
 def compare(out: Path) -> list[dict]:

@@ -14,39 +14,228 @@
 #define MAX_WINDOW 64
 #define NONE (-1)
 #define NEVER ((int64_t)1 << 62)
+#define BURST 8
+#define ROUND 4
+#define SDR_CYCLES 16
+#define CORE_CYCLES 9
+#define SDRAM_BANKS 4
+#define CHECKPOINT_SLOT_LINES 32
+#define RING 1024
 
-enum { CLIENT_EDGE, CLIENT_ITEM, CLIENT_USER, CLIENT_HOST, CLIENT_CHECKPOINT, CLIENTS };
+enum { CLIENT_TABLE, CLIENT_EDGE, CLIENT_USER, CLIENT_ITEM, CLIENT_HOST, CLIENT_CHECKPOINT, CLIENTS };
+enum { STAT_READ, STAT_WRITE, STAT_REFRESH, STAT_ROUNDS };
 enum { STALL_EMPTY, STALL_CREDIT, STALL_LANE, STALL_GATE, STALL_AGED, STALL_NONE, STALL_SINGLE };
 
 /* field order must match _STRUCT_FIELDS in cyclemodel.py */
 typedef struct {
     int64_t window, age_bound, boundary, refresh, flag_queue, frame_records;
     int64_t reserve_markers, result_latency;
-    int64_t fold_cycles, checkpoint_lines, hub_latency, edge_queue, loader_lines, gap_fill;
+    int64_t fold_cycles, checkpoint_lines, edge_queue, loader_lines;
     int64_t request_registers, return_registers, queue_registers, user_yields, item_head;
-    int64_t hub_num, hub_den, refresh_num, refresh_den, link_num, link_den;
+    int64_t r_rcd, r_rp, r_ras, r_rc, r_rrd, r_rfc, r_burst, r_write_pre, r_turn;
+    int64_t refresh_interval, request_crossing, return_crossing;
+    int64_t host_header_cycles, host_first_beat, host_beat_cycles, host_next_request, host_reply_cycles;
+    int64_t read_next_request;
+    int64_t checkpoint_first_beat, checkpoint_beat_cycles;
+    int64_t frame_lines, frame_num, frame_den, refresh_line, refresh_lines, checkpoint_line, table_line;
+    int64_t link_num, link_den;
     int64_t max_cycles, stall_limit, n, tiles, want_trace, user_loads, item_loads;
     int64_t ready0_n, ready1_n, enable_n, valid_n, cycles, trace_len, error;
     const int32_t *user, *item;
     const uint8_t *ucopy, *icopy;
     const int32_t *tile;
     const uint8_t *flagged;
-    const int64_t *tile_count;
-    const int64_t *user_load_tile, *user_load_of_tile, *user_prev_tile, *user_pace_first;
-    const int64_t *item_load_tile, *item_load_of_tile, *item_prev_tile, *item_pace_first;
+    const int64_t *tile_count, *edge_line;
+    const int64_t *user_load_tile, *user_load_of_tile, *user_prev_tile, *user_pace_first, *user_first_line;
+    const int64_t *item_load_tile, *item_load_of_tile, *item_prev_tile, *item_pace_first, *item_first_line;
     const int64_t *ready0, *ready1, *enable, *valid;
     int64_t *tile_first, *tile_last, *stalls, *user_done, *item_done, *trace, *grants;
 } sim_t;
 
 typedef struct {
-    const int64_t *load_tile, *load_of_tile, *prev_tile, *pace_first;
+    const int64_t *load_tile, *load_of_tile, *prev_tile, *pace_first, *first_line;
     int64_t *done;
     int64_t loads, active, next, issued, buffered, inflight, word, written;
 } loader_t;
 
+/* one SDRAM channel: hub arbiter, request FIFO and controller */
 typedef struct {
-    int64_t client, value;
-} grant_t;
+    int64_t client, line, write, command, beats, value;
+} request_t;
+
+typedef struct {
+    int64_t client, line, write, ready, value;
+} line_t;
+
+typedef struct {
+    int64_t when, client, value;
+} done_t;
+
+typedef struct {
+    request_t fifo[RING];
+    int64_t fifo_head, fifo_count;
+    line_t queue[2];
+    int64_t queue_count;
+    done_t done[RING], arriving[RING];
+    int64_t done_head, done_count, arriving_head, arriving_count, port_free;
+    int64_t burst, open[SDRAM_BANKS], row[SDRAM_BANKS];
+    int64_t act_at[SDRAM_BANKS], pre_at[SDRAM_BANKS], rw_at[SDRAM_BANKS];
+    int64_t rrd_at, read_at, write_at;
+    int64_t refresh_due, pending, room_from, intake_free, open_at, last;
+} channel_t;
+
+static int64_t sdr_after(int64_t core_cycle)
+{
+    return (SDR_CYCLES * core_cycle + CORE_CYCLES - 1) / CORE_CYCLES;
+}
+
+static int64_t core_after(int64_t sdr_cycle)
+{
+    return (CORE_CYCLES * sdr_cycle + SDR_CYCLES - 1) / SDR_CYCLES;
+}
+
+static void channel_activate(const sim_t *p, channel_t *ch, int64_t R, int64_t bank, int64_t row)
+{
+    ch->open[bank] = 1;
+    ch->row[bank] = row;
+    ch->rw_at[bank] = R + p->r_rcd;
+    ch->pre_at[bank] = R + p->r_ras;
+    ch->act_at[bank] = R + p->r_rc;
+    ch->rrd_at = R + p->r_rrd;
+}
+
+static void channel_precharge(const sim_t *p, channel_t *ch, int64_t R, int64_t bank)
+{
+    ch->open[bank] = 0;
+    ch->act_at[bank] = R + p->r_rp;
+}
+
+static int channel_burst(const sim_t *p, channel_t *ch, int64_t R, int64_t bank)
+{
+    line_t *head = &ch->queue[0];
+    int64_t write = head->write;
+    ch->pre_at[bank] = R + (write ? p->r_write_pre : p->r_burst);
+    ch->read_at = R + p->r_burst;
+    ch->write_at = R + (write ? p->r_burst : p->r_turn);
+    p->grants[CLIENTS + (write ? STAT_WRITE : STAT_READ)]++;
+    if (ch->burst == 0) {
+        ch->burst = 1;
+        return 0;
+    }
+    ch->burst = 0;
+    if (ch->done_count == RING)
+        return 1;
+    done_t *d = &ch->done[(ch->done_head + ch->done_count++) % RING];
+    d->when = core_after(ROUND * R + p->return_crossing);
+    d->client = head->client;
+    d->value = head->value;
+    ch->queue[0] = ch->queue[1];
+    ch->queue_count--;
+    ch->room_from = ROUND * R + 2;
+    return 0;
+}
+
+/* A read enters the queue two clk_sdr cycles after it is taken, a write two
+   cycles after its eighth beat, and a line is chosen only from the round
+   after a phase 2 that saw it. */
+static void channel_intake(channel_t *ch, int64_t R)
+{
+    while (ch->queue_count < 2 && ch->fifo_count) {
+        request_t *e = &ch->fifo[ch->fifo_head];
+        int64_t take = ch->room_from;
+        if (ch->intake_free > take)
+            take = ch->intake_free;
+        if (e->command > take)
+            take = e->command;
+        if (take > ROUND * R + ROUND - 1)
+            break;
+        int64_t valid = take;
+        if (e->write)
+            valid = take + BURST > e->beats ? take + BURST : e->beats;
+        valid += 2;
+        ch->intake_free = valid;
+        line_t *q = &ch->queue[ch->queue_count++];
+        q->client = e->client;
+        q->line = e->line;
+        q->write = e->write;
+        q->ready = (valid + 2 + ROUND - 1) / ROUND;
+        q->value = e->value;
+        ch->fifo_head = (ch->fifo_head + 1) % RING;
+        ch->fifo_count--;
+    }
+}
+
+static int channel_step(const sim_t *p, channel_t *ch, int64_t R)
+{
+    int64_t b;
+    if (!ch->pending && ROUND * R > ch->refresh_due) {
+        ch->pending = 1;
+        ch->refresh_due += p->refresh_interval + 1;
+    }
+    p->grants[CLIENTS + STAT_ROUNDS]++;
+    line_t *head = ch->queue_count && ch->queue[0].ready <= R ? &ch->queue[0] : NULL;
+    line_t *after = head && ch->queue_count > 1 && ch->queue[1].ready <= R ? &ch->queue[1] : NULL;
+
+    /* refresh once the line in progress is out */
+    if (ch->pending && ch->burst == 0) {
+        int any_open = 0, pre_ok = 1, act_ok = 1;
+        for (b = 0; b < SDRAM_BANKS; b++) {
+            any_open |= ch->open[b] != 0;
+            if (ch->open[b] && ch->pre_at[b] > R)
+                pre_ok = 0;
+            if (ch->act_at[b] > R)
+                act_ok = 0;
+        }
+        if (any_open) {
+            if (pre_ok)
+                for (b = 0; b < SDRAM_BANKS; b++)
+                    channel_precharge(p, ch, R, b);
+        } else if (act_ok) {
+            ch->pending = 0;
+            for (b = 0; b < SDRAM_BANKS; b++)
+                ch->act_at[b] = R + p->r_rfc;
+            p->grants[CLIENTS + STAT_REFRESH]++;
+        }
+        channel_intake(ch, R);
+        return 0;
+    }
+
+    /* serve the head line */
+    int chosen = 0;
+    if (head) {
+        int64_t bank = (head->line >> 5) & 3, row = head->line >> 7;
+        if (ch->open[bank] && ch->row[bank] == row) {
+            if (ch->rw_at[bank] <= R && (head->write ? ch->write_at : ch->read_at) <= R) {
+                chosen = 1;
+                if (channel_burst(p, ch, R, bank))
+                    return 1;
+            }
+        } else if (ch->open[bank]) {
+            if (ch->pre_at[bank] <= R) {
+                chosen = 1;
+                channel_precharge(p, ch, R, bank);
+            }
+        } else if (ch->act_at[bank] <= R && ch->rrd_at <= R) {
+            chosen = 1;
+            channel_activate(p, ch, R, bank, row);
+        }
+    }
+
+    /* open the next line's bank during the head line's bursts */
+    if (!chosen && after && !ch->pending) {
+        int64_t bank = (after->line >> 5) & 3, row = after->line >> 7;
+        if (bank != ((head->line >> 5) & 3) && !(ch->open[bank] && ch->row[bank] == row)) {
+            if (ch->open[bank]) {
+                if (ch->pre_at[bank] <= R)
+                    channel_precharge(p, ch, R, bank);
+            } else if (ch->act_at[bank] <= R && ch->rrd_at <= R) {
+                channel_activate(p, ch, R, bank, row);
+            }
+        }
+    }
+    channel_intake(ch, R);
+    return 0;
+}
 
 static int loader_room(const loader_t *s, int64_t loader_lines)
 {
@@ -75,17 +264,16 @@ int sim_run(sim_t *p)
     const int64_t n = p->n, W = p->window, tiles = p->tiles;
     int64_t *tile_started = calloc(tiles ? tiles : 1, sizeof(int64_t));
     int64_t *total_lines = calloc(tiles ? tiles : 1, sizeof(int64_t));
-    int64_t *ckpt_lines = calloc(tiles ? tiles : 1, sizeof(int64_t));
-    int64_t *ckpt_acks = calloc(tiles ? tiles : 1, sizeof(int64_t));
     int64_t *result_count = calloc(p->result_latency + 1, sizeof(int64_t));
     int64_t *result_flags = calloc(p->result_latency + 1, sizeof(int64_t));
-    const int64_t line_latency = p->hub_latency + p->request_registers + p->return_registers;
-    const int64_t edge_latency = line_latency + p->queue_registers;
-    grant_t *hub_pipe = calloc(line_latency + 1, sizeof(grant_t));
-    int64_t *edge_pipe = calloc(edge_latency + 1, sizeof(int64_t));
-    if (!tile_started || !total_lines || !ckpt_lines || !ckpt_acks || !result_count || !result_flags || !hub_pipe ||
-        !edge_pipe) {
+    channel_t *channels = calloc(2, sizeof(channel_t));
+    if (!tile_started || !total_lines || !result_count || !result_flags || !channels) {
         p->error = 1;
+        free(tile_started);
+        free(total_lines);
+        free(result_count);
+        free(result_flags);
+        free(channels);
         return 2;
     }
     int status = 0;
@@ -107,11 +295,22 @@ int sim_run(sim_t *p)
     /* boundary state */
     int64_t in_flight = 0, flag_count = 0, link_acc = 0, frame_left = 0;
     int64_t frame_cost = p->frame_records * p->link_den;
-    int64_t line_cost = LINE_BYTES * p->hub_den, hub_credit = 0, hub_pointer = 0;
-    int64_t refresh_acc = 0, host_lines = 0, pending_markers = 0;
+    int64_t pending_markers = 0, next_round = 0;
     int64_t reads_done = 0, results_done = 0, fold_done = 0, fold_end = NONE;
-    int64_t ckpt_tail = 0, ckpt_grant = 0, ckpt_ack = 0;
-    int64_t fetch_tile = 0, fetch_line = 0, fetch_inflight = 0, tiles_begun = 0;
+    int64_t ckpt_tail = 0, ckpt_done = 0, ckpt_issued = 0, ckpt_acked = 0;
+    int64_t fetch_tile = 0, fetch_line = 0, fetch_inflight = 0, tiles_begun = 0, head_tile = 0, table_state = 0;
+    int64_t frames_arrived = 0, frames_done = 0, next_frame = p->frame_num / p->frame_den;
+    int64_t host_frame = NONE, host_line = 0, host_outstanding = 0;
+    int64_t request_line[CLIENTS], request_write[CLIENTS], request_seen[CLIENTS], client_ready[CLIENTS];
+    int64_t client_free[CLIENTS];
+    for (i = 0; i < CLIENTS; i++) {
+        request_line[i] = request_write[i] = client_ready[i] = client_free[i] = 0;
+        request_seen[i] = NONE;
+    }
+    for (i = 0; i < 2; i++) {
+        channels[i].refresh_due = p->refresh_interval;
+        channels[i].last = NONE;
+    }
     loader_t side[2];
     memset(side, 0, sizeof(side));
     for (i = 0; i < 2; i++) {
@@ -120,6 +319,7 @@ int sim_run(sim_t *p)
         side[i].load_of_tile = i ? p->item_load_of_tile : p->user_load_of_tile;
         side[i].prev_tile = i ? p->item_prev_tile : p->user_prev_tile;
         side[i].pace_first = i ? p->item_pace_first : p->user_pace_first;
+        side[i].first_line = i ? p->item_first_line : p->user_first_line;
         side[i].done = i ? p->item_done : p->user_done;
         side[i].loads = i ? p->item_loads : p->user_loads;
     }
@@ -127,10 +327,6 @@ int sim_run(sim_t *p)
     if (p->boundary)
         for (i = 0; i < tiles; i++)
             total_lines[i] = (p->tile_count[i] + EDGES_PER_LINE - 1) / EDGES_PER_LINE;
-    for (i = 0; i < line_latency + 1; i++)
-        hub_pipe[i].client = NONE;
-    for (i = 0; i < edge_latency + 1; i++)
-        edge_pipe[i] = NONE;
 
     int64_t cycle = 0, last_start = 0;
     while (started < n) {
@@ -148,28 +344,52 @@ int sim_run(sim_t *p)
             result_count[slot] = 0;
             result_flags[slot] = 0;
 
-            /* deliver hub data and acknowledges */
-            int64_t *arrived = &edge_pipe[cycle % (edge_latency + 1)];
-            if (*arrived != NONE) {
-                queue_tail += *arrived;
-                fetch_inflight--;
-                *arrived = NONE;
-            }
-            grant_t *grant = &hub_pipe[cycle % (line_latency + 1)];
-            if (grant->client == CLIENT_ITEM) {
-                item_side->buffered++;
-                item_side->inflight--;
-            } else if (grant->client == CLIENT_USER) {
-                user_side->buffered++;
-                user_side->inflight--;
-            } else if (grant->client == CLIENT_CHECKPOINT) {
-                if (--ckpt_acks[ckpt_ack] == 0) {
-                    ckpt_ack++;
-                    flag_count++;
-                    pending_markers--;
+            /* pass returned lines to their clients a word a cycle, one line
+               at a time to each client, the channels taking turns */
+            for (i = 0; i < 2; i++) {
+                channel_t *ch = &channels[(cycle & 1) ^ i];
+                if (!ch->done_count)
+                    continue;
+                done_t *d = &ch->done[ch->done_head];
+                int64_t words = d->client == CLIENT_HOST || d->client == CLIENT_CHECKPOINT ? 1 : WORDS_PER_LINE;
+                if (d->when - words + 1 <= cycle && ch->port_free <= cycle && client_free[d->client] <= cycle) {
+                    ch->port_free = client_free[d->client] = cycle + words;
+                    done_t *a = &ch->arriving[(ch->arriving_head + ch->arriving_count++) % RING];
+                    a->when = cycle + p->return_registers +
+                              (d->client == CLIENT_EDGE ? p->queue_registers : 0);
+                    a->client = d->client;
+                    a->value = d->value;
+                    ch->done_head = (ch->done_head + 1) % RING;
+                    ch->done_count--;
                 }
             }
-            grant->client = NONE;
+
+            /* deliver read lines and write acknowledges */
+            for (i = 0; i < 2; i++) {
+                channel_t *ch = &channels[i];
+                while (ch->arriving_count && ch->arriving[ch->arriving_head].when <= cycle) {
+                    done_t *d = &ch->arriving[ch->arriving_head];
+                    ch->arriving_head = (ch->arriving_head + 1) % RING;
+                    ch->arriving_count--;
+                    if (d->client == CLIENT_TABLE) {
+                        table_state = 2;
+                    } else if (d->client == CLIENT_EDGE) {
+                        queue_tail += d->value;
+                        fetch_inflight--;
+                    } else if (d->client == CLIENT_ITEM || d->client == CLIENT_USER) {
+                        loader_t *s = d->client == CLIENT_ITEM ? item_side : user_side;
+                        s->buffered++;
+                        s->inflight--;
+                    } else if (d->client == CLIENT_HOST) {
+                        host_outstanding--;
+                    } else if (++ckpt_acked == p->checkpoint_lines) {
+                        ckpt_done++;
+                        ckpt_issued = ckpt_acked = 0;
+                        flag_count++;
+                        pending_markers--;
+                    }
+                }
+            }
 
             /* write one word per loader */
             for (i = 0; i < 2; i++) {
@@ -215,8 +435,6 @@ int sim_run(sim_t *p)
                    p->tile_last[results_done] + p->result_latency <= cycle)
                 results_done++;
             if (fold_end != NONE && cycle >= fold_end) {
-                ckpt_lines[ckpt_tail] = p->checkpoint_lines;
-                ckpt_acks[ckpt_tail] = p->checkpoint_lines;
                 ckpt_tail++;
                 fold_done++;
                 fold_end = NONE;
@@ -240,12 +458,26 @@ int sim_run(sim_t *p)
                 }
             }
 
-            /* accept host writes of a feature refresh */
+            /* release tiles */
+            while (head_tile < tiles && user_side->done[user_side->load_of_tile[head_tile]] < cycle &&
+                   item_side->done[item_side->load_of_tile[head_tile]] < cycle)
+                head_tile++;
+
+            /* receive refresh frames and hand them to the frame handler */
             if (p->refresh) {
-                refresh_acc += p->refresh_num;
-                if (refresh_acc >= LINE_BYTES * p->refresh_den) {
-                    refresh_acc -= LINE_BYTES * p->refresh_den;
-                    host_lines++;
+                while (next_frame <= cycle) {
+                    frames_arrived++;
+                    next_frame = (frames_arrived + 1) * p->frame_num / p->frame_den;
+                }
+                if (host_frame != NONE && host_line == p->frame_lines && host_outstanding == 0) {
+                    host_frame = NONE;
+                    frames_done++;
+                    client_ready[CLIENT_HOST] = cycle + p->host_reply_cycles;
+                }
+                if (host_frame == NONE && frames_done < frames_arrived && cycle >= client_ready[CLIENT_HOST]) {
+                    host_frame = frames_done;
+                    host_line = 0;
+                    client_ready[CLIENT_HOST] = cycle + p->host_header_cycles;
                 }
             }
 
@@ -375,71 +607,145 @@ int sim_run(sim_t *p)
         }
 
         if (p->boundary) {
-            /* grant one hub line */
-            hub_credit += p->hub_num;
-            if (hub_credit >= line_cost) {
-                int wants[CLIENTS];
-                wants[CLIENT_EDGE] = fetch_tile < tiles &&
-                    queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1) <= p->edge_queue;
-                wants[CLIENT_ITEM] = loader_wants(item_side, p->loader_lines, tiles_begun);
-                int user_waits = p->user_yields && item_side->active != NONE && item_side->issued < BLOCK_LINES;
-                wants[CLIENT_USER] = loader_wants(user_side, p->loader_lines, tiles_begun) && !user_waits;
-                wants[CLIENT_HOST] = host_lines > 0;
-                wants[CLIENT_CHECKPOINT] = ckpt_grant < ckpt_tail;
-                int64_t client = NONE, offset;
-                for (offset = 0; offset < CLIENTS; offset++) {
-                    int64_t c = (hub_pointer + offset) % CLIENTS;
-                    if (wants[c]) {
-                        client = c;
-                        hub_pointer = (client + 1) % CLIENTS;
-                        break;
+            /* raise the clients' requests */
+            int64_t client;
+            for (client = 0; client < CLIENTS; client++) {
+                if (request_seen[client] != NONE || cycle < client_ready[client])
+                    continue;
+                int64_t line = NONE, write = 0;
+                if (client == CLIENT_TABLE) {
+                    if (table_state == 0)
+                        line = p->table_line;
+                } else if ((client == CLIENT_EDGE || client == CLIENT_USER || client == CLIENT_ITEM) &&
+                           table_state != 2) {
+                    continue;
+                } else if (client == CLIENT_EDGE) {
+                    if (fetch_tile < tiles &&
+                        queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1) <= p->edge_queue)
+                        line = p->edge_line[fetch_tile] + fetch_line;
+                } else if (client == CLIENT_USER) {
+                    int waits = p->user_yields && item_side->active != NONE && item_side->issued < BLOCK_LINES;
+                    if (loader_wants(user_side, p->loader_lines, tiles_begun) && !waits)
+                        line = user_side->first_line[user_side->active] + user_side->issued;
+                } else if (client == CLIENT_ITEM) {
+                    if (loader_wants(item_side, p->loader_lines, tiles_begun))
+                        line = item_side->first_line[item_side->active] + item_side->issued;
+                } else if (client == CLIENT_HOST) {
+                    if (host_frame != NONE && host_line < p->frame_lines) {
+                        write = 1;
+                        line = p->refresh_line + (host_frame * p->frame_lines + host_line) % p->refresh_lines;
                     }
+                } else if (ckpt_done < ckpt_tail && ckpt_issued < p->checkpoint_lines) {
+                    write = 1;
+                    line = p->checkpoint_line + ckpt_done * CHECKPOINT_SLOT_LINES + ckpt_issued;
                 }
-
-                /* fill an idle line with a load ahead of its pace */
-                if (client == NONE && p->gap_fill) {
-                    if (loader_room(item_side, p->loader_lines))
-                        client = CLIENT_ITEM;
-                    else if (loader_room(user_side, p->loader_lines) && !user_waits)
-                        client = CLIENT_USER;
-                }
-                p->grants[client == NONE ? CLIENTS : client]++;
-                if (client == NONE)
-                    hub_credit = line_cost;
-                if (client != NONE) {
-                    int64_t value = 0;
-                    hub_credit -= line_cost;
-                    if (client == CLIENT_EDGE) {
-                        value = p->tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE;
-                        if (value > EDGES_PER_LINE)
-                            value = EDGES_PER_LINE;
-                        if (fetch_line == 0)
-                            tiles_begun++;
-                        fetch_line++;
-                        fetch_inflight++;
-                        if (fetch_line == total_lines[fetch_tile]) {
-                            fetch_tile++;
-                            fetch_line = 0;
-                        }
-                    } else if (client == CLIENT_ITEM || client == CLIENT_USER) {
-                        loader_t *s = client == CLIENT_ITEM ? item_side : user_side;
-                        s->issued++;
-                        s->inflight++;
-                    } else if (client == CLIENT_HOST) {
-                        host_lines--;
-                    } else {
-                        if (--ckpt_lines[ckpt_grant] == 0)
-                            ckpt_grant++;
-                    }
-                    if (client == CLIENT_EDGE) {
-                        edge_pipe[(cycle + edge_latency) % (edge_latency + 1)] = value;
-                    } else if (client != CLIENT_HOST) {
-                        grant_t *slot = &hub_pipe[(cycle + line_latency) % (line_latency + 1)];
-                        slot->client = client;
-                        slot->value = value;
-                    }
+                if (line != NONE) {
+                    request_line[client] = line;
+                    request_write[client] = write;
+                    request_seen[client] = cycle + 1;
                 }
             }
+
+            /* grant each channel: urgent clients first, round robin after the last */
+            int user_urgent = user_side->active != NONE && user_side->load_tile[user_side->active] == head_tile;
+            int64_t number;
+            for (number = 0; number < 2; number++) {
+                channel_t *ch = &channels[number];
+                if (cycle < ch->open_at)
+                    continue;
+                int64_t chosen = NONE;
+                int urgent_only;
+                for (urgent_only = 1; urgent_only >= 0 && chosen == NONE; urgent_only--) {
+                    int64_t first = NONE, above = NONE;
+                    for (client = 0; client < CLIENTS; client++) {
+                        if (request_seen[client] == NONE || request_seen[client] > cycle ||
+                            (request_line[client] & 1) != number)
+                            continue;
+                        if (urgent_only && !(client == CLIENT_ITEM || (client == CLIENT_USER && user_urgent)))
+                            continue;
+                        if (first == NONE)
+                            first = client;
+                        if (above == NONE && client > ch->last)
+                            above = client;
+                    }
+                    chosen = above != NONE ? above : first;
+                }
+                if (chosen == NONE)
+                    continue;
+                client = chosen;
+                int64_t accept = cycle + 1, last_beat = 0, value = 0;
+                ch->last = client;
+                p->grants[client]++;
+                request_seen[client] = NONE;
+                if (request_write[client]) {
+                    int64_t first, period, step;
+                    if (client == CLIENT_HOST) {
+                        first = p->host_first_beat;
+                        period = p->host_beat_cycles;
+                        step = p->host_next_request;
+                    } else if (ckpt_issued < p->checkpoint_lines - 1) {
+                        first = p->checkpoint_first_beat;
+                        period = p->checkpoint_beat_cycles;
+                        step = 1;
+                    } else {
+                        first = period = step = 1;
+                    }
+                    last_beat = accept + first + (WORDS_PER_LINE - 1) * period;
+                    ch->open_at = last_beat + 1;
+                    client_ready[client] = last_beat + step;
+                } else {
+                    ch->open_at = accept + 1;
+                    client_ready[client] = accept + p->read_next_request;
+                }
+                if (client == CLIENT_TABLE) {
+                    table_state = 1;
+                } else if (client == CLIENT_EDGE) {
+                    value = p->tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE;
+                    if (value > EDGES_PER_LINE)
+                        value = EDGES_PER_LINE;
+                    if (fetch_line == 0)
+                        tiles_begun++;
+                    fetch_line++;
+                    fetch_inflight++;
+                    if (fetch_line == total_lines[fetch_tile]) {
+                        fetch_tile++;
+                        fetch_line = 0;
+                    }
+                } else if (client == CLIENT_ITEM || client == CLIENT_USER) {
+                    loader_t *s = client == CLIENT_ITEM ? item_side : user_side;
+                    s->issued++;
+                    s->inflight++;
+                } else if (client == CLIENT_HOST) {
+                    host_line++;
+                    host_outstanding++;
+                } else {
+                    ckpt_issued++;
+                }
+                if (ch->fifo_count == RING) {
+                    status = 2;
+                    break;
+                }
+                request_t *e = &ch->fifo[(ch->fifo_head + ch->fifo_count++) % RING];
+                e->client = client;
+                e->line = request_line[client] >> 1;
+                e->write = request_write[client];
+                e->command = sdr_after(accept + p->request_registers) + p->request_crossing;
+                e->beats = sdr_after(last_beat + p->request_registers) + p->request_crossing;
+                e->value = value;
+            }
+            if (status)
+                break;
+
+            /* run the command rounds that start in this core cycle */
+            int64_t end = sdr_after(cycle + 1);
+            while (ROUND * next_round < end) {
+                for (number = 0; number < 2; number++)
+                    if (channel_step(p, &channels[number], next_round))
+                        status = 2;
+                next_round++;
+            }
+            if (status)
+                break;
         }
 
         cycle++;
@@ -449,11 +755,8 @@ int sim_run(sim_t *p)
     p->trace_len = trace_len;
     free(tile_started);
     free(total_lines);
-    free(ckpt_lines);
-    free(ckpt_acks);
     free(result_count);
     free(result_flags);
-    free(hub_pipe);
-    free(edge_pipe);
+    free(channels);
     return status;
 }

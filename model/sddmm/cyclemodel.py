@@ -10,7 +10,8 @@ import subprocess
 import sys
 import tempfile
 import time
-from dataclasses import dataclass, field, replace
+from collections import deque
+from dataclasses import dataclass, replace
 from fractions import Fraction
 from pathlib import Path
 
@@ -25,18 +26,44 @@ EDGES_PER_LINE = LINE_BYTES // 4
 BLOCK_LINES = 1024
 WORDS_PER_LINE = 8
 
-CLIENT_EDGE, CLIENT_ITEM, CLIENT_USER, CLIENT_HOST, CLIENT_CHECKPOINT = range(5)
-CLIENTS = 5
+# Hub clients in the hub's own order, which its round robin follows
+CLIENT_TABLE, CLIENT_EDGE, CLIENT_USER, CLIENT_ITEM, CLIENT_HOST, CLIENT_CHECKPOINT = range(6)
+CLIENTS = 6
 NONE = -1
 NEVER = 1 << 62
 
-GRANT_NAMES = ("edge", "item", "user", "host", "checkpoint", "idle")
+# SDRAM burst and command round in clk_sdr cycles, and the clock ratio:
+# 16 clk_sdr cycles (133.33 MHz) in every 9 clk_core cycles (75 MHz)
+BURST = 8
+ROUND = 4
+SDR_CYCLES, CORE_CYCLES = 16, 9
+SDRAM_BANKS = 4
+CHECKPOINT_SLOT_LINES = 32
+
+GRANT_NAMES = ("table", "edge", "user", "item", "host", "checkpoint",
+               "read_bursts", "write_bursts", "refreshes", "rounds")
 STALL_NAMES = ("window_empty", "credit", "lane", "tile_gate", "age_blocked", "not_eligible", "single_lane")
 
 
-def _sdr_bytes_per_cycle(channels=2, width_bytes=4, sdr_mhz=Fraction(400, 3),
-                         efficiency=Fraction(7, 10), core_mhz=75) -> Fraction:
-    return Fraction(channels * width_bytes) * sdr_mhz * efficiency / core_mhz
+def rounds_for(cycles: int) -> int:
+    """Command rounds that a timer of this many clk_sdr cycles holds a command back.
+
+    The controller loads a timer with the figure less two in the cycle after
+    its command and tests it for two or less in phase 2, so the dependent
+    command goes out in the round ceil(cycles / 4) after it, and never in the
+    same round.
+    """
+    return max(1, -(-cycles // ROUND))
+
+
+def sdr_after(core_cycle: int) -> int:
+    """First clk_sdr cycle that starts at or after the start of a core cycle."""
+    return (SDR_CYCLES * core_cycle + CORE_CYCLES - 1) // CORE_CYCLES
+
+
+def core_after(sdr_cycle: int) -> int:
+    """First core cycle that starts at or after the start of a clk_sdr cycle."""
+    return (CORE_CYCLES * sdr_cycle + SDR_CYCLES - 1) // SDR_CYCLES
 
 
 @dataclass(frozen=True)
@@ -45,25 +72,20 @@ class Params:
 
     With ``boundary`` false every tile is released, the edge queue never
     runs dry and issue is always enabled, which gives the rate of the issue
-    rules alone.  The fractions are per 75 MHz core cycle.
+    rules alone.
 
-    A line reaches its client ``hub_latency`` cycles after its grant, plus
-    the registers at the unit boundaries on the way: ``request_registers``
-    on the request, ``return_registers`` on each return word and, for edge
-    lines, ``queue_registers`` at the head of the edge queue.  With
-    ``user_yields`` the user loader asks for a line, even to fill an idle
-    one, only while the item loader has no line of its load left to ask
-    for, and with ``item_head`` the item loader starts the load
-    of a tile only once every tile before it has been released.
+    With ``boundary`` true the clients ask the memory hub for lines, and
+    each channel's controller serves them in order, bank by bank, in rounds
+    of four clk_sdr cycles.  Cycle counts are core cycles, except the SDRAM
+    timings and the two crossings, which are clk_sdr cycles.  The registers
+    at the unit boundaries add ``request_registers`` between a grant and the
+    channel's request FIFO, ``return_registers`` to every returned line and,
+    for edge lines, ``queue_registers`` at the head of the edge queue.  With
+    ``user_yields`` the user loader asks for a line only while the item
+    loader has no line of its load left to ask for, and with ``item_head``
+    the item loader starts the load of a tile only once every tile before
+    it has been released.
     """
-
-    @property
-    def line_latency(self) -> int:
-        return self.hub_latency + self.request_registers + self.return_registers
-
-    @property
-    def edge_latency(self) -> int:
-        return self.line_latency + self.queue_registers
 
     window: int = 6
     age_bound: int = 32
@@ -77,17 +99,50 @@ class Params:
     result_latency: int = 16
     fold_cycles: int = 256
     checkpoint_lines: int = 17
-    hub_latency: int = 32
     edge_queue: int = 1024
-    loader_lines: int = 8
-    gap_fill: bool = True
+    loader_lines: int = 16
+    read_next_request: int = 3
     request_registers: int = 2
     return_registers: int = 4
     queue_registers: int = 1
     user_yields: bool = True
     item_head: bool = True
-    hub_bytes: Fraction = field(default_factory=_sdr_bytes_per_cycle)
-    refresh_bytes: Fraction = Fraction(118, 75)
+
+    # SDRAM timing in clk_sdr cycles
+    t_rcd: int = 3
+    t_rp: int = 3
+    t_ras: int = 6
+    t_rc: int = 9
+    t_rrd: int = 2
+    t_wr: int = 2
+    t_rfc: int = 10
+    cas_latency: int = 3
+    refresh_interval: int = 960
+    request_crossing: int = 8
+    return_crossing: int = 30
+
+    # Write streams: beats of a handler line and of a checkpoint line
+    host_header_cycles: int = 8
+    host_first_beat: int = 4
+    host_beat_cycles: int = 3
+    host_next_request: int = 2
+    host_reply_cycles: int = 4
+    checkpoint_first_beat: int = 5
+    checkpoint_beat_cycles: int = 5
+
+    # Feature refresh at line rate: 1,024 bytes a frame, 1,074 on the wire
+    refresh_frame_lines: int = 16
+    refresh_frame_cycles: Fraction = Fraction(1074 * 8 * 75, 1000)
+
+    # Card memory layout (byte addresses)
+    edge_base: int = 0x000_0000
+    table_base: int = 0x4E0_0000
+    user_base: int = 0x440_0000
+    item_base: int = 0x480_0000
+    refresh_base: int = 0x490_0000
+    refresh_bytes: int = 0x50_0000
+    checkpoint_base: int = 0x4F0_0000
+
     link_records: Fraction = Fraction(148, 750)
     max_cycles: int = 1 << 40
     stall_limit: int = 1 << 20
@@ -103,8 +158,33 @@ class Params:
             raise ValueError("edge queue and loader buffer must hold a line")
         if min(self.request_registers, self.return_registers, self.queue_registers) < 0:
             raise ValueError("register counts must not be negative")
-        if self.hub_bytes <= 0 or self.link_records <= 0 or self.link_records >= 1:
-            raise ValueError("hub and link rates must be positive, link below one a cycle")
+        if min(self.t_rcd, self.t_rp, self.t_ras, self.t_rc, self.t_rrd, self.t_wr, self.t_rfc,
+               self.cas_latency, self.request_crossing, self.return_crossing) < 0:
+            raise ValueError("SDRAM timings and crossings must not be negative")
+        if self.refresh_interval < 1 or self.refresh_frame_cycles <= 0 or self.refresh_frame_lines < 1:
+            raise ValueError("refresh interval and refresh frames must be positive")
+        if min(self.host_beat_cycles, self.checkpoint_beat_cycles) < 1 \
+                or min(self.host_first_beat, self.checkpoint_first_beat, self.host_next_request) < 1:
+            raise ValueError("write beats must be at least a cycle apart and after the take")
+        if self.checkpoint_lines < 1 or self.checkpoint_lines > CHECKPOINT_SLOT_LINES:
+            raise ValueError(f"a checkpoint must be 1 to {CHECKPOINT_SLOT_LINES} lines")
+        if self.link_records <= 0 or self.link_records >= 1:
+            raise ValueError("the link rate must be positive and below one record a cycle")
+        if any(base % LINE_BYTES for base in (self.edge_base, self.table_base, self.user_base, self.item_base,
+                                              self.refresh_base, self.refresh_bytes,
+                                              self.checkpoint_base)) or self.refresh_bytes < LINE_BYTES:
+            raise ValueError("memory regions must start and end on lines")
+
+    @property
+    def timer_rounds(self) -> dict:
+        """Rounds from a command to the commands that wait for it."""
+        return {
+            "rcd": rounds_for(self.t_rcd), "rp": rounds_for(self.t_rp),
+            "ras": rounds_for(self.t_ras), "rc": rounds_for(self.t_rc),
+            "rrd": rounds_for(self.t_rrd), "rfc": rounds_for(self.t_rfc),
+            "burst": rounds_for(BURST), "write_pre": rounds_for(BURST - 1 + self.t_wr),
+            "turn": rounds_for(self.cas_latency + BURST + 1),
+        }
 
 
 @dataclass
@@ -117,6 +197,8 @@ class Entries:
     flagged      1 where the result will be flagged
     tile_count   edges per tile (boundary model only)
     user_load, item_load   1 where the tile needs a new block on that side
+    user_block, item_block   block number of each tile, for the SDRAM
+                 addresses (the load number when absent)
     """
 
     user: np.ndarray
@@ -128,6 +210,8 @@ class Entries:
     tile_count: np.ndarray | None = None
     user_load: np.ndarray | None = None
     item_load: np.ndarray | None = None
+    user_block: np.ndarray | None = None
+    item_block: np.ndarray | None = None
 
     def __len__(self):
         return int(self.user.size)
@@ -203,6 +287,8 @@ def entries_from_tiles(edges: np.ndarray, tiles: np.ndarray) -> Entries:
         tile_count=counts.astype(np.int32),
         user_load=uload,
         item_load=iload,
+        user_block=tiles["user_block"].astype(np.int64),
+        item_block=tiles["item_block"].astype(np.int64),
     )
 
 
@@ -211,9 +297,12 @@ def entries_from_workload(work) -> Entries:
     return entries_from_tiles(work.edges, work.tiles)
 
 
-def _tile_tables(entries: Entries):
-    """Return the static per-tile tables of the boundary model."""
-    tables = {"tile_count": entries.tile_count.astype(np.int64)}
+def _tile_tables(entries: Entries, params: Params):
+    """Return the static per-tile and per-load tables of the boundary model."""
+    counts = entries.tile_count.astype(np.int64)
+    lines = (counts + EDGES_PER_LINE - 1) // EDGES_PER_LINE
+    edge_line = params.edge_base // LINE_BYTES + np.concatenate(([0], np.cumsum(lines)[:-1]))
+    tables = {"tile_count": counts, "edge_line": edge_line.astype(np.int64)}
     for side in ("user", "item"):
         load = np.asarray(getattr(entries, f"{side}_load"), dtype=np.int64)
         load[0] = 1
@@ -225,10 +314,15 @@ def _tile_tables(entries: Entries):
         # Pace a load over the tiles of the block before it
         pace_first = np.full(load_tiles.size, NONE, dtype=np.int64)
         pace_first[1:] = load_tiles[:-1]
+        blocks = getattr(entries, f"{side}_block")
+        block = (np.asarray(blocks, dtype=np.int64)[load_tiles] if blocks is not None
+                 else np.arange(load_tiles.size, dtype=np.int64))
+        base = params.user_base if side == "user" else params.item_base
         tables[f"{side}_load_tile"] = load_tiles.astype(np.int64)
         tables[f"{side}_load_of_tile"] = load_of_tile.astype(np.int64)
         tables[f"{side}_prev_tile"] = previous
         tables[f"{side}_pace_first"] = pace_first
+        tables[f"{side}_first_line"] = base // LINE_BYTES + block * BLOCK_LINES
     return tables
 
 
@@ -268,6 +362,122 @@ class _Ring:
         return value
 
 
+class _Channel:
+    """One SDRAM channel: its hub arbiter, request FIFO and controller."""
+
+    def __init__(self, params: Params):
+        self.fifo = deque()          # [client, line, write, command sdr cycle, last beat sdr cycle, value]
+        self.queue = []              # [client, line, write, ready round, value]
+        self.done = deque()          # (core cycle, client, value) at the return FIFO
+        self.arriving = deque()      # (core cycle, client, value) complete at the client
+        self.port_free = 0
+        self.burst = 0
+        self.open = [False] * SDRAM_BANKS
+        self.row = [0] * SDRAM_BANKS
+        self.act_at = [0] * SDRAM_BANKS
+        self.pre_at = [0] * SDRAM_BANKS
+        self.rw_at = [0] * SDRAM_BANKS
+        self.rrd_at = self.read_at = self.write_at = 0
+        self.refresh_due = params.refresh_interval
+        self.pending = False
+        self.room_from = 0
+        self.intake_free = 0
+        self.open_at = 0
+        self.last = NONE
+
+    def step(self, R, params, rounds, stats):
+        """Choose and apply the command of round R, then take lines into the queue."""
+        if not self.pending and ROUND * R > self.refresh_due:
+            self.pending = True
+            self.refresh_due += params.refresh_interval + 1
+        stats[3] += 1
+        queue = self.queue
+        head = queue[0] if queue and queue[0][3] <= R else None
+        after = queue[1] if head is not None and len(queue) > 1 and queue[1][3] <= R else None
+
+        # Refresh once the line in progress is out
+        if self.pending and self.burst == 0:
+            if any(self.open):
+                if all(self.pre_at[b] <= R for b in range(SDRAM_BANKS) if self.open[b]):
+                    for b in range(SDRAM_BANKS):
+                        self.open[b] = False
+                        self.act_at[b] = R + rounds["rp"]
+            elif all(at <= R for at in self.act_at):
+                self.pending = False
+                for b in range(SDRAM_BANKS):
+                    self.act_at[b] = R + rounds["rfc"]
+                stats[2] += 1
+            self._intake(R, params)
+            return
+
+        # Serve the head line
+        chosen = False
+        if head is not None:
+            bank, row = (head[1] >> 5) & 3, head[1] >> 7
+            if self.open[bank] and self.row[bank] == row:
+                if self.rw_at[bank] <= R and (self.write_at if head[2] else self.read_at) <= R:
+                    chosen = True
+                    self._burst(R, bank, head, params, rounds, stats)
+            elif self.open[bank]:
+                if self.pre_at[bank] <= R:
+                    chosen = True
+                    self._precharge(R, bank, rounds)
+            elif self.act_at[bank] <= R and self.rrd_at <= R:
+                chosen = True
+                self._activate(R, bank, row, rounds)
+
+        # Open the next line's bank during the head line's bursts
+        if not chosen and after is not None and not self.pending:
+            bank, row = (after[1] >> 5) & 3, after[1] >> 7
+            if bank != (head[1] >> 5) & 3 and not (self.open[bank] and self.row[bank] == row):
+                if self.open[bank]:
+                    if self.pre_at[bank] <= R:
+                        self._precharge(R, bank, rounds)
+                elif self.act_at[bank] <= R and self.rrd_at <= R:
+                    self._activate(R, bank, row, rounds)
+        self._intake(R, params)
+
+    def _activate(self, R, bank, row, rounds):
+        self.open[bank] = True
+        self.row[bank] = row
+        self.rw_at[bank] = R + rounds["rcd"]
+        self.pre_at[bank] = R + rounds["ras"]
+        self.act_at[bank] = R + rounds["rc"]
+        self.rrd_at = R + rounds["rrd"]
+
+    def _precharge(self, R, bank, rounds):
+        self.open[bank] = False
+        self.act_at[bank] = R + rounds["rp"]
+
+    def _burst(self, R, bank, head, params, rounds, stats):
+        write = head[2]
+        self.pre_at[bank] = R + (rounds["write_pre"] if write else rounds["burst"])
+        self.read_at = R + rounds["burst"]
+        self.write_at = R + (rounds["burst"] if write else rounds["turn"])
+        stats[1 if write else 0] += 1
+        if self.burst == 0:
+            self.burst = 1
+            return
+        self.burst = 0
+        self.queue.pop(0)
+        self.room_from = ROUND * R + 2
+        self.done.append((core_after(ROUND * R + params.return_crossing), head[0], head[4]))
+
+    def _intake(self, R, params):
+        # A read enters the queue two clk_sdr cycles after it is taken, a
+        # write two cycles after its eighth beat, and a line is chosen only
+        # from the round after a phase 2 that saw it
+        while len(self.queue) < 2 and self.fifo:
+            entry = self.fifo[0]
+            take = max(self.room_from, self.intake_free, entry[3])
+            if take > ROUND * R + ROUND - 1:
+                break
+            self.fifo.popleft()
+            valid = (max(take + BURST, entry[4]) if entry[2] else take) + 2
+            self.intake_free = valid
+            self.queue.append([entry[0], entry[1], entry[2], (valid + 2 + ROUND - 1) // ROUND, entry[5]])
+
+
 def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace: bool):
     n = len(entries)
     user = entries.user.tolist()
@@ -281,14 +491,15 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
 
     tiles = int(entries.tile.max()) + 1 if n else 0
     if boundary:
-        tab = {k: v.tolist() for k, v in _tile_tables(entries).items()}
+        tab = {k: v.tolist() for k, v in _tile_tables(entries, params).items()}
         tile_count = tab["tile_count"]
     tile_started = [0] * tiles
     tile_first = [NEVER] * tiles
     tile_last = [NEVER] * tiles
 
     stalls = dict.fromkeys(STALL_NAMES, 0)
-    grants = [0] * (CLIENTS + 1)
+    grants = [0] * CLIENTS
+    memory_stats = [0] * 4          # read bursts, write bursts, refreshes, channel rounds
     trace = []
 
     # Issue state
@@ -312,31 +523,39 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
     # Boundary state
     if boundary:
         result_pipe = _Ring(params.result_latency + 1)
-        hub_pipe = _Ring(params.line_latency + 1)
-        edge_pipe = _Ring(params.edge_latency + 1)
+        rounds = params.timer_rounds
+        channels = [_Channel(params), _Channel(params)]
+        next_round = 0
         in_flight = 0
         flag_count = 0
         link_acc = 0
         frame_left = 0
         frame_cost = params.frame_records * params.link_records.denominator
-        link_num, link_den = params.link_records.numerator, params.link_records.denominator
-        hub_num, hub_den = params.hub_bytes.numerator, params.hub_bytes.denominator
-        line_cost = LINE_BYTES * hub_den
-        hub_credit = 0
-        hub_pointer = 0
-        refresh_num, refresh_den = params.refresh_bytes.numerator, params.refresh_bytes.denominator
-        refresh_acc = 0
-        host_lines = 0
+        link_num = params.link_records.numerator
         pending_markers = 0
         reads_done = 0
         results_done = 0
         fold_done = 0
         fold_end = NONE
-        checkpoint_tiles = []       # [tile, lines left to grant, acks left]
+        checkpoint_tail = checkpoint_done = checkpoint_issued = checkpoint_acked = 0
         fetch_tile = 0
         fetch_line = 0
         fetch_inflight = 0
         tiles_begun = 0
+        head_tile = 0
+        table_state = 0
+        frames_arrived = frames_done = 0
+        frame_num = params.refresh_frame_cycles.numerator
+        frame_den = params.refresh_frame_cycles.denominator
+        next_frame = frame_num // frame_den
+        host_frame = NONE
+        host_line = host_outstanding = 0
+        refresh_lines = params.refresh_bytes // LINE_BYTES
+        request_line = [0] * CLIENTS
+        request_write = [False] * CLIENTS
+        request_seen = [NONE] * CLIENTS
+        client_ready = [0] * CLIENTS
+        client_free = [0] * CLIENTS
         side = {}
         for name in ("user", "item"):
             side[name] = {
@@ -344,6 +563,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                 "load_of_tile": tab[f"{name}_load_of_tile"],
                 "prev_tile": tab[f"{name}_prev_tile"],
                 "pace_first": tab[f"{name}_pace_first"],
+                "first_line": tab[f"{name}_first_line"],
                 "done": [NEVER] * len(tab[f"{name}_load_tile"]),
                 "active": NONE,
                 "next": 0,
@@ -356,6 +576,17 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
         load_done_user = side["user"]["done"]
         load_done_item = side["item"]["done"]
         total_lines = [(count + EDGES_PER_LINE - 1) // EDGES_PER_LINE for count in tile_count]
+
+    def loader_wants(s):
+        if not (s["active"] != NONE and s["issued"] < BLOCK_LINES
+                and s["buffered"] + s["inflight"] < params.loader_lines):
+            return False
+        if s["pace_first"][s["active"]] == NONE:
+            return True
+        first = s["pace_first"][s["active"]]
+        span = s["load_tile"][s["active"]] - first
+        begun = min(max(tiles_begun - first, 0), span)
+        return s["issued"] * span < BLOCK_LINES * begun
 
     cycle = 0
     last_start = 0
@@ -370,27 +601,44 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                 in_flight -= landed[0]
                 flag_count += landed[1]
 
-            # Deliver hub data and acknowledges
-            arrived = edge_pipe.take(cycle)
-            if arrived is not None:
-                queue_tail += arrived
-                fetch_inflight -= 1
-            grant = hub_pipe.take(cycle)
-            if grant is not None:
-                client, value = grant
-                if client == CLIENT_ITEM:
-                    side["item"]["buffered"] += 1
-                    side["item"]["inflight"] -= 1
-                elif client == CLIENT_USER:
-                    side["user"]["buffered"] += 1
-                    side["user"]["inflight"] -= 1
-                elif client == CLIENT_CHECKPOINT:
-                    head = checkpoint_tiles[0]
-                    head[2] -= 1
-                    if head[2] == 0:
-                        checkpoint_tiles.pop(0)
-                        flag_count += 1
-                        pending_markers -= 1
+            # Pass returned lines to their clients a word a cycle, one line
+            # at a time to each client, the channels taking turns
+            for number in (cycle & 1, 1 - (cycle & 1)):
+                channel = channels[number]
+                if not channel.done:
+                    continue
+                ready, client, value = channel.done[0]
+                words = 1 if client in (CLIENT_HOST, CLIENT_CHECKPOINT) else WORDS_PER_LINE
+                if ready - words + 1 <= cycle and channel.port_free <= cycle and client_free[client] <= cycle:
+                    channel.done.popleft()
+                    channel.port_free = client_free[client] = cycle + words
+                    when = cycle + params.return_registers
+                    if client == CLIENT_EDGE:
+                        when += params.queue_registers
+                    channel.arriving.append((when, client, value))
+
+            # Deliver read lines and write acknowledges
+            for channel in channels:
+                while channel.arriving and channel.arriving[0][0] <= cycle:
+                    _, client, value = channel.arriving.popleft()
+                    if client == CLIENT_TABLE:
+                        table_state = 2
+                    elif client == CLIENT_EDGE:
+                        queue_tail += value
+                        fetch_inflight -= 1
+                    elif client in (CLIENT_ITEM, CLIENT_USER):
+                        s = side["item" if client == CLIENT_ITEM else "user"]
+                        s["buffered"] += 1
+                        s["inflight"] -= 1
+                    elif client == CLIENT_HOST:
+                        host_outstanding -= 1
+                    else:
+                        checkpoint_acked += 1
+                        if checkpoint_acked == params.checkpoint_lines:
+                            checkpoint_done += 1
+                            checkpoint_issued = checkpoint_acked = 0
+                            flag_count += 1
+                            pending_markers -= 1
 
             # Write one word per loader
             for name in ("user", "item"):
@@ -429,7 +677,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                     and tile_last[results_done] + params.result_latency <= cycle:
                 results_done += 1
             if fold_end != NONE and cycle >= fold_end:
-                checkpoint_tiles.append([fold_done, params.checkpoint_lines, params.checkpoint_lines])
+                checkpoint_tail += 1
                 fold_done += 1
                 fold_end = NONE
             if fold_end == NONE and fold_done < results_done:
@@ -450,17 +698,27 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                     s["issued"] = 0
                     s["written"] = 0
 
-            # Accept host writes of a feature refresh
-            if params.refresh:
-                refresh_acc += refresh_num
-                if refresh_acc >= LINE_BYTES * refresh_den:
-                    refresh_acc -= LINE_BYTES * refresh_den
-                    host_lines += 1
-
             # Release tiles
             def released(tile):
                 return (load_done_user[side["user"]["load_of_tile"][tile]] < cycle
                         and load_done_item[side["item"]["load_of_tile"][tile]] < cycle)
+
+            while head_tile < tiles and released(head_tile):
+                head_tile += 1
+
+            # Receive refresh frames and hand them to the frame handler
+            if params.refresh:
+                while next_frame <= cycle:
+                    frames_arrived += 1
+                    next_frame = (frames_arrived + 1) * frame_num // frame_den
+                if host_frame != NONE and host_line == params.refresh_frame_lines and host_outstanding == 0:
+                    host_frame = NONE
+                    frames_done += 1
+                    client_ready[CLIENT_HOST] = cycle + params.host_reply_cycles
+                if host_frame == NONE and frames_done < frames_arrived and cycle >= client_ready[CLIENT_HOST]:
+                    host_frame = frames_done
+                    host_line = 0
+                    client_ready[CLIENT_HOST] = cycle + params.host_header_cycles
 
             reserved = in_flight + (pending_markers if params.reserve_markers else 0)
             enable = params.flag_queue - flag_count >= reserved + ISSUE_WIDTH
@@ -559,72 +817,117 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
             queue_head += 1
 
         if boundary:
-            # Grant one hub line
-            hub_credit += hub_num
-            if hub_credit >= line_cost:
-                wants = [False] * CLIENTS
-                wants[CLIENT_EDGE] = (fetch_tile < tiles and
-                                      queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1)
-                                      <= params.edge_queue)
-                gap = [False] * CLIENTS
-                for name, client in (("item", CLIENT_ITEM), ("user", CLIENT_USER)):
-                    s = side[name]
-                    want = (s["active"] != NONE and s["issued"] < BLOCK_LINES
-                            and s["buffered"] + s["inflight"] < params.loader_lines)
-                    gap[client] = want
-                    if want and s["pace_first"][s["active"]] != NONE:
-                        first = s["pace_first"][s["active"]]
-                        span = s["load_tile"][s["active"]] - first
-                        begun = min(max(tiles_begun - first, 0), span)
-                        want = s["issued"] * span < BLOCK_LINES * begun
-                    wants[client] = want
-                loading = side["item"]
-                if params.user_yields and loading["active"] != NONE and loading["issued"] < BLOCK_LINES:
-                    wants[CLIENT_USER] = gap[CLIENT_USER] = False
-                wants[CLIENT_HOST] = host_lines > 0
-                wants[CLIENT_CHECKPOINT] = any(c[1] for c in checkpoint_tiles)
-                for offset in range(CLIENTS):
-                    client = (hub_pointer + offset) % CLIENTS
-                    if wants[client]:
-                        hub_pointer = (client + 1) % CLIENTS
+            # Raise the clients' requests
+            for client in range(CLIENTS):
+                if request_seen[client] != NONE or cycle < client_ready[client]:
+                    continue
+                line = NONE
+                write = False
+                if client == CLIENT_TABLE:
+                    if table_state == 0:
+                        line = params.table_base // LINE_BYTES
+                elif client in (CLIENT_EDGE, CLIENT_USER, CLIENT_ITEM) and table_state != 2:
+                    pass
+                elif client == CLIENT_EDGE:
+                    if fetch_tile < tiles and (queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1)
+                                               <= params.edge_queue):
+                        line = tab["edge_line"][fetch_tile] + fetch_line
+                elif client == CLIENT_USER:
+                    s = side["user"]
+                    waits = params.user_yields and side["item"]["active"] != NONE \
+                        and side["item"]["issued"] < BLOCK_LINES
+                    if loader_wants(s) and not waits:
+                        line = s["first_line"][s["active"]] + s["issued"]
+                elif client == CLIENT_ITEM:
+                    s = side["item"]
+                    if loader_wants(s):
+                        line = s["first_line"][s["active"]] + s["issued"]
+                elif client == CLIENT_HOST:
+                    if host_frame != NONE and host_line < params.refresh_frame_lines:
+                        write = True
+                        line = (params.refresh_base // LINE_BYTES
+                                + (host_frame * params.refresh_frame_lines + host_line) % refresh_lines)
+                elif checkpoint_done < checkpoint_tail and checkpoint_issued < params.checkpoint_lines:
+                    write = True
+                    line = (params.checkpoint_base // LINE_BYTES + checkpoint_done * CHECKPOINT_SLOT_LINES
+                            + checkpoint_issued)
+                if line != NONE:
+                    request_line[client] = line
+                    request_write[client] = write
+                    request_seen[client] = cycle + 1
+
+            # Grant each channel: urgent clients first, round robin after the last
+            user_urgent = side["user"]["active"] != NONE \
+                and side["user"]["load_tile"][side["user"]["active"]] == head_tile
+            for number, channel in enumerate(channels):
+                if cycle < channel.open_at:
+                    continue
+                chosen = NONE
+                for urgent_only in (True, False):
+                    candidates = [client for client in range(CLIENTS)
+                                  if request_seen[client] != NONE and request_seen[client] <= cycle
+                                  and request_line[client] & 1 == number
+                                  and (not urgent_only or client == CLIENT_ITEM
+                                       or (client == CLIENT_USER and user_urgent))]
+                    if candidates:
+                        above = [client for client in candidates if client > channel.last]
+                        chosen = above[0] if above else candidates[0]
                         break
-                else:
-                    client = NONE
-                    for candidate in (CLIENT_ITEM, CLIENT_USER):
-                        if params.gap_fill and gap[candidate]:
-                            client = candidate
-                            break
-                if client == NONE:
-                    grants[CLIENTS] += 1
-                    hub_credit = line_cost
-                else:
-                    grants[client] += 1
-                    hub_credit -= line_cost
-                    value = 0
-                    if client == CLIENT_EDGE:
-                        value = min(EDGES_PER_LINE, tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE)
-                        if fetch_line == 0:
-                            tiles_begun += 1
-                        fetch_line += 1
-                        fetch_inflight += 1
-                        if fetch_line == total_lines[fetch_tile]:
-                            fetch_tile += 1
-                            fetch_line = 0
-                    elif client in (CLIENT_ITEM, CLIENT_USER):
-                        s = side["item" if client == CLIENT_ITEM else "user"]
-                        s["issued"] += 1
-                        s["inflight"] += 1
-                    elif client == CLIENT_HOST:
-                        host_lines -= 1
+                if chosen == NONE:
+                    continue
+                client = chosen
+                accept = cycle + 1
+                channel.last = client
+                grants[client] += 1
+                request_seen[client] = NONE
+                line = request_line[client]
+                value = 0
+                last_beat = 0
+                if request_write[client]:
+                    if client == CLIENT_HOST:
+                        first, period, step = params.host_first_beat, params.host_beat_cycles, \
+                            params.host_next_request
+                    elif checkpoint_issued < params.checkpoint_lines - 1:
+                        first, period, step = params.checkpoint_first_beat, params.checkpoint_beat_cycles, 1
                     else:
-                        for c in checkpoint_tiles:
-                            if c[1]:
-                                c[1] -= 1
-                                break
-                    if client == CLIENT_EDGE:
-                        edge_pipe.put(cycle + params.edge_latency, value)
-                    elif client != CLIENT_HOST:
-                        hub_pipe.put(cycle + params.line_latency, (client, value))
+                        first, period, step = 1, 1, 1
+                    last_beat = accept + first + (WORDS_PER_LINE - 1) * period
+                    channel.open_at = last_beat + 1
+                    client_ready[client] = last_beat + step
+                else:
+                    channel.open_at = accept + 1
+                    client_ready[client] = accept + params.read_next_request
+                if client == CLIENT_TABLE:
+                    table_state = 1
+                elif client == CLIENT_EDGE:
+                    value = min(EDGES_PER_LINE, tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE)
+                    if fetch_line == 0:
+                        tiles_begun += 1
+                    fetch_line += 1
+                    fetch_inflight += 1
+                    if fetch_line == total_lines[fetch_tile]:
+                        fetch_tile += 1
+                        fetch_line = 0
+                elif client in (CLIENT_ITEM, CLIENT_USER):
+                    s = side["item" if client == CLIENT_ITEM else "user"]
+                    s["issued"] += 1
+                    s["inflight"] += 1
+                elif client == CLIENT_HOST:
+                    host_line += 1
+                    host_outstanding += 1
+                else:
+                    checkpoint_issued += 1
+                delay = params.request_registers
+                channel.fifo.append([client, line >> 1, request_write[client],
+                                     sdr_after(accept + delay) + params.request_crossing,
+                                     sdr_after(last_beat + delay) + params.request_crossing, value])
+
+            # Run the command rounds that start in this core cycle
+            end = sdr_after(cycle + 1)
+            while ROUND * next_round < end:
+                for channel in channels:
+                    channel.step(next_round, params, rounds, memory_stats)
+                next_round += 1
 
         cycle += 1
 
@@ -634,7 +937,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                      "item": np.array(side["item"]["done"], dtype=np.int64)}
     return (cycle, np.array(tile_first, dtype=np.int64), np.array(tile_last, dtype=np.int64),
             stalls, load_done, np.array(trace, dtype=np.int64).reshape(-1, 4),
-            dict(zip(GRANT_NAMES, grants)))
+            dict(zip(GRANT_NAMES, grants + memory_stats)))
 
 
 # C kernel
@@ -643,17 +946,22 @@ _STRUCT_FIELDS = [
     (name, ctypes.c_int64) for name in (
         "window", "age_bound", "boundary", "refresh", "flag_queue", "frame_records",
         "reserve_markers", "result_latency",
-        "fold_cycles", "checkpoint_lines", "hub_latency", "edge_queue", "loader_lines", "gap_fill",
+        "fold_cycles", "checkpoint_lines", "edge_queue", "loader_lines",
         "request_registers", "return_registers", "queue_registers", "user_yields", "item_head",
-        "hub_num", "hub_den", "refresh_num", "refresh_den", "link_num", "link_den",
+        "r_rcd", "r_rp", "r_ras", "r_rc", "r_rrd", "r_rfc", "r_burst", "r_write_pre", "r_turn",
+        "refresh_interval", "request_crossing", "return_crossing",
+        "host_header_cycles", "host_first_beat", "host_beat_cycles", "host_next_request", "host_reply_cycles",
+        "read_next_request", "checkpoint_first_beat", "checkpoint_beat_cycles",
+        "frame_lines", "frame_num", "frame_den", "refresh_line", "refresh_lines", "checkpoint_line", "table_line",
+        "link_num", "link_den",
         "max_cycles", "stall_limit", "n", "tiles", "want_trace", "user_loads", "item_loads",
         "ready0_n", "ready1_n", "enable_n", "valid_n", "cycles", "trace_len", "error",
     )
 ] + [
     (name, ctypes.c_void_p) for name in (
-        "user", "item", "ucopy", "icopy", "tile", "flagged", "tile_count",
-        "user_load_tile", "user_load_of_tile", "user_prev_tile", "user_pace_first",
-        "item_load_tile", "item_load_of_tile", "item_prev_tile", "item_pace_first",
+        "user", "item", "ucopy", "icopy", "tile", "flagged", "tile_count", "edge_line",
+        "user_load_tile", "user_load_of_tile", "user_prev_tile", "user_pace_first", "user_first_line",
+        "item_load_tile", "item_load_of_tile", "item_prev_tile", "item_pace_first", "item_first_line",
         "ready0", "ready1", "enable", "valid",
         "tile_first", "tile_last", "stalls", "user_done", "item_done", "trace", "grants",
     )
@@ -713,30 +1021,25 @@ def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: boo
         return array.ctypes.data
 
     sim = _Sim()
-    sim.window = params.window
-    sim.age_bound = params.age_bound
-    sim.boundary = int(params.boundary)
-    sim.refresh = int(params.refresh)
-    sim.flag_queue = params.flag_queue
-    sim.frame_records = params.frame_records
-    sim.reserve_markers = int(params.reserve_markers)
-    sim.result_latency = params.result_latency
-    sim.fold_cycles = params.fold_cycles
-    sim.checkpoint_lines = params.checkpoint_lines
-    sim.hub_latency = params.hub_latency
-    sim.edge_queue = params.edge_queue
-    sim.loader_lines = params.loader_lines
-    sim.gap_fill = int(params.gap_fill)
-    sim.request_registers = params.request_registers
-    sim.return_registers = params.return_registers
-    sim.queue_registers = params.queue_registers
-    sim.user_yields = int(params.user_yields)
-    sim.item_head = int(params.item_head)
-    sim.hub_num, sim.hub_den = params.hub_bytes.numerator, params.hub_bytes.denominator
-    sim.refresh_num, sim.refresh_den = params.refresh_bytes.numerator, params.refresh_bytes.denominator
+    for name in ("window", "age_bound", "flag_queue", "frame_records", "result_latency", "fold_cycles",
+                 "checkpoint_lines", "edge_queue", "loader_lines", "request_registers", "return_registers",
+                 "queue_registers", "refresh_interval", "request_crossing", "return_crossing",
+                 "host_header_cycles", "host_first_beat", "host_beat_cycles", "host_next_request",
+                 "host_reply_cycles", "read_next_request", "checkpoint_first_beat", "checkpoint_beat_cycles",
+                 "max_cycles", "stall_limit"):
+        setattr(sim, name, getattr(params, name))
+    for name in ("boundary", "refresh", "reserve_markers", "user_yields", "item_head"):
+        setattr(sim, name, int(getattr(params, name)))
+    for name, value in params.timer_rounds.items():
+        setattr(sim, f"r_{name}", value)
+    sim.frame_lines = params.refresh_frame_lines
+    sim.frame_num = params.refresh_frame_cycles.numerator
+    sim.frame_den = params.refresh_frame_cycles.denominator
+    sim.refresh_line = params.refresh_base // LINE_BYTES
+    sim.refresh_lines = params.refresh_bytes // LINE_BYTES
+    sim.checkpoint_line = params.checkpoint_base // LINE_BYTES
+    sim.table_line = params.table_base // LINE_BYTES
     sim.link_num, sim.link_den = params.link_records.numerator, params.link_records.denominator
-    sim.max_cycles = params.max_cycles
-    sim.stall_limit = params.stall_limit
     sim.n = n
     sim.tiles = tiles
     sim.want_trace = int(want_trace)
@@ -751,11 +1054,12 @@ def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: boo
     user_done = np.full(1, NEVER, dtype=np.int64)
     item_done = np.full(1, NEVER, dtype=np.int64)
     if params.boundary:
-        tab = _tile_tables(entries)
+        tab = _tile_tables(entries, params)
         sim.tile_count = pointer(tab["tile_count"], np.int64)
+        sim.edge_line = pointer(tab["edge_line"], np.int64)
         for name in ("user", "item"):
             setattr(sim, f"{name}_loads", len(tab[f"{name}_load_tile"]))
-            for key in ("load_tile", "load_of_tile", "prev_tile", "pace_first"):
+            for key in ("load_tile", "load_of_tile", "prev_tile", "pace_first", "first_line"):
                 setattr(sim, f"{name}_{key}", pointer(tab[f"{name}_{key}"], np.int64))
         user_done = np.full(len(tab["user_load_tile"]), NEVER, dtype=np.int64)
         item_done = np.full(len(tab["item_load_tile"]), NEVER, dtype=np.int64)
@@ -781,6 +1085,8 @@ def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: boo
         raise RuntimeError(f"no progress by cycle {sim.cycles} (C kernel)")
     if status == 3:
         raise RuntimeError(f"flag queue overflow in cycle {sim.cycles} (C kernel)")
+    if status == 2 and not sim.error:
+        raise RuntimeError(f"SDRAM request FIFO or return list overflow in cycle {sim.cycles} (C kernel)")
     if status != 0:
         raise RuntimeError(f"C kernel failed with status {status} (error {sim.error})")
     load_done = {"user": user_done, "item": item_done} if params.boundary else {}

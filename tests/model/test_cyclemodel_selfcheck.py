@@ -250,13 +250,14 @@ def test_kernels_agree_with_input_schedule():
     assert odd.min() > 40
 
 
-@pytest.mark.parametrize("refresh,fraction,gap_fill", [(False, 0.01, True), (True, 0.01, True),
-                                                       (False, 1.0, True), (True, 0.01, False)])
-def test_kernels_agree_with_boundary_model(refresh, fraction, gap_fill):
+@pytest.mark.parametrize("refresh,fraction,loader_lines", [(False, 0.01, 16), (True, 0.01, 16),
+                                                           (False, 1.0, 16), (True, 1.0, 16),
+                                                           (True, 0.01, 4)])
+def test_kernels_agree_with_boundary_model(refresh, fraction, loader_lines):
     work = small_workload()
     entries = cm.entries_from_workload(work)
     params = cm.Params(window=8, age_bound=32, refresh=refresh, flagged_fraction=fraction,
-                       gap_fill=gap_fill)
+                       loader_lines=loader_lines)
     c = cm.simulate(entries, params, trace=True, engine="c")
     py = cm.simulate(entries, params, trace=True, engine="python")
     print(f"refresh={refresh} flagged={fraction}: {c.cycles} cycles, "
@@ -271,7 +272,9 @@ def test_kernels_agree_with_boundary_model(refresh, fraction, gap_fill):
 
 @pytest.mark.parametrize("changes", [dict(request_registers=0, return_registers=0, queue_registers=0),
                                      dict(request_registers=3, return_registers=7, queue_registers=5),
-                                     dict(user_yields=False, item_head=False)])
+                                     dict(user_yields=False, item_head=False),
+                                     dict(refresh=True, host_beat_cycles=1, checkpoint_beat_cycles=1),
+                                     dict(refresh=True, t_rcd=9, t_rp=9, t_wr=5, refresh_interval=300)])
 def test_kernels_agree_on_boundary_registers_and_load_rules(changes):
     entries = cm.entries_from_workload(small_workload())
     params = cm.Params(**changes)
@@ -304,7 +307,6 @@ def test_boundary_registers_delay_the_first_start(engine):
                        engine=engine)
     registered = cm.simulate(entries, cm.Params(), engine=engine)
     assert registered.tile_first[0] > bare.tile_first[0]
-    assert cm.Params().edge_latency == cm.Params().hub_latency + 7
 
 
 def test_loose_threshold_runs_at_link_rate():
