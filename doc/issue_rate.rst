@@ -71,35 +71,41 @@ Parameters
 Parameter         Value  Reason
 ================  =====  ===================================================
 ``ISSUE_WIDTH``   2      Fixed by the architecture
-``WINDOW``        6      Smallest window that keeps the issue rules 5% above
-                         the pass's memory bound in both host orders
+``WINDOW``        6      Smallest window that kept the issue rules 5% above
+                         the refresh bound of the flat-efficiency model
 ``AGE_BOUND``     32     Smallest bound tried that costs under 0.01% of rate
 ``LANES``         12     Fixed by the architecture
 ``LANE_CYCLES``   8      Eight 72-bit words a vector
 ================  =====  ===================================================
 
-With a feature refresh at line rate the pass is memory-bound at about
-1.007 edges a cycle (see `Memory bound`_). A window that cannot issue faster
-than that makes the issue unit the limit, and the grant loop grows with every
-entry. The rule applied was therefore the smallest window whose issue rate,
-with every tile released, exceeds 1.007 by at least 5% in both orders. Five
-entries give 1.0259 in shuffled order (1.8% above the 1.0073 of the refresh
-run), and six give 1.0895 (8.2% above), so ``WINDOW`` is 6. The rates below
-come from the full-size run in the run record *Cycle model at full size*
-(seed 1). "Issue alone" releases every tile and never
-starves the window, "pass" adds the tile boundaries, and "refresh" adds a
-feature refresh at line rate.
+The window was chosen with the first boundary model, which held the SDRAM to
+a flat 70% efficiency. With a feature refresh at line rate that model made
+the pass memory-bound at about 1.007 edges a cycle. A window that cannot
+issue faster than the memory bound makes the issue unit the limit, and the
+grant loop grows with every entry. The rule applied was therefore the
+smallest window whose issue rate, with every tile released, exceeds 1.007 by
+at least 5% in both orders. Five entries give 1.0259 in shuffled order (1.8%
+above), and six give 1.0895 (8.2% above), so ``WINDOW`` is 6 (run record
+*Cycle model at full size*).
+
+The model now serves the lines as the controllers and the hub serve them
+(see `Memory hub and SDRAM channels`_), and the rates below come from its
+full-size run in the run record *Cycle model of the SDRAM channels* (seed 1).
+"Issue alone" releases every tile and never starves the window, "pass" adds
+the tile boundaries, and "refresh" adds a feature refresh at line rate. With
+the refresh the rate now levels off near 1.049 from a window of 8, so a
+window of 6 lies 3.9% above it in shuffled order, not the 5% of the rule.
 
 ======  ===========  ========  ========  ===========  ========  ========
 Window  User-major                       Shuffled
 ------  -------------------------------  -------------------------------
         Issue alone  Pass      Refresh   Issue alone  Pass      Refresh
 ======  ===========  ========  ========  ===========  ========  ========
-4       1.0836       1.0827    1.0072    0.9439       0.9432    0.9430
-5       1.1717       1.1705    1.0073    1.0259       1.0251    1.0068
-6       1.2223       1.1959    1.0073    1.0895       1.0886    1.0072
-8       1.2703       1.1962    1.0073    1.1816       1.1802    1.0073
-16      1.3023       1.1963    1.0074    1.2965       1.1963    1.0074
+4       1.0836       1.0824    1.0373    0.9439       0.9430    0.9425
+5       1.1717       1.1703    1.0444    1.0259       1.0249    1.0102
+6       1.2223       1.2122    1.0475    1.0895       1.0883    1.0372
+8       1.2703       1.2552    1.0462    1.1816       1.1801    1.0449
+16      1.3023       1.2835    1.0485    1.2965       1.2788    1.0486
 ======  ===========  ========  ========  ===========  ========  ========
 
 The target of 0.92 edges a cycle is met in both orders at ``WINDOW`` = 6, with
@@ -187,27 +193,14 @@ cycles up to and including the last start. The model assumes the following.
 =============================  ================================================
 Item                           Assumption
 =============================  ================================================
-Hub bandwidth                  Two channels of 32 bits at 133.33 MHz at 70%
-                               efficiency, 746.7 MB/s or 448/45 bytes a core
-                               cycle. At most one 64-byte line is granted a
-                               cycle, and unused credit is capped at one line.
-Hub arbitration                Round robin among edge fetch, item loader, user
-                               loader (while on pace), host writes and
-                               checkpoint writes. A line that no client asks
-                               for goes to the item loader and then to the
-                               user loader if either has room, even ahead of
-                               pace.
-Hub latency                    32 core cycles from grant to read data or to
-                               write acknowledge, plus the registers of the
-                               unit boundaries: 2 cycles on the request and
-                               4 on the return word, and 1 more for an edge
-                               line at the head of the edge queue
+Tile table                     The first table line is read before any load
+                               or edge fetch starts
 Edge fetch                     Lines of 16 edges in table order. A line is
                                requested only when the 1,024-edge queue has
                                room for all of it. Every tile starts on a line.
 Block loads                    One 72-bit word a cycle on each side, 1,024
-                               lines a block. The loader reserves room for 8
-                               lines before a request.
+                               lines a block. A loader holds a hub credit of
+                               16 lines and writes the words as they arrive.
 Buffer copies                  Tile 0 uses copy 0. A tile whose block differs
                                from the previous tile's loads the other copy,
                                which becomes free when every edge of the
@@ -217,18 +210,18 @@ Load order                     In table order on each side, one load at a
                                time. The user load is paced to
                                1,024 * n / t lines after edge fetch has begun
                                n of the t tiles of the current user block.
-                               It asks for no line, not even an idle one,
-                               while the item loader has lines of its load
-                               left to ask for. An item load starts only
-                               once every tile before its own is released.
+                               It asks for no line while the item loader has
+                               lines of its load left to ask for. An item
+                               load starts only once every tile before its
+                               own is released.
 Tile release                   The cycle after both of its loads complete
 Results                        16 cycles from a start to the flag queue.
                                1% of edges are flagged (seeded).
 Fold and checkpoint            Fold of tile k starts when its last result is
                                in and the fold of tile k-1 is done, and takes
                                256 cycles. Checkpoint k is then written as 17
-                               lines, and marker k enters the flag queue with
-                               the last acknowledge.
+                               lines into its 2 KiB slot, and marker k enters
+                               the flag queue with the last acknowledge.
 Flag queue                     512 entries. A frame of up to 128 records
                                opens once for every 128 records of link time
                                (14.8 million records a second, 74/375 a
@@ -238,53 +231,151 @@ Result credits                 Issue needs room for the results in flight,
                                the pending markers and two more. A marker is
                                pending from the tile's first start until it
                                enters the queue.
-Feature refresh                Host writes of 118 MB/s as whole lines, when
-                               enabled
+Feature refresh                When enabled, a 1,024-byte memory write
+                               arrives every 644.4 cycles (1,074 bytes on the
+                               wire at 1 Gb/s). The frame handler writes it
+                               as 16 lines of feature image 1, then waits
+                               for every acknowledge.
+Memory layout                  The reference layout of the interface
+                               specification (Memory formats).
+                               ``run_rate.py`` passes the layout of its own
+                               image.
 =============================  ================================================
+
+Memory hub and SDRAM channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model serves every line through the hub and the controller of its
+channel (address bit 6), with the rules of *SDRAM channels and memory hub*
+and of the clients' RTL. No efficiency figure enters it. The bus efficiency
+follows from the order of the lines, their banks and rows, the refreshes and
+the time that each write stream holds its channel.
+
+=============================  ================================================
+Item                           Rule
+=============================  ================================================
+Hub arbitration                Each channel grants one request every two
+                               cycles. The item loader is urgent, and so is
+                               the user loader while its tile is the next to
+                               be released. Urgent clients go first, then
+                               round robin in client order (tile table, edge
+                               fetch, user loader, item loader, frame
+                               handler, result path) after the last client
+                               taken. A client has one request at a time and
+                               raises the next three cycles after a take,
+                               because the take is registered first.
+Write streams                  A write holds its channel until its eight
+                               beats are in. The frame handler sends a beat
+                               every 3 cycles from 4 cycles after the take,
+                               since a beat needs two 32-bit receive words
+                               and its register refills only after the hub
+                               takes it. It asks for its next line 2 cycles
+                               after the last beat. The checkpoint unit sends
+                               a beat every 5 cycles from 5 cycles after the
+                               take, and its trailer line a beat a cycle.
+Request path                   2 cycles of unit-boundary registers from the
+                               grant to the request FIFO, then 8 clk_sdr
+                               cycles to the controller's intake
+Controller queue               Lines in request order through a queue of two.
+                               A read enters it 2 clk_sdr cycles after the
+                               intake takes it, a write 2 cycles after its
+                               eighth beat. A line is chosen only from the
+                               round after a phase 2 that saw it.
+Commands                       One a round of four clk_sdr cycles. The head
+                               line reads or writes on a row hit, precharges
+                               another open row, or activates a closed bank.
+                               Otherwise the next line's bank is precharged
+                               or activated if it is another bank.
+Timers                         A timer of D clk_sdr cycles holds its command
+                               for ceil(D / 4) rounds, at least one: tRCD,
+                               tRP and tRRD 1, tRAS and a burst 2, tRC, tRFC,
+                               write recovery and the read-to-write turn 3.
+Refresh                        Due every 961 clk_sdr cycles. Once the line in
+                               progress is out, every open bank is
+                               precharged, then the refresh waits for every
+                               bank's activate timer.
+Return path                    30 clk_sdr cycles from a line's second burst
+                               command to its last word at the hub. Each
+                               channel returns one word a cycle, one line at
+                               a time to each client, the channels taking
+                               turns. 4 cycles of unit-boundary registers
+                               follow, and 1 more for an edge line.
+=============================  ================================================
+
+The two crossings are chosen so that a read with a row change spends about
+60 clk_sdr cycles from the hub to the client, the figure of *SDRAM channels
+and memory hub* (FIFO depths). Both are parameters (``request_crossing``,
+``return_crossing``), as are the unit-boundary registers, so you can follow
+a change of the RTL latencies without editing the model.
 
 The model checks in every cycle that the flag queue never holds more than
 512 entries. With the pending markers left out of the reservation, a pass
 over 2,048-edge tiles with every edge flagged overflows it, as design review
 finding DR5 predicts, and a self-check test keeps that case.
 
-The model leaves out ECC replays, scrubber refetches, host reads and link
-loss, and it models the frame builder only as frames of link time. SDRAM refresh, row changes and bus turnarounds are
-covered only by the 70% efficiency figure. In the runs of the same record,
-a loader buffer of 4 lines, a hub latency of 64 cycles, an edge queue of 512
-edges, a result latency of 32 cycles, frames of one record or no gap fill
-each moved the rate by less than 0.03% in both orders.
+The model leaves out ECC replays, scrubber refetches, host reads, link loss,
+the tile table lines after the first and the read-capture training, and it
+models the frame builder only as frames of link time. It delivers a line to
+its client as a whole, from the cycle of its first word.
 
 Agreement with the RTL
 ----------------------
 
 ``tools/run_rate.py`` runs the model over the tiles of every RTL rate run,
-with the flags of the same threshold, and compares the cycles from the pass
-start to the last start (run record *Pass rate of the RTL in Verilator*). On
-the four 256-tile ranges of the shuffled reference workload the two agree
-within 0.04%, and on every range without a refresh within 0.33%. With a
-feature refresh at line rate the model is 3.7% slower than the RTL, because
-the RTL's controllers give more than the 70% SDRAM efficiency of the model,
-while the RTL's first block loads are slower than the model's. The rates in
-the tables of this document were taken before the boundary registers and
-the load order entered the model. With them, the reference workload gives
-1.1901 (user-major) and 1.0883 (shuffled) with the tile boundaries, and
-1.0058 and 1.0057 with the refresh (run record *Cycle model at full size*,
-section Boundary registers and load order).
+with the flags of the same threshold and the memory layout of its image, and
+compares the cycles from the pass start to the last start. The difference is
+the RTL's rate over the model's, less one, and the check allows 2% on every
+range. The RTL cycles are those of commit fabaf6f in the run record *Pass
+rate of the RTL in Verilator*, and the model figures come from the run
+record *Cycle model of the SDRAM channels*.
+
+=============================  ==========  ============  ==========
+Case, tiles                    RTL cycles  Model cycles  Difference
+=============================  ==========  ============  ==========
+Shuffled, 0 to 255             3,866,129   3,866,150     +0.00%
+Shuffled, 256 to 511           3,867,114   3,866,959     -0.00%
+Shuffled, 512 to 767           3,867,265   3,865,774     -0.04%
+Shuffled, 768 to 1023          3,866,978   3,866,316     -0.02%
+Shuffled, 0                    32,020      31,913        -0.33%
+Shuffled, 4 to 7               77,119      76,989        -0.17%
+Every edge flagged, 0 to 3     345,531     346,507       +0.28%
+Refresh, 0 to 63               1,013,179   1,012,164     -0.10%
+User-major, 0 to 63            893,578     874,610       -2.12%
+=============================  ==========  ============  ==========
+
+With the refresh the model also follows the RTL's block loads. Item block 0
+completes in cycle 13,480 against 13,607 and user block 1 in cycle 275,767
+against 276,121, because the frame handler's write streams hold each channel
+for 26 cycles a line and the item loader waits for its next line on the
+held channel.
+
+User-major order misses the check. The model's tiles there take about
+13,360 cycles, the rate of the issue rules alone, while the RTL's take
+13,400 to 14,100. The RTL issue unit, given the whole of tile 1 as a start
+trace stream, gave the model's trace exactly (13,370 cycles), and the RTL's
+edge queue was empty in only about 2,050 cycles after the first start, so
+the loss lies between the memory and the issue unit in a way that the model
+does not have. The flat model agreed on this case only because every tile
+waited about 270 cycles for its item block, which the RTL's block load lines
+do not show.
 
 Memory bound
 ------------
 
 A reference tile of 16,384 edges moves 4 bytes of edge list and 4 bytes of
 item block for each edge, 0.25 bytes of user block (one block for every
-16 tiles) and 0.066 bytes of checkpoint, which is 8.316 bytes an edge. At
-9.956 bytes a cycle, the pass alone is bound at 1.197 edges a cycle. A
-feature refresh at line rate takes 1.573 bytes a cycle and leaves a bound of
-1.008. The model reaches 1.1959 and 1.0073 (user-major, window 6), the
-difference being the loads at the start of the pass. A rate of 0.92 with a
-refresh needs an SDRAM efficiency of at least 64.9%, and 60 million edges a
-second (0.8 a cycle) needs 57.8%.
-A run at 65% efficiency, also in that record, gave 0.9219 in both orders
-with the refresh.
+16 tiles) and 0.066 bytes of checkpoint, which is 8.316 bytes an edge. The
+specification's budget of 70% efficiency, 9.956 bytes a core cycle, bounds
+the pass at 1.197 edges a cycle, and a feature refresh at line rate takes
+1.573 bytes a cycle and leaves 1.008.
+
+The model takes no efficiency figure. At a window of 6 on the reference
+workload it gives 1.2122 (user-major) and 1.0883 (shuffled) with the tile
+boundaries, with the data buses busy 70.9% and 63.7% of the time. With the
+refresh it gives 1.0475 and 1.0372, with the buses busy 72.4% and 71.8%. The
+refresh costs more than its bytes, because the handler's write streams hold
+a channel while the item loader waits for it, and rows of the refreshed
+image meet rows of the edge lists and blocks in the same banks.
 
 A flagged record leaves on the link at 0.1973 a cycle, so a threshold that
 flags more than 21.4% of the edges makes the link the limit below 0.92. With
@@ -299,17 +390,17 @@ full-size run.
 =====================================  =========  ===========  ======  =======
 Case                                   Order      Issue alone  Pass    Refresh
 =====================================  =========  ===========  ======  =======
-Unbalanced, random item numbers        User       1.2249       1.1957  1.0072
-                                       Shuffled   1.0909       1.0899  1.0071
-Unbalanced, items numbered by rank     User       1.2181       0.9463  0.8819
-                                       Shuffled   1.0892       0.8587  0.8213
-One item residue                       User       0.9412       0.9405  0.9403
-                                       Shuffled   0.9823       0.9815  0.9814
-Alternating item residues 0 and 1      User       0.9985       0.9977  0.9969
-                                       Shuffled   0.9824       0.9816  0.9814
-Short tiles (about 2,048 edges)        User       0.8213       0.2346  0.2168
-                                       Shuffled   1.0948       0.2306  0.2168
-Zipf exponent 1.2                      Shuffled   1.0896       1.0886  1.0072
+Unbalanced, random item numbers        User       1.2249       1.2081  1.0475
+                                       Shuffled   1.0909       1.0897  1.0242
+Unbalanced, items numbered by rank     User       1.2181       0.9605  0.7492
+                                       Shuffled   1.0892       0.8723  0.7002
+One item residue                       User       0.9412       0.9403  0.9398
+                                       Shuffled   0.9823       0.9813  0.9794
+Alternating item residues 0 and 1      User       0.9985       0.9975  0.9910
+                                       Shuffled   0.9824       0.9814  0.9795
+Short tiles (about 2,048 edges)        User       0.8213       0.2248  0.1380
+                                       Shuffled   1.0948       0.2236  0.1384
+Zipf exponent 1.2                      Shuffled   1.0896       1.0884  1.0372
 =====================================  =========  ===========  ======  =======
 
 The unbalanced cases split the items into plain ranges of item number. With
@@ -326,5 +417,7 @@ an edge that starts in that same cycle, so at most one edge starts a cycle.
 Such a stream reaches 0.94 to 0.98 edges a cycle.
 
 A short tile needs a whole item block load of at least 8,192 cycles, so tiles
-of 2,048 edges are bound at 0.25 edges a cycle by the loader alone and at
-0.218 with the refresh. The model gives 0.23 and 0.217.
+of 2,048 edges are bound at 0.25 edges a cycle by the loader alone. The model
+gives 0.22. With the refresh it gives 0.14, because the item loader then
+waits for the channels that the handler's write streams hold, and the block
+loads of short tiles have no issue time to hide behind.
