@@ -30,7 +30,7 @@ enum { STALL_EMPTY, STALL_CREDIT, STALL_LANE, STALL_GATE, STALL_AGED, STALL_NONE
 typedef struct {
     int64_t window, age_bound, boundary, refresh, flag_queue, frame_records;
     int64_t reserve_markers, result_latency;
-    int64_t fold_cycles, checkpoint_lines, edge_queue, loader_lines;
+    int64_t fold_cycles, checkpoint_lines, edge_queue, edge_ring, loader_lines;
     int64_t request_registers, return_registers, queue_registers, user_yields, item_head;
     int64_t r_rcd, r_rp, r_ras, r_rc, r_rrd, r_rfc, r_burst, r_write_pre, r_turn;
     int64_t refresh_interval, request_crossing, return_crossing;
@@ -45,7 +45,7 @@ typedef struct {
     const uint8_t *ucopy, *icopy;
     const int32_t *tile;
     const uint8_t *flagged;
-    const int64_t *tile_count, *edge_line;
+    const int64_t *tile_count, *edge_line, *tile_first_entry;
     const int64_t *user_load_tile, *user_load_of_tile, *user_prev_tile, *user_pace_first, *user_first_line;
     const int64_t *item_load_tile, *item_load_of_tile, *item_prev_tile, *item_pace_first, *item_first_line;
     const int64_t *ready0, *ready1, *enable, *valid;
@@ -267,13 +267,18 @@ int sim_run(sim_t *p)
     int64_t *result_count = calloc(p->result_latency + 1, sizeof(int64_t));
     int64_t *result_flags = calloc(p->result_latency + 1, sizeof(int64_t));
     channel_t *channels = calloc(2, sizeof(channel_t));
-    if (!tile_started || !total_lines || !result_count || !result_flags || !channels) {
+    uint8_t *queue_rows = calloc(n + tiles + 1, 1);
+    int64_t *queue_order = calloc(n + 1, sizeof(int64_t));
+    if (!tile_started || !total_lines || !result_count || !result_flags || !channels || !queue_rows ||
+        !queue_order) {
         p->error = 1;
         free(tile_started);
         free(total_lines);
         free(result_count);
         free(result_flags);
         free(channels);
+        free(queue_rows);
+        free(queue_order);
         return 2;
     }
     int status = 0;
@@ -299,10 +304,12 @@ int sim_run(sim_t *p)
     int64_t reads_done = 0, results_done = 0, fold_done = 0, fold_end = NONE;
     int64_t ckpt_tail = 0, ckpt_done = 0, ckpt_issued = 0, ckpt_acked = 0;
     int64_t fetch_tile = 0, fetch_line = 0, fetch_inflight = 0, tiles_begun = 0, head_tile = 0, table_state = 0;
+    int64_t rows_head = 0, rows_tail = 0, memory_edges = 0, ring_count = 0, presented = 0;
+    int64_t pending_row = 0, landing_row = 0;
     int64_t frames_arrived = 0, frames_done = 0, next_frame = p->frame_num / p->frame_den;
     int64_t host_frame = NONE, host_line = 0, host_outstanding = 0;
     int64_t request_line[CLIENTS], request_write[CLIENTS], request_seen[CLIENTS], client_ready[CLIENTS];
-    int64_t client_free[CLIENTS];
+    int64_t client_free[CLIENTS], tie_break = 0;
     for (i = 0; i < CLIENTS; i++) {
         request_line[i] = request_write[i] = client_ready[i] = client_free[i] = 0;
         request_seen[i] = NONE;
@@ -345,23 +352,44 @@ int sim_run(sim_t *p)
             result_flags[slot] = 0;
 
             /* pass returned lines to their clients a word a cycle, one line
-               at a time to each client, the channels taking turns */
+               at a time to each client; two channels that would start a line
+               to one client in the same cycle take turns, channel 1 first */
+            int64_t wants[2] = {NONE, NONE};
             for (i = 0; i < 2; i++) {
-                channel_t *ch = &channels[(cycle & 1) ^ i];
-                if (!ch->done_count)
+                channel_t *ch = &channels[i];
+                if (!ch->done_count || ch->port_free > cycle)
                     continue;
                 done_t *d = &ch->done[ch->done_head];
-                int64_t words = d->client == CLIENT_HOST || d->client == CLIENT_CHECKPOINT ? 1 : WORDS_PER_LINE;
-                if (d->when - words + 1 <= cycle && ch->port_free <= cycle && client_free[d->client] <= cycle) {
-                    ch->port_free = client_free[d->client] = cycle + words;
-                    done_t *a = &ch->arriving[(ch->arriving_head + ch->arriving_count++) % RING];
-                    a->when = cycle + p->return_registers +
-                              (d->client == CLIENT_EDGE ? p->queue_registers : 0);
-                    a->client = d->client;
-                    a->value = d->value;
-                    ch->done_head = (ch->done_head + 1) % RING;
-                    ch->done_count--;
+                if (d->client == CLIENT_HOST || d->client == CLIENT_CHECKPOINT) {
+                    if (d->when <= cycle) {
+                        done_t *a = &ch->arriving[(ch->arriving_head + ch->arriving_count++) % RING];
+                        a->when = cycle + p->return_registers;
+                        a->client = d->client;
+                        a->value = d->value;
+                        ch->port_free = cycle + 1;
+                        ch->done_head = (ch->done_head + 1) % RING;
+                        ch->done_count--;
+                    }
+                } else if (d->when - WORDS_PER_LINE + 1 <= cycle && client_free[d->client] <= cycle) {
+                    wants[i] = d->client;
                 }
+            }
+            if (wants[0] != NONE && wants[0] == wants[1]) {
+                wants[tie_break] = NONE;
+                tie_break ^= 1;
+            }
+            for (i = 0; i < 2; i++) {
+                channel_t *ch = &channels[i];
+                if (wants[i] == NONE)
+                    continue;
+                done_t *d = &ch->done[ch->done_head];
+                done_t *a = &ch->arriving[(ch->arriving_head + ch->arriving_count++) % RING];
+                a->when = cycle + p->return_registers + (d->client == CLIENT_EDGE ? p->queue_registers : 0);
+                a->client = d->client;
+                a->value = d->value;
+                ch->port_free = client_free[d->client] = cycle + WORDS_PER_LINE;
+                ch->done_head = (ch->done_head + 1) % RING;
+                ch->done_count--;
             }
 
             /* deliver read lines and write acknowledges */
@@ -374,7 +402,15 @@ int sim_run(sim_t *p)
                     if (d->client == CLIENT_TABLE) {
                         table_state = 2;
                     } else if (d->client == CLIENT_EDGE) {
-                        queue_tail += d->value;
+                        int64_t k, first = d->value >> 5, count = d->value & 31;
+                        for (k = 0; k < count; k++)
+                            queue_order[queue_tail + k] = first + k;
+                        queue_tail += count;
+                        memory_edges += count;
+                        for (k = 0; k < count / 2; k++)
+                            queue_rows[rows_tail++] = 2;
+                        if (count % 2)
+                            queue_rows[rows_tail++] = 1;
                         fetch_inflight--;
                     } else if (d->client == CLIENT_ITEM || d->client == CLIENT_USER) {
                         loader_t *s = d->client == CLIENT_ITEM ? item_side : user_side;
@@ -593,15 +629,25 @@ int sim_run(sim_t *p)
         /* fill from the edge queue */
         int64_t take = 0, limit = free_slots < ISSUE_WIDTH ? free_slots : ISSUE_WIDTH;
         if (p->boundary) {
-            if (queue_tail - queue_head < limit)
-                limit = queue_tail - queue_head;
-            while (take < limit && p->tile[queue_head + take] < fold_done + 2)
+            if (presented < limit)
+                limit = presented;
+            while (take < limit && p->tile[queue_order[queue_head + take]] < fold_done + 2)
                 take++;
+
+            /* refill the edge queue's output ring a row of two edges at a time */
+            int64_t count_next = ring_count - take + landing_row;
+            int64_t committed = ring_count + landing_row + (pending_row ? 2 : 0);
+            memory_edges -= pending_row;
+            landing_row = pending_row;
+            pending_row = rows_head < rows_tail && committed <= p->edge_ring - 2 ? queue_rows[rows_head++] : 0;
+            ring_count = count_next;
+            presented = count_next < ISSUE_WIDTH ? count_next : ISSUE_WIDTH;
         } else if (queue_valid) {
             take = n - queue_head < limit ? n - queue_head : limit;
         }
         for (i = 0; i < take; i++) {
-            win_entry[win_len] = queue_head++;
+            win_entry[win_len] = p->boundary ? queue_order[queue_head] : queue_head;
+            queue_head++;
             win_cycle[win_len] = cycle;
             win_len++;
         }
@@ -621,7 +667,7 @@ int sim_run(sim_t *p)
                     continue;
                 } else if (client == CLIENT_EDGE) {
                     if (fetch_tile < tiles &&
-                        queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1) <= p->edge_queue)
+                        memory_edges + EDGES_PER_LINE * (fetch_inflight + 1) <= p->edge_queue)
                         line = p->edge_line[fetch_tile] + fetch_line;
                 } else if (client == CLIENT_USER) {
                     int waits = p->user_yields && item_side->active != NONE && item_side->issued < BLOCK_LINES;
@@ -703,6 +749,7 @@ int sim_run(sim_t *p)
                     value = p->tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE;
                     if (value > EDGES_PER_LINE)
                         value = EDGES_PER_LINE;
+                    value |= (p->tile_first_entry[fetch_tile] + fetch_line * EDGES_PER_LINE) << 5;
                     if (fetch_line == 0)
                         tiles_begun++;
                     fetch_line++;
@@ -758,5 +805,7 @@ int sim_run(sim_t *p)
     free(result_count);
     free(result_flags);
     free(channels);
+    free(queue_rows);
+    free(queue_order);
     return status;
 }

@@ -100,6 +100,7 @@ class Params:
     fold_cycles: int = 256
     checkpoint_lines: int = 17
     edge_queue: int = 1024
+    edge_ring: int = 8
     loader_lines: int = 16
     read_next_request: int = 3
     request_registers: int = 2
@@ -154,7 +155,7 @@ class Params:
             raise ValueError("age_bound must be at least 1")
         if self.frame_records < 1 or self.frame_records > self.flag_queue:
             raise ValueError("a frame must hold 1 to flag_queue records")
-        if self.edge_queue < EDGES_PER_LINE or self.loader_lines < 1:
+        if self.edge_queue < EDGES_PER_LINE or self.loader_lines < 1 or self.edge_ring < 4:
             raise ValueError("edge queue and loader buffer must hold a line")
         if min(self.request_registers, self.return_registers, self.queue_registers) < 0:
             raise ValueError("register counts must not be negative")
@@ -302,7 +303,8 @@ def _tile_tables(entries: Entries, params: Params):
     counts = entries.tile_count.astype(np.int64)
     lines = (counts + EDGES_PER_LINE - 1) // EDGES_PER_LINE
     edge_line = params.edge_base // LINE_BYTES + np.concatenate(([0], np.cumsum(lines)[:-1]))
-    tables = {"tile_count": counts, "edge_line": edge_line.astype(np.int64)}
+    tables = {"tile_count": counts, "edge_line": edge_line.astype(np.int64),
+              "tile_first_entry": np.concatenate(([0], np.cumsum(counts)[:-1])).astype(np.int64)}
     for side in ("user", "item"):
         load = np.asarray(getattr(entries, f"{side}_load"), dtype=np.int64)
         load[0] = 1
@@ -478,6 +480,32 @@ class _Channel:
             self.queue.append([entry[0], entry[1], entry[2], (valid + 2 + ROUND - 1) // ROUND, entry[5]])
 
 
+class _EdgeQueue:
+    """Rows of two edges in the edge queue's memory and its output ring."""
+
+    def __init__(self, ring_size):
+        self.ring_size = ring_size
+        self.rows = deque()
+        self.memory_edges = 0
+        self.count = self.landing = self.pending = self.presented = 0
+
+    def write(self, edges):
+        self.memory_edges += edges
+        self.rows.extend([2] * (edges // 2) + [1] * (edges % 2))
+
+    def step(self, take):
+        # A row is read only while the ring, the landing row and the row in
+        # flight leave room for two more, so after an odd count three double
+        # takes in a row find only one entry.
+        count_next = self.count - take + self.landing
+        committed = self.count + self.landing + (2 if self.pending else 0)
+        self.memory_edges -= self.pending
+        self.landing = self.pending
+        self.pending = self.rows.popleft() if self.rows and committed <= self.ring_size - 2 else 0
+        self.count = count_next
+        self.presented = min(ISSUE_WIDTH, count_next)
+
+
 def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace: bool):
     n = len(entries)
     user = entries.user.tolist()
@@ -541,6 +569,8 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
         fetch_tile = 0
         fetch_line = 0
         fetch_inflight = 0
+        edge_queue = _EdgeQueue(params.edge_ring)
+        queue_order = [0] * n       # entries in the order their lines arrived
         tiles_begun = 0
         head_tile = 0
         table_state = 0
@@ -556,6 +586,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
         request_seen = [NONE] * CLIENTS
         client_ready = [0] * CLIENTS
         client_free = [0] * CLIENTS
+        tie_break = 0
         side = {}
         for name in ("user", "item"):
             side[name] = {
@@ -602,16 +633,27 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                 flag_count += landed[1]
 
             # Pass returned lines to their clients a word a cycle, one line
-            # at a time to each client, the channels taking turns
-            for number in (cycle & 1, 1 - (cycle & 1)):
-                channel = channels[number]
-                if not channel.done:
+            # at a time to each client. Two channels that would start a line
+            # to one client in the same cycle take turns, channel 1 first.
+            wants = [NONE, NONE]
+            for number, channel in enumerate(channels):
+                if not channel.done or channel.port_free > cycle:
                     continue
                 ready, client, value = channel.done[0]
-                words = 1 if client in (CLIENT_HOST, CLIENT_CHECKPOINT) else WORDS_PER_LINE
-                if ready - words + 1 <= cycle and channel.port_free <= cycle and client_free[client] <= cycle:
-                    channel.done.popleft()
-                    channel.port_free = client_free[client] = cycle + words
+                if client in (CLIENT_HOST, CLIENT_CHECKPOINT):
+                    if ready <= cycle:
+                        channel.done.popleft()
+                        channel.port_free = cycle + 1
+                        channel.arriving.append((cycle + params.return_registers, client, value))
+                elif ready - WORDS_PER_LINE + 1 <= cycle and client_free[client] <= cycle:
+                    wants[number] = client
+            if wants[0] != NONE and wants[0] == wants[1]:
+                wants[tie_break] = NONE
+                tie_break ^= 1
+            for number, channel in enumerate(channels):
+                if wants[number] != NONE:
+                    _, client, value = channel.done.popleft()
+                    channel.port_free = client_free[client] = cycle + WORDS_PER_LINE
                     when = cycle + params.return_registers
                     if client == CLIENT_EDGE:
                         when += params.queue_registers
@@ -624,7 +666,10 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                     if client == CLIENT_TABLE:
                         table_state = 2
                     elif client == CLIENT_EDGE:
+                        first, value = value >> 5, value & 31
+                        queue_order[queue_tail:queue_tail + value] = range(first, first + value)
                         queue_tail += value
+                        edge_queue.write(value)
                         fetch_inflight -= 1
                     elif client in (CLIENT_ITEM, CLIENT_USER):
                         s = side["item" if client == CLIENT_ITEM else "user"]
@@ -806,14 +851,15 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
 
         # Fill from the edge queue
         if boundary:
-            limit = min(free_slots, ISSUE_WIDTH, queue_tail - queue_head)
+            limit = min(free_slots, ISSUE_WIDTH, edge_queue.presented)
             take = 0
-            while take < limit and tile_of[queue_head + take] < fold_done + 2:
+            while take < limit and tile_of[queue_order[queue_head + take]] < fold_done + 2:
                 take += 1
+            edge_queue.step(take)
         else:
             take = min(free_slots, ISSUE_WIDTH, n - queue_head) if queue_valid else 0
         for _ in range(take):
-            window.append([queue_head, cycle])
+            window.append([queue_order[queue_head] if boundary else queue_head, cycle])
             queue_head += 1
 
         if boundary:
@@ -829,7 +875,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                 elif client in (CLIENT_EDGE, CLIENT_USER, CLIENT_ITEM) and table_state != 2:
                     pass
                 elif client == CLIENT_EDGE:
-                    if fetch_tile < tiles and (queue_tail - queue_head + EDGES_PER_LINE * (fetch_inflight + 1)
+                    if fetch_tile < tiles and (edge_queue.memory_edges + EDGES_PER_LINE * (fetch_inflight + 1)
                                                <= params.edge_queue):
                         line = tab["edge_line"][fetch_tile] + fetch_line
                 elif client == CLIENT_USER:
@@ -901,6 +947,7 @@ def _run_python(entries: Entries, params: Params, schedule: Schedule, want_trace
                     table_state = 1
                 elif client == CLIENT_EDGE:
                     value = min(EDGES_PER_LINE, tile_count[fetch_tile] - fetch_line * EDGES_PER_LINE)
+                    value |= (tab["tile_first_entry"][fetch_tile] + fetch_line * EDGES_PER_LINE) << 5
                     if fetch_line == 0:
                         tiles_begun += 1
                     fetch_line += 1
@@ -946,7 +993,7 @@ _STRUCT_FIELDS = [
     (name, ctypes.c_int64) for name in (
         "window", "age_bound", "boundary", "refresh", "flag_queue", "frame_records",
         "reserve_markers", "result_latency",
-        "fold_cycles", "checkpoint_lines", "edge_queue", "loader_lines",
+        "fold_cycles", "checkpoint_lines", "edge_queue", "edge_ring", "loader_lines",
         "request_registers", "return_registers", "queue_registers", "user_yields", "item_head",
         "r_rcd", "r_rp", "r_ras", "r_rc", "r_rrd", "r_rfc", "r_burst", "r_write_pre", "r_turn",
         "refresh_interval", "request_crossing", "return_crossing",
@@ -959,7 +1006,7 @@ _STRUCT_FIELDS = [
     )
 ] + [
     (name, ctypes.c_void_p) for name in (
-        "user", "item", "ucopy", "icopy", "tile", "flagged", "tile_count", "edge_line",
+        "user", "item", "ucopy", "icopy", "tile", "flagged", "tile_count", "edge_line", "tile_first_entry",
         "user_load_tile", "user_load_of_tile", "user_prev_tile", "user_pace_first", "user_first_line",
         "item_load_tile", "item_load_of_tile", "item_prev_tile", "item_pace_first", "item_first_line",
         "ready0", "ready1", "enable", "valid",
@@ -1022,7 +1069,8 @@ def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: boo
 
     sim = _Sim()
     for name in ("window", "age_bound", "flag_queue", "frame_records", "result_latency", "fold_cycles",
-                 "checkpoint_lines", "edge_queue", "loader_lines", "request_registers", "return_registers",
+                 "checkpoint_lines", "edge_queue", "edge_ring", "loader_lines", "request_registers",
+                 "return_registers",
                  "queue_registers", "refresh_interval", "request_crossing", "return_crossing",
                  "host_header_cycles", "host_first_beat", "host_beat_cycles", "host_next_request",
                  "host_reply_cycles", "read_next_request", "checkpoint_first_beat", "checkpoint_beat_cycles",
@@ -1057,6 +1105,7 @@ def _run_c(entries: Entries, params: Params, schedule: Schedule, want_trace: boo
         tab = _tile_tables(entries, params)
         sim.tile_count = pointer(tab["tile_count"], np.int64)
         sim.edge_line = pointer(tab["edge_line"], np.int64)
+        sim.tile_first_entry = pointer(tab["tile_first_entry"], np.int64)
         for name in ("user", "item"):
             setattr(sim, f"{name}_loads", len(tab[f"{name}_load_tile"]))
             for key in ("load_tile", "load_of_tile", "prev_tile", "pace_first", "first_line"):

@@ -148,3 +148,53 @@ def test_every_client_is_served():
 def test_bad_channel_parameters_are_refused(changes):
     with pytest.raises(ValueError):
         cm.Params(**changes)
+
+
+def ring_run(takes, rows=64):
+    queue = cm._EdgeQueue(cm.Params().edge_ring)
+    queue.write(2 * rows)
+    presented = []
+    for wanted in takes:
+        take = min(wanted, queue.presented)
+        presented.append(queue.presented)
+        queue.step(take)
+    return presented
+
+
+def test_edge_ring_keeps_two_edges_a_cycle():
+    # Three cycles to fill, then two entries in every cycle
+    presented = ring_run([2] * 40)
+    print(f"presented {presented}")
+    assert presented[:3] == [0, 0, 0] and set(presented[4:]) == {2}
+
+
+def test_edge_ring_finds_one_entry_after_an_odd_take():
+    # One single take leaves an odd count, and double takes then meet a
+    # cycle in which the ring holds one entry
+    presented = ring_run([2] * 10 + [1] + [2] * 10)
+    print(f"presented {presented}")
+    assert 1 in presented[11:]
+    assert ring_run([2] * 21)[11:].count(1) == 0
+
+
+def test_edge_ring_memory_counts_unread_rows():
+    queue = cm._EdgeQueue(8)
+    queue.write(17)
+    assert list(queue.rows) == [2] * 8 + [1] and queue.memory_edges == 17
+    for _ in range(12):
+        queue.step(0)
+        assert queue.count <= 8 and queue.memory_edges == 17 - queue.count - queue.landing
+    assert queue.count + queue.landing + 2 * bool(queue.pending) > 6
+
+
+def test_edge_lines_enter_the_queue_in_arrival_order():
+    # Lines of the two channels overtake each other, so edges reach the
+    # window out of list order, while every edge still starts once
+    entries = cm.entries_from_workload(small_workload())
+    result = cm.simulate(entries, cm.Params(refresh=True), trace=True)
+    order = result.trace[np.argsort(result.trace[:, 0], kind="stable"), 3]
+    lines = order // cm.EDGES_PER_LINE
+    backwards = int(np.sum(np.diff(lines) < -1))
+    print(f"{backwards} starts of an earlier line after a later one")
+    assert backwards > 0
+    assert np.array_equal(np.sort(result.trace[:, 3]), np.arange(len(entries)))
