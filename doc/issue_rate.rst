@@ -93,7 +93,7 @@ The model now serves the lines as the controllers and the hub serve them
 full-size run in the run record *Cycle model of the SDRAM channels* (seed 1).
 "Issue alone" releases every tile and never starves the window, "pass" adds
 the tile boundaries, and "refresh" adds a feature refresh at line rate. With
-the refresh the rate now levels off near 1.049 from a window of 8, so a
+the refresh the rate now levels off near 1.048 from a window of 8, so a
 window of 6 lies 3.9% above it in shuffled order, not the 5% of the rule.
 
 ======  ===========  ========  ========  ===========  ========  ========
@@ -101,11 +101,11 @@ Window  User-major                       Shuffled
 ------  -------------------------------  -------------------------------
         Issue alone  Pass      Refresh   Issue alone  Pass      Refresh
 ======  ===========  ========  ========  ===========  ========  ========
-4       1.0836       1.0824    1.0373    0.9439       0.9430    0.9425
-5       1.1717       1.1703    1.0444    1.0259       1.0249    1.0102
-6       1.2223       1.2122    1.0475    1.0895       1.0883    1.0372
-8       1.2703       1.2552    1.0462    1.1816       1.1801    1.0449
-16      1.3023       1.2835    1.0485    1.2965       1.2788    1.0486
+4       1.0836       1.0759    1.0311    0.9439       0.9430    0.9426
+5       1.1717       1.1561    1.0453    1.0259       1.0248    1.0098
+6       1.2223       1.1956    1.0471    1.0895       1.0882    1.0375
+8       1.2703       1.2349    1.0488    1.1816       1.1802    1.0462
+16      1.3023       1.2661    1.0478    1.2965       1.2786    1.0476
 ======  ===========  ========  ========  ===========  ========  ========
 
 The target of 0.92 edges a cycle is met in both orders at ``WINDOW`` = 6, with
@@ -195,9 +195,8 @@ Item                           Assumption
 =============================  ================================================
 Tile table                     The first table line is read before any load
                                or edge fetch starts
-Edge fetch                     Lines of 16 edges in table order. A line is
-                               requested only when the 1,024-edge queue has
-                               room for all of it. Every tile starts on a line.
+Edge fetch                     Lines of 16 edges in table order. Every tile
+                               starts on a line.
 Block loads                    One 72-bit word a cycle on each side, 1,024
                                lines a block. A loader holds a hub credit of
                                16 lines and writes the words as they arrive.
@@ -296,10 +295,23 @@ Refresh                        Due every 961 clk_sdr cycles. Once the line in
                                bank's activate timer.
 Return path                    30 clk_sdr cycles from a line's second burst
                                command to its last word at the hub. Each
-                               channel returns one word a cycle, one line at
-                               a time to each client, the channels taking
-                               turns. 4 cycles of unit-boundary registers
-                               follow, and 1 more for an edge line.
+                               channel returns one word a cycle and starts a
+                               line only while no other line goes to the same
+                               client. Two channels that would start a line
+                               to one client in the same cycle take turns,
+                               channel 1 first. The client takes the words as
+                               they arrive, after 4 cycles of unit-boundary
+                               registers and 1 more for an edge line.
+Edge queue                     Lines enter in the order they arrive, so a
+                               line of one channel can overtake the line
+                               before it on the other. Rows of two edges move
+                               into an eight-entry output ring, which takes a
+                               row only while the ring, the landing row and
+                               the row in flight hold at most six entries. It
+                               presents up to two entries a cycle. The edge
+                               fetch asks for a line only while the rows not
+                               yet read and the lines in flight leave room
+                               in the 1,024 edges.
 =============================  ================================================
 
 The two crossings are chosen so that a read with a row change spends about
@@ -315,8 +327,9 @@ finding DR5 predicts, and a self-check test keeps that case.
 
 The model leaves out ECC replays, scrubber refetches, host reads, link loss,
 the tile table lines after the first and the read-capture training, and it
-models the frame builder only as frames of link time. It delivers a line to
-its client as a whole, from the cycle of its first word.
+models the frame builder only as frames of link time. It hands a line to its
+client as a whole in the cycle of its first word, and it keeps the edges of
+a line in list order.
 
 Agreement with the RTL
 ----------------------
@@ -332,32 +345,29 @@ record *Cycle model of the SDRAM channels*.
 =============================  ==========  ============  ==========
 Case, tiles                    RTL cycles  Model cycles  Difference
 =============================  ==========  ============  ==========
-Shuffled, 0 to 255             3,866,129   3,866,150     +0.00%
-Shuffled, 256 to 511           3,867,114   3,866,959     -0.00%
-Shuffled, 512 to 767           3,867,265   3,865,774     -0.04%
-Shuffled, 768 to 1023          3,866,978   3,866,316     -0.02%
-Shuffled, 0                    32,020      31,913        -0.33%
-Shuffled, 4 to 7               77,119      76,989        -0.17%
+Shuffled, 0 to 255             3,866,129   3,866,275     +0.00%
+Shuffled, 256 to 511           3,867,114   3,867,766     +0.02%
+Shuffled, 512 to 767           3,867,265   3,865,925     -0.03%
+Shuffled, 768 to 1023          3,866,978   3,866,390     -0.02%
+Shuffled, 0                    32,020      31,939        -0.25%
+Shuffled, 4 to 7               77,119      77,095        -0.03%
 Every edge flagged, 0 to 3     345,531     346,507       +0.28%
-Refresh, 0 to 63               1,013,179   1,012,164     -0.10%
-User-major, 0 to 63            893,578     874,610       -2.12%
+User-major, 0 to 63            893,578     893,699       +0.01%
+Refresh, 0 to 63               1,013,179   1,010,323     -0.28%
 =============================  ==========  ============  ==========
 
 With the refresh the model also follows the RTL's block loads. Item block 0
-completes in cycle 13,480 against 13,607 and user block 1 in cycle 275,767
+completes in cycle 13,480 against 13,607 and user block 1 in cycle 275,140
 against 276,121, because the frame handler's write streams hold each channel
 for 26 cycles a line and the item loader waits for its next line on the
 held channel.
 
-User-major order misses the check. The model's tiles there take about
-13,360 cycles, the rate of the issue rules alone, while the RTL's take
-13,400 to 14,100. The RTL issue unit, given the whole of tile 1 as a start
-trace stream, gave the model's trace exactly (13,370 cycles), and the RTL's
-edge queue was empty in only about 2,050 cycles after the first start, so
-the loss lies between the memory and the issue unit in a way that the model
-does not have. The flat model agreed on this case only because every tile
-waited about 270 cycles for its item block, which the RTL's block load lines
-do not show.
+In user-major order the issue unit starts two edges in most cycles, so the
+edge queue's order and its ring matter. Edge lines that overtake each other
+reach the window out of list order, which costs about 2.2% in this order,
+and the ring's single entries about 0.01%. How often lines overtake depends
+on the turns of the return port. Without these three the model was 2.1%
+fast on this case (run record *Cycle model of the SDRAM channels*).
 
 Memory bound
 ------------
@@ -370,9 +380,9 @@ the pass at 1.197 edges a cycle, and a feature refresh at line rate takes
 1.573 bytes a cycle and leaves 1.008.
 
 The model takes no efficiency figure. At a window of 6 on the reference
-workload it gives 1.2122 (user-major) and 1.0883 (shuffled) with the tile
-boundaries, with the data buses busy 70.9% and 63.7% of the time. With the
-refresh it gives 1.0475 and 1.0372, with the buses busy 72.4% and 71.8%. The
+workload it gives 1.1956 (user-major) and 1.0882 (shuffled) with the tile
+boundaries, with the data buses busy 69.9% and 63.7% of the time. With the
+refresh it gives 1.0471 and 1.0375, with the buses busy 72.4% and 71.9%. The
 refresh costs more than its bytes, because the handler's write streams hold
 a channel while the item loader waits for it, and rows of the refreshed
 image meet rows of the edge lists and blocks in the same banks.
@@ -390,17 +400,17 @@ full-size run.
 =====================================  =========  ===========  ======  =======
 Case                                   Order      Issue alone  Pass    Refresh
 =====================================  =========  ===========  ======  =======
-Unbalanced, random item numbers        User       1.2249       1.2081  1.0475
-                                       Shuffled   1.0909       1.0897  1.0242
-Unbalanced, items numbered by rank     User       1.2181       0.9605  0.7492
-                                       Shuffled   1.0892       0.8723  0.7002
-One item residue                       User       0.9412       0.9403  0.9398
-                                       Shuffled   0.9823       0.9813  0.9794
-Alternating item residues 0 and 1      User       0.9985       0.9975  0.9910
-                                       Shuffled   0.9824       0.9814  0.9795
-Short tiles (about 2,048 edges)        User       0.8213       0.2248  0.1380
-                                       Shuffled   1.0948       0.2236  0.1384
-Zipf exponent 1.2                      Shuffled   1.0896       1.0884  1.0372
+Unbalanced, random item numbers        User       1.2249       1.1966  1.0456
+                                       Shuffled   1.0909       1.0896  1.0251
+Unbalanced, items numbered by rank     User       1.2181       0.9563  0.7481
+                                       Shuffled   1.0892       0.8691  0.7010
+One item residue                       User       0.9412       0.9371  0.9230
+                                       Shuffled   0.9823       0.9813  0.9796
+Alternating item residues 0 and 1      User       0.9985       0.9947  0.9814
+                                       Shuffled   0.9824       0.9814  0.9797
+Short tiles (about 2,048 edges)        User       0.8213       0.2229  0.1383
+                                       Shuffled   1.0948       0.2211  0.1386
+Zipf exponent 1.2                      Shuffled   1.0896       1.0885  1.0372
 =====================================  =========  ===========  ======  =======
 
 The unbalanced cases split the items into plain ranges of item number. With
