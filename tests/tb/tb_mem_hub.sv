@@ -60,9 +60,41 @@ module tb_mem_hub;
     if (ok) passed++;
     else begin
       failed++;
-      if (failed <= 25) $display("  FAIL at %0t: %s", $time, what);
+      if (failed <= 25) $display("FAIL at %0t: %s", $time, what);
     end
   endtask
+
+  // Print the count and stop. A failure ends the run with exit code 1.
+  task automatic finish_bench;
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $stop(0);
+    $finish(0);
+  endtask
+
+  // Each phase of the run has a limit in core cycles. A phase that runs past
+  // its limit has hung on a handshake, so the bench fails and stops there.
+  int    core_cycle = 0;
+  int    phase_start = 0;
+  int    phase_limit = 400;
+  string phase_name = "";
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  task automatic begin_phase(input string name, input int limit);
+    if (phase_name != "")
+      $display("  %s took %0d core cycles", phase_name, core_cycle - phase_start);
+    $display("%s", name);
+    phase_name  = name;
+    phase_start = core_cycle;
+    phase_limit = limit;
+  endtask
+
+  always @(posedge clk_core)
+    if (core_cycle - phase_start > phase_limit) begin
+      failed++;
+      $display("FAIL at %0t: %s still running after %0d core cycles", $time, phase_name, phase_limit);
+      finish_bench();
+    end
 
   // ------------------------------------------------------------------
   // SDRAM side: two controllers reduced to in-order responders
@@ -339,13 +371,13 @@ module tb_mem_hub;
       if (req_ready[i] && !req_valid[i]) begin
         taken_unasked++;
         if (taken_unasked <= 5)
-          $display("  FAIL at %0t: client %0d taken without a request, %0d cycles after the drop pulse",
+          $display("FAIL at %0t: client %0d taken without a request, %0d cycles after the drop pulse",
                    $time, i, since_drop);
       end
       if (req_ready[i] && reset_by_drop[i] && (dropped != 0 || drop_hold != 0)) begin
         taken_in_reset++;
         if (taken_in_reset <= 5)
-          $display("  FAIL at %0t: client %0d taken in reset, %0d cycles after the drop pulse",
+          $display("FAIL at %0t: client %0d taken in reset, %0d cycles after the drop pulse",
                    $time, i, since_drop);
       end
     end
@@ -414,7 +446,7 @@ module tb_mem_hub;
   task automatic stop_clock_with_requests;
     bit [CLIENTS-1:0] busy_clients;
     int               pulses_before_0, pulses_before_1;
-    $display("clk_sdr stopped with requests in the hub");
+    begin_phase("clk_sdr stopped with requests in the hub", 30000);
     consume[1] = 1'b0;
     reader(1, CREDITS[15:8], 0, 64);
     repeat (2000) @(posedge clk_core);
@@ -490,6 +522,93 @@ module tb_mem_hub;
   endtask
 
   // ------------------------------------------------------------------
+  // request latency
+  // ------------------------------------------------------------------
+  // The hub registers each request before its grant, so on an idle hub a
+  // request is taken in its third cycle, one more than the first rate
+  // table of the hub gives. The grant needs its channel out of reset, so
+  // after a core reset a waiting request is taken in the second cycle of
+  // mem_ready.
+  localparam int IDLE_LATENCY = 3;
+  localparam int OPEN_LATENCY = 2;
+
+  int valid_cycles [CLIENTS];
+  int latency [CLIENTS];
+  int open_cycles [2] = '{0, 0};
+  int open_at_take [CLIENTS];
+  bit reset_cycles = 1'b0;
+  bit first_after_reset [CLIENTS];
+
+  initial for (int i = 0; i < CLIENTS; i++) valid_cycles[i] = 0;
+
+  always @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) open_cycles[c] = mem_ready[c] ? open_cycles[c] + 1 : 0;
+    for (int i = 0; i < CLIENTS; i++)
+      if (!req_valid[i]) valid_cycles[i] = 0;
+      else begin
+        if (valid_cycles[i] == 0) first_after_reset[i] = reset_cycles && !rst_core;
+        valid_cycles[i]++;
+        if (req_ready[i]) begin
+          latency[i]      = valid_cycles[i];
+          open_at_take[i] = open_cycles[req_line[21*i]];
+          valid_cycles[i] = 0;
+        end
+      end
+    reset_cycles = rst_core;
+  end
+
+  // wait until no line is outstanding or held, so that every client has
+  // its full credit
+  task automatic settle;
+    wait_idle(20000);
+    while (held[0] + held[1] + held[2] + held[3] != 0) @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+  endtask
+
+  function automatic int line_of(input int client, input int channel);
+    return 64 * (client >= 2 ? client - 1 : 0) + 2 * $urandom_range(31) + channel;
+  endfunction
+
+  function automatic string kind(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  // one request at a time, from every client on both channels
+  task automatic idle_latency;
+    for (int i = 0; i < CLIENTS; i++)
+      for (int c = 0; c < 2; c++)
+        for (int write = 0; write < (i >= 2 ? 2 : 1); write++) begin
+          settle();
+          request(i, 1'(write), line_of(i, c));
+          @(posedge clk_core);
+          check(latency[i] == IDLE_LATENCY,
+                $sformatf("client %0d %s on channel %0d taken in cycle %0d of req_valid on an idle hub, expected %0d",
+                          i, kind(write), c, latency[i], IDLE_LATENCY));
+        end
+    settle();
+  endtask
+
+  // a long core reset while idle, then a request in the first cycle after it
+  task automatic request_after_core_reset(input int client, input bit write, input int channel);
+    settle();
+    rst_core_next <= 1'b1;
+    repeat (20) @(posedge clk_core);
+    rst_core_next <= 1'b0;
+    @(posedge clk_core);
+    request(client, write, line_of(client, channel));
+    @(posedge clk_core);
+    check(first_after_reset[client], $sformatf("client %0d request raised in the first cycle after the reset", client));
+    $display("  client %0d %s on channel %0d after the core reset: taken in cycle %0d of req_valid, cycle %0d of mem_ready",
+             client, kind(write), channel, latency[client], open_at_take[client]);
+    check(open_at_take[client] == OPEN_LATENCY,
+          $sformatf("client %0d request after a core reset taken in cycle %0d of mem_ready, expected %0d",
+                    client, open_at_take[client], OPEN_LATENCY));
+    check(latency[client] > OPEN_LATENCY,
+          $sformatf("client %0d request taken %0d cycles after a core reset, before the FIFOs came out of reset",
+                    client, latency[client]));
+  endtask
+
+  // ------------------------------------------------------------------
   // scenarios
   // ------------------------------------------------------------------
   bit stop_traffic = 1'b0;
@@ -537,6 +656,7 @@ module tb_mem_hub;
   initial begin
     int received_before;
     for (int i = 0; i < LINES; i++) written[i] = 1'b0;
+    begin_phase("start-up and warm-up", 3000);
     repeat (5) @(posedge clk_sdr);
     rst_sdr_next <= 1'b0;
     repeat (5) @(posedge clk_core);
@@ -547,7 +667,7 @@ module tb_mem_hub;
     warm_up();
 
     // all clients, all consuming
-    $display("four clients with credits");
+    begin_phase("four clients with credits", 10000);
     fork
       reader(0, 200, 0, 64);
       reader(1, 100, 0, 64);
@@ -559,7 +679,7 @@ module tb_mem_hub;
       $display("  client %0d: %0d lines read, %0d writes acknowledged", i, lines_received[i], acks[i]);
 
     // client 1 stops taking data; the others must carry on
-    $display("client 1 stops taking data");
+    begin_phase("client 1 stops taking data", 16000);
     consume[1] = 1'b0;
     received_before = lines_received[0];
     fork
@@ -579,7 +699,7 @@ module tb_mem_hub;
     $display("  client 0 read %0d lines while client 1 was stalled", lines_received[0] - received_before);
 
     // write then read of one line, back to back
-    $display("write then read of one line");
+    begin_phase("write then read of one line", 3000);
     for (int n = 0; n < 40; n++) begin
       int line;
       line = 192 + $urandom_range(63);
@@ -589,7 +709,7 @@ module tb_mem_hub;
     wait_idle(20000);
 
     // reset of the SDRAM side in mid-traffic
-    $display("SDRAM-side reset in mid-traffic");
+    begin_phase("SDRAM-side reset in mid-traffic", 8000);
     fork
       begin
         fork
@@ -623,7 +743,7 @@ module tb_mem_hub;
     // Channel 0 drops on its own while client 0 asks on channel 1. The
     // client is reset by the drop, so nothing of it may be taken from the
     // pulse on, although its offer on channel 1 can still be held.
-    $display("channel 0 drops while client 0 asks on channel 1");
+    begin_phase("channel 0 drops while client 0 asks on channel 1", 3000);
     reset_by_drop[0] = 1'b1;
     // the first request starts a cycle later on each attempt
     for (int attempt = 0; attempt < 12; attempt++) begin
@@ -648,7 +768,7 @@ module tb_mem_hub;
     // A client reset by a drop loses the lines in its buffer. The hub must
     // give their credit back and serve the client in full once its reset
     // ends.
-    $display("client 0 reset by a drop while it holds lines");
+    begin_phase("client 0 reset by a drop while it holds lines", 16000);
     consume[0] = 1'b0;
     reader(0, 4, 0, 64);
     repeat (2000) @(posedge clk_core);
@@ -683,7 +803,7 @@ module tb_mem_hub;
     stop_clock_with_requests();
 
     // reset of the core side in mid-traffic
-    $display("core reset in mid-traffic");
+    begin_phase("core reset in mid-traffic", 4000);
     fork
       begin
         fork
@@ -711,14 +831,22 @@ module tb_mem_hub;
     join
     wait_idle(40000);
 
+    begin_phase("request latency on an idle hub", 2000);
+    idle_latency();
+
+    begin_phase("request in the first cycle after a core reset", 2000);
+    for (int i = 0; i < CLIENTS; i++) request_after_core_reset(i, 1'b0, i % 2);
+    request_after_core_reset(2, 1'b1, 0);
+    request_after_core_reset(3, 1'b1, 1);
+    settle();
+    begin_phase("end of run", 100);
+
     $display("  %0d write lines completed by the hub after their client was aborted", orphaned_lines);
     check(orphaned_lines > 0, "a write line completed by the hub after an abort");
     check(!hub_error, "hub protocol error");
     check(taken_unasked == 0, $sformatf("%0d requests taken that their client did not make", taken_unasked));
     check(taken_in_reset == 0, $sformatf("%0d requests taken from a client in reset", taken_in_reset));
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $stop(0);
-    $finish(0);
+    finish_bench();
   end
 
 endmodule
