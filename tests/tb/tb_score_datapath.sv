@@ -14,6 +14,7 @@ module tb_score_datapath;
   localparam int SLOTS = 32;
   localparam int WINDOW_EDGES = 4;
   localparam int TIMEOUT_CYCLES = 20000;
+  localparam int HANDSHAKE_CYCLES = 1000;
 
   logic clk_core = 1'b0;
   logic rst = 1'b1;
@@ -394,6 +395,19 @@ module tb_score_datapath;
   // the design samples its inputs at that edge.
   localparam int USER_LOAD = 0, ITEM_LOAD = 1, USER_SCRUB = 2, ITEM_SCRUB = 3, USER_DONE = 4, ITEM_DONE = 5;
 
+  string handshake_name [6] = '{"user load_ready", "item load_ready", "user scrub_ready", "item scrub_ready",
+                                "user scrub_done", "item scrub_done"};
+  int    longest_wait [6] = '{0, 0, 0, 0, 0, 0};
+
+  // Print the count and stop. A failure ends the run with exit code 1.
+  task automatic finish_bench;
+    running = 1'b0;
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1);
+    $finish;
+  endtask
+
   function automatic logic handshake(input int which);
     case (which)
       USER_LOAD:  return user_load_ready;
@@ -405,12 +419,24 @@ module tb_score_datapath;
     endcase
   endfunction
 
+  // A handshake that does not come within its limit has hung the port, so
+  // the run stops there.
   task automatic wait_transfer(input int which);
+    int waited;
+    waited = 0;
     #1;
     while (!handshake(which)) begin
+      if (waited == HANDSHAKE_CYCLES) begin
+        failed++;
+        $display("FAIL cycle %0d: no %s within %0d cycles", cycle, handshake_name[which], HANDSHAKE_CYCLES);
+        finish_bench();
+      end
       @(negedge clk_core);
       #1;
+      waited++;
     end
+    if (waited > longest_wait[which])
+      longest_wait[which] = waited;
     @(negedge clk_core);
   endtask
 
@@ -799,14 +825,14 @@ module tb_score_datapath;
     record(port1_starts > 0, "no start on port 1");
     record(write_waits > 0, "no scrub write-back waited for a lane read");
     record(load_stalls > 0, "no loader write waited for a lane read");
+    $display("longest waits in cycles: load_ready %0d %0d, scrub_ready %0d %0d, scrub_done %0d %0d",
+             longest_wait[USER_LOAD], longest_wait[ITEM_LOAD], longest_wait[USER_SCRUB],
+             longest_wait[ITEM_SCRUB], longest_wait[USER_DONE], longest_wait[ITEM_DONE]);
     $display("%0d results, %0d flagged, %0d poisoned", results_seen, flagged_results, poisoned_results);
     record(poisoned_results > 0, "no poisoned result");
     record(edge_count > 0, "no edges in the program");
 
-    running = 1'b0;
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0)
-      $fatal(1);
+    finish_bench();
   end
 
 endmodule
