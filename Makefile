@@ -22,11 +22,19 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
                 tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd \
                 tb_response_queue tb_flash tb_async_fifo_block
-TB_VERILATOR := tb_top tb_dp16kd_verilator tb_score_datapath_verilator tb_rate
+TB_VERILATOR := tb_top tb_dp16kd_verilator tb_score_datapath_verilator tb_rate tb_result_path_verilator
 # Testbench files that another testbench instantiates
 TB_SOURCES_tb_async_fifo_block := tests/tb/tb_async_fifo.sv
 TB_SOURCES_tb_dp16kd_verilator := tests/tb/tb_dp16kd.sv
 TB_SOURCES_tb_score_datapath_verilator := tests/tb/tb_score_datapath.sv
+TB_SOURCES_tb_result_path_verilator := tests/tb/tb_result_path.sv
+# The device configures every flip-flop without a set value to zero, and
+# the four-state run of the result path leaves its tile registers unknown
+# until a tile uses them. The two-state build runs the same cases from that
+# power-up state, and it runs whenever the four-state one does.
+TB_FLAGS_tb_result_path_verilator := --x-initial 0
+TB_POWER_UP_tb_result_path := tb_result_path_verilator
+TB_POWER_UP := $(foreach tb,$(TB_ICARUS),$(TB_POWER_UP_$(tb)))
 # Further Verilator options and run arguments of a testbench. tb_rate takes
 # its instance of the top level from build/rate and writes its own case.
 TB_FLAGS_tb_rate := -Ibuild/rate -CFLAGS -O2
@@ -106,7 +114,7 @@ test-tools:
 # One target for each testbench, so that make -j runs them side by side.
 # A run starts only after its own build has passed, so an old build left in
 # build/test is never run.
-test-tb: $(addprefix tb-,$(TB_ICARUS) $(TB_VERILATOR))
+test-tb: $(addprefix tb-,$(TB_ICARUS) $(sort $(TB_VERILATOR) $(TB_POWER_UP)))
 
 ICARUS = iverilog -g2012 -DSIMULATION $(addprefix -D,$(DEFINES)) -c flow/icarus.cmd
 
@@ -118,14 +126,14 @@ $(addprefix tb-,$(TB_ICARUS)): tb-%:
 
 # Split the Verilator output into small files so that its C++ compiles in
 # parallel
-$(addprefix build-,$(TB_VERILATOR)): build-%:
+$(addprefix build-,$(sort $(TB_VERILATOR) $(TB_POWER_UP))): build-%:
 	@mkdir -p build/test
 	@$(CHECK) build-$* 1800 -- verilator --binary --timing -O2 -j $(VERILATOR_JOBS) --output-split 4000 \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
 	  --top-module $* -Mdir build/test/$*.obj -o $* $(TB_FLAGS_$*) \
   $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv
 
-$(addprefix tb-,$(TB_VERILATOR)): tb-%: build-%
+$(addprefix tb-,$(sort $(TB_VERILATOR) $(TB_POWER_UP))): tb-%: build-%
 	@$(CHECK) --summary $* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" build/test/$*.obj/$* $(TB_ARGS_$*)
 
 # The rate testbench connects every port that sddmm_top has
@@ -459,7 +467,7 @@ model:
 clean:
 	rm -rf build/synth build/pack build/pnr build/test build/logs build/ooc $(RESULTS)
 
-.PHONY: FORCE cycle-full $(addprefix lint-,$(LINT_MODULES)) $(addprefix tb-,$(TB_ICARUS) $(TB_VERILATOR)) \
-        $(addprefix build-,$(TB_VERILATOR)) $(addprefix top-,$(TOP_SCRIPTS)) \
+.PHONY: FORCE cycle-full $(addprefix lint-,$(LINT_MODULES)) $(addprefix tb-,$(TB_ICARUS) $(TB_VERILATOR) $(TB_POWER_UP)) \
+        $(addprefix build-,$(TB_VERILATOR) $(TB_POWER_UP)) $(addprefix top-,$(TOP_SCRIPTS)) \
         $(addprefix case-,$(TOP_CASES) $(TOP_CASE_SCRIPTS) $(TOP_CASE_SCRIPTS_FULL))
 FORCE:
