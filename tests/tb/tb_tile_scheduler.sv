@@ -585,6 +585,47 @@ module tb_tile_scheduler;
   end
 
   // ---------------------------------------------------------------------
+  // Urgency of the hub clients. The table reader and edge fetch are never
+  // urgent and the item loader always is. The user loader is urgent only
+  // while the head tile waits for its block, and paced before that.
+
+  int head_request_cycles  = 0;
+  int paced_request_cycles = 0;
+
+  // the head tile needs a user block that the last released tile does not use
+  function automatic logic head_waits_for_user();
+    return next_open < tile_count && next_open < MAX_TILES &&
+           (error_tile == NO_TILE || next_open < error_tile) && exp_load[0][next_open];
+  endfunction
+
+  // The stubs move to the next head at the edge that samples tile_open,
+  // before or after this block, so the release cycle itself is not judged.
+  always @(posedge clk_core) begin
+    int line;
+    if (!rst && stubs_active) begin
+      for (int client = 0; client < 2; client++)
+        if (hub_req_valid[client] && hub_urgent[client])
+          check(1'b0, $sformatf("client %0d urgent with its request", client));
+      if (hub_req_valid[3] && !hub_urgent[3])
+        check(1'b0, "item loader request not urgent");
+      if (hub_req_valid[2] && !tile_open) begin
+        line = int'(hub_req_line[21*2 +: 21]);
+        if (!head_waits_for_user()) begin
+          paced_request_cycles++;
+          if (hub_urgent[2])
+            check(1'b0, $sformatf("user loader urgent for line %0d while head tile %0d has its user block",
+                                  line, next_open));
+        end else if (line / 1024 == exp_user[next_open]) begin
+          head_request_cycles++;
+          if (!hub_urgent[2])
+            check(1'b0, $sformatf("user loader not urgent for line %0d while head tile %0d waits for block %0d",
+                                  line, next_open, exp_user[next_open]));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // Case setup
 
   task automatic expect_tiles(input int first, input int table_line);
@@ -877,6 +918,11 @@ module tb_tile_scheduler;
       repeat (20) @(posedge clk_core);
     end
 
+    $display("tb_tile_scheduler: user loader requesting for the head tile in %0d cycles, paced in %0d",
+             head_request_cycles, paced_request_cycles);
+    if (only_case < 0)
+      check(head_request_cycles > 0 && paced_request_cycles > 0,
+            "the user loader never requested for the head tile or never paced");
     check(refetches_sent > 0 && refetches_done == refetches_sent && refetch_errors == 0,
           $sformatf("%0d refetches sent, %0d done, %0d wrong words or unasked done pulses",
                     refetches_sent, refetches_done, refetch_errors));
