@@ -115,6 +115,12 @@ Check                            Command in the copy
 ``pytest-tools``                 ``make test-tools``
 ===============================  ====================================================================
 
+The ``tb_result_path`` check also builds and runs
+``tb_result_path_verilator``, the same bench from power-up zero, because the
+Makefile runs it whenever ``tb_result_path`` is in ``TB_ICARUS``. Only the
+Icarus compile step counts as a build step there, so a row that breaks only
+the Verilator build shows as caught, and its note must be read.
+
 A testbench row whose compile step fails is unbuildable, not caught. The
 ``issue-trace`` check compiles ``tb_issue_unit`` inside its one step, so a
 row of that check that does not compile would show as caught, and its note
@@ -353,6 +359,13 @@ open in the commit that follows the equivalence of M034):
     tools/mutants.py draw --seed 5 --scope full --count 1 --check tb_control \
         --files rtl/ctrl/control.sv rtl/ctrl/mdio_master.sv
 
+M024 was later shown equivalent (below), and M038 replaced it with a draw
+of seed 7, committed open in 8dae60b:
+
+.. code-block:: shell
+
+    tools/mutants.py draw --seed 7 --scope full --count 1 --check tb_mem_hub --files rtl/sdram/mem_hub.sv
+
 Results
 -------
 
@@ -418,8 +431,9 @@ Rows of scope full
 
 The statuses of the table come from ``tools/mutants.py run --scope full
 --update --jobs 3`` on d58703f (M010 to M030) and from runs with ``--rows`` on
-1782c6c (M016, M023 and M031 to M035) and on the next commit (M036). The
-equivalent rows were then given their status and reasons in the table.
+1782c6c (M031 to M035), on the next commit (M036) and on 6132967 (M016, M019,
+M021, M023, M024 and M038). The equivalent rows were then given their status
+and reasons in the table.
 
 ====  ====================================  ==========================================  ====================  ===============================  ===========
 Row   Unit                                  Line                                        Operator              Check                            Result
@@ -432,16 +446,17 @@ M013  Lane crossbars                        ``rtl/core/lane_crossbar.sv:25``    
 M032  Lane crossbars                        ``rtl/core/crossbar_slice.sv:49``           ``shift-boundary``    ``tb_score_datapath_verilator``  caught
 M014  Dot-product lanes                     ``rtl/core/score_lane.sv:63``               ``negate-condition``  ``tb_score_datapath_verilator``  caught
 M015  Dot-product lanes                     ``rtl/core/score_lane.sv:131``              ``invert-constant``   ``tb_score_datapath_verilator``  caught
-M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  timed-out
+M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  caught
 M017  SECDED                                ``rtl/core/secded_check.sv:33``             ``bump-literal``      ``tb_secded``                    equivalent
 M033  SECDED                                ``rtl/core/secded_check.sv:34``             ``flip-equality``     ``tb_secded``                    caught
 M018  Tile scheduler and loaders            ``rtl/core/feature_loader.sv:197``          ``invert-constant``   ``tb_tile_scheduler``            caught
-M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            missed
+M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            caught
 M020  Result path                           ``rtl/core/frame_builder.sv:136``           ``invert-constant``   ``tb_result_path``               caught
-M021  Result path                           ``rtl/core/result_path.sv:415``             ``invert-constant``   ``tb_result_path``               missed
+M021  Result path                           ``rtl/core/result_path.sv:415``             ``invert-constant``   ``tb_result_path``               caught
 M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:579``             ``invert-constant``   ``tb_sdram``                     caught
-M023  Memory hub                            ``rtl/sdram/mem_hub.sv:404``                ``negate-condition``  ``tb_mem_hub``                     timed-out
-M024  Memory hub                            ``rtl/sdram/mem_hub.sv:663``                ``invert-constant``   ``tb_mem_hub``                     missed
+M023  Memory hub                            ``rtl/sdram/mem_hub.sv:404``                ``negate-condition``  ``tb_mem_hub``                     caught
+M024  Memory hub                            ``rtl/sdram/mem_hub.sv:663``                ``invert-constant``   ``tb_mem_hub``                     equivalent
+M038  Memory hub                            ``rtl/sdram/mem_hub.sv:444``                ``invert-constant``   ``tb_mem_hub``                     caught
 M025  RGMII MACs and frame handler          ``rtl/eth/rgmii_rx.sv:154``                 ``flip-equality``     ``tb_eth``                       caught
 M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:402``                 ``invert-constant``   ``tb_control``                   equivalent
 M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   caught
@@ -457,9 +472,8 @@ Commit 5d150ab brought in new directed cases of ``tb_result_path`` and no
 RTL change. ``tools/mutants.py run --rows M020 M021`` on that tree caught
 M020 again and missed M021 again.
 
-Of the 27 rows, 16 are caught, 3 missed, 2 timed out, 5 equivalent and 1
-unbuildable. ``make mutants-full`` therefore fails until the five rows
-below are caught.
+Of the 28 rows, 21 are caught, 6 equivalent and 1 unbuildable, and none is
+missed or timed out.
 
 The whole set of scope ``full`` took 1,327 s (22 min) with
 ``tools/mutants.py run --scope full --jobs 3`` on commit 856f374, on the
@@ -491,48 +505,63 @@ while a pass runs. A core reset leaves the sequencer in IDLE, where
 PASS_RESUME is refused, so every pass after a reset begins with PASS_START,
 which loads both copies.
 
+M024 sets ``just_taken`` of every client in a core reset, so that each client
+would sit out the first two cycles after it. ``just_taken`` gates only the
+grant, and after ``rst_core`` falls both channels stay closed until their
+request and return FIFOs end the reset handshake, which the FIFOs start only
+when the reset falls. In ``tb_mem_hub`` that takes six cycles, and a request
+raised in the first cycle after a 20-cycle core reset is taken in its eighth
+cycle (the second cycle of ``mem_ready``) with and without the fault, for
+every client on both channels. M038 replaces it.
+
 M030 runs the reset controller's generate loop over an eighth domain, which
 Icarus refuses (``Index pending[7] is out of range``). It stays listed as
 unbuildable and M035 replaces it.
 
-Missed and timed-out rows
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Rows caught by later checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of these rows stays in the table until the check named below catches
-it.
+The first runs of scope ``full`` missed M019, M021 and M024, and M016 and
+M023 hung their testbenches. The checks below were then written from the
+documents of each unit and first passed on the unchanged RTL.
+``tools/mutants.py run --rows M016 M019 M021 M023 M024 M038 --jobs 1
+--update`` on commit 6132967 gave these results.
 
-====  =========================================================================================
-Row   Fault and the test that should catch it
-====  =========================================================================================
-M019  The user loader is urgent at the hub whenever it requests, or whenever its load is
-      unpaced, instead of only when it requests for the head tile. The hub then prefers a
-      paced user load over edge fetch. ``tb_tile_scheduler`` checks ``hub_urgent`` for
-      unknown bits only. A check of each client's urgent bit against the client table of
-      the scheduler document (urgent for the user loader only while it requests with the
-      head tile waiting) would catch it.
-M021  Every start and resume marks both tile parities valid, so a parity whose tile
-      counts are equal reports ``tile_done`` at once for a tile that is not in flight.
-      In the four-state testbench the counts of a parity that has never held a tile are
-      unknown, so the test is never true, and in later runs both parities are already
-      complete. With the tile counts and numbers of the result path started at zero, as
-      the device configures them, ``tb_result_path`` fails at cycle 34 (``tile_done of a
-      tile not in flight or reported twice``), and with those initial values alone it
-      passes. A ``tb_result_path`` run with those registers at their power-up zero, or a
-      two-state build of it, would catch it.
-M023  The hub's offer registers are held clear while the core runs and free only in reset,
-      so no request is ever taken. ``tb_mem_hub`` has no time limit of its own and waits
-      for its first lines until the runner stops it. A time limit on each phase of
-      ``tb_mem_hub`` that prints ``FAIL`` would catch it at once.
-M024  Every client sits out the second cycle after a core reset, so the first request after
-      the reset is taken a cycle late. ``tb_mem_hub`` counts no cycles from ``req_valid`` to
-      the transfer. A check of that latency against the hub rate table of the SDRAM
-      document (2 cycles on an idle hub), for a request raised in the first cycle after
-      ``rst_core`` falls, would catch it.
-M016  The feature side raises ``scrub_ready`` only while a scrub runs, so it never takes
-      a scrub request. ``tb_score_datapath`` loads its vectors and then waits for the
-      scrub handshake without a time limit until the runner stops it. A time limit on
-      that handshake that prints ``FAIL`` would catch it at once.
-====  =========================================================================================
+====  ==========  ======  ================================================================================
+Row   Result      Time    Fault and the check that catches it
+====  ==========  ======  ================================================================================
+M016  caught      164 s   The feature side raises ``scrub_ready`` only while a scrub runs, so it never
+                          takes a scrub request. ``tb_score_datapath`` allows 1,000 cycles for every
+                          loader and scrubber handshake and stopped at cycle 4,558 (``no item scrub_ready
+                          within 1000 cycles``). The time is the Verilator build.
+M019  caught      6 s     The user loader is urgent whenever it requests or its load is unpaced, instead
+                          of only while the head tile waits for it. ``tb_tile_scheduler`` checks the
+                          urgent bit of every hub request against the client table of the scheduler
+                          document and stopped at cycle 16,337, where a paced request for tile 1 was
+                          urgent.
+M021  caught      95 s    Every start and resume marks both tile parities valid, so a parity whose tile
+                          counts are equal reports ``tile_done`` for a tile that is not in flight. The
+                          Icarus run cannot see it, because those counts are unknown until a tile uses
+                          them. ``tb_result_path_verilator`` starts them at zero, as the device does,
+                          and failed at cycle 33 (``tile_done of a tile not in flight or reported
+                          twice``).
+M023  caught      3 s     The hub's offer registers are held clear while the core runs, so no request is
+                          ever taken. The phase limit of ``tb_mem_hub`` stopped the first phase after
+                          3,000 core cycles.
+M024  equivalent  29 s    Every client sits out the first two cycles after a core reset. The channels are
+                          closed for longer than that (above), so ``tb_mem_hub`` passed.
+M038  caught      12 s    A channel that resets while a write line streams in does not mark the line
+                          dropped. ``tb_mem_hub`` found wrong read data for client 0 in the SDRAM-side
+                          reset in mid-traffic.
+====  ==========  ======  ================================================================================
+
+The request latency check of ``tb_mem_hub`` expects a request to be taken in
+its third cycle on an idle hub, because the hub registers every request
+before its grant (SDRAM document, section Memory hub). The rate table in the
+same section still gives two cycles, the figure from before that register.
+Every client is also checked in the first cycle after a core reset, where
+the request waits for the FIFO reset handshake and is taken in the second
+cycle of ``mem_ready``.
 
 Limits
 ------

@@ -681,7 +681,9 @@ Testbench              Contents
                        registers (``tb_async_fifo_block``)
 ``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side, a
                        drop of one channel while a client asks on the other, a client
-                       reset by a drop while it holds lines
+                       reset by a drop while it holds lines, and the request latency
+                       of every client on both channels on an idle hub and in the
+                       first cycle after a core reset (below)
 ``tb_sdram``           Initialization, refresh, random traffic against a reference,
                        trim and board-delay sweep
 ``tb_control``         Register map and pass-state table of the host interface, MDIO,
@@ -697,11 +699,15 @@ Testbench              Contents
                        every later start is poisoned, within the issue limits, and
                        the replay queue reaches 64 of 64 without a push past it.
                        Directed dropped refetch: ``refetch_done`` without a write,
-                       once before the flush (error 3) and once after it (no error)
+                       once before the flush (error 3) and once after it (no error).
+                       ``tb_result_path_verilator`` runs the same bench from
+                       power-up zero (below)
 ``tb_issue_unit``      Start traces compared with the cycle model
-``tb_score_datapath``  Scores, flags, poison and latency against the model
+``tb_score_datapath``  Scores, flags, poison and latency against the model, with a
+                       limit of 1,000 cycles on every load and scrub handshake
 ``tb_secded``          Encoder, single and double errors
-``tb_tile_scheduler``  The cases of the scheduler document, with refetches
+``tb_tile_scheduler``  The cases of the scheduler document, with refetches, and the
+                       urgent bit of every hub request against the client table
 ``tb_flash``           Flash unit with the flash model: request checks, protection,
                        upgrade order, trial boot, confirm, watchdog, resets (below)
 =====================  =============================================================
@@ -725,6 +731,50 @@ depended on the order in which the simulator ran the block's two port
 processes in one edge, and Verilator's order reported reads that no write
 met. With the check rewritten (commit 77b5539) the Verilator build passed
 7,460 checks on commit 231dd9c, and CI runs both builds.
+
+Time limits, request latency and urgency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit testbench that waits on a handshake must fail when the handshake never
+comes, so that a hung port ends the run with ``FAIL`` and the usual count
+instead of running into the time limit of its check. ``tb_score_datapath``
+allows 1,000 cycles for every loader and scrubber handshake. The longest wait
+on the unchanged RTL is 31 cycles (a scrub request held behind loader words).
+``tb_mem_hub`` gives each of its phases a limit in core cycles, about four
+times the phase's length on the unchanged RTL, and prints each phase's
+length as it ends.
+
+``tb_mem_hub`` counts the cycles from the first cycle of ``req_valid`` to the
+transfer. You should expect three on an idle hub: the request is registered
+as it enters the hub, granted in its second cycle and offered in its third.
+The rate table of the SDRAM document gives two, which was the figure before
+the hub registered its requests (section Memory hub of that document). Every
+client is checked once on each channel, and the two writing clients with a
+write as well. After a core reset of 20 cycles, a request raised in the first
+cycle after ``rst_core`` falls is taken in its eighth cycle, because the
+request and return FIFOs of both channels stay busy until their reset
+handshake ends. The bench therefore checks that the request is taken in the
+second cycle in which ``mem_ready`` of its channel is high.
+
+``tb_tile_scheduler`` checks the urgent bit of every hub request against the
+client table of the scheduler document. The table reader and edge fetch must
+never be urgent and the item loader always. The user loader must be urgent
+for a line of the head tile's new user block while the head tile waits for
+it, and must not be urgent while the head tile has its user block. The
+release cycle itself is not judged, because the bench moves to the next head
+in that cycle. On the unchanged RTL the user loader requested for a waiting
+head tile in 167,515 cycles and paced in 6,551 over the nine cases.
+
+Power-up state of the result path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In Icarus every register without a reset starts unknown, and a comparison
+with an unknown value is never true. The device configures every flip-flop
+that has no set value to zero, so a fault that needs a known tile count at
+the first start is hidden in the four-state run. ``tb_result_path_verilator``
+builds ``tb_result_path`` in Verilator with ``--x-initial 0`` and runs the
+same cases from that state. The Makefile runs it whenever ``tb_result_path``
+is in ``TB_ICARUS``, so the planted-fault check of the result path runs both.
 
 Control unit
 ~~~~~~~~~~~~
