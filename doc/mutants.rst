@@ -473,9 +473,14 @@ RTL change. ``tools/mutants.py run --rows M020 M021`` on that tree caught
 M020 again and missed M021 again.
 
 Of the 28 rows, 21 are caught, 6 equivalent and 1 unbuildable, and none is
-missed or timed out.
+missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
+72a5509 caught all 21 runnable rows and passed with ``21 passed, 0 failed`` in
+2,204 s (37 min), at a load average of 11 to 15 on the shared machine. The
+baselines took 0 to 249 s (``tb_tile_scheduler``) and the rows 0 to 274 s
+(M018). The rows of ``tb_score_datapath_verilator`` took 168 to 211 s each,
+almost all of it in the Verilator build with two C++ jobs.
 
-The whole set of scope ``full`` took 1,327 s (22 min) with
+Before those checks, the whole set of scope ``full`` took 1,327 s (22 min) with
 ``tools/mutants.py run --scope full --jobs 3`` on commit 856f374, on the
 shared machine at a load average of 33 to 35. The baselines took 13 to
 203 s (``tb_tile_scheduler``), and each Verilator row 157 to 171 s, most of
