@@ -739,7 +739,8 @@ A unit testbench that waits on a handshake must fail when the handshake never
 comes, so that a hung port ends the run with ``FAIL`` and the usual count
 instead of running into the time limit of its check. ``tb_score_datapath``
 allows 1,000 cycles for every loader and scrubber handshake. The longest wait
-on the unchanged RTL is 31 cycles (a scrub request held behind loader words).
+on the unchanged RTL is 31 cycles in the Verilator build and 12 in Icarus,
+both for a scrub request waiting for loader words.
 ``tb_mem_hub`` gives each of its phases a limit in core cycles, about four
 times the phase's length on the unchanged RTL, and prints each phase's
 length as it ends.

@@ -405,7 +405,7 @@ module tb_score_datapath;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1);
-    $finish;
+    $finish(0);
   endtask
 
   function automatic logic handshake(input int which);
