@@ -224,12 +224,51 @@ through the ``*_in_reset`` status bits.
 
 Inside the engine, each large unit of the core and sdr domains takes its reset
 through its own register (``reset_copy``), so no reset net has to cross the
-die within one clock cycle. Every copy rises and falls one clock after the
-domain reset, in the same cycle as the others, so the order between units is
+die within one clock cycle. Every core copy rises and falls one clock after
+``rst_core``, in the same cycle as the others, so the order between units is
 unchanged. The memory hub takes one core copy and one sdr copy for each
-channel. Its dual-clock FIFOs also take the domain resets themselves as the
-next values of their copies, so that their busy outputs can be registered
-(SDRAM channels and memory hub, section Resets).
+channel. Its dual-clock FIFOs also take the inputs of those copies as their
+next values, so that their busy outputs can be registered (SDRAM channels and
+memory hub, section Resets).
+
+The SDRAM reset reaches each channel through two stages of its own
+(``u_rst_sdr_near_a`` and ``u_rst_sdr_far_a`` for channel A, ``_b`` for
+channel B). The floorplan keeps the far stage beside the channel's busy
+copies, at X2 to X12, Y48 to Y64 for channel A and X112 to X122, Y28 to Y48
+for channel B, and the near stage is left to the placer between it and
+``reset_ctrl``. Every clk_sdr copy of a channel (controller, command and
+return slices, the hub FIFOs' clk_sdr side and the capture FIFO's clk_sdr
+side) is loaded from the far stage. On the last full run, before this
+change, the worst clk_sdr path was ``rst_sdr`` from ``reset_ctrl`` near X77,
+Y33 to channel A's busy copy near X4, Y56 in one cycle (slack 0.135 ns, seed
+3 of d989503, run record Full place and route, closure round 4). With the
+stages, no reset path of clk_sdr crosses the die in one cycle. That has not
+been shown by a full place and route yet.
+
+The stages delay the channel resets by two clk_sdr cycles, on both edges.
+The table counts the clk_sdr edges from the one at which ``rst_sdr`` itself
+rises or falls.
+
+==========================================  ======  ======
+Reset                                       Before  Now
+==========================================  ======  ======
+``rst_sdr_glue`` (trim and training)        1       1
+Near stage                                  none    1
+Far stage                                   none    2
+Channel copies, hub FIFOs' clk_sdr side     1       3
+Controller ``cmd_ready`` forced low         1       3
+==========================================  ======  ======
+
+The core notices nothing of the two cycles (15 ns) in normal operation. A
+channel is taken into use only after its FIFO handshake has finished on both
+sides and its controller has initialized (200 us), and both wait for the
+channel copies. On the rising edge, the channel FIFOs' core side goes busy
+about 30 ns plus three core edges after the cause, against at least 16
+clk_sdr edges (120 ns) of ``sdr_in_reset``, so the hub still sees every FIFO
+reset while ``sdr_down`` is high. The hub's simulation check of that order
+runs in every reset script. ``sdr_in_reset`` can now fall up to two core
+cycles before the channel copies do, but the core waits for ``mem_ready``,
+which stays low until the controller is ready again.
 
 ===========  =================================================  ==============================================
 Reset        Causes                                             Effect of this reset alone

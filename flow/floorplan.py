@@ -73,6 +73,12 @@ REGIONS = [
     # The scheduler, issue unit and result path stay in the middle column,
     # between the crossbar slices (X13 to X46 and X73 to X107) they drive
     ("scoring_control", (46, 4, 76, 94), ("u_engine.u_scheduler.", "u_engine.u_issue.", "u_engine.u_result.")),
+    # The far stage of each channel's SDRAM reset sits beside the channel's
+    # busy copies and reset copies (channel A at X2 to X23, Y40 to Y92,
+    # channel B at X108 to X124, Y8 to Y80), so the reset takes two clk_sdr
+    # cycles from reset_ctrl to the channel
+    ("sdr_reset_a", (2, 48, 12, 64), ("u_engine.u_rst_sdr_far_a.",)),
+    ("sdr_reset_b", (112, 28, 122, 48), ("u_engine.u_rst_sdr_far_b.",)),
 ]
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 

@@ -19,6 +19,7 @@ module sdram_ctrl #(
 ) (
   input  logic        clk_sdr,
   input  logic        rst,
+  input  logic        rst_next,
 
   // request FIFO, read side
   input  logic        cmd_valid,
@@ -224,7 +225,19 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdr)
     intake_flush <= flush;
 
-  assign cmd_ready = !rst && !intake_flush && (collecting ? !fill_busy : (intake && queue_room && !hub_push));
+  // Gate cmd_ready with a reset copy of its own, loaded from the reset's
+  // next value, so that it equals rst in every cycle and the reset net does
+  // not pass through to the command slice.
+  logic intake_reset;
+
+  reset_copy #(.COPY(29)) ready_reset (.clk(clk_sdr), .rst_in(rst_next), .rst_out(intake_reset));
+
+`ifdef SIMULATION
+  always @(posedge clk_sdr)
+    if (intake_reset !== rst) $fatal(1, "%m: cmd_ready reset copy differs from rst");
+`endif
+
+  assign cmd_ready = !intake_reset && !intake_flush && (collecting ? !fill_busy : (intake && queue_room && !hub_push));
 
   always_ff @(posedge clk_sdr) begin
     hub_push <= 1'b0;

@@ -111,9 +111,22 @@ module sddmm_engine
   reset_copy #(.COPY(8)) u_rst_core_hub (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_hub));
   reset_copy #(.COPY(13)) u_rst_core_tx_arbiter (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_tx_arbiter));
   reset_copy #(.COPY(14)) u_rst_core_glue (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_core_glue));
-  reset_copy #(.COPY(9)) u_rst_sdr_hub_a (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub[0]));
-  reset_copy #(.COPY(11)) u_rst_sdr_hub_b (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_hub[1]));
   reset_copy #(.COPY(10)) u_rst_sdr_glue (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_glue));
+
+  // Carry the SDRAM reset to each channel through two stages of its own.
+  // The far stage is kept at the channel's pins by the floorplan, so the
+  // reset crosses the die in two clk_sdr cycles and every copy at the
+  // channel, the hub FIFOs' clk_sdr side included, starts from the far
+  // stage. The channel's reset therefore follows rst_sdr by two more cycles.
+  logic [1:0] rst_sdr_near;
+  logic [1:0] rst_sdr_far;
+
+  reset_copy #(.COPY(24)) u_rst_sdr_near_a (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_near[0]));
+  reset_copy #(.COPY(25)) u_rst_sdr_near_b (.clk(clk_sdr), .rst_in(rst_sdr), .rst_out(rst_sdr_near[1]));
+  reset_copy #(.COPY(26)) u_rst_sdr_far_a (.clk(clk_sdr), .rst_in(rst_sdr_near[0]), .rst_out(rst_sdr_far[0]));
+  reset_copy #(.COPY(27)) u_rst_sdr_far_b (.clk(clk_sdr), .rst_in(rst_sdr_near[1]), .rst_out(rst_sdr_far[1]));
+  reset_copy #(.COPY(9)) u_rst_sdr_hub_a (.clk(clk_sdr), .rst_in(rst_sdr_far[0]), .rst_out(rst_sdr_hub[0]));
+  reset_copy #(.COPY(11)) u_rst_sdr_hub_b (.clk(clk_sdr), .rst_in(rst_sdr_far[1]), .rst_out(rst_sdr_hub[1]));
 
   // ---------------------------------------------------------------- Ethernet
 
@@ -1102,7 +1115,7 @@ module sddmm_engine
     .error     (hub_error),
     .clk_sdr   (clk_sdr),
     .rst_sdr   (rst_sdr_hub),
-    .rst_sdr_next ({2{rst_sdr}}),
+    .rst_sdr_next (rst_sdr_far),
     .cmd_valid (cmd_valid),
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
@@ -1211,13 +1224,13 @@ module sddmm_engine
 
     reset_copy #(.COPY(16 + c)) u_rst_sdr_channel (
       .clk     (clk_sdr),
-      .rst_in  (rst_sdr),
+      .rst_in  (rst_sdr_far[c]),
       .rst_out (rst_sdr_channel)
     );
 
     reset_copy #(.COPY(18 + c)) u_rst_sdr_ctrl (
       .clk     (clk_sdr),
-      .rst_in  (rst_sdr),
+      .rst_in  (rst_sdr_far[c]),
       .rst_out (rst_sdr_ctrl)
     );
 
@@ -1272,7 +1285,7 @@ module sddmm_engine
       .clk        (clk_sdr),
       .rst        (rst_sdr_channel),
       .clear      (cmd_busy_copy),
-      .rst_next   (rst_sdr),
+      .rst_next   (rst_sdr_far[c]),
       .clear_next (cmd_busy_next[c]),
       .in_valid   (cmd_valid[c]),
       .in_ready   (cmd_ready[c]),
@@ -1286,7 +1299,7 @@ module sddmm_engine
       .clk        (clk_sdr),
       .rst        (rst_sdr_channel),
       .clear      (ret_busy_copy),
-      .rst_next   (rst_sdr),
+      .rst_next   (rst_sdr_far[c]),
       .clear_next (ret_busy_next[c]),
       .in_valid   (ctrl_ret_valid),
       .in_ready   (ctrl_ret_ready),
@@ -1299,6 +1312,7 @@ module sddmm_engine
     sdram_ctrl u_ctrl (
       .clk_sdr         (clk_sdr),
       .rst             (rst_sdr_ctrl),
+      .rst_next        (rst_sdr_far[c]),
       .cmd_valid       (ctrl_cmd_valid),
       .cmd_ready       (ctrl_cmd_ready),
       .cmd_data        (ctrl_cmd_data),

@@ -99,7 +99,7 @@ module tb_sdram;
     .T_WR             (PLANT == 4 ? 0 : 2),
     .REFRESH_INTERVAL (PLANT == 2 ? 1100 : 960)
   ) ctrl (
-    .clk_sdr (clk_sdr), .rst (rst_sdr),
+    .clk_sdr (clk_sdr), .rst (rst_sdr), .rst_next (rst_sdr_next),
     .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
     .ret_valid, .ret_ready, .ret_data, .ret_busy,
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_addr, .sd_dqm, .sd_dq, .sd_dq_oe,
