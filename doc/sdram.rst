@@ -281,6 +281,14 @@ controller never finds the return FIFO full. A client that stops freeing its
 buffer therefore blocks only its own reads (architecture section SDRAM,
 design review finding DR6).
 
+The read ports (``rd_valid``, ``rd_data``, ``rd_line`` and ``rd_beat``)
+are flip-flops of each client, loaded in the cycle a beat is popped for that
+client. They show the beat in the same cycle as before they were moved to the
+client side, and they read zero while ``rd_valid`` is low. ``wr_ready`` is
+gated with a copy of the core reset that the hub loads from ``rst_core_next``,
+so it is low in every cycle of a core reset and the reset net does not pass
+through the hub to the writer.
+
 The eight beats of a line reach the client in order and are never
 interleaved with another line to the same client, but idle cycles can fall
 between them. The two channels deliver to different clients at the same
@@ -363,9 +371,10 @@ Port                                Dir   Meaning
 ==================================  ====  =======================================================
 
 The engine feeds the hub from registered copies of the domain resets and
-connects the domain resets themselves as the next values. The core side of
-the hub has one copy, and the SDRAM side has one copy for each channel,
-because only that channel's FIFOs use it. The busy flip-flops power up set,
+connects the inputs of those copies as the next values. The core side of the
+hub has one copy of ``rst_core``. The SDRAM side has one copy for each
+channel, because only that channel's FIFOs use it, and it is loaded from the
+channel's own reset stages (Clocks and resets, section Resets). The busy flip-flops power up set,
 as the reset copies do. When the design is built with ``SIMULATION`` defined,
 as every testbench build is, each side compares its busy output in every
 cycle with the OR of the reset and the handshake state and stops the
@@ -389,7 +398,12 @@ The controllers sit 40 columns from the hub. Each one reads copies of its
 request and return FIFO busy flags, loaded next to it from the flags' next
 values, so that its flush and the command and return slices start from
 registers at the controller. In simulation each copy is compared with its
-flag in every cycle. The command intake reads a flush register of its own,
+flag in every cycle. The controller's ``cmd_ready`` is gated with a reset
+copy of its own, loaded from ``rst_next``, which must be the value that
+``rst`` takes at the next edge. The copy equals ``rst`` in every cycle, so
+the ready is low from the first cycle of a reset and the reset net does not
+reach the command slice through the port. In simulation the controller stops
+if the copy and ``rst`` differ. The command intake reads a flush register of its own,
 one cycle behind the flush, which reaches most of the controller. A command
 taken in the first cycle of a flush is dropped with the rest, because the
 flush takes priority over the intake and clears the command slice in the

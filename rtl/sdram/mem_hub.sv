@@ -375,12 +375,24 @@ module mem_hub #(
     end
   end
 
+  // Gate wr_ready with a copy of the core reset loaded from its next value.
+  // The copy equals rst_core in every cycle, and the port then does not pass
+  // the reset net through to the client.
+  logic core_in_reset;
+
+  reset_copy #(.COPY(28)) ready_reset (.clk(clk_core), .rst_in(rst_core_next), .rst_out(core_in_reset));
+
+`ifdef SIMULATION
+  always @(posedge clk_core)
+    if (core_in_reset !== rst_core) $fatal(1, "%m: wr_ready reset copy differs from rst_core");
+`endif
+
   always_comb begin
     req_ready = '0;
     wr_ready  = '0;
     for (int c = 0; c < 2; c++) begin
       if (accept[c]) req_ready = req_ready | offer_client[c];
-      if (streaming[c] && !stream_orphan[c] && !rst_core &&
+      if (streaming[c] && !stream_orphan[c] && !core_in_reset &&
           (stream_dropped[c] || (!request_full[c] && !take_busy[c])))
         wr_ready = wr_ready | stream_owner[c];
     end
@@ -536,13 +548,7 @@ module mem_hub #(
   logic [2:0]  pop_beat [2];
   logic        protocol_error;
 
-  logic [1:0]  out_valid;
-  logic [1:0]  out_discard;
   onehot_t     discarding [2];
-  onehot_t     out_client [2];
-  logic [63:0] out_data [2];
-  logic [20:0] out_line [2];
-  logic [2:0]  out_beat [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -567,25 +573,17 @@ module mem_hub #(
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       delivering     <= '0;
-      out_valid      <= '0;
       tie_break      <= 1'b0;
       protocol_error <= 1'b0;
     end else begin
       if (tie) tie_break <= ~tie_break;
       for (int c = 0; c < 2; c++) begin
-        out_valid[c]   <= beat_pop[c];
-        out_discard[c] <= (discarding[c] & head_client[c]) != '0;
         if (channel_busy[c]) begin
           delivering[c] <= 1'b0;
         end else if (beat_pop[c]) begin
           deliver_beat[c] <= pop_beat[c] + 1'b1;
           delivering[c]   <= !line_done[c];
         end
-        out_client[c] <= head_client[c];
-        out_line[c]   <= head_line[c];
-        out_data[c]   <= return_data[c][63:0];
-        out_beat[c]   <= pop_beat[c];
-
         // return entries that do not fit the tags
         if ((beat_pop[c] && return_data[c][64]) || (ack_pop[c] && !return_data[c][64]))
           protocol_error <= 1'b1;
@@ -597,20 +595,31 @@ module mem_hub #(
 
   assign error = protocol_error;
 
-  // client read ports
-  always_comb begin
-    rd_valid = '0;
-    rd_data  = '0;
-    rd_line  = '0;
-    rd_beat  = '0;
-    for (int i = 0; i < CLIENTS; i++)
+  // Load each client's read port from the beat popped for it, so that the
+  // port leaves from flip-flops with the timing of the popped beat. A client
+  // takes one line at a time, so at most one channel serves it in a cycle.
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < CLIENTS; i++) begin
+      logic [1:0] serve;
+
       for (int c = 0; c < 2; c++)
-        if (out_valid[c] && !out_discard[c] && out_client[c][i]) begin
-          rd_valid[i]          = 1'b1;
-          rd_data[64*i +: 64]  = out_data[c];
-          rd_line[21*i +: 21]  = out_line[c];
-          rd_beat[3*i +: 3]    = out_beat[c];
-        end
+        serve[c] = !rst_core && beat_pop[c] && head_client[c][i] && !discarding[c][i];
+
+      rd_valid[i] <= serve != 2'b00;
+      if (serve[1]) begin
+        rd_data[64*i +: 64] <= return_data[1][63:0];
+        rd_line[21*i +: 21] <= head_line[1];
+        rd_beat[3*i +: 3]   <= pop_beat[1];
+      end else if (serve[0]) begin
+        rd_data[64*i +: 64] <= return_data[0][63:0];
+        rd_line[21*i +: 21] <= head_line[0];
+        rd_beat[3*i +: 3]   <= pop_beat[0];
+      end else begin
+        rd_data[64*i +: 64] <= '0;
+        rd_line[21*i +: 21] <= '0;
+        rd_beat[3*i +: 3]   <= '0;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
