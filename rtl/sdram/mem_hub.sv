@@ -236,9 +236,13 @@ module mem_hub #(
   // can put each at its logic and not at the FIFOs. Both equal channel_busy
   // in every cycle. The request side tests the FIFO's full flag and take_busy
   // instead of its ready, which holds the FIFO's own busy flag.
+  logic [1:0] channel_busy_next;
+
+  assign channel_busy_next = request_busy_next | return_busy_next | {2{sdr_down}};
+
   always_ff @(posedge clk_core) begin
-    pop_busy  <= request_busy_next | return_busy_next | {2{sdr_down}};
-    take_busy <= request_busy_next | return_busy_next | {2{sdr_down}};
+    pop_busy  <= channel_busy_next;
+    take_busy <= channel_busy_next;
   end
 
 `ifdef SIMULATION
@@ -293,7 +297,13 @@ module mem_hub #(
   logic [FIFO_ADDR_BITS:0] reserved [2];
   tag_count_t  in_flight [2];
 
-  logic [1:0]  accept, offer_write, stream_valid, stream_take;
+  logic [1:0]  offer_write, stream_valid, stream_take;
+  logic [1:0]  offer_valid_next, offer_write_next, accept_next;
+  onehot_t     offer_client_next [2];
+  // Power up with nothing accepted, ahead of the first reset edge
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  accept = 2'b00;
+  /* verilator lint_on PROCASSINIT */
   logic [20:0] offer_line [2];
   logic [63:0] stream_data [2];
   onehot_t     grant [2];
@@ -348,8 +358,7 @@ module mem_hub #(
 
   // A client holds req_valid, req_write and req_line until it is taken, so
   // the offer registers its request at the grant and the accept looks at
-  // the client no more. req_ready depends on registered state and the
-  // resets only.
+  // the client no more.
   logic [1:0]  granted_write;
   logic [20:0] granted_line [2];
 
@@ -368,8 +377,6 @@ module mem_hub #(
       stream_data[c]   = '0;
       for (int i = 0; i < CLIENTS; i++)
         if (stream_owner[c][i] && !stream_orphan[c]) stream_data[c] = stream_data[c] | wr_data[64*i +: 64];
-      accept[c]      = offer_valid[c] && !request_full[c] && !take_busy[c] &&
-                       (sdr_ready_seen[c] || !offer_write[c]) && (drop_q == 2'b00);
       stream_take[c] = streaming[c] && stream_valid[c] && !rst_core &&
                        (stream_dropped[c] || (!request_full[c] && !take_busy[c]));
     end
@@ -388,10 +395,8 @@ module mem_hub #(
 `endif
 
   always_comb begin
-    req_ready = '0;
-    wr_ready  = '0;
+    wr_ready = '0;
     for (int c = 0; c < 2; c++) begin
-      if (accept[c]) req_ready = req_ready | offer_client[c];
       if (streaming[c] && !stream_orphan[c] && !core_in_reset &&
           (stream_dropped[c] || (!request_full[c] && !take_busy[c])))
         wr_ready = wr_ready | stream_owner[c];
@@ -411,6 +416,51 @@ module mem_hub #(
     end
   end
 
+  // Hold the offer until it is taken. A drop on either channel withdraws
+  // it, since its client may be reset by the drop.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      offer_valid_next[c]  = offer_valid[c];
+      offer_client_next[c] = offer_client[c];
+      offer_write_next[c]  = offer_write[c];
+      if (rst_core) begin
+        offer_valid_next[c]  = 1'b0;
+        offer_client_next[c] = '0;
+        offer_write_next[c]  = 1'b0;
+      end else if (grant_valid[c]) begin
+        offer_valid_next[c]  = 1'b1;
+        offer_client_next[c] = grant[c];
+        offer_write_next[c]  = granted_write[c];
+      end else if (accept[c] || channel_busy[c] || dropping || (offer_write[c] && !channel_ready[c])) begin
+        offer_valid_next[c] = 1'b0;
+      end
+    end
+  end
+
+  // Decide the accept a cycle ahead, from the offer's next value, so that
+  // accept and req_ready are flip-flops. The request FIFO is written only
+  // by an accept or a stream beat, and neither happens in a cycle with a
+  // next offer, so its full flag cannot rise before the accept. A full flag
+  // that falls in that cycle costs the offer one cycle. The SDRAM ready
+  // term is the synchronizer output of the cycle before.
+  always_comb
+    for (int c = 0; c < 2; c++)
+      accept_next[c] = offer_valid_next[c] && !request_full[c] && !channel_busy_next[c] &&
+                       (sdr_ready_seen[c] || !offer_write_next[c]) && drop == 2'b00;
+
+  always_ff @(posedge clk_core) begin
+    accept    <= accept_next;
+    req_ready <= (accept_next[0] ? offer_client_next[0] : '0) | (accept_next[1] ? offer_client_next[1] : '0);
+  end
+
+`ifdef SIMULATION
+  always @(posedge clk_core)
+    for (int c = 0; c < 2; c++)
+      if (accept[c] && (request_full[c] || take_busy[c] || drop_q != 2'b00))
+        $fatal(1, "%m: channel %0d accepted a request with full %b, busy %b, drop %b", c,
+               request_full[c], take_busy[c], drop_q);
+`endif
+
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
       if (rst_core) begin
@@ -423,17 +473,11 @@ module mem_hub #(
         stream_orphan[c]  <= 1'b0;
         stream_owner[c]   <= '0;
       end else begin
-        // Hold the offer until it is taken. A drop on either channel
-        // withdraws it, since its client may be reset by the drop.
-        if (grant_valid[c]) begin
-          offer_valid[c]  <= 1'b1;
-          offer_client[c] <= grant[c];
-          offer_write[c]  <= granted_write[c];
-          offer_line[c]   <= granted_line[c];
-        end else if (accept[c] || channel_busy[c] || dropping ||
-                     (offer_write[c] && !channel_ready[c])) begin
-          offer_valid[c] <= 1'b0;
-        end
+        offer_valid[c]  <= offer_valid_next[c];
+        offer_client[c] <= offer_client_next[c];
+        offer_write[c]  <= offer_write_next[c];
+        if (grant_valid[c])
+          offer_line[c] <= granted_line[c];
 
         // round robin starts after the last client taken
         if (accept[c])
