@@ -916,24 +916,18 @@ module tb_top;
       end
 
       // One SDRAM channel alone, its controller, capture and hub side. Force
-      // the reset copies and the hub's next-reset input between clock edges,
-      // so that every flop of one edge samples them together; forced at the
+      // the input of the channel's first reset stage between clock edges,
+      // so that every flop of one edge samples it together; forced at the
       // edge, the simulator may let some flops of that edge see the change.
       4: begin
         wait (dut.u_engine.pass_running === 1'b1 && dut.u_engine.u_hub.req_valid != '0);
         @(negedge dut.clk_sdr);
-        force dut.u_engine.g_channel[0].u_rst_sdr_channel.rst_in = 1'b1;
-        force dut.u_engine.g_channel[0].u_rst_sdr_ctrl.rst_in = 1'b1;
-        force dut.u_engine.u_rst_sdr_hub_a.rst_in = 1'b1;
-        force dut.u_engine.u_hub.rst_sdr_next = {dut.rst_sdr, 1'b1};
+        force dut.u_engine.u_rst_sdr_near_a.rst_in = 1'b1;
         force dut.u_reset_ctrl.g_domain[4].hold = '1;
         reset_active = 1'b1;
         #(reset_length_ns * 1.0);
         @(negedge dut.clk_sdr);
-        force dut.u_engine.g_channel[0].u_rst_sdr_channel.rst_in = dut.rst_sdr;
-        force dut.u_engine.g_channel[0].u_rst_sdr_ctrl.rst_in = dut.rst_sdr;
-        force dut.u_engine.u_rst_sdr_hub_a.rst_in = dut.rst_sdr;
-        force dut.u_engine.u_hub.rst_sdr_next = {2{dut.rst_sdr}};
+        force dut.u_engine.u_rst_sdr_near_a.rst_in = dut.rst_sdr;
         release dut.u_reset_ctrl.g_domain[4].hold;
         first_access();
       end
@@ -941,18 +935,12 @@ module tb_top;
       5: begin
         wait (dut.u_engine.pass_running === 1'b1 && dut.u_engine.u_hub.req_valid != '0);
         @(negedge dut.clk_sdr);
-        force dut.u_engine.g_channel[1].u_rst_sdr_channel.rst_in = 1'b1;
-        force dut.u_engine.g_channel[1].u_rst_sdr_ctrl.rst_in = 1'b1;
-        force dut.u_engine.u_rst_sdr_hub_b.rst_in = 1'b1;
-        force dut.u_engine.u_hub.rst_sdr_next = {1'b1, dut.rst_sdr};
+        force dut.u_engine.u_rst_sdr_near_b.rst_in = 1'b1;
         force dut.u_reset_ctrl.g_domain[5].hold = '1;
         reset_active = 1'b1;
         #(reset_length_ns * 1.0);
         @(negedge dut.clk_sdr);
-        force dut.u_engine.g_channel[1].u_rst_sdr_channel.rst_in = dut.rst_sdr;
-        force dut.u_engine.g_channel[1].u_rst_sdr_ctrl.rst_in = dut.rst_sdr;
-        force dut.u_engine.u_rst_sdr_hub_b.rst_in = dut.rst_sdr;
-        force dut.u_engine.u_hub.rst_sdr_next = {2{dut.rst_sdr}};
+        force dut.u_engine.u_rst_sdr_near_b.rst_in = dut.rst_sdr;
         release dut.u_reset_ctrl.g_domain[5].hold;
         first_access();
       end
