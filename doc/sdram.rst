@@ -256,10 +256,19 @@ others, and each class is served round robin, starting after the last
 granted client. A client has one request at a time, and its next request
 waits for the eight beats of its current write.
 
-The grant is registered as an offer, and ``req_ready`` is the offer, so it
-depends on registered state and the resets only and never rises in the first
-cycle of ``req_valid``. The offer is taken in the next cycle unless the
-request FIFO is full or the channel has gone into reset. The hub does not
+The grant is registered as an offer, and the offer is taken in the next
+cycle unless the request FIFO is full or the channel has gone into reset.
+``req_ready`` never rises in the first cycle of ``req_valid``. The hub
+decides the accept a cycle ahead, from the next value of the offer, and
+registers it together with ``req_ready``, so both are flip-flops. The
+decision reads the channel's next busy flag and the drop, which makes it
+exact for a reset. It reads the request FIFO's full flag of the cycle before,
+which is safe because the FIFO is written only by an accept or a write beat
+and neither can fall in a cycle that leads to an accept. A full flag that
+clears in that cycle delays the accept by one cycle, which happens only while
+the controller is behind. The SDRAM ready term of a write is the synchronized
+``ready`` of the cycle before. In simulation the hub stops if it accepts into
+a full or busy FIFO or during a drop. The hub does not
 look at ``req_valid`` again, so a client must hold its request until it is
 taken. Credits and acknowledge counts are updated from registered events a
 cycle after the transfer, so a client that has just been served sits out one
