@@ -307,7 +307,7 @@ module mem_hub #(
   logic [20:0] offer_line [2];
   logic [63:0] stream_data [2];
   onehot_t     grant [2];
-  logic [1:0]  grant_valid;
+  logic [1:0]  grant_valid, channel_open;
 
   always_comb begin
     writer_busy = '0;
@@ -338,7 +338,6 @@ module mem_hub #(
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       onehot_t eligible, favoured;
-      logic    channel_open;
       for (int i = 0; i < CLIENTS; i++)
         eligible[i] = seen_valid[i] && seen_line[21*i] == c[0] && !writer_busy[i] && !just_taken[i] &&
                       !taken_before[i] && (seen_write[i] ? (write_open[c] && ack_room[i]) : has_credit[i]);
@@ -348,11 +347,11 @@ module mem_hub #(
       // because a client reset by the drop still shows its old request
       // until its registered reset has taken effect and the hub has
       // registered the cleared request.
-      channel_open = !rst_core && !channel_busy_last[c] && !dropping && !streaming[c] && !offer_valid[c] &&
+      channel_open[c] = !rst_core && !channel_busy_last[c] && !dropping && !streaming[c] && !offer_valid[c] &&
                      reserved[c] <= (FIFO_ADDR_BITS+1)'(FIFO_DEPTH - 16) &&
                      in_flight[c] <= tag_count_t'(TAG_DEPTH - 2);
       grant[c]       = pick_first({eligible, eligible & above_last[c], favoured, favoured & above_last[c]});
-      grant_valid[c] = channel_open && eligible != '0;
+      grant_valid[c] = channel_open[c] && eligible != '0;
     end
   end
 
@@ -443,22 +442,47 @@ module mem_hub #(
   // next offer, so its full flag cannot rise before the accept. A full flag
   // that falls in that cycle costs the offer one cycle. The SDRAM ready
   // term is the synchronizer output of the cycle before.
+  //
+  // Take each client's bit straight from its grant bit or from the held
+  // offer, and not through grant_valid and the next offer, because the
+  // grant is the deepest logic of the hub. A grant bit is set only for an
+  // eligible client, and a grant finds no offer held.
+  logic [1:0] room_read, room_write, offer_kept;
+  onehot_t    take_next [2];
+
   always_comb
-    for (int c = 0; c < 2; c++)
-      accept_next[c] = offer_valid_next[c] && !request_full[c] && !channel_busy_next[c] &&
-                       (sdr_ready_seen[c] || !offer_write_next[c]) && drop == 2'b00;
+    for (int c = 0; c < 2; c++) begin
+      room_read[c]  = !request_full[c] && !channel_busy_next[c] && drop == 2'b00;
+      room_write[c] = room_read[c] && sdr_ready_seen[c];
+      offer_kept[c] = !rst_core && offer_valid[c] && !accept[c] && !channel_busy[c] && !dropping &&
+                      (!offer_write[c] || channel_ready[c]) && (offer_write[c] ? room_write[c] : room_read[c]);
+      for (int i = 0; i < CLIENTS; i++)
+        take_next[c][i] = (channel_open[c] && grant[c][i] && (seen_write[i] ? room_write[c] : room_read[c])) ||
+                          (offer_kept[c] && offer_client[c][i]);
+      accept_next[c] = take_next[c] != '0;
+    end
 
   always_ff @(posedge clk_core) begin
     accept    <= accept_next;
-    req_ready <= (accept_next[0] ? offer_client_next[0] : '0) | (accept_next[1] ? offer_client_next[1] : '0);
+    req_ready <= take_next[0] | take_next[1];
   end
 
 `ifdef SIMULATION
+  logic [1:0] sdr_ready_seen_last;
+
   always @(posedge clk_core)
     for (int c = 0; c < 2; c++)
-      if (accept[c] && (request_full[c] || take_busy[c] || drop_q != 2'b00))
-        $fatal(1, "%m: channel %0d accepted a request with full %b, busy %b, drop %b", c,
-               request_full[c], take_busy[c], drop_q);
+      if (accept[c] && (request_full[c] || take_busy[c] || drop_q != 2'b00 || !offer_valid[c] ||
+                        (offer_write[c] && !sdr_ready_seen_last[c])))
+        $fatal(1, "%m: channel %0d accepted a request with full %b, busy %b, drop %b, offer %b", c,
+               request_full[c], take_busy[c], drop_q, offer_valid[c]);
+
+  // Check the registered readies against the accepts they stand for
+  always @(posedge clk_core) begin
+    sdr_ready_seen_last <= sdr_ready_seen;
+    if (!rst_core && req_ready !== ((accept[0] ? offer_client[0] : '0) | (accept[1] ? offer_client[1] : '0)))
+      $fatal(1, "%m: req_ready %b differs from the accepted offers", req_ready);
+  end
 `endif
 
   always_ff @(posedge clk_core) begin
