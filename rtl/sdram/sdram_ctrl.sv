@@ -275,8 +275,15 @@ module sdram_ctrl #(
     end
   end
 
+  // Enable the write buffer from the collecting terms of cmd_ready alone.
+  // The intake terms of cmd_ready do not apply while a line is collected,
+  // and kept out they no longer reach the distributed RAM's write enable.
+  logic beat_write;
+
+  assign beat_write = collecting && cmd_valid && !cmd_data[64] && !fill_busy && !intake_reset && !intake_flush;
+
   always_ff @(posedge clk_sdr)
-    if (collecting && cmd_valid && cmd_ready && !cmd_data[64])
+    if (beat_write)
       write_buffer[{fill_slot, fill_beat}] <= cmd_data[63:0];
 
   // queue pushes, from the intake or from the trainer
