@@ -469,7 +469,12 @@ first STATUS read after the loss, answered 39 us into the 90 us window,
 already shows FAILED. The window stays under 100 us, since a row that the
 stopped clock leaves open for longer breaks the SDRAM model's tRAS maximum.
 That row is harmless on the card, whose SDRAM contents are lost anyway.
-``tests/tb/tb_mem_hub.sv`` stops clk_sdr with reads and
+``script_sdr_reset_a.txt`` and ``script_sdr_reset_b.txt`` reset one SDRAM
+channel alone during a pass by forcing the input of that channel's near
+stage, so the controller, both slices, the capture FIFO and the hub FIFOs'
+clk_sdr side follow the two stages as they do on the card. The results with
+the stages are in the run record SDRAM hub and controller boundaries, channel
+reset stages. ``tests/tb/tb_mem_hub.sv`` stops clk_sdr with reads and
 writes in the hub and a client waiting, and checks that ``sdr_down`` alone
 drops both channels, aborts every client with work and gives back every
 credit. ``tests/tb/tb_top_smoke.sv`` powers up the top level and

@@ -506,6 +506,28 @@ through synchronizers of their own, so one channel can drop cycles before
 the other, and ``script_sdr_reset_a`` and ``script_sdr_reset_b`` reset one
 channel alone during a pass.
 
+Unit boundaries
+---------------
+
+The hub and the controllers follow the boundary rules of the specification
+(Design rules) except for the paths below, which ``make boundary`` reports and
+``flow/boundary_waivers.txt`` accepts port by port with their reasons.
+
+* Hub outputs: the next busy flags of the FIFOs, which the busy copies beside
+  the controllers load (also reached from the channel's reset), ``wr_ready``,
+  which tests the request FIFO's full flag of the same cycle, and the FIFOs'
+  ``cmd_valid`` and ``ret_ready``, gated with their busy copies.
+* Controller output: ``cmd_ready``, decoded from the intake state.
+* Inputs of both units that pass more than two LUT levels. These enter
+  counters, FIFO pointers and the accept in the cycle they arrive.
+
+The registered read ports, ``req_ready`` and the two reset copies behind the
+readies removed the other violations without a change of cycle timing, apart
+from the full flag and SDRAM ready terms of the accept described above. The
+counts by kind before and after, and the out-of-context timing of both units,
+are in the run record SDRAM hub and controller boundaries, channel reset
+stages.
+
 Verification
 ------------
 
