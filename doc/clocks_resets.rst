@@ -241,7 +241,8 @@ return slices, the hub FIFOs' clk_sdr side and the capture FIFO's clk_sdr
 side) is loaded from the far stage. On the last full run, before this
 change, the worst clk_sdr path was ``rst_sdr`` from ``reset_ctrl`` near X77,
 Y33 to channel A's busy copy near X4, Y56 in one cycle (slack 0.135 ns, seed
-3 of d989503, run record Full place and route, closure round 4). With the
+3 of d989503, run record Full place and route with I/O cells, a second
+reference pin and the host and clock rules, section Worst paths). With the
 stages, no reset path of clk_sdr crosses the die in one cycle. That has not
 been shown by a full place and route yet.
 
