@@ -256,10 +256,19 @@ others, and each class is served round robin, starting after the last
 granted client. A client has one request at a time, and its next request
 waits for the eight beats of its current write.
 
-The grant is registered as an offer, and ``req_ready`` is the offer, so it
-depends on registered state and the resets only and never rises in the first
-cycle of ``req_valid``. The offer is taken in the next cycle unless the
-request FIFO is full or the channel has gone into reset. The hub does not
+The grant is registered as an offer, and the offer is taken in the next
+cycle unless the request FIFO is full or the channel has gone into reset.
+``req_ready`` never rises in the first cycle of ``req_valid``. The hub
+decides the accept a cycle ahead, from the next value of the offer, and
+registers it together with ``req_ready``, so both are flip-flops. The
+decision reads the channel's next busy flag and the drop, which makes it
+exact for a reset. It reads the request FIFO's full flag of the cycle before,
+which is safe because the FIFO is written only by an accept or a write beat
+and neither can fall in a cycle that leads to an accept. A full flag that
+clears in that cycle delays the accept by one cycle, which happens only while
+the controller is behind. The SDRAM ready term of a write is the synchronized
+``ready`` of the cycle before. In simulation the hub stops if it accepts into
+a full or busy FIFO or during a drop. The hub does not
 look at ``req_valid`` again, so a client must hold its request until it is
 taken. Credits and acknowledge counts are updated from registered events a
 cycle after the transfer, so a client that has just been served sits out one
@@ -280,6 +289,14 @@ for a read, one for a write acknowledge) before it issues anything, so the
 controller never finds the return FIFO full. A client that stops freeing its
 buffer therefore blocks only its own reads (architecture section SDRAM,
 design review finding DR6).
+
+The read ports (``rd_valid``, ``rd_data``, ``rd_line`` and ``rd_beat``)
+are flip-flops of each client, loaded in the cycle a beat is popped for that
+client. They show the beat in the same cycle as before they were moved to the
+client side, and they read zero while ``rd_valid`` is low. ``wr_ready`` is
+gated with a copy of the core reset that the hub loads from ``rst_core_next``,
+so it is low in every cycle of a core reset and the reset net does not pass
+through the hub to the writer.
 
 The eight beats of a line reach the client in order and are never
 interleaved with another line to the same client, but idle cycles can fall
@@ -363,9 +380,10 @@ Port                                Dir   Meaning
 ==================================  ====  =======================================================
 
 The engine feeds the hub from registered copies of the domain resets and
-connects the domain resets themselves as the next values. The core side of
-the hub has one copy, and the SDRAM side has one copy for each channel,
-because only that channel's FIFOs use it. The busy flip-flops power up set,
+connects the inputs of those copies as the next values. The core side of the
+hub has one copy of ``rst_core``. The SDRAM side has one copy for each
+channel, because only that channel's FIFOs use it, and it is loaded from the
+channel's own reset stages (Clocks and resets, section Resets). The busy flip-flops power up set,
 as the reset copies do. When the design is built with ``SIMULATION`` defined,
 as every testbench build is, each side compares its busy output in every
 cycle with the OR of the reset and the handshake state and stops the
@@ -389,7 +407,12 @@ The controllers sit 40 columns from the hub. Each one reads copies of its
 request and return FIFO busy flags, loaded next to it from the flags' next
 values, so that its flush and the command and return slices start from
 registers at the controller. In simulation each copy is compared with its
-flag in every cycle. The command intake reads a flush register of its own,
+flag in every cycle. The controller's ``cmd_ready`` is gated with a reset
+copy of its own, loaded from ``rst_next``, which must be the value that
+``rst`` takes at the next edge. The copy equals ``rst`` in every cycle, so
+the ready is low from the first cycle of a reset and the reset net does not
+reach the command slice through the port. In simulation the controller stops
+if the copy and ``rst`` differ. The command intake reads a flush register of its own,
 one cycle behind the flush, which reaches most of the controller. A command
 taken in the first cycle of a flush is dropped with the rest, because the
 flush takes priority over the intake and clears the command slice in the
@@ -482,6 +505,28 @@ time. The SDRAM reset resets both channels, but each channel's FIFOs see it
 through synchronizers of their own, so one channel can drop cycles before
 the other, and ``script_sdr_reset_a`` and ``script_sdr_reset_b`` reset one
 channel alone during a pass.
+
+Unit boundaries
+---------------
+
+The hub and the controllers follow the boundary rules of the specification
+(Design rules) except for the paths below, which ``make boundary`` reports and
+``flow/boundary_waivers.txt`` accepts port by port with their reasons.
+
+* Hub outputs: the next busy flags of the FIFOs, which the busy copies beside
+  the controllers load (also reached from the channel's reset), ``wr_ready``,
+  which tests the request FIFO's full flag of the same cycle, and the FIFOs'
+  ``cmd_valid`` and ``ret_ready``, gated with their busy copies.
+* Controller output: ``cmd_ready``, decoded from the intake state.
+* Inputs of both units that pass more than two LUT levels. These enter
+  counters, FIFO pointers and the accept in the cycle they arrive.
+
+The registered read ports, ``req_ready`` and the two reset copies behind the
+readies removed the other violations without a change of cycle timing, apart
+from the full flag and SDRAM ready terms of the accept described above. The
+counts by kind before and after, and the out-of-context timing of both units,
+are in the run record SDRAM hub and controller boundaries, channel reset
+stages.
 
 Verification
 ------------

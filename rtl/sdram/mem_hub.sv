@@ -236,9 +236,13 @@ module mem_hub #(
   // can put each at its logic and not at the FIFOs. Both equal channel_busy
   // in every cycle. The request side tests the FIFO's full flag and take_busy
   // instead of its ready, which holds the FIFO's own busy flag.
+  logic [1:0] channel_busy_next;
+
+  assign channel_busy_next = request_busy_next | return_busy_next | {2{sdr_down}};
+
   always_ff @(posedge clk_core) begin
-    pop_busy  <= request_busy_next | return_busy_next | {2{sdr_down}};
-    take_busy <= request_busy_next | return_busy_next | {2{sdr_down}};
+    pop_busy  <= channel_busy_next;
+    take_busy <= channel_busy_next;
   end
 
 `ifdef SIMULATION
@@ -293,11 +297,17 @@ module mem_hub #(
   logic [FIFO_ADDR_BITS:0] reserved [2];
   tag_count_t  in_flight [2];
 
-  logic [1:0]  accept, offer_write, stream_valid, stream_take;
+  logic [1:0]  offer_write, stream_valid, stream_take;
+  logic [1:0]  offer_valid_next, offer_write_next, accept_next;
+  onehot_t     offer_client_next [2];
+  // Power up with nothing accepted, ahead of the first reset edge
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  accept = 2'b00;
+  /* verilator lint_on PROCASSINIT */
   logic [20:0] offer_line [2];
   logic [63:0] stream_data [2];
   onehot_t     grant [2];
-  logic [1:0]  grant_valid;
+  logic [1:0]  grant_valid, channel_open;
 
   always_comb begin
     writer_busy = '0;
@@ -328,7 +338,6 @@ module mem_hub #(
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       onehot_t eligible, favoured;
-      logic    channel_open;
       for (int i = 0; i < CLIENTS; i++)
         eligible[i] = seen_valid[i] && seen_line[21*i] == c[0] && !writer_busy[i] && !just_taken[i] &&
                       !taken_before[i] && (seen_write[i] ? (write_open[c] && ack_room[i]) : has_credit[i]);
@@ -338,18 +347,17 @@ module mem_hub #(
       // because a client reset by the drop still shows its old request
       // until its registered reset has taken effect and the hub has
       // registered the cleared request.
-      channel_open = !rst_core && !channel_busy_last[c] && !dropping && !streaming[c] && !offer_valid[c] &&
+      channel_open[c] = !rst_core && !channel_busy_last[c] && !dropping && !streaming[c] && !offer_valid[c] &&
                      reserved[c] <= (FIFO_ADDR_BITS+1)'(FIFO_DEPTH - 16) &&
                      in_flight[c] <= tag_count_t'(TAG_DEPTH - 2);
       grant[c]       = pick_first({eligible, eligible & above_last[c], favoured, favoured & above_last[c]});
-      grant_valid[c] = channel_open && eligible != '0;
+      grant_valid[c] = channel_open[c] && eligible != '0;
     end
   end
 
   // A client holds req_valid, req_write and req_line until it is taken, so
   // the offer registers its request at the grant and the accept looks at
-  // the client no more. req_ready depends on registered state and the
-  // resets only.
+  // the client no more.
   logic [1:0]  granted_write;
   logic [20:0] granted_line [2];
 
@@ -368,19 +376,27 @@ module mem_hub #(
       stream_data[c]   = '0;
       for (int i = 0; i < CLIENTS; i++)
         if (stream_owner[c][i] && !stream_orphan[c]) stream_data[c] = stream_data[c] | wr_data[64*i +: 64];
-      accept[c]      = offer_valid[c] && !request_full[c] && !take_busy[c] &&
-                       (sdr_ready_seen[c] || !offer_write[c]) && (drop_q == 2'b00);
       stream_take[c] = streaming[c] && stream_valid[c] && !rst_core &&
                        (stream_dropped[c] || (!request_full[c] && !take_busy[c]));
     end
   end
 
+  // Gate wr_ready with a copy of the core reset loaded from its next value.
+  // The copy equals rst_core in every cycle, and the port then does not pass
+  // the reset net through to the client.
+  logic core_in_reset;
+
+  reset_copy #(.COPY(28)) ready_reset (.clk(clk_core), .rst_in(rst_core_next), .rst_out(core_in_reset));
+
+`ifdef SIMULATION
+  always @(posedge clk_core)
+    if (core_in_reset !== rst_core) $fatal(1, "%m: wr_ready reset copy differs from rst_core");
+`endif
+
   always_comb begin
-    req_ready = '0;
-    wr_ready  = '0;
+    wr_ready = '0;
     for (int c = 0; c < 2; c++) begin
-      if (accept[c]) req_ready = req_ready | offer_client[c];
-      if (streaming[c] && !stream_orphan[c] && !rst_core &&
+      if (streaming[c] && !stream_orphan[c] && !core_in_reset &&
           (stream_dropped[c] || (!request_full[c] && !take_busy[c])))
         wr_ready = wr_ready | stream_owner[c];
     end
@@ -399,6 +415,76 @@ module mem_hub #(
     end
   end
 
+  // Hold the offer until it is taken. A drop on either channel withdraws
+  // it, since its client may be reset by the drop.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      offer_valid_next[c]  = offer_valid[c];
+      offer_client_next[c] = offer_client[c];
+      offer_write_next[c]  = offer_write[c];
+      if (rst_core) begin
+        offer_valid_next[c]  = 1'b0;
+        offer_client_next[c] = '0;
+        offer_write_next[c]  = 1'b0;
+      end else if (grant_valid[c]) begin
+        offer_valid_next[c]  = 1'b1;
+        offer_client_next[c] = grant[c];
+        offer_write_next[c]  = granted_write[c];
+      end else if (accept[c] || channel_busy[c] || dropping || (offer_write[c] && !channel_ready[c])) begin
+        offer_valid_next[c] = 1'b0;
+      end
+    end
+  end
+
+  // Decide the accept a cycle ahead, from the offer's next value, so that
+  // accept and req_ready are flip-flops. The request FIFO is written only
+  // by an accept or a stream beat, and neither happens in a cycle with a
+  // next offer, so its full flag cannot rise before the accept. A full flag
+  // that falls in that cycle costs the offer one cycle. The SDRAM ready
+  // term is the synchronizer output of the cycle before.
+  //
+  // Take each client's bit straight from its grant bit or from the held
+  // offer, and not through grant_valid and the next offer, because the
+  // grant is the deepest logic of the hub. A grant bit is set only for an
+  // eligible client, and a grant finds no offer held.
+  logic [1:0] room_read, room_write, offer_kept;
+  onehot_t    take_next [2];
+
+  always_comb
+    for (int c = 0; c < 2; c++) begin
+      room_read[c]  = !request_full[c] && !channel_busy_next[c] && drop == 2'b00;
+      room_write[c] = room_read[c] && sdr_ready_seen[c];
+      offer_kept[c] = !rst_core && offer_valid[c] && !accept[c] && !channel_busy[c] && !dropping &&
+                      (!offer_write[c] || channel_ready[c]) && (offer_write[c] ? room_write[c] : room_read[c]);
+      for (int i = 0; i < CLIENTS; i++)
+        take_next[c][i] = (channel_open[c] && grant[c][i] && (seen_write[i] ? room_write[c] : room_read[c])) ||
+                          (offer_kept[c] && offer_client[c][i]);
+      accept_next[c] = take_next[c] != '0;
+    end
+
+  always_ff @(posedge clk_core) begin
+    accept    <= accept_next;
+    req_ready <= take_next[0] | take_next[1];
+  end
+
+`ifdef SIMULATION
+  logic [1:0] sdr_ready_seen_last;
+
+  always @(posedge clk_core)
+    for (int c = 0; c < 2; c++)
+      if (accept[c] && (request_full[c] || take_busy[c] || drop_q != 2'b00 || !offer_valid[c] ||
+                        (offer_write[c] && !sdr_ready_seen_last[c])))
+        $fatal(1, "%m: channel %0d accepted a request with full %b, busy %b, drop %b, offer %b", c,
+               request_full[c], take_busy[c], drop_q, offer_valid[c]);
+
+  // Check the registered readies against the accepts they stand for
+  always @(posedge clk_core) begin
+    sdr_ready_seen_last <= sdr_ready_seen;
+    if (!rst_core && req_ready !== ((accept[0] ? offer_client[0] : '0) | (accept[1] ? offer_client[1] : '0)))
+      $fatal(1, "%m: req_ready %b differs from the accepted offers", req_ready);
+  end
+`endif
+
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
       if (rst_core) begin
@@ -411,17 +497,11 @@ module mem_hub #(
         stream_orphan[c]  <= 1'b0;
         stream_owner[c]   <= '0;
       end else begin
-        // Hold the offer until it is taken. A drop on either channel
-        // withdraws it, since its client may be reset by the drop.
-        if (grant_valid[c]) begin
-          offer_valid[c]  <= 1'b1;
-          offer_client[c] <= grant[c];
-          offer_write[c]  <= granted_write[c];
-          offer_line[c]   <= granted_line[c];
-        end else if (accept[c] || channel_busy[c] || dropping ||
-                     (offer_write[c] && !channel_ready[c])) begin
-          offer_valid[c] <= 1'b0;
-        end
+        offer_valid[c]  <= offer_valid_next[c];
+        offer_client[c] <= offer_client_next[c];
+        offer_write[c]  <= offer_write_next[c];
+        if (grant_valid[c])
+          offer_line[c] <= granted_line[c];
 
         // round robin starts after the last client taken
         if (accept[c])
@@ -536,13 +616,7 @@ module mem_hub #(
   logic [2:0]  pop_beat [2];
   logic        protocol_error;
 
-  logic [1:0]  out_valid;
-  logic [1:0]  out_discard;
   onehot_t     discarding [2];
-  onehot_t     out_client [2];
-  logic [63:0] out_data [2];
-  logic [20:0] out_line [2];
-  logic [2:0]  out_beat [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -567,25 +641,17 @@ module mem_hub #(
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       delivering     <= '0;
-      out_valid      <= '0;
       tie_break      <= 1'b0;
       protocol_error <= 1'b0;
     end else begin
       if (tie) tie_break <= ~tie_break;
       for (int c = 0; c < 2; c++) begin
-        out_valid[c]   <= beat_pop[c];
-        out_discard[c] <= (discarding[c] & head_client[c]) != '0;
         if (channel_busy[c]) begin
           delivering[c] <= 1'b0;
         end else if (beat_pop[c]) begin
           deliver_beat[c] <= pop_beat[c] + 1'b1;
           delivering[c]   <= !line_done[c];
         end
-        out_client[c] <= head_client[c];
-        out_line[c]   <= head_line[c];
-        out_data[c]   <= return_data[c][63:0];
-        out_beat[c]   <= pop_beat[c];
-
         // return entries that do not fit the tags
         if ((beat_pop[c] && return_data[c][64]) || (ack_pop[c] && !return_data[c][64]))
           protocol_error <= 1'b1;
@@ -597,20 +663,31 @@ module mem_hub #(
 
   assign error = protocol_error;
 
-  // client read ports
-  always_comb begin
-    rd_valid = '0;
-    rd_data  = '0;
-    rd_line  = '0;
-    rd_beat  = '0;
-    for (int i = 0; i < CLIENTS; i++)
+  // Load each client's read port from the beat popped for it, so that the
+  // port leaves from flip-flops with the timing of the popped beat. A client
+  // takes one line at a time, so at most one channel serves it in a cycle.
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < CLIENTS; i++) begin
+      logic [1:0] serve;
+
       for (int c = 0; c < 2; c++)
-        if (out_valid[c] && !out_discard[c] && out_client[c][i]) begin
-          rd_valid[i]          = 1'b1;
-          rd_data[64*i +: 64]  = out_data[c];
-          rd_line[21*i +: 21]  = out_line[c];
-          rd_beat[3*i +: 3]    = out_beat[c];
-        end
+        serve[c] = !rst_core && beat_pop[c] && head_client[c][i] && !discarding[c][i];
+
+      rd_valid[i] <= serve != 2'b00;
+      if (serve[1]) begin
+        rd_data[64*i +: 64] <= return_data[1][63:0];
+        rd_line[21*i +: 21] <= head_line[1];
+        rd_beat[3*i +: 3]   <= pop_beat[1];
+      end else if (serve[0]) begin
+        rd_data[64*i +: 64] <= return_data[0][63:0];
+        rd_line[21*i +: 21] <= head_line[0];
+        rd_beat[3*i +: 3]   <= pop_beat[0];
+      end else begin
+        rd_data[64*i +: 64] <= '0;
+        rd_line[21*i +: 21] <= '0;
+        rd_beat[3*i +: 3]   <= '0;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
