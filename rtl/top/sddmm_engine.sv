@@ -617,9 +617,20 @@ module sddmm_engine
   logic [1:0] hub_dropped;
   logic       sdram_lost;
 
-  assign sdram_lost         = pass_running && (|hub_dropped);
-  assign control_error      = sched_error || sdram_lost;
-  assign control_error_code = sched_error ? sched_error_code : 4'd4;
+  assign sdram_lost = pass_running && (|hub_dropped);
+
+  // Register the pass error before control sees it. The hub's drop register
+  // sits at the far side of the die from control, and the path into the pass
+  // state machine missed clk_core in the same cycle.
+  always_ff @(posedge clk_core) begin
+    if (rst_core_glue) begin
+      control_error      <= 1'b0;
+      control_error_code <= 4'd0;
+    end else begin
+      control_error      <= sched_error || sdram_lost;
+      control_error_code <= sched_error ? sched_error_code : 4'd4;
+    end
+  end
 
   // Hold each reset request until the reset controller shows the domain in reset
   logic sdr_request_held;
