@@ -7,6 +7,7 @@ module control
 ) (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        rst_early,
 
   // register bus
   input  logic        reg_valid,
@@ -305,8 +306,6 @@ module control
       access_status = ST_OK;
   end
 
-  assign reg_ready = !rst;
-
   // MDIO master and link poll
   logic        mdio_cmd_valid;
   logic        mdio_cmd_ready;
@@ -358,6 +357,166 @@ module control
       mdio_cmd_phy      = mdio_command_reg[9:5];
       mdio_cmd_register = mdio_command_reg[4:0];
     end
+  end
+
+  // Pass sequencer, next values
+  state_t      state_next;
+  logic [2:0]  drain_target_next;
+  logic        drain_reply_next;
+  logic [7:0]  drain_count_next;
+  logic [3:0]  error_code_next;
+  logic [15:0] run_number_next;
+  logic        rsp_valid_next;
+  logic [3:0]  rsp_status_next;
+  logic        flush_next;
+  logic        start_accepted;
+  logic        resume_accepted;
+  logic        link_lost;
+
+  assign link_lost = link_was_up && !(link_up && rxc_active);
+
+  always_comb begin
+    state_next        = state;
+    drain_target_next = drain_target;
+    drain_reply_next  = drain_reply;
+    drain_count_next  = drain_count;
+    error_code_next   = error_code;
+    run_number_next   = run_number;
+    rsp_valid_next    = 1'b0;
+    rsp_status_next   = pass_rsp_status;
+    flush_next        = 1'b0;
+    start_accepted    = 1'b0;
+    resume_accepted   = 1'b0;
+
+    // pass requests
+    if (pass_cmd_valid && pass_cmd_ready) begin
+      rsp_status_next = ST_OK;
+      case (pass_cmd)
+        CMD_START: begin
+          if (pass_live) begin
+            rsp_status_next = ST_BAD_STATE;
+          end else if (sdram_ready != 2'b11) begin
+            rsp_status_next = ST_NOT_READY;
+          end else if (tile_count_reg == 13'd0 || tile_count_reg > 13'd4096) begin
+            rsp_status_next = ST_BAD_TILE;
+          end else begin
+            start_accepted  = 1'b1;
+            run_number_next = run_number + 1'b1;
+            error_code_next = '0;
+            state_next      = S_RUNNING;
+          end
+        end
+        CMD_STOP: begin
+          if (state == S_RUNNING || state == S_MARKERS) begin
+            state_next        = S_DRAIN;
+            drain_target_next = PASS_STOPPED;
+            drain_reply_next  = 1'b1;
+            drain_count_next  = '0;
+            flush_next        = 1'b1;
+          end else if (state == S_DRAIN) begin
+            drain_target_next = PASS_STOPPED;
+            drain_reply_next  = 1'b1;
+          end else if (state == S_INTERRUPTED) begin
+            state_next = S_STOPPED;
+          end
+        end
+        default: begin
+          if (state == S_IDLE || pass_live) begin
+            rsp_status_next = ST_BAD_STATE;
+          end else if (sdram_ready != 2'b11) begin
+            rsp_status_next = ST_NOT_READY;
+          end else if ({3'd0, pass_cmd_tile} > {6'd0, cfg_tile_count}) begin
+            rsp_status_next = ST_BAD_TILE;
+          end else if (pass_cmd_tile > checkpoints_written) begin
+            // Fail a resume from a slot this pass has not written, as a bad slot does
+            run_number_next = run_number + 1'b1;
+            state_next      = S_BAD_SLOT;
+          end else begin
+            run_number_next = run_number + 1'b1;
+            error_code_next = '0;
+            resume_accepted = 1'b1;
+            state_next      = S_RUNNING;
+          end
+        end
+      endcase
+    end
+
+    // Send the response now, except for a stop that must drain first
+    if (pass_cmd_valid && pass_cmd_ready &&
+        !(stop_taken && (state == S_RUNNING || state == S_DRAIN || state == S_MARKERS)))
+      rsp_valid_next = 1'b1;
+
+    // pass progress
+    case (state)
+      S_RUNNING: begin
+        if (rp_pass_end_sent) begin
+          // A stop taken in this cycle is answered at once with DONE
+          state_next       = S_DONE;
+          drain_reply_next = 1'b0;
+          if (stop_taken) begin
+            rsp_valid_next  = 1'b1;
+            rsp_status_next = ST_OK;
+          end
+        end else if (sched_error && sched_error_code == ERROR_TILE_ENTRY && !rp_error &&
+                     !stop_taken) begin
+          // Send the markers of the tiles before the bad entry, then flush
+          state_next      = S_MARKERS;
+          error_code_next = sched_error_code;
+        end else if (sched_error || rp_error) begin
+          state_next        = S_DRAIN;
+          drain_target_next = PASS_FAILED;
+          drain_count_next  = '0;
+          error_code_next   = sched_error ? sched_error_code : rp_error_code;
+          flush_next        = 1'b1;
+        end else if (link_lost) begin
+          state_next        = S_DRAIN;
+          drain_target_next = PASS_INTERRUPTED;
+          drain_count_next  = '0;
+          flush_next        = 1'b1;
+        end
+      end
+      S_MARKERS: begin
+        if (sched_error || rp_error || rp_quiet) begin
+          state_next        = S_DRAIN;
+          drain_target_next = PASS_FAILED;
+          drain_count_next  = '0;
+          flush_next        = 1'b1;
+          if (sched_error)
+            error_code_next = sched_error_code;
+          else if (rp_error)
+            error_code_next = rp_error_code;
+        end else if (link_lost) begin
+          state_next        = S_DRAIN;
+          drain_target_next = PASS_INTERRUPTED;
+          drain_count_next  = '0;
+          flush_next        = 1'b1;
+        end
+      end
+
+      // The response has gone out with state RUNNING
+      S_BAD_SLOT: begin
+        state_next      = S_FAILED;
+        error_code_next = ERROR_CHECKPOINT;
+      end
+
+      S_DRAIN: begin
+        if (drain_count != DRAIN_CYCLES[7:0]) begin
+          drain_count_next = drain_count + 1'b1;
+        end else if (sched_idle && rp_flushed) begin
+          case (drain_target)
+            PASS_STOPPED:     state_next = S_STOPPED;
+            PASS_INTERRUPTED: state_next = S_INTERRUPTED;
+            default:          state_next = S_FAILED;
+          endcase
+          if (drain_reply) begin
+            rsp_valid_next   = 1'b1;
+            rsp_status_next  = ST_OK;
+            drain_reply_next = 1'b0;
+          end
+        end
+      end
+      default: ;
+    endcase
   end
 
   // Sequencer and registers
@@ -438,13 +597,9 @@ module control
       confirm_write     <= 1'b0;
     end else begin
       reg_rsp_valid     <= 1'b0;
-      pass_rsp_valid    <= 1'b0;
       sched_start       <= 1'b0;
-      sched_flush       <= 1'b0;
       rp_start          <= 1'b0;
       rp_resume         <= 1'b0;
-      rp_flush          <= 1'b0;
-      issue_flush       <= 1'b0;
       train_start       <= '0;
       inject_valid      <= 1'b0;
       core_reset_write  <= 1'b0;
@@ -549,164 +704,46 @@ module control
           markers_seen > checkpoints_written)
         checkpoints_written <= markers_seen;
 
-      // pass requests
-      if (pass_cmd_valid && pass_cmd_ready) begin
-        pass_rsp_status <= ST_OK;
-        case (pass_cmd)
-          CMD_START: begin
-            if (pass_live) begin
-              pass_rsp_status <= ST_BAD_STATE;
-            end else if (sdram_ready != 2'b11) begin
-              pass_rsp_status <= ST_NOT_READY;
-            end else if (tile_count_reg == 13'd0 || tile_count_reg > 13'd4096) begin
-              pass_rsp_status <= ST_BAD_TILE;
-            end else begin
-              cfg_threshold       <= threshold_reg;
-              cfg_hist_base       <= hist_base_reg;
-              cfg_hist_shift      <= hist_shift_reg;
-              cfg_table_line      <= table_line_reg;
-              cfg_tile_count      <= tile_count_reg;
-              cfg_edge_base_line  <= edge_base_reg;
-              cfg_edge_limit_line <= edge_limit_reg;
-              cfg_user_base       <= user_base_reg;
-              cfg_user_limit      <= user_limit_reg;
-              cfg_item_base       <= item_base_reg;
-              cfg_item_limit      <= item_limit_reg;
-              cfg_checkpoint_base <= ckpt_base_reg;
-              pass_number         <= pass_number + 1'b1;
-              run_number          <= run_number + 1'b1;
-              checkpoints_written <= '0;
-              error_code          <= '0;
-              sched_start         <= 1'b1;
-              sched_first_tile    <= '0;
-              rp_start            <= 1'b1;
-              state               <= S_RUNNING;
-            end
-          end
-          CMD_STOP: begin
-            if (state == S_RUNNING || state == S_MARKERS) begin
-              state        <= S_DRAIN;
-              drain_target <= PASS_STOPPED;
-              drain_reply  <= 1'b1;
-              drain_count  <= '0;
-              sched_flush  <= 1'b1;
-              rp_flush     <= 1'b1;
-              issue_flush  <= 1'b1;
-            end else if (state == S_DRAIN) begin
-              drain_target <= PASS_STOPPED;
-              drain_reply  <= 1'b1;
-            end else if (state == S_INTERRUPTED) begin
-              state <= S_STOPPED;
-            end
-          end
-          default: begin
-            if (state == S_IDLE || pass_live) begin
-              pass_rsp_status <= ST_BAD_STATE;
-            end else if (sdram_ready != 2'b11) begin
-              pass_rsp_status <= ST_NOT_READY;
-            end else if ({3'd0, pass_cmd_tile} > {6'd0, cfg_tile_count}) begin
-              pass_rsp_status <= ST_BAD_TILE;
-            end else if (pass_cmd_tile > checkpoints_written) begin
-              // Fail a resume from a slot this pass has not written, as a bad slot does
-              run_number <= run_number + 1'b1;
-              state      <= S_BAD_SLOT;
-            end else begin
-              run_number       <= run_number + 1'b1;
-              error_code       <= '0;
-              rp_resume        <= 1'b1;
-              rp_resume_tile   <= pass_cmd_tile[12:0];
-              sched_start      <= pass_cmd_tile[12:0] != cfg_tile_count;
-              sched_first_tile <= pass_cmd_tile[12:0];
-              state            <= S_RUNNING;
-            end
-          end
-        endcase
+      // pass sequencer
+      state           <= state_next;
+      drain_target    <= drain_target_next;
+      drain_reply     <= drain_reply_next;
+      drain_count     <= drain_count_next;
+      error_code      <= error_code_next;
+      run_number      <= run_number_next;
+      pass_rsp_valid  <= rsp_valid_next;
+      pass_rsp_status <= rsp_status_next;
+      sched_flush     <= flush_next;
+      rp_flush        <= flush_next;
+      issue_flush     <= flush_next;
+
+      // Copy the configuration at a start
+      if (start_accepted) begin
+        cfg_threshold       <= threshold_reg;
+        cfg_hist_base       <= hist_base_reg;
+        cfg_hist_shift      <= hist_shift_reg;
+        cfg_table_line      <= table_line_reg;
+        cfg_tile_count      <= tile_count_reg;
+        cfg_edge_base_line  <= edge_base_reg;
+        cfg_edge_limit_line <= edge_limit_reg;
+        cfg_user_base       <= user_base_reg;
+        cfg_user_limit      <= user_limit_reg;
+        cfg_item_base       <= item_base_reg;
+        cfg_item_limit      <= item_limit_reg;
+        cfg_checkpoint_base <= ckpt_base_reg;
+        pass_number         <= pass_number + 1'b1;
+        checkpoints_written <= '0;
+        sched_start         <= 1'b1;
+        sched_first_tile    <= '0;
+        rp_start            <= 1'b1;
       end
 
-      // Send the response now, except for a stop that must drain first
-      if (pass_cmd_valid && pass_cmd_ready &&
-          !(stop_taken && (state == S_RUNNING || state == S_DRAIN || state == S_MARKERS)))
-        pass_rsp_valid <= 1'b1;
-
-      // pass progress
-      case (state)
-        S_RUNNING: begin
-          if (rp_pass_end_sent) begin
-            // A stop taken in this cycle is answered at once with DONE
-            state       <= S_DONE;
-            drain_reply <= 1'b0;
-            if (stop_taken) begin
-              pass_rsp_valid  <= 1'b1;
-              pass_rsp_status <= ST_OK;
-            end
-          end else if (sched_error && sched_error_code == ERROR_TILE_ENTRY && !rp_error &&
-                       !stop_taken) begin
-            // Send the markers of the tiles before the bad entry, then flush
-            state      <= S_MARKERS;
-            error_code <= sched_error_code;
-          end else if (sched_error || rp_error) begin
-            state        <= S_DRAIN;
-            drain_target <= PASS_FAILED;
-            drain_count  <= '0;
-            error_code   <= sched_error ? sched_error_code : rp_error_code;
-            sched_flush  <= 1'b1;
-            rp_flush     <= 1'b1;
-            issue_flush  <= 1'b1;
-          end else if (link_was_up && !(link_up && rxc_active)) begin
-            state        <= S_DRAIN;
-            drain_target <= PASS_INTERRUPTED;
-            drain_count  <= '0;
-            sched_flush  <= 1'b1;
-            rp_flush     <= 1'b1;
-            issue_flush  <= 1'b1;
-          end
-        end
-        S_MARKERS: begin
-          if (sched_error || rp_error || rp_quiet) begin
-            state        <= S_DRAIN;
-            drain_target <= PASS_FAILED;
-            drain_count  <= '0;
-            sched_flush  <= 1'b1;
-            rp_flush     <= 1'b1;
-            issue_flush  <= 1'b1;
-            if (sched_error)
-              error_code <= sched_error_code;
-            else if (rp_error)
-              error_code <= rp_error_code;
-          end else if (link_was_up && !(link_up && rxc_active)) begin
-            state        <= S_DRAIN;
-            drain_target <= PASS_INTERRUPTED;
-            drain_count  <= '0;
-            sched_flush  <= 1'b1;
-            rp_flush     <= 1'b1;
-            issue_flush  <= 1'b1;
-          end
-        end
-
-        // The response has gone out with state RUNNING
-        S_BAD_SLOT: begin
-          state      <= S_FAILED;
-          error_code <= ERROR_CHECKPOINT;
-        end
-
-        S_DRAIN: begin
-          if (drain_count != DRAIN_CYCLES[7:0])
-            drain_count <= drain_count + 1'b1;
-          else if (sched_idle && rp_flushed) begin
-            case (drain_target)
-              PASS_STOPPED:     state <= S_STOPPED;
-              PASS_INTERRUPTED: state <= S_INTERRUPTED;
-              default:          state <= S_FAILED;
-            endcase
-            if (drain_reply) begin
-              pass_rsp_valid  <= 1'b1;
-              pass_rsp_status <= ST_OK;
-              drain_reply     <= 1'b0;
-            end
-          end
-        end
-        default: ;
-      endcase
+      if (resume_accepted) begin
+        rp_resume        <= 1'b1;
+        rp_resume_tile   <= pass_cmd_tile[12:0];
+        sched_start      <= pass_cmd_tile[12:0] != cfg_tile_count;
+        sched_first_tile <= pass_cmd_tile[12:0];
+      end
     end
   end
 
@@ -715,12 +752,30 @@ module control
   assign pass_rsp_pass  = pass_number;
   assign pass_rsp_run   = run_number;
 
-  assign pass_cmd_ready = !rst && !drain_reply && !pass_rsp_valid;
-  assign stop_taken     = pass_cmd_valid && pass_cmd_ready && pass_cmd == CMD_STOP;
-  assign pass_live      = state == S_RUNNING || state == S_DRAIN || state == S_MARKERS ||
-                          state == S_BAD_SLOT;
-  assign pass_running   = state == S_RUNNING || state == S_DRAIN || state == S_MARKERS;
-  assign issue_allowed  = (state == S_RUNNING);
+  assign stop_taken = pass_cmd_valid && pass_cmd_ready && pass_cmd == CMD_STOP;
+  assign pass_live  = state == S_RUNNING || state == S_DRAIN || state == S_MARKERS ||
+                      state == S_BAD_SLOT;
+
+  // Register the state decodes from the next state, so they match the
+  // decode of the state register in every cycle
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      pass_running  <= 1'b0;
+      issue_allowed <= 1'b0;
+    end else begin
+      pass_running  <= state_next == S_RUNNING || state_next == S_DRAIN ||
+                       state_next == S_MARKERS;
+      issue_allowed <= state_next == S_RUNNING;
+    end
+  end
+
+  // Lower the readies from the reset ahead of the unit's own copy, so they
+  // are already low in the first cycle of rst, when a taken request would
+  // be lost in the reset of the state behind it
+  always_ff @(posedge clk_core) begin
+    reg_ready      <= !rst_early;
+    pass_cmd_ready <= !rst_early && (rst || (!drain_reply_next && !rsp_valid_next));
+  end
 
 `ifdef SIMULATION
   // Check that the registers marked static for the unit-boundary check hold

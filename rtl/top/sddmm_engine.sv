@@ -524,6 +524,7 @@ module sddmm_engine
   control u_control (
     .clk_core            (clk_core),
     .rst                 (rst_core_control),
+    .rst_early           (rst_core),
     .reg_valid           (reg_valid),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

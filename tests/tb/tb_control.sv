@@ -20,8 +20,14 @@ module tb_control;
   localparam logic [1:0] RESUME = 2'd2;
 
   logic clk_core = 1'b0;
-  logic rst = 1'b1;
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+
+  // Drive the domain reset and give the unit its registered copy a cycle later
+  logic rst_source = 1'b1;
+  logic rst = 1'b1;
+
+  always @(posedge clk_core)
+    rst <= rst_source;
 
   // register bus
   logic        reg_valid = 1'b0;
@@ -149,7 +155,7 @@ module tb_control;
   );
 
   control dut (
-    .clk_core (clk_core), .rst (rst),
+    .clk_core (clk_core), .rst (rst), .rst_early (rst_source),
     .reg_valid (reg_valid), .reg_write (reg_write), .reg_addr (reg_addr),
     .reg_wdata (reg_wdata), .reg_ready (reg_ready), .reg_rsp_valid (reg_rsp_valid),
     .reg_rsp_rdata (reg_rsp_rdata), .reg_rsp_status (reg_rsp_status),
@@ -458,7 +464,7 @@ module tb_control;
     $timeformat(-9, 0, " ns", 0);
     $display("tb_control: reset");
     cycles(20);
-    @(negedge clk_core) rst = 1'b0;
+    @(negedge clk_core) rst_source = 1'b0;
     cycles(4);
 
     check(!issue_allowed && !pass_running, "issue_allowed and pass_running low after reset");
@@ -1126,11 +1132,13 @@ module tb_control;
     // Core reset returns every register to its default
     $display("tb_control: core reset");
     write_register(16'h0A8, 32'h0003_0040, OK);
-    @(negedge clk_core) rst = 1'b1;
+    @(negedge clk_core) rst_source = 1'b1;
     cycles(3);
     check(!reg_ready && !pass_cmd_ready, "no transfer accepted in reset");
-    @(negedge clk_core) rst = 1'b0;
-    cycles(2);
+    @(negedge clk_core) rst_source = 1'b0;
+    @(negedge clk_core);
+    check(!rst && reg_ready && pass_cmd_ready, "both readies high in the first cycle after reset");
+    cycles(1);
     check(!issue_allowed && !pass_running, "core reset ends the pass");
     expect_register(16'h00C, 32'd0, "PASS_INFO after a core reset");
     expect_state(PASS_IDLE, "after a core reset");
