@@ -503,12 +503,15 @@ module control
         if (drain_count != DRAIN_CYCLES[7:0]) begin
           drain_count_next = drain_count + 1'b1;
         end else if (sched_idle && rp_flushed) begin
-          case (drain_target)
+          // Use the next target and reply, because a stop taken in this
+          // cycle sets them. The current ones would leave that stop
+          // unanswered and hold every later pass request.
+          case (drain_target_next)
             PASS_STOPPED:     state_next = S_STOPPED;
             PASS_INTERRUPTED: state_next = S_INTERRUPTED;
             default:          state_next = S_FAILED;
           endcase
-          if (drain_reply) begin
+          if (drain_reply_next) begin
             rsp_valid_next   = 1'b1;
             rsp_status_next  = ST_OK;
             drain_reply_next = 1'b0;

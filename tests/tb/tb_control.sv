@@ -1129,6 +1129,39 @@ module tb_control;
     rp_quiet = 1'b1;
     expect_failed(4'd1, "a table error held while the markers go out");
 
+    // Take a stop in the cycle in which the drain of an error ends
+    $display("tb_control: stop in the last cycle of an error drain");
+    rp_quiet = 1'b0;
+    start_pass_now("PASS_START in FAILED");
+    @(negedge clk_core);
+    rp_error = 1'b1;
+    rp_error_code = 4'd3;
+    @(negedge clk_core);
+    rp_error = 1'b0;
+    cycles(60);
+    check(pass_cmd_ready, "pass requests taken during an error drain");
+    @(negedge clk_core);
+    pass_cmd_valid = 1'b1;
+    pass_cmd       = STOP;
+    sched_idle     = 1'b1;
+    rp_flushed     = 1'b1;
+    @(negedge clk_core);
+    pass_cmd_valid = 1'b0;
+    answered = 1'b0;
+    for (int i = 0; i < 64 && !answered; i++) begin
+      if (pass_rsp_valid) begin
+        answered = 1'b1;
+        check(pass_rsp_status == OK && pass_rsp_state == PASS_STOPPED,
+              $sformatf("stop at the end of an error drain answered OK, STOPPED (got %0d, %0d)",
+                        pass_rsp_status, pass_rsp_state));
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+    check(answered, "stop at the end of an error drain answered");
+    cycles(2);
+    check(pass_cmd_ready, "pass requests taken again after that stop");
+
     // Core reset returns every register to its default
     $display("tb_control: core reset");
     write_register(16'h0A8, 32'h0003_0040, OK);
