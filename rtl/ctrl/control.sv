@@ -7,7 +7,7 @@ module control
 ) (
   input  logic        clk_core,
   input  logic        rst,
-  input  logic        rst_early,
+  input  logic        rst_next,
 
   // register bus
   input  logic        reg_valid,
@@ -776,8 +776,8 @@ module control
   // are already low in the first cycle of rst, when a taken request would
   // be lost in the reset of the state behind it
   always_ff @(posedge clk_core) begin
-    reg_ready      <= !rst_early;
-    pass_cmd_ready <= !rst_early && (rst || (!drain_reply_next && !rsp_valid_next));
+    reg_ready      <= !rst_next;
+    pass_cmd_ready <= !rst_next && (rst || (!drain_reply_next && !rsp_valid_next));
   end
 
 `ifdef SIMULATION

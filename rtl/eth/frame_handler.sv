@@ -7,6 +7,7 @@ module frame_handler #(
 ) (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        rst_next,
 
   // received frames
   input  logic        rx_valid,
@@ -474,17 +475,240 @@ module frame_handler #(
     .response_mark  (response_mark)
   );
 
+  // ------------------------------------------------------------ next state
+
+  state_t      state_next;
+  logic        frame_done_next;
+  logic        beat_full_next;
+  logic        aborted_next;
+  logic [4:0]  line_next;
+  logic [4:0]  lines_next;
+  logic        taken_next;
+  logic        write_step_next;
+  logic [5:0]  credits_next;
+
+  always_comb begin
+    state_next      = state;
+    frame_done_next = frame_done;
+    beat_full_next  = beat_full;
+    aborted_next    = aborted;
+    line_next       = line;
+    lines_next      = lines;
+
+    if (take && rx_last)
+      frame_done_next = 1'b1;
+
+    case (state)
+      // Header
+      HEAD_SOURCE: if (take) state_next = HEAD_TYPE;
+      HEAD_TYPE:   if (take) state_next = HEAD_OPCODE;
+      HEAD_OPCODE: if (take) state_next = HEAD_LENGTH;
+      HEAD_LENGTH: if (take) state_next = DECODE;
+
+      DECODE: begin
+        beat_full_next = 1'b0;
+        aborted_next   = 1'b0;
+        line_next      = 5'd0;
+        if (decode_status != OK) begin
+          if (opcode == OP_PASS_START || opcode == OP_PASS_STOP || opcode == OP_PASS_RESUME)
+            state_next = REG_BUS;
+          else
+            state_next = DRAIN;
+        end else if (is_control && kept_valid && sequence_number == kept_sequence) begin
+          state_next = DRAIN;
+        end else begin
+          case (opcode)
+            OP_REG_WRITE, OP_REG_READ: state_next = REG_ADDRESS;
+            OP_MEM_WRITE, OP_MEM_READ: state_next = MEM_ADDRESS;
+            OP_PASS_RESUME:            state_next = PASS_TILE;
+            OP_FLASH:                  state_next = FLASH_HEAD;
+            default:                   state_next = PASS_COMMAND;
+          endcase
+        end
+      end
+
+      // Register entries
+      REG_ADDRESS: begin
+        if (take && opcode == OP_REG_WRITE)
+          state_next = REG_VALUE;
+        else if (take)
+          state_next = REG_BUS;
+      end
+
+      REG_VALUE: if (take) state_next = REG_BUS;
+      REG_BUS:   if (reg_ready) state_next = REG_ANSWER;
+
+      REG_ANSWER: if (reg_rsp_valid) begin
+        if (pass_info && reg_addr == PASS_INFO_ADDR)
+          state_next = REG_BUS;
+        else if (pass_info)
+          state_next = DRAIN;
+        else if (answer_rsp_status != OK || entry + 7'd1 == entries)
+          state_next = DRAIN;
+        else
+          state_next = REG_ADDRESS;
+      end
+
+      // Memory request body and checks
+      MEM_ADDRESS: begin
+        if (take && opcode == OP_MEM_READ)
+          state_next = MEM_LENGTH;
+        else if (take)
+          state_next = MEM_RANGE;
+      end
+
+      MEM_LENGTH: begin
+        if (take && (rx_data[31:16] < 16'd64 || rx_data[31:16] > 16'd1024))
+          state_next = DRAIN;
+        else if (take)
+          state_next = MEM_RANGE;
+      end
+
+      MEM_RANGE: state_next = MEM_CHECK;
+
+      MEM_CHECK: begin
+        lines_next = mem_bytes[10:6];
+        if (memory_status != OK || read_busy)
+          state_next = DRAIN;
+        else if (opcode == OP_MEM_READ)
+          state_next = READ_REQUEST;
+        else
+          state_next = WRITE_REQUEST;
+      end
+
+      // Memory write
+      WRITE_REQUEST: begin
+        if (hub_abort || !sdram_ready)
+          state_next = DRAIN;
+        else if (line == lines)
+          state_next = WRITE_ACKS;
+        else if (taken_q)
+          state_next = WRITE_DATA;
+      end
+
+      WRITE_DATA: begin
+        if (take && beat_half)
+          beat_full_next = 1'b1;
+        if (hub_wr_valid && hub_wr_ready) begin
+          beat_full_next = 1'b0;
+          if (beat == 3'd7) begin
+            line_next  = line + 5'd1;
+            state_next = WRITE_REQUEST;
+          end
+        end
+        if (hub_abort)
+          state_next = DRAIN;
+      end
+
+      WRITE_ACKS: if (hub_abort || outstanding == 5'd0) state_next = DRAIN;
+
+      // Memory read
+      READ_REQUEST: begin
+        if (taken_q) begin
+          line_next = line + 5'd1;
+          if (line + 5'd1 == lines)
+            state_next = READ_DATA;
+        end
+        if (hub_abort) begin
+          aborted_next = 1'b1;
+          state_next   = READ_DATA;
+        end
+      end
+
+      READ_DATA: begin
+        if (hub_abort)
+          aborted_next = 1'b1;
+        if (aborted ? abort_timer == 10'(ABORT_WAIT) : arrived == lines)
+          state_next = DRAIN;
+      end
+
+      // Pass requests
+      PASS_TILE:    if (take) state_next = PASS_COMMAND;
+      PASS_COMMAND: if (pass_cmd_ready) state_next = PASS_ANSWER;
+      PASS_ANSWER:  if (pass_rsp_valid) state_next = DRAIN;
+
+      // Flash requests
+      FLASH_HEAD: if (take) state_next = FLASH_ADDRESS;
+
+      FLASH_ADDRESS: begin
+        if (take && entries == 7'd0)
+          state_next = FLASH_COMMAND;
+        else if (take)
+          state_next = FLASH_DATA;
+      end
+
+      FLASH_DATA:    if (take && entry + 7'd1 == entries) state_next = FLASH_COMMAND;
+      FLASH_COMMAND: if (flash_cmd_ready) state_next = FLASH_ANSWER;
+      FLASH_ANSWER:  if (flash_rsp_valid) state_next = DRAIN;
+
+      // Rest of the frame, then the response
+      DRAIN: if (frame_done || (take && rx_last)) begin
+        frame_done_next = 1'b0;
+        state_next      = SEND;
+      end
+
+      SEND: begin
+        if (send_ready && send_step == 2'd1 && answer_length == 16'd0)
+          state_next = CREDIT;
+        if (send_ready && send_step == 2'd3 && send_index + 9'd1 == send_words)
+          state_next = CREDIT;
+      end
+
+      CREDIT: begin
+        if (credits == 6'd0 && reset_armed)
+          state_next = RESET_WAIT;
+        else if (credits == 6'd0)
+          state_next = HEAD_SOURCE;
+      end
+
+      default: ;
+    endcase
+
+    if (rst) begin
+      state_next      = HEAD_SOURCE;
+      frame_done_next = 1'b0;
+      beat_full_next  = beat_full;
+      aborted_next    = 1'b0;
+      line_next       = line;
+      lines_next      = lines;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    state      <= state_next;
+    frame_done <= frame_done_next;
+    beat_full  <= beat_full_next;
+    aborted    <= aborted_next;
+    line       <= line_next;
+    lines      <= lines_next;
+  end
+
   // ------------------------------------------------------------- bus outputs
 
-  assign rx_ready = !rst && !frame_done &&
-                    (state == HEAD_SOURCE || state == HEAD_TYPE || state == HEAD_OPCODE ||
-                     state == HEAD_LENGTH || state == REG_ADDRESS || state == REG_VALUE ||
-                     state == MEM_ADDRESS || state == MEM_LENGTH || state == PASS_TILE ||
-                     state == FLASH_HEAD || state == FLASH_ADDRESS || state == FLASH_DATA ||
-                     state == DRAIN || (state == WRITE_DATA && !beat_full));
+  // Load the valid and ready outputs from the next state, so that each
+  // matches the decode of the state registers in every cycle. They are
+  // cleared from the core reset a cycle ahead of the handler's own copy,
+  // so they are low in the first cycle of rst as well.
+  always_ff @(posedge clk_core) begin
+    rx_ready <= !rst_next && !frame_done_next &&
+                (state_next == HEAD_SOURCE || state_next == HEAD_TYPE ||
+                 state_next == HEAD_OPCODE || state_next == HEAD_LENGTH ||
+                 state_next == REG_ADDRESS || state_next == REG_VALUE ||
+                 state_next == MEM_ADDRESS || state_next == MEM_LENGTH ||
+                 state_next == PASS_TILE || state_next == FLASH_HEAD ||
+                 state_next == FLASH_ADDRESS || state_next == FLASH_DATA ||
+                 state_next == DRAIN || (state_next == WRITE_DATA && !beat_full_next));
 
-  assign hub_req_valid = !rst && (state == WRITE_REQUEST || state == READ_REQUEST) &&
-                         !aborted && line != lines && !taken_q && !write_step_q;
+    hub_req_valid <= !rst_next &&
+                     (state_next == WRITE_REQUEST || state_next == READ_REQUEST) &&
+                     !aborted_next && line_next != lines_next && !taken_next && !write_step_next;
+
+    hub_wr_valid    <= !rst_next && state_next == WRITE_DATA && beat_full_next;
+    hub_rd_credit   <= !rst_next && state_next == CREDIT && credits_next != 6'd0;
+    pass_cmd_valid  <= !rst_next && state_next == PASS_COMMAND;
+    flash_cmd_valid <= !rst_next && state_next == FLASH_COMMAND;
+  end
+
   assign hub_req_write = state == WRITE_REQUEST;
   assign hub_req_line  = request_line;
   assign line_step     = write_step_q || (state == READ_REQUEST && taken_q);
@@ -495,31 +719,32 @@ module frame_handler #(
   // registered before it moves the request on, so that the hub's ready only
   // reaches flip-flops here. The request is withdrawn in that cycle, while it
   // still shows the taken line.
+  assign taken_next      = !rst && hub_req_valid && hub_req_ready;
+  assign write_step_next = !rst && state == WRITE_DATA && hub_wr_valid && hub_wr_ready &&
+                           beat == 3'd7;
+
   always_ff @(posedge clk_core) begin
-    if (rst) begin
-      taken_q      <= 1'b0;
-      write_step_q <= 1'b0;
-    end else begin
-      taken_q      <= hub_req_valid && hub_req_ready;
-      write_step_q <= state == WRITE_DATA && hub_wr_valid && hub_wr_ready && beat == 3'd7;
-    end
+    taken_q      <= taken_next;
+    write_step_q <= write_step_next;
     if (state != WRITE_REQUEST && state != WRITE_DATA && state != READ_REQUEST)
       request_line <= first_line;
     else if (line_step)
       request_line <= request_line + 21'd1;
   end
-  assign hub_wr_valid  = !rst && state == WRITE_DATA && beat_full;
-  assign hub_rd_credit = !rst && state == CREDIT && credits != 6'd0;
 
-  assign pass_cmd_valid = !rst && state == PASS_COMMAND;
-  assign pass_cmd       = opcode[1:0];
+  assign pass_cmd = opcode[1:0];
 
-  assign flash_cmd_valid       = !rst && state == FLASH_COMMAND;
   assign flash_cmd_address     = address;
   assign flash_cmd_body_length = body_length;
-  assign flash_data_valid      = state == FLASH_DATA && take;
-  assign flash_data_index      = entry[5:0];
-  assign flash_data_word       = rx_data;
+
+  // Register the flash data words. Each reaches the engine's buffer a cycle
+  // after it is taken, and the last one in the cycle in which the command
+  // is first offered, before the engine can read it.
+  always_ff @(posedge clk_core) begin
+    flash_data_valid <= state == FLASH_DATA && take;
+    flash_data_index <= entry[5:0];
+    flash_data_word  <= rx_data;
+  end
 
   // Count writes waiting for their acknowledge
   always_ff @(posedge clk_core) begin
@@ -536,57 +761,48 @@ module frame_handler #(
 
   assign line_stray = line_done && state != READ_REQUEST && state != READ_DATA;
 
-  always_ff @(posedge clk_core) begin
+  always_comb begin
     if (rst)
-      credits <= 6'd0;
+      credits_next = 6'd0;
     else if (state == DRAIN && opcode == OP_MEM_READ && (frame_done || (take && rx_last)))
-      credits <= credits + {1'b0, arrived} + 6'(line_stray);
+      credits_next = credits + {1'b0, arrived} + 6'(line_stray);
     else
-      credits <= credits + 6'(line_stray) - 6'(hub_rd_credit);
+      credits_next = credits + 6'(line_stray) - 6'(hub_rd_credit);
   end
+
+  always_ff @(posedge clk_core)
+    credits <= credits_next;
 
   // ------------------------------------------------------------------ control
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      state              <= HEAD_SOURCE;
-      frame_done         <= 1'b0;
       kept_valid         <= 1'b0;
       reset_armed        <= 1'b0;
       core_reset_request <= 1'b0;
       requests_refused   <= 32'd0;
       reg_valid          <= 1'b0;
       host_mac           <= 48'hFFFF_FFFF_FFFF;
-      aborted            <= 1'b0;
     end else begin
-      if (take && rx_last)
-        frame_done <= 1'b1;
       if (reset_armed && mark_sent)
         core_reset_request <= 1'b1;
 
       case (state)
         // Header
-        HEAD_SOURCE: if (take) begin
+        HEAD_SOURCE: if (take)
           source_word <= rx_data;
-          state       <= HEAD_TYPE;
-        end
 
-        HEAD_TYPE: if (take) begin
+        HEAD_TYPE: if (take)
           host_mac <= {source_word, rx_data[31:16]};
-          state    <= HEAD_OPCODE;
-        end
 
         HEAD_OPCODE: if (take) begin
           version         <= rx_data[31:24];
           opcode          <= rx_data[23:16];
           sequence_number <= rx_data[15:0];
-          state           <= HEAD_LENGTH;
         end
 
-        HEAD_LENGTH: if (take) begin
+        HEAD_LENGTH: if (take)
           body_length <= rx_data[31:16];
-          state       <= DECODE;
-        end
 
         // Refuse, answer again from the kept response, or execute
         DECODE: begin
@@ -600,12 +816,9 @@ module frame_handler #(
           pass_info       <= 1'b0;
           entry           <= 7'd0;
           written         <= 16'd0;
-          line            <= 5'd0;
           beat            <= 3'd0;
           beat_half       <= 1'b0;
-          beat_full       <= 1'b0;
           arrived         <= 5'd0;
-          aborted         <= 1'b0;
           abort_timer     <= 10'd0;
           // A refused pass request still reports the pass, run and state
           if (decode_status != OK) begin
@@ -615,9 +828,6 @@ module frame_handler #(
               reg_addr      <= PASS_INFO_ADDR;
               reg_write     <= 1'b0;
               reg_valid     <= 1'b1;
-              state         <= REG_BUS;
-            end else begin
-              state <= DRAIN;
             end
           end else if (is_control && kept_valid && sequence_number == kept_sequence) begin
             answer_opcode <= kept_opcode;
@@ -625,35 +835,19 @@ module frame_handler #(
             answer_length <= kept_length;
             answer_base   <= KEPT_BASE;
             resend        <= 1'b1;
-            state         <= DRAIN;
           end else begin
             if (is_control) begin
               answer_base <= KEPT_BASE;
               answer_keep <= 1'b1;
             end
             case (opcode)
-              OP_REG_WRITE: begin
-                entries <= body_length[9:3];
-                state   <= REG_ADDRESS;
-              end
-              OP_REG_READ: begin
-                entries <= body_length[8:2];
-                state   <= REG_ADDRESS;
-              end
-              OP_MEM_WRITE: begin
-                mem_bytes <= body_length - 16'd4;
-                state     <= MEM_ADDRESS;
-              end
-              OP_MEM_READ:    state <= MEM_ADDRESS;
-              OP_PASS_RESUME: state <= PASS_TILE;
-              OP_FLASH: begin
-                entries <= (body_length > 16'd264) ? 7'd64 : 7'((body_length - 16'd8) >> 2);
-                state   <= FLASH_HEAD;
-              end
-              default: begin
-                pass_cmd_tile <= 16'd0;
-                state         <= PASS_COMMAND;
-              end
+              OP_REG_WRITE: entries   <= body_length[9:3];
+              OP_REG_READ:  entries   <= body_length[8:2];
+              OP_MEM_WRITE: mem_bytes <= body_length - 16'd4;
+              OP_FLASH:     entries   <= (body_length > 16'd264) ? 7'd64 :
+                                         7'((body_length - 16'd8) >> 2);
+              OP_MEM_READ, OP_PASS_RESUME: ;
+              default:      pass_cmd_tile <= 16'd0;
             endcase
           end
         end
@@ -663,12 +857,8 @@ module frame_handler #(
           reg_addr  <= rx_data[31:16];
           reg_write <= opcode == OP_REG_WRITE;
           reg_wdata <= 32'd0;
-          if (opcode == OP_REG_WRITE) begin
-            state <= REG_VALUE;
-          end else begin
+          if (opcode != OP_REG_WRITE)
             reg_valid <= 1'b1;
-            state     <= REG_BUS;
-          end
         end
 
         // Hold back the core reset bit until the response has been sent
@@ -678,26 +868,19 @@ module frame_handler #(
           if (reg_addr == CONTROL_ADDR)
             reg_wdata[0] <= 1'b0;
           reg_valid <= 1'b1;
-          state     <= REG_BUS;
         end
 
-        REG_BUS: if (reg_ready) begin
+        REG_BUS: if (reg_ready)
           reg_valid <= 1'b0;
-          state     <= REG_ANSWER;
-        end
 
         REG_ANSWER: if (reg_rsp_valid) begin
           if (pass_info) begin
             if (reg_addr == PASS_INFO_ADDR) begin
               reg_addr  <= STATUS_ADDR;
               reg_valid <= 1'b1;
-              state     <= REG_BUS;
-            end else begin
-              state <= DRAIN;
             end
           end else if (answer_rsp_status != OK) begin
             answer_status <= answer_rsp_status;
-            state         <= DRAIN;
           end else begin
             if (reg_write) begin
               written <= written + 16'd1;
@@ -705,66 +888,35 @@ module frame_handler #(
                 reset_armed <= 1'b1;
             end
             entry <= entry + 7'd1;
-            if (entry + 7'd1 == entries) begin
+            if (entry + 7'd1 == entries)
               answer_length <= reg_write ? 16'd2 : {7'd0, entries, 2'd0};
-              state         <= DRAIN;
-            end else begin
-              state <= REG_ADDRESS;
-            end
           end
         end
 
         // Memory request body
-        MEM_ADDRESS: if (take) begin
+        MEM_ADDRESS: if (take)
           address <= rx_data;
-          if (opcode == OP_MEM_READ)
-            state <= MEM_LENGTH;
-          else
-            state <= MEM_RANGE;
-        end
 
         MEM_LENGTH: if (take) begin
           mem_bytes <= rx_data[31:16];
-          if (rx_data[31:16] < 16'd64 || rx_data[31:16] > 16'd1024) begin
+          if (rx_data[31:16] < 16'd64 || rx_data[31:16] > 16'd1024)
             answer_status <= BAD_LENGTH;
-            state         <= DRAIN;
-          end else begin
-            state <= MEM_RANGE;
-          end
         end
 
         // Decide a read's refusal a cycle ahead, off the state decode
-        MEM_RANGE: begin
+        MEM_RANGE:
           read_busy <= opcode == OP_MEM_READ && read_queued;
-          state     <= MEM_CHECK;
-        end
 
         MEM_CHECK: begin
-          lines <= mem_bytes[10:6];
-          if (memory_status != OK) begin
+          if (memory_status != OK)
             answer_status <= memory_status;
-            state         <= DRAIN;
-          end else if (read_busy) begin
+          else if (read_busy)
             answer_status <= READ_BUSY;
-            state         <= DRAIN;
-          end else if (opcode == OP_MEM_READ) begin
-            state <= READ_REQUEST;
-          end else begin
-            state <= WRITE_REQUEST;
-          end
         end
 
         // Memory write: a request, then eight beats, for every line
-        WRITE_REQUEST: begin
-          if (hub_abort || !sdram_ready) begin
-            answer_status <= MEMORY_NOT_READY;
-            state         <= DRAIN;
-          end else if (line == lines) begin
-            state <= WRITE_ACKS;
-          end else if (taken_q) begin
-            state <= WRITE_DATA;
-          end
-        end
+        WRITE_REQUEST: if (hub_abort || !sdram_ready)
+          answer_status <= MEMORY_NOT_READY;
 
         WRITE_DATA: begin
           if (take) begin
@@ -772,105 +924,57 @@ module frame_handler #(
             if (!beat_half)
               beat_low <= rx_data;
             else
-              beat_full <= 1'b1;
-            if (beat_half)
               hub_wr_data <= {swap(rx_data), swap(beat_low)};
           end
-          if (hub_wr_valid && hub_wr_ready) begin
-            beat_full <= 1'b0;
-            beat      <= beat + 3'd1;
-            if (beat == 3'd7) begin
-              line  <= line + 5'd1;
-              state <= WRITE_REQUEST;
-            end
-          end
-          if (hub_abort) begin
+          if (hub_wr_valid && hub_wr_ready)
+            beat <= beat + 3'd1;
+          if (hub_abort)
             answer_status <= MEMORY_NOT_READY;
-            state         <= DRAIN;
-          end
         end
 
         WRITE_ACKS: begin
-          if (hub_abort) begin
+          if (hub_abort)
             answer_status <= MEMORY_NOT_READY;
-            state         <= DRAIN;
-          end else if (outstanding == 5'd0) begin
+          else if (outstanding == 5'd0)
             answer_length <= 16'd4;
-            state         <= DRAIN;
-          end
         end
 
-        // Memory read: every request, then wait for the lines
-        READ_REQUEST: begin
-          if (line_done)
-            arrived <= arrived + 5'd1;
-          if (taken_q) begin
-            line <= line + 5'd1;
-            if (line + 5'd1 == lines)
-              state <= READ_DATA;
-          end
-          if (hub_abort) begin
-            aborted <= 1'b1;
-            state   <= READ_DATA;
-          end
-        end
+        // Memory read: every request, then wait for the lines. A line
+        // aborted by the hub never arrives. Lines of the other channel
+        // still can, so wait for a quiet period before answering.
+        READ_REQUEST: if (line_done)
+          arrived <= arrived + 5'd1;
 
-        // A line aborted by the hub never arrives. Lines of the other
-        // channel still can, so wait for a quiet period before answering.
         READ_DATA: begin
           if (line_done)
             arrived <= arrived + 5'd1;
-          if (hub_abort)
-            aborted <= 1'b1;
           if (aborted) begin
             abort_timer <= hub_rd_valid ? 10'd0 : abort_timer + 10'd1;
-            if (abort_timer == 10'(ABORT_WAIT)) begin
+            if (abort_timer == 10'(ABORT_WAIT))
               answer_status <= MEMORY_NOT_READY;
-              state         <= DRAIN;
-            end
           end else if (arrived == lines) begin
             answer_length <= mem_bytes + 16'd4;
-            state         <= DRAIN;
           end
         end
 
         // Pass requests
-        PASS_TILE: if (take) begin
+        PASS_TILE: if (take)
           pass_cmd_tile <= (rx_data[31:16] != 16'd0) ? 16'hFFFF : rx_data[15:0];
-          state         <= PASS_COMMAND;
-        end
-
-        PASS_COMMAND: if (pass_cmd_ready)
-          state <= PASS_ANSWER;
 
         PASS_ANSWER: if (pass_rsp_valid) begin
           answer_status <= pass_rsp_status;
           answer_length <= 16'd6;
-          state         <= DRAIN;
         end
 
         // Take a flash request's head, address and data, then hand it over
-        FLASH_HEAD: if (take) begin
+        FLASH_HEAD: if (take)
           flash_cmd_head <= rx_data;
-          state          <= FLASH_ADDRESS;
-        end
 
-        FLASH_ADDRESS: if (take) begin
+        FLASH_ADDRESS: if (take)
           address <= rx_data;
-          if (entries == 7'd0)
-            state <= FLASH_COMMAND;
-          else
-            state <= FLASH_DATA;
-        end
 
-        FLASH_DATA: if (take) begin
+        FLASH_DATA: if (take)
           entry <= entry + 7'd1;
-          if (entry + 7'd1 == entries)
-            state <= FLASH_COMMAND;
-        end
-
-        FLASH_COMMAND: if (flash_cmd_ready)
-          state <= FLASH_ANSWER;
 
         FLASH_ANSWER: if (flash_rsp_valid) begin
           answer_status <= flash_rsp_status;
@@ -880,59 +984,39 @@ module frame_handler #(
             answer_length <= flash_cmd_head[15:0] + 16'd4;
           else
             answer_length <= 16'd4;
-          state <= DRAIN;
         end
 
         // Consume the rest of the frame, record a control response
-        DRAIN: begin
-          if (frame_done || (take && rx_last)) begin
-            frame_done  <= 1'b0;
-            state       <= SEND;
-            send_step   <= 2'd0;
-            send_index  <= 9'd0;
-            body_left   <= answer_length;
-            answer_read <= answer_opcode == OP_MEM_READ && answer_status == OK;
-            if (answer_keep) begin
-              kept_valid    <= 1'b1;
-              kept_sequence <= answer_sequence;
-              kept_opcode   <= answer_opcode;
-              kept_status   <= answer_status;
-              kept_length   <= answer_length;
-            end
-            if (answer_status != OK)
-              requests_refused <= requests_refused + 32'd1;
+        DRAIN: if (frame_done || (take && rx_last)) begin
+          send_step   <= 2'd0;
+          send_index  <= 9'd0;
+          body_left   <= answer_length;
+          answer_read <= answer_opcode == OP_MEM_READ && answer_status == OK;
+          if (answer_keep) begin
+            kept_valid    <= 1'b1;
+            kept_sequence <= answer_sequence;
+            kept_opcode   <= answer_opcode;
+            kept_status   <= answer_status;
+            kept_length   <= answer_length;
           end
+          if (answer_status != OK)
+            requests_refused <= requests_refused + 32'd1;
         end
 
         // Header, then one body word every other cycle
         SEND: begin
           case (send_step)
             2'd0: if (send_ready) send_step <= 2'd1;
-            2'd1: if (send_ready) begin
-              send_step <= 2'd2;
-              if (answer_length == 16'd0)
-                state <= CREDIT;
-            end
+            2'd1: if (send_ready) send_step <= 2'd2;
             2'd2: send_step <= 2'd3;
             default: if (send_ready) begin
               send_step  <= 2'd2;
               send_index <= send_index + 9'd1;
               body_left  <= body_left - 16'd4;
-              if (send_index + 9'd1 == send_words)
-                state <= CREDIT;
             end
           endcase
         end
 
-        // Return the read buffer to the hub, then wait for the reset if armed
-        CREDIT: begin
-          if (credits == 6'd0 && reset_armed)
-            state <= RESET_WAIT;
-          else if (credits == 6'd0)
-            state <= HEAD_SOURCE;
-        end
-
-        // Take no further request until the reset
         default: ;
       endcase
     end

@@ -261,6 +261,7 @@ module sddmm_engine
   frame_handler u_handler (
     .clk_core           (clk_core),
     .rst                (rst_core_handler),
+    .rst_next           (rst_core),
     .rx_valid           (request_valid),
     .rx_ready           (request_ready),
     .rx_data            (request_data),
@@ -524,7 +525,7 @@ module sddmm_engine
   control u_control (
     .clk_core            (clk_core),
     .rst                 (rst_core_control),
-    .rst_early           (rst_core),
+    .rst_next            (rst_core),
     .reg_valid           (reg_valid),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

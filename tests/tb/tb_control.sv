@@ -155,7 +155,7 @@ module tb_control;
   );
 
   control dut (
-    .clk_core (clk_core), .rst (rst), .rst_early (rst_source),
+    .clk_core (clk_core), .rst (rst), .rst_next (rst_source),
     .reg_valid (reg_valid), .reg_write (reg_write), .reg_addr (reg_addr),
     .reg_wdata (reg_wdata), .reg_ready (reg_ready), .reg_rsp_valid (reg_rsp_valid),
     .reg_rsp_rdata (reg_rsp_rdata), .reg_rsp_status (reg_rsp_status),

@@ -134,7 +134,7 @@ module tb_eth;
   logic [31:0] flash_page [64];
 
   frame_handler handler (
-    .clk_core, .rst(rst_core),
+    .clk_core, .rst(rst_core), .rst_next(rst_core_next),
     .rx_valid, .rx_ready, .rx_data, .rx_last, .rx_length,
     .response_valid, .response_ready, .response_data, .response_last, .response_bytes,
     .response_mark, .host_mac, .mark_sent, .core_reset_request,
