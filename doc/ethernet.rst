@@ -342,9 +342,27 @@ hub_rd_valid, hub_rd_data[63:0],             in
 hub_rd_line[20:0], hub_rd_beat[2:0],
 hub_abort
 hub_rd_credit                                out
+flash_cmd_valid, flash_cmd_head[31:0],       out    Flash request to ``flash_engine``
+flash_cmd_address[31:0],
+flash_cmd_body_length[15:0],
+flash_cmd_ready (in)
+flash_data_valid, flash_data_index[5:0],     out    Data words of a flash request, each a cycle
+flash_data_word[31:0]                               after it is taken from ``rx_data``
+flash_rsp_valid, flash_rsp_status[3:0],      in     Flash response and read words
+flash_read_valid, flash_read_index[5:0],
+flash_read_word[31:0]
 frames_overflowed[31:0]                      in     From ``rx_frame_fifo``, read as RX_OVERFLOWS
 requests_refused[31:0]                       out
+rst_next                                     in     The core reset a cycle ahead of ``rst``
 ===========================================  =====  ================================================
+
+The valid and ready outputs of the handler are loaded from the next state of
+its sequencer, so each has the timing of a decode of the state and still
+comes from a flip-flop. ``rst_next`` clears them, so they are low in every
+cycle of ``rst``, the first one included. The flash data words are the one
+exception in timing. The last of them reaches the flash engine in the cycle
+in which the command is first offered, and the engine reads its buffer only
+after it takes the command.
 
 Every frame stream carries 32-bit words with the first byte in bits 31:24 and
 ``bytes`` giving the valid bytes of the word (4, except on the last word).

@@ -309,6 +309,12 @@ marker pending, the flag queue empty and the frame builder idle. Only then
 does it flush and drain into FAILED. A stop, a link loss, an SDRAM reset or a
 result-path error during that wait ends it at once, as in RUNNING.
 
+A scheduler error and the loss of an SDRAM channel reach the sequencer
+through a register in the engine's glue, so the pass leaves RUNNING one cycle
+after the scheduler reports a bad entry or the memory hub drops its requests.
+A stop that is taken in the last cycle of a drain changes the end state to
+STOPPED and is answered, as a stop taken earlier in the drain is.
+
 A stop, a link loss and a stopped receive clock are handled alike. The issue
 unit stops starting edges, the lanes drain, the scheduler and loaders finish
 their outstanding hub requests and discard the data, a checkpoint write in
