@@ -258,6 +258,18 @@ module sddmm_engine
     else
       control_sdram_ready <= sdr_in_reset ? 2'b00 : mem_ready;
 
+  // Give the handler its own copy of pass_running. It checks a memory write
+  // against the regions many cycles after the request that started or
+  // resumed the pass was answered, so the copy's extra cycle changes no
+  // answer.
+  logic handler_pass_running;
+
+  always_ff @(posedge clk_core)
+    if (rst_core_glue)
+      handler_pass_running <= 1'b0;
+    else
+      handler_pass_running <= pass_running;
+
   frame_handler u_handler (
     .clk_core           (clk_core),
     .rst                (rst_core_handler),
@@ -293,7 +305,7 @@ module sddmm_engine
     .pass_rsp_pass      (pass_rsp_pass),
     .pass_rsp_run       (pass_rsp_run),
     .pass_rsp_state     (pass_rsp_state),
-    .pass_running       (pass_running),
+    .pass_running       (handler_pass_running),
     .region_base_line   (region_base_line),
     .region_limit_line  (region_limit_line),
     .sdram_ready        (handler_sdram_ready),
@@ -487,10 +499,10 @@ module sddmm_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic        sdr_reset_pulse;
 
-  // Register the counters and flash records that the control unit only
-  // reads out, so that its read multiplexer starts from flip-flops placed
-  // with it. A read returns them as they stood a cycle earlier. The receive
-  // clock monitor's flag takes a cycle more, against its timeout of
+  // Register the counters, flash records and status bits that the control
+  // unit only reads out, so that its read multiplexer starts from flip-flops
+  // placed with it. A read returns them as they stood a cycle earlier. The
+  // receive clock monitor's flag takes a cycle more, against its timeout of
   // microseconds.
   logic [31:0] edges_scored_seen;
   logic [31:0] records_flagged_seen;
@@ -505,6 +517,8 @@ module sddmm_engine
   logic [7:0]  flash_status_seen;
   logic        flash_trial_seen;
   logic        rxc_active_seen;
+  logic [12:0] tile_fetching_seen;
+  logic        pll_sdr_locked_seen;
 
   always_ff @(posedge clk_core) begin
     edges_scored_seen      <= edges_scored;
@@ -520,6 +534,8 @@ module sddmm_engine
     flash_status_seen      <= flash_status;
     flash_trial_seen       <= flash_trial;
     rxc_active_seen        <= rxc_active;
+    tile_fetching_seen     <= tile_fetching;
+    pll_sdr_locked_seen    <= pll_sdr_locked;
   end
 
   control u_control (
@@ -566,7 +582,7 @@ module sddmm_engine
     .sched_idle          (sched_idle),
     .sched_error         (control_error),
     .sched_error_code    (control_error_code),
-    .tile_fetching       (tile_fetching),
+    .tile_fetching       (tile_fetching_seen),
     .rp_start            (rp_start),
     .rp_resume           (rp_resume),
     .rp_resume_tile      (rp_resume_tile),
@@ -588,7 +604,7 @@ module sddmm_engine
     .frames_bad          (frames_bad_seen),
     .requests_refused    (requests_refused_seen),
     .pll_eth_locked      (1'b1),
-    .pll_sdr_locked      (pll_sdr_locked),
+    .pll_sdr_locked      (pll_sdr_locked_seen),
     .rxc_active          (rxc_active_seen),
     .sdram_ready         (control_sdram_ready),
     .trim                (trim),
