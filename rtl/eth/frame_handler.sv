@@ -477,6 +477,12 @@ module frame_handler #(
 
   // ------------------------------------------------------------ next state
 
+  logic pass_opcode;
+  logic kept_match;
+
+  assign pass_opcode = opcode == OP_PASS_START || opcode == OP_PASS_STOP || opcode == OP_PASS_RESUME;
+  assign kept_match  = is_control && kept_valid && sequence_number == kept_sequence;
+
   state_t      state_next;
   logic        frame_done_next;
   logic        beat_full_next;
@@ -510,11 +516,11 @@ module frame_handler #(
         aborted_next   = 1'b0;
         line_next      = 5'd0;
         if (decode_status != OK) begin
-          if (opcode == OP_PASS_START || opcode == OP_PASS_STOP || opcode == OP_PASS_RESUME)
+          if (pass_opcode)
             state_next = REG_BUS;
           else
             state_next = DRAIN;
-        end else if (is_control && kept_valid && sequence_number == kept_sequence) begin
+        end else if (kept_match) begin
           state_next = DRAIN;
         end else begin
           case (opcode)
@@ -685,29 +691,107 @@ module frame_handler #(
 
   // ------------------------------------------------------------- bus outputs
 
+  // Decide the states that drive an output in the next cycle straight from
+  // the transitions into them and out of them. A compare of state_next would
+  // put the encoder and decoder of the extracted state machine in series,
+  // four LUT levels more from the inputs.
+  logic word_state_next;
+  logic write_data_next;
+  logic request_next;
+  logic credit_next;
+  logic pass_command_next;
+  logic flash_command_next;
+
+  always_comb begin
+    word_state_next =
+        state == HEAD_SOURCE || state == HEAD_TYPE || state == HEAD_OPCODE ||
+        state == FLASH_HEAD ||
+        (state == HEAD_LENGTH && !take) ||
+        (state == DECODE && !(decode_status != OK && pass_opcode) &&
+         !(decode_status == OK && !kept_match &&
+           (opcode == OP_PASS_START || opcode == OP_PASS_STOP))) ||
+        (state == REG_ADDRESS && !(take && opcode != OP_REG_WRITE)) ||
+        (state == REG_VALUE && !take) ||
+        (state == REG_ANSWER && reg_rsp_valid && !(pass_info && reg_addr == PASS_INFO_ADDR)) ||
+        (state == MEM_ADDRESS && !(take && opcode != OP_MEM_READ)) ||
+        (state == MEM_LENGTH && !(take && rx_data[31:16] >= 16'd64 && rx_data[31:16] <= 16'd1024)) ||
+        (state == MEM_CHECK && (memory_status != OK || read_busy)) ||
+        (state == WRITE_REQUEST && (hub_abort || !sdram_ready)) ||
+        (state == WRITE_DATA && hub_abort) ||
+        (state == WRITE_ACKS && (hub_abort || outstanding == 5'd0)) ||
+        (state == READ_DATA && (aborted ? abort_timer == 10'(ABORT_WAIT) : arrived == lines)) ||
+        (state == PASS_TILE && !take) ||
+        (state == PASS_ANSWER && pass_rsp_valid) ||
+        (state == FLASH_ADDRESS && !(take && entries == 7'd0)) ||
+        (state == FLASH_DATA && !(take && entry + 7'd1 == entries)) ||
+        (state == FLASH_ANSWER && flash_rsp_valid) ||
+        (state == DRAIN && !(frame_done || (take && rx_last))) ||
+        (state == CREDIT && credits == 6'd0 && !reset_armed);
+
+    write_data_next =
+        (state == WRITE_REQUEST && !hub_abort && sdram_ready && line != lines && taken_q) ||
+        (state == WRITE_DATA && !hub_abort && !(hub_wr_valid && hub_wr_ready && beat == 3'd7));
+
+    request_next =
+        (state == MEM_CHECK && memory_status == OK && !read_busy) ||
+        (state == WRITE_REQUEST && !hub_abort && sdram_ready && line != lines && !taken_q) ||
+        (state == WRITE_DATA && !hub_abort && hub_wr_valid && hub_wr_ready && beat == 3'd7) ||
+        (state == READ_REQUEST && !hub_abort && !(taken_q && line + 5'd1 == lines));
+
+    credit_next =
+        (state == SEND && send_ready &&
+         ((send_step == 2'd1 && answer_length == 16'd0) ||
+          (send_step == 2'd3 && send_index + 9'd1 == send_words))) ||
+        (state == CREDIT && credits != 6'd0);
+
+    pass_command_next =
+        (state == DECODE && decode_status == OK && !kept_match &&
+         (opcode == OP_PASS_START || opcode == OP_PASS_STOP)) ||
+        (state == PASS_TILE && take) ||
+        (state == PASS_COMMAND && !pass_cmd_ready);
+
+    flash_command_next =
+        (state == FLASH_ADDRESS && take && entries == 7'd0) ||
+        (state == FLASH_DATA && take && entry + 7'd1 == entries) ||
+        (state == FLASH_COMMAND && !flash_cmd_ready);
+  end
+
   // Load the valid and ready outputs from the next state, so that each
   // matches the decode of the state registers in every cycle. They are
   // cleared from the core reset a cycle ahead of the handler's own copy,
   // so they are low in the first cycle of rst as well.
   always_ff @(posedge clk_core) begin
     rx_ready <= !rst_next && !frame_done_next &&
-                (state_next == HEAD_SOURCE || state_next == HEAD_TYPE ||
-                 state_next == HEAD_OPCODE || state_next == HEAD_LENGTH ||
-                 state_next == REG_ADDRESS || state_next == REG_VALUE ||
-                 state_next == MEM_ADDRESS || state_next == MEM_LENGTH ||
-                 state_next == PASS_TILE || state_next == FLASH_HEAD ||
-                 state_next == FLASH_ADDRESS || state_next == FLASH_DATA ||
-                 state_next == DRAIN || (state_next == WRITE_DATA && !beat_full_next));
+                (rst || word_state_next || (write_data_next && !beat_full_next));
 
-    hub_req_valid <= !rst_next &&
-                     (state_next == WRITE_REQUEST || state_next == READ_REQUEST) &&
-                     !aborted_next && line_next != lines_next && !taken_next && !write_step_next;
+    hub_req_valid <= !rst_next && !rst && request_next && !aborted_next &&
+                     line_next != lines_next && !taken_next && !write_step_next;
 
-    hub_wr_valid    <= !rst_next && state_next == WRITE_DATA && beat_full_next;
-    hub_rd_credit   <= !rst_next && state_next == CREDIT && credits_next != 6'd0;
-    pass_cmd_valid  <= !rst_next && state_next == PASS_COMMAND;
-    flash_cmd_valid <= !rst_next && state_next == FLASH_COMMAND;
+    hub_wr_valid    <= !rst_next && !rst && write_data_next && beat_full_next;
+    hub_rd_credit   <= !rst_next && !rst && credit_next && credits_next != 6'd0;
+    pass_cmd_valid  <= !rst_next && !rst && pass_command_next;
+    flash_cmd_valid <= !rst_next && !rst && flash_command_next;
   end
+
+`ifdef SIMULATION
+  // Check the output states against the next state itself
+  always_ff @(posedge clk_core) begin
+    if (!rst && (word_state_next != (state_next == HEAD_SOURCE || state_next == HEAD_TYPE ||
+                                     state_next == HEAD_OPCODE || state_next == HEAD_LENGTH ||
+                                     state_next == REG_ADDRESS || state_next == REG_VALUE ||
+                                     state_next == MEM_ADDRESS || state_next == MEM_LENGTH ||
+                                     state_next == PASS_TILE || state_next == FLASH_HEAD ||
+                                     state_next == FLASH_ADDRESS || state_next == FLASH_DATA ||
+                                     state_next == DRAIN) ||
+                 write_data_next != (state_next == WRITE_DATA) ||
+                 request_next != (state_next == WRITE_REQUEST || state_next == READ_REQUEST) ||
+                 credit_next != (state_next == CREDIT) ||
+                 pass_command_next != (state_next == PASS_COMMAND) ||
+                 flash_command_next != (state_next == FLASH_COMMAND)))
+      $fatal(1, "%m: an output state differs from the next state %0d in state %0d",
+             state_next, state);
+  end
+`endif
 
   assign hub_req_write = state == WRITE_REQUEST;
   assign hub_req_line  = request_line;
@@ -822,14 +906,14 @@ module frame_handler #(
           abort_timer     <= 10'd0;
           // A refused pass request still reports the pass, run and state
           if (decode_status != OK) begin
-            if (opcode == OP_PASS_START || opcode == OP_PASS_STOP || opcode == OP_PASS_RESUME) begin
+            if (pass_opcode) begin
               answer_length <= 16'd6;
               pass_info     <= 1'b1;
               reg_addr      <= PASS_INFO_ADDR;
               reg_write     <= 1'b0;
               reg_valid     <= 1'b1;
             end
-          end else if (is_control && kept_valid && sequence_number == kept_sequence) begin
+          end else if (kept_match) begin
             answer_opcode <= kept_opcode;
             answer_status <= kept_status;
             answer_length <= kept_length;
