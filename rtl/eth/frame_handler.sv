@@ -697,10 +697,10 @@ module frame_handler #(
   // four LUT levels more from the inputs.
   logic word_state_next;
   logic write_data_next;
-  logic request_next;
   logic credit_next;
   logic pass_command_next;
   logic flash_command_next;
+  logic offer_next;
 
   always_comb begin
     word_state_next =
@@ -732,12 +732,6 @@ module frame_handler #(
         (state == WRITE_REQUEST && !hub_abort && sdram_ready && line != lines && taken_q) ||
         (state == WRITE_DATA && !hub_abort && !(hub_wr_valid && hub_wr_ready && beat == 3'd7));
 
-    request_next =
-        (state == MEM_CHECK && memory_status == OK && !read_busy) ||
-        (state == WRITE_REQUEST && !hub_abort && sdram_ready && line != lines && !taken_q) ||
-        (state == WRITE_DATA && !hub_abort && hub_wr_valid && hub_wr_ready && beat == 3'd7) ||
-        (state == READ_REQUEST && !hub_abort && !(taken_q && line + 5'd1 == lines));
-
     credit_next =
         (state == SEND && send_ready &&
          ((send_step == 2'd1 && answer_length == 16'd0) ||
@@ -754,6 +748,17 @@ module frame_handler #(
         (state == FLASH_ADDRESS && take && entries == 7'd0) ||
         (state == FLASH_DATA && take && entry + 7'd1 == entries) ||
         (state == FLASH_COMMAND && !flash_cmd_ready);
+
+    // Leave out the step from the last beat of a write line, which withdraws
+    // the request for a cycle anyway, so the hub's write ready does not
+    // reach the offer
+    offer_next = !aborted_next && !taken_next &&
+                 ((state == MEM_CHECK && memory_status == OK && !read_busy &&
+                   line != mem_bytes[10:6]) ||
+                  (state == WRITE_REQUEST && !hub_abort && sdram_ready && line != lines &&
+                   !taken_q) ||
+                  (state == READ_REQUEST && !hub_abort &&
+                   (taken_q ? line + 5'd1 != lines : line != lines)));
   end
 
   // Load the valid and ready outputs from the next state, so that each
@@ -764,8 +769,7 @@ module frame_handler #(
     rx_ready <= !rst_next && !frame_done_next &&
                 (rst || word_state_next || (write_data_next && !beat_full_next));
 
-    hub_req_valid <= !rst_next && !rst && request_next && !aborted_next &&
-                     line_next != lines_next && !taken_next && !write_step_next;
+    hub_req_valid <= !rst_next && !rst && offer_next;
 
     hub_wr_valid    <= !rst_next && !rst && write_data_next && beat_full_next;
     hub_rd_credit   <= !rst_next && !rst && credit_next && credits_next != 6'd0;
@@ -784,8 +788,10 @@ module frame_handler #(
                                      state_next == FLASH_ADDRESS || state_next == FLASH_DATA ||
                                      state_next == DRAIN) ||
                  write_data_next != (state_next == WRITE_DATA) ||
-                 request_next != (state_next == WRITE_REQUEST || state_next == READ_REQUEST) ||
                  credit_next != (state_next == CREDIT) ||
+                 offer_next != ((state_next == WRITE_REQUEST || state_next == READ_REQUEST) &&
+                                !aborted_next && line_next != lines_next && !taken_next &&
+                                !write_step_next) ||
                  pass_command_next != (state_next == PASS_COMMAND) ||
                  flash_command_next != (state_next == FLASH_COMMAND)))
       $fatal(1, "%m: an output state differs from the next state %0d in state %0d",
