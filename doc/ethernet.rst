@@ -362,7 +362,11 @@ comes from a flip-flop. ``rst_next`` clears them, so they are low in every
 cycle of ``rst``, the first one included. The flash data words are the one
 exception in timing. The last of them reaches the flash engine in the cycle
 in which the command is first offered, and the engine reads its buffer only
-after it takes the command.
+after it takes the command. ``pass_running`` reaches the region check through
+a register of the engine's glue, a cycle after the sequencer changes state.
+A pass starts only on a request, which has been answered long before the next
+request reaches the check, and a pass that ends keeps its regions protected for
+one cycle more.
 
 Every frame stream carries 32-bit words with the first byte in bits 31:24 and
 ``bytes`` giving the valid bytes of the word (4, except on the last word).
