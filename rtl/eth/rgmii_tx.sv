@@ -43,20 +43,25 @@ module rgmii_tx (
     .crc_out (crc_next)
   );
 
-  // Take a word at the SFD and at each word end
-  always_comb begin
-    frame_ready = 1'b0;
-    if (!rst) begin
-      case (state)
-        PREAMBLE: frame_ready = (step == 4'd7);
-        DATA:     frame_ready = end_of_word && !word_last;
-        default:  frame_ready = 1'b0;
-      endcase
-    end
+  // Run the MAC from its own copy of the reset. The port reset then arrives
+  // a cycle ahead of the state it clears, so the registered ask can be
+  // dropped in the first cycle of the reset.
+  logic reset;
+
+  always_ff @(posedge clk_tx)
+    reset <= rst;
+
+  // Ask for a word at the SFD and at each word end, a cycle ahead
+  always_ff @(posedge clk_tx) begin
+    if (rst || reset)
+      frame_ready <= 1'b0;
+    else
+      frame_ready <= (state == PREAMBLE && step == 4'd6) ||
+                     (state == DATA && !word_last && index == 2'd2);
   end
 
   always_ff @(posedge clk_tx) begin
-    if (rst) begin
+    if (reset) begin
       state      <= GAP;
       step       <= 4'd0;
       out_enable <= 1'b0;
