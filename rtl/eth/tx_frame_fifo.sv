@@ -58,12 +58,23 @@ module tx_frame_fifo #(
   logic [1:0] ack_meta;
   logic [1:0] req_meta;
 
+  // Run each side from its own copy of its reset. The port reset arrives a
+  // cycle ahead of the state it clears, so the registered ready and valid
+  // can be dropped in the first cycle of the reset.
+  logic core_reset;
+  logic tx_reset;
+
+  always_ff @(posedge clk_core)
+    core_reset <= rst_core;
+
+  always_ff @(posedge clk_tx)
+    tx_reset <= rst_tx;
+
   // ------------------------------------------------------------------- core side
 
   logic [PTR-1:0] rd_gray;
   logic [PTR-1:0] rd_gray_meta;
   logic [PTR-1:0] rd_gray_sync;
-  logic [PTR-1:0] rd_ptr_core;
   logic           mark_toggle;
   logic [2:0]     mark_meta;
 
@@ -72,33 +83,59 @@ module tx_frame_fifo #(
     ack_meta     <= {ack_meta[0], tx_ack};
     rd_gray_meta <= rd_gray;
     rd_gray_sync <= rd_gray_meta;
-    rd_ptr_core  <= from_gray(rd_gray_sync);
     mark_meta    <= {mark_meta[1:0], mark_toggle};
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core || busy_meta[1])
-      clear_req <= 1'b1;
-    else if (ack_meta[1])
-      clear_req <= 1'b0;
-  end
+  logic clear_next;
 
-  logic           core_ready;
+  assign clear_next = core_reset || busy_meta[1] || (clear_req && !ack_meta[1]);
+
+  always_ff @(posedge clk_core)
+    clear_req <= clear_next;
+
   logic [PTR-1:0] wr_ptr;
-  logic [PTR-1:0] used;
   logic [7:0]     committed;
   logic [7:0]     committed_gray;
   logic           in_frame;
   logic           discard;
   logic           mark_pending;
   logic           accept;
+  logic           discard_hold;
   logic           write_en;
   logic [35:0]    write_word;
 
-  assign core_ready = !rst_core && !clear_req && !ack_meta[1] && !busy_meta[1];
-  assign used       = wr_ptr - rd_ptr_core;
-  assign wr_ready   = core_ready && (discard || !used[PTR-1]);
-  assign accept     = wr_valid && wr_ready;
+  assign discard_hold = core_reset ? 1'b0 : clear_req ? (discard || in_frame) : discard;
+  assign accept = wr_valid && wr_ready;
+
+  // Decide the next ready for both outcomes of this cycle's offer, with the
+  // pointer and discard flag they leave, and pick one with wr_valid last
+  logic           start_over;
+  logic [PTR-1:0] base_ptr;
+  logic [PTR-1:0] read_ptr_next;
+  logic [PTR-1:0] used_hold, used_write;
+  logic           room_hold, room_take;
+  logic           core_ready_next;
+
+  assign start_over      = core_reset || clear_req;
+  assign base_ptr        = start_over ? '0 : wr_ptr;
+  assign read_ptr_next   = from_gray(rd_gray_sync);
+  assign used_hold       = base_ptr - read_ptr_next;
+  assign used_write      = base_ptr + 1'b1 - read_ptr_next;
+  assign core_ready_next = !rst_core && !clear_next && !ack_meta[0] && !busy_meta[0];
+
+  always_comb begin
+    room_hold = discard_hold || !used_hold[PTR-1];
+    room_take = room_hold;
+    if (wr_ready && !start_over) begin
+      if (discard)
+        room_take = !wr_last || !used_hold[PTR-1];
+      else
+        room_take = !used_write[PTR-1];
+    end
+  end
+
+  always_ff @(posedge clk_core)
+    wr_ready <= core_ready_next && (wr_valid ? room_take : room_hold);
 
   // Word, last, bytes minus one and mark
   assign write_en   = accept && !discard;
@@ -106,7 +143,7 @@ module tx_frame_fifo #(
 
   always_ff @(posedge clk_core) begin
     mark_sent <= 1'b0;
-    if (rst_core) begin
+    if (core_reset) begin
       wr_ptr       <= '0;
       committed    <= 8'd0;
       in_frame     <= 1'b0;
@@ -161,13 +198,14 @@ module tx_frame_fifo #(
     committed_tx   <= binary8(committed_sync);
   end
 
+  logic tx_pending_next;
+
+  assign tx_pending_next = tx_reset || (tx_pending && !req_meta[1]);
+
   always_ff @(posedge clk_tx) begin
-    if (rst_tx)
-      tx_pending <= 1'b1;
-    else if (req_meta[1])
-      tx_pending <= 1'b0;
-    tx_busy <= rst_tx || tx_pending;
-    tx_ack  <= req_meta[1];
+    tx_pending <= tx_pending_next;
+    tx_busy    <= tx_reset || tx_pending;
+    tx_ack     <= req_meta[1];
   end
 
   logic           tx_ready;
@@ -179,13 +217,26 @@ module tx_frame_fifo #(
   logic           read_en;
   logic [35:0]    ram_q;
   logic           out_valid;
+  // The byte count of the offered word is kept decoded in rd_bytes
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]    out_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic           spare_valid;
   logic [35:0]    spare_word;
   logic           pop;
 
-  assign tx_ready = !rst_tx && !tx_pending && !req_meta[1] && !tx_ack;
+  assign tx_ready = !tx_reset && !tx_pending && !req_meta[1] && !tx_ack;
   assign pop      = out_valid && rd_ready;
+
+  // Offer the next word from the next values of the output slot
+  logic tx_ready_next;
+  logic out_valid_next;
+
+  assign tx_ready_next  = !rst_tx && !tx_pending_next && !req_meta[0] && !req_meta[1];
+  assign out_valid_next = tx_ready && (fetched || (pop ? spare_valid : out_valid));
+
+  always_ff @(posedge clk_tx)
+    rd_valid <= tx_ready_next && out_valid_next;
 
   // Read one word at a time, and only words of committed frames. A word
   // reaches the output three cycles after its read, and the MAC takes the
@@ -220,12 +271,14 @@ module tx_frame_fifo #(
       if (fetched && (!out_valid || pop)) begin
         out_valid <= 1'b1;
         out_word  <= ram_q;
+        rd_bytes  <= {1'b0, ram_q[33:32]} + 3'd1;
       end else if (fetched) begin
         spare_valid <= 1'b1;
         spare_word  <= ram_q;
       end else if (pop) begin
         out_valid   <= spare_valid;
         out_word    <= spare_word;
+        rd_bytes    <= {1'b0, spare_word[33:32]} + 3'd1;
         spare_valid <= 1'b0;
       end
     end
@@ -261,9 +314,7 @@ module tx_frame_fifo #(
   always_ff @(posedge clk_tx)
     rd_gray <= to_gray(rd_ptr);
 
-  assign rd_valid = tx_ready && out_valid;
-  assign rd_data  = out_word[31:0];
-  assign rd_last  = out_word[34];
-  assign rd_bytes = {1'b0, out_word[33:32]} + 3'd1;
+  assign rd_data = out_word[31:0];
+  assign rd_last = out_word[34];
 
 endmodule

@@ -735,12 +735,21 @@ module tb_eth;
       fail("transmit FIFO write port ready during a transmit reset");
   end
 
-  int rst_core_cycles = 0;
+  // The transmit FIFO's read side and the MAC run from copies of rst_tx one
+  // clock behind it, so a word can still pass in the first cycle of rst_tx
+  // between two units that are both running. Check the port against the copy.
+  int   rst_core_cycles = 0;
+  logic rst_tx_copy = 1'b1;
+
+  always @(posedge clk_tx)
+    rst_tx_copy <= rst_tx;
 
   always @(negedge clk_tx) begin
     rst_core_cycles = rst_core ? rst_core_cycles + 1 : 0;
-    if (rst_tx && tx_valid)
+    if (rst_tx_copy && tx_valid)
       fail("transmit FIFO read port valid during a transmit reset");
+    if (rst_tx_copy && tx_ready)
+      fail("transmit MAC asks for a word during a transmit reset");
     if (rst_core_cycles > 6 && tx_valid)
       fail("transmit FIFO read port valid during a core reset");
   end
