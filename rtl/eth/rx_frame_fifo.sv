@@ -244,17 +244,25 @@ module rx_frame_fifo #(
     frames_bad     <= binary32(bad_sync);
   end
 
+  // Run the read side from its own copy of the core reset. The port reset
+  // arrives a cycle ahead of the state it clears, so the registered valid
+  // can be dropped in the first cycle of the reset.
+  logic core_reset;
+
+  always_ff @(posedge clk_core)
+    core_reset <= rst_core;
+
   // Hold the clear request until the receive side has answered
   logic core_ready;
+  logic core_ready_next;
+  logic clear_next;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      clear_req <= 1'b1;
-    else if (ack_meta[1])
-      clear_req <= 1'b0;
-  end
+  assign clear_next      = core_reset || (clear_req && !ack_meta[1]);
+  assign core_ready      = !core_reset && !clear_req && !ack_meta[1];
+  assign core_ready_next = !rst_core && !clear_next && !ack_meta[0];
 
-  assign core_ready = !rst_core && !clear_req && !ack_meta[1];
+  always_ff @(posedge clk_core)
+    clear_req <= clear_next;
 
   // Count the good frames dropped for lack of room. They come at least a
   // minimum frame apart, so a toggle crosses each one. A clear resets the
@@ -330,44 +338,64 @@ module rx_frame_fifo #(
   always_ff @(posedge clk_core)
     rd_gray <= to_gray(rd_ptr);
 
-  // Output queue of four words, descriptors tagged
+  // Output queue of four words, descriptors tagged. The word on offer and
+  // its flags are registered from the next head, with the word being
+  // written passed straight through when the queue is otherwise empty.
   logic [32:0] queue [4];
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [32:0] front;
   logic        pop;
   logic [10:0] bytes_left;
+  logic [1:0]  head_next;
+  logic [2:0]  count_next;
+  logic [10:0] bytes_left_next;
+  logic [32:0] front_next;
 
-  assign front    = queue[head];
-  assign rd_valid = core_ready && queue_count != 3'd0 && !front[32];
-  assign rd_data  = front[31:0];
-  assign rd_last  = bytes_left <= 11'd4;
-  assign rd_bytes = (bytes_left >= 11'd4) ? 3'd4 : 3'(bytes_left);
-  assign pop      = core_ready && queue_count != 3'd0 && (front[32] || rd_ready);
+  assign pop = core_ready && queue_count != 3'd0 && (front[32] || rd_ready);
+
+  // Step the head, count and byte count
+  always_comb begin
+    head_next       = head;
+    count_next      = queue_count + {2'd0, pending} - {2'd0, pop};
+    bytes_left_next = bytes_left;
+    if (pop) begin
+      head_next       = head + 2'd1;
+      bytes_left_next = front[32] ? front[10:0] : bytes_left - 11'd4;
+    end
+    if (!core_ready) begin
+      head_next       = 2'd0;
+      count_next      = 3'd0;
+      bytes_left_next = 11'd0;
+    end
+  end
+
+  assign front_next = (core_ready && pending && tail == head_next) ? {pending_tag, ram_q} : queue[head_next];
+
+  always_ff @(posedge clk_core) begin
+    head        <= head_next;
+    queue_count <= count_next;
+    bytes_left  <= bytes_left_next;
+    front       <= front_next;
+    rd_valid    <= core_ready_next && count_next != 3'd0 && !front_next[32];
+    rd_last     <= bytes_left_next <= 11'd4;
+    rd_bytes    <= (bytes_left_next >= 11'd4) ? 3'd4 : 3'(bytes_left_next);
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_ready) begin
-      head        <= 2'd0;
-      tail        <= 2'd0;
-      queue_count <= 3'd0;
-      bytes_left  <= 11'd0;
-      rd_length   <= 11'd0;
+      tail      <= 2'd0;
+      rd_length <= 11'd0;
     end else begin
       if (pending) begin
         queue[tail] <= {pending_tag, ram_q};
         tail        <= tail + 2'd1;
       end
-      if (pop) begin
-        head <= head + 2'd1;
-        if (front[32]) begin
-          rd_length  <= front[10:0];
-          bytes_left <= front[10:0];
-        end else begin
-          bytes_left <= bytes_left - 11'd4;
-        end
-      end
-      queue_count <= queue_count + {2'd0, pending} - {2'd0, pop};
+      if (pop && front[32])
+        rd_length <= front[10:0];
     end
   end
+
+  assign rd_data = front[31:0];
 
 endmodule
