@@ -56,13 +56,21 @@ module rgmii_rx #(
     );
   end
 
+  // Take the reset through a register of its own, so that rst_rx meets a
+  // flip-flop at the port. The MAC leaves reset a cycle after the receive
+  // FIFO, whose write side ignores the strobes until then.
+  logic reset;
+
+  always_ff @(posedge clk_rx)
+    reset <= rst;
+
   // Register the byte, valid and error
   logic       in_valid;
   logic       in_error;
   logic [7:0] in_byte;
 
   always_ff @(posedge clk_rx) begin
-    if (rst) begin
+    if (reset) begin
       in_valid <= 1'b0;
       in_error <= 1'b0;
     end else begin
@@ -108,7 +116,7 @@ module rgmii_rx #(
     frame_start <= 1'b0;
     byte_valid  <= 1'b0;
     frame_end   <= 1'b0;
-    if (rst) begin
+    if (reset) begin
       state          <= IDLE;
       tail_valid     <= 4'b0;
       frame_good     <= 1'b0;
