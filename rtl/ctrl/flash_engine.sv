@@ -68,6 +68,14 @@ module flash_engine #(
   logic [31:0] address;
   logic [15:0] data_bytes;
 
+  // Run the engine from its own copy of the reset, so that the port reset
+  // arrives a cycle ahead of the state it clears and the registered ready
+  // can be dropped in the first cycle of the reset
+  logic reset;
+
+  always_ff @(posedge clk_core)
+    reset <= rst;
+
   // Register the checks that need no state
   logic        bad_opcode;
   logic        bad_length;
@@ -137,7 +145,7 @@ module flash_engine #(
     .TIMEOUT_BITS (TIMEOUT_BITS)
   ) u_sequencer (
     .clk        (clk_core),
-    .rst        (rst),
+    .rst        (reset),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
     .op_kind    (op_kind),
@@ -162,7 +170,7 @@ module flash_engine #(
 
   // Pack read bytes into body words, first byte highest
   always_ff @(posedge clk_core) begin
-    if (rst) begin
+    if (reset) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= byte_valid && byte_number[1:0] == 2'd3;
@@ -173,18 +181,30 @@ module flash_engine #(
     end
   end
 
-  assign cmd_ready = !rst && state == E_IDLE;
+  // Offer the next command when the next state is idle
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      cmd_ready <= 1'b0;
+    else if (reset)
+      cmd_ready <= 1'b1;
+    else
+      case (state)
+        E_IDLE:                                        cmd_ready <= !cmd_valid;
+        E_CHECK, E_DECIDE, E_WAIT, E_RUN, E_NEXT:      cmd_ready <= 1'b0;
+        default:                                       cmd_ready <= 1'b1;
+      endcase
+  end
 
   // Keep the toggles through a core reset, which would otherwise look like a request
   initial confirm_toggle = 1'b0;
   initial reboot_toggle  = 1'b0;
 
   always_ff @(posedge clk_core)
-    if (!rst && confirm_write)
+    if (!reset && confirm_write)
       confirm_toggle <= !confirm_toggle;
 
   always_ff @(posedge clk_core) begin
-    if (rst) begin
+    if (reset) begin
       state         <= E_IDLE;
       command       <= '0;
       zero          <= '0;

@@ -81,8 +81,15 @@ module flash_unit #(
     .q   ({owned, trial, confirmed, head_blank})
   );
 
-  assign settled      = owned || trial;
-  assign flash_status = {head_blank && settled, confirmed && settled, trial, owned, 2'd0, upgrade_state};
+  // Register the boot bits of the status, so that the port leaves a flip-flop
+  logic [3:0] boot_status;
+
+  assign settled = owned || trial;
+
+  always_ff @(posedge clk_core)
+    boot_status <= {head_blank && settled, confirmed && settled, trial, owned};
+
+  assign flash_status = {boot_status, 2'd0, upgrade_state};
 
   flash_engine #(
     .TIMEOUT_BITS (TIMEOUT_BITS)
