@@ -339,47 +339,52 @@ module rx_frame_fifo #(
     rd_gray <= to_gray(rd_ptr);
 
   // Output queue of four words, descriptors tagged. The word on offer and
-  // its flags are registered from the next head, with the word being
-  // written passed straight through when the queue is otherwise empty.
+  // its flags are registered, each prepared for a pop and for a hold so that
+  // rd_ready only picks between them. A word written into an empty slot at
+  // the next head goes straight to the output register.
   logic [32:0] queue [4];
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [32:0] front;
   logic        pop;
+  logic        can_pop;
   logic [10:0] bytes_left;
-  logic [1:0]  head_next;
-  logic [2:0]  count_next;
-  logic [10:0] bytes_left_next;
-  logic [32:0] front_next;
+  logic [32:0] written;
+  logic [32:0] front_pop, front_hold;
+  logic [10:0] bytes_pop;
+  logic [2:0]  count_pop, count_hold;
 
-  assign pop = core_ready && queue_count != 3'd0 && (front[32] || rd_ready);
+  assign can_pop = core_ready && queue_count != 3'd0;
+  assign pop     = can_pop && (front[32] || rd_ready);
+  assign written = {pending_tag, ram_q};
 
-  // Step the head, count and byte count
-  always_comb begin
-    head_next       = head;
-    count_next      = queue_count + {2'd0, pending} - {2'd0, pop};
-    bytes_left_next = bytes_left;
-    if (pop) begin
-      head_next       = head + 2'd1;
-      bytes_left_next = front[32] ? front[10:0] : bytes_left - 11'd4;
-    end
-    if (!core_ready) begin
-      head_next       = 2'd0;
-      count_next      = 3'd0;
-      bytes_left_next = 11'd0;
-    end
-  end
-
-  assign front_next = (core_ready && pending && tail == head_next) ? {pending_tag, ram_q} : queue[head_next];
+  assign front_pop  = (pending && tail == head + 2'd1) ? written : queue[head + 2'd1];
+  assign front_hold = (pending && tail == head) ? written : front;
+  assign bytes_pop  = front[32] ? front[10:0] : bytes_left - 11'd4;
+  assign count_pop  = queue_count + {2'd0, pending} - 3'd1;
+  assign count_hold = queue_count + {2'd0, pending};
 
   always_ff @(posedge clk_core) begin
-    head        <= head_next;
-    queue_count <= count_next;
-    bytes_left  <= bytes_left_next;
-    front       <= front_next;
-    rd_valid    <= core_ready_next && count_next != 3'd0 && !front_next[32];
-    rd_last     <= bytes_left_next <= 11'd4;
-    rd_bytes    <= (bytes_left_next >= 11'd4) ? 3'd4 : 3'(bytes_left_next);
+    if (!core_ready) begin
+      head        <= 2'd0;
+      queue_count <= 3'd0;
+      bytes_left  <= 11'd0;
+      rd_valid    <= 1'b0;
+      rd_last     <= 1'b1;
+      rd_bytes    <= 3'd0;
+    end else if (pop) begin
+      head        <= head + 2'd1;
+      queue_count <= count_pop;
+      bytes_left  <= bytes_pop;
+      front       <= front_pop;
+      rd_valid    <= core_ready_next && count_pop != 3'd0 && !front_pop[32];
+      rd_last     <= bytes_pop <= 11'd4;
+      rd_bytes    <= (bytes_pop >= 11'd4) ? 3'd4 : 3'(bytes_pop);
+    end else begin
+      queue_count <= count_hold;
+      front       <= front_hold;
+      rd_valid    <= core_ready_next && count_hold != 3'd0 && !front_hold[32];
+    end
   end
 
   always_ff @(posedge clk_core) begin

@@ -238,6 +238,22 @@ module tx_frame_fifo #(
   always_ff @(posedge clk_tx)
     rd_valid <= tx_ready_next && out_valid_next;
 
+  // Keep the byte count of the offered word decoded, prepared for an ask and
+  // for none so that rd_ready only picks between them
+  logic [2:0] bytes_fetched;
+  logic [2:0] bytes_spare;
+  logic [2:0] bytes_asked;
+  logic [2:0] bytes_idle;
+
+  assign bytes_fetched = {1'b0, ram_q[33:32]} + 3'd1;
+  assign bytes_spare   = {1'b0, spare_word[33:32]} + 3'd1;
+  assign bytes_asked   = fetched ? bytes_fetched : out_valid ? bytes_spare : rd_bytes;
+  assign bytes_idle    = (fetched && !out_valid) ? bytes_fetched : rd_bytes;
+
+  always_ff @(posedge clk_tx)
+    if (tx_ready)
+      rd_bytes <= rd_ready ? bytes_asked : bytes_idle;
+
   // Read one word at a time, and only words of committed frames. A word
   // reaches the output three cycles after its read, and the MAC takes the
   // second word of a frame two cycles after the first, so a spare word is
@@ -271,14 +287,12 @@ module tx_frame_fifo #(
       if (fetched && (!out_valid || pop)) begin
         out_valid <= 1'b1;
         out_word  <= ram_q;
-        rd_bytes  <= {1'b0, ram_q[33:32]} + 3'd1;
       end else if (fetched) begin
         spare_valid <= 1'b1;
         spare_word  <= ram_q;
       end else if (pop) begin
         out_valid   <= spare_valid;
         out_word    <= spare_word;
-        rd_bytes    <= {1'b0, spare_word[33:32]} + 3'd1;
         spare_valid <= 1'b0;
       end
     end
