@@ -28,6 +28,15 @@ module boot_watchdog #(
   input  logic miso
 );
 
+  // Take the board reset through a register of its own, powered up set as
+  // the domain reset is, so that rst_osc meets one flip-flop at the port
+  /* verilator lint_off PROCASSINIT */
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_osc)
+    reset <= rst;
+
   localparam logic [23:0] MARK_BASE = 24'h80_0000;
   localparam logic [31:0] MARK_WORD = 32'hC0FF_EE01;
 
@@ -77,7 +86,7 @@ module boot_watchdog #(
     .TIMEOUT_BITS (TIMEOUT_BITS)
   ) u_sequencer (
     .clk        (clk_osc),
-    .rst        (rst),
+    .rst        (reset),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
     .op_kind    (op_kind),
@@ -127,7 +136,7 @@ module boot_watchdog #(
   logic [7:0]             pulse;
 
   always_ff @(posedge clk_osc) begin
-    if (rst) begin
+    if (reset) begin
       state          <= W_START;
       op_sent        <= 1'b0;
       owner          <= 1'b1;

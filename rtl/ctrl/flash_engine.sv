@@ -71,7 +71,9 @@ module flash_engine #(
   // Run the engine from its own copy of the reset, so that the port reset
   // arrives a cycle ahead of the state it clears and the registered ready
   // can be dropped in the first cycle of the reset
-  logic reset;
+  /* verilator lint_off PROCASSINIT */
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core)
     reset <= rst;

@@ -59,7 +59,9 @@ module rgmii_rx #(
   // Take the reset through a register of its own, so that rst_rx meets a
   // flip-flop at the port. The MAC leaves reset a cycle after the receive
   // FIFO, whose write side ignores the strobes until then.
-  logic reset;
+  /* verilator lint_off PROCASSINIT */
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_rx)
     reset <= rst;

@@ -46,7 +46,9 @@ module rgmii_tx (
   // Run the MAC from its own copy of the reset. The port reset then arrives
   // a cycle ahead of the state it clears, so the registered ask can be
   // dropped in the first cycle of the reset.
-  logic reset;
+  /* verilator lint_off PROCASSINIT */
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_tx)
     reset <= rst;

@@ -247,7 +247,9 @@ module rx_frame_fifo #(
   // Run the read side from its own copy of the core reset. The port reset
   // arrives a cycle ahead of the state it clears, so the registered valid
   // can be dropped in the first cycle of the reset.
-  logic core_reset;
+  /* verilator lint_off PROCASSINIT */
+  logic core_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core)
     core_reset <= rst_core;

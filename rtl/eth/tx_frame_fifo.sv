@@ -61,8 +61,10 @@ module tx_frame_fifo #(
   // Run each side from its own copy of its reset. The port reset arrives a
   // cycle ahead of the state it clears, so the registered ready and valid
   // can be dropped in the first cycle of the reset.
-  logic core_reset;
-  logic tx_reset;
+  /* verilator lint_off PROCASSINIT */
+  logic core_reset = 1'b1;
+  logic tx_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core)
     core_reset <= rst_core;
