@@ -306,6 +306,52 @@ Frames that start on the wire while the receive FIFO is being cleared are
 dropped without a count. When a transmit clear cuts a frame that the arbiter is
 writing, the FIFO discards the rest of that frame.
 
+Registered ports and reset copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output of ``rgmii_rx``, ``rx_frame_fifo``, ``tx_frame_fifo`` and
+``rgmii_tx`` leaves a flip-flop. The outputs that are decoded from a unit's
+state (the ready and valid of both FIFOs, the receive FIFO's last flag and
+byte counts, the transmit FIFO's byte count and the MAC's ask for a word) are
+loaded from the next values of that state. Each register therefore holds in a
+cycle what the decode gave in that cycle, and no port changes its cycle
+behaviour in normal operation. The receive FIFO reads its output queue at the
+next head, and a word written into an empty queue goes straight to the output
+register.
+
+A registered ready or valid cannot see the first cycle of a reset, which the
+cycle before does not know about. Each of these units, and each side of the
+two FIFOs, runs from its own copy of its port reset, one clock later. The port
+reset clears the ready and valid registers, so they are low in every cycle in
+which the copy holds the unit in reset, the first included.
+
+========================  ====================  ================
+Unit or side              Port reset            Own copy
+========================  ====================  ================
+``rgmii_rx``              ``rst_rx``            ``reset``
+``rx_frame_fifo`` read    ``rst_core_rx_fifo``  ``core_reset``
+``tx_frame_fifo`` write   ``rst_core_tx_fifo``  ``core_reset``
+``tx_frame_fifo`` read    ``rst_tx``            ``tx_reset``
+``rgmii_tx``              ``rst_tx``            ``reset``
+========================  ====================  ================
+
+Each of these units enters and leaves reset one clock later than its port
+reset. In the first cycle of ``rst_tx`` the MAC and the read side of the
+transmit FIFO are both still running, so a word can pass between them before
+both clear. After a reset, the first transfer can take place one clock later
+than with the decoded ports (one clk_tx cycle after a transmit reset, one
+clk_core cycle after a core reset). The write side of the receive FIFO still
+takes ``rst_rx`` itself. It ignores the MAC's strobes in the first cycle of
+the receive reset, and the MAC's outputs are idle in the first cycle after it.
+No rate-relevant path gains a cycle.
+
+Some inputs still pass more than two LUT levels before a flip-flop, and
+``flow/boundary_waivers.txt`` gives the reason for each. They are the MAC's
+strobes and ``rst_rx`` into the receive FIFO's write pointer, ``rd_ready``
+into the output registers of both FIFOs, ``wr_valid`` into the transmit FIFO's
+write pointer and ready, and the valid and ready inputs of the arbiter's
+register slices.
+
 Ports
 -----
 

@@ -360,7 +360,8 @@ in the first image. A core reset sets every register to zero, except ID, IMAGE
 and LINK_POLL (250 us, PHY address 0). The image version of this image is 1.
 The counters from EDGES_SCORED to ECC_SLOW, the FLASH registers and the
 trial boot bit of STATUS return the value that they had one core clock
-cycle before the read.
+cycle before the read. FLASH_STATUS bits 7:4 pass one more register in the
+flash unit and return the value of two cycles before the read.
 
 =======  ==================  ====  =========================================================
 Address  Name                Type  Fields
