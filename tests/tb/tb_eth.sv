@@ -744,12 +744,25 @@ module tb_eth;
   always @(posedge clk_tx)
     rst_tx_copy <= rst_tx;
 
+  // The MAC's ask is registered from its next state, and must equal in every
+  // cycle what a decode of the present state gives, low while it is in reset
+  int   tx_edges = 0;
+  logic mac_ask;
+
+  always @(posedge clk_tx)
+    tx_edges <= tx_edges + 1;
+
+  assign mac_ask = !transmit_mac.reset &&
+                   ((transmit_mac.state == transmit_mac.PREAMBLE && transmit_mac.step == 4'd7) ||
+                    (transmit_mac.state == transmit_mac.DATA && transmit_mac.end_of_word &&
+                     !transmit_mac.word_last));
+
   always @(negedge clk_tx) begin
     rst_core_cycles = rst_core ? rst_core_cycles + 1 : 0;
     if (rst_tx_copy && tx_valid)
       fail("transmit FIFO read port valid during a transmit reset");
-    if (rst_tx_copy && tx_ready)
-      fail("transmit MAC asks for a word during a transmit reset");
+    if (tx_edges > 0 && tx_ready !== mac_ask)
+      fail("transmit MAC's registered ask differs from the decode of its state");
     if (rst_core_cycles > 6 && tx_valid)
       fail("transmit FIFO read port valid during a core reset");
   end
