@@ -56,9 +56,10 @@ module rgmii_rx #(
     );
   end
 
-  // Take the reset through a register of its own, so that rst_rx meets a
-  // flip-flop at the port. The MAC leaves reset a cycle after the receive
-  // FIFO, whose write side ignores the strobes until then.
+  // Take the reset through a register of its own, so that rst_rx meets one
+  // flip-flop at the port. The MAC then enters and leaves reset a cycle after
+  // the receive FIFO's write side, which is in reset and ignores the strobes
+  // of that first cycle.
   /* verilator lint_off PROCASSINIT */
   logic reset = 1'b1;
   /* verilator lint_on PROCASSINIT */

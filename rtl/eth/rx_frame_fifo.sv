@@ -395,7 +395,7 @@ module rx_frame_fifo #(
       rd_length <= 11'd0;
     end else begin
       if (pending) begin
-        queue[tail] <= {pending_tag, ram_q};
+        queue[tail] <= written;
         tail        <= tail + 2'd1;
       end
       if (pop && front[32])
