@@ -150,6 +150,13 @@ module rgmii_tx (
         end
       endcase
     end
+
+    // Idle the pins from the port reset, a cycle ahead of the copy, so that
+    // TX_CTL falls as early as it would with the port reset on the state
+    if (rst) begin
+      out_enable <= 1'b0;
+      out_byte   <= 8'h00;
+    end
   end
 
   // Drive the pins
