@@ -338,7 +338,8 @@ Unit or side              Port reset            Own copy
 Each of these units enters and leaves reset one clock later than its port
 reset. In the first cycle of ``rst_tx`` the MAC and the read side of the
 transmit FIFO are both still running, so a word can pass between them before
-both clear. After a reset, the first transfer can take place one clock later
+both clear. The MAC's output register is idled by ``rst_tx`` itself, so TXD
+and TX_CTL stop in the same cycle as before. After a reset, the first transfer can take place one clock later
 than with the decoded ports (one clk_tx cycle after a transmit reset, one
 clk_core cycle after a core reset). The write side of the receive FIFO still
 takes ``rst_rx`` itself. It ignores the MAC's strobes in the first cycle of
