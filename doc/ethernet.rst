@@ -459,6 +459,10 @@ compared byte for byte, FCS included. Run it with ``make test-tb`` (target
 
 Add ``+verbose`` to list every request taken and every frame sent.
 
+In every clk_tx cycle the testbench compares the MAC's registered ask with a
+decode of the MAC's present state, and checks that the transmit FIFO offers no
+word while its read side's reset copy is set.
+
 Two sections of the script concern the limits above. In ``read_busy`` two
 1,024-byte reads follow each other while flag frames wait, and the second must
 be answered with READ_BUSY, then executed when sent again after the first
