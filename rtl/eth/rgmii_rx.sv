@@ -56,13 +56,24 @@ module rgmii_rx #(
     );
   end
 
+  // Take the reset through a register of its own, so that rst_rx meets one
+  // flip-flop at the port. The MAC then enters and leaves reset a cycle after
+  // the receive FIFO's write side, which is in reset and ignores the strobes
+  // of that first cycle.
+  /* verilator lint_off PROCASSINIT */
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_rx)
+    reset <= rst;
+
   // Register the byte, valid and error
   logic       in_valid;
   logic       in_error;
   logic [7:0] in_byte;
 
   always_ff @(posedge clk_rx) begin
-    if (rst) begin
+    if (reset) begin
       in_valid <= 1'b0;
       in_error <= 1'b0;
     end else begin
@@ -108,7 +119,7 @@ module rgmii_rx #(
     frame_start <= 1'b0;
     byte_valid  <= 1'b0;
     frame_end   <= 1'b0;
-    if (rst) begin
+    if (reset) begin
       state          <= IDLE;
       tail_valid     <= 4'b0;
       frame_good     <= 1'b0;
