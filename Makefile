@@ -67,7 +67,7 @@ CI_VERDICTS = $(addprefix lint-,$(LINT_MODULES)) pinplan docs port-table pytest-
 # goal, so a stamp made inside the run would hold synthesis back by minutes.
 ci:
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory build/synth/inputs.sha
+	@$(MAKE) --no-print-directory build/synth/inputs.sha build/test/tb_top.sha
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) STAMPED=1 $(CI_CHECKS) || true
 	@tools/summary.sh $(RESULTS) $(CI_VERDICTS)
 
@@ -118,12 +118,34 @@ $(addprefix tb-,$(TB_ICARUS)): tb-%:
 
 # Split the Verilator output into small files so that its C++ compiles in
 # parallel
-$(addprefix build-,$(TB_VERILATOR)): build-%:
+verilator_tb = verilator --binary --timing -O2 -j $(2) --output-split 4000 \
+  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
+  --top-module $(1) -Mdir build/test/$(1).obj -o $(1) $(TB_FLAGS_$(1)) \
+  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$(1)) tests/tb/$(1).sv
+
+$(addprefix build-,$(filter-out tb_top,$(TB_VERILATOR))): build-%:
 	@mkdir -p build/test
-	@$(CHECK) build-$* 1800 -- verilator --binary --timing -O2 -j $(VERILATOR_JOBS) --output-split 4000 \
-	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
-	  --top-module $* -Mdir build/test/$*.obj -o $* $(TB_FLAGS_$*) \
-  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv
+	@$(CHECK) build-$* 1800 -- $(call verilator_tb,$*,$(VERILATOR_JOBS))
+
+# The tb_top build reruns only when its inputs or options change. .ci/run
+# starts it before the packages install, and a make that needs it meanwhile
+# waits on the lock and then finds it built. The model is compiled with -O2
+# in place of Verilator's -Os, which runs the scripts about a tenth faster
+# and leaves their frames unchanged.
+TB_FLAGS_tb_top := -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2
+TB_TOP_JOBS     ?= $(VERILATOR_JOBS)
+
+build/test/tb_top.sha: $(if $(STAMPED),,FORCE)
+	$(call stamp,$(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) tests/tb/tb_top.sv,verilator --version; \
+	  echo '$(call verilator_tb,tb_top,N)')
+
+build/test/tb_top.obj/tb_top: build/test/tb_top.sha
+	@exec 9> build/test/tb_top.lock; flock 9; \
+	if [ $@ -nt $< ]; then echo "build-tb_top: built meanwhile by another make"; \
+	else $(CHECK) build-tb_top 1800 -- $(call verilator_tb,tb_top,$(TB_TOP_JOBS)); fi
+
+build-tb_top: build/test/tb_top.obj/tb_top
+	@$(CHECK) --up-to-date build-tb_top
 
 $(addprefix tb-,$(TB_VERILATOR)): tb-%: build-%
 	@$(CHECK) --summary $* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" build/test/$*.obj/$* $(TB_ARGS_$*)
