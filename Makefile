@@ -39,7 +39,7 @@ SYNTH_TIMEOUT ?= 3600
 
 # Checks side by side in make ci and make full, C++ compile jobs of a
 # Verilator build, planted-fault rows side by side
-CI_JOBS        ?= 16
+CI_JOBS        ?= $(shell nproc)
 VERILATOR_JOBS ?= 4
 MUTANT_JOBS    ?= 4
 
@@ -51,9 +51,15 @@ CHECK := tools/run_check.sh
 .PHONY: all ci lint pins docs test test-issue test-top-long test-model test-tools test-tb synth pack pnr full ooc model multiboot clean
 all: ci
 
-# Checks in the order make -j starts them, longest chains first
-CI_CHECKS = synth mutants-ci test-top-long tb-tb_score_datapath tb-tb_tile_scheduler tb-tb_top_smoke \
-            tb-tb_sdram boundary test-tools mutants-selftest pack test-issue test-model lint test-tb pins docs
+# Checks in the order make -j starts them, longest first. The top-level runs
+# wait for their build, so they start after every other goal has started,
+# in the order of TOP_FIRST and then of test-top-long.
+TOP_FIRST := top-sdr_reset_twice top-tx_reset top-sdr_reset_a top-sdr_reset_probe top-board_reset \
+             top-reset_resume top-sdr_reset top-flash_watchdog top-sdr_reset_b top-core_reset_pass \
+             top-ecc_crowded top-link_open top-lost_flags top-flash_survive
+CI_CHECKS = tb-tb_score_datapath synth mutants-ci boundary test-tools tb-tb_tile_scheduler tb-tb_top_smoke \
+            tb-tb_sdram $(TOP_FIRST) test-top-long tb-tb_top mutants-selftest pack test-issue test-model lint \
+            test-tb pins docs
 
 # Every verdict that CI must record. summary.sh fails a missing one, which
 # is how a check skipped after a failed prerequisite shows.
