@@ -370,7 +370,7 @@ $(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
 
 full:
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory build/synth/inputs.sha
+	@$(MAKE) --no-print-directory build/synth/inputs.sha build/test/tb_top.sha
 	@$(MAKE) --no-print-directory STAMPED=1 synth || true
 	@$(MAKE) --no-print-directory -k -j $(FULL_JOBS) STAMPED=1 $(addprefix pnr-seed,$(SEEDS)) \
 	  multiboot-full cycle-full rate-full coverage model ooc netlist-top netlist-fault mutants-full $(CI_CHECKS) \
