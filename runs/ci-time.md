@@ -93,3 +93,123 @@ five times slower than alone (for example `tb_top_smoke` 619 s and synthesis
 862 s in run 3, a top-level script 876 s in run 9 against 50 to 150 s).
 `tb_score_datapath` has no shorter CI version (see the verification
 document), and its time-out in run 9 is a failure of the run, not a pass.
+
+## Faster top-level runs
+
+A later run of `.ci/run` on commit a1e81f6, whose RTL and testbenches are
+those of 789ba45, took 25.1 minutes with 16 jobs on the shared machine, 24.7
+of them in `make ci`, and ended with 144 passed and 0 failed. The 42 runs on
+the `tb_top` build held 15,287 of its 21,017 job-seconds, and 14.2 checks
+ran at once on average. The wall time therefore follows the total work and
+the load of other runs on the machine more than any one chain. The `tb_top`
+build ended 279 s into `make ci`, and the top-level runs started from 313 s
+on, as slots freed.
+
+A profile of `script_flash_protected` (perf on the cpu-clock event, then a
+`--prof-cfuncs` build read with `verilator_profcfunc`) puts the time in the
+model of the design, not in the testbench:
+
+```
+ % time  function or module
+  15.48  Vtb_top___024root___eval_triggers_vec__act__1
+  14.11  Vtb_top___024root___eval_triggers_vec__act__0
+  11.09  l6mux21:6
+   8.24  lut4:17
+   5.63  mult18x18d (all lines)
+   3.66  dp16kd (all lines)
+   0.36  sdram_model (all lines)
+   0.10  host_rgmii (all lines)
+```
+
+The act region compares 796 trigger expressions in every step. Of these,
+384 are the four register clocks of the 96 MULT18X18D models, which the
+model selects through wires, and 292 are the access counters of the DP16KD
+models. `tb_top.sv` and its bus models trace nothing and write only the
+frame log that `tools/check_top_run.py` reads, so nothing there was turned
+off.
+
+## Cause and fix, round 2
+
+The C++ of the `tb_top` model is now compiled with -O2 (`OPT_FAST` and
+`OPT_GLOBAL`) in place of Verilator's -Os. Verilator's own -O2,
+`--output-split 4000`, `--x-assign` and `--x-initial` are unchanged, and
+every run compared below wrote a frame log byte for byte equal to that of
+the a1e81f6 run. The builds below used three jobs on the shared machine:
+
+| Build of `tb_top` | Build CPU | `script_flash_protected` | Taken |
+|---|---|---|---|
+| C++ -Os, Verilator -O2 (789ba45) | 352 s | 50.7 s, mean of four | |
+| C++ -O2 | 408 s | 45.2 s, mean of four | yes |
+| C++ -O1 | 320 s | 53.9 s, one run | no |
+| C++ -O2, Verilator -O3 | 499 s | 44.4 s, one run | no |
+| C++ -O2, `--output-split 20000` | 485 s, one job | not run | no |
+
+The four -O2 and -Os runs went side by side in pairs. The single runs were
+made at other times, so only the build figures compare with certainty.
+
+The `tb_top` build is now a file with a stamp of its inputs and options.
+`.ci/run` starts it with one job a core before apt and pip, which need no
+cores, and `make ci` waits for it on a lock and records it as up to date.
+`CI_JOBS` follows `nproc`, because every job of the top-level phase is a
+one-thread simulation. The long single checks start first, then the
+fourteen longest top-level scripts of the a1e81f6 run, so that short runs
+end the schedule.
+
+## Runs, round 2
+
+Each pair below ran side by side, the -Os build beside the -O2 one, with
+at most one more job on the same three cores and a load average of 9 to 14
+on the machine. The CI column is the a1e81f6 run with 16 jobs.
+
+| Script | CI, a1e81f6 | Before | After | Frames |
+|---|---|---|---|---|
+| `flash_protected` | 65 s | 50.7 s | 45.2 s | equal |
+| `ecc_fail` | 119 s | 141.0 s | 120.0 s | equal |
+| `top_boundary` (case) | 156 s | 142.5 s | 127.8 s | equal |
+| `flash_upgrade` | 178 s | 151.8 s | 133.7 s | equal |
+| `board_2.5` | 263 s | 211.2 s | 207.3 s | equal |
+| `flag_flood` | 332 s | 274.0 s | 210.9 s | equal |
+| `pll_eth_drift` | 352 s | 401.0 s | 292.3 s | equal |
+| `link_open` | 451 s | 325.6 s | 233.5 s | equal |
+| `sdr_reset_twice` | 625 s | 421.8 s | 389.4 s | equal |
+
+After over before averages 0.85 and ranges from 0.72 to 0.98. The new build
+alone also passed `tx_reset` (389.9 s), `ecc_crowded` (403.5 s),
+`flash_watchdog` (417.6 s), `read_flood` (227.3 s) and the `top_blocks` case
+(198.3 s), each with a frame log equal to that of the a1e81f6 run.
+
+The whole `make ci` was not run. Its time was predicted with a model of
+`make -j` that starts goals in make's own order and shares the cores
+evenly among the running jobs, with each job's work taken from the a1e81f6
+run, scaled by 0.72 to the side-by-side figures above, and with 0.85 of it
+for a top-level run on the new build. The MULT18X18D row takes a further
+0.6 from the two runs below:
+
+| Tree | 15 free cores | 12 free cores |
+|---|---|---|
+| 789ba45 | 19.8 min | 24.1 min |
+| This change | 17.6 min | 21.6 min |
+| This change and the MULT18X18D selects folded | 13.0 min | 16.1 min |
+
+The a1e81f6 run took 24.7 minutes, close to the model with 12 free cores.
+apt and pip add half a minute to two minutes, during which the `tb_top`
+build now runs. The aim of twenty minutes is therefore met on an idle
+machine but not under the load of the a1e81f6 run, where only a lower
+trigger count would bring it within reach.
+
+## Not checked, round 2
+
+The MULT18X18D model was not changed here. A copy of the tree with its four
+clock selects declared as localparams has 412 trigger expressions. It ran
+`script_flash_protected` in 28.8 s against 50.2 s and
+`script_sdr_reset_twice` in 267 s against 447 s, side by side with the -O2
+build and with equal frame logs. The model keeps the selects in wires
+because synthesis reads it as a black box, so such a change needs a guard
+that only simulation sees. The DP16KD access counters were not tried.
+
+`.ci/run` itself was not run. Its early build and the lock were run as make
+commands: a second make waited 3 minutes 11 s on the lock and recorded
+`PASS build-tb_top up to date`. Of the 42 top-level runs, 14 ran on the -O2 build,
+and the other 28 were not run on it. `nproc` counts the cores that the
+process may use, not a CPU quota, so a host that limits CI by quota needs
+`CI_JOBS` set by hand.
