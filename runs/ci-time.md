@@ -98,8 +98,8 @@ document), and its time-out in run 9 is a failure of the run, not a pass.
 
 A later run of `.ci/run` on commit a1e81f6, whose RTL and testbenches are
 those of 789ba45, took 25.1 minutes with 16 jobs on the shared machine, 24.7
-of them in `make ci`, and ended with 144 passed and 0 failed. The 42 runs on
-the `tb_top` build held 15,287 of its 21,017 job-seconds, and 14.2 checks
+of them in `make ci`, and ended with 144 passed and 0 failed. The 41 runs on
+the `tb_top` build held 15,029 of its 21,017 job-seconds, and 14.2 checks
 ran at once on average. The wall time therefore follows the total work and
 the load of other runs on the machine more than any one chain. The `tb_top`
 build ended 279 s into `make ci`, and the top-level runs started from 313 s
@@ -175,8 +175,9 @@ on the machine. The CI column is the a1e81f6 run with 16 jobs.
 
 After over before averages 0.85 and ranges from 0.72 to 0.98. The new build
 alone also passed `tx_reset` (389.9 s), `ecc_crowded` (403.5 s),
-`flash_watchdog` (417.6 s), `read_flood` (227.3 s) and the `top_blocks` case
-(198.3 s), each with a frame log equal to that of the a1e81f6 run.
+`flash_watchdog` (417.6 s), `read_flood` (227.3 s), the `top_blocks` case
+(198.3 s) and the CI case (264.7 s), each with a frame log equal to that of
+the a1e81f6 run.
 
 The whole `make ci` was not run. Its time was predicted with a model of
 `make -j` that starts goals in make's own order and shares the cores
@@ -209,7 +210,7 @@ that only simulation sees. The DP16KD access counters were not tried.
 
 `.ci/run` itself was not run. Its early build and the lock were run as make
 commands: a second make waited 3 minutes 11 s on the lock and recorded
-`PASS build-tb_top up to date`. Of the 42 top-level runs, 14 ran on the -O2 build,
-and the other 28 were not run on it. `nproc` counts the cores that the
-process may use, not a CPU quota, so a host that limits CI by quota needs
-`CI_JOBS` set by hand.
+`PASS build-tb_top up to date`. Of the 41 runs on the `tb_top` build, 15 ran
+on the -O2 build, and the other 26 were not run on it. `nproc` counts the
+cores that the process may use, not a CPU quota, so a host that limits CI by
+quota needs `CI_JOBS` set by hand.
