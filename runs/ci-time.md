@@ -193,10 +193,10 @@ for a top-level run on the new build. The MULT18X18D row takes a further
 | This change and the MULT18X18D selects folded | 13.0 min | 16.1 min |
 
 The a1e81f6 run took 24.7 minutes, close to the model with 12 free cores.
-apt and pip add half a minute to two minutes, during which the `tb_top`
-build now runs. The aim of twenty minutes is therefore met on an idle
-machine but not under the load of the a1e81f6 run, where only a lower
-trigger count would bring it within reach.
+apt and pip took 23 s in the trial below, and the `tb_top` build now runs
+meanwhile. The aim of twenty minutes is therefore met on an idle machine but
+not under the load of the a1e81f6 run, where only a lower trigger count
+would bring it within reach.
 
 ## Not checked, round 2
 
@@ -208,9 +208,11 @@ build and with equal frame logs. The model keeps the selects in wires
 because synthesis reads it as a black box, so such a change needs a guard
 that only simulation sees. The DP16KD access counters were not tried.
 
-`.ci/run` itself was not run. Its early build and the lock were run as make
-commands: a second make waited 3 minutes 11 s on the lock and recorded
-`PASS build-tb_top up to date`. Of the 41 runs on the `tb_top` build, 15 ran
-on the -O2 build, and the other 26 were not run on it. `nproc` counts the
-cores that the process may use, not a CPU quota, so a host that limits CI by
-quota needs `CI_JOBS` set by hand.
+The whole `.ci/run` was not run. A copy of it that stops after the `tb_top`
+build ran in a fresh clone of this tree, limited to three cores with
+`taskset`. apt and pip took 23 s while the early build ran, and the make
+that followed waited on the lock until the build ended, 207 s after its
+start, and recorded `PASS build-tb_top up to date`. Of the 41 runs on the
+`tb_top` build, 15 ran on the -O2 build, and the other 26 were not run on
+it. `nproc` counts the cores that the process may use, not a CPU quota, so a
+host that limits CI by quota needs `CI_JOBS` set by hand.
