@@ -148,8 +148,8 @@ The four -O2 and -Os runs went side by side in pairs. The single runs were
 made at other times, so only the build figures compare with certainty.
 
 The `tb_top` build is now a file with a stamp of its inputs and options.
-`.ci/run` starts it with one job a core before apt and pip, which need no
-cores, and `make ci` waits for it on a lock and records it as up to date.
+`.ci/run` starts it with one job a core before apt and pip, which use
+little CPU, and `make ci` waits for it on a lock and records it as up to date.
 `CI_JOBS` follows `nproc`, because every job of the top-level phase is a
 one-thread simulation. The long single checks start first, then the
 fourteen longest top-level scripts of the a1e81f6 run, so that short runs
