@@ -51,9 +51,9 @@ CHECK := tools/run_check.sh
 .PHONY: all ci lint pins docs test test-issue test-top-long test-model test-tools test-tb synth pack pnr full ooc model multiboot clean
 all: ci
 
-# Checks in the order make -j starts them, longest first. The top-level runs
-# wait for their build, so they start after every other goal has started,
-# in the order of TOP_FIRST and then of test-top-long.
+# Checks in the order make -j starts them, longest first. Top-level runs
+# that wait for their build start once every other goal has started, in the
+# order of TOP_FIRST and then of test-top-long.
 TOP_FIRST := top-sdr_reset_twice top-tx_reset top-sdr_reset_a top-sdr_reset_probe top-board_reset \
              top-reset_resume top-sdr_reset top-flash_watchdog top-sdr_reset_b top-core_reset_pass \
              top-ecc_crowded top-link_open top-lost_flags top-flash_survive
