@@ -176,9 +176,10 @@ on the machine. The CI column is the a1e81f6 run with 16 jobs.
 After over before averages 0.85 and ranges from 0.72 to 0.98. The new build
 alone also passed `tx_reset` (389.9 s), `ecc_crowded` (403.5 s),
 `flash_watchdog` (417.6 s), `reset_resume` (350.9 s),
-`sdr_reset_a` (326.8 s), `pll_sdr_stop` (306.1 s), `read_flood` (227.3 s),
-the `top_blocks` case (198.3 s) and the CI case (264.7 s), each with a frame
-log equal to that of the a1e81f6 run.
+`sdr_reset_a` (326.8 s), `pll_sdr_stop` (306.1 s), `sdr_reset_probe`
+(244.9 s), `board_reset` (241.4 s), `read_flood` (227.3 s), `lost_flags`
+(214.4 s), the `top_blocks` case (198.3 s) and the CI case (264.7 s), each
+with a frame log equal to that of the a1e81f6 run.
 
 The whole `make ci` was not run. Its time was predicted with a model of
 `make -j` that starts goals in make's own order and shares the cores
@@ -214,6 +215,6 @@ build ran in a fresh clone of this tree, limited to three cores with
 `taskset`. apt and pip took 23 s while the early build ran, and the make
 that followed waited on the lock until the build ended, 207 s after its
 start, and recorded `PASS build-tb_top up to date`. Of the 41 runs on the
-`tb_top` build, 18 ran on the -O2 build, and the other 23 were not run on
+`tb_top` build, 21 ran on the -O2 build, and the other 20 were not run on
 it. `nproc` counts the cores that the process may use, not a CPU quota, so a
 host that limits CI by quota needs `CI_JOBS` set by hand.
