@@ -47,7 +47,7 @@ SYNTH_TIMEOUT ?= 3600
 
 # Checks side by side in make ci and make full, C++ compile jobs of a
 # Verilator build, planted-fault rows side by side
-CI_JOBS        ?= 16
+CI_JOBS        ?= $(shell nproc)
 VERILATOR_JOBS ?= 4
 MUTANT_JOBS    ?= 4
 
@@ -59,9 +59,15 @@ CHECK := tools/run_check.sh
 .PHONY: all ci lint pins docs test test-issue test-top-long test-model test-tools test-tb synth pack pnr full ooc model multiboot clean
 all: ci
 
-# Checks in the order make -j starts them, longest chains first
-CI_CHECKS = synth mutants-ci test-top-long tb-tb_score_datapath tb-tb_tile_scheduler tb-tb_top_smoke \
-            tb-tb_sdram boundary test-tools mutants-selftest pack test-issue test-model lint test-tb pins docs
+# Checks in the order make -j starts them, longest first. Top-level runs
+# that wait for their build start once every other goal has started, in the
+# order of TOP_FIRST and then of test-top-long.
+TOP_FIRST := top-sdr_reset_twice top-tx_reset top-sdr_reset_a top-sdr_reset_probe top-board_reset \
+             top-reset_resume top-sdr_reset top-flash_watchdog top-sdr_reset_b top-core_reset_pass \
+             top-ecc_crowded top-link_open top-lost_flags top-flash_survive
+CI_CHECKS = tb-tb_score_datapath synth mutants-ci boundary test-tools tb-tb_tile_scheduler tb-tb_top_smoke \
+            tb-tb_sdram $(TOP_FIRST) test-top-long tb-tb_top mutants-selftest pack test-issue test-model lint \
+            test-tb pins docs
 
 # Every verdict that CI must record. summary.sh fails a missing one, which
 # is how a check skipped after a failed prerequisite shows.
@@ -75,7 +81,7 @@ CI_VERDICTS = $(addprefix lint-,$(LINT_MODULES)) pinplan docs port-table pytest-
 # goal, so a stamp made inside the run would hold synthesis back by minutes.
 ci:
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory build/synth/inputs.sha
+	@$(MAKE) --no-print-directory build/synth/inputs.sha build/test/tb_top.sha
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) STAMPED=1 $(CI_CHECKS) || true
 	@tools/summary.sh $(RESULTS) $(CI_VERDICTS)
 
@@ -126,12 +132,34 @@ $(addprefix tb-,$(TB_ICARUS)): tb-%:
 
 # Split the Verilator output into small files so that its C++ compiles in
 # parallel
-$(addprefix build-,$(sort $(TB_VERILATOR) $(TB_POWER_UP))): build-%:
+verilator_tb = verilator --binary --timing -O2 -j $(2) --output-split 4000 \
+  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
+  --top-module $(1) -Mdir build/test/$(1).obj -o $(1) $(TB_FLAGS_$(1)) \
+  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$(1)) tests/tb/$(1).sv
+
+$(addprefix build-,$(filter-out tb_top,$(sort $(TB_VERILATOR) $(TB_POWER_UP)))): build-%:
 	@mkdir -p build/test
-	@$(CHECK) build-$* 1800 -- verilator --binary --timing -O2 -j $(VERILATOR_JOBS) --output-split 4000 \
-	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DSIMULATION $(addprefix -D,$(DEFINES)) \
-	  --top-module $* -Mdir build/test/$*.obj -o $* $(TB_FLAGS_$*) \
-  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv
+	@$(CHECK) build-$* 1800 -- $(call verilator_tb,$*,$(VERILATOR_JOBS))
+
+# The tb_top build reruns only when its inputs or options change. .ci/run
+# starts it before the packages install, and a make that needs it meanwhile
+# waits on the lock and then finds it built. The model is compiled with -O2
+# in place of Verilator's -Os, which runs the scripts about a tenth faster
+# and leaves their frames unchanged.
+TB_FLAGS_tb_top := -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2
+TB_TOP_JOBS     ?= $(VERILATOR_JOBS)
+
+build/test/tb_top.sha: $(if $(STAMPED),,FORCE)
+	$(call stamp,$(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) tests/tb/tb_top.sv,verilator --version; \
+	  echo '$(call verilator_tb,tb_top,N)')
+
+build/test/tb_top.obj/tb_top: build/test/tb_top.sha
+	@exec 9> build/test/tb_top.lock; flock 9; \
+	if [ $@ -nt $< ]; then echo "build-tb_top: built meanwhile by another make"; \
+	else $(CHECK) build-tb_top 1800 -- $(call verilator_tb,tb_top,$(TB_TOP_JOBS)); fi
+
+build-tb_top: build/test/tb_top.obj/tb_top
+	@$(CHECK) --up-to-date build-tb_top
 
 $(addprefix tb-,$(sort $(TB_VERILATOR) $(TB_POWER_UP))): tb-%: build-%
 	@$(CHECK) --summary $* $(TB_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" build/test/$*.obj/$* $(TB_ARGS_$*)
@@ -350,7 +378,7 @@ $(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
 
 full:
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory build/synth/inputs.sha
+	@$(MAKE) --no-print-directory build/synth/inputs.sha build/test/tb_top.sha
 	@$(MAKE) --no-print-directory STAMPED=1 synth || true
 	@$(MAKE) --no-print-directory -k -j $(FULL_JOBS) STAMPED=1 $(addprefix pnr-seed,$(SEEDS)) \
 	  multiboot-full cycle-full rate-full coverage model ooc netlist-top netlist-fault mutants-full $(CI_CHECKS) \
