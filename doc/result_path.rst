@@ -104,6 +104,12 @@ waits a cycle.
 The hub takes at most 16 unacknowledged writes of a client, so it holds the
 17th request until the first acknowledge arrives.
 
+The request valid, the write flag, the write valid and the write word are
+registers, loaded from the next state of the checkpoint sequencer. A data
+beat takes its word from the totals as the sequencer leaves its join state,
+and a trailer beat takes the field of the next beat number. The hub sees the
+same strobes in the same cycles as from a decode of the state.
+
 Flag queue and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -150,10 +156,13 @@ The builder starts a frame when its previous frame has left its word pipeline:
 Records wait in the queue until one of these holds. A frame of 128 records may
 also carry the marker that follows them. Each frame is issued one word a
 cycle into an 8-word output FIFO, so the words reach the transmit arbiter back
-to back. The frame number in the header sequence field starts from zero at
-every start and resume. The PASS_END frame is pending once the marker of tile
-``TILE_COUNT - 1`` has been issued, or after the checkpoint read of a resume
-from the tile count. ``rp_pass_end_sent`` is pulsed when the arbiter takes its
+to back. The FIFO head and ``tx_valid`` are registers, loaded from the next
+read pointer and count, and a word pushed into the slot that becomes the
+head is taken straight from the push. The arbiter therefore sees each word in
+the same cycle as it would from the FIFO memory. The frame number in the
+header sequence field starts from zero at every start and resume. The
+PASS_END frame is pending once the marker of tile ``TILE_COUNT - 1`` has been
+issued, or after the checkpoint read of a resume from the tile count. ``rp_pass_end_sent`` is pulsed when the arbiter takes its
 last word.
 
 =======  ======================================================================
@@ -326,6 +335,9 @@ Port                                             Dir   Meaning
 ``cfg_tile_count``, ``cfg_checkpoint_base``,
 ``pass_number``, ``run_number``
 ``rp_*``                                         both  Pass control, see above
+``rst_next``                                     in    Value of ``rst`` in the next cycle,
+                                                       so that ``tx_valid`` is low in the
+                                                       first reset cycle
 ``edges_scored``, ``records_flagged``            out   Counters of the pass (loaded from
                                                        the slot at a resume)
 ``markers_queued[15:0]``, ``replays``,           out   Progress and ECC counters

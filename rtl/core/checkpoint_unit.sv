@@ -76,7 +76,6 @@ module checkpoint_unit (
   logic [2:0]  beat;
   logic [4:0]  acks;
   logic [31:0] low_word;
-  logic [63:0] beat_data;
   logic [3:0]  copy_bin;
   logic [7:0]  beats_in;
 
@@ -226,12 +225,9 @@ module checkpoint_unit (
   assign total_read_bin = {line[3:0], beat, state == S_WRITE_HIGH};
 
   // the totals answer a read two cycles later
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core)
     if (state == S_WRITE_WAIT)
       low_word <= total_read_data;
-    if (state == S_WRITE_JOIN)
-      beat_data <= {total_read_data, low_word};
-  end
 
   assign total_write      = state == S_READ_COPY;
   assign total_write_bin  = {line[3:0], copy_bin};
@@ -241,9 +237,63 @@ module checkpoint_unit (
   // ---------------------------------------------------------------------
   // Hub requests
 
+  // Load the request and write strobes from the next state, so that they
+  // leave the result path from registers
+  logic leave_for_abort;
+  logic write_request_next;
+  logic read_request_next;
+  logic write_beat_next;
+
+  assign leave_for_abort = hub_aborted && state != S_IDLE;
+
+  always_comb begin
+    write_request_next = 1'b0;
+    read_request_next  = 1'b0;
+    write_beat_next    = 1'b0;
+    case (state)
+      S_IDLE: begin
+        write_request_next = write_start;
+        read_request_next  = !write_start && read_start;
+      end
+      S_WRITE_REQ: begin
+        write_request_next = !hub_req_ready;
+        write_beat_next    = hub_req_ready && trailer;
+      end
+      S_WRITE_JOIN:
+        write_beat_next = 1'b1;
+      S_WRITE_BEAT: begin
+        write_request_next = hub_wr_ready && beat == 3'd7 && !trailer;
+        write_beat_next    = !hub_wr_ready || (trailer && beat != 3'd7);
+      end
+      S_READ_REQ:
+        read_request_next = !hub_req_ready;
+      S_READ_COPY:
+        read_request_next = copy_bin == 4'd15;
+      default: ;
+    endcase
+    if (rst || leave_for_abort) begin
+      write_request_next = 1'b0;
+      read_request_next  = 1'b0;
+      write_beat_next    = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    hub_req_valid <= write_request_next || read_request_next;
+    hub_req_write <= write_request_next;
+    hub_wr_valid  <= write_beat_next;
+  end
+
+  // Load the write word for the beat that follows. A data line takes its
+  // word from the totals as it leaves S_WRITE_JOIN, and the trailer steps
+  // through its fields with the beat count.
   logic [63:0] trailer_beat;
+  logic [2:0]  trailer_index;
+
+  assign trailer_index = (state == S_WRITE_BEAT) ? beat + 3'd1 : 3'd0;
+
   always_comb
-    case (beat)
+    case (trailer_index)
       3'd0:    trailer_beat = {field_run, field_pass, MAGIC};
       3'd1:    trailer_beat = {field_edges, field_tile};
       3'd2:    trailer_beat = {field_tile_records, field_records};
@@ -251,10 +301,20 @@ module checkpoint_unit (
       default: trailer_beat = '0;
     endcase
 
-  assign hub_req_valid = state == S_WRITE_REQ || state == S_READ_REQ;
-  assign hub_req_write = state == S_WRITE_REQ;
-  assign hub_req_line  = {slot, line};
-  assign hub_wr_valid  = state == S_WRITE_BEAT;
-  assign hub_wr_data   = trailer ? trailer_beat : beat_data;
+  always_ff @(posedge clk_core)
+    if (state == S_WRITE_JOIN)
+      hub_wr_data <= {total_read_data, low_word};
+    else if (state == S_WRITE_REQ || (state == S_WRITE_BEAT && hub_wr_ready))
+      hub_wr_data <= trailer_beat;
+
+  assign hub_req_line = {slot, line};
+
+`ifdef SIMULATION
+  // check the registered strobes against the state they were loaded for
+  always_ff @(posedge clk_core)
+    if (!rst && (hub_req_valid !== (state == S_WRITE_REQ || state == S_READ_REQ) ||
+                 hub_req_write !== (state == S_WRITE_REQ) || hub_wr_valid !== (state == S_WRITE_BEAT)))
+      $fatal(1, "%m: registered hub strobes differ from the state");
+`endif
 
 endmodule

@@ -2,6 +2,7 @@
 module frame_builder (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        rst_next,
 
   // run start, flush and pass end
   input  logic        restart,
@@ -237,10 +238,50 @@ module frame_builder (
     end
   end
 
-  assign result_valid = fifo_count != '0 && !rst;
-  assign result_data  = fifo[fifo_read][31:0];
-  assign result_last  = fifo[fifo_read][32];
+  // Load the head word and valid from the next pointers, so that the frame
+  // leaves from registers. A word pushed into the slot that becomes the head
+  // is taken from the push, since the memory holds it only after the edge.
+  logic [2:0]  read_next;
+  logic [3:0]  count_next;
+  logic [33:0] head_next;
+  logic [33:0] head;
+
+  /* verilator lint_off PROCASSINIT */
+  logic valid_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_comb begin
+    read_next  = fifo_read + 3'(fifo_pop);
+    count_next = fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+    if (rst || flush_drop) begin
+      read_next  = '0;
+      count_next = '0;
+    end
+    if (fifo_push && fifo_write == read_next)
+      head_next = {pass_end, stage_last, stage_data};
+    else
+      head_next = fifo[read_next];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_next)
+      valid_q <= 1'b0;
+    else
+      valid_q <= count_next != '0;
+    head <= head_next;
+  end
+
+  assign result_valid = valid_q;
+  assign result_data  = head[31:0];
+  assign result_last  = head[32];
   assign result_bytes = 3'd4;
+
+`ifdef SIMULATION
+  // check the registered head against the FIFO it was loaded from
+  always_ff @(posedge clk_core)
+    if (result_valid !== (fifo_count != '0 && !rst) || (result_valid && head !== fifo[fifo_read]))
+      $fatal(1, "%m: registered head differs from the FIFO");
+`endif
 
   // track whether the arbiter holds a partial frame
   always_ff @(posedge clk_core) begin
@@ -251,7 +292,7 @@ module frame_builder (
       pass_end_sent <= 1'b0;
       if (fifo_pop) begin
         started <= !result_last;
-        if (result_last && fifo[fifo_read][33])
+        if (result_last && head[33])
           pass_end_sent <= 1'b1;
       end
     end

@@ -4,6 +4,7 @@ module result_path
 (
   input  logic                        clk_core,
   input  logic                        rst,
+  input  logic                        rst_next,
 
   // results from the datapath, one per issue port
   input  logic [1:0]                  result_valid,
@@ -610,6 +611,7 @@ module result_path
   frame_builder builder (
     .clk_core        (clk_core),
     .rst             (rst),
+    .rst_next        (rst_next),
     .restart         (rp_start || rp_resume),
     .flush           (mode == MODE_FLUSH),
     .end_request     (end_request),

@@ -957,6 +957,7 @@ module sddmm_engine
   result_path u_result (
     .clk_core            (clk_core),
     .rst                 (rst_core_result),
+    .rst_next            (rst_core),
     .result_valid        (result_valid),
     .result_poisoned     (result_poisoned),
     .result_flagged      (result_flagged),

@@ -10,6 +10,7 @@ module tb_result_path;
 
   logic clk_core = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   always #5 clk_core = !clk_core;
 
   // ---------------------------------------------------------------------
@@ -65,7 +66,7 @@ module tb_result_path;
   logic [2:0]                tx_bytes;
 
   result_path dut (
-    .clk_core (clk_core), .rst (rst),
+    .clk_core (clk_core), .rst (rst), .rst_next (rst_next),
     .result_valid (result_valid), .result_poisoned (result_poisoned),
     .result_flagged (result_flagged), .result_score (result_score), .result_entry (result_entry),
     .result_user_fault (result_user_fault), .result_user_bank (result_user_bank),
@@ -1438,7 +1439,9 @@ module tb_result_path;
       $stop(0);
     end
 
-    wait_cycles(5);
+    wait_cycles(4);
+    rst_next <= 1'b0;
+    wait_cycles(1);
     rst <= 1'b0;
     wait_cycles(5);
     check(rp_flushed && !issue_enable, "idle after reset, flushed and not issuing");
