@@ -80,7 +80,10 @@ each user block) the block therefore arrives over the tiles of the current
 user block, at the 4 KiB a tile that the specification budgets. Once the
 tile that needs the new block is the head, the budget no longer applies and
 the user loader becomes urgent. The budget test is registered, so a load can
-run one line past its budget.
+run one line past its budget. The urgent flag is registered as well. It is
+loaded from the same ``requesting`` as the loader's request register, so it
+rises with the request that it marks and falls a cycle after the loader
+stops requesting.
 
 The user loader can withdraw a request that the hub has not taken, when the
 item loader starts requesting or the budget runs out, and every client
@@ -141,6 +144,16 @@ copy, whose new block differs from the block in the copy in use, so the two
 lines never share an address. Every beat from the hub is registered before
 the beat buffer, so the compare starts from registers and the line's vector
 index enters its FIFO in the cycle its first beat enters the buffer.
+
+Each loader offers its words to the buffer side from an output register, so
+that valid, copy, vector, word and data leave the unit from flip-flops. The
+register adds one cycle between the beat buffer and the side. It loads the
+next word in the cycle in which the side takes its word, so the stream still
+carries one word a cycle. The beat buffer returns a line of credit when the
+line's last word enters the register, while the block's line count and the
+refetch report wait until the side takes that word. The copy therefore
+counts as loaded at the same time after the last write as before, and the
+added cycle is covered by the 16 lines of credit (see Buffer depths).
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -230,7 +243,10 @@ the hub has not yet taken stays up until it is taken, because the hub may
 already hold it as an offer, and the loader is not quiet until then. The lines already
 requested still arrive. Their data is written into the queue and the beat
 buffers as usual and then drained without reaching the issue unit or a
-buffer side, so every credit returns to the hub. Replays offered during a
+buffer side, so every credit returns to the hub. A word that a loader's
+output register already holds when the flush starts is still written. It
+belongs to the free copy of the abandoned load or to a refetch line, so no
+copy in use receives a word that it should not. Replays offered during a
 flush, and a replay held when it starts, are dropped. Together with the result
 path, which withdraws its replay in the cycle after ``rp_flush``, a flush
 resets both ends of the replay stream, and no replay of a flushed pass can
@@ -243,8 +259,8 @@ Reset
 -----
 
 In reset every request, ``queue_valid``, ``replay_ready``, the loader
-``valid`` outputs and ``tile_ready`` are low, and the scheduler comes out of
-reset idle with every credit held by the hub. The hub must be reset with the
+``valid`` outputs and ``tile_ready`` are low from the second reset cycle on,
+and the scheduler comes out of reset idle with every credit held by the hub. The hub must be reset with the
 scheduler, since neither keeps the other's credit count.
 
 Ports

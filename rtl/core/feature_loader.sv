@@ -10,6 +10,7 @@ module feature_loader #(
   input  logic [20:0] start_line,
   input  logic        start_copy,
   input  logic        abandon,
+  input  logic        abandon_next,
   input  logic        request_enable,
   output logic        busy,
   output logic        loaded,
@@ -76,6 +77,11 @@ module feature_loader #(
   logic        line_start;
   logic [20:0] line_address;
   logic        line_is_refetch;
+  logic        head_valid;
+  logic        head_taken;
+  logic        out_refetch;
+  logic        out_written;
+  logic        out_dropped;
 
   // Request lines in order, from registers. A request stays up until the
   // hub takes it, even if request_enable or requesting falls or a flush
@@ -144,7 +150,7 @@ module feature_loader #(
         outstanding <= outstanding + ($bits(outstanding))'(taken_q)
                                    - ($bits(outstanding))'(line_arrived && outstanding != '0);
 
-      if (line_written && !head_refetch)
+      if (out_written && !out_refetch)
         lines_done <= lines_done + 1'b1;
 
       // Hold loaded back a few cycles after the last word so that it is in the
@@ -214,7 +220,8 @@ module feature_loader #(
         refetch_arrived <= 1'b1;
 
       // report the refetch once written, or once dropped
-      if (line_written && head_refetch) begin
+      if ((out_written && out_refetch) || (line_written && head_refetch && !head_taken) ||
+          (out_dropped && out_refetch)) begin
         refetch_requested <= 1'b0;
         refetch_done      <= 1'b1;
       end else if (hub_abort && refetch_requested && !refetch_arrived) begin
@@ -258,14 +265,38 @@ module feature_loader #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign head_ready   = !buffer_empty;
-  assign load_valid   = head_ready && (active || head_refetch) && !abandon;
-  assign load_copy    = head_refetch ? refetch_copy_held : copy;
-  assign load_vector  = vector_head;
-  assign load_word    = word_count;
-  assign load_data    = buffer_head;
-  assign buffer_pop   = head_ready && ((load_valid && load_ready) || (!active && !head_refetch) || abandon);
+  // Offer the head word from an output register, so that the word leaves the
+  // scheduler from flip-flops. The register adds a cycle on the load stream,
+  // which the credit of the buffer covers, and it moves on in the cycle that
+  // the side takes its word, so the stream keeps one word a cycle. The
+  // register is emptied as an abandon starts, so that no word reaches the
+  // side while it lasts.
+  assign head_ready = !buffer_empty;
+  assign head_valid = head_ready && (active || head_refetch) && !abandon;
+  assign head_taken = head_valid && (!load_valid || load_ready) && !abandon_next;
+  assign buffer_pop = head_ready && (head_taken || (!active && !head_refetch) || abandon);
+
+  always_ff @(posedge clk_core) begin
+    if (rst || abandon_next)
+      load_valid <= 1'b0;
+    else if (!load_valid || load_ready)
+      load_valid <= head_valid;
+    if (!load_valid || load_ready) begin
+      out_refetch <= head_refetch;
+      load_copy   <= head_refetch ? refetch_copy_held : copy;
+      load_vector <= vector_head;
+      load_word   <= word_count;
+      load_data   <= buffer_head;
+    end
+  end
+
+  // The buffer returns its credit when a line leaves it, while the line
+  // counts and the refetch report wait for the side to take the last word.
+  // A refetch line that an abandon drains from the buffer or the register is
+  // reported as its last word goes.
   assign line_written = buffer_pop && word_count == 3'd7;
+  assign out_written  = load_valid && load_ready && load_word == 3'd7;
+  assign out_dropped  = load_valid && !load_ready && load_word == 3'd7 && abandon_next;
 
   // Count the words of the line at the head. The hub delivers the eight
   // beats of a line in order and back to back, so the count stands in for
@@ -284,7 +315,7 @@ module feature_loader #(
       hub_rd_credit <= line_written;
 
   assign busy  = active || settling;
-  assign quiet = outstanding == '0 && buffer_empty && !beat_valid && !hub_rd_credit && !refetch_pending &&
-                 !hub_req_valid && !taken_q;
+  assign quiet = outstanding == '0 && buffer_empty && !load_valid && !beat_valid && !hub_rd_credit &&
+                 !refetch_pending && !hub_req_valid && !taken_q;
 
 endmodule

@@ -448,6 +448,7 @@ module tile_scheduler
   always_ff @(posedge clk_core) begin
     if (rst) begin
       state            <= S_IDLE;
+      sched_idle       <= 1'b1;
       tile_open        <= 1'b0;
       sched_error      <= 1'b0;
       sched_error_code <= 4'd0;
@@ -470,6 +471,7 @@ module tile_scheduler
       // pass start
       if (begin_pass) begin
         state          <= S_RUN;
+        sched_idle     <= 1'b0;
         tile_ready     <= 2'b00;
         slot_released  <= '0;
         owner_valid    <= '0;
@@ -539,27 +541,38 @@ module tile_scheduler
       // report a bad entry once every tile before it has folded
       if (error_now) begin
         state            <= S_HALT;
+        sched_idle       <= 1'b0;
         sched_error      <= 1'b1;
         sched_error_code <= 4'd1;
         sched_error_tile <= head_tile;
       end
 
       // end of the pass
-      if (running && head_tile >= cfg_tile_count && fetch_quiet && queue_empty && table_quiet)
-        state <= S_IDLE;
+      if (running && head_tile >= cfg_tile_count && fetch_quiet && queue_empty && table_quiet) begin
+        state      <= S_IDLE;
+        sched_idle <= 1'b1;
+      end
 
       // flush
       if (sched_flush && state != S_IDLE) begin
         state      <= S_FLUSH;
+        sched_idle <= 1'b0;
         tile_ready <= 2'b00;
       end
       if (state == S_FLUSH && table_quiet && fetch_quiet && queue_empty &&
-          item_quiet && user_quiet && !item_busy && !user_busy)
-        state <= S_IDLE;
+          item_quiet && user_quiet && !item_busy && !user_busy) begin
+        state      <= S_IDLE;
+        sched_idle <= 1'b1;
+      end
     end
   end
 
-  assign sched_idle = state == S_IDLE;
+  // check sched_idle, which is loaded beside the state
+`ifdef SIMULATION
+  always_ff @(posedge clk_core)
+    if (sched_idle !== (state == S_IDLE))
+      $fatal(1, "%m: sched_idle %b differs from the state", sched_idle);
+`endif
 
   // Edge fetch and queue
 
@@ -569,6 +582,10 @@ module tile_scheduler
   logic [1:0]  beat_slot;
   logic [63:0] beat_data;
   assign flushing = state == S_FLUSH;
+
+  // the loaders empty their output registers as a flush begins
+  logic flush_next;
+  assign flush_next = flushing || (sched_flush && state != S_IDLE);
 
   edge_fetch #(.CREDIT_LINES(EDGE_CREDIT)) fetch (
     .clk_core      (clk_core),
@@ -665,6 +682,7 @@ module tile_scheduler
     .start_line      ({head_item, 10'd0}),
     .start_copy      (head_item_copy),
     .abandon         (flushing),
+    .abandon_next    (flush_next),
     .request_enable  (1'b1),
     .busy            (item_busy),
     .loaded          (item_loaded),
@@ -699,6 +717,7 @@ module tile_scheduler
     .start_line      ({change_block, 10'd0}),
     .start_copy      (user_copy),
     .abandon         (flushing),
+    .abandon_next    (flush_next),
     .request_enable  (!item_requesting && user_pace_ok),
     .busy            (user_busy),
     .loaded          (user_loaded),
@@ -728,6 +747,16 @@ module tile_scheduler
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign hub_urgent[ITEM] = 1'b1;
-  assign hub_urgent[USER] = user_requesting && user_unpaced;
+  // Register the user urgency. The loader's request register is loaded from
+  // the same user_requesting, so the flag rises with the request it marks.
+  logic user_urgent;
+
+  always_ff @(posedge clk_core)
+    if (rst)
+      user_urgent <= 1'b0;
+    else
+      user_urgent <= user_requesting && user_unpaced;
+
+  assign hub_urgent[USER] = user_urgent;
 
 endmodule
