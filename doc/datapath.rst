@@ -202,6 +202,7 @@ lowest index in the lowest bits.
 Port                         Dir    Bits    Use
 ===========================  =====  ======  ===========================================
 ``rst``                      in     1       Synchronous reset, active high
+``rst_next``                 in     1       Value of ``rst`` in the next cycle
 ``start_valid``              in     2       Start on issue port 0 and 1
 ``start_lane``               in     8       Lane of each start, 4 bits a port
 ``start_entry``              in     96      Entry of each start, 48 bits a port
@@ -242,7 +243,10 @@ Port                         Dir    Bits    Use
 The ``*`` stands for ``user`` or ``item``. The fault bank and address are only
 meaningful when the matching fault bit is set. A poisoned result carries the
 score of the words as they were read, and you must neither count nor flag it.
-Every ready output is low while ``rst`` is high.
+Every ready output is a flip-flop loaded from the next state of its side,
+and from ``rst_next``, so it is low in every cycle in which ``rst`` is high,
+the first one included. In the engine ``rst_next`` is the core reset ahead
+of the datapath's reset copy.
 
 Loader
 ------
@@ -268,11 +272,16 @@ status, and reports the status of the word before the injection. With
 correction, which the slow corrected path of the result path multiplies. Its
 value after an uncorrectable word or an injection is of no use.
 
-The loader has priority. A request is taken only in a cycle in which no
-loader word is offered or in flight. From then on the scrubber holds port B,
-and ``load_ready`` stays low until the cycle in which ``scrub_done`` is high.
-Without a wait, that is the seventh cycle after the one in which the request
-is taken: the read, a cycle for the port B register after the block, the
+The loader has priority. ``scrub_ready`` is loaded a cycle ahead from
+``scrub_valid`` and ``load_valid``, so a request is taken only when it was
+already offered in the cycle before, no loader word was offered in that cycle
+and none is in flight. A request therefore waits at least one cycle, even on
+an idle side, and it waits for a gap while the loader offers a word in every
+cycle. In the cycle in which ``scrub_ready`` is high, ``load_ready`` is low,
+so a loader word that arrives in that cycle waits behind the request. Once a
+request is taken the scrubber holds port B, and ``load_ready`` stays low
+until the cycle in which ``scrub_done`` is high. Without a wait, that is the
+seventh cycle after the one in which the request is taken: the read, a cycle for the port B register after the block, the
 select of the bank, the syndrome, the decode and the write-back. The write-back waits while port A
 reads the same address in the same cycle. A lane read issued after
 ``scrub_done`` returns the written word. Only one request is in progress at a

@@ -4,6 +4,7 @@ module feature_side
 (
   input  logic                        clk_core,
   input  logic                        rst,
+  input  logic                        rst_next,
 
   // lane reads
   input  logic [BANKS-1:0]            bank_read,
@@ -89,8 +90,6 @@ module feature_side
   end
 
   // accept a loader word
-  assign load_ready = !rst && (scrub_state == SCRUB_IDLE) && !load_stall;
-
   always_ff @(posedge clk_core) begin
     if (rst) begin
       load1_valid <= 1'b0;
@@ -115,11 +114,7 @@ module feature_side
     .check (load1_check)
   );
 
-  // Start a scrub only when no loader word is waiting or in flight, then hold
-  // the loader off until the write-back is done. Port B is shared by all banks
-  // of the side, so the two never use it in one cycle.
-  assign scrub_ready = !rst && (scrub_state == SCRUB_IDLE) && !load_valid && !load1_valid && !load2_valid;
-
+  // step the scrubber
   always_ff @(posedge clk_core) begin
     if (rst) begin
       scrub_state <= SCRUB_IDLE;
@@ -206,19 +201,83 @@ module feature_side
   assign next_load_bank    = load_stall ? load2_bank : load1_bank;
   assign next_load_address = load_stall ? load2_address : load1_address;
 
+  logic       load_conflict_next;
+
+  assign load_conflict_next = bank_read[next_load_bank] &&
+                              (bank_addr[10*next_load_bank +: 10] == next_load_address);
+
   always_ff @(posedge clk_core)
     if (rst) begin
       load_conflict  <= 1'b0;
       scrub_conflict <= 1'b0;
     end else begin
-      load_conflict  <= bank_read[next_load_bank] &&
-                        (bank_addr[10*next_load_bank +: 10] == next_load_address);
+      load_conflict  <= load_conflict_next;
       scrub_conflict <= bank_read[scrub_op_bank] &&
                         (bank_addr[10*scrub_op_bank +: 10] == scrub_op_addr);
     end
 
   assign load_stall      = load2_valid && load_conflict;
   assign scrub_collision = scrub_conflict;
+
+  // Load both readies from the next state, so that they leave the side from
+  // flip-flops and fall in the first cycle of a reset. Port B is shared by
+  // all banks of the side, so a scrub starts only when no loader word was
+  // offered in the previous cycle and none is in flight, and the loader is
+  // held off until the write-back is done. A scrub therefore waits a cycle
+  // after its request, and the loader gives way in the cycle that the scrub
+  // is offered.
+  logic scrub_idle_next;
+  logic load1_valid_next;
+  logic load2_valid_next;
+
+  always_comb begin
+    case (scrub_state)
+      SCRUB_IDLE:  scrub_idle_next = !(scrub_valid && scrub_ready);
+      SCRUB_WRITE: scrub_idle_next = !scrub_write_needed || !scrub_collision;
+      SCRUB_READ, SCRUB_WAIT, SCRUB_CAPTURE, SCRUB_SYNDROME, SCRUB_DECODE:
+                   scrub_idle_next = 1'b0;
+      default:     scrub_idle_next = 1'b1;
+    endcase
+    load1_valid_next = load_stall ? load1_valid : (load_valid && load_ready);
+    load2_valid_next = load_stall ? load2_valid : load1_valid;
+    if (rst) begin
+      scrub_idle_next  = 1'b1;
+      load1_valid_next = 1'b0;
+      load2_valid_next = 1'b0;
+    end
+  end
+
+  logic load_ready_next;
+  logic scrub_ready_next;
+
+  assign scrub_ready_next = scrub_idle_next && scrub_valid && !load_valid && !load1_valid_next &&
+                            !load2_valid_next;
+  assign load_ready_next  = scrub_idle_next && !scrub_ready_next &&
+                            !(load2_valid_next && load_conflict_next);
+
+  /* verilator lint_off PROCASSINIT */
+  logic load_ready_q  = 1'b0;
+  logic scrub_ready_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core)
+    if (rst_next) begin
+      load_ready_q  <= 1'b0;
+      scrub_ready_q <= 1'b0;
+    end else begin
+      load_ready_q  <= load_ready_next;
+      scrub_ready_q <= scrub_ready_next;
+    end
+
+  assign load_ready  = load_ready_q;
+  assign scrub_ready = scrub_ready_q;
+
+`ifdef SIMULATION
+  // check the registered readies against the state they were loaded for
+  always_ff @(posedge clk_core)
+    if (load_ready !== (!rst && scrub_state == SCRUB_IDLE && !load_stall && !scrub_ready))
+      $fatal(1, "%m: registered load_ready %b differs from the side state", load_ready);
+`endif
 
   // corrected data of a scrub, for the slow path
   assign scrub_data = scrub_write_word[DATA_BITS-1:0];

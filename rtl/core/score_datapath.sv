@@ -6,6 +6,7 @@ module score_datapath
 ) (
   input  logic                          clk_core,
   input  logic                          rst,
+  input  logic                          rst_next,
 
   // starts and bank reads from the issue unit
   input  logic [1:0]                    start_valid,
@@ -145,6 +146,7 @@ module score_datapath
   feature_side user_side (
     .clk_core       (clk_core),
     .rst            (rst),
+    .rst_next       (rst_next),
     .bank_read      (user_bank_read),
     .bank_addr      (user_bank_addr),
     .bank_data      (user_bank_data),
@@ -179,6 +181,7 @@ module score_datapath
   feature_side item_side (
     .clk_core       (clk_core),
     .rst            (rst),
+    .rst_next       (rst_next),
     .bank_read      (item_bank_read),
     .bank_addr      (item_bank_addr),
     .bank_data      (item_bank_data),

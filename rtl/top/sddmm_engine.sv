@@ -901,6 +901,7 @@ module sddmm_engine
   ) u_datapath (
     .clk_core            (clk_core),
     .rst                 (rst_core_datapath),
+    .rst_next            (rst_core),
     .start_valid         (start_valid),
     .start_lane          (start_lane),
     .start_entry         (start_entry),

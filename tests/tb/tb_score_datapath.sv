@@ -17,6 +17,7 @@ module tb_score_datapath;
 
   logic clk_core = 1'b0;
   logic rst = 1'b1;
+  logic rst_next = 1'b1;
   bit   running = 1'b1;
 
   initial
@@ -65,6 +66,7 @@ module tb_score_datapath;
   ) dut (
     .clk_core            (clk_core),
     .rst                 (rst),
+    .rst_next            (rst_next),
     .start_valid         (start_valid),
     .start_lane          (start_lane),
     .start_entry         (start_entry),
@@ -540,6 +542,13 @@ module tb_score_datapath;
         tries++;
       end
       addr = (side == 0) ? int'(user_bank_addr[10*bank +: 10]) : int'(item_bank_addr[10*bank +: 10]);
+      // Aim at the next word of the same vector, which the lane reads in the
+      // next cycle, because the side takes a request a cycle after it rises.
+      // A vector read back to back comes round again 8 cycles later.
+      if (addr % 8 != 7) begin
+        bank = (bank + 1) % BANKS;
+        addr = addr + 1;
+      end
       scrub(side, 1'b1, bank, addr, '0, status, found);
       background_scrubs++;
       record(status == 0, $sformatf("background scrub of side %0d bank %0d address %0d: status %0d",
@@ -610,6 +619,8 @@ module tb_score_datapath;
     batch_active = 1'b1;
     repeat (delay) @(negedge clk_core);
     in_flight = started_count - results_seen;
+    rst_next <= 1'b1;
+    @(negedge clk_core);
     rst <= 1'b1;
     @(negedge clk_core);
     batch_active = 1'b0;
@@ -631,6 +642,8 @@ module tb_score_datapath;
     started_count = edge_count;
     results_seen  = edge_count;
     batch_first   = edge_count;
+    rst_next <= 1'b0;
+    @(negedge clk_core);
     release_cycle = cycle;
     rst <= 1'b0;
     load_word(side, copy, vector, word, data);
@@ -771,6 +784,8 @@ module tb_score_datapath;
     end
     user_load_valid <= 1'b0;
     item_load_valid <= 1'b0;
+    rst_next <= 1'b0;
+    @(negedge clk_core);
     rst <= 1'b0;
     @(negedge clk_core);
 
