@@ -570,7 +570,7 @@ module tile_scheduler
   // check sched_idle, which is loaded beside the state
 `ifdef SIMULATION
   always_ff @(posedge clk_core)
-    if (sched_idle !== (state == S_IDLE))
+    if (!rst && sched_idle !== (state == S_IDLE))
       $fatal(1, "%m: sched_idle %b differs from the state", sched_idle);
 `endif
 
