@@ -357,9 +357,12 @@ banks and both copies of each side, shared reads, one-residue bursts, equal
 indices in both copies, both ends of the score range and thresholds equal to
 a score. Injected single, check-bit, multi-word and double errors must poison
 the right edges and point at the first failing word, and scrubs must report
-and repair them. During the main stream, zero-mask injections and loader
-rewrites aim at words that lanes are reading, and a monitor fails the run if
-port A ever reads an address that port B writes in the same cycle. A reset in
+and repair them. During the main stream, zero-mask injections aim at the
+word that a lane reads in the cycle after the request, loader rewrites aim at
+words that lanes are reading, and a monitor fails the run if port A ever
+reads an address that port B writes in the same cycle. At least one
+write-back must wait for a lane read and at least one loader word must
+stall. A reset in
 mid-traffic must drop every result in flight, and the loader must take a word
 in the first cycle after the reset.
 
