@@ -281,8 +281,9 @@ cycle. In the cycle in which ``scrub_ready`` is high, ``load_ready`` is low,
 so a loader word that arrives in that cycle waits behind the request. Once a
 request is taken the scrubber holds port B, and ``load_ready`` stays low
 until the cycle in which ``scrub_done`` is high. Without a wait, that is the
-seventh cycle after the one in which the request is taken: the read, a cycle for the port B register after the block, the
-select of the bank, the syndrome, the decode and the write-back. The write-back waits while port A
+seventh cycle after the one in which the request is taken: the read, a cycle
+for the port B register after the block, the select of the bank, the
+syndrome, the decode and the write-back. The write-back waits while port A
 reads the same address in the same cycle. A lane read issued after
 ``scrub_done`` returns the written word. Only one request is in progress at a
 time on each side.

@@ -162,7 +162,8 @@ head is taken straight from the push. The arbiter therefore sees each word in
 the same cycle as it would from the FIFO memory. The frame number in the
 header sequence field starts from zero at every start and resume. The
 PASS_END frame is pending once the marker of tile ``TILE_COUNT - 1`` has been
-issued, or after the checkpoint read of a resume from the tile count. ``rp_pass_end_sent`` is pulsed when the arbiter takes its
+issued, or after the checkpoint read of a resume from the tile count.
+``rp_pass_end_sent`` is pulsed when the arbiter takes its
 last word.
 
 =======  ======================================================================

@@ -244,10 +244,9 @@ already hold it as an offer, and the loader is not quiet until then. The lines a
 requested still arrive. Their data is written into the queue and the beat
 buffers as usual and then drained without reaching the issue unit or a
 buffer side, so every credit returns to the hub. A word that a loader's
-output register already holds when the flush starts is still written. It
-belongs to the free copy of the abandoned load or to a refetch line, so no
-copy in use receives a word that it should not. Replays offered during a
-flush, and a replay held when it starts, are dropped. Together with the result
+output register holds as the flush starts is dropped with it, and a refetch
+line whose last word goes that way is reported as dropped. Replays offered
+during a flush, and a replay held when it starts, are dropped. Together with the result
 path, which withdraws its replay in the cycle after ``rp_flush``, a flush
 resets both ends of the replay stream, and no replay of a flushed pass can
 reach the issue unit. ``sched_idle`` rises once no request is
@@ -260,8 +259,9 @@ Reset
 
 In reset every request, ``queue_valid``, ``replay_ready``, the loader
 ``valid`` outputs and ``tile_ready`` are low from the second reset cycle on,
-and the scheduler comes out of reset idle with every credit held by the hub. The hub must be reset with the
-scheduler, since neither keeps the other's credit count.
+and the scheduler comes out of reset idle with every credit held by the hub.
+The hub must be reset with the scheduler, since neither keeps the other's
+credit count.
 
 Ports
 -----
