@@ -943,6 +943,7 @@ module sddmm_engine
   ) u_datapath (
     .clk_core            (clk_core),
     .rst                 (rst_core_datapath),
+    .rst_next            (rst_core),
     .start_valid         (start_valid),
     .start_lane          (start_lane),
     .start_entry         (start_entry),
@@ -999,6 +1000,7 @@ module sddmm_engine
   result_path u_result (
     .clk_core            (clk_core),
     .rst                 (rst_core_result),
+    .rst_next            (rst_core),
     .result_valid        (result_valid),
     .result_poisoned     (result_poisoned),
     .result_flagged      (result_flagged),
