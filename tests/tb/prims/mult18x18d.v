@@ -13,10 +13,18 @@
 // Registers start at zero with GSR enabled and at X without it.
 //
 // Lint rules for synthesis code are turned off below. The model leaves the
-// C input and the divider parameters unused, compares string parameters of
-// any length and keeps register selects in wires, not in localparams, because
+// C input and the divider parameters unused and compares string parameters of
+// any length.
+//
+// The register selects are localparams in simulation, so that Verilator folds
+// the clock, enable and reset multiplexers, and wires otherwise, because
 // synthesis reads this file as a black box and would take a localparam for a
 // parameter of the primitive.
+`ifdef SIMULATION
+`define MULT18X18D_SELECT localparam
+`else
+`define MULT18X18D_SELECT wire
+`endif
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off WIDTHEXPAND */
@@ -78,18 +86,18 @@ module MULT18X18D #(
   endfunction
 
   // Register controls, CLKn, CEn and RSTn as 0 to 3 and NONE as 4
-  wire [2:0] a_clock_select    = select(REG_INPUTA_CLK, "CLK");
-  wire [2:0] b_clock_select    = select(REG_INPUTB_CLK, "CLK");
-  wire [2:0] pipe_clock_select = select(REG_PIPELINE_CLK, "CLK");
-  wire [2:0] out_clock_select  = select(REG_OUTPUT_CLK, "CLK");
-  wire [1:0] a_enable_select    = select(REG_INPUTA_CE, "CE");
-  wire [1:0] b_enable_select    = select(REG_INPUTB_CE, "CE");
-  wire [1:0] pipe_enable_select = select(REG_PIPELINE_CE, "CE");
-  wire [1:0] out_enable_select  = select(REG_OUTPUT_CE, "CE");
-  wire [1:0] a_reset_select    = select(REG_INPUTA_RST, "RST");
-  wire [1:0] b_reset_select    = select(REG_INPUTB_RST, "RST");
-  wire [1:0] pipe_reset_select = select(REG_PIPELINE_RST, "RST");
-  wire [1:0] out_reset_select  = select(REG_OUTPUT_RST, "RST");
+  `MULT18X18D_SELECT [2:0] a_clock_select    = select(REG_INPUTA_CLK, "CLK");
+  `MULT18X18D_SELECT [2:0] b_clock_select    = select(REG_INPUTB_CLK, "CLK");
+  `MULT18X18D_SELECT [2:0] pipe_clock_select = select(REG_PIPELINE_CLK, "CLK");
+  `MULT18X18D_SELECT [2:0] out_clock_select  = select(REG_OUTPUT_CLK, "CLK");
+  `MULT18X18D_SELECT [1:0] a_enable_select    = select(REG_INPUTA_CE, "CE");
+  `MULT18X18D_SELECT [1:0] b_enable_select    = select(REG_INPUTB_CE, "CE");
+  `MULT18X18D_SELECT [1:0] pipe_enable_select = select(REG_PIPELINE_CE, "CE");
+  `MULT18X18D_SELECT [1:0] out_enable_select  = select(REG_OUTPUT_CE, "CE");
+  `MULT18X18D_SELECT [1:0] a_reset_select    = select(REG_INPUTA_RST, "RST");
+  `MULT18X18D_SELECT [1:0] b_reset_select    = select(REG_INPUTB_RST, "RST");
+  `MULT18X18D_SELECT [1:0] pipe_reset_select = select(REG_PIPELINE_RST, "RST");
+  `MULT18X18D_SELECT [1:0] out_reset_select  = select(REG_OUTPUT_RST, "RST");
   wire       async_mode        = RESETMODE == "ASYNC";
 
   wire [3:0] clocks  = {CLK3, CLK2, CLK1, CLK0};
@@ -193,3 +201,5 @@ module MULT18X18D #(
           P8, P7, P6, P5, P4, P3, P2, P1, P0} = out_clock_select == 3'd4 ? pipe_stage : out_reg;
 
 endmodule
+
+`undef MULT18X18D_SELECT
