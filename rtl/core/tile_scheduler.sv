@@ -395,12 +395,16 @@ module tile_scheduler
   // Register the change test, since the change FIFO is read asynchronously.
   // It is a cycle late after a release, while the head registers reload. A
   // user load can overshoot its budget by one line, which does not matter.
+  logic        user_unpaced_next;
+
+  assign user_unpaced_next = !change_empty && change_tile == head_tile;
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
       user_unpaced <= 1'b0;
       user_pace_ok <= 1'b0;
     end else begin
-      user_unpaced <= !change_empty && change_tile == head_tile;
+      user_unpaced <= user_unpaced_next;
       user_pace_ok <= user_unpaced || user_lines < user_budget;
     end
   end
@@ -749,13 +753,15 @@ module tile_scheduler
   assign hub_urgent[ITEM] = 1'b1;
   // Register the user urgency. The loader's request register is loaded from
   // the same user_requesting, so the flag rises with the request it marks.
+  // The flag takes the next value of the change test, so that it follows a
+  // new head in the same cycle as the unregistered flag did.
   logic user_urgent;
 
   always_ff @(posedge clk_core)
     if (rst)
       user_urgent <= 1'b0;
     else
-      user_urgent <= user_requesting && user_unpaced;
+      user_urgent <= user_requesting && user_unpaced_next;
 
   assign hub_urgent[USER] = user_urgent;
 
