@@ -131,7 +131,13 @@ Transmit frame FIFO and arbiter        28 to 64, 0 to 26
 Frame handler                          48 to 84, 0 to 32
 Tile scheduler, issue unit and         46 to 76, 4 to 94
 result path
+Far reset stage of SDRAM channel A     2 to 12, 48 to 64
+Far reset stage of SDRAM channel B     112 to 122, 28 to 48
 =====================================  ===========================
+
+The far stage of each channel's SDRAM reset sits beside that channel's busy
+and reset copies, so that the reset reaches the channel over two clk_sdr
+cycles, each of them short (clock and reset plan).
 
 The scheduler, issue unit and result path share the middle column of the die
 between the crossbar slices (X13 to X46 and X73 to X107), which they drive,

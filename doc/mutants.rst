@@ -423,8 +423,8 @@ recorded status that differs from the run.
 On the tree of commit 9bad0d0, ``tools/mutants.py run --scope ci --jobs 1``
 caught all eight rows in 279 s at a load average of 29 to 34, with a
 synthesis of the same RTL taken along. The lint baseline took 80 s and the
-``tb_sdram`` baseline 144 s. The texts of M001, M004, M005 and M008 now sit
-on lines 554, 89, 37 and 9, which the runner finds by their text.
+``tb_sdram`` baseline 144 s. The texts of M001, M004, M005 and M008 have since moved to
+lines 870, 89, 37 and 9, where the table now records them.
 
 Rows of scope full
 ~~~~~~~~~~~~~~~~~~
@@ -446,23 +446,27 @@ M013  Lane crossbars                        ``rtl/core/lane_crossbar.sv:25``    
 M032  Lane crossbars                        ``rtl/core/crossbar_slice.sv:49``           ``shift-boundary``    ``tb_score_datapath_verilator``  caught
 M014  Dot-product lanes                     ``rtl/core/score_lane.sv:63``               ``negate-condition``  ``tb_score_datapath_verilator``  caught
 M015  Dot-product lanes                     ``rtl/core/score_lane.sv:131``              ``invert-constant``   ``tb_score_datapath_verilator``  caught
-M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  caught
+M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  gone
+M042  Feature banks                         ``rtl/core/feature_side.sv:255``            ``swap-logic``        ``tb_score_datapath_verilator``  open
 M017  SECDED                                ``rtl/core/secded_check.sv:33``             ``bump-literal``      ``tb_secded``                    equivalent
 M033  SECDED                                ``rtl/core/secded_check.sv:34``             ``flip-equality``     ``tb_secded``                    caught
-M018  Tile scheduler and loaders            ``rtl/core/feature_loader.sv:197``          ``invert-constant``   ``tb_tile_scheduler``            caught
-M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            caught
-M020  Result path                           ``rtl/core/frame_builder.sv:136``           ``invert-constant``   ``tb_result_path``               caught
-M021  Result path                           ``rtl/core/result_path.sv:415``             ``invert-constant``   ``tb_result_path``               caught
-M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:579``             ``invert-constant``   ``tb_sdram``                     caught
-M023  Memory hub                            ``rtl/sdram/mem_hub.sv:404``                ``negate-condition``  ``tb_mem_hub``                     caught
-M024  Memory hub                            ``rtl/sdram/mem_hub.sv:663``                ``invert-constant``   ``tb_mem_hub``                     equivalent
-M038  Memory hub                            ``rtl/sdram/mem_hub.sv:444``                ``invert-constant``   ``tb_mem_hub``                     caught
-M025  RGMII MACs and frame handler          ``rtl/eth/rgmii_rx.sv:154``                 ``flip-equality``     ``tb_eth``                       caught
-M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:402``                 ``invert-constant``   ``tb_control``                   equivalent
-M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   caught
-M034  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:403``                 ``invert-constant``   ``tb_control``                   equivalent
-M036  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:634``                 ``negate-condition``  ``tb_control``                   caught
-M028  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_engine.sv:97``             ``flip-equality``     ``tb_flash``                     caught
+M018  Tile scheduler and loaders            ``rtl/core/feature_loader.sv:203``          ``invert-constant``   ``tb_tile_scheduler``            caught
+M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            gone
+M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``          ``negate-condition``  ``tb_tile_scheduler``            open
+M020  Result path                           ``rtl/core/frame_builder.sv:137``           ``invert-constant``   ``tb_result_path``               caught
+M021  Result path                           ``rtl/core/result_path.sv:416``             ``invert-constant``   ``tb_result_path``               caught
+M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:599``             ``invert-constant``   ``tb_sdram``                     caught
+M023  Memory hub                            ``rtl/sdram/mem_hub.sv:490``                ``negate-condition``  ``tb_mem_hub``                   caught
+M024  Memory hub                            ``rtl/sdram/mem_hub.sv:740``                ``invert-constant``   ``tb_mem_hub``                   equivalent
+M038  Memory hub                            ``rtl/sdram/mem_hub.sv:524``                ``invert-constant``   ``tb_mem_hub``                   caught
+M025  RGMII MACs and frame handler          ``rtl/eth/rgmii_rx.sv:165``                 ``flip-equality``     ``tb_eth``                       caught
+M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:564``                 ``invert-constant``   ``tb_control``                   equivalent
+M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   gone
+M034  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:565``                 ``invert-constant``   ``tb_control``                   equivalent
+M036  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:634``                 ``negate-condition``  ``tb_control``                   gone
+M039  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:465``                 ``swap-logic``        ``tb_control``                   open
+M040  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:545``                 ``invert-constant``   ``tb_control``                   open
+M028  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_engine.sv:107``            ``flip-equality``     ``tb_flash``                     caught
 M029  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_sequencer.sv:165``         ``invert-constant``   ``tb_flash``                     caught
 M030  Resets                                ``rtl/top/reset_ctrl.sv:68``                ``shift-boundary``    ``tb_reset_ctrl``                unbuildable
 M035  Resets                                ``rtl/top/reset_ctrl.sv:53``                ``swap-logic``        ``tb_reset_ctrl``                caught
@@ -472,8 +476,19 @@ Commit 5d150ab brought in new directed cases of ``tb_result_path`` and no
 RTL change. ``tools/mutants.py run --rows M020 M021`` on that tree caught
 M020 again and missed M021 again.
 
-Of the 28 rows, 21 are caught, 6 equivalent and 1 unbuildable, and none is
-missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
+The unit-boundary registers then replaced the line of M016 (the side's
+``scrub_ready`` became a registered output) and of M019 (the user urgency
+became a registered flag), and re-indented the lines of M027 and M036 in the
+control unit. By the rules above those rows stay in the table as gone, with
+the status they had before, and four rows were drawn in their places and
+committed open: M039 and M040 with ``tools/mutants.py draw --seed 8 --count 2
+--files rtl/ctrl/control.sv --check tb_control --scope full``, M041 with seed
+9 on ``rtl/core/tile_scheduler.sv`` and ``tb_tile_scheduler``, and M042 with
+seed 10 on ``rtl/core/feature_side.sv`` and
+``tb_score_datapath_verilator``. ``make mutants-full`` judges them.
+
+Before those draws, of the 28 rows, 21 were caught, 6 equivalent and 1
+unbuildable, and none was missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
 72a5509 caught all 21 runnable rows and passed with ``21 passed, 0 failed`` in
 2,204 s (37 min), at a load average of 11 to 15 on the shared machine. The
 baselines took 0 to 249 s (``tb_tile_scheduler``) and the rows 0 to 274 s

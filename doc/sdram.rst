@@ -272,12 +272,13 @@ a full or busy FIFO or during a drop. The hub does not
 look at ``req_valid`` again, so a client must hold its request until it is
 taken. Credits and acknowledge counts are updated from registered events a
 cycle after the transfer, so a client that has just been served sits out one
-cycle. The resulting rates are given below.
+cycle. Each request is registered before its grant, so on an idle hub a
+request is taken in its third cycle. The resulting rates are given below.
 
 ============================================  ==========================
 Case                                          Core cycles
 ============================================  ==========================
-``req_valid`` to transfer, idle hub           2 (ready in the second)
+``req_valid`` to transfer, idle hub           3 (ready in the third)
 Requests taken on one channel                 one every 2
 Requests of one client                        one every 3
 ============================================  ==========================

@@ -550,10 +550,6 @@ its cost, are:
   then follows its eligibility by a cycle, so the cycle model must take the
   same extra cycle, and the window may need two more slots to keep 0.92
   edges a cycle.
-* Memory hub: decide the accept a cycle ahead and give ``req_ready`` from a
-  flip-flop, cancelling an accept that meets a drop in the next cycle and
-  counting its line as dropped. Every client then sees its take a cycle later,
-  which the hub's rule of one take every other cycle already allows.
 * Feature sides: register the scrub and load write enables once per block
   RAM row, so that a write reaches the 64 blocks of a side from nearby
   flip-flops. The scrubber then waits a cycle more for its write.

@@ -960,14 +960,18 @@ Running the checks
 ------------------
 
 ``make ci`` runs every check of continuous integration side by side with
-``make -j`` (``CI_JOBS``, 8 by default). Each check is one Makefile target
+``make -j`` (``CI_JOBS``, one job for each core that ``nproc`` counts). Each
+check is one Makefile target
 that calls ``tools/run_check.sh``, which writes the check's log to
 ``build/logs/NAME.log`` and appends its verdict line to ``build/results.txt``
-under a lock, so parallel checks never interleave. The targets are started
-longest chain first: synthesis and the planted faults, the ``tb_top`` build
-with the CI case, the longer scripts and the whole-block case,
-``tb_score_datapath``, then the other
-Icarus testbenches, the issue trace, the pytest suites and the 45 lint runs.
+under a lock, so parallel checks never interleave. ``.ci/run`` starts the
+``tb_top`` Verilator build with one job a core before it installs the
+packages, and ``make ci`` waits for that build on its lock. The targets are
+then started longest chain first: ``tb_score_datapath``, synthesis, the
+planted faults and the unit-boundary check, the tool tests, the scheduler,
+smoke and SDRAM testbenches, the fourteen longest top-level scripts
+(``TOP_FIRST``), the other top-level scripts and cases, then the remaining
+testbenches, the issue trace, the pytest suites and the lint runs.
 A testbench run starts only after its own build has passed.
 
 Inside one ``make -j`` run, a target whose prerequisite has just finished

@@ -525,8 +525,8 @@ module tb_mem_hub;
   // request latency
   // ------------------------------------------------------------------
   // The hub registers each request before its grant, so on an idle hub a
-  // request is taken in its third cycle, one more than the hub's rate table
-  // gives. The grant needs its channel out of reset, so after a core reset
+  // request is taken in its third cycle, as the hub's rate table gives. The
+  // grant needs its channel out of reset, so after a core reset
   // a waiting request is taken in the second cycle of mem_ready.
   localparam int IDLE_LATENCY = 3;
   localparam int OPEN_LATENCY = 2;

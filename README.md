@@ -103,8 +103,25 @@ runs at a load average of 35 to 50, so 20 of its checks hit their time
 limits; its checks were stopped while the seeds routed and were run again
 on their own (the run record says which). `.ci/run` (which calls `make ci`)
 gave 144 passed, 0 failed on commit a1e81f6 in a fresh clone with an empty
-home directory, in 25 minutes while the four seeds finished routing; the
-commits after it change only documents, run records and this file.
+home directory, in 25 minutes while the four seeds finished routing.
+
+The commits after d989503 register more unit boundaries (the memory hub's
+accept and read ports, the SDRAM resets in two stages, control's error
+input and outputs, the frame handler's valid and ready, the RGMII MACs and
+frame FIFOs, the scheduler's loader words, idle flag and user urgency, the
+datapath's readies and the result path's strobes), set IMAGE to version
+1.0, make the cycle model serve the channels as the controllers and hub do,
+and speed up the CI build. None of the place and route, rate, coverage or
+netlist figures below has been made again on them: `make full` was not run
+on the head, so the figures of d989503 stand for the RTL of that commit
+only (known issue 17). `.ci/run` on commit 0d918ab, in a fresh clone with an
+empty home directory and no other run, took 13 minutes and gave 144 passed,
+2 failed: `tb_tile_scheduler` found the registered user urgency a cycle
+late after a new head tile, which the next commit fixes by loading the flag
+from the next value of the change test, and `make boundary` found five
+waivers one or two LUT levels short and one stale after the merges.
+`tb_tile_scheduler` (248 s) and `make boundary` (54 passed) then passed on
+their own on the fixed tree; the whole `.ci/run` was not repeated.
 
 ### Met
 
@@ -185,7 +202,10 @@ commits after it change only documents, run records and this file.
   under waivers (known issue 2). `make multiboot` decodes the image it
   writes against the flash map: 7 passed on the seed-2 bitstream of
   d989503.
-- **Planted faults.** The table has 36 rows. The 8 judged rows of scope ci
+- **Planted faults.** The table has 42 rows; M016, M019, M027 and M036 are
+  gone with their lines and M039 to M042, drawn in their places, are open
+  until `make mutants-full` judges them. Before those draws the table had
+  36 rows. The 8 judged rows of scope ci
   (`make ci`) are all caught, 4 of them in constraints or flow settings, and
   M002 is gone with its line. Every unit of the specification has at least
   two rows of scope full (`make mutants-full`) that are not equivalent: 16
@@ -337,7 +357,8 @@ Missed targets, failing tests and parts not built, each with its reason.
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
     commit d989503, `runs/full-pnr-closure4.md`).
-15. **CI time is above its aim.** `.ci/run` took 25 minutes on commit
+15. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
+    with no other run, within the aim of twenty, but 25 minutes on commit
     a1e81f6 while the four seeds of round 10 finished routing, against 21
     minutes on commit e825bbe with no other run. The boundary check, the
     rate testbench's build and the read-flood script were added since. The
@@ -352,4 +373,15 @@ Missed targets, failing tests and parts not built, each with its reason.
     first start), M024 (`tb_mem_hub` does not check the grant latency after
     a core reset), and M016 and M023, which hang `tb_score_datapath` and
     `tb_mem_hub` because neither has a time limit of its own. `tb_control`
-    does not check `core_reset_write`.
+    does not check `core_reset_write`. `make mutants-full` on commit
+    72a5509 then caught all 21 runnable rows (`doc/mutants.rst`); the four
+    rows drawn since are open.
+17. **No full run on the head.** `make full` was not run after the boundary
+    registers of the commits after d989503, so the clocks of the four seeds,
+    the rate runs, coverage, the netlist run, the multiboot image and the
+    out-of-context figures above are those of d989503 (and of the run
+    records named), not of the head. The out-of-context runs of the new
+    boundaries are in `runs/sdram-boundary-resets.md`,
+    `runs/ooc-control-handler.md` and `runs/boundary-core-units.md`. The
+    release record of version 1.0 is not written and the release is not
+    cut.
