@@ -987,7 +987,8 @@ The runs that set this order are recorded in ``runs/ci-time.md``. The last
 one, on commit 6aff009 with this order and its 109 checks, took 28 minutes
 while other runs kept the load average between 11 and 39 on the 15 cores.
 ``tb_score_datapath`` timed out at 1,200 s in that run, and 108 checks
-passed. No run was made on an idle machine.
+passed. A later ``.ci/run`` on commit 0d918ab, in a fresh clone with no
+other run on the machine, took 13 minutes for 146 checks.
 
 ``make ci`` goes on past a failure and ends with the line
 ``N passed, N failed``. ``tools/summary.sh`` receives the name of every

@@ -97,8 +97,7 @@ seeds of `flow/seeds.txt` (`runs/full-pnr-closure4.md`, round 10). Round 9
 and the rounds before are in `runs/full-pnr-closure3.md`,
 `runs/full-pnr-closure2.md` and `runs/full-pnr-closure1.md`, and the first
 runs in `runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
-`runs/full-pnr-seed1.md`. The commits after d989503 change no file under
-`rtl/`, `flow/` or `constraints/`. That `make full` ran beside four other
+`runs/full-pnr-seed1.md`. That `make full` ran beside four other
 runs at a load average of 35 to 50, so 20 of its checks hit their time
 limits; its checks were stopped while the seeds routed and were run again
 on their own (the run record says which). `.ci/run` (which calls `make ci`)
