@@ -431,8 +431,9 @@ Rows of scope full
 
 The statuses of the table come from ``tools/mutants.py run --scope full
 --update --jobs 3`` on d58703f (M010 to M030) and from runs with ``--rows`` on
-1782c6c (M031 to M035), on the next commit (M036) and on 6132967 (M016, M019,
-M021, M023, M024 and M038). The equivalent rows were then given their status
+1782c6c (M031 to M035), on the next commit (M036), on 6132967 (M016, M019,
+M021, M023, M024 and M038) and from ``make mutants-full`` on 615aa1f (M039 to
+M042, written into the table from its log). The equivalent rows were then given their status
 and reasons in the table.
 
 ====  ====================================  ==========================================  ====================  ===============================  ===========
@@ -447,12 +448,12 @@ M032  Lane crossbars                        ``rtl/core/crossbar_slice.sv:49``   
 M014  Dot-product lanes                     ``rtl/core/score_lane.sv:63``               ``negate-condition``  ``tb_score_datapath_verilator``  caught
 M015  Dot-product lanes                     ``rtl/core/score_lane.sv:131``              ``invert-constant``   ``tb_score_datapath_verilator``  caught
 M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  gone
-M042  Feature banks                         ``rtl/core/feature_side.sv:255``            ``swap-logic``        ``tb_score_datapath_verilator``  open
+M042  Feature banks                         ``rtl/core/feature_side.sv:255``            ``swap-logic``        ``tb_score_datapath_verilator``  caught
 M017  SECDED                                ``rtl/core/secded_check.sv:33``             ``bump-literal``      ``tb_secded``                    equivalent
 M033  SECDED                                ``rtl/core/secded_check.sv:34``             ``flip-equality``     ``tb_secded``                    caught
 M018  Tile scheduler and loaders            ``rtl/core/feature_loader.sv:203``          ``invert-constant``   ``tb_tile_scheduler``            caught
 M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            gone
-M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``          ``negate-condition``  ``tb_tile_scheduler``            open
+M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``          ``negate-condition``  ``tb_tile_scheduler``            caught
 M020  Result path                           ``rtl/core/frame_builder.sv:137``           ``invert-constant``   ``tb_result_path``               caught
 M021  Result path                           ``rtl/core/result_path.sv:416``             ``invert-constant``   ``tb_result_path``               caught
 M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:599``             ``invert-constant``   ``tb_sdram``                     caught
@@ -464,8 +465,8 @@ M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:564``         
 M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   gone
 M034  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:565``                 ``invert-constant``   ``tb_control``                   equivalent
 M036  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:634``                 ``negate-condition``  ``tb_control``                   gone
-M039  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:465``                 ``swap-logic``        ``tb_control``                   open
-M040  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:545``                 ``invert-constant``   ``tb_control``                   open
+M039  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:465``                 ``swap-logic``        ``tb_control``                   caught
+M040  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:545``                 ``invert-constant``   ``tb_control``                   caught
 M028  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_engine.sv:107``            ``flip-equality``     ``tb_flash``                     caught
 M029  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_sequencer.sv:165``         ``invert-constant``   ``tb_flash``                     caught
 M030  Resets                                ``rtl/top/reset_ctrl.sv:68``                ``shift-boundary``    ``tb_reset_ctrl``                unbuildable
@@ -485,7 +486,13 @@ committed open: M039 and M040 with ``tools/mutants.py draw --seed 8 --count 2
 --files rtl/ctrl/control.sv --check tb_control --scope full``, M041 with seed
 9 on ``rtl/core/tile_scheduler.sv`` and ``tb_tile_scheduler``, and M042 with
 seed 10 on ``rtl/core/feature_side.sv`` and
-``tb_score_datapath_verilator``. ``make mutants-full`` judges them.
+``tb_score_datapath_verilator``. ``make mutants-full``, inside ``make full``
+on commit 615aa1f, caught all four with the failures recorded in the table,
+and caught every other runnable row again: 21 rows caught, 11 not run
+(equivalent, gone or unbuildable), ``21 passed, 0 failed`` in 391 s
+(Release 1.0). M042 is caught by the feature side's own check that its
+registered ``load_ready`` equals the value of its state, which stops the
+simulation at ``feature_side.sv`` line 279.
 
 Before those draws, of the 28 rows, 21 were caught, 6 equivalent and 1
 unbuildable, and none was missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
