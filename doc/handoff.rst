@@ -172,17 +172,35 @@ Bring a new board up in this order:
 Building the image
 ------------------
 
-The Tools and Building sections of the README list the tools, their versions
-and every make target. From a clean checkout, ``make ci`` runs the checks that
-every change must pass, ``make pnr`` places and routes on the committed seed
-and writes the bitstream, ``make multiboot`` writes the factory flash image,
-and ``make full`` rebuilds every long result from committed files.
+The Tools and Building sections of the README list the tools and every make
+target. The release runs used these versions:
+
+==================  ==================================================
+Tool                Version
+==================  ==================================================
+Yosys               0.69 (with ``read_slang`` built in)
+nextpnr-ecp5        0.11.1, with the Project Trellis database it reads
+Verilator           5.046
+Icarus Verilog      13.0
+Rumur               2025.02.02 (Debian package)
+Python              3.11, with NumPy, pytest and docutils
+==================  ==================================================
+
+From a clean checkout, ``make ci`` runs the checks that every change must
+pass, ``make pnr`` places and routes on the committed seed and writes the
+bitstream, ``make multiboot`` writes the factory flash image, and
+``make full`` rebuilds every long result from committed files. A repeated
+place and route of one netlist on one seed gave the same routed design
+(``runs/full-pnr-routed.md``); another nextpnr version can place
+differently and give other clock figures.
 
 Resources and timing
 --------------------
 
-The utilization and the clock figures of the release are in the README's
-Status section, each with the commit and the run record it comes from.
+The release record (Release 1.0) gives the utilization, the clock of every
+seed, the worst path of each clock and the I/O margins of the release
+commit, each with its run. The README's Status section gives the same
+figures with the commit they come from.
 
 Known issues
 ------------

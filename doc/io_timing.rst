@@ -176,6 +176,30 @@ and 4 (0.68 and 0.75 ns, 0.76 and 0.69 ns, 0.79 and 0.75 ns), under the
 1.0 ns of the budget. The flash figures are shorter than those that its
 budget uses, so its margins stand as computed.
 
+The release run (``make full`` on commit 615aa1f, Release 1.0) routed all
+four seeds and passed the I/O check on each (205 passed, 0 failed). The
+figures from the device data are those of the first table. The routed
+figures move from seed to seed:
+
+=============================================  ================  ===================
+Figure                                         Value             Source
+=============================================  ================  ===================
+Capture route spread, channel A                0.63-0.80 ns      R, limit 1.0 ns
+Capture route spread, channel B                0.73-0.95 ns      R, limit 1.0 ns
+MDC, register to pad net                       0.90-1.27 ns      R
+MDIO pad nets, longest                         1.30-2.33 ns      R
+Flash MOSI, LUT to pad net                     2.94-3.88 ns      R
+Flash chip select, LUT to pad net              2.60-3.32 ns      R
+Flash MISO, pad net, longest                   5.44-7.76 ns      R
+SPI clock, LUT to ``USRMCLK``                  3.56-4.03 ns      R
+=============================================  ================  ===================
+
+The MOSI route of seed 1, the MISO route of seed 2 and the MDIO routes of
+seeds 1 and 2 are longer than the figures that the budgets first used, so
+the flash and MDIO budgets below take the extremes of the four seeds. Their
+margins shrink (MISO setup from 5.49 to 4.95 ns, the MDIO read hold from
+4.95 to 3.51 ns) and stay positive.
+
 RGMII receive
 -------------
 
@@ -347,7 +371,8 @@ placement, at the free flip-flop site nearest its pad. On the small design
 of the check's test this brings the routes to 0.5 to 1.0 ns, and on the full
 design the static placer passes its final legalisation with all 64
 flip-flops fixed. In the routed seeds 2, 3 and 4 of commit d989503 the
-routes spread by 0.68 to 0.79 ns, within the 1.0 ns of the budget, so the
+routes spread by 0.68 to 0.79 ns, and in the four seeds of the release run
+(commit 615aa1f) by 0.63 to 0.95 ns, within the 1.0 ns of the budget, so the
 margins above hold there. The I/O check fails any run in which a channel
 spreads by more than 1.0 ns.
 
@@ -374,24 +399,27 @@ at 30 pF, such as the W25Q128JV class.
 Item                                          Value         Source
 ============================================  ============  =======================================================
 Register, LUT and input route to the pad net  0-2.00 ns     A, bound
-Pad net route, MOSI                           3.63 ns       R
-Pad net route, MISO to the engine's register  7.15 ns       R
-SPI clock route to ``USRMCLK``                4.10 ns       R
+Pad net route, MOSI                           2.94-3.88 ns  R, release seeds
+Pad net route, MISO to the engine's register  0-7.76 ns     R, release seeds, longest
+SPI clock route to ``USRMCLK``                3.56-4.03 ns  R, release seeds
 ``USRMCLK`` cell and MCLK pad                 0-10 ns       A
 Pad buffer out, LVCMOS33                      1.90-2.43 ns  T
 Extra pad delay at ``DRIVE=4``                0-2.00 ns     A
 Pad buffer in, LVCMOS33                       0.96-1.06 ns  T
 Skew of clk_core between the registers        0.20 ns       A
 Board, each way                               0-1.00 ns     A
-MOSI setup margin                             14.51 ns      26.67 - (10.06 - 4.10) - 0.20 - 1.00 - 5.00
-MOSI hold margin                              9.90 ns       26.67 - (16.10 - 5.53) - 0.20 - 1.00 - 5.00
-MISO setup margin                             5.49 ns       40.00 - 16.10 - 1.00 - 8.00 - 1.00 - 1.06 - 7.15 - 0.20
-MISO hold margin                              22.68 ns      53.33 + 4.10 + 0.96 + 4.76 - 40.00 - 0.27 - 0.20
+MOSI setup margin                             13.72 ns      26.67 - (10.31 - 3.56) - 0.20 - 1.00 - 5.00
+MOSI hold margin                              9.28 ns       26.67 - (16.03 - 4.84) - 0.20 - 1.00 - 5.00
+MISO setup margin                             4.95 ns       40.00 - 16.03 - 1.00 - 8.00 - 1.00 - 1.06 - 7.76 - 0.20
+MISO hold margin                              17.38 ns      53.33 + 3.56 + 0.96 + 0 - 40.00 - 0.27 - 0.20
 ============================================  ============  =======================================================
 
-The MOSI path takes 5.53 to 10.06 ns from the register edge to the flash pin
-and the SPI clock 4.10 to 16.10 ns. Chip select has the same setup as MOSI
-with a shorter route. MISO holds at least until the flash sees the next
+The MOSI path takes 4.84 to 10.31 ns from the register edge to the flash pin
+and the SPI clock 3.56 to 16.03 ns, with the routes of the four seeds of the
+release run (Release 1.0), each figure the extreme over the seeds. Chip
+select has the same setup as MOSI with a route of 2.60 to 3.32 ns. The I/O
+check gives only the longest route of the MISO pad net, so its shortest is
+bounded by zero. MISO holds at least until the flash sees the next
 falling edge (output hold of 0 ns assumed), 13.3 ns after the sample.
 
 The watchdog's sequencer runs the same protocol at clk_osc / 2 (1.21 MHz,
@@ -410,15 +438,15 @@ rising edge of MDC.
 Item                                    Value         Source
 ======================================  ============  ===============================================
 Half period of MDC                      213.3 ns
-MDC, register clock to pin              3.38-3.47 ns  T, R
-MDIO out, register clock to pin         3.65-3.74 ns  T, R
-MDIO in, pin to register                2.04-2.12 ns  T, R
+MDC, register clock to pin              3.12-3.58 ns  T, R, release seeds
+MDIO out, register clock to pin         2.21-4.63 ns  T, R, release seeds
+MDIO in, pin to register                0.86-3.27 ns  T, R, release seeds
 Skew of clk_core between the registers  0.20 ns       A
 Board, each way                         0-1.00 ns     A
-Setup margin at the PHY                 201.77 ns     213.33 - (3.74 - 3.38) - 1.00 - 0.20 - 10
-Hold margin at the PHY                  202.31 ns     213.33 + (3.65 - 3.47) - 1.00 - 0.20 - 10
-Setup margin of the read at the FPGA    118.88 ns     426.67 - 300 - 3.47 - 1.00 - 1.00 - 2.12 - 0.20
-Hold margin of the read at the FPGA     4.95 ns       3.38 + 2.04 - 0.27 - 0.20
+Setup margin at the PHY                 200.62 ns     213.33 - (4.63 - 3.12) - 1.00 - 0.20 - 10
+Hold margin at the PHY                  200.76 ns     213.33 + (2.21 - 3.58) - 1.00 - 0.20 - 10
+Setup margin of the read at the FPGA    117.62 ns     426.67 - 300 - 3.58 - 1.00 - 1.00 - 3.27 - 0.20
+Hold margin of the read at the FPGA     3.51 ns       3.12 + 0.86 - 0.27 - 0.20
 ======================================  ============  ===============================================
 
 Margins
@@ -427,16 +455,17 @@ Margins
 ================================  =========  ========  ==========================================
 Pin group                         Setup      Hold      State
 ================================  =========  ========  ==========================================
-RGMII receive                     0.58 ns    0.58 ns   Input delay routed (d989503)
+RGMII receive                     0.58 ns    0.58 ns   Input delay routed (615aa1f)
 RGMII transmit                    0.30 ns    0.30 ns   Rests on two assumed clock figures
 SDRAM command, address, write     0.57 ns    1.76 ns   Met
-SDRAM read capture                1.05 ns    1.05 ns   Spread 0.68-0.79 ns routed (d989503)
-Configuration flash (MOSI, MISO)  5.49 ns    9.90 ns   Met, with a 10 ns bound on ``USRMCLK``
-MDIO                              118.88 ns  4.95 ns   Met
+SDRAM read capture                1.05 ns    1.05 ns   Spread 0.63-0.95 ns routed (615aa1f)
+Configuration flash (MOSI, MISO)  4.95 ns    9.28 ns   Met, with a 10 ns bound on ``USRMCLK``
+MDIO                              117.62 ns  3.51 ns   Met
 ================================  =========  ========  ==========================================
 
 Each row is the smaller of the group's setup or hold margins. Every margin
-is positive on the routed seeds of commit d989503. The read capture missed
+is positive on the four routed seeds of commit 615aa1f (Release 1.0), and
+was on those of commit d989503. The read capture missed
 in the seed-2 run of commit fabaf6f, before the capture flip-flops were fixed
 next to their pads. The receive and transmit margins rest on data sheet
 figures that were quoted and not read, and the transmit margin on two

@@ -1050,12 +1050,14 @@ Testbench                  Reason
 ``tb_dp16kd_verilator``    RTL
 ``tb_top_smoke``           The four-state power-up run of the top level that ``tb_top``
                            drives. Under Verilator's two states it checks nothing more
-``tb_mem_hub``             Verilator 5.046 writes C++ that does not compile for its nested
-                           ``fork`` blocks at ``-O2``. At ``-O0`` the run stops at a
-                           ``reset_bridge`` check in the SDRAM-side reset section, which
-                           passes under Icarus
+``tb_mem_hub``             Under Verilator the run stops at a ``reset_bridge`` check in its
+                           SDRAM-side reset section, which passes under Icarus. Driving
+                           the resets on the falling edge did not cure it
 ``tb_sdram``               Verilator 5.046 rejects the delayed tristate assignments of its
                            board traces
+``tb_rate``                The rate runs of ``make rate-full``, whose build takes a
+                           generated port list and a memory image of its own. Its top
+                           level is the one that ``tb_top`` drives
 =========================  ==============================================================
 
 The first measurement left about sixty uncovered blocks of one to seven
@@ -1080,8 +1082,10 @@ So that they run under Verilator, ``tb_eth`` samples its port checks and
 answers its flash stub on clock edges in the order both simulators share,
 and ``tb_async_fifo`` changes its next resets on the falling edge.
 
-``make coverage`` on commit 3d0a784 gave 4796 of 4849 lines, 98.9%, over
-all 57 runs, in 71 minutes with six jobs (``runs/coverage.md``).
+``make coverage`` inside ``make full`` on commit 615aa1f gave 5067 of 5118
+lines, 99.0%, over all 58 runs, in 36 minutes beside the other checks of
+that run (Release 1.0). The earlier measurement, 4796 of 4849 lines on
+commit 3d0a784, is in ``runs/coverage.md``.
 
 ================================  =====  =======  =======
 Unit                              Lines  Covered  Percent
@@ -1089,92 +1093,95 @@ Unit                              Lines  Covered  Percent
 Issue unit                        268    268      100.0
 Crossbars                         8      8        100.0
 Lanes                             112    112      100.0
-Feature banks and SECDED          89     87       97.8
-Scheduler and loaders             440    435      98.9
-Result path                       816    802      98.3
-SDRAM controller and capture      651    643      98.8
-Hub                               376    371      98.7
-MACs and handler                  990    977      98.7
-Control and pass sequencing       431    431      100.0
-Flash engine and watchdog         367    365      99.5
+Feature banks and SECDED          113    110      97.3
+Scheduler and loaders             464    459      98.9
+Result path                       867    857      98.8
+SDRAM controller and capture      653    645      98.8
+Hub                               403    398      98.8
+MACs and handler                  1079   1065     98.7
+Control and pass sequencing       454    454      100.0
+Flash engine and watchdog         384    382      99.5
 Resets and clocks                 51     50       98.0
-Shared FIFOs, RAMs and top level  250    247      98.8
-Total                             4849   4796     98.9
+Shared FIFOs, RAMs and top level  262    259      98.9
+Total                             5118   5067     99.0
 ================================  =====  =======  =======
 
-The blocks below stay uncovered in that run, largest first. The default
-arms cannot be reached, the fault detectors hold a flag that only a broken
-unit sets, and the other blocks wait for timing that no run meets or for a
-time longer than a run.
+The blocks below stay uncovered in that run, largest first, with the line
+numbers of commit 615aa1f. The default arms cannot be reached, the fault
+detectors hold a flag that only a broken unit sets, and the other blocks
+wait for timing that no run meets or for a time longer than a run.
 
 ===================================  =====  ================================================================
 Block                                Lines  Why it is not reached
 ===================================  =====  ================================================================
 ``eth/rx_frame_fifo.sv`` 200-205     6      A good frame whose last partial word meets a full receive FIFO.
                                             Reachable, no run fills the FIFO to that word
-``eth/rgmii_tx.sv`` 108-114          4      A word missing in the middle of a frame, which only a transmit
+``eth/rgmii_tx.sv`` 115-121          4      A word missing in the middle of a frame, which only a transmit
                                             FIFO clear causes. Reachable, no run clears the FIFO at that
                                             point
-``eth/tx_frame_fifo.sv`` 128-130     3      The end of a frame that is discarded after a transmit-side clear
+``eth/tx_frame_fifo.sv`` 167-169     3      The end of a frame that is discarded after a transmit-side clear
                                             cut it. Reachable, no run meets it
-``sdram/sdram_ctrl.sv`` 1148-1150    3      A training sweep that finds no working trim. The SDRAM models
+``sdram/sdram_ctrl.sv`` 1168-1170    3      A training sweep that finds no working trim. The SDRAM models
                                             always leave a window, and a board without one is not modelled
-``core/checkpoint_unit.sv`` 208-209  2      Default arm of a case that decodes every state the unit enters.
+``core/checkpoint_unit.sv`` 207-208  2      Default arm of a case that decodes every state the unit enters.
                                             Unreachable
-``core/checkpoint_unit.sv`` 214-215  2      A hub abort during a checkpoint write or read. Reachable in an
+``core/checkpoint_unit.sv`` 213-214  2      A hub abort during a checkpoint write or read. Reachable in an
                                             SDRAM reset at the right cycle, no run meets it
-``core/feature_loader.sv`` 221-222   2      A refetch dropped by a hub abort or given up by a flush.
+``core/feature_loader.sv`` 228-229   2      A refetch dropped by a hub abort or given up by a flush.
                                             Reachable, not tested (known issue)
-``core/feature_loader.sv`` 225-226   2      A refetch dropped by a hub abort or given up by a flush.
+``core/feature_loader.sv`` 232-233   2      A refetch dropped by a hub abort or given up by a flush.
                                             Reachable, not tested (known issue)
-``core/feature_side.sv`` 148-149     2      Default arm of a case that decodes every scrub state.
+``core/feature_side.sv`` 143-144     2      Default arm of a case that decodes every scrub state.
                                             Unreachable
-``core/frame_builder.sv`` 144-145    2      A flush that drops a frame being built. Reachable, no run meets
+``core/frame_builder.sv`` 145-146    2      A flush that drops a frame being built. Reachable, no run meets
                                             it
-``core/result_replay.sv`` 355-356    2      A flush (stop, link loss or failure) that meets the sequencer in
-                                            this state. Reachable, no run meets it
-``core/result_replay.sv`` 410-411    2      A flush (stop, link loss or failure) that meets the sequencer in
-                                            this state. Reachable, no run meets it
 ``core/result_replay.sv`` 438-439    2      A flush (stop, link loss or failure) that meets the sequencer in
                                             this state. Reachable, no run meets it
-``ctrl/boot_watchdog.sv`` 162-163    2      The start-up read of the mark times out only after 2^23
+``ctrl/boot_watchdog.sv`` 171-172    2      The start-up read of the mark times out only after 2^23
                                             oscillator cycles (3.5 s), which no run reaches
-``sdram/sdram_ctrl.sv`` 237-238      2      Sets the controller's protocol-error flag on a hub command out
+``sdram/sdram_ctrl.sv`` 250-251      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``sdram/sdram_ctrl.sv`` 259-260      2      Sets the controller's protocol-error flag on a hub command out
+``sdram/sdram_ctrl.sv`` 272-273      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1492-1493    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
+``top/sddmm_engine.sv`` 1537-1538    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
                                             power-up, later than the end of every run (3 to 6 ms). The PHY
                                             model ignores the pin
 ``common/reset_bridge.sv`` 60        1      A reset that arrives while the bridge lowers its request.
                                             Reachable, no run meets it
+``core/feature_side.sv`` 239         1      Default arm of the case that decodes every scrub state for the
+                                            next idle flag. Unreachable
 ``core/result_replay.sv`` 341        1      A flush (stop, link loss or failure) that meets the sequencer in
                                             this state. Reachable, no run meets it
 ``core/result_replay.sv`` 464        1      A flush (stop, link loss or failure) that meets the sequencer in
                                             this state. Reachable, no run meets it
 ``core/tile_scheduler.sv`` 189       1      A hub abort while a tile table line is in flight. Reachable, no
                                             run meets it
-``sdram/mem_hub.sv`` 591             1      Return entries that do not fit their tags. Fault detector. It is
+``eth/tx_frame_fifo.sv`` 133         1      A word of a frame that is being discarded after a transmit-side
+                                            clear, offered while the FIFO is ready. Reachable, no run meets it
+``sdram/mem_hub.sv`` 657             1      Return entries that do not fit their tags. Fault detector. It is
                                             set only when a unit breaks the protocol, which no correct run
                                             does
-``sdram/mem_hub.sv`` 593             1      Return entries that do not fit their tags. Fault detector. It is
+``sdram/mem_hub.sv`` 659             1      A return entry with no request in flight. Fault detector. It is
                                             set only when a unit breaks the protocol, which no correct run
                                             does
-``sdram/mem_hub.sv`` 747             1      A credit returned in the cycle in which lines dropped by a reset
+``sdram/mem_hub.sv`` 824             1      A credit returned in the cycle in which lines dropped by a reset
                                             are given back. Reachable, no run meets it
-``sdram/mem_hub.sv`` 749             1      A credit returned in the cycle in which lines dropped by a reset
+``sdram/mem_hub.sv`` 826             1      A credit returned in the cycle in which lines dropped by a reset
                                             are given back. Reachable, no run meets it
-``sdram/mem_hub.sv`` 817             1      A write that ends on one channel after the other channel
+``sdram/mem_hub.sv`` 894             1      A write that ends on one channel after the other channel
                                             dropped, and is ignored. Reachable in a single-channel reset, no
                                             run meets it
-``sdram/sdram_ctrl.sv`` 915          1      Return overflow flag, ruled out by the read space the hub
+``sdram/sdram_ctrl.sv`` 935          1      Return overflow flag, ruled out by the read space the hub
                                             reserves. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1544         1      Sticky LED flag of the controller's protocol-error and overflow
+``top/sddmm_engine.sv`` 1589         1      Sticky LED flag of the controller's protocol-error and overflow
                                             flags above. It follows their fault detectors
 ===================================  =====  ================================================================
+
+The blocks of ``result_replay.sv`` that the measurement of 3d0a784 left at
+its lines 355-356 and 410-411 are covered in this run.
 
 Unit boundaries
 ---------------

@@ -91,76 +91,70 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 
 ## Status
 
-Each figure below names the run record it comes from. The latest full place
-and route figures come from `make full` on commit d989503, with all four
-seeds of `flow/seeds.txt` (`runs/full-pnr-closure4.md`, round 10). Round 9
-and the rounds before are in `runs/full-pnr-closure3.md`,
-`runs/full-pnr-closure2.md` and `runs/full-pnr-closure1.md`, and the first
-runs in `runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
-`runs/full-pnr-seed1.md`. That `make full` ran beside four other
-runs at a load average of 35 to 50, so 20 of its checks hit their time
-limits; its checks were stopped while the seeds routed and were run again
-on their own (the run record says which). `.ci/run` (which calls `make ci`)
-gave 144 passed, 0 failed on commit a1e81f6 in a fresh clone with an empty
-home directory, in 25 minutes while the four seeds finished routing.
+Each figure below names the run that made it. Unless a line says
+otherwise, the figures come from the release run: `make full` in a fresh
+clone of commit 615aa1f with an empty `build/`, on the 15-core machine, which
+ended with **166 passed, 1 failed** in 2 hours 25 minutes
+(`runs/full-release.md`). The failure is seed 4 of place and route, which
+misses clk_core (known issue 1). Commit 615aa1f carries IMAGE version 1.0
+and is the candidate for release 1.0; `doc/release.rst` is its release
+record. Because `make full` does not pass on it, release 1.0 is not cut.
+The commits after 615aa1f change only documents, run records and the
+verdicts of four planted-fault rows.
 
-The commits after d989503 register more unit boundaries (the memory hub's
-accept and read ports, the SDRAM resets in two stages, control's error
-input and outputs, the frame handler's valid and ready, the RGMII MACs and
-frame FIFOs, the scheduler's loader words, idle flag and user urgency, the
-datapath's readies and the result path's strobes), set IMAGE to version
-1.0, make the cycle model serve the channels as the controllers and hub do,
-and speed up the CI build. None of the place and route, rate, coverage or
-netlist figures below has been made again on them: `make full` was not run
-on the head, so the figures of d989503 stand for the RTL of that commit
-only (known issue 17). `.ci/run` on commit 0d918ab, in a fresh clone with an
-empty home directory and no other run, took 13 minutes and gave 144 passed,
-2 failed: `tb_tile_scheduler` found the registered user urgency a cycle
-late after a new head tile, which the next commit fixes by loading the flag
-from the next value of the change test, and `make boundary` found five
-waivers one or two LUT levels short and one stale after the merges.
-`tb_tile_scheduler` (248 s) and `make boundary` (54 passed) then passed on
-their own on the fixed tree; the whole `.ci/run` was not repeated.
+The CI run of commit 615aa1f passed in 800 s, and `.ci/run` on commit
+0d918ab took 13 minutes in a fresh clone with an empty home directory and
+no other run (`runs/ci-time.md`). The rounds of timing closure before the
+release run are in `runs/full-pnr-closure4.md` (round 10, commit d989503),
+`runs/full-pnr-closure3.md`, `runs/full-pnr-closure2.md` and
+`runs/full-pnr-closure1.md`, and the first routed runs in
+`runs/full-pnr-routed.md`, `runs/full-pnr-congestion.md` and
+`runs/full-pnr-seed1.md`.
 
 ### Met
 
 - **Rate on the RTL.** The top level sustains the target through its pins in
-  Verilator. The whole shuffled reference workload (1,024 tiles, 16,777,216
-  edges, in four passes of 256 tiles side by side) ran at 1.0841 edges a
-  clk_core cycle from PASS_START to the pass-end frame, against 0.8 (60
-  million edges a second at 75 MHz). Tiles 0 to 63 ran at 1.1708 edges a
-  cycle in user-major order and at 1.0328 with a line-rate feature refresh
-  (118.9 MB/s). With every edge flagged the pass ran at 0.1997 edges a
-  cycle, the link rate of the specification within 1%, with no flag lost.
-  Every record, marker and histogram bin equalled the model. These runs were
-  made on the RTL of commit fabaf6f and repeated by `make rate-full` on the
-  RTL of d989503 (tree ea4bd2f) with the same rates, within 9 cycles in
-  every run (`runs/rtl-rate.md`).
-- **Cycle model.** It holds the boundary registers and the scheduler's load
-  order, and agrees with the RTL within 0.04% on each 256-tile range and
-  within 0.33% on every range without a refresh. Over the whole workload it
-  gives 1.1901 edges a cycle in user-major order and 1.0883 in shuffled
-  order, and 1.006 in both with a line-rate refresh, against 0.92
-  (`runs/cycle-model.md`; `make cycle-full`). The RTL issue unit gives the
-  same start trace as the cycle model on eight streams, cycle for cycle.
+  Verilator. In `make rate-full` of the release run (commit 615aa1f) the
+  whole shuffled reference workload (1,024 tiles, 16,777,216 edges, in four
+  passes of 256 tiles side by side) ran at 1.0842 edges a clk_core cycle
+  from PASS_START to the pass-end frame (15,473,992 cycles), against 0.8 (60
+  million edges a second at 75 MHz). Tiles 0 to 63 ran at 1.1693 edges a
+  cycle in user-major order and at 1.0319 with a line-rate feature refresh
+  (119.0 MB/s of writes answered). With every edge flagged the pass ran at
+  0.1997 edges a cycle from the first to the last start, within 1% of the
+  link rate of the specification (0.198), with no flag lost. Every record,
+  marker and histogram bin equalled the model (`doc/release.rst`; earlier
+  runs in `runs/rtl-rate.md`).
+- **Cycle model.** It holds the boundary registers, the scheduler's load
+  order and the channel service of the controllers and hub. On the same
+  tiles it agrees with the RTL within 0.01% on each 256-tile range, -0.11%
+  in user-major order, -0.37% with a refresh and +0.28% with every edge
+  flagged, against 2% (`make rate-full`). Over the whole workload it gives
+  1.1956 edges a cycle in user-major order and 1.0882 in shuffled order, and
+  1.0471 and 1.0375 with a line-rate refresh, against 0.92 (`make
+  cycle-full`, release run). The RTL issue unit gives the same start trace
+  as the cycle model on eight streams, cycle for cycle.
 - **Place and route.** The whole design synthesizes, packs, places and
   routes on the LFE5U-85F, CABGA554, speed 7, with every port on its pin and
-  I/O standard and the floorplan of `flow/floorplan.py`. On commit d989503
-  the committed seed (2) meets every clock: clk_core 81.06 MHz against 75,
-  clk_sdr 140.61 against 133.33, clk_tx 144.24 and clk_rx 135.30 against
-  125. Seed 3 meets every clock as well (78.81, 135.78, 143.43 and 140.67
-  MHz). Seeds 1 and 4 miss clk_core (known issue 1). Every seed routes with
-  no overused wire, nextpnr reports no hold violation and every clock
-  crossing is within its bound.
-- **I/O cells and budgets.** On every routed seed of d989503 the I/O check
-  of `make pnr` passes 205 checks: every RGMII and SDRAM register sits in its
-  pin's I/O cell, TXC and both SDRAM clocks leave through ODDRs, each RGMII
-  receive pin has its input delay, both PLLs take their references on
-  dedicated paths, and each channel's capture routes spread by 0.68 to
-  0.79 ns against 1.0. Every pin group has a timing budget
+  I/O standard and the floorplan of `flow/floorplan.py`. In the release run
+  the committed seed (2) meets every clock: clk_core 78.18 MHz against 75,
+  clk_sdr 160.82 against 133.33, clk_tx 149.95 and clk_rx 158.10 against
+  125. Seeds 1 and 3 meet every clock as well (clk_core 81.43 and 75.85
+  MHz, clk_sdr 151.54 and 148.10). Seed 4 misses clk_core at 69.31 MHz
+  (known issue 1). Every seed routes with no overused wire, nextpnr reports
+  no hold violation on any, and every clock crossing is within its bound
+  (the longest 3.18 ns against 7.5). No clk_sdr path crosses the die. The
+  LPF sets every clock at its target.
+- **I/O cells and budgets.** On every routed seed of the release run the
+  I/O check of `make pnr` passes 205 checks: every RGMII and SDRAM register
+  sits in its pin's I/O cell, TXC and both SDRAM clocks leave through ODDRs,
+  each RGMII receive pin has its input delay, both PLLs take their
+  references on dedicated paths, and each channel's capture routes spread
+  by 0.63 to 0.95 ns against 1.0. Every pin group has a timing budget
   (`doc/io_timing.rst`), and every margin is positive with the routed
-  figures: RGMII receive 0.58 ns, RGMII transmit 0.30 ns, SDRAM command
-  0.57 ns, read capture 1.05 ns, flash 5.49 ns and MDIO 4.95 ns.
+  figures of the four seeds: RGMII receive 0.58 ns, RGMII transmit 0.30 ns,
+  SDRAM command 0.57 ns, read capture 1.05 ns, flash 4.95 ns and MDIO
+  3.51 ns.
 - **Host and clock safety.** A memory read sent while an earlier read's data
   is still queued is refused with READ_BUSY, and RX_OVERFLOWS counts the
   good frames that the receive FIFO drops. `script_read_flood.txt` sends
@@ -171,8 +165,8 @@ their own on the fixed tree; the whole `.ci/run` was not repeated.
   and answers a memory request that the hub had taken with
   MEMORY_NOT_READY; register and flash requests are still answered. Three
   scripts apply it in `make full` (PLL_SDR held out of lock, lost at a host
-  memory write, and lost together with PLL_ETH), and each passed on the RTL
-  of d989503. The replay queue reaches 64 of 64 entries without overflow in
+  memory write, and lost together with PLL_ETH), and each passed in the
+  release run. The replay queue reaches 64 of 64 entries without overflow in
   the full-count case of `tb_result_path`, and every simulation stops on a
   push past 64.
 - **Top-level tests.** The top-level testbench drives the card through its
@@ -186,32 +180,30 @@ their own on the fixed tree; the whole `.ci/run` was not repeated.
   reset, whole 1,024-vector blocks, a tile-boundary case, SDRAM training at
   board delays of 0.3 and 2.5 ns, the flash upgrade, confirm, trial boot and
   watchdog, and ECC injections and stuck cells (`doc/verification.rst`). Every
-  top-level run of `make ci` passed in the CI rehearsal of a1e81f6.
-- **Release checks.** Line coverage is 98.9% of the RTL's lines (4,796 of
-  4,849) over 57 Verilator runs on commit 3d0a784, whose RTL is that of
-  d989503, against 90% (`runs/coverage.md`, `make coverage`). The CI case
-  passes on the synthesized netlist with every frame equal to the model's,
-  and a flipped LUT INIT bit in lane 0 is caught by the frame comparison
-  (`runs/netlist-smoke.md`, synthesis of fabaf6f; `make netlist-top`,
-  `make netlist-fault`). `make netlist-top` passed again on the synthesis of
-  d989503 (commit ea4bd2f, 173 of 173 card frames equal to the model). `tb_top_smoke` shows no unknown value on any of the
-  73 control outputs from four core cycles after reset release.
+  top-level run of `make ci` and of `make full` passed in the release run.
+- **Release checks.** Line coverage is 99.0% of the RTL's lines (5,067 of
+  5,118) over 58 Verilator runs in the release run (commit 615aa1f), against
+  90%; every block left uncovered has its reason in `doc/verification.rst`
+  (Line coverage). The CI case passes on the synthesized netlist of 615aa1f
+  with 173 of 173 card frames equal to the model, and a flipped LUT INIT bit
+  in lane 0 is caught by the frame comparison (`make netlist-top`, `make
+  netlist-fault`, release run). `tb_top_smoke` shows no unknown value on any
+  of the 73 control outputs from four core cycles after reset release.
 - **Checks in CI.** `make boundary` passes and runs in `make ci`, with two
   classes of input accepted from the netlist and the rest of the violations
   under waivers (known issue 2). `make multiboot` decodes the image it
-  writes against the flash map: 7 passed on the seed-2 bitstream of
-  d989503.
-- **Planted faults.** The table has 42 rows; M016, M019, M027 and M036 are
-  gone with their lines and M039 to M042, drawn in their places, are open
-  until `make mutants-full` judges them. Before those draws the table had
-  36 rows. The 8 judged rows of scope ci
-  (`make ci`) are all caught, 4 of them in constraints or flow settings, and
-  M002 is gone with its line. Every unit of the specification has at least
-  two rows of scope full (`make mutants-full`) that are not equivalent: 16
-  caught, 3 missed and 2 timed out (known issue 16), 5 equivalent and 1
-  unbuildable (`doc/mutants.rst`).
+  writes against the flash map: 7 passed on the seed-2 bitstream of the
+  release run.
+- **Planted faults.** The table has 42 rows. Every unit of the
+  specification has at least two rows of scope full that are not
+  equivalent. The 8 judged rows of scope ci (`make ci`) are all caught, 4 of
+  them in constraints or flow settings, and M002 is gone with its line. In
+  `make mutants-full` of the release run all 21 runnable rows of scope full
+  were caught, among them M039 to M042, which were drawn in place of four
+  rows whose lines the boundary registers replaced; 6 rows are equivalent,
+  4 gone and 1 unbuildable (`doc/mutants.rst`).
 - **Murphi models.** Both pass within five minutes and their 13
-  planted-fault copies fail (`make model`, 15 passed on the RTL of d989503,
+  planted-fault copies fail (`make model`, 15 passed in the release run,
   `doc/protocol_models.rst`).
 - **Out of context**, every unit meets its target on seeds 1, 2 and 3: 100
   MHz for clk_core logic, 177 MHz for clk_sdr and 166 MHz for the Ethernet
@@ -222,49 +214,54 @@ their own on the fixed tree; the whole `.ci/run` was not repeated.
 | Issue unit, W = 6 | 100 MHz | 104.8 MHz |
 | Lane (multiplier registers in the DSP) | 100 MHz | 176.8 MHz |
 | Crossbar, one side / one slice | 100 MHz | 250.9 / 268.5 MHz |
-| Feature buffer side | 100 MHz | 118.4 MHz |
-| Tile scheduler | 100 MHz | 103.4 MHz |
-| Result path | 100 MHz | 114.9 MHz |
-| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 103.2 / 191.4 MHz |
-| SDRAM controller | 177 MHz | 186.1 MHz |
-| Frame handler | 100 MHz | 104.5 MHz |
-| Control | 100 MHz | 115.8 MHz |
-| Flash engine | 100 MHz | 106.4 MHz |
-| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 191.6 / 196.7 MHz |
+| Feature buffer side | 100 MHz | 115.7 MHz |
+| Tile scheduler | 100 MHz | 102.4 MHz |
+| Result path | 100 MHz | 118.8 MHz |
+| Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 101.6 / 196.9 MHz |
+| SDRAM controller | 177 MHz | 179.0 MHz |
+| Frame handler | 100 MHz | 106.4 MHz |
+| Control | 100 MHz | 126.0 MHz |
+| Flash engine | 100 MHz | 105.9 MHz |
+| Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 157.8 / 183.8 MHz |
 
-These are `flow/ooc.sh` (the script of `make ooc`) on commit ea4bd2f, whose
-RTL is that of d989503, every unit of `flow/ooc.txt` on seeds 1, 2 and 3.
-The result path reaches 114.9 to 116.1 MHz, above the 110 MHz kept for the
-upgrade (`runs/ooc-result-path-margin.md`). The earlier records are
-`runs/ooc-*.md` and `runs/full-pnr-closure3.md`. The MACs have IDDR and ODDR
-cells and are timed only in the full design.
+Seed 1 is `make ooc` in the release run of commit 615aa1f; seeds 2 and 3 are
+`flow/ooc.sh` (the script of `make ooc`) with `SEED=2` and `SEED=3` on the
+same tree, beside the release run's routing. The result path reaches 118.8
+to 125.4 MHz, above the 110 MHz kept for the upgrade. The memory hub's
+clk_core side (101.6 MHz) and the tile scheduler (102.4 MHz) keep the least
+margin. The earlier records are `runs/ooc-*.md` and
+`runs/full-pnr-closure3.md`. The MACs have IDDR and ODDR cells and are timed
+only in the full design.
 
 ### Known issues
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **clk_core misses on two of four seeds.** On commit d989503 seeds 1 and 4
-   reach 73.85 and 73.29 MHz against 75 (`runs/full-pnr-closure4.md`). In
-   both, and in the committed seed, the worst path runs from the memory
-   hub's drop register at the right edge of the die to control's pass state
-   at the left: the glue ORs the drop into `control_error`, which enters
-   eight levels of control's state logic in the same cycle. Registering
-   `control_error` and its code in the glue would cut it, at one cycle in
-   the report of a lost SDRAM channel; it has not been made or routed. On
-   7487a20 every seed met (80.5 to 85.9 MHz). The least clk_sdr slack is
-   0.135 ns (seed 3), on the SDRAM reset copy from `reset_ctrl` into channel
-   A's busy controller across the die. The return FIFO's busy-to-full path
-   of round 9 is gone. The specification (Where the rules leave clk_core
-   short) names the next stages for clk_core.
+1. **clk_core misses on seed 4.** In the release run (commit 615aa1f)
+   seed 4 reaches 69.31 MHz against 75, so `make full` fails
+   (`runs/full-release.md`). Its worst path stays inside the issue unit:
+   the entries started in a cycle mark their banks in the user ring, whose
+   next read state depends on the marks in the same cycle. The placer
+   spread the issue unit over rows Y20 to Y84 of the tall region that it
+   shares with the scheduler and the result path, and the loop crossed 64
+   rows three times (12.72 of its 14.43 ns are routing). Out of context the
+   unit reaches 104.8 to 107.4 MHz. The fixes in view are a region of its
+   own for the issue unit in the middle of the column, or a register on the
+   ring marks, which changes the issue trace and so the cycle model too.
+   Seed 3 meets with 0.149 ns of slack, on the hub's accept term, which
+   takes channel A's busy copy from the left edge (X19) to the hub (X96).
+   On d989503 seeds 1 and 4 missed on the hub's drop into control, which
+   the registered `control_error` has since cut. The least clk_sdr slack is
+   0.393 ns (seed 4), inside channel A's command path.
 2. **Unit boundaries are registered only where a register keeps the
    behaviour; the rest is waived.** `make boundary` passes and runs in
-   `make ci`. In the CI rehearsal of commit a1e81f6 (the RTL of d989503),
-   194 report lines in 16 units fall under 37 waivers, each capped at a LUT
-   depth, and 51 deep inputs are accepted as the unit's own reset or input
-   registers or as configuration registers (`runs/boundary-check.md`). The waived lines are real paths between units:
-   the handler's request decode, control's state machine and read decode
-   (the clk_core miss of known issue 1 is one of them), the issue unit's
-   grant, the scheduler's queue and loaders, the result path, the hub's
+   `make ci`. In the release run (commit 615aa1f), 127 ports in violation
+   in 14 units fall under the 44 waivers of `flow/boundary_waivers.txt`,
+   each capped at a LUT depth, and 53 deep inputs are accepted as the unit's
+   own reset or input registers or as configuration registers (earlier
+   counts in `runs/boundary-check.md`). The waived lines are real paths
+   between units: the handler's request decode, control's state machine and
+   read decode, the issue unit's grant, the scheduler's queue and loaders, the result path, the hub's
    accept, and outputs still gated with a reset. Many waivers use port
    patterns, so a new port of a waived unit passes within its cap.
 3. **DP16KD output register enable is not confirmed.** Lattice's memory guide
@@ -332,55 +329,36 @@ Missed targets, failing tests and parts not built, each with its reason.
     request. The tile-boundary case meets the copy rule in two cycles at one
     boundary, and holds only channel A's checkpoint lines
     (`runs/top-boundary-case.md`).
-11. **Limits of the release runs.** The planted-fault netlist run is on the
-    synthesis of fabaf6f, not repeated on that of d989503. The whole
-    workload ran as four passes of 256 tiles, each with its own start (about 18,750 cycles; 1.0881 edges a
-    cycle without the three extra starts), and user-major order and the
+11. **Limits of the release runs.** The whole workload ran as four passes
+    of 256 tiles, each with its own start (about 16,700 cycles to the first
+    edge; 1.0895 edges a cycle from the first to the last start, against
+    1.0842 with the three extra starts), and user-major order and the
     refresh ran on 64 tiles only. The netlist run is a zero-delay, two-state
     run of the CI case alone. Coverage leaves out `tb_mem_hub` and `tb_sdram`,
     which do not run under Verilator, so the hub and the SDRAM controller are
     counted from the top-level runs only.
-12. **Cycle model with a refresh.** With a line-rate refresh the cycle model
-    is 3.7% slower than the RTL on the same 64 tiles, outside the 2% that
-    `make rate-full` requires, so `rate-full` fails. The model holds the
-    SDRAM at 70% efficiency, while the RTL's first block loads are slower
-    and its later tiles faster.
-13. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
+12. **Rate limits of the workload.** The cycle model meets 0.92 edges a cycle
     with a line-rate feature refresh only while the SDRAM controllers reach at
     least 65% efficiency (the controller testbench measures 90 to 94%), and
     an item partition ordered by popularity instead of balanced by degree
     misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
     rate, as specified.
-14. **Estimates exceeded** (recorded, not targets): 50,348 LUT4 against
+13. **Estimates exceeded** (recorded, not targets): 50,663 LUT4 against
     45,700, 167 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
-    commit d989503, `runs/full-pnr-closure4.md`).
-15. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
-    with no other run, within the aim of twenty, but 25 minutes on commit
-    a1e81f6 while the four seeds of round 10 finished routing, against 21
-    minutes on commit e825bbe with no other run. The boundary check, the
-    rate testbench's build and the read-flood script were added since. The
-    top-level runs (2 to 9 minutes each) and `tb_score_datapath` in Icarus
-    set the time (`runs/ci-time.md`). Under a load average of 35 to 50 the
-    checks hit their time limits, so lint now has 900 s a module and a
-    Verilator build 1,800 s.
-16. **Planted faults missed.** Five rows of scope full are not caught, so
-    `make mutants-full` fails: M019 (`tb_tile_scheduler` does not check the
-    user loader's hub urgency), M021 (`tb_result_path` hides a false
-    start-of-run `tile_done`, because the tile registers are unknown at the
-    first start), M024 (`tb_mem_hub` does not check the grant latency after
-    a core reset), and M016 and M023, which hang `tb_score_datapath` and
-    `tb_mem_hub` because neither has a time limit of its own. `tb_control`
-    does not check `core_reset_write`. `make mutants-full` on commit
-    72a5509 then caught all 21 runnable rows (`doc/mutants.rst`); the four
-    rows drawn since are open.
-17. **No full run on the head.** `make full` was not run after the boundary
-    registers of the commits after d989503, so the clocks of the four seeds,
-    the rate runs, coverage, the netlist run, the multiboot image and the
-    out-of-context figures above are those of d989503 (and of the run
-    records named), not of the head. The out-of-context runs of the new
-    boundaries are in `runs/sdram-boundary-resets.md`,
-    `runs/ooc-control-handler.md` and `runs/boundary-core-units.md`. The
-    release record of version 1.0 is not written and the release is not
-    cut.
+    commit 615aa1f in the release run).
+14. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
+    with no other run, and the CI run of the landed commit 615aa1f passed in
+    800 s, both within the aim of twenty minutes. Beside the four seeds of a
+    place and route run it took 25 minutes (commit a1e81f6), so the aim is
+    not shown under that load. The top-level runs (2 to 9 minutes each) and
+    `tb_score_datapath` in Icarus set the time (`runs/ci-time.md`). Lint has
+    900 s a module and a Verilator build 1,800 s, so that a loaded machine
+    does not time them out.
+15. **Release 1.0 not cut.** `make full` on the candidate commit 615aa1f
+    ended with 166 passed and 1 failed (seed 4, known issue 1), so the
+    release is not cut, and the release record (`doc/release.rst`) records
+    the candidate. The bitstream and the flash image of the candidate come
+    from `make pnr` and `make multiboot` on that commit and are not kept in
+    the repository.

@@ -218,3 +218,26 @@ start, and recorded `PASS build-tb_top up to date`. Of the 41 runs on the
 `tb_top` build, 21 ran on the -O2 build, and the other 20 were not run on
 it. `nproc` counts the cores that the process may use, not a CPU quota, so a
 host that limits CI by quota needs `CI_JOBS` set by hand.
+
+## Runs, round 3
+
+The MULT18X18D selects are now localparams under the simulation guard
+(commit 0d918ab), so Verilator folds the clock, enable and reset selects of
+the 96 multipliers. `.ci/run` then ran as CI runs it, in a fresh clone of
+0d918ab with an empty home directory, on the 15-core machine with no other
+run:
+
+| Run | Tree | Result | Wall time | Load |
+|---|---|---|---|---|
+| Idle rehearsal | 0d918ab | 144 passed, 2 failed | 13 min | no other run |
+| CI of the landed tree | 615aa1f | passed | 800 s | as CI gives it |
+
+The two failures of the rehearsal were real and were fixed on their own
+(commit 32c0ec5): `tb_tile_scheduler` found the registered user urgency a
+cycle late after a new head tile, and `make boundary` found five waivers
+one or two LUT levels short of the depths after the boundary registers
+were merged, and one stale. The second row is the project's CI run of the
+landed tree as reported by the CI service; its log was not read here.
+
+The aim of twenty minutes is met on an idle machine by both runs. It is
+still not shown under the load of a place and route run beside CI.
