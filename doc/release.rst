@@ -98,6 +98,11 @@ What is not met
   loop inside the issue unit that the placer spread over 64 rows. This is
   the one failing check of the release run and the reason the release is
   not cut.
+  A trial with the issue unit in a region of its own met seeds 1 to 3 and
+  left seed 4 at 73.70 MHz on a second path, from channel A's request FIFO
+  full flag through the hub's ``wr_ready`` into the frame handler, which is
+  also the worst path of the committed seed (``runs/full-release.md``). Both
+  changes are for the next candidate.
 * The other open items are those of the README's Known issues: the waived
   unit boundaries, the PLL and memory behaviour taken from the Project
   Trellis tools instead of Lattice's guides, I/O figures quoted or assumed

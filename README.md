@@ -245,11 +245,20 @@ Missed targets, failing tests and parts not built, each with its reason.
    spread the issue unit over rows Y20 to Y84 of the tall region that it
    shares with the scheduler and the result path, and the loop crossed 64
    rows three times (12.72 of its 14.43 ns are routing). Out of context the
-   unit reaches 104.8 to 107.4 MHz. The fixes in view are a region of its
-   own for the issue unit in the middle of the column, or a register on the
-   ring marks, which changes the issue trace and so the cycle model too.
-   Seed 3 meets with 0.149 ns of slack, on the hub's accept term, which
-   takes channel A's busy copy from the left edge (X19) to the hub (X96).
+   unit reaches 104.8 to 107.4 MHz. A trial outside the release run routed
+   the release netlist on the four seeds with the issue unit alone in a
+   region of its own (X46 to X76, Y36 to Y66, inside the middle column);
+   its files are not committed. The issue unit then left the worst paths,
+   and seeds 1 to 3 met clk_core (77.98, 76.93 and 75.12 MHz), but seed 4
+   still missed at 73.70 MHz on a second path, which is also the worst path
+   of the release run's seed 2 (12.79 ns): channel A's request FIFO full
+   flag at the left edge (X10 to X25) makes the hub's `wr_ready` through
+   three LUTs at X93 to X96 (a waived output), and the frame handler at
+   X80 to X82 takes it through six more into `rx_ready` (a waived input).
+   A registered `wr_ready`, from a full flag that the FIFO gives a cycle
+   ahead, would cut it; neither change is made. Seed 3 of the release run
+   meets with 0.149 ns of slack, on the hub's accept term, which takes
+   channel A's busy copy from the left edge (X19) to the hub (X96).
    On d989503 seeds 1 and 4 missed on the hub's drop into control, which
    the registered `control_error` has since cut. The least clk_sdr slack is
    0.393 ns (seed 4), inside channel A's command path.
@@ -349,8 +358,10 @@ Missed targets, failing tests and parts not built, each with its reason.
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
     commit 615aa1f in the release run).
 14. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
-    with no other run, and the CI run of the landed commit 615aa1f passed in
-    800 s, both within the aim of twenty minutes. Beside the four seeds of a
+    with no other run, the CI run of the landed commit 615aa1f passed in
+    800 s, and `.ci/run` on commit c6284e6 took 10 minutes beside one
+    place and route run (146 passed, 0 failed), all within the aim of
+    twenty minutes. Beside the four seeds of a
     place and route run it took 25 minutes (commit a1e81f6), so the aim is
     not shown under that load. The top-level runs (2 to 9 minutes each) and
     `tb_score_datapath` in Icarus set the time (`runs/ci-time.md`). Lint has

@@ -231,6 +231,7 @@ run:
 |---|---|---|---|---|
 | Idle rehearsal | 0d918ab | 144 passed, 2 failed | 13 min | no other run |
 | CI of the landed tree | 615aa1f | passed | 800 s | as CI gives it |
+| Rehearsal of the release record | c6284e6 | 146 passed, 0 failed | 9.7 min | one nextpnr run beside it |
 
 The two failures of the rehearsal were real and were fixed on their own
 (commit 32c0ec5): `tb_tile_scheduler` found the registered user urgency a
@@ -239,5 +240,6 @@ one or two LUT levels short of the depths after the boundary registers
 were merged, and one stale. The second row is the project's CI run of the
 landed tree as reported by the CI service; its log was not read here.
 
-The aim of twenty minutes is met on an idle machine by both runs. It is
+The aim of twenty minutes is met by all three runs. The third row changes
+only documents, run records and planted-fault verdicts against 615aa1f. It is
 still not shown under the load of a place and route run beside CI.

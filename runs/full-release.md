@@ -156,7 +156,27 @@ these figures, and every margin stays positive.
 ## Not part of this run
 
 The out-of-context seeds 2 and 3 ran on the same tree beside the routing
-(README, table of units). A trial of a smaller region for the issue unit,
-routed on the release netlist with four seeds from 19:58, is not part of
-this run and its files are not committed; the README's known issues say
-what it gave.
+(README, table of units).
+
+A trial routed the release netlist on the four seeds from 19:58 with one
+change to the floorplan: the issue unit alone in a region of its own, X46
+to X76 and Y36 to Y66, inside the middle column that it shared with the
+scheduler and the result path (`FLOORPLAN=` a copy of `flow/floorplan.py`,
+`flow/pnr.sh route N`). Its files are not committed, and it is not a result
+of any commit.
+
+| Seed | clk_core | clk_sdr | clk_tx | clk_rx | Router1 | Worst clk_core path |
+|---|---|---|---|---|---|---|
+| 1 | 77.98 | 144.45 | 139.86 | 144.05 | 4,132 s | request FIFO full to handler `rx_ready`, 12.82 ns |
+| 2 | 76.93 | 144.18 | 139.98 | 148.08 | 3,270 s | the same, 13.00 ns |
+| 3 | 75.12 | 153.56 | 153.99 | 146.05 | 5,414 s | the same, 13.31 ns |
+| 4 | 73.70 | 158.43 | 146.78 | 156.67 | 3,934 s | the same, 13.57 ns, FAIL |
+
+No hold violation and 205 passed I/O checks on every seed. The issue unit
+left the worst paths of every seed. What remains on all four is the path of
+the release run's seed 2: channel A's request FIFO full flag at the left
+edge (X10 to X25), through three LUTs of the hub's `wr_ready` at X93 to
+X96, then six LUTs of the frame handler at X80 to X82 into `rx_ready`
+(3.45 to 4.38 ns on the net across the die). Both ends are under boundary
+waivers (the hub's `wr_ready` output at depth 3, the handler's `hub_[aw]*`
+input at depth 9).
