@@ -1,39 +1,40 @@
 Release 1.0
 ===========
 
-This is the record of release 1.0 of the edge-scoring card's gateware, the
-first shipping image. It names the release commit, says what the commit
-meets and what it does not, and gives every figure with the run and the
+This is the record of the candidate for release 1.0 of the edge-scoring
+card's gateware, the first shipping image. It names the candidate commit,
+says what the commit meets and what it does not, and gives every figure with the run and the
 commit that made it. The README's Status section carries the same figures,
 and its Known issues list is the one list of what stays open.
 
-The release commit
-------------------
+The candidate commit
+--------------------
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
 Version                    1.0. The IMAGE register reads 0x10 (Host
                            interface, Registers)
-Release commit             615aa1f
+Candidate commit           615aa1f
 Device                     LFE5U-85F, speed grade 7, CABGA554
 Committed seed             2 (``flow/seed.txt``); seeds 1 to 4 are run
                            (``flow/seeds.txt``)
 Release run                ``make full`` in a fresh clone of 615aa1f with
                            an empty ``build/``, on a 15-core machine with
-                           no other run, started at 17:59 UTC on
-                           2026-12-22
+                           no other run in its first hour, started at
+                           17:59 UTC on 2026-12-22
 =========================  ==================================================
 
 The commits after 615aa1f change only documents, run records and the table
 of planted faults, whose four open rows take the verdicts of the release
 run. No file under ``rtl/``, ``flow/``, ``constraints/``, ``tools/`` or
-``tests/tb/`` and no Makefile rule differs between the release commit and
-the commit that adds this record, so the release run stands for both.
+``tests/tb/`` and no Makefile rule differs between the candidate commit and
+the commits after it that carry this record, so the release run stands for
+them all.
 
 The tool versions are in Board and system hand-off, Building the image. The
 bitstream and the flash image are not kept in the repository. ``make pnr``
-and ``make multiboot`` write them from the release commit.
+and ``make multiboot`` write them from the candidate commit.
 
 Result of the release run
 -------------------------

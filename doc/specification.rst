@@ -36,8 +36,8 @@ Verification                        Testbenches, models and checks
 Planted faults                      Faults planted in CI that the checks must catch
 Design review                       Faults found in the plan, their fixes and tests
 Board and system hand-off           What a board team builds and brings up the card from
-Release 1.0                         The release commit, what it meets, its figures and
-                                    their runs, and what stays open
+Release 1.0                         The candidate commit, what it meets, its figures
+                                    and their runs, and what stays open
 ==================================  ==================================================
 
 Units

@@ -24,6 +24,7 @@ is the reference for every result the card returns.
 | `doc/clocks_resets.rst`, `doc/pins.rst` | The clock and reset plan with every crossing; the pin and bank plan |
 | `doc/io_timing.rst` | The timing budget of every pin group, with the source of each figure |
 | `doc/handoff.rst` | What a board and system team builds and brings the card up from |
+| `doc/release.rst` | The release record: the candidate commit, what it meets with each figure's run, and what stays open |
 | `doc/protocol_models.rst` | The two Murphi models, what they decided and what they leave out |
 | `doc/verification.rst`, `doc/mutants.rst` | The test plan and status; the planted-fault check |
 
