@@ -294,10 +294,23 @@ design review finding DR6).
 The read ports (``rd_valid``, ``rd_data``, ``rd_line`` and ``rd_beat``)
 are flip-flops of each client, loaded in the cycle a beat is popped for that
 client. They show the beat in the same cycle as before they were moved to the
-client side, and they read zero while ``rd_valid`` is low. ``wr_ready`` is
-gated with a copy of the core reset that the hub loads from ``rst_core_next``,
-so it is low in every cycle of a core reset and the reset net does not pass
-through the hub to the writer.
+client side, and they read zero while ``rd_valid`` is low.
+
+``wr_ready`` is a flip-flop of each client as well. The hub loads it from the
+next values of the stream state, of the core reset and of a room flag, so it
+is low in every cycle of a core reset and no path passes through the hub to
+the writer. The request FIFO sits at its controller at the edge of the die,
+so the stream does not test the FIFO's full flag of the same cycle. It writes
+while the room flag is set instead. The room flag is loaded from the FIFO's
+registered almost-full flag (at most one entry free) and the channel's next
+busy flag. With two entries free in one cycle, one is still free in the next
+whatever is written, so a beat is never offered to a full FIFO, and a stream
+pauses a beat earlier than the full flag would make it. The almost-full flag
+is compared like the full flag, for both outcomes of the cycle's write, and
+sees a read at most one cycle late. In simulation the hub stops if its
+``wr_ready`` differs from the ready of the stream state it stands for, or if
+a beat reaches a full request FIFO, and the FIFO stops if its almost-full flag
+is low with fewer than two entries free.
 
 The eight beats of a line reach the client in order and are never
 interleaved with another line to the same client, but idle cycles can fall
@@ -515,16 +528,16 @@ The hub and the controllers follow the boundary rules of the specification
 ``flow/boundary_waivers.txt`` accepts port by port with their reasons.
 
 * Hub outputs: the next busy flags of the FIFOs, which the busy copies beside
-  the controllers load (also reached from the channel's reset), ``wr_ready``,
-  which tests the request FIFO's full flag of the same cycle, and the FIFOs'
+  the controllers load (also reached from the channel's reset), and the FIFOs'
   ``cmd_valid`` and ``ret_ready``, gated with their busy copies.
 * Controller output: ``cmd_ready``, decoded from the intake state.
 * Inputs of both units that pass more than two LUT levels. These enter
   counters, FIFO pointers and the accept in the cycle they arrive.
 
-The registered read ports, ``req_ready`` and the two reset copies behind the
-readies removed the other violations without a change of cycle timing, apart
-from the full flag and SDRAM ready terms of the accept described above. The
+The registered read ports, ``req_ready``, ``wr_ready`` and the reset copies
+behind the readies removed the other violations without a change of cycle
+timing, apart from the full flag and SDRAM ready terms of the
+accept and the write stream's room flag described above. The
 counts by kind before and after, and the out-of-context timing of both units,
 are in the run record SDRAM hub and controller boundaries, channel reset
 stages.

@@ -558,17 +558,19 @@ its cost, are:
   flip-flops. The scrubber then waits a cycle more for its write.
 * Frame handler: register the request decode (opcode, length and range
   checks) before the state machine acts on it, at one cycle per request.
-* Issue unit placement: a region of its own in the middle of the column
-  that it shares with the scheduler and the result path, so that the loop
-  from the started entries through the bank rings stays within about 30
-  rows. It costs no cycle. Seed 4 of the release run (Release 1.0) missed on
-  this loop, and a trial with the region met seeds 1 to 3.
-* Memory hub write ready: load ``wr_ready`` into a register from a full flag
-  that the request FIFO gives a cycle ahead, so that the frame handler no
-  longer sees channel A's full flag from the far edge of the die in the
-  cycle it is set. A stream then stops a beat earlier when the FIFO is one
-  word from full; the rate runs must show what that costs. It is the worst clk_core path of the
-  committed seed of the release run and of every seed of the trial.
+
+Two further changes followed the release run of candidate 615aa1f (Release
+1.0), whose seed 4 missed clk_core:
+
+* Issue unit placement: the issue unit has a region of its own in the middle
+  of the column that it shares with the scheduler and the result path, so
+  that the loop from the started entries through the bank rings stays within
+  about 30 rows. It costs no cycle.
+* Memory hub write ready: ``wr_ready`` is a register, loaded a cycle ahead
+  from the request FIFO's almost-full flag, so that the frame handler no
+  longer sees channel A's full flag from the far edge of the die in the cycle
+  it is set. A stream stops a beat earlier when the FIFO is one word from
+  full, which happens only while a controller is behind.
 
 Limits
 ------

@@ -17,6 +17,9 @@ module async_fifo #(
   output logic             wr_busy,
   output logic             wr_busy_next,
   output logic             wr_full,
+  // High while at most one entry is free, registered like wr_full, so that
+  // a writer can load its own ready a cycle ahead from it
+  output logic             wr_almost_full,
 
   input  logic             rd_clk,
   input  logic             rd_rst,
@@ -97,8 +100,8 @@ module async_fifo #(
 `endif
 
   // write side
-  logic               full;
-  logic [ADDR_BITS:0] wr_binary_after, wr_gray_next, full_gray;
+  logic               full, almost_full;
+  logic [ADDR_BITS:0] wr_binary_third, wr_gray_next, wr_gray_after, full_gray;
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_sync (
     .clk (wr_clk),
@@ -108,26 +111,33 @@ module async_fifo #(
 
   // The full flag is registered. It is compared for both outcomes of this
   // cycle's write, so it is exact for writes and at most one cycle late in
-  // seeing a read, which only delays the next write.
+  // seeing a read, which only delays the next write. The almost-full flag is
+  // compared in the same way one entry further on.
   assign wr_binary_next  = wr_binary + 1'b1;
-  assign wr_binary_after = wr_binary + (ADDR_BITS+1)'(2);
+  assign wr_binary_third = wr_binary + (ADDR_BITS+1)'(3);
   assign full_gray      = {~rd_gray_seen[ADDR_BITS -: 2], rd_gray_seen[ADDR_BITS-2:0]};
   assign wr_ready       = !write_busy && !full;
   assign wr_full        = full;
+  assign wr_almost_full = almost_full;
 
   always_ff @(posedge wr_clk) begin
     if (write_busy) begin
       wr_binary    <= '0;
       wr_gray      <= '0;
       wr_gray_next <= (ADDR_BITS+1)'(1);
+      wr_gray_after <= (ADDR_BITS+1)'(3);
       full         <= 1'b0;
+      almost_full  <= 1'b0;
     end else if (wr_valid && wr_ready) begin
       wr_binary    <= wr_binary_next;
       wr_gray      <= wr_gray_next;
-      wr_gray_next <= wr_binary_after ^ (wr_binary_after >> 1);
+      wr_gray_next <= wr_gray_after;
+      wr_gray_after <= wr_binary_third ^ (wr_binary_third >> 1);
       full         <= wr_gray_next == full_gray;
+      almost_full  <= wr_gray_next == full_gray || wr_gray_after == full_gray;
     end else begin
       full         <= wr_gray == full_gray;
+      almost_full  <= wr_gray == full_gray || wr_gray_next == full_gray;
     end
   end
 
@@ -155,6 +165,15 @@ module async_fifo #(
         (ADDR_BITS+1)'(wr_binary - rd_binary) >= (ADDR_BITS+1)'(DEPTH))
       $fatal(1, "%m: write at %0d with the read side at %0d, %0d entries",
              wr_binary, rd_binary, DEPTH);
+
+  // A writer that sees the almost-full flag low may write in this cycle and
+  // the next without looking at the full flag, so at least two entries must
+  // be free whenever it is low.
+  always @(posedge wr_clk)
+    if (!almost_full && !write_busy && !read_busy &&
+        (ADDR_BITS+1)'(wr_binary - rd_binary) > (ADDR_BITS+1)'(DEPTH - 2))
+      $fatal(1, "%m: almost-full flag low with %0d of %0d entries held",
+             (ADDR_BITS+1)'(wr_binary - rd_binary), DEPTH);
 `endif
 
 

@@ -82,7 +82,7 @@ module mem_hub #(
   // ------------------------------------------------------------------
   // per-channel FIFOs and their core-side view
   // ------------------------------------------------------------------
-  logic [1:0]  request_valid, request_busy, request_full;
+  logic [1:0]  request_valid, request_busy, request_full, request_almost_full;
   // The request side reads the FIFO's full flag and a busy copy instead
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  request_ready;
@@ -99,7 +99,6 @@ module mem_hub #(
   // Power up busy, as the FIFOs' busy flags do
   /* verilator lint_off PROCASSINIT */
   logic [1:0]  pop_busy = 2'b11;
-  logic [1:0]  take_busy = 2'b11;
   /* verilator lint_on PROCASSINIT */
   logic [1:0]  drop_last;
   logic        dropping;
@@ -121,6 +120,7 @@ module mem_hub #(
       .wr_busy     (request_busy[c]),
       .wr_busy_next(request_busy_next[c]),
       .wr_full     (request_full[c]),
+      .wr_almost_full(request_almost_full[c]),
       .rd_clk      (clk_sdr),
       .rd_rst      (rst_sdr[c]),
       .rd_rst_next (rst_sdr_next[c]),
@@ -141,6 +141,7 @@ module mem_hub #(
       .wr_busy     (ret_busy[c]),
       .wr_busy_next(ret_busy_next[c]),
       .wr_full     (),
+      .wr_almost_full(),
       .rd_clk      (clk_core),
       .rd_rst      (rst_core),
       .rd_rst_next (rst_core_next),
@@ -231,19 +232,18 @@ module mem_hub #(
   assign drop         = channel_busy & ~channel_busy_last;
   assign channel_ready = sdr_ready_seen & ~channel_busy;
 
-  // Keep copies of each channel's busy flag for the return pops and for the
-  // request side, loaded from the FIFOs' next busy values, so that the placer
-  // can put each at its logic and not at the FIFOs. Both equal channel_busy
-  // in every cycle. The request side tests the FIFO's full flag and take_busy
-  // instead of its ready, which holds the FIFO's own busy flag.
+  // Keep a copy of each channel's busy flag for the return pops, loaded from
+  // the FIFOs' next busy values, so that the placer can put it at the pops
+  // and not at the FIFOs. It equals channel_busy in every cycle. The request
+  // side loads its stream room flag from the same next values, and tests the
+  // FIFO's full flag instead of its ready, which holds the FIFO's own busy
+  // flag.
   logic [1:0] channel_busy_next;
 
   assign channel_busy_next = request_busy_next | return_busy_next | {2{sdr_down}};
 
-  always_ff @(posedge clk_core) begin
-    pop_busy  <= channel_busy_next;
-    take_busy <= channel_busy_next;
-  end
+  always_ff @(posedge clk_core)
+    pop_busy <= channel_busy_next;
 
 `ifdef SIMULATION
   // Check that the FIFOs have reset before the SDRAM reset ends, since only
@@ -263,9 +263,8 @@ module mem_hub #(
 
 `ifdef SIMULATION
   always @(posedge clk_core)
-    if (pop_busy !== channel_busy || take_busy !== channel_busy)
-      $fatal(1, "%m: busy copies %b and %b differ from channel_busy %b", pop_busy, take_busy,
-             channel_busy);
+    if (pop_busy !== channel_busy)
+      $fatal(1, "%m: busy copy %b differs from channel_busy %b", pop_busy, channel_busy);
 `endif
   assign dropped      = drop_q;
 
@@ -291,7 +290,7 @@ module mem_hub #(
   logic [1:0]  offer_valid;
   onehot_t     offer_client [2];
   onehot_t     above_last [2];
-  logic [1:0]  streaming, stream_dropped, stream_orphan;
+  logic [1:0]  streaming, stream_dropped, stream_orphan, stream_room;
   onehot_t     stream_owner [2];
   logic [2:0]  stream_beat [2];
   logic [FIFO_ADDR_BITS:0] reserved [2];
@@ -377,30 +376,75 @@ module mem_hub #(
       for (int i = 0; i < CLIENTS; i++)
         if (stream_owner[c][i] && !stream_orphan[c]) stream_data[c] = stream_data[c] | wr_data[64*i +: 64];
       stream_take[c] = streaming[c] && stream_valid[c] && !rst_core &&
-                       (stream_dropped[c] || (!request_full[c] && !take_busy[c]));
+                       (stream_dropped[c] || stream_room[c]);
     end
   end
 
-  // Gate wr_ready with a copy of the core reset loaded from its next value.
-  // The copy equals rst_core in every cycle, and the port then does not pass
-  // the reset net through to the client.
-  logic core_in_reset;
+  // wr_ready is a register per client, loaded from the next values of the
+  // stream state and of the core reset, so the port passes neither the reset
+  // net nor the hub's stream logic through to the client. The request FIFO sits at its controller, at the edge of
+  // the die, so its full flag of the same cycle cannot reach a client's
+  // ready logic in time. A stream instead writes while the room flag is
+  // set, which is loaded from the FIFO's almost-full flag and the channel's
+  // next busy value: with at least two entries free in this cycle, one is
+  // still free in the next whatever is written now. A stream therefore stops
+  // a beat earlier when the FIFO is one word from full.
+  logic [1:0]  streaming_next, stream_dropped_next, stream_orphan_next;
+  onehot_t     stream_owner_next [2];
+  onehot_t     wr_ready_next;
 
-  reset_copy #(.COPY(28)) ready_reset (.clk(clk_core), .rst_in(rst_core_next), .rst_out(core_in_reset));
+  always_ff @(posedge clk_core)
+    for (int c = 0; c < 2; c++)
+      stream_room[c] <= !request_almost_full[c] && !channel_busy_next[c];
+
+  // The same steps as the stream registers below, a cycle ahead
+  always_comb begin
+    wr_ready_next = '0;
+    for (int c = 0; c < 2; c++) begin
+      streaming_next[c]      = streaming[c];
+      stream_dropped_next[c] = stream_dropped[c];
+      stream_orphan_next[c]  = stream_orphan[c];
+      stream_owner_next[c]   = stream_owner[c];
+      if (accept[c] && offer_write[c]) begin
+        streaming_next[c]      = 1'b1;
+        stream_dropped_next[c] = 1'b0;
+        stream_orphan_next[c]  = 1'b0;
+        stream_owner_next[c]   = offer_client[c];
+      end
+      if (stream_take[c] && stream_beat[c] == 3'd7) streaming_next[c] = 1'b0;
+      if (channel_busy[c] && streaming[c]) stream_dropped_next[c] = 1'b1;
+      if (streaming[c] && (stream_owner[c] & aborted) != '0) stream_orphan_next[c] = 1'b1;
+      if (!rst_core_next && !rst_core && streaming_next[c] && !stream_orphan_next[c] &&
+          (stream_dropped_next[c] || (!request_almost_full[c] && !channel_busy_next[c])))
+        wr_ready_next = wr_ready_next | stream_owner_next[c];
+    end
+  end
+
+  // Power up not ready, ahead of the first reset edge
+  /* verilator lint_off PROCASSINIT */
+  onehot_t ready_q = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core)
+    ready_q <= wr_ready_next;
+
+  assign wr_ready = ready_q;
 
 `ifdef SIMULATION
-  always @(posedge clk_core)
-    if (core_in_reset !== rst_core) $fatal(1, "%m: wr_ready reset copy differs from rst_core");
-`endif
-
-  always_comb begin
-    wr_ready = '0;
+  // The registered ready must be the ready of the stream state it stands for
+  always @(posedge clk_core) begin
+    onehot_t expected;
+    expected = '0;
     for (int c = 0; c < 2; c++) begin
-      if (streaming[c] && !stream_orphan[c] && !core_in_reset &&
-          (stream_dropped[c] || (!request_full[c] && !take_busy[c])))
-        wr_ready = wr_ready | stream_owner[c];
+      if (streaming[c] && !stream_orphan[c] && !rst_core && (stream_dropped[c] || stream_room[c]))
+        expected = expected | stream_owner[c];
+      if (request_valid[c] && !accept[c] && request_full[c])
+        $fatal(1, "%m: channel %0d stream beat with its request FIFO full", c);
     end
+    if (wr_ready !== expected)
+      $fatal(1, "%m: wr_ready %b differs from the stream state's ready %b", wr_ready, expected);
   end
+`endif
 
   // request FIFO input: the command word, then eight data beats for a write
   always_comb begin
@@ -409,7 +453,7 @@ module mem_hub #(
         request_valid[c] = 1'b1;
         request_data[c]  = {1'b1, 43'd0, offer_write[c], offer_line[c][20:1]};
       end else begin
-        request_valid[c] = streaming[c] && !stream_dropped[c] && stream_valid[c] && !take_busy[c];
+        request_valid[c] = streaming[c] && !stream_dropped[c] && stream_valid[c] && stream_room[c];
         request_data[c]  = {1'b0, stream_data[c]};
       end
     end
@@ -472,10 +516,10 @@ module mem_hub #(
 
   always @(posedge clk_core)
     for (int c = 0; c < 2; c++)
-      if (accept[c] && (request_full[c] || take_busy[c] || drop_q != 2'b00 || !offer_valid[c] ||
+      if (accept[c] && (request_full[c] || channel_busy[c] || drop_q != 2'b00 || !offer_valid[c] ||
                         (offer_write[c] && !sdr_ready_seen_last[c])))
         $fatal(1, "%m: channel %0d accepted a request with full %b, busy %b, drop %b, offer %b", c,
-               request_full[c], take_busy[c], drop_q, offer_valid[c]);
+               request_full[c], channel_busy[c], drop_q, offer_valid[c]);
 
   // Check the registered readies against the accepts they stand for
   always @(posedge clk_core) begin

@@ -16,7 +16,7 @@ module tb_async_fifo #(
   logic             wr_valid = 1'b0, rd_ready = 1'b0;
   logic             wr_ready, rd_valid, wr_busy, rd_busy;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic             wr_busy_next, rd_busy_next, wr_full;
+  logic             wr_busy_next, rd_busy_next, wr_full, wr_almost_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-1:0] wr_data = '0, rd_data;
 
