@@ -366,6 +366,10 @@ entries and at least two tags are free. Inside each dual-clock FIFO the full
 and not-empty flags are registered, and a write reaches the block RAM from
 registers one cycle after it is taken. The write pointer is passed to the
 read side in that same cycle, so an entry is never read before it is stored.
+The write side counts an entry as free once the read side has taken it from
+the memory, so a FIFO holds one word more than its depth when read from an
+array and four more when read through block RAM (516 words in a request
+FIFO), and the full and almost-full flags count against that.
 
 Resets
 ------
@@ -551,7 +555,10 @@ Testbench           What it shows
 ``tb_async_fifo``   40 random clock ratios, resets of each side alone and
                     together in mid-traffic, a transfer in the first cycle after
                     release, no stale entry after a reset and no loss
-                    otherwise, and one word a cycle at equal clocks;
+                    otherwise, and one word a cycle at equal clocks; the
+                    almost-full flag word by word at three clock ratios, its
+                    fall after a read, its value after a reset, and in every
+                    write cycle that two entries are free while it is low;
                     ``tb_async_fifo_block`` runs it on the request FIFO's
                     block RAM read side
 ``tb_sdram``        initialization, refresh under load and random reads and
@@ -568,7 +575,12 @@ Testbench           What it shows
                     order, resets of the SDRAM side and of the core side in
                     mid-traffic, a drop of one channel while a client that the
                     drop resets asks on the other, and a client reset by a drop
-                    while it holds lines, whose credit must come back in full
+                    while it holds lines, whose credit must come back in full;
+                    a stopped command side while two clients write, until
+                    the request FIFO is almost full, with every request and
+                    data word compared in order; a core reset in the middle
+                    of a write line; in every cycle, no ``wr_ready`` during a
+                    core reset or to a client with no line streaming
 ==================  ==========================================================
 
 ``tb_top`` trains both channels through the real PLL model and pad cells.

@@ -101,6 +101,15 @@ module tb_mem_hub;
   // ------------------------------------------------------------------
   logic [63:0] memory [LINES * 8];
   int          stall_percent = 20;
+  bit   [1:0]  cmd_hold = '0;
+
+  // request words as the clients gave them and as the controllers took them
+  localparam int LOG_WORDS = 4096;
+  bit          logging = 1'b0;
+  logic [64:0] sent_log [2][LOG_WORDS];
+  logic [64:0] taken_log [2][LOG_WORDS];
+  int          sent_count [2] = '{0, 0};
+  int          taken_count [2] = '{0, 0};
 
   for (genvar c = 0; c < 2; c++) begin : responder
     logic [64:0] queue [256];
@@ -123,6 +132,10 @@ module tb_mem_hub;
         sdr_ready[c] <= (ready_delay == 0);
 
         // take requests
+        if (cmd_valid[c] && cmd_ready[c] && logging) begin
+          if (taken_count[c] < LOG_WORDS) taken_log[c][taken_count[c]] = cmd_data[65*c +: 65];
+          taken_count[c]++;
+        end
         if (cmd_valid[c] && cmd_ready[c]) begin
           if (collecting != 0) begin
             memory[line * 8 + 8 - collecting] = cmd_data[65*c +: 64];
@@ -141,7 +154,7 @@ module tb_mem_hub;
               end
           end
         end
-        cmd_ready[c] <= (ready_delay == 0) && ($urandom_range(99) >= stall_percent) &&
+        cmd_ready[c] <= (ready_delay == 0) && !cmd_hold[c] && ($urandom_range(99) >= stall_percent) &&
                         (queue_tail - queue_head < 200);
 
         // return data in order, with gaps
@@ -339,6 +352,45 @@ module tb_mem_hub;
         rd_credit[i] <= 1'b1;
         held[i]--;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // write ready and the request words given to each channel
+  // ------------------------------------------------------------------
+  int beats_left [CLIENTS] = '{0, 0, 0, 0};
+  int stream_channel [CLIENTS] = '{0, 0, 0, 0};
+  int beats_taken [2] = '{0, 0};
+
+  // A client streams a line from the edge that takes its write request
+  // until its eighth beat, an abort or a core reset.
+  always @(posedge clk_core) begin
+    if (rst_core) check(wr_ready == '0, $sformatf("wr_ready %b during a core reset", wr_ready));
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (wr_ready[i])
+        check(beats_left[i] > 0, $sformatf("wr_ready to client %0d without a write line being streamed", i));
+      if (wr_valid[i] && wr_ready[i]) begin
+        beats_taken[stream_channel[i]]++;
+        if (beats_left[i] > 0) beats_left[i]--;
+        if (logging) begin
+          if (sent_count[stream_channel[i]] < LOG_WORDS)
+            sent_log[stream_channel[i]][sent_count[stream_channel[i]]] = {1'b0, wr_data[64*i +: 64]};
+          sent_count[stream_channel[i]]++;
+        end
+      end
+    end
+    for (int i = 0; i < CLIENTS; i++) begin
+      if (req_valid[i] && req_ready[i]) begin
+        stream_channel[i] = int'(req_line[21*i]);
+        if (req_write[i]) beats_left[i] = 8;
+        if (logging) begin
+          if (sent_count[stream_channel[i]] < LOG_WORDS)
+            sent_log[stream_channel[i]][sent_count[stream_channel[i]]] =
+              {1'b1, 43'd0, req_write[i], req_line[21*i + 1 +: 20]};
+          sent_count[stream_channel[i]]++;
+        end
+      end
+      if (aborted[i] || rst_core) beats_left[i] = 0;
     end
   end
 
@@ -652,6 +704,104 @@ module tb_mem_hub;
     wait_idle(20000);
   endtask
 
+  // raise the core reset for three cycles
+  task automatic pulse_core_reset;
+    rst_core_next <= 1'b1;
+    repeat (3) @(posedge clk_core);
+    rst_core_next <= 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  // drop every client request and beat that a reset cut off
+  task automatic abandon_clients;
+    req_valid <= '0;
+    wr_valid  <= '0;
+    forget_outstanding();
+    for (int i = 0; i < CLIENTS; i++) held[i] = 0;
+  endtask
+
+  // write lines of channel 0 only
+  task automatic channel_0_writer(input int client, input int count, input int base);
+    for (int n = 0; n < count; n++) request(client, 1'b1, base + 2 * $urandom_range(31));
+  endtask
+
+  // Stop the command side of channel 0 while clients 2 and 3 stream write
+  // lines into it, hold it until the request FIFO is within a word of full
+  // and the streams have paused, then compare every word the controller
+  // takes with what the clients gave.
+  task automatic command_side_stall;
+    int  waited, beats_before, held_words, paused_clients;
+    bit  almost_full_seen;
+    begin_phase("channel 0 stops taking commands while two clients write", 8000);
+    settle();
+    sent_count  = '{0, 0};
+    taken_count = '{0, 0};
+    logging     = 1'b1;
+    cmd_hold[0] = 1'b1;
+    fork
+      begin
+        fork
+          channel_0_writer(2, 16, 64);
+          channel_0_writer(3, 16, 128);
+        join
+      end
+      begin
+        // wait for the request FIFO to fill
+        waited = 0;
+        almost_full_seen = 1'b0;
+        while (!almost_full_seen && waited < 2000) begin
+          @(posedge clk_core);
+          almost_full_seen = dut.request_almost_full[0];
+          waited++;
+        end
+        check(almost_full_seen, "request FIFO of channel 0 never came within a word of full");
+        repeat (20) @(posedge clk_core);
+
+        // the streams must stay paused while the command side is stopped
+        beats_before = beats_taken[0];
+        paused_clients = 0;
+        repeat (300) begin
+          @(posedge clk_core);
+          for (int i = 2; i < 4; i++)
+            if (beats_left[i] > 0 && wr_valid[i] && !wr_ready[i]) paused_clients++;
+        end
+        held_words = sent_count[0] - taken_count[0];
+        $display("  request FIFO of channel 0 holds %0d words, %0d client cycles paused in 300",
+                 held_words, paused_clients);
+        check(beats_taken[0] == beats_before,
+              $sformatf("%0d beats taken on channel 0 while its command side was stopped",
+                        beats_taken[0] - beats_before));
+        check(paused_clients > 0, "no write stream paused with wr_ready low while channel 0 was stopped");
+        check(held_words >= (1 << 6) - 1,
+              $sformatf("request FIFO of channel 0 holds %0d words when the streams pause", held_words));
+        check(dut.request_almost_full[0], "request FIFO of channel 0 not almost full while stopped");
+        cmd_hold[0] = 1'b0;
+      end
+    join
+    wait_idle(20000);
+    logging = 1'b0;
+
+    // compare the words in order
+    for (int c = 0; c < 2; c++) begin
+      int mismatches;
+      mismatches = 0;
+      check(sent_count[c] == taken_count[c] && sent_count[c] <= LOG_WORDS,
+            $sformatf("channel %0d: %0d request words given, %0d taken", c, sent_count[c], taken_count[c]));
+      for (int n = 0; n < sent_count[c] && n < taken_count[c] && n < LOG_WORDS; n++) begin
+        logic [64:0] given, taken;
+        given = sent_log[c][n];
+        taken = taken_log[c][n];
+        if (given[64] ? (taken[64] !== 1'b1 || taken[20:0] !== given[20:0]) : taken !== given) begin
+          mismatches++;
+          if (mismatches <= 5)
+            $display("  channel %0d word %0d: given %h, taken %h", c, n, given, taken);
+        end
+      end
+      check(mismatches == 0, $sformatf("channel %0d: %0d request words lost, duplicated or reordered", c, mismatches));
+    end
+    $display("  %0d words on channel 0 compared", taken_count[0]);
+  endtask
+
   initial begin
     int received_before;
     for (int i = 0; i < LINES; i++) written[i] = 1'b0;
@@ -812,23 +962,38 @@ module tb_mem_hub;
       end
       begin
         repeat (300) @(posedge clk_core);
-        rst_core_next <= 1'b1;
-        repeat (3) @(posedge clk_core);
-        rst_core_next <= 1'b0;
-        @(posedge clk_core);
+        pulse_core_reset();
       end
     join_any
     disable fork;
-    req_valid <= '0;
-    wr_valid  <= '0;
-    forget_outstanding();
-    for (int i = 0; i < CLIENTS; i++) held[i] = 0;
+    abandon_clients();
     // request in the first cycle after the reset ends
     fork
       reader(0, 50, 0, 64);
       writer(2, 50, 64, 64);
     join
     wait_idle(40000);
+
+    command_side_stall();
+
+    // core reset in the middle of a write line, wr_ready high
+    begin_phase("core reset while a write line streams", 3000);
+    fork
+      writer(2, 40, 64, 64);
+      begin
+        int waited;
+        waited = 0;
+        while (!(wr_valid[2] && wr_ready[2] && beats_left[2] > 1 && beats_left[2] < 7) && waited < 2000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        check(waited < 2000, "no write line streaming for the core reset");
+        pulse_core_reset();
+      end
+    join_any
+    disable fork;
+    abandon_clients();
+    settle();
 
     begin_phase("request latency on an idle hub", 2000);
     idle_latency();
