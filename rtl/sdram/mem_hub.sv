@@ -397,9 +397,16 @@ module mem_hub #(
     for (int c = 0; c < 2; c++)
       stream_room[c] <= !request_almost_full[c] && !channel_busy_next[c];
 
-  // The same steps as the stream registers below, a cycle ahead
+  // Take the same steps as the stream registers below, a cycle ahead, but
+  // leave out the end of a line. A client's own last beat is the only input
+  // that ends its line, so it clears the client's ready last, and the beat
+  // then passes one LUT on its way to the ready. A client cannot be accepted
+  // for a new write in the cycle of its last beat.
+  onehot_t stream_kept, last_beat;
+
   always_comb begin
-    wr_ready_next = '0;
+    stream_kept = '0;
+    last_beat   = '0;
     for (int c = 0; c < 2; c++) begin
       streaming_next[c]      = streaming[c];
       stream_dropped_next[c] = stream_dropped[c];
@@ -411,13 +418,15 @@ module mem_hub #(
         stream_orphan_next[c]  = 1'b0;
         stream_owner_next[c]   = offer_client[c];
       end
-      if (stream_take[c] && stream_beat[c] == 3'd7) streaming_next[c] = 1'b0;
       if (channel_busy[c] && streaming[c]) stream_dropped_next[c] = 1'b1;
       if (streaming[c] && (stream_owner[c] & aborted) != '0) stream_orphan_next[c] = 1'b1;
       if (!rst_core_next && !rst_core && streaming_next[c] && !stream_orphan_next[c] &&
           (stream_dropped_next[c] || (!request_almost_full[c] && !channel_busy_next[c])))
-        wr_ready_next = wr_ready_next | stream_owner_next[c];
+        stream_kept = stream_kept | stream_owner_next[c];
+      if (stream_beat[c] == 3'd7)
+        last_beat = last_beat | stream_owner[c];
     end
+    wr_ready_next = stream_kept & ~(wr_valid & wr_ready & last_beat);
   end
 
   // Power up not ready, ahead of the first reset edge
