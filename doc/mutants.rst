@@ -457,9 +457,9 @@ M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``  
 M020  Result path                           ``rtl/core/frame_builder.sv:137``           ``invert-constant``   ``tb_result_path``               caught
 M021  Result path                           ``rtl/core/result_path.sv:416``             ``invert-constant``   ``tb_result_path``               caught
 M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:599``             ``invert-constant``   ``tb_sdram``                     caught
-M023  Memory hub                            ``rtl/sdram/mem_hub.sv:490``                ``negate-condition``  ``tb_mem_hub``                   caught
-M024  Memory hub                            ``rtl/sdram/mem_hub.sv:740``                ``invert-constant``   ``tb_mem_hub``                   equivalent
-M038  Memory hub                            ``rtl/sdram/mem_hub.sv:524``                ``invert-constant``   ``tb_mem_hub``                   caught
+M023  Memory hub                            ``rtl/sdram/mem_hub.sv:543``                ``negate-condition``  ``tb_mem_hub``                   caught
+M024  Memory hub                            ``rtl/sdram/mem_hub.sv:793``                ``invert-constant``   ``tb_mem_hub``                   equivalent
+M038  Memory hub                            ``rtl/sdram/mem_hub.sv:577``                ``invert-constant``   ``tb_mem_hub``                   caught
 M025  RGMII MACs and frame handler          ``rtl/eth/rgmii_rx.sv:165``                 ``flip-equality``     ``tb_eth``                       caught
 M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:564``                 ``invert-constant``   ``tb_control``                   equivalent
 M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   gone
