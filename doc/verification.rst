@@ -676,14 +676,16 @@ Testbench              Contents
 ``tb_eth``             RGMII pins to the frame streams, drifting RXC, every frame byte
                        for byte, resets
 ``tb_async_fifo``      Random clock ratios, one-sided resets, a transfer in the first
-                       cycle after release, one word a cycle at equal clocks, and
-                       the same on the FIFO read through block RAM output
-                       registers (``tb_async_fifo_block``)
+                       cycle after release, one word a cycle at equal clocks, the
+                       almost-full flag against the entries held, and the same on
+                       the FIFO read through block RAM output registers
+                       (``tb_async_fifo_block``)
 ``tb_mem_hub``         Credits, a stalled client, ack order, resets of either side, a
                        drop of one channel while a client asks on the other, a client
-                       reset by a drop while it holds lines, and the request latency
-                       of every client on both channels on an idle hub and in the
-                       first cycle after a core reset (below)
+                       reset by a drop while it holds lines, write streams into an
+                       almost full request FIFO, a core reset inside a write line,
+                       and the request latency of every client on both channels on
+                       an idle hub and in the first cycle after a core reset (below)
 ``tb_sdram``           Initialization, refresh, random traffic against a reference,
                        trim and board-delay sweep
 ``tb_control``         Register map and pass-state table of the host interface, MDIO,
