@@ -243,3 +243,18 @@ landed tree as reported by the CI service; its log was not read here.
 The aim of twenty minutes is met by all three runs. The third row changes
 only documents, run records and planted-fault verdicts against 615aa1f. It is
 still not shown under the load of a place and route run beside CI.
+
+## Runs, round 4
+
+`.ci/run` ran in a fresh clone of commit 8560173 with an empty home
+directory, at `nice`, beside the release run of the same commit (`make
+full` with 15 jobs, synthesis then four place and route runs, the rate
+runs and the other long checks). The load average was 30 during the run.
+
+| Run | Tree | Result | Wall time | Load |
+|---|---|---|---|---|
+| Rehearsal beside `make full` | 8560173 | 146 passed, 0 failed | 19 min | `make full` of the same tree |
+
+The aim of twenty minutes is met under the load of a full place and route
+run as well, with one minute to spare.
+
