@@ -494,6 +494,12 @@ and caught every other runnable row again: 21 rows caught, 11 not run
 registered ``load_ready`` equals the value of its state, which stops the
 simulation at ``feature_side.sv`` line 279.
 
+The registered write ready of the memory hub moved the lines of M023, M024
+and M038 without changing their text, and the table gives their new line
+numbers. ``make mutants-full`` in the release run of commit 8560173 caught
+all 21 runnable rows again in 430 s, M023 and M038 at lines 543 and 577
+(Release 1.0).
+
 Before those draws, of the 28 rows, 21 were caught, 6 equivalent and 1
 unbuildable, and none was missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
 72a5509 caught all 21 runnable rows and passed with ``21 passed, 0 failed`` in

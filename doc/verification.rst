@@ -1084,10 +1084,11 @@ So that they run under Verilator, ``tb_eth`` samples its port checks and
 answers its flash stub on clock edges in the order both simulators share,
 and ``tb_async_fifo`` changes its next resets on the falling edge.
 
-``make coverage`` inside ``make full`` on commit 615aa1f gave 5067 of 5118
-lines, 99.0%, over all 58 runs, in 36 minutes beside the other checks of
-that run (Release 1.0). The earlier measurement, 4796 of 4849 lines on
-commit 3d0a784, is in ``runs/coverage.md``.
+``make coverage`` inside ``make full`` on commit 8560173 gave 5099 of 5150
+lines, 99.0%, over all 58 runs, in 50 minutes beside the other checks of
+that run (Release 1.0). On commit 615aa1f it gave 5067 of 5118 lines. The
+earlier measurement, 4796 of 4849 lines on commit 3d0a784, is in
+``runs/coverage.md``.
 
 ================================  =====  =======  =======
 Unit                              Lines  Covered  Percent
@@ -1099,19 +1100,20 @@ Feature banks and SECDED          113    110      97.3
 Scheduler and loaders             464    459      98.9
 Result path                       867    857      98.8
 SDRAM controller and capture      653    645      98.8
-Hub                               403    398      98.8
+Hub                               428    423      98.8
 MACs and handler                  1079   1065     98.7
 Control and pass sequencing       454    454      100.0
 Flash engine and watchdog         384    382      99.5
 Resets and clocks                 51     50       98.0
-Shared FIFOs, RAMs and top level  262    259      98.9
-Total                             5118   5067     99.0
+Shared FIFOs, RAMs and top level  269    266      98.9
+Total                             5150   5099     99.0
 ================================  =====  =======  =======
 
 The blocks below stay uncovered in that run, largest first, with the line
-numbers of commit 615aa1f. The default arms cannot be reached, the fault
-detectors hold a flag that only a broken unit sets, and the other blocks
-wait for timing that no run meets or for a time longer than a run.
+numbers of commit 8560173. The run of 615aa1f left the same blocks. The
+default arms cannot be reached, the fault detectors hold a flag that only a
+broken unit sets, and the other blocks wait for timing that no run meets or
+for a time longer than a run.
 
 ===================================  =====  ================================================================
 Block                                Lines  Why it is not reached
@@ -1162,17 +1164,17 @@ Block                                Lines  Why it is not reached
                                             run meets it
 ``eth/tx_frame_fifo.sv`` 133         1      A word of a frame that is being discarded after a transmit-side
                                             clear, offered while the FIFO is ready. Reachable, no run meets it
-``sdram/mem_hub.sv`` 657             1      Return entries that do not fit their tags. Fault detector. It is
+``sdram/mem_hub.sv`` 710             1      Return entries that do not fit their tags. Fault detector. It is
                                             set only when a unit breaks the protocol, which no correct run
                                             does
-``sdram/mem_hub.sv`` 659             1      A return entry with no request in flight. Fault detector. It is
+``sdram/mem_hub.sv`` 712             1      A return entry with no request in flight. Fault detector. It is
                                             set only when a unit breaks the protocol, which no correct run
                                             does
-``sdram/mem_hub.sv`` 824             1      A credit returned in the cycle in which lines dropped by a reset
+``sdram/mem_hub.sv`` 877             1      A credit returned in the cycle in which lines dropped by a reset
                                             are given back. Reachable, no run meets it
-``sdram/mem_hub.sv`` 826             1      A credit returned in the cycle in which lines dropped by a reset
+``sdram/mem_hub.sv`` 879             1      A credit returned in the cycle in which lines dropped by a reset
                                             are given back. Reachable, no run meets it
-``sdram/mem_hub.sv`` 894             1      A write that ends on one channel after the other channel
+``sdram/mem_hub.sv`` 947             1      A write that ends on one channel after the other channel
                                             dropped, and is ignored. Reachable in a single-channel reset, no
                                             run meets it
 ``sdram/sdram_ctrl.sv`` 935          1      Return overflow flag, ruled out by the read space the hub
