@@ -254,7 +254,9 @@ runs and the other long checks). The load average was 30 during the run.
 | Run | Tree | Result | Wall time | Load |
 |---|---|---|---|---|
 | Rehearsal beside `make full` | 8560173 | 146 passed, 0 failed | 19 min | `make full` of the same tree |
+| Rehearsal of the release documents | f12ae71 | 146 passed, 0 failed | 9 min | the last routing seed of that run |
 
 The aim of twenty minutes is met under the load of a full place and route
-run as well, with one minute to spare.
+run as well, with one minute to spare. Commit f12ae71 changes only
+documents against 8560173.
 
