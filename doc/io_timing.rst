@@ -196,9 +196,31 @@ SPI clock, LUT to ``USRMCLK``                  3.56-4.03 ns      R
 
 The MOSI route of seed 1, the MISO route of seed 2 and the MDIO routes of
 seeds 1 and 2 are longer than the figures that the budgets first used, so
-the flash and MDIO budgets below take the extremes of the four seeds. Their
-margins shrink (MISO setup from 5.49 to 4.95 ns, the MDIO read hold from
-4.95 to 3.51 ns) and stay positive.
+the flash and MDIO budgets below take the extremes of the routed seeds.
+Their margins shrink (MISO setup from 5.49 to 4.95 ns, the MDIO read hold
+from 4.95 to 3.51 ns) and stay positive.
+
+The second release run (``make full`` on commit 8560173, Release 1.0)
+passed the I/O check on seeds 1, 2 and 4 (205 passed, 0 failed on each).
+Seed 3 did not finish routing. The routed figures are:
+
+=============================================  ================  ===================
+Figure                                         Value             Source
+=============================================  ================  ===================
+Capture route spread, channel A                0.51-0.86 ns      R, limit 1.0 ns
+Capture route spread, channel B                0.62-0.79 ns      R, limit 1.0 ns
+MDC, register to pad net                       1.10-1.20 ns      R
+MDIO pad nets, longest                         3.09-3.17 ns      R
+Flash MOSI, LUT to pad net                     1.82-2.31 ns      R
+Flash chip select, LUT to pad net              1.56-2.40 ns      R
+Flash MISO, pad net, longest                   5.72-6.03 ns      R
+SPI clock, LUT to ``USRMCLK``                  2.16-3.01 ns      R
+=============================================  ================  ===================
+
+Its MDIO pad nets are longer than those of 615aa1f, and its MOSI, chip
+select and SPI clock routes reach lower. The flash and MDIO budgets below
+take the extremes of the seeds of both release runs, and every margin stays
+positive.
 
 RGMII receive
 -------------
@@ -371,9 +393,10 @@ placement, at the free flip-flop site nearest its pad. On the small design
 of the check's test this brings the routes to 0.5 to 1.0 ns, and on the full
 design the static placer passes its final legalisation with all 64
 flip-flops fixed. In the routed seeds 2, 3 and 4 of commit d989503 the
-routes spread by 0.68 to 0.79 ns, and in the four seeds of the release run
-(commit 615aa1f) by 0.63 to 0.95 ns, within the 1.0 ns of the budget, so the
-margins above hold there. The I/O check fails any run in which a channel
+routes spread by 0.68 to 0.79 ns, in the four seeds of the first release
+run (commit 615aa1f) by 0.63 to 0.95 ns, and in the routed seeds of the
+second (commit 8560173) by 0.51 to 0.86 ns, within the 1.0 ns of the
+budget, so the margins above hold there. The I/O check fails any run in which a channel
 spreads by more than 1.0 ns.
 
 The capture FIFO behind the registers is a clock crossing inside the FPGA,
@@ -399,25 +422,25 @@ at 30 pF, such as the W25Q128JV class.
 Item                                          Value         Source
 ============================================  ============  =======================================================
 Register, LUT and input route to the pad net  0-2.00 ns     A, bound
-Pad net route, MOSI                           2.94-3.88 ns  R, release seeds
+Pad net route, MOSI                           1.82-3.88 ns  R, release seeds
 Pad net route, MISO to the engine's register  0-7.76 ns     R, release seeds, longest
-SPI clock route to ``USRMCLK``                3.56-4.03 ns  R, release seeds
+SPI clock route to ``USRMCLK``                2.16-4.03 ns  R, release seeds
 ``USRMCLK`` cell and MCLK pad                 0-10 ns       A
 Pad buffer out, LVCMOS33                      1.90-2.43 ns  T
 Extra pad delay at ``DRIVE=4``                0-2.00 ns     A
 Pad buffer in, LVCMOS33                       0.96-1.06 ns  T
 Skew of clk_core between the registers        0.20 ns       A
 Board, each way                               0-1.00 ns     A
-MOSI setup margin                             13.72 ns      26.67 - (10.31 - 3.56) - 0.20 - 1.00 - 5.00
-MOSI hold margin                              9.28 ns       26.67 - (16.03 - 4.84) - 0.20 - 1.00 - 5.00
+MOSI setup margin                             12.32 ns      26.67 - (10.31 - 2.16) - 0.20 - 1.00 - 5.00
+MOSI hold margin                              8.16 ns       26.67 - (16.03 - 3.72) - 0.20 - 1.00 - 5.00
 MISO setup margin                             4.95 ns       40.00 - 16.03 - 1.00 - 8.00 - 1.00 - 1.06 - 7.76 - 0.20
-MISO hold margin                              17.38 ns      53.33 + 3.56 + 0.96 + 0 - 40.00 - 0.27 - 0.20
+MISO hold margin                              15.98 ns      53.33 + 2.16 + 0.96 + 0 - 40.00 - 0.27 - 0.20
 ============================================  ============  =======================================================
 
-The MOSI path takes 4.84 to 10.31 ns from the register edge to the flash pin
-and the SPI clock 3.56 to 16.03 ns, with the routes of the four seeds of the
-release run (Release 1.0), each figure the extreme over the seeds. Chip
-select has the same setup as MOSI with a route of 2.60 to 3.32 ns. The I/O
+The MOSI path takes 3.72 to 10.31 ns from the register edge to the flash pin
+and the SPI clock 2.16 to 16.03 ns, with the routes of the seeds of both
+release runs (Release 1.0), each figure the extreme over the seeds. Chip
+select has the same setup as MOSI with a route of 1.56 to 3.32 ns. The I/O
 check gives only the longest route of the MISO pad net, so its shortest is
 bounded by zero. MISO holds at least until the flash sees the next
 falling edge (output hold of 0 ns assumed), 13.3 ns after the sample.
@@ -439,13 +462,13 @@ Item                                    Value         Source
 ======================================  ============  ===============================================
 Half period of MDC                      213.3 ns
 MDC, register clock to pin              3.12-3.58 ns  T, R, release seeds
-MDIO out, register clock to pin         2.21-4.63 ns  T, R, release seeds
-MDIO in, pin to register                0.86-3.27 ns  T, R, release seeds
+MDIO out, register clock to pin         2.21-5.47 ns  T, R, release seeds
+MDIO in, pin to register                0.86-4.11 ns  T, R, release seeds
 Skew of clk_core between the registers  0.20 ns       A
 Board, each way                         0-1.00 ns     A
-Setup margin at the PHY                 200.62 ns     213.33 - (4.63 - 3.12) - 1.00 - 0.20 - 10
+Setup margin at the PHY                 199.78 ns     213.33 - (5.47 - 3.12) - 1.00 - 0.20 - 10
 Hold margin at the PHY                  200.76 ns     213.33 + (2.21 - 3.58) - 1.00 - 0.20 - 10
-Setup margin of the read at the FPGA    117.62 ns     426.67 - 300 - 3.58 - 1.00 - 1.00 - 3.27 - 0.20
+Setup margin of the read at the FPGA    116.78 ns     426.67 - 300 - 3.58 - 1.00 - 1.00 - 4.11 - 0.20
 Hold margin of the read at the FPGA     3.51 ns       3.12 + 0.86 - 0.27 - 0.20
 ======================================  ============  ===============================================
 
@@ -455,16 +478,17 @@ Margins
 ================================  =========  ========  ==========================================
 Pin group                         Setup      Hold      State
 ================================  =========  ========  ==========================================
-RGMII receive                     0.58 ns    0.58 ns   Input delay routed (615aa1f)
+RGMII receive                     0.58 ns    0.58 ns   Input delay routed (615aa1f, 8560173)
 RGMII transmit                    0.30 ns    0.30 ns   Rests on two assumed clock figures
 SDRAM command, address, write     0.57 ns    1.76 ns   Met
-SDRAM read capture                1.05 ns    1.05 ns   Spread 0.63-0.95 ns routed (615aa1f)
-Configuration flash (MOSI, MISO)  4.95 ns    9.28 ns   Met, with a 10 ns bound on ``USRMCLK``
-MDIO                              117.62 ns  3.51 ns   Met
+SDRAM read capture                1.05 ns    1.05 ns   Spread 0.51-0.95 ns routed (both runs)
+Configuration flash (MOSI, MISO)  4.95 ns    8.16 ns   Met, with a 10 ns bound on ``USRMCLK``
+MDIO                              116.78 ns  3.51 ns   Met
 ================================  =========  ========  ==========================================
 
 Each row is the smaller of the group's setup or hold margins. Every margin
-is positive on the four routed seeds of commit 615aa1f (Release 1.0), and
+is positive on the routed seeds of commits 615aa1f and 8560173 (Release
+1.0), and
 was on those of commit d989503. The read capture missed
 in the seed-2 run of commit fabaf6f, before the capture flip-flops were fixed
 next to their pads. The receive and transmit margins rest on data sheet

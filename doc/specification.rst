@@ -572,6 +572,12 @@ Two further changes followed the release run of candidate 615aa1f (Release
   it is set. A stream stops a beat earlier when the FIFO is one word from
   full, which happens only while a controller is behind.
 
+The second release run, on commit 8560173, met clk_core on every routed
+seed with the scheduler's edge queue as the worst path, spread over rows
+Y37 to Y91 of the middle column. A region of its own for the tile
+scheduler, as the issue unit has, is the next placement change, and it is
+not made.
+
 Limits
 ------
 
