@@ -207,12 +207,20 @@ module tb_mem_hub;
       expect_tail[i] = 0;
     end
 
+  // A reset leaves every unacknowledged write line undefined
   task automatic forget_outstanding;
     for (int i = 0; i < CLIENTS; i++) begin
+      for (int k = acks[i]; k < writes_issued[i]; k++) written[write_lines[i][k % 64]] = 1'b0;
       expect_head[i] = expect_tail[i];
       acks[i] = writes_issued[i];
     end
   endtask
+
+  // A write line can stop before beat pause_beat, with wr_valid low, until
+  // resume_line is set or the client is aborted
+  int          pause_beat [CLIENTS] = '{8, 8, 8, 8};
+  bit          resume_line [CLIENTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit          line_paused [CLIENTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   // one request, then the write beats
   task automatic request(input int client, input bit write, input int line);
@@ -232,6 +240,12 @@ module tb_mem_hub;
       written[line] = 1'b1;
       // An aborted client sends no more beats; the hub completes the line
       for (int k = 0; k < 8 && !aborted[client]; k++) begin
+        if (k == pause_beat[client]) begin
+          line_paused[client] = 1'b1;
+          while (!resume_line[client] && !aborted[client]) @(posedge clk_core);
+          line_paused[client] = 1'b0;
+          if (aborted[client]) break;
+        end
         beat = {$urandom, $urandom};
         reference[line * 8 + k] = beat;
         if (k == 0) write_first[client][slot] = beat;
@@ -362,10 +376,58 @@ module tb_mem_hub;
   int stream_channel [CLIENTS] = '{0, 0, 0, 0};
   int beats_taken [2] = '{0, 0};
 
+  // The request FIFO of the bench holds 64 entries and four more in its
+  // block RAM read side
+  localparam int REQUEST_WORDS = (1 << 6) + 4;
+
+  bit         line_dropped [CLIENTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [1:0] almost_full_last = 2'b11;
+  int         ready_cycles = 0;
+  int         ready_mismatches = 0;
+  int         full_beats = 0;
+  int         request_in_line = 0;
+  int         peak_words [2] = '{0, 0};
+  int         aborts_in_line = 0;
+  int         abort_beats [CLIENTS];
+  int         abort_channel [CLIENTS];
+
   // A client streams a line from the edge that takes its write request
-  // until its eighth beat, an abort or a core reset.
+  // until its eighth beat, an abort or a core reset. Its wr_ready follows
+  // the stream from the registered almost-full flag of the cycle before and
+  // the channel's busy flag, except on a line whose channel has dropped,
+  // which takes its remaining beats whatever the room.
   always @(posedge clk_core) begin
+    bit line_open [CLIENTS];
     if (rst_core) check(wr_ready == '0, $sformatf("wr_ready %b during a core reset", wr_ready));
+    for (int i = 0; i < CLIENTS; i++) begin
+      bit expected, room;
+      int c;
+      c = stream_channel[i];
+      line_open[i] = beats_left[i] > 0;
+      room     = !almost_full_last[c] && !dut.channel_busy[c];
+      expected = !rst_core && line_open[i] && (line_dropped[i] || room);
+      ready_cycles++;
+      if (wr_ready[i] !== expected) begin
+        ready_mismatches++;
+        check(1'b0, $sformatf("client %0d wr_ready %b, expected %b (line open %b, %0d beats left, channel %0d almost full %b the cycle before, busy %b, dropped %b)",
+                              i, wr_ready[i], expected, line_open[i], beats_left[i], c, almost_full_last[c],
+                              dut.channel_busy[c], line_dropped[i]));
+      end
+      if (wr_valid[i] && wr_ready[i] && !line_dropped[i] && dut.request_full[c]) begin
+        full_beats++;
+        check(1'b0, $sformatf("client %0d beat written into the full request FIFO of channel %0d", i, c));
+      end
+    end
+    for (int c = 0; c < 2; c++)
+      if (logging) begin
+        if (sent_count[c] - taken_count[c] > peak_words[c]) begin
+          peak_words[c] = sent_count[c] - taken_count[c];
+          if (peak_words[c] > REQUEST_WORDS)
+            check(1'b0, $sformatf("channel %0d: %0d request words held, more than the FIFO's %0d",
+                                  c, peak_words[c], REQUEST_WORDS));
+        end
+      end
+    almost_full_last = dut.request_almost_full;
     for (int i = 0; i < CLIENTS; i++) begin
       if (wr_ready[i])
         check(beats_left[i] > 0, $sformatf("wr_ready to client %0d without a write line being streamed", i));
@@ -380,8 +442,17 @@ module tb_mem_hub;
       end
     end
     for (int i = 0; i < CLIENTS; i++) begin
+      if (line_open[i] && dut.channel_busy[stream_channel[i]]) line_dropped[i] = 1'b1;
       if (req_valid[i] && req_ready[i]) begin
+        // a channel's request words must not fall between the beats of a line
+        for (int j = 0; j < CLIENTS; j++)
+          if (j != i && line_open[j] && stream_channel[j] == int'(req_line[21*i])) begin
+            request_in_line++;
+            check(1'b0, $sformatf("client %0d %s taken on channel %0d inside the write line of client %0d, %0d beats left",
+                                  i, kind(req_write[i]), stream_channel[j], j, beats_left[j]));
+          end
         stream_channel[i] = int'(req_line[21*i]);
+        line_dropped[i]   = 1'b0;
         if (req_write[i]) beats_left[i] = 8;
         if (logging) begin
           if (sent_count[stream_channel[i]] < LOG_WORDS)
@@ -389,6 +460,11 @@ module tb_mem_hub;
               {1'b1, 43'd0, req_write[i], req_line[21*i + 1 +: 20]};
           sent_count[stream_channel[i]]++;
         end
+      end
+      if (aborted[i] && beats_left[i] > 0 && !rst_core) begin
+        aborts_in_line++;
+        abort_beats[i]   = 8 - beats_left[i];
+        abort_channel[i] = stream_channel[i];
       end
       if (aborted[i] || rst_core) beats_left[i] = 0;
     end
@@ -720,9 +796,9 @@ module tb_mem_hub;
     for (int i = 0; i < CLIENTS; i++) held[i] = 0;
   endtask
 
-  // write lines of channel 0 only
-  task automatic channel_0_writer(input int client, input int count, input int base);
-    for (int n = 0; n < count; n++) request(client, 1'b1, base + 2 * $urandom_range(31));
+  // write lines of one channel only
+  task automatic channel_writer(input int client, input int count, input int channel, input int base);
+    for (int n = 0; n < count; n++) request(client, 1'b1, base + 2 * $urandom_range(31) + channel);
   endtask
 
   // Stop the command side of channel 0 while clients 2 and 3 stream write
@@ -741,8 +817,8 @@ module tb_mem_hub;
     fork
       begin
         fork
-          channel_0_writer(2, 16, 64);
-          channel_0_writer(3, 16, 128);
+          channel_writer(2, 16, 0, 64);
+          channel_writer(3, 16, 0, 128);
         join
       end
       begin
@@ -780,8 +856,12 @@ module tb_mem_hub;
     join
     wait_idle(20000);
     logging = 1'b0;
+    compare_request_words();
+    $display("  %0d words on channel 0 compared", taken_count[0]);
+  endtask
 
-    // compare the words in order
+  // compare the request words of both channels in order
+  task automatic compare_request_words;
     for (int c = 0; c < 2; c++) begin
       int mismatches;
       mismatches = 0;
@@ -799,7 +879,280 @@ module tb_mem_hub;
       end
       check(mismatches == 0, $sformatf("channel %0d: %0d request words lost, duplicated or reordered", c, mismatches));
     end
-    $display("  %0d words on channel 0 compared", taken_count[0]);
+  endtask
+
+  // Release the pause of a client's write line
+  task automatic resume(input int client);
+    resume_line[client] = 1'b1;
+  endtask
+
+  task automatic wait_paused(input int client);
+    while (!line_paused[client]) @(posedge clk_core);
+  endtask
+
+  // check that every listed line holds the data last written to it
+  task automatic check_lines(input int first, input int count, input int step);
+    for (int n = 0; n < count; n++) begin
+      int line, wrong;
+      line  = first + step * n;
+      wrong = 0;
+      for (int k = 0; k < 8; k++)
+        if (memory[line * 8 + k] !== reference[line * 8 + k]) wrong++;
+      check(wrong == 0, $sformatf("line %0d: %0d of 8 words differ from the last write", line, wrong));
+    end
+  endtask
+
+  // Clients 2 and 3 stop inside write lines on channels 0 and 1 at once,
+  // with wr_valid low and both request FIFOs within a few words of full,
+  // while client 1 asks to write and client 0 to read on channel 0. A
+  // channel takes one line at a time, so these requests must wait until
+  // the line on channel 0 is complete. Each round stops the lines at other
+  // beats and resumes clients and command sides in another order.
+  int both_paused_cycles = 0;
+  int held_behind_line = 0;
+
+  task automatic paused_write_lines;
+    int pause_0 [3] = '{2, 4, 3};
+    int pause_1 [3] = '{2, 3, 1};
+    begin_phase("two clients stop inside their write lines at once", 6000);
+    for (int round = 0; round < 3; round++) begin
+      int paused_before, held_before, waited;
+      settle();
+      sent_count  = '{0, 0};
+      taken_count = '{0, 0};
+      peak_words  = '{0, 0};
+      logging     = 1'b1;
+      cmd_hold    = 2'b11;
+      paused_before = both_paused_cycles;
+      held_before   = held_behind_line;
+
+      // fill both request FIFOs with seven lines each
+      fork
+        for (int n = 0; n < 7; n++) request(2, 1'b1, 64 + 2 * n);
+        for (int n = 0; n < 7; n++) request(3, 1'b1, 129 + 2 * n);
+      join
+      pause_beat[2] = pause_0[round];
+      pause_beat[3] = pause_1[round];
+      fork
+        request(2, 1'b1, 78);
+        request(3, 1'b1, 143);
+        begin
+          wait_paused(2);
+          wait_paused(3);
+          fork
+            request(1, 1'b1, 192 + 2 * round);
+            request(0, 1'b0, 64);
+          join_none
+
+          // hold both lines stopped
+          repeat (40) begin
+            @(posedge clk_core);
+            if (line_paused[2] && line_paused[3] && beats_left[2] > 0 && beats_left[3] > 0 &&
+                !wr_valid[2] && !wr_valid[3])
+              both_paused_cycles++;
+            if (req_valid[1] && beats_left[2] > 0) held_behind_line++;
+          end
+          $display("  round %0d: lines stopped at beats %0d and %0d, request FIFOs hold %0d and %0d words",
+                   round, pause_0[round], pause_1[round], sent_count[0] - taken_count[0],
+                   sent_count[1] - taken_count[1]);
+          check(sent_count[0] - taken_count[0] == 64 + pause_0[round],
+                $sformatf("channel 0 holds %0d words with its line stopped at beat %0d",
+                          sent_count[0] - taken_count[0], pause_0[round]));
+
+          // resume in the order of the round
+          case (round)
+            0: begin
+              resume(2);
+              repeat (20) @(posedge clk_core);
+              resume(3);
+              repeat (20) @(posedge clk_core);
+              cmd_hold[0] = 1'b0;
+              repeat (20) @(posedge clk_core);
+              cmd_hold[1] = 1'b0;
+            end
+            1: begin
+              cmd_hold = 2'b00;
+              repeat (30) @(posedge clk_core);
+              resume(3);
+              repeat (10) @(posedge clk_core);
+              resume(2);
+            end
+            default: begin
+              resume(2);
+              resume(3);
+              repeat (30) @(posedge clk_core);
+              cmd_hold = 2'b00;
+            end
+          endcase
+        end
+      join
+      wait fork;
+      wait_idle(20000);
+      logging = 1'b0;
+      for (int i = 0; i < CLIENTS; i++) begin
+        pause_beat[i]  = 8;
+        resume_line[i] = 1'b0;
+      end
+      compare_request_words();
+      check_lines(64, 8, 2);
+      check_lines(129, 8, 2);
+      check_lines(192 + 2 * round, 1, 2);
+      $display("  round %0d: %0d and %0d words compared, at most %0d and %0d held",
+               round, taken_count[0], taken_count[1], peak_words[0], peak_words[1]);
+      check(both_paused_cycles > paused_before, $sformatf("round %0d: the two lines never stopped at once", round));
+      check(held_behind_line > held_before,
+            $sformatf("round %0d: no write request waited behind the stopped line", round));
+      check(peak_words[0] >= REQUEST_WORDS - 2 && peak_words[1] >= REQUEST_WORDS - 3,
+            $sformatf("round %0d: request FIFOs filled to %0d and %0d words only", round, peak_words[0], peak_words[1]));
+    end
+  endtask
+
+  // A client stops inside a write line, and an abort reaches it there. On
+  // a channel that did not drop, the line must reach the SDRAM with the
+  // client's beats and zeros after them, with no acknowledge. On a channel
+  // that dropped or a core reset, nothing of the line may reach the SDRAM
+  // and the channel's next word must be a command.
+  int aborts_elsewhere = 0, aborts_own_channel = 0, resets_in_line = 0;
+
+  task automatic aborted_write_lines;
+    begin_phase("abort of a client stopped inside its write line", 4000);
+
+    // channel 0 drops while client 3 is inside a line on channel 1
+    begin
+      int aborts_before, acks_before;
+      logic [63:0] given [3];
+      $display("  channel 0 drops, client 3 inside a line on channel 1");
+      settle();
+      sent_count  = '{0, 0};
+      taken_count = '{0, 0};
+      logging     = 1'b1;
+      pause_beat[3] = 3;
+      aborts_before = aborts_in_line;
+      fork
+        request(3, 1'b1, 151);
+        begin
+          wait_paused(3);
+          for (int k = 0; k < 3; k++) given[k] = reference[151 * 8 + k];
+          acks_before = acks[3];
+          drop_channel_0();
+
+          // let the line go on if no abort came
+          repeat (20) @(posedge clk_core);
+          resume(3);
+        end
+      join
+      pause_beat[3]  = 8;
+      resume_line[3] = 1'b0;
+      while (mem_ready != 2'b11) @(posedge clk_core);
+      request(2, 1'b1, 153);
+      request(2, 1'b0, 153);
+      wait_idle(20000);
+      logging = 1'b0;
+      if (aborts_in_line > aborts_before && abort_channel[3] == 1 && abort_beats[3] == 3) aborts_elsewhere++;
+      check(aborts_in_line == aborts_before + 1 && abort_beats[3] == 3,
+            $sformatf("client 3 aborted %0d times inside its line on channel 1, after %0d beats",
+                      aborts_in_line - aborts_before, abort_beats[3]));
+      check(acks[3] == acks_before + 1 && acks[3] == writes_issued[3],
+            "client 3: the aborted line is not acknowledged");
+      check(taken_count[1] == 19, $sformatf("channel 1 took %0d words, expected the aborted line and one write and one read",
+                                            taken_count[1]));
+      if (taken_count[1] >= 19) begin
+        check(taken_log[1][0] === {1'b1, 43'd0, 1'b1, 20'(151 >> 1)}, "channel 1: the aborted line's command");
+        for (int k = 0; k < 8; k++)
+          check(taken_log[1][1 + k] === (k < 3 ? {1'b0, given[k]} : 65'd0),
+                $sformatf("channel 1: beat %0d of the aborted line is %h", k, taken_log[1][1 + k]));
+        check(taken_log[1][9][64] === 1'b1 && taken_log[1][9][20:0] === {1'b1, 20'(153 >> 1)},
+              $sformatf("channel 1: word after the aborted line is %h, not the next command", taken_log[1][9]));
+      end
+      for (int k = 0; k < 8; k++)
+        check(memory[151 * 8 + k] === (k < 3 ? given[k] : 64'd0),
+              $sformatf("line 151 word %0d holds %h after the abort", k, memory[151 * 8 + k]));
+      for (int k = 0; k < 8; k++) reference[151 * 8 + k] = memory[151 * 8 + k];
+      check_lines(153, 1, 2);
+    end
+
+    // channel 0 drops while client 2 is inside a line on channel 0, with the
+    // command side stopped so that the controller has taken none of it
+    begin
+      int aborts_before;
+      $display("  channel 0 drops, client 2 inside a line on channel 0");
+      settle();
+      sent_count  = '{0, 0};
+      taken_count = '{0, 0};
+      logging     = 1'b1;
+      cmd_hold[0] = 1'b1;
+      pause_beat[2] = 5;
+      aborts_before = aborts_in_line;
+      fork
+        request(2, 1'b1, 86);
+        begin
+          wait_paused(2);
+          drop_channel_0();
+          repeat (20) @(posedge clk_core);
+          resume(2);
+        end
+      join
+      pause_beat[2]  = 8;
+      resume_line[2] = 1'b0;
+      while (mem_ready != 2'b11) @(posedge clk_core);
+      repeat (20) @(posedge clk_core);
+      cmd_hold[0] = 1'b0;
+      request(2, 1'b1, 88);
+      request(2, 1'b0, 88);
+      wait_idle(20000);
+      logging = 1'b0;
+      if (aborts_in_line > aborts_before && abort_channel[2] == 0 && abort_beats[2] == 5) aborts_own_channel++;
+      check(aborts_in_line == aborts_before + 1 && abort_beats[2] == 5,
+            $sformatf("client 2 aborted %0d times inside its line on channel 0, after %0d beats",
+                      aborts_in_line - aborts_before, abort_beats[2]));
+      check(taken_count[0] == 10, $sformatf("channel 0 took %0d words after the drop, expected one write and one read",
+                                            taken_count[0]));
+      check(taken_log[0][0] === {1'b1, 43'd0, 1'b1, 20'(88 >> 1)},
+            $sformatf("channel 0: first word after the drop is %h, not the next write", taken_log[0][0]));
+      check_lines(88, 1, 2);
+    end
+
+    // core reset while client 2 is inside a line on channel 0, with the
+    // command side stopped
+    begin
+      $display("  core reset, client 2 inside a line on channel 0");
+      settle();
+      sent_count  = '{0, 0};
+      taken_count = '{0, 0};
+      logging     = 1'b1;
+      cmd_hold[0] = 1'b1;
+      pause_beat[2] = 4;
+      fork
+        request(2, 1'b1, 90);
+        begin
+          wait_paused(2);
+          if (beats_left[2] == 4 && !wr_valid[2]) resets_in_line++;
+          pulse_core_reset();
+        end
+      join_any
+      disable fork;
+      abandon_clients();
+      line_paused[2] = 1'b0;
+      pause_beat[2]  = 8;
+      while (mem_ready != 2'b11) @(posedge clk_core);
+      repeat (20) @(posedge clk_core);
+      cmd_hold[0] = 1'b0;
+      request(2, 1'b1, 92);
+      request(2, 1'b0, 92);
+      wait_idle(20000);
+      logging = 1'b0;
+      check(taken_count[0] == 10, $sformatf("channel 0 took %0d words after the core reset, expected one write and one read",
+                                            taken_count[0]));
+      check(taken_log[0][0] === {1'b1, 43'd0, 1'b1, 20'(92 >> 1)},
+            $sformatf("channel 0: first word after the core reset is %h, not the next write", taken_log[0][0]));
+      check_lines(92, 1, 2);
+    end
+
+    $display("  client aborted inside a line: %0d on the other channel, %0d on its own; %0d core resets inside a line",
+             aborts_elsewhere, aborts_own_channel, resets_in_line);
+    check(aborts_elsewhere > 0, "no abort of a line on a channel that did not drop");
+    check(aborts_own_channel > 0, "no abort of a line on the channel that dropped");
+    check(resets_in_line > 0, "no core reset inside a write line");
   endtask
 
   initial begin
@@ -975,6 +1328,8 @@ module tb_mem_hub;
     wait_idle(40000);
 
     command_side_stall();
+    paused_write_lines();
+    aborted_write_lines();
 
     // core reset in the middle of a write line, wr_ready high
     begin_phase("core reset while a write line streams", 3000);
@@ -1007,6 +1362,10 @@ module tb_mem_hub;
 
     $display("  %0d write lines completed by the hub after their client was aborted", orphaned_lines);
     check(orphaned_lines > 0, "a write line completed by the hub after an abort");
+    $display("  wr_ready compared in %0d client cycles, %0d differ", ready_cycles, ready_mismatches);
+    check(ready_cycles > 0 && ready_mismatches == 0, "wr_ready as the stream state gives it");
+    check(full_beats == 0, $sformatf("%0d beats written into a full request FIFO", full_beats));
+    check(request_in_line == 0, $sformatf("%0d requests taken inside another client's write line", request_in_line));
     check(!hub_error, "hub protocol error");
     check(taken_unasked == 0, $sformatf("%0d requests taken that their client did not make", taken_unasked));
     check(taken_in_reset == 0, $sformatf("%0d requests taken from a client in reset", taken_in_reset));
