@@ -455,6 +455,11 @@ core        The hub, its tags and credits reset. The FIFOs reset, the controller
 rx, tx      No effect. The controller keeps refreshing.
 ==========  ===================================================================
 
+A channel takes no other request while a write line is inside it. The
+eight beats follow their command word in the request FIFO, so the next word
+after a command must be its first beat, and a second client that asks to
+write or read on the channel waits until the line is whole.
+
 A write line whose channel resets while its beats are still arriving is
 dropped, but the hub keeps taking its remaining beats so that the client's
 sequence stays whole. A client that receives ``aborted`` while it sends the
@@ -579,8 +584,17 @@ Testbench           What it shows
                     a stopped command side while two clients write, until
                     the request FIFO is almost full, with every request and
                     data word compared in order; a core reset in the middle
-                    of a write line; in every cycle, no ``wr_ready`` during a
-                    core reset or to a client with no line streaming
+                    of a write line; two clients stopped inside their write
+                    lines at once, on both channels, in three rounds with
+                    different beats and resume orders, while other clients
+                    wait behind the lines; an abort of a client stopped
+                    inside its line by a drop of its own channel, of the
+                    other channel and by a core reset, each case counted and
+                    required; in every cycle, ``wr_ready`` against the open
+                    line, the room flag of the cycle before and the channel's
+                    busy flag, no beat into a full request FIFO, at most 68
+                    request words held and no request taken on a channel
+                    inside another client's write line
 ==================  ==========================================================
 
 ``tb_top`` trains both channels through the real PLL model and pad cells.

@@ -684,7 +684,9 @@ Testbench              Contents
                        drop of one channel while a client asks on the other, a client
                        reset by a drop while it holds lines, write streams into an
                        almost full request FIFO, a core reset inside a write line,
-                       and the request latency of every client on both channels on
+                       two clients stopped inside their write lines at once, aborts
+                       of a stopped line by either channel's drop and by a core
+                       reset, ``wr_ready`` in every cycle, and the request latency of every client on both channels on
                        an idle hub and in the first cycle after a core reset (below)
 ``tb_sdram``           Initialization, refresh, random traffic against a reference,
                        trim and board-delay sweep

@@ -375,13 +375,14 @@ Missed targets, failing tests and parts not built, each with its reason.
     set the time (`runs/ci-time.md`). Lint has 900 s a module and a
     Verilator build 1,800 s, so that a loaded machine does not time them
     out.
-15. **Limits of the hub's write-stream tests.** `tb_mem_hub` fills a
-    request FIFO to within a word while two clients write, but only one of
-    them waits in the middle of a line; two clients paused inside their
-    lines at once are not tested. Its check that the hub completes write
-    lines of an aborted client depends on the random sequence of the
-    earlier phases, so a phase added ahead of it can leave it without such
-    a line.
+15. **Limits of the hub's write-stream tests.** `tb_mem_hub` stops two
+    clients inside their write lines at once, one on each channel, because
+    a channel takes no other request inside a line. It does so in three
+    rounds at chosen beats and resume orders, not at every beat. It aborts
+    a stopped line by a drop of its own channel, of the other channel and
+    by a core reset, once each. The hub and the FIFOs do not run under
+    Verilator, so their line coverage comes from the top-level runs
+    (known issue 11).
 16. **Release 1.0 not cut.** `make full` on the candidate commit 8560173
     ended with 166 passed, 1 failed (seed 3, known issue 1), so the release
     is not cut, and the release record (`doc/release.rst`) records the candidate.
