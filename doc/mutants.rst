@@ -456,7 +456,7 @@ M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``  
 M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``          ``negate-condition``  ``tb_tile_scheduler``            caught
 M020  Result path                           ``rtl/core/frame_builder.sv:137``           ``invert-constant``   ``tb_result_path``               caught
 M021  Result path                           ``rtl/core/result_path.sv:416``             ``invert-constant``   ``tb_result_path``               caught
-M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:599``             ``invert-constant``   ``tb_sdram``                     caught
+M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:613``             ``invert-constant``   ``tb_sdram``                     caught
 M023  Memory hub                            ``rtl/sdram/mem_hub.sv:543``                ``negate-condition``  ``tb_mem_hub``                   caught
 M024  Memory hub                            ``rtl/sdram/mem_hub.sv:793``                ``invert-constant``   ``tb_mem_hub``                   equivalent
 M038  Memory hub                            ``rtl/sdram/mem_hub.sv:577``                ``invert-constant``   ``tb_mem_hub``                   caught

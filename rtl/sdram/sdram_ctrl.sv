@@ -26,12 +26,14 @@ module sdram_ctrl #(
   output logic        cmd_ready,
   input  logic [64:0] cmd_data,
   input  logic        cmd_busy,
+  input  logic        return_cmd_busy,
 
   // return FIFO, write side
   output logic        ret_valid,
   input  logic        ret_ready,
   output logic [64:0] ret_data,
   input  logic        ret_busy,
+  input  logic        return_ret_busy,
 
   // pad cells
   output logic        sd_cke,
@@ -116,6 +118,18 @@ module sdram_ctrl #(
 
   logic flush;
   assign flush = cmd_busy || ret_busy;
+
+  // The return path takes flush from copies of its own, equal to the
+  // command side's in every cycle, because the marker line and the beat
+  // logic sit beside the data pads, far from the command queue.
+  logic return_flush;
+  assign return_flush = return_cmd_busy || return_ret_busy;
+
+`ifdef SIMULATION
+  always @(posedge clk_sdr)
+    if (return_flush !== flush)
+      $fatal(1, "%m: return-path flush %b differs from flush %b", return_flush, flush);
+`endif
 
   // write data sequencer
   logic        data_active;
@@ -806,7 +820,7 @@ module sdram_ctrl #(
         logic [MARK_BITS-1:0] entering;
         entering = (i == TAPS - 1) ? '0 : marks[(i + 1) % TAPS];
         if (offset_select[i] && new_mark_q[4]) entering = new_mark_q;
-        marks[i] <= (flush && !entering[2]) ? '0 : entering;
+        marks[i] <= (return_flush && !entering[2]) ? '0 : entering;
       end
     end
   end
@@ -910,10 +924,10 @@ module sdram_ctrl #(
       train_read_done <= check_done;
 
       // Pair hub beats into 64-bit entries, a cycle after they are taken.
-      hub_beat      <= take_beat && !take_train && !take_discard && !flush;
+      hub_beat      <= take_beat && !take_train && !take_discard && !return_flush;
       hub_beat_high <= take_index[0];
       hub_word      <= capture_data;
-      hub_ack       <= tap_mark[4] && tap_mark[3] && !tap_mark[2] && !tap_mark[1] && !flush;
+      hub_ack       <= tap_mark[4] && tap_mark[3] && !tap_mark[2] && !tap_mark[1] && !return_flush;
       if (hub_beat) begin
         if (!hub_beat_high) begin
           low_word <= hub_word;
@@ -937,7 +951,7 @@ module sdram_ctrl #(
       if (trainer_clear)
         train_mismatch <= 1'b0;
 
-      if (flush && !beat_train)
+      if (return_flush && !beat_train)
         beat_active <= 1'b0;
     end
   end

@@ -1286,6 +1286,8 @@ module sddmm_engine
     /* verilator lint_on PROCASSINIT */
     logic ctrl_cmd_busy;
     logic ctrl_ret_busy;
+    logic return_cmd_busy;
+    logic return_ret_busy;
 
     always_ff @(posedge clk_sdr) begin
       cmd_busy_copy <= cmd_busy_next[c];
@@ -1304,12 +1306,28 @@ module sddmm_engine
       .rst_out (ctrl_ret_busy)
     );
 
+    // Give the controller's return path its own pair, placed beside the
+    // data pads
+    reset_copy #(.COPY(30 + c)) u_cmd_busy_return (
+      .clk     (clk_sdr),
+      .rst_in  (cmd_busy_next[c]),
+      .rst_out (return_cmd_busy)
+    );
+
+    reset_copy #(.COPY(32 + c)) u_ret_busy_return (
+      .clk     (clk_sdr),
+      .rst_in  (ret_busy_next[c]),
+      .rst_out (return_ret_busy)
+    );
+
 `ifdef SIMULATION
     always_ff @(posedge clk_sdr)
       if (cmd_busy_copy !== cmd_busy[c] || ret_busy_copy !== ret_busy[c] ||
-          ctrl_cmd_busy !== cmd_busy[c] || ctrl_ret_busy !== ret_busy[c])
-        $fatal(1, "channel %0d: busy copies %b%b%b%b differ from the FIFO flags %b%b",
-               c, cmd_busy_copy, ret_busy_copy, ctrl_cmd_busy, ctrl_ret_busy, cmd_busy[c], ret_busy[c]);
+          ctrl_cmd_busy !== cmd_busy[c] || ctrl_ret_busy !== ret_busy[c] ||
+          return_cmd_busy !== cmd_busy[c] || return_ret_busy !== ret_busy[c])
+        $fatal(1, "channel %0d: busy copies %b%b%b%b%b%b differ from the FIFO flags %b%b",
+               c, cmd_busy_copy, ret_busy_copy, ctrl_cmd_busy, ctrl_ret_busy, return_cmd_busy,
+               return_ret_busy, cmd_busy[c], ret_busy[c]);
 `endif
 
     skid_buffer #(.WIDTH(65)) u_cmd_slice (
@@ -1348,10 +1366,12 @@ module sddmm_engine
       .cmd_ready       (ctrl_cmd_ready),
       .cmd_data        (ctrl_cmd_data),
       .cmd_busy        (ctrl_cmd_busy),
+      .return_cmd_busy (return_cmd_busy),
       .ret_valid       (ctrl_ret_valid),
       .ret_ready       (ctrl_ret_ready),
       .ret_data        (ctrl_ret_data),
       .ret_busy        (ctrl_ret_busy),
+      .return_ret_busy (return_ret_busy),
       .sd_cke          (sd_cke),
       .sd_cs_n         (sd_cs_n),
       .sd_ras_n        (sd_ras_n),

@@ -100,8 +100,8 @@ module tb_sdram;
     .REFRESH_INTERVAL (PLANT == 2 ? 1100 : 960)
   ) ctrl (
     .clk_sdr (clk_sdr), .rst (rst_sdr), .rst_next (rst_sdr_next),
-    .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy,
-    .ret_valid, .ret_ready, .ret_data, .ret_busy,
+    .cmd_valid, .cmd_ready, .cmd_data, .cmd_busy, .return_cmd_busy (cmd_busy),
+    .ret_valid, .ret_ready, .ret_data, .ret_busy, .return_ret_busy (ret_busy),
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_addr, .sd_dqm, .sd_dq, .sd_dq_oe,
     .capture_data, .capture_restart, .capture_running,
     .phase_request, .phase_grant (phase_request), .phase_step, .phase_load, .phase_dir,
