@@ -424,8 +424,12 @@ still holds stops the run.
 The controllers sit 40 columns from the hub. Each one reads copies of its
 request and return FIFO busy flags, loaded next to it from the flags' next
 values, so that its flush and the command and return slices start from
-registers at the controller. In simulation each copy is compared with its
-flag in every cycle. The controller's ``cmd_ready`` is gated with a reset
+registers at the controller. The controller's return path (the marker
+line, the beat logic and the hub beats and acknowledges) takes a second pair
+of copies and forms its own flush from them, because it sits beside the data
+pads, up to 50 rows from the command queue on channel B. Both flushes are
+equal in every cycle. In simulation each copy is compared with its flag in
+every cycle, and the controller stops if the two flushes differ. The controller's ``cmd_ready`` is gated with a reset
 copy of its own, loaded from ``rst_next``, which must be the value that
 ``rst`` takes at the next edge. The copy equals ``rst`` in every cycle, so
 the ready is low from the first cycle of a reset and the reset net does not
