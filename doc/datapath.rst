@@ -129,8 +129,8 @@ Transmit MAC                           28 to 52, 0 to 14
 Receive frame FIFO                     60 to 100, 0 to 26
 Transmit frame FIFO and arbiter        28 to 64, 0 to 26
 Frame handler                          48 to 84, 0 to 32
-Issue unit                             46 to 76, 36 to 66
-Tile scheduler and result path         46 to 76, 4 to 94
+Issue unit                             42 to 84, 36 to 66
+Tile scheduler and result path         42 to 84, 4 to 94
 Far reset stage of SDRAM channel A     2 to 12, 48 to 64
 Far reset stage of SDRAM channel B     112 to 122, 28 to 48
 =====================================  ===========================
@@ -145,6 +145,12 @@ so that the edge queue and the issue window stay next to each other. The
 issue unit keeps to the middle 31 rows of that column. Without that region
 its loop from the started entries through the bank rings spread over 64 rows
 on one seed of the release run of 615aa1f and missed clk_core.
+
+The column spans X42 to X84 and so overlaps the inner edges of the crossbar
+slices, whose logic gathers at the block RAM rows. At X46 to X76 its rows
+Y24 to Y64 were filled to 60 to 90% of their slices while the columns to the
+right of it stayed almost empty, and one seed of the release run of 8560173
+did not finish routing (run record Release run 3).
 
 The placer places all other cells, including the crossbar logic, which
 gathers next to the blocks that it reads. The script stops the run when an

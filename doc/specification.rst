@@ -574,9 +574,21 @@ Two further changes followed the release run of candidate 615aa1f (Release
 
 The second release run, on commit 8560173, met clk_core on every routed
 seed with the scheduler's edge queue as the worst path, spread over rows
-Y37 to Y91 of the middle column. A region of its own for the tile
-scheduler, as the issue unit has, is the next placement change, and it is
-not made.
+Y37 to Y91 of the middle column, and one seed did not finish routing. Two
+more changes followed it:
+
+* Middle column: the region of the scheduler, result path and issue unit
+  spans X42 to X84 instead of X46 to X76, because the middle rows of the
+  narrower column were too full to route. It costs no cycle.
+* SDRAM controller return path: the marker line and the beat logic take
+  the flush from a second pair of busy copies, so that on channel B they no
+  longer wait on a flush gate placed by the command queue about 50 rows
+  away. The two flushes are equal in every cycle.
+
+The edge queue is still the worst clk_core path on most seeds. A region
+of its own for the queue, in the rows of the issue unit, raised clk_core to
+79.3 to 81.5 MHz in a trial, but clk_sdr then missed its target on one of
+the four seeds, so it is not made.
 
 Limits
 ------

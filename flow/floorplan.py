@@ -70,13 +70,15 @@ REGIONS = [
     ("tx_fifo", (28, 0, 64, 26), ("u_engine.u_tx_fifo.", "u_engine.u_tx_arbiter.")),
     # The handler sits between the two FIFOs
     ("handler", (48, 0, 84, 32), ("u_engine.u_handler.",)),
-    # The issue unit keeps to the middle of the column, so that its loop from
-    # the started entries through the bank rings spans about 30 rows and not
-    # the whole column
-    ("issue", (46, 36, 76, 66), ("u_engine.u_issue.",)),
+    # The issue unit keeps to the middle rows of the column, so that its loop
+    # from the started entries through the bank rings spans about 30 rows and
+    # not the whole column
+    ("issue", (42, 36, 84, 66), ("u_engine.u_issue.",)),
     # The scheduler and result path stay in the middle column, between the
-    # crossbar slices (X13 to X46 and X73 to X107) they drive
-    ("scoring_control", (46, 4, 76, 94), ("u_engine.u_scheduler.", "u_engine.u_result.")),
+    # crossbar slices (X13 to X46 and X73 to X107) they drive. The column
+    # overlaps the slices' inner edges, because at X46 to X76 its middle
+    # rows were too full to route on one seed.
+    ("scoring_control", (42, 4, 84, 94), ("u_engine.u_scheduler.", "u_engine.u_result.")),
     # The far stage of each channel's SDRAM reset sits beside the channel's
     # busy copies and reset copies (channel A at X2 to X23, Y40 to Y92,
     # channel B at X108 to X124, Y8 to Y80), so the reset takes two clk_sdr
