@@ -399,6 +399,14 @@ second (commit 8560173) by 0.51 to 0.86 ns, within the 1.0 ns of the
 budget, so the margins above hold there. The I/O check fails any run in which a channel
 spreads by more than 1.0 ns.
 
+Nothing times the route from an input pad, so the router may still detour
+a capture route around congestion. On seed 1 of commit fa04e1f (run record
+Release run 3) one route of channel B took 1.59 ns and the channel spread
+by 1.14 ns, and the I/O check failed. ``tools/capture_route.py`` therefore
+finds each capture route after placement as the least-delay path of free
+wires, off the clock and global wires, and locks it before the router
+starts, as the global clock routes are locked.
+
 The capture FIFO behind the registers is a clock crossing inside the FPGA,
 and its bound is given in SDRAM channels and memory hub, section Read
 capture.

@@ -40,7 +40,7 @@ case "$mode" in
     # finishes.
     command=(nextpnr-ecp5 "${device[@]}" --json "$netlist" --lpf "$lpf"
       --pre-place "$floorplan" --pre-place tools/capture_place.py
-      --pre-route tools/placed_paths.py --post-route tools/io_dump.py
+      --pre-route tools/capture_route.py --pre-route tools/placed_paths.py --post-route tools/io_dump.py
       --placer static --router router1 --seed "$seed"
       --report "$out/report.json" --detailed-timing-report
       --textcfg "$out/sddmm.config" --write "$out/routed.json" --log "$out/nextpnr.log")
@@ -70,7 +70,7 @@ case "$mode" in
       echo "route: nextpnr failed, last lines of $out/nextpnr.log:"
       tail -20 "$out/nextpnr.log"
       # the Python scripts report on standard error, which the log does not hold
-      grep -E '^(floorplan|capture_place|placed_paths|io_dump):' "$out/nextpnr.out" || true
+      grep -E '^(floorplan|capture_place|capture_route|placed_paths|io_dump):' "$out/nextpnr.out" || true
       exit 1
     fi
     echo "route: packing bitstream"

@@ -12,12 +12,13 @@ DESIGN = CASE / "io_top.sv"
 PINS = CASE / "io_top.lpf"
 DUMP = ROOT / "tools" / "io_dump.py"
 CAPTURE = ROOT / "tools" / "capture_place.py"
+CAPTURE_ROUTE = ROOT / "tools" / "capture_route.py"
 CHECK = ROOT / "tools" / "io_cells.py"
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 
 
-def route(directory, name, defines=()):
-    """Synthesize and route the case, return the dump that io_dump.py writes."""
+def place_and_route(directory, name, defines=(), env=None):
+    """Synthesize and route the case, return nextpnr's result and the dump."""
     netlist = directory / f"{name}.json"
     dump = directory / f"{name}_dump.json"
     flags = " ".join("-D" + define for define in defines)
@@ -26,9 +27,16 @@ def route(directory, name, defines=()):
     assert result.returncode == 0
     result = run(["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--lpf", PINS, "--seed", "1",
                                              "--placer", "static", "--pre-place", CAPTURE,
+                                             "--pre-route", CAPTURE_ROUTE,
                                              "--post-route", DUMP, "--log", directory / f"{name}.log"],
-                 ROOT, env={"IO_DUMP_OUT": str(dump)})
+                 ROOT, env=dict(env or {}, IO_DUMP_OUT=str(dump)))
+    return result, dump
+
+
+def route(directory, name, defines=()):
+    result, dump = place_and_route(directory, name, defines)
     assert result.returncode == 0
+    assert "capture_route: locked 4 capture routes" in result.stderr
     return dump
 
 
@@ -70,6 +78,12 @@ def test_capture_flops_sit_next_to_their_pads(routed):
     print("pad-to-register routes", routes)
     assert len(routes) == 4
     assert max(routes) < 1000
+
+
+def test_capture_route_without_a_path_fails(tmp_path):
+    result, _ = place_and_route(tmp_path, "short", env={"CAPTURE_ROUTE_LIMIT": "0.05"})
+    assert result.returncode != 0
+    assert "capture_route: no route within 0.1 ns for" in result.stderr
 
 
 def test_register_pulled_out_of_its_cell_fails(routed, tmp_path):
