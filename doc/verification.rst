@@ -1086,9 +1086,10 @@ So that they run under Verilator, ``tb_eth`` samples its port checks and
 answers its flash stub on clock edges in the order both simulators share,
 and ``tb_async_fifo`` changes its next resets on the falling edge.
 
-``make coverage`` inside ``make full`` on commit 8560173 gave 5099 of 5150
-lines, 99.0%, over all 58 runs, in 50 minutes beside the other checks of
-that run (Release 1.0). On commit 615aa1f it gave 5067 of 5118 lines. The
+``make coverage`` inside ``make full`` on commit fa04e1f gave 5101 of 5152
+lines, 99.0%, over all 58 runs, in 51 minutes beside the other checks of
+that run (Release 1.0). On commit 8560173 it gave 5099 of 5150 lines, and on
+commit 615aa1f 5067 of 5118. The
 earlier measurement, 4796 of 4849 lines on commit 3d0a784, is in
 ``runs/coverage.md``.
 
@@ -1101,18 +1102,19 @@ Lanes                             112    112      100.0
 Feature banks and SECDED          113    110      97.3
 Scheduler and loaders             464    459      98.9
 Result path                       867    857      98.8
-SDRAM controller and capture      653    645      98.8
+SDRAM controller and capture      655    647      98.8
 Hub                               428    423      98.8
 MACs and handler                  1079   1065     98.7
 Control and pass sequencing       454    454      100.0
 Flash engine and watchdog         384    382      99.5
 Resets and clocks                 51     50       98.0
 Shared FIFOs, RAMs and top level  269    266      98.9
-Total                             5150   5099     99.0
+Total                             5152   5101     99.0
 ================================  =====  =======  =======
 
 The blocks below stay uncovered in that run, largest first, with the line
-numbers of commit 8560173. The run of 615aa1f left the same blocks. The
+numbers of commit fa04e1f. The runs of 8560173 and 615aa1f left the same
+blocks. The
 default arms cannot be reached, the fault detectors hold a flag that only a
 broken unit sets, and the other blocks wait for timing that no run meets or
 for a time longer than a run.
@@ -1127,7 +1129,7 @@ Block                                Lines  Why it is not reached
                                             point
 ``eth/tx_frame_fifo.sv`` 167-169     3      The end of a frame that is discarded after a transmit-side clear
                                             cut it. Reachable, no run meets it
-``sdram/sdram_ctrl.sv`` 1168-1170    3      A training sweep that finds no working trim. The SDRAM models
+``sdram/sdram_ctrl.sv`` 1182-1184    3      A training sweep that finds no working trim. The SDRAM models
                                             always leave a window, and a board without one is not modelled
 ``core/checkpoint_unit.sv`` 207-208  2      Default arm of a case that decodes every state the unit enters.
                                             Unreachable
@@ -1145,13 +1147,13 @@ Block                                Lines  Why it is not reached
                                             this state. Reachable, no run meets it
 ``ctrl/boot_watchdog.sv`` 171-172    2      The start-up read of the mark times out only after 2^23
                                             oscillator cycles (3.5 s), which no run reaches
-``sdram/sdram_ctrl.sv`` 250-251      2      Sets the controller's protocol-error flag on a hub command out
+``sdram/sdram_ctrl.sv`` 264-265      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``sdram/sdram_ctrl.sv`` 272-273      2      Sets the controller's protocol-error flag on a hub command out
+``sdram/sdram_ctrl.sv`` 286-287      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1537-1538    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
+``top/sddmm_engine.sv`` 1557-1558    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
                                             power-up, later than the end of every run (3 to 6 ms). The PHY
                                             model ignores the pin
 ``common/reset_bridge.sv`` 60        1      A reset that arrives while the bridge lowers its request.
@@ -1179,10 +1181,10 @@ Block                                Lines  Why it is not reached
 ``sdram/mem_hub.sv`` 947             1      A write that ends on one channel after the other channel
                                             dropped, and is ignored. Reachable in a single-channel reset, no
                                             run meets it
-``sdram/sdram_ctrl.sv`` 935          1      Return overflow flag, ruled out by the read space the hub
+``sdram/sdram_ctrl.sv`` 949          1      Return overflow flag, ruled out by the read space the hub
                                             reserves. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1589         1      Sticky LED flag of the controller's protocol-error and overflow
+``top/sddmm_engine.sv`` 1609         1      Sticky LED flag of the controller's protocol-error and overflow
                                             flags above. It follows their fault detectors
 ===================================  =====  ================================================================
 
