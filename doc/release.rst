@@ -3,9 +3,9 @@ Release 1.0
 
 This is the record of the candidate for release 1.0 of the edge-scoring
 card's gateware, the first shipping image. It names the candidate commit,
-says what the commit meets and what it does not, and gives every figure with
-the run and the commit that made it. The README's Status section carries the same figures, and its Known
-issues list is the one list of what stays open.
+says what the commit meets and what it does not, and gives every figure with the run and the
+commit that made it. The README's Status section carries the same figures,
+and its Known issues list is the one list of what stays open.
 
 The candidate commit
 --------------------
@@ -15,21 +15,20 @@ Item                       Value
 =========================  ==================================================
 Version                    1.0. The IMAGE register reads 0x10 (Host
                            interface, Registers)
-Candidate commit           8560173
+Candidate commit           91bf053
 Device                     LFE5U-85F, speed grade 7, CABGA554
 Committed seed             2 (``flow/seed.txt``); seeds 1 to 4 are run
                            (``flow/seeds.txt``)
-Release run                ``make full`` in a fresh clone of 8560173 with
+Release run                ``make full`` in a fresh clone of 91bf053 with
                            an empty ``build/``, on a 15-core machine,
-                           started at 22:43 UTC on 2026-12-22
+                           started at 06:35 UTC on 2026-12-23
 =========================  ==================================================
 
-The commits after 8560173 change only documents and run records. No file
+The commits after 91bf053 change only documents and run records. No file
 under ``rtl/``, ``flow/``, ``constraints/``, ``tools/``, ``tests/`` or
 ``model/`` and no Makefile rule differs between the candidate commit and the
 commits after it that carry this record, so the release run stands for them
-all. The first candidate, commit 615aa1f, is recorded in
-``runs/full-release.md``.
+all.
 
 The tool versions are in Board and system hand-off, Building the image. The
 bitstream and the flash image are not kept in the repository. ``make pnr``
@@ -38,30 +37,31 @@ and ``make multiboot`` write them from the candidate commit.
 Result of the release run
 -------------------------
 
-``make full`` ended at 02:47 UTC on 2026-12-23, after 4 hours 4 minutes,
-with 166 checks passed and 1 failed (``runs/full-release-2.md``). The failed
-check is place and route on seed 3, whose router had brought the overused
-wires down to 126 after 79 minutes of routing and then moved between 22 and
-163 until the four-hour limit of ``make full`` stopped it. Because ``make full`` does not pass on the candidate commit,
-**release 1.0 is not cut**. Everything below is the record of the candidate;
-the figures hold for commit 8560173 and are what a release of it would
-ship.
+``make full`` ended at 07:57 UTC on 2026-12-23, after 1 hour 21 minutes,
+with 166 checks passed and 1 failed (``runs/full-release-4.md``). The failed
+check is place and route on seed 1, where clk_core reached 74.82 MHz, 0.032
+ns short of its 75 MHz target, on the scheduler's edge queue. The committed
+seed 2 and seeds 3 and 4 meet every clock. Because ``make full`` does not
+pass on the candidate commit, **release 1.0 is not cut**. Everything below
+is the record of the candidate, and the figures hold for commit 91bf053.
 
-The first candidate, commit 615aa1f, failed ``make full`` on seed 4 of
-place and route, where clk_core reached 69.31 MHz on a loop inside the issue
-unit (``runs/full-release.md``). Commit 8560173 differs from it in three
-ways:
+Three earlier candidates failed ``make full`` on one check each, and each
+failure led to a change of the candidate:
 
-* The issue unit has a floorplan region of its own (Scoring datapath,
-  section Floorplan).
-* The memory hub's ``wr_ready`` is a register loaded a cycle ahead from the
-  request FIFO's new almost-full flag, so a write stream pauses a beat
-  earlier when the FIFO is one word from full (SDRAM channels and memory
-  hub, section Memory hub). The rate runs give the same cycle counts as on
-  615aa1f.
-* ``tb_async_fifo`` and ``tb_mem_hub`` check the almost-full flag, a write
-  stream into an almost full request FIFO and a core reset inside a write
-  line.
+=========  =====================================================  ==========================================
+Candidate  Failure                                                Change
+=========  =====================================================  ==========================================
+615aa1f    Seed 4 missed clk_core (69.31 MHz) on a loop inside    The issue unit's floorplan region, and the
+           the issue unit spread over 64 rows                     hub's ``wr_ready`` as a register
+8560173    Router1 did not finish seed 3 within four hours in     The middle column widened from X46-X76 to
+           the crowded middle column                              X42-X84, and the SDRAM controller's return
+                                                                  path given a flush of its own
+fa04e1f    Seed 1 failed the I/O check: a channel B capture       Every capture route locked before routing
+           route detoured to 1.59 ns, a spread of 1.14 ns         (``tools/capture_route.py``)
+=========  =====================================================  ==========================================
+
+Their run records are ``runs/full-release.md``, ``runs/full-release-2.md``
+and ``runs/full-release-3.md``.
 
 What is met
 -----------
@@ -83,39 +83,38 @@ Cycle model against the RTL                  Within 0.01% on each 256-tile range
                                              against 2%
 Cycle model over the whole workload          1.0882 shuffled, 1.1956 user-major, 1.0375 and     ``make cycle-full``
                                              1.0471 with a refresh, against 0.92
-Line coverage of ``rtl/``, at least 90%      99.0%, 5,099 of 5,150 lines over 58 runs           ``make coverage``
+Line coverage of ``rtl/``, at least 90%      99.0%, 5,101 of 5,152 lines over 58 runs           ``make coverage``
 Synthesized netlist                          CI case, 173 of 173 card frames equal to the       ``make netlist-top``
                                              model; a flipped LUT INIT bit is caught            ``make netlist-fault``
 Planted faults, two a unit                   21 of 21 runnable rows of scope full caught;       ``make mutants-full``,
                                              8 of 8 judged rows of scope ci                     ``make ci``
-clk_core 75 MHz                              78.59 MHz on the committed seed 2; 78.81 and       ``make pnr``, seeds 1, 2, 4
-                                             77.18 MHz on seeds 1 and 4
-clk_sdr 133.33 MHz                           144.53 to 162.44 MHz on the three routed seeds     ``make pnr``
-clk_tx and clk_rx 125 MHz                    138.81 to 143.14 and 144.53 to 154.46 MHz on the   ``make pnr``
-                                             three routed seeds
-Hold                                         No violation reported on a routed seed             ``make pnr``
-Clock crossings                              Every crossing within its bound on every routed    ``make pnr``
-                                             seed, longest 3.06 ns against 7.5 ns
-I/O registers in their I/O cells             205 checks passed on every routed seed             ``make pnr``
+clk_core 75 MHz, committed seed and one of   79.06 MHz on the committed seed 2; 79.00 and       ``make pnr``, seeds 2, 3, 4
+three others                                 77.91 MHz on seeds 3 and 4
+clk_sdr 133.33 MHz                           142.92 to 155.33 MHz on all four seeds             ``make pnr``
+clk_tx and clk_rx 125 MHz                    130.12 to 148.10 and 132.82 to 145.52 MHz on all   ``make pnr``
+                                             four seeds
+Hold                                         No violation reported on any seed                  ``make pnr``
+Clock crossings                              Every crossing within its bound on every seed,     ``make pnr``
+                                             longest 3.34 ns against 7.5 ns
+I/O registers in their I/O cells             205 checks passed on every seed, capture routes    ``make pnr``
+                                             spread by 0.51 and 0.45 ns against 1.0
 I/O budgets                                  Every margin positive; least RGMII transmit        I/O timing, routed figures of
-                                             0.30 ns, SDRAM command 0.57 ns                     both release runs
+                                             0.30 ns, SDRAM command 0.57 ns                     the four release runs
 Multiboot image                              Jump table and both images at the offsets of the   ``make multiboot``, seed 2
                                              flash map; 7 passed
 Protocol models                              Both Murphi models pass, their 13 planted-fault    ``make model``
                                              copies fail
 Out of context                               Every unit above its target on seed 1; seeds 2     ``make ooc``, ``flow/ooc.sh``
                                              and 3 in the README
-Every check of ``make ci``                   Passed in the release run and in ``.ci/run`` on    ``make full``, CI
-                                             8560173 (146 passed, 19 minutes)
+Every check of ``make ci``                   Passed in the release run                          ``make full``
 ===========================================  =================================================  ==============================
 
 What is not met
 ---------------
 
-* Place and route on seed 3 did not finish within the four hours that
-  ``make full`` gives a seed. This is the one failing check of the release
-  run and the reason the release is not cut. The three routed seeds meet
-  every clock, with the least clk_core margin on the scheduler's edge queue
+* Seed 1 misses clk_core by 0.032 ns (74.82 MHz). This is the one failing
+  check of the release run and the reason the release is not cut. The
+  worst clk_core path of seeds 1, 3 and 4 is the scheduler's edge queue
   (README, known issue 1).
 * The other open items are those of the README's Known issues: the
   waived unit boundaries, the PLL and memory behaviour taken from the
@@ -127,20 +126,19 @@ What is not met
 Utilization
 -----------
 
-Synthesis of 8560173: 50,720 LUT4 (carry cells counted twice), 26,071
+Synthesis of 91bf053: 50,728 LUT4 (carry cells counted twice), 26,075
 flip-flops, 167 of 208 DP16KD, 96 of 156 MULT18X18D and 2 of 4 PLLs. After
-packing, 54,674 of 83,640 logic cells and 25,787 flip-flops are used
-(``make synth``, ``make pnr``, release run).
+packing, 54,682 of 83,640 logic cells and 25,791 flip-flops are used (``make synth``, ``make pnr``, release run).
 
 Checksums
 ---------
 
-The files that the release run wrote from commit 8560173, for comparison
+The files that the release run wrote from commit 91bf053, for comparison
 with a rebuild by the same tool versions:
 
 ====================================  ================================================================
 File                                  SHA-256
 ====================================  ================================================================
-Bitstream, seed 2                     c5134c84fac411cd552660b0add7501b2f18f5c8c84204e372153742d68df295
-Factory flash image (seed 2)          23fc57e5e30231d2b4ff88fcbc678c51bb4fd25481bbc734a8309407c5dbd5ee
+Bitstream, seed 2                     c14984dee4ac183c8bb58436086f581db8eaa6c1f251dce3a3dc3ac0acd2f2ca
+Factory flash image (seed 2)          e06f248409109411366513d5632baed63d43d9d3b1886b3b603dd338cd7f4d4b
 ====================================  ================================================================

@@ -585,10 +585,11 @@ more changes followed it:
   longer wait on a flush gate placed by the command queue about 50 rows
   away. The two flushes are equal in every cycle.
 
-The edge queue is still the worst clk_core path on most seeds. A region
-of its own for the queue, in the rows of the issue unit, raised clk_core to
-79.3 to 81.5 MHz in a trial, but clk_sdr then missed its target on one of
-the four seeds, so it is not made.
+The edge queue is still the worst clk_core path on most seeds, and on
+seed 1 of the release run of commit 91bf053 it missed clk_core by 0.032 ns.
+A region of its own for the queue, in the rows of the issue unit, raised
+clk_core to 79.3 to 81.5 MHz in a trial, but clk_sdr then missed its target
+on one of the four seeds. It is the next change and is not made.
 
 Limits
 ------

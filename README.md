@@ -93,25 +93,31 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run that made it. Unless a line says
-otherwise, the figures come from the second release run: `make full` in a
-fresh clone of commit 8560173 with an empty `build/`, on the 15-core
-machine, which ended with **166 passed, 1 failed** in 4 hours 4 minutes
-(`runs/full-release-2.md`). The failure is seed 3 of place and route, whose
-router did not finish within the four hours that `make full` gives a seed
-(known issue 1). Seeds 1, 2 and 4 meet every clock. Commit 8560173 carries
+otherwise, the figures come from the fourth release run: `make full` in a
+fresh clone of commit 91bf053 with an empty `build/`, on the 15-core
+machine, which ended with **166 passed, 1 failed** in 1 hour 21 minutes
+(`runs/full-release-4.md`). The failure is seed 1 of place and route, where
+clk_core reached 74.82 MHz, 0.032 ns short of 75 (known issue 1). The
+committed seed 2 and seeds 3 and 4 meet every clock. Commit 91bf053 carries
 IMAGE version 1.0 and is the candidate for release 1.0; `doc/release.rst`
 is its release record. Because `make full` does not pass on it, release 1.0
-is not cut. The commits after 8560173 change only documents and run
+is not cut. The commits after 91bf053 change only documents and run
 records.
 
-The first release run, on commit 615aa1f, failed on seed 4 (69.31 MHz
-clk_core, `runs/full-release.md`). Commit 8560173 gives the issue unit a
-floorplan region of its own and registers the memory hub's `wr_ready`,
-which cut the two paths that run and its trial found.
+Three earlier release runs failed on one check each: 615aa1f on seed 4
+(69.31 MHz clk_core inside the issue unit, `runs/full-release.md`),
+8560173 on seed 3, which did not finish routing in the crowded middle column
+(`runs/full-release-2.md`), and fa04e1f on the I/O check of seed 1, where
+a capture route was detoured to 1.59 ns (`runs/full-release-3.md`). The
+changes since 8560173 widen the middle column of the floorplan, give the
+SDRAM controller's return path a flush of its own and lock the capture
+routes before routing. `runs/full-release-3.md` also holds the congestion
+maps and the floorplan trials behind them.
 
-`.ci/run` on commit 8560173 passed in 19 minutes in a fresh clone with an
-empty home directory beside the release run, and on commit 0d918ab in 13
-minutes with no other run (`runs/ci-time.md`). The rounds of timing closure
+`.ci/run` on commit 0d918ab passed in 13 minutes with no other run and on
+commit 8560173 in 19 minutes beside its release run. Beside the fourth
+release run at the lowest priority it stopped two testbenches at their
+20-minute limit (known issue 14, `runs/ci-time.md`). The rounds of timing closure
 before the release runs are in `runs/full-pnr-closure4.md` (round 10,
 commit d989503),
 `runs/full-pnr-closure3.md`, `runs/full-pnr-closure2.md` and
@@ -122,7 +128,7 @@ commit d989503),
 ### Met
 
 - **Rate on the RTL.** The top level sustains the target through its pins in
-  Verilator. In `make rate-full` of the release run (commit 8560173) the
+  Verilator. In `make rate-full` of the release run (commit 91bf053) the
   whole shuffled reference workload (1,024 tiles, 16,777,216 edges, in four
   passes of 256 tiles side by side) ran at 1.0842 edges a clk_core cycle
   from PASS_START to the pass-end frame (15,473,992 cycles), against 0.8 (60
@@ -132,8 +138,8 @@ commit d989503),
   0.1997 edges a cycle from the first to the last start, within 1% of the
   link rate of the specification (0.198), with no flag lost. Every record,
   marker and histogram bin equalled the model (`doc/release.rst`; earlier
-  runs in `runs/rtl-rate.md`). The cycle counts equal those of the first
-  release run on 615aa1f.
+  runs in `runs/rtl-rate.md`). The cycle counts equal those of every
+  release run since 615aa1f.
 - **Cycle model.** It holds the boundary registers, the scheduler's load
   order and the channel service of the controllers and hub. On the same
   tiles it agrees with the RTL within 0.01% on each 256-tile range, -0.11%
@@ -146,24 +152,26 @@ commit d989503),
 - **Place and route.** The whole design synthesizes, packs, places and
   routes on the LFE5U-85F, CABGA554, speed 7, with every port on its pin and
   I/O standard and the floorplan of `flow/floorplan.py`. In the release run
-  the committed seed (2) meets every clock: clk_core 78.59 MHz against 75,
-  clk_sdr 151.06 against 133.33, clk_tx 143.14 and clk_rx 144.53 against
-  125. Seeds 1 and 4 meet every clock as well (clk_core 78.81 and 77.18
-  MHz, clk_sdr 162.44 and 144.53). Seed 3 did not finish routing (known
-  issue 1). Each routed seed has no overused wire, nextpnr reports no hold
+  the committed seed (2) meets every clock: clk_core 79.06 MHz against 75,
+  clk_sdr 155.33 against 133.33, clk_tx 141.62 and clk_rx 132.82 against
+  125. Seeds 3 and 4 meet every clock as well (clk_core 79.00 and 77.91
+  MHz, clk_sdr 151.63 and 149.25), so the committed seed and two of the
+  three others meet, and all four are reported. Seed 1 misses clk_core
+  (74.82 MHz, known issue 1) and meets the other clocks. Every seed routes
+  with no overused wire in 51 to 57 minutes, nextpnr reports no hold
   violation on any, and every clock crossing is within its bound (the
-  longest 3.06 ns against 7.5). No clk_sdr path crosses the die. The LPF
+  longest 3.34 ns against 7.5). No clk_sdr path crosses the die. The LPF
   sets every clock at its target.
-- **I/O cells and budgets.** On every routed seed of the release run the
-  I/O check of `make pnr` passes 205 checks: every RGMII and SDRAM register
+- **I/O cells and budgets.** On every seed of the release run the I/O
+  check of `make pnr` passes 205 checks: every RGMII and SDRAM register
   sits in its pin's I/O cell, TXC and both SDRAM clocks leave through ODDRs,
   each RGMII receive pin has its input delay, both PLLs take their
-  references on dedicated paths, and each channel's capture routes spread
-  by 0.51 to 0.86 ns against 1.0. Every pin group has a timing budget
-  (`doc/io_timing.rst`), and every margin is positive with the routed
-  figures of the routed seeds of both release runs: RGMII receive 0.58 ns,
-  RGMII transmit 0.30 ns, SDRAM command 0.57 ns, read capture 1.05 ns,
-  flash 4.95 ns and MDIO 3.51 ns.
+  references on dedicated paths, and the capture routes, locked before
+  routing, spread by 0.51 ns on channel A and 0.45 ns on channel B against
+  1.0. Every pin group has a timing budget (`doc/io_timing.rst`), and every
+  margin is positive with the routed figures of the seeds of the four
+  release runs: RGMII receive 0.58 ns, RGMII transmit 0.30 ns, SDRAM
+  command 0.57 ns, read capture 1.05 ns, flash 4.95 ns and MDIO 3.51 ns.
 - **Host and clock safety.** A memory read sent while an earlier read's data
   is still queued is refused with READ_BUSY, and RX_OVERFLOWS counts the
   good frames that the receive FIFO drops. `script_read_flood.txt` sends
@@ -190,10 +198,10 @@ commit d989503),
   board delays of 0.3 and 2.5 ns, the flash upgrade, confirm, trial boot and
   watchdog, and ECC injections and stuck cells (`doc/verification.rst`). Every
   top-level run of `make ci` and of `make full` passed in the release run.
-- **Release checks.** Line coverage is 99.0% of the RTL's lines (5,099 of
-  5,150) over 58 Verilator runs in the release run (commit 8560173), against
+- **Release checks.** Line coverage is 99.0% of the RTL's lines (5,101 of
+  5,152) over 58 Verilator runs in the release run (commit 91bf053), against
   90%; every block left uncovered has its reason in `doc/verification.rst`
-  (Line coverage). The CI case passes on the synthesized netlist of 8560173
+  (Line coverage). The CI case passes on the synthesized netlist of 91bf053
   with 173 of 173 card frames equal to the model, and a flipped LUT INIT bit
   in lane 0 is caught by the frame comparison (`make netlist-top`, `make
   netlist-fault`, release run). `tb_top_smoke` shows no unknown value on any
@@ -209,8 +217,9 @@ commit d989503),
   them in constraints or flow settings, and M002 is gone with its line. In
   `make mutants-full` of the release run all 21 runnable rows of scope full
   were caught, among them M039 to M042, which were drawn in place of four
-  rows whose lines the boundary registers replaced, and M023, M024 and M038
-  at the lines to which the registered `wr_ready` moved them; 6 rows are
+  rows whose lines the boundary registers replaced, M023, M024 and M038
+  at the lines to which the registered `wr_ready` moved them, and M009 and
+  M022 at the lines to which the return-path flush moved them; 6 rows are
   equivalent, 4 gone and 1 unbuildable (`doc/mutants.rst`).
 - **Murphi models.** Both pass within five minutes and their 13
   planted-fault copies fail (`make model`, 15 passed in the release run,
@@ -228,16 +237,19 @@ commit d989503),
 | Tile scheduler | 100 MHz | 102.4 MHz |
 | Result path | 100 MHz | 118.8 MHz |
 | Memory hub, clk_core / clk_sdr | 100 / 177 MHz | 100.2 / 197.7 MHz |
-| SDRAM controller | 177 MHz | 179.0 MHz |
+| SDRAM controller | 177 MHz | 184.2 MHz |
 | Frame handler | 100 MHz | 106.4 MHz |
 | Control | 100 MHz | 126.0 MHz |
 | Flash engine | 100 MHz | 105.9 MHz |
 | Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 157.8 / 183.8 MHz |
 
-Seed 1 is `make ooc` in the release run of commit 8560173; seeds 2 and 3 are
-`flow/ooc.sh` (the script of `make ooc`) with `SEED=2` and `SEED=3` on the
-same tree, beside the release run's routing. Only the memory hub differs
-from the figures of 615aa1f, whose hub reached 101.6 / 196.9 MHz. The
+Seed 1 is `make ooc` in the release run of commit 91bf053. Seeds 2 and 3
+are `flow/ooc.sh` (the script of `make ooc`) with `SEED=2` and `SEED=3`, on
+commit 8560173 for every unit but the SDRAM controller and on fa04e1f for
+the controller, whose RTL is the same in 91bf053. Only the controller
+differs from the figures of 8560173, where it reached 179.0 MHz before its
+return path took a flush of its own (192.9, 184.2 and 198.8 MHz on seeds 1
+to 3 now). The
 result path reaches 118.8 to 125.4 MHz, above the 110 MHz kept for the
 upgrade. The memory hub's clk_core side (100.2 MHz on seed 2, on the grant
 from the write streams' owners through the round-robin pick into the
@@ -250,32 +262,28 @@ only in the full design.
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **Seed 3 does not finish routing.** In the second release run (commit
-   8560173) router1 brought seed 3 down to 126 overused wires in 4,717 s,
-   then moved between 22 and 163 for another 7,500 s, and the four-hour
-   limit that `make full` gives a seed stopped it, so `make full` fails and
-   release 1.0 is not cut (`runs/full-release-2.md`). The other three seeds
-   routed in 3,622 to 4,016 s. Where the last overused wires lie was not
-   found, because router1 does not report them. Seeds 1,
-   2 and 4 meet clk_core, the least by 0.377 ns (seed 4, 77.18 MHz). Their
-   worst clk_core path is the tile scheduler's edge queue: its output slots
-   are decoded at rows Y86 and Y87 and enter the queue entries 32 to 38
-   rows lower (12.69 to 12.96 ns, about 10.4 of them routing), because the
-   scheduler spreads over rows Y37 to Y91 of the region that it shares with
-   the result path. A region of its own, as the issue unit now has, is the
-   next change and is not made; it would also ease the middle column where
-   the scheduler, result path and hub meet. Out of context the memory hub's
-   clk_core side reaches 100.2 MHz on seed 2, at its target. The first
-   release run on 615aa1f missed on seed 4 (69.31 MHz) inside the issue
-   unit, and its trial missed on the hub's `wr_ready` into the frame
-   handler (`runs/full-release.md`). Both paths are gone from every report. The
-   least clk_sdr slack is 0.581 ns (seed 4), inside one channel's command
-   path.
+1. **Seed 1 misses clk_core by 0.032 ns.** In the fourth release run
+   (commit 91bf053) seed 1 reached 74.82 MHz against 75, so `make full`
+   fails and release 1.0 is not cut (`runs/full-release-4.md`). The
+   committed seed 2 and seeds 3 and 4 meet every clock (clk_core 79.06,
+   79.00 and 77.91 MHz). The path is the tile scheduler's edge queue: the
+   issue unit's ready at row Y55 reaches the queue's output-slot decode at
+   rows Y86 to Y89 and returns to the queue entries at row Y52 (13.36 ns,
+   11.03 of them routing). It is the worst clk_core path on most seeds
+   of the last three release runs, with 0.13 to 0.16 ns of slack on seeds 1
+   and 4 of fa04e1f, so any change of routing can take the margin. A region
+   of its own for the edge queue in the issue unit's rows raised clk_core to
+   79.3 to 81.5 MHz in a trial on fa04e1f, but clk_sdr then missed by
+   0.06 ns on its seed 3; it has not been run with the locked capture
+   routes, and it is the next change. Out of context the memory hub's
+   clk_core side reaches 100.2 MHz on seed 2, at its target. The least
+   clk_sdr slack of the release run is 0.503 ns (seed 1), inside channel
+   B's controller.
 2. **Unit boundaries are registered only where a register keeps the
    behaviour; the rest is waived.** `make boundary` passes and runs in
-   `make ci`. In the release run (commit 8560173), 124 ports in violation
+   `make ci`. In the release run (commit 91bf053), 124 ports in violation
    in 13 units fall under the 43 waivers of `flow/boundary_waivers.txt`,
-   each capped at a LUT depth, and 53 deep inputs are accepted as the unit's
+   each capped at a LUT depth, and 57 deep inputs are accepted as the unit's
    own reset or input registers or as configuration registers (earlier
    counts in `runs/boundary-check.md`). The waived lines are real paths
    between units: the handler's request decode, control's state machine and
@@ -361,15 +369,19 @@ Missed targets, failing tests and parts not built, each with its reason.
     an item partition ordered by popularity instead of balanced by degree
     misses it (0.82 to 0.95). Above 21.4% flagged edges the link sets the
     rate, as specified.
-13. **Estimates exceeded** (recorded, not targets): 50,720 LUT4 against
+13. **Estimates exceeded** (recorded, not targets): 50,728 LUT4 against
     45,700, 167 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
-    commit 8560173 in the release run).
+    commit 91bf053 in the release run).
 14. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
     with no other run and 19 minutes on commit 8560173 beside `make full`
     of the same tree with its four place and route seeds (146 passed, 0
-    failed), within the aim of twenty minutes with one minute to spare.
+    failed), within the aim of twenty minutes with one minute to spare. On
+    commit d19b4e4 at `nice 19` beside the fourth release run (load about
+    30) it ran 35 minutes and `tb_tile_scheduler` and `tb_score_datapath`
+    stopped at their limit of 1,200 s (144 passed, 2 failed). A loaded
+    machine can thus fail CI on time alone.
     Beside the four seeds on commit a1e81f6 it took 25 minutes. The
     top-level runs (2 to 9 minutes each) and `tb_score_datapath` in Icarus
     set the time (`runs/ci-time.md`). Lint has 900 s a module and a
@@ -383,9 +395,9 @@ Missed targets, failing tests and parts not built, each with its reason.
     by a core reset, once each. The hub and the FIFOs do not run under
     Verilator, so their line coverage comes from the top-level runs
     (known issue 11).
-16. **Release 1.0 not cut.** `make full` on the candidate commit 8560173
-    ended with 166 passed, 1 failed (seed 3, known issue 1), so the release
-    is not cut, and the release record (`doc/release.rst`) records the candidate.
-    The bitstream and the flash image of the candidate come from `make pnr`
-    and `make multiboot` on that commit and are not kept in the
+16. **Release 1.0 not cut.** `make full` on the candidate commit 91bf053
+    ended with 166 passed, 1 failed (seed 1, known issue 1), so the release
+    is not cut, and the release record (`doc/release.rst`) records the
+    candidate. The bitstream and the flash image of the candidate come from
+    `make pnr` and `make multiboot` on that commit and are not kept in the
     repository.
