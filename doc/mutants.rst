@@ -500,6 +500,11 @@ numbers. ``make mutants-full`` in the release run of commit 8560173 caught
 all 21 runnable rows again in 430 s, M023 and M038 at lines 543 and 577
 (Release 1.0).
 
+The return path's own flush in the SDRAM controller moved the lines of M009
+and M022 by 14 without changing their text. ``make mutants-full`` in the
+release run of commit 91bf053 caught all 21 runnable rows in 504 s, M022 at
+line 613, and ``make mutants`` in the same run caught M009 at line 488.
+
 Before those draws, of the 28 rows, 21 were caught, 6 equivalent and 1
 unbuildable, and none was missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit
 72a5509 caught all 21 runnable rows and passed with ``21 passed, 0 failed`` in

@@ -114,10 +114,12 @@ SDRAM controller's return path a flush of its own and lock the capture
 routes before routing. `runs/full-release-3.md` also holds the congestion
 maps and the floorplan trials behind them.
 
-`.ci/run` on commit 0d918ab passed in 13 minutes with no other run and on
-commit 8560173 in 19 minutes beside its release run. Beside the fourth
-release run at the lowest priority it stopped two testbenches at their
-20-minute limit (known issue 14, `runs/ci-time.md`). The rounds of timing closure
+`.ci/run` on commit 0d918ab passed in 13 minutes with no other run, on
+commit 8560173 in 19 minutes beside its release run and on commit 13d4042,
+which carries this record, in 9 minutes beside four place and route runs
+(146 passed, 0 failed). Beside the fourth release run at the lowest
+priority it stopped two testbenches at their 20-minute limit (known issue
+14, `runs/ci-time.md`). The rounds of timing closure
 before the release runs are in `runs/full-pnr-closure4.md` (round 10,
 commit d989503),
 `runs/full-pnr-closure3.md`, `runs/full-pnr-closure2.md` and

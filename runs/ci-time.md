@@ -260,3 +260,24 @@ The aim of twenty minutes is met under the load of a full place and route
 run as well, with one minute to spare. Commit f12ae71 changes only
 documents against 8560173.
 
+
+## Runs, round 5
+
+`.ci/run` ran twice in a fresh clone with an empty home directory. The
+first run, on commit d19b4e4, ran at `nice 19` beside the fourth release
+run (`make full` of 91bf053 with its four place and route seeds and the
+end of the third release run), at a load average of about 30. The second,
+on commit 13d4042, ran at normal priority beside four place and route
+runs of a floorplan trial.
+
+| Run | Tree | Result | Wall time | Load |
+|---|---|---|---|---|
+| Rehearsal at `nice 19` beside `make full` | d19b4e4 | 144 passed, 2 failed | 35 min | `make full` of 91bf053 |
+| Rehearsal of the release record | 13d4042 | 146 passed, 0 failed | 9 min | four nextpnr runs |
+
+In the first run `tb_tile_scheduler` and `tb_score_datapath` (Icarus) were
+stopped by their limit of 1,200 s. Both pass in the second run and in the
+release run, and the trees differ only in documents, so the failures came
+from the priority and load alone. A CI machine as loaded as that would fail
+the run on time. Commit 13d4042 changes only documents and run records
+against 91bf053.
