@@ -11,8 +11,9 @@ release run of the fixed commit.
 
 Router1 does not name the wires that it cannot clear, so seed 3 of commit
 8560173 was placed again from the release run's netlist and routed with
-router2, which writes congestion maps (`--router2-heatmap`). With router2
-the packer's checksum differs, so that placement is not the release seed's.
+router2, which writes congestion maps (`--router2-heatmap`). With the options
+of that run (router2, no report files, `--timing-allow-fail`) the checksum
+after packing differs, so its placement is not the release seed's.
 It shows where the design is crowded, not the last wires of the failed
 route. At router2's ninth iteration (19,702 overused wires), 34% of the
 overuse lay in the issue unit's region (X46 to X76, Y36 to Y66, 7.6% of the
