@@ -589,7 +589,9 @@ The edge queue is still the worst clk_core path on most seeds, and on
 seed 1 of the release run of commit 91bf053 it missed clk_core by 0.032 ns.
 A region of its own for the queue, in the rows of the issue unit, raised
 clk_core to 79.3 to 81.5 MHz in a trial, but clk_sdr then missed its target
-on one of the four seeds. It is the next change and is not made.
+on one of the four seeds. With the capture routes locked, the same region
+met every clock on all four seeds in a later trial. It is the next change
+and is not made.
 
 Limits
 ------

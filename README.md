@@ -276,8 +276,11 @@ Missed targets, failing tests and parts not built, each with its reason.
    and 4 of fa04e1f, so any change of routing can take the margin. A region
    of its own for the edge queue in the issue unit's rows raised clk_core to
    79.3 to 81.5 MHz in a trial on fa04e1f, but clk_sdr then missed by
-   0.06 ns on its seed 3; it has not been run with the locked capture
-   routes, and it is the next change. Out of context the memory hub's
+   0.06 ns on its seed 3. With the locked capture routes the same region
+   met every clock on all four seeds in a trial after the release run
+   (clk_core 78.24 to 80.21 MHz, least clk_sdr slack 0.119 ns,
+   `runs/full-release-4.md`). It is the next change, not yet in the tree
+   and not yet run through `make full`. Out of context the memory hub's
    clk_core side reaches 100.2 MHz on seed 2, at its target. The least
    clk_sdr slack of the release run is 0.503 ns (seed 1), inside channel
    B's controller.

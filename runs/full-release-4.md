@@ -119,3 +119,22 @@ positive (flash MOSI hold 7.35 ns, MDIO read setup 116.62 ns).
 - `make multiboot` on the seed-2 bitstream: 7 passed. Bitstream of seed 2
   SHA-256 c14984dee4ac183c8bb58436086f581db8eaa6c1f251dce3a3dc3ac0acd2f2ca,
   flash image e06f248409109411366513d5632baed63d43d9d3b1886b3b603dd338cd7f4d4b.
+
+## Trial after the run
+
+Trial F placed and routed the netlist of 91bf053 on seeds 1 to 4 with the
+locked capture routes and the edge queue (`u_engine.u_scheduler.queue.`)
+in a region of its own, X42 to X84 and Y36 to Y70, the rows of the issue
+unit (`flow/pnr.sh route` with a changed `flow/floorplan.py`, four runs side
+by side after the release run). Every seed met every clock, with no hold
+violation, and passed the I/O check (205 passed on each):
+
+| Seed | clk_core | clk_sdr | clk_tx | clk_rx | Routing |
+|---|---|---|---|---|---|
+| 1 | 79.19 | 141.42 | 141.02 | 143.82 | 2,642 s |
+| 2 | 79.42 | 156.32 | 140.59 | 140.23 | 2,626 s |
+| 3 | 78.24 | 135.48 | 144.40 | 155.45 | 2,662 s |
+| 4 | 80.21 | 149.50 | 148.04 | 143.55 | 2,721 s |
+
+The least slack is 0.119 ns on clk_sdr (seed 3). The region is not in the
+tree, and `make full` has not run with it.
