@@ -131,6 +131,7 @@ Transmit frame FIFO and arbiter        28 to 64, 0 to 26
 Frame handler                          48 to 84, 0 to 32
 Issue unit                             42 to 84, 36 to 66
 Tile scheduler and result path         42 to 84, 4 to 94
+Tile scheduler's edge queue            42 to 84, 36 to 70
 Far reset stage of SDRAM channel A     2 to 12, 48 to 64
 Far reset stage of SDRAM channel B     112 to 122, 28 to 48
 =====================================  ===========================
@@ -144,7 +145,14 @@ between the crossbar slices (X13 to X46 and X73 to X107), which they drive,
 so that the edge queue and the issue window stay next to each other. The
 issue unit keeps to the middle 31 rows of that column. Without that region
 its loop from the started entries through the bank rings spread over 64 rows
-on one seed of the release run of 615aa1f and missed clk_core.
+on one seed of the release run of 615aa1f and missed clk_core. The
+scheduler's edge queue keeps to the issue unit's rows and four rows below
+them, so that its loop from the issue unit's ready signal through the decode
+of the output slot back to the queue entries stays short. Spread over rows
+Y52 to Y89 it missed clk_core by 0.032 ns on one seed of the release run of
+91bf053 (run record Release run 4). The queue's cells also match the
+scheduler's prefix; the script puts each cell in the region of its longest
+matching prefix.
 
 The column spans X42 to X84 and so overlaps the inner edges of the crossbar
 slices, whose logic gathers at the block RAM rows. At X46 to X76 its rows

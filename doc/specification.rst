@@ -585,13 +585,17 @@ more changes followed it:
   longer wait on a flush gate placed by the command queue about 50 rows
   away. The two flushes are equal in every cycle.
 
-The edge queue is still the worst clk_core path on most seeds, and on
+The edge queue was still the worst clk_core path on most seeds, and on
 seed 1 of the release run of commit 91bf053 it missed clk_core by 0.032 ns.
-A region of its own for the queue, in the rows of the issue unit, raised
-clk_core to 79.3 to 81.5 MHz in a trial, but clk_sdr then missed its target
-on one of the four seeds. With the capture routes locked, the same region
-met every clock on all four seeds in a later trial. It is the next change
-and is not made.
+One more change followed that run:
+
+* Edge queue placement: the scheduler's edge queue has a region of its own
+  in the rows of the issue unit and four rows below them (X42 to X84, Y36 to
+  Y70), so that its loop from the issue unit's ready signal through the
+  decode of the output slot back to the queue entries stays short. It costs
+  no cycle. In a trial before it was made, with the capture routes locked,
+  it met every clock on all four seeds, clk_core at 78.24 to 80.21 MHz
+  (run record Release run 4).
 
 Limits
 ------

@@ -79,6 +79,13 @@ REGIONS = [
     # overlaps the slices' inner edges, because at X46 to X76 its middle
     # rows were too full to route on one seed.
     ("scoring_control", (42, 4, 84, 94), ("u_engine.u_scheduler.", "u_engine.u_result.")),
+    # The scheduler's edge queue keeps to the issue unit's rows and a few
+    # below them, because its loop from the issue unit's ready signal through
+    # the decode of the output slot back to the queue entries missed clk_core
+    # by 0.03 ns on one seed when the queue could spread over the whole
+    # column. Its cells also match the scheduler's prefix; a cell goes to the
+    # region of its longest matching prefix.
+    ("edge_queue", (42, 36, 84, 70), ("u_engine.u_scheduler.queue.",)),
     # The far stage of each channel's SDRAM reset sits beside the channel's
     # busy copies and reset copies (channel A at X2 to X23, Y40 to Y92,
     # channel B at X108 to X124, Y8 to Y80), so the reset takes two clk_sdr
@@ -124,9 +131,10 @@ def main():
     region_cells = defaultdict(list)
     for name, cell in ctx.cells:
         if cell.type in LOGIC_TYPES:
-            for region, _, prefixes in REGIONS:
-                if name.startswith(prefixes):
-                    region_cells[region].append(name)
+            matches = [(len(prefix), region) for region, _, prefixes in REGIONS
+                       for prefix in prefixes if name.startswith(prefix)]
+            if matches:
+                region_cells[max(matches)[1]].append(name)
         if cell.type == "DP16KD":
             match = ETH_RAM.match(name)
             if match:
