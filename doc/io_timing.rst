@@ -241,9 +241,28 @@ SPI clock, LUT to ``USRMCLK``                  1.32-1.71 ns      R
 =============================================  ================  ===================
 
 Their MDC route reaches 1.43 ns and their MOSI, chip select and SPI clock
-routes are the shortest so far. The flash and MDIO budgets below take the
-extremes of the seeds of all four release runs, and every margin stays
-positive.
+routes are the shortest so far.
+
+The fifth release run (``make full`` on commit 41f1796, Release 1.0) routed
+all four seeds with the edge queue in a region of its own and passed the
+I/O check on each (205 passed, 0 failed). Its routed figures are:
+
+=============================================  ================  ===================
+Figure                                         Value             Source
+=============================================  ================  ===================
+Capture route spread, channels A and B         0.51 and 0.45 ns  R, locked
+MDC, register to pad net                       1.21-1.58 ns      R
+MDIO pad nets, longest                         2.18-2.60 ns      R
+Flash MOSI, LUT to pad net                     0.95-1.26 ns      R
+Flash chip select, LUT to pad net              1.08-1.15 ns      R
+Flash MISO, pad net, longest                   5.83-7.21 ns      R
+SPI clock, LUT to ``USRMCLK``                  0.82-1.41 ns      R
+=============================================  ================  ===================
+
+Its MDC route reaches 1.58 ns, and its MOSI, chip select and SPI clock
+routes reach lower than those of the earlier runs. The flash and MDIO
+budgets below take the extremes of the seeds of all five release runs, and
+every margin stays positive.
 
 RGMII receive
 -------------
@@ -453,25 +472,25 @@ at 30 pF, such as the W25Q128JV class.
 Item                                          Value         Source
 ============================================  ============  =======================================================
 Register, LUT and input route to the pad net  0-2.00 ns     A, bound
-Pad net route, MOSI                           1.01-3.88 ns  R, release seeds
+Pad net route, MOSI                           0.95-3.88 ns  R, release seeds
 Pad net route, MISO to the engine's register  0-7.76 ns     R, release seeds, longest
-SPI clock route to ``USRMCLK``                1.32-4.03 ns  R, release seeds
+SPI clock route to ``USRMCLK``                0.82-4.03 ns  R, release seeds
 ``USRMCLK`` cell and MCLK pad                 0-10 ns       A
 Pad buffer out, LVCMOS33                      1.90-2.43 ns  T
 Extra pad delay at ``DRIVE=4``                0-2.00 ns     A
 Pad buffer in, LVCMOS33                       0.96-1.06 ns  T
 Skew of clk_core between the registers        0.20 ns       A
 Board, each way                               0-1.00 ns     A
-MOSI setup margin                             11.48 ns      26.67 - (10.31 - 1.32) - 0.20 - 1.00 - 5.00
-MOSI hold margin                              7.35 ns       26.67 - (16.03 - 2.91) - 0.20 - 1.00 - 5.00
+MOSI setup margin                             10.98 ns      26.67 - (10.31 - 0.82) - 0.20 - 1.00 - 5.00
+MOSI hold margin                              7.29 ns       26.67 - (16.03 - 2.85) - 0.20 - 1.00 - 5.00
 MISO setup margin                             4.95 ns       40.00 - 16.03 - 1.00 - 8.00 - 1.00 - 1.06 - 7.76 - 0.20
-MISO hold margin                              15.14 ns      53.33 + 1.32 + 0.96 + 0 - 40.00 - 0.27 - 0.20
+MISO hold margin                              14.64 ns      53.33 + 0.82 + 0.96 + 0 - 40.00 - 0.27 - 0.20
 ============================================  ============  =======================================================
 
-The MOSI path takes 2.91 to 10.31 ns from the register edge to the flash pin
-and the SPI clock 1.32 to 16.03 ns, with the routes of the seeds of the four
+The MOSI path takes 2.85 to 10.31 ns from the register edge to the flash pin
+and the SPI clock 0.82 to 16.03 ns, with the routes of the seeds of the five
 release runs (Release 1.0), each figure the extreme over the seeds. Chip
-select has the same setup as MOSI with a route of 1.09 to 3.32 ns. The I/O
+select has the same setup as MOSI with a route of 1.08 to 3.32 ns. The I/O
 check gives only the longest route of the MISO pad net, so its shortest is
 bounded by zero. MISO holds at least until the flash sees the next
 falling edge (output hold of 0 ns assumed), 13.3 ns after the sample.
@@ -492,14 +511,14 @@ rising edge of MDC.
 Item                                    Value         Source
 ======================================  ============  ===============================================
 Half period of MDC                      213.3 ns
-MDC, register clock to pin              3.12-3.74 ns  T, R, release seeds
+MDC, register clock to pin              3.12-3.89 ns  T, R, release seeds
 MDIO out, register clock to pin         2.21-5.47 ns  T, R, release seeds
 MDIO in, pin to register                0.86-4.11 ns  T, R, release seeds
 Skew of clk_core between the registers  0.20 ns       A
 Board, each way                         0-1.00 ns     A
 Setup margin at the PHY                 199.78 ns     213.33 - (5.47 - 3.12) - 1.00 - 0.20 - 10
-Hold margin at the PHY                  200.60 ns     213.33 + (2.21 - 3.74) - 1.00 - 0.20 - 10
-Setup margin of the read at the FPGA    116.62 ns     426.67 - 300 - 3.74 - 1.00 - 1.00 - 4.11 - 0.20
+Hold margin at the PHY                  200.45 ns     213.33 + (2.21 - 3.89) - 1.00 - 0.20 - 10
+Setup margin of the read at the FPGA    116.47 ns     426.67 - 300 - 3.89 - 1.00 - 1.00 - 4.11 - 0.20
 Hold margin of the read at the FPGA     3.51 ns       3.12 + 0.86 - 0.27 - 0.20
 ======================================  ============  ===============================================
 
@@ -512,14 +531,14 @@ Pin group                         Setup      Hold      State
 RGMII receive                     0.58 ns    0.58 ns   Input delay routed (release runs)
 RGMII transmit                    0.30 ns    0.30 ns   Rests on two assumed clock figures
 SDRAM command, address, write     0.57 ns    1.76 ns   Met
-SDRAM read capture                1.05 ns    1.05 ns   Spread 0.45-0.51 ns, routes locked (91bf053)
-Configuration flash (MOSI, MISO)  4.95 ns    7.35 ns   Met, with a 10 ns bound on ``USRMCLK``
-MDIO                              116.62 ns  3.51 ns   Met
+SDRAM read capture                1.05 ns    1.05 ns   Spread 0.45-0.51 ns, routes locked (41f1796)
+Configuration flash (MOSI, MISO)  4.95 ns    7.29 ns   Met, with a 10 ns bound on ``USRMCLK``
+MDIO                              116.47 ns  3.51 ns   Met
 ================================  =========  ========  ==========================================
 
 Each row is the smaller of the group's setup or hold margins. Every margin
-is positive on the routed seeds of the four release runs (commits 615aa1f,
-8560173, fa04e1f and 91bf053, Release 1.0), except the read capture of seed
+is positive on the routed seeds of the five release runs (commits 615aa1f,
+8560173, fa04e1f, 91bf053 and 41f1796, Release 1.0), except the read capture of seed
 1 of fa04e1f, whose spread of 1.14 ns the I/O check failed, and was on
 those of commit d989503. The read capture missed
 in the seed-2 run of commit fabaf6f, before the capture flip-flops were fixed

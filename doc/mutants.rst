@@ -504,6 +504,8 @@ The return path's own flush in the SDRAM controller moved the lines of M009
 and M022 by 14 without changing their text. ``make mutants-full`` in the
 release run of commit 91bf053 caught all 21 runnable rows in 504 s, M022 at
 line 613, and ``make mutants`` in the same run caught M009 at line 488.
+The release run of commit 41f1796, whose RTL is that of 91bf053, caught all
+21 again in 408 s (Release 1.0).
 
 Before those draws, of the 28 rows, 21 were caught, 6 equivalent and 1
 unbuildable, and none was missed or timed out. ``make mutants-full MUTANT_JOBS=1`` on the tree of commit

@@ -1,51 +1,48 @@
 Release 1.0
 ===========
 
-This is the record of the candidate for release 1.0 of the edge-scoring
-card's gateware, the first shipping image. It names the candidate commit,
-says what the commit meets and what it does not, and gives every figure with the run and the
+This is the record of release 1.0 of the edge-scoring card's gateware, the
+first shipping image. It names the release commit, says what the commit
+meets and what it does not, and gives every figure with the run and the
 commit that made it. The README's Status section carries the same figures,
 and its Known issues list is the one list of what stays open.
 
-The candidate commit
---------------------
+The release commit
+------------------
 
 =========================  ==================================================
 Item                       Value
 =========================  ==================================================
 Version                    1.0. The IMAGE register reads 0x10 (Host
                            interface, Registers)
-Candidate commit           91bf053
+Release commit             41f1796
 Device                     LFE5U-85F, speed grade 7, CABGA554
 Committed seed             2 (``flow/seed.txt``); seeds 1 to 4 are run
                            (``flow/seeds.txt``)
-Release run                ``make full`` in a fresh clone of 91bf053 with
+Release run                ``make full`` in a fresh clone of 41f1796 with
                            an empty ``build/``, on a 15-core machine,
-                           started at 06:35 UTC on 2026-12-23
+                           started at 09:11 UTC on 2026-12-23
 =========================  ==================================================
 
-The commits after 91bf053 change only documents and run records. No file
+The commits after 41f1796 change only documents and run records. No file
 under ``rtl/``, ``flow/``, ``constraints/``, ``tools/``, ``tests/`` or
-``model/`` and no Makefile rule differs between the candidate commit and the
+``model/`` and no Makefile rule differs between the release commit and the
 commits after it that carry this record, so the release run stands for them
 all.
 
 The tool versions are in Board and system hand-off, Building the image. The
 bitstream and the flash image are not kept in the repository. ``make pnr``
-and ``make multiboot`` write them from the candidate commit.
+and ``make multiboot`` write them from the release commit.
 
 Result of the release run
 -------------------------
 
-``make full`` ended at 07:57 UTC on 2026-12-23, after 1 hour 21 minutes,
-with 166 checks passed and 1 failed (``runs/full-release-4.md``). The failed
-check is place and route on seed 1, where clk_core reached 74.82 MHz, 0.032
-ns short of its 75 MHz target, on the scheduler's edge queue. The committed
-seed 2 and seeds 3 and 4 meet every clock. Because ``make full`` does not
-pass on the candidate commit, **release 1.0 is not cut**. Everything below
-is the record of the candidate, and the figures hold for commit 91bf053.
+``make full`` ended at 10:17 UTC on 2026-12-23, after 1 hour 6 minutes,
+with **167 checks passed and 0 failed** (``runs/full-release-5.md``). All
+four seeds meet every clock, with no hold violation, every crossing within
+its bound and the I/O check passed. Release 1.0 is cut at commit 41f1796.
 
-Three earlier candidates failed ``make full`` on one check each, and each
+Four earlier candidates failed ``make full`` on one check each, and each
 failure led to a change of the candidate:
 
 =========  =====================================================  ==========================================
@@ -58,10 +55,15 @@ Candidate  Failure                                                Change
                                                                   path given a flush of its own
 fa04e1f    Seed 1 failed the I/O check: a channel B capture       Every capture route locked before routing
            route detoured to 1.59 ns, a spread of 1.14 ns         (``tools/capture_route.py``)
+91bf053    Seed 1 missed clk_core (74.82 MHz) on the              The edge queue's floorplan region, in the
+           scheduler's edge queue, spread over rows Y52 to Y89    issue unit's rows (X42-X84, Y36-Y70)
 =========  =====================================================  ==========================================
 
-Their run records are ``runs/full-release.md``, ``runs/full-release-2.md``
-and ``runs/full-release-3.md``.
+Their run records are ``runs/full-release.md``, ``runs/full-release-2.md``,
+``runs/full-release-3.md`` and ``runs/full-release-4.md``. The RTL and the
+netlist of 41f1796 are those of fa04e1f and 91bf053; the rate runs,
+coverage, the netlist run and the planted faults gave the same figures in
+all three runs.
 
 What is met
 -----------
@@ -88,57 +90,81 @@ Synthesized netlist                          CI case, 173 of 173 card frames equ
                                              model; a flipped LUT INIT bit is caught            ``make netlist-fault``
 Planted faults, two a unit                   21 of 21 runnable rows of scope full caught;       ``make mutants-full``,
                                              8 of 8 judged rows of scope ci                     ``make ci``
-clk_core 75 MHz, committed seed and one of   79.06 MHz on the committed seed 2; 79.00 and       ``make pnr``, seeds 2, 3, 4
-three others                                 77.91 MHz on seeds 3 and 4
-clk_sdr 133.33 MHz                           142.92 to 155.33 MHz on all four seeds             ``make pnr``
-clk_tx and clk_rx 125 MHz                    130.12 to 148.10 and 132.82 to 145.52 MHz on all   ``make pnr``
+clk_core 75 MHz, committed seed and one of   79.42 MHz on the committed seed 2; 78.24 to        ``make pnr``, seeds 1 to 4
+three others                                 80.21 MHz on all four seeds
+clk_sdr 133.33 MHz                           135.48 to 156.32 MHz on all four seeds             ``make pnr``
+clk_tx and clk_rx 125 MHz                    140.59 to 148.04 and 140.23 to 155.45 MHz on all   ``make pnr``
                                              four seeds
 Hold                                         No violation reported on any seed                  ``make pnr``
 Clock crossings                              Every crossing within its bound on every seed,     ``make pnr``
-                                             longest 3.34 ns against 7.5 ns
+                                             longest 3.54 ns against 7.5 ns
 I/O registers in their I/O cells             205 checks passed on every seed, capture routes    ``make pnr``
                                              spread by 0.51 and 0.45 ns against 1.0
 I/O budgets                                  Every margin positive; least RGMII transmit        I/O timing, routed figures of
-                                             0.30 ns, SDRAM command 0.57 ns                     the four release runs
+                                             0.30 ns, SDRAM command 0.57 ns                     the five release runs
 Multiboot image                              Jump table and both images at the offsets of the   ``make multiboot``, seed 2
                                              flash map; 7 passed
 Protocol models                              Both Murphi models pass, their 13 planted-fault    ``make model``
                                              copies fail
 Out of context                               Every unit above its target on seed 1; seeds 2     ``make ooc``, ``flow/ooc.sh``
                                              and 3 in the README
+Every check of ``make full``                 167 passed, 0 failed                               ``make full``
 Every check of ``make ci``                   Passed in the release run                          ``make full``
 ===========================================  =================================================  ==============================
 
 What is not met
 ---------------
 
-* Seed 1 misses clk_core by 0.032 ns (74.82 MHz). This is the one failing
-  check of the release run and the reason the release is not cut. The
-  worst clk_core path of seeds 1, 3 and 4 is the scheduler's edge queue
-  (README, known issue 1).
-* The other open items are those of the README's Known issues: the
-  waived unit boundaries, the PLL and memory behaviour taken from the
+Every target of the release checks is met on the release commit. What
+stays open is the README's Known issues list, among them:
+
+* Thin clock margins: the least slack of the release run is 0.119 ns on
+  clk_sdr (seed 3), on channel B's marker line, and the least clk_core
+  slack 0.551 ns (seed 3), so a change of placement can take them.
+* The waived unit boundaries, the PLL and memory behaviour taken from the
   Project Trellis tools instead of Lattice's guides, I/O figures quoted or
   assumed instead of read from the data sheet, the residual scoring upgrade
   not built, the limits of the top-level and hub tests and the LUT and
   block RAM estimates exceeded.
 
+Worst paths
+-----------
+
+The worst path of each clock on each seed of the release run, from the
+nextpnr critical path reports (``runs/full-release-5.md``):
+
+==========  ==========================================================  ==============
+Clock       Path                                                        Delay
+==========  ==========================================================  ==============
+clk_core    Result path replay, seed 1; frame handler's write valid     12.47-12.78 ns
+            into channel A's request FIFO flag across the die, seeds
+            2 and 3; hub read line from channel B's buffer count,
+            seed 4
+clk_sdr     Channel B's marker line from the registered new marker,     6.40-7.38 ns
+            seeds 1, 3 and 4; channel A's burst issue into its
+            data-out registers, seed 2
+clk_tx      Transmit FIFO's commit or done register into the block      6.76-7.12 ns
+            RAM enable
+clk_rx      Receive MAC's byte counter into the byte-valid reset, or    6.43-7.13 ns
+            the receive FIFO's lane into the block RAM address
+==========  ==========================================================  ==============
+
 Utilization
 -----------
 
-Synthesis of 91bf053: 50,728 LUT4 (carry cells counted twice), 26,075
+Synthesis of 41f1796: 50,728 LUT4 (carry cells counted twice), 26,075
 flip-flops, 167 of 208 DP16KD, 96 of 156 MULT18X18D and 2 of 4 PLLs. After
 packing, 54,682 of 83,640 logic cells and 25,791 flip-flops are used (``make synth``, ``make pnr``, release run).
 
 Checksums
 ---------
 
-The files that the release run wrote from commit 91bf053, for comparison
+The files that the release run wrote from commit 41f1796, for comparison
 with a rebuild by the same tool versions:
 
 ====================================  ================================================================
 File                                  SHA-256
 ====================================  ================================================================
-Bitstream, seed 2                     c14984dee4ac183c8bb58436086f581db8eaa6c1f251dce3a3dc3ac0acd2f2ca
-Factory flash image (seed 2)          e06f248409109411366513d5632baed63d43d9d3b1886b3b603dd338cd7f4d4b
+Bitstream, seed 2                     b572e9c07058509b5dc3bf944d3c0ccb2d803b0a12be055d2539b20f4c358dd4
+Factory flash image (seed 2)          e3707db3e13a31ad72909d977d7904eb605b86289b4440848fc81277561374ad
 ====================================  ================================================================

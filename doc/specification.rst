@@ -593,9 +593,9 @@ One more change followed that run:
   in the rows of the issue unit and four rows below them (X42 to X84, Y36 to
   Y70), so that its loop from the issue unit's ready signal through the
   decode of the output slot back to the queue entries stays short. It costs
-  no cycle. In a trial before it was made, with the capture routes locked,
-  it met every clock on all four seeds, clk_core at 78.24 to 80.21 MHz
-  (run record Release run 4).
+  no cycle. With it, the release run of commit 41f1796 met every clock on
+  all four seeds, clk_core at 78.24 to 80.21 MHz, and the edge queue was
+  no longer the worst clk_core path of any seed (run record Release run 5).
 
 Limits
 ------

@@ -1088,7 +1088,8 @@ and ``tb_async_fifo`` changes its next resets on the falling edge.
 
 ``make coverage`` inside ``make full`` on commit fa04e1f gave 5101 of 5152
 lines, 99.0%, over all 58 runs, in 51 minutes beside the other checks of
-that run (Release 1.0). On commit 8560173 it gave 5099 of 5150 lines, and on
+that run (Release 1.0), and on the release commit 41f1796, whose RTL is
+that of fa04e1f and 91bf053, the same lines in 41 minutes. On commit 8560173 it gave 5099 of 5150 lines, and on
 commit 615aa1f 5067 of 5118. The
 earlier measurement, 4796 of 4849 lines on commit 3d0a784, is in
 ``runs/coverage.md``.

@@ -93,26 +93,25 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 ## Status
 
 Each figure below names the run that made it. Unless a line says
-otherwise, the figures come from the fourth release run: `make full` in a
-fresh clone of commit 91bf053 with an empty `build/`, on the 15-core
-machine, which ended with **166 passed, 1 failed** in 1 hour 21 minutes
-(`runs/full-release-4.md`). The failure is seed 1 of place and route, where
-clk_core reached 74.82 MHz, 0.032 ns short of 75 (known issue 1). The
-committed seed 2 and seeds 3 and 4 meet every clock. Commit 91bf053 carries
-IMAGE version 1.0 and is the candidate for release 1.0; `doc/release.rst`
-is its release record. Because `make full` does not pass on it, release 1.0
-is not cut. The commits after 91bf053 change only documents and run
-records.
+otherwise, the figures come from the fifth release run: `make full` in a
+fresh clone of commit 41f1796 with an empty `build/`, on the 15-core
+machine, which ended with **167 passed, 0 failed** in 1 hour 6 minutes
+(`runs/full-release-5.md`). **Release 1.0 is commit 41f1796.** It carries
+IMAGE version 1.0, all four seeds of `flow/seeds.txt` meet every clock, and
+`doc/release.rst` is its release record. The commits after 41f1796 change
+only documents and run records.
 
-Three earlier release runs failed on one check each: 615aa1f on seed 4
+Four earlier release runs failed on one check each: 615aa1f on seed 4
 (69.31 MHz clk_core inside the issue unit, `runs/full-release.md`),
 8560173 on seed 3, which did not finish routing in the crowded middle column
-(`runs/full-release-2.md`), and fa04e1f on the I/O check of seed 1, where
-a capture route was detoured to 1.59 ns (`runs/full-release-3.md`). The
-changes since 8560173 widen the middle column of the floorplan, give the
-SDRAM controller's return path a flush of its own and lock the capture
-routes before routing. `runs/full-release-3.md` also holds the congestion
-maps and the floorplan trials behind them.
+(`runs/full-release-2.md`), fa04e1f on the I/O check of seed 1, where
+a capture route was detoured to 1.59 ns (`runs/full-release-3.md`), and
+91bf053 on seed 1, where the scheduler's edge queue left clk_core 0.032 ns
+short (`runs/full-release-4.md`). The changes since 8560173 widen the
+middle column of the floorplan, give the SDRAM controller's return path a
+flush of its own, lock the capture routes before routing and give the edge
+queue a region in the issue unit's rows. `runs/full-release-3.md` also
+holds the congestion maps and the floorplan trials behind them.
 
 `.ci/run` on commit 0d918ab passed in 13 minutes with no other run, on
 commit 8560173 in 19 minutes beside its release run and on commit 13d4042,
@@ -130,7 +129,7 @@ commit d989503),
 ### Met
 
 - **Rate on the RTL.** The top level sustains the target through its pins in
-  Verilator. In `make rate-full` of the release run (commit 91bf053) the
+  Verilator. In `make rate-full` of the release run (commit 41f1796) the
   whole shuffled reference workload (1,024 tiles, 16,777,216 edges, in four
   passes of 256 tiles side by side) ran at 1.0842 edges a clk_core cycle
   from PASS_START to the pass-end frame (15,473,992 cycles), against 0.8 (60
@@ -154,16 +153,15 @@ commit d989503),
 - **Place and route.** The whole design synthesizes, packs, places and
   routes on the LFE5U-85F, CABGA554, speed 7, with every port on its pin and
   I/O standard and the floorplan of `flow/floorplan.py`. In the release run
-  the committed seed (2) meets every clock: clk_core 79.06 MHz against 75,
-  clk_sdr 155.33 against 133.33, clk_tx 141.62 and clk_rx 132.82 against
-  125. Seeds 3 and 4 meet every clock as well (clk_core 79.00 and 77.91
-  MHz, clk_sdr 151.63 and 149.25), so the committed seed and two of the
-  three others meet, and all four are reported. Seed 1 misses clk_core
-  (74.82 MHz, known issue 1) and meets the other clocks. Every seed routes
-  with no overused wire in 51 to 57 minutes, nextpnr reports no hold
-  violation on any, and every clock crossing is within its bound (the
-  longest 3.34 ns against 7.5). No clk_sdr path crosses the die. The LPF
-  sets every clock at its target.
+  the committed seed (2) meets every clock: clk_core 79.42 MHz against 75,
+  clk_sdr 156.32 against 133.33, clk_tx 140.59 and clk_rx 140.23 against
+  125. Seeds 1, 3 and 4 meet every clock as well (clk_core 79.19, 78.24 and
+  80.21 MHz, clk_sdr 141.42, 135.48 and 149.50), so all four seeds meet.
+  Every seed routes with no overused wire in 44 to 48 minutes, nextpnr
+  reports no hold violation on any, and every clock crossing is within its
+  bound (the longest 3.54 ns against 7.5). No clk_sdr path crosses the die.
+  The least slack is 0.119 ns, on clk_sdr of seed 3 (known issue 1). The
+  LPF sets every clock at its target.
 - **I/O cells and budgets.** On every seed of the release run the I/O
   check of `make pnr` passes 205 checks: every RGMII and SDRAM register
   sits in its pin's I/O cell, TXC and both SDRAM clocks leave through ODDRs,
@@ -171,7 +169,7 @@ commit d989503),
   references on dedicated paths, and the capture routes, locked before
   routing, spread by 0.51 ns on channel A and 0.45 ns on channel B against
   1.0. Every pin group has a timing budget (`doc/io_timing.rst`), and every
-  margin is positive with the routed figures of the seeds of the four
+  margin is positive with the routed figures of the seeds of the five
   release runs: RGMII receive 0.58 ns, RGMII transmit 0.30 ns, SDRAM
   command 0.57 ns, read capture 1.05 ns, flash 4.95 ns and MDIO 3.51 ns.
 - **Host and clock safety.** A memory read sent while an earlier read's data
@@ -201,9 +199,9 @@ commit d989503),
   watchdog, and ECC injections and stuck cells (`doc/verification.rst`). Every
   top-level run of `make ci` and of `make full` passed in the release run.
 - **Release checks.** Line coverage is 99.0% of the RTL's lines (5,101 of
-  5,152) over 58 Verilator runs in the release run (commit 91bf053), against
+  5,152) over 58 Verilator runs in the release run (commit 41f1796), against
   90%; every block left uncovered has its reason in `doc/verification.rst`
-  (Line coverage). The CI case passes on the synthesized netlist of 91bf053
+  (Line coverage). The CI case passes on the synthesized netlist of 41f1796
   with 173 of 173 card frames equal to the model, and a flipped LUT INIT bit
   in lane 0 is caught by the frame comparison (`make netlist-top`, `make
   netlist-fault`, release run). `tb_top_smoke` shows no unknown value on any
@@ -245,7 +243,8 @@ commit d989503),
 | Flash engine | 100 MHz | 105.9 MHz |
 | Transmit frame FIFO, clk_core / clk_tx | 100 / 166 MHz | 157.8 / 183.8 MHz |
 
-Seed 1 is `make ooc` in the release run of commit 91bf053. Seeds 2 and 3
+Seed 1 is `make ooc` in the release run of commit 41f1796, which gave the
+figures of the release run of 91bf053 again. Seeds 2 and 3
 are `flow/ooc.sh` (the script of `make ooc`) with `SEED=2` and `SEED=3`, on
 commit 8560173 for every unit but the SDRAM controller and on fa04e1f for
 the controller, whose RTL is the same in 91bf053. Only the controller
@@ -264,29 +263,24 @@ only in the full design.
 
 Missed targets, failing tests and parts not built, each with its reason.
 
-1. **Seed 1 misses clk_core by 0.032 ns.** In the fourth release run
-   (commit 91bf053) seed 1 reached 74.82 MHz against 75, so `make full`
-   fails and release 1.0 is not cut (`runs/full-release-4.md`). The
-   committed seed 2 and seeds 3 and 4 meet every clock (clk_core 79.06,
-   79.00 and 77.91 MHz). The path is the tile scheduler's edge queue: the
-   issue unit's ready at row Y55 reaches the queue's output-slot decode at
-   rows Y86 to Y89 and returns to the queue entries at row Y52 (13.36 ns,
-   11.03 of them routing). It is the worst clk_core path on most seeds
-   of the last three release runs, with 0.13 to 0.16 ns of slack on seeds 1
-   and 4 of fa04e1f, so any change of routing can take the margin. A region
-   of its own for the edge queue in the issue unit's rows raised clk_core to
-   79.3 to 81.5 MHz in a trial on fa04e1f, but clk_sdr then missed by
-   0.06 ns on its seed 3. With the locked capture routes the same region
-   met every clock on all four seeds in a trial after the release run
-   (clk_core 78.24 to 80.21 MHz, least clk_sdr slack 0.119 ns,
-   `runs/full-release-4.md`). It is the next change, not yet in the tree
-   and not yet run through `make full`. Out of context the memory hub's
-   clk_core side reaches 100.2 MHz on seed 2, at its target. The least
-   clk_sdr slack of the release run is 0.503 ns (seed 1), inside channel
-   B's controller.
+1. **Thin clock margins.** In the release run (commit 41f1796) every seed
+   meets every clock, but the least slack is 0.119 ns, on clk_sdr of seed
+   3 (135.48 MHz against 133.33): channel B's marker line runs from the
+   registered new marker at rows Y26 to Y30 to the marker registers at
+   rows Y69 to Y90, 3.57 ns of its 7.38 ns on one net
+   (`runs/full-release-5.md`). The least clk_core slack is 0.551 ns (seed
+   3, 78.24 MHz). The edge queue, which missed clk_core by 0.032 ns on seed
+   1 of 91bf053, has had a region of its own since 41f1796 and is no longer
+   the worst clk_core path of any seed; the worst are now the result
+   path's replay, the frame handler's write valid into channel A's request
+   FIFO flag across the die, and the hub's read line (12.47 to 12.78 ns
+   against 13.33). A change of the RTL or the floorplan moves the placement
+   of every seed, so these margins can be lost and must be checked by
+   `make full` again. Out of context the memory hub's clk_core side reaches
+   100.2 MHz on seed 2, at its target.
 2. **Unit boundaries are registered only where a register keeps the
    behaviour; the rest is waived.** `make boundary` passes and runs in
-   `make ci`. In the release run (commit 91bf053), 124 ports in violation
+   `make ci`. In the release run (commit 41f1796), 124 ports in violation
    in 13 units fall under the 43 waivers of `flow/boundary_waivers.txt`,
    each capped at a LUT depth, and 57 deep inputs are accepted as the unit's
    own reset or input registers or as configuration registers (earlier
@@ -378,7 +372,7 @@ Missed targets, failing tests and parts not built, each with its reason.
     45,700, 167 DP16KD against 145, a crossbar side at 7,200 LUT4 (plus its
     PFUMX and L6MUX21 cells) against 6,000, the result path at 9 DP16KD
     against 4 and the Ethernet unit at 7 DP16KD against 4 (synthesis of
-    commit 91bf053 in the release run).
+    commit 41f1796 in the release run).
 14. **CI time under load.** `.ci/run` took 13 minutes on commit 0d918ab
     with no other run and 19 minutes on commit 8560173 beside `make full`
     of the same tree with its four place and route seeds (146 passed, 0
@@ -400,9 +394,3 @@ Missed targets, failing tests and parts not built, each with its reason.
     by a core reset, once each. The hub and the FIFOs do not run under
     Verilator, so their line coverage comes from the top-level runs
     (known issue 11).
-16. **Release 1.0 not cut.** `make full` on the candidate commit 91bf053
-    ended with 166 passed, 1 failed (seed 1, known issue 1), so the release
-    is not cut, and the release record (`doc/release.rst`) records the
-    candidate. The bitstream and the flash image of the candidate come from
-    `make pnr` and `make multiboot` on that commit and are not kept in the
-    repository.
