@@ -114,9 +114,10 @@ queue a region in the issue unit's rows. `runs/full-release-3.md` also
 holds the congestion maps and the floorplan trials behind them.
 
 `.ci/run` on commit 0d918ab passed in 13 minutes with no other run, on
-commit 8560173 in 19 minutes beside its release run and on commit 13d4042,
-which carries this record, in 9 minutes beside four place and route runs
-(146 passed, 0 failed). Beside the fourth release run at the lowest
+commit 8560173 in 19 minutes beside its release run, on commit 13d4042 in
+9 minutes beside four place and route runs and on commit b160104, which
+carries the record of release 1.0, in 8 minutes with no other run (146
+passed, 0 failed each time). Beside the fourth release run at the lowest
 priority it stopped two testbenches at their 20-minute limit (known issue
 14, `runs/ci-time.md`). The rounds of timing closure
 before the release runs are in `runs/full-pnr-closure4.md` (round 10,

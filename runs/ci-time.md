@@ -281,3 +281,18 @@ release run, and the trees differ only in documents, so the failures came
 from the priority and load alone. A CI machine as loaded as that would fail
 the run on time. Commit 13d4042 changes only documents and run records
 against 91bf053.
+
+
+## Runs, round 6
+
+`.ci/run` ran in a fresh clone of commit b160104, the commit that carries
+the record of release 1.0, with an empty home directory, at normal priority
+and with no other run on the machine, after the fifth release run had
+ended.
+
+| Run | Tree | Result | Wall time | Load |
+|---|---|---|---|---|
+| Rehearsal of the release record | b160104 | 146 passed, 0 failed | 8 min | none |
+
+Commit b160104 changes only documents and run records against the release
+commit 41f1796.
