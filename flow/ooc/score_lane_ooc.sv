@@ -12,14 +12,15 @@ module score_lane_ooc
   input  logic signed [SCORE_BITS-1:0] threshold,
   input  logic [SHIFT_CODE_BITS-1:0]   residual_shift,
   input  logic signed [SCALE_BITS-1:0] residual_scale,
-  output logic [1:0]                   result_valid,
-  output logic [1:0]                   result_flagged,
-  output logic [2*SCORE_BITS-1:0]      result_score,
-  output logic [1:0]                   user_fault,
-  output logic [5:0]                   user_fault_word,
-  output logic [1:0]                   item_fault,
-  output logic [5:0]                   item_fault_word,
-  output logic [2*SQUARE_BITS-1:0]     result_square
+  output logic                         result_valid,
+  output logic                         result_port,
+  output logic                         result_flagged,
+  output logic [SCORE_BITS-1:0]        result_score,
+  output logic                         user_fault,
+  output logic [2:0]                   user_fault_word,
+  output logic                         item_fault,
+  output logic [2:0]                   item_fault_word,
+  output logic [SQUARE_BITS-1:0]       result_square
 );
 
   logic                         unit_rst;
@@ -31,14 +32,15 @@ module score_lane_ooc
   logic signed [SCORE_BITS-1:0] unit_threshold;
   logic [SHIFT_CODE_BITS-1:0]   unit_residual_shift;
   logic signed [SCALE_BITS-1:0] unit_residual_scale;
-  logic [1:0]                   unit_result_valid;
-  logic [1:0]                   unit_result_flagged;
-  logic [2*SCORE_BITS-1:0]      unit_result_score;
-  logic [1:0]                   unit_user_fault;
-  logic [5:0]                   unit_user_fault_word;
-  logic [1:0]                   unit_item_fault;
-  logic [5:0]                   unit_item_fault_word;
-  logic [2*SQUARE_BITS-1:0]     unit_result_square;
+  logic                         unit_result_valid;
+  logic                         unit_result_port;
+  logic                         unit_result_flagged;
+  logic [SCORE_BITS-1:0]        unit_result_score;
+  logic                         unit_user_fault;
+  logic [2:0]                   unit_user_fault_word;
+  logic                         unit_item_fault;
+  logic [2:0]                   unit_item_fault_word;
+  logic [SQUARE_BITS-1:0]       unit_result_square;
 
   // register the inputs
   always_ff @(posedge clk_core) begin
@@ -65,6 +67,7 @@ module score_lane_ooc
     .residual_shift  (unit_residual_shift),
     .residual_scale  (unit_residual_scale),
     .result_valid    (unit_result_valid),
+    .result_port     (unit_result_port),
     .result_flagged  (unit_result_flagged),
     .result_score    (unit_result_score),
     .user_fault      (unit_user_fault),
@@ -77,6 +80,7 @@ module score_lane_ooc
   // register the outputs
   always_ff @(posedge clk_core) begin
     result_valid    <= unit_result_valid;
+    result_port     <= unit_result_port;
     result_flagged  <= unit_result_flagged;
     result_score    <= unit_result_score;
     user_fault      <= unit_user_fault;

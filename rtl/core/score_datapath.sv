@@ -108,11 +108,11 @@ module score_datapath
   logic [SQUARE_BITS-1:0]           square_limit;
   logic                             square_check;
 
-  logic [2*LANES-1:0]               lane_valid, lane_flagged;
-  logic [2*LANES*SCORE_BITS-1:0]    lane_score;
-  logic [2*LANES-1:0]               lane_user_fault, lane_item_fault;
-  logic [2*LANES*3-1:0]             lane_user_word, lane_item_word;
-  logic [2*LANES*SQUARE_BITS-1:0]   lane_square;
+  logic [LANES-1:0]                 lane_valid, lane_result_port, lane_flagged;
+  logic [LANES*SCORE_BITS-1:0]      lane_score;
+  logic [LANES-1:0]                 lane_user_fault, lane_item_fault;
+  logic [LANES*3-1:0]               lane_user_word, lane_item_word;
+  logic [LANES*SQUARE_BITS-1:0]     lane_square;
 
   // Register the residual configuration once before it fans out to the
   // lanes. A threshold of 2^34 or more is never reached.
@@ -258,20 +258,22 @@ module score_datapath
       .threshold       (threshold),
       .residual_shift  (shift_code),
       .residual_scale  (scale),
-      .result_valid    (lane_valid[2*l +: 2]),
-      .result_flagged  (lane_flagged[2*l +: 2]),
-      .result_score    (lane_score[2*SCORE_BITS*l +: 2*SCORE_BITS]),
-      .user_fault      (lane_user_fault[2*l +: 2]),
-      .user_fault_word (lane_user_word[6*l +: 6]),
-      .item_fault      (lane_item_fault[2*l +: 2]),
-      .item_fault_word (lane_item_word[6*l +: 6]),
-      .result_square   (lane_square[2*SQUARE_BITS*l +: 2*SQUARE_BITS])
+      .result_valid    (lane_valid[l]),
+      .result_port     (lane_result_port[l]),
+      .result_flagged  (lane_flagged[l]),
+      .result_score    (lane_score[SCORE_BITS*l +: SCORE_BITS]),
+      .user_fault      (lane_user_fault[l]),
+      .user_fault_word (lane_user_word[3*l +: 3]),
+      .item_fault      (lane_item_fault[l]),
+      .item_fault_word (lane_item_word[3*l +: 3]),
+      .result_square   (lane_square[SQUARE_BITS*l +: SQUARE_BITS])
     );
   end
 
-  // Gather each issue port with an OR over the lanes, since a lane drives
-  // only the port of its edge and only in its result cycle. The entry comes
-  // from the start bus delay, so the lanes carry no entry of their own.
+  // Gather each issue port with an AND-OR over the lanes, since a lane
+  // drives zeros outside its result cycle and names the port of its edge.
+  // The entry comes from the start bus delay, so the lanes carry no entry of
+  // their own.
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic                   lanes_valid, lanes_flagged, lanes_user_fault, lanes_item_fault;
     logic [SCORE_BITS-1:0]  lanes_score;
@@ -296,16 +298,17 @@ module score_datapath
       lanes_user_word  = '0;
       lanes_item_word  = '0;
       lanes_square     = '0;
-      for (int l = 0; l < LANES; l++) begin
-        lanes_valid      |= lane_valid[2*l + p];
-        lanes_flagged    |= lane_flagged[2*l + p];
-        lanes_user_fault |= lane_user_fault[2*l + p];
-        lanes_item_fault |= lane_item_fault[2*l + p];
-        lanes_score      |= lane_score[SCORE_BITS*(2*l + p) +: SCORE_BITS];
-        lanes_user_word  |= lane_user_word[3*(2*l + p) +: 3];
-        lanes_item_word  |= lane_item_word[3*(2*l + p) +: 3];
-        lanes_square     |= lane_square[SQUARE_BITS*(2*l + p) +: SQUARE_BITS];
-      end
+      for (int l = 0; l < LANES; l++)
+        if (lane_result_port[l] == 1'(p)) begin
+          lanes_valid      |= lane_valid[l];
+          lanes_flagged    |= lane_flagged[l];
+          lanes_user_fault |= lane_user_fault[l];
+          lanes_item_fault |= lane_item_fault[l];
+          lanes_score      |= lane_score[SCORE_BITS*l +: SCORE_BITS];
+          lanes_user_word  |= lane_user_word[3*l +: 3];
+          lanes_item_word  |= lane_item_word[3*l +: 3];
+          lanes_square     |= lane_square[SQUARE_BITS*l +: SQUARE_BITS];
+        end
     end
 
     // register the gathered result

@@ -12,14 +12,15 @@ module score_lane
   input  logic signed [SCORE_BITS-1:0] threshold,
   input  logic [SHIFT_CODE_BITS-1:0]   residual_shift,
   input  logic signed [SCALE_BITS-1:0] residual_scale,
-  output logic [1:0]                   result_valid,
-  output logic [1:0]                   result_flagged,
-  output logic [2*SCORE_BITS-1:0]      result_score,
-  output logic [1:0]                   user_fault,
-  output logic [5:0]                   user_fault_word,
-  output logic [1:0]                   item_fault,
-  output logic [5:0]                   item_fault_word,
-  output logic [2*SQUARE_BITS-1:0]     result_square
+  output logic                         result_valid,
+  output logic                         result_port,
+  output logic                         result_flagged,
+  output logic [SCORE_BITS-1:0]        result_score,
+  output logic                         user_fault,
+  output logic [2:0]                   user_fault_word,
+  output logic                         item_fault,
+  output logic [2:0]                   item_fault_word,
+  output logic [SQUARE_BITS-1:0]       result_square
 );
 
   logic                       first_word;
@@ -58,7 +59,7 @@ module score_lane
   logic signed [18:0]         difference;
   logic                       overflow;
   logic signed [17:0]         residual;
-  logic [1:0]                 present;
+  logic                       present;
 
   // The product is below 2^33 in magnitude, so bits 35:34 repeat bit 33,
   // and the square is below 2^34
@@ -181,16 +182,15 @@ module score_lane
       valid3        <= 1'b0;
       done4         <= 1'b0;
       residual_step <= '0;
-      present       <= '0;
-      result_valid  <= '0;
+      present       <= 1'b0;
+      result_valid  <= 1'b0;
     end else begin
       valid1        <= in_valid;
       valid2        <= valid1;
       valid3        <= valid2;
       done4         <= final_word;
       residual_step <= {residual_step[7:0], done4};
-      present[0]    <= residual_step[8] && !edge_port[2];
-      present[1]    <= residual_step[8] && edge_port[2];
+      present       <= residual_step[8];
       result_valid  <= present;
     end
 
@@ -284,28 +284,27 @@ module score_lane
     .registered_b   (square_operand_b)
   );
 
-  // Drive the result on the issue port of the edge and zeros on the other,
-  // and zeros on both outside the result cycle, so that the datapath can
-  // gather each port with an OR over the lanes.
-  for (genvar p = 0; p < 2; p++) begin : g_port
-    always_ff @(posedge clk_core)
-      if (!present[p]) begin
-        result_flagged[p]                        <= 1'b0;
-        result_score[SCORE_BITS*p +: SCORE_BITS] <= '0;
-        user_fault[p]                            <= 1'b0;
-        user_fault_word[3*p +: 3]                <= '0;
-        item_fault[p]                            <= 1'b0;
-        item_fault_word[3*p +: 3]                <= '0;
-        result_square[SQUARE_BITS*p +: SQUARE_BITS] <= '0;
-      end else begin
-        result_flagged[p]                        <= late_flagged;
-        result_score[SCORE_BITS*p +: SCORE_BITS] <= late_score;
-        user_fault[p]                            <= late_user_fault;
-        user_fault_word[3*p +: 3]                <= late_user_word;
-        item_fault[p]                            <= late_item_fault;
-        item_fault_word[3*p +: 3]                <= late_item_word;
-        result_square[SQUARE_BITS*p +: SQUARE_BITS] <= square_product[SQUARE_BITS-1:0];
-      end
-  end
+  // Drive zeros outside the result cycle, so that the datapath can gather
+  // each port with an AND-OR over the lanes.
+  always_ff @(posedge clk_core)
+    if (!present) begin
+      result_port     <= 1'b0;
+      result_flagged  <= 1'b0;
+      result_score    <= '0;
+      user_fault      <= 1'b0;
+      user_fault_word <= '0;
+      item_fault      <= 1'b0;
+      item_fault_word <= '0;
+      result_square   <= '0;
+    end else begin
+      result_port     <= edge_port[2];
+      result_flagged  <= late_flagged;
+      result_score    <= late_score;
+      user_fault      <= late_user_fault;
+      user_fault_word <= late_user_word;
+      item_fault      <= late_item_fault;
+      item_fault_word <= late_item_word;
+      result_square   <= square_product[SQUARE_BITS-1:0];
+    end
 
 endmodule
