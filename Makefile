@@ -325,7 +325,7 @@ SEED ?= $(shell cat flow/seed.txt)
 
 build/pnr/seed$(SEED)/inputs.sha: build/synth/sddmm.json FORCE
 	$(call stamp,$(PACK_INPUTS) flow/crossings.csv flow/floorplan.py tools/placed_paths.py tools/placement_png.py \
-	  tools/capture_place.py tools/capture_route.py tools/nextpnr_lists.py tools/io_dump.py tools/io_cells.py,nextpnr-ecp5 --version)
+	  tools/capture_place.py tools/capture_route.py tools/nextpnr_lists.py tools/io_dump.py tools/io_cells.py tools/alu_arcs.py,nextpnr-ecp5 --version)
 
 build/pnr/seed$(SEED)/summary.txt: build/pnr/seed$(SEED)/inputs.sha
 	@$(CHECK) pnr-seed$(SEED) 14400 -- flow/pnr.sh route $(SEED)
