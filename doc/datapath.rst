@@ -298,11 +298,14 @@ registers in one cycle.
 Results
 ~~~~~~~
 
-A lane drives its result only on the issue port of its edge, in its result
-cycle. All its outputs for the other port, and for both ports in every other
-cycle, are zero. The port flip-flops are cleared through their synchronous
-reset, which costs no LUT. The datapath therefore gathers each port with an
-OR over the 12 lanes, four LUT4 a bit, in place of a select by lane number.
+A lane drives one set of result outputs, with the issue port of its edge,
+in its result cycle. All of them, the port included, are zero in every other
+cycle, because the output flip-flops are cleared through their synchronous
+reset, which costs no LUT. The datapath gathers each port with an AND-OR over
+the 12 lanes, eight LUT4 a bit. A lane that drove a set of outputs for each
+port needed only an OR (four LUT4 a bit), but it doubled the wires from the
+lanes to the gather across the die: in the placement of that design the lanes'
+nets took twice the wire length of release 1.0's.
 
 ========================  =====  ======  =============================================
 Port of ``score_lane``    Dir    Bits    Use
@@ -316,19 +319,18 @@ Port of ``score_lane``    Dir    Bits    Use
 ``threshold``             in     22      Flag threshold, signed
 ``residual_shift``        in     3       Shift code c
 ``residual_scale``        in     18      Scale, signed
-``result_valid``          out    2       Result on port 0 or 1, 23 cycles after
-                                         ``start``
-``result_flagged``        out    2       Score >= threshold, one bit a port
-``result_score``          out    44      Score, 22 bits a port
-``user_fault``            out    2       A user word failed, one bit a port
-``user_fault_word``       out    6       First failing user word, 3 bits a port
-``item_fault``            out    2       An item word failed, one bit a port
-``item_fault_word``       out    6       First failing item word, 3 bits a port
-``result_square``         out    68      Squared residual, 34 bits a port
+``result_valid``          out    1       Result, 23 cycles after ``start``
+``result_port``           out    1       Issue port of the result
+``result_flagged``        out    1       Score >= threshold
+``result_score``          out    22      Score
+``user_fault``            out    1       A user word failed
+``user_fault_word``       out    3       First failing user word
+``item_fault``            out    1       An item word failed
+``item_fault_word``       out    3       First failing item word
+``result_square``         out    34      Squared residual
 ========================  =====  ======  =============================================
 
-Every output bit of a port is zero unless ``result_valid`` of that port is
-high. ``threshold``, ``residual_shift`` and ``residual_scale`` must not change
+Every output bit is zero unless ``result_valid`` is high. ``threshold``, ``residual_shift`` and ``residual_scale`` must not change
 while an edge is in the lane.
 
 The entry of every start travels beside the lanes in a delay line of the start

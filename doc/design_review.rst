@@ -275,18 +275,18 @@ names what covers it instead.
        narrowed to 4 to 11 and done serially, and the square is compared once
        per issue port instead of once per lane.
      - ``make synth`` reports the lanes' bar (lanes and datapath glue
-       together, 4,800 LUT4 against 5,610 in the integration synthesis).
+       together, 5,356 LUT4 against 5,610 in the synthesis of 9efa932).
        ``tb_alu54b`` checks the ALU54B model and was seen to fail on planted
        model faults.
    * - DR20
      - Carrying every square to the result path through a 12-to-1 selection
        per port uses up the result path's tenth.
      - High
-     - Each lane drives its outputs only on its own port, so a port gathers
-       the lanes with an OR, counted with the lanes. The result path keeps a
-       54-bit delta per parity fed by a registered pair sum of the ports.
-     - ``make synth`` reports the result path's bar (5,249 LUT4 against
-       5,458 in the integration synthesis); ``tb_result_path`` checks the
+     - Each lane drives its outputs with its edge's port and zeros outside
+       its result cycle, so a port gathers the lanes with an AND-OR, counted
+       with the lanes. The result path keeps a 54-bit delta per parity fed by a registered pair sum of the ports.
+     - ``make synth`` reports the result path's bar (5,234 LUT4 against
+       5,458 in the synthesis of 9efa932); ``tb_result_path`` checks the
        sums against the model.
    * - DR21
      - A full tile k followed by a one-edge tile k + 1: if checkpoint k took
