@@ -42,6 +42,27 @@ LOOSE_THRESHOLD = -(1 << 21)
 HIST_BASE = -262_144
 HIST_SHIFT = 11
 
+# A THRESHOLD above the largest score, 1,048,576, so no edge is flagged by
+# its score
+SCORE_NEVER = (1 << 21) - 1
+
+# Residual registers for the default rating rule: shift code and scale from
+# rating_settings, and the square that flags 0.995% of the shuffled
+# workload's edges by residual (2,198 squared, run_rate.py residual)
+RESIDUAL_SHIFT_CODE = 2
+RESIDUAL_SCALE = 32_768
+RESIDUAL_THRESHOLD = 4_831_204
+RESIDUAL_FRACTION = 0.01
+RESIDUAL_FRACTION_BAND = (0.008, 0.0125)
+
+# Every square of the reference workload reaches 2^21 (the smallest is
+# 1,716 squared), so this threshold flags every edge by its residual
+RESIDUAL_ALL = 1 << 21
+
+RESIDUAL_ON = dict(control=f.RESIDUAL_FLAG_ENABLE | f.RESIDUAL_SUM_ENABLE, shift_code=RESIDUAL_SHIFT_CODE,
+                   scale=RESIDUAL_SCALE, threshold=RESIDUAL_THRESHOLD)
+RESIDUAL_ALONE = dict(RESIDUAL_ON, threshold=RESIDUAL_ALL)
+
 # Rates in edges a core cycle: the target, and the flag link rate of the
 # specification (Flag link rate), 14.84 million records a second at 75 MHz
 TARGET = 0.8
@@ -58,25 +79,43 @@ REFRESH_FRAME_BYTES = 1024
 REFRESH_WIRE_NS = 1074 * 8.0
 LINE_REFRESH_MBPS = 119.2
 
+# Every workload carries ratings of the default rule in its spare fields
 WORKLOADS = {
-    "smoke": dict(users=2048, items=2048, candidates=8, order="shuffled"),
-    "shuffled": dict(order="shuffled"),
-    "user": dict(order="user"),
+    "smoke": dict(users=2048, items=2048, candidates=8, order="shuffled", ratings=True),
+    "shuffled": dict(order="shuffled", ratings=True),
+    "user": dict(order="user", ratings=True),
 }
 
-# Each case: its workload, threshold, whether a line-rate refresh runs, and
-# the rate it must reach
+# Each case: its workload, score threshold, residual registers (None leaves
+# them at reset and writes only the pass registers of release 1.0), whether
+# a line-rate refresh runs, the rate it must reach, whether it runs at the
+# flag link rate, and whether every edge must be flagged by residual alone
 CASES = {
-    "smoke": dict(workload="smoke", threshold=THRESHOLD, refresh=False, target=None),
-    "shuffled": dict(workload="shuffled", threshold=THRESHOLD, refresh=False, target=TARGET),
-    "user": dict(workload="user", threshold=THRESHOLD, refresh=False, target=TARGET),
-    "refresh": dict(workload="shuffled", threshold=THRESHOLD, refresh=True, target=TARGET),
-    "loose": dict(workload="shuffled", threshold=LOOSE_THRESHOLD, refresh=False, target=None),
+    "smoke": dict(workload="smoke", threshold=THRESHOLD, residual=RESIDUAL_ON, refresh=False,
+                  target=None, link_rate=False, residual_alone=False),
+    "shuffled": dict(workload="shuffled", threshold=THRESHOLD, residual=RESIDUAL_ON, refresh=False,
+                     target=TARGET, link_rate=False, residual_alone=False),
+    "user": dict(workload="user", threshold=THRESHOLD, residual=RESIDUAL_ON, refresh=False,
+                 target=TARGET, link_rate=False, residual_alone=False),
+    "refresh": dict(workload="shuffled", threshold=THRESHOLD, residual=RESIDUAL_ON, refresh=True,
+                    target=TARGET, link_rate=False, residual_alone=False),
+    "loose": dict(workload="shuffled", threshold=LOOSE_THRESHOLD, residual=RESIDUAL_ON, refresh=False,
+                  target=None, link_rate=True, residual_alone=False),
+    "residual": dict(workload="shuffled", threshold=SCORE_NEVER, residual=RESIDUAL_ALONE, refresh=False,
+                     target=None, link_rate=True, residual_alone=True),
+    "release_1_0": dict(workload="shuffled", threshold=THRESHOLD, residual=None, refresh=False,
+                        target=TARGET, link_rate=False, residual_alone=False),
 }
 
 # Cases of the release run: the shuffled workload in four ranges side by
-# side, 64 tiles in user-major order and with the refresh, four loose tiles
-FULL_PLAN = (("shuffled", None, 4), ("user", "0+64", 1), ("refresh", "0+64", 1), ("loose", "0+4", 1))
+# side, the first of them again with the residual registers at reset, 64
+# tiles in user-major order and with the refresh, 16 tiles flagged by their
+# residual alone and four by their score
+FULL_PLAN = (("shuffled", None, 4), ("release_1_0", "0+256", 1), ("user", "0+64", 1),
+             ("refresh", "0+64", 1), ("residual", "0+16", 1), ("loose", "0+4", 1))
+
+# Checkpoint fields on line 16 of a slot, read back after the pass end
+CHECKPOINT_LINE = 1024
 
 # Largest difference in edges a cycle between the RTL and the cycle model
 # on a range, each taken from the pass start to the last start
@@ -236,13 +275,25 @@ def split(total: int, parts: int) -> list[tuple[int, int]]:
 
 def pass_config(case: dict, cfg: workload.WorkloadConfig, first: int, count: int) -> reference.PassConfig:
     item_base = FEATURE_BASE + cfg.user_blocks * f.BLOCK_BYTES
+    residual = reference.residual_registers(**case["residual"]) if case["residual"] else {}
     return reference.PassConfig(
         threshold=f.to_unsigned(case["threshold"], f.SCORE_BITS),
         hist_base=f.to_unsigned(HIST_BASE, f.SCORE_BITS), hist_shift=HIST_SHIFT,
         table_base=TABLE_BASE + f.TILE_ENTRY_BYTES * first, tile_count=count,
         user_base=FEATURE_BASE, user_limit=item_base,
         item_base=item_base, item_limit=item_base + cfg.item_blocks * f.BLOCK_BYTES,
-        edge_base=EDGE_BASE, edge_limit=EDGE_LIMIT, checkpoint_base=CHECKPOINT_BASE)
+        edge_base=EDGE_BASE, edge_limit=EDGE_LIMIT, checkpoint_base=CHECKPOINT_BASE,
+        **{name.lower(): value for name, value in residual.items()})
+
+
+def pass_registers(case: dict, config: reference.PassConfig) -> dict:
+    """Register writes of a pass: release 1.0's alone when the residual registers stay at reset."""
+    return config.registers(f.RELEASE_1_1 if case["residual"] else f.RELEASE_1_0)
+
+
+def checkpoint_reads(count: int) -> list[int]:
+    """Tiles of a range whose checkpoint line is read back after the pass end."""
+    return sorted({0, count // 2, count - 1})
 
 
 def limit_us(edges: int) -> int:
@@ -270,7 +321,7 @@ def prepare(name: str, out: Path, ranges: list[tuple[int, int]] | None = None,
         script.command("sweep -100 100 400")
         script.note("waiting_for_SDRAM")
         script.command(f"wait_status 00000060 00000060 {READY_TIMEOUT}")
-        entries = tuple((f.REG[key], value) for key, value in config.registers().items())
+        entries = tuple((f.REG[key], value) for key, value in pass_registers(case, config).items())
         script.request(codec.RegWrite(script.next_sequence(), entries))
         script.note("pass_start")
         script.request(codec.PassStart(script.next_sequence()))
@@ -288,20 +339,29 @@ def prepare(name: str, out: Path, ranges: list[tuple[int, int]] | None = None,
                 script.command(f"send {frame}")
         script.note("waiting_for_pass_end")
         script.command(f"wait_frames {f.PASS_END:02x} 1 {limit_us(edges)}")
+
+        # Read the residual sum, low half first, and the fields of three checkpoints
+        script.note("reading_residual_sum_and_checkpoints")
+        sum_read = script.next_sequence()
+        script.request(codec.RegRead(sum_read, (f.REG["RESIDUAL_SUM_LOW"], f.REG["RESIDUAL_SUM_HIGH"])))
+        for tile in checkpoint_reads(count):
+            script.request(codec.MemRead(script.next_sequence(),
+                                         config.checkpoint_address(tile) + CHECKPOINT_LINE, f.LINE_BYTES))
         script.note("done")
         script.command("end")
-        scripts[range_name(first, count, len(tiles))] = (first, count, edges, script.lines)
+        scripts[range_name(first, count, len(tiles))] = (first, count, edges, script.lines, sum_read)
 
     header = "Generated by tools/run_rate.py; do not edit"
     with open(out / "frames.hex", "w") as frames:
         frames.write(f"// {header}\n")
         for offset in range(0, len(script.image), 32):
             frames.write(" ".join(f"{byte:02x}" for byte in script.image[offset:offset + 32]) + "\n")
-    for script_name, (first, count, edges, lines) in scripts.items():
+    for script_name, (first, count, edges, lines, _) in scripts.items():
         with open(out / script_name, "w") as text:
             text.write(f"# {header}\n# case {name}, tiles {first} to {first + count - 1}, {edges} edges\n")
             text.write("\n".join(script.definitions + lines) + "\n")
     summary = dict(case=name, image=str(image), ranges={key: value[:3] for key, value in scripts.items()},
+                   sum_reads={key: value[4] for key, value in scripts.items()},
                    **{key: value for key, value in case.items()})
     (out / "case.json").write_text(json.dumps(summary, indent=1) + "\n")
     say(f"case {name}: {len(scripts)} ranges written to {out}")
@@ -329,9 +389,82 @@ def read_log(path: Path):
 
 
 def expected_pass(summary: dict, first: int, count: int) -> reference.PassResult:
+    """Run the bit-exact model over a range with the registers that case.json gives."""
     loaded = Loaded(Path(summary["image"]))
-    case = CASES[summary["case"]]
-    return reference.run_pass(loaded.part(first, count), pass_config(case, loaded.work.cfg, first, count))
+    return reference.run_pass(loaded.part(first, count), pass_config(summary, loaded.work.cfg, first, count))
+
+
+def flag_counts(expected: reference.PassResult) -> dict:
+    """Records of the model's run, split by cause, with the residual recomputed from each record."""
+    config = expected.config
+    counts = dict(records=0, score_flagged=0, residual_flagged=0, residual_only=0)
+    for tile in expected.tiles.values():
+        records = tile.records
+        score = ((records >> np.uint64(12)) & np.uint64(0x3F_FFFF)).astype(np.int64)
+        score = np.where(score >= 1 << 21, score - (1 << 22), score)
+        rating = (records & np.uint64(0xFFF)).astype(np.int64)
+        by_score = reference.is_flagged(score, config.threshold)
+        by_residual = np.zeros(records.size, dtype=bool)
+        if config.residual_flag_enable:
+            square = reference.edge_square(score, rating, config.residual_shift, config.residual_scale)
+            by_residual = reference.residual_flagged(square, config.residual_limit)
+        counts["records"] += int(records.size)
+        counts["score_flagged"] += int(np.count_nonzero(by_score))
+        counts["residual_flagged"] += int(np.count_nonzero(by_residual))
+        counts["residual_only"] += int(np.count_nonzero(by_residual & ~by_score))
+    return counts
+
+
+def check_residual(frames, expected: reference.PassResult, summary: dict, script_name: str,
+                   run_number: int | None) -> list[str]:
+    """Compare the residual sum of the pass end, RESIDUAL_SUM and the checkpoints read with the model's."""
+    faults = []
+    first, count, _ = summary["ranges"][script_name]
+    total = expected.residual_sum
+    ends = [message for _, message in frames if isinstance(message, codec.PassEnd)]
+    if len(ends) != 1:
+        faults.append(f"{len(ends)} pass-end frames")
+    elif ends[0].residual_sum != total:
+        faults.append(f"pass-end residual sum {ends[0].residual_sum}, model {total}")
+    else:
+        say(f"residual sum {total} in the pass-end frame equals the model's")
+
+    # RESIDUAL_SUM_LOW then the latched high half
+    sequence = summary["sum_reads"][script_name]
+    reads = [message for _, message in frames
+             if isinstance(message, codec.RegReadResponse) and message.sequence == sequence]
+    if len(reads) != 1 or reads[0].status != f.OK or len(reads[0].values) != 2:
+        faults.append(f"no RESIDUAL_SUM read answered OK with two words ({len(reads)} answers)")
+    else:
+        value = reads[0].values[0] | reads[0].values[1] << 32
+        if value != total:
+            faults.append(f"RESIDUAL_SUM reads {value}, model {total}")
+        else:
+            say(f"RESIDUAL_SUM reads {value} after the pass end, as the model")
+
+    # Checkpoint fields, line 16 of each slot read
+    lines = {message.address: message.data for _, message in frames
+             if isinstance(message, codec.MemReadResponse) and message.status == f.OK}
+    config = expected.config
+    for tile in checkpoint_reads(count):
+        address = config.checkpoint_address(tile) + CHECKPOINT_LINE
+        if address not in lines or len(lines[address]) != f.LINE_BYTES:
+            faults.append(f"checkpoint {tile} was not read back")
+            continue
+        seen = f.Checkpoint.unpack(bytes(CHECKPOINT_LINE) + lines[address])
+        model = replace(expected.checkpoints[tile], histogram=seen.histogram)
+        if run_number is not None:
+            model.run_number = run_number
+        differences = [name for name in ("magic", "pass_number", "run_number", "tile", "edges_scored",
+                                         "records_flagged", "tile_records", "residual_sum")
+                       if getattr(seen, name) != getattr(model, name)]
+        if differences:
+            faults.append(f"checkpoint {tile} (tile {first + tile} of the table) differs in "
+                          f"{', '.join(differences)}: residual sum {seen.residual_sum}, "
+                          f"model {model.residual_sum}")
+        else:
+            say(f"checkpoint {tile}: residual sum {seen.residual_sum} and counters equal the model's")
+    return faults
 
 
 def check(case_dir: Path, script_name: str, log: Path) -> int:
@@ -343,13 +476,15 @@ def check(case_dir: Path, script_name: str, log: Path) -> int:
     faults = []
 
     # Split the responses from the run's flag and pass-end frames
-    run_frames, writes_ok, writes_refused, run_number, start_time, end_time = [], 0, 0, None, None, None
+    decoded, run_frames = [], []
+    writes_ok, writes_refused, run_number, start_time, end_time = 0, 0, None, None, None
     for when, frame in frames:
         try:
             message = codec.decode_card_frame(frame)
         except codec.FrameError as error:
             faults.append(f"undecodable card frame at {when} ns: {error}")
             continue
+        decoded.append((when, message))
         if isinstance(message, codec.PassResponse):
             if message.request == f.PASS_START and message.status == f.OK:
                 run_number, start_time = message.run_number, when
@@ -374,6 +509,16 @@ def check(case_dir: Path, script_name: str, log: Path) -> int:
                 f"agree with the model")
         except card.StreamError as error:
             faults.append(str(error))
+    faults += check_residual(decoded, expected, summary, script_name, run_number)
+
+    # Flags by cause, from the model
+    counts = flag_counts(expected)
+    say(f"model: {counts['records']} records of {edges} edges, {counts['score_flagged']} by score, "
+        f"{counts['residual_flagged']} by residual ({100 * counts['residual_flagged'] / edges:.3f}%), "
+        f"{counts['residual_only']} by residual alone")
+    if summary["residual_alone"] and counts["residual_only"] != edges:
+        faults.append(f"the model flags {counts['residual_only']} of {edges} edges by residual alone, "
+                      "not every edge")
     if writes_refused:
         faults.append(f"{writes_refused} refresh writes refused")
     refresh_rate = 0.0
@@ -388,7 +533,8 @@ def check(case_dir: Path, script_name: str, log: Path) -> int:
                           f"{LINE_REFRESH_MBPS} MB/s")
 
     # Rate figures from the testbench
-    result = dict(case=summary["case"], script=script_name, first=first, count=count, edges=edges)
+    result = dict(case=summary["case"], script=script_name, first=first, count=count, edges=edges,
+                  residual_sum=expected.residual_sum, **counts)
     for key in ("pass_cycles", "starts", "first_start", "last_start", "dual_cycles", "single_cycles",
                 "held_allowed", "held_reservation", "window_empty", "blocked", "queue_dry"):
         if key not in figures:
@@ -417,14 +563,13 @@ def check(case_dir: Path, script_name: str, log: Path) -> int:
 
 # ---------------------------------------------------------------- model
 
-def model_range(summary: dict, first: int, count: int) -> cyclemodel.Result:
-    """Run the cycle model over the tiles of one range, with the flags that the threshold gives."""
+def range_flags(summary: dict, first: int, count: int) -> np.ndarray:
+    """Flag of every edge of a range, by score or by residual, in table order."""
     loaded = Loaded(Path(summary["image"]))
     part = loaded.part(first, count)
+    config = pass_config(summary, loaded.work.cfg, first, count)
     begin = int(part.tiles["edge_offset"][0])
-    end = int(part.tiles["edge_offset"][-1]) + int(part.tiles["edge_count"][-1])
-    edges = np.asarray(part.edges[begin:end], dtype=np.uint32)
-    flagged = np.empty(edges.size, dtype=np.uint8)
+    flagged = np.empty(int(part.tiles["edge_count"].sum()), dtype=np.uint8)
     users, items = {}, {}
     for tile in range(count):
         row = part.tiles[tile]
@@ -434,11 +579,41 @@ def model_range(summary: dict, first: int, count: int) -> cyclemodel.Result:
             users = {block_user: part.user_features(block_user)}
         if block_item not in items:
             items = {block_item: part.item_features(block_item)}
-        chunk = edges[offset:offset + int(row["edge_count"])]
+        chunk = np.asarray(part.edges[int(row["edge_offset"]):int(row["edge_offset"]) + int(row["edge_count"])],
+                           dtype=np.uint32)
         scores = reference.scores(chunk, users[block_user], items[block_item])
-        flagged[offset:offset + chunk.size] = scores >= summary["threshold"]
+        hit = reference.is_flagged(scores, config.threshold)
+        if config.residual_flag_enable:
+            squares = reference.residual_squares(chunk, scores, config.residual_shift, config.residual_scale)
+            hit |= reference.residual_flagged(squares, config.residual_limit)
+        flagged[offset:offset + chunk.size] = hit
+    return flagged
+
+
+def model_range(summary: dict, first: int, count: int) -> cyclemodel.Result:
+    """Run the cycle model over the tiles of one range, with the flags that the registers give."""
+    loaded = Loaded(Path(summary["image"]))
+    part = loaded.part(first, count)
+    begin = int(part.tiles["edge_offset"][0])
+    end = int(part.tiles["edge_offset"][-1]) + int(part.tiles["edge_count"][-1])
+    edges = np.asarray(part.edges[begin:end], dtype=np.uint32)
+    flagged = range_flags(summary, first, count)
     entries = replace(cyclemodel.entries_from_tiles(edges, part.tiles), flagged=flagged)
     return cyclemodel.simulate(entries, model_params(loaded.work, first, summary["refresh"]))
+
+
+def lane_latency(package: Path = ROOT / "rtl" / "common" / "sddmm_pkg.sv") -> tuple[int, list[str]]:
+    """Return the cycle model's result latency, and faults where its residual stages differ from the RTL's."""
+    latency = cyclemodel.Params().result_latency
+    found = re.search(r"localparam\s+int\s+RESIDUAL_CYCLES\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        return latency, [f"{package} has no RESIDUAL_CYCLES"]
+    cycles = int(found.group(1))
+    expected = cyclemodel.RESULT_LATENCY_1_0 + cycles + cyclemodel.PORT_COMPARE_CYCLES
+    if latency != expected:
+        return latency, [f"cycle model result latency {latency}, the RTL's RESIDUAL_CYCLES of {cycles} "
+                         f"gives {expected}"]
+    return latency, []
 
 
 def model_params(work: workload.Workload, first: int, refresh: bool) -> cyclemodel.Params:
@@ -463,6 +638,12 @@ def compare(out: Path) -> list[dict]:
     last flag frame and the pass-end frame) are reported beside it.
     """
     summary = json.loads((out / "case.json").read_text())
+    latency, faults = lane_latency()
+    for fault in faults:
+        say(f"FAIL: {fault}")
+    if faults:
+        return []
+    say(f"cycle model with a result latency of {latency} cycles (release 1.1 lanes)")
     rows = []
     for script_name, (first, count, edges) in summary["ranges"].items():
         path = out / (Path(script_name).stem + ".json")
@@ -477,7 +658,7 @@ def compare(out: Path) -> list[dict]:
         rtl_tile = np.diff(np.append(tiles[:, 1], rtl))
         model_tile = model.tile_cycles
         row = dict(first=first, count=count, edges=edges, rtl_cycles=rtl, model_cycles=model.cycles,
-                   rtl_rate=edges / rtl, model_rate=model.edges_per_cycle,
+                   rtl_rate=edges / rtl, model_rate=model.edges_per_cycle, result_latency=latency,
                    difference=(edges / rtl) / model.edges_per_cycle - 1.0,
                    rtl_first_start=int(tiles[0, 1]), model_first_start=int(model.tile_first[0]),
                    tile_difference=float(np.abs(rtl_tile[1:] - model_tile[1:]).sum() / max(model_tile[1:].sum(), 1)),
@@ -492,6 +673,71 @@ def compare(out: Path) -> list[dict]:
             f"{100 * row['tile_difference']:.2f}%")
     (out / "model.json").write_text(json.dumps(rows, indent=1) + "\n")
     return rows
+
+
+# ---------------------------------------------------------------- residual
+
+def workload_squares(work: workload.Workload, shift_code: int, scale: int) -> np.ndarray:
+    """Squared residual of every edge of a workload, from the bit-exact model."""
+    squares = np.empty(work.edge_count, dtype=np.int64)
+    users = items = None
+    for tile in range(len(work.tiles)):
+        row = work.tiles[tile]
+        if users is None or users[0] != int(row["user_block"]):
+            users = (int(row["user_block"]), work.user_features(int(row["user_block"])))
+        if items is None or items[0] != int(row["item_block"]):
+            items = (int(row["item_block"]), work.item_features(int(row["item_block"])))
+        part = work.tile_slice(tile)
+        chunk = np.asarray(work.edges[part], dtype=np.uint32)
+        scores = reference.scores(chunk, users[1], items[1])
+        squares[part] = reference.residual_squares(chunk, scores, shift_code, scale)
+    return squares
+
+
+def fraction_threshold(squares: np.ndarray, fraction: float) -> int:
+    """Smallest square of an integer residual that flags at most the fraction of the edges."""
+    allowed = int(fraction * squares.size)
+    ordered = np.sort(squares)
+    if allowed == 0:
+        return int(ordered[-1]) + 1
+    magnitude = int(np.ceil(np.sqrt(ordered[-allowed])))
+    while np.count_nonzero(squares >= magnitude * magnitude) > allowed:
+        magnitude += 1
+    while magnitude > 0 and np.count_nonzero(squares >= (magnitude - 1) ** 2) <= allowed:
+        magnitude -= 1
+    return magnitude * magnitude
+
+
+def check_residual_settings(name: str = "shuffled", root: Path | None = None) -> int:
+    """Derive the residual registers from the model over a workload and compare them with the script's."""
+    loaded = Loaded(prepare_image(root or ROOT / "build" / "rate", name))
+    cfg = loaded.work.cfg
+    faults = []
+    settings = workload.rating_settings(cfg.rating_gain, cfg.rating_offset, cfg.rating_noise, RESIDUAL_FRACTION)
+    say(f"rating rule: gain {cfg.rating_gain}, offset {cfg.rating_offset}, noise {cfg.rating_noise}; "
+        f"rating_settings gives shift code {settings.shift_code}, scale {settings.scale}, "
+        f"threshold {settings.threshold}")
+    if (settings.shift_code, settings.scale) != (RESIDUAL_SHIFT_CODE, RESIDUAL_SCALE):
+        faults.append(f"shift code {RESIDUAL_SHIFT_CODE} and scale {RESIDUAL_SCALE} differ from rating_settings")
+
+    # score every edge of the workload
+    begin = time.monotonic()
+    squares = workload_squares(loaded.work, RESIDUAL_SHIFT_CODE, RESIDUAL_SCALE)
+    derived = fraction_threshold(squares, RESIDUAL_FRACTION)
+    flagged = int(np.count_nonzero(squares >= RESIDUAL_THRESHOLD))
+    say(f"{squares.size} squares of the {name} workload in {time.monotonic() - begin:.0f} s: "
+        f"{int(squares.min())} to {int(squares.max())}, sum {int(squares.sum(dtype=np.uint64))}")
+    say(f"smallest threshold flagging at most {100 * RESIDUAL_FRACTION:.1f}% by residual: {derived}; "
+        f"{RESIDUAL_THRESHOLD} flags {flagged} edges ({100 * flagged / squares.size:.4f}%)")
+    if derived != RESIDUAL_THRESHOLD:
+        faults.append(f"residual threshold {RESIDUAL_THRESHOLD}, the model over the workload gives {derived}")
+    if int(squares.min()) < RESIDUAL_ALL:
+        faults.append(f"a square of {int(squares.min())} lies below {RESIDUAL_ALL}, "
+                      "so not every edge is flagged by its residual")
+    for fault in faults:
+        say(f"FAIL: {fault}")
+    say(f"{'PASS' if not faults else 'FAIL'}: residual registers of the {name} workload")
+    return 1 if faults else 0
 
 
 # ---------------------------------------------------------------- run
@@ -537,6 +783,7 @@ def report(name: str, out: Path, results: dict, wall: float, model: bool) -> tup
     case = CASES[name]
     summary = json.loads((out / "case.json").read_text())
     edges = cycles = steady_edges = steady_cycles = 0
+    flags = dict(records=0, score_flagged=0, residual_flagged=0, residual_only=0)
     failures = 0
     for script_name, (first, count, _) in summary["ranges"].items():
         path = out / (Path(script_name).stem + ".json")
@@ -552,17 +799,24 @@ def report(name: str, out: Path, results: dict, wall: float, model: bool) -> tup
         cycles += result["pass_cycles"]
         steady_edges += result["edges"]
         steady_cycles += result["last_start"] - result["first_start"] + 1
+        for key in flags:
+            flags[key] += result.get(key, 0)
         say(f"{name}, tiles {first:4} to {first + count - 1:4}: {result['edges']:9} edges, "
             f"{result['pass_cycles']:9} cycles, {result['rate']:.4f} edges a cycle, "
             f"first start in cycle {result['first_start']}, "
             f"{result['pass_cycles'] - result['last_start']} cycles after the last start, "
-            f"wall {run.get('wall', 0):.0f} s")
+            f"residual sum {result.get('residual_sum')}, wall {run.get('wall', 0):.0f} s")
     rate = edges / cycles if cycles else 0.0
     steady = steady_edges / steady_cycles if steady_cycles else 0.0
+    fraction = flags["residual_flagged"] / edges if edges else 0.0
     verdict = dict(case=name, edges=edges, cycles=cycles, rate=rate, steady_rate=steady,
-                   ranges=len(summary["ranges"]), failures=failures, wall=wall)
+                   ranges=len(summary["ranges"]), failures=failures, wall=wall,
+                   residual=summary["residual"], residual_fraction=fraction, **flags)
     say(f"{name}: {edges} edges in {cycles} cycles over {len(summary['ranges'])} ranges, "
         f"{rate:.4f} edges a cycle ({steady:.4f} from first to last start), {wall:.0f} s of wall time")
+    say(f"{name}: {flags['records']} records, {flags['score_flagged']} flagged by score, "
+        f"{flags['residual_flagged']} by residual ({100 * fraction:.3f}% of the edges), "
+        f"{flags['residual_only']} by residual alone")
     passed = failed = 0
     if failures:
         failed += 1
@@ -572,11 +826,17 @@ def report(name: str, out: Path, results: dict, wall: float, model: bool) -> tup
         met = rate >= case["target"]
         say(f"{'pass' if met else 'FAIL'}: {name}: {rate:.4f} edges a cycle against {case['target']}")
         passed, failed = passed + met, failed + (not met)
-    if name == "loose":
+    if case["link_rate"]:
         # The start and the last tile's drain are not at the link rate
         near = abs(steady - LINK_RATE) <= 0.05 * LINK_RATE
-        say(f"{'pass' if near else 'FAIL'}: loose: {steady:.4f} edges a cycle from first to last start, "
+        say(f"{'pass' if near else 'FAIL'}: {name}: {steady:.4f} edges a cycle from first to last start, "
             f"within 5% of the link rate {LINK_RATE}")
+        passed, failed = passed + near, failed + (not near)
+    if case["residual"] and case["residual"]["threshold"] == RESIDUAL_THRESHOLD and not failures:
+        low, high = RESIDUAL_FRACTION_BAND
+        near = low <= fraction <= high
+        say(f"{'pass' if near else 'FAIL'}: {name}: {100 * fraction:.3f}% of the edges flagged by residual, "
+            f"against {100 * low:.2f}% to {100 * high:.2f}%")
         passed, failed = passed + near, failed + (not near)
     if model and not failures:
         rows = compare(out)
@@ -590,7 +850,12 @@ def report(name: str, out: Path, results: dict, wall: float, model: bool) -> tup
     return passed, failed
 
 
-def run(plan: list[tuple[str, Path, list]], jobs: int, board_delay: float, model: bool) -> int:
+def run(plan: list[tuple[str, Path, list]], jobs: int, board_delay: float, model: bool,
+        settings: bool = False) -> int:
+    passed = failed = 0
+    if settings:
+        settings_failed = check_residual_settings()
+        passed, failed = passed + (not settings_failed), failed + settings_failed
     runs = []
     for name, out, ranges in plan:
         summary = prepare(name, out, ranges)
@@ -604,7 +869,6 @@ def run(plan: list[tuple[str, Path, list]], jobs: int, board_delay: float, model
     begin = time.monotonic()
     results = launch(runs, jobs, board_delay)
     wall = time.monotonic() - begin
-    passed = failed = 0
     for name, out, _ in plan:
         case_passed, case_failed = report(name, out, results, wall, model)
         passed, failed = passed + case_passed, failed + case_failed
@@ -642,6 +906,8 @@ def main(argv=None) -> int:
         sub.add_argument("--board-delay", type=float, default=1.0)
         sub.add_argument("--no-build", action="store_true", help="run the testbench as built")
         sub.add_argument("--no-model", action="store_true", help="leave out the cycle model comparison")
+    residual = commands.add_parser("residual", help="derive the residual threshold from the model")
+    residual.add_argument("workload", nargs="?", default="shuffled", choices=sorted(WORKLOADS))
     checker = commands.add_parser("check")
     checker.add_argument("--case", type=Path, required=True)
     checker.add_argument("--script", required=True)
@@ -652,6 +918,8 @@ def main(argv=None) -> int:
         return write_instance(args.out)
     if args.command == "check":
         return check(args.case, args.script, args.log)
+    if args.command == "residual":
+        return check_residual_settings(args.workload)
 
     # Plan the cases and their ranges
     root = ROOT / "build" / "rate"
@@ -675,7 +943,7 @@ def main(argv=None) -> int:
         say("FAIL: the testbench did not build")
         print("0 passed, 1 failed")
         return 1
-    return run(plan, args.jobs, args.board_delay, not args.no_model)
+    return run(plan, args.jobs, args.board_delay, not args.no_model, args.command == "full")
 
 
 if __name__ == "__main__":

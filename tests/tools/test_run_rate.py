@@ -1,5 +1,6 @@
-"""Tests of the pass rate harness: instance, ranges, image and the frame check."""
+"""Tests of the pass rate harness: instance, ranges, image, residual settings and the frame check."""
 
+import dataclasses
 import json
 import sys
 from pathlib import Path
@@ -12,7 +13,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 sys.path.insert(0, str(ROOT / "model"))
 
 import run_rate  # noqa: E402
-from sddmm import card, codec  # noqa: E402
+from sddmm import card, codec, cyclemodel  # noqa: E402
 from sddmm import formats as f  # noqa: E402
 
 TOP = """module sddmm_top (
@@ -90,6 +91,19 @@ def write_log(path, frames, figures):
     path.write_text("\n".join(lines) + "\n")
 
 
+def read_backs(summary, expected, script="script.txt"):
+    """Answers to the RESIDUAL_SUM read and the checkpoint line reads after the pass end."""
+    _, count, _ = summary["ranges"][script]
+    total = expected.residual_sum
+    sequence = summary["sum_reads"][script]
+    answers = [codec.RegReadResponse(sequence, f.OK, (total & 0xFFFF_FFFF, total >> 32))]
+    for index, tile in enumerate(run_rate.checkpoint_reads(count)):
+        address = expected.config.checkpoint_address(tile) + run_rate.CHECKPOINT_LINE
+        line = expected.checkpoints[tile].pack()[run_rate.CHECKPOINT_LINE:run_rate.CHECKPOINT_LINE + f.LINE_BYTES]
+        answers.append(codec.MemReadResponse(sequence + 1 + index, f.OK, address, line))
+    return answers
+
+
 def good_run(summary):
     first, count, edges = summary["ranges"]["script.txt"]
     expected = run_rate.expected_pass(summary, first, count)
@@ -97,7 +111,21 @@ def good_run(summary):
     figures = dict(pass_cycles=2 * edges, starts=edges, first_start=100, last_start=2 * edges - 50,
                    dual_cycles=0, single_cycles=0, held_allowed=0, held_reservation=0,
                    window_empty=0, blocked=0, queue_dry=0, tiles=count)
-    return [start] + card.legal_flag_frames(expected, seed=3), figures
+    return [start] + card.legal_flag_frames(expected, seed=3) + read_backs(summary, expected), figures
+
+
+def test_smoke_case_scores_by_residual(smoke):
+    _, _, summary = smoke
+    first, count, edges = summary["ranges"]["script.txt"]
+    expected = run_rate.expected_pass(summary, first, count)
+    counts = run_rate.flag_counts(expected)
+    assert expected.config.residual_ctrl == 3 and expected.config.residual_limit == run_rate.RESIDUAL_THRESHOLD
+    assert expected.residual_sum > 1 << 32
+    assert counts["records"] == sum(tile.record_count for tile in expected.tiles.values())
+    assert counts["residual_only"] == sum(tile.residual_only for tile in expected.tiles.values()) > 0
+    assert run_rate.RESIDUAL_FRACTION_BAND[0] <= counts["residual_flagged"] / edges <= run_rate.RESIDUAL_FRACTION_BAND[1]
+    flags = run_rate.range_flags(summary, first, count)
+    assert int(flags.sum()) == counts["records"]
 
 
 def test_check_passes_a_legal_run(smoke, tmp_path):
@@ -108,6 +136,7 @@ def test_check_passes_a_legal_run(smoke, tmp_path):
     assert run_rate.check(out, "script.txt", log) == 0
     result = json.loads(log.with_suffix(".json").read_text())
     assert result["rate"] == pytest.approx(0.5)
+    assert result["residual_sum"] > 0 and result["residual_flagged"] > 0
 
 
 def test_check_fails_a_changed_record(smoke, tmp_path):
@@ -141,3 +170,127 @@ def test_check_fails_a_short_start_count(smoke, tmp_path):
     log = tmp_path / "short.log"
     write_log(log, frames, figures)
     assert run_rate.check(out, "script.txt", log) == 1
+
+
+def copy_case(out, tmp_path, **changes):
+    """A copy of a prepared case whose case.json takes other register values."""
+    other = tmp_path / "case"
+    other.mkdir()
+    summary = json.loads((out / "case.json").read_text())
+    summary.update(changes)
+    (other / "case.json").write_text(json.dumps(summary))
+    return other
+
+
+def test_check_fails_a_wrong_residual_threshold_in_the_model(smoke, tmp_path):
+    _, out, summary = smoke
+    frames, figures = good_run(summary)
+    log = tmp_path / "threshold.log"
+    write_log(log, frames, figures)
+    residual = dict(summary["residual"], threshold=summary["residual"]["threshold"] + 100_000)
+    assert run_rate.check(copy_case(out, tmp_path, residual=residual), "script.txt", log) == 1
+
+
+def test_check_fails_a_model_without_the_sum(smoke, tmp_path):
+    _, out, summary = smoke
+    frames, figures = good_run(summary)
+    log = tmp_path / "flags_only.log"
+    write_log(log, frames, figures)
+    residual = dict(summary["residual"], control=f.RESIDUAL_FLAG_ENABLE)
+    assert run_rate.check(copy_case(out, tmp_path, residual=residual), "script.txt", log) == 1
+
+
+def test_check_fails_a_wrong_pass_end_sum(smoke, tmp_path):
+    _, out, summary = smoke
+    frames, figures = good_run(summary)
+    index = next(i for i, message in enumerate(frames) if isinstance(message, codec.PassEnd))
+    frames[index] = dataclasses.replace(frames[index], residual_sum=frames[index].residual_sum + 1)
+    log = tmp_path / "pass_end.log"
+    write_log(log, frames, figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+    faults = json.loads(log.with_suffix(".json").read_text())["faults"]
+    assert any("pass-end residual sum" in fault for fault in faults)
+
+
+def test_check_fails_a_wrong_or_missing_register_sum(smoke, tmp_path):
+    _, out, summary = smoke
+    frames, figures = good_run(summary)
+    index = next(i for i, message in enumerate(frames) if isinstance(message, codec.RegReadResponse))
+    low, high = frames[index].values
+    log = tmp_path / "register.log"
+    write_log(log, frames[:index] + [dataclasses.replace(frames[index], values=(low, high ^ 1))]
+              + frames[index + 1:], figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+    write_log(log, frames[:index] + frames[index + 1:], figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+
+
+def test_check_fails_a_wrong_or_missing_checkpoint(smoke, tmp_path):
+    _, out, summary = smoke
+    frames, figures = good_run(summary)
+    index = [i for i, message in enumerate(frames) if isinstance(message, codec.MemReadResponse)][1]
+    data = bytearray(frames[index].data)
+    data[24] ^= 0x01
+    log = tmp_path / "checkpoint.log"
+    write_log(log, frames[:index] + [dataclasses.replace(frames[index], data=bytes(data))]
+              + frames[index + 1:], figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+    faults = json.loads(log.with_suffix(".json").read_text())["faults"]
+    assert any("residual_sum" in fault for fault in faults)
+    write_log(log, frames[:index] + frames[index + 1:], figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+
+
+def test_release_1_0_case_leaves_the_residual_registers_at_reset(smoke):
+    _, _, summary = smoke
+    case = dict(run_rate.CASES["release_1_0"])
+    config = run_rate.pass_config(case, run_rate.Loaded(Path(summary["image"])).work.cfg, 0, 4)
+    written = run_rate.pass_registers(case, config)
+    assert config.residual_ctrl == 0 and not any(name.startswith("RESIDUAL") for name in written)
+    assert len(written) == 12
+    assert "RESIDUAL_CTRL" in run_rate.pass_registers(run_rate.CASES["shuffled"], config)
+
+
+def test_residual_alone_case_needs_every_edge_flagged(smoke, tmp_path, monkeypatch):
+    root, _, _ = smoke
+    alone = dict(run_rate.CASES["residual"], workload="smoke")
+    monkeypatch.setitem(run_rate.CASES, "smoke_alone", alone)
+    out = tmp_path / "alone"
+    summary = run_rate.prepare("smoke_alone", out, None, image_root=root)
+    first, count, edges = summary["ranges"]["script.txt"]
+    expected = run_rate.expected_pass(summary, first, count)
+    assert run_rate.flag_counts(expected)["residual_only"] == edges
+    frames, figures = good_run(summary)
+    log = tmp_path / "alone.log"
+    write_log(log, frames, figures)
+    assert run_rate.check(out, "script.txt", log) == 0
+
+    # A threshold above some square leaves edges unflagged, and the check says so
+    squares = run_rate.workload_squares(run_rate.Loaded(Path(summary["image"])).work,
+                                        run_rate.RESIDUAL_SHIFT_CODE, run_rate.RESIDUAL_SCALE)
+    residual = dict(summary["residual"], threshold=int(squares.min()) + 1)
+    other = copy_case(out, tmp_path, residual=residual)
+    expected = run_rate.expected_pass(json.loads((other / "case.json").read_text()), first, count)
+    frames = frames[:1] + card.legal_flag_frames(expected, seed=3) + read_backs(summary, expected)
+    write_log(log, frames, figures)
+    assert run_rate.check(other, "script.txt", log) == 1
+    faults = json.loads(log.with_suffix(".json").read_text())["faults"]
+    assert any("by residual alone" in fault for fault in faults)
+
+
+def test_fraction_threshold_is_the_smallest_square():
+    squares = np.arange(1, 1001, dtype=np.int64) ** 2
+    assert run_rate.fraction_threshold(squares, 0.01) == 991 ** 2
+    assert run_rate.fraction_threshold(np.full(100, 25, dtype=np.int64), 0.01) == 36
+    assert np.count_nonzero(squares >= run_rate.fraction_threshold(squares, 0.05)) == 50
+
+
+def test_lane_latency_follows_the_rtl(tmp_path):
+    latency, faults = run_rate.lane_latency()
+    assert not faults and latency == cyclemodel.RESULT_LATENCY
+    package = tmp_path / "sddmm_pkg.sv"
+    cycles = cyclemodel.RESIDUAL_CYCLES + 2
+    package.write_text(f"package sddmm_pkg;\n  localparam int RESIDUAL_CYCLES = {cycles};\nendpackage\n")
+    assert run_rate.lane_latency(package)[1]
+    package.write_text("package sddmm_pkg;\nendpackage\n")
+    assert run_rate.lane_latency(package)[1]
