@@ -430,11 +430,13 @@ def check_residual(frames, expected: reference.PassResult, summary: dict, script
         say(f"residual sum {total} in the pass-end frame equals the model's")
 
     # RESIDUAL_SUM_LOW then the latched high half
+    # A retried read is answered again, so every answer must be the same.
     sequence = summary["sum_reads"][script_name]
-    reads = [message for _, message in frames
-             if isinstance(message, codec.RegReadResponse) and message.sequence == sequence]
+    reads = {message for _, message in frames
+             if isinstance(message, codec.RegReadResponse) and message.sequence == sequence}
+    reads = sorted(reads, key=repr)
     if len(reads) != 1 or reads[0].status != f.OK or len(reads[0].values) != 2:
-        faults.append(f"no RESIDUAL_SUM read answered OK with two words ({len(reads)} answers)")
+        faults.append(f"no RESIDUAL_SUM read answered OK with two words ({len(reads)} different answers)")
     else:
         value = reads[0].values[0] | reads[0].values[1] << 32
         if value != total:
@@ -443,8 +445,11 @@ def check_residual(frames, expected: reference.PassResult, summary: dict, script
             say(f"RESIDUAL_SUM reads {value} after the pass end, as the model")
 
     # Checkpoint fields, line 16 of each slot read
-    lines = {message.address: message.data for _, message in frames
-             if isinstance(message, codec.MemReadResponse) and message.status == f.OK}
+    answers = {(message.address, message.data) for _, message in frames
+               if isinstance(message, codec.MemReadResponse) and message.status == f.OK}
+    lines = dict(answers)
+    if len(lines) != len(answers):
+        faults.append("a checkpoint line was answered twice with different data")
     config = expected.config
     for tile in checkpoint_reads(count):
         address = config.checkpoint_address(tile) + CHECKPOINT_LINE

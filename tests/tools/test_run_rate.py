@@ -224,6 +224,13 @@ def test_check_fails_a_wrong_or_missing_register_sum(smoke, tmp_path):
     write_log(log, frames[:index] + frames[index + 1:], figures)
     assert run_rate.check(out, "script.txt", log) == 1
 
+    # A retried read answered twice passes only with the same words
+    write_log(log, frames[:index + 1] + frames[index:], figures)
+    assert run_rate.check(out, "script.txt", log) == 0
+    write_log(log, frames[:index + 1] + [dataclasses.replace(frames[index], values=(low ^ 1, high))]
+              + frames[index + 1:], figures)
+    assert run_rate.check(out, "script.txt", log) == 1
+
 
 def test_check_fails_a_wrong_or_missing_checkpoint(smoke, tmp_path):
     _, out, summary = smoke
