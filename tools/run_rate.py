@@ -25,6 +25,7 @@ from sddmm import cyclemodel  # noqa: E402
 from sddmm import formats as f  # noqa: E402
 from sddmm import reference  # noqa: E402
 from sddmm import workload  # noqa: E402
+import gen_top_case  # noqa: E402
 from gen_top_case import Script  # noqa: E402
 
 # Card memory layout (host interface, Memory formats)
@@ -340,13 +341,20 @@ def prepare(name: str, out: Path, ranges: list[tuple[int, int]] | None = None,
         script.note("waiting_for_pass_end")
         script.command(f"wait_frames {f.PASS_END:02x} 1 {limit_us(edges)}")
 
-        # Read the residual sum, low half first, and the fields of three checkpoints
+        # Read the residual sum, low half first, and the fields of three
+        # checkpoints. Refresh frames left after the pass end go out ahead
+        # of the reads, so each read waits as long as all of them take.
+        timeout = gen_top_case.RESPONSE_TIMEOUT
+        if case["refresh"]:
+            timeout += int(frames * REFRESH_WIRE_NS / 1000.0)
         script.note("reading_residual_sum_and_checkpoints")
         sum_read = script.next_sequence()
-        script.request(codec.RegRead(sum_read, (f.REG["RESIDUAL_SUM_LOW"], f.REG["RESIDUAL_SUM_HIGH"])))
+        script.request(codec.RegRead(sum_read, (f.REG["RESIDUAL_SUM_LOW"], f.REG["RESIDUAL_SUM_HIGH"])),
+                       timeout=timeout)
         for tile in checkpoint_reads(count):
             script.request(codec.MemRead(script.next_sequence(),
-                                         config.checkpoint_address(tile) + CHECKPOINT_LINE, f.LINE_BYTES))
+                                         config.checkpoint_address(tile) + CHECKPOINT_LINE, f.LINE_BYTES),
+                           timeout=timeout)
         script.note("done")
         script.command("end")
         scripts[range_name(first, count, len(tiles))] = (first, count, edges, script.lines, sum_read)
