@@ -110,10 +110,10 @@ CASES = {
 
 # Cases of the release run: the shuffled workload in four ranges side by
 # side, the first of them again with the residual registers at reset, 64
-# tiles in user-major order and with the refresh, 16 tiles flagged by their
-# residual alone and four by their score
+# tiles in user-major order, with the refresh and flagged by their residual
+# alone, and four tiles flagged by their score
 FULL_PLAN = (("shuffled", None, 4), ("release_1_0", "0+256", 1), ("user", "0+64", 1),
-             ("refresh", "0+64", 1), ("residual", "0+16", 1), ("loose", "0+4", 1))
+             ("refresh", "0+64", 1), ("residual", "0+64", 1), ("loose", "0+4", 1))
 
 # Checkpoint fields on line 16 of a slot, read back after the pass end
 CHECKPOINT_LINE = 1024
