@@ -778,8 +778,8 @@ interface (edges from 0, feature image 0 at 0x440_0000, the tile table at
 channel into its SDRAM model by backdoor, because loading 78 MB through
 memory writes would take 0.66 s of simulated time. The host then waits for
 both channels to train, writes the pass registers, sends PASS_START and waits
-for the pass-end frame. The threshold of 100,000 flags about 1% of the edges,
-and the histogram has a base of -262,144 and a shift of 11.
+for the pass-end frame. The threshold of 100,000 flags about 1% of the edges
+by score, and the histogram has a base of -262,144 and a shift of 11.
 
 The rate is the edge count divided by the clk_core cycles from the cycle in
 which the card accepts PASS_START to the cycle in which the host has taken
@@ -789,39 +789,112 @@ histogram. The testbench also counts the cycles with two, one and no starts
 and classifies the cycles without a start (issue not allowed, flag queue
 reservation, window empty, or entries waiting on banks, lanes or tiles).
 
-A simulation of the whole workload would take about four hours, so the
-table is run in ranges side by side. Each range is a pass of its own, with
-TABLE_BASE at its first entry and TILE_COUNT its length, as the host
-interface allows (Pass control). A range starts on a multiple of four tiles,
-because TABLE_BASE keeps bits 26:6. The rate of a case is the total of its
-ranges' edges over the total of their cycles, so every extra start counts
-its first block loads and its drain after the last start.
+Ratings and residual registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================  ============================================  ===========================
-Case                    Contents                                      Must reach
-======================  ============================================  ===========================
-``smoke`` (CI)          Reduced workload, 4 tiles of about 4,096      Every check below
-                        edges, shuffled
-``shuffled``            1,024 tiles in four ranges of 256             0.8 edges a cycle
-``user``                Tiles 0 to 63 in user-major order             0.8 edges a cycle
-``refresh``             Tiles 0 to 63, shuffled, with 1,024-byte      0.8 edges a cycle, refresh
-                        memory writes to feature image 1 back to      at 95% of 119.2 MB/s
-                        back on the receive pins
-``loose``               Tiles 0 to 3 with a threshold that flags      From the first to the last
-                        every edge                                    start, within 5% of 0.198
-======================  ============================================  ===========================
+Every workload of the rate runs carries a rating in the spare field of each
+edge. The rating follows the edge's exact score s with Gaussian noise:
+
+.. code-block:: text
+
+   rating = clamp(floor(2,048 + s / 128 + 0.5) + floor(64 z + 0.5), 0, 4,095)
+
+Here z is a standard normal draw, seeded for each tile and drawn in
+user-major order, so both edge orders give an edge the same rating. The
+lanes have no offset term, so the residual is about 2,048 plus the noise and
+the truncation of the shift and the scale. Over the whole shuffled workload
+the squares lie between 2,944,656 and 5,683,456 (1,716 and 2,384 squared)
+and sum to 70,472,665,047,415.
+
+The passes with residual scoring take these registers. The shift code and
+the scale give the rule's gain of 1/128 with 16 significant bits of scale.
+The threshold is the smallest square that flags at most 1% of the edges of
+the shuffled workload by residual, worked out by the bit-exact model over
+all 16,777,216 edges: it flags 166,932 edges (0.995%).
+
+==================  ==============  ===========================================
+Register            Value           Effect
+==================  ==============  ===========================================
+RESIDUAL_CTRL       3               Residual flag and residual sum enabled
+RESIDUAL_SHIFT      2               Score shifted right by 6
+RESIDUAL_SCALE      32,768          Gain 32,768 / 2^22 = 1/128
+RESIDUAL_THR        4,831,204       2,198 squared, 0.995% of the edges flagged
+==================  ==============  ===========================================
+
+``run_rate.py residual`` works the threshold out again from the model over
+the whole workload and fails if it differs from the one in the script, if
+the shift code and scale differ from ``rating_settings`` of the workload's
+rule, or if any square lies below 2^21. ``make rate-full`` runs it first.
+
+Cases
+~~~~~
+
+A simulation of the whole workload would take hours, so the table is run in
+ranges side by side. Each range is a pass of its own, with TABLE_BASE at its
+first entry and TILE_COUNT its length, as the host interface allows (Pass
+control). A range starts on a multiple of four tiles, because TABLE_BASE
+keeps bits 26:6. The rate of a case is the total of its ranges' edges over
+the total of their cycles, so every extra start counts its first block loads
+and its drain after the last start. Every case except ``release_1_0`` runs
+with the residual registers above.
+
+===================  ==========================================  ==============================
+Case                 Contents                                    Must reach
+===================  ==========================================  ==============================
+``smoke`` (CI)       Reduced workload, 4 tiles of about 4,096    Every check below
+                     edges, shuffled
+``shuffled``         1,024 tiles in four ranges of 256           0.8 edges a cycle, 0.8% to
+                                                                 1.25% of the edges flagged by
+                                                                 residual
+``release_1_0``      Tiles 0 to 255, shuffled, with only the     0.8 edges a cycle
+                     pass registers of release 1.0 written, so
+                     the residual registers stay at reset
+``user``             Tiles 0 to 63 in user-major order           0.8 edges a cycle
+``refresh``          Tiles 0 to 63, shuffled, with 1,024-byte    0.8 edges a cycle, refresh at
+                     memory writes to feature image 1 back to    95% of 119.2 MB/s
+                     back on the receive pins
+``residual``         Tiles 0 to 63, THRESHOLD 2,097,151 (above   Every edge flagged by its
+                     every score) and a residual threshold of    residual alone, and from the
+                     2^21 (below every square)                   first to the last start within
+                                                                 5% of 0.198
+``loose``            Tiles 0 to 3 with a threshold that flags    From the first to the last
+                     every edge by score                         start, within 5% of 0.198
+===================  ==========================================  ==============================
+
+Checks
+~~~~~~
 
 In every range the testbench requires the host script to finish, no SDRAM
-timing or protocol error and a pass-end frame. ``run_rate.py check``, which
-the testbench calls at the end, decodes every card frame of the log and
-requires every flag record and tile-end marker, the pass-end histogram and
-counters to equal the bit-exact model of that range, one start for each edge,
-starts in every tile and every memory write answered OK. ``run_rate.py`` then
-runs the cycle model over the same tiles with the same flags and requires
-the two rates, each taken to the last start, to agree within 2% on every
-range. ``tests/tools/test_run_rate.py`` shows the check failing on a changed
-record, a lost frame, a missing figure and a short start count, and the
-instance writer refusing an input that the testbench cannot drive.
+timing or protocol error and a pass-end frame. After the pass-end frame the
+host reads RESIDUAL_SUM_LOW and RESIDUAL_SUM_HIGH, in that order in one
+request, and line 16 of the checkpoint slots of the first, middle and last
+tile of the range. After a refresh pass these reads wait behind the refresh
+frames still queued, so their response timeout covers all of them.
+``run_rate.py check``, which the testbench calls at the end, decodes every
+card frame of the log and requires the following to equal the bit-exact model
+of that range with the range's registers:
+
+- every flag record and tile-end marker, and the pass-end histogram and
+  counters;
+- the residual sum of the pass-end frame, and the RESIDUAL_SUM read;
+- the residual sum and counters of each checkpoint read.
+
+It also requires one start for each edge, starts in every tile and every
+memory write answered OK. A read answered twice (after a resend) must be
+answered alike. ``run_rate.py`` then runs the cycle model over the same
+tiles, with each edge flagged by score or by residual as the registers give,
+and requires the two rates, each taken to the last start, to agree within 2%
+on every range. The cycle model's result latency must be 16 plus
+``RESIDUAL_CYCLES`` of ``sddmm_pkg`` plus the port compare cycle (27 cycles),
+or the comparison fails.
+
+``tests/tools/test_run_rate.py`` shows the check failing on a changed record,
+a lost frame, a missing figure, a short start count, a residual threshold or
+a control value in the model that the card did not run, a wrong pass-end
+residual sum, a wrong or missing RESIDUAL_SUM read, a wrong or missing
+checkpoint line, a residual-alone case in which one edge is not flagged by
+its residual, and a lane latency that differs from the RTL's. It also shows
+the instance writer refusing an input that the testbench cannot drive.
 
 The testbench takes its instance of ``sddmm_top`` from
 ``build/rate/tb_rate_instance.svh``, which ``run_rate.py instance`` writes from
@@ -834,15 +907,18 @@ To run it:
 .. code-block:: sh
 
    make tb-tb_rate                                 # CI case
+   python3 tools/run_rate.py residual              # threshold from the model
    python3 tools/run_rate.py run shuffled --parts 4 --jobs 4
-   python3 tools/run_rate.py run user --ranges 0+64
+   python3 tools/run_rate.py run residual --ranges 0+64
    python3 tools/run_rate.py report shuffled --parts 4   # again from the logs
-   make rate-full                                  # every case, 7 side by side
+   make rate-full RATE_JOBS=8                      # every case
 
 ``make rate-full`` is part of ``make full``. The results and the wall times
-are in ``runs/rtl-rate.md``. On commit 946cd5b every rate and every frame
-check passed, and the refresh case failed the 2% agreement with the cycle
-model (3.66%), because the model holds the SDRAM at 70% efficiency.
+are in ``runs/rtl-rate.md``.
+On the RTL of commit 5a865ac every case passed every check: the shuffled
+workload ran at 1.0842 edges a cycle with 0.995% of its edges flagged by
+residual, the residual-alone case at 0.1978 from the first to the last start,
+and the cycle model agreed within 0.28% on every range.
 
 Field upgrade runs
 ------------------

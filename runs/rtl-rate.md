@@ -262,3 +262,165 @@ run_rate: FAIL: refresh: model and RTL within 3.66% on every range, against 2.0%
 | Every edge flagged, tiles 0 to 3 | 350,003 | 350,005 | 0.1876 |
 
 Every record, marker and histogram bin equalled the model in each run.
+
+## Release 1.1 with residual scoring
+
+`make rate-full RATE_JOBS=8` ran on commit 3dcd26c, whose RTL is that of
+commit 5a865ac (release 1.1 lanes with a result latency of 27 cycles). Every
+workload now carries ratings of the rule in the verification plan (Pass rate
+runs, Ratings and residual registers), and every case except `release_1_0`
+ran with RESIDUAL_CTRL 3, RESIDUAL_SHIFT 2, RESIDUAL_SCALE 32,768 and a
+residual threshold of 4,831,204. Verilator 5.046, one thread, C++ at `-O2`,
+eight simulations side by side at a load average of 14 to 16 on the 15
+cores. The build was already in place, and the nine simulations took 1,155 s
+of wall time.
+
+```
+make rate-full RATE_JOBS=8 PYTHON=/work/main/build/venv/bin/python
+python3 tools/run_rate.py residual
+```
+
+### Residual threshold
+
+`run_rate.py residual` scored all 16,777,216 edges of the shuffled workload
+with the bit-exact model. The smallest square that flags at most 1% of them
+is 2,198 squared, which is also the estimate of `rating_settings` for the
+rule.
+
+```
+run_rate: 16777216 squares of the shuffled workload in 5 s: 2944656 to 5683456, sum 70472665047415
+run_rate: smallest threshold flagging at most 1.0% by residual: 4831204; 4831204 flags 166932 edges (0.9950%)
+```
+
+### Rates
+
+Cycles run from the pass start to the pass-end frame at the host. The
+residual fraction is the share of the edges whose square reaches the
+residual threshold, from the model over the same tiles.
+
+| Case | Tiles | Edges | Cycles | Edges a cycle | Records | By residual | Residual sum |
+|---|---|---|---|---|---|---|---|
+| Shuffled | 0 to 1023 in four ranges | 16,777,216 | 15,474,650 | 1.0842 | 347,883 | 0.995% | 70,472,665,047,415 |
+| Release 1.0 registers | 0 to 255 | 4,194,304 | 3,868,322 | 1.0843 | 46,079 | off | 0 |
+| User-major | 0 to 63 | 1,048,576 | 897,325 | 1.1686 | 22,026 | 1.013% | 4,404,563,246,570 |
+| Line-rate refresh | 0 to 63 | 1,048,576 | 1,016,424 | 1.0316 | 22,026 | 1.013% | 4,404,563,246,570 |
+| Flagged by residual alone | 0 to 63 | 1,048,576 | 5,322,730 | 0.1970 | 1,048,576 | 100% | 4,404,563,246,570 |
+| Every edge flagged by score | 0 to 3 | 65,659 | 350,023 | 0.1876 | 65,659 | 1.034% | 275,774,157,629 |
+
+The four shuffled ranges gave 1.0842, 1.0840, 1.0842 and 1.0843 edges a
+cycle, with residual sums that add up to the model's sum over the whole
+workload. The target of 0.8 is met with 35% to spare, as in release 1.0.
+Of the 347,883 records, 182,766 were flagged by score and 165,117 by their
+residual alone. The refresh ran at 118.9 MB/s during the pass (1,574 of
+3,052 writes), against 95% of 119.2 MB/s.
+
+With every edge flagged by its residual alone (THRESHOLD 2,097,151, residual
+threshold 2^21), the pass ran at 0.1978 edges a cycle from the first to the
+last start, the link rate of 0.198 within 0.1%. Every one of the 1,048,576
+records arrived once in 8,224 frames, with every marker, the histogram, the
+counters and the residual sum equal to the model's.
+
+```
+run_rate: residual: 1048576 edges in 5322730 cycles over 1 ranges, 0.1970 edges a cycle (0.1978 from first to last start), 1155 s of wall time
+run_rate: pass: residual: 0.1978 edges a cycle from first to last start, within 5% of the link rate 0.198
+run_rate: 1048576 records in 8224 frames and the pass-end frame agree with the model
+run_rate: 9 simulations in 1155 s of wall time with 8 side by side
+23 passed, 0 failed
+```
+
+### Residual sums
+
+In every range the residual sum of the pass-end frame, the RESIDUAL_SUM read
+after it and the residual sums and counters of checkpoints 0, 128 and 255
+(0, 32 and 63 in the 64-tile ranges, 0, 2 and 3 in the loose range)
+equalled the model's. Every sum other than the release-1.0 case's zero has
+a non-zero high half.
+
+```
+run_rate: residual sum 17617662055531 in the pass-end frame equals the model's
+run_rate: RESIDUAL_SUM reads 17617662055531 after the pass end, as the model
+run_rate: checkpoint 128: residual sum 8877721807895 and counters equal the model's
+```
+
+To see the checks fail, `run_rate.py check` ran again on the log of shuffled
+tiles 4 to 7 from the short runs, with case.json changed. A residual
+threshold of 2,197 squared in the expected run failed on the marker count of
+the first tile (359 records against 365) and on three checkpoints. A
+RESIDUAL_SCALE of 32,769 failed on the pass-end sum, the RESIDUAL_SUM read
+and all three checkpoints.
+
+```
+run_rate: FAIL: pass-end residual sum 275496982315, model 275563870221
+run_rate: FAIL: RESIDUAL_SUM reads 275496982315, model 275563870221
+```
+
+### Against release 1.0 and the cycle model
+
+The `release_1_0` case ran tiles 0 to 255 on the same RTL with only the
+release-1.0 pass registers written. It took 249 cycles fewer than the same
+tiles with residual scoring: 18 at the start, where the register write
+carries five more registers, 95 after the last start, where 41,387 more
+records leave in their last frames, and 136 between the first and the last
+start (1.0896 against 1.0895 edges a cycle). Against the release-1.0 record
+on the RTL of fabaf6f, the same tiles took 176 cycles more (3,868,322
+against 3,868,146), 12 of them after the last start, about the 11 cycles
+that the residual stages add to the lanes.
+
+| Case | Release 1.0 (RTL d989503) | Release 1.1 (RTL 5a865ac) | Edges a cycle |
+|---|---|---|---|
+| Shuffled, whole workload | 15,475,691 | 15,474,650 | 1.0842 |
+| User-major, tiles 0 to 63 | 895,628 | 897,325 | 1.1686 |
+| Line-rate refresh, tiles 0 to 63 | 1,015,232 | 1,016,424 | 1.0316 |
+| Every edge flagged, tiles 0 to 3 | 350,005 | 350,023 | 0.1876 |
+
+Release 1.0 ran without residual flagging, so its user-major and refresh
+ranges sent 11,533 records where these sent 22,026.
+
+The cycle model ran with a result latency of 27 cycles, which
+`run_rate.py` checks against `RESIDUAL_CYCLES` of `sddmm_pkg`, and with each
+edge flagged by score or residual as the registers give.
+
+| Case, tiles | RTL cycles to the last start | Model cycles | Difference |
+|---|---|---|---|
+| Shuffled, 0 to 255 | 3,866,447 | 3,865,651 | -0.02% |
+| Shuffled, 256 to 511 | 3,867,188 | 3,867,203 | +0.00% |
+| Shuffled, 512 to 767 | 3,866,317 | 3,866,802 | +0.01% |
+| Shuffled, 768 to 1023 | 3,865,945 | 3,867,000 | +0.03% |
+| Release 1.0 registers, 0 to 255 | 3,866,293 | 3,865,651 | -0.02% |
+| User-major, 0 to 63 | 895,073 | 893,065 | -0.22% |
+| Refresh, 0 to 63 | 1,014,197 | 1,011,338 | -0.28% |
+| Residual alone, 0 to 63 | 5,318,212 | 5,328,069 | +0.19% |
+| Every edge flagged, 0 to 3 | 345,567 | 346,507 | +0.27% |
+
+The refresh case, which missed the 2% bar by 3.66% in release 1.0, now
+agrees within 0.28%, with the memory hub and channel model of the cycle
+model record *Cycle model of the SDRAM channels*.
+
+### Failed first run
+
+The first `make rate-full RATE_JOBS=8` on commit 4422a47 gave 19 passed,
+2 failed in 1,115 s, with 16 tiles flagged by residual alone. The refresh
+range failed after its pass had passed every frame check. After the pass-end
+frame about 560 refresh frames were still queued in the host ahead of the
+read-backs, which went out of their four sends of 300 us each.
+
+```
+host: resending frame 3054 after 300 us
+host: FAIL at 15108001 ns: no response to frame 3054 after 4 sends
+run_rate: FAIL: no RESIDUAL_SUM read answered OK with two words (0 different answers)
+```
+
+The read-backs of a refresh range now wait as long as all its refresh frames
+take (commit 5b8e65f). The refresh range alone then passed with
+the same cycle count as in the run above. The other ranges of the first run
+gave exactly the cycle counts of the second, and its 16 residual-alone tiles
+ran at 0.1982 edges a cycle from the first to the last start.
+
+### Not checked
+
+The ranges are passes of their own, so the whole workload never ran as one
+pass, and user-major order, the refresh and the residual-alone case ran on
+64 tiles only. Every case used one rating rule and one set of residual
+registers, and no residual saturated, because the squares of this rule stay
+between 1,716 and 2,384 squared. The residual sums never reached 2^64, so
+the wrap was not exercised here. The board delay was 1.0 ns on every trace.
