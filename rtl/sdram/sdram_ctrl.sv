@@ -797,8 +797,8 @@ module sdram_ctrl #(
   // offset and leaving at position 0 in the cycle its first beat leaves the
   // capture FIFO. Entering at the offset keeps a multiplexer off the output.
   localparam int MARK_BITS = 5;   // valid, acknowledge, train, discard, burst
-  logic [MARK_BITS-1:0] marks [TAPS];
-  logic [MARK_BITS-1:0] new_mark, new_mark_q, tap_mark;
+  logic [MARK_BITS-1:0] marks [TAPS-1];
+  logic [MARK_BITS-1:0] new_mark, new_mark_q, entry_mark, tap_mark;
   logic [TAPS-1:0]      offset_select;
 
   // The marker is registered once before the delay line to keep the
@@ -812,14 +812,21 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdr)
     new_mark_q <= rst ? '0 : new_mark;
 
+  // Register the marker a second time beside the line, and enter it one
+  // tap lower, so that the offset and the cycle in which each marker
+  // leaves stay as before. The command side and the line can be 50 rows
+  // apart, and the route to every tap's entry logic took half the period.
+  always_ff @(posedge clk_sdr)
+    entry_mark <= (rst || (return_flush && !new_mark_q[2])) ? '0 : new_mark_q;
+
   always_ff @(posedge clk_sdr) begin
     if (rst) begin
-      for (int i = 0; i < TAPS; i++) marks[i] <= '0;
+      for (int i = 0; i < TAPS - 1; i++) marks[i] <= '0;
     end else begin
-      for (int i = 0; i < TAPS; i++) begin
+      for (int i = 0; i < TAPS - 1; i++) begin
         logic [MARK_BITS-1:0] entering;
-        entering = (i == TAPS - 1) ? '0 : marks[(i + 1) % TAPS];
-        if (offset_select[i] && new_mark_q[4]) entering = new_mark_q;
+        entering = (i == TAPS - 2) ? '0 : marks[(i + 1) % (TAPS - 1)];
+        if (offset_select[i + 1] && entry_mark[4]) entering = entry_mark;
         marks[i] <= (return_flush && !entering[2]) ? '0 : entering;
       end
     end
@@ -827,16 +834,26 @@ module sdram_ctrl #(
 
   assign tap_mark = marks[0];
 
+`ifdef SIMULATION
+  initial
+    if (OFFSET_LOW < 1)
+      $fatal(1, "%m: OFFSET_LOW %0d is below 1, the entry register takes one tap", OFFSET_LOW);
+`endif
+
   // A new offset or phase is used only once no line is queued or in
   // flight, so that a marker never enters on top of an older one and no
-  // read is captured across the change.
-  logic marks_idle;
+  // read is captured across the change. The line reports its own markers
+  // and the command side the one just handed to the entry register.
+  logic marks_idle, entry_loaded;
 
   always_ff @(posedge clk_sdr) begin
-    marks_idle <= !new_mark_q[4];
-    for (int i = 0; i < TAPS; i++)
+    marks_idle <= !entry_mark[4];
+    for (int i = 0; i < TAPS - 1; i++)
       if (marks[i][4]) marks_idle <= 1'b0;
   end
+
+  always_ff @(posedge clk_sdr)
+    entry_loaded <= new_mark_q[4];
 
   logic        beat_active, beat_train, beat_discard, beat_burst;
   logic [2:0]  beat_index;
@@ -852,8 +869,8 @@ module sdram_ctrl #(
   logic [31:0] hub_word;
   logic [3:0]  check_bytes;
 
-  assign quiet = queue_valid == 0 && !collecting && !hub_push && marks_idle && !new_mark_q[4] &&
-                 !beat_active;
+  assign quiet = queue_valid == 0 && !collecting && !hub_push && marks_idle && !entry_loaded &&
+                 !new_mark_q[4] && !beat_active;
 
   // Nothing enters the queue while the trainer drains or settles, so a
   // quiet bus stays quiet and the flag may be a cycle late.

@@ -254,6 +254,76 @@ module tb_sdram;
     end
   end
 
+  // ------------------------------------------------------------------
+  // return timing at the controller's ports
+  // ------------------------------------------------------------------
+  // A read entry leaves READ_RETURN + offset cycles after the READ of its
+  // burst at the pads, and then one every two cycles. An acknowledge leaves
+  // ACK_RETURN + offset cycles after the second WRITE of its line. Training
+  // would absorb a marker a cycle early or late into a different offset, so
+  // that every data check still passes, and only these checks see it.
+  localparam int READ_RETURN = 3;
+  localparam int ACK_RETURN  = 2;
+  localparam int HISTORY     = 64;
+  bit     was_read [HISTORY], was_write_end [HISTORY], was_entry [HISTORY], was_flush [HISTORY];
+  longint burst_ends [$];
+  longint sdr_cycle = 0;
+  int     entries_timed = 0, bursts_timed = 0;
+
+  function automatic int slot(input longint cycle);
+    return int'(cycle % HISTORY);
+  endfunction
+
+  always @(posedge clk_sdr) begin
+    longint now;
+    now = sdr_cycle;
+    sdr_cycle <= sdr_cycle + 1;
+    was_read[slot(now)]      = !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == 3'b101;
+    was_write_end[slot(now)] = !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == 3'b100 && sd_addr[3];
+    was_entry[slot(now)]     = ret_valid && !ret_data[64];
+    was_flush[slot(now)]     = rst_sdr || cmd_busy || ret_busy;
+
+    // match each entry and acknowledge with the command it answers
+    if (ret_valid && now >= HISTORY) begin
+      entries_timed++;
+      if (ret_data[64]) begin
+        check(was_write_end[slot(now - offset - ACK_RETURN)],
+              $sformatf("acknowledge not %0d cycles after its write at offset %0d", offset + ACK_RETURN,
+                        offset));
+      end else begin
+        int commands;
+        commands = 0;
+        for (int j = 0; j < 4; j++)
+          commands += was_read[slot(now - offset - READ_RETURN - 2 * j)];
+        check(commands == 1, $sformatf("read entry not %0d cycles after its READ at offset %0d",
+                                      offset + READ_RETURN, offset));
+      end
+    end
+
+    // A read burst returns all four entries or, when it trains or is
+    // dropped, none. The burst is judged in the cycle of its last entry.
+    if (was_read[slot(now)])
+      burst_ends.push_back(now + offset + READ_RETURN + 6);
+    while (burst_ends.size() != 0 && burst_ends[0] <= now) begin
+      if (burst_ends[0] == now && now >= HISTORY) begin
+        int entries;
+        bit flushed;
+        entries = 0;
+        flushed = 1'b0;
+        for (int j = 0; j < 4; j++)
+          entries += was_entry[slot(now - 2 * j)];
+        for (int k = 0; k <= offset + READ_RETURN + 6; k++)
+          flushed |= was_flush[slot(now - k)];
+        if (!flushed) begin
+          bursts_timed++;
+          check(entries == 0 || entries == 4,
+                $sformatf("read burst returned %0d of its four entries on time", entries));
+        end
+      end
+      void'(burst_ends.pop_front());
+    end
+  end
+
   // push one entry into the request FIFO
   task automatic push_entry(input logic [64:0] value);
     request_valid <= 1'b1;
@@ -481,6 +551,9 @@ module tb_sdram;
 
     chip.final_check();
     check(!ctrl_error, "controller error flag");
+    $display("return timing: %0d entries and acknowledges, %0d read bursts", entries_timed,
+             bursts_timed);
+    check(entries_timed > 0 && bursts_timed > 0, "no return timed");
     $display("SDRAM model: %0d commands, %0d reads, %0d writes, %0d refreshes, %0d violations",
              chip.commands, chip.reads, chip.writes, chip.refreshes, chip.errors);
     check(chip.errors == 0, "SDRAM timing violations");
