@@ -142,6 +142,41 @@ after every trim change and trains the beat offset together with the trim.
 After that the offset cannot move, since both pointers run freely at the same
 frequency.
 
+Marker line
+~~~~~~~~~~~
+
+Each READ burst and the second WRITE burst of each line leave a marker
+(valid, acknowledge, train, discard, burst) in a shift register, the marker
+line, which tells the beat logic when the burst's first beat leaves the
+capture FIFO. The marker is registered twice after the command choice, once
+beside the command queue and once beside the line, and enters the line at
+the tap one below the beat offset. The entry tap saves a multiplexer on the
+line's output. The second register is there because the command queue sits
+by the command pads and the line by the data pads and the return FIFO, up
+to 50 rows apart on channel B, so that only one register-to-register route
+crosses that distance. ``OFFSET_LOW`` must therefore be at least 1, which a
+simulation check enforces.
+
+The latencies at the controller's ports follow from the offset and are the
+same for every trim and board delay.
+
+=============================================  ============================
+Event                                          clk_sdr cycles after
+=============================================  ============================
+First return entry of a read burst             its READ at the pads,
+                                               offset + 3
+Next three entries of the burst                one every two cycles
+Write acknowledge                              the line's second WRITE at
+                                               the pads, offset + 2
+=============================================  ============================
+
+Training hides a marker that arrives a cycle early or late, because it
+picks the offset at which the data compares, so a data check alone cannot
+see such a fault. ``tb_sdram`` therefore checks every entry and
+acknowledge against the table, and requires every read burst that no flush
+or reset meets to return all four entries on time or, for a training
+burst, none.
+
 Training
 ~~~~~~~~
 
@@ -578,7 +613,9 @@ Testbench           What it shows
                     retrain requested in the cycle a write command is taken; the
                     bus efficiency on the mixed stream; the SDRAM model checks
                     every timing parameter above, bus contention, the mode
-                    register and the initialization sequence
+                    register and the initialization sequence; every
+                    return entry and acknowledge at its latency from the
+                    command at the pads (Read capture, Marker line)
 ``tb_mem_hub``      four clients with credits, one client that stops taking data
                     while the others continue, write then read of one line, ack
                     order, resets of the SDRAM side and of the core side in

@@ -264,7 +264,6 @@ module sdram_ctrl #(
           protocol_error <= 1'b1;
           collecting     <= 1'b0;
         end else begin
-          fill_beat <= fill_beat + 1'b1;
           if (fill_beat == 3'd7) begin
             collecting     <= 1'b0;
             hub_push       <= 1'b1;
@@ -276,7 +275,6 @@ module sdram_ctrl #(
       end else if (cmd_data[64] && cmd_data[20]) begin
         collecting <= 1'b1;
         fill_slot  <= tail;
-        fill_beat  <= '0;
         fill_line  <= cmd_data[19:0];
       end else if (cmd_data[64]) begin
         hub_push       <= 1'b1;
@@ -299,6 +297,16 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdr)
     if (beat_write)
       write_buffer[{fill_slot, fill_beat}] <= cmd_data[63:0];
+
+  // Hold the beat count at zero while no line is collected, and count the
+  // buffer writes. It is read only while a line is collected, so the count
+  // equals the accepted beats as before, and cmd_ready no longer reaches
+  // its reset.
+  always_ff @(posedge clk_sdr)
+    if (!collecting)
+      fill_beat <= '0;
+    else if (beat_write)
+      fill_beat <= fill_beat + 1'b1;
 
   // queue pushes, from the intake or from the trainer
   always_comb begin
