@@ -298,10 +298,9 @@ module sdram_ctrl #(
     if (beat_write)
       write_buffer[{fill_slot, fill_beat}] <= cmd_data[63:0];
 
-  // Hold the beat count at zero while no line is collected, and count the
-  // buffer writes. It is read only while a line is collected, so the count
-  // equals the accepted beats as before, and cmd_ready no longer reaches
-  // its reset.
+  // Hold the beat count at zero outside a line and count the buffer writes.
+  // It is read only inside a line, and counted apart from the intake it
+  // takes no reset from cmd_ready.
   always_ff @(posedge clk_sdr)
     if (!collecting)
       fill_beat <= '0;
