@@ -148,13 +148,14 @@ Marker line
 Each READ burst and the second WRITE burst of each line leave a marker
 (valid, acknowledge, train, discard, burst) in a shift register, the marker
 line, which tells the beat logic when the burst's first beat leaves the
-capture FIFO. The marker is registered twice after the command choice, once
-beside the command queue and once beside the line, and enters the line at
-the tap one below the beat offset. The entry tap saves a multiplexer on the
-line's output. The second register is there because the command queue sits
-by the command pads and the line by the data pads and the return FIFO, up
-to 50 rows apart on channel B, so that only one register-to-register route
-crosses that distance. ``OFFSET_LOW`` must therefore be at least 1, which a
+capture FIFO. The marker is registered twice after the command choice, and
+the second register (``entry_mark``) feeds only the entry logic of the taps.
+The marker enters the line at the tap one below the beat offset, which saves
+a multiplexer on the line's output. The second register is there because
+the command queue sits by the command pads and the line by the data pads
+and the return FIFO, up to 50 rows apart on channel B. It shortens the
+crossing only when it is placed among the taps, which the placer does not
+always do. ``OFFSET_LOW`` must therefore be at least 1, which a
 simulation check enforces.
 
 The latencies at the controller's ports follow from the offset and are the

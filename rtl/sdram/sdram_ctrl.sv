@@ -819,10 +819,10 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdr)
     new_mark_q <= rst ? '0 : new_mark;
 
-  // Register the marker a second time beside the line, and enter it one
-  // tap lower, so that the offset and the cycle in which each marker
-  // leaves stay as before. The command side and the line can be 50 rows
-  // apart, and the route to every tap's entry logic took half the period.
+  // Register the marker a second time for the line, and enter it one tap
+  // lower, so that the offset and the cycle in which each marker leaves
+  // stay as before. The command side and the line can be 50 rows apart, and
+  // the route to every tap's entry logic took half the period.
   always_ff @(posedge clk_sdr)
     entry_mark <= (rst || (return_flush && !new_mark_q[2])) ? '0 : new_mark_q;
 
