@@ -144,6 +144,13 @@ entry register, beside the channel's return FIFO, would force that:
     ("marker_line_b", (108, 58, 124, 88), ("u_engine.g_channel[1].u_ctrl.marks", "u_engine.g_channel[1].u_ctrl.entry_mark")),
 ```
 
+The same netlist and seed, placed with these two regions added to a copy of
+the floorplan script, had no path from `new_mark_q` or `entry_mark` among
+the 40 worst clk_sdr estimates of either channel. Its worst clk_sdr
+estimate (8.87 ns) was channel A's PLL phase-port sequencer, placed at X85
+beside the shared phase port and 68 columns from the trainer that drives it.
+That path was not examined further, and the region trial was not routed.
+
 ## What a full run must confirm
 
 The whole design was not routed with this change. `make full` must show:
