@@ -184,6 +184,11 @@ and the place on the line. New rows are appended with the status ``open``, so
 replaying the same draws in the same order on the same tree gives the same
 rows.
 
+Where a function shares its file with older logic, you keep the draw to the
+lines of that function with ``--lines``, which takes line numbers and ranges
+(``--lines 213 217-221 243-270``) and applies them to every file of the draw.
+Without it, a draw on the lanes would mostly land on lines of release 1.0.
+
 Only draw from files whose check is committed and runs in CI, and draw a row
 of scope ``ci`` only where CI can afford its time. The LPF and
 ``tools/pinplan.csv`` are checked by ``pins``, and the flow scripts by

@@ -434,6 +434,8 @@ def draw(args):
                     continue
             if (name, str(number)) in taken:
                 continue
+            if args.lines and not any(first <= number <= last for first, last in args.lines):
+                continue
             applicable = {}
             for operator, function in sorted(OPERATORS[context["kind"]].items()):
                 variants = [variant for variant in function(text, context) if variant != text]
@@ -464,6 +466,14 @@ def draw(args):
     write_table(table_path, rows)
     print(f"draw: {args.count} rows added to {args.table}")
     return 0
+
+
+# A line range of a draw, N or N-M
+def line_range(text):
+    found = re.fullmatch(r"(\d+)(?:-(\d+))?", text)
+    if not found or int(found.group(2) or found.group(1)) < int(found.group(1)):
+        raise argparse.ArgumentTypeError(f"'{text}' is not a line number or a range N-M")
+    return int(found.group(1)), int(found.group(2) or found.group(1))
 
 
 # Copies
@@ -991,6 +1001,9 @@ def main():
     drawing.add_argument("--files", nargs="+", required=True, help="glob patterns of tracked files")
     drawing.add_argument("--check", required=True, choices=sorted(CHECKS))
     drawing.add_argument("--scope", required=True, choices=SCOPES, help="where the rows run")
+    drawing.add_argument("--lines", nargs="+", type=line_range, metavar="N-M",
+                         help="draw only from these lines of each file, so that a function sharing its "
+                              "file with others can be drawn alone")
     drawing.add_argument("--table", default=TABLE)
 
     running = commands.add_parser("run", help="run every row in its own copy")

@@ -129,6 +129,29 @@ def test_draws_with_one_seed_give_the_same_rows(tmp_path):
     assert len({(r["file"], r["line"]) for r in rows}) == 5
 
 
+def test_a_draw_keeps_to_its_lines(tmp_path):
+    table = tmp_path / "table.csv"
+    source = "rtl/core/score_lane.sv"
+    texts = (ROOT / source).read_text().splitlines()
+    usable = [n for n, text in enumerate(texts, 1)
+              if any(v != text for f in mutants.OPERATORS["sv"].values() for v in f(text, SV))]
+    inside = [n for n in usable if 200 <= n <= 280]
+    result = runner("draw", "--seed", 3, "--count", 2, "--files", source, "--lines", "200-280",
+                    "--check", "tb_score_datapath_verilator", "--scope", "full", "--table", table)
+    assert result.returncode == 0
+    assert f"draw: {len(inside)} candidate lines in 1 files" in result.stdout
+    assert all(200 <= int(r["line"]) <= 280 for r in mutants.read_table(table))
+
+    # More rows than the lines can give, and ranges that do not parse
+    result = runner("draw", "--seed", 3, "--count", 2, "--files", source, "--lines", str(inside[0]),
+                    "--check", "tb_score_datapath_verilator", "--scope", "full", "--table", tmp_path / "one.csv")
+    assert result.returncode != 0 and "only 1 candidate lines for 2 rows" in result.stdout
+    for bad in ("90-80", "x"):
+        result = runner("draw", "--seed", 3, "--count", 1, "--files", source, "--lines", bad,
+                        "--check", "tb_score_datapath_verilator", "--scope", "full", "--table", tmp_path / "bad.csv")
+        assert result.returncode != 0 and "not a line number or a range" in result.stderr
+
+
 def test_a_run_of_one_scope_leaves_the_other_alone(tmp_path):
     table = tmp_path / "table.csv"
     rows = [row("M1", "ci", check="no-such-check"), row("M2", "full", status="equivalent", note="same logic")]
