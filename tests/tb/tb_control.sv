@@ -495,6 +495,9 @@ module tb_control;
       expect_register(rw_address[i], 32'd0, rw_name[i]);
     expect_register(16'h080, 32'h0000_0000, "SDRAM_A_TRIM");
     expect_register(16'h084, 32'h0000_0000, "SDRAM_B_TRIM");
+    for (int i = 0; i < 5; i++)
+      expect_register(residual_address[i], 32'd0, $sformatf("residual register 0x%03h", residual_address[i]));
+    expect_register(16'h0F4, 32'd0, "RESIDUAL_SUM_HIGH before any RESIDUAL_SUM_LOW read");
 
     // Counters pass through
     expect_register(16'h060, edges_scored, "EDGES_SCORED");
@@ -739,6 +742,13 @@ module tb_control;
                 "PASS_START with TILE_COUNT 4097");
     write_register(16'h030, 32'd6, OK);
 
+    // residual settings of the first pass
+    write_register(16'h0DC, 32'd2, OK);
+    write_register(16'h0E0, 32'd5, OK);
+    write_register(16'h0E4, 32'h0002_ABCD, OK);
+    write_register(16'h0E8, 32'h89AB_CDEF, OK);
+    write_register(16'h0EC, 32'h0000_000A, OK);
+
     // IDLE row
     $display("tb_control: pass requests in IDLE");
     expect_pass(STOP, 16'd0, OK, PASS_IDLE, 16'd0, 16'd0, "PASS_STOP in IDLE");
@@ -764,6 +774,9 @@ module tb_control;
           cfg_item_base == 11'h480 && cfg_item_limit == 11'h490 &&
           cfg_edge_base_line == 21'd0 && cfg_edge_limit_line == 21'h11_0000 &&
           cfg_checkpoint_base == 16'h9E00, "configuration copied at PASS_START");
+    check(!cfg_residual_flag && cfg_residual_sum && cfg_residual_shift == 3'd5 &&
+          cfg_residual_scale == 18'h2_ABCD && cfg_residual_threshold == 36'hA_89AB_CDEF,
+          "residual registers copied at PASS_START");
 
     // Protected regions of the copy, in lines
     check(region_base_line[0 +: 21] == 21'h13_8000 && region_limit_line[0 +: 21] == 21'h13_8002,
@@ -783,10 +796,13 @@ module tb_control;
     write_register(16'h020, 32'h0000_0100, OK);
     write_register(16'h030, 32'd9, OK);
     write_register(16'h03C, 32'h0400_0000, OK);
+    write_register(16'h0DC, 32'd1, OK);
+    write_register(16'h0E0, 32'd0, OK);
     expect_register(16'h020, 32'h0000_0100, "THRESHOLD written during a pass");
     expect_register(16'h030, 32'd9, "TILE_COUNT written during a pass");
     check(cfg_threshold == 22'h3FFF00 && cfg_tile_count == 13'd6 && cfg_item_base == 11'h480 &&
-          region_base_line[63 +: 21] == 21'h12_0000,
+          region_base_line[63 +: 21] == 21'h12_0000 && !cfg_residual_flag && cfg_residual_sum &&
+          cfg_residual_shift == 3'd5,
           "running pass keeps its copied configuration");
     expect_state(PASS_RUNNING, "after PASS_START");
 
@@ -1186,6 +1202,10 @@ module tb_control;
     // Core reset returns every register to its default
     $display("tb_control: core reset");
     write_register(16'h0A8, 32'h0003_0040, OK);
+    for (int i = 0; i < 5; i++)
+      write_register(residual_address[i], 32'hFFFF_FFFF, OK);
+    expect_register(16'h0F0, residual_total[31:0], "RESIDUAL_SUM_LOW before a core reset");
+    expect_register(16'h0F4, residual_total[63:32], "RESIDUAL_SUM_HIGH latched before a core reset");
     @(negedge clk_core) rst_source = 1'b1;
     cycles(3);
     check(!reg_ready && !pass_cmd_ready, "no transfer accepted in reset");
@@ -1199,6 +1219,10 @@ module tb_control;
     expect_register(16'h0A8, 32'h0000_00FA, "LINK_POLL after a core reset");
     for (int i = 0; i < 12; i++)
       expect_register(rw_address[i], 32'd0, {rw_name[i], " after a core reset"});
+    for (int i = 0; i < 5; i++)
+      expect_register(residual_address[i], 32'd0,
+                      $sformatf("residual register 0x%03h after a core reset", residual_address[i]));
+    expect_register(16'h0F4, 32'd0, "RESIDUAL_SUM_HIGH cleared by a core reset");
     expect_register(16'h000, 32'h5DD3_0001, "ID after a core reset");
     expect_register(16'h080, 32'h0004_1300, "SDRAM_A_TRIM after a core reset");
 
