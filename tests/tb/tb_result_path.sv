@@ -1500,6 +1500,7 @@ module tb_result_path;
     rst <= 1'b0;
     wait_cycles(5);
     check(rp_flushed && !issue_enable, "idle after reset, flushed and not issuing");
+    check(residual_total == '0, $sformatf("residual sum %016h after reset, expected 0", residual_total));
 
     // an error injection reaches the item side with a one-bit mask
     inject_valid <= 1'b1; inject_side <= 1'b1; inject_bank <= 4'd9;
