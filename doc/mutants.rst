@@ -371,6 +371,58 @@ of seed 7, committed open in 8dae60b:
 
     tools/mutants.py draw --seed 7 --scope full --count 1 --check tb_mem_hub --files rtl/sdram/mem_hub.sv
 
+Rows of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Residual scoring (Specification, section Residual scoring) adds five
+functions to files that hold release-1.0 logic as well, so each was drawn
+from its own lines with ``--lines``. The lines are those of the function that
+carry an operator, leaving out ``for`` headers, whose faults were equivalent
+or did not build in four of five earlier draws, and ``SIMULATION`` checks.
+All draws used seed 11 on commit 9efa932 and were committed open before any
+run, M043 to M053 together and M054 in the next commit.
+
+=====================  ====================================  ==================  =========
+Function               Lines drawn from                      Rows                Scope
+=====================  ====================================  ==================  =========
+Residual arithmetic    ``score_lane.sv`` 213, 217, 221,      M043, M044          full
+                       243-249, 265-271
+Residual flag          ``score_datapath.sv`` 117-125, 339,   M045, M046, M047    full, ci
+                       ``result_replay.sv`` 596-597
+Residual sum           ``result_path.sv`` 318-328, 331,      M048, M049          ci
+                       497-498
+Checkpoint             ``result_path.sv`` 399, 479, 481,     M050, M051, M054    ci
+                       ``checkpoint_unit.sv`` 136
+Register read          ``control.sv`` 309-310, 554-555,      M052, M053          ci
+                       558, 694
+=====================  ====================================  ==================  =========
+
+.. code-block:: shell
+
+    tools/mutants.py draw --seed 11 --count 2 --files rtl/core/score_lane.sv \
+        --lines 213 217 221 243-249 265-271 --check tb_score_datapath_verilator --scope full
+    tools/mutants.py draw --seed 11 --count 2 --files rtl/core/score_datapath.sv \
+        --lines 117-125 339 --check tb_score_datapath_verilator --scope full
+    tools/mutants.py draw --seed 11 --count 1 --files rtl/core/result_replay.sv \
+        --lines 596-597 --check tb_result_path --scope ci
+    tools/mutants.py draw --seed 11 --count 2 --files rtl/core/result_path.sv \
+        --lines 318-328 331 497-498 --check tb_result_path --scope ci
+    tools/mutants.py draw --seed 11 --count 2 --files rtl/core/result_path.sv \
+        --lines 399 479 481 --check tb_result_path --scope ci
+    tools/mutants.py draw --seed 11 --count 2 --files rtl/ctrl/control.sv \
+        --lines 309-310 554-555 558 694 --check tb_control --scope ci
+    tools/mutants.py draw --seed 11 --count 1 --files rtl/core/checkpoint_unit.sv \
+        --lines 136 --check tb_result_path --scope ci
+
+The rows of ``tb_result_path`` and ``tb_control`` take one to two minutes and
+run in CI. The datapath rows were given scope ``full`` from the earlier
+Verilator rows, which took 157 to 211 s each. On commit 9efa932 they took
+77 to 81 s each, so scope ``ci`` would also fit them. M054 was added because
+the draw on the checkpoint lines of the result path gave only restore and
+clear faults. The line that takes the residual total into the trailer at
+write start (``field_residual``) carries no operator, so the capture is
+planted on its ``write_start`` condition, which it shares with the counters.
+
 Results
 -------
 
@@ -450,8 +502,8 @@ M031  Issue unit                            ``rtl/core/issue_unit.sv:216``      
 M012  Lane crossbars                        ``rtl/core/crossbar_slice.sv:44``           ``negate-condition``  ``tb_score_datapath_verilator``  caught
 M013  Lane crossbars                        ``rtl/core/lane_crossbar.sv:25``            ``shift-boundary``    ``tb_score_datapath_verilator``  equivalent
 M032  Lane crossbars                        ``rtl/core/crossbar_slice.sv:49``           ``shift-boundary``    ``tb_score_datapath_verilator``  caught
-M014  Dot-product lanes                     ``rtl/core/score_lane.sv:63``               ``negate-condition``  ``tb_score_datapath_verilator``  caught
-M015  Dot-product lanes                     ``rtl/core/score_lane.sv:131``              ``invert-constant``   ``tb_score_datapath_verilator``  caught
+M014  Dot-product lanes                     ``rtl/core/score_lane.sv:96``               ``negate-condition``  ``tb_score_datapath_verilator``  caught
+M015  Dot-product lanes                     ``rtl/core/score_lane.sv:169``              ``invert-constant``   ``tb_score_datapath_verilator``  caught
 M016  Feature banks                         ``rtl/core/feature_side.sv:121``            ``flip-equality``     ``tb_score_datapath_verilator``  gone
 M042  Feature banks                         ``rtl/core/feature_side.sv:255``            ``swap-logic``        ``tb_score_datapath_verilator``  caught
 M017  SECDED                                ``rtl/core/secded_check.sv:33``             ``bump-literal``      ``tb_secded``                    equivalent
@@ -460,18 +512,18 @@ M018  Tile scheduler and loaders            ``rtl/core/feature_loader.sv:203``  
 M019  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:731``          ``swap-logic``        ``tb_tile_scheduler``            gone
 M041  Tile scheduler and loaders            ``rtl/core/tile_scheduler.sv:532``          ``negate-condition``  ``tb_tile_scheduler``            caught
 M020  Result path                           ``rtl/core/frame_builder.sv:137``           ``invert-constant``   ``tb_result_path``               caught
-M021  Result path                           ``rtl/core/result_path.sv:416``             ``invert-constant``   ``tb_result_path``               caught
+M021  Result path                           ``rtl/core/result_path.sv:470``             ``invert-constant``   ``tb_result_path``               caught
 M022  SDRAM controller and capture          ``rtl/sdram/sdram_ctrl.sv:613``             ``invert-constant``   ``tb_sdram``                     caught
 M023  Memory hub                            ``rtl/sdram/mem_hub.sv:543``                ``negate-condition``  ``tb_mem_hub``                   caught
 M024  Memory hub                            ``rtl/sdram/mem_hub.sv:793``                ``invert-constant``   ``tb_mem_hub``                   equivalent
 M038  Memory hub                            ``rtl/sdram/mem_hub.sv:577``                ``invert-constant``   ``tb_mem_hub``                   caught
 M025  RGMII MACs and frame handler          ``rtl/eth/rgmii_rx.sv:165``                 ``flip-equality``     ``tb_eth``                       caught
-M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:564``                 ``invert-constant``   ``tb_control``                   equivalent
+M026  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:583``                 ``invert-constant``   ``tb_control``                   equivalent
 M027  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:598``                 ``negate-condition``  ``tb_control``                   gone
-M034  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:565``                 ``invert-constant``   ``tb_control``                   equivalent
+M034  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:584``                 ``invert-constant``   ``tb_control``                   equivalent
 M036  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:634``                 ``negate-condition``  ``tb_control``                   gone
-M039  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:465``                 ``swap-logic``        ``tb_control``                   caught
-M040  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:545``                 ``invert-constant``   ``tb_control``                   caught
+M039  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:479``                 ``swap-logic``        ``tb_control``                   caught
+M040  Control, pass sequencing and MDIO     ``rtl/ctrl/control.sv:564``                 ``invert-constant``   ``tb_control``                   caught
 M028  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_engine.sv:107``            ``flip-equality``     ``tb_flash``                     caught
 M029  Flash engine and trial-boot watchdog  ``rtl/ctrl/flash_sequencer.sv:165``         ``invert-constant``   ``tb_flash``                     caught
 M030  Resets                                ``rtl/top/reset_ctrl.sv:68``                ``shift-boundary``    ``tb_reset_ctrl``                unbuildable
@@ -531,6 +583,76 @@ status of the table again. At four rows side by side, ``make full`` runs the
 set beside place and route, which sets its wall time. In CI the set would
 run beside synthesis and add most of its 22 minutes to a run that aims at
 20, so it stays out of CI.
+
+Rows of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``tools/mutants.py run --rows`` on the tree of commit 9efa932 with the
+tables of this section gave the results below. The datapath rows ran two at a
+time in 398 s, baseline included, and the rows of ``tb_result_path`` and
+``tb_control`` two at a time in 98 s. The load average of the shared machine
+was 14 to 16.
+
+====  =======================  ======================================  ====================  ===========  ======
+Row   Function                 Line                                    Operator              Result       Time
+====  =======================  ======================================  ====================  ===========  ======
+M043  Residual arithmetic      ``rtl/core/score_lane.sv:243``          ``negate-condition``  caught       81 s
+M044  Residual arithmetic      ``rtl/core/score_lane.sv:246``          ``flip-equality``     caught       81 s
+M045  Residual flag            ``rtl/core/score_datapath.sv:339``      ``swap-logic``        caught       80 s
+M046  Residual flag            ``rtl/core/score_datapath.sv:124``      ``flip-equality``     caught       79 s
+M047  Residual flag            ``rtl/core/result_replay.sv:597``       ``swap-logic``        caught       26 s
+M048  Residual sum             ``rtl/core/result_path.sv:497``         ``negate-condition``  caught       31 s
+M049  Residual sum             ``rtl/core/result_path.sv:498``         ``invert-constant``   caught       2 s
+M050  Checkpoint               ``rtl/core/result_path.sv:479``         ``invert-constant``   caught       2 s
+M051  Checkpoint               ``rtl/core/result_path.sv:481``         ``flip-equality``     caught       20 s
+M054  Checkpoint               ``rtl/core/checkpoint_unit.sv:136``     ``negate-condition``  caught       1 s
+M052  Register read            ``rtl/ctrl/control.sv:555``             ``invert-constant``   caught       1 s
+M053  Register read            ``rtl/ctrl/control.sv:558``             ``invert-constant``   caught       1 s
+====  =======================  ======================================  ====================  ===========  ======
+
+Every datapath row failed on the model comparison of ``tb_score_datapath``.
+M043 loads the serial shifter in every cycle but the last word's, and M044
+shifts only while the count is zero, so the first edge of the case gives a
+wrong square. M045 flags a port only when score and residual both reach
+their thresholds, and M046 enables the residual compare only for a threshold
+of 2^34 or more, which no square reaches. M047 flags every edge of the slow path
+while RESIDUAL_CTRL bit 0 is set, and every edge whose square reaches the
+threshold while it is clear, and the records of run 7 differ. The
+sum and checkpoint rows fail the check of each checkpoint slot when its
+marker arrives. M054 never takes the checkpoint fields at write start, and
+the checkpoint unit's own check of its hub strobes stops the run.
+
+M052 and M053 were missed on the first run. They set the reset value of
+RESIDUAL_SHIFT to 7 and the latched high half of RESIDUAL_SUM to all ones.
+``tb_control`` read no residual register before writing it, and never read
+RESIDUAL_SUM_HIGH before a RESIDUAL_SUM_LOW read, so it passed its 5,648
+checks. It now reads every residual register and RESIDUAL_SUM_HIGH after
+power-up and again after a core reset that follows non-zero writes and a low
+read, and it checks the pass copies of the residual registers at PASS_START
+and while the pass runs. Each of these checks was seen to fail on a copy with
+a planted fault, and both rows are caught. The table shows the verdicts of
+the stronger testbench.
+
+A fault outside the table showed the same gap in ``tb_result_path``. With the
+result path's reset leaving the residual total at all ones, the 307 checks
+passed, because every run begins with a start that clears the total, while
+RESIDUAL_SUM must read zero after a core reset. The testbench now checks the
+total after reset, and that copy fails at cycle 9.
+
+M012, M015, M032 and M042 were judged missed in the ``make mutants-full`` of
+the residual RTL (commit 5a865ac), because ``tb_score_datapath`` still held
+the checks of release 1.0 and failed on the unchanged tree, so no step was
+left to catch them. On the residual testbench
+all four are caught again, in 77 to 81 s each, with the failures now in the
+table.
+
+``make mutants-full MUTANT_JOBS=2`` on the tree with the stronger
+testbenches then caught all 25 runnable rows of scope ``full`` and passed
+with ``25 passed, 0 failed`` in 987 s, beside a synthesis, at a load average
+of 13 to 15. The baselines took 1 to 172 s (``tb_tile_scheduler``) and the
+rows 0 to 152 s (M018), the datapath rows 92 to 116 s each. The texts of
+M014, M015, M021, M039 and M040, and of the equivalent rows M026 and M034,
+have moved with the residual RTL, and the table gives their new lines.
 
 Equivalent and unbuildable rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,6 +752,13 @@ Five rows of scope ``full`` landed on the bound of a ``for`` header
 build (M010, M013, M017, M030), and one was caught (M032). Leaving loop headers
 out of those operators would waste fewer draws, but it changes the candidate
 lines, so the draws above would no longer replay. It has not been done.
+
+The operators reach the residual functions only through their conditions
+and constants. The subtract, the saturated value, the multiplier operands,
+the fold of the delta into the total and the trailer's residual field carry
+no comparison or assigned constant, so no row can change them. The lane's
+subtract and saturation are planted only through the overflow test
+(``score_lane.sv`` line 270), and M043 and M044 landed on the shifter.
 
 Before the draws of scope ``full``, four rows were drawn with seed 99 into a
 scratch table on commit 7f48c50 to try the new checks, and were not kept.
