@@ -653,6 +653,8 @@ of 13 to 15. The baselines took 1 to 172 s (``tb_tile_scheduler``) and the
 rows 0 to 152 s (M018), the datapath rows 92 to 116 s each. The texts of
 M014, M015, M021, M039 and M040, and of the equivalent rows M026 and M034,
 have moved with the residual RTL, and the table gives their new lines.
+``make mutants-ci MUTANT_JOBS=2`` on the same tree, with its synthesis
+already made, caught all 16 runnable rows of scope ``ci`` in 170 s.
 
 Equivalent and unbuildable rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
