@@ -471,13 +471,15 @@ CYCLE_FULL ?= $(PYTHON) tools/run_cycle_model.py --jobs 4 --out build/cycle/resu
 cycle-full:
 	@$(CHECK) --summary cycle-full 7200 -- $(CYCLE_FULL)
 
-# Pass rate of the top level through its pins in Verilator: the shuffled
-# reference workload in four tile ranges side by side, 64 tiles in
-# user-major order, 64 tiles with a line-rate feature refresh and four tiles
-# with every edge flagged, each against the model and the cycle model
-# (runs/rtl-rate.md). RATE_JOBS simulations run at once, and seven run all
-# of them together.
-RATE_JOBS ?= 7
+# Pass rate of the top level through its pins in Verilator, with ratings in
+# the spare fields: the residual threshold worked out again from the model,
+# then the shuffled reference workload in four tile ranges side by side with
+# residual scoring on, tiles 0 to 255 with the residual registers at reset,
+# 64 tiles each in user-major order, with a line-rate feature refresh and
+# flagged by residual alone, and four tiles with every edge flagged by
+# score, each against the model and the cycle model (runs/rtl-rate.md).
+# RATE_JOBS simulations run at once, and nine run all of them together.
+RATE_JOBS ?= 8
 
 .PHONY: rate-full
 rate-full: build-tb_rate

@@ -1883,7 +1883,7 @@ Block                                Lines  Why it is not reached
                                             point
 ``eth/tx_frame_fifo.sv`` 167-169     3      The end of a frame that is discarded after a transmit-side clear
                                             cut it. Reachable, no run meets it
-``sdram/sdram_ctrl.sv`` 1182-1184    3      A training sweep that finds no working trim. The SDRAM models
+``sdram/sdram_ctrl.sv`` 1206-1208    3      A training sweep that finds no working trim. The SDRAM models
                                             always leave a window, and a board without one is not modelled
 ``core/checkpoint_unit.sv`` 207-208  2      Default arm of a case that decodes every state the unit enters.
                                             Unreachable
@@ -1904,7 +1904,7 @@ Block                                Lines  Why it is not reached
 ``sdram/sdram_ctrl.sv`` 264-265      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``sdram/sdram_ctrl.sv`` 286-287      2      Sets the controller's protocol-error flag on a hub command out
+``sdram/sdram_ctrl.sv`` 284-285      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
 ``top/sddmm_engine.sv`` 1557-1558    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
@@ -1935,7 +1935,7 @@ Block                                Lines  Why it is not reached
 ``sdram/mem_hub.sv`` 947             1      A write that ends on one channel after the other channel
                                             dropped, and is ignored. Reachable in a single-channel reset, no
                                             run meets it
-``sdram/sdram_ctrl.sv`` 949          1      Return overflow flag, ruled out by the read space the hub
+``sdram/sdram_ctrl.sv`` 973          1      Return overflow flag, ruled out by the read space the hub
                                             reserves. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
 ``top/sddmm_engine.sv`` 1609         1      Sticky LED flag of the controller's protocol-error and overflow

@@ -96,6 +96,13 @@ REGIONS = [
     # cycles from reset_ctrl to the channel
     ("sdr_reset_a", (2, 48, 12, 64), ("u_engine.u_rst_sdr_far_a.",)),
     ("sdr_reset_b", (112, 28, 122, 48), ("u_engine.u_rst_sdr_far_b.",)),
+    # Each channel's marker line and its entry register stay beside the beat
+    # logic and the return FIFO at the lower rows, so that only the
+    # registered new marker crosses from the command side
+    ("marker_line_a", (2, 58, 18, 88), ("u_engine.g_channel[0].u_ctrl.marks",
+                                       "u_engine.g_channel[0].u_ctrl.entry_mark")),
+    ("marker_line_b", (108, 58, 124, 88), ("u_engine.g_channel[1].u_ctrl.marks",
+                                          "u_engine.g_channel[1].u_ctrl.entry_mark")),
 ]
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
