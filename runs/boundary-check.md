@@ -127,3 +127,81 @@ On the tree of 8ac7562 with the testbench change of 859cfd3: `tb_eth` 223 passed
 ## Not checked
 
 No full place and route was run on this commit, so it is not known how the added registers and slices move the worst clk_core paths. The depth of the arbiter's inputs stays at three levels, because synthesis maps the slices' ready logic that way. The check still counts LUT levels and does not time paths. `make ci` was not run as a whole, so the effect of the check on its wall time is not measured. The other top-level scripts and the planted-fault table beyond M002 were not run.
+
+# Named waivers for release 1.1 (tree of 5f20901)
+
+Release 1.1 added ports to the datapath, the result path and control. On the
+tree of 5f20901, 28 of the 65 waivers named their ports by pattern, and the
+datapath's input waiver (`u_engine.u_datapath * input 9`) covered every
+input of that unit, its four new residual inputs among them. Each waiver now
+names one port, and every named port is a port of release 1.0: the port
+lists of the waived modules were compared at 41f1796 and at 5f20901 (`git
+show`), and only `control`, `score_datapath` and `result_path` differ.
+Each depth is one level above the depth found on this tree, the rule that
+the file already stated, and never above the depth of the waiver it
+replaces. The two SDRAM controllers get a line each in place of the
+`g_channel[*]` instance pattern.
+
+| | 5f20901 | Named waivers |
+|---|---|---|
+| Waiver lines | 65 | 126 |
+| Lines with a port pattern | 28 | 0 |
+| Lines with an instance pattern | 3 | 0 |
+| Report lines waived | 126 | 126 |
+| Deep inputs accepted by class | 59 (47 own, 12 configuration) | 59 |
+| Units passing | 58 of 58 | 58 of 58 |
+
+`make boundary` on the tree with the named waivers passes every unit. The
+depths of the ports added in release 1.1 were listed with
+`tools/boundary_check.py --netlist build/boundary/netlist.json --waivers none
+--no-classes --max-levels 0` on the netlist of that run, which reports every
+input that is not loaded straight into a register:
+
+| Unit | Port | Depth | Result |
+|---|---|---|---|
+| `u_control` | `cfg_residual_flag`, `cfg_residual_sum`, `cfg_residual_shift`, `cfg_residual_scale`, `cfg_residual_threshold` (outputs) | register | passes |
+| `u_control` | `residual_total[63:32]` | 0 | passes |
+| `u_control` | `residual_total[31:0]` | 5 | accepted as its own input register (a glue register) |
+| `u_datapath` | `residual_shift`, `residual_scale`, `residual_threshold[33:0]` | 0 | passes |
+| `u_datapath` | `residual_threshold[35:34]`, `residual_flag_enable` | 1 | passes |
+| `u_datapath` | `result_square` (output) | register | passes |
+| `u_result` | `result_square[33:0]`, `cfg_residual_flag`, `cfg_residual_shift`, `cfg_residual_scale`, `cfg_residual_threshold` | 0 | passes |
+| `u_result` | `result_square[67:34]`, `residual_sum_enable` | 1 | passes |
+| `u_result` | `residual_total` (output) | register | passes |
+
+Every new port therefore meets the rule as the RTL stands, and no unit
+needed a new register. The read of RESIDUAL_SUM_LOW takes `residual_total`
+through five levels from a glue register, which the class of own input
+registers allows.
+
+## The named waivers on a bad input
+
+Two scratch copies of the tree were synthesized by the check, and each
+netlist was then checked with both waiver files (`--netlist`). In the first,
+the datapath's `residual_flag_enable` enters `square_check` through a 69-input
+XOR with `result_square`, and control's `cfg_residual_flag` loses its
+`boundary_static` attribute, so no class takes the path:
+
+```
+  u_engine.u_datapath residual_flag_enable input depth 3: residual_flag_enable to square_check.DI
+57 passed, 1 failed
+```
+
+The waivers of 5f20901 passed the same netlist (58 passed, 0 failed) and
+reported the line as `[waived to depth 9: The scrubber and the next values of
+the readies ...]`, which is the pattern that this change removes. In the
+second copy, `result_square` of the result path passes through a 68-input XOR
+into the port-0 square, and the check failed on `result_square[65:0] input
+depth 5`. That synthesis also moved `refetch_done` to two levels, so its
+waiver was reported stale there.
+
+## Not checked
+
+With the attribute kept, the same deep `residual_flag_enable` passed,
+accepted as a configuration register at depth 3. The configuration class
+takes a `boundary_static` copy at any depth, so a deep path behind one of the
+pass copies of the datapath, the result path or the scheduler is timed only
+by place and route, not by this check. A change of the lanes or the datapath
+moves the depths of the datapath's ports, so they must be read again from
+`make boundary` after it. The margin of one level is the file's
+rule and was not tested against a second synthesis of this tree.
