@@ -117,3 +117,77 @@ check_top_run: pass: 173 of 173 card frames agree with the model
 ```
 
 `make netlist-fault` was not repeated on this synthesis.
+
+## Residual scoring on the netlist (synthesis of 5f20901)
+
+The CI case leaves the residual registers at reset, so the netlist runs
+above never exercised the residual arithmetic of release 1.1 in the lanes,
+the datapath or the result path. `script_residual_pass.txt` plays the frames
+of the CI case with setting A of the residual scripts (RESIDUAL_CTRL 3, shift
+code 3, scale -49,152, squared threshold 16,000,000) on edges that carry
+ratings, and it reads no internal signal, so it runs on the netlist build as
+it is. No new case file was needed.
+
+The fault for it flips one INIT bit of the LUT4 that forms bit 2 of lane 0's
+saturated residual, the input of the square multiplier. Its inputs are bit 2
+of the difference (B), bits 17 and 18 of the difference (C and D, the
+overflow test) and a constant (A), and its INIT `cc0c` passes the difference
+bit unless the residual saturates. Entry 2 (B high, the rest low) is a
+residual that is not negative and below its limit with bit 2 set, so the
+faulted lane squares a residual with bit 2 cleared. The score, the flag by
+score and the histogram stay correct, and the square feeds only the residual
+flag and the residual sum, so a run with the residual registers at reset
+cannot see it.
+
+```
+netlist_sim: planted in build/netlist-fault-residual/sddmm_top.v: \u_engine.u_datapath.g_lane[0].lane.square_multiplier.a_LUT4_Z_1 INIT cc0c -> cc08 (bit 2)
+```
+
+The residual runs were made with the rules that `make netlist-top` and
+`make netlist-fault` call (`netlist-top-residual`, `netlist-fault-residual`
+and `netlist-fault-residual-ci`), read from a second makefile with `-f`, on
+the tree of 5f20901 with the named waivers. Other runs shared the machine
+(load average 12 to 17 on 15 cores).
+
+| Run | Netlist | Script | Build | Run | Result |
+|---|---|---|---|---|---|
+| `tb_top_netlist` | clean | CI case | 463 s, 4 jobs | 287 s | 7 passed, 172 of 172 frames |
+| `tb_top_netlist_residual` | clean | `residual_pass` | same build | 196 s | 7 passed, 155 of 155 frames |
+| `netlist-fault` | lane 0 accumulator, bit 0 | CI case | 1,145 s, 1 job | 262 s | caught, 137 of 172 frames |
+| `netlist-fault-residual` | lane 0 residual, bit 2 | `residual_pass` | 615 s, 2 jobs | 226 s | caught, 151 of 155 frames |
+| `tb_top_netlist_residual_fault_ci` | lane 0 residual, bit 2 | CI case | same build | 235 s | 7 passed, 172 of 172 frames |
+
+On the clean netlist the residual pass ended with the figures of the
+generator: 3,704 records, 370 of them under THRESHOLD and flagged by the
+residual alone, and the residual sum 120,746,037,448 in the PASS_END frame,
+the checkpoint trailer and RESIDUAL_SUM. On the faulted copy the records and
+flags did not change, and the sum came out 13,530,736 short:
+
+```
+check_top_run: mismatch at 3252646: run 1, frame 36: pass-end fields differ: residual_sum
+check_top_run: FAIL: 151 of 155 card frames agree with the model
+check_top_run: FAIL: PASS_END residual sum and record count of each of 1 passes equal the case's (card [[[120732506712, 3704]]], case [[120746037448, 3704]])
+check_top_run: FAIL: residual field of 1 checkpoint trailers read equal the case's (card [[10, 120732506712]], case [[10, 120746037448]])
+check_top_run: pass: 370 records held under THRESHOLD 56000, flagged by the residual alone (370 in the case)
+netlist_sim: the planted fault was caught: every frame agrees with the model
+```
+
+The CI case passed every check on the same faulted copy, which shows that
+only residual scoring sees this fault. The wire logs of both clean runs, and
+of the CI case on the faulted copy, are identical byte for byte to those of
+the RTL runs of the same scripts on this tree (`make tb-tb_top`, `make
+top-residual_pass`). The fault of lane 0's accumulator was
+caught as on fabaf6f: its first flag frame held a record that the model does
+not flag (score 79,261), and the records of every later tile were lost.
+
+## Not checked, residual scoring
+
+The residual fault changed the sum and no flag, so it is caught by the sum
+checks and the frame comparison, not by the records. No fault was planted in
+the residual flag itself (the datapath's compare with the threshold). The
+cell names of both faults come from synthesis, so a change of the lane that
+renames a cell stops the plant with `no LUT4 instance matches` until its
+variable is set again. The netlist was not run on the other residual
+scripts, which force or watch internal signals. The CI case sends 172 card
+frames on the RTL of this tree as well, one fewer than on fabaf6f, and that
+change was not traced.
