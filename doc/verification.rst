@@ -663,31 +663,30 @@ the flag flood of release 1.0 tiles 6 and 8 fill 99.8% and 99.9% of the
 wire, while tile 6 fills 55% at the THRESHOLD of the CI case. The shorter
 tiles wait for their block loads and are left out.
 
-On the tree of commit 017a15a, whose RTL is that of commit 5a865ac, every
-residual script passed (``make top-NAME`` with the scripts in
-``TOP_SCRIPTS_FULL`` on the command line, three runs at a time, Verilator
-5.046). They all run in ``make full`` for now, because no run of
-``make ci`` with them had been timed when they were added. The eight marked
-below are meant for ``make ci`` once it has. The rx, tx and SDRAM reset
-scripts stay in ``make full``, because those resets treat the residual sum
-as they treat the counters, and the reset scripts of release 1.0 already
-take the same paths in CI.
+Every residual script runs in ``make ci`` (``TOP_SCRIPTS``), on the build
+of the CI case. On the tree of commit 5f20901 each passed alone and again
+with all eleven side by side, three at a time, on the ``tb_top`` build of
+``make ci`` (Verilator 5.046). The eleven add about 1,450 job-seconds to
+``make ci``, which its run on 15 cores absorbs before ``tb_score_datapath``
+ends (``runs/ci-time.md``, round 7). ``script_residual_passes.txt`` is the
+longest top-level run and ``script_residual_core_reset.txt`` the second
+longest, so both start first (``TOP_FIRST``).
 
-==================================  ========  ==========  ===========  =====================
-Script                              Result    Wall time   Simulated    Run in
-==================================  ========  ==========  ===========  =====================
-``script_residual_pass.txt``        Pass      88 s        3 ms         ``make ci`` later
-``script_residual_off.txt``         Pass      94 s        3 ms         ``make ci`` later
-``script_residual_flood.txt``       Pass      95 s        4 ms         ``make ci`` later
-``script_residual_ecc.txt``         Pass      100 s       3 ms         ``make ci`` later
-``script_residual_link.txt``        Pass      105 s       4 ms         ``make ci`` later
-``script_residual_dr21.txt``        Pass      67 s        3 ms         ``make ci`` later
-``script_residual_core_reset.txt``  Pass      143 s       6 ms         ``make ci`` later
-``script_residual_passes.txt``      Pass      279 s       11 ms        ``make ci`` later
-``script_residual_rx_reset.txt``    Pass      85 s        3 ms         ``make full``
-``script_residual_tx_reset.txt``    Pass      131 s       5 ms         ``make full``
-``script_residual_sdr_reset.txt``   Pass      116 s       5 ms         ``make full``
-==================================  ========  ==========  ===========  =====================
+==================================  ========  =========  ============  ===========
+Script                              Result    Alone      Side by side  Simulated
+==================================  ========  =========  ============  ===========
+``script_residual_pass.txt``        Pass      85 s       89 s          3 ms
+``script_residual_off.txt``         Pass      91 s       81 s          3 ms
+``script_residual_flood.txt``       Pass      103 s      94 s          4 ms
+``script_residual_ecc.txt``         Pass      114 s      123 s         3 ms
+``script_residual_link.txt``        Pass      121 s      137 s         4 ms
+``script_residual_dr21.txt``        Pass      75 s       68 s          3 ms
+``script_residual_core_reset.txt``  Pass      167 s      176 s         6 ms
+``script_residual_passes.txt``      Pass      296 s      323 s         11 ms
+``script_residual_rx_reset.txt``    Pass      83 s       91 s          3 ms
+``script_residual_tx_reset.txt``    Pass      127 s      152 s         5 ms
+``script_residual_sdr_reset.txt``   Pass      103 s      120 s         5 ms
+==================================  ========  =========  ============  ===========
 
 Each check was seen to fail on a bad input. The release-1.0 RTL (the tree of
 commit db3e407) ignores every residual register, and each planted fault
@@ -1553,8 +1552,8 @@ the release.
 Synthesized netlist
 -------------------
 
-``make netlist-top`` runs the CI case of ``tb_top`` on the netlist that
-``make synth`` writes (``build/synth/sddmm.json``, flattened after
+``make netlist-top`` runs the CI case of ``tb_top``, and the residual pass
+script ``script_residual_pass.txt``, on the netlist that ``make synth`` writes (``build/synth/sddmm.json``, flattened after
 ``synth_ecp5 -nowidelut``). ``tools/netlist_sim.py write`` turns the JSON
 into Verilog with Yosys ``write_verilog -noattr`` in ``build/netlist/`` and
 lists a simulation model for every cell kind in ``build/netlist/models.f``.
@@ -1608,6 +1607,25 @@ checks the writer's parser, its choice of models and the plant on a small
 netlist, and runs four writers at once on a small design through
 ``synth_ecp5``. Both targets run in ``make full``, not in ``make ci``.
 
+The CI case leaves the residual registers at reset, so on the netlist it
+exercises only the release-1.0 function of the lanes. The residual pass
+script writes setting A of the residual scripts (flag and sum enabled, the
+edges carrying ratings) and checks the PASS_END sum, the checkpoint trailer,
+the residual register reads and the 370 records that only the residual flags.
+It needs no internal probe, so it runs on the same build. ``make
+netlist-fault`` also plants a second fault in a copy of its own: bit 2 of the
+INIT of the LUT4 that forms bit 2 of lane 0's saturated residual
+(``NETLIST_RESIDUAL_CELL``, ``NETLIST_RESIDUAL_BIT``). Entry 2 is a residual
+that is not negative, below its limit and has that bit set, so the square and
+everything after it go wrong, while the score, the flags by score and the
+histogram do not. The target passes only when the residual pass script fails
+the frame comparison on that copy and the CI case passes on it, which shows
+that only residual scoring can see the fault.
+
+Note that the names of both planted cells come from synthesis. When a change
+of the lane renames the cell, the plant stops with ``no LUT4 instance
+matches`` and the variable must be set to the new name.
+
 On the tree of commit d13c244 the build took 18 minutes with two C++ jobs,
 and the run 9 minutes, 6.2 us of simulated time a second against 13.5 us for
 the RTL, beside other runs on the shared machine. The run passed its 7
@@ -1617,6 +1635,25 @@ flag frame held a record that the model does not flag and 137 of 172 card
 frames agreed, so ``make netlist-fault`` passed (``runs/netlist-smoke.md``).
 Build and run take longer than the whole of ``make ci``, which is why both
 targets are in ``make full`` only.
+
+On the tree of commit 5f20901 the netlist build took 8 to 19 minutes with
+four to one C++ jobs, and each run 3 to 5 minutes.
+
+=====================================  ==========================  ==============================
+Run                                    Netlist, script             Result
+=====================================  ==========================  ==============================
+``tb_top_netlist``                     Clean, CI case              Pass, 172 of 172 frames
+``tb_top_netlist_residual``            Clean, residual pass        Pass, 155 of 155 frames
+``netlist-fault``                      Accumulator bit 0, CI case  Caught, 137 of 172 frames
+``netlist-fault-residual``             Residual bit 2, residual    Caught, 151 of 155 frames, sum
+                                       pass                        13,530,736 short
+``tb_top_netlist_residual_fault_ci``   Residual bit 2, CI case     Pass, 172 of 172 frames
+=====================================  ==========================  ==============================
+
+The frame logs of the three runs that pass are identical to those of the RTL
+runs of the same scripts on that tree. The residual fault changes the sum
+and no record, so no fault in the residual flag itself is planted
+(``runs/netlist-smoke.md``).
 
 The netlist run does not check the following:
 
@@ -1632,7 +1669,8 @@ The netlist run does not check the following:
   other variable at zero. A register that relies on an initial value the device does
   not give is not found here.
 * The longer scripts. They force internal nets and wait on internal signals,
-  which the netlist does not have, so only the CI case runs.
+  which the netlist does not have, so only the CI case and the residual pass
+  script run.
 * A read of a row that the other port writes at the same instant in a
   memory-mapped block, which the device leaves undefined and the model
   answers with the old word.
@@ -1650,7 +1688,7 @@ under a lock, so parallel checks never interleave. ``.ci/run`` starts the
 packages, and ``make ci`` waits for that build on its lock. The targets are
 then started longest chain first: ``tb_score_datapath``, synthesis, the
 planted faults and the unit-boundary check, the tool tests, the scheduler,
-smoke and SDRAM testbenches, the fourteen longest top-level scripts
+smoke and SDRAM testbenches, the sixteen longest top-level scripts
 (``TOP_FIRST``), the other top-level scripts and cases, then the remaining
 testbenches, the issue trace, the pytest suites and the lint runs.
 A testbench run starts only after its own build has passed.
@@ -1893,8 +1931,17 @@ failing port and kind, with its worst depth and an example path, in
 ``flow/boundary_waivers.txt`` does not list with a reason, on a waiver that
 matches no violation, and when it cannot run, for example without Yosys, on
 a synthesis error, on an unknown cell type, or when a listed unit is missing
-or an instance is not listed. It stays outside ``make ci`` until the design
-meets the rule.
+or an instance is not listed. ``make ci`` runs it.
+
+Every waiver names one unit and one port that release 1.0 (41f1796) already
+had, so a port added later has to meet the rule, fit a class or get a waiver
+of its own. Each depth is one level above the depth found. The ports that
+release 1.1 added to control, the datapath and the result path meet the
+rule, apart from ``residual_total[31:0]`` of control, which comes from a glue
+register through five levels and is accepted as the unit's own input
+register (``runs/boundary-check.md``). Note that the configuration class
+accepts a ``boundary_static`` input at any depth, so a deep path behind a
+pass copy is left to place and route.
 
 Design review cases
 -------------------
@@ -2097,7 +2144,7 @@ Not covered
   flash part other than the model.
 * FLASH_TIMEOUT and a core reset during an erase at the top level (only in
   ``tb_flash``), and a CONFIRM that meets the watchdog's expiry.
-* On the synthesized netlist only the CI case runs, with the limits given
-  in Synthesized netlist.
+* On the synthesized netlist only the CI case and the residual pass script
+  run, with the limits given in Synthesized netlist.
 * The four-state run ends before the SDRAM controllers leave their 200 us
   power-up wait, so it sees no SDRAM command but NOP and no driven data pin.

@@ -296,3 +296,75 @@ ended.
 
 Commit b160104 changes only documents and run records against the release
 commit 41f1796.
+
+
+## Runs, round 7: the residual scripts
+
+The eleven top-level scripts of residual scoring (`script_residual_*.txt`)
+ran only in `make full`, because their CI time had not been measured. Each
+was run on the tree of 5f20901 with its own make target (`make
+top-residual_NAME`) on the `tb_top` build of `make ci`, which has the same
+Verilator and C++ options in CI. First they ran one at a time, then all
+eleven side by side with `make -k -j3`, longest first, together with three
+runs of the existing set as a reference. `.ci/run` gives every job a core of
+its own (`CI_JOBS` follows `nproc`), so three jobs on three cores give each
+script a core as CI does. The machine was shared with other runs: the load
+average was 3 to 17 during the single runs and 11.8 to 16.2 side by side.
+
+| Script | Alone | Side by side |
+|---|---|---|
+| `residual_pass` | 85 s | 89 s |
+| `residual_off` | 91 s | 81 s |
+| `residual_flood` | 103 s | 94 s |
+| `residual_ecc` | 114 s | 123 s |
+| `residual_link` | 121 s | 137 s |
+| `residual_dr21` | 75 s | 68 s |
+| `residual_core_reset` | 167 s | 176 s |
+| `residual_passes` | 296 s | 323 s |
+| `residual_rx_reset` | 83 s | 91 s |
+| `residual_tx_reset` | 127 s | 152 s |
+| `residual_sdr_reset` | 103 s | 120 s |
+| Total | 1,365 s | 1,454 s |
+
+Every script passed both times. The three reference runs took 100 s
+(`link_open`), 84 s (the CI case) and 105 s (`core_reset_pass`) side by
+side, against 100 s, 73 s and 105 s in the `.ci/run` of commit 017a15a
+(150 passed, 0 failed), so the side-by-side figures stand for CI times.
+
+## Fit within twenty minutes
+
+In that run of 017a15a, `make ci` ended 616 s after its first check
+started, at the verdict of `tb_score_datapath` (558 s in Icarus, started at
+58 s). The 42 top-level runs held 4,004 job-seconds between 57 s and 494 s,
+with 14 or 15 checks running at once, so every core was busy. The eleven
+scripts add 1,454 job-seconds. Spread over 15 cores, that moves the end of
+the top-level runs from 494 s to about 590 s, still before
+`tb_score_datapath` ends, so `make ci` stays near 10.3 minutes and all
+eleven fit with about nine minutes to spare. `residual_passes` (323 s) is the
+longest top-level run of all and `residual_core_reset` the second longest, so
+both go to the front of `TOP_FIRST`, where they start as soon as the
+`tb_top` build ends.
+
+Under the load of the `.ci/run` of commit 12f6509 beside `make full` (19
+minutes, 9,883 job-seconds, top-level runs 1.41 times as long as in the
+017a15a run), the same scripts would add about 2,050 job-seconds at 8.7
+job-seconds a second, about 3.9 minutes, and the run would take about 23
+minutes. Under that load only the four shortest (`residual_dr21`,
+`residual_off`, `residual_pass` and `residual_rx_reset`, 54 s together)
+fit within the minute that is left.
+
+| Condition | Existing set | With the eleven |
+|---|---|---|
+| `.ci/run` of 017a15a, other simulations beside it | 10.3 min (`make ci`) | about 10.3 min, predicted |
+| `.ci/run` of 12f6509 beside `make full` | 19 min | about 23 min, predicted |
+
+All eleven move into `TOP_SCRIPTS`, because the aim is met on a machine
+without a place and route run beside CI.
+
+## Not checked, round 7
+
+The whole `.ci/run` with the eleven scripts in `make ci` was not run, so
+both figures with them are predictions from the job-seconds above. The side
+by side runs used three jobs, not 15, and 15 simulations at once may share
+the memory bandwidth less well. The figures of the existing set come from
+the verdict times and log file times of the two earlier runs.
