@@ -361,10 +361,23 @@ fit within the minute that is left.
 All eleven move into `TOP_SCRIPTS`, because the aim is met on a machine
 without a place and route run beside CI.
 
+`.ci/run` then ran with the eleven scripts in `TOP_SCRIPTS`, in a fresh
+clone of 90c0ad5 with the Makefile change and an empty home directory,
+limited to four CPUs with `taskset`, so `nproc` and `CI_JOBS` were 4:
+
+| Run | Tree | Result | Wall time | Job-seconds |
+|---|---|---|---|---|
+| `.ci/run` on four CPUs | 90c0ad5 + change | 161 passed, 0 failed | 34.4 min | 7,900, of which the eleven 1,634 |
+
+The run kept its four cores busy (3.8 job-seconds a second), so its time
+follows the total work. At that rate the eleven scripts cost about 7 of the
+34 minutes on four cores. With 15 cores the same work is about 9 minutes,
+less than the chain of `tb_score_datapath`.
+
 ## Not checked, round 7
 
-The whole `.ci/run` with the eleven scripts in `make ci` was not run, so
-both figures with them are predictions from the job-seconds above. The side
-by side runs used three jobs, not 15, and 15 simulations at once may share
-the memory bandwidth less well. The figures of the existing set come from
-the verdict times and log file times of the two earlier runs.
+`.ci/run` with the eleven scripts ran on four CPUs only, so both figures for
+15 cores are predictions from the job-seconds above. The side by side runs
+used three and four jobs, not 15, and 15 simulations at once may share the
+memory bandwidth less well. The figures of the existing set come from the
+verdict times and log file times of the two earlier runs.
