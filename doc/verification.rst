@@ -668,7 +668,8 @@ of the CI case. On the tree of commit 5f20901 each passed alone and again
 with all eleven side by side, three at a time, on the ``tb_top`` build of
 ``make ci`` (Verilator 5.046). The eleven add about 1,450 job-seconds to
 ``make ci``, which its run on 15 cores absorbs before ``tb_score_datapath``
-ends (``runs/ci-time.md``, round 7). ``script_residual_passes.txt`` is the
+ends (``runs/ci-time.md``, round 7), and ``.ci/run`` with them passed all
+161 checks on four CPUs. ``script_residual_passes.txt`` is the
 longest top-level run and ``script_residual_core_reset.txt`` the second
 longest, so both start first (``TOP_FIRST``).
 
