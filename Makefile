@@ -62,9 +62,9 @@ all: ci
 # Checks in the order make -j starts them, longest first. Top-level runs
 # that wait for their build start once every other goal has started, in the
 # order of TOP_FIRST and then of test-top-long.
-TOP_FIRST := top-sdr_reset_twice top-tx_reset top-sdr_reset_a top-sdr_reset_probe top-board_reset \
-             top-reset_resume top-sdr_reset top-flash_watchdog top-sdr_reset_b top-core_reset_pass \
-             top-ecc_crowded top-link_open top-lost_flags top-flash_survive
+TOP_FIRST := top-residual_passes top-residual_core_reset top-sdr_reset_twice top-tx_reset top-sdr_reset_a \
+             top-sdr_reset_probe top-board_reset top-reset_resume top-sdr_reset top-flash_watchdog \
+             top-sdr_reset_b top-core_reset_pass top-ecc_crowded top-link_open top-lost_flags top-flash_survive
 CI_CHECKS = tb-tb_score_datapath synth mutants-ci boundary test-tools tb-tb_tile_scheduler tb-tb_top_smoke \
             tb-tb_sdram $(TOP_FIRST) test-top-long tb-tb_top mutants-selftest pack test-issue test-model lint \
             test-tb pins frozen docs
@@ -187,12 +187,11 @@ TOP_SCRIPTS := link_open link_fold link_marker lost_flags lost_pass_end core_res
                link_mdio flag_flood table_error reset_resume board_0.3 board_2.5 flash_upgrade flash_survive \
                flash_link_loss flash_board_reset flash_watchdog flash_protected \
                ecc_inject ecc_stuck ecc_fail ecc_crowded pll_sdr_stop pll_sdr_drift pll_eth_stop pll_eth_drift \
-               read_flood
+               read_flood residual_pass residual_off residual_flood residual_ecc residual_link residual_dr21 \
+               residual_core_reset residual_passes residual_rx_reset residual_tx_reset residual_sdr_reset
 
 # Longer scripts run by make full only
-TOP_SCRIPTS_FULL := pll_sdr_lost pll_sdr_request pll_both trim residual_pass residual_off residual_flood \
-                    residual_ecc residual_link residual_dr21 residual_core_reset residual_passes \
-                    residual_rx_reset residual_tx_reset residual_sdr_reset
+TOP_SCRIPTS_FULL := pll_sdr_lost pll_sdr_request pll_both trim
 
 # Top-level cases with frames of their own, each in tests/cases/NAME
 TOP_CASES := top_blocks top_boundary
@@ -296,6 +295,46 @@ netlist-fault: build-tb_top_netlist_fault
 	  $(PYTHON) tools/netlist_sim.py expect-caught --marker "every frame agrees with the model" -- \
 	  build/test/tb_top_netlist_fault.obj/tb_top +limit_us=$(NETLIST_LIMIT_US) \
 	  +top_log=build/test/tb_top_netlist_fault.log
+
+# Residual scoring on the netlist. The residual pass script of setting A runs
+# on the netlist build, and a copy with one INIT bit flipped in lane 0's
+# residual saturation must fail it. The same copy must pass the CI case,
+# whose residual registers stay at reset, so only residual scoring sees it.
+NETLIST_RESIDUAL_SCRIPT ?= script_residual_pass.txt
+NETLIST_RESIDUAL_CELL   ?= u_engine\.u_datapath\.g_lane\[0\]\.lane\.square_multiplier\.a_LUT4_Z_1\b
+NETLIST_RESIDUAL_BIT    ?= 2
+
+.PHONY: netlist-top-residual netlist-plant-residual build-tb_top_netlist_residual_fault \
+        netlist-fault-residual netlist-fault-residual-ci
+
+netlist-top: netlist-top-residual
+netlist-fault: netlist-fault-residual netlist-fault-residual-ci
+
+netlist-top-residual: build-tb_top_netlist
+	@$(CHECK) --summary tb_top_netlist_residual $(NETLIST_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
+	  build/test/tb_top_netlist.obj/tb_top +limit_us=$(NETLIST_LIMIT_US) +top_script=$(NETLIST_RESIDUAL_SCRIPT) \
+	  +top_log=build/test/tb_top_netlist_residual.log
+
+netlist-plant-residual: netlist-write
+	@$(CHECK) netlist-plant-residual 300 -- $(PYTHON) tools/netlist_sim.py plant --source build/netlist \
+	  --out build/netlist-fault-residual --cell '$(NETLIST_RESIDUAL_CELL)' --bit $(NETLIST_RESIDUAL_BIT)
+
+build-tb_top_netlist_residual_fault: netlist-plant-residual
+	@mkdir -p build/test
+	@$(CHECK) build-tb_top_netlist_residual_fault 5400 -- $(NETLIST_VERILATOR) \
+	  -Mdir build/test/tb_top_netlist_residual_fault.obj \
+	  $(PKGS) -f build/netlist-fault-residual/models.f $(TB_LIBS) tests/tb/tb_top.sv
+
+netlist-fault-residual: build-tb_top_netlist_residual_fault
+	@$(CHECK) --summary netlist-fault-residual $(NETLIST_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
+	  $(PYTHON) tools/netlist_sim.py expect-caught --marker "every frame agrees with the model" -- \
+	  build/test/tb_top_netlist_residual_fault.obj/tb_top +limit_us=$(NETLIST_LIMIT_US) \
+	  +top_script=$(NETLIST_RESIDUAL_SCRIPT) +top_log=build/test/tb_top_netlist_residual_fault.log
+
+netlist-fault-residual-ci: build-tb_top_netlist_residual_fault
+	@$(CHECK) --summary tb_top_netlist_residual_fault_ci $(NETLIST_TIMEOUT) -- env PATH="$(PYTHON_BIN):$$PATH" \
+	  build/test/tb_top_netlist_residual_fault.obj/tb_top +limit_us=$(NETLIST_LIMIT_US) \
+	  +top_log=build/test/tb_top_netlist_residual_fault_ci.log
 
 # Planted faults from tests/cases/mutants.csv, each in its own copy of the
 # tree, and the runner's self-test. The scope column of the table says where
@@ -440,6 +479,8 @@ FULL_VERDICTS = $(CI_VERDICTS) $(addprefix tb_top_,$(TOP_SCRIPTS_FULL)) \
                 $(addprefix pnr-seed,$(SEEDS)) cycle-full rate-full \
                 netlist-write build-tb_top_netlist tb_top_netlist \
                 netlist-plant build-tb_top_netlist_fault netlist-fault golden multiboot mutants-full coverage \
+                tb_top_netlist_residual netlist-plant-residual build-tb_top_netlist_residual_fault \
+                netlist-fault-residual tb_top_netlist_residual_fault_ci \
                 build-tb_upgrade_1.0 build-tb_upgrade $(addprefix tb_upgrade_,$(UPGRADE_SCRIPTS) $(UPGRADE_SCRIPTS_FULL)) \
                 upgrade-field-case \
                 $(addprefix tb_upgrade_field_,$(UPGRADE_FIELD_SCRIPTS))
