@@ -281,7 +281,12 @@ module mem_hub #(
   // client flags, from registered bookkeeping
   // ------------------------------------------------------------------
   logic [7:0] credit [CLIENTS];
-  onehot_t    has_credit, ack_room, just_taken;
+
+  // Channel B's arbiter reads its own copy of the acknowledge room, loaded
+  // from a compare that is equal while the count stays within ACK_DEPTH,
+  // so that synthesis keeps the copy and each arbiter's copy can be placed
+  // on its side of the die.
+  onehot_t    has_credit, ack_room, ack_room_b, just_taken;
   onehot_t    writer_busy;
 
   // ------------------------------------------------------------------
@@ -339,7 +344,7 @@ module mem_hub #(
       onehot_t eligible, favoured;
       for (int i = 0; i < CLIENTS; i++)
         eligible[i] = seen_valid[i] && seen_line[21*i] == c[0] && !writer_busy[i] && !just_taken[i] &&
-                      !taken_before[i] && (seen_write[i] ? (write_open[c] && ack_room[i]) : has_credit[i]);
+                      !taken_before[i] && (seen_write[i] ? (write_open[c] && (c == 0 ? ack_room[i] : ack_room_b[i])) : has_credit[i]);
       favoured     = eligible & seen_urgent;
       // The space counts see an accept one cycle late, so room is kept for
       // two requests. A drop on either channel closes both for three cycles,
@@ -894,6 +899,7 @@ module mem_hub #(
     for (int i = 0; i < CLIENTS; i++) begin
       if (rst_core) begin
         ack_room[i]    <= 1'b1;
+        ack_room_b[i]  <= 1'b1;
         order[i]       <= '0;
         order_count[i] <= '0;
         wr_ack[i]      <= 1'b0;
@@ -955,9 +961,11 @@ module mem_hub #(
         if (drop_q != 2'b00) begin
           order_count[i] <= '0;
           ack_room[i]    <= 1'b1;
+          ack_room_b[i]  <= 1'b1;
         end else begin
           order_count[i] <= next_count;
           ack_room[i]    <= next_count != order_count_t'(ACK_DEPTH);
+          ack_room_b[i]  <= next_count < order_count_t'(ACK_DEPTH);
         end
         order[i]   <= next_order;
         wr_ack[i]  <= acknowledge[i];
@@ -965,5 +973,11 @@ module mem_hub #(
       end
     end
   end
+
+`ifdef SIMULATION
+  always @(posedge clk_core)
+    if (ack_room_b !== ack_room)
+      $fatal(1, "%m: channel B's acknowledge room %b differs from %b", ack_room_b, ack_room);
+`endif
 
 endmodule

@@ -1299,7 +1299,7 @@ module tb_result_path;
   // poisoned edges start first, then the stream pauses for FULL_COUNT_GAP
   // cycles, so that the last of them arrives just before the decision and
   // the resumed stream is in the lanes.
-  localparam int FULL_COUNT_GAP = 8;
+  localparam int FULL_COUNT_GAP = 10;
 
   task automatic full_count_case();
     integer timeout, decided_fill, decided_flight, decided_input, decided_cycle;
