@@ -27,7 +27,8 @@ You run both models and every planted fault with::
 
 or directly with ``formal/murphi/run.sh``. The script translates each model
 with rumur, builds the verifier with ``cc -O2 -mcx16`` into ``build/murphi/``,
-and runs it under a 300 s limit. A model passes only when the verifier exits
+and runs it under a 1,200 s limit (the link model needs about 280 s on four
+idle threads). A model passes only when the verifier exits
 with code 0, prints ``No error found.`` and prints its state count. A
 planted-fault copy passes only when the verifier reports one error whose text
 contains the message on the copy's ``-- expect:`` line. A missing tool, a

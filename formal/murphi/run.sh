@@ -5,7 +5,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out="$root/build/murphi"
 threads=${MURPHI_THREADS:-4}
-limit=300
+# The link model takes about 280 s on four idle threads, and a make full
+# beside place and route slows it several times
+limit=1200
 max_drift=30
 passed=0
 failed=0
