@@ -205,3 +205,15 @@ by place and route, not by this check. A change of the lanes or the datapath
 moves the depths of the datapath's ports, so they must be read again from
 `make boundary` after it. The margin of one level is the file's
 rule and was not tested against a second synthesis of this tree.
+
+## Named waivers on f271585 and after
+
+The synthesis of the release run on cafbdcf put control's `reg_valid` four
+levels deep (the release-1.0 `reg_*` pattern had covered it) and each SDRAM
+controller's `capture_running` three levels deep, after the marker line
+changed the training's quiet flag. Both are release-1.0 ports and got a named
+waiver each (f271585). The replay's registered scrub answers (0773cbb) then
+left six result-path waivers of the scrub done, status and data inputs stale,
+and that synthesis also left `hub_wr_ready` with no violation, so those seven
+lines were removed. `make boundary` on the head passes 58 of 58 units with
+122 waiver lines.
