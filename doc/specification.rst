@@ -669,8 +669,9 @@ a start reaches them, so the class does not turn its paths into two-cycle
 paths.
 
 A port that breaks a rule and fits no class is listed in
-``flow/boundary_waivers.txt`` with the unit, a port pattern, the kind of
-violation, the deepest LUT level accepted and one reason. A path deeper than
+``flow/boundary_waivers.txt`` with the unit, the port by name, the kind of
+violation, the deepest LUT level accepted and one reason. A waiver never
+names a port that release 1.0 did not have. A path deeper than
 its waiver fails the check, and so does a waiver that matches no violation.
 ``make ci`` runs the check.
 
