@@ -93,25 +93,20 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 
 ## Status
 
-**Release 1.1 (residual scoring) is on main but not released.** The RTL,
-model and tests are in from commit 5a865ac on. In the synthesis of
-`make full` on 5a865ac (`runs/full-release-6.md`) the design takes 120 of 156
-MULT18X18D and 48 of 78 ALU54B, the 12 lanes with the datapath's glue come to
-4,812 LUT4 against their bar of 5,610, and the result path with control to
-5,227 against 5,458, so both growth bars are met. In the same run the rate
-of release 1.0 holds with the residual registers at reset (1.0842 edges a
-cycle over the whole workload), every field-upgrade script passed on the
-release-1.0 RTL built from its commit, the golden image rebuilt from 41f1796
-equals its recorded checksum, and the netlist runs, the Murphi models and
-every unit out of context passed. No seed had finished routing when the
-record was written, so release 1.1 has no clock figure yet (known issue
-6). `.ci/run` on commit 12f6509, in a fresh clone with an empty home beside
-that run, gave 148 passed and 2 failed in 19 minutes (`tb_control` and
-`boundary`); both were fixed in c447820. `.ci/run` on commit 017a15a then
-passed with 150 passed and 0 failed in 21 minutes, in a fresh clone with an
-empty home beside other simulation runs. Commit 05edf76 adds only the
-residual top-level scripts to `make full` and their case files, and
-`tb_top` and `script_link_open` passed on those files alone.
+**Release 1.1 (residual scoring) is on main but not released**, because it
+does not yet meet clk_core after place and route (known issue 6). The
+figures of release 1.1 come from these runs:
+
+| Run | Commit | Result |
+|---|---|---|
+| `make synth` | f271585 (RTL of the head) | 51,225 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,356 LUT4 against their bar of 5,610, result path with control 5,196 against 5,458, both met |
+| Place and route trial, four seeds (`runs/pnr-release-1.1-trials.md`) | 9efa932 | seeds 2 and 4 route with clk_core at 74.28 and 73.16 MHz against 75, every other clock met (clk_sdr 152.95 and 155.16 MHz), no hold violation, every crossing within its bound, 205 I/O checks passed; seeds 1 and 3 were stopped with 819 and 183 arcs unrouted after 8,150 and 6,710 s |
+| Place and route trial, four seeds | f271585 (RTL of the head) | TRIAL8 |
+| `make full` in a fresh clone (`runs/full-release-7.md`) | cafbdcf | FULL7 |
+| `make rate-full` with residual scoring (`runs/rtl-rate.md`) | RTL of 5a865ac | 23 passed: the shuffled workload at 1.0842 edges a cycle with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
+| Lane and result path out of context (`runs/ooc-lane-result-1.1.md`) | 9efa932 | lane 128.7 to 133.1 MHz and result path 110.0 to 116.6 MHz on seeds 1 to 3, against 100 |
+| Netlist runs with residual scoring (`make netlist-top`, `make netlist-fault`) | RTL of cafbdcf | the residual pass script passes on the synthesized netlist, and a flipped INIT bit in lane 0's residual saturation fails it while the CI case still passes |
+| `.ci/run`, fresh clone, empty home | CIRUN | CIRESULT |
 
 Each figure below about release 1.0 names the run that made it. Unless a line says
 otherwise, the figures come from the fifth release run: `make full` in a
@@ -181,8 +176,9 @@ commit d989503),
   80.21 MHz, clk_sdr 141.42, 135.48 and 149.50), so all four seeds meet.
   Every seed routes with no overused wire in 44 to 48 minutes, nextpnr
   reports no hold violation on any, and every clock crossing is within its
-  bound (the longest 3.54 ns against 7.5). No clk_sdr path crosses the die.
-  The least slack is 0.119 ns, on clk_sdr of seed 3 (known issue 1). The
+  bound (the longest 3.54 ns against 7.5). One clk_sdr path crosses the
+  die in release 1.0, channel B's marker line, which holds the least slack,
+  0.119 ns on seed 3 (known issue 1). The
   LPF sets every clock at its target.
 - **I/O cells and budgets.** On every seed of the release run the I/O
   check of `make pnr` passes 205 checks: every RGMII and SDRAM register
@@ -290,7 +286,12 @@ Missed targets, failing tests and parts not built, each with its reason.
    3 (135.48 MHz against 133.33): channel B's marker line runs from the
    registered new marker at rows Y26 to Y30 to the marker registers at
    rows Y69 to Y90, 3.57 ns of its 7.38 ns on one net
-   (`runs/full-release-5.md`). The least clk_core slack is 0.551 ns (seed
+   (`runs/full-release-5.md`). From 3634cab on, the new marker is
+   registered a second time beside the marker registers and the floorplan
+   keeps each channel's marker line by its beat logic, so only a
+   register-to-register hop crosses the die (`runs/sdram-marker-line.md`).
+   The trial routes of 9efa932, which have neither change, reached clk_sdr
+   152.95 and 155.16 MHz; the routes with the change are in known issue 6. The least clk_core slack is 0.551 ns (seed
    3, 78.24 MHz). The edge queue, which missed clk_core by 0.032 ns on seed
    1 of 91bf053, has had a region of its own since 41f1796 and is no longer
    the worst clk_core path of any seed; the worst are now the result
@@ -309,8 +310,12 @@ Missed targets, failing tests and parts not built, each with its reason.
    counts in `runs/boundary-check.md`). The waived lines are real paths
    between units: the handler's request decode, control's state machine and
    read decode, the issue unit's grant, the scheduler's queue and loaders, the result path, the hub's
-   accept, and outputs still gated with a reset. Many waivers use port
-   patterns, so a new port of a waived unit passes within its cap.
+   accept, and outputs still gated with a reset. Since 4e747ed every waiver
+   names one port of release 1.0, so a new port must meet the rule or get a
+   waiver line of its own. On the head, 122 waiver lines hold and 58 of 58
+   units pass. The class of configuration registers accepts a deep input at
+   any depth, so deep paths behind the pass registers are left to place and
+   route.
 3. **DP16KD output register enable is not confirmed.** Lattice's memory guide
    was not found. The feature banks give the same output whether OCE alone
    loads the register or CE gates it, and the block model runs both
@@ -340,33 +345,42 @@ Missed targets, failing tests and parts not built, each with its reason.
    a hub abort is tested in `tb_result_path` only; at the top level the
    SDRAM reset behind the abort fails the pass with code 4 first, which no
    script checks. An injection that finds the queue full is not tested.
-6. **Release 1.1 is not closed.** In `make full` on commit 5a865ac the four
-   seeds still had 100,000 to 105,000 overused wires after 40 minutes of
-   routing, where release 1.0 had about 12,000, and no seed had finished
-   when the run was recorded (`runs/full-release-6.md`). The floorplan binds
-   each lane's ten multiplier sites, and the lanes' fabric follows the DSP
-   rows through the crossbar regions. Also open for release 1.1:
-   - nextpnr does not time the ALU54B: the path from the multiplier's
-     pipeline register through the ALU to its output register, and the wire
-     from R to the fabric, are not checked (`runs/ooc-alu54b.md`). The
-     ALU54B simulation model follows published board measurements of the
-     device built with nextpnr, not a Lattice document.
-   - The rate of release 1.1 with ratings and residual flagging on (about 1%
-     flagged by residual, and every edge flagged by residual alone) has not
-     been run at full size. The workload generator has the rating rule.
-   - The eleven top-level residual scripts
-     (`tests/cases/top/script_residual_*.txt`) passed one by one on the RTL
-     of 5a865ac but run only in `make full` so far, because their CI time
-     has not been measured (`doc/verification.rst`, Residual scripts).
-   - No planted fault has been drawn yet in the new residual functions.
+6. **Release 1.1 is not closed.** Release 1.1 routes far more slowly than
+   release 1.0 (about 5,200 to 5,400 s of router1 on the seeds that finish,
+   against about 2,700 s), and in the trial on 9efa932 seeds 1 and 3 were
+   still routing their last few hundred arcs after 6,700 to 8,150 s. The
+   two seeds that routed miss clk_core by 1% and 2.5% (74.28 and 73.16 MHz),
+   on the replay sequencer's scrub answers and on the hub's acknowledge room
+   read by channel B's arbiter across the die
+   (`runs/pnr-release-1.1-trials.md`). Commit 0773cbb registers the scrub
+   answers and gives channel B its own copy of the flag; TRIAL8ISSUE
+   Also open for release 1.1:
+   - The `make full` on cafbdcf (`runs/full-release-7.md`) has no place and
+     route result: its four seeds were stopped, two of them after 276 s of
+     routing by a stop aimed at another run's seeds, the other two to give
+     the trial of the fixes the cores. FULL7ISSUE
+   - nextpnr does not time the ALU54B. `make pnr` checks every routed arc
+     from an ALU54B output against a budget of 9.27 ns (`tools/alu_arcs.py`),
+     which assumes the ALU54B's clock-to-output equals the slowest
+     registered-input MULT18X18D delay of the database (3.46 ns). The path
+     from the multipliers' pipeline registers through the ALU54B to its
+     output register is not checked. The ALU54B simulation model follows
+     published board measurements of the device built with nextpnr, not a
+     Lattice document.
+   - The rate runs with residual scoring ran on the RTL of 5a865ac, before
+     the lane's single result set and the registered scrub answers. Each
+     range is a pass of its own, and user-major order, the refresh and the
+     flagging by residual alone ran on 64 tiles.
    - The field-upgrade runs need commit 41f1796 in the checkout's history,
      so they run in `make full` and not in `make ci`. The flash model loads
      from address 0 on every PROGRAMN pulse. If the device instead follows
      the BOOTADDR of the running image, the REBOOT after an upgrade loads the
      golden image first, and the host procedure (`doc/handoff.rst`) sends a
      second REBOOT.
-   - The datapath's input waiver of `flow/boundary_waivers.txt` is still a
-     pattern, which covers its new residual inputs.
+   - Planted faults can reach no line of the lane's subtract and saturated
+     value, the fold of each delta into the total or the trailer's residual
+     field, because those lines hold no operator that the fault tool changes
+     (`doc/mutants.rst`). The netlist fault covers the saturation instead.
    - PROGRAMN is held low for 15 oscillator cycles, not 16 as the
      specification said before; release 1.0 does the same and is frozen,
      so the specification now gives 15.
