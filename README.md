@@ -101,12 +101,14 @@ figures of release 1.1 come from these runs:
 |---|---|---|
 | `make synth` | f271585 (RTL of the head) | 51,225 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,356 LUT4 against their bar of 5,610, result path with control 5,196 against 5,458, both met |
 | Place and route trial, four seeds (`runs/pnr-release-1.1-trials.md`) | 9efa932 | seeds 2 and 4 route with clk_core at 74.28 and 73.16 MHz against 75, every other clock met (clk_sdr 152.95 and 155.16 MHz), no hold violation, every crossing within its bound, 205 I/O checks passed; seeds 1 and 3 were stopped with 819 and 183 arcs unrouted after 8,150 and 6,710 s |
-| Place and route trial, four seeds | f271585 (RTL of the head) | TRIAL8 |
-| `make full` in a fresh clone (`runs/full-release-7.md`) | cafbdcf | FULL7 |
-| `make rate-full` with residual scoring (`runs/rtl-rate.md`) | RTL of 5a865ac | 23 passed: the shuffled workload at 1.0842 edges a cycle with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
+| Place and route trial, four seeds | f271585 (RTL of the head) | still routing when this was written, about 50,000 arcs queued on each seed after 3,700 s |
+| `make full` in a fresh clone (`runs/full-release-7.md`) | cafbdcf | 185 passed, 6 failed when recorded: the four place and route seeds were stopped (known issue 6), `boundary` lacked three waivers and the Murphi link model timed out at 300 s under load, both fixed in f271585; every other check that ended passed |
+| `make rate-full` with residual scoring, in the `make full` below (`runs/rtl-rate.md` for the cases) | cafbdcf | passed in 4,030 s, the same figures as the first run on the RTL of 5a865ac: the shuffled workload at 1.0842 edges a cycle with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
+| Line coverage, in the `make full` below | cafbdcf | 98.9% of the RTL's lines (5,300 of 5,361) over 70 Verilator runs, against 90%; every unit at 97.3% or more |
+| Planted faults (`doc/mutants.rst`), in the `make full` below | cafbdcf | 54 rows; the 25 runnable rows of scope full and the 16 of scope ci all caught, M043 to M054 in the residual functions among them (at least two each in the arithmetic, the flag, the sum, its checkpoint and the register read) |
 | Lane and result path out of context (`runs/ooc-lane-result-1.1.md`) | 9efa932 | lane 128.7 to 133.1 MHz and result path 110.0 to 116.6 MHz on seeds 1 to 3, against 100 |
 | Netlist runs with residual scoring (`make netlist-top`, `make netlist-fault`) | RTL of cafbdcf | the residual pass script passes on the synthesized netlist, and a flipped INIT bit in lane 0's residual saturation fails it while the CI case still passes |
-| `.ci/run`, fresh clone, empty home | CIRUN | CIRESULT |
+| `.ci/run`, fresh clone, empty home, beside place and route at a load of about 25 | 5787ab9 | 160 passed, 1 failed in 23 minutes: `tb_score_datapath` in Icarus stopped at its limit of 1,200 s (562 s on a quieter machine on the same RTL; known issue 14) |
 
 Each figure below about release 1.0 names the run that made it. Unless a line says
 otherwise, the figures come from the fifth release run: `make full` in a
@@ -353,12 +355,13 @@ Missed targets, failing tests and parts not built, each with its reason.
    on the replay sequencer's scrub answers and on the hub's acknowledge room
    read by channel B's arbiter across the die
    (`runs/pnr-release-1.1-trials.md`). Commit 0773cbb registers the scrub
-   answers and gives channel B its own copy of the flag; TRIAL8ISSUE
+   answers and gives channel B its own copy of the flag; their trial on four seeds was still routing
+   when this was written.
    Also open for release 1.1:
    - The `make full` on cafbdcf (`runs/full-release-7.md`) has no place and
      route result: its four seeds were stopped, two of them after 276 s of
      routing by a stop aimed at another run's seeds, the other two to give
-     the trial of the fixes the cores. FULL7ISSUE
+     the trial of the fixes the cores.
    - nextpnr does not time the ALU54B. `make pnr` checks every routed arc
      from an ALU54B output against a budget of 9.27 ns (`tools/alu_arcs.py`),
      which assumes the ALU54B's clock-to-output equals the slowest
@@ -367,8 +370,8 @@ Missed targets, failing tests and parts not built, each with its reason.
      output register is not checked. The ALU54B simulation model follows
      published board measurements of the device built with nextpnr, not a
      Lattice document.
-   - The rate runs with residual scoring ran on the RTL of 5a865ac, before
-     the lane's single result set and the registered scrub answers. Each
+   - The rate runs with residual scoring ran on cafbdcf, before the
+     registered scrub answers, which change only the slow path. Each
      range is a pass of its own, and user-major order, the refresh and the
      flagging by residual alone ran on 64 tiles.
    - The field-upgrade runs need commit 41f1796 in the checkout's history,
@@ -452,7 +455,10 @@ Missed targets, failing tests and parts not built, each with its reason.
     top-level runs (2 to 9 minutes each) and `tb_score_datapath` in Icarus
     set the time (`runs/ci-time.md`). Lint has 900 s a module and a
     Verilator build 1,800 s, so that a loaded machine does not time them
-    out.
+    out. The eleven residual scripts moved into `make ci` with 1ef71e0 add
+    1,454 job-seconds side by side (`runs/ci-time.md`). On 5787ab9, beside
+    four place and route seeds, `.ci/run` took 23 minutes and
+    `tb_score_datapath` stopped at its limit (160 passed, 1 failed).
 15. **Limits of the hub's write-stream tests.** `tb_mem_hub` stops two
     clients inside their write lines at once, one on each channel, because
     a channel takes no other request inside a line. It does so in three
