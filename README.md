@@ -101,7 +101,7 @@ figures of release 1.1 come from these runs:
 |---|---|---|
 | `make synth` | f271585 (RTL of the head) | 51,225 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,356 LUT4 against their bar of 5,610, result path with control 5,196 against 5,458, both met |
 | Place and route trial, four seeds (`runs/pnr-release-1.1-trials.md`) | 9efa932 | seeds 2 and 4 route with clk_core at 74.28 and 73.16 MHz against 75, every other clock met (clk_sdr 152.95 and 155.16 MHz), no hold violation, every crossing within its bound, 205 I/O checks passed; seeds 1 and 3 were stopped with 819 and 183 arcs unrouted after 8,150 and 6,710 s |
-| Place and route trial, four seeds | f271585 (RTL of the head) | no result: every seed was still routing when this was written, with 21,600 to 26,800 arcs queued after 5,000 to 5,200 s of router1 (seed 2 of 9efa932 had 26,900 queued at 3,960 s and finished at 5,400 s) |
+| Place and route trial, four seeds | f271585 (RTL of the head) | seeds 2 and 3 routed in 8,317 and 8,422 s: clk_core 74.93 MHz (-0.012 ns) and 72.67 MHz (-0.428 ns) against 75, clk_sdr 153.26 and 151.49, clk_tx 167.56 and 137.14, clk_rx 137.51 and 128.42, 205 I/O checks and the ALU54B arc check passed (longest arc 3.78 ns against 9.27); seeds 1 and 4 still had 113 to 121 arcs queued after 12,300 s when this was written. The worst paths of this trial were not read yet |
 | `make full` in a fresh clone (`runs/full-release-7.md`) | cafbdcf | 185 passed, 6 failed when recorded: the four place and route seeds were stopped (known issue 6), `boundary` lacked three waivers and the Murphi link model timed out at 300 s under load, both fixed in f271585; every other check that ended passed |
 | `make rate-full` with residual scoring, in the `make full` below (`runs/rtl-rate.md` for the cases) | cafbdcf | passed in 4,030 s, the same figures as the first run on the RTL of 5a865ac: the shuffled workload at 1.0842 edges a cycle with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
 | Line coverage, in the `make full` below | cafbdcf | 98.9% of the RTL's lines (5,300 of 5,361) over 70 Verilator runs, against 90%; every unit at 97.3% or more |
@@ -355,8 +355,9 @@ Missed targets, failing tests and parts not built, each with its reason.
    on the replay sequencer's scrub answers and on the hub's acknowledge room
    read by channel B's arbiter across the die
    (`runs/pnr-release-1.1-trials.md`). Commit 0773cbb registers the scrub
-   answers and gives channel B its own copy of the flag; their trial on four seeds was still routing
-   when this was written.
+   answers and gives channel B its own copy of the flag. In their trial
+   (f271585) seed 2 misses clk_core by 0.012 ns and seed 3 by 0.428 ns, and
+   seeds 1 and 4 had not finished routing after 12,300 s.
    Also open for release 1.1:
    - The `make full` on cafbdcf (`runs/full-release-7.md`) has no place and
      route result: its four seeds were stopped, two of them after 276 s of
