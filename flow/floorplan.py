@@ -64,10 +64,10 @@ ETH_FIFO_SITES = {"rx": (22, (28, 29)), "tx": (22, (20, 21))}
 # Regions (x0, y0, x1, y1, inclusive) for the logic of small units, so that
 # the placer cannot pull them across the die after busier neighbours.
 REGIONS = [
-    # The receive MAC stays at its pins (top edge, X86 to X96)
-    ("rx_mac", (76, 0, 100, 14), ("u_engine.u_rgmii_rx.",)),
-    # The transmit MAC stays at its pins (top edge, X32 to X47)
-    ("tx_mac", (28, 0, 52, 14), ("u_engine.u_rgmii_tx.",)),
+    # The receive MAC stays at its pins (top edge, X71 to X80)
+    ("rx_mac", (64, 0, 87, 14), ("u_engine.u_rgmii_rx.",)),
+    # The transmit MAC stays at its pins (top edge, X51 to X56)
+    ("tx_mac", (42, 0, 65, 14), ("u_engine.u_rgmii_tx.",)),
     # The receive FIFO spans its MAC and its block RAMs at X69 to X71, Y22
     ("rx_fifo", (60, 0, 100, 26), ("u_engine.u_rx_fifo.",)),
     # The transmit FIFO and arbiter span their MAC and the block RAMs at X49 and X51
