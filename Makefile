@@ -21,19 +21,28 @@ DEFINES ?= $(if $(ENGINE),,ENGINE_STUB)
 # Testbenches, each tests/tb/NAME.sv with top module NAME
 TB_ICARUS    := tb_reset_ctrl tb_clock_gen tb_top_smoke tb_eth tb_async_fifo tb_mem_hub tb_sdram \
                 tb_control tb_result_path tb_secded tb_score_datapath tb_tile_scheduler tb_dp16kd \
-                tb_response_queue tb_flash tb_async_fifo_block tb_alu54b
-TB_VERILATOR := tb_top tb_dp16kd_verilator tb_score_datapath_verilator tb_rate tb_result_path_verilator
+                tb_response_queue tb_flash tb_async_fifo_block tb_alu54b tb_sdram_power_up tb_frame_fifo
+TB_VERILATOR := tb_top tb_dp16kd_verilator tb_score_datapath_verilator tb_rate tb_result_path_verilator \
+                tb_sdram_power_up_verilator
 # Testbench files that another testbench instantiates
 TB_SOURCES_tb_async_fifo_block := tests/tb/tb_async_fifo.sv
 TB_SOURCES_tb_dp16kd_verilator := tests/tb/tb_dp16kd.sv
 TB_SOURCES_tb_score_datapath_verilator := tests/tb/tb_score_datapath.sv
 TB_SOURCES_tb_result_path_verilator := tests/tb/tb_result_path.sv
+TB_SOURCES_tb_sdram_power_up_verilator := tests/tb/tb_sdram_power_up.sv
 # The device configures every flip-flop without a set value to zero, and
 # the four-state run of the result path leaves its tile registers unknown
 # until a tile uses them. The two-state build runs the same cases from that
 # power-up state, and it runs whenever the four-state one does.
 TB_FLAGS_tb_result_path_verilator := --x-initial 0
 TB_POWER_UP_tb_result_path := tb_result_path_verilator
+# The SDRAM power-up run in Icarus leaves the registers of its controllers
+# unknown, except init_state in eight of them. Its twin draws a random
+# power-up state for every register without an initial value, in each of
+# its 64 controllers.
+TB_POWER_UP_tb_sdram_power_up := tb_sdram_power_up_verilator
+TB_FLAGS_tb_sdram_power_up_verilator := --x-initial unique
+TB_ARGS_tb_sdram_power_up_verilator  := +verilator+rand+reset+2 +verilator+seed+1
 TB_POWER_UP := $(foreach tb,$(TB_ICARUS),$(TB_POWER_UP_$(tb)))
 # Further Verilator options and run arguments of a testbench. tb_rate takes
 # its instance of the top level from build/rate and writes its own case.
@@ -66,7 +75,7 @@ TOP_FIRST := top-residual_passes top-residual_core_reset top-sdr_reset_twice top
              top-sdr_reset_probe top-board_reset top-reset_resume top-sdr_reset top-flash_watchdog \
              top-sdr_reset_b top-core_reset_pass top-ecc_crowded top-link_open top-lost_flags top-flash_survive
 CI_CHECKS = tb-tb_score_datapath synth mutants-ci boundary test-tools tb-tb_tile_scheduler tb-tb_top_smoke \
-            tb-tb_sdram $(TOP_FIRST) test-top-long tb-tb_top mutants-selftest pack test-issue test-model lint \
+            tb-tb_sdram netlist-sdram $(TOP_FIRST) test-top-long tb-tb_top mutants-selftest pack test-issue test-model lint \
             test-tb pins frozen docs
 
 # Every verdict that CI must record. summary.sh fails a missing one, which
@@ -74,7 +83,7 @@ CI_CHECKS = tb-tb_score_datapath synth mutants-ci boundary test-tools tb-tb_tile
 CI_VERDICTS = $(addprefix lint-,$(LINT_MODULES)) pinplan frozen docs port-table pytest-model pytest-tools \
               $(foreach tb,$(TB_ICARUS) $(TB_VERILATOR),build-$(tb) $(tb)) issue-trace \
               $(addprefix tb_top_,$(TOP_SCRIPTS)) $(addprefix tb_,$(TOP_CASES) $(subst .,_,$(TOP_CASE_SCRIPTS))) \
-              synth pack mutants-selftest mutants boundary
+              synth pack mutants-selftest mutants boundary netlist-sdram
 
 # Update the synthesis stamp before the parallel run. make -j returns to a
 # target whose prerequisite finished only after it has started every other
@@ -174,6 +183,15 @@ build-tb_rate: rate-instance
 .PHONY: rate-instance
 rate-instance:
 	@$(PYTHON) tools/run_rate.py instance
+
+# Four-state run of the SDRAM controller alone on its netlist, synthesized
+# with generic cells and its default parameters. Every register without an
+# initial value starts unknown in Icarus (about a minute).
+.PHONY: netlist-sdram
+netlist-sdram:
+	@$(CHECK) --summary netlist-sdram 900 -- $(PYTHON) tools/unit_netlist.py --top sdram_ctrl \
+	  --testbench tests/tb/tb_sdram_power_up.sv --testbench tests/tb/tb_sdram_netlist.sv \
+	  --out build/unit_netlist/sdram_ctrl $(PKGS) $(RTL)
 
 # Issue unit against the cycle model, start trace by start trace
 test-issue:
