@@ -213,7 +213,7 @@ module tile_scheduler
       held_line     <= table_data[26:6];
       held_count    <= table_data[52:32];
       held_edges_ok <= table_data[5:0] == 6'd0 &&
-                       (table_data[63:53] == '0 || table_data[63:32] == 32'h0010_0000) &&
+                       (table_data[63:52] == '0 || table_data[63:32] == 32'h0010_0000) &&
                        table_data[26:6] >= cfg_edge_base_line &&
                        list_end <= {1'b0, cfg_edge_limit_line};
     end
