@@ -358,13 +358,15 @@ module sdram_ctrl #(
 
   // An sdr reset after the first initialization finds rows open in the
   // SDRAM, so it skips the power-up wait and precharges at once to keep
-  // within tRAS max. The flag has no reset because it must survive one.
+  // within tRAS max. The flag has no reset because it must survive one, and
+  // it loads only outside reset, so that a state the reset has not yet set
+  // cannot skip the power-up wait.
   /* verilator lint_off PROCASSINIT */
   logic        powered = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_sdr)
-    if (init_state == INIT_DONE)
+    if (!rst && init_state == INIT_DONE)
       powered <= 1'b1;
   logic [$clog2(INIT_WAIT+1)-1:0] init_count;
   logic [3:0]  init_refreshes;
