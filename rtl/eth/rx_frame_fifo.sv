@@ -68,8 +68,11 @@ module rx_frame_fifo #(
 
   // Synchronize the clear request and the read pointer
   logic           clear_req;
-  logic [1:0]     clear_meta;
-  logic           clear_ack;
+  // Start the handshake registers low, as configuration leaves them
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]     clear_meta = 2'b00;
+  logic           clear_ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [PTR-1:0] rd_gray;
   logic [PTR-1:0] rd_gray_meta;
   logic [PTR-1:0] rd_gray_sync;
@@ -254,17 +257,42 @@ module rx_frame_fifo #(
   always_ff @(posedge clk_core)
     core_reset <= rst_core;
 
-  // Hold the clear request until the receive side has answered
+  // Run the clear handshake in phases. A request is raised only after the
+  // acknowledge has been seen low, because an acknowledge left high from
+  // power-up or from an earlier clear, while RXC is stopped, must not be
+  // taken for the answer to it. A request raised is held through the reset.
+  typedef enum logic [1:0] {CLEAR_WAIT, CLEAR_REQUEST, CLEAR_RELEASE, CLEAR_DONE} clear_phase_t;
+  /* verilator lint_off PROCASSINIT */
+  clear_phase_t clear_phase = CLEAR_WAIT;
+  /* verilator lint_on PROCASSINIT */
+  clear_phase_t clear_phase_next;
   logic core_ready;
   logic core_ready_next;
-  logic clear_next;
 
-  assign clear_next      = core_reset || (clear_req && !ack_meta[1]);
-  assign core_ready      = !core_reset && !clear_req && !ack_meta[1];
-  assign core_ready_next = !rst_core && !clear_next && !ack_meta[0];
+  always_comb begin
+    clear_phase_next = clear_phase;
+    if (core_reset && clear_phase != CLEAR_REQUEST) begin
+      if (ack_meta[1])
+        clear_phase_next = CLEAR_WAIT;
+      else
+        clear_phase_next = CLEAR_REQUEST;
+    end else if (!core_reset) begin
+      case (clear_phase)
+        CLEAR_WAIT:    if (!ack_meta[1]) clear_phase_next = CLEAR_REQUEST;
+        CLEAR_REQUEST: if (ack_meta[1])  clear_phase_next = CLEAR_RELEASE;
+        CLEAR_RELEASE: if (!ack_meta[1]) clear_phase_next = CLEAR_DONE;
+        default: ;
+      endcase
+    end
+  end
 
-  always_ff @(posedge clk_core)
-    clear_req <= clear_next;
+  assign core_ready      = clear_phase == CLEAR_DONE && !core_reset && !ack_meta[1];
+  assign core_ready_next = clear_phase_next == CLEAR_DONE && !rst_core && !ack_meta[0];
+
+  always_ff @(posedge clk_core) begin
+    clear_phase <= clear_phase_next;
+    clear_req   <= clear_phase_next == CLEAR_REQUEST;
+  end
 
   // Count the good frames dropped for lack of room. They come at least a
   // minimum frame apart, so a toggle crosses each one. A clear resets the
