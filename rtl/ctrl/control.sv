@@ -100,7 +100,9 @@ module control
 
   // read capture trim
   output logic [9:0]  trim,
+  output logic [1:0]  trim_write,
   output logic [1:0]  train_start,
+  input  logic [9:0]  trim_applied,
   input  logic [9:0]  trained_offset,
   input  logic [1:0]  trained,
   input  logic [1:0]  train_failed,
@@ -253,6 +255,12 @@ module control
   assign status_word = {16'd0, error_code, 2'b00, trial_boot, pll_sdr_locked, pll_eth_locked,
                         sdram_ready[1], sdram_ready[0], rxc_active, link_up, state_code};
 
+  // Register the trim in effect
+  logic [9:0] trim_in_effect;
+
+  always_ff @(posedge clk_core)
+    trim_in_effect <= trim_applied;
+
   // register read and write
   logic [31:0] read_value;
   logic [3:0]  access_status;
@@ -291,9 +299,9 @@ module control
       A_REPLAYS:       begin read_value = replays; is_read_only = 1'b1; end
       A_ECC_SLOW:      begin read_value = ecc_slow; is_read_only = 1'b1; end
       A_TRIM_A:        read_value = {13'd0, train_failed[0], trained[0], 4'd0,
-                                     trained_offset[4:0], 3'd0, trim[4:0]};
+                                     trained_offset[4:0], 3'd0, trim_in_effect[4:0]};
       A_TRIM_B:        read_value = {13'd0, train_failed[1], trained[1], 4'd0,
-                                     trained_offset[9:5], 3'd0, trim[9:5]};
+                                     trained_offset[9:5], 3'd0, trim_in_effect[9:5]};
       A_MDIO_COMMAND:  read_value = {21'd0, mdio_command_reg};
       A_MDIO_DATA:     read_value = {mdio_host_pending, 15'd0, mdio_data_reg};
       A_LINK_POLL:     read_value = {11'd0, link_poll_reg};
@@ -613,6 +621,7 @@ module control
       rp_flush          <= 1'b0;
       issue_flush       <= 1'b0;
       trim              <= '0;
+      trim_write        <= '0;
       train_start       <= '0;
       inject_valid      <= 1'b0;
       inject_side       <= 1'b0;
@@ -627,6 +636,7 @@ module control
       sched_start       <= 1'b0;
       rp_start          <= 1'b0;
       rp_resume         <= 1'b0;
+      trim_write        <= '0;
       train_start       <= '0;
       inject_valid      <= 1'b0;
       core_reset_write  <= 1'b0;
@@ -663,10 +673,12 @@ module control
             A_RES_THR_HIGH:  residual_threshold_reg[35:32]  <= reg_wdata[3:0];
             A_TRIM_A: begin
               trim[4:0]      <= reg_wdata[4:0];
+              trim_write[0]  <= 1'b1;
               train_start[0] <= reg_wdata[16];
             end
             A_TRIM_B: begin
               trim[9:5]      <= reg_wdata[4:0];
+              trim_write[1]  <= 1'b1;
               train_start[1] <= reg_wdata[16];
             end
             A_MDIO_COMMAND: begin

@@ -501,6 +501,8 @@ module sddmm_engine
   logic        issue_flush;
 
   logic [9:0]  trim;
+  logic [1:0]  trim_write;
+  logic [9:0]  trim_applied;
   logic [1:0]  train_start;
   logic [9:0]  trained_offset;
   logic [1:0]  trained;
@@ -635,7 +637,9 @@ module sddmm_engine
     .rxc_active          (rxc_active_seen),
     .sdram_ready         (control_sdram_ready),
     .trim                (trim),
+    .trim_write          (trim_write),
     .train_start         (train_start),
+    .trim_applied        (trim_applied),
     .trained_offset      (trained_offset),
     .trained             (trained),
     .train_failed        (train_failed),
@@ -1187,9 +1191,11 @@ module sddmm_engine
     .sdr_ready (sdr_ready)
   );
 
-  // Pass trim writes and training starts to clk_sdr as toggles. The trim
-  // value is held in a core register from before its toggle until the next
-  // write, so it is stable whenever the clk_sdr side samples it.
+  // Pass trim writes and training starts to clk_sdr as toggles. Every write
+  // toggles, also one of the value written before, because training may
+  // have moved the trim since. The trim value is held in a core register
+  // from before its toggle until the next write, so it is stable whenever
+  // the clk_sdr side samples it.
   logic [1:0] train_toggle;
   logic [1:0] trim_toggle;
   logic [9:0] trim_held;
@@ -1204,7 +1210,7 @@ module sddmm_engine
       for (int c = 0; c < 2; c++) begin
         if (train_start[c])
           train_toggle[c] <= ~train_toggle[c];
-        else if (trim[5*c +: 5] != trim_held[5*c +: 5])
+        else if (trim_write[c])
           trim_toggle[c] <= ~trim_toggle[c];
       end
     end
@@ -1248,13 +1254,13 @@ module sddmm_engine
   logic [9:0]  ctrl_offset;
   logic [1:0]  ctrl_error;
 
-  // Status and trim outputs that no register shows
+  // Status outputs that no register shows
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]  ctrl_init_done;
   logic [1:0]  ctrl_training;
-  logic [9:0]  ctrl_trim;
   logic [63:0] ctrl_trim_pass;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  ctrl_trim;
 
   assign sdr_ready = ctrl_ready;
 
@@ -1569,6 +1575,26 @@ module sddmm_engine
   assign trained        = ready_core;
   assign train_failed   = failed_core;
   assign trained_offset = offset_core;
+
+  // Return the trim in effect. Its bits cross on their own, so a value is
+  // taken only when two samples in a row agree, to avoid showing a mix of
+  // an old and a new trim.
+  logic [9:0] trim_sampled;
+  logic [9:0] trim_sampled_last;
+
+  sync_bits #(.WIDTH(10)) u_trim_applied_sync (
+    .clk (clk_core),
+    .d   (ctrl_trim),
+    .q   (trim_sampled)
+  );
+
+  always_ff @(posedge clk_core) begin
+    trim_sampled_last <= trim_sampled;
+    if (rst_core_hub)
+      trim_applied <= '0;
+    else if (trim_sampled == trim_sampled_last)
+      trim_applied <= trim_sampled;
+  end
 
   // ------------------------------------------------------- board and status
 
