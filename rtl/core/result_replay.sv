@@ -264,26 +264,16 @@ module result_replay
   logic [DATA_BITS-1:0] scrub_data;
   logic [DATA_BITS-1:0] user_word;
 
-  // Register both scrubbers' answers before the side is chosen, because the
-  // feature sides sit at the top and bottom of the die and their answers
-  // otherwise pass the sequencer's next-state logic on their way to the
-  // word and multiplier registers. A scrub then ends a cycle later.
-  logic                 user_done_seen, item_done_seen;
-  logic [1:0]           user_status_seen, item_status_seen;
-  logic [DATA_BITS-1:0] user_data_seen, item_data_seen;
-
+  // Register the answer of the side being scrubbed, because the feature
+  // sides sit at the top and bottom of the die and their answers otherwise
+  // pass the sequencer's next-state logic on their way to the word and
+  // multiplier registers. A scrub then ends a cycle later. The side is
+  // steady from the request to its answer.
   always_ff @(posedge clk_core) begin
-    user_done_seen   <= !rst && user_scrub_done;
-    item_done_seen   <= !rst && item_scrub_done;
-    user_status_seen <= user_scrub_status;
-    item_status_seen <= item_scrub_status;
-    user_data_seen   <= user_scrub_data;
-    item_data_seen   <= item_scrub_data;
+    scrub_done   <= !rst && (word_side ? item_scrub_done : user_scrub_done);
+    scrub_status <= word_side ? item_scrub_status : user_scrub_status;
+    scrub_data   <= word_side ? item_scrub_data : user_scrub_data;
   end
-
-  assign scrub_done   = word_side ? item_done_seen : user_done_seen;
-  assign scrub_status = word_side ? item_status_seen : user_status_seen;
-  assign scrub_data   = word_side ? item_data_seen : user_data_seen;
 
   // serial multiplier, one bit of the user word a cycle
   logic [DATA_BITS-1:0]        multiplier;
