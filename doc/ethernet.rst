@@ -300,7 +300,10 @@ the acknowledge has arrived and busy is low. Each port stays not ready until
 the acknowledge has fallen again, so both pointers are cleared together and
 neither port takes a transfer until both sides have left reset. A clear of
 the receive FIFO needs RXC running, so after a core reset the core port stays
-not ready until RXC returns.
+not ready until RXC returns. The receive FIFO's core side raises its request
+only after it has seen the acknowledge low, because an acknowledge left high
+from power-up while RXC is stopped (the PHY is held in reset for about
+13.5 ms) would otherwise end the handshake with no clear.
 
 Frames that start on the wire while the receive FIFO is being cleared are
 dropped without a count. When a transmit clear cuts a frame that the arbiter is
