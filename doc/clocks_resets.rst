@@ -262,7 +262,7 @@ Controller ``cmd_ready`` forced low         1       3
 
 The core notices nothing of the two cycles (15 ns) in normal operation. A
 channel is taken into use only after its FIFO handshake has finished on both
-sides and its controller has initialized (200 us), and both wait for the
+sides and its controller has initialized, and both wait for the
 channel copies. On the rising edge, the channel FIFOs' core side goes busy
 about 30 ns plus three core edges after the cause, against at least 16
 clk_sdr edges (120 ns) of ``sdr_in_reset``, so the hub still sees every FIFO
@@ -329,7 +329,7 @@ PLL_SDR out of lock     The hub drops both channels within six core       Regist
                                                                           once its drain is done, with no wait for the
                                                                           lock
 PLL_SDR relocks         The sdr, cap_a and cap_b resets end, the FIFOs    STATUS shows PLL_SDR locked, then both channels
-                        reset and the controllers reinitialize and        ready after the 200 us initialization and the
+                        reset and the controllers reinitialize and        ready after the initialization and the
                         retrain the SDRAM                                 training. Reload the memory before the next
                                                                           PASS_START
 PLL_SDR never relocks   As out of lock, for good. Every unit of the core  As out of lock, for good. Only a reconfiguration

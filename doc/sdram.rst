@@ -65,10 +65,15 @@ which is exact only while tRC <= tRAS + tRP and tRAS - tRCD <= 7 cycles. Both
 hold for the figures above, and the SDRAM model in the testbench checks every
 one of them in nanoseconds.
 
-After a reset the controller waits 200 us (``INIT_WAIT`` = 26,700 cycles),
-precharges all banks, issues eight auto refreshes and loads the mode register
-with 0x033 (burst length 8, sequential, CAS latency 3). It then trains the
-read capture and reports ``ready``.
+The SDRAM needs 200 us after power-up before its first command, so the
+controller waits ``INIT_WAIT`` (26,700 cycles) before its first initialization
+after configuration. Every later sdr reset (CONTROL bit 1, a PLL_SDR relock or
+a board reset) finds the SDRAM powered, possibly with rows open, so the
+controller skips the wait and precharges all banks at once to stay within
+tRAS max. The initialization precharges all banks, issues eight auto
+refreshes and loads the mode register with 0x033 (burst length 8, sequential,
+CAS latency 3). The controller then trains the read capture and reports
+``ready``.
 
 Scheduling
 ----------
@@ -480,7 +485,7 @@ same cycle.
 Reset       Effect on the SDRAM path
 ==========  ===================================================================
 sdr         The controller re-initializes and retrains the SDRAM. The contents
-            are lost, because refresh stops for the 200 us wait. The FIFOs of
+            are undefined. The FIFOs of
             both channels reset; the hub drops the outstanding requests of each
             channel, returns the credit of every dropped read, cancels every
             pending write acknowledge and pulses ``aborted`` to each affected
