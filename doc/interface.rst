@@ -17,10 +17,10 @@ Link framing
 
 Frames are Ethernet II frames with EtherType 0x88B5 (local experimental). The
 card accepts a frame whose destination is its own address, 02:5D:D3:00:00:01,
-or the broadcast address. Any other frame, a frame with a bad FCS, a runt
-(under 64 bytes) and a frame over 1,518 bytes is dropped and counted. The card
-sends its responses and flag frames to the source address of the last request
-it accepted.
+or the broadcast address. Any other frame is dropped without a count. An
+accepted frame with a bad FCS or RX_ER, under 64 bytes or over 1,518 bytes is
+dropped and counted in FRAMES_BAD. The card sends its responses and flag
+frames to the source address of the last request it accepted.
 
 Multi-byte fields of headers and bodies are big-endian, records and histogram
 bins included. Memory data is carried byte for byte: payload byte i of a
@@ -89,7 +89,10 @@ REGION_BUSY (writes), READ_BUSY (reads). Pass requests: BAD_LENGTH,
 BAD_STATE, MEMORY_NOT_READY, BAD_TILE.
 Flash requests: BAD_OPCODE, BAD_LENGTH, BAD_ALIGN, BAD_ADDRESS, FLASH_TRIAL,
 FLASH_PROTECTED, UPGRADE_CLOSED, FLASH_TIMEOUT.
-A BAD_VERSION or BAD_OPCODE request is refused before any other check.
+Ahead of these, every request is checked for version 1 (BAD_VERSION), then
+for a body length that fits the payload (BAD_LENGTH), then for a known opcode
+(BAD_OPCODE). An unknown opcode whose body length exceeds the payload therefore
+gets BAD_LENGTH.
 
 Status codes:
 
@@ -100,7 +103,8 @@ Code   Name              Meaning
 1      BAD_VERSION       Version field is not 1; nothing executed
 2      BAD_OPCODE        Unknown or reserved opcode
 3      BAD_LENGTH        Body length outside the limits of the opcode
-4      BAD_ALIGN         Memory address or length not a multiple of 64
+4      BAD_ALIGN         Memory address or length not a multiple of 64, or a FLASH address or
+                         page crossing (Flash requests)
 5      BAD_ADDRESS       Unmapped register, or memory beyond 128 MB
 6      REGION_BUSY       Memory write overlaps a region of the running pass; nothing written
 7      MEMORY_NOT_READY  SDRAM in reset, initializing or training, or PLL_SDR out of lock.
@@ -118,8 +122,9 @@ Code   Name              Meaning
 
 A REG_WRITE executes its entries in order and stops at the first entry that
 fails. The response then carries the failing status and the number of entries
-written before it. A REG_READ with an unmapped address returns BAD_ADDRESS and
-no values.
+written before it. The entries before the failing one keep their effect, and a
+core reset written by one of them takes effect once the response has left. A
+REG_READ with an unmapped address returns BAD_ADDRESS and no values.
 
 Control requests and retries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +194,10 @@ Command  Name     Length and address           Action
 
 An erase or program outside the upgrade slot (0x00_0000 to 0x3F_FFFF) is
 refused with FLASH_PROTECTED. An unknown command, or a non-zero second byte,
-gives BAD_OPCODE. A request that reaches past 0xFF_FFFF gives BAD_ADDRESS.
+gives BAD_OPCODE. A length outside the command's limits or not a multiple of 4
+gives BAD_LENGTH. An address that is not aligned for its command, or a PROGRAM
+that crosses a 256-byte page, gives BAD_ALIGN. A request that reaches past
+0xFF_FFFF gives BAD_ADDRESS.
 
 Flash layout
 ~~~~~~~~~~~~
@@ -342,6 +350,7 @@ Bits     Field
 =======  ========================================================
 
 A frame ends at 128 records or at a tile-end marker, whichever comes first.
+A marker that directly follows the 128th record goes into that frame.
 The marker of tile k comes after every record of tile k. Records of tiles k + 1
 and k + 2 may come before it, because the next tiles start while tile k
 finishes. At most three tiles have records in flight, so the tile field
@@ -356,9 +365,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses that are multiples of 4. Reserved
-bits read as zero. A core reset sets every register to zero, except ID, IMAGE
-and LINK_POLL (250 us, PHY address 0). This image is version 1.1 with residual
-scoring (IMAGE reads 0x111). The golden image of release 1.0 reads 0x10. In
+bits read as zero, and a read of CONTROL, CONFIRM or ECC_INJECT returns OK and
+zero. A core reset sets every register to zero, except ID, IMAGE and LINK_POLL
+(250 us, PHY address 0). This image is version 1.1 with residual scoring
+(IMAGE reads 0x111). The golden image of release 1.0 reads 0x10. In
 it RESIDUAL_CTRL (0x0DC) is unmapped, and the residual registers from 0x0E0
 to 0x0F4 read as zero and ignore writes.
 The counters from EDGES_SCORED to ECC_SLOW, RESIDUAL_SUM_LOW, the FLASH
@@ -423,9 +433,16 @@ Address  Name                Type  Fields
 0x0F0    RESIDUAL_SUM_LOW    RO    residual sum bits 31:0 (the read latches bits 63:32)
 0x0F4    RESIDUAL_SUM_HIGH   RO    residual sum bits 63:32, as latched by the last
                                    RESIDUAL_SUM_LOW read
-0x0F8    ECC_INJECT          WO    3:0 bank, 13:4 word address, 14 side (1 = item),
-                                   22:16 bit (0 to 71), 31 start
+0x0F8    ECC_INJECT          WO    3:0 bank, 13:4 word address {copy, row} (13 buffer
+                                   copy, 12:4 row), 14 side (1 = item), 22:16 bit
+                                   (0 to 71), 31 start. Word w of vector v lies in
+                                   bank (v + w) mod 16 at row (v div 16) x 8 + w
 =======  ==================  ====  =========================================================
+
+TILE_PROGRESS bits 15:0 count the tiles from tile 0 whose markers are queued,
+so a resume from tile k starts the count at k. EDGES_SCORED and
+RECORDS_FLAGGED restart at zero at a start. A resume from tile k loads them
+from checkpoint k - 1 (zero for k = 0), and they count on from there.
 
 The residual registers work as the specification's residual arithmetic
 gives. With RESIDUAL_CTRL bit 0 set, an edge is also flagged when its squared
