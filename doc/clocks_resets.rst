@@ -427,7 +427,7 @@ rgmii_txd[3:0]                      out        tx         Pad level
 phy_mdc, phy_reset_n                out        core       Pad level
 mdio_out, mdio_oe                   out        core       To the MDIO pad cell
 mdio_in                             in         async      From the MDIO pad cell
-phy_int_n                           in         async      Pad level
+phy_int_n                           in         async      Pad level, active low
 sdram_a_* and sdram_b_*             out/inout  sdr        Pad level, DQ is inout
 flash_sck, flash_cs_n, flash_mosi   out        core/osc   ``flash_sck`` goes to ``USRMCLK``
 flash_miso                          in         async      Pad level

@@ -15,7 +15,10 @@ Part                   What the gateware expects                                
 FPGA                   LFE5U-85F, speed grade 7, CABGA554                        Pin and bank plan
 SDRAM, two channels    32-bit SDR SDRAM, 64 MB each, 143 MHz CAS-3 class,        Memory controllers,
                        run at 133.333 MHz with CAS latency 3                     Controller
-Ethernet PHY           Gigabit RGMII PHY with 2.5 V I/O and an MDIO port         I/O timing, RGMII receive
+Ethernet PHY           Gigabit RGMII PHY with 2.5 V I/O and an MDIO port. The    I/O timing, RGMII receive
+                       card holds ``phy_reset_n`` low from the board reset
+                       until 2^15 oscillator cycles (about 13.5 ms) after it
+                       ends
 Configuration flash    16 MiB SPI NOR, 3.3 V, 64 KiB sectors, 256-byte pages,    Edge-scoring engine
                        commands READ, WREN, PP, SE (0xD8) and RDSR               specification, Flash map
 Reference oscillator   25 MHz, one part for every reference pin                  Clocks and resets,

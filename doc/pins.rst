@@ -141,6 +141,20 @@ programn_drive  AA23                             4     LVCMOS33  DRIVE=4
 led             AB24 AA24 AB25 AA25 AE25 AD25    4     LVCMOS33  DRIVE=4
 ==============  ===============================  ====  ========  ==============
 
+The LEDs are driven high while their condition holds:
+
+======  ==========================================================================
+LED     Condition
+======  ==========================================================================
+led[0]  Receive clock active
+led[1]  Edge issue enabled
+led[2]  Pass state RUNNING
+led[3]  Both SDRAM channels ready
+led[4]  SDRAM controller or memory hub fault. A controller fault is held until an
+        sdr reset, a hub fault until a core reset
+led[5]  PHY out of reset
+======  ==========================================================================
+
 ``programn_drive`` is an open-drain output. It is driven low only while the
 design pulls PROGRAMN and is released otherwise, so the board must pull
 PROGRAMN up. This is an assumption about the board, as are the pull-ups on

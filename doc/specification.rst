@@ -339,9 +339,11 @@ path document. With ``RESIDUAL_CYCLES`` of 12 that is 34 cycles after the
 stop is taken, and the drain ends 49 cycles after it at the earliest, so the
 lanes are empty before the state changes. The 48 cycles cover any L up to 45.
 
-The link is counted as lost when the PHY reports link down (MDIO polling or
-the interrupt pin) or when the receive clock has not toggled for 4 us, which
-the activity monitor in clk_core detects.
+The link is counted as lost when an MDIO poll finds the PHY's link down or
+when the receive clock has not toggled for 4 us, which the activity monitor in
+clk_core detects. The PHY interrupt pin (``phy_int_n``) is active low. A low
+level starts an MDIO poll as soon as the MDIO master is free, and the link
+state is always taken from the poll.
 
 Control and flash
 -----------------
@@ -429,9 +431,11 @@ The engine enforces the order with an upgrade state. After a board or core
 reset it is CLOSED, and only an erase of sector 0 opens it. While it is OPEN,
 every sector of the slot may be erased and every page programmed. The first
 program of a head page moves it to HEAD, after which only head pages may be
-programmed until sector 0 is erased again. A request against this order is
-refused with UPGRADE_CLOSED. An upgrade cut short at any step therefore
-leaves a blank head and a blank mark, and the device loads the golden image.
+programmed and only sector 0 may be erased, which opens the upgrade again.
+Erasing any other sector in HEAD is refused with UPGRADE_CLOSED, like a
+program outside the head, and so is every other request against this order.
+An upgrade cut short at any step therefore leaves a blank head and a blank
+mark, and the device loads the golden image.
 
 A link loss does not affect the engine. A request in progress completes, its
 response is lost, and the upgrade stays in its state, so you can continue
