@@ -124,6 +124,8 @@ module tb_frame_fifo;
         if ($isunknown(fifo.ram[i])) fifo.ram[i] = $random(state);
       for (int f = 0; f < 2; f++)
         for (int i = 0; i < rx_length(f); i++) frame_bytes[f][i] = 8'($random(state));
+      $display("rx unit %0d: powered up with clear_meta %b, clear_ack %b, wr_ptr %0d, committed %0d", k,
+               fifo.clear_meta, fifo.clear_ack, fifo.wr_ptr, fifo.committed);
     end
 
     // Start RXC late, release its reset, then send two good frames
@@ -237,6 +239,8 @@ module tb_frame_fifo;
       if ($isunknown(fifo.rd_gray)) fifo.rd_gray = 10'($random(state));
       for (int f = 0; f < 2; f++)
         for (int i = 0; i < tx_words(f); i++) frame_words[f][i] = $random(state);
+      $display("tx unit %0d: powered up with req_meta %b, tx_ack %b, tx_busy %b", k, fifo.req_meta, fifo.tx_ack,
+               fifo.tx_busy);
     end
 
     initial begin

@@ -42,7 +42,7 @@ module tb_sdram_power_up;
 
   task automatic release_reset();
     @(posedge clk_sdr) rst_next <= 1'b0;
-    @(posedge clk_sdr);
+    @(negedge rst);
     released_at = $realtime;
     watching    = 1'b1;
   endtask
