@@ -1288,6 +1288,12 @@ Testbench              Contents
                        an idle hub and in the first cycle after a core reset (below)
 ``tb_sdram``           Initialization, refresh, random traffic against a reference,
                        trim and board-delay sweep
+``tb_sdram_power_up``  The SDRAM controller from unknown, deposited and random
+                       power-up states: 200 us before the first command, a later
+                       reset precharging at once, every control output known
+                       (Power-up state, below)
+``tb_frame_fifo``      Both frame FIFOs with their far clock stopped at power-up
+                       and started after the core reset (Power-up state, below)
 ``tb_control``         Register map and pass-state table of the host interface, MDIO,
                        link poll (below)
 ``tb_response_queue``  Whole frames only, order, flags and byte counts, no gap between
@@ -1625,6 +1631,115 @@ that ``phy_mdc`` is reported unknown and that the testbench fails. Both run in
 ``make ci``. The testbench took 3 minutes in Icarus on the shared machine, and
 5 to 10 minutes in the parallel CI runs, most of it in the 2,000 cycles after
 the release.
+
+Power-up state
+--------------
+
+A flip-flop without an initial value can hold anything when a clock starts,
+and a reset that is held while a clock is stopped clears nothing on that
+clock. The power-up tests start each unit from such a state and require the
+behaviour of its specification. A register that has an initial value keeps
+it, because the device loads it at configuration. Every testbench deposits
+only into a register that is still unknown at time 0, so it follows the RTL
+when a register gains an initial value.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+``tb_sdram_power_up`` runs nine controllers with their default parameters
+side by side in Icarus. Units 0 to 7 start with ``init_state`` set to their
+own index, so every encoding is tried, and unit 8 starts with every register
+unknown. The reset is held for 4 us with clk_sdr running. For each unit the
+testbench requires the following:
+
+* every control output known in every cycle from the end of the reset (the
+  command pins, bank, address, DQM, data enable and data while enabled,
+  ``cmd_ready``, the return valid and data while valid, the phase port and
+  the status outputs), judged 0.1 ns after each change,
+* PRECHARGE ALL as the first command, at least 200 us after the release,
+  then eight refreshes and a mode register set of 0x033, and ``init_done``,
+* after a second reset, 400 cycles after the first initialization,
+  PRECHARGE ALL within 20 cycles and the same sequence.
+
+``tb_sdram_power_up_verilator`` builds the same testbench with
+``--x-initial unique`` and runs 64 controllers with
+``+verilator+rand+reset+2 +verilator+seed+1``, so each starts from its own
+random state.
+
+``make netlist-sdram`` runs the testbench with one controller on the
+controller's own netlist. ``tools/unit_netlist.py`` reads the RTL with
+``read_slang``, runs ``synth -flatten`` with generic cells and ``dffunmap``,
+writes the netlist with ``write_verilog`` and simulates it with the
+testbench in Icarus. Register initializers keep the initial values, so every
+other flip-flop starts unknown. ``dffunmap`` turns clock enables and
+synchronous resets back into multiplexers, because a flip-flop written as
+``if (enable)`` holds its value when the enable is unknown, where the device
+may load either value. Without it the netlist run passed on commit 89ebfd9.
+The tool fails when synthesis, compilation or the run fails, when the
+netlist holds no register or an internal cell, and when the last pass count
+is missing or shows a failure. ``tests/tools/test_unit_netlist.py`` runs it
+on ``tests/cases/unit_netlist``, a sequencer whose start state depends on a
+flag loaded during its reset, and requires the failure, and a pass on a copy
+that loads the flag only outside reset. The netlist of ``sdram_ctrl`` holds
+1,963 register bits, 2 of them with an initial value, and the run takes
+about a minute, so it is part of ``make ci``.
+
+Frame FIFOs
+~~~~~~~~~~~
+
+``tb_frame_fifo`` runs six receive FIFOs and four transmit FIFOs in Icarus.
+The far clock of each (RXC or clk_tx) is stopped at power-up and starts at
+20, 45, 65, 90, 120 or 150 us. On a board RXC starts late because the PHY is
+held in reset for about 13.5 ms. The core reset is released at 2 us, and the
+far reset 16 edges after its clock starts. Before the first edge the far
+side is given a state left from before: the acknowledge high, its request
+synchronizer at 11, 10, 01 or 00 by unit, random pointers, commit and bad
+counts, and old words in the receive storage (seed 1, ``+seed=N`` for
+another). The transmit side is also given its busy flag low. Two frames
+are written 2 us after the far reset ends, when the clear handshake has
+long finished.
+
+* Receive FIFO: no word is offered before the first frame has been written,
+  both frames are read once, byte for byte with their length, byte count
+  and last flag, and ``frames_overflowed`` and ``frames_bad`` read zero.
+* Transmit FIFO: no word is taken while the transmit side is in reset (the
+  first frame is offered from the end of the core reset), no word is sent
+  that was never written, and both frames are sent once, word for word
+  with their byte count and last flag.
+
+Results
+~~~~~~~
+
+=================================  ===========================  ==========================
+Run                                RTL of 89ebfd9               With 9ed4332 and 031e2f0
+=================================  ===========================  ==========================
+``tb_sdram_power_up`` (Icarus)     89 passed, 10 failed         90 passed, 9 failed
+``tb_sdram_power_up_verilator``    693 passed, 11 failed        704 passed, 0 failed
+``make netlist-sdram``             1 passed, 8 failed           10 passed, 1 failed
+``tb_frame_fifo``                  13 passed, 29 failed         36 passed, 0 failed
+=================================  ===========================  ==========================
+
+On commit 89ebfd9 the controller's ``powered`` flag loaded whenever
+``init_state`` read INIT_DONE, also during the reset, and the reset chose
+its start state from the flag. Unit 5 and 11 of the 64 random units
+precharged 26 ns after the release. In the netlist the unknown state made
+the flag unknown, and the command pins stayed unknown for 394 cycles. Each
+receive FIFO offered old words as soon as RXC started, and both real frames
+were counted as overflowed and bad. With the acknowledge left high and the
+request synchronizer at 00 (unit 3), no clear took place at all and
+``frames_bad`` read 3,215,976,063. The transmit FIFO passed, because its
+transmit side powers up in reset and reports busy on the first clk_tx edge,
+which starts the handshake again. Commit 9ed4332 loads the flag only
+outside reset, and commit 031e2f0 gives the receive side's handshake
+registers their configuration value and raises the clear request only
+after the acknowledge has been seen low.
+
+The remaining failure is in both Icarus runs. ``sd_ba`` and ``sd_addr`` are
+unknown for one cycle after every release of the controller's reset, during
+a NOP, because ``command_bank_q`` and ``command_addr_q`` are loaded only
+outside reset. On a copy of the tree whose controller clears both in its
+reset, both runs passed. The check stays in and fails until the controller
+does so.
 
 Synthesized netlist
 -------------------
@@ -2225,3 +2340,9 @@ Not covered
   run, with the limits given in Synthesized netlist.
 * The four-state run ends before the SDRAM controllers leave their 200 us
   power-up wait, so it sees no SDRAM command but NOP and no driven data pin.
+* The power-up tests run on single units. No top-level script starts RXC
+  late, and ``make netlist-sdram`` uses generic cells, not the netlist of
+  ``make synth``, whose flip-flop model starts at its set or reset value.
+* The two synchronizers of the transmit FIFO's core side (acknowledge and
+  busy) are not skewed against each other, so a power-up in which the
+  acknowledge is seen to fall a cycle before busy rises is not simulated.
