@@ -424,7 +424,8 @@ cap_phase_step, cap_phase_load      out        any flop   Capture trim step and 
 rgmii_rx_ctl, rgmii_rxd[3:0]        in         rx         Pad level
 rgmii_txc, rgmii_tx_ctl             out        tx         Pad level
 rgmii_txd[3:0]                      out        tx         Pad level
-phy_mdc, phy_reset_n                out        core       Pad level
+phy_mdc                             out        core       Pad level
+phy_reset_n                         out        osc        Pad level
 mdio_out, mdio_oe                   out        core       To the MDIO pad cell
 mdio_in                             in         async      From the MDIO pad cell
 phy_int_n                           in         async      Pad level, active low

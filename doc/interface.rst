@@ -412,9 +412,10 @@ Address  Name                Type  Fields
 0x074    ECC_UNCORRECTABLE   RO    scrubs that found an uncorrectable word
 0x078    REPLAYS             RO    edges replayed after a poisoned read
 0x07C    ECC_SLOW            RO    edges scored on the slow corrected path
-0x080    SDRAM_A_TRIM        RW    4:0 capture phase trim, 12:8 trained beat offset (RO),
-                                   16 start training (self-clearing), 17 trained (RO),
-                                   18 training failed (RO)
+0x080    SDRAM_A_TRIM        RW    4:0 capture phase trim in effect (chosen by training or
+                                   the last written; every write sets it), 12:8 trained
+                                   beat offset (RO), 16 start training (self-clearing),
+                                   17 trained (RO), 18 training failed (RO)
 0x084    SDRAM_B_TRIM        RW    as SDRAM_A_TRIM
 0x0A0    MDIO_COMMAND        RW    4:0 register, 9:5 PHY address, 10 write, 31 start
 0x0A4    MDIO_DATA           RW    15:0 data, 31 busy (RO)
@@ -611,6 +612,13 @@ Code   Cause
 3      Feature word still uncorrectable after its vector was refetched
 4      SDRAM reset during the pass, by CONTROL or by a loss of PLL_SDR lock
 =====  ====================================================================
+
+STATUS bits 15:12 read zero in IDLE and DONE, and a start, a resume and a core
+reset clear them. The code is set when the error is found, so it also shows
+while the markers before a bad tile entry are sent (state RUNNING) and during
+the drain to FAILED. A PASS_STOP or a link loss in that time ends the pass in
+STOPPED or INTERRUPTED, and the code is kept there until the next start or
+resume.
 
 Where requests meet
 -------------------

@@ -1946,7 +1946,7 @@ Block                                Lines  Why it is not reached
 ``sdram/sdram_ctrl.sv`` 284-285      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1557-1558    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
+``top/sddmm_engine.sv`` 1610-1611    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
                                             power-up, later than the end of every run (3 to 6 ms). The PHY
                                             model ignores the pin
 ``common/reset_bridge.sv`` 60        1      A reset that arrives while the bridge lowers its request.
