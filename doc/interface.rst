@@ -443,7 +443,8 @@ Address  Name                Type  Fields
 TILE_PROGRESS bits 15:0 count the tiles from tile 0 whose markers are queued,
 so a resume from tile k starts the count at k. EDGES_SCORED and
 RECORDS_FLAGGED restart at zero at a start. A resume from tile k loads them
-from checkpoint k - 1 (zero for k = 0), and they count on from there.
+from checkpoint k - 1 (zero for k = 0), and they count on from there. They
+read zero from the resume until that checkpoint has been read.
 
 The residual registers work as the specification's residual arithmetic
 gives. With RESIDUAL_CTRL bit 0 set, an edge is also flagged when its squared
