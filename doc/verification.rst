@@ -1313,7 +1313,12 @@ Testbench              Contents
                        (below)
 ``tb_secded``          Encoder, single and double errors
 ``tb_tile_scheduler``  The cases of the scheduler document, with refetches, and the
-                       urgent bit of every hub request against the client table
+                       urgent bit of every hub request against the client table.
+                       Edge counts of a tile table entry whose edge list lies in the
+                       edge region: 1,048,576 is released and its edges issued, while
+                       1,048,577, 1,572,864, 2,097,151, 2,097,152 and 2^31 must end
+                       the run with error code 1 after the tile before it folds, with
+                       no release, no edge issued and no line of the list requested
 ``tb_flash``           Flash unit with the flash model: request checks, protection,
                        upgrade order, trial boot, confirm, watchdog, resets (below)
 =====================  =============================================================
@@ -1869,10 +1874,17 @@ lines. Tests were added for the largest that a testbench reaches:
   give back exactly the read credit it took.
 * ``tb_flash``: a REBOOT request during a trial boot, and a PROGRAMN pulse
   that no reconfiguration follows.
-* ``script_trim.txt`` (``make full`` only): after training, the host writes
-  channel A's trained trim and a trim outside channel B's window. Channel A
-  trains its beat offset again, channel B fails its search and shows
-  training failed, and a training request brings it back before the CI pass.
+* ``script_trim.txt`` (``make full`` only): after training, SDRAM_A_TRIM and
+  SDRAM_B_TRIM must read the trims that training chose, 21 and 2 at the CI
+  board delays. Channel A is then written with 0, the reset value of the
+  field, and with 1. Both lie outside its window, so it must show each trim
+  with training failed. Channel B is written with 1, inside its window, and
+  must train at it. Both trims are written back, and both channels must be
+  ready again and trained, with the value written and no failure. The host
+  then writes channel A's trained trim and a trim outside channel B's
+  window. Channel A trains its beat offset again, channel B fails its search
+  and shows training failed, and a training request brings it back to trim
+  2 before the CI pass.
 
 So that they run under Verilator, ``tb_eth`` samples its port checks and
 answers its flash stub on clock edges in the order both simulators share,

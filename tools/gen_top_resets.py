@@ -47,8 +47,9 @@ SCENARIOS = {
                     "reset together, probe after the receive FIFO clear, new pass without a reload",
     "pll_eth_drift": "PLL_ETH out of lock for 20 us during the pass with its outputs 20% slow, tx and "
                      "core reset together, probe after the receive FIFO clear, new pass without a reload",
-    "trim": "capture trims written after training: channel A at its trained trim, channel B outside "
-            "its window, so its search fails, then B trained again by request and the CI pass",
+    "trim": "capture trims read after training, written as the reset value, as 1 and back, then channel "
+            "A at its trained trim, channel B outside its window, so its search fails, then B trained "
+            "again by request and the CI pass",
 }
 
 
@@ -278,19 +279,39 @@ def build(seed: int, case: Path):
     finish(lines)
     out["link_mdio"] = lines.lines
 
-    # Trims written by the host. At the CI board delays channel A trains to
-    # trim 21 and channel B to trim 2, and trim 18 lies outside B's window.
+    # Trims written by the host. At the CI board delays channel A passes
+    # trims 12 to 30 and trains to trim 21, and channel B passes trims 25 to
+    # 12 and trains to trim 2. Trims 0 and 1 therefore fail on A and pass on
+    # B, and trim 18 fails on B. A wait with no time reads the register once.
+    trim_a, trim_b = 21, 2
     ready = ci.index("note registers")
     lines = Lines(ci[:ready])
+    lines.note("trims_chosen_by_training")
+    lines.add(f"wait_register 080 0006001f {0x20000 | trim_a:08x} 0",
+              f"wait_register 084 0006001f {0x20000 | trim_b:08x} 0")
+    lines.note("trim_A_written_with_the_reset_value")
+    lines.add(f"write_register 080 00000000 {RESPONSE_TIMEOUT}",
+              f"wait_register 080 0006001f 00040000 {READY_TIMEOUT}")
+    lines.note("trim_1_on_both_channels")
+    lines.add(f"write_register 080 00000001 {RESPONSE_TIMEOUT}",
+              f"write_register 084 00000001 {RESPONSE_TIMEOUT}",
+              f"wait_register 080 0006001f 00040001 {READY_TIMEOUT}",
+              f"wait_register 084 0006001f 00020001 {READY_TIMEOUT}")
+    lines.note("trims_written_back")
+    lines.add(f"write_register 080 {trim_a:08x} {RESPONSE_TIMEOUT}",
+              f"write_register 084 {trim_b:08x} {RESPONSE_TIMEOUT}",
+              f"wait_register 080 0006001f {0x20000 | trim_a:08x} {READY_TIMEOUT}",
+              f"wait_register 084 0006001f {0x20000 | trim_b:08x} {READY_TIMEOUT}",
+              f"wait_status 00000060 00000060 {READY_TIMEOUT}")
     lines.note("trim_A_at_its_trained_trim")
-    lines.add(f"write_register 080 00000015 {RESPONSE_TIMEOUT}",
-              f"wait_register 080 0006001f 00020015 {READY_TIMEOUT}")
+    lines.add(f"write_register 080 {trim_a:08x} {RESPONSE_TIMEOUT}",
+              f"wait_register 080 0006001f {0x20000 | trim_a:08x} {READY_TIMEOUT}")
     lines.note("trim_B_outside_its_window")
     lines.add(f"write_register 084 00000012 {RESPONSE_TIMEOUT}",
               f"wait_register 084 00060000 00040000 {READY_TIMEOUT}")
     lines.note("training_B_again")
     lines.add(f"write_register 084 00010000 {RESPONSE_TIMEOUT}",
-              f"wait_register 084 00060000 00020000 {READY_TIMEOUT}",
+              f"wait_register 084 0006001f {0x20000 | trim_b:08x} {READY_TIMEOUT}",
               f"wait_status 00000060 00000060 {READY_TIMEOUT}")
     lines.add(*ci[ready:])
     out["trim"] = lines.lines

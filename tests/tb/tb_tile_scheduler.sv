@@ -14,6 +14,13 @@ module tb_tile_scheduler;
   localparam int LIMIT       = 400000;
   localparam int BLOCK_WORDS = 8192;
 
+  // edge count cases: table line, edge list line, cycle limit, edges to see
+  localparam int COUNT_CASES = 6;
+  localparam int COUNT_TABLE = 1280;
+  localparam int COUNT_LIST  = 7680;
+  localparam int COUNT_LIMIT = 60000;
+  localparam int COUNT_SEEN  = 256;
+
   // hub credits of the scheduler's clients: table, edges, user, item
   function automatic int credit_of(input int client);
     case (client)
@@ -234,6 +241,15 @@ module tb_tile_scheduler;
     return 1'b1;
   endfunction
 
+  // mode 1 is slow with random latency and gaps
+  task automatic set_hub(input int mode);
+    hub_mode      = mode;
+    latency_min   = mode == 1 ? 20 : 16;
+    latency_span  = mode == 1 ? 130 : 0;
+    ready_percent = mode == 1 ? 50 : 100;
+    gap_percent   = mode == 1 ? 30 : 0;
+  endtask
+
   task automatic hub_reset();
     for (int client = 0; client < 4; client++) begin
       credit[client]     = credit_of(client);
@@ -431,6 +447,17 @@ module tb_tile_scheduler;
     end
   end
 
+  // Keep the first MAX_EDGES edges of a longer tile. Such a tile is flushed
+  // long before its later edges could arrive.
+  function automatic int listed(input int tile);
+    if (exp_count[tile] < 0)
+      return 0;
+    return exp_count[tile] < MAX_EDGES ? exp_count[tile] : MAX_EDGES;
+  endfunction
+
+  // entries of the tile with the bad table entry, checked once a case ends
+  int error_tile_entries = 0;
+
   task automatic take_entry(input logic [EB-1:0] entry, input logic is_replay);
     int   tile, index;
     logic hit;
@@ -450,6 +477,10 @@ module tb_tile_scheduler;
       check(1'b0, $sformatf("entry of tile %0d outside the pass", tile));
       return;
     end
+    if (tile == error_tile) begin
+      error_tile_entries++;
+      return;
+    end
     check(released[tile], $sformatf("entry of tile %0d before its release", tile));
     check(tile < next_fold + 2, $sformatf("entry of tile %0d before the fold of tile %0d",
                                           tile, tile - 2));
@@ -464,8 +495,8 @@ module tb_tile_scheduler;
 
     // find the edge among the tile's edges not yet seen
     hit = 1'b0;
-    for (int n = 0; n < exp_count[tile] && !hit; n++) begin
-      index = (hint[tile] + n) % exp_count[tile];
+    for (int n = 0; n < listed(tile) && !hit; n++) begin
+      index = (hint[tile] + n) % listed(tile);
       if (!found[tile][index] && exp_edge[tile][index] == entry[31:0]) begin
         found[tile][index] = 1'b1;
         hint[tile] = index + 1;
@@ -673,7 +704,7 @@ module tb_tile_scheduler;
       previous_valid = 1'b1;
       previous_user  = exp_user[tile];
       previous_item  = exp_item[tile];
-      for (int n = 0; n < exp_count[tile]; n++)
+      for (int n = 0; n < listed(tile); n++)
         exp_edge[tile][n] = memory[exp_line[tile] + n / 16][32*(n % 16) +: 32];
     end
     next_open        = first;
@@ -690,6 +721,8 @@ module tb_tile_scheduler;
     replay_tail      = 0;
     sent_head        = 0;
     sent_tail        = 0;
+
+    error_tile_entries = 0;
   endtask
 
   task automatic wait_idle(input string what);
@@ -769,13 +802,9 @@ module tb_tile_scheduler;
     end
 
     stubs_active   = 1'b0;
-    hub_mode       = 0;
     issue_percent  = 100;
     replay_percent = 0;
-    latency_min    = 16;
-    latency_span   = 0;
-    ready_percent  = 100;
-    gap_percent    = 0;
+    set_hub(0);
     hub_reset();
 
     // nothing is accepted or requested in reset
@@ -814,10 +843,7 @@ module tb_tile_scheduler;
       cfg_item_base       = 11'(case_words[base + 6]);
       cfg_item_limit      = 11'(case_words[base + 7]);
 
-      latency_min   = hub_mode == 1 ? 20 : 16;
-      latency_span  = hub_mode == 1 ? 130 : 0;
-      ready_percent = hub_mode == 1 ? 50 : 100;
-      gap_percent   = hub_mode == 1 ? 30 : 0;
+      set_hub(hub_mode);
 
       name = $sformatf("case %0d", index);
       hub_name = "fast";
@@ -848,6 +874,8 @@ module tb_tile_scheduler;
                                                  error_tile - 1));
         repeat (100) @(posedge clk_core);
         check(next_open == error_tile, $sformatf("%s: tile after the bad entry released", name));
+        check(error_tile_entries == 0, $sformatf("%s: %0d entries of tile %0d taken", name,
+                                                 error_tile_entries, error_tile));
         check_complete_before(first_tile, error_tile, name);
         flush_run(name);
       end else if (reset_tile != NO_TILE) begin
@@ -918,6 +946,11 @@ module tb_tile_scheduler;
       repeat (20) @(posedge clk_core);
     end
 
+    // edge counts of a table entry, after the file cases
+    if (only_case < 0 && cases > 0)
+      for (int index = 0; index < COUNT_CASES; index++)
+        count_case(index);
+
     $display("tb_tile_scheduler: user loader requesting for the head tile in %0d cycles, paced in %0d",
              head_request_cycles, paced_request_cycles);
     if (only_case < 0)
@@ -932,6 +965,133 @@ module tb_tile_scheduler;
     else
       $stop(0);
   end
+
+  // ---------------------------------------------------------------------
+  // Edge counts of a table entry. Tile 0 is tile 0 of the table of case 0,
+  // and tile 1 has the same blocks and an edge list that lies in the edge
+  // region for every count up to 2,097,152, so only its count can fail.
+
+  function automatic logic [31:0] count_of(input int index);
+    case (index)
+      0:       return 32'h0010_0000;
+      1:       return 32'h0010_0001;
+      2:       return 32'h0018_0000;
+      3:       return 32'h001F_FFFF;
+      4:       return 32'h0020_0000;
+      default: return 32'h8000_0000;
+    endcase
+  endfunction
+
+  // edge lines requested from a given line on
+  int watch_line = -1;
+  int watched_requests = 0;
+
+  always @(posedge clk_core)
+    if (!rst && watch_line >= 0 && hub_req_valid[1] && hub_req_ready[1] &&
+        int'(hub_req_line[21 +: 21]) >= watch_line)
+      watched_requests++;
+
+  task automatic count_case(input int index);
+    logic [31:0]  count;
+    logic [127:0] first_entry;
+    logic         refused;
+    logic         error_seen;
+    int           error_code, error_at, started, settled, seed;
+    string        name, outcome;
+
+    count   = count_of(index);
+    refused = count > 32'h0010_0000;
+    name    = $sformatf("count case %0d", index);
+
+    // two-tile table
+    first_entry = memory[int'(case_words[1])][127:0];
+    memory[COUNT_TABLE] = '0;
+    memory[COUNT_TABLE][127:0]   = first_entry;
+    memory[COUNT_TABLE][255:128] = {32'd0, first_entry[95:64], count, 32'(COUNT_LIST * 64)};
+
+    cfg_table_line      = 21'(COUNT_TABLE);
+    cfg_tile_count      = 13'd2;
+    cfg_edge_base_line  = 21'd0;
+    cfg_edge_limit_line = 21'h1F_FFFF;
+    cfg_user_base       = 11'(case_words[1 + 4]);
+    cfg_user_limit      = 11'(case_words[1 + 5]);
+    cfg_item_base       = 11'(case_words[1 + 6]);
+    cfg_item_limit      = 11'(case_words[1 + 7]);
+    tile_count     = 2;
+    first_tile     = 0;
+    error_tile     = refused ? 1 : NO_TILE;
+    flush_tile     = NO_TILE;
+    resume_tile    = NO_TILE;
+    reset_tile     = NO_TILE;
+    issue_percent  = 100;
+    replay_percent = 0;
+    set_hub(0);
+    seed           = 100 + index;
+    void'($urandom(seed));
+
+    outcome = "accepted";
+    if (refused)
+      outcome = "refused";
+    $display("tb_tile_scheduler: %s, tile 1 with %0d edges (0x%08h), expected %s", name, count, count,
+             outcome);
+    if (rst) begin
+      @(negedge clk_core);
+      rst = 1'b0;
+    end
+    watched_requests = 0;
+    watch_line       = COUNT_LIST;
+    started          = cycle;
+    start_run(0, COUNT_TABLE);
+
+    // wait for the error or for edges of tile 1, then 100 cycles more
+    error_seen = 1'b0;
+    settled    = 0;
+    while (settled < 100 && cycle - started < COUNT_LIMIT) begin
+      @(posedge clk_core);
+      if (sched_error && !error_seen) begin
+        error_seen = 1'b1;
+        error_code = int'(sched_error_code);
+        error_at   = int'(sched_error_tile);
+      end
+      if (error_seen || (released[1] && taken[1] + error_tile_entries >= COUNT_SEEN))
+        settled++;
+    end
+
+    // check the outcome
+    if (refused) begin
+      check(error_seen, $sformatf("%s: no error for a count of %0d", name, count));
+      if (error_seen)
+        check(error_code == 1 && error_at == 1,
+              $sformatf("%s: error %0d at tile %0d, expected 1 at tile 1", name, error_code, error_at));
+      check(next_fold == 1, $sformatf("%s: tile 0 not folded before the error", name));
+      check(!released[1] && error_tile_entries == 0,
+            $sformatf("%s: tile 1 released %0d with %0d edges taken", name, released[1],
+                      error_tile_entries));
+      check(watched_requests == 0,
+            $sformatf("%s: %0d lines of tile 1's edge list requested", name, watched_requests));
+      check_complete_before(0, 1, name);
+    end else begin
+      check(!error_seen, $sformatf("%s: error %0d at tile %0d for a count of %0d", name, error_code,
+                                   error_at, count));
+      check(released[1] && taken[1] >= COUNT_SEEN,
+            $sformatf("%s: tile 1 released %0d with %0d edges taken", name, released[1], taken[1]));
+    end
+    outcome = "no error";
+    if (error_seen)
+      outcome = $sformatf("error %0d at tile %0d", error_code, error_at);
+    $display("tb_tile_scheduler: %s, tile 1 released %0d, %0d edges taken, %0d edge lines requested, %s",
+             name, released[1], taken[1] + error_tile_entries, watched_requests, outcome);
+    flush_run(name);
+    watch_line = -1;
+
+    check(protocol_errors == 0, $sformatf("%s: queue_valid bit 1 without bit 0 in %0d cycles",
+                                          name, protocol_errors));
+    check(unknown_outputs == 0, $sformatf("%s: unknown control outputs in %0d cycles",
+                                          name, unknown_outputs));
+    $display("tb_tile_scheduler: %s finished in %0d cycles, %0d failed so far", name, cycle - started,
+             failed);
+    repeat (20) @(posedge clk_core);
+  endtask
 
   // edges of the tiles before a bad entry
   task automatic check_complete_before(input int first, input int last, input string name);
