@@ -1555,8 +1555,11 @@ after the flush, link loss in each state, the error codes of FAILED, the wrap
 of the pass number at 65,536 and a core reset. It also checks that a tile
 table error flushes only once ``rp_quiet`` is high, that a resume beyond the
 markers queued in the pass fails with code 2 and starts nothing, and that a
-stop in the cycle of the pass end is answered with DONE. It runs in about 12 s
-in Icarus.
+stop in the cycle of the pass end is answered with DONE. SDRAM_A_TRIM and
+SDRAM_B_TRIM must return in bits 4:0 the trim in effect on ``trim_applied``
+(7 and 2), not the trims written (21 and 10), also after a core reset, and
+every write of a trim must pulse ``trim_write`` once, a second write of the
+same value included. It runs in about 12 s in Icarus.
 
 Flash unit
 ~~~~~~~~~~

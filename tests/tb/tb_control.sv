@@ -107,7 +107,9 @@ module tb_control;
   logic        rxc_active = 1'b1;
   logic [1:0]  sdram_ready = 2'b11;
   logic [9:0]  trim;
+  logic [1:0]  trim_write;
   logic [1:0]  train_start;
+  logic [9:0]  trim_applied = '0;
   logic [9:0]  trained_offset = '0;
   logic [1:0]  trained = '0;
   logic [1:0]  train_failed = '0;
@@ -193,7 +195,8 @@ module tb_control;
     .frames_bad (frames_bad), .requests_refused (requests_refused),
     .pll_eth_locked (pll_eth_locked), .pll_sdr_locked (pll_sdr_locked),
     .rxc_active (rxc_active), .sdram_ready (sdram_ready),
-    .trim (trim), .train_start (train_start), .trained_offset (trained_offset),
+    .trim (trim), .trim_write (trim_write), .train_start (train_start),
+    .trim_applied (trim_applied), .trained_offset (trained_offset),
     .trained (trained), .train_failed (train_failed),
     .inject_valid (inject_valid), .inject_side (inject_side), .inject_bank (inject_bank),
     .inject_address (inject_address), .inject_bit (inject_bit),
@@ -222,6 +225,7 @@ module tb_control;
   int sched_flushes = 0, rp_flushes = 0, issue_flushes = 0;
   int sdr_resets = 0, inject_pulses = 0;
   int train_pulses_a = 0, train_pulses_b = 0;
+  int trim_writes_a = 0, trim_writes_b = 0;
   logic [12:0] last_first_tile;
   logic [12:0] last_resume_tile;
   int          rp_flush_mark = 0;
@@ -247,6 +251,8 @@ module tb_control;
     if (inject_valid) inject_pulses++;
     if (train_start[0]) train_pulses_a++;
     if (train_start[1]) train_pulses_b++;
+    if (trim_write[0]) trim_writes_a++;
+    if (trim_write[1]) trim_writes_b++;
   end
 
   // Every ready is low in reset
@@ -608,19 +614,41 @@ module tb_control;
     $display("tb_control: trim, training and error injection");
     write_register(16'h080, 32'h0001_0015, OK);
     cycles(2);
-    check(trim[4:0] == 5'h15 && train_pulses_a == 1 && train_pulses_b == 0,
+    check(trim[4:0] == 5'h15 && train_pulses_a == 1 && train_pulses_b == 0 &&
+          trim_writes_a == 1 && trim_writes_b == 0,
           "SDRAM_A_TRIM sets trim A and starts training A once");
     write_register(16'h084, 32'h0001_000A, OK);
     cycles(2);
-    check(trim[9:5] == 5'h0A && train_pulses_b == 1 && train_pulses_a == 1,
+    check(trim[9:5] == 5'h0A && train_pulses_b == 1 && train_pulses_a == 1 &&
+          trim_writes_b == 1 && trim_writes_a == 1,
           "SDRAM_B_TRIM sets trim B and starts training B once");
+
+    // Bits 4:0 read the trim in effect, here other than the trims written
+    trim_applied = {5'd2, 5'd7};
     trained_offset = {5'd21, 5'd19};
     trained = 2'b10;
     train_failed = 2'b01;
     cycles(2);
-    expect_register(16'h080, 32'h0004_1315, "SDRAM_A_TRIM with offset 19, failed");
-    expect_register(16'h084, 32'h0002_150A, "SDRAM_B_TRIM with offset 21, trained");
+    expect_register(16'h080, 32'h0004_1307, "SDRAM_A_TRIM with trim 7 in effect, offset 19, failed");
+    expect_register(16'h084, 32'h0002_1502, "SDRAM_B_TRIM with trim 2 in effect, offset 21, trained");
     check(train_pulses_a == 1 && train_pulses_b == 1, "training start bits clear themselves");
+
+    // Every write of a trim sets it, also the value written before
+    write_register(16'h080, 32'h0000_0015, OK);
+    write_register(16'h084, 32'h0000_000A, OK);
+    write_register(16'h084, 32'h0000_000A, OK);
+    cycles(2);
+    check(trim == {5'h0A, 5'h15} && trim_writes_a == 2 && trim_writes_b == 3 &&
+          train_pulses_a == 1 && train_pulses_b == 1,
+          $sformatf("trims written again: %0d writes on A and %0d on B, expected 2 and 3",
+                    trim_writes_a, trim_writes_b));
+    begin : other_register
+      int writes_seen;
+      writes_seen = trim_writes_a + trim_writes_b;
+      write_register(16'h020, 32'h0000_0015, OK);
+      cycles(2);
+      check(trim_writes_a + trim_writes_b == writes_seen, "a write of another register sets no trim");
+    end
 
     // Error injection strobe
     write_register(16'h0F8, 32'h8045_4A37, OK);
@@ -1224,7 +1252,7 @@ module tb_control;
                       $sformatf("residual register 0x%03h after a core reset", residual_address[i]));
     expect_register(16'h0F4, 32'd0, "RESIDUAL_SUM_HIGH cleared by a core reset");
     expect_register(16'h000, 32'h5DD3_0001, "ID after a core reset");
-    expect_register(16'h080, 32'h0004_1300, "SDRAM_A_TRIM after a core reset");
+    expect_register(16'h080, 32'h0004_1307, "SDRAM_A_TRIM after a core reset, trim 7 still in effect");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
