@@ -49,7 +49,7 @@ SCENARIOS = {
                      "core reset together, probe after the receive FIFO clear, new pass without a reload",
     "trim": "capture trims read after training, written as the reset value, as 1 and back, then channel "
             "A at its trained trim, channel B outside its window, so its search fails, then B trained "
-            "again by request and the CI pass",
+            "again by request, a core reset that must keep both channels trained, and the CI pass",
 }
 
 
@@ -311,6 +311,18 @@ def build(seed: int, case: Path):
               f"wait_register 084 00060000 00040000 {READY_TIMEOUT}")
     lines.note("training_B_again")
     lines.add(f"write_register 084 00010000 {RESPONSE_TIMEOUT}",
+              f"wait_register 084 0006001f {0x20000 | trim_b:08x} {READY_TIMEOUT}",
+              f"wait_status 00000060 00000060 {READY_TIMEOUT}")
+    # An odd number of trim writes on A and of training requests on B
+    # before a core reset, which must leave both channels as they are
+    lines.note("core_reset_keeps_the_trims")
+    lines.add(f"write_register 080 {trim_a:08x} {RESPONSE_TIMEOUT}",
+              f"reset_arm {CORE} 0")
+    lines.send([control_core])
+    lines.add(f"reset_wait {RESPONSE_TIMEOUT}")
+    lines.expect([control_core])
+    lines.add(f"wait_status 00000007 00000000 {READY_TIMEOUT}",
+              f"wait_register 080 0006001f {0x20000 | trim_a:08x} {READY_TIMEOUT}",
               f"wait_register 084 0006001f {0x20000 | trim_b:08x} {READY_TIMEOUT}",
               f"wait_status 00000060 00000060 {READY_TIMEOUT}")
     lines.add(*ci[ready:])
