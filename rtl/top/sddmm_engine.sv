@@ -1195,24 +1195,22 @@ module sddmm_engine
   // toggles, also one of the value written before, because training may
   // have moved the trim since. The trim value is held in a core register
   // from before its toggle until the next write, so it is stable whenever
-  // the clk_sdr side samples it.
-  logic [1:0] train_toggle;
-  logic [1:0] trim_toggle;
+  // the clk_sdr side samples it. The toggles have no core reset, because
+  // the clk_sdr side keeps its copies through one and would take a cleared
+  // toggle for a write or a training request.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] train_toggle = '0;
+  logic [1:0] trim_toggle = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [9:0] trim_held;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_hub) begin
-      train_toggle <= '0;
-      trim_toggle  <= '0;
-      trim_held    <= '0;
-    end else begin
-      trim_held <= trim;
-      for (int c = 0; c < 2; c++) begin
-        if (train_start[c])
-          train_toggle[c] <= ~train_toggle[c];
-        else if (trim_write[c])
-          trim_toggle[c] <= ~trim_toggle[c];
-      end
+    trim_held <= trim;
+    for (int c = 0; c < 2; c++) begin
+      if (train_start[c])
+        train_toggle[c] <= ~train_toggle[c];
+      else if (trim_write[c])
+        trim_toggle[c] <= ~trim_toggle[c];
     end
   end
 
