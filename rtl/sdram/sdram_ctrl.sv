@@ -606,6 +606,8 @@ module sdram_ctrl #(
     if (rst) begin
       init_state      <= powered ? INIT_PRE : INIT_POWER;
       command_q       <= CMD_NOP;
+      command_bank_q  <= '0;
+      command_addr_q  <= '0;
       init_count      <= INIT_WAIT[$bits(init_count)-1:0];
       init_refreshes  <= '0;
       bank_open       <= '0;
