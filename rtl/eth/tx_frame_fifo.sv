@@ -51,9 +51,14 @@ module tx_frame_fifo #(
   // Reset handshake: the core side requests the clear, the transmit side
   // reports its own reset as busy and acknowledges the request
   logic       clear_req;
-  logic       tx_busy;
-  logic       tx_ack;
-  logic       tx_pending;
+  // Start the transmit side busy and not acknowledging, as in its reset, so
+  // that a stale acknowledge cannot fall before busy is seen while clk_tx
+  // starts
+  /* verilator lint_off PROCASSINIT */
+  logic       tx_busy = 1'b1;
+  logic       tx_ack = 1'b0;
+  logic       tx_pending = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic [1:0] busy_meta;
   logic [1:0] ack_meta;
   logic [1:0] req_meta;
