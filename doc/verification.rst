@@ -1682,7 +1682,7 @@ testbench in Icarus. Register initializers keep the initial values, so every
 other flip-flop starts unknown. ``dffunmap`` turns clock enables and
 synchronous resets back into multiplexers, because a flip-flop written as
 ``if (enable)`` holds its value when the enable is unknown, where the device
-may load either value. Without it the netlist run passed on commit 89ebfd9.
+may load either value, and the fault would stay hidden.
 The tool fails when synthesis, compilation or the run fails, when the
 netlist holds no register or an internal cell, and when the last pass count
 is missing or shows a failure. ``tests/tools/test_unit_netlist.py`` runs it
@@ -1714,40 +1714,6 @@ long finished.
   first frame is offered from the end of the core reset), no word is sent
   that was never written, and both frames are sent once, word for word
   with their byte count and last flag.
-
-Results
-~~~~~~~
-
-=================================  ===========================  ==========================
-Run                                RTL of 89ebfd9               With 9ed4332 and 031e2f0
-=================================  ===========================  ==========================
-``tb_sdram_power_up`` (Icarus)     89 passed, 10 failed         90 passed, 9 failed
-``tb_sdram_power_up_verilator``    693 passed, 11 failed        704 passed, 0 failed
-``make netlist-sdram``             1 passed, 8 failed           10 passed, 1 failed
-``tb_frame_fifo``                  13 passed, 29 failed         36 passed, 0 failed
-=================================  ===========================  ==========================
-
-On commit 89ebfd9 the controller's ``powered`` flag loaded whenever
-``init_state`` read INIT_DONE, also during the reset, and the reset chose
-its start state from the flag. Unit 5 and 11 of the 64 random units
-precharged 26 ns after the release. In the netlist the unknown state made
-the flag unknown, and the command pins stayed unknown for 394 cycles. Each
-receive FIFO offered old words as soon as RXC started, and both real frames
-were counted as overflowed and bad. With the acknowledge left high and the
-request synchronizer at 00 (unit 3), no clear took place at all and
-``frames_bad`` read 3,215,976,063. The transmit FIFO passed, because its
-transmit side powers up in reset and reports busy on the first clk_tx edge,
-which starts the handshake again. Commit 9ed4332 loads the flag only
-outside reset, and commit 031e2f0 gives the receive side's handshake
-registers their configuration value and raises the clear request only
-after the acknowledge has been seen low.
-
-The remaining failure is in both Icarus runs. ``sd_ba`` and ``sd_addr`` are
-unknown for one cycle after every release of the controller's reset, during
-a NOP, because ``command_bank_q`` and ``command_addr_q`` are loaded only
-outside reset. On a copy of the tree whose controller clears both in its
-reset, both runs passed. The check stays in and fails until the controller
-does so.
 
 Synthesized netlist
 -------------------
