@@ -563,7 +563,8 @@ Word    Field
 A tile whose edge list lies outside [EDGE_BASE, EDGE_LIMIT), whose edge
 address is not a multiple of 64, whose edge count is over 1,048,576, or whose
 feature blocks lie outside their regions ends the pass in FAILED with error
-code 1.
+code 1. A tile without edges needs only its address inside
+[EDGE_BASE, EDGE_LIMIT].
 
 Checkpoint slot
 ~~~~~~~~~~~~~~~
