@@ -468,3 +468,29 @@ Missed targets, failing tests and parts not built, each with its reason.
     by a core reset, once each. The hub and the FIFOs do not run under
     Verilator, so their line coverage comes from the top-level runs
     (known issue 11).
+16. **STATUS error code outside FAILED.** The control unit sets the pass
+    error code when it finds the error, and a PASS_STOP or a link loss
+    during the drain to FAILED (or while the markers before a bad tile entry
+    are sent) ends the pass in STOPPED or INTERRUPTED with the code kept
+    until the next start or resume. The host interface says so. The Python
+    model sets the code only on entering FAILED, and no script compares
+    STATUS in that case, so the model and the RTL differ there untested.
+17. **Counters after a resume and framing not compared with the model.**
+    EDGES_SCORED and RECORDS_FLAGGED read zero from a resume until the
+    checkpoint has been read, and the model compares them only in IDLE and
+    DONE. The model's random legal framing never puts a tile-end marker into
+    a frame of 128 records, so that framing, which the card produces, is
+    checked only against the rule in the run checker.
+18. **The unit-boundary check moves with synthesis.** Each run of `make
+    boundary` synthesizes the whole top level, and a change anywhere moves
+    the LUT depth of some unchanged ports by a level. A port near its
+    threshold then needs its waiver on one synthesis and finds it stale on
+    the next (the result path's `refetch_done`, the datapath's load valids,
+    the scheduler's `replay_valid` and the SDRAM controllers' `trim_value`
+    did so between 99638f5 and 5a39099), so every RTL change needs a
+    boundary run and may need a waiver line changed.
+19. **Transmit FIFO start-up by reasoning only.** `tb_frame_fifo` starts the
+    transmit clock late from a stale state, but no run skews the two
+    synchronizers of the transmit side's acknowledge and busy flag. The
+    initial values that close that case (8cf3593) rest on reading the RTL
+    (`runs/rtl-defects-1.1.md`).
