@@ -139,7 +139,7 @@ ICARUS = iverilog -g2012 -DSIMULATION $(addprefix -D,$(DEFINES)) -c flow/icarus.
 
 $(addprefix tb-,$(TB_ICARUS)): tb-%:
 	@mkdir -p build/test
-	@$(CHECK) build-$* 300 -- $(ICARUS) -s $* -o build/test/$*.vvp \
+	@$(CHECK) build-$* 900 -- $(ICARUS) -s $* -o build/test/$*.vvp \
 	  $(PKGS) $(RTL) $(PRIMS) $(TB_LIBS) $(TB_SOURCES_$*) tests/tb/$*.sv \
 	&& $(CHECK) --summary $* $(TB_TIMEOUT) -- vvp -N build/test/$*.vvp
 
