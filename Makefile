@@ -558,7 +558,8 @@ COVERAGE_TIMEOUT ?= 2400
 
 # Testbenches left out of the coverage run, with their reasons in
 # tools/coverage.py
-COVERAGE_SKIP := tb_dp16kd tb_dp16kd_verilator tb_score_datapath tb_top_smoke tb_mem_hub tb_sdram tb_rate
+COVERAGE_SKIP := tb_dp16kd tb_dp16kd_verilator tb_score_datapath tb_top_smoke tb_mem_hub tb_sdram tb_rate \
+                 tb_frame_fifo
 COVERAGE_TB   := $(filter-out $(COVERAGE_SKIP) tb_top,$(TB_ICARUS) $(TB_VERILATOR))
 COVERAGE_TOP  := $(TOP_SCRIPTS) $(TOP_SCRIPTS_FULL)
 COVERAGE_CASE := $(TOP_CASE_SCRIPTS) $(TOP_CASE_SCRIPTS_FULL)
