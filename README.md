@@ -494,3 +494,9 @@ Missed targets, failing tests and parts not built, each with its reason.
     synchronizers of the transmit side's acknowledge and busy flag. The
     initial values that close that case (8cf3593) rest on reading the RTL
     (`runs/rtl-defects-1.1.md`).
+20. **tb_frame_fifo differs under Verilator.** In Icarus it passes (36
+    checks). Built with Verilator for the coverage run, each receive FIFO's
+    first frame reads byte 2 again in place of byte 3 of its first word, so
+    the coverage run leaves it out. The receive path of every `tb_top` run,
+    which Verilator also builds, shows no such fault, and the cause is not
+    found.
