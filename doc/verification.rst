@@ -2042,7 +2042,7 @@ Block                                Lines  Why it is not reached
 ``sdram/sdram_ctrl.sv`` 284-285      2      Sets the controller's protocol-error flag on a hub command out
                                             of order. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1610-1611    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
+``top/sddmm_engine.sv`` 1608-1609    2      The PHY reset is released 2^15 oscillator cycles (13.5 ms) after
                                             power-up, later than the end of every run (3 to 6 ms). The PHY
                                             model ignores the pin
 ``common/reset_bridge.sv`` 60        1      A reset that arrives while the bridge lowers its request.
@@ -2073,7 +2073,7 @@ Block                                Lines  Why it is not reached
 ``sdram/sdram_ctrl.sv`` 973          1      Return overflow flag, ruled out by the read space the hub
                                             reserves. Fault detector. It is set only when a unit breaks the
                                             protocol, which no correct run does
-``top/sddmm_engine.sv`` 1609         1      Sticky LED flag of the controller's protocol-error and overflow
+``top/sddmm_engine.sv`` 1660         1      Sticky LED flag of the controller's protocol-error and overflow
                                             flags above. It follows their fault detectors
 ===================================  =====  ================================================================
 
