@@ -99,16 +99,15 @@ figures of release 1.1 come from these runs:
 
 | Run | Commit | Result |
 |---|---|---|
-| `make synth` | f271585 (RTL of the head) | 51,225 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,356 LUT4 against their bar of 5,610, result path with control 5,196 against 5,458, both met |
-| Place and route trial, four seeds (`runs/pnr-release-1.1-trials.md`) | 9efa932 | seeds 2 and 4 route with clk_core at 74.28 and 73.16 MHz against 75, every other clock met (clk_sdr 152.95 and 155.16 MHz), no hold violation, every crossing within its bound, 205 I/O checks passed; seeds 1 and 3 were stopped with 819 and 183 arcs unrouted after 8,150 and 6,710 s |
-| Place and route trial, four seeds | f271585 (RTL of the head) | seeds 2 and 3 routed in 8,317 and 8,422 s: clk_core 74.93 MHz (-0.012 ns) and 72.67 MHz (-0.428 ns) against 75, clk_sdr 153.26 and 151.49, clk_tx 167.56 and 137.14, clk_rx 137.51 and 128.42, 205 I/O checks and the ALU54B arc check passed (longest arc 3.78 ns against 9.27); seeds 1 and 4 still had 113 to 121 arcs queued after 12,300 s when this was written. The worst paths of this trial were not read yet |
-| `make full` in a fresh clone (`runs/full-release-7.md`) | cafbdcf | 185 passed, 6 failed when recorded: the four place and route seeds were stopped (known issue 6), `boundary` lacked three waivers and the Murphi link model timed out at 300 s under load, both fixed in f271585; every other check that ended passed |
-| `make rate-full` with residual scoring, in the `make full` below (`runs/rtl-rate.md` for the cases) | cafbdcf | passed in 4,030 s, the same figures as the first run on the RTL of 5a865ac: the shuffled workload at 1.0842 edges a cycle with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
-| Line coverage, in the `make full` below | cafbdcf | 98.9% of the RTL's lines (5,300 of 5,361) over 70 Verilator runs, against 90%; every unit at 97.3% or more |
-| Planted faults (`doc/mutants.rst`), in the `make full` below | cafbdcf | 54 rows; the 25 runnable rows of scope full and the 16 of scope ci all caught, M043 to M054 in the residual functions among them (at least two each in the arithmetic, the flag, the sum, its checkpoint and the register read) |
-| Lane and result path out of context (`runs/ooc-lane-result-1.1.md`) | 9efa932 | lane 128.7 to 133.1 MHz and result path 110.0 to 116.6 MHz on seeds 1 to 3, against 100 |
-| Netlist runs with residual scoring (`make netlist-top`, `make netlist-fault`) | RTL of cafbdcf | the residual pass script passes on the synthesized netlist, and a flipped INIT bit in lane 0's residual saturation fails it while the CI case still passes |
-| `.ci/run`, fresh clone, empty home, beside place and route at a load of about 25 | 5787ab9 | 160 passed, 1 failed in 23 minutes: `tb_score_datapath` in Icarus stopped at its limit of 1,200 s (562 s on a quieter machine on the same RTL; known issue 14) |
+| `make full` in a fresh clone (`runs/full-release-9.md`) | 5a39099 (RTL of the head) | every check but two passed: the Icarus build of `tb_score_datapath` passed its 300 s limit under load (it passed in another clone of the same RTL), and `tb_frame_fifo` failed under Verilator in the coverage run (known issue 20). Place and route: see known issue 6 |
+| `make synth`, in that run | 5a39099 | 51,345 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,380 LUT4 against their bar of 5,610, result path with control 5,240 against 5,458, both met |
+| `make rate-full`, in that run (`runs/rtl-rate.md` for the cases) | 5a39099 | the shuffled workload at 1.0842 edges a cycle over all 1,024 tiles with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
+| Line coverage, in that run | 5a39099 | 98.8% of the RTL's lines (5,334 of 5,397), against 90%; the report passes with `tb_frame_fifo` left out |
+| Planted faults (`doc/mutants.rst`), in that run | 5a39099 | the 25 runnable rows of scope full and every row of scope ci caught, M043 to M054 in the residual functions among them |
+| Out of context, in that run (seed 1) and `runs/ooc-lane-result-1.1.md` (seeds 1 to 3) | 5a39099, 9efa932 | every unit at its target on seed 1 of 5a39099 (lane 131.9 MHz, result path 119.3, hub 100.9 / 186.2); lane 128.7 to 133.1 MHz and result path 110.0 to 116.6 MHz on seeds 1 to 3 of 9efa932, against 100 |
+| Netlist runs with residual scoring, in that run | 5a39099 | the CI case and the residual pass script pass on the synthesized netlist, and both planted netlist faults are caught |
+| RTL defect tests (`runs/rtl-defects-1.1.md`) | 506c52b to 8cf3593 | each test failed on the RTL before its fix and passes after it |
+| Place and route trials (`runs/pnr-release-1.1-trials.md`) | 9efa932, f271585 | on 9efa932 seeds 2 and 4 routed with clk_core at 74.28 and 73.16 MHz; on f271585 seeds 2 and 3 at 74.93 and 72.67 MHz, every other clock met; the other seeds did not finish routing |
 
 Each figure below about release 1.0 names the run that made it. Unless a line says
 otherwise, the figures come from the fifth release run: `make full` in a
@@ -314,7 +313,7 @@ Missed targets, failing tests and parts not built, each with its reason.
    read decode, the issue unit's grant, the scheduler's queue and loaders, the result path, the hub's
    accept, and outputs still gated with a reset. Since 4e747ed every waiver
    names one port of release 1.0, so a new port must meet the rule or get a
-   waiver line of its own. On the head, 122 waiver lines hold and 58 of 58
+   waiver line of its own. On the head, 119 waiver lines hold and 59 of 59
    units pass. The class of configuration registers accepts a deep input at
    any depth, so deep paths behind the pass registers are left to place and
    route.
@@ -348,21 +347,18 @@ Missed targets, failing tests and parts not built, each with its reason.
    SDRAM reset behind the abort fails the pass with code 4 first, which no
    script checks. An injection that finds the queue full is not tested.
 6. **Release 1.1 is not closed.** Release 1.1 routes far more slowly than
-   release 1.0 (about 5,200 to 5,400 s of router1 on the seeds that finish,
-   against about 2,700 s), and in the trial on 9efa932 seeds 1 and 3 were
-   still routing their last few hundred arcs after 6,700 to 8,150 s. The
-   two seeds that routed miss clk_core by 1% and 2.5% (74.28 and 73.16 MHz),
-   on the replay sequencer's scrub answers and on the hub's acknowledge room
-   read by channel B's arbiter across the die
-   (`runs/pnr-release-1.1-trials.md`). Commit 0773cbb registers the scrub
-   answers and gives channel B its own copy of the flag. In their trial
-   (f271585) seed 2 misses clk_core by 0.012 ns and seed 3 by 0.428 ns, and
-   seeds 1 and 4 had not finished routing after 12,300 s.
+   release 1.0 (5,200 to 8,400 s of router1 on the trial seeds that
+   finished, against about 2,700 s), and in each trial some seeds were
+   still routing their last arcs after 6,700 to 12,300 s. The trial seeds
+   that routed missed clk_core by 0.1% to 3.1% (72.67 to 74.93 MHz), on the
+   replay sequencer's scrub answers and on the hub's acknowledge room read
+   across the die (`runs/pnr-release-1.1-trials.md`). Commits 0773cbb and
+   e9841d6 register those paths. The four seeds of `make full` on 5a39099
+   were still routing when this was written (about 45,000 arcs queued on
+   each after 5,800 s), and the placement estimate of that run puts the
+   frame handler's write valid into channel A's request FIFO flags, 78
+   columns away, first among the clk_core paths (`runs/full-release-9.md`).
    Also open for release 1.1:
-   - The `make full` on cafbdcf (`runs/full-release-7.md`) has no place and
-     route result: its four seeds were stopped, two of them after 276 s of
-     routing by a stop aimed at another run's seeds, the other two to give
-     the trial of the fixes the cores.
    - nextpnr does not time the ALU54B. `make pnr` checks every routed arc
      from an ALU54B output against a budget of 9.27 ns (`tools/alu_arcs.py`),
      which assumes the ALU54B's clock-to-output equals the slowest
@@ -371,10 +367,9 @@ Missed targets, failing tests and parts not built, each with its reason.
      output register is not checked. The ALU54B simulation model follows
      published board measurements of the device built with nextpnr, not a
      Lattice document.
-   - The rate runs with residual scoring ran on cafbdcf, before the
-     registered scrub answers, which change only the slow path. Each
-     range is a pass of its own, and user-major order, the refresh and the
-     flagging by residual alone ran on 64 tiles.
+   - In the rate runs with residual scoring each range is a pass of its
+     own, and user-major order, the refresh and the flagging by residual
+     alone ran on 64 tiles.
    - The field-upgrade runs need commit 41f1796 in the checkout's history,
      so they run in `make full` and not in `make ci`. The flash model loads
      from address 0 on every PROGRAMN pulse. If the device instead follows
