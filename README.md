@@ -107,6 +107,7 @@ figures of release 1.1 come from these runs:
 | Out of context, in that run (seed 1) and `runs/ooc-lane-result-1.1.md` (seeds 1 to 3) | 5a39099, 9efa932 | every unit at its target on seed 1 of 5a39099 (lane 131.9 MHz, result path 119.3, hub 100.9 / 186.2); lane 128.7 to 133.1 MHz and result path 110.0 to 116.6 MHz on seeds 1 to 3 of 9efa932, against 100 |
 | Netlist runs with residual scoring, in that run | 5a39099 | the CI case and the residual pass script pass on the synthesized netlist, and both planted netlist faults are caught |
 | RTL defect tests (`runs/rtl-defects-1.1.md`) | 506c52b to 8cf3593 | each test failed on the RTL before its fix and passes after it |
+| `.ci/run`, fresh clone, empty home, beside four place and route seeds | a9de849 | 168 passed, 0 failed in 20 minutes |
 | Place and route trials (`runs/pnr-release-1.1-trials.md`) | 9efa932, f271585 | on 9efa932 seeds 2 and 4 routed with clk_core at 74.28 and 73.16 MHz; on f271585 seeds 2 and 3 at 74.93 and 72.67 MHz, every other clock met; the other seeds did not finish routing |
 
 Each figure below about release 1.0 names the run that made it. Unless a line says
