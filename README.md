@@ -93,13 +93,14 @@ that prints `N passed, N failed` alone on its last line, and add `NAME` to
 
 ## Status
 
-**Release 1.1 (residual scoring) is on main but not released**, because it
-does not yet meet clk_core after place and route (known issue 6). The
+**Release 1.1 (residual scoring) is on main but not released**, because
+only the committed seed meets clk_core after place and route, where a
+release needs it on one of the three other seeds as well (known issue 6). The
 figures of release 1.1 come from these runs:
 
 | Run | Commit | Result |
 |---|---|---|
-| `make full` in a fresh clone (`runs/full-release-9.md`) | 5a39099 (RTL of the head) | every check but two passed: the Icarus build of `tb_score_datapath` passed its 300 s limit under load (it passed in another clone of the same RTL), and `tb_frame_fifo` failed under Verilator in the coverage run (known issue 20). Place and route: see known issue 6 |
+| `make full` in a fresh clone (`runs/full-release-9.md`) | 5a39099 (RTL of the head) | 206 passed, 6 failed in 3 hours 19 minutes. Place and route: the committed seed 2 meets every clock (clk_core 80.12 MHz, clk_sdr 147.69, clk_tx 153.28, clk_rx 144.74); seeds 1, 3 and 4 miss clk_core at 73.58, 70.49 and 71.50 MHz against 75 and meet every other clock. No hold violation, every crossing within its bound (longest 3.23 ns of 7.5), 205 I/O checks and the ALU54B arc check pass on every seed. The other failures: the Icarus build of `tb_score_datapath` passed its 300 s limit under load (it passed in another clone of the same RTL), and `tb_frame_fifo` failed under Verilator in the coverage run (known issue 20) |
 | `make synth`, in that run | 5a39099 | 51,345 LUT4, 120 of 156 MULT18X18D, 48 of 78 ALU54B; lanes with the datapath's glue 5,380 LUT4 against their bar of 5,610, result path with control 5,240 against 5,458, both met |
 | `make rate-full`, in that run (`runs/rtl-rate.md` for the cases) | 5a39099 | the shuffled workload at 1.0842 edges a cycle over all 1,024 tiles with 0.995% of the edges flagged by residual, user-major 1.1686, line-rate refresh 1.0316, flagged by residual alone 0.1978 (link rate 0.198) with no flag lost, every residual sum and checkpoint equal to the model's, RTL and cycle model within 0.28% |
 | Line coverage, in that run | 5a39099 | 98.8% of the RTL's lines (5,334 of 5,397), against 90%; the report passes with `tb_frame_fifo` left out |
@@ -347,18 +348,21 @@ Missed targets, failing tests and parts not built, each with its reason.
    a hub abort is tested in `tb_result_path` only; at the top level the
    SDRAM reset behind the abort fails the pass with code 4 first, which no
    script checks. An injection that finds the queue full is not tested.
-6. **Release 1.1 is not closed.** Release 1.1 routes far more slowly than
-   release 1.0 (5,200 to 8,400 s of router1 on the trial seeds that
-   finished, against about 2,700 s), and in each trial some seeds were
-   still routing their last arcs after 6,700 to 12,300 s. The trial seeds
-   that routed missed clk_core by 0.1% to 3.1% (72.67 to 74.93 MHz), on the
-   replay sequencer's scrub answers and on the hub's acknowledge room read
-   across the die (`runs/pnr-release-1.1-trials.md`). Commits 0773cbb and
-   e9841d6 register those paths. The four seeds of `make full` on 5a39099
-   were still routing when this was written (about 45,000 arcs queued on
-   each after 5,800 s), and the placement estimate of that run puts the
-   frame handler's write valid into channel A's request FIFO flags, 78
-   columns away, first among the clk_core paths (`runs/full-release-9.md`).
+6. **Release 1.1 is not closed.** In `make full` on 5a39099
+   (`runs/full-release-9.md`) the committed seed 2 meets every clock, with
+   clk_core at 80.12 MHz, but seeds 1, 3 and 4 miss clk_core at 73.58,
+   70.49 and 71.50 MHz (-0.257, -0.853 and -0.653 ns). The sign-off needs
+   the committed seed and one other. On seeds 1 to 3 the worst path is the
+   tile scheduler's check of a tile entry's feature blocks against their
+   regions, which steps the change count in the cycle the entry arrives. On
+   seed 4 it is control's trim register, which since 99638f5 feeds only the
+   SDRAM side and was placed 55 rows from the register decode. The next
+   layout run needs both registered. This is the third layout of release
+   1.1 to miss clk_core, after the trials of 9efa932 and f271585
+   (`runs/pnr-release-1.1-trials.md`), each on different paths. Release 1.1
+   also routes far more slowly than release 1.0: 9,526 to 10,121 s of
+   router1 on 5a39099 against about 2,700 s, most of it on the last 30,000
+   arcs.
    Also open for release 1.1:
    - nextpnr does not time the ALU54B. `make pnr` checks every routed arc
      from an ALU54B output against a budget of 9.27 ns (`tools/alu_arcs.py`),
