@@ -294,7 +294,7 @@ Missed targets, failing tests and parts not built, each with its reason.
    keeps each channel's marker line by its beat logic, so only a
    register-to-register hop crosses the die (`runs/sdram-marker-line.md`).
    The trial routes of 9efa932, which have neither change, reached clk_sdr
-   152.95 and 155.16 MHz; the routes with the change are in known issue 6. The least clk_core slack is 0.551 ns (seed
+   152.95 and 155.16 MHz. In `make full` on 5a39099, which has it, no worst clk_sdr path is a marker line and the least clk_sdr slack is 0.729 ns (seed 2, `runs/full-release-9.md`). The least clk_core slack is 0.551 ns (seed
    3, 78.24 MHz). The edge queue, which missed clk_core by 0.032 ns on seed
    1 of 91bf053, has had a region of its own since 41f1796 and is no longer
    the worst clk_core path of any seed; the worst are now the result
